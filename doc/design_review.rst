@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan of Callirrhoe-PRD was reviewed twice before design work, each time
+against the requirements alone. The reviewers worked concrete cases through
+the plan and reported only faults that they could show. Every fault below held
+for the plan as it then stood, and the specification now carries the fix. No
+requirement was eased.
+
+You can use the last column to find the bench run or the layout run that shows
+a fault stays fixed. Bench runs are named by their plusarg (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The template was the quantized first difference of a rising edge, so
+       every tap was positive and the correlator only smoothed. An envelope
+       ramp of 0, 400, 800, 1200 followed by 1600 for 300 samples gave a flat
+       output of 819,200 with no maximum at the edge. The fraction came out as
+       +0.5 in every receiver and, with noise, the peak wandered by up to 200
+       samples.
+     - high
+     - The captured samples have their mean removed (as TAPS times the sample
+       less the sum) before quantization, so the template is zero-mean.
+     - bench run test=profile (plateau pulse, known sub-sample delays)
+   * - 2
+     - The receiver's stages summed to 18 (1 + 2 + 3 + 11 + 1), not the 16 in
+       the loop budget, so the delay loop used all 24 cycles. One repeater in
+       the top would then have given bin 0 the previous repetition's delay.
+     - medium
+     - Peak and fraction cut to 9 stages. The loop is specified as a sum per
+       stage: receiver 16, top 3, delay capture 1, margin 4.
+     - bench run test=profile at WL = 224, and the delay-loop stage count in
+       the project's checks, which fails above 24
+   * - 3
+     - A reset of one clock domain broke a register transfer in flight. A
+       read cut by ``rst_n`` returned zero or a metastable word, because the
+       register side still saw the acknowledge. A write cut by ``reg_rst_n``
+       after the first synchronizer flop wrote zero to address 0.
+     - high
+     - Each reset is also synchronized into the other domain and aborts the
+       transfer on both sides. The crossing address, data and read-data
+       registers have no reset and are sampled only when the handshake says
+       they are stable.
+     - bench run test=regs (each reset in every cycle of a transfer, then an
+       access in the first cycle after reset) and test=resets
+   * - 4
+     - The IHP macros allow no access in the cycle before and after their
+       BIST enable changes, and the record buffers write every cycle, so
+       raising ``mbist_en`` broke the rule on all four. During a run the two
+       kits also returned different words.
+     - medium
+     - The functional memory enables are held low for a cycle on each side of
+       the change. Enabling memory test stops any run and holds the
+       datapath's enables low.
+     - assertion in the IHP wrappers, and bench run test=mbist on both kits'
+       netlists
+   * - 5
+     - With WS = 400 written during a run and then WS = 100, a trigger 516
+       cycles later started a profile about 300 cycles inside the previous
+       one, on a single read port.
+     - medium
+     - WS, WL and THRESH are copied when a run is armed. A write takes effect
+       at the next run.
+     - bench run test=triggers (WS and WL written mid-run)
+   * - 6
+     - The first repetition after reset read record-buffer words written
+       before reset or never written. With WS = 0, a trigger 4 cycles after
+       release and a delay of -40.5, bins 0 to 38 read unknown or stale data.
+       A trigger during reset could not be counted by a counter held in reset.
+     - medium
+     - Triggers are ignored and counted until 512 samples have been written
+       since reset or since memory test was disabled. A trigger during reset
+       is neither taken nor counted.
+     - bench run test=triggers and test=resets, and the sign-off gate
+       simulation from random start states
+   * - 7
+     - At a trigger spacing of 516 cycles the sustained rate was 466.4
+       Msample/s, yet the bench divided by 512 cycles and printed 470 for any
+       spacing.
+     - medium
+     - Fill cut to 3 cycles, for a spacing of 515. The bench prints two
+       measured figures, the rate inside a profile (470 Msample/s) and the
+       sustained rate over back-to-back repetitions (467.3 Msample/s).
+     - bench run test=workload, with the in-profile figure held at 470 by the
+       limits
+   * - 8
+     - The log macro (784 x 119 um) in a 150 um strip left a 31 um band, and
+       at the middle of the die about 400 nets of receivers 0 and 1 met about
+       300 usable tracks. Pin groups in the middle third of each partition
+       left only 720 um between them, too little for the macro.
+     - high
+     - Partition north pins move to the west 300 um of the edge, which opens
+       gaps of about 830 um. The log stands between the pin groups of
+       receivers 2 and 3, where only receiver 3's nets pass. Readout and
+       memory test share one return bus per half of the die.
+     - global route of the top with no overflow in the strip, congestion map
+       in runs/
+   * - 9
+     - Delaying the macro clock for hold made hold worse. With about 1.0 ns
+       of data-input hold at the slow corner and 0.31 ns of derated clock to
+       output, slack was -0.72 ns less the delay, and the delay also cut into
+       the 1.1 ns read path.
+     - high
+     - Macros are clocked up to about 0.3 ns ahead of the flops. Delay cells
+       on the macro inputs cover the rest.
+     - hold at both corners on the partition's routed database, and the flat
+       skew check, which counts macro clock pins
+   * - 10
+     - TAPS was to be sized from synthesis, but the cell target counts placed
+       cells. Clock buffers for about 13,000 registers and hold cells on about
+       1,500 macro inputs add some 3,000 cells, worth about 2.7 taps per
+       receiver.
+     - medium
+     - TAPS is set from the first placed cell count, with the synthesis count
+       recorded beside it.
+     - cell-count table of the first placement in runs/
+   * - 11
+     - Partitions repeated every 1,060 um sat 0.40, 0.08, 0.24 and 0.40 um off
+       the 0.48 um vertical tracks, so one abstract met different pin access in
+       each copy, and the TopMetal1 stripes could not share one pitch.
+     - medium
+     - Partition origins, widths and channels are multiples of 19.68 um in x
+       and 3.78 um in y.
+     - floorplan check in CI
+
+Second review
+-------------
+
+The second review took the plan after the first round of fixes and looked at
+resets, mode changes and command sequences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A register access cut off by ``rst_n`` alone was never acknowledged,
+       and the host kept ``cfg_req`` high and waited forever.
+     - high
+     - A ``cfg_req`` that is high when the port leaves reset is a new
+       transfer, performed and acknowledged once.
+     - bench run test=regs
+   * - 13
+     - Enabling memory test during readout stopped the stream in the middle
+       of a packet, so the sink saw a packet without ``tlast`` or a beat
+       withdrawn before it was taken.
+     - high
+     - A beat on offer is held until taken, and a closing beat with
+       ``tlast`` ends the packet. STATUS reports the abort.
+     - bench run test=mbist (memory test enabled during readout)
+   * - 14
+     - WS had no upper limit. With WS = 300 and triggers 515 cycles apart,
+       the second trigger was accepted at T + 515, before the first
+       repetition's profile started at T + 553. Two repetitions then waited
+       on one schedule, and the second overtook the first.
+     - medium
+     - WS is 8 bits. The latest profile start is then T + 508, before any
+       later trigger can be accepted.
+     - bench run test=triggers (WS up to 255)
+   * - 15
+     - A run could be armed while a template capture was still waiting for
+       its trigger, so the same trigger started a repetition and loaded a new
+       template into the correlators mid-run.
+     - medium
+     - Capture has its own busy state, and ARM is ignored outside IDLE.
+     - bench run test=triggers (arm during capture)
+   * - 16
+     - A write cut by ``reg_rst_n`` may already have taken effect on the clock
+       side. A host that repeated an ARM whose acknowledge was lost could
+       restart a run that had just begun.
+     - medium
+     - A write whose acknowledge is lost may have taken effect, and ARM and
+       CAPTURE are ignored outside IDLE. The host reads STATUS and REP_COUNT
+       before repeating a command.
+     - bench run test=regs
+   * - 17
+     - A log entry read as two 32-bit words during a run could hold the
+       estimates of two repetitions, because the entry was overwritten
+       between the two reads.
+     - low
+     - A read of LOG_LO captures the whole entry, and LOG_HI returns the
+       captured upper half.
+     - bench run test=log (log reads during a run)
