@@ -1,0 +1,547 @@
+Callirrhoe-PRD specification
+============================
+
+Callirrhoe-PRD is a four-receiver pulsed-RF profile detector. Each receiver
+takes one complex sample per cycle, finds the rising edge of a pulse, measures
+its delay against receiver 0 (the reference), resamples its own record by that
+delay and adds the resampled profile of 512 complex bins into an average over
+many repetitions. The top level ``prd_top`` holds the timer, the template
+capture, the delay correction, the delay log, the registers and the AXI4-Stream
+readout. The receiver partition ``prd_rx`` is hardened once and placed four
+times (``u_rx0`` to ``u_rx3``). The block runs at 117.5 MHz on IHP SG13G2 and
+is synthesized at 90 MHz for sky130 as the reference, and both kits give
+bit-identical profiles with identical cycle counts.
+
+You find the ports, registers and their protocols in the Callirrhoe-PRD
+interface document.
+
+Receiver pipeline
+-----------------
+
+Every unit runs at one sample per cycle on ``clk`` with no stall, so every
+latency in the receiver is fixed. Arithmetic is two's complement. The
+operator ``>>>`` is an arithmetic shift right, which rounds toward minus
+infinity.
+
+Cycle numbering
+~~~~~~~~~~~~~~~
+
+Cycle *n* is the ``clk`` cycle in which a value is present at the top's pins,
+and the value is sampled at the rising edge that ends that cycle. Sample *s* is
+the sample at the ``rxN_*`` pins in cycle *s*. The top passes ``rxN_*`` to the
+partition through buffers only, so the partition sees sample *s* at its own
+pins in cycle *s* too.
+
+Input stage
+~~~~~~~~~~~
+
+The sample is ``x(s) = {rx_q, rx_i}`` when ``rx_valid`` is high and zero when
+it is low. A sample with ``rx_valid`` low also sets the receiver's sticky gap
+flag, which is cleared when a run is armed.
+
+Envelope
+~~~~~~~~
+
+The envelope is a 17-bit unsigned magnitude estimate::
+
+   e(s) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
+
+where ``|-32768|`` is 32768.
+
+Edge correlator
+~~~~~~~~~~~~~~~
+
+The correlator has ``TAPS`` taps (default 16, allowed 12 to 24). Each tap holds
+a 5-bit code that selects a coefficient of zero or a signed power of two, so
+every tap is a shift and an add.
+
+.. list-table:: Tap code
+   :header-rows: 1
+
+   * - Bits [4:3]
+     - Coefficient
+   * - 00 or 10
+     - 0
+   * - 01
+     - +2\ :sup:`e`, with e = bits [2:0]
+   * - 11
+     - -2\ :sup:`e`, with e = bits [2:0]
+
+The output is exact, 30 bits signed, with no rounding. Tap 0 multiplies the
+oldest sample::
+
+   y(n) = sum over k = 0 .. TAPS-1 of c(k) * e(n - TAPS + 1 + k)
+
+Template capture and quantization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A capture command is accepted only in IDLE. The top then takes the next
+accepted trigger T (see Trigger rules) and captures the envelope of receiver 0::
+
+   t(k) = e(T + CAP_OFF + k),  k = 0 .. TAPS-1
+
+The template is made zero-mean without a division, and then quantized so that
+its largest tap has exponent 7:
+
+#. Form ``S = sum of t(k)`` and ``d(k) = TAPS * t(k) - S`` (signed).
+#. Find ``m = max over k of |d(k)|``. If m = 0, every tap is zero.
+#. Otherwise let ``L = floor(log2(m))``. A tap with ``d(k) = 0`` is zero.
+   Every other tap gets ``ex = floor(log2(|d(k)|)) - (L - 7)``. If ex is
+   negative the tap is zero, else its code is the sign of ``d(k)`` with
+   exponent ex (0 to 7).
+
+The taps are loaded into all four partitions, one tap per cycle, and the run
+state returns to IDLE. A gap sample (``env_valid`` low) inside the capture
+window sets a status bit but does not stop the capture. You can also load taps
+one at a time through the TMPL_WR register while the block is idle.
+
+Peak and fraction
+~~~~~~~~~~~~~~~~~
+
+The edge window holds the correlator outputs ``y(T + WS + p)`` for window
+positions p = 0 to WL - 1. The peak is the first strict maximum, so a later
+equal value does not replace it. Three values are kept:
+``y_m`` at p - 1 (which lies before the window when p = 0), ``y_0`` at p and
+``y_p`` at p + 1.
+
+The estimate is flagged, with fraction ``q = 0``, when any of these holds:
+
+* p = 0 or p = WL - 1, so the peak lies at the edge of the window
+* ``y_0 < THRESH``, as a signed 32-bit compare with y sign-extended
+
+Otherwise, with ``a = y_0 - y_m`` (always positive) and ``b = y_0 - y_p``
+(never negative), the parabolic fraction is::
+
+   q = trunc(256 * (a - b) / (2 * (a + b)))
+
+where trunc rounds toward zero, so q lies in -127 to 128. The estimate is
+``256 * p + q``, unsigned Q8.8 in 16 bits. A flagged estimate is ``256 * p``
+and is used like any other.
+
+The divider delivers at least two quotient bits per cycle, so the estimate's
+latency does not depend on the data.
+
+Corrected delay
+~~~~~~~~~~~~~~~
+
+The top subtracts the reference estimate from each receiver's::
+
+   d(n) = est(n) - est(0)
+
+as signed Q9.8 in 17 bits, so ``d(0)`` is always zero. The resampler splits it
+into an integer part ``D = d >>> 8`` and a fraction ``mu = d & 255``. With
+estimates between 0 and 56,960 (p at most 222), D lies in -223 to 222.
+
+Farrow resampler
+~~~~~~~~~~~~~~~~
+
+Bin k (0 to 511) of receiver n is a cubic Lagrange interpolation at
+``m + mu/256``, with ``m = T + WS + k + D``, over the samples ``x(m-1)`` to
+``x(m+2)``. I and Q are resampled separately as signed 16-bit values. The
+coefficients are six times those of the polynomial, so they are integers::
+
+   C3 = -x(m-1) + 3*x(m) - 3*x(m+1) + x(m+2)
+   C2 = 3*x(m-1) - 6*x(m) + 3*x(m+1)
+   C1 = -2*x(m-1) - 3*x(m) + 6*x(m+1) - x(m+2)
+   C0 = 6*x(m)
+
+The polynomial is evaluated in Horner form, with each product truncated by an
+arithmetic shift::
+
+   v2 = C2 + ((C3 * mu) >>> 8)
+   v1 = C1 + ((v2 * mu) >>> 8)
+   v0 = C0 + ((v1 * mu) >>> 8)
+   r  = (v0 * 43691 + 2**17) >>> 18
+
+The constant 43691 / 2\ :sup:`18` is 1/6 rounded, and the result r is 18 bits
+signed. Every intermediate fits 22 bits signed. With ``mu = 0`` the result is
+exactly ``x(m)``. Each multiply-add is its own pipeline stage, because the
+multipliers must take one complex sample per cycle.
+
+Coherent averager
+~~~~~~~~~~~~~~~~~
+
+The averager keeps 512 bins of 32-bit I and 32-bit Q in two separate
+memories. The first repetition of a run writes ``acc(k) = r(k)``,
+sign-extended to 32 bits, and every later repetition adds
+``acc(k) = acc(k) + r(k)`` in 32-bit two's complement. A run holds 1 to 16,384
+repetitions, so an 18-bit result summed 2\ :sup:`14` times fits 32 bits.
+
+Repetition schedule
+-------------------
+
+A repetition starts with an accepted trigger at cycle T. The top's timer drives
+the same schedule to all four partitions over pipelines of equal depth, so the
+windows of all receivers end in the same cycle.
+
+.. list-table:: Repetition schedule for trigger T
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - Edge window, samples
+     - T + WS to T + WS + WL - 1
+   * - Estimate registered at the partition's output
+     - at most T + WS + WL - 1 + 16
+   * - Corrected delay held in every resampler's pending register
+     - at most T + WS + WL - 1 + 24
+   * - Profile reads of the record buffer (515 reads)
+     - T + WS + 253 to T + WS + 767
+   * - Earliest next accepted trigger
+     - T + 515
+
+Reading starts three cycles before bin 0's last sample is due, because the
+cubic window needs 515 samples for 512 bins. Bin k therefore reads its newest
+sample ``x(m+2)`` at cycle ``T + WS + 256 + k``, which is the fixed offset of
+256 samples between the write pointer and the profile. The instrument's
+profile calibration assumes this offset.
+
+Read offset
+~~~~~~~~~~~
+
+The offset of 256 samples is the sum of three parts:
+
+* 224 samples for the longest window, because the delay is known only after
+  the window's last sample
+* 24 cycles for the delay loop, from the window's last sample to the delay in
+  every resampler
+* 8 cycles for the record buffer's read and the resampler's look-ahead
+
+The delay range of about 224 samples either way fits the 512-word record
+buffer.
+
+Delay loop
+~~~~~~~~~~
+
+The delay loop runs from the sample that ends the edge window at the receiver
+pins, through the top, to the pending-delay register in all four resamplers.
+It must not exceed 24 register stages. The loop crosses the block's width
+twice at ``clk``, so the top may not add repeater stages beyond those listed.
+
+.. list-table:: Delay loop
+   :header-rows: 1
+
+   * - Stage
+     - Register stages
+   * - Receiver input register
+     - 1
+   * - Envelope
+     - 2
+   * - Correlator
+     - 3
+   * - Peak and fraction
+     - 9
+   * - Estimate output register (``est_*``)
+     - 1
+   * - Top: capture beside each partition, subtract, drive beside each
+       partition
+     - 3
+   * - Delay capture at the partition's ``dly_*`` input
+     - 1
+   * - Margin
+     - 4
+   * - Bound
+     - 24
+
+Trigger rules
+~~~~~~~~~~~~~
+
+A trigger event is a cycle T with ``trig`` high after a cycle with ``trig``
+low. In the first cycle after reset, ``trig`` counts as having been high, so a
+level held through reset makes no event. An event is accepted only when all of
+these hold:
+
+* the run is ARMED, or in CAPTURE and still waiting for its capture trigger
+* at least 515 cycles have passed since the previous accepted trigger
+* at least 512 samples have been written since reset, or since ``mbist_en``
+  last fell, so no profile reads a word from before
+* ``mbist_en`` is low
+
+Every other event outside reset is ignored and counted in TRIG_IGN. That
+includes events in IDLE, during readout, too early, and while memory test is
+enabled. An event during reset is neither taken nor counted.
+
+WS is limited to 255, so the latest profile start is T + 508. Each
+repetition's profile has therefore started before another trigger can be
+accepted, and the resampler needs only one pending and one active delay.
+
+Throughput
+~~~~~~~~~~
+
+Inside a profile, every cycle updates one bin in every receiver, which is
+4 x 117.5 = 470 Msample/s. Back-to-back repetitions sustain 512/515 of that,
+467.3 Msample/s. No design with one read port on the record buffer can do
+better once the integer delay grows between repetitions, because the new
+window then needs 515 samples that no earlier read has fetched.
+
+Runs
+----
+
+A run of N repetitions is armed by a register write. The run state is one of
+four:
+
+.. list-table:: Run states
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Meaning
+   * - IDLE
+     - 0
+     - No run. Registers, template writes and commands are accepted.
+   * - CAPTURE
+     - 1
+     - A template capture waits for its trigger, captures, quantizes and
+       loads the taps. It returns to IDLE when the last tap is loaded.
+   * - ARMED
+     - 2
+     - Accepted triggers start repetitions. After the N-th repetition's last
+       bin update the state moves to READOUT.
+   * - READOUT
+     - 3
+     - The 2,048 bins stream out. The state returns to IDLE when the last
+       beat is taken.
+
+Arming copies WS, WL (clamped to 32 to 224) and THRESH into working registers,
+so a write during a run takes effect at the next run. ARM and CAPTURE are
+ignored outside IDLE. Raising ``mbist_en`` stops any run, returns the state to
+IDLE and loses the averages.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` resets the register
+port's ``reg_clk`` side. Each asserts asynchronously and is released through
+a two-flop synchronizer in the top, which ``test_mode`` bypasses. The
+partitions receive a synchronous active-low reset from a register pipeline in
+the top of equal depth to all four, so all four leave reset in the same cycle
+and their sample counters agree.
+
+Each reset is also synchronized into the other domain, so either one aborts a
+register transfer on both sides of the handshake. What each reset does alone is
+given in the interface document.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+
+A reset shorter than its minimum length may leave a register, a pipeline or a
+handshake in an unknown state.
+
+Clocks, modes and test
+----------------------
+
+.. list-table:: Clocks and modes
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - ``scan_en``
+   * - ``func``
+     - 8.51 ns (117.5 MHz)
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - 0
+   * - ``shift``
+     - 50 ns
+     - 50 ns
+     - 1
+
+``clk`` is the only clock inside the partitions, and ``reg_clk`` clocks only
+the register port's own side in the top. Setup is checked at the slow corner
+(1.08 V, 125 C) with OCV and hold at the slow and fast corners. The clock
+uncertainty is 0.26 ns for setup and 50 ps for hold.
+
+The design is full scan with mux-D flops. Every chain stays within one clock
+domain, and chains are stitched by location after the first placement. Clock
+gates take ``scan_en`` on their test enable. In ``test_mode`` every
+synchronizer and reset pipeline is bypassed, so the scan ports control every
+reset directly.
+
+Memories and wrappers
+---------------------
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - IHP SG13G2
+     - sky130 reference
+   * - Record buffer (port A writes, port B reads)
+     - 1 per receiver
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+   * - Averager I and averager Q
+     - 2 per receiver
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+   * - Delay log
+     - 1 in the top
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - two sky130_sram_1kbyte_1rw1r_32x256_8
+
+Memories, clock gates and synchronizers sit behind the wrappers
+``prd_ram_2p``, ``prd_ram_1p``, ``prd_icg`` and ``prd_sync``, which are selected
+at build from ``rtl/ihp/`` or ``rtl/sky130/``. The RTL above them is the same
+for both kits. It writes whole words and uses read data only in the cycle after
+the read, and every macro output is registered once beside the macro. The
+sky130 wrappers absorb their macros' half-cycle read and reach the memory test
+port through the functional ports. On IHP the ``*_DLY`` pins are tied high and
+the bit masks to all ones.
+
+Macro clocks are not gated. The memory enables save their power instead. The
+IHP macros allow no access in the cycle before and the cycle after their BIST
+enable changes, so every functional memory enable is held low for one cycle on
+each side of a change of ``mbist_en``.
+
+Floorplan
+---------
+
+Utilization is standard-cell area plus macro area over the placeable area. In
+a partition the placeable area is its core. In the top it is the core less the
+partitions' outlines, the channels, the margins around the partitions and the
+keep-out, none of which hold top cells. The outline is sized from a starting
+utilization of 52% in the partitions and 54% in the top. It is fixed at RTL
+freeze from the placed cell counts, and RTL freeze has not happened yet, so the
+figures below are the first estimate.
+
+Placement grid
+~~~~~~~~~~~~~~
+
+Partition origins, widths and channels are multiples of 19.68 um in x and
+3.78 um in y. 19.68 um is the least common multiple of the 0.48 um vertical
+track pitch and the 3.28 um TopMetal1 pitch, and 3.78 um is the row height.
+Every copy of the partition then sees the same tracks, rows and power stripes.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+#. Cells: 18,000 at about 20 um\ :sup:`2` give 360,000 um\ :sup:`2`.
+#. Macros: three 2P macros of 685.49 x 219.77 um give 451,950 um\ :sup:`2`.
+#. At 52%, the 811,950 um\ :sup:`2` need 1,561,440 um\ :sup:`2`.
+#. The width holds a macro of 685.49 um and a logic column of about 330 um,
+   which rounds up to 52 grid steps, 1,023.36 um. The logic column is then
+   337.87 um wide.
+#. The height is 1,561,440 / 1,023.36 = 1,525.8 um, which rounds up to 404
+   rows, 1,527.12 um.
+
+The partition is 1,023.36 x 1,527.12 um, at 52.0% utilization.
+
+Inside the partition the bands run from south to north:
+
+.. list-table:: Partition bands
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - Input
+     - input stage, envelope, correlator, peak and fraction (about 355 um)
+   * - Record buffer
+     - mirrored, pins facing north
+   * - Resampler
+     - record buffer read, Farrow resampler (about 325 um)
+   * - Averager Q
+     - mirrored, pins facing north
+   * - Averager
+     - averager read-modify-write (about 70 um)
+   * - Averager I
+     - unmirrored, pins facing south
+   * - Control and ports
+     - template registers, schedule decode, readout and memory test
+       pipelines, port registers (about 105 um)
+
+The band heights follow the units' cell counts. The macros stand against the
+east edge. The logic column runs the full height on the west, because Metal1 to
+Metal4 are blocked over the macros and every north-south signal takes that
+column. Both averager macros face the averager band, so its read-modify-write
+stays short. The south pins lie under the input band. The north pins lie
+within the west 300 um of the edge, above the logic column, at 59.04 um to
+295.20 um from the partition's west edge.
+
+Die and top strip
+~~~~~~~~~~~~~~~~~
+
+#. The partitions stand in a row along the south edge, 11.34 um (3 rows) from
+   it, with a margin of 19.68 um at the west and east ends.
+#. Channels are 39.36 um (2 grid steps), within the 40 um limit. The
+   partition pitch is 1,062.72 um, and the partitions start at x = 19.68,
+   1,082.40, 2,145.12 and 3,207.84 um.
+#. The die width is 4 x 1,023.36 + 3 x 39.36 + 2 x 19.68 = 4,250.88 um.
+#. The top's cells, 11,000 at about 22 um\ :sup:`2`, and the log macro of
+   784.48 x 118.78 um need 335,180 um\ :sup:`2`, which at 54% is
+   620,700 um\ :sup:`2` of placeable area.
+#. A strip along the whole north edge, less the 100 x 100 um keep-out, needs
+   (620,700 + 10,000) / 4,250.88 = 148.4 um. This rounds up to 40 rows,
+   151.20 um, at 53.0% utilization.
+#. The die height is 11.34 + 1,527.12 + 151.20 = 1,689.66 um.
+
+The die is 4,250.88 x 1,689.66 um, 2.52:1.
+
+The strip holds, from west to east: the register port and timer, the template
+capture above receiver 0, the delay correction in the middle, the AXI4-Stream,
+memory test and clock pins at the middle of the north edge (x = 2,125.44 um),
+and the log macro. The 100 um square keep-out at the northeast corner
+(x = 4,150.88 um, y = 1,589.66 um and above) is reserved for the chip's
+process monitor. It holds no cells and no routing below TopMetal1, and no top
+net passes it.
+
+The north pin groups of receivers 2 and 3 leave a gap of
+1,062.72 - 295.20 + 59.04 = 826.56 um. The log macro stands in that gap at
+x = 2,460.00 um, 19.68 um clear of receiver 2's pins and 22.40 um clear of
+receiver 3's, above receiver 2's macros and the channel. Its bottom edge is
+8 rows (30.24 um) above the partitions, with its pins facing south into that
+band. Only receiver 3's nets pass it, in the band and on Metal5 over the
+macro. If the strip comes out below 150 um at RTL freeze, the log moves,
+rotated, into a widened gap between receivers 2 and 3.
+
+Long buses run east and west on Metal3 and Metal5. Readout and memory test
+share one 64-bit return bus in each half of the die, merged beside each
+partition, because only one macro or partition answers at a time.
+
+Layers
+~~~~~~
+
+The partitions route signals on Metal1 to Metal5, and their power grid uses
+Metal5 and TopMetal1. The top routes on Metal1 to TopMetal1. No level draws
+TopMetal2, which belongs to the chip.
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 rails follow every row.
+* Metal5 straps run east and west. Over the macros they cross the SRAMs'
+  Metal4 supply pins, which are the macros' only supply connection.
+* TopMetal1 stripes run north and south on one pitch across the whole die.
+  The partition's TopMetal1 stripes are its supply pins and line up with the
+  top's, because the pitch of 118.08 um (6 grid steps) divides the partition
+  pitch of 1,062.72 um.
+* The chip feeds the block from TopMetal2 straps. Sign-off takes its supply
+  sources at their crossings with the TopMetal1 stripes, at the strap pitch
+  stated in the integration notes.
+
+Static IR drop may not exceed 3% of the supply on each rail. Because the drops
+of the two levels add, the limit is shared as 1.5% in the partition and 1.5%
+in the top.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge and runs as a balanced trunk
+along the strip to the four partition clock pins and to the strip's own sinks.
+Measured flat, from the ``clk`` port to any register or macro clock pin, the
+insertion delay is at most 5.1 ns and the skew at most 0.6 ns.
+
+The SRAMs' clock to output is 6.56 ns at the slow corner, which leaves about
+1.2 ns of the cycle, and their data inputs need up to 1.03 ns of hold at the
+slow corner. Macro clock pins are therefore clocked up to 0.3 ns ahead of the
+flops, which helps both, and delay cells on the macro inputs cover the rest of
+the hold. A later macro clock would make hold worse. The skew budget is then
+split as follows: every flop clock pin at both levels lies in a window of
+0.3 ns, and macro clock pins arrive up to 0.3 ns before that window opens.
