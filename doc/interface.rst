@@ -1,0 +1,549 @@
+Callirrhoe-PRD interface
+========================
+
+``prd_top`` takes four streams of complex samples on its south edge and a
+trigger and a register port on its west edge. It returns averaged profiles on
+an AXI4-Stream and offers its 13 memories to the chip's memory test controller
+on its north edge. This document gives every port, register and protocol as
+seen from outside the block, and the ports of the receiver partition
+``prd_rx``. The arithmetic, the repetition schedule and the cycle numbering are
+given in the Callirrhoe-PRD specification.
+
+Top ports
+---------
+
+Every budget is counted from the mean arrival of the port's clock at the
+block's registers, with a minimum delay of 0. In timing, every input is driven
+by ``sg13g2_buf_4`` and every port is loaded with 20 fF.
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Budget
+     - Function
+   * - ``rxN_i[15:0]``, ``rxN_q[15:0]``, N = 0 to 3
+     - in
+     - ``clk``
+     - input 3.0 ns
+     - sample of receiver N, I and Q, two's complement
+   * - ``rxN_valid``
+     - in
+     - ``clk``
+     - input 3.0 ns
+     - the sample is valid
+
+Each receiver's group lies under its own partition.
+
+.. list-table:: West edge
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Budget
+     - Function
+   * - ``trig``
+     - in
+     - ``clk``
+     - input 3.4 ns
+     - repetition trigger, rising edge
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
+     - in
+     - ``reg_clk``
+     - input 18 ns
+     - register request, write enable, word address, write data
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - ``reg_clk``
+     - output 18 ns
+     - acknowledge and read data
+   * - ``reg_clk``
+     - in
+     -
+     -
+     - register port clock, 25 MHz, asynchronous to ``clk``
+   * - ``rst_n``, ``reg_rst_n``
+     - in
+     -
+     - asynchronous
+     - active-low resets of the ``clk`` and ``reg_clk`` domains
+   * - ``test_mode``
+     - in
+     -
+     - static
+     - bypasses synchronizers and reset pipelines for test
+   * - ``scan_en``, ``scan_in[5:0]``
+     - in
+     -
+     - shift mode
+     - scan enable and chain inputs
+   * - ``scan_out[5:0]``
+     - out
+     -
+     - shift mode
+     - chain outputs
+
+.. list-table:: North edge
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Budget
+     - Function
+   * - ``clk``
+     - in
+     -
+     -
+     - 117.5 MHz, at the middle of the edge
+   * - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser[1:0]``
+     - out
+     - ``clk``
+     - output 4.2 ns
+     - profile stream
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - input 4.2 ns
+     - stream back-pressure
+   * - ``mbist_en``, ``mbist_sel[3:0]``, ``mbist_a_men``, ``mbist_a_wen``,
+       ``mbist_a_ren``, ``mbist_a_addr[8:0]``, ``mbist_b_men``,
+       ``mbist_b_ren``, ``mbist_b_addr[8:0]``, ``mbist_din[31:0]``
+     - in
+     - ``clk``
+     - input 4.2 ns
+     - memory test port
+   * - ``mbist_dout[63:0]``
+     - out
+     - ``clk``
+     - output 4.2 ns
+     - memory test read data
+
+No port accepts a transfer while the logic behind it is in reset. Triggers,
+samples, stream beats and memory test accesses belong to the ``clk`` domain,
+and register transfers need both domains out of reset.
+
+Samples and trigger
+-------------------
+
+A sample is taken from ``rxN_*`` in every ``clk`` cycle, and a sample with
+``rxN_valid`` low counts as zero. ``trig`` is sampled in every cycle, and a
+trigger event is its rising edge. The trigger rules, the schedule that follows
+an accepted trigger and the cycle of every bin are given in the specification.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk``. Every transfer is one 32-bit word at a word address.
+
+#. You drive ``cfg_we``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and
+   raise ``cfg_req`` in the same cycle or later.
+#. The block performs the access in the ``clk`` domain and raises
+   ``cfg_ack``. For a read, ``cfg_rdata`` is valid for as long as
+   ``cfg_ack`` is high.
+#. You lower ``cfg_req`` after you see ``cfg_ack`` high, and may then change
+   the address and data.
+#. The block lowers ``cfg_ack``. You may raise ``cfg_req`` for the next
+   transfer once you see ``cfg_ack`` low.
+
+Hold ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable while ``cfg_req`` is
+high. The block performs one transfer at a time, so two register accesses
+never meet in one cycle. A write has taken effect before its ``cfg_ack``
+rises.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses on ``cfg_addr[7:0]``. A read of an unlisted
+address, or of a write-only register, returns 0. A write to an unlisted
+address or to a read-only register is acknowledged and ignored. Bits outside
+the listed fields read 0. Every register is on the ``clk`` side and takes its
+reset value under ``rst_n``.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 8 14 6 14 58
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x5052_4401
+     - [31:0] block identifier
+   * - 0x01
+     - CTRL
+     - WO
+     - 0
+     - [0] ARM, [1] CAPTURE. Writing a 1 issues the command, which is
+       ignored outside IDLE. ARM wins when both are set.
+   * - 0x02
+     - STATUS
+     - RO
+     - 0
+     - [1:0] run state (0 IDLE, 1 CAPTURE, 2 ARMED, 3 READOUT),
+       [2] RO_ABORT, [3] a gap sample fell inside the last capture window,
+       [7:4] sticky gap flags of receivers 0 to 3,
+       [11:8] estimate flags of receivers 0 to 3 in the last repetition,
+       [12] ``mbist_en``
+   * - 0x03
+     - REPS
+     - RW
+     - 0
+     - [13:0] number of repetitions in a run, less one (N = 1 to 16,384)
+   * - 0x04
+     - WIN_START
+     - RW
+     - 0
+     - [7:0] window start WS, in samples after the trigger
+   * - 0x05
+     - WIN_LEN
+     - RW
+     - 224
+     - [7:0] window length WL. A run uses it clamped to 32 to 224.
+   * - 0x06
+     - THRESH
+     - RW
+     - 0
+     - [31:0] peak threshold, signed
+   * - 0x07
+     - CAP_OFF
+     - RW
+     - 0
+     - [7:0] capture offset, in samples after the capture trigger
+   * - 0x08
+     - REP_COUNT
+     - RO
+     - 0
+     - [14:0] repetitions completed in the current or the last run
+   * - 0x09
+     - TRIG_IGN
+     - RO
+     - 0
+     - [15:0] trigger events ignored since the last ARM, saturating at
+       65,535
+   * - 0x0A
+     - TMPL_WR
+     - WO
+     - 0
+     - [12:8] tap index, [4:0] tap code. Loads the tap into all four
+       partitions. Ignored outside IDLE or for an index of TAPS or above.
+   * - 0x0B
+     - LOG_PTR
+     - RO
+     - 0
+     - [7:0] index of the next log entry, [16] the log has wrapped
+   * - 0x0C
+     - LOG_ADDR
+     - RW
+     - 0
+     - [7:0] log entry to read
+   * - 0x0D
+     - LOG_LO
+     - RO
+     - 0
+     - [31:0] lower half {est1, est0} of entry LOG_ADDR, which the read
+       captures whole
+   * - 0x0E
+     - LOG_HI
+     - RO
+     - 0
+     - [31:0] upper half {est3, est2} of the captured entry
+   * - 0x10 to 0x13
+     - EST0 to EST3
+     - RO
+     - 0
+     - [15:0] last estimate of receiver n (Q8.8), [16] its flag,
+       [17] an estimate has arrived since the last ARM
+   * - 0x14 to 0x17
+     - DLY0 to DLY3
+     - RO
+     - 0
+     - [31:0] last corrected delay of receiver n (Q9.8), sign-extended
+   * - 0x20 to 0x37
+     - TMPL_RD
+     - RO
+     - 0
+     - [4:0] tap code of tap k = address - 0x20, or 0 for k of TAPS and above
+
+An ARM copies WS, WL and THRESH into the run's working registers and clears
+TRIG_IGN, REP_COUNT, RO_ABORT, the gap flags, the estimates' valid bits and
+the log's write pointer and wrapped bit. The averages of the previous run are
+lost. A CAPTURE clears STATUS bit 3.
+
+Each accepted repetition writes one log entry
+``{est3, est2, est1, est0}`` of raw 16-bit estimates at LOG_PTR, which then
+advances modulo 256.
+
+Profile stream
+--------------
+
+When the run's last repetition has updated its last bin, the block streams
+2,048 beats on the AXI4-Stream and then returns to IDLE.
+
+.. list-table:: Stream beats
+   :header-rows: 1
+
+   * - Signal
+     - Value
+   * - Order
+     - receiver 0 to 3, and within each receiver bins 0 to 511
+   * - ``m_axis_tdata``
+     - {Q[31:0], I[31:0]} of the bin's averages
+   * - ``m_axis_tuser``
+     - receiver number
+   * - ``m_axis_tlast``
+     - high on bin 511 of each receiver
+
+The stream follows AXI4-Stream rules. Once ``m_axis_tvalid`` is high, the beat
+stays unchanged until ``m_axis_tready`` takes it, and you may hold
+``m_axis_tready`` low for any number of cycles without losing data. The
+stream has no ``tkeep`` or ``tstrb``.
+
+Abort on memory test
+~~~~~~~~~~~~~~~~~~~~
+
+If ``mbist_en`` rises during readout, the beat on offer stays on offer until it
+is taken. A closing beat with ``tdata`` 0, the same ``tuser`` and ``tlast``
+high follows, unless the beat taken last already had ``tlast``. No other beat
+follows. STATUS.RO_ABORT is set and stays set until the next ARM, and ARM is
+ignored until the closing beat is taken.
+
+Memory test port
+----------------
+
+The memory test port group gives the chip's memory test controller direct
+access to the block's 13 macros. While ``mbist_en`` is high, any run is
+stopped and the datapath leaves every memory idle.
+
+.. list-table:: Macro select
+   :header-rows: 1
+
+   * - ``mbist_sel``
+     - Macro
+     - ``mbist_dout``
+   * - 3n, n = 0 to 3
+     - record buffer of receiver n (2P 512x32)
+     - {port B data, port A data}
+   * - 3n + 1
+     - averager I of receiver n (2P 512x32)
+     - {port B data, port A data}
+   * - 3n + 2
+     - averager Q of receiver n (2P 512x32)
+     - {port B data, port A data}
+   * - 12
+     - delay log (1P 256x64)
+     - the 64-bit word
+   * - 13 to 15
+     - none
+     - 0
+
+Port A of a 2P macro takes ``mbist_a_men``, ``mbist_a_wen``, ``mbist_a_ren``,
+``mbist_a_addr`` and ``mbist_din``. Port B takes ``mbist_b_men``,
+``mbist_b_ren`` and ``mbist_b_addr`` and has no write, because the sky130
+reference's second port only reads. The log takes ``mbist_a_addr[7:0]`` and
+writes ``{mbist_din, mbist_din}``, and ignores the port B signals. Do not
+assert a port's write and read enables in the same cycle.
+
+A read presented at the pins in cycle c returns its data on ``mbist_dout`` in
+cycle c + 8, for every macro. Only the half of ``mbist_dout`` whose port was
+read in cycle c is defined.
+
+After every change of ``mbist_en``, wait 8 cycles before the first access.
+
+Scan
+----
+
+In the ``shift`` mode both clocks run at 50 ns, ``scan_en`` is 1 and
+``test_mode`` is 1. The chains stay within one clock domain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Path
+   * - 0 to 3
+     - ``scan_in[k]``, through ``u_rx0`` to ``u_rx3`` in series (each
+       partition's ``scan_in[k]`` to ``scan_out[k]``), to ``scan_out[k]``
+   * - 4
+     - the top's own ``clk`` registers
+   * - 5
+     - the top's own ``reg_clk`` registers
+
+The chains are stitched in the netlist after the first placement. In the RTL,
+``scan_out`` is tied to 0 at both levels.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a synchronizer, and
+each must be held low for at least its minimum length, which the
+specification gives.
+
+``rst_n`` alone clears everything on ``clk``: the register file, the run
+state, the counters, the template, the delay state and the memory test
+pipelines. The register port's ``reg_clk`` side stays out of reset, but sees
+the ``clk`` domain in reset through a synchronizer and aborts the transfer in
+flight. ``m_axis_tvalid`` falls at once, so a packet may end without
+``tlast``. The averages and the log contents are not cleared, and are not
+defined after reset. After release, no trigger is accepted until 512 samples
+have been written.
+
+``reg_rst_n`` alone clears the register port's ``reg_clk`` side and drops
+``cfg_ack``. The register file, the run and the datapath go on. The ``clk``
+side sees the ``reg_clk`` domain in reset through a synchronizer and aborts the
+transfer in flight.
+
+Register transfers under reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* While either domain is in reset, ``cfg_ack`` is low and no transfer is
+  performed.
+* A transfer in flight when either reset asserts is aborted on both sides and
+  never acknowledged.
+* A write aborted in flight may have taken effect, if the ``clk`` side
+  performed it before it saw the reset. It is performed at most once.
+* A ``cfg_req`` that is high when the port leaves reset, which is when both
+  domains are out of reset, is a new transfer. It is performed and
+  acknowledged once.
+
+Because ARM and CAPTURE are ignored outside IDLE, a lost acknowledge can never
+start a second run. Read STATUS and REP_COUNT before you repeat a command
+whose acknowledge was lost.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where it says the order is free, a bench must accept either outcome.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Log write and a LOG_LO read of the same entry in one cycle
+     - The write goes first, so the read returns the new entry.
+   * - Log write between a LOG_LO read and the LOG_HI read after it
+     - LOG_HI returns the upper half of the entry that LOG_LO captured, so
+       both halves come from one repetition.
+   * - Log write and a LOG_PTR read in one cycle
+     - The write goes first, so the read returns the advanced pointer.
+   * - Write of WS, WL or THRESH during a run
+     - The register reads back the new value at once, and the run keeps its
+       armed copy. The new value takes effect at the next ARM.
+   * - Register write and an ARM
+     - They are separate transfers. ARM uses every write acknowledged before
+       it.
+   * - ARM or CAPTURE outside IDLE
+     - Ignored, with no other effect.
+   * - TMPL_WR outside IDLE
+     - Ignored.
+   * - Trigger during readout, too early, while ``mbist_en`` is high, before
+       512 samples, in IDLE, or after the run's last repetition was accepted
+     - Ignored and counted in TRIG_IGN.
+   * - Trigger during ``rst_n``
+     - Neither taken nor counted.
+   * - ``mbist_en`` rises during a run or a capture
+     - The run or capture stops, the state returns to IDLE and the averages
+       are lost.
+   * - ``mbist_en`` rises during readout
+     - The stream closes as given under Abort on memory test.
+   * - ``mbist_en`` falls
+     - The rule of 512 written samples starts again.
+   * - Readout and memory test on the return bus
+     - They never run together, because memory test stops any readout.
+   * - Register read of a status, estimate, delay or counter register in the
+       cycle it changes
+     - The order is free. The read returns the old or the new value.
+   * - Register access and ``rst_n`` or ``reg_rst_n``
+     - As given under Register transfers under reset.
+
+Receiver partition ports
+------------------------
+
+Every input of ``prd_rx`` is registered at the partition's boundary, and every
+output comes from a register. The partition's ``rst_n`` is a synchronous
+active-low reset from the top. The samples enter on the south edge and every
+other port on the north edge, within the west 300 um.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Port
+     - Dir.
+     - Function
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - clock, synchronous reset, test controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - scan chains 0 to 3
+   * - ``rx_i[15:0]``, ``rx_q[15:0]``, ``rx_valid``
+     - in
+     - samples, south edge
+   * - ``sch_win``
+     - in
+     - high in cycle s + 4 for each window sample s
+   * - ``sch_prof``
+     - in
+     - one-cycle pulse in cycle T + WS + 4, which starts a repetition whose
+       window begins at sample T + WS
+   * - ``sch_first``
+     - in
+     - valid with ``sch_prof``, high for the first repetition of a run
+   * - ``sch_clr``
+     - in
+     - pulse when a run is armed, clears the gap flag and the delay state
+   * - ``tmpl_we``, ``tmpl_idx[4:0]``, ``tmpl_tap[4:0]``
+     - in
+     - template load, one tap per cycle
+   * - ``dly_delay[16:0]``, ``dly_valid``
+     - in
+     - corrected delay, held in the pending-delay register no later than
+       cycle T + WS + WL - 1 + 24
+   * - ``rd_en``, ``rd_addr[8:0]``
+     - in
+     - readout of one bin
+   * - ``mbist_en``, ``mbist_sel[1:0]``, ``mbist_a_men``, ``mbist_a_wen``,
+       ``mbist_a_ren``, ``mbist_a_addr[8:0]``, ``mbist_b_men``,
+       ``mbist_b_ren``, ``mbist_b_addr[8:0]``, ``mbist_din[31:0]``
+     - in
+     - memory test, with ``mbist_sel`` 0 for the record buffer, 1 for
+       averager I, 2 for averager Q and 3 for none
+   * - ``est_delay[15:0]``, ``est_valid``, ``est_flag``
+     - out
+     - one estimate per repetition, no later than cycle T + WS + WL - 1 + 16
+   * - ``env_data[16:0]``, ``env_valid``
+     - out
+     - envelope e(s) and the registered ``rx_valid`` of sample s, in cycle
+       s + 4
+   * - ``gap``
+     - out
+     - sticky gap flag
+   * - ``ret_data[63:0]``, ``ret_valid``
+     - out
+     - return bus, shared by readout ({Q, I} of the bin) and memory test
+       read-back
+
+.. list-table:: Partition budgets
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``rx_*``
+     - input 3.5 ns, the top's 3.0 ns plus its buffer and wire
+   * - every other input
+     - input 4.0 ns
+   * - every output
+     - output 4.0 ns
