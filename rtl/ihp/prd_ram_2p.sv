@@ -1,0 +1,79 @@
+// Two-port RAM, IHP
+
+module prd_ram_2p #(
+  parameter int WORDS = 512,
+  parameter int BITS = 32,
+  localparam int AW = $clog2(WORDS)
+) (
+  input  logic          clk,
+
+  input  logic          a_men,
+  input  logic          a_wen,
+  input  logic [AW-1:0] a_addr,
+  input  logic [BITS-1:0] a_din,
+  output logic [BITS-1:0] a_dout,
+
+  input  logic          b_men,
+  input  logic          b_ren,
+  input  logic [AW-1:0] b_addr,
+  output logic [BITS-1:0] b_dout,
+
+  input  logic          bist_en,
+  input  logic          bist_a_men,
+  input  logic          bist_a_wen,
+  input  logic          bist_a_ren,
+  input  logic [AW-1:0] bist_a_addr,
+  input  logic [BITS-1:0] bist_a_din,
+  input  logic          bist_b_men,
+  input  logic          bist_b_ren,
+  input  logic [AW-1:0] bist_b_addr
+);
+
+  // Port A writes and port B reads in function; masks are unused
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (a_men),
+    .A_WEN       (a_wen),
+    .A_REN       (1'b0),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_dout),
+    .A_BM        ({BITS{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_a_men),
+    .A_BIST_WEN  (bist_a_wen),
+    .A_BIST_REN  (bist_a_ren),
+    .A_BIST_ADDR (bist_a_addr),
+    .A_BIST_DIN  (bist_a_din),
+    .A_BIST_BM   ({BITS{1'b1}}),
+    .B_CLK       (clk),
+    .B_MEN       (b_men),
+    .B_WEN       (1'b0),
+    .B_REN       (b_ren),
+    .B_ADDR      (b_addr),
+    .B_DIN       ({BITS{1'b0}}),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        ({BITS{1'b1}}),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (bist_b_men),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (bist_b_ren),
+    .B_BIST_ADDR (bist_b_addr),
+    .B_BIST_DIN  ({BITS{1'b0}}),
+    .B_BIST_BM   ({BITS{1'b1}})
+  );
+
+  // Check that no port is enabled in the cycle before or after BIST_EN
+  // changes, as the macro requires. Unknown values during reset pass.
+  logic any_men;
+  assign any_men = a_men | b_men | bist_a_men | bist_b_men;
+
+  assert property (@(posedge clk)
+    ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
+    else $error("memory access next to a BIST_EN change");
+
+endmodule
