@@ -1,0 +1,33 @@
+# Receiver partition, scan shift mode
+
+# Clock
+create_clock -name clk -period 50.0 [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Shift holds every scan flop on its scan input, the other modes leave scan_en free.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation on cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads at every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Budgets count from the mean clock arrival, as in the functional mode
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
+
+# Scan inputs and every other input
+set_input_delay {*}$outside -max 4.0 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+
+# Scan outputs and every other output
+set_output_delay {*}$outside -max 4.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
