@@ -1,0 +1,107 @@
+# Receiver partition floorplan
+
+source $::env(SETTINGS)
+
+# Read the kit and the netlist
+foreach lef $::env(KIT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(KIT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design prd_rx
+read_sdc $::env(SDC)
+source $::env(KIT_RC)
+
+# Sum the synthesized cells and macros
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# Size the outline on the partition grid
+set width [expr {$grid_x * $outline_steps_x}]
+set height [expr {$grid_y * ceil(($cell_area + $macro_area) / $utilization / $width / $grid_y)}]
+set width [format %.2f $width]
+set height [format %.2f $height]
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
+puts [format "floorplan: outline %s x %s um, utilization %.1f%%" $width $height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+# Make the tracks on the cells' grid
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Find the macros by master and instance path
+set found {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $ram_master} {
+    lappend found $inst
+  }
+}
+set placed {}
+foreach {role pattern orient} $macro_plan {
+  set matches {}
+  foreach inst $found {
+    if {[string match $pattern [$inst getName]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "floorplan: $role matches [llength $matches] instances of $ram_master by $pattern"
+  }
+  dict set placed $role [list [lindex $matches 0] $orient]
+}
+if {[dict size $placed] != [llength $found]} {
+  error "floorplan: [llength $found] instances of $ram_master, [dict size $placed] placed by the plan"
+}
+
+# Stack the macros against the east edge between the bands
+set ram [[lindex $found 0] getMaster]
+set ram_width [expr {double([$ram getWidth]) / $dbu}]
+set ram_height [expr {double([$ram getHeight]) / $dbu}]
+set free [expr {$height - 3 * $ram_height}]
+set x [expr {$width - $ram_width}]
+set y 0.0
+set index 0
+foreach {role entry} $placed {
+  set y [expr {$y + [lindex $band_shares $index] * $free}]
+  set y [expr {$grid_y * round($y / $grid_y)}]
+  lassign $entry inst orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus LOCKED
+  puts [format "floorplan: %s %s at %.2f %.2f %s" $role [$inst getName] $x $y $orient]
+
+  # Keep cells sparse in front of the pin edge
+  if {$orient eq "MX"} {
+    set edge [expr {$y + $ram_height + $macro_halo}]
+    create_blockage -region [list [expr {$x - $macro_halo}] $edge $width [expr {$edge + $pin_edge_depth}]] \
+      -max_density $pin_edge_density
+  } else {
+    set edge [expr {$y - $macro_halo}]
+    create_blockage -region [list [expr {$x - $macro_halo}] [expr {$edge - $pin_edge_depth}] $width $edge] \
+      -max_density $pin_edge_density
+  }
+  set y [expr {$y + $ram_height}]
+  incr index
+}
+
+# Cut the rows around the macros
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Save the stage
+source $::env(FLOW_DIR)/save_stage.tcl

@@ -1,0 +1,28 @@
+# Receiver partition pins
+
+source $::env(FLOW_DIR)/open_stage.tcl
+source $::env(SETTINGS)
+
+# Sort the ports by edge from their names
+set block [ord::get_db_block]
+set south {}
+set north {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set edge north
+  foreach pattern $south_ports {
+    if {[string match $pattern $name]} {
+      set edge south
+    }
+  }
+  lappend $edge $name
+}
+puts "pins: [llength $north] north, [llength $south] south"
+
+# Keep both groups over the logic column at the west end
+lassign $pin_span begin end
+set_io_pin_constraint -pin_names $north -region top:$begin-$end
+set_io_pin_constraint -pin_names $south -region bottom:$begin-$end
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+source $::env(FLOW_DIR)/save_stage.tcl

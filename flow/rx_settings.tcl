@@ -1,0 +1,74 @@
+# Receiver partition settings
+
+# Floorplan
+# Origin and size step on 19.68 um in x (41 vertical tracks, 6 TopMetal1 tracks) and 3.78 um in y (one row),
+# so all four copies see the same tracks and stripes at the top.
+set grid_x 19.68
+set grid_y 3.78
+set utilization 0.52
+# The 685.49 um SRAM strip against the east edge plus a logic column of about 338 um on the west
+set outline_steps_x 52
+set site CoreSite
+set ram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Bands from south to north, as shares of the height that the macros leave, from the units' cell counts:
+# input to peak (about 355 um), resampler (325 um), averager (70 um), control and ports (105 um)
+set band_shares {0.415 0.380 0.082 0.123}
+
+# Macros by instance path, with orientation; MX turns the pins north
+set macro_plan {
+  record_buffer *u_rbuf* MX
+  average_q     *u_avg*q* MX
+  average_i     *u_avg*i* R0
+}
+set macro_halo 10.0
+# Cells stay sparse in front of the pin edge so the macro pins keep their access
+set pin_edge_depth 15.0
+set pin_edge_density 50
+
+# Tracks
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Scan flop swap
+set scan_enable_port scan_en
+set scan_masters {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Pins
+# North pins over the west end of the edge, above the logic column; samples under the input stage
+set pin_span {59.04 295.20}
+set south_ports {rx_*}
+set pin_layers_vertical Metal4
+set pin_layers_horizontal Metal3
+
+# Routing layers
+set signal_layers Metal1-Metal5
+
+# Power grid
+set rail_width 0.44
+# TopMetal1 stripes are the partition's supply pins; VDD and VSS alternate every 59.04 um, on a
+# 118.08 um pitch that divides the partition pitch of 1062.72 um, so the top continues it across the die
+set stripe_width 3.28
+set stripe_pitch 118.08
+set stripe_offset 13.12
+# Metal5 straps over each SRAM cross its Metal4 pins: VDD! in the 47 um next to the pin edge,
+# VDDARRAY! beyond it, VSS! over the full height
+set ram_strap_width 3.0
+set ram_strap_pitch 20.0
+set ram_strap_offset 4.0
+
+# Global placement
+set place_density 0.62
+
+# Scan stitching
+# Four chains on clk, none ending on the first flop of a synchronizer
+set scan_chains {
+  clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
+}
+set scan_sync_first {*g_stage*0*.u_flop}
