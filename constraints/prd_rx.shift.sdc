@@ -7,6 +7,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Shift holds every scan flop on its scan input, the other modes leave scan_en free.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode is on for the whole of scan, as the interface specifies for shift.
+set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation on cells and nets
 set_timing_derate -early 0.95 -cell_delay
@@ -22,7 +24,7 @@ set_load 0.020 [all_outputs]
 # Budgets count from the mean clock arrival, as in the functional mode
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en test_mode}]]
 
 # Scan inputs and every other input
 set_input_delay {*}$outside -max 4.0 $inputs
