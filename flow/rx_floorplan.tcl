@@ -30,14 +30,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the outline on the partition grid
+# Size the core from the utilization and the outline on the partition grid
 set width [expr {$grid_x * $outline_steps_x}]
-set height [expr {$grid_y * ceil(($cell_area + $macro_area) / $utilization / $width / $grid_y)}]
-set width [format %.2f $width]
-set height [format %.2f $height]
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
-puts [format "floorplan: outline %s x %s um, utilization %.1f%%" $width $height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+set core_width [expr {$width - 2 * $core_margin_x}]
+set core_height [expr {$grid_y * ceil(($cell_area + $macro_area) / $utilization / $core_width / $grid_y)}]
+set height [expr {$core_height + 2 * $core_margin_y}]
+set core [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
+puts [format "floorplan: outline %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" $width $height \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the tracks on the cells' grid
 foreach layer $track_layers {
@@ -74,9 +75,9 @@ if {[dict size $placed] != [llength $found]} {
 set ram [[lindex $found 0] getMaster]
 set ram_width [expr {double([$ram getWidth]) / $dbu}]
 set ram_height [expr {double([$ram getHeight]) / $dbu}]
-set free [expr {$height - 3 * $ram_height}]
-set x [expr {$width - $ram_width}]
-set y 0.0
+set free [expr {$core_height - 3 * $ram_height}]
+set x [expr {$width - $core_margin_x - $ram_width}]
+set y $core_margin_y
 set index 0
 foreach {role entry} $placed {
   set y [expr {$y + [lindex $band_shares $index] * $free}]
@@ -89,11 +90,11 @@ foreach {role entry} $placed {
   # Keep cells sparse in front of the pin edge
   if {$orient eq "MX"} {
     set edge [expr {$y + $ram_height + $macro_halo}]
-    create_blockage -region [list [expr {$x - $macro_halo}] $edge $width [expr {$edge + $pin_edge_depth}]] \
+    create_blockage -region [list [expr {$x - $macro_halo}] $edge [lindex $core 2] [expr {$edge + $pin_edge_depth}]] \
       -max_density $pin_edge_density
   } else {
     set edge [expr {$y - $macro_halo}]
-    create_blockage -region [list [expr {$x - $macro_halo}] [expr {$edge - $pin_edge_depth}] $width $edge] \
+    create_blockage -region [list [expr {$x - $macro_halo}] [expr {$edge - $pin_edge_depth}] [lindex $core 2] $edge] \
       -max_density $pin_edge_density
   }
   set y [expr {$y + $ram_height}]

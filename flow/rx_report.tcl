@@ -22,11 +22,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "placed cells %d" $cells]
 puts [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
-puts [format "outline %.2f x %.2f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+puts [format "outline %.2f x %.2f um, core %.2f x %.2f um" [expr {double([$die dx]) / $dbu}] \
+  [expr {double([$die dy]) / $dbu}] [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 puts [format "utilization %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # Slack at the slow corner, ideal clock

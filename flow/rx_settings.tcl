@@ -6,6 +6,10 @@
 set grid_x 19.68
 set grid_y 3.78
 set utilization 0.52
+# The core sits four sites in from the west and east edges and one row in from the south and north edges,
+# so no rail reaches the outline and the top's rows never abut a partition rail
+set core_margin_x 1.92
+set core_margin_y 3.78
 # The 685.49 um SRAM strip against the east edge plus a logic column of about 338 um on the west
 set outline_steps_x 52
 set site CoreSite
@@ -53,10 +57,11 @@ set signal_layers Metal1-Metal5
 # Power grid
 set rail_width 0.44
 # TopMetal1 stripes are the partition's supply pins; VDD and VSS alternate every 59.04 um, on a
-# 118.08 um pitch that divides the partition pitch of 1062.72 um, so the top continues it across the die
+# 118.08 um pitch that divides the partition pitch of 1062.72 um, so the top continues it across the die.
+# The first VDD stripe is centred 13.12 um and the first VSS stripe 72.16 um from the west edge.
 set stripe_width 3.28
 set stripe_pitch 118.08
-set stripe_offset 13.12
+set stripe_offset 11.2
 # Metal5 straps over each SRAM cross its Metal4 pins: VDD! in the 47 um next to the pin edge,
 # VDDARRAY! beyond it, VSS! over the full height
 set ram_strap_width 3.0
