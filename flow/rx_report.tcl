@@ -37,6 +37,20 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Worst endpoints with the units that launch and capture them
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  if {[string first . $name] < 0} {
+    return "(port or partition level) $name"
+  }
+  return [lindex [split $name .] 0]
+}
+puts "slack      start unit -> end unit"
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  puts [format "%8.3f   %s -> %s" [get_property $path slack] \
+    [unit_of [get_property $path startpoint]] [unit_of [get_property $path endpoint]]]
+}
+
 # Worst paths
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3
 report_checks -path_delay max -group_path_count 40 -format end -digits 3
