@@ -6,8 +6,14 @@ source $::env(SETTINGS)
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# Put a buffer at every port but the clock, as sign-off asks of each port that switches
+buffer_ports
+
 # Buffer long and heavy nets, scan_en and the reset among them
 repair_design
+
+# Mend setup against the ideal clock, with the derates and uncertainty of the constraints
+repair_timing -setup
 
 # Legalize
 detailed_placement

@@ -15,20 +15,21 @@ set outline_steps_x 52
 set site CoreSite
 set ram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# Bands from south to north, as shares of the height that the macros leave, from the units' cell counts:
-# input to peak (about 355 um), resampler (325 um), averager (70 um), control and ports (105 um)
-set band_shares {0.415 0.380 0.082 0.123}
+# Bands from south to north, as shares of the height that the macros leave, from the units' cell area:
+# input to peak, resampler, averager, control and ports. The averager band also takes the pins of both
+# averager macros, so it gets room for two halos beside its cells.
+set band_shares {0.36 0.33 0.15 0.16}
 
 # Macros by instance path, with orientation; MX turns the pins north
 set macro_plan {
-  record_buffer *u_rbuf* MX
-  average_q     *u_avg*q* MX
-  average_i     *u_avg*i* R0
+  record_buffer u_rbuf.u_ram.* MX
+  average_q     u_avg.u_ram_q.* MX
+  average_i     u_avg.u_ram_i.* R0
 }
 set macro_halo 10.0
 # Cells stay sparse in front of the pin edge so the macro pins keep their access
-set pin_edge_depth 15.0
-set pin_edge_density 50
+set pin_edge_depth 10.0
+set pin_edge_density 60
 
 # Tracks
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

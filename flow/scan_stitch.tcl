@@ -70,6 +70,20 @@ foreach {clock ports} $scan_chains {
     set end [expr {($k + 1) * $total / $chain_count}]
     set chain [lrange $ordered $start [expr {$end - 1}]]
     set start $end
+    lassign [lindex $ports $k] scan_in scan_out
+
+    # Run the chain towards its scan output, so the flop that drives the port is the nearer end
+    set pin [lindex [[$block findBTerm $scan_out] getBPins] 0]
+    if {$pin ne "" && [$pin getPlacementStatus] ne "NONE"} {
+      set box [$pin getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [[lindex $chain 0] getLocation] head_x head_y
+      lassign [[lindex $chain end] getLocation] tail_x tail_y
+      if {abs($head_x - $pin_x) + abs($head_y - $pin_y) < abs($tail_x - $pin_x) + abs($tail_y - $pin_y)} {
+        set chain [lreverse $chain]
+      }
+    }
 
     # End no chain on a synchronizer's first stage, which would put the scan output on a crossing
     set last [expr {[llength $chain] - 1}]
@@ -88,7 +102,6 @@ foreach {clock ports} $scan_chains {
     }
 
     # Link scan input, flops and scan output
-    lassign [lindex $ports $k] scan_in scan_out
     set previous [port_net $block $scan_in]
     foreach inst $chain {
       [$inst findITerm SCD] connect $previous
