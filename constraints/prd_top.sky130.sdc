@@ -24,7 +24,7 @@ set_input_delay -clock reg_clk -max 18.0 [get_ports {cfg_req cfg_we cfg_addr[*] 
 set_output_delay -clock reg_clk -max 18.0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # Stream and memory test port
-set_input_delay -clock clk -max 4.2 [get_ports {m_axis_tready mbist_*}]
+set_input_delay -clock clk -max 4.2 [get_ports {m_axis_tready mbist_en mbist_sel[*] mbist_a_* mbist_b_* mbist_din[*]}]
 set_output_delay -clock clk -max 4.2 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*] mbist_dout[*]}]
 
 # Resets and scan
