@@ -20,12 +20,13 @@ MBIST_LATENCY = 8
 MBIST_IDLE = 8
 ID_VALUE = 0x50524401
 
-# Fixed latencies in clk cycles. They are counted as doc/plan.rst counts
-# them and must be kept equal to the numbers there.
+# Fixed latencies in clk cycles, counted from the trigger cycle at the pins.
+# Keep them equal to the repetition schedule of the specification.
 ESTIMATE_LATENCY = 16
 DELAY_LOOP_BOUND = 24
 BIN_LATENCY = READ_OFFSET + FILL + 12
 READOUT_LATENCY = 8
+CAPTURE_LATENCY = 2 * TAPS + 24
 
 # Cycles between an event at the pins and its effect on a sticky flag, at most
 FLAG_SETTLE = 40
@@ -289,13 +290,14 @@ class Detector:
         self.dly = [0] * RECEIVERS
         self.log_ptr = 0
         self.log_wrapped = 0
-        self.log_capture = None
+        self.log_capture = 0
         self.accumulators = None
         self.repetitions = []
         self.run_end = None
         self.readout_first = None
         self.working = None
         self.arm_window = (cycle, release)
+        self.capture_end = None
 
     # Register writes
     def write(self, address, data, cycle, earliest=None):
@@ -405,7 +407,7 @@ class Detector:
     # Trigger events
     def trigger(self, cycle):
         self.advance(cycle)
-        waiting = self.state == CAPTURE
+        waiting = self.state == CAPTURE and self.capture_end is None
         armed = self.state == ARMED and self.accepted < self.working[3]
         spaced = self.last_accepted is None or cycle - self.last_accepted >= MIN_SPACING
         filled = cycle - self.samples_from >= WARMUP_SAMPLES
@@ -426,7 +428,7 @@ class Detector:
         self.capture_gap = int((valid == 0).any())
         self.codes = quantize_template([int(e) for e in env])
         self.captured = [int(e) for e in env]
-        self.state = IDLE
+        self.capture_end = trigger + self.regs[REG_CAP_OFF] + CAPTURE_LATENCY
 
     def repetition(self, trigger):
         start, length, threshold, reps, codes = self.working
@@ -466,6 +468,9 @@ class Detector:
         self.arm_window = None
 
     def advance(self, cycle):
+        if self.state == CAPTURE and self.capture_end is not None and cycle > self.capture_end:
+            self.state = IDLE
+            self.capture_end = None
         if self.state == ARMED and self.run_end is not None and cycle > self.run_end:
             self.state = READOUT
 
