@@ -1,0 +1,1058 @@
+// Detector top-level testbench
+
+`timescale 1ns / 1ps
+
+module prd_tb;
+
+  // Script commands, as the case generator writes them
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_MASK = 8'h03;
+  localparam logic [7:0] OP_WAIT = 8'h04;
+  localparam logic [7:0] OP_BEFORE = 8'h05;
+  localparam logic [7:0] OP_TRIG = 8'h06;
+  localparam logic [7:0] OP_STATE = 8'h07;
+  localparam logic [7:0] OP_READOUT = 8'h08;
+  localparam logic [7:0] OP_RO_WAIT = 8'h09;
+  localparam logic [7:0] OP_RO_TIME = 8'h0A;
+  localparam logic [7:0] OP_FIGURE = 8'h0B;
+  localparam logic [7:0] OP_TREADY = 8'h0C;
+  localparam logic [7:0] OP_RESET = 8'h0D;
+  localparam logic [7:0] OP_MBIST = 8'h0E;
+  localparam logic [7:0] OP_SPECIAL = 8'h0F;
+  localparam logic [7:0] OP_NOTE = 8'h10;
+  localparam logic [7:0] OP_POLL = 8'h11;
+  localparam logic [7:0] OP_PERIOD = 8'h12;
+  localparam logic [7:0] OP_LOG_WATCH = 8'h13;
+  localparam logic [7:0] OP_REBASE = 8'h14;
+
+  localparam int SPECIAL_REG_SWEEP = 1;
+  localparam int SPECIAL_REQ_THROUGH_RESET = 2;
+  localparam int SPECIAL_MEMORY_TEST = 3;
+  localparam int SPECIAL_ABORT_READOUT = 4;
+  localparam int SPECIAL_FIRST_ACCESS = 5;
+  localparam int SPECIAL_TRIG_HELD = 6;
+
+  localparam int TREADY_HIGH = 0;
+  localparam int TREADY_RANDOM = 1;
+  localparam int TREADY_STALLS = 2;
+  localparam int TREADY_LOW = 3;
+
+  localparam int RESET_CLK = 1;
+  localparam int RESET_REG = 2;
+  localparam int RESET_BOTH = 3;
+  localparam int RESET_CLK_CYCLES = 16;
+  localparam int RESET_REG_CYCLES = 8;
+  localparam int START_RELEASE = 32;
+
+  // Register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_WIN_START = 8'h04;
+  localparam logic [7:0] REG_WIN_LEN = 8'h05;
+  localparam logic [7:0] REG_LOG_LO = 8'h0D;
+  localparam logic [7:0] REG_LOG_HI = 8'h0E;
+  localparam logic [31:0] ID_VALUE = 32'h5052_4401;
+
+  localparam int RECEIVERS = 4;
+  localparam int BINS = 512;
+  localparam int MBIST_LATENCY = 8;
+  localparam int MBIST_IDLE = 8;
+  localparam int SCRIPT_WORDS = 8192;
+  localparam int BEAT_WORDS = 16384;
+  localparam int STREAM_WORDS = 4096;
+  localparam int TRIGGER_SLOTS = 64;
+  localparam int MAX_ERRORS = 30;
+  localparam longint CYCLE_LIMIT = 2_000_000;
+  localparam longint STALL_LIMIT = 200_000;
+  localparam int REG_TIMEOUT = 400;
+  localparam int POLL_LIMIT = 400;
+
+  // Clocks and run settings
+  real clk_period = 8.51;
+  real reg_period = 40.0;
+  string test_name;
+  int seed = 1;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  int errors = 0;
+  bit finished = 1'b0;
+
+  // Design ports
+  logic [15:0] rx_i [RECEIVERS];
+  logic [15:0] rx_q [RECEIVERS];
+  logic rx_valid [RECEIVERS];
+  logic trig = 1'b0;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic m_axis_tlast;
+  logic [1:0] m_axis_tuser;
+  logic mbist_en = 1'b0;
+  logic [3:0] mbist_sel = '0;
+  logic mbist_a_men = 1'b0;
+  logic mbist_a_wen = 1'b0;
+  logic mbist_a_ren = 1'b0;
+  logic [8:0] mbist_a_addr = '0;
+  logic mbist_b_men = 1'b0;
+  logic mbist_b_ren = 1'b0;
+  logic [8:0] mbist_b_addr = '0;
+  logic [31:0] mbist_din = '0;
+  logic [63:0] mbist_dout;
+  logic [5:0] scan_out;
+
+  prd_top dut (
+    .clk           (clk),
+    .reg_clk       (reg_clk),
+    .rst_n         (rst_n),
+    .reg_rst_n     (reg_rst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (6'b0),
+    .scan_out      (scan_out),
+    .rx0_i         (rx_i[0]),
+    .rx0_q         (rx_q[0]),
+    .rx0_valid     (rx_valid[0]),
+    .rx1_i         (rx_i[1]),
+    .rx1_q         (rx_q[1]),
+    .rx1_valid     (rx_valid[1]),
+    .rx2_i         (rx_i[2]),
+    .rx2_q         (rx_q[2]),
+    .rx2_valid     (rx_valid[2]),
+    .rx3_i         (rx_i[3]),
+    .rx3_q         (rx_q[3]),
+    .rx3_valid     (rx_valid[3]),
+    .trig          (trig),
+    .cfg_req       (cfg_req),
+    .cfg_we        (cfg_we),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_ack       (cfg_ack),
+    .cfg_rdata     (cfg_rdata),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .mbist_en      (mbist_en),
+    .mbist_sel     (mbist_sel),
+    .mbist_a_men   (mbist_a_men),
+    .mbist_a_wen   (mbist_a_wen),
+    .mbist_a_ren   (mbist_a_ren),
+    .mbist_a_addr  (mbist_a_addr),
+    .mbist_b_men   (mbist_b_men),
+    .mbist_b_ren   (mbist_b_ren),
+    .mbist_b_addr  (mbist_b_addr),
+    .mbist_din     (mbist_din),
+    .mbist_dout    (mbist_dout)
+  );
+
+  // Case files
+  logic [63:0] script [SCRIPT_WORDS];
+  logic [63:0] expected_beats [BEAT_WORDS];
+  logic [131:0] stream [STREAM_WORDS];
+  int stream_period = 1;
+
+  // Cycle count: `cycle` is the cycle whose values the next rising edge samples
+  longint cycle = 0;
+  longint base = 0;
+  longint progress_cycle = 0;
+
+  // Error reporting
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d (script %0d): %s", cycle, cycle - base, message);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Clock generators
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
+    end
+  end
+
+  int reg_ticks = 0;
+
+  initial begin
+    #(3.3);
+    forever begin
+      // Vary each half period a little around 20 ns so that the crossings drift.
+      #(reg_period / 2.0 + 0.07 * ((reg_ticks % 11) - 5)) reg_clk = ~reg_clk;
+      reg_ticks++;
+    end
+  end
+
+  // Trigger queue, filled by the host and drained by the clk process
+  longint trigger_first [TRIGGER_SLOTS];
+  longint trigger_last [TRIGGER_SLOTS];
+  int trigger_tail = 0;
+  int trigger_head = 0;
+  bit trigger_force = 1'b0;
+
+  // Stream control
+  int tready_mode = TREADY_HIGH;
+  int tready_force = -1;
+  logic [31:0] lfsr = 32'h1;
+  int stall_count = 0;
+
+  // Readout checker state, requested by the host through sequence numbers
+  int readout_request = 0;
+  int readout_started = 0;
+  int readout_finished = 0;
+  int readout_base_index = 0;
+  int readout_count = 0;
+  bit readout_manual = 1'b0;
+  int readout_cancel = 0;
+  int readout_cancelled = 0;
+  bit readout_active = 1'b0;
+  int readout_index = 0;
+  int readout_matched = 0;
+  longint readout_first = -1;
+  longint readout_last = -1;
+  bit readout_cut = 1'b0;
+  logic previous_hold = 1'b0;
+  logic [66:0] previous_beat;
+
+  // Memory test expectations, one slot per cycle modulo 16
+  longint mbist_due [16];
+  logic [63:0] mbist_expect [16];
+  logic [63:0] mbist_mask [16];
+  int mbist_checked = 0;
+
+  function automatic logic [131:0] sample_at(longint at);
+    return stream[int'(at % longint'(stream_period))];
+  endfunction
+
+  // Drive samples, trigger and tready, and check the stream
+  always @(posedge clk) begin
+    logic [131:0] sample;
+    longint next;
+    logic trigger_next;
+    logic [66:0] beat;
+    next = cycle + 1;
+    cycle <= next;
+
+    sample = sample_at(next);
+    for (int n = 0; n < RECEIVERS; n++) begin
+      rx_i[n] <= sample[33 * n +: 16];
+      rx_q[n] <= sample[33 * n + 16 +: 16];
+      rx_valid[n] <= sample[33 * n + 32];
+    end
+
+    // Advance the trigger queue and raise trig inside a pulse
+    while (trigger_head != trigger_tail && trigger_last[trigger_head % TRIGGER_SLOTS] < next)
+      trigger_head++;
+    trigger_next = trigger_force;
+    if (trigger_head != trigger_tail && trigger_first[trigger_head % TRIGGER_SLOTS] <= next)
+      trigger_next = 1'b1;
+    trig <= trigger_next;
+
+    // Choose tready for the next cycle
+    lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    if (tready_force >= 0) begin
+      m_axis_tready <= tready_force[0];
+    end else begin
+      case (tready_mode)
+        TREADY_RANDOM: m_axis_tready <= lfsr[0] | (next % 4 == 0);
+        TREADY_STALLS: begin
+          // Hold tready low for 1,500 cycles, then high 16 cycles in 64 and at random.
+          if (stall_count < 1500) begin
+            m_axis_tready <= 1'b0;
+            stall_count <= stall_count + 1;
+          end else begin
+            m_axis_tready <= (next % 64 < 16) | (lfsr[0] & lfsr[1] & lfsr[2]);
+          end
+        end
+        TREADY_LOW: m_axis_tready <= 1'b0;
+        default: m_axis_tready <= 1'b1;
+      endcase
+      if (tready_mode != TREADY_STALLS)
+        stall_count <= 0;
+    end
+
+    // Start a readout the host asked for
+    if (readout_request != readout_started) begin
+      readout_started <= readout_request;
+      readout_active <= 1'b1;
+      readout_index <= 0;
+      readout_matched <= 0;
+      readout_first <= -1;
+      readout_cut <= 1'b0;
+    end
+
+    if (readout_cancel != readout_cancelled) begin
+      readout_cancelled <= readout_cancel;
+      readout_active <= 1'b0;
+      readout_finished <= readout_started;
+    end
+
+    beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    if (rst_n !== 1'b1) begin
+      if (cycle > 2 && m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid not low during rst_n");
+      if (readout_active && !readout_cut) begin
+        $display("  readout cut by rst_n after %0d beats", readout_index);
+        readout_cut <= 1'b1;
+        readout_active <= 1'b0;
+        readout_finished <= readout_started;
+      end
+      previous_hold <= 1'b0;
+    end else if (cycle > START_RELEASE + 4) begin
+      if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1)
+        fail("m_axis_tvalid is unknown");
+      if (previous_hold && (m_axis_tvalid !== 1'b1 || beat !== previous_beat))
+        fail($sformatf("beat withdrawn or changed before it was taken: was %h, now valid %b %h",
+                       previous_beat, m_axis_tvalid, beat));
+      if (m_axis_tvalid === 1'b1 && readout_active && readout_first < 0)
+        readout_first <= cycle;
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && !readout_manual) begin
+        if (!readout_active) begin
+          fail($sformatf("unexpected beat %h", beat));
+        end else begin
+          logic [66:0] want;
+          want = {2'(readout_index / BINS), readout_index % BINS == BINS - 1,
+                  expected_beats[readout_base_index + readout_index]};
+          if (beat !== want) begin
+            if (readout_index - readout_matched < 8)
+              fail($sformatf("beat %0d (receiver %0d, bin %0d): got user %0d last %b %h, want user %0d last %b %h",
+                             readout_index, readout_index / BINS, readout_index % BINS,
+                             beat[66:65], beat[64], beat[63:0], want[66:65], want[64], want[63:0]));
+          end else begin
+            readout_matched <= readout_matched + 1;
+          end
+          readout_index <= readout_index + 1;
+          readout_last <= cycle;
+          if (readout_index + 1 == readout_count) begin
+            readout_active <= 1'b0;
+            readout_finished <= readout_started;
+          end
+        end
+      end
+      previous_hold <= m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+      previous_beat <= beat;
+    end
+
+    // Memory test read-back
+    if (mbist_due[cycle % 16] == cycle) begin
+      mbist_checked <= mbist_checked + 1;
+      if ((mbist_dout & mbist_mask[cycle % 16]) !== mbist_expect[cycle % 16])
+        fail($sformatf("mbist_dout %h, want %h under mask %h", mbist_dout,
+                       mbist_expect[cycle % 16], mbist_mask[cycle % 16]));
+    end
+
+    // Watchdog
+    if (next > CYCLE_LIMIT || next - progress_cycle > STALL_LIMIT) begin
+      fail("watchdog: the run is stuck");
+      finish_run();
+    end
+  end
+
+  // Register port monitor
+  int ack_count = 0;
+  logic previous_ack = 1'b0;
+  logic previous_req = 1'b0;
+  int clk_reset_edges = 0;
+  bit port_started = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (rst_n !== 1'b1)
+      clk_reset_edges <= clk_reset_edges + 1;
+    else
+      clk_reset_edges <= 0;
+    if (reg_rst_n === 1'b1 && rst_n === 1'b1)
+      port_started <= 1'b1;
+    if (port_started) begin
+      if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1)
+        fail("cfg_ack is unknown");
+      if (reg_rst_n !== 1'b1 && cfg_ack !== 1'b0)
+        fail("cfg_ack high while reg_rst_n is asserted");
+      // The clk domain's reset reaches the port through a synchronizer.
+      if (clk_reset_edges >= 3 && cfg_ack !== 1'b0)
+        fail("cfg_ack high while rst_n is asserted");
+      if (cfg_ack === 1'b1 && previous_ack !== 1'b1) begin
+        ack_count <= ack_count + 1;
+        if (previous_req !== 1'b1)
+          fail("cfg_ack rose without a request");
+        if (reg_rst_n !== 1'b1 || rst_n !== 1'b1)
+          fail("cfg_ack rose during reset");
+      end
+    end
+    previous_ack <= cfg_ack;
+    previous_req <= cfg_req;
+  end
+
+  // Register access by the host on reg_clk
+  task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int waited;
+    waited = 0;
+    while (cfg_ack !== 1'b0 && waited < REG_TIMEOUT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    @(negedge reg_clk);
+    cfg_we <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    cfg_req <= 1'b1;
+    read_data = 'x;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < REG_TIMEOUT);
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("no cfg_ack for %s of address %h", write ? "write" : "read", address));
+      @(negedge reg_clk);
+      cfg_req <= 1'b0;
+      return;
+    end
+    read_data = cfg_rdata;
+    @(negedge reg_clk);
+    cfg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b0 && waited < REG_TIMEOUT);
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("cfg_ack stays high after the request for address %h", address));
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_check(input logic [7:0] address, input logic [31:0] want,
+                           input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("%s: register %h read %h, want %h under mask %h", what, address, data,
+                     want, mask));
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic poll(input logic [7:0] address, input logic [31:0] want, input logic [31:0] mask);
+    logic [31:0] data;
+    for (int tries = 0; tries < POLL_LIMIT; tries++) begin
+      reg_read(address, data);
+      if ((data & mask) === (want & mask))
+        return;
+      wait_clk(20);
+    end
+    fail($sformatf("register %h never read %h under mask %h, last %h", address, want, mask, data));
+  endtask
+
+  // Resets at their minimum lengths
+  // Every input that the design samples on a rising edge changes on a falling
+  // edge instead. Verilator lets a process woken by a rising edge drive a value
+  // that the same edge then samples, which would shift inputs by a cycle.
+  task automatic assert_reset(input int which);
+    @(negedge clk);
+    fork
+      if (which & RESET_CLK) begin
+        rst_n <= 1'b0;
+        repeat (RESET_CLK_CYCLES) @(posedge clk);
+        @(negedge clk);
+        rst_n <= 1'b1;
+      end
+      if (which & RESET_REG) begin
+        reg_rst_n <= 1'b0;
+        cfg_req <= 1'b0;
+        repeat (RESET_REG_CYCLES) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n <= 1'b1;
+      end
+    join
+  endtask
+
+  // Memory test patterns
+  function automatic logic [31:0] pattern(input int macro, input int address, input bit invert);
+    logic [31:0] value;
+    value = (32'(address) * 32'h9E37_79B1) ^ (32'(macro) * 32'h7F4A_7C15) ^ {23'(address), 9'(~address)};
+    return invert ? ~value : value;
+  endfunction
+
+  task automatic mbist_idle();
+    mbist_a_men <= 1'b0;
+    mbist_a_wen <= 1'b0;
+    mbist_a_ren <= 1'b0;
+    mbist_b_men <= 1'b0;
+    mbist_b_ren <= 1'b0;
+  endtask
+
+  task automatic mbist_write(input int macro, input int address, input bit invert);
+    @(negedge clk);
+    mbist_sel <= 4'(macro);
+    mbist_a_men <= 1'b1;
+    mbist_a_wen <= 1'b1;
+    mbist_a_ren <= 1'b0;
+    mbist_a_addr <= 9'(address);
+    mbist_din <= pattern(macro, address, invert);
+    mbist_b_men <= 1'b0;
+    mbist_b_ren <= 1'b0;
+  endtask
+
+  task automatic mbist_read(input int macro, input int address, input int other, input bit invert);
+    longint due;
+    int slot;
+    @(negedge clk);
+    mbist_sel <= 4'(macro);
+    mbist_a_men <= 1'b1;
+    mbist_a_wen <= 1'b0;
+    mbist_a_ren <= 1'b1;
+    mbist_a_addr <= 9'(address);
+    mbist_b_men <= macro < 12;
+    mbist_b_ren <= macro < 12;
+    mbist_b_addr <= 9'(other);
+    due = cycle + MBIST_LATENCY;
+    slot = int'(due % 16);
+    mbist_due[slot] = due;
+    if (macro == 12) begin
+      mbist_expect[slot] = {pattern(macro, address, invert), pattern(macro, address, invert)};
+      mbist_mask[slot] = '1;
+    end else if (macro < 12) begin
+      mbist_expect[slot] = {pattern(macro, other, invert), pattern(macro, address, invert)};
+      mbist_mask[slot] = '1;
+    end else begin
+      mbist_expect[slot] = '0;
+      mbist_mask[slot] = '1;
+    end
+  endtask
+
+  task automatic memory_test();
+    int words;
+    int checked_before;
+    @(negedge clk);
+    mbist_idle();
+    mbist_en <= 1'b1;
+    wait_clk(MBIST_IDLE + 2);
+    reg_check(REG_STATUS, 32'h1000, 32'h1003, "STATUS with memory test enabled");
+    checked_before = mbist_checked;
+
+    // Write every macro, then read them all, so that no two share a word
+    for (int macro = 0; macro <= 12; macro++) begin
+      words = macro == 12 ? 256 : 512;
+      for (int address = 0; address < words; address++)
+        mbist_write(macro, address, 1'b0);
+    end
+    for (int macro = 0; macro <= 15; macro++) begin
+      words = macro == 12 ? 256 : macro > 12 ? 4 : 512;
+      for (int address = 0; address < words; address++)
+        mbist_read(macro, address, (address + 257) % 512, 1'b0);
+      $display("  macro %0d read back", macro);
+    end
+
+    // Invert a few words of each macro and read them on both ports
+    for (int macro = 0; macro <= 12; macro++) begin
+      for (int address = 0; address < 8; address++)
+        mbist_write(macro, address * 31, 1'b1);
+      for (int address = 0; address < 8; address++)
+        mbist_read(macro, address * 31, address * 31, 1'b1);
+    end
+    @(negedge clk);
+    mbist_idle();
+    wait_clk(MBIST_LATENCY + 4);
+    if (mbist_checked - checked_before != 13 * 512 - 256 + 12 + 13 * 8)
+      fail($sformatf("memory test checked %0d reads", mbist_checked - checked_before));
+    @(negedge clk);
+    mbist_en <= 1'b0;
+    wait_clk(MBIST_IDLE + 2);
+  endtask
+
+  // Readout closed by memory test while tready is low
+  task automatic abort_readout();
+    logic [66:0] offered;
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    while (m_axis_tvalid !== 1'b1 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (m_axis_tvalid !== 1'b1) begin
+      fail("no beat on offer before the memory test abort");
+      return;
+    end
+    @(negedge clk);
+    tready_force = 0;
+    readout_manual = 1'b1;
+    offered = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    if (offered !== {2'd0, 1'b0, expected_beats[readout_base_index]})
+      fail($sformatf("first beat on offer %h, want %h", offered, expected_beats[readout_base_index]));
+    @(negedge clk);
+    mbist_en <= 1'b1;
+    wait_clk(100);
+    reg_write(REG_CTRL, 32'h1);
+    reg_check(REG_STATUS, 32'h1007, 32'h1007, "STATUS with the beat held");
+    if (m_axis_tvalid !== 1'b1 || {m_axis_tuser, m_axis_tlast, m_axis_tdata} !== offered)
+      fail("the beat on offer was not held");
+
+    // Take the held beat, then hold the closing beat
+    @(negedge clk);
+    tready_force = 1;
+    @(negedge clk);
+    tready_force = 0;
+    wait_clk(20);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tlast !== 1'b1 || m_axis_tdata !== 64'h0 ||
+        m_axis_tuser !== 2'd0)
+      fail($sformatf("closing beat valid %b last %b user %0d data %h, want 1 1 0 0",
+                     m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata));
+    reg_write(REG_CTRL, 32'h1);
+    reg_check(REG_STATUS, 32'h1007, 32'h1007, "STATUS with the closing beat held");
+    @(negedge clk);
+    tready_force = 1;
+    @(negedge clk);
+    tready_force = 0;
+
+    // Expect no further beat and a return to IDLE
+    @(posedge clk);
+    waited = 0;
+    repeat (200) begin
+      @(posedge clk);
+      if (m_axis_tvalid === 1'b1)
+        waited++;
+    end
+    if (waited != 0)
+      fail($sformatf("%0d cycles with a beat on offer after the closing beat", waited));
+    poll(REG_STATUS, 32'h1004, 32'h1007);
+    @(negedge clk);
+    tready_force = -1;
+    readout_manual = 1'b0;
+    readout_cancel++;
+    wait_clk(2);
+  endtask
+
+  // One register transfer cut by a reset a given number of clk cycles after cfg_req rises
+  logic [7:0] sweep_value = 8'h11;
+
+  task automatic cut_transfer(input int which, input bit write, input int offset);
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+    logic [31:0] data;
+    bit acked;
+    bit acked_after_release;
+    bit reset_done;
+    int acks_before;
+    int waited;
+    progress_cycle = cycle;
+    old_value = sweep_value;
+    new_value = sweep_value + 8'h35;
+    acked = 1'b0;
+    acked_after_release = 1'b0;
+    reset_done = 1'b0;
+    acks_before = ack_count;
+    @(negedge reg_clk);
+    cfg_we <= write;
+    cfg_addr <= write ? REG_WIN_START : REG_ID;
+    cfg_wdata <= 32'(new_value);
+    cfg_req <= 1'b1;
+    fork
+      begin
+        @(posedge clk);
+        repeat (offset) @(posedge clk);
+        assert_reset(which);
+        reset_done = 1'b1;
+      end
+      begin
+        // A host in reg_rst_n drops its request. Otherwise it waits for cfg_ack.
+        waited = 0;
+        while (waited < 4 * REG_TIMEOUT) begin
+          @(posedge reg_clk);
+          waited++;
+          if (reg_rst_n !== 1'b1)
+            break;
+          if (cfg_ack === 1'b1 && cfg_req === 1'b1) begin
+            acked = 1'b1;
+            acked_after_release = reset_done;
+            data = cfg_rdata;
+            @(negedge reg_clk);
+            cfg_req <= 1'b0;
+            break;
+          end
+        end
+      end
+    join
+    if (!(which & RESET_REG) && !acked) begin
+      waited = 0;
+      while (cfg_ack !== 1'b1 && waited < REG_TIMEOUT) begin
+        @(posedge reg_clk);
+        waited++;
+      end
+      acked = cfg_ack === 1'b1;
+      acked_after_release = acked;
+      data = cfg_rdata;
+      @(negedge reg_clk);
+      cfg_req <= 1'b0;
+      if (!acked)
+        fail($sformatf("request held through rst_n never acknowledged (offset %0d)", offset));
+    end
+    while (cfg_ack !== 1'b0) @(posedge reg_clk);
+
+    // Check the acknowledge count and the read data
+    if ((which & RESET_REG) == 0 && ack_count - acks_before != 1)
+      fail($sformatf("rst_n at offset %0d: %0d acknowledges", offset, ack_count - acks_before));
+    if ((which & RESET_REG) && ack_count - acks_before != int'(acked))
+      fail($sformatf("reset %0d at offset %0d: %0d acknowledges, host saw %0d", which, offset,
+                     ack_count - acks_before, acked));
+    if (acked && !write && data !== ID_VALUE)
+      fail($sformatf("reset %0d at offset %0d: ID read %h", which, offset, data));
+
+    // Read back at once: the first access after the reset
+    reg_read(REG_WIN_START, data);
+    if (write) begin
+      if (which == RESET_CLK) begin
+        // A write acknowledged before the reset is cleared by it, and a held one is redone after.
+        if (data !== (acked_after_release ? 32'(new_value) : 32'h0))
+          fail($sformatf("rst_n at offset %0d: WIN_START %h after the held write of %h",
+                         offset, data, new_value));
+      end else if (which == RESET_REG) begin
+        if (data !== 32'(old_value) && data !== 32'(new_value))
+          fail($sformatf("reg_rst_n at offset %0d: WIN_START %h, want %h or %h", offset, data,
+                         old_value, new_value));
+        if (acked && data !== 32'(new_value))
+          fail($sformatf("reg_rst_n at offset %0d: acknowledged write of %h lost", offset,
+                         new_value));
+      end else if (data !== 32'h0) begin
+        fail($sformatf("both resets at offset %0d: WIN_START %h, want 0", offset, data));
+      end
+    end else if (which & RESET_CLK) begin
+      if (data !== 32'h0)
+        fail($sformatf("reset %0d at offset %0d: WIN_START %h after rst_n", which, offset, data));
+    end else if (data !== 32'(old_value)) begin
+      fail($sformatf("reg_rst_n at offset %0d: WIN_START %h, want %h", offset, data, old_value));
+    end
+
+    // Set a fresh known value for the next transfer
+    sweep_value = sweep_value + 8'h53;
+    reg_write(REG_WIN_START, 32'(sweep_value));
+  endtask
+
+  task automatic register_sweep();
+    longint start;
+    int span;
+    logic [31:0] data;
+    reg_write(REG_WIN_START, 32'(sweep_value));
+    start = cycle;
+    reg_read(REG_ID, data);
+    span = int'(cycle - start);
+    $display("  a register transfer takes %0d clk cycles", span);
+    for (int which = RESET_CLK; which <= RESET_BOTH; which++) begin
+      for (int write = 0; write <= 1; write++) begin
+        for (int offset = 0; offset <= span + 4; offset++)
+          cut_transfer(which, write[0], offset);
+        $display("  reset %0d cut %s transfers at offsets 0 to %0d", which,
+                 write ? "write" : "read", span + 4);
+      end
+    end
+  endtask
+
+  task automatic request_through_reset();
+    int acks_before;
+    logic [31:0] data;
+
+    // Raise the request while rst_n is asserted
+    acks_before = ack_count;
+    fork
+      assert_reset(RESET_CLK);
+      begin
+        wait_clk(4);
+        @(negedge reg_clk);
+        cfg_we <= 1'b1;
+        cfg_addr <= REG_WIN_START;
+        cfg_wdata <= 32'h5A;
+        cfg_req <= 1'b1;
+      end
+    join
+    while (cfg_ack !== 1'b1) @(posedge reg_clk);
+    @(negedge reg_clk);
+    cfg_req <= 1'b0;
+    while (cfg_ack !== 1'b0) @(posedge reg_clk);
+    repeat (40) @(posedge reg_clk);
+    if (ack_count - acks_before != 1)
+      fail($sformatf("request raised in rst_n: %0d acknowledges", ack_count - acks_before));
+    reg_check(REG_WIN_START, 32'h5A, '1, "write held through rst_n");
+
+    // Raise the request, then assert rst_n at once
+    acks_before = ack_count;
+    @(negedge reg_clk);
+    cfg_we <= 1'b1;
+    cfg_addr <= REG_WIN_LEN;
+    cfg_wdata <= 32'h3C;
+    cfg_req <= 1'b1;
+    @(posedge clk);
+    assert_reset(RESET_CLK);
+    while (cfg_ack !== 1'b1) @(posedge reg_clk);
+    @(negedge reg_clk);
+    cfg_req <= 1'b0;
+    while (cfg_ack !== 1'b0) @(posedge reg_clk);
+    repeat (40) @(posedge reg_clk);
+    if (ack_count - acks_before != 1)
+      fail($sformatf("request cut by rst_n: %0d acknowledges", ack_count - acks_before));
+    reg_check(REG_WIN_LEN, 32'h3C, '1, "write cut by rst_n and held");
+  endtask
+
+  task automatic first_access();
+    logic [31:0] data;
+    for (int which = RESET_CLK; which <= RESET_BOTH; which++) begin
+      reg_write(REG_WIN_START, 32'h42);
+      @(posedge clk);
+      assert_reset(which);
+      reg_read(REG_WIN_START, data);
+      if (data !== (which == RESET_REG ? 32'h42 : 32'h0))
+        fail($sformatf("first access after reset %0d read WIN_START %h", which, data));
+      reg_check(REG_ID, ID_VALUE, '1, "ID after reset");
+      reg_write(REG_WIN_LEN, 32'h77);
+      reg_check(REG_WIN_LEN, 32'h77, '1, "WIN_LEN after reset");
+    end
+    @(posedge clk);
+    assert_reset(RESET_CLK);
+  endtask
+
+  task automatic trigger_held();
+    @(posedge clk);
+    fork
+      assert_reset(RESET_CLK);
+      begin
+        wait_clk(5);
+        @(negedge clk);
+        trigger_force = 1'b1;
+      end
+    join
+    wait_clk(30);
+    @(negedge clk);
+    trigger_force = 1'b0;
+    wait_clk(10);
+  endtask
+
+  // Script interpreter
+  task automatic wait_until(input longint target);
+    while (cycle - base < target)
+      @(posedge clk);
+  endtask
+
+  task automatic run_script();
+    logic [63:0] command;
+    logic [7:0] op;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] mask;
+    logic [31:0] data;
+    int pc;
+    mask = '1;
+    pc = 0;
+    forever begin
+      command = script[pc];
+      pc++;
+      progress_cycle = cycle;
+      op = command[63:56];
+      a = command[55:32];
+      b = command[31:0];
+      case (op)
+        OP_END: return;
+        OP_WRITE: reg_write(a[7:0], b);
+        OP_READ: begin
+          reg_read(a[7:0], data);
+          if ((data & mask) !== b)
+            fail($sformatf("register %h read %h, want %h under mask %h (script word %0d)",
+                           a[7:0], data, b, mask, pc - 1));
+          mask = '1;
+        end
+        OP_MASK: mask = b;
+        OP_POLL: begin
+          poll(a[7:0], b, mask);
+          mask = '1;
+        end
+        OP_STATE: poll(REG_STATUS, b, 32'h3);
+        OP_WAIT: wait_until(longint'(a));
+        OP_BEFORE: begin
+          if (cycle - base >= longint'(a))
+            fail($sformatf("the host is late: cycle %0d reached before step %0d", a, pc - 1));
+        end
+        OP_TRIG: begin
+          @(negedge clk);
+          if (cycle - base + 2 > longint'(a))
+            fail($sformatf("trigger at %0d posted late", a));
+          trigger_first[trigger_tail % TRIGGER_SLOTS] = longint'(a) + base;
+          trigger_last[trigger_tail % TRIGGER_SLOTS] = longint'(a) + base + longint'(b) - 1;
+          trigger_tail++;
+        end
+        OP_READOUT: begin
+          @(negedge clk);
+          readout_base_index = int'(a);
+          readout_count = int'(b);
+          readout_request++;
+        end
+        OP_RO_WAIT: begin
+          while (readout_finished != readout_request && cycle - progress_cycle < 60000)
+            @(posedge clk);
+          if (readout_finished != readout_request)
+            fail($sformatf("readout stopped after %0d of %0d beats", readout_index, readout_count));
+          else
+            $display("  readout of %0d beats: %0d match, first beat in cycle %0d, last taken in %0d",
+                     readout_count, readout_matched, readout_first - base, readout_last - base);
+          if (readout_matched != readout_count)
+            fail($sformatf("%0d of %0d beats differ from the model",
+                           readout_count - readout_matched, readout_count));
+        end
+        OP_RO_TIME: begin
+          if (readout_first - base != longint'(a))
+            fail($sformatf("first beat in cycle %0d, want %0d", readout_first - base, a));
+        end
+        OP_FIGURE: begin
+          longint cycles;
+          real rate;
+          int reps;
+          reps = int'(a[19:0]);
+          cycles = readout_first - base - longint'(b);
+          rate = real'(reps) * readout_matched * 1000.0 / (real'(cycles) * clk_period);
+          $display("  %0d repetitions over %0d cycles, %0d beats checked", reps, cycles,
+                   readout_matched);
+          if (a[20])
+            $display("FIGURE sustained_rate_msps %.1f", rate);
+          else
+            $display("FIGURE update_rate_msps %.1f", rate);
+        end
+        OP_TREADY: begin
+          @(negedge clk);
+          tready_mode = int'(b);
+        end
+        OP_RESET: begin
+          @(posedge clk);
+          assert_reset(int'(a));
+        end
+        OP_MBIST: begin
+          @(negedge clk);
+          mbist_en <= b[0];
+        end
+        OP_SPECIAL: begin
+          case (int'(a))
+            SPECIAL_REG_SWEEP: register_sweep();
+            SPECIAL_REQ_THROUGH_RESET: request_through_reset();
+            SPECIAL_MEMORY_TEST: memory_test();
+            SPECIAL_ABORT_READOUT: abort_readout();
+            SPECIAL_FIRST_ACCESS: first_access();
+            SPECIAL_TRIG_HELD: trigger_held();
+            default: fail($sformatf("unknown special step %0d", a));
+          endcase
+        end
+        OP_NOTE: begin
+          string text;
+          text = "";
+          for (int k = 0; k < int'(a); k++) begin
+            for (int c = 7; c >= 0; c--)
+              if (script[pc + k][8 * c +: 8] != 8'h0)
+                text = $sformatf("%s%c", text, script[pc + k][8 * c +: 8]);
+          end
+          pc += int'(a);
+          $display("[%0d] %s", cycle - base, text);
+        end
+        OP_PERIOD: stream_period = int'(a);
+        OP_LOG_WATCH: begin
+          logic [31:0] low;
+          logic [31:0] high;
+          logic [63:0] old_entry;
+          logic [63:0] new_entry;
+          int reads;
+          old_entry = script[pc];
+          new_entry = script[pc + 1];
+          pc += 2;
+          reads = 0;
+          do begin
+            reg_read(REG_LOG_LO, low);
+            reg_read(REG_LOG_HI, high);
+            reads++;
+            if ({high, low} !== old_entry && {high, low} !== new_entry)
+              fail($sformatf("log entry %0d read %h, neither %h nor %h", a, {high, low},
+                             old_entry, new_entry));
+          end while ({high, low} !== new_entry && reads < int'(b));
+          if ({high, low} !== new_entry)
+            fail($sformatf("log entry %0d never read the new value", a));
+          $display("  log entry %0d read %0d times until it changed", a, reads);
+        end
+        OP_REBASE: begin
+          base = ((cycle + longint'(a)) / stream_period + 1) * stream_period;
+          $display("  count restarts at cycle %0d", base);
+        end
+        default: fail($sformatf("unknown script command %h", command));
+      endcase
+    end
+  endtask
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    lfsr = 32'h1 + 32'(seed) * 32'h2545_F491;
+    for (int k = 0; k < 16; k++)
+      mbist_due[k] = -1;
+    for (int n = 0; n < RECEIVERS; n++) begin
+      rx_i[n] = '0;
+      rx_q[n] = '0;
+      rx_valid[n] = 1'b0;
+    end
+    $readmemh($sformatf("tests/cases/%s_script.hex", test_name), script);
+    $readmemh($sformatf("tests/cases/%s_beats.hex", test_name), expected_beats);
+    $readmemh($sformatf("tests/cases/%s_stream.hex", test_name), stream);
+    if (script[0] === 'x) begin
+      $display("ERROR: no case files for test %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("test %s, clk %.3f ns, reg_clk %.1f ns, seed %0d", test_name, clk_period, reg_period, seed);
+
+    // Release both resets
+    fork
+      begin
+        while (cycle < START_RELEASE) @(posedge clk);
+        @(negedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        repeat (RESET_REG_CYCLES + 2) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n <= 1'b1;
+      end
+    join
+
+    run_script();
+    wait_clk(20);
+    finish_run();
+  end
+
+endmodule
