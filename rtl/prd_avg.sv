@@ -169,35 +169,14 @@ module prd_avg (
     .bist_b_addr (test_b_addr)
   );
 
-  // Register the read data beside the macros
-  logic a_read_i;
-  logic a_read_q;
-  logic b_read_i;
-  logic b_read_q;
-
+  // Register the read data beside the macros. The macros hold their outputs
+  // until the next read, so the registers load every cycle and no enable
+  // adds to the read path.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a_read_i <= 1'b0;
-      a_read_q <= 1'b0;
-      b_read_i <= 1'b0;
-      b_read_q <= 1'b0;
-    end else begin
-      a_read_i <= test_a_men_i & test_a_ren;
-      a_read_q <= test_a_men_q & test_a_ren;
-      b_read_i <= read_men | (test_b_men_i & test_b_ren);
-      b_read_q <= read_men | (test_b_men_q & test_b_ren);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (a_read_i)
-      a_data_i <= a_dout_i;
-    if (b_read_i)
-      b_data_i <= b_dout_i;
-    if (a_read_q)
-      a_data_q <= a_dout_q;
-    if (b_read_q)
-      b_data_q <= b_dout_q;
+    a_data_i <= a_dout_i;
+    b_data_i <= b_dout_i;
+    a_data_q <= a_dout_q;
+    b_data_q <= b_dout_q;
   end
 
 endmodule

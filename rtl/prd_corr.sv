@@ -46,13 +46,15 @@ module prd_corr #(
   assign history = {delayed, env};
 
   // Count negative taps, which need a one added after inversion
-  logic [WIDTH-1:0] negative_taps;
-  logic [WIDTH-1:0] negative_count;
+  localparam int COUNT_BITS = $clog2(TAPS + 1);
+
+  logic [COUNT_BITS-1:0] negative_taps;
+  logic [COUNT_BITS-1:0] negative_count;
 
   always_comb begin
     negative_taps = '0;
     for (int k = 0; k < TAPS; k++)
-      negative_taps = negative_taps + WIDTH'(tap_code[k][4:3] == 2'b11);
+      negative_taps = negative_taps + COUNT_BITS'(tap_code[k][4:3] == 2'b11);
   end
 
   always_ff @(posedge clk) begin
@@ -77,7 +79,7 @@ module prd_corr #(
     end
   end
 
-  assign terms[TAPS] = negative_count;
+  assign terms[TAPS] = WIDTH'(negative_count);
 
   // Reduce with 3:2 compressors, registering after the first levels
   logic [WIDTH-1:0] split_operands [SPLIT_OPERANDS];

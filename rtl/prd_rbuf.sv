@@ -202,9 +202,9 @@ module prd_rbuf (
     .bist_b_addr (test_b_addr)
   );
 
-  // Register the read data beside the macro, for the resampler and the test
-  logic a_read;
-  logic b_read;
+  // Register the read data beside the macro, for the resampler and the test.
+  // The macro holds its output until the next read, so the registers load
+  // every cycle and no enable adds to the read path.
   logic tag_valid;
   logic tag_start;
   logic tag_first;
@@ -212,13 +212,9 @@ module prd_rbuf (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_read <= 1'b0;
-      b_read <= 1'b0;
       tag_valid <= 1'b0;
       stream_valid <= 1'b0;
     end else begin
-      a_read <= test_a_men & test_a_ren;
-      b_read <= read_men | (test_b_men & test_b_ren);
       tag_valid <= read_men & ~hold;
       stream_valid <= tag_valid & ~hold;
     end
@@ -234,10 +230,8 @@ module prd_rbuf (
   end
 
   always_ff @(posedge clk) begin
-    if (a_read)
-      a_data <= a_dout;
-    if (b_read)
-      b_data <= b_dout;
+    a_data <= a_dout;
+    b_data <= b_dout;
   end
 
 endmodule
