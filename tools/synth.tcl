@@ -18,11 +18,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the sources, with a hardened partition left as a black box
+# Read the sources, with a hardened partition left as a black box. Its abstract's Liberty times the
+# box and lets the netlist name it as a cell, without the parameters that layout tools refuse.
 set boxes {}
 if {[info exists ::env(SYNTH_BLACKBOX)]} {
   foreach box $::env(SYNTH_BLACKBOX) {
     lappend boxes -blackbox $box
+  }
+  foreach lib $::env(SYNTH_BOX_LIBS) {
+    read_liberty $lib
   }
 }
 read_rtl -top $top {*}$boxes {*}$::env(SYNTH_SOURCES)
