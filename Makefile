@@ -75,13 +75,17 @@ $(SYNTH_RX)/prd_rx.v: $(SYNTH_RX)/inputs.sum
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@tail -12 $(@D)/synth.log
 
-# Top level, IHP, with the hardened partition as a black box
+# Layout of the partition
+include flow/rx.mk
+
+# Top level, IHP, with the hardened partition as a black box timed by its abstract
 SYNTH_TOP := $(BUILD)/synth/prd_top
-$(SYNTH_TOP)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_top.func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(SYNTH_TOP)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_top.func.sdc $(RX_ABSTRACT)/prd_rx_slow.lib \
+  tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_TOP)/prd_top.v: $(SYNTH_TOP)/inputs.sum
 	@echo "synthesis of prd_top for IHP"
-	$(SYNTH_ENV) SYNTH_TOP=prd_top SYNTH_OUT=$(@D) SYNTH_BLACKBOX=prd_rx \
+	$(SYNTH_ENV) SYNTH_TOP=prd_top SYNTH_OUT=$(@D) SYNTH_BLACKBOX=prd_rx SYNTH_BOX_LIBS=$(RX_ABSTRACT)/prd_rx_slow.lib \
 	  SYNTH_LIBS="$(call ihp_cells_lib,$(IHP_SLOW)) $(foreach ram,$(IHP_RAM_1P) $(IHP_RAM_2P),$(call ihp_ram_lib,$(ram),$(IHP_RAM_SLOW)))" \
 	  SYNTH_TECH_LEF=$(IHP_TECH_LEF) SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
 	  SYNTH_SDC=constraints/prd_top.func.sdc SYNTH_SOURCES="$(RTL_IHP) $(RTL_COMMON)" \
@@ -108,8 +112,7 @@ synth: synth-rx synth-top synth-sky130
 
 .PHONY: synth synth-rx synth-top synth-sky130
 
-# Layout of each level
-include flow/rx.mk
+# Layout of the top
 -include flow/top.mk
 
 all: synth rx
