@@ -1,0 +1,81 @@
+{
+  "top": "prd_rx",
+  "files": [
+    "rtl/ihp/prd_icg.sv",
+    "rtl/ihp/prd_sync.sv",
+    "rtl/ihp/prd_ram_2p.sv",
+    "rtl/prd_env.sv",
+    "rtl/prd_corr.sv",
+    "rtl/prd_peak.sv",
+    "rtl/prd_rbuf.sv",
+    "rtl/prd_farrow.sv",
+    "rtl/prd_avg.sv",
+    "rtl/prd_rx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "prd_tb",
+    "files": [
+      "rtl/ihp/prd_ram_1p.sv",
+      "rtl/prd_regs.sv",
+      "rtl/prd_timer.sv",
+      "rtl/prd_tmpl.sv",
+      "rtl/prd_dcorr.sv",
+      "rtl/prd_log.sv",
+      "rtl/prd_axis.sv",
+      "rtl/prd_mbist.sv",
+      "rtl/prd_rx_port.sv",
+      "rtl/prd_top.sv",
+      "tb/prd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_rx0",
+    "plusargs": [
+      "+test=workload",
+      "+test=profile",
+      "+test=regs",
+      "+test=resets",
+      "+test=mbist",
+      "+test=axi",
+      "+test=triggers",
+      "+test=log",
+      "+test=gaps"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/prd_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rx.mk",
+    "sdc": [
+      "constraints/prd_rx.func.sdc",
+      "constraints/prd_rx.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_update_rate_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

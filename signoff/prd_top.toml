@@ -1,0 +1,40 @@
+include = "signoff/prd_top.limits.toml"
+design = "designs/prd_top.json"
+
+[files]
+synth = "build/synth/prd_top/prd_top.v"
+def = "build/prd_top/final.def"
+gds = "build/prd_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prd_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "prd_rx"
+lef = "build/prd_rx/abstract/prd_rx.lef"
+gds = "build/prd_rx/final.gds"
+lib = { slow = "build/prd_rx/abstract/prd_rx_slow.lib", typical = "build/prd_rx/abstract/prd_rx_typ.lib", fast = "build/prd_rx/abstract/prd_rx_fast.lib" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first placement"
+
+# static test control
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is set once for a test and held; it only selects reset and synchronizer bypasses"
