@@ -456,6 +456,19 @@ def regs():
     case.before(first + 3 * BLOCK - 20)
     case.run([first + 3 * BLOCK])
     case.check_run(2)
+
+    case.note("ARM clears the counters, the log pointer and the valid bits")
+    case.write(m.REG_REPS, 0)
+    case.write(m.REG_CTRL, m.CTRL_ARM)
+    case.state(m.ARMED)
+    for address in (m.REG_REP_COUNT, m.REG_TRIG_IGN, m.REG_LOG_PTR, m.REG_STATUS):
+        case.read(address)
+    for n in range(m.RECEIVERS):
+        case.read(m.REG_EST + n, mask=1 << 17)
+    first = block_trigger(0, 1, case.eta + 100)
+    case.before(first - 20)
+    case.run([first])
+    case.check_run(1)
     return case
 
 
@@ -842,6 +855,19 @@ def gaps():
     case.state(m.CAPTURE)
     case.read(m.REG_STATUS)
     capture = block_trigger(3, 6, case.eta + ARM_LEAD)
+    case.before(capture - 20)
+    case.trigger(capture)
+    case.wait(capture + 600)
+    case.state(m.IDLE)
+    case.read(m.REG_STATUS)
+    case.check_template()
+
+    case.note("a new capture clears the gap bit")
+    case.write(m.REG_CAP_OFF, EDGE - 8)
+    case.write(m.REG_CTRL, m.CTRL_CAPTURE)
+    case.state(m.CAPTURE)
+    case.read(m.REG_STATUS)
+    capture = block_trigger(5, 6, case.eta + ARM_LEAD)
     case.before(capture - 20)
     case.trigger(capture)
     case.wait(capture + 600)
