@@ -376,6 +376,8 @@ module prd_tb;
   int ack_count = 0;
   logic previous_ack = 1'b0;
   logic previous_req = 1'b0;
+  logic previous_we = 1'b0;
+  logic [31:0] previous_rdata;
   int clk_reset_edges = 0;
   bit port_started = 1'b0;
 
@@ -394,6 +396,8 @@ module prd_tb;
       // The clk domain's reset reaches the port through a synchronizer.
       if (clk_reset_edges >= 3 && cfg_ack !== 1'b0)
         fail("cfg_ack high while rst_n is asserted");
+      if (cfg_ack === 1'b1 && previous_ack === 1'b1 && !previous_we && cfg_rdata !== previous_rdata)
+        fail("cfg_rdata changed while cfg_ack is high");
       if (cfg_ack === 1'b1 && previous_ack !== 1'b1) begin
         ack_count <= ack_count + 1;
         if (previous_req !== 1'b1)
@@ -404,6 +408,8 @@ module prd_tb;
     end
     previous_ack <= cfg_ack;
     previous_req <= cfg_req;
+    previous_we <= cfg_we;
+    previous_rdata <= cfg_rdata;
   end
 
   // Register access by the host on reg_clk
