@@ -55,6 +55,7 @@ module prd_rx #(
   // Fixed latencies in cycles at the partition's pins, with S = T + WS the
   // window's first sample. The bench and the top count on these numbers.
   /* verilator lint_off UNUSEDPARAM */
+  localparam int RESET_LATENCY = 1;
   localparam int ENVELOPE_LATENCY = 4;
   localparam int ESTIMATE_LATENCY = 14;
   localparam int DELAY_CAPTURE_LATENCY = 1;
@@ -69,14 +70,24 @@ module prd_rx #(
   // Indexes 24 to 30 carry the peak threshold, five bits each from bit 0
   localparam int THRESHOLD_INDEX = 24;
 
-  // Chains are stitched in the netlist, and test_mode has no use here
-  // because the partition holds no synchronizer or reset pipeline.
+  // Chains are stitched in the netlist
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] unused_test;
-  assign unused_test = scan_in ^ {4{test_mode}};
+  logic [3:0] unused_scan_in;
+  assign unused_scan_in = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign scan_out = '0;
+
+  // Register the reset like every other input. Test mode bypasses the
+  // register, so that scan controls the reset directly.
+  logic reset_q;
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  assign reset_n = test_mode ? rst_n : reset_q;
 
   // Register every input at the boundary
   logic [15:0] sample_i;
@@ -103,7 +114,7 @@ module prd_rx #(
   logic [31:0] test_din;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sample_valid <= 1'b0;
       window_next <= 1'b0;
       prof_start <= 1'b0;
@@ -147,13 +158,13 @@ module prd_rx #(
 
   prd_icg u_tmpl_gate (
     .clk     (clk),
-    .en      (tmpl_load | ~rst_n),
+    .en      (tmpl_load | ~reset_n),
     .test_en (scan_en),
     .gclk    (tmpl_clk)
   );
 
   always_ff @(posedge tmpl_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       tap_code <= '0;
       threshold <= '0;
     end else begin
@@ -175,7 +186,7 @@ module prd_rx #(
   logic running;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       running <= 1'b0;
       gap <= 1'b0;
     end else begin
@@ -193,7 +204,7 @@ module prd_rx #(
   logic test_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       test_on2 <= 1'b0;
       test_on3 <= 1'b0;
     end else begin
@@ -212,7 +223,7 @@ module prd_rx #(
 
   prd_env u_env (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .sample_i     (sample_i),
     .sample_q     (sample_q),
     .sample_valid (sample_valid),
@@ -225,7 +236,7 @@ module prd_rx #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       env_valid <= 1'b0;
     else
       env_valid <= env_ok;
@@ -240,7 +251,7 @@ module prd_rx #(
 
   prd_peak u_peak (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .y           (y),
     .window_next (window_next),
@@ -260,7 +271,7 @@ module prd_rx #(
 
   prd_rbuf u_rbuf (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .sample_i     (sample_i),
     .sample_q     (sample_q),
     .sample_valid (sample_valid),
@@ -297,7 +308,7 @@ module prd_rx #(
 
   prd_farrow u_farrow (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .flush        (hold),
     .sample       (rbuf_b_data),
     .sample_valid (stream_valid),
@@ -320,7 +331,7 @@ module prd_rx #(
 
   prd_avg u_avg (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .hold        (hold),
     .ahead_valid (ahead_valid),
     .ahead_start (ahead_start),
@@ -354,7 +365,7 @@ module prd_rx #(
   logic [1:0]                 sel_pipe [MBIST_LATENCY-2:1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_pipe <= '0;
       answer_pipe <= '0;
     end else begin
@@ -370,7 +381,7 @@ module prd_rx #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ret_data <= '0;
       ret_valid <= 1'b0;
     end else begin
