@@ -8,16 +8,18 @@ BUILD    := build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
-# IHP SG13G2 kit
-IHP           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-IHP_TECH_LEF  := $(IHP)/sg13g2_stdcell/lef/sg13g2_tech.lef
-IHP_CELL_LEF  := $(IHP)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# IHP SG13G2 kit, in the views that sign-off reads: the flow platform's technology LEF, cells and
+# Liberty, and each SRAM from the platform where it has one, else from the PDK
+IHP           := $(FLOW_HOME)/platforms/ihp-sg13g2
+IHP_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+IHP_TECH_LEF  := $(IHP)/lef/sg13g2_tech.lef
+IHP_CELL_LEF  := $(IHP)/lef/sg13g2_stdcell.lef
 IHP_RAM_2P    := RM_IHPSG13_2P_512x32_c2_bm_bist
 IHP_RAM_1P    := RM_IHPSG13_1P_256x64_c2_bm_bist
-IHP_RC        := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-ihp_cells_lib  = $(IHP)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
-ihp_ram_lib    = $(IHP)/sg13g2_sram/lib/$(1)_$(2).lib
-ihp_ram_lef    = $(IHP)/sg13g2_sram/lef/$(1).lef
+IHP_RC        := $(IHP)/setRC.tcl
+ihp_cells_lib  = $(IHP)/lib/sg13g2_stdcell_$(1).lib
+ihp_ram_lib    = $(firstword $(wildcard $(IHP)/lib/$(1)_$(2).lib $(IHP_SRAM)/lib/$(1)_$(2).lib))
+ihp_ram_lef    = $(firstword $(wildcard $(IHP)/lef/$(1).lef $(IHP_SRAM)/lef/$(1).lef))
 
 # Corners by role; the SRAMs are characterized at -55 C for the fast corner
 IHP_SLOW      := slow_1p08V_125C
@@ -64,12 +66,14 @@ SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_SDC_DIR=/opt/signoff
 
 # Receiver partition, IHP
 SYNTH_RX := $(BUILD)/synth/prd_rx
-$(SYNTH_RX)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_rx.func.sdc tools/synth.tcl tools/tools.mk FORCE
+SYNTH_RX_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_SLOW))
+$(SYNTH_RX)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_rx.func.sdc $(SYNTH_RX_LIBS) $(IHP_TECH_LEF) \
+  tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_RX)/prd_rx.v: $(SYNTH_RX)/inputs.sum
 	@echo "synthesis of prd_rx for IHP"
 	$(SYNTH_ENV) SYNTH_TOP=prd_rx SYNTH_OUT=$(@D) \
-	  SYNTH_LIBS="$(call ihp_cells_lib,$(IHP_SLOW)) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_SLOW))" \
+	  SYNTH_LIBS="$(SYNTH_RX_LIBS)" \
 	  SYNTH_TECH_LEF=$(IHP_TECH_LEF) SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
 	  SYNTH_SDC=constraints/prd_rx.func.sdc SYNTH_SOURCES="$(RTL_IHP) $(RTL_COMMON)" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -80,13 +84,14 @@ include flow/rx.mk
 
 # Top level, IHP, with the hardened partition as a black box timed by its abstract
 SYNTH_TOP := $(BUILD)/synth/prd_top
+SYNTH_TOP_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) $(foreach ram,$(IHP_RAM_1P) $(IHP_RAM_2P),$(call ihp_ram_lib,$(ram),$(IHP_RAM_SLOW)))
 $(SYNTH_TOP)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_top.func.sdc $(RX_ABSTRACT)/prd_rx_slow.lib \
-  tools/synth.tcl tools/tools.mk FORCE
+  $(SYNTH_TOP_LIBS) $(IHP_TECH_LEF) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_TOP)/prd_top.v: $(SYNTH_TOP)/inputs.sum
 	@echo "synthesis of prd_top for IHP"
 	$(SYNTH_ENV) SYNTH_TOP=prd_top SYNTH_OUT=$(@D) SYNTH_BLACKBOX=prd_rx SYNTH_BOX_LIBS=$(RX_ABSTRACT)/prd_rx_slow.lib \
-	  SYNTH_LIBS="$(call ihp_cells_lib,$(IHP_SLOW)) $(foreach ram,$(IHP_RAM_1P) $(IHP_RAM_2P),$(call ihp_ram_lib,$(ram),$(IHP_RAM_SLOW)))" \
+	  SYNTH_LIBS="$(SYNTH_TOP_LIBS)" \
 	  SYNTH_TECH_LEF=$(IHP_TECH_LEF) SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
 	  SYNTH_SDC=constraints/prd_top.func.sdc SYNTH_SOURCES="$(RTL_IHP) $(RTL_COMMON)" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -94,7 +99,8 @@ $(SYNTH_TOP)/prd_top.v: $(SYNTH_TOP)/inputs.sum
 
 # Whole design for the sky130 reference at 90 MHz; its SRAMs have typical views only
 SYNTH_SKY := $(BUILD)/synth/sky130
-$(SYNTH_SKY)/inputs.sum: $(RTL_COMMON) $(RTL_SKY) constraints/prd_top.sky130.sdc tools/synth.tcl tools/tools.mk FORCE
+$(SYNTH_SKY)/inputs.sum: $(RTL_COMMON) $(RTL_SKY) constraints/prd_top.sky130.sdc $(SKY_CELLS_LIB) $(SKY_RAM_LIBS) \
+  $(SKY_TECH_LEF) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_SKY)/prd_top.v: $(SYNTH_SKY)/inputs.sum
 	@echo "synthesis of prd_top for the sky130 reference"

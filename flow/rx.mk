@@ -11,7 +11,8 @@ RX_ENV = FLOW_DIR=flow SETTINGS=$(RX_SETTINGS) KIT_RC=$(IHP_RC) \
   NETLIST=$(SYNTH_RX)/prd_rx.v SDC=constraints/prd_rx.func.sdc
 
 # Inputs of every stage besides its own script and the stage before
-RX_COMMON := $(RX_SETTINGS) flow/open_stage.tcl flow/save_stage.tcl constraints/prd_rx.func.sdc tools/tools.mk
+RX_COMMON := $(RX_SETTINGS) flow/open_stage.tcl flow/save_stage.tcl constraints/prd_rx.func.sdc tools/tools.mk \
+  $(RX_LEFS) $(call rx_libs,SLOW) $(IHP_RC)
 
 # Run a stage script: $(1) script, $(2) database of the stage before
 define rx_run

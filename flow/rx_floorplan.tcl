@@ -44,8 +44,8 @@ puts [format "floorplan: outline %.2f x %.2f um, core %.2f x %.2f um, utilizatio
 foreach layer $track_layers {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
-make_tracks TopMetal1
-make_tracks TopMetal2
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Find the macros by master and instance path
 set found {}
