@@ -172,29 +172,59 @@ Repetition schedule
 
 A repetition starts with an accepted trigger at cycle T. The top's timer drives
 the same schedule to all four partitions over pipelines of equal depth, so the
-windows of all receivers end in the same cycle.
+windows of all receivers end in the same cycle. In the table, S = T + WS is the
+window's first sample and L = S + WL - 1 its last. The names are the
+localparams that state each latency in the RTL.
 
 .. list-table:: Repetition schedule for trigger T
    :header-rows: 1
+   :widths: 46 24 30
 
    * - Event
      - Cycle
-   * - Edge window, samples
-     - T + WS to T + WS + WL - 1
-   * - Estimate registered at the partition's output
-     - at most T + WS + WL - 1 + 16
-   * - Corrected delay held in every resampler's pending register
-     - at most T + WS + WL - 1 + 24
-   * - Profile reads of the record buffer (515 reads)
-     - T + WS + 253 to T + WS + 767
+     - Latency
+   * - Edge window at the receiver pins
+     - S to L
+     -
+   * - Profile strobe ``sch_prof`` at the partition pins
+     - S + 4
+     - ``TRIG_TO_SCH_PROF``
+   * - Estimate on the partition's output register
+     - L + 14
+     - ``ESTIMATE_LATENCY``
+   * - Corrected delay at the partition pins
+     - L + 17
+     - ``EST_TO_DLY`` = 3
+   * - Corrected delay in every resampler's pending register
+     - L + 18
+     - ``DELAY_CAPTURE_LATENCY`` = 1
+   * - Active delay loaded for the profile
+     - S + 251
+     -
+   * - Record buffer reads, 515 in all
+     - S + 253 to S + 767
+     - ``PROFILE_FIRST_READ``, ``PROFILE_LAST_READ``
+   * - Bin k written into the averager
+     - S + 264 + k
+     - ``BIN_UPDATE_LATENCY``
+   * - REP_COUNT counts the repetition
+     - S + 779
+     -
    * - Earliest next accepted trigger
      - T + 515
+     -
 
-Reading starts three cycles before bin 0's last sample is due, because the
-cubic window needs 515 samples for 512 bins. Bin k therefore reads its newest
-sample ``x(m+2)`` at cycle ``T + WS + 256 + k``, which is the fixed offset of
-256 samples between the write pointer and the profile. The instrument's
-profile calibration assumes this offset.
+Read j (0 to 514) of a profile takes sample ``T + WS + D - 1 + j`` in cycle
+S + 253 + j, so the first three reads fill the cubic window and bin k reads
+its newest sample ``x(m+2)`` in cycle S + 256 + k, whatever the delay. This
+fixed offset of 256 cycles from window position S + k to the read is what the
+instrument's profile calibration assumes.
+
+When the last repetition of a run was triggered at T, the first readout beat
+is offered in cycle S + 790 (``TRIG_TO_FIRST_BEAT``). That is 15 cycles after
+bin 511 is written, so the fixed latency around the 512-cycle profile is
+WS + 278 cycles. You can use this to turn a measured time from trigger to
+first beat into the averagers' update rate.
 
 Read offset
 ~~~~~~~~~~~
@@ -205,7 +235,8 @@ The offset of 256 samples is the sum of three parts:
   the window's last sample
 * 24 cycles for the delay loop, from the window's last sample to the delay in
   every resampler
-* 8 cycles for the record buffer's read and the resampler's look-ahead
+* 8 cycles for loading the active delay, reading the record buffer and
+  filling the cubic window
 
 The delay range of about 224 samples either way fits the 512-word record
 buffer.
@@ -229,33 +260,41 @@ twice at ``clk``, so the top may not add repeater stages beyond those listed.
      - 2
    * - Correlator
      - 3
-   * - Peak and fraction
-     - 9
+   * - Peak and fraction (peak tracking 1, differences 1, divider 5)
+     - 7
    * - Estimate output register (``est_*``)
      - 1
    * - Top: capture beside each partition, subtract, drive beside each
        partition
      - 3
-   * - Delay capture at the partition's ``dly_*`` input
+   * - Delay capture in the pending-delay register
      - 1
+   * - Total
+     - 18
    * - Margin
-     - 4
+     - 6
    * - Bound
      - 24
+
+The peak and fraction were budgeted at 9 stages, and the divider's two
+quotient bits per cycle bring them to 7, which leaves a margin of 6.
 
 Trigger rules
 ~~~~~~~~~~~~~
 
 A trigger event is a cycle T with ``trig`` high after a cycle with ``trig``
-low. In the first cycle after reset, ``trig`` counts as having been high, so a
-level held through reset makes no event. An event is accepted only when all of
-these hold:
+low. Let r be the first cycle with ``rst_n`` high at the pin. The ``clk``
+domain leaves reset in cycle r + 2, and ``trig`` counts as high in every cycle
+before that, so a level held through reset makes no event. An event is
+accepted only when all of these hold:
 
-* the run is ARMED, or in CAPTURE and still waiting for its capture trigger
-* at least 515 cycles have passed since the previous accepted trigger
-* at least 512 samples have been written since reset, or since ``mbist_en``
-  last fell, so no profile reads a word from before
-* ``mbist_en`` is low
+* the run is ARMED and fewer than N of its triggers have been accepted, or
+  the run is in CAPTURE and still waiting for its capture trigger
+* T is at least 515 cycles after the previous accepted trigger
+* T is at least r + 512, and at least f + 512 where f is the first cycle with
+  ``mbist_en`` low after it last fell, so no profile reads a word written
+  before
+* ``mbist_en`` is low in cycle T
 
 Every other event outside reset is ignored and counted in TRIG_IGN. That
 includes events in IDLE, during readout, too early, and while memory test is
@@ -304,22 +343,35 @@ four:
 
 Arming copies WS, WL (clamped to 32 to 224) and THRESH into working registers,
 so a write during a run takes effect at the next run. ARM and CAPTURE are
-ignored outside IDLE. Raising ``mbist_en`` stops any run, returns the state to
-IDLE and loses the averages.
+ignored outside IDLE and while ``mbist_en`` is high. ARM wins when both are
+written at once. Raising ``mbist_en`` stops a run or a capture, returns the
+state to IDLE and loses the averages. During readout it closes the stream
+instead, and the state returns to IDLE when the closing beat is taken.
 
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` resets the register
-port's ``reg_clk`` side. Each asserts asynchronously and is released through
-a two-flop synchronizer in the top, which ``test_mode`` bypasses. The
-partitions receive a synchronous active-low reset from a register pipeline in
-the top of equal depth to all four, so all four leave reset in the same cycle
-and their sample counters agree.
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the register port's
+``reg_clk`` side. Each asserts asynchronously and is released through a
+two-flop synchronizer in the top, which ``test_mode`` bypasses.
 
-Each reset is also synchronized into the other domain, so either one aborts a
-register transfer on both sides of the handshake. What each reset does alone is
-given in the interface document.
+The partitions reset synchronously. A register pipeline in the top, of equal
+depth to all four, drives their ``rst_n``, and each partition registers it once
+more at its boundary (``RESET_LATENCY`` = 1). All four leave reset in the same
+cycle, r + 5, so their sample counters agree.
+
+A reset of one domain alone behaves as follows:
+
+* ``rst_n`` clears everything on ``clk`` (registers, run state, counters,
+  template, delay state, log pointer, memory test pipelines) and stops the
+  stream. It also holds the register port in reset, because the port cannot
+  complete a transfer without its ``clk`` side.
+* ``reg_rst_n`` clears only the register port. The register file, the run and
+  the datapath go on. The port's ``clk`` side sees the reset through a
+  synchronizer and abandons the transfer in flight.
+
+The averages and the log entries are held in SRAM and are not cleared. What a
+reset does to a register transfer is given in the interface document.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -327,12 +379,24 @@ given in the interface document.
    * - Reset
      - Minimum length
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles (136 ns)
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles
+     - 8 ``reg_clk`` cycles (320 ns)
 
-A reset shorter than its minimum length may leave a register, a pipeline or a
-handshake in an unknown state.
+``rst_n`` clears the top's synchronizer and reset pipeline at once, and the
+partitions are in reset from the second ``clk`` edge, so every ``clk`` register
+with a reset is cleared within two cycles. The same pulse holds the register
+port's ``reg_clk`` side in reset. 136 ns spans at least three ``reg_clk``
+edges, which flushes that side's acknowledge synchronizer (it has no reset) to
+zero, so both sides of the handshake start from idle.
+
+``reg_rst_n`` clears the register port's ``reg_clk`` side at once. The ``clk``
+side samples it through a two-flop synchronizer, sees it within three ``clk``
+cycles and drops its acknowledge, and its request synchronizer, which has no
+reset, reads zero two cycles later. The ``reg_clk`` side's acknowledge
+synchronizer then needs two ``reg_clk`` edges. Eight ``reg_clk`` cycles cover
+all of this with margin, so the port leaves reset with both handshake levels
+low.
 
 Clocks, modes and test
 ----------------------
@@ -405,9 +469,9 @@ Floorplan
 ---------
 
 Utilization is standard-cell area plus macro area over the placeable area. In
-a partition the placeable area is its core. In the top it is the core less the
-partitions' outlines, the channels, the margins around the partitions and the
-keep-out, none of which hold top cells. The outline is sized from a starting
+a partition the placeable area is its outline. In the top it is the die less
+the partitions' outlines, the channels, the margins around the partitions and
+the keep-out, none of which hold top cells. The outline is sized from a starting
 utilization of 52% in the partitions and 54% in the top. It is fixed at RTL
 freeze from the placed cell counts, and RTL freeze has not happened yet, so the
 figures below are the first estimate.
@@ -432,7 +496,9 @@ Partition outline
 #. The height is 1,561,440 / 1,023.36 = 1,525.8 um, which rounds up to 404
    rows, 1,527.12 um.
 
-The partition is 1,023.36 x 1,527.12 um, at 52.0% utilization.
+The partition is 1,023.36 x 1,527.12 um, at 52.0% utilization. Its core sits
+four sites (1.92 um) inside the east and west edges and one row inside the
+south and north edges, so no rail reaches the outline.
 
 Inside the partition the bands run from south to north:
 
@@ -442,23 +508,24 @@ Inside the partition the bands run from south to north:
    * - Band
      - Contents
    * - Input
-     - input stage, envelope, correlator, peak and fraction (about 355 um)
+     - input stage, envelope, correlator, peak and fraction (about 310 um)
    * - Record buffer
      - mirrored, pins facing north
    * - Resampler
-     - record buffer read, Farrow resampler (about 325 um)
+     - record buffer read, Farrow resampler (about 285 um)
    * - Averager Q
      - mirrored, pins facing north
    * - Averager
-     - averager read-modify-write (about 70 um)
+     - averager read-modify-write (about 130 um)
    * - Averager I
      - unmirrored, pins facing south
    * - Control and ports
      - template registers, schedule decode, readout and memory test
-       pipelines, port registers (about 105 um)
+       pipelines, port registers (about 140 um)
 
-The band heights follow the units' cell counts. The macros stand against the
-east edge. The logic column runs the full height on the west, because Metal1 to
+The band heights follow the units' cell area. The averager band is taller than
+its cells need, because both averager macros' pins face it and each needs its
+halo of 10 um. The macros stand against the east edge. The logic column runs the full height on the west, because Metal1 to
 Metal4 are blocked over the macros and every north-south signal takes that
 column. Both averager macros face the averager band, so its read-modify-write
 stays short. The south pins lie under the input band. The north pins lie
@@ -486,18 +553,19 @@ The die is 4,250.88 x 1,689.66 um, 2.52:1.
 
 The strip holds, from west to east: the register port and timer, the template
 capture above receiver 0, the delay correction in the middle, the AXI4-Stream,
-memory test and clock pins at the middle of the north edge (x = 2,125.44 um),
-and the log macro. The 100 um square keep-out at the northeast corner
+memory test and clock pins in 600 um at the middle of the north edge, with
+``clk`` at the centre (x = 2,125.44 um), and the log macro. The 100 um square keep-out at the northeast corner
 (x = 4,150.88 um, y = 1,589.66 um and above) is reserved for the chip's
 process monitor. It holds no cells and no routing below TopMetal1, and no top
 net passes it.
 
 The north pin groups of receivers 2 and 3 leave a gap of
-1,062.72 - 295.20 + 59.04 = 826.56 um. The log macro stands in that gap at
-x = 2,460.00 um, 19.68 um clear of receiver 2's pins and 22.40 um clear of
-receiver 3's, above receiver 2's macros and the channel. Its bottom edge is
-8 rows (30.24 um) above the partitions, with its pins facing south into that
-band. Only receiver 3's nets pass it, in the band and on Metal5 over the
+1,062.72 - 295.20 + 59.04 = 826.56 um. The log macro is centred in that gap,
+about 21 um clear of each pin group, above receiver 2's macros and the
+channel. Its bottom edge is 8 rows (30.24 um) above the partitions, with its
+pins facing south into that band. The band and the macro need
+30.24 + 118.78 = 149.02 um, which also rounds up to 40 rows, so the strip is
+set by the area and the log alike. Only receiver 3's nets pass it, in the band and on Metal5 over the
 macro. If the strip comes out below 150 um at RTL freeze, the log moves,
 rotated, into a widened gap between receivers 2 and 3.
 
@@ -515,13 +583,17 @@ TopMetal2, which belongs to the chip.
 Power grid
 ~~~~~~~~~~
 
-* Metal1 rails follow every row.
-* Metal5 straps run east and west. Over the macros they cross the SRAMs'
-  Metal4 supply pins, which are the macros' only supply connection.
-* TopMetal1 stripes run north and south on one pitch across the whole die.
-  The partition's TopMetal1 stripes are its supply pins and line up with the
-  top's, because the pitch of 118.08 um (6 grid steps) divides the partition
-  pitch of 1,062.72 um.
+* Metal1 rails follow every row and connect straight to the TopMetal1
+  stripes.
+* Metal5 straps, 3 um wide every 20 um, run east and west over each macro.
+  They cross the SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+  ``VSS!``), which are the macro's only supply connection, and join the
+  TopMetal1 stripes above.
+* TopMetal1 stripes, 3.28 um wide, run north and south across the whole die,
+  with ``VDD`` and ``VSS`` alternating every 59.04 um on a pitch of
+  118.08 um (6 grid steps). The pitch divides the partition pitch of
+  1,062.72 um, so the partition's stripes, which are its supply pins, line up
+  with the top's in every copy.
 * The chip feeds the block from TopMetal2 straps. Sign-off takes its supply
   sources at their crossings with the TopMetal1 stripes, at the strap pitch
   stated in the integration notes.
