@@ -152,9 +152,12 @@ The register port is a four-phase request and acknowledge handshake on
    transfer once you see ``cfg_ack`` low.
 
 Hold ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable while ``cfg_req`` is
-high. The block performs one transfer at a time, so two register accesses
-never meet in one cycle. A write has taken effect before its ``cfg_ack``
-rises.
+high. The port takes them at the ``reg_clk`` edge at which it first samples
+``cfg_req`` high, and then needs 5 or 6 ``reg_clk`` cycles to raise
+``cfg_ack``. ``cfg_ack`` falls at the first edge at which the port samples
+``cfg_req`` low. The block performs one transfer at a time, so two register
+accesses never meet in one cycle. A write has taken effect before its
+``cfg_ack`` rises.
 
 Registers
 ~~~~~~~~~
@@ -184,7 +187,8 @@ reset value under ``rst_n``.
      - WO
      - 0
      - [0] ARM, [1] CAPTURE. Writing a 1 issues the command, which is
-       ignored outside IDLE. ARM wins when both are set.
+       ignored outside IDLE and while ``mbist_en`` is high. ARM wins when
+       both are set.
    * - 0x02
      - STATUS
      - RO
@@ -277,7 +281,9 @@ reset value under ``rst_n``.
 An ARM copies WS, WL and THRESH into the run's working registers and clears
 TRIG_IGN, REP_COUNT, RO_ABORT, the gap flags, the estimates' valid bits and
 the log's write pointer and wrapped bit. The averages of the previous run are
-lost. A CAPTURE clears STATUS bit 3.
+lost. A CAPTURE clears STATUS bit 3. LOG_HI reads 0 until the first LOG_LO
+read after reset, and a log entry that has not been written since power-up
+reads as an unknown value.
 
 Each accepted repetition writes one log entry
 ``{est3, est2, est1, est0}`` of raw 16-bit estimates at LOG_PTR, which then
@@ -311,11 +317,18 @@ stream has no ``tkeep`` or ``tstrb``.
 Abort on memory test
 ~~~~~~~~~~~~~~~~~~~~
 
-If ``mbist_en`` rises during readout, the beat on offer stays on offer until it
-is taken. A closing beat with ``tdata`` 0, the same ``tuser`` and ``tlast``
-high follows, unless the beat taken last already had ``tlast``. No other beat
-follows. STATUS.RO_ABORT is set and stays set until the next ARM, and ARM is
-ignored until the closing beat is taken.
+If ``mbist_en`` rises during readout, the block offers no new bin. A beat
+already on offer stays on offer until it is taken. Then the packet in progress
+is closed:
+
+* If the last beat offered had ``tlast``, nothing more is sent.
+* If it did not, one closing beat follows, with ``tdata`` 0, the same
+  ``tuser`` and ``tlast`` high.
+* If no beat had been offered yet, one closing beat with ``tdata`` 0,
+  ``tuser`` 0 and ``tlast`` high is sent alone.
+
+STATUS.RO_ABORT is set and stays set until the next ARM. The run state stays
+READOUT, so ARM is ignored, until the closing beat is taken.
 
 Memory test port
 ----------------
@@ -355,9 +368,14 @@ assert a port's write and read enables in the same cycle.
 
 A read presented at the pins in cycle c returns its data on ``mbist_dout`` in
 cycle c + 8, for every macro. Only the half of ``mbist_dout`` whose port was
-read in cycle c is defined.
+read in cycle c is defined. While ``mbist_en`` is low, ``mbist_dout`` carries
+no memory test data and you must ignore it.
 
-After every change of ``mbist_en``, wait 8 cycles before the first access.
+Keep the port idle, with every ``men`` low, for 8 cycles before and 8 cycles
+after every change of ``mbist_en``. The block itself keeps the datapath off
+the macros around the change. The idle cycles before a fall let the last read
+return, and keep the log's access out of the cycle before its BIST enable
+changes.
 
 Scan
 ----
@@ -384,40 +402,59 @@ The chains are stitched in the netlist after the first placement. In the RTL,
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a synchronizer, and
-each must be held low for at least its minimum length, which the
-specification gives.
+Each reset asserts asynchronously and is released through a synchronizer.
+Hold each one low for at least its minimum length, which the specification
+gives with its reasons. The ports see a reset as follows.
 
-``rst_n`` alone clears everything on ``clk``: the register file, the run
-state, the counters, the template, the delay state and the memory test
-pipelines. The register port's ``reg_clk`` side stays out of reset, but sees
-the ``clk`` domain in reset through a synchronizer and aborts the transfer in
-flight. ``m_axis_tvalid`` falls at once, so a packet may end without
-``tlast``. The averages and the log contents are not cleared, and are not
-defined after reset. After release, no trigger is accepted until 512 samples
-have been written.
+.. list-table:: Ports under reset
+   :header-rows: 1
+   :widths: 30 35 35
 
-``reg_rst_n`` alone clears the register port's ``reg_clk`` side and drops
-``cfg_ack``. The register file, the run and the datapath go on. The ``clk``
-side sees the ``reg_clk`` domain in reset through a synchronizer and aborts the
-transfer in flight.
+   * - Port
+     - ``rst_n`` low
+     - ``reg_rst_n`` low
+   * - ``cfg_ack``
+     - low at once, no transfer performed
+     - low at once, no transfer performed
+   * - ``m_axis_tvalid``
+     - low at once, so a packet may end without ``tlast``
+     - unaffected
+   * - ``mbist_dout``
+     - 0 at once, no access performed
+     - unaffected
+   * - ``trig``
+     - neither taken nor counted
+     - unaffected
+   * - Registers
+     - take their reset values, run state IDLE
+     - unaffected
+
+After ``rst_n`` rises, the state is IDLE, the template taps are zero, and no
+trigger is accepted for 512 cycles (see the specification's trigger rules).
+The averages and the log entries are held in SRAM and are not cleared.
 
 Register transfers under reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* While either domain is in reset, ``cfg_ack`` is low and no transfer is
-  performed.
-* A transfer in flight when either reset asserts is aborted on both sides and
-  never acknowledged.
-* A write aborted in flight may have taken effect, if the ``clk`` side
-  performed it before it saw the reset. It is performed at most once.
-* A ``cfg_req`` that is high when the port leaves reset, which is when both
-  domains are out of reset, is a new transfer. It is performed and
-  acknowledged once.
+The register port is in reset while either ``rst_n`` or ``reg_rst_n`` is low,
+because it cannot complete a transfer without both sides. It leaves reset at
+the second ``reg_clk`` edge after both are high.
 
-Because ARM and CAPTURE are ignored outside IDLE, a lost acknowledge can never
-start a second run. Read STATUS and REP_COUNT before you repeat a command
-whose acknowledge was lost.
+* While the port is in reset, ``cfg_ack`` is low and ``cfg_req`` is ignored.
+* A transfer in flight when either reset asserts is abandoned on both sides.
+  It is never acknowledged.
+* A write is performed in the ``clk`` domain a few ``clk`` cycles after the
+  port takes the request, long before the acknowledge. A write abandoned
+  after that point has taken effect, unless ``rst_n`` then cleared the
+  register. It is never performed twice from one request.
+* A ``cfg_req`` that is high when the port leaves reset is a new transfer. It
+  is performed and acknowledged once.
+
+A host that keeps ``cfg_req`` high through a reset therefore gets its transfer
+performed again. A repeated write of the same value is harmless, and because
+ARM and CAPTURE are ignored outside IDLE, a repeated command can never start a
+second run. If the host lost an acknowledge and lowered ``cfg_req``, read
+STATUS and REP_COUNT before you repeat the command.
 
 Where requests meet
 -------------------
@@ -437,15 +474,26 @@ resource. Where it says the order is free, a bench must accept either outcome.
      - LOG_HI returns the upper half of the entry that LOG_LO captured, so
        both halves come from one repetition.
    * - Log write and a LOG_PTR read in one cycle
-     - The write goes first, so the read returns the advanced pointer.
+     - The order is free. The read returns the old or the advanced pointer.
+   * - LOG_LO read while ``mbist_en`` is high
+     - The log is not read. LOG_LO and LOG_HI return the entry captured
+       before.
+   * - Log write while ``mbist_en`` is high (an estimate already in flight
+       when memory test was enabled)
+     - The entry is dropped and LOG_PTR does not advance. EST and DLY still
+       take the estimate.
    * - Write of WS, WL or THRESH during a run
      - The register reads back the new value at once, and the run keeps its
        armed copy. The new value takes effect at the next ARM.
    * - Register write and an ARM
      - They are separate transfers. ARM uses every write acknowledged before
        it.
-   * - ARM or CAPTURE outside IDLE
+   * - ARM or CAPTURE outside IDLE, or while ``mbist_en`` is high
      - Ignored, with no other effect.
+   * - ARM and CAPTURE in one write
+     - ARM is performed and CAPTURE ignored.
+   * - Trigger event in the cycle in which an ARM takes effect
+     - Ignored and counted, so TRIG_IGN reads 1 after that ARM.
    * - TMPL_WR outside IDLE
      - Ignored.
    * - Trigger during readout, too early, while ``mbist_en`` is high, before
@@ -473,8 +521,10 @@ Receiver partition ports
 
 Every input of ``prd_rx`` is registered at the partition's boundary, and every
 output comes from a register. The partition's ``rst_n`` is a synchronous
-active-low reset from the top. The samples enter on the south edge and every
-other port on the north edge, within the west 300 um.
+active-low reset from the top, registered once at the boundary except in
+``test_mode``. The samples enter on the south edge and every other port on the
+north edge, within the west 300 um. Cycles below are counted at the
+partition's pins, with T the trigger, S = T + WS and L = S + WL - 1.
 
 .. list-table:: Partition ports
    :header-rows: 1
@@ -507,23 +557,27 @@ other port on the north edge, within the west 300 um.
      - pulse when a run is armed, clears the gap flag and the delay state
    * - ``tmpl_we``, ``tmpl_idx[4:0]``, ``tmpl_tap[4:0]``
      - in
-     - template load, one tap per cycle
+     - template load, one word per cycle. Indexes 0 to TAPS - 1 load a tap
+       code. Indexes 24 to 29 load the peak threshold five bits at a time
+       from bit 0, and index 30 loads bits 31:30 from ``tmpl_tap[1:0]``.
    * - ``dly_delay[16:0]``, ``dly_valid``
      - in
-     - corrected delay, held in the pending-delay register no later than
-       cycle T + WS + WL - 1 + 24
+     - corrected delay, at the pins in cycle L + 17 and in the pending-delay
+       register in L + 18. The delay loop bound requires it there by L + 24.
    * - ``rd_en``, ``rd_addr[8:0]``
      - in
-     - readout of one bin
+     - readout of one bin, answered on the return bus 5 cycles later
    * - ``mbist_en``, ``mbist_sel[1:0]``, ``mbist_a_men``, ``mbist_a_wen``,
        ``mbist_a_ren``, ``mbist_a_addr[8:0]``, ``mbist_b_men``,
        ``mbist_b_ren``, ``mbist_b_addr[8:0]``, ``mbist_din[31:0]``
      - in
      - memory test, with ``mbist_sel`` 0 for the record buffer, 1 for
-       averager I, 2 for averager Q and 3 for none
+       averager I, 2 for averager Q and 3 for none. A read is answered on the
+       return bus 5 cycles later. The partition sequences its macros' BIST
+       enables itself.
    * - ``est_delay[15:0]``, ``est_valid``, ``est_flag``
      - out
-     - one estimate per repetition, no later than cycle T + WS + WL - 1 + 16
+     - one estimate per repetition, in cycle L + 14
    * - ``env_data[16:0]``, ``env_valid``
      - out
      - envelope e(s) and the registered ``rx_valid`` of sample s, in cycle
@@ -533,8 +587,10 @@ other port on the north edge, within the west 300 um.
      - sticky gap flag
    * - ``ret_data[63:0]``, ``ret_valid``
      - out
-     - return bus, shared by readout ({Q, I} of the bin) and memory test
-       read-back
+     - return bus, shared by readout ({Q, I} of the bin, with ``ret_valid``
+       high) and memory test read-back ({B, A} of the selected macro, with
+       ``ret_valid`` low). It is 0 while the partition does not answer, so
+       the top can merge the buses with an OR.
 
 .. list-table:: Partition budgets
    :header-rows: 1
