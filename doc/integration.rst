@@ -70,8 +70,8 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
-north-south TopMetal1 stripes, on a pitch of 118.08 um that runs across the
-whole die.
+north-south TopMetal1 stripes, 3.28 um wide, with ``VDD`` and ``VSS``
+alternating every 59.04 um across the whole block.
 
 The chip must feed the block from east-west TopMetal2 straps. The block was
 signed off assuming a ``VDD`` and ``VSS`` strap pair every 200 um over its
@@ -119,8 +119,8 @@ receivers and macro 12 is the delay log.
 
 The IHP macros allow no access in the cycle before and after their BIST enable
 changes. The block guards the functional side of that rule itself. Your
-controller must wait 8 cycles after every change of ``mbist_en`` before its
-first access. Raising ``mbist_en`` stops any run of the detector, so enable
+controller must keep the port idle, with every ``men`` low, for 8 cycles
+before and 8 cycles after every change of ``mbist_en``. Raising ``mbist_en`` stops any run of the detector, so enable
 memory test only while the instrument is not measuring.
 
 Scan
