@@ -358,8 +358,14 @@ module prd_rx #(
     .b_data_q    (avg_b_data_q)
   );
 
-  // Follow readout and memory test reads to the return bus, which stays
-  // zero while the partition does not answer so the top can merge buses
+  // Follow readout and memory test reads to the return bus. Each read
+  // returns one word with ret_valid, and the bus stays zero between them so
+  // that the top can merge the buses of all partitions.
+  logic test_read;
+
+  assign test_read = test_ok && test_sel != 2'd3
+                     && ((test_a_men && test_a_ren) || (test_b_men && test_b_ren));
+
   logic [READOUT_LATENCY-2:1] read_pipe;
   logic [MBIST_LATENCY-2:1]   answer_pipe;
   logic [1:0]                 sel_pipe [MBIST_LATENCY-2:1];
@@ -370,7 +376,7 @@ module prd_rx #(
       answer_pipe <= '0;
     end else begin
       read_pipe <= {read_pipe[READOUT_LATENCY-3:1], read_en};
-      answer_pipe <= {answer_pipe[MBIST_LATENCY-3:1], test_on && test_sel != 2'd3};
+      answer_pipe <= {answer_pipe[MBIST_LATENCY-3:1], test_read};
     end
   end
 
@@ -385,7 +391,7 @@ module prd_rx #(
       ret_data <= '0;
       ret_valid <= 1'b0;
     end else begin
-      ret_valid <= read_pipe[READOUT_LATENCY-2];
+      ret_valid <= read_pipe[READOUT_LATENCY-2] | answer_pipe[MBIST_LATENCY-2];
       if (read_pipe[READOUT_LATENCY-2])
         ret_data <= {avg_b_data_q, avg_b_data_i};
       else if (answer_pipe[MBIST_LATENCY-2])
