@@ -83,10 +83,11 @@ accepted trigger T (see Trigger rules) and captures the envelope of receiver 0::
 The template is made zero-mean without a division, and then quantized so that
 its largest tap has exponent 7:
 
-#. Form ``S = sum of t(k)`` and ``d(k) = TAPS * t(k) - S`` (signed).
+#. Form ``total = t(0) + ... + t(TAPS-1)`` and
+   ``d(k) = TAPS * t(k) - total`` (signed).
 #. Find ``m = max over k of |d(k)|``. If m = 0, every tap is zero.
-#. Otherwise let ``L = floor(log2(m))``. A tap with ``d(k) = 0`` is zero.
-   Every other tap gets ``ex = floor(log2(|d(k)|)) - (L - 7)``. If ex is
+#. Otherwise let ``h = floor(log2(m))``. A tap with ``d(k) = 0`` is zero.
+   Every other tap gets ``ex = floor(log2(|d(k)|)) - (h - 7)``. If ex is
    negative the tap is zero, else its code is the sign of ``d(k)`` with
    exponent ex (0 to 7).
 
@@ -194,10 +195,10 @@ localparams that state each latency in the RTL.
      - ``ESTIMATE_LATENCY``
    * - Corrected delay at the partition pins
      - L + 17
-     - ``EST_TO_DLY`` = 3
+     - ``EST_TO_DLY``
    * - Corrected delay in every resampler's pending register
      - L + 18
-     - ``DELAY_CAPTURE_LATENCY`` = 1
+     - ``DELAY_CAPTURE_LATENCY``
    * - Active delay loaded for the profile
      - S + 251
      -
