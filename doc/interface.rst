@@ -368,8 +368,9 @@ assert a port's write and read enables in the same cycle.
 
 A read presented at the pins in cycle c returns its data on ``mbist_dout`` in
 cycle c + 8, for every macro. Only the half of ``mbist_dout`` whose port was
-read in cycle c is defined. While ``mbist_en`` is low, ``mbist_dout`` carries
-no memory test data and you must ignore it.
+read in cycle c is defined, and ``mbist_dout`` is 0 in the cycles between
+read data. While ``mbist_en`` is low, ``mbist_dout`` carries no memory test
+data and you must ignore it.
 
 Keep the port idle, with every ``men`` low, for 8 cycles before and 8 cycles
 after every change of ``mbist_en``. The block itself keeps the datapath off
@@ -587,10 +588,10 @@ partition's pins, with T the trigger, S = T + WS and L = S + WL - 1.
      - sticky gap flag
    * - ``ret_data[63:0]``, ``ret_valid``
      - out
-     - return bus, shared by readout ({Q, I} of the bin, with ``ret_valid``
-       high) and memory test read-back ({B, A} of the selected macro, with
-       ``ret_valid`` low). It is 0 while the partition does not answer, so
-       the top can merge the buses with an OR.
+     - return bus, shared by readout ({Q, I} of the bin) and memory test
+       read-back ({B, A} of the selected macro). Each read returns one word
+       with ``ret_valid`` high, and the bus is 0 between reads, so the top
+       can merge the buses with an OR.
 
 .. list-table:: Partition budgets
    :header-rows: 1
