@@ -33,6 +33,9 @@ IHP_RAM_FAST  := fast_1p32V_m55C
 # delay cells only where they are placed on purpose, and cells meant for other tasks
 IHP_DONT_USE  := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* \
                  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+# Layout may resize scan flops and add delay cells for hold, but swaps in no new flop kind or gate
+IHP_LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 \
+                 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
 # sky130 reference kit
 SKY           := $(PDK_ROOT)/sky130A/libs.ref
@@ -61,14 +64,19 @@ FORCE:
 
 include tools/tools.mk
 
-# Synthesis settings shared by every level
+# Synthesis settings shared by every level, recorded so that a change of them reruns synthesis
 SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_SDC_DIR=/opt/signoff
+SYNTH_SETTINGS := $(BUILD)/synth/settings.txt
+$(SYNTH_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_ENV) $(IHP_DONT_USE) $(SKY_DONT_USE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Receiver partition, IHP
 SYNTH_RX := $(BUILD)/synth/prd_rx
 SYNTH_RX_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_SLOW))
 $(SYNTH_RX)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_rx.func.sdc $(SYNTH_RX_LIBS) $(IHP_TECH_LEF) \
-  tools/synth.tcl tools/tools.mk FORCE
+  $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_RX)/prd_rx.v: $(SYNTH_RX)/inputs.sum
 	@echo "synthesis of prd_rx for IHP"
@@ -86,7 +94,7 @@ include flow/rx.mk
 SYNTH_TOP := $(BUILD)/synth/prd_top
 SYNTH_TOP_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) $(foreach ram,$(IHP_RAM_1P) $(IHP_RAM_2P),$(call ihp_ram_lib,$(ram),$(IHP_RAM_SLOW)))
 $(SYNTH_TOP)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_top.func.sdc $(RX_ABSTRACT)/prd_rx_slow.lib \
-  $(SYNTH_TOP_LIBS) $(IHP_TECH_LEF) tools/synth.tcl tools/tools.mk FORCE
+  $(SYNTH_TOP_LIBS) $(IHP_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_TOP)/prd_top.v: $(SYNTH_TOP)/inputs.sum
 	@echo "synthesis of prd_top for IHP"
@@ -100,7 +108,7 @@ $(SYNTH_TOP)/prd_top.v: $(SYNTH_TOP)/inputs.sum
 # Whole design for the sky130 reference at 90 MHz; its SRAMs have typical views only
 SYNTH_SKY := $(BUILD)/synth/sky130
 $(SYNTH_SKY)/inputs.sum: $(RTL_COMMON) $(RTL_SKY) constraints/prd_top.sky130.sdc $(SKY_CELLS_LIB) $(SKY_RAM_LIBS) \
-  $(SKY_TECH_LEF) tools/synth.tcl tools/tools.mk FORCE
+  $(SKY_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_SKY)/prd_top.v: $(SYNTH_SKY)/inputs.sum
 	@echo "synthesis of prd_top for the sky130 reference"

@@ -6,13 +6,18 @@ RX_LEFS := $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(call ihp_ram_lef,$(IHP_RAM_2P))
 rx_libs  = $(call ihp_cells_lib,$(IHP_$(1))) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_$(1)))
 
 RX_SETTINGS ?= flow/rx_settings.tcl
-RX_ENV = FLOW_DIR=flow SETTINGS=$(RX_SETTINGS) KIT_RC=$(IHP_RC) \
+RX_ENV = FLOW_DIR=flow SETTINGS=$(RX_SETTINGS) KIT_RC=$(IHP_RC) KIT_DONT_USE="$(IHP_LAYOUT_DONT_USE)" \
   KIT_LEFS="$(RX_LEFS)" KIT_LIBS="$(call rx_libs,SLOW)" \
   NETLIST=$(SYNTH_RX)/prd_rx.v SDC=constraints/prd_rx.func.sdc
 
-# Inputs of every stage besides its own script and the stage before
+# Inputs of every stage besides its own script and the stage before, the stage environment among them
 RX_COMMON := $(RX_SETTINGS) flow/open_stage.tcl flow/save_stage.tcl constraints/prd_rx.func.sdc tools/tools.mk \
-  $(RX_LEFS) $(call rx_libs,SLOW) $(IHP_RC)
+  $(RX_LEFS) $(call rx_libs,SLOW) $(IHP_RC) $(RX)/environment.txt
+
+$(RX)/environment.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(RX_ENV)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Run a stage script: $(1) script, $(2) database of the stage before
 define rx_run

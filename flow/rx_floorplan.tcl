@@ -13,6 +13,7 @@ read_verilog $::env(NETLIST)
 link_design prd_rx
 read_sdc $::env(SDC)
 source $::env(KIT_RC)
+set_dont_use $::env(KIT_DONT_USE)
 
 # Sum the synthesized cells and macros
 set block [ord::get_db_block]
