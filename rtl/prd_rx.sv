@@ -63,8 +63,8 @@ module prd_rx #(
   localparam int PROFILE_LAST_READ = 767;
   localparam int BIN_UPDATE_LATENCY = 264;
   localparam int SCHEDULE_TO_UPDATE = 260;
-  localparam int READOUT_LATENCY = 5;
-  localparam int MBIST_LATENCY = 5;
+  localparam int READ_RETURN_LATENCY = 5;
+  localparam int TEST_RETURN_LATENCY = 5;
   /* verilator lint_on UNUSEDPARAM */
 
   // Indexes 24 to 30 carry the peak threshold, five bits each from bit 0
@@ -366,23 +366,23 @@ module prd_rx #(
   assign test_read = test_ok && test_sel != 2'd3
                      && ((test_a_men && test_a_ren) || (test_b_men && test_b_ren));
 
-  logic [READOUT_LATENCY-2:1] read_pipe;
-  logic [MBIST_LATENCY-2:1]   answer_pipe;
-  logic [1:0]                 sel_pipe [MBIST_LATENCY-2:1];
+  logic [READ_RETURN_LATENCY-2:1] read_pipe;
+  logic [TEST_RETURN_LATENCY-2:1] answer_pipe;
+  logic [1:0]                     sel_pipe [TEST_RETURN_LATENCY-2:1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_pipe <= '0;
       answer_pipe <= '0;
     end else begin
-      read_pipe <= {read_pipe[READOUT_LATENCY-3:1], read_en};
-      answer_pipe <= {answer_pipe[MBIST_LATENCY-3:1], test_read};
+      read_pipe <= {read_pipe[READ_RETURN_LATENCY-3:1], read_en};
+      answer_pipe <= {answer_pipe[TEST_RETURN_LATENCY-3:1], test_read};
     end
   end
 
   always_ff @(posedge clk) begin
     sel_pipe[1] <= test_sel;
-    for (int stage = 2; stage <= MBIST_LATENCY - 2; stage++)
+    for (int stage = 2; stage <= TEST_RETURN_LATENCY - 2; stage++)
       sel_pipe[stage] <= sel_pipe[stage-1];
   end
 
@@ -391,11 +391,11 @@ module prd_rx #(
       ret_data <= '0;
       ret_valid <= 1'b0;
     end else begin
-      ret_valid <= read_pipe[READOUT_LATENCY-2] | answer_pipe[MBIST_LATENCY-2];
-      if (read_pipe[READOUT_LATENCY-2])
+      ret_valid <= read_pipe[READ_RETURN_LATENCY-2] | answer_pipe[TEST_RETURN_LATENCY-2];
+      if (read_pipe[READ_RETURN_LATENCY-2])
         ret_data <= {avg_b_data_q, avg_b_data_i};
-      else if (answer_pipe[MBIST_LATENCY-2])
-        case (sel_pipe[MBIST_LATENCY-2])
+      else if (answer_pipe[TEST_RETURN_LATENCY-2])
+        case (sel_pipe[TEST_RETURN_LATENCY-2])
           2'd0:    ret_data <= {rbuf_b_data, rbuf_a_data};
           2'd1:    ret_data <= {avg_b_data_i, avg_a_data_i};
           default: ret_data <= {avg_b_data_q, avg_a_data_q};
