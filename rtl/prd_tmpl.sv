@@ -19,6 +19,10 @@ module prd_tmpl #(
   output logic              cap_done,
   output logic              cap_gap,
 
+  // threshold of the run, sent when it is armed
+  input  logic              thresh_load,
+  input  logic [31:0]       thresh,
+
   // tap written by the host
   input  logic              write,
   input  logic [4:0]        write_idx,
@@ -40,6 +44,11 @@ module prd_tmpl #(
 
   // Three pipeline stages lie between the bank and a finished magnitude
   localparam int PASS_CYCLES = TAPS + 3;
+
+  // The partitions take the threshold on indexes 24 to 30, five bits each
+  // from bit 0, since no template uses them.
+  localparam logic [4:0] THRESH_INDEX = 5'd24;
+  localparam int THRESH_PARTS = 7;
 
   typedef enum logic [2:0] {
     STEP_IDLE,
@@ -74,6 +83,9 @@ module prd_tmpl #(
   logic [5:0]             exponent;
   logic [4:0]             code;
   logic                   code_clk;
+  logic [2:0]             thresh_left;
+  logic [4:0]             thresh_idx;
+  logic [34:0]            thresh_bits;
 
   // Find the position of the highest set bit
   function automatic logic [4:0] top_bit(input logic [DIFF_BITS-1:0] value);
@@ -234,23 +246,38 @@ module prd_tmpl #(
     end
   end
 
-  // Drive the template bus from the loader or the host
+  // Drive the template bus from the loader, the threshold or the host
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tmpl_we <= 1'b0;
       tmpl_idx <= '0;
       tmpl_tap <= '0;
       load_idx <= '0;
+      thresh_left <= '0;
+      thresh_idx <= '0;
+      thresh_bits <= '0;
     end else begin
       tmpl_we <= 1'b0;
       if (step == STEP_SCALE) begin
         load_idx <= '0;
+      end
+      if (thresh_load) begin
+        thresh_left <= 3'(THRESH_PARTS);
+        thresh_idx <= THRESH_INDEX;
+        thresh_bits <= {3'd0, thresh};
       end
       if (step == STEP_LOAD && magnitude_valid) begin
         tmpl_we <= 1'b1;
         tmpl_idx <= load_idx;
         tmpl_tap <= code;
         load_idx <= load_idx + 5'd1;
+      end else if (thresh_left != 3'd0) begin
+        tmpl_we <= 1'b1;
+        tmpl_idx <= thresh_idx;
+        tmpl_tap <= thresh_bits[4:0];
+        thresh_left <= thresh_left - 3'd1;
+        thresh_idx <= thresh_idx + 5'd1;
+        thresh_bits <= {5'd0, thresh_bits[34:5]};
       end else if (write && idle && (write_idx < 5'(TAPS))) begin
         tmpl_we <= 1'b1;
         tmpl_idx <= write_idx;
