@@ -1,0 +1,56 @@
+// Delay correction
+
+module prd_dcorr (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            clear,
+
+  // estimates, captured next to each partition
+  input  logic [3:0][15:0] est_delay,
+  input  logic [3:0]       est_valid,
+  input  logic [3:0]       est_flag,
+
+  // corrected delays, driven back next to each partition
+  output logic [3:0][16:0] dly_delay,
+  output logic             dly_valid,
+
+  // last estimates for the registers and the log
+  output logic [3:0][15:0] est_last,
+  output logic [3:0]       flag_last,
+  output logic [3:0]       est_seen,
+  output logic             log_write
+);
+
+  // Subtract the reference receiver's estimate from every receiver's
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dly_delay <= '0;
+      dly_valid <= 1'b0;
+      log_write <= 1'b0;
+      est_last <= '0;
+      flag_last <= '0;
+    end else begin
+      dly_valid <= est_valid[0];
+      log_write <= est_valid[0];
+      if (est_valid[0]) begin
+        for (int n = 0; n < 4; n++) begin
+          dly_delay[n] <= {1'b0, est_delay[n]} - {1'b0, est_delay[0]};
+          est_last[n] <= est_delay[n];
+          flag_last[n] <= est_flag[n];
+        end
+      end
+    end
+  end
+
+  // Note which receivers gave an estimate since the run was armed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_seen <= '0;
+    end else if (clear) begin
+      est_seen <= '0;
+    end else begin
+      est_seen <= est_seen | est_valid;
+    end
+  end
+
+endmodule
