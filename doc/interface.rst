@@ -4,10 +4,10 @@ Callirrhoe-PRD interface
 ``prd_top`` takes four streams of complex samples on its south edge and a
 trigger and a register port on its west edge. It returns averaged profiles on
 an AXI4-Stream and offers its 13 memories to the chip's memory test controller
-on its north edge. This document gives every port, register and protocol as
-seen from outside the block, and the ports of the receiver partition
-``prd_rx``. The arithmetic, the repetition schedule and the cycle numbering are
-given in the Callirrhoe-PRD specification.
+on its north edge. Inside, four copies of the receiver partition ``prd_rx``
+do the signal processing, and their ports are given at the end. The
+arithmetic, the repetition schedule and the cycle numbering that the ports
+follow are given in the Callirrhoe-PRD specification.
 
 Top ports
 ---------
