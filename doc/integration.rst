@@ -28,20 +28,23 @@ Until then, reserve the estimate and expect a change of a few rows in height.
        ``reg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[5:0]``,
        ``scan_out[5:0]``
    * - North, middle
-     - ``clk``, the AXI4-Stream ``m_axis_*`` and the memory test port group
-       ``mbist_*``
+     - ``clk`` at the centre, and the AXI4-Stream ``m_axis_*`` and the memory
+       test port group ``mbist_*`` within 600 um around it
    * - East
      - none
 
-Every signal pin is on a routing layer no higher than TopMetal1.
+Pins on the south and north edges are on Metal4, and pins on the west edge on
+Metal3.
 
 Keep-out
 ~~~~~~~~
 
 A 100 um square at the northeast corner is reserved for the chip's process
-monitor. The block places no cells there and draws no routing below
-TopMetal1, and no net of the block passes through it. You can place the
-monitor in the square and reach it from the north or east edge of the block.
+monitor. The block places no cells there and draws nothing on Metal1 to
+Metal5, and no net of the block passes through it. The only shapes of the
+block over the square are its TopMetal1 supply stripes, which run the full
+height of the block. You can place the monitor in the square and reach it
+from the north or east edge of the block below TopMetal1.
 
 Layers
 ------
@@ -73,11 +76,11 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
 north-south TopMetal1 stripes, 3.28 um wide, with ``VDD`` and ``VSS``
 alternating every 59.04 um across the whole block.
 
-The chip must feed the block from east-west TopMetal2 straps. The block was
-signed off assuming a ``VDD`` and ``VSS`` strap pair every 200 um over its
-full width, with its supply sources at every crossing of those straps with the
-TopMetal1 stripes. If your straps are sparser, the block's static IR drop
-rises above the figure in its sign-off. The block's own share of the static IR
+The chip must feed the block from east-west TopMetal2 straps. The block's
+sign-off assumes a ``VDD`` and ``VSS`` strap pair every 200 um of height over
+its full width, and takes its supply sources at every crossing of those
+straps with the TopMetal1 stripes. If your straps are sparser, the block's
+static IR drop rises above the figure in its sign-off. The block's own share of the static IR
 drop is at most 3% of the supply on each rail, as 1.5% in the partitions and
 1.5% in the top. The drop in the chip's straps comes on top of that.
 
@@ -120,8 +123,9 @@ receivers and macro 12 is the delay log.
 The IHP macros allow no access in the cycle before and after their BIST enable
 changes. The block guards the functional side of that rule itself. Your
 controller must keep the port idle, with every ``men`` low, for 8 cycles
-before and 8 cycles after every change of ``mbist_en``. Raising ``mbist_en`` stops any run of the detector, so enable
-memory test only while the instrument is not measuring.
+before and 8 cycles after every change of ``mbist_en``. Raising ``mbist_en``
+stops any run of the detector, so enable memory test only while the
+instrument is not measuring.
 
 Scan
 ----
