@@ -66,8 +66,7 @@
   "flow": {
     "config": "flow/rx.mk",
     "sdc": [
-      "constraints/prd_rx.func.sdc",
-      "constraints/prd_rx.shift.sdc"
+      "constraints/prd_rx.func.sdc"
     ]
   },
   "goal": {

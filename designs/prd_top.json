@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/prd_top.func.sdc",
-      "constraints/prd_top.shift.sdc"
+      "constraints/prd_top.func.sdc"
     ]
   },
   "goal": {

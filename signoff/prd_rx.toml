@@ -6,6 +6,18 @@ synth = "build/synth/prd_rx/prd_rx.v"
 def = "build/prd_rx/final.def"
 gds = "build/prd_rx/final.gds"
 
+# partition budgets: the top's 3.0 ns plus its buffer and wire on the samples, 4.0 ns elsewhere
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prd_rx.func.sdc"]
