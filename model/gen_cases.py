@@ -786,6 +786,18 @@ def log():
         case.read(m.REG_LOG_HI)
     case.write(m.REG_LOG_ADDR, 1)
     case.read(m.REG_LOG_HI)
+
+    wrap = m.LOG_WORDS + 2
+    case.note(f"{wrap} repetitions wrap the log")
+    case.write(m.REG_REPS, wrap - 1)
+    first = block_trigger(0, 6, case.eta + ARM_LEAD)
+    case.arm(first)
+    case.run([first + BLOCK * j for j in range(wrap)])
+    case.check_run(wrap)
+    for k in (0, 1, 2, m.LOG_WORDS - 1):
+        case.write(m.REG_LOG_ADDR, k)
+        case.read(m.REG_LOG_LO)
+        case.read(m.REG_LOG_HI)
     return case
 
 
