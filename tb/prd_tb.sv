@@ -63,7 +63,7 @@ module prd_tb;
   localparam int SCRIPT_WORDS = 8192;
   localparam int BEAT_WORDS = 16384;
   localparam int STREAM_WORDS = 4096;
-  localparam int TRIGGER_SLOTS = 64;
+  localparam int TRIGGER_SLOTS = 1024;
   localparam int MAX_ERRORS = 30;
   localparam longint CYCLE_LIMIT = 2_000_000;
   localparam longint STALL_LIMIT = 200_000;
@@ -302,6 +302,7 @@ module prd_tb;
       readout_index <= 0;
       readout_matched <= 0;
       readout_first <= -1;
+      readout_last <= cycle;
       readout_cut <= 1'b0;
     end
 
@@ -913,6 +914,8 @@ module prd_tb;
           @(negedge clk);
           if (cycle - base + 2 > longint'(a))
             fail($sformatf("trigger at %0d posted late", a));
+          if (trigger_tail - trigger_head >= TRIGGER_SLOTS)
+            fail("trigger queue full");
           trigger_first[trigger_tail % TRIGGER_SLOTS] = longint'(a) + base;
           trigger_last[trigger_tail % TRIGGER_SLOTS] = longint'(a) + base + longint'(b) - 1;
           trigger_tail++;
@@ -924,7 +927,10 @@ module prd_tb;
           readout_request++;
         end
         OP_RO_WAIT: begin
-          while (readout_finished != readout_request && cycle - progress_cycle < 60000)
+          // Allow for the run itself until the first beat, then for stalls between beats.
+          while (readout_finished != readout_request &&
+                 (readout_first < 0 ? cycle - progress_cycle < STALL_LIMIT - 1000
+                                    : cycle - readout_last < 20000 && cycle - readout_first < 40000))
             @(posedge clk);
           if (readout_finished != readout_request)
             fail($sformatf("readout stopped after %0d of %0d beats", readout_index, readout_count));
