@@ -62,6 +62,7 @@ SPECIAL_MEMORY_TEST = 3
 SPECIAL_ABORT_READOUT = 4
 SPECIAL_FIRST_ACCESS = 5
 SPECIAL_TRIG_HELD = 6
+SPECIAL_CUT_ARM = 7
 
 # Worst readout lengths in cycles for each tready mode of the bench
 READOUT_SLACK = {TREADY_HIGH: 2100, TREADY_RANDOM: 8600, TREADY_STALLS: 10500}
@@ -433,6 +434,8 @@ def regs():
     case.special(SPECIAL_REQ_THROUGH_RESET)
     case.note("an access in the first cycle after each reset")
     case.special(SPECIAL_FIRST_ACCESS)
+    case.note("ARM cut by reg_rst_n in every cycle, then repeated")
+    case.special(SPECIAL_CUT_ARM)
     case.model.clk_reset(0, 0)
     case.rebase()
 

@@ -33,6 +33,7 @@ module prd_tb;
   localparam int SPECIAL_ABORT_READOUT = 4;
   localparam int SPECIAL_FIRST_ACCESS = 5;
   localparam int SPECIAL_TRIG_HELD = 6;
+  localparam int SPECIAL_CUT_ARM = 7;
 
   localparam int TREADY_HIGH = 0;
   localparam int TREADY_RANDOM = 1;
@@ -850,6 +851,40 @@ module prd_tb;
     assert_reset(RESET_CLK);
   endtask
 
+  // ARM cut by reg_rst_n: it may have taken effect, and a repeat outside IDLE is ignored
+  task automatic cut_arm();
+    logic [31:0] status;
+    int taken;
+    taken = 0;
+    for (int offset = 0; offset <= 46; offset++) begin
+      progress_cycle = cycle;
+      @(negedge reg_clk);
+      cfg_we <= 1'b1;
+      cfg_addr <= REG_CTRL;
+      cfg_wdata <= 32'h1;
+      cfg_req <= 1'b1;
+      repeat (offset + 1) @(posedge clk);
+      assert_reset(RESET_REG);
+      reg_read(REG_STATUS, status);
+      if (status[1:0] == 2'd2) begin
+        taken++;
+        reg_write(REG_CTRL, 32'h1);
+        reg_write(REG_CTRL, 32'h2);
+        reg_check(REG_STATUS, 32'h2, 32'h3, "STATUS after ARM and CAPTURE repeated in ARMED");
+        @(negedge clk);
+        mbist_en <= 1'b1;
+        wait_clk(MBIST_IDLE + 2);
+        @(negedge clk);
+        mbist_en <= 1'b0;
+        wait_clk(MBIST_IDLE + 2);
+      end else if (status[1:0] != 2'd0) begin
+        fail($sformatf("ARM cut by reg_rst_n at offset %0d left state %0d", offset, status[1:0]));
+      end
+      reg_check(REG_STATUS, 32'h0, 32'h3, "STATUS before the next cut ARM");
+    end
+    $display("  ARM cut by reg_rst_n took effect at %0d of 47 offsets", taken);
+  endtask
+
   task automatic trigger_held();
     @(posedge clk);
     fork
@@ -979,6 +1014,7 @@ module prd_tb;
             SPECIAL_ABORT_READOUT: abort_readout();
             SPECIAL_FIRST_ACCESS: first_access();
             SPECIAL_TRIG_HELD: trigger_held();
+            SPECIAL_CUT_ARM: cut_arm();
             default: fail($sformatf("unknown special step %0d", a));
           endcase
         end
