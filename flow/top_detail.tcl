@@ -1,0 +1,29 @@
+# Top level port buffers, repair and detailed placement
+
+source $::env(FLOW_DIR)/open_stage.tcl
+source $::env(SETTINGS)
+
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# Buffer every port. buffer_ports skips the ports held by case analysis, which get their buffers here.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+foreach name $case_ports {
+  set net [[$block findBTerm $name] getNet]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${name}_port -net_name ${name}_buffered
+  puts "detail: buffered $name"
+}
+
+# Buffer long and heavy nets, scan_en and the resets among them
+repair_design
+
+# Mend setup against the ideal clocks, with the derates and uncertainty of the constraints
+repair_timing -setup
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+
+source $::env(FLOW_DIR)/save_stage.tcl

@@ -1,0 +1,90 @@
+# Top level settings
+
+# Floorplan
+# Partition origins, sizes and gaps step on 19.68 um in x (41 vertical tracks, 6 TopMetal1 tracks) and
+# 3.78 um in y (one row), so all four copies see the same tracks, rows and stripes.
+set grid_x 19.68
+set grid_y 3.78
+set site CoreSite
+set partition_master prd_rx
+set partition_names {u_rx0 u_rx1 u_rx2 u_rx3}
+set partition_orient R0
+# The south margin is the least whole number of rows that keeps 10 um, and channels stay within 40 um
+set margin_south 11.34
+set margin_side 19.68
+set channel 39.36
+set utilization 0.54
+
+# The log stands between the north pin groups of receivers 2 and 3, pins facing south into a band of 8 rows
+set log_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set log_between {u_rx2 u_rx3}
+set log_orient R0
+set log_band 30.24
+set log_halo 3.78
+
+# The northeast keep-out holds no cells and no wires below TopMetal1
+set keepout_size 100.0
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Rows stay one row clear of the die edge and of the partitions, where their rails would touch an edge that
+# the partitions' obstructions or the die cut off. That leaves one row in the south margin, kept only under each
+# partition's sample pins for the sample ports' buffers.
+set row_clearance 3.78
+set sample_pins {rx_*}
+set sample_row_margin 39.36
+
+# Tracks
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+# TopMetal1 carries signals here, at its least width and spacing, so its tracks step 3.28 um, six to a grid step
+set top_track_pitch 3.28
+set top_track_offset 1.64
+
+# Scan flop swap
+set scan_enable_port scan_en
+set scan_masters {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Pins
+# Sample ports rxN_* go straight under the pins rx_* of partition N. The rest go by name to the west edge
+# or to the middle of the north edge, with clk at the centre.
+set sample_ports {u_rx0 rx0_ u_rx1 rx1_ u_rx2 rx2_ u_rx3 rx3_}
+set clock_port clk
+set west_ports {trig cfg_* reg_clk rst_n reg_rst_n test_mode scan_en scan_in* scan_out*}
+set north_ports {m_axis_* mbist_*}
+set north_span 600.0
+set pin_layers_vertical Metal4
+set pin_layers_horizontal Metal3
+
+# Routing layers
+set signal_layers Metal1-TopMetal1
+
+# Power grid
+set rail_width 0.44
+# Metal5 straps over the log cross its Metal4 pins: VDD! up to 38.8 um from the pin edge, VDDARRAY! from
+# 45.5 um, VSS! over the full height. The offset keeps every strap off the gap between VDD! and VDDARRAY!.
+set log_strap_width 3.0
+set log_strap_pitch 20.0
+set log_strap_offset 2.0
+
+# Global placement
+set place_density 0.66
+
+# Scan stitching
+# The netlist connects the partitions' chains 0 to 3 in series. The top's own flops form chain 4 on clk
+# and chain 5 on reg_clk.
+set scan_chains {
+  clk     {{scan_in[4] scan_out[4]}}
+  reg_clk {{scan_in[5] scan_out[5]}}
+}
+set scan_sync_first {*g_stage?0?*u_flop}
+
+# Port buffers
+# scan_en is held by case analysis in the functional constraints, so buffer_ports leaves it out
+set case_ports {scan_en}
+set port_buffer sg13g2_buf_4
