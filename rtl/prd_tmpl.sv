@@ -39,11 +39,12 @@ module prd_tmpl #(
   localparam int DIFF_BITS = 23;
 
   // The envelope of sample s is in the capture register in cycle s + 5 and
-  // cap_take comes in cycle T + 2, so the wait runs two cycles past CAP_OFF.
-  localparam logic [8:0] OFFSET_EXTRA = 9'd2;
+  // cap_take comes in cycle T + 2, so the wait runs one cycle past CAP_OFF.
+  localparam logic [8:0] OFFSET_EXTRA = 9'd1;
 
-  // Three pipeline stages lie between the bank and a finished magnitude
-  localparam int PASS_CYCLES = TAPS + 3;
+  // Four pipeline stages lie between the bank and a finished magnitude
+  localparam int PASS_CYCLES = TAPS + 4;
+  localparam int HALF_BITS = 12;
 
   // The partitions take the threshold on indexes 24 to 30, five bits each
   // from bit 0, since no template uses them.
@@ -64,14 +65,21 @@ module prd_tmpl #(
   logic [8:0]             count;
   logic                   grab;
   logic                   rotate;
-  logic                   bank_en;
   logic                   bank_clk;
   logic [16:0]            env_q;
   logic                   env_valid_q;
   logic [16:0]            bank [TAPS];
+  logic [16:0]            sum_low;
+  logic                   sum_carry;
+  logic [SUM_BITS-18:0]   sum_high;
   logic [SUM_BITS-1:0]    sum;
   logic                   product_valid;
   logic [SUM_BITS-1:0]    product;
+  logic                   half_valid;
+  logic                   borrow;
+  logic [HALF_BITS-1:0]   diff_low;
+  logic [SUM_BITS-HALF_BITS-1:0] product_high;
+  logic [SUM_BITS-HALF_BITS-1:0] sum_upper;
   logic                   diff_valid;
   logic [DIFF_BITS-1:0]   diff;
   logic                   magnitude_valid;
@@ -97,20 +105,25 @@ module prd_tmpl #(
     end
   endfunction
 
-  assign grab = ((step == STEP_WAIT) && (count == 9'd0)) || (step == STEP_GRAB);
-  assign rotate = ((step == STEP_PEAK) || (step == STEP_LOAD)) && (count < 9'(TAPS));
-  assign bank_en = (step == STEP_WAIT) || grab || rotate;
+  assign grab = (step == STEP_GRAB);
 
   // Step through capture, peak search and loading
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= STEP_IDLE;
       count <= '0;
+      rotate <= 1'b0;
       cap_done <= 1'b0;
     end else begin
       cap_done <= 1'b0;
+      if (((step == STEP_GRAB) && (count == 9'(TAPS - 1))) || (step == STEP_SCALE)) begin
+        rotate <= 1'b1;
+      end else if (count == 9'(TAPS - 1)) begin
+        rotate <= 1'b0;
+      end
       if (!capturing) begin
         step <= STEP_IDLE;
+        rotate <= 1'b0;
       end else begin
         case (step)
           STEP_IDLE: begin
@@ -122,7 +135,6 @@ module prd_tmpl #(
           STEP_WAIT: begin
             if (count == 9'd0) begin
               step <= STEP_GRAB;
-              count <= 9'd1;
             end else begin
               count <= count - 9'd1;
             end
@@ -159,23 +171,27 @@ module prd_tmpl #(
     end
   end
 
-  // Capture and rotate the envelope samples through a gated bank
+  // Capture the envelope beside receiver 0 while a capture waits or grabs
+  always_ff @(posedge clk) begin
+    if ((step == STEP_WAIT) || grab) begin
+      env_q <= env_data;
+      env_valid_q <= env_valid;
+    end
+  end
+
+  // Shift the samples in, then rotate them twice, through a gated bank
   prd_icg u_bank_icg (
     .clk     (clk),
-    .en      (bank_en),
+    .en      (grab || rotate),
     .test_en (scan_en),
     .gclk    (bank_clk)
   );
 
   always_ff @(posedge bank_clk) begin
-    env_q <= env_data;
-    env_valid_q <= env_valid;
-    if (grab || rotate) begin
-      for (int k = 0; k < TAPS - 1; k++) begin
-        bank[k] <= bank[k + 1];
-      end
-      bank[TAPS - 1] <= grab ? env_q : bank[0];
+    for (int k = 0; k < TAPS - 1; k++) begin
+      bank[k] <= bank[k + 1];
     end
+    bank[TAPS - 1] <= grab ? env_q : bank[0];
   end
 
   // Sum the captured samples and note any gap since the capture command
@@ -187,37 +203,56 @@ module prd_tmpl #(
     end
   end
 
+  // The carry into the upper sum bits is added a cycle late, which the
+  // first difference, two cycles after the last grab, allows.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum <= '0;
+      sum_low <= '0;
+      sum_carry <= 1'b0;
+      sum_high <= '0;
       cap_gap <= 1'b0;
     end else if (capturing && !capturing_q) begin
-      sum <= '0;
+      sum_low <= '0;
+      sum_carry <= 1'b0;
+      sum_high <= '0;
       cap_gap <= 1'b0;
-    end else if (grab) begin
-      sum <= sum + SUM_BITS'(env_q);
-      if (!env_valid_q) begin
-        cap_gap <= 1'b1;
+    end else begin
+      sum_carry <= 1'b0;
+      sum_high <= sum_high + (SUM_BITS-17)'(sum_carry);
+      if (grab) begin
+        {sum_carry, sum_low} <= {1'b0, sum_low} + {1'b0, env_q};
+        if (!env_valid_q) begin
+          cap_gap <= 1'b1;
+        end
       end
     end
   end
 
+  assign sum = {sum_high, sum_low};
+
   // Remove the mean as TAPS times each sample less the sum
+  // The subtraction takes two stages, the low half and its borrow first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+      half_valid <= 1'b0;
       diff_valid <= 1'b0;
       magnitude_valid <= 1'b0;
     end else begin
       product_valid <= rotate;
-      diff_valid <= product_valid;
+      half_valid <= product_valid;
+      diff_valid <= half_valid;
       magnitude_valid <= diff_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     product <= SUM_BITS'(TAPS) * SUM_BITS'(bank[0]);
-    diff <= DIFF_BITS'(product) - DIFF_BITS'(sum);
+    {borrow, diff_low} <= {1'b0, product[HALF_BITS-1:0]} - {1'b0, sum[HALF_BITS-1:0]};
+    product_high <= product[SUM_BITS-1:HALF_BITS];
+    sum_upper <= sum[SUM_BITS-1:HALF_BITS];
+    diff <= {(DIFF_BITS-HALF_BITS)'(product_high) - (DIFF_BITS-HALF_BITS)'(sum_upper)
+             - (DIFF_BITS-HALF_BITS)'(borrow), diff_low};
     negative <= diff[DIFF_BITS-1];
     magnitude <= diff[DIFF_BITS-1] ? -diff : diff;
   end
