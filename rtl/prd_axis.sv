@@ -39,6 +39,7 @@ module prd_axis #(
   logic [4:0]          credits;
   logic                issue;
   logic [63:0]         fifo [DEPTH];
+  logic [63:0]         fifo_out;
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
   logic [4:0]          fifo_count;
@@ -46,6 +47,13 @@ module prd_axis #(
   logic                pop;
   logic                out_free;
   logic                taken;
+  logic                skid_valid;
+  logic [63:0]         skid_data;
+  logic                skid_last;
+  logic [1:0]          skid_user;
+  logic                offered_any;
+  logic                offered_last;
+  logic [1:0]          offered_user;
   logic                close_needed;
   logic                close_load;
   logic                finished;
@@ -55,10 +63,13 @@ module prd_axis #(
   assign out_free = !m_axis_tvalid || m_axis_tready;
   assign taken = m_axis_tvalid && m_axis_tready;
   assign push = active && !closing && ret_valid;
-  assign pop = active && !closing && out_free && (fifo_count != 5'd0);
+
+  // Pop into the output or the skid register, so m_axis_tready only selects
+  // what the output register loads and never reaches the buffer's counters.
+  assign pop = active && !closing && !skid_valid && (fifo_count != 5'd0);
 
   // A closing beat ends an open packet, or stands alone before the first beat
-  assign close_needed = (loaded == 12'd0) || (loaded[8:0] != 9'd0);
+  assign close_needed = !offered_any || !offered_last;
   assign close_load = closing && out_free && close_needed && !(m_axis_tvalid && m_axis_tlast);
   assign finished = (taken && m_axis_tlast && (closing || (loaded == 12'(BEATS))))
                  || (closing && !m_axis_tvalid && !close_needed);
@@ -140,6 +151,48 @@ module prd_axis #(
     end
   end
 
+  // Select the oldest entry; the pointer never passes DEPTH - 1
+  always_comb begin
+    fifo_out = fifo[0];
+    for (int k = 1; k < DEPTH; k++) begin
+      if (read_ptr == PTR_BITS'(k)) begin
+        fifo_out = fifo[k];
+      end
+    end
+  end
+
+  // Number each popped beat, which gives its receiver and tlast
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= '0;
+    end else if (ro_start) begin
+      loaded <= '0;
+    end else if (pop) begin
+      loaded <= loaded + 12'd1;
+    end
+  end
+
+  // Hold a popped beat while the output register is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (closing || ro_start) begin
+      skid_valid <= 1'b0;
+    end else if (pop && !out_free) begin
+      skid_valid <= 1'b1;
+    end else if (out_free) begin
+      skid_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      skid_data <= fifo_out;
+      skid_last <= (loaded[8:0] == 9'd511);
+      skid_user <= loaded[10:9];
+    end
+  end
+
   // Offer one beat and hold it until taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,25 +200,42 @@ module prd_axis #(
       m_axis_tdata <= '0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= '0;
-      loaded <= '0;
-    end else begin
-      if (ro_start) begin
-        loaded <= '0;
-      end
-      if (pop) begin
+    end else if (out_free) begin
+      if (skid_valid && !closing) begin
         m_axis_tvalid <= 1'b1;
-        m_axis_tdata <= fifo[read_ptr];
+        m_axis_tdata <= skid_data;
+        m_axis_tlast <= skid_last;
+        m_axis_tuser <= skid_user;
+      end else if (pop) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tdata <= fifo_out;
         m_axis_tlast <= (loaded[8:0] == 9'd511);
         m_axis_tuser <= loaded[10:9];
-        loaded <= loaded + 12'd1;
       end else if (close_load) begin
         m_axis_tvalid <= 1'b1;
         m_axis_tdata <= '0;
         m_axis_tlast <= 1'b1;
-        m_axis_tuser <= loaded[10:9];
-      end else if (taken) begin
+        m_axis_tuser <= offered_user;
+      end else begin
         m_axis_tvalid <= 1'b0;
       end
+    end
+  end
+
+  // Remember the last beat offered, for the closing beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offered_any <= 1'b0;
+      offered_last <= 1'b0;
+      offered_user <= '0;
+    end else if (ro_start) begin
+      offered_any <= 1'b0;
+      offered_last <= 1'b0;
+      offered_user <= '0;
+    end else if (out_free && !closing && (skid_valid || pop)) begin
+      offered_any <= 1'b1;
+      offered_last <= skid_valid ? skid_last : (loaded[8:0] == 9'd511);
+      offered_user <= skid_valid ? skid_user : loaded[10:9];
     end
   end
 
