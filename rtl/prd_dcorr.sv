@@ -21,7 +21,22 @@ module prd_dcorr (
   output logic             log_write
 );
 
+  logic [3:0]       low_borrow;
+  logic [3:0][7:0]  low_diff;
+  logic [3:0][8:0]  high_diff;
+  logic [3:0][8:0]  high_diff_less;
+
   // Subtract the reference receiver's estimate from every receiver's
+  // The upper byte is formed for both borrows and picked by the lower one,
+  // so that the long wires into and out of this stage keep most of the cycle.
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      {low_borrow[n], low_diff[n]} = {1'b0, est_delay[n][7:0]} - {1'b0, est_delay[0][7:0]};
+      high_diff[n] = {1'b0, est_delay[n][15:8]} - {1'b0, est_delay[0][15:8]};
+      high_diff_less[n] = {1'b0, est_delay[n][15:8]} + {1'b1, ~est_delay[0][15:8]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dly_delay <= '0;
@@ -34,7 +49,7 @@ module prd_dcorr (
       log_write <= est_valid[0];
       if (est_valid[0]) begin
         for (int n = 0; n < 4; n++) begin
-          dly_delay[n] <= {1'b0, est_delay[n]} - {1'b0, est_delay[0]};
+          dly_delay[n] <= {low_borrow[n] ? high_diff_less[n] : high_diff[n], low_diff[n]};
           est_last[n] <= est_delay[n];
           flag_last[n] <= est_flag[n];
         end
