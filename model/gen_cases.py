@@ -340,7 +340,7 @@ def workload():
     first = block_trigger(0, 4, case.eta + ARM_LEAD)
     case.arm(first)
     case.run([first])
-    case.figure(0, 1, first + start + m.BIN_LATENCY + m.READOUT_LATENCY - 1)
+    case.figure(0, 1, first + start + m.PROFILE_FIXED_LATENCY)
     case.check_run(1)
 
     reps = 16
@@ -349,7 +349,7 @@ def workload():
     first = block_trigger(0, 4, case.eta + ARM_LEAD)
     case.arm(first)
     case.run([first + BLOCK * j for j in range(reps)])
-    case.figure(1, reps, first + start + m.BIN_LATENCY + m.READOUT_LATENCY - 1 - m.FILL)
+    case.figure(1, reps, first + start + m.PROFILE_FIXED_LATENCY - m.FILL)
     case.check_run(reps)
     return case
 

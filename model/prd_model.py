@@ -20,12 +20,20 @@ MBIST_LATENCY = 8
 MBIST_IDLE = 8
 ID_VALUE = 0x50524401
 
-# Fixed latencies in clk cycles, counted from the trigger cycle at the pins.
-# Keep them equal to the repetition schedule of the specification.
-ESTIMATE_LATENCY = 16
+# Fixed latencies of the repetition schedule in clk cycles, named as in the
+# specification. S = T + WS is the window's first sample and L its last.
+TRIG_TO_SCH_PROF = 4
+ESTIMATE_LATENCY = 14
+EST_TO_DLY = 3
+DELAY_CAPTURE_LATENCY = 1
 DELAY_LOOP_BOUND = 24
-BIN_LATENCY = READ_OFFSET + FILL + 12
-READOUT_LATENCY = 8
+PROFILE_FIRST_READ = 253
+PROFILE_LAST_READ = 767
+BIN_UPDATE_LATENCY = 264
+TRIG_TO_FIRST_BEAT = 790
+PROFILE_FIXED_LATENCY = TRIG_TO_FIRST_BEAT - BINS
+
+# Upper bound of a capture's busy time after its trigger, beyond CAP_OFF
 CAPTURE_LATENCY = 2 * TAPS + 24
 
 # Cycles between an event at the pins and its effect on a sticky flag, at most
@@ -456,8 +464,8 @@ class Detector:
             self.log_wrapped = 1
         self.rep_count += 1
         if self.accepted == reps:
-            self.run_end = trigger + start + BIN_LATENCY + BINS - 1
-            self.readout_first = self.run_end + READOUT_LATENCY
+            self.run_end = trigger + start + BIN_UPDATE_LATENCY + BINS - 1
+            self.readout_first = trigger + start + TRIG_TO_FIRST_BEAT
 
     def rebase(self, gap):
         """Restart the cycle count at least `gap` cycles after every past event."""
@@ -506,11 +514,11 @@ def sample_cycle(trigger, start, k, delay):
 
 
 def bin_cycle(trigger, start, k):
-    return trigger + start + BIN_LATENCY + k
+    return trigger + start + BIN_UPDATE_LATENCY + k
 
 
 def first_beat_cycle(trigger, start):
-    return trigger + start + BIN_LATENCY + BINS - 1 + READOUT_LATENCY
+    return trigger + start + TRIG_TO_FIRST_BEAT
 
 
 def check_farrow(count, seed):
@@ -583,6 +591,10 @@ def small_case():
         whole, mu = split_delay(rep.delays[n])
         print(f"receiver {n}: D {whole:4d} mu {mu:3d}  bins 30..37 I",
               [int(v) for v in rep.profiles[n][0][30:38]])
+    loop = ESTIMATE_LATENCY + EST_TO_DLY + DELAY_CAPTURE_LATENCY
+    print(f"delay loop          {loop} of {DELAY_LOOP_BOUND} cycles after the window's last sample")
+    assert loop <= DELAY_LOOP_BOUND
+    assert WL_MAX - 1 + loop < PROFILE_FIRST_READ - 2
     print("bin 0 update cycle ", bin_cycle(2060, 70, 0))
     print("first beat cycle   ", first_beat_cycle(2060, 70))
     print("STATUS at cycle 4000", hex(model.read(REG_STATUS, 4000)[0]))
