@@ -62,14 +62,17 @@ module prd_top #(
   output logic [63:0] mbist_dout
 );
 
-  // Partition latencies that the top's timing rests on
-  // RX_TEST_LATENCY and RX_READ_LATENCY run from a memory test read or an
-  // rd_en at the partition pins to ret_valid at its pins. RX_PROF_TO_READ
-  // runs from sch_prof at the pins to the first cycle in which a bin read
-  // at the pins sees the profile's last update.
+  // Partition latencies at its pins, which the top's timing rests on
+  // The test and read latencies run from a memory test read or an rd_en to
+  // ret_data, and RX_PROF_TO_UPDATE from sch_prof to the update of bin 0.
   localparam int RX_TEST_LATENCY = 5;
   localparam int RX_READ_LATENCY = 5;
-  localparam int RX_PROF_TO_READ = 771;
+  localparam int RX_PROF_TO_UPDATE = 260;
+  localparam int BINS = 512;
+
+  // The first bin read reaches the partition pins in the cycle of the last
+  // bin update, and the averager's macro two cycles later.
+  localparam int PROF_TO_READ = RX_PROF_TO_UPDATE + BINS - 1;
 
   // A partition that answers in 4 cycles gets a capture register beside it,
   // so that every macro answers a memory test read in 8 cycles.
@@ -77,17 +80,23 @@ module prd_top #(
   localparam int RETURN_STAGES = RETURN_CAPTURE ? 2 : 1;
 
   // Fixed latencies of the top, in clk cycles
+  // TRIG_TO_SCH_PROF runs from the trigger at the pin to sch_prof at the
+  // partition pins, plus WS. EST_TO_DLY runs from est_valid to dly_valid, both
+  // at the partition pins. MBIST_LATENCY runs from a read at the pins to
+  // mbist_dout. RD_TO_TVALID runs from rd_en at the partition pins to that
+  // bin's m_axis_tvalid on a free stream. TRIG_TO_FIRST_BEAT runs from the
+  // last repetition's trigger to the first beat's m_axis_tvalid, plus WS.
   /* verilator lint_off UNUSEDPARAM */
   localparam int TRIG_TO_SCH_PROF = 4;
   localparam int EST_TO_DLY = 3;
   localparam int MBIST_LATENCY = 2 + RX_TEST_LATENCY + RETURN_STAGES;
   localparam int RD_TO_TVALID = RX_READ_LATENCY + RETURN_STAGES + 2;
-  localparam int TRIG_TO_FIRST_BEAT = TRIG_TO_SCH_PROF + RX_PROF_TO_READ + RD_TO_TVALID;
+  localparam int TRIG_TO_FIRST_BEAT = TRIG_TO_SCH_PROF + PROF_TO_READ + RD_TO_TVALID;
   /* verilator lint_on UNUSEDPARAM */
 
   // The readout buffer holds every beat of one read round trip
   localparam int READ_DEPTH = RD_TO_TVALID + 2;
-  localparam int PROFILE_CYCLES = RX_PROF_TO_READ - 2;
+  localparam int PROFILE_CYCLES = PROF_TO_READ - 2;
 
   // resets
   logic                rst_sync;
