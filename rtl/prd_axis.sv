@@ -151,7 +151,7 @@ module prd_axis #(
     end
   end
 
-  // Select the oldest entry; the pointer never passes DEPTH - 1
+  // Select the oldest entry, whose pointer never passes DEPTH - 1
   always_comb begin
     fifo_out = fifo[0];
     for (int k = 1; k < DEPTH; k++) begin
