@@ -44,6 +44,7 @@ OP_POLL = 0x11
 OP_PERIOD = 0x12
 OP_LOG_WATCH = 0x13
 OP_REBASE = 0x14
+OP_TRAIN = 0x15
 
 TREADY_HIGH = 0
 TREADY_RANDOM = 1
@@ -194,6 +195,14 @@ class Case:
         self.last_trigger = cycle + width - 1
         self.words.append(word(OP_TRIG, cycle, width))
         return accepted
+
+    def train(self, cycle, count):
+        """Trigger events in every other cycle from `cycle` on."""
+        assert cycle > self.eta and cycle > self.last_trigger
+        for k in range(count):
+            self.model.trigger(cycle + 2 * k)
+        self.last_trigger = cycle + 2 * count
+        self.words.append(word(OP_TRAIN, cycle, count))
 
     def special(self, number, argument=0):
         self.words.append(word(OP_SPECIAL, number, argument))
@@ -672,11 +681,15 @@ def triggers():
     model = case.model
     case.load_template(capture_codes(stream, 0, EDGE - 8))
 
-    case.note("triggers in IDLE are counted")
+    case.note("triggers in IDLE are counted, up to 65,535")
     idle = case.eta + 20
     case.trigger(idle)
     case.trigger(idle + 40, width=5)
     case.wait(idle + 60)
+    case.read(m.REG_TRIG_IGN)
+    train = case.eta + 20
+    case.train(train, 0xFFFF)
+    case.wait(train + 2 * 0xFFFF + 20)
     case.read(m.REG_TRIG_IGN)
 
     case.note("a trigger 514 cycles after an accepted one is ignored")

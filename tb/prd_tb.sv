@@ -26,6 +26,7 @@ module prd_tb;
   localparam logic [7:0] OP_PERIOD = 8'h12;
   localparam logic [7:0] OP_LOG_WATCH = 8'h13;
   localparam logic [7:0] OP_REBASE = 8'h14;
+  localparam logic [7:0] OP_TRAIN = 8'h15;
 
   localparam int SPECIAL_REG_SWEEP = 1;
   localparam int SPECIAL_REQ_THROUGH_RESET = 2;
@@ -214,6 +215,8 @@ module prd_tb;
   int trigger_tail = 0;
   int trigger_head = 0;
   bit trigger_force = 1'b0;
+  longint train_first = -1;
+  longint train_count = 0;
 
   // Stream control
   int tready_mode = TREADY_HIGH;
@@ -269,6 +272,8 @@ module prd_tb;
     while (trigger_head != trigger_tail && trigger_last[trigger_head % TRIGGER_SLOTS] < next)
       trigger_head++;
     trigger_next = trigger_force;
+    if (train_first >= 0 && next >= train_first && next < train_first + 2 * train_count)
+      trigger_next = (next - train_first) % 2 == 0;
     if (trigger_head != trigger_tail && trigger_first[trigger_head % TRIGGER_SLOTS] <= next)
       trigger_next = 1'b1;
     trig <= trigger_next;
@@ -954,6 +959,11 @@ module prd_tb;
           trigger_first[trigger_tail % TRIGGER_SLOTS] = longint'(a) + base;
           trigger_last[trigger_tail % TRIGGER_SLOTS] = longint'(a) + base + longint'(b) - 1;
           trigger_tail++;
+        end
+        OP_TRAIN: begin
+          @(negedge clk);
+          train_first = longint'(a) + base;
+          train_count = longint'(b);
         end
         OP_READOUT: begin
           @(negedge clk);
