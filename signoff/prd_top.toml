@@ -6,6 +6,20 @@ synth = "build/synth/prd_top/prd_top.v"
 def = "build/prd_top/final.def"
 gds = "build/prd_top/final.gds"
 
+# scan ports: the clk budget in functional mode, where scan_en holds them idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+# every port while shifting at 50 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 4.2]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/prd_top.func.sdc"]
