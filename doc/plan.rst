@@ -209,7 +209,7 @@ localparams that state each latency in the RTL.
      - S + 264 + k
      - ``BIN_UPDATE_LATENCY``
    * - REP_COUNT counts the repetition
-     - S + 779
+     - S + 772
      -
    * - Earliest next accepted trigger
      - T + 515
@@ -222,9 +222,9 @@ fixed offset of 256 cycles from window position S + k to the read is what the
 instrument's profile calibration assumes.
 
 When the last repetition of a run was triggered at T, the first readout beat
-is offered in cycle S + 790 (``TRIG_TO_FIRST_BEAT``). That is 15 cycles after
+is offered in cycle S + 783 (``TRIG_TO_FIRST_BEAT``). That is 8 cycles after
 bin 511 is written, so the fixed latency around the 512-cycle profile is
-WS + 278 cycles. You can use this to turn a measured time from trigger to
+WS + 271 cycles. You can use this to turn a measured time from trigger to
 first beat into the averagers' update rate.
 
 Read offset
