@@ -102,6 +102,14 @@ foreach {role entry} $placed {
   incr index
 }
 
+# Keep wires out of the strip between the macros and the east edge. Its few tracks look like a short way
+# from one band to the next, but nets there end up in single file beside the macros' supply pins.
+set die [$block getDieArea]
+foreach layer $track_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round([lindex $core 2] * $dbu)}] [$die yMin] [$die xMax] [$die yMax]
+}
+
 # Cut the rows around the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

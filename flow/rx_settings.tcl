@@ -15,10 +15,11 @@ set outline_steps_x 52
 set site CoreSite
 set ram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# Bands from south to north, as shares of the height that the macros leave, from the units' cell area:
-# input to peak, resampler, averager, control and ports. The averager band also takes the pins of both
-# averager macros, so it gets room for two halos beside its cells.
-set band_shares {0.36 0.33 0.15 0.16}
+# Bands from south to north, as shares of the height that the macros leave: input to peak, resampler,
+# averager, control and ports. The averager band carries the pin nets of both averager macros, 358 from
+# the logic column and 394 from tie cells, so it is sized for those tracks rather than for its cells. At
+# 0.15 its west end overflowed at global route.
+set band_shares {0.28 0.31 0.25 0.16}
 
 # Macros by instance path, with orientation; MX turns the pins north
 set macro_plan {
