@@ -243,6 +243,8 @@ class Case:
             self.write(m.REG_TMPL_WR, (k << 8) | code)
 
     def arm(self, first_trigger):
+        # Start the ARM at a known cycle, so that the sticky flags' start is known too.
+        self.wait(self.eta)
         self.write(m.REG_CTRL, m.CTRL_ARM)
         self.state(m.ARMED)
         self.before(first_trigger - 20)
@@ -276,10 +278,10 @@ class Case:
 
     def check_run(self, reps):
         model = self.model
+        self.read(m.REG_STATUS)
         self.read(m.REG_REP_COUNT)
         self.read(m.REG_TRIG_IGN)
         self.read(m.REG_LOG_PTR)
-        self.read(m.REG_STATUS)
         for n in range(m.RECEIVERS):
             self.read(m.REG_EST + n)
             self.read(m.REG_DLY + n)
