@@ -38,8 +38,9 @@ First review
        the loop budget, so the delay loop used all 24 cycles. One repeater in
        the top would then have given bin 0 the previous repetition's delay.
      - medium
-     - Peak and fraction cut to 9 stages. The loop is specified as a sum per
-       stage: receiver 16, top 3, delay capture 1, margin 4.
+     - Peak and fraction cut to at most 9 stages. The loop is specified as a
+       sum per stage: receiver at most 16, top 3, delay capture 1, margin at
+       least 4. As built, the receiver takes 14 and the margin is 6.
      - bench run test=profile at WL = 224, and the delay-loop stage count in
        the project's checks, which fails above 24
    * - 3
