@@ -335,8 +335,9 @@ four:
        loads the taps. It returns to IDLE when the last tap is loaded.
    * - ARMED
      - 2
-     - Accepted triggers start repetitions. After the N-th repetition's last
-       bin update the state moves to READOUT.
+     - Accepted triggers start repetitions. The state moves to READOUT in
+       cycle S + 772 of the N-th repetition, and its first bin read reaches
+       the averagers after bin 511 is written.
    * - READOUT
      - 3
      - The 2,048 bins stream out. The state returns to IDLE when the last
