@@ -148,8 +148,8 @@ The block is full scan with six chains, shifted at 20 MHz with ``scan_en`` and
 Hand-off views
 --------------
 
-The make targets build every view from the block's own checkout and the
-installed tools. See the README for the target names.
+The Makefile builds every view below from the block's own checkout and the
+installed tools.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -161,8 +161,8 @@ installed tools. See the README for the target names.
    * - LEF
      - the abstract, with pins, the supply stripes and the obstructions
    * - Liberty
-     - timing at the slow and fast corners, from an SDC without driving
-       cells
+     - timing at the slow, typical and fast corners, from an SDC without
+       driving cells
    * - Netlist
      - the routed Verilog netlist with scan chains stitched
    * - SPEF
