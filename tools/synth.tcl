@@ -41,7 +41,8 @@ if {[llength $gates]} {
 
 # Constrain and build
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
-synthesize -effort high
+# The stages guide the equivalence checker and leave the netlist as it is
+synthesize -effort high -stages $out_dir/stages
 
 # Write the netlist and the figures
 write_netlist $out_dir/$top.v

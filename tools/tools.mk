@@ -19,6 +19,9 @@ PNR_RUN = $(PIN) $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 # Pictures and sessions that need OpenROAD itself, which reads DEF but not the router's .odb
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_splash -threads $(THREADS)
 
+# Equivalence: tools/equiv.sh writes the reference and the job from EQUIV_* variables and runs the check
+EQUIV_RUN = $(PIN) bash tools/equiv.sh
+
 # Version line of each tool, for the run records
 tool-versions:
 	@$(SYNTH_TOOL) --version
