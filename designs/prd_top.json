@@ -1,6 +1,7 @@
 {
   "top": "prd_top",
   "files": [
+    "rtl/prd_pkg.sv",
     "rtl/ihp/prd_icg.sv",
     "rtl/ihp/prd_sync.sv",
     "rtl/ihp/prd_ram_2p.sv",

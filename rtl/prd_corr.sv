@@ -1,7 +1,7 @@
 // Edge correlator
 
 module prd_corr #(
-  parameter int TAPS = 16
+  parameter int TAPS = prd_pkg::TAPS
 ) (
   input  logic                clk,
 

@@ -1,7 +1,7 @@
 // Register port and register file
 
 module prd_regs #(
-  parameter int TAPS = 16
+  parameter int TAPS = prd_pkg::TAPS
 ) (
   input  logic                  reg_clk,
   input  logic                  clk,

@@ -1,7 +1,7 @@
 // Receiver partition
 
 module prd_rx #(
-  parameter int TAPS = 16
+  parameter int TAPS = prd_pkg::TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Template capture and quantization
 
 module prd_tmpl #(
-  parameter int TAPS = 16
+  parameter int TAPS = prd_pkg::TAPS
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -1,7 +1,7 @@
 // Pulsed-RF profile detector top level
 
 module prd_top #(
-  parameter int TAPS = 16
+  parameter int TAPS = prd_pkg::TAPS
 ) (
   input  logic        clk,
   input  logic        reg_clk,
@@ -691,7 +691,7 @@ module prd_top #(
   );
 
   // Receiver partitions
-  prd_rx #(.TAPS(TAPS)) u_rx0 (
+  prd_rx u_rx0 (
     .clk          (clk),
     .rst_n        (pin_rst_n[0]),
     .test_mode    (test_mode),
@@ -734,7 +734,7 @@ module prd_top #(
 
   // Only receiver 0 feeds the template capture
   /* verilator lint_off PINCONNECTEMPTY */
-  prd_rx #(.TAPS(TAPS)) u_rx1 (
+  prd_rx u_rx1 (
     .clk          (clk),
     .rst_n        (pin_rst_n[1]),
     .test_mode    (test_mode),
@@ -775,7 +775,7 @@ module prd_top #(
     .scan_out     (scan_link_2)
   );
 
-  prd_rx #(.TAPS(TAPS)) u_rx2 (
+  prd_rx u_rx2 (
     .clk          (clk),
     .rst_n        (pin_rst_n[2]),
     .test_mode    (test_mode),
@@ -816,7 +816,7 @@ module prd_top #(
     .scan_out     (scan_link_3)
   );
 
-  prd_rx #(.TAPS(TAPS)) u_rx3 (
+  prd_rx u_rx3 (
     .clk          (clk),
     .rst_n        (pin_rst_n[3]),
     .test_mode    (test_mode),
