@@ -5,7 +5,7 @@ import math
 
 import numpy as np
 
-TAPS = 16
+TAPS = 12
 RECEIVERS = 4
 BINS = 512
 FILL = 3

@@ -1,4 +1,5 @@
 +define+FUNCTIONAL
+rtl/prd_pkg.sv
 tb/prd_tb.sv
 tb/kit_cells_ihp.sv
 rtl/ihp/prd_icg.sv

@@ -1,3 +1,4 @@
+rtl/prd_pkg.sv
 tb/prd_tb.sv
 tb/kit_cells_sky130.sv
 rtl/sky130/prd_icg.sv
