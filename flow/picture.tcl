@@ -4,5 +4,9 @@ foreach lef $::env(KIT_LEFS) {
   read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
-save_image -width 1600 $::env(PICTURE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE)
 puts "picture: $::env(PICTURE)"

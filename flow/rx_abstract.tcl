@@ -6,10 +6,12 @@
 source $::env(FLOW_DIR)/open_stage.tcl
 source $::env(SETTINGS)
 
-set_routing_layers -signal $signal_layers
-estimate_parasitics -placement
-
+# Time the routed wires
+extract_parasitics -ext_model_file $::env(KIT_RCX)
 set corner $::env(CORNER)
+write_spef $::env(ABSTRACT)/prd_rx_$corner.spef
+read_spef $::env(ABSTRACT)/prd_rx_$corner.spef
+
 write_timing_model -library_name prd_rx_$corner -cell_name prd_rx $::env(ABSTRACT)/prd_rx_$corner.lib
 puts "abstract: $::env(ABSTRACT)/prd_rx_$corner.lib"
 

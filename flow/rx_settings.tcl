@@ -79,3 +79,28 @@ set scan_chains {
   clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
 }
 set scan_sync_first {*g_stage*0*.u_flop}
+
+# Clock tree
+# Liberty allows a fanout of 8 on every net, clock nets too. The flops' arrivals stay in a window of 0.3 ns,
+# and the macros may come up to 0.3 ns before that window, which helps their read path and input hold.
+set cts_fanout 8
+set cts_max_skew 0.30
+set macro_lead_limit 0.30
+
+# Repair behind the tree
+# Sign-off extracts 12% more capacitance at the slow corner than the estimates take, which costs the
+# longest paths up to about 0.1 ns.
+set setup_margin 0.10
+set hold_margin 0.05
+# Hold into the SRAMs, whose input hold is up to 1.03 ns at the slow corner, is repaired against a clock
+# uncertainty of 0.15 ns at their clock pins, 0.1 ns more than the constraints give
+set ram_hold_uncertainty 0.15
+
+# Global route
+# Capacities cut by the share that detailed routing needs on each layer of the kit
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Fill, without decap cells, which break the kit's Metal1 spacing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,48 @@
+# Receiver partition clock tree
+
+source $::env(FLOW_DIR)/open_stage.tcl
+source $::env(SETTINGS)
+
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# Build a balanced tree within the kit's fanout and the skew window
+clock_tree_synthesis -sink_clustering_size $cts_fanout -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+
+# Legalize the tree's buffers
+detailed_placement
+check_placement
+
+# Let the port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# Measure the macros' lead on the flops. A macro clocked after the flops loses input hold and read time,
+# so the stage stops there.
+set ram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $ram_master" *] -filter "name =~ *CLK"]
+set macro_arrivals {}
+foreach pin $ram_clocks {
+  lappend macro_arrivals [get_property $pin arrival_max_rise]
+}
+set flop_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne $ram_master} {
+    lappend flop_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+set flop_first [tcl::mathfunc::min {*}$flop_arrivals]
+set flop_last [tcl::mathfunc::max {*}$flop_arrivals]
+set macro_first [tcl::mathfunc::min {*}$macro_arrivals]
+set macro_last [tcl::mathfunc::max {*}$macro_arrivals]
+puts [format "clock: %d flops from %.3f to %.3f ns, mean %.3f ns" [llength $flop_arrivals] $flop_first $flop_last $flop_mean]
+puts [format "clock: %d macro clock pins from %.3f to %.3f ns, %.3f to %.3f ns ahead of the flops' mean" \
+  [llength $macro_arrivals] $macro_first $macro_last [expr {$flop_mean - $macro_last}] [expr {$flop_mean - $macro_first}]]
+if {$macro_last > $flop_mean || $flop_first - $macro_first > $macro_lead_limit} {
+  error "clock: the macros are not within $macro_lead_limit ns ahead of the flops"
+}
+
+source $::env(FLOW_DIR)/report_slack.tcl
+source $::env(FLOW_DIR)/save_stage.tcl
