@@ -132,3 +132,83 @@ synth: synth-rx synth-top synth-sky130
 all: synth rx
 
 .PHONY: all
+
+# Continuous integration
+# Each step runs even when one before it failed, so one run shows every failure, and ci fails if any did.
+# The partition's flow runs through global placement and the scan stitching that follows it.
+CI := $(BUILD)/ci
+CI_STEPS := ci-signoff rx-global equiv-rx early ci-floorplan
+ci:
+	@mkdir -p $(CI)
+	@rm -f $(CI)/steps.txt
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-14s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI)/steps.txt; \
+	  echo "== $$step: $$result"; \
+	done; \
+	echo "== steps"; \
+	cat $(CI)/steps.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off checks of the sources at every level, mutants included since every bench run passes
+CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_LEVELS := prd_rx prd_top
+ci-signoff:
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "sign-off $(CI_CHECKS) of $$level"; \
+	  $(PIN) signoff run signoff/$$level.toml --only $(CI_CHECKS) || failed=1; \
+	done; \
+	exit $$failed
+
+# Partition through global placement, then a check that fails on an unconstrained endpoint, a constraint
+# that matches nothing, a supply pin on no net, a supply grid in pieces or an illegal macro
+RX_GLOBAL := $(RX)/6_stitch
+rx-global: $(RX_GLOBAL).odb
+	@mkdir -p $(CI)
+	@echo "prd_rx: check at global placement"
+	@$(RX_ENV) STAGE_IN=$(RX_GLOBAL).odb $(PNR_RUN) flow/check_place.tcl > $(CI)/prd_rx_check.log 2>&1; \
+	  status=$$?; grep -E '^check:' $(CI)/prd_rx_check.log; \
+	  if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' $(CI)/prd_rx_check.log; exit 1; fi
+
+# Equivalence of the netlist at global placement with the RTL, scan held off and its outputs left out
+EQUIV_RX := $(CI)/equiv_rx
+$(EQUIV_RX)/prd_rx.v: $(RX_GLOBAL).odb flow/netlist.tcl
+	@mkdir -p $(@D)
+	@echo "prd_rx: netlist of the global placement"
+	@$(RX_ENV) STAGE_IN=$(RX_GLOBAL).odb NETLIST_OUT=$(basename $@) NETLIST_DROP="scan_out*" $(PNR_RUN) \
+	  flow/netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+equiv-rx: $(EQUIV_RX)/prd_rx.v $(SYNTH_RX)/prd_rx.v
+	@EQUIV_DIR=$(EQUIV_RX)/check EQUIV_TOP=prd_rx EQUIV_CANDIDATE=$(EQUIV_RX)/prd_rx.rtl_ports.v \
+	  EQUIV_SOURCES="$(RTL_IHP) $(RTL_COMMON)" EQUIV_LIBS="$(SYNTH_RX_LIBS)" EQUIV_CLOCKS=clk \
+	  EQUIV_CONSTANTS="scan_en:0" EQUIV_REMOVE=scan_out EQUIV_HINTS=$(SYNTH_RX)/stages THREADS=$(THREADS) \
+	  $(EQUIV_RUN)
+
+# Sign-off's early checks of the constraints: the partition at global placement, the top as placed
+EARLY_RX := $(RX_GLOBAL).def
+EARLY_TOP := $(if $(TOP),$(TOP)/7_detail.def,$(SYNTH_TOP)/prd_top.v)
+# The top's configuration names the partition's abstract at every corner
+EARLY_TOP_NEEDS := $(if $(TOP),$(TOP)/7_detail.odb,$(SYNTH_TOP)/prd_top.v) \
+  $(foreach corner,slow typ fast,$(RX_ABSTRACT)/prd_rx_$(corner).lib)
+early: $(RX_GLOBAL).odb $(EARLY_TOP_NEEDS)
+	@failed=0; \
+	echo "sign-off early checks of prd_rx on $(EARLY_RX)"; \
+	$(PIN) signoff run signoff/prd_rx.toml --early $(EARLY_RX) || failed=1; \
+	echo "sign-off early checks of prd_top on $(EARLY_TOP)"; \
+	$(PIN) signoff run signoff/prd_top.toml --early $(EARLY_TOP) || failed=1; \
+	exit $$failed
+
+# Floorplan check of both placed levels, and of its bad case, where the top's flow provides them
+ci-floorplan:
+	@if [ -f scripts/check_floorplan.py ] && [ -n "$(TOP)" ]; then \
+	  $(MAKE) --no-print-directory floorplan-check floorplan-check-bad; \
+	else \
+	  echo "floorplan check: scripts/check_floorplan.py or the top's flow is missing"; exit 1; \
+	fi
+
+.PHONY: ci ci-signoff rx-global equiv-rx early ci-floorplan
