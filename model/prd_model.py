@@ -30,6 +30,7 @@ DELAY_LOOP_BOUND = 24
 PROFILE_FIRST_READ = 253
 PROFILE_LAST_READ = 767
 BIN_UPDATE_LATENCY = 264
+REPETITION_DONE = 772
 TRIG_TO_FIRST_BEAT = 783
 PROFILE_FIXED_LATENCY = TRIG_TO_FIRST_BEAT - BINS
 
@@ -288,6 +289,7 @@ class Detector:
         self.last_accepted = None
         self.trig_ignored = 0
         self.rep_count = 0
+        self.rep_done = []
         self.accepted = 0
         self.ro_abort = 0
         self.capture_gap = 0
@@ -313,7 +315,7 @@ class Detector:
         if address in FIELD_MASKS:
             self.regs[address] = data & FIELD_MASKS[address]
         elif address == REG_CTRL:
-            if self.state != IDLE:
+            if self.state != IDLE or self.mbist:
                 return
             if data & CTRL_ARM:
                 self.arm(cycle, earliest)
@@ -335,6 +337,7 @@ class Detector:
         self.trig_ignored = 0
         self.ro_abort = 0
         self.rep_count = 0
+        self.rep_done = []
         self.accepted = 0
         self.est_valid = [0] * RECEIVERS
         self.log_ptr = 0
@@ -350,6 +353,9 @@ class Detector:
         if value is None:
             return 0, 0
         mask = 0xFFFFFFFF
+        if address == REG_REP_COUNT and earliest is not None and latest is not None:
+            if any(earliest <= done <= latest for done in self.rep_done):
+                mask = 0
         if address == REG_STATUS and self.arm_window is None:
             mask &= ~0xF0
         elif address == REG_STATUS:
@@ -392,7 +398,7 @@ class Detector:
                 value |= self.est_flags[n] << (8 + n)
             return value | (int(self.mbist) << 12)
         if address == REG_REP_COUNT:
-            return self.rep_count
+            return self.rep_count + sum(1 for done in self.rep_done if done <= cycle)
         if address == REG_TRIG_IGN:
             return self.trig_ignored
         if address == REG_LOG_PTR:
@@ -462,15 +468,17 @@ class Detector:
         self.log_ptr = (self.log_ptr + 1) % LOG_WORDS
         if self.log_ptr == 0:
             self.log_wrapped = 1
-        self.rep_count += 1
+        self.rep_done.append(trigger + start + REPETITION_DONE)
         if self.accepted == reps:
-            self.run_end = trigger + start + BIN_UPDATE_LATENCY + BINS - 1
+            self.run_end = trigger + start + REPETITION_DONE
             self.readout_first = trigger + start + TRIG_TO_FIRST_BEAT
 
     def rebase(self, gap):
         """Restart the cycle count at least `gap` cycles after every past event."""
         self.last_accepted = None
         self.samples_from = min(self.samples_from, -gap)
+        self.rep_count += len(self.rep_done)
+        self.rep_done = []
         self.run_end = None
         self.readout_first = None
         self.arm_window = None
@@ -479,7 +487,7 @@ class Detector:
         if self.state == CAPTURE and self.capture_end is not None and cycle > self.capture_end:
             self.state = IDLE
             self.capture_end = None
-        if self.state == ARMED and self.run_end is not None and cycle > self.run_end:
+        if self.state == ARMED and self.run_end is not None and cycle >= self.run_end:
             self.state = READOUT
 
     def readout_done(self, cycle):
@@ -504,6 +512,9 @@ class Detector:
                 self.ro_abort = 1
             elif self.state in (ARMED, CAPTURE):
                 self.state = IDLE
+                self.capture_end = None
+                self.run_end = None
+                self.rep_done = [done for done in self.rep_done if done <= cycle]
         if not enable and self.mbist:
             self.samples_from = cycle
         self.mbist = enable
