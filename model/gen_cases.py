@@ -45,6 +45,7 @@ OP_PERIOD = 0x12
 OP_LOG_WATCH = 0x13
 OP_REBASE = 0x14
 OP_TRAIN = 0x15
+OP_RETAIN = 0x17
 
 TREADY_HIGH = 0
 TREADY_RANDOM = 1
@@ -324,6 +325,13 @@ class Case:
               f"period {stream.period}, last cycle {self.eta}")
 
 
+def tap_code(coefficient):
+    if coefficient == 0:
+        return 0
+    sign = 0b01 if coefficient > 0 else 0b11
+    return (sign << 3) | (abs(coefficient).bit_length() - 1)
+
+
 def capture_codes(stream, trigger, offset, taps=m.TAPS):
     env = stream.envelope(0, trigger + offset, taps)
     return m.quantize_template([int(e) for e in env])
@@ -583,6 +591,22 @@ def mbist():
     case.special(SPECIAL_MEMORY_TEST)
     case.rebase()
 
+    case.note("rst_n in the middle of a profile, then the averagers read back")
+    case.wait(0)
+    case.load_template(codes)
+    case.setup(start, length, 1)
+    first = block_trigger(0, 2, case.eta + ARM_LEAD)
+    case.arm(first)
+    case.trigger(first)
+    beat_base = len(case.beats)
+    case.beats.extend(data for data, _, _ in model.beats())
+    first_update = first + start + m.BIN_UPDATE_LATENCY
+    case.wait(first + 100)
+    case.words.append(word(OP_RETAIN, first_update + 200, first_update))
+    case.words.append(beat_base)
+    model.clk_reset(0, 0)
+    case.rebase()
+
     case.note("run after the memory test")
     case.wait(0)
     case.load_template(codes)
@@ -832,6 +856,10 @@ def gaps():
     blocks[3] = [Pulse(edge=265 + d, phase=0.5 * n) for n, d in enumerate((0.0, 0.5, -0.75, 1.25))]
     blocks[3][0].gaps = ((EDGE + 2, 1),)
     blocks[4] = [Pulse(phase=0.1 * n, amplitude=6000.0 * (n + 1)) for n in range(4)]
+    for amplitudes in ((20, 30, 40, 50), (60, 45, 35, 25), (15, 25, 55, 80)):
+        blocks.append([Pulse(delay=d, amplitude=a, noise=0.0, rise=6, phase=0.3 * n)
+                       for n, (a, d) in enumerate(zip(amplitudes, (0.0, 0.3, -0.6, 0.45)))])
+    blocks.append([Pulse(phase=0.5, carrier=0.03, noise=0.0) for _ in range(4)])
     stream = make_stream(blocks, seed=19)
     case = Case("gaps", stream, "samples with rx_valid low, window and delay limits")
     model = case.model
@@ -840,7 +868,7 @@ def gaps():
 
     case.note("gaps in windows and profiles, WS 0")
     case.setup(0, 128, 1)
-    first = block_trigger(0, 6, case.eta + ARM_LEAD)
+    first = block_trigger(0, len(blocks), case.eta + ARM_LEAD)
     case.arm(first)
     case.run([first])
     case.check_run(1)
@@ -849,7 +877,7 @@ def gaps():
     case.setup(60, 255, 1)
     case.read(m.REG_WIN_LEN)
     for block in (1, 2):
-        first = block_trigger(block, 6, case.eta + ARM_LEAD)
+        first = block_trigger(block, len(blocks), case.eta + ARM_LEAD)
         case.arm(first)
         case.run([first])
         case.check_run(1)
@@ -858,7 +886,7 @@ def gaps():
 
     case.note("WS 255, WL written as 16 runs as 32")
     case.setup(255, 16, 1)
-    first = block_trigger(3, 6, case.eta + ARM_LEAD)
+    first = block_trigger(3, len(blocks), case.eta + ARM_LEAD)
     case.arm(first)
     case.run([first])
     case.check_run(1)
@@ -871,7 +899,7 @@ def gaps():
         peaks.append(int(m.correlate(env, codes)[m.TAPS:].max()))
     threshold = (peaks[1] + peaks[2]) // 2
     case.setup(window, 96, 1, threshold=threshold)
-    first = block_trigger(4, 6, case.eta + ARM_LEAD)
+    first = block_trigger(4, len(blocks), case.eta + ARM_LEAD)
     case.arm(first)
     case.run([first])
     case.check_run(1)
@@ -879,12 +907,38 @@ def gaps():
           f"flags {model.repetitions[-1].flags}")
     assert model.repetitions[-1].flags == [1, 1, 0, 0]
 
+    case.note("small pulses and a template of small taps, so each difference has low bits")
+    small = [-1, -2, -4, -4, -2, -1, 1, 2, 4, 4, 2, 1]
+    case.load_template([tap_code(c) for c in small])
+    case.setup(window, 96, 3)
+    first = block_trigger(6, len(blocks), case.eta + ARM_LEAD)
+    case.arm(first)
+    case.run([first + BLOCK * j for j in range(3)])
+    case.check_run(3)
+    for k in range(3):
+        case.write(m.REG_LOG_ADDR, k)
+        case.read(m.REG_LOG_LO)
+        case.read(m.REG_LOG_HI)
+    print(f"  gaps: small-tap estimates {[r.estimates for r in model.repetitions]}")
+    case.load_template(codes)
+
+    case.note("threshold one above and equal to the peak of identical pulses")
+    env = stream.envelope(0, 9 * BLOCK + window - m.TAPS, 96 + m.TAPS)
+    peak = int(m.correlate(env, codes)[m.TAPS:].max())
+    for threshold, flags in ((peak + 1, [1] * 4), (peak, [0] * 4)):
+        case.setup(window, 96, 1, threshold=threshold)
+        first = block_trigger(9, len(blocks), case.eta + ARM_LEAD)
+        case.arm(first)
+        case.run([first])
+        case.check_run(1)
+        assert model.repetitions[-1].flags == flags, (threshold, model.repetitions[-1].flags)
+
     case.note("capture that sees a gap")
     case.write(m.REG_CAP_OFF, EDGE)
     case.write(m.REG_CTRL, m.CTRL_CAPTURE)
     case.state(m.CAPTURE)
     case.read(m.REG_STATUS)
-    capture = block_trigger(3, 6, case.eta + ARM_LEAD)
+    capture = block_trigger(3, len(blocks), case.eta + ARM_LEAD)
     case.before(capture - 20)
     case.trigger(capture)
     case.wait(capture + 600)
@@ -897,7 +951,7 @@ def gaps():
     case.write(m.REG_CTRL, m.CTRL_CAPTURE)
     case.state(m.CAPTURE)
     case.read(m.REG_STATUS)
-    capture = block_trigger(5, 6, case.eta + ARM_LEAD)
+    capture = block_trigger(5, len(blocks), case.eta + ARM_LEAD)
     case.before(capture - 20)
     case.trigger(capture)
     case.wait(capture + 600)

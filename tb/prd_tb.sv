@@ -27,6 +27,7 @@ module prd_tb;
   localparam logic [7:0] OP_LOG_WATCH = 8'h13;
   localparam logic [7:0] OP_REBASE = 8'h14;
   localparam logic [7:0] OP_TRAIN = 8'h15;
+  localparam logic [7:0] OP_RETAIN = 8'h17;
 
   localparam int SPECIAL_REG_SWEEP = 1;
   localparam int SPECIAL_REQ_THROUGH_RESET = 2;
@@ -64,7 +65,7 @@ module prd_tb;
   localparam int MBIST_IDLE = 8;
   localparam int SCRIPT_WORDS = 8192;
   localparam int BEAT_WORDS = 16384;
-  localparam int STREAM_WORDS = 4096;
+  localparam int STREAM_WORDS = 8192;
   localparam int TRIGGER_SLOTS = 1024;
   localparam int MAX_ERRORS = 30;
   localparam longint CYCLE_LIMIT = 2_000_000;
@@ -246,6 +247,7 @@ module prd_tb;
   longint mbist_due [16];
   logic [63:0] mbist_expect [16];
   logic [63:0] mbist_mask [16];
+  logic [63:0] mbist_other [16];
   int mbist_checked = 0;
 
   function automatic logic [131:0] sample_at(longint at);
@@ -367,9 +369,10 @@ module prd_tb;
     // Memory test read-back
     if (mbist_due[cycle % 16] == cycle) begin
       mbist_checked <= mbist_checked + 1;
-      if ((mbist_dout & mbist_mask[cycle % 16]) !== mbist_expect[cycle % 16])
-        fail($sformatf("mbist_dout %h, want %h under mask %h", mbist_dout,
-                       mbist_expect[cycle % 16], mbist_mask[cycle % 16]));
+      if ((mbist_dout & mbist_mask[cycle % 16]) !== mbist_expect[cycle % 16] &&
+          (mbist_dout & mbist_mask[cycle % 16]) !== mbist_other[cycle % 16])
+        fail($sformatf("mbist_dout %h, want %h or %h under mask %h", mbist_dout,
+                       mbist_expect[cycle % 16], mbist_other[cycle % 16], mbist_mask[cycle % 16]));
     end
 
     // Watchdog
@@ -494,8 +497,11 @@ module prd_tb;
   // Every input that the design samples on a rising edge changes on a falling
   // edge instead. Verilator lets a process woken by a rising edge drive a value
   // that the same edge then samples, which would shift inputs by a cycle.
+  longint reset_cycle = -1;
+
   task automatic assert_reset(input int which);
     @(negedge clk);
+    reset_cycle = cycle;
     fork
       if (which & RESET_CLK) begin
         rst_n <= 1'b0;
@@ -540,7 +546,9 @@ module prd_tb;
     mbist_b_ren <= 1'b0;
   endtask
 
-  task automatic mbist_read(input int macro, input int address, input int other, input bit invert);
+  // Read port A at one address and, for a 2P macro, port B at another
+  task automatic mbist_read_word(input int macro, input int address, input int other,
+                                 input logic [63:0] want, input logic [63:0] alternative);
     longint due;
     int slot;
     @(negedge clk);
@@ -555,16 +563,28 @@ module prd_tb;
     due = cycle + MBIST_LATENCY;
     slot = int'(due % 16);
     mbist_due[slot] = due;
-    if (macro == 12) begin
-      mbist_expect[slot] = {pattern(macro, address, invert), pattern(macro, address, invert)};
-      mbist_mask[slot] = '1;
-    end else if (macro < 12) begin
-      mbist_expect[slot] = {pattern(macro, other, invert), pattern(macro, address, invert)};
-      mbist_mask[slot] = '1;
-    end else begin
-      mbist_expect[slot] = '0;
-      mbist_mask[slot] = '1;
-    end
+    mbist_expect[slot] = want;
+    mbist_other[slot] = alternative;
+    mbist_mask[slot] = '1;
+  endtask
+
+  task automatic mbist_read(input int macro, input int address, input int other, input bit invert);
+    logic [63:0] want;
+    if (macro == 12)
+      want = {pattern(macro, address, invert), pattern(macro, address, invert)};
+    else if (macro < 12)
+      want = {pattern(macro, other, invert), pattern(macro, address, invert)};
+    else
+      want = '0;
+    mbist_read_word(macro, address, other, want, want);
+  endtask
+
+  // Leave exactly MBIST_IDLE idle cycles after the last access, then drop mbist_en
+  task automatic mbist_close();
+    @(negedge clk);
+    mbist_idle();
+    repeat (MBIST_IDLE) @(negedge clk);
+    mbist_en <= 1'b0;
   endtask
 
   task automatic memory_test();
@@ -597,14 +617,72 @@ module prd_tb;
       for (int address = 0; address < 8; address++)
         mbist_read(macro, address * 31, address * 31, 1'b1);
     end
-    @(negedge clk);
-    mbist_idle();
-    wait_clk(MBIST_LATENCY + 4);
+
+    // The last read, of the log, returns in the last cycle before mbist_en falls
+    mbist_close();
+    wait_clk(MBIST_IDLE + 2);
     if (mbist_checked - checked_before != 13 * 512 - 256 + 12 + 13 * 8)
       fail($sformatf("memory test checked %0d reads", mbist_checked - checked_before));
+  endtask
+
+  // Averages kept through rst_n in the middle of a profile. Bins updated before
+  // the reset hold the new profile, and bins due from the partitions' second
+  // edge in reset on keep the memory test pattern.
+  function automatic bit pattern_inverted(input int address);
+    return address % 31 == 0 && address / 31 < 8;
+  endfunction
+
+  task automatic retention(input longint reset_at, input longint first_update, input int beat_base);
+    longint cut;
+    longint update;
+    int checked_before;
+    int fresh;
+    int kept;
+    int either;
+    logic [31:0] value;
+    logic [63:0] fresh_word;
+    logic [63:0] kept_word;
+    wait_until(reset_at);
+    assert_reset(RESET_CLK);
+    cut = reset_cycle - base;
+    wait_clk(20);
     @(negedge clk);
-    mbist_en <= 1'b0;
+    mbist_idle();
+    mbist_en <= 1'b1;
     wait_clk(MBIST_IDLE + 2);
+    checked_before = mbist_checked;
+    fresh = 0;
+    kept = 0;
+    either = 0;
+    for (int n = 0; n < RECEIVERS; n++) begin
+      for (int part = 0; part < 2; part++) begin
+        for (int address = 0; address < BINS; address++) begin
+          update = first_update + address;
+          value = expected_beats[beat_base + BINS * n + address][32 * part +: 32];
+          fresh_word = {value, value};
+          value = pattern(3 * n + 1 + part, address, pattern_inverted(address));
+          kept_word = {value, value};
+          if (update < cut) begin
+            mbist_read_word(3 * n + 1 + part, address, address, fresh_word, fresh_word);
+            fresh++;
+          end else if (update > cut + 1) begin
+            mbist_read_word(3 * n + 1 + part, address, address, kept_word, kept_word);
+            kept++;
+          end else begin
+            mbist_read_word(3 * n + 1 + part, address, address, fresh_word, kept_word);
+            either++;
+          end
+        end
+      end
+    end
+
+    // The last read, of averager Q, returns in the last cycle before mbist_en falls
+    mbist_close();
+    wait_clk(MBIST_IDLE + 2);
+    if (mbist_checked - checked_before != 8 * BINS)
+      fail($sformatf("averager read-back checked %0d reads", mbist_checked - checked_before));
+    $display("  rst_n in cycle %0d: %0d words updated, %0d kept, %0d either", cut, fresh, kept,
+             either);
   endtask
 
   // Readout closed by memory test while tready is low
@@ -773,6 +851,7 @@ module prd_tb;
     // Set a fresh known value for the next transfer
     sweep_value = sweep_value + 8'h53;
     reg_write(REG_WIN_START, 32'(sweep_value));
+
   endtask
 
   task automatic register_sweep();
@@ -1061,6 +1140,10 @@ module prd_tb;
           if ({high, low} !== new_entry)
             fail($sformatf("log entry %0d never read the new value", a));
           $display("  log entry %0d read %0d times until it changed", a, reads);
+        end
+        OP_RETAIN: begin
+          retention(longint'(a), longint'(b), int'(script[pc]));
+          pc++;
         end
         OP_REBASE: begin
           base = ((cycle + longint'(a)) / stream_period + 1) * stream_period;
