@@ -45,6 +45,7 @@ OP_PERIOD = 0x12
 OP_LOG_WATCH = 0x13
 OP_REBASE = 0x14
 OP_TRAIN = 0x15
+OP_ARM_PROBE = 0x16
 OP_RETAIN = 0x17
 
 TREADY_HIGH = 0
@@ -65,6 +66,7 @@ SPECIAL_ABORT_READOUT = 4
 SPECIAL_FIRST_ACCESS = 5
 SPECIAL_TRIG_HELD = 6
 SPECIAL_CUT_ARM = 7
+SPECIAL_HELD_REG_RESET = 8
 
 # Worst readout lengths in cycles for each tready mode of the bench
 READOUT_SLACK = {TREADY_HIGH: 2100, TREADY_RANDOM: 8600, TREADY_STALLS: 10500}
@@ -174,11 +176,12 @@ class Case:
         self.words.append(word(OP_WRITE, address, data))
         self.spend(REG_ACCESS)
 
-    def read(self, address, mask=0xFFFFFFFF, expect=None):
+    def read(self, address, mask=0xFFFFFFFF, expect=None, require=False):
         self.host_ready()
         value, known = self.model.read(address, self.eta, self.now, self.eta + REG_ACCESS)
         if expect is not None:
             value, known = expect, 0xFFFFFFFF
+        assert not require or known == 0xFFFFFFFF, (self.name, address, self.eta)
         mask &= known
         if mask != 0xFFFFFFFF:
             self.words.append(word(OP_MASK, 0, mask))
@@ -363,11 +366,18 @@ def workload():
     case.check_run(1)
 
     reps = 16
-    case.note(f"{reps} repetitions back to back at {BLOCK} cycles")
+    case.note(f"{reps} repetitions back to back at {BLOCK} cycles, REP_COUNT read during them")
     case.write(m.REG_REPS, reps - 1)
     first = block_trigger(0, 4, case.eta + ARM_LEAD)
     case.arm(first)
-    case.run([first + BLOCK * j for j in range(reps)])
+    for j in range(reps):
+        trigger = first + BLOCK * j
+        case.trigger(trigger)
+        if j in (0, 1, 2, 9, 15):
+            case.wait(trigger + 1)
+            count = case.read(m.REG_REP_COUNT, require=True)
+            assert count == max(j - 1, 0), (j, count)
+    case.expect_readout()
     case.figure(1, reps, first + start + m.PROFILE_FIXED_LATENCY - m.FILL)
     case.check_run(reps)
     return case
@@ -378,6 +388,7 @@ def profile():
               (0.0, -0.125, 1.875, -2.625), (0.0, 4.5, -4.25, 0.375)]
     blocks = plain_blocks(delays, amplitude=1600.0, noise=6.0)
     blocks[0][0] = Pulse(amplitude=1600.0, noise=0.0, carrier=0.0)
+    blocks.append([Pulse(amplitude=1200.0 + 600.0 * n, rise=8, phase=0.4 * n) for n in range(4)])
     stream = make_stream(blocks, seed=12)
     case = Case("profile", stream, "plateau pulse, captured template, known sub-sample delays")
     model = case.model
@@ -386,7 +397,7 @@ def profile():
     case.write(m.REG_CAP_OFF, EDGE - 8)
     case.write(m.REG_CTRL, m.CTRL_CAPTURE)
     case.state(m.CAPTURE)
-    trigger = block_trigger(0, 4, case.eta + ARM_LEAD)
+    trigger = block_trigger(0, len(blocks), case.eta + ARM_LEAD)
     case.before(trigger - 20)
     case.trigger(trigger)
     case.wait(trigger + 600)
@@ -400,7 +411,7 @@ def profile():
     for block in (1, 2, 3):
         case.note(f"one repetition at WL 224, delays {delays[block]}")
         case.setup(start, length, 1)
-        trigger = block_trigger(block, 4, case.eta + ARM_LEAD)
+        trigger = block_trigger(block, len(blocks), case.eta + ARM_LEAD)
         case.arm(trigger)
         case.run([trigger])
         case.check_run(1)
@@ -411,11 +422,75 @@ def profile():
 
     case.note("four repetitions back to back, a new delay in each")
     case.write(m.REG_REPS, 3)
-    trigger = block_trigger(0, 4, case.eta + ARM_LEAD)
+    trigger = block_trigger(0, len(blocks), case.eta + ARM_LEAD)
     case.arm(trigger)
     case.run([trigger + BLOCK * j for j in range(4)])
     case.check_run(4)
+
+    arm_sweep(case, len(blocks))
     return case
+
+
+def arm_sweep(case, blocks):
+    """ARM in every cycle around the end of a capture's tap load.
+
+    Each trial captures block 4 at a fixed offset, after a TMPL_WR has changed
+    one tap, and block 1 gives the repetition. The threshold alternates between
+    zero and a value between the peaks. The first ARM lands during the load or
+    just after it and is either ignored or taken. The second is taken or
+    ignored in turn, so the run always starts with the captured template and
+    the new threshold, which the estimates of all four receivers show.
+
+    The trials are one stream period apart, which moves the register clock by
+    0.79 clk cycles against the capture each time, so six trials at one lead
+    land the ARM in every cycle of a span of about five.
+    """
+    model = case.model
+    stream = case.stream
+    start, length = EDGE - 40, 96
+    offset = EDGE - 8
+    case.note("ARM in every cycle around the end of a capture's tap load")
+    case.setup(start, length, 1)
+    case.write(m.REG_CAP_OFF, offset)
+    leads = [lead for lead in range(22, 46, 4) for _ in range(6)]
+    for trial, lead in enumerate(leads):
+        capture = block_trigger(4, blocks, max(case.eta + 4 * REG_ACCESS,
+                                                model.samples_from + m.WARMUP_SAMPLES))
+        repetition = capture + 2 * BLOCK
+        codes = capture_codes(stream, capture, offset)
+        peaks = sorted(int(m.correlate(stream.envelope(n, repetition + start - m.TAPS,
+                                                       length + m.TAPS), codes)[m.TAPS:].max())
+                       for n in range(m.RECEIVERS))
+        threshold = 0 if trial % 2 == 0 else (peaks[1] + peaks[2]) // 2
+        tap = trial % m.TAPS
+        changed = codes[tap] ^ 0x10 if codes[tap] >> 3 in (1, 3) else 0x0F
+        case.write(m.REG_TMPL_WR, (tap << 8) | changed)
+        case.write(m.REG_THRESH, threshold)
+        case.write(m.REG_CTRL, m.CTRL_CAPTURE)
+        case.before(capture - 20)
+        assert case.trigger(capture)
+        assert model.codes == codes
+
+        case.wait(capture + offset + lead)
+        case.write(m.REG_CTRL, m.CTRL_ARM)
+        status, known = model.read(m.REG_STATUS, case.eta, case.now, case.eta + REG_ACCESS)
+        case.words.append(word(OP_MASK, 0, known & ~0x2))
+        case.words.append(word(OP_ARM_PROBE, 0, status & ~0x3))
+        case.spend(REG_ACCESS)
+        case.write(m.REG_CTRL, m.CTRL_ARM)
+        case.before(repetition - 20)
+        assert case.trigger(repetition)
+        flags = model.repetitions[-1].flags
+        assert sum(flags) == (0 if threshold == 0 else 2), (trial, flags)
+
+        case.wait(repetition + start + length + 40)
+        case.mbist(True)
+        case.wait(case.eta + 20)
+        case.mbist(False)
+        for n in range(m.RECEIVERS):
+            case.read(m.REG_EST + n)
+    case.words.append(word(OP_ARM_PROBE, 1))
+    case.check_template()
 
 
 def regs():
@@ -455,6 +530,8 @@ def regs():
     case.special(SPECIAL_FIRST_ACCESS)
     case.note("ARM cut by reg_rst_n in every cycle, then repeated")
     case.special(SPECIAL_CUT_ARM)
+    case.note("a write and an ARM held through reg_rst_n in every cycle of the transfer")
+    case.special(SPECIAL_HELD_REG_RESET)
     case.model.clk_reset(0, 0)
     case.rebase()
 
@@ -630,9 +707,20 @@ def mbist():
     case.state(m.IDLE)
     case.read(m.REG_STATUS)
     case.read(m.REG_TRIG_IGN)
+
+    case.note("ARM and CAPTURE while mbist_en is high are ignored")
+    for address in (m.REG_REP_COUNT, m.REG_LOG_PTR):
+        case.read(address)
+    case.write(m.REG_CTRL, m.CTRL_ARM)
+    case.write(m.REG_CTRL, m.CTRL_CAPTURE)
+    case.write(m.REG_CTRL, m.CTRL_ARM | m.CTRL_CAPTURE)
+    for address in (m.REG_STATUS, m.REG_TRIG_IGN, m.REG_REP_COUNT, m.REG_LOG_PTR):
+        case.read(address)
     case.write(m.REG_REPS, 1)
     case.wait(case.eta)
     case.mbist(False)
+    case.wait(case.eta + 40)
+    case.read(m.REG_STATUS)
     case.write(m.REG_CTRL, m.CTRL_ARM)
     early = case.eta + 40
     assert early < case.model.samples_from + m.WARMUP_SAMPLES - 40
@@ -828,6 +916,27 @@ def log():
         case.read(m.REG_LOG_HI)
     case.write(m.REG_LOG_ADDR, 1)
     case.read(m.REG_LOG_HI)
+
+    case.note("log entries read during a readout under random tready")
+    case.write(m.REG_REPS, 0)
+    first = block_trigger(4, 6, case.eta + ARM_LEAD)
+    case.arm(first)
+    case.trigger(first)
+    case.post_readout(TREADY_RANDOM)
+    case.wait(model.readout_first + 40)
+    for entry in (0, 5, 8, 3):
+        case.write(m.REG_LOG_ADDR, entry)
+        case.read(m.REG_LOG_LO)
+        case.read(m.REG_LOG_HI)
+    status = case.read(m.REG_STATUS)
+    assert status & 3 == m.READOUT
+    case.words.append(word(OP_RO_WAIT))
+    end = model.readout_first + READOUT_SLACK[TREADY_RANDOM]
+    case.wait(end)
+    model.readout_done(end)
+    case.state(m.IDLE)
+    case.tready(TREADY_HIGH)
+    case.check_run(1)
 
     wrap = m.LOG_WORDS + 2
     case.note(f"{wrap} repetitions wrap the log")

@@ -27,6 +27,7 @@ module prd_tb;
   localparam logic [7:0] OP_LOG_WATCH = 8'h13;
   localparam logic [7:0] OP_REBASE = 8'h14;
   localparam logic [7:0] OP_TRAIN = 8'h15;
+  localparam logic [7:0] OP_ARM_PROBE = 8'h16;
   localparam logic [7:0] OP_RETAIN = 8'h17;
 
   localparam int SPECIAL_REG_SWEEP = 1;
@@ -36,6 +37,7 @@ module prd_tb;
   localparam int SPECIAL_FIRST_ACCESS = 5;
   localparam int SPECIAL_TRIG_HELD = 6;
   localparam int SPECIAL_CUT_ARM = 7;
+  localparam int SPECIAL_HELD_REG_RESET = 8;
 
   localparam int TREADY_HIGH = 0;
   localparam int TREADY_RANDOM = 1;
@@ -55,6 +57,7 @@ module prd_tb;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_WIN_START = 8'h04;
   localparam logic [7:0] REG_WIN_LEN = 8'h05;
+  localparam logic [7:0] REG_REP_COUNT = 8'h08;
   localparam logic [7:0] REG_LOG_LO = 8'h0D;
   localparam logic [7:0] REG_LOG_HI = 8'h0E;
   localparam logic [31:0] ID_VALUE = 32'h5052_4401;
@@ -499,7 +502,7 @@ module prd_tb;
   // that the same edge then samples, which would shift inputs by a cycle.
   longint reset_cycle = -1;
 
-  task automatic assert_reset(input int which);
+  task automatic assert_reset(input int which, input bit hold_request = 1'b0);
     @(negedge clk);
     reset_cycle = cycle;
     fork
@@ -511,7 +514,8 @@ module prd_tb;
       end
       if (which & RESET_REG) begin
         reg_rst_n <= 1'b0;
-        cfg_req <= 1'b0;
+        if (!hold_request)
+          cfg_req <= 1'b0;
         repeat (RESET_REG_CYCLES) @(posedge reg_clk);
         @(negedge reg_clk);
         reg_rst_n <= 1'b1;
@@ -852,6 +856,81 @@ module prd_tb;
     sweep_value = sweep_value + 8'h53;
     reg_write(REG_WIN_START, 32'(sweep_value));
 
+    // Check that the cut write never lands again after a later one
+    if (write) begin
+      wait_clk(40);
+      reg_check(REG_WIN_START, 32'(sweep_value), '1, "write after a cut write");
+    end
+  endtask
+
+  // A request held through reg_rst_n is a new transfer once the port leaves
+  // reset. It gets exactly one acknowledge in all, and a repeated ARM is ignored.
+  task automatic held_transfer(input bit command, input int offset);
+    logic [7:0] value;
+    logic [31:0] status;
+    int acks_before;
+    int waited;
+    progress_cycle = cycle;
+    acks_before = ack_count;
+    value = sweep_value + 8'h35;
+    @(negedge reg_clk);
+    cfg_we <= 1'b1;
+    cfg_addr <= command ? REG_CTRL : REG_WIN_START;
+    cfg_wdata <= command ? 32'h1 : 32'(value);
+    cfg_req <= 1'b1;
+    fork
+      begin
+        @(posedge clk);
+        repeat (offset) @(posedge clk);
+        assert_reset(RESET_REG, 1'b1);
+      end
+      begin
+        waited = 0;
+        while (cfg_ack !== 1'b1 && waited < 4 * REG_TIMEOUT) begin
+          @(posedge reg_clk);
+          waited++;
+        end
+        @(negedge reg_clk);
+        cfg_req <= 1'b0;
+      end
+    join
+    while (cfg_ack !== 1'b0) @(posedge reg_clk);
+    if (ack_count - acks_before != 1)
+      fail($sformatf("request held through reg_rst_n at offset %0d: %0d acknowledges", offset,
+                     ack_count - acks_before));
+
+    // Check the outcome, then wait for any late write
+    if (command) begin
+      reg_read(REG_STATUS, status);
+      if (status[1:0] != 2'd2)
+        fail($sformatf("ARM held through reg_rst_n at offset %0d left state %0d", offset,
+                       status[1:0]));
+      reg_check(REG_REP_COUNT, 32'h0, '1, "REP_COUNT after a held ARM");
+      @(negedge clk);
+      mbist_en <= 1'b1;
+      wait_clk(MBIST_IDLE + 2);
+      @(negedge clk);
+      mbist_en <= 1'b0;
+      wait_clk(MBIST_IDLE + 40);
+      reg_check(REG_STATUS, 32'h0, 32'h3, "STATUS after the held ARM's run was stopped");
+    end else begin
+      reg_check(REG_WIN_START, 32'(value), '1, "write held through reg_rst_n");
+      sweep_value = value + 8'h53;
+      reg_write(REG_WIN_START, 32'(sweep_value));
+      wait_clk(40);
+      reg_check(REG_WIN_START, 32'(sweep_value), '1, "write after a held write");
+    end
+  endtask
+
+  task automatic held_reg_reset();
+    string what;
+    for (int command = 0; command <= 1; command++) begin
+      for (int offset = 0; offset <= 51; offset++)
+        held_transfer(command[0], offset);
+      what = command ? "an ARM" : "a write";
+      $display("  %s held through reg_rst_n at offsets 0 to 51", what);
+    end
+    reg_write(REG_WIN_START, 32'h0);
   endtask
 
   task automatic register_sweep();
@@ -986,6 +1065,9 @@ module prd_tb;
   endtask
 
   // Script interpreter
+  int arm_taken = 0;
+  int arm_ignored = 0;
+
   task automatic wait_until(input longint target);
     while (cycle - base < target)
       @(posedge clk);
@@ -1104,6 +1186,7 @@ module prd_tb;
             SPECIAL_FIRST_ACCESS: first_access();
             SPECIAL_TRIG_HELD: trigger_held();
             SPECIAL_CUT_ARM: cut_arm();
+            SPECIAL_HELD_REG_RESET: held_reg_reset();
             default: fail($sformatf("unknown special step %0d", a));
           endcase
         end
@@ -1140,6 +1223,25 @@ module prd_tb;
           if ({high, low} !== new_entry)
             fail($sformatf("log entry %0d never read the new value", a));
           $display("  log entry %0d read %0d times until it changed", a, reads);
+        end
+        OP_ARM_PROBE: begin
+          // Count whether an ARM sent during a capture was taken or ignored
+          if (a == 0) begin
+            reg_read(REG_STATUS, data);
+            if ((data & 32'hFFFF_FFFD & mask) !== (b & mask))
+              fail($sformatf("STATUS %h after an ARM during capture, want %h or %h under mask %h",
+                             data, b, b | 32'h2, mask));
+            else if (data[1])
+              arm_taken++;
+            else
+              arm_ignored++;
+            mask = '1;
+          end else begin
+            $display("  ARM during capture taken %0d times, ignored %0d times", arm_taken,
+                     arm_ignored);
+            if (arm_taken == 0 || arm_ignored == 0)
+              fail("the ARM sweep did not cross the end of the capture");
+          end
         end
         OP_RETAIN: begin
           retention(longint'(a), longint'(b), int'(script[pc]));
