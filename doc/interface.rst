@@ -227,7 +227,10 @@ reset value under ``rst_n``.
      - REP_COUNT
      - RO
      - 0
-     - [14:0] repetitions completed in the current or the last run
+     - [14:0] repetitions completed in the current or the last run. A
+       repetition triggered in cycle T is counted in cycle T + WS + 772,
+       when its profile has been averaged, so during back-to-back
+       repetitions the count lags the accepted triggers by one or two.
    * - 0x09
      - TRIG_IGN
      - RO
