@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan of Callirrhoe-PRD was reviewed twice before design work, each time
-against the requirements alone. The reviewers worked concrete cases through
-the plan and reported only faults that they could show. Every fault below held
-for the plan as it then stood, and the specification now carries the fix. No
-requirement was eased.
+against the requirements alone, and the changes made after the first placement
+were reviewed once more. The reviewers worked concrete cases through the
+design and reported only faults that they could show. Every fault below held
+for the design as it then stood, and the specification carries the fixes of
+the first two reviews. No requirement was eased.
 
 You can use the last column to find the bench run or the layout run that shows
 a fault stays fixed. Bench runs are named by their plusarg (``+test=NAME``).
@@ -198,3 +199,80 @@ resets, mode changes and command sequences.
      - A read of LOG_LO captures the whole entry, and LOG_HI returns the
        captured upper half.
      - bench run test=log (log reads during a run)
+
+Review of later changes
+-----------------------
+
+Changes made after the first placement were reviewed in the same way, by
+reviewers who had no part in them. Where a fix waits for RTL freeze, the last
+column names the run that checks it then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The armed threshold is sent on the template bus, which a capture also
+       uses to load its taps. An ARM written right after a CAPTURE could send
+       the threshold while the taps were still loading.
+     - medium
+     - None needed. ARM is ignored until the capture has loaded its last tap,
+       so the threshold always follows the taps. No ARM can land inside the
+       7-cycle threshold broadcast itself, because two register transfers are
+       at least 42 ``clk`` cycles apart.
+     - bench run test=profile (an ARM landing in every cycle from 8 before the
+       first tap to 15 after it, then all four receivers' estimates)
+   * - 19
+     - With the log between the pin groups of receivers 2 and 3, the top's
+       trial global route had 30,940 overflow, with 668 nets across 430
+       tracks.
+     - high
+     - The log moves to the east end of the strip, beside the keep-out, where
+       the trial die had 4 overflow.
+     - global route of the top on the frozen outline
+   * - 20
+     - TAPS = 12 still leaves the placed count over 83,000, at about 91,000
+       before clock tree and hold cells.
+     - medium
+     - 12 is the accepted value nearest 83,000. Tie cells are to be shared.
+     - placed cell count in runs/
+   * - 21
+     - The partition came out shorter than planned, which made the die
+       2.77:1.
+     - high
+     - At RTL freeze the partition is narrowed to 964.32 um and made
+       1,417.50 um tall, so the die is about 4,014.72 x 1,580.04 um, 2.54:1.
+       The log and the keep-out move with it.
+     - floorplan check in CI, and the top's global route
+   * - 22
+     - Stale return data from the log or a partition could be ORed into a
+       readout beat.
+     - high
+     - Every source drives zero on the return bus when it does not answer.
+     - bench run test=log (log entries read during a readout, every beat
+       compared bit for bit) and test=mbist (readout right after memory test
+       reads)
+   * - 23
+     - A write cut by ``reg_rst_n`` may land in the register file after the
+       abort, and a request held through the reset is performed again after
+       it.
+     - medium
+     - None needed. The interface states that such a write may have taken
+       effect. ARM and CAPTURE are ignored outside IDLE, and the other
+       registers take the same value again.
+     - bench run test=regs (a write and an ARM held through ``reg_rst_n`` in
+       every cycle of the transfer, each acknowledged once, and no cut write
+       landing after a later one)
+   * - 24
+     - The last memory test answers arrive after ``mbist_en`` falls.
+     - medium
+     - None needed. The controller keeps the port idle for 8 cycles before and
+       after each change of ``mbist_en``, as the interface states, so the last
+       answer comes in the last cycle before the fall.
+     - bench run test=mbist (the last read of the log, and of an averager, 8
+       cycles before ``mbist_en`` falls)
