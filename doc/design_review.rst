@@ -223,8 +223,9 @@ column names the run that checks it then.
      - medium
      - None needed. ARM is ignored until the capture has loaded its last tap,
        so the threshold always follows the taps. No ARM can land inside the
-       7-cycle threshold broadcast itself, because two register transfers are
-       at least 42 ``clk`` cycles apart.
+       7-cycle threshold broadcast itself, because the ARM that starts it is a
+       register transfer, and the next one needs several ``reg_clk`` cycles of
+       handshake first.
      - bench run test=profile (an ARM landing in every cycle from 8 before the
        first tap to 15 after it, then all four receivers' estimates)
    * - 19
