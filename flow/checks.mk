@@ -1,0 +1,63 @@
+# Project checks beside sign-off
+
+CHECKS := $(BUILD)/checks
+
+include tools/checks.mk
+
+# IHP cell models, derived from the kit's Liberty, less the cells that the bench's own models define
+CHECK_CELLS := $(CHECKS)/models/ihp_cells.v
+CHECK_CELLS_LIB := $(call ihp_cells_lib,$(IHP_TYP))
+CHECK_OWN_CELLS = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tb/kit_cells_ihp.sv)
+$(CHECK_CELLS): $(CHECK_CELLS_LIB) tb/kit_cells_ihp.sv
+	@mkdir -p $(@D)
+	@echo "checks: IHP cell models from $(notdir $<)"
+	@$(PIN) yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; delete $(CHECK_OWN_CELLS); write_verilog -noattr $@"
+
+# File lists: the IHP models, then each kit's netlists with the models they need
+CHECK_LISTS := $(CHECKS)/lists
+$(CHECK_LISTS)/ihp_models.f: $(CHECK_CELLS) tb/kit_cells_ihp.sv tb/ihp.f
+	@mkdir -p $(@D)
+	@{ echo $(CHECK_CELLS); echo tb/kit_cells_ihp.sv; grep sg13g2_sram tb/ihp.f; } > $@
+
+$(CHECK_LISTS)/ihp_netlist.f: $(CHECK_LISTS)/ihp_models.f $(SYNTH_RX)/prd_rx.v $(SYNTH_TOP)/prd_top.v
+	@{ cat $<; echo $(SYNTH_RX)/prd_rx.v; echo $(SYNTH_TOP)/prd_top.v; } > $@
+
+$(CHECK_LISTS)/sky130_netlist.f: $(SYNTH_SKY)/prd_top.v tb/sky130.f
+	@mkdir -p $(@D)
+	@{ echo +define+FUNCTIONAL; echo +define+UNIT_DELAY=; \
+	  echo $(SKY)/sky130_fd_sc_hd/verilog/primitives.v; echo $(SKY)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v; \
+	  grep sky130_sram_macros tb/sky130.f; echo $<; } > $@
+
+# Run a check on its bad case in tests/cases/$(1), with the command $(2). It must fail, and print the
+# line that the case expects.
+define expect_failure
+	@mkdir -p $(CHECKS)/$(1)
+	@echo "$(1): the check must fail on this case"
+	@$(2) > $(CHECKS)/$(1)/result.txt 2>&1; status=$$?; cat $(CHECKS)/$(1)/result.txt; \
+	  if [ $$status -ne 1 ]; then echo "$(1): the check did not fail (exit $$status)"; exit 1; fi; \
+	  if ! grep -qF "$$(cat tests/cases/$(1)/expected.txt)" $(CHECKS)/$(1)/result.txt; then \
+	    echo "$(1): the check failed otherwise than expected: $$(cat tests/cases/$(1)/expected.txt)"; exit 1; fi; \
+	  echo "$(1): fails as expected"
+endef
+
+# Copy the RTL, apply the patch of the bad case $(1) and list the copy as tb/ihp.f lists the RTL
+define patched_rtl
+	@rm -rf $(CHECKS)/$(1)/rtl
+	@mkdir -p $(CHECKS)/$(1)
+	@cp -r rtl $(CHECKS)/$(1)/rtl
+	@patch -s -p1 -d $(CHECKS)/$(1) < $(wildcard tests/cases/$(1)/*.patch) \
+	  || { echo "$(1): the patch no longer applies to the RTL"; exit 1; }
+	@sed 's#^rtl/#$(CHECKS)/$(1)/rtl/#' tb/ihp.f > $(CHECKS)/$(1)/design.f
+endef
+
+# Four-state reset: the RTL, the IHP netlists and the flat sky130 netlist
+RESET_CHECK = python3 scripts/check_reset.py --simulator '$(CHECK_SIM)'
+reset-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f
+	$(RESET_CHECK) --out $(CHECKS)/reset --design rtl:tb/ihp.f --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
+	  --design sky130:$(CHECK_LISTS)/sky130_netlist.f --flat sky130
+
+reset-check-bad:
+	$(call patched_rtl,reset_bad)
+	$(call expect_failure,reset_bad,$(RESET_CHECK) --out $(CHECKS)/reset_bad/run --design rtl:$(CHECKS)/reset_bad/design.f)
+
+.PHONY: reset-check reset-check-bad
