@@ -60,4 +60,14 @@ reset-check-bad:
 	$(call patched_rtl,reset_bad)
 	$(call expect_failure,reset_bad,$(RESET_CHECK) --out $(CHECKS)/reset_bad/run --design rtl:$(CHECKS)/reset_bad/design.f)
 
-.PHONY: reset-check reset-check-bad
+# Delay loop in register stages, on the RTL
+DELAY_LOOP_CHECK = python3 scripts/check_delay_loop.py --simulator '$(CHECK_SIM)'
+delay-loop-check:
+	$(DELAY_LOOP_CHECK) --design tb/ihp.f --out $(CHECKS)/delay_loop
+
+delay-loop-check-bad:
+	$(call patched_rtl,delay_loop_bad)
+	$(call expect_failure,delay_loop_bad,$(DELAY_LOOP_CHECK) --design $(CHECKS)/delay_loop_bad/design.f \
+	  --out $(CHECKS)/delay_loop_bad/run)
+
+.PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad
