@@ -41,5 +41,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
         cell.prune_cell()
 
-layout.write(out)
+# Leave the dates out, so that the same database gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"gds: wrote {out} with {len(list(top_cell.each_child_cell()))} kinds of cell")

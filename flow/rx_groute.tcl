@@ -8,7 +8,8 @@ set_routing_layers -signal $signal_layers
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt
+file delete -force $::env(STAGE_OUT).congestion.rpt
+global_route -verbose -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/report_slack.tcl
 
