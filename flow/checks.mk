@@ -70,4 +70,15 @@ delay-loop-check-bad:
 	$(call expect_failure,delay_loop_bad,$(DELAY_LOOP_CHECK) --design $(CHECKS)/delay_loop_bad/design.f \
 	  --out $(CHECKS)/delay_loop_bad/run)
 
-.PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad
+# The top-level testbench on both kits' RTL and netlists, compared beat by beat with the IHP RTL
+KITS_CHECK = python3 scripts/check_kits.py
+kits-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f
+	$(KITS_CHECK) --simulator '$(CHECK_SIM)' --out $(CHECKS)/kits --design rtl-ihp:tb/ihp.f \
+	  --design rtl-sky130:tb/sky130.f --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
+	  --design sky130:$(CHECK_LISTS)/sky130_netlist.f
+
+kits-check-bad:
+	$(call expect_failure,kits_bad,$(KITS_CHECK) --compare tests/cases/kits_bad/reference.txt \
+	  tests/cases/kits_bad/candidate.txt)
+
+.PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad
