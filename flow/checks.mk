@@ -81,4 +81,29 @@ kits-check-bad:
 	$(call expect_failure,kits_bad,$(KITS_CHECK) --compare tests/cases/kits_bad/reference.txt \
 	  tests/cases/kits_bad/candidate.txt)
 
-.PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad
+# Scan shift through every chain of the placed netlists; the partition's netlist stands in for each copy
+CHECK_SCAN := $(CHECKS)/scan
+$(CHECK_SCAN)/prd_rx.v: $(RX)/7_detail.odb flow/netlist.tcl
+	@mkdir -p $(@D)
+	@echo "checks: netlist of the placed partition"
+	@$(RX_ENV) STAGE_IN=$< NETLIST_OUT=$(basename $@) NETLIST_DROP="" $(PNR_RUN) flow/netlist.tcl \
+	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+$(CHECK_SCAN)/prd_top.v: $(TOP)/7_detail.odb flow/netlist.tcl
+	@mkdir -p $(@D)
+	@echo "checks: netlist of the placed top"
+	@$(TOP_ENV) STAGE_IN=$< NETLIST_OUT=$(basename $@) NETLIST_DROP="" $(PNR_RUN) flow/netlist.tcl \
+	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+SCAN_CHECK = python3 scripts/check_scan.py --simulator '$(CHECK_SIM)' --models $(CHECK_LISTS)/ihp_models.f \
+  --liberty $(CHECK_CELLS_LIB) --clock clk --high rst_n --high test_mode --high scan_en
+scan-check: $(CHECK_SCAN)/prd_rx.v $(CHECK_SCAN)/prd_top.v $(CHECK_LISTS)/ihp_models.f
+	$(SCAN_CHECK) --top prd_rx --netlist $(CHECK_SCAN)/prd_rx.v --out $(CHECK_SCAN)/prd_rx
+	$(SCAN_CHECK) --top prd_top --netlist $(CHECK_SCAN)/prd_rx.v --netlist $(CHECK_SCAN)/prd_top.v \
+	  --clock reg_clk --high reg_rst_n --out $(CHECK_SCAN)/prd_top
+
+scan-check-bad: $(CHECK_LISTS)/ihp_models.f
+	$(call expect_failure,scan_bad,$(SCAN_CHECK) --top scan_bad --netlist tests/cases/scan_bad/netlist.v \
+	  --out $(CHECKS)/scan_bad/run)
+
+.PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad scan-check scan-check-bad
