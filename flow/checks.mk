@@ -106,4 +106,27 @@ scan-check-bad: $(CHECK_LISTS)/ihp_models.f
 	$(call expect_failure,scan_bad,$(SCAN_CHECK) --top scan_bad --netlist tests/cases/scan_bad/netlist.v \
 	  --out $(CHECKS)/scan_bad/run)
 
-.PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad scan-check scan-check-bad
+# Every check and every bad case, each run even when one before it failed. The steps name this file
+# too while the Makefile does not include it.
+CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/checks.mk' Makefile),,-f Makefile -f flow/checks.mk)
+CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
+  scan-check scan-check-bad
+checks:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/steps.txt
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(CHECK_MAKE) $$step; then \
+	    result=pass; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-22s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS)/steps.txt; \
+	done; \
+	echo "== checks"; \
+	cat $(CHECKS)/steps.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
+  scan-check scan-check-bad checks
