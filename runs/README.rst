@@ -1,0 +1,18 @@
+Runs
+====
+
+One line for each run that decided something, with its record beside this file. Slacks are at the slow
+corner for setup and the worse of the slow and fast corners for hold. Overflow is in gcell edges at
+global route with the routing stage's capacity adjustments. Area is the standard-cell area without
+fill.
+
+==========================  =================  ========  =======  ========  ========  =====  ===========  ==========================
+Run                         Stage reached      WNS (ns)  TNS      Hold      Overflow  DRC    Area (um2)   Record
+==========================  =================  ========  =======  ========  ========  =====  ===========  ==========================
+prd_rx, bands 0.15          global route       +0.82     0        -0.64     10        n/a    321,125      ``prd_rx_congestion.rst``
+prd_rx, bands 0.25          global route       +0.70     0        -0.65     1         n/a    321,125      ``prd_rx_congestion.rst``
+prd_rx, first route         final, extracted   +0.52     0        +0.06     0         0      312,186      ``prd_rx_first_route.rst``
+prd_rx, sign-off 1          sign-off, FAIL     +0.51     0        +0.05     0         0      312,186      ``prd_rx_signoff.rst``
+prd_rx, sign-off 2          sign-off, PASS     +0.51     0        +0.05     0         0      312,186      ``prd_rx_signoff.rst``
+prd_rx, sign-off 3          sign-off, PASS     +0.51     0        +0.05     0         0      312,186      ``prd_rx_signoff.rst``
+==========================  =================  ========  =======  ========  ========  =====  ===========  ==========================
