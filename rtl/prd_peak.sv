@@ -177,10 +177,15 @@ module prd_peak (
   end
 
   always_ff @(posedge clk) begin
-    if (stage[7]) begin
+    if (stage[7])
       est_delay <= {peak_position, 8'd0} + {{7{fraction[8]}}, fraction};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      est_flag <= 1'b0;
+    else if (stage[7])
       est_flag <= flagged;
-    end
   end
 
 endmodule
