@@ -10,8 +10,9 @@ set utilization 0.52
 # so no rail reaches the outline and the top's rows never abut a partition rail
 set core_margin_x 1.92
 set core_margin_y 3.78
-# The 685.49 um SRAM strip against the east edge plus a logic column of about 338 um on the west
-set outline_steps_x 52
+# The 685.49 um SRAM strip against the east edge plus a logic column of about 265 um on the west. At 49
+# steps the 52% core is about 1,420 um tall and the die about 2.54:1; at 52 steps it was 2.83:1.
+set outline_steps_x 49
 set site CoreSite
 set ram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -91,7 +92,7 @@ set macro_lead_limit 0.30
 # Sign-off extracts 12% more capacitance at the slow corner than the estimates take, which costs the
 # longest paths up to about 0.1 ns.
 set setup_margin 0.10
-set hold_margin 0.05
+set hold_margin 0.08
 # Hold into the SRAMs, whose input hold is up to 1.03 ns at the slow corner, is repaired against a clock
 # uncertainty of 0.15 ns at their clock pins, 0.1 ns more than the constraints give
 set ram_hold_uncertainty 0.15
