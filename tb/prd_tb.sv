@@ -252,6 +252,8 @@ module prd_tb;
   logic [63:0] mbist_mask [16];
   logic [63:0] mbist_other [16];
   int mbist_checked = 0;
+  bit mbist_was_on = 1'b0;
+  longint mbist_rise = 0;
 
   function automatic logic [131:0] sample_at(longint at);
     return stream[int'(at % longint'(stream_period))];
@@ -376,7 +378,15 @@ module prd_tb;
           (mbist_dout & mbist_mask[cycle % 16]) !== mbist_other[cycle % 16])
         fail($sformatf("mbist_dout %h, want %h or %h under mask %h", mbist_dout,
                        mbist_expect[cycle % 16], mbist_other[cycle % 16], mbist_mask[cycle % 16]));
+    end else if (mbist_en === 1'b1 && mbist_was_on && cycle >= mbist_rise + 2 * MBIST_IDLE &&
+                 mbist_dout !== 64'h0) begin
+      fail($sformatf("mbist_dout %h in a cycle with no read answer due", mbist_dout));
     end
+
+    // Note when mbist_en rises. The first answer can come 16 cycles later.
+    if (mbist_en === 1'b1 && !mbist_was_on)
+      mbist_rise <= cycle;
+    mbist_was_on <= mbist_en === 1'b1;
 
     // Watchdog
     if (next > CYCLE_LIMIT || next - progress_cycle > STALL_LIMIT) begin
