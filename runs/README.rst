@@ -15,4 +15,5 @@ prd_rx, first route         final, extracted   +0.52     0        +0.06     0   
 prd_rx, sign-off 1          sign-off, FAIL     +0.51     0        +0.05     0         0      312,186      ``prd_rx_signoff.rst``
 prd_rx, sign-off 2          sign-off, PASS     +0.51     0        +0.05     0         0      312,186      ``prd_rx_signoff.rst``
 prd_rx, sign-off 3          sign-off, PASS     +0.51     0        +0.05     0         0      312,186      ``prd_rx_signoff.rst``
+prd_rx, 964.32 um outline    sign-off, PASS     +0.43     0        +0.02     0         0      312,269      ``prd_rx_outline.rst``
 ==========================  =================  ========  =======  ========  ========  =====  ===========  ==========================
