@@ -106,11 +106,64 @@ scan-check-bad: $(CHECK_LISTS)/ihp_models.f
 	$(call expect_failure,scan_bad,$(SCAN_CHECK) --top scan_bad --netlist tests/cases/scan_bad/netlist.v \
 	  --out $(CHECKS)/scan_bad/run)
 
+# Flat timing of the top over four copies of the partition, at both corners in both modes, one session each.
+# The partition's parasitics are sign-off's per corner. So are the top's once its sign-off has run, and until
+# then the flow's one extraction stands in, which the checks never pass.
+FLAT := $(CHECKS)/flat
+SIGNOFF_OUT := $(BUILD)/signoff
+FLAT_LEFS := $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(call ihp_ram_lef,$(IHP_RAM_2P)) $(call ihp_ram_lef,$(IHP_RAM_1P))
+flat_libs = $(call ihp_cells_lib,$(IHP_$(1))) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_$(1))) \
+  $(call ihp_ram_lib,$(IHP_RAM_1P),$(IHP_RAM_$(1)))
+FLAT_CORNERS := SLOW FAST
+flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(IHP_$(2)).spef
+FLAT_SIGNOFF := $(wildcard $(foreach level,prd_rx prd_top,$(SIGNOFF_OUT)/$(level)/report.json \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner)))))
+FLAT_RUN = python3 scripts/check_flat_timing.py run --router '$(PNR_RUN)' \
+  $(foreach lef,$(FLAT_LEFS),--lef $(lef)) \
+  $(foreach corner,$(FLAT_CORNERS),--corner $(shell echo $(corner) | tr A-Z a-z) $(call flat_libs,$(corner)))
+$(FLAT)/sessions.json: $(RX)/final.odb $(TOP)/final.odb scripts/flat_timing.tcl scripts/check_flat_timing.py \
+  constraints/prd_top.func.sdc constraints/prd_top.shift.sdc $(FLAT_SIGNOFF)
+	@mkdir -p $(@D)
+	@$(FLAT_RUN) --out $(@D) --top prd_top --netlist $(RX)/final.v --netlist $(TOP)/final.v \
+	  $(foreach index,0 1 2 3,--instance u_rx$(index)) \
+	  $(foreach mode,func shift,--mode $(mode) constraints/prd_top.$(mode).sdc) \
+	  $(foreach corner,$(FLAT_CORNERS),--block-spef $(shell echo $(corner) | tr A-Z a-z) $(call flat_spef,prd_rx,$(corner))) \
+	  --block-report $(SIGNOFF_OUT)/prd_rx/report.json --block-layout $(RX)/final.def \
+	  $(foreach corner,$(FLAT_CORNERS),--top-spef $(shell echo $(corner) | tr A-Z a-z) $(call flat_spef,prd_top,$(corner))) \
+	  --top-report $(SIGNOFF_OUT)/prd_top/report.json --top-layout $(TOP)/final.def --top-flow-spef $(TOP)/final.spef
+
+flat-timing-check: $(FLAT)/sessions.json
+	python3 scripts/check_flat_timing.py slack $<
+
+# The bad case times two flops of a tiny hierarchy at a period far below their path
+FLAT_BAD := tests/cases/flat_timing_bad
+flat-timing-check-bad:
+	$(call expect_failure,flat_timing_bad,{ $(FLAT_RUN) --out $(CHECKS)/flat_timing_bad/run --top tiny_top \
+	  --netlist $(FLAT_BAD)/block.v --netlist $(FLAT_BAD)/top.v --instance u_rx0 --instance u_rx1 \
+	  --mode func $(FLAT_BAD)/top.sdc --block-spef slow $(FLAT_BAD)/block.spef --block-spef fast $(FLAT_BAD)/block.spef \
+	  --top-spef slow $(FLAT_BAD)/top.spef --top-spef fast $(FLAT_BAD)/top.spef \
+	  && python3 scripts/check_flat_timing.py slack $(CHECKS)/flat_timing_bad/run/sessions.json; })
+
+# Clock insertion delay and skew from the clk port to every register and macro clock pin, measured in the
+# flat sessions, against the specification's limits
+CLOCK_LIMITS := --latency-limit 5.1 --skew-limit 0.6
+clock-tree-check: $(FLAT)/sessions.json
+	python3 scripts/check_flat_timing.py clock $< $(CLOCK_LIMITS) --macro '$(IHP_RAM_2P)' --macro '$(IHP_RAM_1P)'
+
+# The bad case clocks one of its two copies through two delay cells
+CLOCK_BAD := tests/cases/clock_tree_bad
+clock-tree-check-bad:
+	$(call expect_failure,clock_tree_bad,{ $(FLAT_RUN) --out $(CHECKS)/clock_tree_bad/run --top tiny_top \
+	  --netlist $(CLOCK_BAD)/block.v --netlist $(CLOCK_BAD)/top.v --instance u_rx0 --instance u_rx1 \
+	  --mode func $(CLOCK_BAD)/top.sdc --block-spef slow $(CLOCK_BAD)/block.spef --block-spef fast $(CLOCK_BAD)/block.spef \
+	  --top-spef slow $(CLOCK_BAD)/top.spef --top-spef fast $(CLOCK_BAD)/top.spef \
+	  && python3 scripts/check_flat_timing.py clock $(CHECKS)/clock_tree_bad/run/sessions.json $(CLOCK_LIMITS); })
+
 # Every check and every bad case, each run even when one before it failed. The steps name this file
 # too while the Makefile does not include it.
 CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/checks.mk' Makefile),,-f Makefile -f flow/checks.mk)
 CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
-  scan-check scan-check-bad
+  scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/steps.txt
@@ -129,4 +182,4 @@ checks:
 	test $$failed -eq 0
 
 .PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
-  scan-check scan-check-bad checks
+  scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad checks

@@ -1,0 +1,57 @@
+# Flat timing of one corner and mode
+
+# Read the views of the corner
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# Link the top over the partition's netlist, keeping the hierarchy that read_spef -path needs
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier $::env(FLAT_TOP)
+
+# Port budgets count from the mean clock arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Read each copy's parasitics under its instance, then the top's own
+foreach {instance spef} $::env(FLAT_BLOCK_SPEFS) {
+  read_spef -path $instance $spef
+  puts "flat: parasitics of $instance from $spef"
+}
+read_spef $::env(FLAT_SPEF)
+puts "flat: parasitics of $::env(FLAT_TOP) from $::env(FLAT_SPEF)"
+report_parasitic_annotation
+
+# Report the worst path of each side
+foreach side {max min} name {setup hold} {
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts "flat: $name none"
+    continue
+  }
+  puts [format "flat: %s %.4f %s %s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  report_checks -path_delay $side -group_path_count 1 -digits 3
+}
+
+# Write the clock arrival at every register and macro clock pin. The arrival that setup sees is derated
+# late and the one that hold sees early, so the check takes the midpoint.
+set clock $::env(FLAT_CLOCK)
+set out [open $::env(FLAT_ARRIVALS) w]
+puts $out "pin\tcell\tearly\tlate"
+set count 0
+foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  puts $out [format "%s\t%s\t%s\t%s" [get_full_name $pin] $cell \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  incr count
+}
+close $out
+puts "flat: $count clock pins of $clock written to $::env(FLAT_ARRIVALS)"
+puts "flat: done"
