@@ -159,11 +159,31 @@ clock-tree-check-bad:
 	  --top-spef slow $(CLOCK_BAD)/top.spef --top-spef fast $(CLOCK_BAD)/top.spef \
 	  && python3 scripts/check_flat_timing.py clock $(CHECKS)/clock_tree_bad/run/sessions.json $(CLOCK_LIMITS); })
 
+# Utilization of each level by stage, judged where the outline was sized: the partition at its floorplan, and
+# the top after the scan swap, because its floorplan counts each flop at the size of its scan twin. Placed and
+# final figures are reported. The floorplan check's readers of DEF and LEF serve here too.
+UTILIZATION_CHECK = python3 scripts/check_utilization.py --filler 'sg13g2_fill_*' --filler 'sg13g2_decap_*'
+utilization-check: $(RX)/1_floorplan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TOP)/2_scan.odb $(TOP)/7_detail.odb \
+  $(TOP)/final.odb
+	@failed=0; \
+	$(UTILIZATION_CHECK) --level rx $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(RX_LEFS)),--lef $(lef)) \
+	  --stage floorplan $(RX)/1_floorplan.def --stage placed $(RX)/7_detail.def --stage final $(RX)/final.def \
+	  || failed=1; \
+	$(UTILIZATION_CHECK) --level top $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(TOP_LEFS)),--lef $(lef)) \
+	  --stage scan $(TOP)/2_scan.def --stage placed $(TOP)/7_detail.def --stage final $(TOP)/final.def \
+	  || failed=1; \
+	exit $$failed
+
+utilization-check-bad:
+	$(call expect_failure,utilization_bad,$(UTILIZATION_CHECK) --level rx --lef tests/cases/utilization_bad/cells.lef \
+	  --stage floorplan tests/cases/utilization_bad/floorplan.def)
+
 # Every check and every bad case, each run even when one before it failed. The steps name this file
 # too while the Makefile does not include it.
 CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/checks.mk' Makefile),,-f Makefile -f flow/checks.mk)
 CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
-  scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad
+  scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
+  utilization-check utilization-check-bad
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/steps.txt
@@ -182,4 +202,5 @@ checks:
 	test $$failed -eq 0
 
 .PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
-  scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad checks
+  scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
+  utilization-check utilization-check-bad checks
