@@ -59,12 +59,13 @@ set signal_layers Metal1-Metal5
 
 # Power grid
 set rail_width 0.44
-# TopMetal1 stripes are the partition's supply pins; VDD and VSS alternate every 59.04 um, on a
-# 118.08 um pitch that divides the partition pitch of 1062.72 um, so the top continues it across the die.
-# The first VDD stripe is centred 13.12 um and the first VSS stripe 72.16 um from the west edge.
+# TopMetal1 stripes are the partition's supply pins. VDD and VSS alternate every 55.76 um (17 TopMetal1
+# tracks) on a 111.52 um pitch, nine pitches to the partition pitch of 1003.68 um, so the top continues
+# one pitch across the die. The first VDD stripe is centred 6.56 um from the west edge and the last VSS
+# stripe 954.48 um, which leaves the channel east of it between two stripes of the pitch.
 set stripe_width 3.28
-set stripe_pitch 118.08
-set stripe_offset 11.2
+set stripe_pitch 111.52
+set stripe_offset 4.64
 # Metal5 straps over each SRAM cross its Metal4 pins: VDD! in the 47 um next to the pin edge,
 # VDDARRAY! beyond it, VSS! over the full height
 set ram_strap_width 3.0
