@@ -178,12 +178,23 @@ utilization-check-bad:
 	$(call expect_failure,utilization_bad,$(UTILIZATION_CHECK) --level rx --lef tests/cases/utilization_bad/cells.lef \
 	  --stage floorplan tests/cases/utilization_bad/floorplan.def)
 
+# Static IR drop of each level from its sign-off report, against the specification's share of each level and
+# the limit of their sum. Each report must have judged the layout as it is now.
+IR_CHECK = python3 scripts/check_ir_shares.py --share 1.5 --total 3.0
+ir-check:
+	$(IR_CHECK) --level prd_rx $(SIGNOFF_OUT)/prd_rx/report.json $(RX)/final.def \
+	  --level prd_top $(SIGNOFF_OUT)/prd_top/report.json $(TOP)/final.def
+
+ir-check-bad:
+	$(call expect_failure,ir_bad,$(IR_CHECK) --level prd_rx tests/cases/ir_bad/prd_rx.json \
+	  --level prd_top tests/cases/ir_bad/prd_top.json)
+
 # Every check and every bad case, each run even when one before it failed. The steps name this file
 # too while the Makefile does not include it.
 CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/checks.mk' Makefile),,-f Makefile -f flow/checks.mk)
 CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
-  utilization-check utilization-check-bad
+  utilization-check utilization-check-bad ir-check ir-check-bad
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/steps.txt
@@ -203,4 +214,4 @@ checks:
 
 .PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
-  utilization-check utilization-check-bad checks
+  utilization-check utilization-check-bad ir-check ir-check-bad checks
