@@ -1,0 +1,3 @@
+module prd_rx (clk);
+ input clk;
+endmodule
