@@ -189,12 +189,26 @@ ir-check-bad:
 	$(call expect_failure,ir_bad,$(IR_CHECK) --level prd_rx tests/cases/ir_bad/prd_rx.json \
 	  --level prd_top tests/cases/ir_bad/prd_top.json)
 
+# DC electromigration: every supply segment and via of sign-off's current files against the technology LEF's
+# limits, with widths and cut counts from each level's own supply shapes
+EM_CHECK = python3 scripts/check_em.py --router '$(PNR_RUN)' --tech-lef $(IHP_TECH_LEF)
+em-check: $(RX)/final.odb $(TOP)/final.odb
+	$(EM_CHECK) --out $(CHECKS)/em $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(sort $(RX_LEFS) $(TOP_LEFS))),--lef $(lef)) \
+	  --level prd_rx $(SIGNOFF_OUT)/prd_rx/ir $(RX)/final.def $(SIGNOFF_OUT)/prd_rx/report.json \
+	  --level prd_top $(SIGNOFF_OUT)/prd_top/ir $(TOP)/final.def $(SIGNOFF_OUT)/prd_top/report.json
+
+# The bad case is one rail that carries 0.6 mA on 0.44 um of Metal1
+em-check-bad:
+	$(call expect_failure,em_bad,$(EM_CHECK) --out $(CHECKS)/em_bad/run \
+	  --level tiny tests/cases/em_bad/ir tests/cases/em_bad/layout.def)
+
 # Every check and every bad case, each run even when one before it failed. The steps name this file
 # too while the Makefile does not include it.
 CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/checks.mk' Makefile),,-f Makefile -f flow/checks.mk)
 CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
-  utilization-check utilization-check-bad ir-check ir-check-bad
+  utilization-check utilization-check-bad ir-check ir-check-bad \
+  em-check em-check-bad
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/steps.txt
@@ -214,4 +228,5 @@ checks:
 
 .PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
-  utilization-check utilization-check-bad ir-check ir-check-bad checks
+  utilization-check utilization-check-bad ir-check ir-check-bad \
+  em-check em-check-bad checks
