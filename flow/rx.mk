@@ -116,7 +116,9 @@ $(RX)/final.sum: flow/rx_final.tcl $(RX)/13_fill.odb $(RX_LATE) FORCE
 	$(stamp)
 $(RX)/final.odb: $(RX)/final.sum
 	$(call rx_run,flow/rx_final.tcl,$(RX)/13_fill.odb,$(RX_CORNERS_ENV))
-$(RX)/final.def: $(RX)/final.odb
+# The final stage writes the DEF beside the database; the empty recipe makes make read its new date,
+# so the GDS and picture follow every new database
+$(RX)/final.def: $(RX)/final.odb ;
 
 # GDS: the routed DEF with the kit's drawn cells and SRAM
 RX_CELL_GDS := $(IHP)/gds/sg13g2_stdcell.gds \
