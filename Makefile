@@ -8,8 +8,9 @@ BUILD    := build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
-# IHP SG13G2 kit, in the views that sign-off reads: the flow platform's technology LEF, cells and
-# Liberty, and each SRAM from the platform where it has one, else from the PDK
+# IHP SG13G2 kit: the flow platform's technology LEF, cells and Liberty, and every SRAM view from the kit's
+# own SRAM library, as sign-off's configuration names them. The platform's copy of the log's Liberty gives
+# A_DOUT a max capacitance of 6.4e-14 pF where the kit's gives 0.064 pF, a slip of units.
 IHP           := $(FLOW_HOME)/platforms/ihp-sg13g2
 IHP_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 IHP_TECH_LEF  := $(IHP)/lef/sg13g2_tech.lef
@@ -18,8 +19,9 @@ IHP_RAM_2P    := RM_IHPSG13_2P_512x32_c2_bm_bist
 IHP_RAM_1P    := RM_IHPSG13_1P_256x64_c2_bm_bist
 IHP_RC        := $(IHP)/setRC.tcl
 ihp_cells_lib  = $(IHP)/lib/sg13g2_stdcell_$(1).lib
-ihp_ram_lib    = $(firstword $(wildcard $(IHP)/lib/$(1)_$(2).lib $(IHP_SRAM)/lib/$(1)_$(2).lib))
-ihp_ram_lef    = $(firstword $(wildcard $(IHP)/lef/$(1).lef $(IHP_SRAM)/lef/$(1).lef))
+ihp_ram_lib    = $(IHP_SRAM)/lib/$(1)_$(2).lib
+ihp_ram_lef    = $(IHP_SRAM)/lef/$(1).lef
+ihp_ram_gds    = $(IHP_SRAM)/gds/$(1).gds
 
 # Corners by role; the SRAMs are characterized at -55 C for the fast corner
 IHP_SLOW      := slow_1p08V_125C
