@@ -15,6 +15,12 @@ foreach name $case_ports {
   puts "detail: buffered $name"
 }
 
+# Give each tied pin its own tie cell. One tie cell holds the log's 128 mask pins and its delay pin, and a
+# buffer tree on that net would crowd the band under the log.
+foreach tie_port $tie_ports {
+  repair_tie_fanout -separation $tie_separation $tie_port
+}
+
 # Buffer long and heavy nets, scan_en and the resets among them
 repair_design
 

@@ -127,24 +127,31 @@ proc pin_span {inst edge patterns} {
   list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]
 }
 
-# Centre the log between the north pin groups of its two partitions, pins facing south into the band
-lassign $log_between west_name east_name
-set west_end [lindex [pin_span [dict get $partitions $west_name] north {}] 1]
-set east_start [lindex [pin_span [dict get $partitions $east_name] north {}] 0]
+# Put the log at the east end of the strip, one halo west of the keep-out and against the north edge, pins
+# facing south into the band. A strip that the area makes taller than the log needs gives the band the rest.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set log_x [expr {round((($west_end + $east_start) / 2.0 - $log_width * $dbu / 2.0) / $site_width) * $site_width}]
-set west_clear [expr {($log_x - $west_end) / double($dbu)}]
-set east_clear [expr {($east_start - $log_x) / double($dbu) - $log_width}]
-if {$west_clear < 0 || $east_clear < 0} {
-  error [format "floorplan: the log overlaps the pins of %s or %s (%.2f, %.2f um clear)" \
-    $west_name $east_name $west_clear $east_clear]
-}
+set log_east [expr {($die_width - $keepout_size - $log_halo) * $dbu}]
+set log_x [expr {int(floor(($log_east - $log_width * $dbu) / $site_width)) * $site_width}]
 set log_x [expr {double($log_x) / $dbu}]
-set log_y [expr {$strip_bottom + $log_band}]
+set log_y [expr {round(($die_height - $log_height) * $dbu) / double($dbu)}]
+if {$log_y < $strip_bottom + $log_band} {
+  set log_y [expr {$strip_bottom + $log_band}]
+}
+if {$log_x < $margin_side} {
+  error [format "floorplan: the log of %.2f um does not fit west of the keep-out" $log_width]
+}
 place_macro -macro_name [$log getName] -location [list $log_x $log_y] -orientation $log_orient -exact
 $log setPlacementStatus LOCKED
-puts [format "floorplan: log %s at %.2f %.2f %s, %.2f um clear of %s and %.2f um of %s" \
-  [$log getName] $log_x $log_y $log_orient $west_clear $west_name $east_clear $east_name]
+set keepout_clear [expr {$die_width - $keepout_size - $log_x - $log_width}]
+set below {}
+foreach name $partition_names {
+  lassign [pin_span [dict get $partitions $name] north {}] low high
+  if {$high > $log_x * $dbu && $low < ($log_x + $log_width) * $dbu} {
+    lappend below $name
+  }
+}
+puts [format "floorplan: log %s at %.2f %.2f %s, %.2f um clear of the keep-out, band %.2f um, over the pins of %s" \
+  [$log getName] $log_x $log_y $log_orient $keepout_clear [expr {$log_y - $strip_bottom}] [join $below { }]]
 
 # Keep the strip's rows clear of the log and the keep-out, and the south margin's row only under each
 # partition's sample pins

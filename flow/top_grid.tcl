@@ -21,6 +21,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Read the TopMetal1 supply pins of the first partition
 set rx [$block findInst [lindex $partition_names 0]]
 set rx_x [lindex [$rx getLocation] 0]
+set stripes {}
 foreach net {VDD VSS} {
   set edges {}
   foreach mpin [[[$rx getMaster] findMTerm $net] getMPins] {
@@ -33,35 +34,34 @@ foreach net {VDD VSS} {
   if {[llength $edges] < 2} {
     error "grid: [$rx getName] has [llength $edges] TopMetal1 stripes on $net"
   }
-  dict set stripes $net [lsort -unique -integer -index 0 $edges]
-}
-
-# Continue them across the die on their own pitch, VDD first, with offsets counted to the centre line
-lassign [lindex [dict get $stripes VDD] 0] vdd_low vdd_high
-set pitch [expr {[lindex [dict get $stripes VDD] 1 0] - $vdd_low}]
-set width [expr {$vdd_high - $vdd_low}]
-set vss_low [lindex [dict get $stripes VSS] 0 0]
-set spacing [expr {($vss_low - $vdd_low) % $pitch - $width}]
-set centre [expr {$vdd_low + $width / 2.0}]
-set offset [expr {fmod($rx_x + $centre, $pitch)}]
-foreach name $partition_names {
-  set x [lindex [[$block findInst $name] getLocation] 0]
-  if {fmod($x + $centre, $pitch) != $offset} {
-    error "grid: the stripes of $name are off the pitch of [expr {double($pitch) / $dbu}] um"
+  foreach edge [lsort -unique -integer -index 0 $edges] {
+    lappend stripes [list $net {*}$edge]
   }
 }
-set pitch [expr {double($pitch) / $dbu}]
-set width [expr {double($width) / $dbu}]
-set spacing [expr {double($spacing) / $dbu}]
-set centre [expr {$centre / $dbu}]
-set offset [expr {$offset / $dbu}]
-puts [format "grid: TopMetal1 stripes %.2f um wide, VSS %.2f um after VDD, every %.2f um from %.2f um" \
-  $width [expr {$spacing + $width}] $pitch $offset]
 
-# Rails and the die-wide TopMetal1 stripes, which are the supply pins
+# Continue every partition stripe over the die on the partition pitch, so each copy's stripes run on through
+# the strip. The partition pitch is not a whole number of stripe pairs, so the die has no single stripe pitch.
+set pitch [expr {[lindex [[$block findInst [lindex $partition_names 1]] getLocation] 0] - $rx_x}]
+set index 0
+foreach name $partition_names {
+  if {[lindex [[$block findInst $name] getLocation] 0] != $rx_x + $index * $pitch} {
+    error "grid: $name is off the partition pitch of [expr {double($pitch) / $dbu}] um"
+  }
+  incr index
+}
+puts [format "grid: %d TopMetal1 stripes of each partition repeated every %.2f um" [llength $stripes] \
+  [expr {double($pitch) / $dbu}]]
+
+# Rails and the TopMetal1 stripes, which are the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset -spacing $spacing
+foreach stripe $stripes {
+  lassign $stripe net low high
+  set width [expr {double($high - $low) / $dbu}]
+  set offset [expr {fmod($rx_x + ($low + $high) / 2.0, $pitch) / $dbu}]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch [expr {double($pitch) / $dbu}] -offset $offset \
+    -nets $net
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps across the log's Metal4 supply pins, joined to the stripes
@@ -90,8 +90,25 @@ foreach net {VDD VSS} {
   dict for {low high} $spans {
     odb::dbSBox_create $wire $tech_layer $low 0 $high $die_top STRIPE
   }
+  dict set centres $net [lmap low [lsort -integer [dict keys $spans]] {
+    expr {($low + [dict get $spans $low]) / 2.0 / $dbu}
+  }]
   puts "grid: [dict size $spans] $net stripes over the full height"
 }
+
+# Write sign-off's supply sources, where the chip's TopMetal2 straps cross the stripes
+set sources [open $::env(STAGE_OUT).sources.toml w]
+foreach net {VDD VSS} {
+  set points {}
+  for {set y [dict get $strap_offset $net]} {$y < $die_top / double($dbu)} {set y [expr {$y + $strap_pitch}]} {
+    foreach x [dict get $centres $net] {
+      lappend points [format {["TopMetal1", %.2f, %.2f]} $x $y]
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+  puts "grid: [llength $points] $net sources at the straps' crossings"
+}
+close $sources
 
 # Check that each net is in one piece
 check_power_grid -net VDD

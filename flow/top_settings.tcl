@@ -15,11 +15,15 @@ set margin_side 19.68
 set channel 39.36
 set utilization 0.54
 
-# The log stands between the north pin groups of receivers 2 and 3, pins facing south into a band of 8 rows
+# The log stands at the east end of the strip, one halo west of the keep-out, pins facing south into a band
+# of at least 13 rows. Between the pin groups of receivers 2 and 3 it left 430 tracks beside it for 668 nets,
+# and global route overflowed there. At the east end the band carries receiver 3's nets and the log's own,
+# about 360 in all, westward past the log's corner, because no vertical layer below TopMetal1 crosses the log
+# and the Metal5 over it is out of their reach. The band sets the strip: with 8 to 11 rows global route
+# still overflowed there, and 12 rows passed in only some placements.
 set log_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set log_between {u_rx2 u_rx3}
 set log_orient R0
-set log_band 30.24
+set log_band 49.14
 set log_halo 3.78
 
 # The northeast keep-out holds no cells and no wires below TopMetal1
@@ -71,9 +75,15 @@ set rail_width 0.44
 set log_strap_width 3.0
 set log_strap_pitch 20.0
 set log_strap_offset 2.0
+# The chip's TopMetal2 straps run east and west, a VDD and VSS pair every 200 um of height as the integration
+# notes assume, each pair centred 100 um above a multiple of 200 um with its straps 10 um apart
+set strap_pitch 200.0
+set strap_offset {VDD 95.0 VSS 105.0}
 
 # Global placement
-set place_density 0.66
+# The strip's cells spread to 60%, down from 66%, which left the band under the log a track or two short
+# at global route in some placements
+set place_density 0.60
 
 # Scan stitching
 # The netlist connects the partitions' chains 0 to 3 in series. The top's own flops form chain 4 on clk
@@ -85,6 +95,10 @@ set scan_chains {
 set scan_sync_first {*g_stage?0?*u_flop}
 
 # Port buffers
-# scan_en is held by case analysis in the functional constraints, so buffer_ports leaves it out
-set case_ports {scan_en}
+# scan_en and test_mode are held by case analysis in the functional constraints, so buffer_ports leaves
+# them out
+set case_ports {scan_en test_mode}
 set port_buffer sg13g2_buf_4
+set tie_ports {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set tie_separation 1.0
+

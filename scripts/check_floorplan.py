@@ -26,7 +26,7 @@ TARGETS = {
         "channel_max": 40.0,
         "margin_south": 10.0,
         "log_faces": "south",
-        "log_between": ("u_rx2", "u_rx3"),
+        "log_keepout_gap": 19.68,
         "west": ["trig", "cfg_*", "reg_clk", "rst_n", "reg_rst_n", "test_mode", "scan_en", "scan_in*",
                  "scan_out*"],
         "north": ["m_axis_*", "mbist_*"],
@@ -500,7 +500,7 @@ class Top(Level):
         else:
             self.passed("keep-out", message + ", blocked, empty below TopMetal1")
 
-    # The log in the strip between the two pin groups, its pins facing south
+    # The log at the east end of the strip, within a grid step west of the keep-out, its pins facing south
     def check_log(self, boxes):
         master_name = self.settings.get("log_master", "")
         logs = [name for name, c in self.design["components"].items() if c["master"] == master_name]
@@ -515,15 +515,15 @@ class Top(Level):
             sides.update(self.edge_of(rect, box))
         if sides != {self.target["log_faces"]}:
             problems.append("pins face %s" % " ".join(sorted(sides)))
-        west, east = self.target["log_between"]
-        west_end = max(r[2] for _, _, r in self.pin_rects(west) if "north" in self.edge_of(r, self.box(west)))
-        east_start = min(r[0] for _, _, r in self.pin_rects(east) if "north" in self.edge_of(r, self.box(east)))
-        if box[0] < west_end or box[2] > east_start:
-            problems.append("overlaps the pins of %s or %s" % (west, east))
+        gap = self.keepout_box[0] - box[2]
+        if overlaps(box, self.keepout_box) or box[2] > self.keepout_box[0]:
+            problems.append("reaches into the keep-out")
+        elif gap > self.target["log_keepout_gap"]:
+            problems.append("%.2f um west of the keep-out" % gap)
         if box[1] < max(b[3] for b in boxes):
             problems.append("below the strip")
-        message = "%s at %.2f %.2f %s, %.2f and %.2f um clear" % (
-            log, box[0], box[1], self.design["components"][log]["orient"], box[0] - west_end, east_start - box[2])
+        message = "%s at %.2f %.2f %s, %.2f um west of the keep-out" % (
+            log, box[0], box[1], self.design["components"][log]["orient"], gap)
         if problems:
             self.fail("log", message + ": " + "; ".join(problems))
         else:
