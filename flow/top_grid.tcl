@@ -40,7 +40,7 @@ foreach net {VDD VSS} {
 }
 
 # Continue every partition stripe over the die on the partition pitch, so each copy's stripes run on through
-# the strip. The partition pitch is not a whole number of stripe pairs, so the die has no single stripe pitch.
+# the strip whether or not the partition pitch holds a whole number of stripe pairs
 set pitch [expr {[lindex [[$block findInst [lindex $partition_names 1]] getLocation] 0] - $rx_x}]
 set index 0
 foreach name $partition_names {

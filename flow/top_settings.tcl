@@ -102,3 +102,33 @@ set port_buffer sg13g2_buf_4
 set tie_ports {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set tie_separation 1.0
 
+# Antenna diodes
+set antenna_diode sg13g2_antennanp
+
+# Clock tree
+# A trunk of strong buffers feeds one leaf above each partition's clock pin. Below the leaves the tree builder
+# keeps to the kit's fanout of 8, on clock nets too, and to a skew window that leaves room for the
+# partitions' own spread in the flat limit of 0.6 ns.
+set partition_clock_pin clk
+set register_clock_port reg_clk
+set clock_gate_master sg13g2_slgcp_1
+set trunk_buffer sg13g2_buf_16
+set cts_fanout 8
+set cts_max_skew 0.12
+# Buffers that hold back a partition's clock pin until its registers arrive with the top's
+set partition_delay_buffer sg13g2_buf_4
+set partition_delay_limit 8
+
+# Repair behind the tree
+# Sign-off extracts more capacitance at the slow corner than the estimates take, which the setup margin covers.
+set setup_margin 0.10
+set hold_margin 0.05
+# Hold into the log, whose data inputs need up to 1.03 ns of hold at the slow corner, is repaired against a
+# clock uncertainty of 0.15 ns at its clock pins, 0.1 ns more than the constraints give
+set log_hold_uncertainty 0.15
+
+# Global route and antennas
+set antenna_margin 30
+
+# Fill, without decap cells, which break the kit's Metal1 spacing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

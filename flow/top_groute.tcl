@@ -1,0 +1,28 @@
+# Top level global route and antenna repair
+
+source $::env(FLOW_DIR)/open_stage.tcl
+source $::env(SETTINGS)
+
+# Route on the full capacity of each layer. The band under the log needs every track, and the detailed
+# router finishes the strip without the reserve that the partitions keep.
+set_routing_layers -signal $signal_layers
+file delete $::env(STAGE_OUT).congestion.rpt
+global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt -verbose
+write_global_route_segments $::env(STAGE_OUT).segments
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/report_slack.tcl
+
+# Put diodes on nets whose wires collect too much charge for their gates
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $antenna_diode} {
+    incr diodes
+  }
+}
+puts "antenna: $diodes diodes, [check_antennas] nets over the limit"
+
+# Time the routes as they now stand
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/report_slack.tcl
+source $::env(FLOW_DIR)/save_stage.tcl

@@ -1,0 +1,20 @@
+# Top level repair behind the clock tree
+
+# The stage opens with the tree marked as built, so the constraints are read again with the port budgets
+# counted from the registers' mean clock arrival.
+source $::env(FLOW_DIR)/open_stage.tcl
+source $::env(SETTINGS)
+
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# Mend slew, load and fanout, then setup with the propagated clocks
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Legalize
+detailed_placement
+check_placement
+
+source $::env(FLOW_DIR)/report_slack.tcl
+source $::env(FLOW_DIR)/save_stage.tcl
