@@ -126,6 +126,13 @@ $(TOP)/final.odb: $(TOP)/final.sum
 	$(call top_run,flow/top_final.tcl,$(TOP)/14_fill.odb,$(TOP_CORNERS_ENV))
 $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb
 
+# Congestion map of the strip from the global routes
+$(TOP)/prd_top_congestion.png: $(TOP)/12_groute.odb flow/top_congestion.py
+	@echo "prd_top: congestion map"
+	@python3 flow/top_congestion.py --def $(TOP)/12_groute.def --segments $(TOP)/12_groute.segments \
+	  --log $(TOP)/12_groute.log --partition $(notdir $(basename $(RX_ABSTRACT)/prd_rx.lef)) \
+	  $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(TOP_LEFS)),--lef $(lef)) --out $@
+
 # Timing of the final database in each mode, at both corners
 $(TOP)/reports/final_%.txt: $(TOP)/final.odb flow/top_timing.tcl constraints/prd_top.%.sdc
 	@mkdir -p $(@D)
@@ -191,7 +198,7 @@ top-place: $(TOP)/7_detail.odb $(TOP)/reports/place.txt
 top-picture: $(TOP)/prd_top_placed.png
 top-cts: $(TOP)/11_hold.odb
 top-route: $(TOP)/13_route.odb
-top-final: $(TOP)/final.def $(TOP)/reports/final_func.txt $(TOP)/reports/final_shift.txt
+top-final: $(TOP)/final.def $(TOP)/reports/final_func.txt $(TOP)/reports/final_shift.txt $(TOP)/prd_top_congestion.png
 top-gds: $(TOP)/final.gds $(TOP)/prd_top_routed.png
 top: top-place top-picture top-final
 
