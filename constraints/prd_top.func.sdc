@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Hold scan_en low, since the scan multiplexers pass only functional data in this mode
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold test_mode low, since every synchronizer and reset pipeline is in use in this mode
+set_case_analysis 0 [get_ports test_mode]
+
 # Load and drive every port
 set_load 0.020 [get_ports *]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -49,12 +52,11 @@ set_input_delay {*}$clk_outside -min 0.0 $north_inputs
 set_output_delay {*}$clk_outside -max 4.2 $north_outputs
 set_output_delay {*}$clk_outside -min 0.0 $north_outputs
 
-# Bound the resets and test mode
-# These inputs are asynchronous. The resets assert at once and are released through synchronizers, and
-# test_mode is set once for a test and held. Bound their delay to one clk cycle less margin, so that an
-# assertion reaches every register within the cycle in which it arrives, and drop the hold check, which
-# has no meaning for them.
-set async_inputs [get_ports {rst_n reg_rst_n test_mode}]
+# Bound the resets
+# These inputs are asynchronous. The resets assert at once and are released through synchronizers. Bound
+# their delay to one clk cycle less margin, so that an assertion reaches every register within the cycle in
+# which it arrives, and drop the hold check, which has no meaning for them.
+set async_inputs [get_ports {rst_n reg_rst_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 

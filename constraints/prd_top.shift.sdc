@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Hold scan_en high, since this mode only shifts the chains
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold test_mode high, which bypasses the synchronizers and reset pipelines while shifting
+set_case_analysis 1 [get_ports test_mode]
+
 # Load and drive every port
 set_load 0.020 [get_ports *]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -62,10 +65,10 @@ set_input_delay {*}$clk_outside -min 0.0 $north_inputs
 set_output_delay {*}$clk_outside -max 4.2 $north_outputs
 set_output_delay {*}$clk_outside -min 0.0 $north_outputs
 
-# Bound the resets and test mode
+# Bound the resets
 # These inputs are asynchronous in this mode too. Bound their delay to the same 8 ns as in the functional
 # mode, and drop the hold check, which has no meaning here.
-set async_inputs [get_ports {rst_n reg_rst_n test_mode}]
+set async_inputs [get_ports {rst_n reg_rst_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
