@@ -16,4 +16,5 @@ prd_rx, sign-off 1          sign-off, FAIL     +0.51     0        +0.05     0   
 prd_rx, sign-off 2          sign-off, PASS     +0.51     0        +0.05     0         0      312,186      ``prd_rx_signoff.rst``
 prd_rx, sign-off 3          sign-off, PASS     +0.51     0        +0.05     0         0      312,186      ``prd_rx_signoff.rst``
 prd_rx, 964.32 um outline    sign-off, PASS     +0.43     0        +0.02     0         0      312,269      ``prd_rx_outline.rst``
+prd_rx, 111.52 um stripes    sign-off, PASS     +0.62     0        +0.03     0         0      313,050      ``prd_rx_outline.rst``
 ==========================  =================  ========  =======  ========  ========  =====  ===========  ==========================

@@ -39,3 +39,17 @@ Sign-off ended as below; the full run took about ten minutes on eight cores.
 The narrower logic column did not overflow at global route. Hold at the fast corner has only 21 ps
 to spare, on the reset input's port register, so the top's clock must not arrive later at the
 partition than its views assume. Flat timing with the top was not run.
+
+Stripe pitch
+------------
+
+At 964.32 um the partition pitch is 1,003.68 um, which the 118.08 um stripe pitch did not divide, so
+the four copies' TopMetal1 supply pins lay on no common pitch. The stripes now run on a 111.52 um
+pitch, nine to the partition pitch, with the channel between two stripes. The rebuild also took the
+kit's own SRAM views in place of the flow platform's.
+
+The first sign-off of that layout failed drc and lvs on 299,790 missing shapes: the GDS was from an
+earlier database, because make never read the new date of the DEF that the final stage writes beside
+its database. With an empty recipe on the DEF the GDS follows it, and drc and lvs passed (536 s and
+288 s). The other 26 checks passed in the same run, with setup +0.623 ns, hold +0.032 ns, IR drop
+within the partition's 1.5% and 25.5 mW.

@@ -2,15 +2,15 @@ name,figure,value
 prd_rx,bench_cycles,21535
 prd_rx,bench_sustained_rate_msps,467.3
 prd_rx,bench_update_rate_msps,470
-prd_rx,cell_area_um2,312269
+prd_rx,cell_area_um2,313048
 prd_rx,core_area_um2,1.35422e+06
 prd_rx,die_area_um2,1.36692e+06
 prd_rx,excepted_endpoints,0
 prd_rx,exceptions,2
-prd_rx,hold_slack_ns,0.020874
+prd_rx,hold_slack_ns,0.032035
 prd_rx,period_ns,8.51
-prd_rx,power_mw,25.7727
-prd_rx,setup_slack_ns,0.427344
+prd_rx,power_mw,25.4588
+prd_rx,setup_slack_ns,0.622509
 prd_rx,synth_cells,17271
 prd_rx,timed_endpoints,12013
-prd_rx,wire_length_um,1.10396e+06
+prd_rx,wire_length_um,1.11301e+06
