@@ -129,11 +129,31 @@ synth: synth-rx synth-top synth-sky130
 .PHONY: synth synth-rx synth-top synth-sky130
 
 # Layout of the top
--include flow/top.mk
+include flow/top.mk
 
-all: synth rx
+# The project's own checks and the hand-off views
+include flow/checks.mk
+include flow/handoff.mk
 
-.PHONY: all
+all: synth rx top top-gds
+
+# Full sign-off from a clean checkout: both levels to GDS, the sign-off command on each level in turn,
+# then the project's own checks and the hand-off views. Every step runs, and the run fails if one did.
+# The top's run needs the partition's, since it judges the partition's sign-off on the same GDS.
+SIGNOFF_JOBS ?= $(THREADS)
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory rx-final rx-abstract top-final top-gds synth-sky130 || failed=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "sign-off of $$level"; \
+	  $(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory handoff || failed=1; \
+	echo "make signoff: $$( [ $$failed -eq 0 ] && echo pass || echo FAIL )"; \
+	exit $$failed
+
+.PHONY: all signoff
 
 # Continuous integration
 # Each step runs even when one before it failed, so one run shows every failure, and ci fails if any did.
@@ -157,8 +177,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off checks of the sources at every level, mutants included since every bench run passes
-CI_CHECKS ?= lock,design,bench,mutants
+# Sign-off checks of the sources at every level, mutants included since every bench run passes, and
+# coverage since RTL freeze
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_LEVELS := prd_rx prd_top
 ci-signoff:
 	@failed=0; \
