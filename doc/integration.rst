@@ -11,9 +11,8 @@ Callirrhoe-PRD specification, section Floorplan.
 Outline and pins
 ----------------
 
-The block is a rectangle of 4,250.88 x 1,689.66 um. This is the first
-estimate, and the outline is fixed at RTL freeze from the placed cell counts.
-Until then, reserve the estimate and expect a change of a few rows in height.
+The block is a rectangle of 4,014.72 x 1,598.94 um, fixed at RTL freeze. Its
+origin is the southwest corner.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -39,7 +38,8 @@ Metal3.
 Keep-out
 ~~~~~~~~
 
-A 100 um square at the northeast corner is reserved for the chip's process
+A 100 um square at the northeast corner (x = 3,914.72 um, y = 1,498.94 um and
+above) is reserved for the chip's process
 monitor. The block places no cells there and draws nothing on Metal1 to
 Metal5, and no net of the block passes through it. The only shapes of the
 block over the square are its TopMetal1 supply stripes, which run the full
@@ -74,7 +74,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
 north-south TopMetal1 stripes, 3.28 um wide, with ``VDD`` and ``VSS``
-alternating every 59.04 um across the whole block.
+alternating every 55.76 um on a pitch of 111.52 um across the whole block.
 
 The chip must feed the block from east-west TopMetal2 straps. The block's
 sign-off assumes a ``VDD`` and ``VSS`` strap pair every 200 um of height over

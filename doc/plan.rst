@@ -471,12 +471,40 @@ Floorplan
 ---------
 
 Utilization is standard-cell area plus macro area over the placeable area. In
-a partition the placeable area is its outline. In the top it is the die less
+a partition the placeable area is its core. In the top it is the die less
 the partitions' outlines, the channels, the margins around the partitions and
 the keep-out, none of which hold top cells. The outline is sized from a starting
-utilization of 52% in the partitions and 54% in the top. It is fixed at RTL
-freeze from the placed cell counts, and RTL freeze has not happened yet, so the
-figures below are the first estimate.
+utilization of 52% in the partitions and 54% in the top.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``c347f0c`` (TAPS = 12, set from the first placed
+cell count). The outline below is derived from the synthesized areas at that
+commit and is fixed. After freeze, an RTL change needs a reason from a report,
+a review or a failing test.
+
+.. list-table:: Synthesized size at RTL freeze (IHP, slow corner)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Standard-cell area (um\ :sup:`2`)
+     - Macro area (um\ :sup:`2`)
+   * - ``prd_rx``
+     - 17,274
+     - 2,230
+     - 251,857
+     - 451,950 (three 2P 512x32)
+   * - ``prd_top``, own logic
+     - 9,424
+     - 2,947
+     - 245,621
+     - 93,181 (one 1P 256x64)
+
+Both standard-cell areas count the flops as their scan versions, since the
+scan swap follows the floorplan.
 
 Placement grid
 ~~~~~~~~~~~~~~
@@ -484,23 +512,28 @@ Placement grid
 Partition origins, widths and channels are multiples of 19.68 um in x and
 3.78 um in y. 19.68 um is the least common multiple of the 0.48 um vertical
 track pitch and the 3.28 um TopMetal1 pitch, and 3.78 um is the row height.
-Every copy of the partition then sees the same tracks, rows and power stripes.
+Every copy of the partition then sees the same tracks and rows.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-#. Cells: 18,000 at about 20 um\ :sup:`2` give 360,000 um\ :sup:`2`.
-#. Macros: three 2P macros of 685.49 x 219.77 um give 451,950 um\ :sup:`2`.
-#. At 52%, the 811,950 um\ :sup:`2` need 1,561,440 um\ :sup:`2`.
-#. The width holds a macro of 685.49 um and a logic column of about 330 um,
-   which rounds up to 52 grid steps, 1,023.36 um. The logic column is then
-   337.87 um wide.
-#. The height is 1,561,440 / 1,023.36 = 1,525.8 um, which rounds up to 404
-   rows, 1,527.12 um.
+#. Cells and macros take 251,857 + 451,950 = 703,807 um\ :sup:`2`, which at
+   52% need a core of 1,353,475 um\ :sup:`2`.
+#. The die is four partitions wide and one partition plus the strip tall.
+   With W and H the partition's width and height, a 2.5:1 die needs
+   4 W + 157.44 = 2.5 (H + 181.44), with W x H fixed by the core, which gives W
+   of about 956 um. On the grid this is 49 steps, 964.32 um, and the core is
+   960.48 um wide.
+#. The core height is 1,353,475 / 960.48 = 1,409.2 um, which rounds up to 373
+   rows, 1,409.94 um, at 52.0%.
+#. The logic column west of the 685.49 um macros is about 265 um wide.
 
-The partition is 1,023.36 x 1,527.12 um, at 52.0% utilization. Its core sits
-four sites (1.92 um) inside the east and west edges and one row inside the
-south and north edges, so no rail reaches the outline.
+The partition is 964.32 x 1,417.50 um. Its core sits four sites (1.92 um)
+inside the east and west edges and one row inside the south and north edges,
+so no rail reaches the outline. The plan's first estimate was 1,023.36 x
+1,527.12 um, from 360,000 um\ :sup:`2` of cells and a 330 um logic column.
+At 12 taps the first outline of 52 steps came out 1,338 um tall, for a die of
+2.83:1, so the partition was narrowed.
 
 Inside the partition the bands run from south to north:
 
@@ -510,29 +543,32 @@ Inside the partition the bands run from south to north:
    * - Band
      - Contents
    * - Input
-     - input stage, envelope, correlator, peak and fraction (about 310 um)
+     - input stage, envelope, correlator, peak and fraction (0.28 of the
+       height that the macros leave)
    * - Record buffer
      - mirrored, pins facing north
    * - Resampler
-     - record buffer read, Farrow resampler (about 285 um)
+     - record buffer read, Farrow resampler (0.31)
    * - Averager Q
      - mirrored, pins facing north
    * - Averager
-     - averager read-modify-write (about 130 um)
+     - averager read-modify-write (0.25)
    * - Averager I
      - unmirrored, pins facing south
    * - Control and ports
      - template registers, schedule decode, readout and memory test
-       pipelines, port registers (about 140 um)
+       pipelines, port registers (0.16)
 
-The band heights follow the units' cell area. The averager band is taller than
-its cells need, because both averager macros' pins face it and each needs its
-halo of 10 um. The macros stand against the east edge. The logic column runs the full height on the west, because Metal1 to
-Metal4 are blocked over the macros and every north-south signal takes that
-column. Both averager macros face the averager band, so its read-modify-write
-stays short. The south pins lie under the input band. The north pins lie
-within the west 300 um of the edge, above the logic column, at 59.04 um to
-295.20 um from the partition's west edge.
+The averager band is taller than its cells need, because both averager
+macros' pins face it, 752 pin nets in all, and at 0.15 of the height its west
+end overflowed at global route. The macros stand against the east edge. The
+logic column runs the full height on the west, because Metal1 to Metal4 are
+blocked over the macros and every north-south signal takes that column. A
+routing obstruction covers the 1.92 um between the macros and the east edge,
+which the router otherwise used as a shortcut between bands. The south pins
+lie under the input band. The north pins lie within the west 300 um of the
+edge, above the logic column, at 59.04 um to 295.20 um from the partition's
+west edge.
 
 Die and top strip
 ~~~~~~~~~~~~~~~~~
@@ -540,36 +576,34 @@ Die and top strip
 #. The partitions stand in a row along the south edge, 11.34 um (3 rows) from
    it, with a margin of 19.68 um at the west and east ends.
 #. Channels are 39.36 um (2 grid steps), within the 40 um limit. The
-   partition pitch is 1,062.72 um, and the partitions start at x = 19.68,
-   1,082.40, 2,145.12 and 3,207.84 um.
-#. The die width is 4 x 1,023.36 + 3 x 39.36 + 2 x 19.68 = 4,250.88 um.
-#. The top's cells, 11,000 at about 22 um\ :sup:`2`, and the log macro of
-   784.48 x 118.78 um need 335,180 um\ :sup:`2`, which at 54% is
-   620,700 um\ :sup:`2` of placeable area.
+   partition pitch is 1,003.68 um, and the partitions start at x = 19.68,
+   1,023.36, 2,027.04 and 3,030.72 um.
+#. The die width is 4 x 964.32 + 3 x 39.36 + 2 x 19.68 = 4,014.72 um.
+#. The top's cells and the log need 245,621 + 93,181 = 338,802
+   um\ :sup:`2`, which at 54% is 627,411 um\ :sup:`2` of placeable area.
 #. A strip along the whole north edge, less the 100 x 100 um keep-out, needs
-   (620,700 + 10,000) / 4,250.88 = 148.4 um. This rounds up to 40 rows,
-   151.20 um, at 53.0% utilization.
-#. The die height is 11.34 + 1,527.12 + 151.20 = 1,689.66 um.
+   (627,411 + 10,000) / 4,014.72 = 158.8 um, which rounds up to 43 rows.
+#. The log (118.78 um tall) stands on a band of 13 rows (49.14 um) for its
+   pins and receiver 3's nets, which needs 45 rows, 170.10 um. The strip is
+   set by the log, at 50.3% utilization.
+#. The die height is 11.34 + 1,417.50 + 170.10 = 1,598.94 um.
 
-The die is 4,250.88 x 1,689.66 um, 2.52:1.
+The die is 4,014.72 x 1,598.94 um, 2.51:1.
 
 The strip holds, from west to east: the register port and timer, the template
 capture above receiver 0, the delay correction in the middle, the AXI4-Stream,
 memory test and clock pins in 600 um at the middle of the north edge, with
-``clk`` at the centre (x = 2,125.44 um), and the log macro. The 100 um square keep-out at the northeast corner
-(x = 4,150.88 um, y = 1,589.66 um and above) is reserved for the chip's
-process monitor. It holds no cells and no routing below TopMetal1, and no top
-net passes it.
+``clk`` at the centre (x = 2,007.36 um), and the log macro at the east end. The
+100 um square keep-out at the northeast corner (x = 3,914.72 um, y = 1,498.94 um
+and above) is reserved for the chip's process monitor. It holds no cells and no
+routing below TopMetal1, and no top net passes it.
 
-The north pin groups of receivers 2 and 3 leave a gap of
-1,062.72 - 295.20 + 59.04 = 826.56 um. The log macro is centred in that gap,
-about 21 um clear of each pin group, above receiver 2's macros and the
-channel. Its bottom edge is 8 rows (30.24 um) above the partitions, with its
-pins facing south into that band. The band and the macro need
-30.24 + 118.78 = 149.02 um, which also rounds up to 40 rows, so the strip is
-set by the area and the log alike. Only receiver 3's nets pass it, in the band and on Metal5 over the
-macro. If the strip comes out below 150 um at RTL freeze, the log moves,
-rotated, into a widened gap between receivers 2 and 3.
+The log macro stands at x = 3,126.24 um, 4 um west of the keep-out, with its
+pins facing south into the band. It stands over the east part of receiver 3's
+north pin group, so only receiver 3's nets pass under it, in the band and on
+Metal5 over the macro. Between the pin groups of receivers 2 and 3, where the
+plan first put it, a trial global route of the top failed with 30,940
+overflow, because 668 nets had to cross 430 tracks beside it.
 
 Long buses run east and west on Metal3 and Metal5. Readout and memory test
 share one 64-bit return bus in each half of the die, merged beside each
@@ -592,10 +626,10 @@ Power grid
   ``VSS!``), which are the macro's only supply connection, and join the
   TopMetal1 stripes above.
 * TopMetal1 stripes, 3.28 um wide, run north and south across the whole die,
-  with ``VDD`` and ``VSS`` alternating every 59.04 um on a pitch of
-  118.08 um (6 grid steps). The pitch divides the partition pitch of
-  1,062.72 um, so the partition's stripes, which are its supply pins, line up
-  with the top's in every copy.
+  with ``VDD`` and ``VSS`` alternating every 55.76 um (17 TopMetal1 tracks)
+  on a pitch of 111.52 um. Nine pitches make the partition pitch of
+  1,003.68 um, so the partition's stripes, which are its supply pins, line up
+  with the top's in every copy, and each channel falls between two stripes.
 * The chip feeds the block from TopMetal2 straps. Sign-off takes its supply
   sources at their crossings with the TopMetal1 stripes, at the strap pitch
   stated in the integration notes.
