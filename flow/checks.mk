@@ -160,8 +160,9 @@ clock-tree-check-bad:
 	  && python3 scripts/check_flat_timing.py clock $(CHECKS)/clock_tree_bad/run/sessions.json $(CLOCK_LIMITS); })
 
 # Utilization of each level by stage, judged where the outline was sized: the partition at its floorplan, and
-# the top after the scan swap, because its floorplan counts each flop at the size of its scan twin. Placed and
-# final figures are reported. The floorplan check's readers of DEF and LEF serve here too.
+# the top after the scan swap, because its floorplan counts each flop at the size of its scan twin. The top's
+# strip may be set by the log and its pin band instead. Placed and final figures are reported. The floorplan
+# check's readers of DEF, LEF and settings serve here too.
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --filler 'sg13g2_fill_*' --filler 'sg13g2_decap_*'
 utilization-check: $(RX)/1_floorplan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TOP)/2_scan.odb $(TOP)/7_detail.odb \
   $(TOP)/final.odb
@@ -170,6 +171,7 @@ utilization-check: $(RX)/1_floorplan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TO
 	  --stage floorplan $(RX)/1_floorplan.def --stage placed $(RX)/7_detail.def --stage final $(RX)/final.def \
 	  || failed=1; \
 	$(UTILIZATION_CHECK) --level top $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(TOP_LEFS)),--lef $(lef)) \
+	  --settings $(TOP_SETTINGS) \
 	  --stage scan $(TOP)/2_scan.def --stage placed $(TOP)/7_detail.def --stage final $(TOP)/final.def \
 	  || failed=1; \
 	exit $$failed

@@ -3,11 +3,12 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import TARGETS, placed_size, read_def, read_lef  # noqa: E402
+from check_floorplan import TARGETS, placed_size, read_def, read_lef, read_settings  # noqa: E402
 
 # Rounding of the utilization at the floorplan, in square microns
 AREA_TOLERANCE = 1.0
@@ -59,7 +60,7 @@ def utilization(level, design, masters, fillers):
         x1 = max(row[0] + row[2] for row in design["rows"])
         y1 = max(row[1] for row in design["rows"]) + row_height(design)
         placeable = (x1 - x0) * (y1 - y0)
-        return cells, macros, placeable, (x1 - x0) * row_height(design), "core %.2f x %.2f um" % (
+        return cells, macros, placeable, (x1 - x0, row_height(design)), "core %.2f x %.2f um" % (
             x1 - x0, y1 - y0)
 
     # The top's core is its die. The row of partitions takes the full width up to their north edge, with the
@@ -70,7 +71,7 @@ def utilization(level, design, masters, fillers):
     row_top = max(box_of(design["components"][name], masters)[3] for name in partitions)
     keepout = TARGETS["top"]["keepout"]
     placeable = (die[2] - die[0]) * (die[3] - row_top) - keepout * keepout
-    return cells, macros, placeable, (die[2] - die[0]) * row_height(design), "strip %.2f x %.2f um less the %.0f um keep-out" % (
+    return cells, macros, placeable, (die[2] - die[0], row_height(design)), "strip %.2f x %.2f um less the %.0f um keep-out" % (
         die[2] - die[0], die[3] - row_top, keepout)
 
 
@@ -81,6 +82,7 @@ def main():
     parser.add_argument("--stage", action="append", nargs=2, required=True, metavar=("NAME", "DEF"),
                         help="the first stage is the floorplan, which is judged")
     parser.add_argument("--filler", action="append", default=[], help="cell name pattern that is not counted")
+    parser.add_argument("--settings", help="the top's settings, whose log and pin band set the least strip")
     args = parser.parse_args()
 
     target = TARGETS[args.level]["utilization"]
@@ -105,18 +107,36 @@ def main():
     for name, cells, macros, placeable, percent, area, _ in rows:
         print("%-10s %12.0f %12.0f %12.0f %7.1f%%  %s" % (name, cells, macros, placeable, percent, area))
 
-    # The outline must be the least whole number of rows that keeps the target
-    name, cells, macros, placeable, percent, _, row = rows[0]
+    # The outline must be the least whole number of rows that keeps the target. In the top the log and the
+    # band of its pins may need more, and then they set the strip.
+    name, cells, macros, placeable, percent, _, (width, height) = rows[0]
+    row = width * height
     needed = (cells + macros) / (target / 100.0)
+    if args.settings:
+        try:
+            settings = read_settings(args.settings)
+            log_height = masters[settings["log_master"]]["size"][1]
+            band = float(settings["log_band"])
+        except (OSError, KeyError, ValueError) as error:
+            print(f"utilization: FAIL ({args.settings}: no log or band: {error})")
+            return 1
+        strip_rows = math.ceil((log_height + band) / height - 1e-6)
+        by_log = strip_rows * row - TARGETS["top"]["keepout"] ** 2
+        print("%s: the log (%.2f um) on its band (%.2f um) needs %d rows" % (name, log_height, band, strip_rows))
+        if by_log > needed:
+            print("%s: the log sets the strip" % name)
+            needed = by_log
     spare = int((placeable - needed + AREA_TOLERANCE) // row)
     if spare >= 0:
-        print("%s: %.2f%% with %.0f um2 a row, %d rows more than the target needs" % (name, percent, row, spare))
+        print("%s: %.2f%% with %.0f um2 a row, %d rows more than needed" % (name, percent, row, spare))
     else:
-        print("%s: %.2f%% with %.0f um2 a row, %d rows short of the target" % (name, percent, row, -spare))
-    if placeable + AREA_TOLERANCE < needed:
+        print("%s: %.2f%% with %.0f um2 a row, %d rows short" % (name, percent, row, -spare))
+    if percent > target + 1e-6:
         failures.append("%s %.2f%%, above the target" % (name, percent))
     elif spare > 0:
-        failures.append("%s %.2f%%, %d rows more than %.0f%% needs" % (name, percent, spare, target))
+        failures.append("%s %.2f%%, %d rows more than needed" % (name, percent, spare))
+    elif spare < 0:
+        failures.append("%s: %d rows short of the log and its band" % (name, -spare))
     for name, _, _, _, percent, _, _ in rows[1:]:
         print("%s: %.1f%%, %+.1f points from the floorplan" % (name, percent, percent - rows[0][4]))
     if failures:
