@@ -22,7 +22,7 @@ foreach tie_port $tie_ports {
 }
 
 # Buffer long and heavy nets, scan_en and the resets among them
-repair_design
+repair_design -cap_margin $cap_margin
 
 # Mend setup against the ideal clocks, with the derates and uncertainty of the constraints
 repair_timing -setup

@@ -11,8 +11,9 @@ set log_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name 
 set_clock_uncertainty -hold $log_hold_uncertainty $log_clocks
 puts [format "hold: %d log clock pins with %.2f ns of hold uncertainty" [llength $log_clocks] $log_hold_uncertainty]
 
-# Pad the short paths, then legalize
+# Pad the short paths, mend the loads of the new cells, then legalize
 repair_timing -hold -hold_margin $hold_margin
+repair_design -cap_margin $cap_margin
 detailed_placement
 check_placement
 

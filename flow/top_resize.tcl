@@ -9,8 +9,11 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # Mend slew, load and fanout, then setup with the propagated clocks
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# Mend the loads once more, since setup repair rebuffers nets up to the full limit
+repair_design -cap_margin $cap_margin
 
 # Legalize
 detailed_placement

@@ -102,6 +102,12 @@ set port_buffer sg13g2_buf_4
 set tie_ports {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set tie_separation 1.0
 
+# Design rule repair
+# Repairs keep 25% of each capacitance limit in hand, because sign-off extracts 12% more capacitance at the
+# slow corner than the flow, whose estimates before routing come lower still on long nets. With no margin
+# six nets came out up to 9% over at sign-off, and with 15% one delay cell still 1% over.
+set cap_margin 25
+
 # Antenna diodes
 set antenna_diode sg13g2_antennanp
 
