@@ -127,6 +127,7 @@ module prd_avg (
 
   prd_ram_2p #(.WORDS(512), .BITS(32)) u_ram_i (
     .clk         (clk),
+    .rst_n       (rst_n),
     .a_men       (write_men),
     .a_wen       (write_men),
     .a_addr      (write_addr),
@@ -149,6 +150,7 @@ module prd_avg (
 
   prd_ram_2p #(.WORDS(512), .BITS(32)) u_ram_q (
     .clk         (clk),
+    .rst_n       (rst_n),
     .a_men       (write_men),
     .a_wen       (write_men),
     .a_addr      (write_addr),

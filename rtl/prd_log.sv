@@ -124,6 +124,7 @@ module prd_log (
 
   prd_ram_1p #(.WORDS(256), .BITS(64)) u_ram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (ram_men),
     .wen       (ram_wen),
     .ren       (ram_ren),

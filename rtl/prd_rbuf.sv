@@ -182,6 +182,7 @@ module prd_rbuf (
 
   prd_ram_2p #(.WORDS(512), .BITS(32)) u_ram (
     .clk         (clk),
+    .rst_n       (rst_n),
     .a_men       (write_men),
     .a_wen       (write_men),
     .a_addr      (write_addr),

@@ -6,6 +6,7 @@ module prd_ram_1p #(
   localparam int AW = $clog2(WORDS)
 ) (
   input  logic          clk,
+  input  logic          rst_n,
 
   input  logic          men,
   input  logic          wen,
@@ -43,12 +44,13 @@ module prd_ram_1p #(
   );
 
   // Check that no port is enabled in the cycle before or after BIST_EN
-  // changes, as the macro requires. Unknown values during reset pass.
+  // changes, as the macro requires. The check waits for a cycle out of reset,
+  // since a random start state can toggle BIST_EN before reset has acted.
   logic any_men;
   assign any_men = men | bist_men;
 
-  assert property (@(posedge clk)
-    ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
     else $error("memory access next to a BIST_EN change");
 
 endmodule

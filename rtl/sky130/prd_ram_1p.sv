@@ -6,6 +6,7 @@ module prd_ram_1p #(
   localparam int AW = $clog2(WORDS)
 ) (
   input  logic          clk,
+  input  logic          rst_n,
 
   input  logic          men,
   input  logic          wen,

@@ -6,6 +6,7 @@ module prd_ram_2p #(
   localparam int AW = $clog2(WORDS)
 ) (
   input  logic          clk,
+  input  logic          rst_n,
 
   input  logic          a_men,
   input  logic          a_wen,
