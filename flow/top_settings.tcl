@@ -128,7 +128,10 @@ set partition_delay_limit 8
 # Repair behind the tree
 # Sign-off extracts more capacitance at the slow corner than the estimates take, which the setup margin covers.
 set setup_margin 0.10
-set hold_margin 0.05
+# Hold is repaired 0.1 ns beyond the constraints. Flat timing counts the port budgets from the mean clock
+# arrival over both levels, which comes earlier than the top's own, and with a margin of 0.05 ns an input
+# port's register then missed hold by 6 ps at the fast corner.
+set hold_margin 0.10
 # Hold into the log, whose data inputs need up to 1.03 ns of hold at the slow corner, is repaired against a
 # clock uncertainty of 0.15 ns at its clock pins, 0.1 ns more than the constraints give
 set log_hold_uncertainty 0.15
