@@ -78,8 +78,9 @@ alternating every 55.76 um on a pitch of 111.52 um across the whole block.
 
 The chip must feed the block from east-west TopMetal2 straps. The block's
 sign-off assumes a ``VDD`` and ``VSS`` strap pair every 200 um of height over
-its full width, and takes its supply sources at every crossing of those
-straps with the TopMetal1 stripes. If your straps are sparser, the block's
+its full width, with ``VDD`` centred at y = 95 + 200 k um and ``VSS`` at
+y = 105 + 200 k um, and takes its supply sources at every crossing of those
+straps with the TopMetal1 stripes (288 points on each net). If your straps are sparser, the block's
 static IR drop rises above the figure in its sign-off. The block's own share of the static IR
 drop is at most 3% of the supply on each rail, as 1.5% in the partitions and
 1.5% in the top. The drop in the chip's straps comes on top of that.
