@@ -234,8 +234,10 @@ column names the run that checks it then.
        tracks.
      - high
      - The log moves to the east end of the strip, beside the keep-out, where
-       the trial die had 4 overflow.
-     - global route of the top on the frozen outline
+       the trial die had 4 overflow. On the frozen outline it stands on a band
+       of 13 rows, which sets the strip at 45 rows.
+     - global route of the top on the frozen outline, 0 overflow in five
+       placements, congestion map in runs/
    * - 20
      - TAPS = 12 still leaves the placed count over 83,000, at about 91,000
        before clock tree and hold cells.
@@ -247,8 +249,8 @@ column names the run that checks it then.
        2.77:1.
      - high
      - At RTL freeze the partition is narrowed to 964.32 um and made
-       1,417.50 um tall, so the die is about 4,014.72 x 1,580.04 um, 2.54:1.
-       The log and the keep-out move with it.
+       1,417.50 um tall. With the 45-row strip the die is 4,014.72 x
+       1,598.94 um, 2.51:1. The log and the keep-out move with it.
      - floorplan check in CI, and the top's global route
    * - 22
      - Stale return data from the log or a partition could be ORed into a
@@ -277,3 +279,11 @@ column names the run that checks it then.
        answer comes in the last cycle before the fall.
      - bench run test=mbist (the last read of the log, and of an averager, 8
        cycles before ``mbist_en`` falls)
+   * - 25
+     - At 964.32 um the partition pitch is 1,003.68 um, which the 118.08 um
+       TopMetal1 stripe pitch does not divide, so the four copies' supply pins
+       lie on no common die-wide pitch.
+     - medium
+     - The stripes run on a 111.52 um pitch, nine to the partition pitch, with
+       each channel between two stripes.
+     - sign-off grid, ir and lvs of the top
