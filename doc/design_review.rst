@@ -203,8 +203,9 @@ resets, mode changes and command sequences.
 Review of later changes
 -----------------------
 
-Changes made after the first placement were reviewed in the same way, by
-reviewers who had no part in them. Where a fix waits for RTL freeze, the last
+Changes made after the first placement (rows 18 to 24) were reviewed in the
+same way, by reviewers who had no part in them. Row 25 was found while the
+frozen outline was laid out, and has not had such a review yet. Where a fix waits for RTL freeze, the last
 column names the run that checks it then.
 
 .. list-table::
