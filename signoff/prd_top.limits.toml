@@ -74,3 +74,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_update_rate_msps"
 min = 470.0
+
+# outline fixed at RTL freeze: 4,014.72 x 1,598.94 um, partitions at 52% and the strip set by the log macro
+[[goal]]
+figure = "die_area_um2"
+max = 6420000.0
