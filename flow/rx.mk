@@ -70,7 +70,7 @@ $(RX)/6_stitch.odb: $(RX)/6_stitch.sum
 	$(call rx_run,flow/scan_stitch.tcl,$(RX)/5_place.odb)
 
 # Repair and detailed placement
-$(RX)/7_detail.sum: flow/rx_detail.tcl $(RX)/6_stitch.odb $(RX_COMMON) FORCE
+$(RX)/7_detail.sum: flow/rx_detail.tcl flow/share_ties.tcl $(RX)/6_stitch.odb $(RX_COMMON) FORCE
 	$(stamp)
 $(RX)/7_detail.odb: $(RX)/7_detail.sum
 	$(call rx_run,flow/rx_detail.tcl,$(RX)/6_stitch.odb)

@@ -12,6 +12,10 @@ buffer_ports
 # Buffer long and heavy nets, scan_en and the reset among them
 repair_design
 
+# Share tie cells along the SRAM pin edges, after the repair that gives each tied pin its own
+source $::env(FLOW_DIR)/share_ties.tcl
+share_ties $tie_ports $tie_fanout $tie_span
+
 # Mend setup against the ideal clock, with the derates and uncertainty of the constraints
 repair_timing -setup
 

@@ -75,6 +75,14 @@ set ram_strap_offset 4.0
 # Global placement
 set place_density 0.62
 
+# Tie cells
+# Liberty's default fanout limit of 8 bounds each tie cell. A group spans at most 60 um, so a tie cell
+# serves the six tied pins of one bit column and its neighbours along the SRAM pin edge (17.68 um a
+# column), and no tie net leaves the band in front of the macro.
+set tie_ports {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set tie_fanout 8
+set tie_span 60.0
+
 # Scan stitching
 # Four chains on clk, none ending on the first flop of a synchronizer
 set scan_chains {

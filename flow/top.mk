@@ -72,7 +72,7 @@ $(TOP)/6_stitch.odb: $(TOP)/6_stitch.sum
 	$(call top_run,flow/scan_stitch.tcl,$(TOP)/5_place.odb)
 
 # Port buffers, repair and detailed placement
-$(TOP)/7_detail.sum: flow/top_detail.tcl $(TOP)/6_stitch.odb $(TOP_COMMON) FORCE
+$(TOP)/7_detail.sum: flow/top_detail.tcl flow/share_ties.tcl $(TOP)/6_stitch.odb $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/7_detail.odb: $(TOP)/7_detail.sum
 	$(call top_run,flow/top_detail.tcl,$(TOP)/6_stitch.odb)

@@ -15,14 +15,14 @@ foreach name $case_ports {
   puts "detail: buffered $name"
 }
 
-# Give each tied pin its own tie cell. One tie cell holds the log's 128 mask pins and its delay pin, and a
-# buffer tree on that net would crowd the band under the log.
-foreach tie_port $tie_ports {
-  repair_tie_fanout -separation $tie_separation $tie_port
-}
-
 # Buffer long and heavy nets, scan_en and the resets among them
 repair_design -cap_margin $cap_margin
+
+# Share tie cells along the log's pin edge, after the repair that gives each tied pin its own. One tie
+# cell would hold the log's 128 mask pins and its delay pin, and a buffer tree on that net would crowd
+# the band under the log.
+source $::env(FLOW_DIR)/share_ties.tcl
+share_ties $tie_ports $tie_fanout $tie_span
 
 # Mend setup against the ideal clocks, with the derates and uncertainty of the constraints
 repair_timing -setup

@@ -99,8 +99,13 @@ set scan_sync_first {*g_stage?0?*u_flop}
 # them out
 set case_ports {scan_en test_mode}
 set port_buffer sg13g2_buf_4
+
+# Tie cells
+# Liberty's default fanout limit of 8 bounds each tie cell, and a group spans at most 60 um of the log's
+# pin edge, so no tie net leaves the band under the log
 set tie_ports {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
-set tie_separation 1.0
+set tie_fanout 8
+set tie_span 60.0
 
 # Design rule repair
 # Repairs keep 25% of each capacitance limit in hand, because sign-off extracts 12% more capacitance at the
