@@ -139,6 +139,13 @@ $(RX)/reports/place.txt: $(RX)/reports/place.sum
 	@mv $@.log $@
 	@grep -E "^(placed|cell area|outline|utilization|worst slack|tns)" $@
 
+# Cells of the routed partition by class
+$(RX)/reports/cells.txt: $(RX)/final.odb flow/report_cells.tcl
+	@mkdir -p $(@D)
+	@STAGE_IN=$< CLOCK_PORTS=clk TEST_PORTS="scan_en test_mode" REPORT=$@ $(PNR_RUN) flow/report_cells.tcl \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep "^cells:" $@.log
+
 # Pictures of the placed and the routed partition
 $(RX)/prd_rx_placed.png: $(RX)/7_detail.odb flow/picture.tcl
 	@echo "prd_rx: picture"
@@ -169,7 +176,7 @@ rx-picture: $(RX)/prd_rx_placed.png
 rx-abstract: $(RX_ABSTRACT)/prd_rx.lef $(foreach corner,slow typ fast,$(RX_ABSTRACT)/prd_rx_$(corner).lib)
 rx-cts: $(RX)/10_hold.odb
 rx-route: $(RX)/12_route.odb
-rx-final: $(RX)/final.def $(RX)/final.gds $(RX)/prd_rx_routed.png
+rx-final: $(RX)/final.def $(RX)/final.gds $(RX)/prd_rx_routed.png $(RX)/reports/cells.txt
 rx: rx-place rx-picture rx-final
 
 .PHONY: rx rx-floorplan rx-grid rx-place rx-picture rx-abstract rx-cts rx-route rx-final

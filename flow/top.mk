@@ -133,6 +133,13 @@ $(TOP)/prd_top_congestion.png: $(TOP)/12_groute.odb flow/top_congestion.py
 	  --log $(TOP)/12_groute.log --partition $(notdir $(basename $(RX_ABSTRACT)/prd_rx.lef)) \
 	  $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(TOP_LEFS)),--lef $(lef)) --out $@
 
+# Cells of the routed top by class
+$(TOP)/reports/cells.txt: $(TOP)/final.odb flow/report_cells.tcl
+	@mkdir -p $(@D)
+	@STAGE_IN=$< CLOCK_PORTS="clk reg_clk" TEST_PORTS="scan_en test_mode" REPORT=$@ $(PNR_RUN) flow/report_cells.tcl \
+	  > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@grep "^cells:" $@.log
+
 # Timing of the final database in each mode, at both corners
 $(TOP)/reports/final_%.txt: $(TOP)/final.odb flow/top_timing.tcl constraints/prd_top.%.sdc
 	@mkdir -p $(@D)
@@ -198,7 +205,8 @@ top-place: $(TOP)/7_detail.odb $(TOP)/reports/place.txt
 top-picture: $(TOP)/prd_top_placed.png
 top-cts: $(TOP)/11_hold.odb
 top-route: $(TOP)/13_route.odb
-top-final: $(TOP)/final.def $(TOP)/reports/final_func.txt $(TOP)/reports/final_shift.txt $(TOP)/prd_top_congestion.png
+top-final: $(TOP)/final.def $(TOP)/reports/final_func.txt $(TOP)/reports/final_shift.txt $(TOP)/prd_top_congestion.png \
+  $(TOP)/reports/cells.txt
 top-gds: $(TOP)/final.gds $(TOP)/prd_top_routed.png
 top: top-place top-picture top-final
 
