@@ -79,7 +79,6 @@ def run_session(args, corner, libs, mode, sdc, top_spef, out):
         "FLAT_SDC": sdc,
         "FLAT_BLOCK_SPEFS": " ".join(f"{instance} {block_spef}" for instance in args.instance),
         "FLAT_SPEF": top_spef,
-        "FLAT_CLOCK": args.clock,
         "FLAT_ARRIVALS": arrivals,
     })
     if os.path.exists(arrivals):
@@ -196,33 +195,50 @@ def judge_slack(args):
     return 0
 
 
-# Judge insertion delay and skew at every register and macro clock pin
+# Read a session's clock arrivals as (latency, pin, clock, is a macro) with the midpoint of early and late
+def read_arrivals(session, macro_patterns):
+    pins = []
+    with open(session["arrivals"]) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["pin", "cell", "clock", "early", "late"]:
+            raise CheckError(f"{session['arrivals']}: unexpected header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                pin, cell, clock, early, late = fields
+                latency = (float(early) + float(late)) / 2
+            except ValueError:
+                raise CheckError(f"{session['arrivals']}:{number}: no clock arrival in '{line.strip()}'")
+            pins.append((latency, pin, clock, any(fnmatch.fnmatchcase(cell, p) for p in macro_patterns)))
+    return pins
+
+
+# Judge insertion delay and skew of the judged clock at every register and macro clock pin, and report
+# earliest, latest and mean arrival of every clock at registers and at macro clock pins
 def judge_clock(args):
     result = read_sessions(args.sessions)
     failures = list(result["problems"])
     by_corner = {}
+    figures = []
     for session in result["sessions"]:
-        pins = []
-        with open(session["arrivals"]) as handle:
-            header = handle.readline().rstrip("\n").split("\t")
-            if header != ["pin", "cell", "early", "late"]:
-                raise CheckError(f"{session['arrivals']}: unexpected header {header}")
-            for number, line in enumerate(handle, 2):
-                fields = line.rstrip("\n").split("\t")
-                try:
-                    pin, cell, early, late = fields
-                    latency = (float(early) + float(late)) / 2
-                except ValueError:
-                    raise CheckError(f"{session['arrivals']}:{number}: no clock arrival in '{line.strip()}'")
-                pins.append((latency, pin, any(fnmatch.fnmatchcase(cell, p) for p in args.macro)))
+        arrivals = read_arrivals(session, args.macro)
+        clocks = sorted({clock for _, _, clock, _ in arrivals})
+        for clock in clocks:
+            for sinks, is_macro in (("registers", False), ("macros", True)):
+                times = [pin[0] for pin in arrivals if pin[2] == clock and pin[3] == is_macro]
+                if times:
+                    figures.append((session["corner"], session["mode"], clock, sinks, len(times), min(times),
+                                    max(times), sum(times) / len(times)))
+
+        # Hold the judged clock to the limits
+        pins = sorted(pin for pin in arrivals if pin[2] == args.clock)
         if not pins:
-            raise CheckError(f"{session['arrivals']}: no clock pin")
-        pins.sort()
+            raise CheckError(f"{session['arrivals']}: no clock pin of {args.clock}")
         latest, earliest = pins[-1], pins[0]
         skew = latest[0] - earliest[0]
-        macros = sum(1 for pin in pins if pin[2])
-        print("%s %s: %d clock pins (%d of macros), insertion %.3f to %.3f ns, skew %.3f ns" % (
-            session["corner"], session["mode"], len(pins), macros, earliest[0], latest[0], skew))
+        macros = sum(1 for pin in pins if pin[3])
+        print("%s %s: %d clock pins of %s (%d of macros), insertion %.3f to %.3f ns, skew %.3f ns" % (
+            session["corner"], session["mode"], len(pins), args.clock, macros, earliest[0], latest[0], skew))
         print("  latest   %.3f ns at %s" % (latest[0], latest[1]))
         print("  earliest %.3f ns at %s" % (earliest[0], earliest[1]))
         if not macros and args.macro:
@@ -235,11 +251,18 @@ def judge_clock(args):
                                                               latest[1]))
         if skew > args.skew_limit:
             failures.append("%s %s skew %.3f ns" % (session["corner"], session["mode"], skew))
+
+    # Report the arrivals of every clock, with each pin at the midpoint of its early and late arrival
+    print("%-6s %-6s %-8s %-10s %6s %9s %9s %9s" % ("corner", "mode", "clock", "sinks", "pins", "earliest",
+                                                    "latest", "mean"))
+    for corner, mode, clock, sinks, count, earliest, latest, mean in figures:
+        print("%-6s %-6s %-8s %-10s %6d %9.3f %9.3f %9.3f" % (corner, mode, clock, sinks, count, earliest,
+                                                              latest, mean))
     print("%-6s %10s %10s  %s" % ("corner", "insertion", "skew", "top parasitics"))
     for corner, (latency, skew, source) in by_corner.items():
         print("%-6s %10.3f %10.3f  %s" % (corner, latency, skew, source))
-    print("limits: insertion %.2f ns, skew %.2f ns, from the clock port to each pin" % (
-        args.latency_limit, args.skew_limit))
+    print("limits: insertion %.2f ns, skew %.2f ns, from the %s port to each pin" % (
+        args.latency_limit, args.skew_limit, args.clock))
     if result["estimated"]:
         failures.append("top parasitics at %s are not sign-off's" % " ".join(result["estimated"]))
     if failures:
@@ -256,7 +279,6 @@ def main():
     runner.add_argument("--router", required=True, help="command line of the router, less the script")
     runner.add_argument("--out", required=True)
     runner.add_argument("--top", required=True)
-    runner.add_argument("--clock", default="clk")
     runner.add_argument("--lef", action="append", required=True)
     runner.add_argument("--netlist", action="append", required=True, help="partition first, then the top")
     runner.add_argument("--instance", action="append", required=True)
@@ -276,6 +298,7 @@ def main():
     clock.add_argument("sessions")
     clock.add_argument("--latency-limit", type=float, required=True)
     clock.add_argument("--skew-limit", type=float, required=True)
+    clock.add_argument("--clock", default="clk", help="the clock held to the limits")
     clock.add_argument("--macro", action="append", default=[], help="cell name pattern of the macros")
     args = parser.parse_args()
 

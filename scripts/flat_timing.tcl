@@ -40,18 +40,23 @@ foreach side {max min} name {setup hold} {
   report_checks -path_delay $side -group_path_count 1 -digits 3
 }
 
-# Write the clock arrival at every register and macro clock pin. The arrival that setup sees is derated
-# late and the one that hold sees early, so the check takes the midpoint.
-set clock $::env(FLAT_CLOCK)
+# Write the clock arrival at every register and macro clock pin of each clock. The arrival that setup sees
+# is derated late and the one that hold sees early, so the checks take the midpoint.
 set out [open $::env(FLAT_ARRIVALS) w]
-puts $out "pin\tcell\tearly\tlate"
-set count 0
-foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
-  set cell [get_property [get_property $pin instance] ref_name]
-  puts $out [format "%s\t%s\t%s\t%s" [get_full_name $pin] $cell \
-    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
-  incr count
+puts $out "pin\tcell\tclock\tearly\tlate"
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} {
+    continue
+  }
+  set name [get_name $clock]
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+    set cell [get_property [get_property $pin instance] ref_name]
+    puts $out [format "%s\t%s\t%s\t%s\t%s" [get_full_name $pin] $cell $name \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    incr count
+  }
+  puts "flat: $count clock pins of $name written to $::env(FLAT_ARRIVALS)"
 }
 close $out
-puts "flat: $count clock pins of $clock written to $::env(FLAT_ARRIVALS)"
 puts "flat: done"
