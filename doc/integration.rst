@@ -4,47 +4,57 @@ Callirrhoe-PRD integration notes
 Callirrhoe-PRD is delivered as a hard block for IHP SG13G2, with one supply
 pair and two clocks, built from the top level ``prd_top`` and four placed
 copies of the receiver partition ``prd_rx``. These notes give what you need to
-place it in the chip. Ports, registers and protocols are specified in the
-Callirrhoe-PRD interface document, and sizes and their derivation in the
-Callirrhoe-PRD specification, section Floorplan.
+place it in the chip, feed it and clock it. Ports, registers and protocols are
+specified in the Callirrhoe-PRD interface, and sizes and their derivation in
+the Callirrhoe-PRD specification, section Floorplan.
+
+Every figure in these notes names the run that made it. Unless a table says
+otherwise, that run is the ``make signoff`` from a clean checkout of commit
+``fa9fd50`` (the row "make signoff, both levels" of the runs table), which gave
+SIGNOFF PASS at both levels.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 4,014.72 x 1,598.94 um, fixed at RTL freeze. Its
-origin is the southwest corner.
+origin is the southwest corner. Pins on the south and north edges are on
+Metal4, and pins on the west edge on Metal3.
 
-.. list-table:: Pin sides
+.. list-table:: Pin sides (pin centres in the final layout of the run)
    :header-rows: 1
+   :widths: 12 58 30
 
    * - Edge
      - Pins
+     - Span
    * - South
      - ``rxN_*`` of each receiver, under that receiver's partition, so the
        converter front end can sit directly below
+     - x = 198.72 to 250.56 um for receiver 0, and the same plus 1,003.68 um
+       for each receiver after it
    * - West
      - ``trig``, ``reg_clk``, the register port ``cfg_*``, ``rst_n``,
        ``reg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[5:0]``,
        ``scan_out[5:0]``
-   * - North, middle
-     - ``clk`` at the centre, and the AXI4-Stream ``m_axis_*`` and the memory
-       test port group ``mbist_*`` within 600 um around it
+     - y = 1,429.26 to 1,556.94 um
+   * - North
+     - ``clk``, the AXI4-Stream ``m_axis_*`` and the memory test port group
+       ``mbist_*``
+     - x = 1,732.32 to 2,307.36 um, with ``clk`` at x = 2,007.36 um
    * - East
      - none
-
-Pins on the south and north edges are on Metal4, and pins on the west edge on
-Metal3.
+     -
 
 Keep-out
 ~~~~~~~~
 
 A 100 um square at the northeast corner (x = 3,914.72 um, y = 1,498.94 um and
-above) is reserved for the chip's process
-monitor. The block places no cells there and draws nothing on Metal1 to
-Metal5, and no net of the block passes through it. The only shapes of the
-block over the square are its TopMetal1 supply stripes, which run the full
-height of the block. You can place the monitor in the square and reach it
-from the north or east edge of the block below TopMetal1.
+above) is reserved for the chip's process monitor. The block places no cells
+there and draws nothing on Metal1 to Metal5, and no net of the block passes
+through it. The block's LEF obstructs nothing below TopMetal1 in the square.
+The only shapes of the block over it are two TopMetal1 supply stripes, which
+run the full height of the block. You can place the monitor in the square and
+reach it from the north or east edge below TopMetal1.
 
 Layers
 ------
@@ -65,74 +75,387 @@ Layers
      - TopMetal2
      - TopMetal2
 
-The block draws no TopMetal2, and its LEF obstructs every layer up to
-TopMetal1 across the whole outline, so you can route over the block on
-TopMetal2 only.
+The block draws no TopMetal2. Outside the keep-out its LEF obstructs every
+layer up to TopMetal1 across the whole outline, so you can route over the
+block on TopMetal2 only.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
-north-south TopMetal1 stripes, 3.28 um wide, with ``VDD`` and ``VSS``
-alternating every 55.76 um on a pitch of 111.52 um across the whole block.
+The block has one supply pair, ``VDD`` and ``VSS``. Sign-off computes its
+power on the sustained workload of the testbench (``+test=workload``), which
+holds a run of one repetition and a run of 16 repetitions back to back at the
+515-cycle spacing, each followed by its readout of 2,048 beats. The activity
+comes from a simulation of the final netlists without cell delays, so glitch
+power is left out, and it annotates every pin. Power is computed at the typical corner
+(``typ_1p20V_25C``, 1.20 V) in the functional mode only, and the figures are
+averages over the whole run.
 
-The chip must feed the block from east-west TopMetal2 straps. The block's
-sign-off assumes a ``VDD`` and ``VSS`` strap pair every 200 um of height over
-its full width, with ``VDD`` centred at y = 95 + 200 k um and ``VSS`` at
-y = 105 + 200 k um, and takes its supply sources at every crossing of those
-straps with the TopMetal1 stripes (288 points on each net). If your straps are sparser, the block's
-static IR drop rises above the figure in its sign-off. The block's own share of the static IR
-drop is at most 3% of the supply on each rail, as 1.5% in the partitions and
-1.5% in the top. The drop in the chip's straps comes on top of that.
+.. list-table:: Power at the sustained workload, mode func, corner typ_1p20V_25C
+   :header-rows: 1
 
-Keep 5 um between TopMetal2 straps where one is wider than 5 um and they run
+   * - Sign-off figure (mW)
+     - ``prd_rx``, one copy
+     - ``prd_top`` as reported
+   * - ``power_mw``
+     - 25.46
+     - 118.69
+   * - ``internal_power_mw``
+     - 21.42
+     - 13.63
+   * - ``switching_power_mw``
+     - 4.04
+     - 3.22
+   * - ``leakage_power_mw``
+     - 0.0049
+     - 0.0039
+   * - ``clock_power_mw``
+     - 3.32
+     - 5.06
+   * - ``macro_power_mw``
+     - 9.29
+     - 101.84
+   * - Workload (``workload_ns``)
+     - 183,267 ns
+     - 183,267 ns
+
+The partition's figure is that of ``u_rx0``, whose final netlist runs in the
+top's testbench, and its macro part is its three SRAMs. The top's run
+simulates the top's final netlist with the partitions as RTL, and then counts
+each of the four partitions with the 25.46 mW of the partition's own run,
+inside its macro part. The top's ``power_mw`` is therefore the whole block, and
+you must not add the partitions to it again. Its internal, switching and
+leakage parts cover only the top's own cells and the log macro, and its macro
+part is the four partitions and the log.
+
+.. list-table:: Supply current, from the power above at 1.20 V
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Current in ``VDD`` and in ``VSS`` (mA)
+   * - Block
+     - 118.69
+     - 98.9
+   * - Each partition, inside the block's figure
+     - 25.46
+     - 21.2
+   * - The top's own cells and the log, inside the block's figure
+     - 16.85
+     - 14.0
+
+Note that these are averages over a run that also holds register accesses and
+readouts, so the draw while profiles are averaged is higher. No power was
+computed at the slow or fast corner.
+
+Supply stripes
+~~~~~~~~~~~~~~
+
+The block's supply pins are north-south TopMetal1 stripes across its full
+height, with ``VDD`` and ``VSS`` alternating every 55.76 um. The partition's
+own stripes are its supply pins, and the top continues them over the strip,
+the channels and the margins on the same pitch.
+
+.. list-table:: TopMetal1 stripes, from the block's west edge
+   :header-rows: 1
+
+   * - Stripe
+     - ``VDD``
+     - ``VSS``
+   * - Width
+     - 3.28 um
+     - 3.28 um
+   * - Pitch
+     - 111.52 um
+     - 111.52 um
+   * - Centre of the first and last stripe
+     - 26.24 um, 3,929.44 um
+     - 82.00 um, 3,985.20 um
+   * - Stripes
+     - 36
+     - 36
+   * - Centres inside each partition, from its own west edge
+     - 6.56 + 111.52 k um, k = 0 to 8
+     - 62.32 + 111.52 k um, k = 0 to 8
+
+The stripes end 0.22 um beyond the north and south edges of the outline. In
+the LEF, the stripes are ``VDD`` and ``VSS`` pins only where they are the
+top's own wires, over the strip north of the partitions (y = 1,431.99 um and
+above) and in short stubs at the south edge. Over the partitions the same
+stripes are drawn in the partitions' layout, and the LEF shows TopMetal1 there
+as obstruction. The LEF also shows the strip's Metal1 rails as ``VDD`` and
+``VSS`` pin shapes 0.16 um wide at the west and east edges, which need no
+connection.
+
+TopMetal2 straps
+~~~~~~~~~~~~~~~~
+
+The chip must feed the block from east-west TopMetal2 straps over its full
+width. The block's sign-off assumes one ``VDD`` and ``VSS`` strap pair every
+200 um of height, and takes its supply sources at every crossing of those
+straps with the TopMetal1 stripes, with a TopVia2 at each.
+
+.. list-table:: Strap rows that the IR result assumes
+   :header-rows: 1
+
+   * - Net
+     - Strap centres
+     - Rows
+     - Crossings with the stripes
+   * - ``VDD``
+     - y = 95 + 200 k um, k = 0 to 7 (95 to 1,495 um)
+     - 8
+     - 288
+   * - ``VSS``
+     - y = 105 + 200 k um, k = 0 to 7 (105 to 1,505 um)
+     - 8
+     - 288
+
+Place the TopVia2 of every crossing by coordinate, over the partitions too,
+because the IR result below counts all of them and the LEF gives no pin there.
+If your straps are sparser, the block's static IR drop rises above the figures
+below.
+
+Keep 5 um between TopMetal2 lines where one is wider than 5 um and they run
 side by side for more than 50 um, because the kit's rule TM2.bR applies to
-power straps too.
+power straps and rings too. The straps of one pair are 10 um apart centre to
+centre, so each can be at most 5 um wide there. Wider straps need the pair
+moved apart by the excess, and the IR result below then holds only once
+sign-off has been run again on the new crossings.
 
-Clock
------
+IR drop and electromigration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` (117.5 MHz) enters at the middle of the north edge. From the ``clk``
-port to any register or macro clock pin inside the block, the insertion delay
-is at most 5.1 ns and the skew at most 0.6 ns, measured flat across both
-levels. The macros are clocked up to 0.3 ns ahead of the flops on purpose.
-Balance your clock to the block's ``clk`` port with the insertion delay from
-the sign-off report.
+The 3% static IR limit of each rail is shared as 1.5% in the partitions and
+1.5% in the top, because the drops of the two levels add. The partition's
+analysis holds its TopMetal1 pins at the ideal supply. The top's analysis
+holds the 288 crossings of each net at the ideal supply and draws each
+partition's 25.46 mW through the top's grid. The drop in the chip's straps and
+above comes on top of these figures.
 
-``reg_clk`` (25 MHz) enters on the west edge and is asynchronous to ``clk``.
-It clocks only the register port's own side.
+.. list-table:: Static IR drop at the power above (1.20 V)
+   :header-rows: 1
 
-In scan shift, both clocks run at 20 MHz.
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - ``ir_drop_pct``
+     - ``ir_drop_mv``
+   * - ``prd_rx``
+     - 0.070%
+     - 0.085%
+     - 0.085
+     - 1.023
+   * - ``prd_top``
+     - 0.071%
+     - 0.081%
+     - 0.081
+     - 0.967
+   * - Sum of the levels (``make ir-check``)
+     - 0.141%
+     - 0.166%
+     -
+     -
+
+``make em-check`` holds every supply segment and via of both levels' current
+files to the DC current limits of the technology LEF. The worst is 0.21 of the
+limit, on a Metal1 segment of the partition's ``VSS`` grid. The top's TopMetal1 stripes carry at
+most 1.58 mA, 0.03 of their limit.
+
+Clocks
+------
+
+``clk`` (117.5 MHz) enters at the middle of the north edge and runs as a
+balanced trunk along the strip to the four partition clock pins and to the
+strip's own sinks. ``reg_clk`` (25 MHz) enters on the west edge, is
+asynchronous to ``clk`` and clocks only the register port's own side. The
+macros are clocked up to 0.3 ns ahead of the flops on purpose, which helps the
+SRAM read path and hold.
+
+The table gives the insertion delay from each clock port to every register and
+to every macro clock pin, measured flat across both levels at the slow and fast
+corners. Each pin counts at the midpoint of its early and late arrival under
+the 5% derates. Balance your tree to the block's clock ports with the mean
+arrival at the registers as the port's insertion delay.
+
+.. list-table:: Clock arrival from the port, mode func (shift gives the same), ``make clock-tree-check`` on the files of the run
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Pins
+     - Earliest (ns)
+     - Latest (ns)
+     - Mean (ns)
+   * - ``clk``
+     - slow
+     - registers
+     - 11,786
+     - 1.967
+     - 2.183
+     - 2.069
+   * - ``clk``
+     - slow
+     - macro clock pins
+     - 25
+     - 1.752
+     - 2.042
+     - 1.825
+   * - ``clk``
+     - fast
+     - registers
+     - 11,786
+     - 0.844
+     - 1.001
+     - 0.910
+   * - ``clk``
+     - fast
+     - macro clock pins
+     - 25
+     - 0.752
+     - 0.874
+     - 0.808
+   * - ``reg_clk``
+     - slow
+     - registers
+     - 81
+     - 0.484
+     - 0.491
+     - 0.488
+   * - ``reg_clk``
+     - fast
+     - registers
+     - 81
+     - 0.196
+     - 0.202
+     - 0.200
+
+The specification limits the ``clk`` insertion delay to 5.1 ns and its skew
+over registers and macro clock pins together to 0.6 ns. The run measured
+2.183 ns and 0.430 ns at the slow corner and 1.001 ns and 0.250 ns at the fast
+corner.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the registers, with a
+minimum delay of 0. Every input is driven by ``sg13g2_buf_4`` and every port is
+loaded with 20 fF. In the flat timing sessions the mean is taken over the
+registers of both levels, as in the table above. Sign-off of the top alone
+takes it over the top's own registers, where it is 2.119 ns (``clk``) and
+0.488 ns (``reg_clk``) at the slow corner and 0.922 ns and 0.200 ns at the fast
+corner. The block meets every budget below in both.
+
+.. list-table:: Port budgets that the block was closed to
+   :header-rows: 1
+   :widths: 26 30 12 32
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget
+   * - South edge samples
+     - ``rxN_i``, ``rxN_q``, ``rxN_valid``
+     - ``clk``
+     - input 3.0 ns
+   * - West edge trigger
+     - ``trig``
+     - ``clk``
+     - input 3.4 ns
+   * - Register port
+     - ``cfg_*``
+     - ``reg_clk``
+     - 18 ns of the 40 ns period, in and out
+   * - North edge AXI4-Stream
+     - ``m_axis_*``
+     - ``clk``
+     - 4.2 ns in and out
+   * - North edge memory test
+     - ``mbist_*``
+     - ``clk``
+     - 4.2 ns in and out
+   * - Scan chains 0 to 4
+     - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - ``clk``
+     - 4.2 ns in and out in ``func``, 20 ns of 50 ns in ``shift``
+   * - Scan chain 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``reg_clk``
+     - 18 ns in and out in ``func``, 20 ns of 50 ns in ``shift``
+   * - Resets
+     - ``rst_n``, ``reg_rst_n``
+     - none
+     - at most 8.0 ns to every register, with no hold check
+
+In the ``shift`` mode every other port keeps its functional budget.
 
 Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the register port. Each
 asserts asynchronously, is released through a synchronizer inside the block,
-and must be held low for at least its minimum length: 16 ``clk`` cycles for
-``rst_n`` and 8 ``reg_clk`` cycles for ``reg_rst_n``, with the clock running.
+and must be held low for at least its minimum length with its clock running.
 You can drive them from separate sources and release them in any order.
+
+.. list-table:: Minimum reset lengths, from the specification
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 16 ``clk`` cycles (136 ns)
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles (320 ns)
+
+No port accepts a transfer while the logic behind it is in reset. ``rst_n``
+drops ``m_axis_tvalid`` at once, so a packet on the stream can end without
+``tlast``, and your stream sink must accept that. The Callirrhoe-PRD
+interface gives what each port does under each reset in section Resets.
 
 Memory test
 -----------
 
 The block's 13 macros are reached through the ``mbist_*`` port group, which
-you connect to the chip's memory test controller. Every macro answers a read
-8 cycles after it is presented at the pins. Macros 0 to 11 belong to the
-receivers and macro 12 is the delay log.
+you connect to the chip's memory test controller. Macros 0 to 11 belong to
+the receivers and macro 12 is the delay log. The Callirrhoe-PRD interface
+gives the macro select, the port signals and the read latency in section
+Memory test port.
 
-The IHP macros allow no access in the cycle before and after their BIST enable
-changes. The block guards the functional side of that rule itself. Your
-controller must keep the port idle, with every ``men`` low, for 8 cycles
-before and 8 cycles after every change of ``mbist_en``. Raising ``mbist_en``
-stops any run of the detector, so enable memory test only while the
-instrument is not measuring.
+Your controller must keep the port idle, with every ``men`` low, for 8 cycles
+before and 8 cycles after every change of ``mbist_en``, because the IHP macros
+allow no access in the cycle before and after their BIST enable changes. The
+block guards the functional side of that rule itself. Raising ``mbist_en``
+stops any run of the detector and loses its averages, so enable memory test
+only while the instrument is not measuring. During a readout it closes the
+stream packet early, with a closing beat as the Callirrhoe-PRD interface gives
+in section Profile stream, Abort on memory test. Your stream sink must
+therefore accept a packet shorter than 512 beats.
 
 Scan
 ----
 
-The block is full scan with six chains, shifted at 20 MHz with ``scan_en`` and
-``test_mode`` high.
+The block is full scan with six chains. Each chain stays within one clock
+domain.
+
+.. list-table:: Test settings
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` and ``reg_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 117.5 MHz and 25 MHz
+     - 0
+     - 0
+   * - ``shift``
+     - 20 MHz each (50 ns)
+     - 1
+     - 1
+
+In ``test_mode`` every synchronizer and reset pipeline is bypassed, so the
+scan ports control the resets directly.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -150,7 +473,7 @@ Hand-off views
 --------------
 
 The Makefile builds every view below from the block's own checkout and the
-installed tools.
+installed tools (``make handoff``).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -173,3 +496,51 @@ installed tools.
 
 The sky130 reference netlist at 90 MHz and both wrapper sets (``rtl/ihp`` and
 ``rtl/sky130``) are delivered with the RTL.
+
+What was run
+------------
+
+.. list-table:: Checks behind these notes
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - What it read
+     - Result in the run
+   * - Sign-off of ``prd_rx``
+     - the partition's database, GDS and netlists
+     - SIGNOFF PASS
+   * - Sign-off of ``prd_top``
+     - the top's database and GDS, with the partition's LEF, Liberty and GDS
+       as a macro
+     - SIGNOFF PASS
+   * - ``make flat-timing-check``, ``make clock-tree-check``
+     - both levels' final netlists with sign-off's parasitics of each level
+     - PASS
+   * - ``make ir-check``, ``make em-check``
+     - sign-off's IR reports and current files of both levels
+     - PASS
+   * - ``make handoff``
+     - every view, which it copies into the hand-off folder
+     - PASS, 52 views
+   * - ``make handoff-check``
+     - the hand-off folder alone, in a fresh timing session
+     - not yet run on these views
+
+The partition's LEF and Liberty in the hand-off folder are the views that the
+top's sign-off read. The top's own LEF and Liberty were read by no check of
+the run, and ``make handoff`` checks only that each view exists. No check of either
+level is on the pending list.
+
+Some figures are estimates:
+
+* The top's own sign-off timing reads the partition as its Liberty abstract.
+  The flat sessions, which time both levels from their netlists and
+  parasitics, do not rest on it.
+* The block's power counts every partition copy with the activity of
+  ``u_rx0``, and leaves out glitches.
+* The sky130 SRAMs have typical views only, so every timing figure of the
+  sky130 reference netlist is an estimate.
+
+The block's DRC ran without the density rules, so the chip's density check
+covers the block.
