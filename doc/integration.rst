@@ -178,8 +178,8 @@ the channels and the margins on the same pitch.
      - 6.56 + 111.52 k um, k = 0 to 8
      - 62.32 + 111.52 k um, k = 0 to 8
 
-The stripes end 0.22 um beyond the north and south edges of the outline. In
-the LEF, the stripes are ``VDD`` and ``VSS`` pins only where they are the
+In the layout of the run, the stripes end 0.22 um beyond the north and south
+edges of the outline. In its LEF, the stripes are ``VDD`` and ``VSS`` pins only where they are the
 top's own wires, over the strip north of the partitions (y = 1,431.99 um and
 above) and in short stubs at the south edge. Over the partitions the same
 stripes are drawn in the partitions' layout, and the LEF shows TopMetal1 there
@@ -218,9 +218,10 @@ below.
 
 Keep 5 um between TopMetal2 lines where one is wider than 5 um and they run
 side by side for more than 50 um, because the kit's rule TM2.bR applies to
-power straps and rings too. The straps of one pair are 10 um apart centre to
-centre, so each can be at most 5 um wide there. Wider straps need the pair
-moved apart by the excess, and the IR result below then holds only once
+power straps and rings too. Two straps of width w whose centres stand d apart
+leave d - w between them, so straps wider than 5 um need d of at least w + 5.
+The rows above stand 10 um apart, so each strap can be at most 5 um wide
+there. Rows moved apart for wider straps hold the IR result below only once
 sign-off has been run again on the new crossings.
 
 IR drop and electromigration
