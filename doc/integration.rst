@@ -179,9 +179,9 @@ the channels and the margins on the same pitch.
      - 62.32 + 111.52 k um, k = 0 to 8
 
 In the layout of the run, the stripes end 0.22 um beyond the north and south
-edges of the outline. In its LEF, the stripes are ``VDD`` and ``VSS`` pins only where they are the
-top's own wires, over the strip north of the partitions (y = 1,431.99 um and
-above) and in short stubs at the south edge. Over the partitions the same
+edges of the outline. In its LEF, the stripes are ``VDD`` and ``VSS`` pins
+only where they are the top's own wires, over the strip north of the
+partitions (y = 1,431.99 um and above) and in short stubs at the south edge. Over the partitions the same
 stripes are drawn in the partitions' layout, and the LEF shows TopMetal1 there
 as obstruction. The LEF also shows the strip's Metal1 rails as ``VDD`` and
 ``VSS`` pin shapes 0.16 um wide at the west and east edges, which need no
