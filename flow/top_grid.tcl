@@ -75,20 +75,38 @@ add_pdn_connect -grid log -layers {Metal5 TopMetal1}
 pdngen
 
 # Run every stripe over the die's full height, across the channels, the margins and the partitions' own stripes,
-# which it overlaps and so joins. The grid generator stops its stripes short of the partitions' edges.
+# which it overlaps and so joins. The grid generator stops its stripes short of the partitions' edges, and ends
+# those at the north and south edges 0.22 um outside the die, so its pieces there are removed.
 set tech_layer [[ord::get_db_tech] findLayer TopMetal1]
 set die_top [[$block getDieArea] yMax]
 foreach net {VDD VSS} {
   set spans {}
+  set outside 0
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $tech_layer} continue
       dict set spans [$box xMin] [$box xMax]
+      if {[$box yMin] < 0 || [$box yMax] > $die_top} {
+        odb::dbSBox_destroy $box
+        incr outside
+      }
     }
   }
+  puts "grid: $outside $net stripe pieces past the die's edge removed"
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
   dict for {low high} $spans {
     odb::dbSBox_create $wire $tech_layer $low 0 $high $die_top STRIPE
+  }
+
+  # Make the full-height stripes the supply pins, in place of the generator's pieces
+  set bterm [$block findBTerm $net]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  dict for {low high} $spans {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $tech_layer $low 0 $high $die_top
+    $bpin setPlacementStatus FIRM
   }
   dict set centres $net [lmap low [lsort -integer [dict keys $spans]] {
     expr {($low + [dict get $spans $low]) / 2.0 / $dbu}

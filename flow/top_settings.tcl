@@ -76,9 +76,10 @@ set log_strap_width 3.0
 set log_strap_pitch 20.0
 set log_strap_offset 2.0
 # The chip's TopMetal2 straps run east and west, a VDD and VSS pair every 200 um of height as the integration
-# notes assume, each pair centred 100 um above a multiple of 200 um with its straps 10 um apart
+# notes assume, each pair centred 100 um above a multiple of 200 um. The straps' centres stand 20 um apart, so
+# straps of 10 um keep 10 um between them, twice what TM2.bR asks of lines wider than 5 um.
 set strap_pitch 200.0
-set strap_offset {VDD 95.0 VSS 105.0}
+set strap_offset {VDD 90.0 VSS 110.0}
 
 # Global placement
 # The strip's cells spread to 60%, down from 66%, which left the band under the log a track or two short

@@ -21,156 +21,156 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 4.2]
 
 # Supply sources where the chip's TopMetal2 straps cross the TopMetal1 stripes: a VDD and VSS pair every
-# 200 um of height, as the integration notes assume, VDD at 95 um and VSS at 105 um above each multiple of
+# 200 um of height, as the integration notes assume, VDD at 90 um and VSS at 110 um above each multiple of
 # 200 um. The layout's grid stage writes the same points for the current die.
 [power]
 sources.VDD = [
-  ["TopMetal1", 26.24, 95.00], ["TopMetal1", 137.76, 95.00], ["TopMetal1", 249.28, 95.00], ["TopMetal1", 360.80, 95.00],
-  ["TopMetal1", 472.32, 95.00], ["TopMetal1", 583.84, 95.00], ["TopMetal1", 695.36, 95.00], ["TopMetal1", 806.88, 95.00],
-  ["TopMetal1", 918.40, 95.00], ["TopMetal1", 1029.92, 95.00], ["TopMetal1", 1141.44, 95.00], ["TopMetal1", 1252.96, 95.00],
-  ["TopMetal1", 1364.48, 95.00], ["TopMetal1", 1476.00, 95.00], ["TopMetal1", 1587.52, 95.00], ["TopMetal1", 1699.04, 95.00],
-  ["TopMetal1", 1810.56, 95.00], ["TopMetal1", 1922.08, 95.00], ["TopMetal1", 2033.60, 95.00], ["TopMetal1", 2145.12, 95.00],
-  ["TopMetal1", 2256.64, 95.00], ["TopMetal1", 2368.16, 95.00], ["TopMetal1", 2479.68, 95.00], ["TopMetal1", 2591.20, 95.00],
-  ["TopMetal1", 2702.72, 95.00], ["TopMetal1", 2814.24, 95.00], ["TopMetal1", 2925.76, 95.00], ["TopMetal1", 3037.28, 95.00],
-  ["TopMetal1", 3148.80, 95.00], ["TopMetal1", 3260.32, 95.00], ["TopMetal1", 3371.84, 95.00], ["TopMetal1", 3483.36, 95.00],
-  ["TopMetal1", 3594.88, 95.00], ["TopMetal1", 3706.40, 95.00], ["TopMetal1", 3817.92, 95.00], ["TopMetal1", 3929.44, 95.00],
-  ["TopMetal1", 26.24, 295.00], ["TopMetal1", 137.76, 295.00], ["TopMetal1", 249.28, 295.00], ["TopMetal1", 360.80, 295.00],
-  ["TopMetal1", 472.32, 295.00], ["TopMetal1", 583.84, 295.00], ["TopMetal1", 695.36, 295.00], ["TopMetal1", 806.88, 295.00],
-  ["TopMetal1", 918.40, 295.00], ["TopMetal1", 1029.92, 295.00], ["TopMetal1", 1141.44, 295.00], ["TopMetal1", 1252.96, 295.00],
-  ["TopMetal1", 1364.48, 295.00], ["TopMetal1", 1476.00, 295.00], ["TopMetal1", 1587.52, 295.00], ["TopMetal1", 1699.04, 295.00],
-  ["TopMetal1", 1810.56, 295.00], ["TopMetal1", 1922.08, 295.00], ["TopMetal1", 2033.60, 295.00], ["TopMetal1", 2145.12, 295.00],
-  ["TopMetal1", 2256.64, 295.00], ["TopMetal1", 2368.16, 295.00], ["TopMetal1", 2479.68, 295.00], ["TopMetal1", 2591.20, 295.00],
-  ["TopMetal1", 2702.72, 295.00], ["TopMetal1", 2814.24, 295.00], ["TopMetal1", 2925.76, 295.00], ["TopMetal1", 3037.28, 295.00],
-  ["TopMetal1", 3148.80, 295.00], ["TopMetal1", 3260.32, 295.00], ["TopMetal1", 3371.84, 295.00], ["TopMetal1", 3483.36, 295.00],
-  ["TopMetal1", 3594.88, 295.00], ["TopMetal1", 3706.40, 295.00], ["TopMetal1", 3817.92, 295.00], ["TopMetal1", 3929.44, 295.00],
-  ["TopMetal1", 26.24, 495.00], ["TopMetal1", 137.76, 495.00], ["TopMetal1", 249.28, 495.00], ["TopMetal1", 360.80, 495.00],
-  ["TopMetal1", 472.32, 495.00], ["TopMetal1", 583.84, 495.00], ["TopMetal1", 695.36, 495.00], ["TopMetal1", 806.88, 495.00],
-  ["TopMetal1", 918.40, 495.00], ["TopMetal1", 1029.92, 495.00], ["TopMetal1", 1141.44, 495.00], ["TopMetal1", 1252.96, 495.00],
-  ["TopMetal1", 1364.48, 495.00], ["TopMetal1", 1476.00, 495.00], ["TopMetal1", 1587.52, 495.00], ["TopMetal1", 1699.04, 495.00],
-  ["TopMetal1", 1810.56, 495.00], ["TopMetal1", 1922.08, 495.00], ["TopMetal1", 2033.60, 495.00], ["TopMetal1", 2145.12, 495.00],
-  ["TopMetal1", 2256.64, 495.00], ["TopMetal1", 2368.16, 495.00], ["TopMetal1", 2479.68, 495.00], ["TopMetal1", 2591.20, 495.00],
-  ["TopMetal1", 2702.72, 495.00], ["TopMetal1", 2814.24, 495.00], ["TopMetal1", 2925.76, 495.00], ["TopMetal1", 3037.28, 495.00],
-  ["TopMetal1", 3148.80, 495.00], ["TopMetal1", 3260.32, 495.00], ["TopMetal1", 3371.84, 495.00], ["TopMetal1", 3483.36, 495.00],
-  ["TopMetal1", 3594.88, 495.00], ["TopMetal1", 3706.40, 495.00], ["TopMetal1", 3817.92, 495.00], ["TopMetal1", 3929.44, 495.00],
-  ["TopMetal1", 26.24, 695.00], ["TopMetal1", 137.76, 695.00], ["TopMetal1", 249.28, 695.00], ["TopMetal1", 360.80, 695.00],
-  ["TopMetal1", 472.32, 695.00], ["TopMetal1", 583.84, 695.00], ["TopMetal1", 695.36, 695.00], ["TopMetal1", 806.88, 695.00],
-  ["TopMetal1", 918.40, 695.00], ["TopMetal1", 1029.92, 695.00], ["TopMetal1", 1141.44, 695.00], ["TopMetal1", 1252.96, 695.00],
-  ["TopMetal1", 1364.48, 695.00], ["TopMetal1", 1476.00, 695.00], ["TopMetal1", 1587.52, 695.00], ["TopMetal1", 1699.04, 695.00],
-  ["TopMetal1", 1810.56, 695.00], ["TopMetal1", 1922.08, 695.00], ["TopMetal1", 2033.60, 695.00], ["TopMetal1", 2145.12, 695.00],
-  ["TopMetal1", 2256.64, 695.00], ["TopMetal1", 2368.16, 695.00], ["TopMetal1", 2479.68, 695.00], ["TopMetal1", 2591.20, 695.00],
-  ["TopMetal1", 2702.72, 695.00], ["TopMetal1", 2814.24, 695.00], ["TopMetal1", 2925.76, 695.00], ["TopMetal1", 3037.28, 695.00],
-  ["TopMetal1", 3148.80, 695.00], ["TopMetal1", 3260.32, 695.00], ["TopMetal1", 3371.84, 695.00], ["TopMetal1", 3483.36, 695.00],
-  ["TopMetal1", 3594.88, 695.00], ["TopMetal1", 3706.40, 695.00], ["TopMetal1", 3817.92, 695.00], ["TopMetal1", 3929.44, 695.00],
-  ["TopMetal1", 26.24, 895.00], ["TopMetal1", 137.76, 895.00], ["TopMetal1", 249.28, 895.00], ["TopMetal1", 360.80, 895.00],
-  ["TopMetal1", 472.32, 895.00], ["TopMetal1", 583.84, 895.00], ["TopMetal1", 695.36, 895.00], ["TopMetal1", 806.88, 895.00],
-  ["TopMetal1", 918.40, 895.00], ["TopMetal1", 1029.92, 895.00], ["TopMetal1", 1141.44, 895.00], ["TopMetal1", 1252.96, 895.00],
-  ["TopMetal1", 1364.48, 895.00], ["TopMetal1", 1476.00, 895.00], ["TopMetal1", 1587.52, 895.00], ["TopMetal1", 1699.04, 895.00],
-  ["TopMetal1", 1810.56, 895.00], ["TopMetal1", 1922.08, 895.00], ["TopMetal1", 2033.60, 895.00], ["TopMetal1", 2145.12, 895.00],
-  ["TopMetal1", 2256.64, 895.00], ["TopMetal1", 2368.16, 895.00], ["TopMetal1", 2479.68, 895.00], ["TopMetal1", 2591.20, 895.00],
-  ["TopMetal1", 2702.72, 895.00], ["TopMetal1", 2814.24, 895.00], ["TopMetal1", 2925.76, 895.00], ["TopMetal1", 3037.28, 895.00],
-  ["TopMetal1", 3148.80, 895.00], ["TopMetal1", 3260.32, 895.00], ["TopMetal1", 3371.84, 895.00], ["TopMetal1", 3483.36, 895.00],
-  ["TopMetal1", 3594.88, 895.00], ["TopMetal1", 3706.40, 895.00], ["TopMetal1", 3817.92, 895.00], ["TopMetal1", 3929.44, 895.00],
-  ["TopMetal1", 26.24, 1095.00], ["TopMetal1", 137.76, 1095.00], ["TopMetal1", 249.28, 1095.00], ["TopMetal1", 360.80, 1095.00],
-  ["TopMetal1", 472.32, 1095.00], ["TopMetal1", 583.84, 1095.00], ["TopMetal1", 695.36, 1095.00], ["TopMetal1", 806.88, 1095.00],
-  ["TopMetal1", 918.40, 1095.00], ["TopMetal1", 1029.92, 1095.00], ["TopMetal1", 1141.44, 1095.00], ["TopMetal1", 1252.96, 1095.00],
-  ["TopMetal1", 1364.48, 1095.00], ["TopMetal1", 1476.00, 1095.00], ["TopMetal1", 1587.52, 1095.00], ["TopMetal1", 1699.04, 1095.00],
-  ["TopMetal1", 1810.56, 1095.00], ["TopMetal1", 1922.08, 1095.00], ["TopMetal1", 2033.60, 1095.00], ["TopMetal1", 2145.12, 1095.00],
-  ["TopMetal1", 2256.64, 1095.00], ["TopMetal1", 2368.16, 1095.00], ["TopMetal1", 2479.68, 1095.00], ["TopMetal1", 2591.20, 1095.00],
-  ["TopMetal1", 2702.72, 1095.00], ["TopMetal1", 2814.24, 1095.00], ["TopMetal1", 2925.76, 1095.00], ["TopMetal1", 3037.28, 1095.00],
-  ["TopMetal1", 3148.80, 1095.00], ["TopMetal1", 3260.32, 1095.00], ["TopMetal1", 3371.84, 1095.00], ["TopMetal1", 3483.36, 1095.00],
-  ["TopMetal1", 3594.88, 1095.00], ["TopMetal1", 3706.40, 1095.00], ["TopMetal1", 3817.92, 1095.00], ["TopMetal1", 3929.44, 1095.00],
-  ["TopMetal1", 26.24, 1295.00], ["TopMetal1", 137.76, 1295.00], ["TopMetal1", 249.28, 1295.00], ["TopMetal1", 360.80, 1295.00],
-  ["TopMetal1", 472.32, 1295.00], ["TopMetal1", 583.84, 1295.00], ["TopMetal1", 695.36, 1295.00], ["TopMetal1", 806.88, 1295.00],
-  ["TopMetal1", 918.40, 1295.00], ["TopMetal1", 1029.92, 1295.00], ["TopMetal1", 1141.44, 1295.00], ["TopMetal1", 1252.96, 1295.00],
-  ["TopMetal1", 1364.48, 1295.00], ["TopMetal1", 1476.00, 1295.00], ["TopMetal1", 1587.52, 1295.00], ["TopMetal1", 1699.04, 1295.00],
-  ["TopMetal1", 1810.56, 1295.00], ["TopMetal1", 1922.08, 1295.00], ["TopMetal1", 2033.60, 1295.00], ["TopMetal1", 2145.12, 1295.00],
-  ["TopMetal1", 2256.64, 1295.00], ["TopMetal1", 2368.16, 1295.00], ["TopMetal1", 2479.68, 1295.00], ["TopMetal1", 2591.20, 1295.00],
-  ["TopMetal1", 2702.72, 1295.00], ["TopMetal1", 2814.24, 1295.00], ["TopMetal1", 2925.76, 1295.00], ["TopMetal1", 3037.28, 1295.00],
-  ["TopMetal1", 3148.80, 1295.00], ["TopMetal1", 3260.32, 1295.00], ["TopMetal1", 3371.84, 1295.00], ["TopMetal1", 3483.36, 1295.00],
-  ["TopMetal1", 3594.88, 1295.00], ["TopMetal1", 3706.40, 1295.00], ["TopMetal1", 3817.92, 1295.00], ["TopMetal1", 3929.44, 1295.00],
-  ["TopMetal1", 26.24, 1495.00], ["TopMetal1", 137.76, 1495.00], ["TopMetal1", 249.28, 1495.00], ["TopMetal1", 360.80, 1495.00],
-  ["TopMetal1", 472.32, 1495.00], ["TopMetal1", 583.84, 1495.00], ["TopMetal1", 695.36, 1495.00], ["TopMetal1", 806.88, 1495.00],
-  ["TopMetal1", 918.40, 1495.00], ["TopMetal1", 1029.92, 1495.00], ["TopMetal1", 1141.44, 1495.00], ["TopMetal1", 1252.96, 1495.00],
-  ["TopMetal1", 1364.48, 1495.00], ["TopMetal1", 1476.00, 1495.00], ["TopMetal1", 1587.52, 1495.00], ["TopMetal1", 1699.04, 1495.00],
-  ["TopMetal1", 1810.56, 1495.00], ["TopMetal1", 1922.08, 1495.00], ["TopMetal1", 2033.60, 1495.00], ["TopMetal1", 2145.12, 1495.00],
-  ["TopMetal1", 2256.64, 1495.00], ["TopMetal1", 2368.16, 1495.00], ["TopMetal1", 2479.68, 1495.00], ["TopMetal1", 2591.20, 1495.00],
-  ["TopMetal1", 2702.72, 1495.00], ["TopMetal1", 2814.24, 1495.00], ["TopMetal1", 2925.76, 1495.00], ["TopMetal1", 3037.28, 1495.00],
-  ["TopMetal1", 3148.80, 1495.00], ["TopMetal1", 3260.32, 1495.00], ["TopMetal1", 3371.84, 1495.00], ["TopMetal1", 3483.36, 1495.00],
-  ["TopMetal1", 3594.88, 1495.00], ["TopMetal1", 3706.40, 1495.00], ["TopMetal1", 3817.92, 1495.00], ["TopMetal1", 3929.44, 1495.00],
+  ["TopMetal1", 26.24, 90.00], ["TopMetal1", 137.76, 90.00], ["TopMetal1", 249.28, 90.00], ["TopMetal1", 360.80, 90.00],
+  ["TopMetal1", 472.32, 90.00], ["TopMetal1", 583.84, 90.00], ["TopMetal1", 695.36, 90.00], ["TopMetal1", 806.88, 90.00],
+  ["TopMetal1", 918.40, 90.00], ["TopMetal1", 1029.92, 90.00], ["TopMetal1", 1141.44, 90.00], ["TopMetal1", 1252.96, 90.00],
+  ["TopMetal1", 1364.48, 90.00], ["TopMetal1", 1476.00, 90.00], ["TopMetal1", 1587.52, 90.00], ["TopMetal1", 1699.04, 90.00],
+  ["TopMetal1", 1810.56, 90.00], ["TopMetal1", 1922.08, 90.00], ["TopMetal1", 2033.60, 90.00], ["TopMetal1", 2145.12, 90.00],
+  ["TopMetal1", 2256.64, 90.00], ["TopMetal1", 2368.16, 90.00], ["TopMetal1", 2479.68, 90.00], ["TopMetal1", 2591.20, 90.00],
+  ["TopMetal1", 2702.72, 90.00], ["TopMetal1", 2814.24, 90.00], ["TopMetal1", 2925.76, 90.00], ["TopMetal1", 3037.28, 90.00],
+  ["TopMetal1", 3148.80, 90.00], ["TopMetal1", 3260.32, 90.00], ["TopMetal1", 3371.84, 90.00], ["TopMetal1", 3483.36, 90.00],
+  ["TopMetal1", 3594.88, 90.00], ["TopMetal1", 3706.40, 90.00], ["TopMetal1", 3817.92, 90.00], ["TopMetal1", 3929.44, 90.00],
+  ["TopMetal1", 26.24, 290.00], ["TopMetal1", 137.76, 290.00], ["TopMetal1", 249.28, 290.00], ["TopMetal1", 360.80, 290.00],
+  ["TopMetal1", 472.32, 290.00], ["TopMetal1", 583.84, 290.00], ["TopMetal1", 695.36, 290.00], ["TopMetal1", 806.88, 290.00],
+  ["TopMetal1", 918.40, 290.00], ["TopMetal1", 1029.92, 290.00], ["TopMetal1", 1141.44, 290.00], ["TopMetal1", 1252.96, 290.00],
+  ["TopMetal1", 1364.48, 290.00], ["TopMetal1", 1476.00, 290.00], ["TopMetal1", 1587.52, 290.00], ["TopMetal1", 1699.04, 290.00],
+  ["TopMetal1", 1810.56, 290.00], ["TopMetal1", 1922.08, 290.00], ["TopMetal1", 2033.60, 290.00], ["TopMetal1", 2145.12, 290.00],
+  ["TopMetal1", 2256.64, 290.00], ["TopMetal1", 2368.16, 290.00], ["TopMetal1", 2479.68, 290.00], ["TopMetal1", 2591.20, 290.00],
+  ["TopMetal1", 2702.72, 290.00], ["TopMetal1", 2814.24, 290.00], ["TopMetal1", 2925.76, 290.00], ["TopMetal1", 3037.28, 290.00],
+  ["TopMetal1", 3148.80, 290.00], ["TopMetal1", 3260.32, 290.00], ["TopMetal1", 3371.84, 290.00], ["TopMetal1", 3483.36, 290.00],
+  ["TopMetal1", 3594.88, 290.00], ["TopMetal1", 3706.40, 290.00], ["TopMetal1", 3817.92, 290.00], ["TopMetal1", 3929.44, 290.00],
+  ["TopMetal1", 26.24, 490.00], ["TopMetal1", 137.76, 490.00], ["TopMetal1", 249.28, 490.00], ["TopMetal1", 360.80, 490.00],
+  ["TopMetal1", 472.32, 490.00], ["TopMetal1", 583.84, 490.00], ["TopMetal1", 695.36, 490.00], ["TopMetal1", 806.88, 490.00],
+  ["TopMetal1", 918.40, 490.00], ["TopMetal1", 1029.92, 490.00], ["TopMetal1", 1141.44, 490.00], ["TopMetal1", 1252.96, 490.00],
+  ["TopMetal1", 1364.48, 490.00], ["TopMetal1", 1476.00, 490.00], ["TopMetal1", 1587.52, 490.00], ["TopMetal1", 1699.04, 490.00],
+  ["TopMetal1", 1810.56, 490.00], ["TopMetal1", 1922.08, 490.00], ["TopMetal1", 2033.60, 490.00], ["TopMetal1", 2145.12, 490.00],
+  ["TopMetal1", 2256.64, 490.00], ["TopMetal1", 2368.16, 490.00], ["TopMetal1", 2479.68, 490.00], ["TopMetal1", 2591.20, 490.00],
+  ["TopMetal1", 2702.72, 490.00], ["TopMetal1", 2814.24, 490.00], ["TopMetal1", 2925.76, 490.00], ["TopMetal1", 3037.28, 490.00],
+  ["TopMetal1", 3148.80, 490.00], ["TopMetal1", 3260.32, 490.00], ["TopMetal1", 3371.84, 490.00], ["TopMetal1", 3483.36, 490.00],
+  ["TopMetal1", 3594.88, 490.00], ["TopMetal1", 3706.40, 490.00], ["TopMetal1", 3817.92, 490.00], ["TopMetal1", 3929.44, 490.00],
+  ["TopMetal1", 26.24, 690.00], ["TopMetal1", 137.76, 690.00], ["TopMetal1", 249.28, 690.00], ["TopMetal1", 360.80, 690.00],
+  ["TopMetal1", 472.32, 690.00], ["TopMetal1", 583.84, 690.00], ["TopMetal1", 695.36, 690.00], ["TopMetal1", 806.88, 690.00],
+  ["TopMetal1", 918.40, 690.00], ["TopMetal1", 1029.92, 690.00], ["TopMetal1", 1141.44, 690.00], ["TopMetal1", 1252.96, 690.00],
+  ["TopMetal1", 1364.48, 690.00], ["TopMetal1", 1476.00, 690.00], ["TopMetal1", 1587.52, 690.00], ["TopMetal1", 1699.04, 690.00],
+  ["TopMetal1", 1810.56, 690.00], ["TopMetal1", 1922.08, 690.00], ["TopMetal1", 2033.60, 690.00], ["TopMetal1", 2145.12, 690.00],
+  ["TopMetal1", 2256.64, 690.00], ["TopMetal1", 2368.16, 690.00], ["TopMetal1", 2479.68, 690.00], ["TopMetal1", 2591.20, 690.00],
+  ["TopMetal1", 2702.72, 690.00], ["TopMetal1", 2814.24, 690.00], ["TopMetal1", 2925.76, 690.00], ["TopMetal1", 3037.28, 690.00],
+  ["TopMetal1", 3148.80, 690.00], ["TopMetal1", 3260.32, 690.00], ["TopMetal1", 3371.84, 690.00], ["TopMetal1", 3483.36, 690.00],
+  ["TopMetal1", 3594.88, 690.00], ["TopMetal1", 3706.40, 690.00], ["TopMetal1", 3817.92, 690.00], ["TopMetal1", 3929.44, 690.00],
+  ["TopMetal1", 26.24, 890.00], ["TopMetal1", 137.76, 890.00], ["TopMetal1", 249.28, 890.00], ["TopMetal1", 360.80, 890.00],
+  ["TopMetal1", 472.32, 890.00], ["TopMetal1", 583.84, 890.00], ["TopMetal1", 695.36, 890.00], ["TopMetal1", 806.88, 890.00],
+  ["TopMetal1", 918.40, 890.00], ["TopMetal1", 1029.92, 890.00], ["TopMetal1", 1141.44, 890.00], ["TopMetal1", 1252.96, 890.00],
+  ["TopMetal1", 1364.48, 890.00], ["TopMetal1", 1476.00, 890.00], ["TopMetal1", 1587.52, 890.00], ["TopMetal1", 1699.04, 890.00],
+  ["TopMetal1", 1810.56, 890.00], ["TopMetal1", 1922.08, 890.00], ["TopMetal1", 2033.60, 890.00], ["TopMetal1", 2145.12, 890.00],
+  ["TopMetal1", 2256.64, 890.00], ["TopMetal1", 2368.16, 890.00], ["TopMetal1", 2479.68, 890.00], ["TopMetal1", 2591.20, 890.00],
+  ["TopMetal1", 2702.72, 890.00], ["TopMetal1", 2814.24, 890.00], ["TopMetal1", 2925.76, 890.00], ["TopMetal1", 3037.28, 890.00],
+  ["TopMetal1", 3148.80, 890.00], ["TopMetal1", 3260.32, 890.00], ["TopMetal1", 3371.84, 890.00], ["TopMetal1", 3483.36, 890.00],
+  ["TopMetal1", 3594.88, 890.00], ["TopMetal1", 3706.40, 890.00], ["TopMetal1", 3817.92, 890.00], ["TopMetal1", 3929.44, 890.00],
+  ["TopMetal1", 26.24, 1090.00], ["TopMetal1", 137.76, 1090.00], ["TopMetal1", 249.28, 1090.00], ["TopMetal1", 360.80, 1090.00],
+  ["TopMetal1", 472.32, 1090.00], ["TopMetal1", 583.84, 1090.00], ["TopMetal1", 695.36, 1090.00], ["TopMetal1", 806.88, 1090.00],
+  ["TopMetal1", 918.40, 1090.00], ["TopMetal1", 1029.92, 1090.00], ["TopMetal1", 1141.44, 1090.00], ["TopMetal1", 1252.96, 1090.00],
+  ["TopMetal1", 1364.48, 1090.00], ["TopMetal1", 1476.00, 1090.00], ["TopMetal1", 1587.52, 1090.00], ["TopMetal1", 1699.04, 1090.00],
+  ["TopMetal1", 1810.56, 1090.00], ["TopMetal1", 1922.08, 1090.00], ["TopMetal1", 2033.60, 1090.00], ["TopMetal1", 2145.12, 1090.00],
+  ["TopMetal1", 2256.64, 1090.00], ["TopMetal1", 2368.16, 1090.00], ["TopMetal1", 2479.68, 1090.00], ["TopMetal1", 2591.20, 1090.00],
+  ["TopMetal1", 2702.72, 1090.00], ["TopMetal1", 2814.24, 1090.00], ["TopMetal1", 2925.76, 1090.00], ["TopMetal1", 3037.28, 1090.00],
+  ["TopMetal1", 3148.80, 1090.00], ["TopMetal1", 3260.32, 1090.00], ["TopMetal1", 3371.84, 1090.00], ["TopMetal1", 3483.36, 1090.00],
+  ["TopMetal1", 3594.88, 1090.00], ["TopMetal1", 3706.40, 1090.00], ["TopMetal1", 3817.92, 1090.00], ["TopMetal1", 3929.44, 1090.00],
+  ["TopMetal1", 26.24, 1290.00], ["TopMetal1", 137.76, 1290.00], ["TopMetal1", 249.28, 1290.00], ["TopMetal1", 360.80, 1290.00],
+  ["TopMetal1", 472.32, 1290.00], ["TopMetal1", 583.84, 1290.00], ["TopMetal1", 695.36, 1290.00], ["TopMetal1", 806.88, 1290.00],
+  ["TopMetal1", 918.40, 1290.00], ["TopMetal1", 1029.92, 1290.00], ["TopMetal1", 1141.44, 1290.00], ["TopMetal1", 1252.96, 1290.00],
+  ["TopMetal1", 1364.48, 1290.00], ["TopMetal1", 1476.00, 1290.00], ["TopMetal1", 1587.52, 1290.00], ["TopMetal1", 1699.04, 1290.00],
+  ["TopMetal1", 1810.56, 1290.00], ["TopMetal1", 1922.08, 1290.00], ["TopMetal1", 2033.60, 1290.00], ["TopMetal1", 2145.12, 1290.00],
+  ["TopMetal1", 2256.64, 1290.00], ["TopMetal1", 2368.16, 1290.00], ["TopMetal1", 2479.68, 1290.00], ["TopMetal1", 2591.20, 1290.00],
+  ["TopMetal1", 2702.72, 1290.00], ["TopMetal1", 2814.24, 1290.00], ["TopMetal1", 2925.76, 1290.00], ["TopMetal1", 3037.28, 1290.00],
+  ["TopMetal1", 3148.80, 1290.00], ["TopMetal1", 3260.32, 1290.00], ["TopMetal1", 3371.84, 1290.00], ["TopMetal1", 3483.36, 1290.00],
+  ["TopMetal1", 3594.88, 1290.00], ["TopMetal1", 3706.40, 1290.00], ["TopMetal1", 3817.92, 1290.00], ["TopMetal1", 3929.44, 1290.00],
+  ["TopMetal1", 26.24, 1490.00], ["TopMetal1", 137.76, 1490.00], ["TopMetal1", 249.28, 1490.00], ["TopMetal1", 360.80, 1490.00],
+  ["TopMetal1", 472.32, 1490.00], ["TopMetal1", 583.84, 1490.00], ["TopMetal1", 695.36, 1490.00], ["TopMetal1", 806.88, 1490.00],
+  ["TopMetal1", 918.40, 1490.00], ["TopMetal1", 1029.92, 1490.00], ["TopMetal1", 1141.44, 1490.00], ["TopMetal1", 1252.96, 1490.00],
+  ["TopMetal1", 1364.48, 1490.00], ["TopMetal1", 1476.00, 1490.00], ["TopMetal1", 1587.52, 1490.00], ["TopMetal1", 1699.04, 1490.00],
+  ["TopMetal1", 1810.56, 1490.00], ["TopMetal1", 1922.08, 1490.00], ["TopMetal1", 2033.60, 1490.00], ["TopMetal1", 2145.12, 1490.00],
+  ["TopMetal1", 2256.64, 1490.00], ["TopMetal1", 2368.16, 1490.00], ["TopMetal1", 2479.68, 1490.00], ["TopMetal1", 2591.20, 1490.00],
+  ["TopMetal1", 2702.72, 1490.00], ["TopMetal1", 2814.24, 1490.00], ["TopMetal1", 2925.76, 1490.00], ["TopMetal1", 3037.28, 1490.00],
+  ["TopMetal1", 3148.80, 1490.00], ["TopMetal1", 3260.32, 1490.00], ["TopMetal1", 3371.84, 1490.00], ["TopMetal1", 3483.36, 1490.00],
+  ["TopMetal1", 3594.88, 1490.00], ["TopMetal1", 3706.40, 1490.00], ["TopMetal1", 3817.92, 1490.00], ["TopMetal1", 3929.44, 1490.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 82.00, 105.00], ["TopMetal1", 193.52, 105.00], ["TopMetal1", 305.04, 105.00], ["TopMetal1", 416.56, 105.00],
-  ["TopMetal1", 528.08, 105.00], ["TopMetal1", 639.60, 105.00], ["TopMetal1", 751.12, 105.00], ["TopMetal1", 862.64, 105.00],
-  ["TopMetal1", 974.16, 105.00], ["TopMetal1", 1085.68, 105.00], ["TopMetal1", 1197.20, 105.00], ["TopMetal1", 1308.72, 105.00],
-  ["TopMetal1", 1420.24, 105.00], ["TopMetal1", 1531.76, 105.00], ["TopMetal1", 1643.28, 105.00], ["TopMetal1", 1754.80, 105.00],
-  ["TopMetal1", 1866.32, 105.00], ["TopMetal1", 1977.84, 105.00], ["TopMetal1", 2089.36, 105.00], ["TopMetal1", 2200.88, 105.00],
-  ["TopMetal1", 2312.40, 105.00], ["TopMetal1", 2423.92, 105.00], ["TopMetal1", 2535.44, 105.00], ["TopMetal1", 2646.96, 105.00],
-  ["TopMetal1", 2758.48, 105.00], ["TopMetal1", 2870.00, 105.00], ["TopMetal1", 2981.52, 105.00], ["TopMetal1", 3093.04, 105.00],
-  ["TopMetal1", 3204.56, 105.00], ["TopMetal1", 3316.08, 105.00], ["TopMetal1", 3427.60, 105.00], ["TopMetal1", 3539.12, 105.00],
-  ["TopMetal1", 3650.64, 105.00], ["TopMetal1", 3762.16, 105.00], ["TopMetal1", 3873.68, 105.00], ["TopMetal1", 3985.20, 105.00],
-  ["TopMetal1", 82.00, 305.00], ["TopMetal1", 193.52, 305.00], ["TopMetal1", 305.04, 305.00], ["TopMetal1", 416.56, 305.00],
-  ["TopMetal1", 528.08, 305.00], ["TopMetal1", 639.60, 305.00], ["TopMetal1", 751.12, 305.00], ["TopMetal1", 862.64, 305.00],
-  ["TopMetal1", 974.16, 305.00], ["TopMetal1", 1085.68, 305.00], ["TopMetal1", 1197.20, 305.00], ["TopMetal1", 1308.72, 305.00],
-  ["TopMetal1", 1420.24, 305.00], ["TopMetal1", 1531.76, 305.00], ["TopMetal1", 1643.28, 305.00], ["TopMetal1", 1754.80, 305.00],
-  ["TopMetal1", 1866.32, 305.00], ["TopMetal1", 1977.84, 305.00], ["TopMetal1", 2089.36, 305.00], ["TopMetal1", 2200.88, 305.00],
-  ["TopMetal1", 2312.40, 305.00], ["TopMetal1", 2423.92, 305.00], ["TopMetal1", 2535.44, 305.00], ["TopMetal1", 2646.96, 305.00],
-  ["TopMetal1", 2758.48, 305.00], ["TopMetal1", 2870.00, 305.00], ["TopMetal1", 2981.52, 305.00], ["TopMetal1", 3093.04, 305.00],
-  ["TopMetal1", 3204.56, 305.00], ["TopMetal1", 3316.08, 305.00], ["TopMetal1", 3427.60, 305.00], ["TopMetal1", 3539.12, 305.00],
-  ["TopMetal1", 3650.64, 305.00], ["TopMetal1", 3762.16, 305.00], ["TopMetal1", 3873.68, 305.00], ["TopMetal1", 3985.20, 305.00],
-  ["TopMetal1", 82.00, 505.00], ["TopMetal1", 193.52, 505.00], ["TopMetal1", 305.04, 505.00], ["TopMetal1", 416.56, 505.00],
-  ["TopMetal1", 528.08, 505.00], ["TopMetal1", 639.60, 505.00], ["TopMetal1", 751.12, 505.00], ["TopMetal1", 862.64, 505.00],
-  ["TopMetal1", 974.16, 505.00], ["TopMetal1", 1085.68, 505.00], ["TopMetal1", 1197.20, 505.00], ["TopMetal1", 1308.72, 505.00],
-  ["TopMetal1", 1420.24, 505.00], ["TopMetal1", 1531.76, 505.00], ["TopMetal1", 1643.28, 505.00], ["TopMetal1", 1754.80, 505.00],
-  ["TopMetal1", 1866.32, 505.00], ["TopMetal1", 1977.84, 505.00], ["TopMetal1", 2089.36, 505.00], ["TopMetal1", 2200.88, 505.00],
-  ["TopMetal1", 2312.40, 505.00], ["TopMetal1", 2423.92, 505.00], ["TopMetal1", 2535.44, 505.00], ["TopMetal1", 2646.96, 505.00],
-  ["TopMetal1", 2758.48, 505.00], ["TopMetal1", 2870.00, 505.00], ["TopMetal1", 2981.52, 505.00], ["TopMetal1", 3093.04, 505.00],
-  ["TopMetal1", 3204.56, 505.00], ["TopMetal1", 3316.08, 505.00], ["TopMetal1", 3427.60, 505.00], ["TopMetal1", 3539.12, 505.00],
-  ["TopMetal1", 3650.64, 505.00], ["TopMetal1", 3762.16, 505.00], ["TopMetal1", 3873.68, 505.00], ["TopMetal1", 3985.20, 505.00],
-  ["TopMetal1", 82.00, 705.00], ["TopMetal1", 193.52, 705.00], ["TopMetal1", 305.04, 705.00], ["TopMetal1", 416.56, 705.00],
-  ["TopMetal1", 528.08, 705.00], ["TopMetal1", 639.60, 705.00], ["TopMetal1", 751.12, 705.00], ["TopMetal1", 862.64, 705.00],
-  ["TopMetal1", 974.16, 705.00], ["TopMetal1", 1085.68, 705.00], ["TopMetal1", 1197.20, 705.00], ["TopMetal1", 1308.72, 705.00],
-  ["TopMetal1", 1420.24, 705.00], ["TopMetal1", 1531.76, 705.00], ["TopMetal1", 1643.28, 705.00], ["TopMetal1", 1754.80, 705.00],
-  ["TopMetal1", 1866.32, 705.00], ["TopMetal1", 1977.84, 705.00], ["TopMetal1", 2089.36, 705.00], ["TopMetal1", 2200.88, 705.00],
-  ["TopMetal1", 2312.40, 705.00], ["TopMetal1", 2423.92, 705.00], ["TopMetal1", 2535.44, 705.00], ["TopMetal1", 2646.96, 705.00],
-  ["TopMetal1", 2758.48, 705.00], ["TopMetal1", 2870.00, 705.00], ["TopMetal1", 2981.52, 705.00], ["TopMetal1", 3093.04, 705.00],
-  ["TopMetal1", 3204.56, 705.00], ["TopMetal1", 3316.08, 705.00], ["TopMetal1", 3427.60, 705.00], ["TopMetal1", 3539.12, 705.00],
-  ["TopMetal1", 3650.64, 705.00], ["TopMetal1", 3762.16, 705.00], ["TopMetal1", 3873.68, 705.00], ["TopMetal1", 3985.20, 705.00],
-  ["TopMetal1", 82.00, 905.00], ["TopMetal1", 193.52, 905.00], ["TopMetal1", 305.04, 905.00], ["TopMetal1", 416.56, 905.00],
-  ["TopMetal1", 528.08, 905.00], ["TopMetal1", 639.60, 905.00], ["TopMetal1", 751.12, 905.00], ["TopMetal1", 862.64, 905.00],
-  ["TopMetal1", 974.16, 905.00], ["TopMetal1", 1085.68, 905.00], ["TopMetal1", 1197.20, 905.00], ["TopMetal1", 1308.72, 905.00],
-  ["TopMetal1", 1420.24, 905.00], ["TopMetal1", 1531.76, 905.00], ["TopMetal1", 1643.28, 905.00], ["TopMetal1", 1754.80, 905.00],
-  ["TopMetal1", 1866.32, 905.00], ["TopMetal1", 1977.84, 905.00], ["TopMetal1", 2089.36, 905.00], ["TopMetal1", 2200.88, 905.00],
-  ["TopMetal1", 2312.40, 905.00], ["TopMetal1", 2423.92, 905.00], ["TopMetal1", 2535.44, 905.00], ["TopMetal1", 2646.96, 905.00],
-  ["TopMetal1", 2758.48, 905.00], ["TopMetal1", 2870.00, 905.00], ["TopMetal1", 2981.52, 905.00], ["TopMetal1", 3093.04, 905.00],
-  ["TopMetal1", 3204.56, 905.00], ["TopMetal1", 3316.08, 905.00], ["TopMetal1", 3427.60, 905.00], ["TopMetal1", 3539.12, 905.00],
-  ["TopMetal1", 3650.64, 905.00], ["TopMetal1", 3762.16, 905.00], ["TopMetal1", 3873.68, 905.00], ["TopMetal1", 3985.20, 905.00],
-  ["TopMetal1", 82.00, 1105.00], ["TopMetal1", 193.52, 1105.00], ["TopMetal1", 305.04, 1105.00], ["TopMetal1", 416.56, 1105.00],
-  ["TopMetal1", 528.08, 1105.00], ["TopMetal1", 639.60, 1105.00], ["TopMetal1", 751.12, 1105.00], ["TopMetal1", 862.64, 1105.00],
-  ["TopMetal1", 974.16, 1105.00], ["TopMetal1", 1085.68, 1105.00], ["TopMetal1", 1197.20, 1105.00], ["TopMetal1", 1308.72, 1105.00],
-  ["TopMetal1", 1420.24, 1105.00], ["TopMetal1", 1531.76, 1105.00], ["TopMetal1", 1643.28, 1105.00], ["TopMetal1", 1754.80, 1105.00],
-  ["TopMetal1", 1866.32, 1105.00], ["TopMetal1", 1977.84, 1105.00], ["TopMetal1", 2089.36, 1105.00], ["TopMetal1", 2200.88, 1105.00],
-  ["TopMetal1", 2312.40, 1105.00], ["TopMetal1", 2423.92, 1105.00], ["TopMetal1", 2535.44, 1105.00], ["TopMetal1", 2646.96, 1105.00],
-  ["TopMetal1", 2758.48, 1105.00], ["TopMetal1", 2870.00, 1105.00], ["TopMetal1", 2981.52, 1105.00], ["TopMetal1", 3093.04, 1105.00],
-  ["TopMetal1", 3204.56, 1105.00], ["TopMetal1", 3316.08, 1105.00], ["TopMetal1", 3427.60, 1105.00], ["TopMetal1", 3539.12, 1105.00],
-  ["TopMetal1", 3650.64, 1105.00], ["TopMetal1", 3762.16, 1105.00], ["TopMetal1", 3873.68, 1105.00], ["TopMetal1", 3985.20, 1105.00],
-  ["TopMetal1", 82.00, 1305.00], ["TopMetal1", 193.52, 1305.00], ["TopMetal1", 305.04, 1305.00], ["TopMetal1", 416.56, 1305.00],
-  ["TopMetal1", 528.08, 1305.00], ["TopMetal1", 639.60, 1305.00], ["TopMetal1", 751.12, 1305.00], ["TopMetal1", 862.64, 1305.00],
-  ["TopMetal1", 974.16, 1305.00], ["TopMetal1", 1085.68, 1305.00], ["TopMetal1", 1197.20, 1305.00], ["TopMetal1", 1308.72, 1305.00],
-  ["TopMetal1", 1420.24, 1305.00], ["TopMetal1", 1531.76, 1305.00], ["TopMetal1", 1643.28, 1305.00], ["TopMetal1", 1754.80, 1305.00],
-  ["TopMetal1", 1866.32, 1305.00], ["TopMetal1", 1977.84, 1305.00], ["TopMetal1", 2089.36, 1305.00], ["TopMetal1", 2200.88, 1305.00],
-  ["TopMetal1", 2312.40, 1305.00], ["TopMetal1", 2423.92, 1305.00], ["TopMetal1", 2535.44, 1305.00], ["TopMetal1", 2646.96, 1305.00],
-  ["TopMetal1", 2758.48, 1305.00], ["TopMetal1", 2870.00, 1305.00], ["TopMetal1", 2981.52, 1305.00], ["TopMetal1", 3093.04, 1305.00],
-  ["TopMetal1", 3204.56, 1305.00], ["TopMetal1", 3316.08, 1305.00], ["TopMetal1", 3427.60, 1305.00], ["TopMetal1", 3539.12, 1305.00],
-  ["TopMetal1", 3650.64, 1305.00], ["TopMetal1", 3762.16, 1305.00], ["TopMetal1", 3873.68, 1305.00], ["TopMetal1", 3985.20, 1305.00],
-  ["TopMetal1", 82.00, 1505.00], ["TopMetal1", 193.52, 1505.00], ["TopMetal1", 305.04, 1505.00], ["TopMetal1", 416.56, 1505.00],
-  ["TopMetal1", 528.08, 1505.00], ["TopMetal1", 639.60, 1505.00], ["TopMetal1", 751.12, 1505.00], ["TopMetal1", 862.64, 1505.00],
-  ["TopMetal1", 974.16, 1505.00], ["TopMetal1", 1085.68, 1505.00], ["TopMetal1", 1197.20, 1505.00], ["TopMetal1", 1308.72, 1505.00],
-  ["TopMetal1", 1420.24, 1505.00], ["TopMetal1", 1531.76, 1505.00], ["TopMetal1", 1643.28, 1505.00], ["TopMetal1", 1754.80, 1505.00],
-  ["TopMetal1", 1866.32, 1505.00], ["TopMetal1", 1977.84, 1505.00], ["TopMetal1", 2089.36, 1505.00], ["TopMetal1", 2200.88, 1505.00],
-  ["TopMetal1", 2312.40, 1505.00], ["TopMetal1", 2423.92, 1505.00], ["TopMetal1", 2535.44, 1505.00], ["TopMetal1", 2646.96, 1505.00],
-  ["TopMetal1", 2758.48, 1505.00], ["TopMetal1", 2870.00, 1505.00], ["TopMetal1", 2981.52, 1505.00], ["TopMetal1", 3093.04, 1505.00],
-  ["TopMetal1", 3204.56, 1505.00], ["TopMetal1", 3316.08, 1505.00], ["TopMetal1", 3427.60, 1505.00], ["TopMetal1", 3539.12, 1505.00],
-  ["TopMetal1", 3650.64, 1505.00], ["TopMetal1", 3762.16, 1505.00], ["TopMetal1", 3873.68, 1505.00], ["TopMetal1", 3985.20, 1505.00],
+  ["TopMetal1", 82.00, 110.00], ["TopMetal1", 193.52, 110.00], ["TopMetal1", 305.04, 110.00], ["TopMetal1", 416.56, 110.00],
+  ["TopMetal1", 528.08, 110.00], ["TopMetal1", 639.60, 110.00], ["TopMetal1", 751.12, 110.00], ["TopMetal1", 862.64, 110.00],
+  ["TopMetal1", 974.16, 110.00], ["TopMetal1", 1085.68, 110.00], ["TopMetal1", 1197.20, 110.00], ["TopMetal1", 1308.72, 110.00],
+  ["TopMetal1", 1420.24, 110.00], ["TopMetal1", 1531.76, 110.00], ["TopMetal1", 1643.28, 110.00], ["TopMetal1", 1754.80, 110.00],
+  ["TopMetal1", 1866.32, 110.00], ["TopMetal1", 1977.84, 110.00], ["TopMetal1", 2089.36, 110.00], ["TopMetal1", 2200.88, 110.00],
+  ["TopMetal1", 2312.40, 110.00], ["TopMetal1", 2423.92, 110.00], ["TopMetal1", 2535.44, 110.00], ["TopMetal1", 2646.96, 110.00],
+  ["TopMetal1", 2758.48, 110.00], ["TopMetal1", 2870.00, 110.00], ["TopMetal1", 2981.52, 110.00], ["TopMetal1", 3093.04, 110.00],
+  ["TopMetal1", 3204.56, 110.00], ["TopMetal1", 3316.08, 110.00], ["TopMetal1", 3427.60, 110.00], ["TopMetal1", 3539.12, 110.00],
+  ["TopMetal1", 3650.64, 110.00], ["TopMetal1", 3762.16, 110.00], ["TopMetal1", 3873.68, 110.00], ["TopMetal1", 3985.20, 110.00],
+  ["TopMetal1", 82.00, 310.00], ["TopMetal1", 193.52, 310.00], ["TopMetal1", 305.04, 310.00], ["TopMetal1", 416.56, 310.00],
+  ["TopMetal1", 528.08, 310.00], ["TopMetal1", 639.60, 310.00], ["TopMetal1", 751.12, 310.00], ["TopMetal1", 862.64, 310.00],
+  ["TopMetal1", 974.16, 310.00], ["TopMetal1", 1085.68, 310.00], ["TopMetal1", 1197.20, 310.00], ["TopMetal1", 1308.72, 310.00],
+  ["TopMetal1", 1420.24, 310.00], ["TopMetal1", 1531.76, 310.00], ["TopMetal1", 1643.28, 310.00], ["TopMetal1", 1754.80, 310.00],
+  ["TopMetal1", 1866.32, 310.00], ["TopMetal1", 1977.84, 310.00], ["TopMetal1", 2089.36, 310.00], ["TopMetal1", 2200.88, 310.00],
+  ["TopMetal1", 2312.40, 310.00], ["TopMetal1", 2423.92, 310.00], ["TopMetal1", 2535.44, 310.00], ["TopMetal1", 2646.96, 310.00],
+  ["TopMetal1", 2758.48, 310.00], ["TopMetal1", 2870.00, 310.00], ["TopMetal1", 2981.52, 310.00], ["TopMetal1", 3093.04, 310.00],
+  ["TopMetal1", 3204.56, 310.00], ["TopMetal1", 3316.08, 310.00], ["TopMetal1", 3427.60, 310.00], ["TopMetal1", 3539.12, 310.00],
+  ["TopMetal1", 3650.64, 310.00], ["TopMetal1", 3762.16, 310.00], ["TopMetal1", 3873.68, 310.00], ["TopMetal1", 3985.20, 310.00],
+  ["TopMetal1", 82.00, 510.00], ["TopMetal1", 193.52, 510.00], ["TopMetal1", 305.04, 510.00], ["TopMetal1", 416.56, 510.00],
+  ["TopMetal1", 528.08, 510.00], ["TopMetal1", 639.60, 510.00], ["TopMetal1", 751.12, 510.00], ["TopMetal1", 862.64, 510.00],
+  ["TopMetal1", 974.16, 510.00], ["TopMetal1", 1085.68, 510.00], ["TopMetal1", 1197.20, 510.00], ["TopMetal1", 1308.72, 510.00],
+  ["TopMetal1", 1420.24, 510.00], ["TopMetal1", 1531.76, 510.00], ["TopMetal1", 1643.28, 510.00], ["TopMetal1", 1754.80, 510.00],
+  ["TopMetal1", 1866.32, 510.00], ["TopMetal1", 1977.84, 510.00], ["TopMetal1", 2089.36, 510.00], ["TopMetal1", 2200.88, 510.00],
+  ["TopMetal1", 2312.40, 510.00], ["TopMetal1", 2423.92, 510.00], ["TopMetal1", 2535.44, 510.00], ["TopMetal1", 2646.96, 510.00],
+  ["TopMetal1", 2758.48, 510.00], ["TopMetal1", 2870.00, 510.00], ["TopMetal1", 2981.52, 510.00], ["TopMetal1", 3093.04, 510.00],
+  ["TopMetal1", 3204.56, 510.00], ["TopMetal1", 3316.08, 510.00], ["TopMetal1", 3427.60, 510.00], ["TopMetal1", 3539.12, 510.00],
+  ["TopMetal1", 3650.64, 510.00], ["TopMetal1", 3762.16, 510.00], ["TopMetal1", 3873.68, 510.00], ["TopMetal1", 3985.20, 510.00],
+  ["TopMetal1", 82.00, 710.00], ["TopMetal1", 193.52, 710.00], ["TopMetal1", 305.04, 710.00], ["TopMetal1", 416.56, 710.00],
+  ["TopMetal1", 528.08, 710.00], ["TopMetal1", 639.60, 710.00], ["TopMetal1", 751.12, 710.00], ["TopMetal1", 862.64, 710.00],
+  ["TopMetal1", 974.16, 710.00], ["TopMetal1", 1085.68, 710.00], ["TopMetal1", 1197.20, 710.00], ["TopMetal1", 1308.72, 710.00],
+  ["TopMetal1", 1420.24, 710.00], ["TopMetal1", 1531.76, 710.00], ["TopMetal1", 1643.28, 710.00], ["TopMetal1", 1754.80, 710.00],
+  ["TopMetal1", 1866.32, 710.00], ["TopMetal1", 1977.84, 710.00], ["TopMetal1", 2089.36, 710.00], ["TopMetal1", 2200.88, 710.00],
+  ["TopMetal1", 2312.40, 710.00], ["TopMetal1", 2423.92, 710.00], ["TopMetal1", 2535.44, 710.00], ["TopMetal1", 2646.96, 710.00],
+  ["TopMetal1", 2758.48, 710.00], ["TopMetal1", 2870.00, 710.00], ["TopMetal1", 2981.52, 710.00], ["TopMetal1", 3093.04, 710.00],
+  ["TopMetal1", 3204.56, 710.00], ["TopMetal1", 3316.08, 710.00], ["TopMetal1", 3427.60, 710.00], ["TopMetal1", 3539.12, 710.00],
+  ["TopMetal1", 3650.64, 710.00], ["TopMetal1", 3762.16, 710.00], ["TopMetal1", 3873.68, 710.00], ["TopMetal1", 3985.20, 710.00],
+  ["TopMetal1", 82.00, 910.00], ["TopMetal1", 193.52, 910.00], ["TopMetal1", 305.04, 910.00], ["TopMetal1", 416.56, 910.00],
+  ["TopMetal1", 528.08, 910.00], ["TopMetal1", 639.60, 910.00], ["TopMetal1", 751.12, 910.00], ["TopMetal1", 862.64, 910.00],
+  ["TopMetal1", 974.16, 910.00], ["TopMetal1", 1085.68, 910.00], ["TopMetal1", 1197.20, 910.00], ["TopMetal1", 1308.72, 910.00],
+  ["TopMetal1", 1420.24, 910.00], ["TopMetal1", 1531.76, 910.00], ["TopMetal1", 1643.28, 910.00], ["TopMetal1", 1754.80, 910.00],
+  ["TopMetal1", 1866.32, 910.00], ["TopMetal1", 1977.84, 910.00], ["TopMetal1", 2089.36, 910.00], ["TopMetal1", 2200.88, 910.00],
+  ["TopMetal1", 2312.40, 910.00], ["TopMetal1", 2423.92, 910.00], ["TopMetal1", 2535.44, 910.00], ["TopMetal1", 2646.96, 910.00],
+  ["TopMetal1", 2758.48, 910.00], ["TopMetal1", 2870.00, 910.00], ["TopMetal1", 2981.52, 910.00], ["TopMetal1", 3093.04, 910.00],
+  ["TopMetal1", 3204.56, 910.00], ["TopMetal1", 3316.08, 910.00], ["TopMetal1", 3427.60, 910.00], ["TopMetal1", 3539.12, 910.00],
+  ["TopMetal1", 3650.64, 910.00], ["TopMetal1", 3762.16, 910.00], ["TopMetal1", 3873.68, 910.00], ["TopMetal1", 3985.20, 910.00],
+  ["TopMetal1", 82.00, 1110.00], ["TopMetal1", 193.52, 1110.00], ["TopMetal1", 305.04, 1110.00], ["TopMetal1", 416.56, 1110.00],
+  ["TopMetal1", 528.08, 1110.00], ["TopMetal1", 639.60, 1110.00], ["TopMetal1", 751.12, 1110.00], ["TopMetal1", 862.64, 1110.00],
+  ["TopMetal1", 974.16, 1110.00], ["TopMetal1", 1085.68, 1110.00], ["TopMetal1", 1197.20, 1110.00], ["TopMetal1", 1308.72, 1110.00],
+  ["TopMetal1", 1420.24, 1110.00], ["TopMetal1", 1531.76, 1110.00], ["TopMetal1", 1643.28, 1110.00], ["TopMetal1", 1754.80, 1110.00],
+  ["TopMetal1", 1866.32, 1110.00], ["TopMetal1", 1977.84, 1110.00], ["TopMetal1", 2089.36, 1110.00], ["TopMetal1", 2200.88, 1110.00],
+  ["TopMetal1", 2312.40, 1110.00], ["TopMetal1", 2423.92, 1110.00], ["TopMetal1", 2535.44, 1110.00], ["TopMetal1", 2646.96, 1110.00],
+  ["TopMetal1", 2758.48, 1110.00], ["TopMetal1", 2870.00, 1110.00], ["TopMetal1", 2981.52, 1110.00], ["TopMetal1", 3093.04, 1110.00],
+  ["TopMetal1", 3204.56, 1110.00], ["TopMetal1", 3316.08, 1110.00], ["TopMetal1", 3427.60, 1110.00], ["TopMetal1", 3539.12, 1110.00],
+  ["TopMetal1", 3650.64, 1110.00], ["TopMetal1", 3762.16, 1110.00], ["TopMetal1", 3873.68, 1110.00], ["TopMetal1", 3985.20, 1110.00],
+  ["TopMetal1", 82.00, 1310.00], ["TopMetal1", 193.52, 1310.00], ["TopMetal1", 305.04, 1310.00], ["TopMetal1", 416.56, 1310.00],
+  ["TopMetal1", 528.08, 1310.00], ["TopMetal1", 639.60, 1310.00], ["TopMetal1", 751.12, 1310.00], ["TopMetal1", 862.64, 1310.00],
+  ["TopMetal1", 974.16, 1310.00], ["TopMetal1", 1085.68, 1310.00], ["TopMetal1", 1197.20, 1310.00], ["TopMetal1", 1308.72, 1310.00],
+  ["TopMetal1", 1420.24, 1310.00], ["TopMetal1", 1531.76, 1310.00], ["TopMetal1", 1643.28, 1310.00], ["TopMetal1", 1754.80, 1310.00],
+  ["TopMetal1", 1866.32, 1310.00], ["TopMetal1", 1977.84, 1310.00], ["TopMetal1", 2089.36, 1310.00], ["TopMetal1", 2200.88, 1310.00],
+  ["TopMetal1", 2312.40, 1310.00], ["TopMetal1", 2423.92, 1310.00], ["TopMetal1", 2535.44, 1310.00], ["TopMetal1", 2646.96, 1310.00],
+  ["TopMetal1", 2758.48, 1310.00], ["TopMetal1", 2870.00, 1310.00], ["TopMetal1", 2981.52, 1310.00], ["TopMetal1", 3093.04, 1310.00],
+  ["TopMetal1", 3204.56, 1310.00], ["TopMetal1", 3316.08, 1310.00], ["TopMetal1", 3427.60, 1310.00], ["TopMetal1", 3539.12, 1310.00],
+  ["TopMetal1", 3650.64, 1310.00], ["TopMetal1", 3762.16, 1310.00], ["TopMetal1", 3873.68, 1310.00], ["TopMetal1", 3985.20, 1310.00],
+  ["TopMetal1", 82.00, 1510.00], ["TopMetal1", 193.52, 1510.00], ["TopMetal1", 305.04, 1510.00], ["TopMetal1", 416.56, 1510.00],
+  ["TopMetal1", 528.08, 1510.00], ["TopMetal1", 639.60, 1510.00], ["TopMetal1", 751.12, 1510.00], ["TopMetal1", 862.64, 1510.00],
+  ["TopMetal1", 974.16, 1510.00], ["TopMetal1", 1085.68, 1510.00], ["TopMetal1", 1197.20, 1510.00], ["TopMetal1", 1308.72, 1510.00],
+  ["TopMetal1", 1420.24, 1510.00], ["TopMetal1", 1531.76, 1510.00], ["TopMetal1", 1643.28, 1510.00], ["TopMetal1", 1754.80, 1510.00],
+  ["TopMetal1", 1866.32, 1510.00], ["TopMetal1", 1977.84, 1510.00], ["TopMetal1", 2089.36, 1510.00], ["TopMetal1", 2200.88, 1510.00],
+  ["TopMetal1", 2312.40, 1510.00], ["TopMetal1", 2423.92, 1510.00], ["TopMetal1", 2535.44, 1510.00], ["TopMetal1", 2646.96, 1510.00],
+  ["TopMetal1", 2758.48, 1510.00], ["TopMetal1", 2870.00, 1510.00], ["TopMetal1", 2981.52, 1510.00], ["TopMetal1", 3093.04, 1510.00],
+  ["TopMetal1", 3204.56, 1510.00], ["TopMetal1", 3316.08, 1510.00], ["TopMetal1", 3427.60, 1510.00], ["TopMetal1", 3539.12, 1510.00],
+  ["TopMetal1", 3650.64, 1510.00], ["TopMetal1", 3762.16, 1510.00], ["TopMetal1", 3873.68, 1510.00], ["TopMetal1", 3985.20, 1510.00],
 ]
 
 [[mode]]
