@@ -203,10 +203,11 @@ resets, mode changes and command sequences.
 Review of later changes
 -----------------------
 
-Changes made after the first placement (rows 18 to 24) were reviewed in the
-same way, by reviewers who had no part in them. Row 25 was found while the
-frozen outline was laid out, and has not had such a review yet. Where a fix waits for RTL freeze, the last
-column names the run that checks it then.
+Changes made after the first placement were reviewed in the same way, by
+reviewers who had no part in them. Row 25 was found while the frozen outline
+was laid out, and its fix had a review of its own later, which found rows 26
+and 27. Where a fix waits for RTL freeze, the last column names the run that
+checks it then.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +244,11 @@ column names the run that checks it then.
      - TAPS = 12 still leaves the placed count over 83,000, at about 91,000
        before clock tree and hold cells.
      - medium
-     - 12 is the accepted value nearest 83,000. Tie cells are to be shared.
-     - placed cell count in runs/
+     - 12 is the accepted value nearest 83,000. Tie cells are shared, up to
+       eight pins within 60 um a cell, and the planned size is corrected to
+       what the design needs at 12 taps, about 93,000.
+     - cells by class of each routed level, in the specification's planned
+       size
    * - 21
      - The partition came out shorter than planned, which made the die
        2.77:1.
@@ -286,5 +290,33 @@ column names the run that checks it then.
        lie on no common die-wide pitch.
      - medium
      - The stripes run on a 111.52 um pitch, nine to the partition pitch, with
-       each channel between two stripes.
+       each channel between two stripes. The review of this fix worked every
+       stripe of the four copies and the top and found them on one pitch, the
+       east end 27.88 um short of the edge with nothing below TopMetal1 in the
+       keep-out, each level well inside its IR share, and the worst TopMetal1
+       segment at 0.03 of its current limit. It found rows 26 and 27.
      - sign-off grid, ir and lvs of the top
+   * - 26
+     - The top's TopMetal1 supply pins leave the die. The grid generator's
+       pieces of all 72 stripes end at y = 1,599.16 um against a die top of
+       1,598.94 um, and two stripes of each copy start at y = -0.22 um, so
+       the top's LEF shows supply pins outside its own size.
+     - medium
+     - The grid stage removes the generator's TopMetal1 pieces that pass the
+       die's edge and makes the full-height stripes, which end on the edge,
+       the supply pins.
+     - grid stage of the top (no piece past the edge, router with no
+       unconnected port), sign-off grid and lvs of the top
+   * - 27
+     - The assumed TopMetal2 straps stand 10 um apart (VDD at 95 um, VSS at
+       105 um above each multiple of 200 um) and run side by side over the
+       whole 4,014.72 um width. A strap wider than 5 um then breaks TM2.bR (a
+       6 um strap leaves 4 um), and 10 um straps touch, so the chip could
+       only build straps of 5 um or less, which drop about 1.5% each on
+       their own.
+     - medium
+     - The straps' centres move to 90 um and 110 um above each multiple of
+       200 um, 20 um apart, so 10 um straps keep 10 um between them. The
+       integration notes give the strap width and spacing, and sign-off's
+       supply sources follow the grid stage.
+     - sign-off ir of the top with the moved sources, IR share check
