@@ -2,26 +2,59 @@
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_SIGNOFF := $(BUILD)/signoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_CORNERS := slow typ fast
 corner_name = $(IHP_$(shell echo $(1) | tr a-z A-Z))
 
-# Parasitics of a level and corner: sign-off's extraction, else the flow's
-signoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call corner_name,$(2)).spef
-TOP_VIEW_SPEF = $(firstword $(wildcard $(call signoff_spef,prd_top,$(1))) $(TOP)/final.spef)
+# Sign-off's files serve only while its report names the level's layout as it is now
+HANDOFF_REPORTS = --signoff $(HANDOFF_SIGNOFF)/prd_rx/report.json $(RX)/final.def \
+  --signoff $(HANDOFF_SIGNOFF)/prd_top/report.json $(TOP)/final.def
+HANDOFF_SIGNOFF_FILES = $(wildcard $(foreach level,prd_rx prd_top,$(HANDOFF_SIGNOFF)/$(level)/report.json \
+  $(HANDOFF_SIGNOFF)/$(level)/parasitics/*.spef))
 
-# Top level Liberty for each corner in a session of its own, and its LEF, from constraints without the
-# driving cell, which would otherwise count into every arc
+# Parasitics of a level and corner: sign-off's extraction, else the flow's. The views that are timed on them
+# choose the same file as the hand-off folder gets.
+signoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call corner_name,$(2)).spef
+handoff_spefs = $(call signoff_spef,$(1),$(2)) \
+  $(if $(filter prd_rx,$(1)),$(RX_ABSTRACT)/prd_rx_$(2).spef,$(TOP)/final.spef)
+choose_spef = $$(python3 scripts/handoff.py --choose $(HANDOFF_REPORTS) \
+  --view $(1)/$(1)_$(2).spef $(call handoff_spefs,$(1),$(2)))
+
+# Top level Liberty for each corner in a session of its own, and its LEF with the keep-out left free, from
+# constraints without the driving cell, which would otherwise count into every arc
 $(HANDOFF_WORK)/prd_top.sdc: constraints/prd_top.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(HANDOFF_WORK)/prd_top_%.lib: $(TOP)/final.odb $(HANDOFF_WORK)/prd_top.sdc scripts/top_views.tcl
-	@echo "prd_top: views, $* corner, parasitics from $(call TOP_VIEW_SPEF,$*)"
-	@$(TOP_ENV) $(TOP_TREE_ENV) KIT_LIBS="$(call top_libs,$(shell echo $* | tr a-z A-Z))" \
-	  SDC=$(HANDOFF_WORK)/prd_top.sdc STAGE_IN=$(TOP)/final.odb CORNER=$* VIEW_SPEF=$(call TOP_VIEW_SPEF,$*) \
+$(HANDOFF_WORK)/prd_top_%.lib: $(TOP)/final.odb $(HANDOFF_WORK)/prd_top.sdc scripts/top_views.tcl \
+  scripts/keepout_lef.tcl $(TOP_SETTINGS) $(TOP)/final.spef $(HANDOFF_SIGNOFF_FILES)
+	@spef=$(call choose_spef,prd_top,$*) && echo "prd_top: views, $* corner, parasitics from $$spef" && \
+	  $(TOP_ENV) $(TOP_TREE_ENV) KIT_LIBS="$(call top_libs,$(shell echo $* | tr a-z A-Z))" \
+	  SDC=$(HANDOFF_WORK)/prd_top.sdc STAGE_IN=$(TOP)/final.odb CORNER=$* VIEW_SPEF=$$spef \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(HANDOFF_WORK)/prd_top.lef) $(PNR_RUN) scripts/top_views.tcl \
 	  > $(HANDOFF_WORK)/prd_top_$*.log 2>&1 || { tail -40 $(HANDOFF_WORK)/prd_top_$*.log; exit 1; }
+	@grep "^views: keep-out" $(HANDOFF_WORK)/prd_top_$*.log || true
 $(HANDOFF_WORK)/prd_top.lef: $(HANDOFF_WORK)/prd_top_slow.lib
+
+# Constraints of a level in one mode at one corner, each budget resolved to a number on the routed database:
+# $(1) level, $(2) mode, $(3) corner, $(4) the level's prefix in the layout's variables, $(5) its Liberty by corner,
+# $(6) the step that writes the flow's parasitics
+define handoff_sdc
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: $$($(4))/final.odb constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
+  flow/open_stage.tcl $(6) $$(HANDOFF_SIGNOFF_FILES)
+	@mkdir -p $$(@D)
+	@spef=$$(call choose_spef,$(1),$(3)) && \
+	  echo "$(1): hand-off constraints, $(2) mode, $(3) corner, parasitics from $$$$spef" && \
+	  $$($(4)_ENV) KIT_LIBS="$$(call $(5),$(shell echo $(3) | tr a-z A-Z))" SDC=constraints/$(1).$(2).sdc \
+	  STAGE_IN=$$($(4))/final.odb VIEW_SPEF=$$$$spef CORNER=$(3) CORNER_NAME=$$(call corner_name,$(3)) \
+	  HANDOFF_SDC=$$@ $$(PNR_RUN) scripts/handoff_sdc.tcl > $$(basename $$@).log 2>&1 \
+	  || { tail -40 $$(basename $$@).log; exit 1; }
+	@grep -h "^constraints: .* reaches" $$(basename $$@).log
+endef
+$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,prd_rx,$(mode),$(corner),RX,rx_libs,$(RX_ABSTRACT)/prd_rx_$(corner).lib)) \
+  $(eval $(call handoff_sdc,prd_top,$(mode),$(corner),TOP,top_libs,$(TOP)/final.spef))))
+HANDOFF_SDC = $(foreach level,prd_rx prd_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc)))
 
 # File lists of both wrapper sets, the package first, relative to the hand-off folder
 $(HANDOFF_WORK)/%.f: $(RTL_COMMON) $(RTL_IHP) $(RTL_SKY)
@@ -35,24 +68,22 @@ handoff_level = \
   --view $(1)/$(1).def $(2)/final.def \
   --view $(1)/$(1).v $(2)/final.v \
   --view $(1)/$(1).lef $(3).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),--view $(1)/$(1)_$(corner).lib $(3)_$(corner).lib) \
-  $(foreach mode,func shift,--view $(1)/$(1).$(mode).sdc constraints/$(1).$(mode).sdc)
+  $(foreach corner,$(HANDOFF_CORNERS),--view $(1)/$(1)_$(corner).lib $(3)_$(corner).lib \
+    --view $(1)/$(1)_$(corner).spef $(call handoff_spefs,$(1),$(corner))) \
+  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+    --view $(1)/$(1).$(mode).$(corner).sdc $(HANDOFF_WORK)/sdc/$(1).$(mode).$(corner).sdc))
 HANDOFF_VIEWS = \
   $(call handoff_level,prd_rx,$(RX),$(RX_ABSTRACT)/prd_rx) \
-  $(foreach corner,$(HANDOFF_CORNERS),--view prd_rx/prd_rx_$(corner).spef $(call signoff_spef,prd_rx,$(corner)) \
-    $(RX_ABSTRACT)/prd_rx_$(corner).spef) \
   $(call handoff_level,prd_top,$(TOP),$(HANDOFF_WORK)/prd_top) \
-  $(foreach corner,$(HANDOFF_CORNERS),--view prd_top/prd_top_$(corner).spef $(call signoff_spef,prd_top,$(corner)) \
-    $(TOP)/final.spef) \
   --view sky130/prd_top.v $(SYNTH_SKY)/prd_top.v \
   $(foreach file,$(RTL_COMMON) $(RTL_IHP) $(RTL_SKY),--view $(file) $(file)) \
   $(foreach kit,ihp sky130,--view rtl/$(kit).f $(HANDOFF_WORK)/$(kit).f)
 
-HANDOFF_RUN = python3 scripts/handoff.py --signoff $(HANDOFF_SIGNOFF)/prd_rx/report.json $(RX)/final.def \
-  --signoff $(HANDOFF_SIGNOFF)/prd_top/report.json $(TOP)/final.def
+HANDOFF_RUN = python3 scripts/handoff.py $(HANDOFF_REPORTS)
 handoff: $(RX)/final.gds $(RX)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(RX_ABSTRACT)/prd_rx_$(corner).lib) \
   $(TOP)/final.gds $(TOP)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/prd_top_$(corner).lib) \
-  $(HANDOFF_WORK)/prd_top.lef $(SYNTH_SKY)/prd_top.v $(HANDOFF_WORK)/ihp.f $(HANDOFF_WORK)/sky130.f
+  $(HANDOFF_WORK)/prd_top.lef $(HANDOFF_SDC) $(SYNTH_SKY)/prd_top.v $(HANDOFF_WORK)/ihp.f \
+  $(HANDOFF_WORK)/sky130.f
 	@rm -rf $(addprefix $(HANDOFF)/,prd_rx prd_top sky130 rtl)
 	$(HANDOFF_RUN) --out $(HANDOFF) $(HANDOFF_VIEWS)
 
