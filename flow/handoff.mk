@@ -99,4 +99,34 @@ handoff-bad:
 	    echo "handoff: the bad case failed otherwise than expected"; exit 1; fi; \
 	  echo "handoff: the bad case fails as expected"
 
-.PHONY: handoff handoff-bad
+# Timing of each level from the hand-off folder and the kit alone, a session for each mode at the slow and fast
+# corners, against sign-off's worst slacks of the same layout; and the top's LEF and Liberty against its ports,
+# its budgets and the keep-out
+HANDOFF_CHECK_LEFS := $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(call ihp_ram_lef,$(IHP_RAM_2P)) \
+  $(call ihp_ram_lef,$(IHP_RAM_1P))
+handoff_check_libs = $(call ihp_cells_lib,$(IHP_$(1))) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_$(1))) \
+  $(call ihp_ram_lib,$(IHP_RAM_1P),$(IHP_RAM_$(1)))
+handoff_check = python3 scripts/check_handoff.py --timer '$(VIEW_RUN)' --tech-lef $(IHP_TECH_LEF) \
+  $(foreach lef,$(HANDOFF_CHECK_LEFS),--lef $(lef)) \
+  $(foreach corner,$(1),--corner $(shell echo $(corner) | tr A-Z a-z) $(IHP_$(corner)) \
+    $(call handoff_check_libs,$(corner)))
+handoff-check:
+	$(call handoff_check,SLOW FAST) --views $(HANDOFF) --out $(CHECKS)/handoff \
+	  --level prd_rx $(HANDOFF_SIGNOFF)/prd_rx/report.json --level prd_top $(HANDOFF_SIGNOFF)/prd_top/report.json \
+	  --mode func --mode shift --partition prd_rx --abstract prd_top \
+	  $(foreach corner,$(HANDOFF_CORNERS),--library-corner $(corner)) --settings $(TOP_SETTINGS)
+
+# The bad case is the partition's functional constraints at the slow corner without their clock, beside the
+# hand-off folder's other views of the partition
+HANDOFF_CHECK_BAD := $(CHECKS)/handoff_check_bad/views/prd_rx
+handoff-check-bad:
+	@rm -rf $(HANDOFF_CHECK_BAD)
+	@mkdir -p $(HANDOFF_CHECK_BAD)
+	@for view in prd_rx.v prd_rx.def prd_rx_slow.spef; do \
+	  ln -s $(abspath $(HANDOFF))/prd_rx/$$view $(HANDOFF_CHECK_BAD)/; done
+	@sed -f tests/cases/handoff_check_bad/no_clock.sed $(HANDOFF)/prd_rx/prd_rx.func.slow.sdc \
+	  > $(HANDOFF_CHECK_BAD)/prd_rx.func.slow.sdc
+	$(call expect_failure,handoff_check_bad,$(call handoff_check,SLOW) --views $(dir $(HANDOFF_CHECK_BAD)) \
+	  --out $(CHECKS)/handoff_check_bad/run --level prd_rx $(HANDOFF_SIGNOFF)/prd_rx/report.json --mode func)
+
+.PHONY: handoff handoff-bad handoff-check handoff-check-bad

@@ -1,0 +1,2 @@
+# Drop the clock
+/^create_clock /d
