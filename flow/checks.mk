@@ -210,7 +210,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/ch
 CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
-  em-check em-check-bad
+  em-check em-check-bad antenna-strict antenna-strict-bad
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/steps.txt
@@ -231,4 +231,4 @@ checks:
 .PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
-  em-check em-check-bad checks
+  em-check em-check-bad antenna-strict antenna-strict-bad checks
