@@ -133,15 +133,38 @@ include flow/top.mk
 
 # The project's own checks and the hand-off views
 include flow/checks.mk
+include flow/antenna.mk
 include flow/handoff.mk
 
 all: synth rx top top-gds
+
+# Commands and Python modules that the build calls, each with the package that gives it. The sign-off command
+# and the four tools of tools/ come installed with the machine and have no package.
+NEEDS := make:make python3:python3 klayout:klayout openroad:openroad yosys:yosys verilator:verilator \
+  patch:patch taskset:util-linux sha256sum:coreutils git:git
+NEEDS_INSTALLED := signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
+NEEDS_PYTHON := numpy:python3-numpy klayout:klayout
+needs:
+	@missing=0; \
+	for entry in $(NEEDS); do \
+	  command -v $${entry%%:*} > /dev/null || { echo "needs: $${entry%%:*} (package $${entry#*:})"; missing=1; }; \
+	done; \
+	for command in $(NEEDS_INSTALLED); do \
+	  command -v $$command > /dev/null || { echo "needs: $$command (installed tool)"; missing=1; }; \
+	done; \
+	for entry in $(NEEDS_PYTHON); do \
+	  python3 -c "import $${entry%%:*}" 2> /dev/null || { echo "needs: Python module $${entry%%:*} (package $${entry#*:})"; missing=1; }; \
+	done; \
+	if [ $$missing -eq 0 ]; then echo "needs: every command and module is present"; fi; \
+	exit $$missing
+
+.PHONY: needs
 
 # Full sign-off from a clean checkout: both levels to GDS, the sign-off command on each level in turn,
 # then the project's own checks and the hand-off views. Every step runs, and the run fails if one did.
 # The top's run needs the partition's, since it judges the partition's sign-off on the same GDS.
 SIGNOFF_JOBS ?= $(THREADS)
-signoff:
+signoff: needs
 	@failed=0; \
 	$(MAKE) --no-print-directory rx-final rx-abstract top-final top-gds synth-sky130 || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do \
