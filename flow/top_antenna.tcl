@@ -38,8 +38,11 @@ proc add_diode {net x y} {
 }
 
 # The partition's abstract states no antenna areas, so the check cannot see the gates behind its inputs or
-# the wires into the gates that its outputs drive. Give every such pin a diode of its own, beside the
-# partition's input pins and beside each top gate that a partition output drives.
+# the wires into the gates that its outputs drive. A partition output's driver joins the top's wires only
+# through the partition's own upper layers, which the stricter deck does not count on the lower ones, so each
+# top gate that a partition output drives gets a diode beside it. An input driven by a top cell needs none,
+# since that cell's drain joins the net on Metal1: without any diode the stricter deck showed 16 nets over
+# the limit, every one into a top gate. Inputs driven by another partition keep a diode beside the pin.
 set diode_count 0
 set inputs 0
 set loads 0
@@ -49,6 +52,8 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} continue
       set box [$iterm getBBox]
       add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
       incr inputs
