@@ -506,6 +506,59 @@ a review or a failing test.
 Both standard-cell areas count the flops as their scan versions, since the
 scan swap follows the floorplan.
 
+Planned size
+~~~~~~~~~~~~
+
+The first estimate was about 83,000 cells as placed, 18,000 a receiver and
+11,000 in the top. At 12 taps, the lowest accepted count, the design needs
+more, and the planned size is corrected to about 20,000 cells a receiver and
+13,000 in the top, about 93,000 in all. The table splits the routed cells of
+each level by class, as the flow's cell report of the final database gives
+them (fill and macros left out).
+
+.. list-table:: Cells as placed at 12 taps, routed databases of commit ``17708b2``
+   :header-rows: 1
+
+   * - Class
+     - ``prd_rx``
+     - ``prd_top``
+     - Block
+   * - Logic, port and repair buffers
+     - 18,464
+     - 11,961
+     - 85,817
+   * - Scan (lockup latches, scan enable and test mode trees)
+     - 390
+     - 524
+     - 2,084
+   * - Clock tree
+     - 428
+     - 486
+     - 2,198
+   * - Hold delay cells
+     - 482
+     - 87
+     - 2,015
+   * - Tie cells
+     - 83
+     - 20
+     - 352
+   * - Antenna diodes
+     - 21
+     - 374
+     - 458
+   * - Total
+     - 19,868
+     - 13,452
+     - 92,924
+
+The block column counts the partition four times. Each tie cell drives up to
+eight tied pins within 60 um along a macro's pin edge. The hold cells sit
+mainly on the SRAM inputs, whose hold is up to 1.03 ns at the slow corner. The
+top's diodes stand beside the gates that the partitions drive, whose drivers
+join the top's wires only through the partition's upper layers, and beside
+the partition inputs that another partition drives.
+
 Placement grid
 ~~~~~~~~~~~~~~
 
