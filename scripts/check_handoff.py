@@ -248,6 +248,8 @@ def check_abstract(args, level, budgets, failures):
                                                                         " ".join("%.3f" % v for v in rect)))
 
     # Every port at every corner, and an arc for each budget
+    if not budgets:
+        failures.append(f"{level}: no budgets were read for its arcs")
     for corner in args.library_corner:
         path = os.path.join(folder, f"{level}_{corner}.lib")
         if not os.path.exists(path):
@@ -304,6 +306,12 @@ def main():
             for role, corner, *libs in args.corner:
                 label = f"{level} {mode} {role}"
                 print(f"handoff check: {label}, views from {os.path.join(args.views, level)}", flush=True)
+                sdc = os.path.join(args.views, level, f"{level}.{mode}.{role}.sdc")
+                if os.path.exists(sdc):
+                    for number, line in enumerate(open(sdc), 1):
+                        if re.match(r"\s*source\b", line):
+                            failures.append(f"{label}: {os.path.basename(sdc)}:{number} sources a file: "
+                                            + line.strip())
                 session = run_session(args, level, mode, role, libs)
                 if "error" in session:
                     failures.append(f"{label}: {session['error']}")
@@ -335,9 +343,9 @@ def main():
                             label, side, own, 1000 * (own - signoff), signoff))
                     row += [own, signoff]
                 rows.append(row)
-                print("handoff check: %s: setup %s ns, hold %s ns, %d budgets, %.0f s" % (
-                    label, "%.4f" % row[3] if row[3] is not None else "none",
-                    "%.4f" % row[5] if row[5] is not None else "none", len(session["budgets"]),
+                print("handoff check: %s: setup %s, hold %s, %d ports with budgets, %.0f s" % (
+                    label, "%.4f ns" % row[3] if row[3] is not None else "none",
+                    "%.4f ns" % row[5] if row[5] is not None else "none", len(session["budgets"]),
                     session["seconds"]), flush=True)
 
     for level in args.abstract:
@@ -358,7 +366,7 @@ def main():
     for failure in failures:
         print(f"handoff check: {failure}")
     if failures:
-        print(f"handoff check: FAIL ({len(failures)} faults)")
+        print(f"handoff check: FAIL ({len(failures)} fault{'' if len(failures) == 1 else 's'})")
         return 1
     print(f"handoff check: PASS ({len(rows)} sessions within {1000 * args.tolerance:.0f} ps of sign-off, "
           f"abstracts of {' '.join(args.abstract) or 'no level'} complete)")
