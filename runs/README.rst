@@ -23,4 +23,7 @@ prd_top, first sign-off    sign-off, FAIL      +1.48     0    +0.03  0         0
 prd_top, 25% cap margin    sign-off, FAIL      +1.46     0    +0.03  0         0    290,890     ``prd_top_first_route.rst``
 prd_top, hold margin 0.10  sign-off, PASS      +1.34     0    +0.05  0         0    291,001     ``prd_top_first_route.rst``
 make signoff, both levels  sign-off, PASS      +0.62     0    +0.03  0         0    313,050     README, Status
+prd_rx, shared tie cells   sign-off, PASS      +0.54     0    +0.07  2         0    307,640     ``tie_cells.rst``
+prd_top, 938 diodes        sign-off, FAIL      +0.72     0    +0.02  11        0    291,270     ``antenna_strict.rst``
+prd_top, 374 diodes        sign-off, PASS      +0.93     0    +0.02  11        0    287,223     ``antenna_strict.rst``
 =========================  ==================  ========  ===  =====  ========  ===  ==========  ============================
