@@ -172,7 +172,7 @@ signoff: needs
 	  $(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed=1; \
-	$(MAKE) --no-print-directory handoff handoff-check || failed=1; \
+	$(MAKE) --no-print-directory handoff handoff-check handoff-check-bad || failed=1; \
 	echo "make signoff: $$( [ $$failed -eq 0 ] && echo pass || echo FAIL )"; \
 	exit $$failed
 

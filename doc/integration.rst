@@ -9,9 +9,10 @@ specified in the Callirrhoe-PRD interface, and sizes and their derivation in
 the Callirrhoe-PRD specification, section Floorplan.
 
 Every figure in these notes names the run that made it. Unless a table says
-otherwise, that run is the ``make signoff`` from a clean checkout of commit
-``fa9fd50`` (the row "make signoff, both levels" of the runs table), which gave
-SIGNOFF PASS at both levels.
+otherwise, that run is the sign-off of both levels on the layout of commit
+``17708b2`` (the rows "prd_rx, shared tie cells" and "prd_top, 374 diodes" of
+the runs table), which gave SIGNOFF PASS at both levels, with the project's
+own checks run on the same build.
 
 Outline and pins
 ----------------
@@ -98,23 +99,23 @@ averages over the whole run.
      - ``prd_rx``, one copy
      - ``prd_top`` as reported
    * - ``power_mw``
-     - 25.46
-     - 118.69
+     - 25.38
+     - 118.24
    * - ``internal_power_mw``
-     - 21.42
-     - 13.63
+     - 21.36
+     - 13.55
    * - ``switching_power_mw``
-     - 4.04
-     - 3.22
+     - 4.02
+     - 3.17
    * - ``leakage_power_mw``
-     - 0.0049
-     - 0.0039
+     - 0.0048
+     - 0.0038
    * - ``clock_power_mw``
-     - 3.32
-     - 5.06
+     - 3.33
+     - 4.95
    * - ``macro_power_mw``
      - 9.29
-     - 101.84
+     - 101.51
    * - Workload (``workload_ns``)
      - 183,267 ns
      - 183,267 ns
@@ -122,7 +123,7 @@ averages over the whole run.
 The partition's figure is that of ``u_rx0``, whose final netlist runs in the
 top's testbench, and its macro part is its three SRAMs. The top's run
 simulates the top's final netlist with the partitions as RTL, and then counts
-each of the four partitions with the 25.46 mW of the partition's own run,
+each of the four partitions with the 25.38 mW of the partition's own run,
 inside its macro part. The top's ``power_mw`` is therefore the whole block, and
 you must not add the partitions to it again. Its internal, switching and
 leakage parts cover only the top's own cells and the log macro, and its macro
@@ -135,14 +136,14 @@ part is the four partitions and the log.
      - Power (mW)
      - Current in ``VDD`` and in ``VSS`` (mA)
    * - Block
-     - 118.69
-     - 98.9
+     - 118.24
+     - 98.5
    * - Each partition, inside the block's figure
-     - 25.46
-     - 21.2
+     - 25.38
+     - 21.1
    * - The top's own cells and the log, inside the block's figure
-     - 16.85
-     - 14.0
+     - 16.73
+     - 13.9
 
 Note that these are averages over a run that also holds register accesses and
 readouts, so the draw while profiles are averaged is higher. No power was
@@ -178,22 +179,19 @@ the channels and the margins on the same pitch.
      - 6.56 + 111.52 k um, k = 0 to 8
      - 62.32 + 111.52 k um, k = 0 to 8
 
-In the layout of the run, the stripes end 0.22 um beyond the north and south
-edges of the outline. In its LEF, the stripes are ``VDD`` and ``VSS`` pins
-only where they are the top's own wires, over the strip north of the
-partitions (y = 1,431.99 um and above) and in short stubs at the south edge. Over the partitions the same
-stripes are drawn in the partitions' layout, and the LEF shows TopMetal1 there
-as obstruction. The LEF also shows the strip's Metal1 rails as ``VDD`` and
-``VSS`` pin shapes 0.16 um wide at the west and east edges, which need no
-connection.
+Every stripe ends on the north and south edges of the outline, and in the
+block's LEF every stripe is a ``VDD`` or ``VSS`` pin over the full height, so
+you can drop a TopVia2 on any stripe at any height.
 
 TopMetal2 straps
 ~~~~~~~~~~~~~~~~
 
 The chip must feed the block from east-west TopMetal2 straps over its full
 width. The block's sign-off assumes one ``VDD`` and ``VSS`` strap pair every
-200 um of height, and takes its supply sources at every crossing of those
-straps with the TopMetal1 stripes, with a TopVia2 at each.
+200 um of height, each strap 10 um wide, and takes its supply sources at
+every crossing of those straps with the TopMetal1 stripes, with a TopVia2 at
+each. The sign-off analysis holds each crossing at the ideal supply, so the
+drop along your straps comes on top of the block's figures.
 
 .. list-table:: Strap rows that the IR result assumes
    :header-rows: 1
@@ -203,26 +201,26 @@ straps with the TopMetal1 stripes, with a TopVia2 at each.
      - Rows
      - Crossings with the stripes
    * - ``VDD``
-     - y = 95 + 200 k um, k = 0 to 7 (95 to 1,495 um)
+     - y = 90 + 200 k um, k = 0 to 7 (90 to 1,490 um)
      - 8
      - 288
    * - ``VSS``
-     - y = 105 + 200 k um, k = 0 to 7 (105 to 1,505 um)
+     - y = 110 + 200 k um, k = 0 to 7 (110 to 1,510 um)
      - 8
      - 288
 
-Place the TopVia2 of every crossing by coordinate, over the partitions too,
-because the IR result below counts all of them and the LEF gives no pin there.
-If your straps are sparser, the block's static IR drop rises above the figures
-below.
+Place a TopVia2 at every crossing, because the IR result below counts all of
+them. If your straps are sparser, the block's static IR drop rises above the
+figures below.
 
 Keep 5 um between TopMetal2 lines where one is wider than 5 um and they run
 side by side for more than 50 um, because the kit's rule TM2.bR applies to
 power straps and rings too. Two straps of width w whose centres stand d apart
 leave d - w between them, so straps wider than 5 um need d of at least w + 5.
-The rows above stand 10 um apart, so each strap can be at most 5 um wide
-there. Rows moved apart for wider straps hold the IR result below only once
-sign-off has been run again on the new crossings.
+The rows above stand 20 um apart, so straps of the assumed 10 um width keep
+10 um between them, and straps up to 15 um wide keep the rule. Rows placed
+elsewhere hold the IR result below only once sign-off has been run again on
+the new crossings.
 
 IR drop and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +229,7 @@ The 3% static IR limit of each rail is shared as 1.5% in the partitions and
 1.5% in the top, because the drops of the two levels add. The partition's
 analysis holds its TopMetal1 pins at the ideal supply. The top's analysis
 holds the 288 crossings of each net at the ideal supply and draws each
-partition's 25.46 mW through the top's grid. The drop in the chip's straps and
+partition's 25.38 mW through the top's grid. The drop in the chip's straps and
 above comes on top of these figures.
 
 .. list-table:: Static IR drop at the power above (1.20 V)
@@ -243,25 +241,25 @@ above comes on top of these figures.
      - ``ir_drop_pct``
      - ``ir_drop_mv``
    * - ``prd_rx``
-     - 0.070%
-     - 0.085%
-     - 0.085
-     - 1.023
+     - 0.072%
+     - 0.095%
+     - 0.095
+     - 1.142
    * - ``prd_top``
-     - 0.071%
-     - 0.081%
-     - 0.081
-     - 0.967
+     - 0.067%
+     - 0.072%
+     - 0.072
+     - 0.868
    * - Sum of the levels (``make ir-check``)
-     - 0.141%
-     - 0.166%
+     - 0.139%
+     - 0.168%
      -
      -
 
 ``make em-check`` holds every supply segment and via of both levels' current
-files to the DC current limits of the technology LEF. The worst is 0.21 of the
-limit, on a Metal1 segment of the partition's ``VSS`` grid. The top's TopMetal1 stripes carry at
-most 1.58 mA, 0.03 of their limit.
+files to the DC current limits of the technology LEF. The worst is 0.17 of the
+limit, on a Metal1 segment of the partition's ``VSS`` grid. The top's TopMetal1
+stripes carry at most 1.59 mA, 0.03 of their limit.
 
 Clocks
 ------
@@ -293,48 +291,48 @@ arrival at the registers as the port's insertion delay.
      - slow
      - registers
      - 11,786
-     - 1.967
-     - 2.183
-     - 2.069
+     - 1.946
+     - 2.110
+     - 2.001
    * - ``clk``
      - slow
      - macro clock pins
      - 25
-     - 1.752
-     - 2.042
-     - 1.825
+     - 1.746
+     - 1.970
+     - 1.769
    * - ``clk``
      - fast
      - registers
      - 11,786
-     - 0.844
-     - 1.001
-     - 0.910
+     - 0.840
+     - 0.980
+     - 0.874
    * - ``clk``
      - fast
      - macro clock pins
      - 25
-     - 0.752
-     - 0.874
-     - 0.808
+     - 0.764
+     - 0.845
+     - 0.779
    * - ``reg_clk``
      - slow
      - registers
      - 81
-     - 0.484
-     - 0.491
-     - 0.488
+     - 0.490
+     - 0.498
+     - 0.493
    * - ``reg_clk``
      - fast
      - registers
      - 81
-     - 0.196
-     - 0.202
      - 0.200
+     - 0.208
+     - 0.204
 
 The specification limits the ``clk`` insertion delay to 5.1 ns and its skew
 over registers and macro clock pins together to 0.6 ns. The run measured
-2.183 ns and 0.430 ns at the slow corner and 1.001 ns and 0.250 ns at the fast
+2.110 ns and 0.364 ns at the slow corner and 0.980 ns and 0.216 ns at the fast
 corner.
 
 Port budgets
@@ -344,8 +342,8 @@ Every budget counts from the mean clock arrival at the registers, with a
 minimum delay of 0. Every input is driven by ``sg13g2_buf_4`` and every port is
 loaded with 20 fF. In the flat timing sessions the mean is taken over the
 registers of both levels, as in the table above. Sign-off of the top alone
-takes it over the top's own registers, where it is 2.119 ns (``clk``) and
-0.488 ns (``reg_clk``) at the slow corner and 0.922 ns and 0.200 ns at the fast
+takes it over the top's own registers, where it is 2.037 ns (``clk``) and
+0.493 ns (``reg_clk``) at the slow corner and 0.881 ns and 0.204 ns at the fast
 corner. The block meets every budget below in both.
 
 .. list-table:: Port budgets that the block was closed to
@@ -484,7 +482,8 @@ installed tools (``make handoff``).
    * - GDS
      - the merged layout of the top and the four partitions
    * - LEF
-     - the abstract, with pins, the supply stripes and the obstructions
+     - the abstract, with pins, the supply stripes and the obstructions, and
+       no obstruction below TopMetal1 over the keep-out
    * - Liberty
      - timing at the slow, typical and fast corners, from an SDC without
        driving cells
@@ -493,10 +492,24 @@ installed tools (``make handoff``).
    * - SPEF
      - parasitics of the top and of the partition at each corner
    * - SDC
-     - the block's constraints in the functional and shift modes
+     - one file for each mode (``func``, ``shift``) and corner, written from
+       the routed database, with every port budget resolved to a number and
+       no other file sourced
 
-The sky130 reference netlist at 90 MHz and both wrapper sets (``rtl/ihp`` and
-``rtl/sky130``) are delivered with the RTL.
+The SDC files count each port budget from the clock arrival at the register
+nearest the mean arrival of the routed tree, which their comments name for
+each corner. They set the clocks as propagated, since the budgets follow the
+built tree. The sky130 reference netlist at 90 MHz and both wrapper sets
+(``rtl/ihp`` and ``rtl/sky130``) are delivered with the RTL.
+
+``make handoff-check`` reads only the hand-off folder and the kit's views in a
+fresh timing session, one corner a session, and times each level in both
+modes at the slow and fast corners. It fails on an unconstrained endpoint, a
+constraint that matches nothing, a net without parasitics, or a worst slack
+more than 10 ps from sign-off's. It also reads the top's LEF and Liberty at
+each corner and fails on a missing pin or arc, or on an obstruction below
+TopMetal1 in the keep-out. On the views of the run every slack came within
+1 ps of sign-off's.
 
 What was run
 ------------
@@ -523,15 +536,18 @@ What was run
      - PASS
    * - ``make handoff``
      - every view, which it copies into the hand-off folder
-     - PASS, 52 views
+     - PASS, 60 views
    * - ``make handoff-check``
-     - the hand-off folder alone, in a fresh timing session
-     - not yet run on these views
+     - the hand-off folder and the kit alone, in fresh timing sessions
+     - PASS, 8 sessions within 1 ps of sign-off
+   * - ``make antenna-strict``
+     - the partition's GDS and the top's GDS with the four copies merged
+     - PASS, no gate over the limit at either level
 
 The partition's LEF and Liberty in the hand-off folder are the views that the
-top's sign-off read. The top's own LEF and Liberty were read by no check of
-the run, and ``make handoff`` checks only that each view exists. No check of either
-level is on the pending list.
+top's sign-off read. The top's own LEF and Liberty were read by the hand-off
+check only, which holds them to the ports, budgets and keep-out and does not
+time the chip around them. No check of either level is on the pending list.
 
 Some figures are estimates:
 
