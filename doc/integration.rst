@@ -190,8 +190,7 @@ The chip must feed the block from east-west TopMetal2 straps over its full
 width. The block's sign-off assumes one ``VDD`` and ``VSS`` strap pair every
 200 um of height, each strap 10 um wide, and takes its supply sources at
 every crossing of those straps with the TopMetal1 stripes, with a TopVia2 at
-each. The sign-off analysis holds each crossing at the ideal supply, so the
-drop along your straps comes on top of the block's figures.
+each.
 
 .. list-table:: Strap rows that the IR result assumes
    :header-rows: 1
