@@ -26,4 +26,5 @@ make signoff, both levels  sign-off, PASS      +0.62     0    +0.03  0         0
 prd_rx, shared tie cells   sign-off, PASS      +0.54     0    +0.07  2         0    307,640     ``tie_cells.rst``
 prd_top, 938 diodes        sign-off, FAIL      +0.72     0    +0.02  11        0    291,270     ``antenna_strict.rst``
 prd_top, 374 diodes        sign-off, PASS      +0.93     0    +0.02  11        0    287,223     ``antenna_strict.rst``
+release 1.0, both levels   release, PASS       +0.54     0    +0.02  2, 11     0    307,641     ``release_1.0.rst``
 =========================  ==================  ========  ===  =====  ========  ===  ==========  ============================
