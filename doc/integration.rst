@@ -9,10 +9,12 @@ specified in the Callirrhoe-PRD interface, and sizes and their derivation in
 the Callirrhoe-PRD specification, section Floorplan.
 
 Every figure in these notes names the run that made it. Unless a table says
-otherwise, that run is the sign-off of both levels on the layout of commit
-``17708b2`` (the rows "prd_rx, shared tie cells" and "prd_top, 374 diodes" of
-the runs table), which gave SIGNOFF PASS at both levels, with the project's
-own checks run on the same build.
+otherwise, that run is the release run of release 1.0, commit ``86d4f49``
+(``make signoff`` from a clean checkout, then ``signoff run --release`` on
+each level), which gave SIGNOFF PASS at both levels with the project's own
+checks and the hand-off check passing. Its layouts are identical to those of
+commit ``17708b2``, whose sign-off in the working build gave the same
+figures.
 
 Outline and pins
 ----------------
