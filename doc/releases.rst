@@ -39,11 +39,14 @@ Contents
    * - Runs, records and pictures
      - ``runs/``
 
-The hand-off views are built from the checkout by ``make handoff`` into
-``build/handoff/``: for each level the GDS, DEF, routed netlist, LEF,
-Liberty and SPEF at the slow, typical and fast corners, and the SDC of each
-mode and corner with every budget resolved; the sky130 reference netlist;
-and both wrapper sets with the common RTL and a file list for each kit.
+``make handoff`` builds the hand-off views from the checkout into
+``build/handoff/``:
+
+* for each level the GDS, DEF, routed netlist and LEF, the Liberty and SPEF
+  of the slow, typical and fast corners, and the SDC of each mode and corner
+  with every budget resolved,
+* the sky130 reference netlist,
+* both wrapper sets with the common RTL and a file list for each kit.
 
 Sign-off
 ~~~~~~~~
