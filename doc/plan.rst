@@ -705,4 +705,7 @@ slow corner. Macro clock pins are therefore clocked up to 0.3 ns ahead of the
 flops, which helps both, and delay cells on the macro inputs cover the rest of
 the hold. A later macro clock would make hold worse. The skew budget is then
 split as follows: every flop clock pin at both levels lies in a window of
-0.3 ns, and macro clock pins arrive up to 0.3 ns before that window opens.
+0.3 ns, and the partitions' macro clock pins arrive up to 0.3 ns before that
+window opens. The log's clock pins lie inside the window, where the top's
+tree leaves them (1.97 ns against flops from 1.95 to 2.11 ns at the slow
+corner in release 1.0's flat timing).
