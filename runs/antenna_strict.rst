@@ -59,6 +59,17 @@ Diodes on the nets shown                 16 of 938              24 of 374
 Top sign-off setup, hold                 +0.72, +0.023 ns       +0.93, +0.023 ns
 =======================================  =====================  =====================
 
+The deck's report on the layout as built, in release 1.0's ``make signoff``:
+
+.. code-block:: text
+
+   antenna: prd_rx: 31 rules judged, 0 gates over a limit
+   antenna: prd_rx: pass, 0 gates between the limit and 220
+   antenna: prd_top: 31 rules judged, 0 gates over a limit
+   antenna: prd_top: pass, 0 gates between the limit and 220
+   antenna: prd_top: FAIL, 38 gates over 220                    (bad case, diodes taken out)
+   antenna nets: 24 nets shown without the diodes, 24 of 374 diodes on them
+
 The new routing of commit ``17708b2`` gives a different set of nets over the limit without diodes,
 again every one from a partition output into a top gate, which is why every such gate keeps its
 diode: which of them the routing pushes over the limit is not known before the GDS is judged. Each
