@@ -8,6 +8,9 @@ BUILD    := build
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
+# Export the kit and flow roots, since the sign-off command and the check scripts resolve file lists with them
+export PDK_ROOT FLOW_HOME
+
 # IHP SG13G2 kit: the flow platform's technology LEF, cells and Liberty, and every SRAM view from the kit's
 # own SRAM library, as sign-off's configuration names them. The platform's copy of the log's Liberty gives
 # A_DOUT a max capacitance of 6.4e-14 pF where the kit's gives 0.064 pF, a slip of units.
