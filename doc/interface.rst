@@ -264,6 +264,12 @@ reset value under ``rst_n``.
      - RO
      - 0
      - [31:0] upper half {est3, est2} of the captured entry
+   * - 0x0F
+     - RO_MASK
+     - RW
+     - 0xF
+     - [3:0] readout mask, bit n for receiver n. A run streams the
+       profiles of the receivers whose bit was set at its ARM.
    * - 0x10 to 0x13
      - EST0 to EST3
      - RO
@@ -281,12 +287,15 @@ reset value under ``rst_n``.
      - 0
      - [4:0] tap code of tap k = address - 0x20, or 0 for k of TAPS and above
 
-An ARM copies WS, WL and THRESH into the run's working registers and clears
+An ARM copies WS, WL, THRESH and RO_MASK into the run's working registers and clears
 TRIG_IGN, REP_COUNT, RO_ABORT, the gap flags, the estimates' valid bits and
 the log's write pointer and wrapped bit. The averages of the previous run are
 lost. A CAPTURE clears STATUS bit 3. LOG_HI reads 0 until the first LOG_LO
 read after reset, and a log entry that has not been written since power-up
 reads as an unknown value.
+
+RO_MASK was added in release 1.1. Release 1.0 reads 0 at address 0x0F, so
+firmware can tell the two apart by a read after reset.
 
 Each accepted repetition writes one log entry
 ``{est3, est2, est1, est0}`` of raw 16-bit estimates at LOG_PTR, which then
@@ -296,7 +305,9 @@ Profile stream
 --------------
 
 When the run's last repetition has updated its last bin, the block streams
-2,048 beats on the AXI4-Stream and then returns to IDLE.
+512 beats for each receiver that the run's readout mask selects, and then
+returns to IDLE. With the reset mask of 0xF that is 2,048 beats, receivers 0
+to 3.
 
 .. list-table:: Stream beats
    :header-rows: 1
@@ -304,13 +315,23 @@ When the run's last repetition has updated its last bin, the block streams
    * - Signal
      - Value
    * - Order
-     - receiver 0 to 3, and within each receiver bins 0 to 511
+     - the selected receivers in increasing number, and within each receiver
+       bins 0 to 511
    * - ``m_axis_tdata``
      - {Q[31:0], I[31:0]} of the bin's averages
    * - ``m_axis_tuser``
      - receiver number
    * - ``m_axis_tlast``
      - high on bin 511 of each receiver
+
+The first beat is offered in the same cycle whatever the mask (see the
+specification's profile timing), and a masked receiver costs no cycle, so on a
+free stream the selected receivers follow one another without a gap.
+
+A run armed with a mask of 0 streams nothing. Its last repetition is averaged
+as usual, and the state returns from ARMED to IDLE in the cycle in which it
+would have entered READOUT. Such a run measures delays only, and its
+estimates, corrected delays and log entries are kept as in any run.
 
 The stream follows AXI4-Stream rules. Once ``m_axis_tvalid`` is high, the beat
 stays unchanged until ``m_axis_tready`` takes it, and you may hold
@@ -328,7 +349,11 @@ is closed:
 * If it did not, one closing beat follows, with ``tdata`` 0, the same
   ``tuser`` and ``tlast`` high.
 * If no beat had been offered yet, one closing beat with ``tdata`` 0,
-  ``tuser`` 0 and ``tlast`` high is sent alone.
+  ``tlast`` high and ``tuser`` set to the lowest receiver of the run's mask
+  is sent alone. With the reset mask that receiver is 0.
+
+The ``tuser`` of a closing beat is therefore always a receiver that the run's
+mask selects.
 
 STATUS.RO_ABORT is set and stays set until the next ARM. The run state stays
 READOUT, so ARM is ignored, until the closing beat is taken.
@@ -486,9 +511,11 @@ resource. Where it says the order is free, a bench must accept either outcome.
        when memory test was enabled)
      - The entry is dropped and LOG_PTR does not advance. EST and DLY still
        take the estimate.
-   * - Write of WS, WL or THRESH during a run
+   * - Write of WS, WL, THRESH or RO_MASK during a run or its readout
      - The register reads back the new value at once, and the run keeps its
-       armed copy. The new value takes effect at the next ARM.
+       armed copy. The new value takes effect at the next ARM, so a write of
+       RO_MASK during READOUT changes neither the order nor the number of
+       the beats still to come.
    * - Register write and an ARM
      - They are separate transfers. ARM uses every write acknowledged before
        it.
@@ -509,7 +536,16 @@ resource. Where it says the order is free, a bench must accept either outcome.
      - The run or capture stops, the state returns to IDLE and the averages
        are lost.
    * - ``mbist_en`` rises during readout
-     - The stream closes as given under Abort on memory test.
+     - The stream closes as given under Abort on memory test, with the
+       closing beat's ``tuser`` taken from the run's mask.
+   * - ARM with RO_MASK 0
+     - The run is performed and ends in IDLE without a readout, so
+       ``mbist_en`` can meet no readout of that run.
+   * - ARM during READOUT
+     - Ignored, with no other effect. The readout keeps its mask.
+   * - ``rst_n`` during a masked readout
+     - ``m_axis_tvalid`` falls at once, as given under Ports under reset.
+       RO_MASK and the run's mask return to 0xF.
    * - ``mbist_en`` falls
      - The rule of 512 written samples starts again.
    * - Readout and memory test on the return bus

@@ -222,10 +222,11 @@ fixed offset of 256 cycles from window position S + k to the read is what the
 instrument's profile calibration assumes.
 
 When the last repetition of a run was triggered at T, the first readout beat
-is offered in cycle S + 783 (``TRIG_TO_FIRST_BEAT``). That is 8 cycles after
-bin 511 is written, so the fixed latency around the 512-cycle profile is
-WS + 271 cycles. You can use this to turn a measured time from trigger to
-first beat into the averagers' update rate.
+is offered in cycle S + 783 (``TRIG_TO_FIRST_BEAT``), whichever receivers the
+readout mask selects. That is 8 cycles after bin 511 is written, so the fixed
+latency around the 512-cycle profile is WS + 271 cycles. You can use this to
+turn a measured time from trigger to first beat into the averagers' update
+rate.
 
 Read offset
 ~~~~~~~~~~~
@@ -337,14 +338,17 @@ four:
      - 2
      - Accepted triggers start repetitions. The state moves to READOUT in
        cycle S + 772 of the N-th repetition, and its first bin read reaches
-       the averagers after bin 511 is written.
+       the averagers after bin 511 is written. With a readout mask of 0 it
+       returns to IDLE in that cycle instead.
    * - READOUT
      - 3
-     - The 2,048 bins stream out. The state returns to IDLE when the last
+     - The 512 bins of each receiver that the readout mask selects stream
+       out, lowest receiver first. The state returns to IDLE when the last
        beat is taken.
 
-Arming copies WS, WL (clamped to 32 to 224) and THRESH into working registers,
-so a write during a run takes effect at the next run. ARM and CAPTURE are
+Arming copies WS, WL (clamped to 32 to 224), THRESH and the readout mask
+RO_MASK into working registers, so a write during a run or its readout takes
+effect at the next run. ARM and CAPTURE are
 ignored outside IDLE and while ``mbist_en`` is high. ARM wins when both are
 written at once. Raising ``mbist_en`` stops a run or a capture, returns the
 state to IDLE and loses the averages. During readout it closes the stream
