@@ -134,6 +134,9 @@ synth: synth-rx synth-top synth-sky130
 # Layout of the top
 include flow/top.mk
 
+# Release 1.1, a functional ECO of the routed top
+include flow/eco.mk
+
 # The project's own checks and the hand-off views
 include flow/checks.mk
 include flow/antenna.mk
