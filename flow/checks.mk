@@ -19,10 +19,10 @@ $(CHECK_LISTS)/ihp_models.f: $(CHECK_CELLS) tb/kit_cells_ihp.sv tb/ihp.f
 	@mkdir -p $(@D)
 	@{ echo $(CHECK_CELLS); echo tb/kit_cells_ihp.sv; grep sg13g2_sram tb/ihp.f; } > $@
 
-$(CHECK_LISTS)/ihp_netlist.f: $(CHECK_LISTS)/ihp_models.f $(SYNTH_RX)/prd_rx.v $(SYNTH_TOP)/prd_top.v
-	@{ cat $<; echo $(SYNTH_RX)/prd_rx.v; echo $(SYNTH_TOP)/prd_top.v; } > $@
+$(CHECK_LISTS)/ihp_netlist.f: $(CHECK_LISTS)/ihp_models.f $(SYNTH_RX)/prd_rx.v $(SYNTH_ECO)/prd_top.v
+	@{ cat $<; echo $(SYNTH_RX)/prd_rx.v; echo $(SYNTH_ECO)/prd_top.v; } > $@
 
-$(CHECK_LISTS)/sky130_netlist.f: $(SYNTH_SKY)/prd_top.v tb/sky130.f
+$(CHECK_LISTS)/sky130_netlist.f: $(SYNTH_SKY_ECO)/prd_top.v tb/sky130.f
 	@mkdir -p $(@D)
 	@{ echo +define+FUNCTIONAL; echo +define+UNIT_DELAY=; \
 	  echo $(SKY)/sky130_fd_sc_hd/verilog/primitives.v; echo $(SKY)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v; \
@@ -52,8 +52,8 @@ endef
 
 # Four-state reset: the RTL, the IHP netlists and the flat sky130 netlist
 RESET_CHECK = python3 scripts/check_reset.py --simulator '$(CHECK_SIM)'
-reset-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f
-	$(RESET_CHECK) --out $(CHECKS)/reset --design rtl:tb/ihp.f --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
+reset-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f $(ECO_IHP_F)
+	$(RESET_CHECK) --out $(CHECKS)/reset --design rtl:$(ECO_IHP_F) --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
 	  --design sky130:$(CHECK_LISTS)/sky130_netlist.f --flat sky130
 
 reset-check-bad:
@@ -62,8 +62,8 @@ reset-check-bad:
 
 # Delay loop in register stages, on the RTL
 DELAY_LOOP_CHECK = python3 scripts/check_delay_loop.py --simulator '$(CHECK_SIM)'
-delay-loop-check:
-	$(DELAY_LOOP_CHECK) --design tb/ihp.f --out $(CHECKS)/delay_loop
+delay-loop-check: $(ECO_IHP_F)
+	$(DELAY_LOOP_CHECK) --design $(ECO_IHP_F) --out $(CHECKS)/delay_loop
 
 delay-loop-check-bad:
 	$(call patched_rtl,delay_loop_bad)
@@ -72,9 +72,9 @@ delay-loop-check-bad:
 
 # The top-level testbench on both kits' RTL and netlists, compared beat by beat with the IHP RTL
 KITS_CHECK = python3 scripts/check_kits.py
-kits-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f
-	$(KITS_CHECK) --simulator '$(CHECK_SIM)' --out $(CHECKS)/kits --design rtl-ihp:tb/ihp.f \
-	  --design rtl-sky130:tb/sky130.f --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
+kits-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f $(ECO_IHP_F) $(ECO_SKY_F)
+	$(KITS_CHECK) --simulator '$(CHECK_SIM)' --out $(CHECKS)/kits --design rtl-ihp:$(ECO_IHP_F) \
+	  --design rtl-sky130:$(ECO_SKY_F) --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
 	  --design sky130:$(CHECK_LISTS)/sky130_netlist.f
 
 kits-check-bad:
@@ -89,9 +89,9 @@ $(CHECK_SCAN)/prd_rx.v: $(RX)/7_detail.odb flow/netlist.tcl
 	@$(RX_ENV) STAGE_IN=$< NETLIST_OUT=$(basename $@) NETLIST_DROP="" $(PNR_RUN) flow/netlist.tcl \
 	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
-$(CHECK_SCAN)/prd_top.v: $(TOP)/7_detail.odb flow/netlist.tcl
+$(CHECK_SCAN)/prd_top.v: $(ECO)/final.odb flow/netlist.tcl
 	@mkdir -p $(@D)
-	@echo "checks: netlist of the placed top"
+	@echo "checks: netlist of the routed top after the ECO"
 	@$(TOP_ENV) STAGE_IN=$< NETLIST_OUT=$(basename $@) NETLIST_DROP="" $(PNR_RUN) flow/netlist.tcl \
 	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
@@ -100,11 +100,13 @@ SCAN_CHECK = python3 scripts/check_scan.py --simulator '$(CHECK_SIM)' --models $
 scan-check: $(CHECK_SCAN)/prd_rx.v $(CHECK_SCAN)/prd_top.v $(CHECK_LISTS)/ihp_models.f
 	$(SCAN_CHECK) --top prd_rx --netlist $(CHECK_SCAN)/prd_rx.v --out $(CHECK_SCAN)/prd_rx
 	$(SCAN_CHECK) --top prd_top --netlist $(CHECK_SCAN)/prd_rx.v --netlist $(CHECK_SCAN)/prd_top.v \
-	  --clock reg_clk --high reg_rst_n --out $(CHECK_SCAN)/prd_top
+	  --clock reg_clk --high reg_rst_n --spare spare_ --out $(CHECK_SCAN)/prd_top
 
 scan-check-bad: $(CHECK_LISTS)/ihp_models.f
 	$(call expect_failure,scan_bad,$(SCAN_CHECK) --top scan_bad --netlist tests/cases/scan_bad/netlist.v \
 	  --out $(CHECKS)/scan_bad/run)
+	$(call expect_failure,scan_spare_bad,$(SCAN_CHECK) --top scan_spare_bad --spare spare_ \
+	  --netlist tests/cases/scan_spare_bad/netlist.v --out $(CHECKS)/scan_spare_bad/run)
 
 # Flat timing of the top over four copies of the partition, at both corners in both modes, one session each.
 # The partition's parasitics are sign-off's per corner. So are the top's once its sign-off has run, and until
@@ -121,16 +123,16 @@ FLAT_SIGNOFF := $(wildcard $(foreach level,prd_rx prd_top,$(SIGNOFF_OUT)/$(level
 FLAT_RUN = python3 scripts/check_flat_timing.py run --router '$(PNR_RUN)' \
   $(foreach lef,$(FLAT_LEFS),--lef $(lef)) \
   $(foreach corner,$(FLAT_CORNERS),--corner $(shell echo $(corner) | tr A-Z a-z) $(call flat_libs,$(corner)))
-$(FLAT)/sessions.json: $(RX)/final.odb $(TOP)/final.odb scripts/flat_timing.tcl scripts/check_flat_timing.py \
+$(FLAT)/sessions.json: $(RX)/final.odb $(ECO)/final.odb scripts/flat_timing.tcl scripts/check_flat_timing.py \
   constraints/prd_top.func.sdc constraints/prd_top.shift.sdc $(FLAT_SIGNOFF)
 	@mkdir -p $(@D)
-	@$(FLAT_RUN) --out $(@D) --top prd_top --netlist $(RX)/final.v --netlist $(TOP)/final.v \
+	@$(FLAT_RUN) --out $(@D) --top prd_top --netlist $(RX)/final.v --netlist $(ECO)/final.v \
 	  $(foreach index,0 1 2 3,--instance u_rx$(index)) \
 	  $(foreach mode,func shift,--mode $(mode) constraints/prd_top.$(mode).sdc) \
 	  $(foreach corner,$(FLAT_CORNERS),--block-spef $(shell echo $(corner) | tr A-Z a-z) $(call flat_spef,prd_rx,$(corner))) \
 	  --block-report $(SIGNOFF_OUT)/prd_rx/report.json --block-layout $(RX)/final.def \
 	  $(foreach corner,$(FLAT_CORNERS),--top-spef $(shell echo $(corner) | tr A-Z a-z) $(call flat_spef,prd_top,$(corner))) \
-	  --top-report $(SIGNOFF_OUT)/prd_top/report.json --top-layout $(TOP)/final.def --top-flow-spef $(TOP)/final.spef
+	  --top-report $(SIGNOFF_OUT)/prd_top/report.json --top-layout $(ECO)/final.def --top-flow-spef $(ECO)/final.spef
 
 flat-timing-check: $(FLAT)/sessions.json
 	python3 scripts/check_flat_timing.py slack $<
@@ -165,14 +167,14 @@ clock-tree-check-bad:
 # check's readers of DEF, LEF and settings serve here too.
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --filler 'sg13g2_fill_*' --filler 'sg13g2_decap_*'
 utilization-check: $(RX)/1_floorplan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TOP)/2_scan.odb $(TOP)/7_detail.odb \
-  $(TOP)/final.odb
+  $(ECO)/final.odb
 	@failed=0; \
 	$(UTILIZATION_CHECK) --level rx $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(RX_LEFS)),--lef $(lef)) \
 	  --stage floorplan $(RX)/1_floorplan.def --stage placed $(RX)/7_detail.def --stage final $(RX)/final.def \
 	  || failed=1; \
 	$(UTILIZATION_CHECK) --level top $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(TOP_LEFS)),--lef $(lef)) \
 	  --settings $(TOP_SETTINGS) \
-	  --stage scan $(TOP)/2_scan.def --stage placed $(TOP)/7_detail.def --stage final $(TOP)/final.def \
+	  --stage scan $(TOP)/2_scan.def --stage placed $(TOP)/7_detail.def --stage final $(ECO)/final.def \
 	  || failed=1; \
 	exit $$failed
 
@@ -185,7 +187,7 @@ utilization-check-bad:
 IR_CHECK = python3 scripts/check_ir_shares.py --share 1.5 --total 3.0
 ir-check:
 	$(IR_CHECK) --level prd_rx $(SIGNOFF_OUT)/prd_rx/report.json $(RX)/final.def \
-	  --level prd_top $(SIGNOFF_OUT)/prd_top/report.json $(TOP)/final.def
+	  --level prd_top $(SIGNOFF_OUT)/prd_top/report.json $(ECO)/final.def
 
 ir-check-bad:
 	$(call expect_failure,ir_bad,$(IR_CHECK) --level prd_rx tests/cases/ir_bad/prd_rx.json \
@@ -194,10 +196,10 @@ ir-check-bad:
 # DC electromigration: every supply segment and via of sign-off's current files against the technology LEF's
 # limits, with widths and cut counts from each level's own supply shapes
 EM_CHECK = python3 scripts/check_em.py --router '$(PNR_RUN)' --tech-lef $(IHP_TECH_LEF)
-em-check: $(RX)/final.odb $(TOP)/final.odb
+em-check: $(RX)/final.odb $(ECO)/final.odb
 	$(EM_CHECK) --out $(CHECKS)/em $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(sort $(RX_LEFS) $(TOP_LEFS))),--lef $(lef)) \
 	  --level prd_rx $(SIGNOFF_OUT)/prd_rx/ir $(RX)/final.def $(SIGNOFF_OUT)/prd_rx/report.json \
-	  --level prd_top $(SIGNOFF_OUT)/prd_top/ir $(TOP)/final.def $(SIGNOFF_OUT)/prd_top/report.json
+	  --level prd_top $(SIGNOFF_OUT)/prd_top/ir $(ECO)/final.def $(SIGNOFF_OUT)/prd_top/report.json
 
 # The bad case is one rail that carries 0.6 mA on 0.44 um of Metal1
 em-check-bad:

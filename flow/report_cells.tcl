@@ -1,6 +1,7 @@
 # Placed cells by class
 
-# Classes, in the order they are judged: fill and macros are left out, antenna diodes and tie cells go by
+# Classes, in the order they are judged: fill and macros are left out, spare cells and their ties go by the
+# name that the ECO gives them, antenna diodes and tie cells go by
 # master, hold cells by the name that hold repair gives them, clock tree and scan cells by the buffer trees
 # that grow from the clock ports and the test ports, and the rest is logic. Clock gates come from the RTL and
 # count as logic.
@@ -42,14 +43,17 @@ set clock_cells [tree_cells $block $::env(CLOCK_PORTS)]
 set scan_cells [tree_cells $block $::env(TEST_PORTS)]
 
 # Count every cell in its class
-set counts [dict create logic 0 scan 0 "clock tree" 0 hold 0 tie 0 antenna 0]
+set counts [dict create logic 0 scan 0 "clock tree" 0 hold 0 tie 0 antenna 0 spare 0]
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
 set total 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} continue
   incr total
-  if {$name eq "sg13g2_antennanp"} {
+  if {[string match "${spare_prefix}*" [$inst getName]]} {
+    set class spare
+  } elseif {$name eq "sg13g2_antennanp"} {
     set class antenna
   } elseif {[string match sg13g2_tie* $name]} {
     set class tie
@@ -73,4 +77,5 @@ dict for {class count} $counts {
 puts $report [format "%-11s %6d" total $total]
 close $report
 puts "cells: $total placed, [dict get $counts logic] logic, [dict get $counts hold] hold, [dict get $counts tie] tie,\
-  [dict get $counts antenna] antenna, [dict get $counts {clock tree}] clock tree, [dict get $counts scan] scan"
+  [dict get $counts antenna] antenna, [dict get $counts {clock tree}] clock tree, [dict get $counts scan] scan,\
+  [dict get $counts spare] spare"

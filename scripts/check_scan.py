@@ -448,6 +448,19 @@ def write_bench(path, module, chain_count, cycles, clocks, high):
         handle.write("\n".join(lines))
 
 
+# List the flops whose clock pin a constant cell drives
+def tied_clock_flops(module, cells):
+    constant = set()
+    for cell, name, connections in module.instances:
+        pins = cells.get(cell, {})
+        for pin, bits in connections.items():
+            direction, function = pins.get(pin, ("", ""))
+            if direction == "output" and function.strip() in ("0", "1") and bits:
+                constant.add(bits[0])
+    return {name for cell, name, connections in module.instances
+            if connections.get("CLK") and connections["CLK"][0] in constant}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", required=True, help="command template with {files}, {top} and {args}")
@@ -457,6 +470,7 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, help="Liberty of the cells")
     parser.add_argument("--clock", action="append", required=True, help="clock port, driven by the shift clock")
     parser.add_argument("--high", action="append", default=[], help="input held at 1 (resets, test mode, scan enable)")
+    parser.add_argument("--spare", default=None, help="name prefix of spare flops, which stand off the chains")
     parser.add_argument("--out", required=True, help="folder for the bench and the log")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -486,6 +500,15 @@ def main():
             print(f"  {scan_in} to {scan_out}: {length} flops{', inverted' if inverted else ''}{through}")
             if scan_in.replace("scan_in", "") != scan_out.replace("scan_out", ""):
                 problems.append(f"{name}: {scan_in} ends at {scan_out}")
+        if args.spare:
+            spares = [flop for flop in unchained if flop.startswith(args.spare)]
+            tied = tied_clock_flops(modules[name], tracer.cells)
+            loose = [flop for flop in spares if flop not in tied]
+            if loose:
+                problems.append(f"{name}: spare flop {loose[0]} has a clock that no tie cell drives")
+            unchained = [flop for flop in unchained if flop not in spares]
+            if spares:
+                print(f"scan: {name}: {len(spares)} spare flops off the chains, clocks tied")
         if unchained:
             problems.append(f"{name}: {len(unchained)} scan flops on no chain, {unchained[0]} first")
         if tracer.plain[name]:
