@@ -27,7 +27,13 @@ ECO_RTL_IHP := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_IHP))
 ECO_RTL_SKY := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SKY))
 $(ECO_RTL_COMMON) $(ECO_RTL_IHP) $(ECO_RTL_SKY): $(ECO_SRC)/patched
 
-eco-src: $(ECO_SRC)/patched
+# The bench's file lists for each kit, naming the patched copy
+ECO_IHP_F := $(ECO_SRC)/ihp.f
+ECO_SKY_F := $(ECO_SRC)/sky130.f
+$(ECO_IHP_F) $(ECO_SKY_F): $(ECO_SRC)/patched
+	@sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' -e 's#^tb/#$(ECO_SRC)/tb/#' $(ECO_SRC)/tb/$(notdir $@) > $@
+
+eco-src: $(ECO_SRC)/patched $(ECO_IHP_F) $(ECO_SKY_F)
 
 # Top level synthesis of the changed RTL, with the settings of 1.0
 SYNTH_ECO := $(BUILD)/synth/prd_top_eco
@@ -65,7 +71,9 @@ ECO := $(BUILD)/prd_top_eco
 ECO_SETTINGS := flow/eco_settings.tcl
 ECO_SCAN_MASTERS := sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-ECO_ENV = ECO_SETTINGS=$(ECO_SETTINGS)
+ECO_STAGE_ENV = ECO_SETTINGS=$(ECO_SETTINGS)
+# The release's own checks and hand-off views time the ECO's database as the top's own
+ECO_ENV = $(TOP_ENV)
 ECO_COMMON := $(TOP_LATE) $(ECO_SETTINGS)
 
 $(ECO)/edits.sum: scripts/eco_patch.py $(call ihp_cells_lib,$(IHP_SLOW)) $(SYNTH_TOP)/prd_top.v $(SYNTH_ECO)/prd_top.v $(TOP)/final.odb $(TOP_LEFS) FORCE
@@ -80,13 +88,13 @@ $(ECO)/edits.tcl: $(ECO)/edits.sum
 $(ECO)/1_patch.sum: flow/eco_patch.tcl $(ECO)/edits.tcl $(TOP)/final.odb $(ECO_COMMON) FORCE
 	$(stamp)
 $(ECO)/1_patch.odb: $(ECO)/1_patch.sum
-	$(call top_run,flow/eco_patch.tcl,$(TOP)/final.odb,$(TOP_CORNERS_ENV) $(ECO_ENV) ECO_EDITS=$(ECO)/edits.tcl)
+	$(call top_run,flow/eco_patch.tcl,$(TOP)/final.odb,$(TOP_CORNERS_ENV) $(ECO_STAGE_ENV) ECO_EDITS=$(ECO)/edits.tcl)
 
 # Repair setup, hold and design rules on the changed logic, and the antennas of its routes
 $(ECO)/2_repair.sum: flow/eco_repair.tcl $(ECO)/1_patch.odb $(ECO_COMMON) FORCE
 	$(stamp)
 $(ECO)/2_repair.odb: $(ECO)/2_repair.sum
-	$(call top_run,flow/eco_repair.tcl,$(ECO)/1_patch.odb,$(TOP_CORNERS_ENV) $(ECO_ENV) ECO_CELLS=$(ECO)/1_patch.cells.txt ECO_NETS=$(ECO)/1_patch.nets.txt)
+	$(call top_run,flow/eco_repair.tcl,$(ECO)/1_patch.odb,$(TOP_CORNERS_ENV) $(ECO_STAGE_ENV) ECO_CELLS=$(ECO)/1_patch.cells.txt ECO_NETS=$(ECO)/1_patch.nets.txt)
 
 # Detailed route around the wires that stay, fill and the final database, as at 1.0
 $(ECO)/3_route.sum: flow/top_route.tcl $(ECO)/2_repair.odb $(ECO_COMMON) FORCE
