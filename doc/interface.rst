@@ -264,12 +264,6 @@ reset value under ``rst_n``.
      - RO
      - 0
      - [31:0] upper half {est3, est2} of the captured entry
-   * - 0x0F
-     - RO_MASK
-     - RW
-     - 0xF
-     - [3:0] readout mask, bit n for receiver n. A run streams the
-       profiles of the receivers whose bit was set at its ARM.
    * - 0x10 to 0x13
      - EST0 to EST3
      - RO
@@ -286,6 +280,12 @@ reset value under ``rst_n``.
      - RO
      - 0
      - [4:0] tap code of tap k = address - 0x20, or 0 for k of TAPS and above
+   * - 0x40
+     - RO_MASK
+     - RW
+     - 0xF
+     - [3:0] readout mask, bit n for receiver n. A run streams the
+       profiles of the receivers whose bit was set at its ARM.
 
 An ARM copies WS, WL, THRESH and RO_MASK into the run's working registers and clears
 TRIG_IGN, REP_COUNT, RO_ABORT, the gap flags, the estimates' valid bits and
@@ -294,7 +294,8 @@ lost. A CAPTURE clears STATUS bit 3. LOG_HI reads 0 until the first LOG_LO
 read after reset, and a log entry that has not been written since power-up
 reads as an unknown value.
 
-RO_MASK was added in release 1.1. Release 1.0 reads 0 at address 0x0F, so
+RO_MASK was added in release 1.1, above the addresses of release 1.0, so every
+access below 0x40 behaves as in 1.0. Release 1.0 reads 0 at address 0x40, and
 firmware can tell the two apart by a read after reset.
 
 Each accepted repetition writes one log entry

@@ -1,6 +1,8 @@
 # Release 1.1: functional ECO of the routed 1.0 top
 
-# The frozen 1.0 RTL and bench stay as committed. The change stands as a patch, applied to a copy.
+# The frozen 1.0 RTL and bench stay as committed. The change stands as a patch, applied to a copy, whose
+# model then writes every bench vector again. Sign-off holds the committed vectors in tests/cases, the new
+# runs' among them, equal to these.
 ECO_PATCH := eco/readout_mask.patch
 ECO_SRC := $(BUILD)/eco/src
 ECO_TREES := rtl tb model tests/cases
@@ -15,12 +17,8 @@ $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sum
 	@cp -r rtl tb model $(ECO_SRC)/
 	@cp -r tests/cases $(ECO_SRC)/tests/
 	@patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	$(if $(ECO_CASES),@cd $(ECO_SRC) && python3 model/gen_cases.py --only $(ECO_CASES) > gen_cases.log 2>&1 \
-	  || { tail -20 gen_cases.log; exit 1; })
+	@cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
 	@touch $@
-
-# Bench runs that the change adds, whose vectors the patched model writes
-ECO_CASES := mask mask_resets
 
 ECO_RTL_COMMON := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_COMMON))
 ECO_RTL_IHP := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_IHP))
@@ -149,3 +147,34 @@ eco-gds: $(ECO)/final.gds
 eco: eco-final eco-gds
 
 .PHONY: eco-frozen eco-src synth-eco synth-sky130-eco eco-edits eco-patch eco-final eco-gds eco
+
+# The partition and the ECO's start, against release 1.0 built from its own commit in a folder of its own
+RELEASE_1_0 := 86d4f49
+RELEASE_1_0_DIR := $(BUILD)/release_1.0
+$(RELEASE_1_0_DIR)/built:
+	@echo "release 1.0: building the partition and the top from commit $(RELEASE_1_0)"
+	@rm -rf $(RELEASE_1_0_DIR)
+	@mkdir -p $(RELEASE_1_0_DIR)
+	@git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)
+	@$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR) rx-final top-final top-gds THREADS=$(THREADS) CPUS=$(CPUS) \
+	  > $(RELEASE_1_0_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_1_0_DIR)/build.log; exit 1; }
+	@touch $@
+
+COMPARE = python3 scripts/compare_layouts.py
+release-1.0-check: $(RELEASE_1_0_DIR)/built $(RX)/final.gds $(RX)/final.v $(TOP)/final.def $(TOP)/final.v
+	@failed=0; \
+	$(COMPARE) --name prd_rx --text $(RX)/final.def $(RELEASE_1_0_DIR)/build/prd_rx/final.def \
+	  --text $(RX)/final.v $(RELEASE_1_0_DIR)/build/prd_rx/final.v \
+	  --gds $(RX)/final.gds $(RELEASE_1_0_DIR)/build/prd_rx/final.gds --top prd_rx || failed=1; \
+	$(COMPARE) --name "prd_top start" --text $(TOP)/final.def $(RELEASE_1_0_DIR)/build/prd_top/final.def \
+	  --text $(TOP)/final.v $(RELEASE_1_0_DIR)/build/prd_top/final.v || failed=1; \
+	exit $$failed
+
+# The bad case is the partition's GDS against a copy with one shape moved by 5 nm
+release-1.0-check-bad: $(RX)/final.gds
+	@mkdir -p $(CHECKS)/compare_bad
+	@python3 tests/cases/compare_bad/shift.py $< $(CHECKS)/compare_bad/shifted.gds
+	$(call expect_failure,compare_bad,$(COMPARE) --name prd_rx --gds $(RX)/final.gds $(CHECKS)/compare_bad/shifted.gds \
+	  --top prd_rx)
+
+.PHONY: release-1.0-check release-1.0-check-bad
