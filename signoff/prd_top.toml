@@ -1,10 +1,34 @@
-include = "signoff/prd_top.limits.toml"
+include = ["signoff/prd_top.limits.toml", "signoff/prd_top.frozen.toml"]
 design = "designs/prd_top.json"
 
+# Release 1.1: the readout mask, made as a functional ECO of the routed 1.0 top
 [files]
-synth = "build/synth/prd_top/prd_top.v"
-def = "build/prd_top/final.def"
-gds = "build/prd_top/final.gds"
+synth = "build/synth/prd_top_eco/prd_top.v"
+def = "build/prd_top_eco/final.def"
+gds = "build/prd_top_eco/final.gds"
+
+# The ECO keeps the ports, pin shapes, outline, every start cell in its place and the clock tree
+[frozen]
+start = "build/prd_top/final.def"
+keep = ["ports", "pins", "outline", "placement", "clock_tree"]
+
+# The frozen check's exceptions and the bench vectors, as committed, equal what the ECO build writes
+[[rebuilt]]
+committed = "signoff/prd_top.frozen.toml"
+built = "build/prd_top_eco/frozen.toml"
+
+[[rebuilt]]
+committed = "tests/cases/*.hex"
+built = "build/eco/src/tests/cases/*.hex"
+
+# Hold at the fast corner stays at release 1.0's margin or better
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.023
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.023
 
 # scan ports: the clk budget in functional mode, where scan_en holds them idle
 [[timing.port]]
