@@ -320,3 +320,52 @@ checks it then.
        integration notes give the strap width and spacing, and sign-off's
        supply sources follow the grid stage.
      - sign-off ir of the top with the moved sources, IR share check
+
+Review of release 1.1
+---------------------
+
+The readout mask of release 1.1 was reviewed against the requirements and the
+specification alone, by a reviewer who had no part in it, who read the RTL of
+the change and simulated the readout on its own for every mask, with random
+back-pressure and with aborts at the receiver boundaries. No fault of the RTL
+held. Three faults of the specification held, and the specification now
+carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - The abort on memory test gave no latency. With mask 0x5 and
+       ``mbist_en`` rising as receiver 0's last bin is taken, the block still
+       offers receiver 2's bin 0 and then a closing beat with ``tuser`` 2,
+       where the words "offers no new bin" promise nothing after the
+       ``tlast``. A rise two cycles before READOUT closed a stream that the
+       text said would stop as a run.
+     - low
+     - The interface gives the latency: a rise in cycle c stops a run that
+       is ARMED in cycle c + 2 and offers no bin from cycle c + 3 on.
+     - bench runs test=mbist and test=mask_resets (aborts before the first
+       beat, in a packet and on a ``tlast``), each clear of the boundary
+       cycles, which no run tests on their own
+   * - 29
+     - The state was said to stay READOUT until the closing beat is taken,
+       but a readout aborted while a ``tlast`` beat is on offer sends no
+       closing beat, which with a mask happens at every boundary between
+       receivers.
+     - low
+     - The state stays READOUT until the closing beat, or that ``tlast``
+       beat, is taken.
+     - bench run test=mask_resets (abort on receiver 1's ``tlast``, mask
+       0110)
+   * - 30
+     - The interface sent the reader to a "profile timing" section that the
+       specification does not have.
+     - low
+     - It names the section Repetition schedule.
+     - none needed

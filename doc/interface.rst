@@ -325,8 +325,8 @@ to 3.
    * - ``m_axis_tlast``
      - high on bin 511 of each receiver
 
-The first beat is offered in the same cycle whatever the mask (see the
-specification's profile timing), and a masked receiver costs no cycle, so on a
+The first beat is offered in the same cycle whatever the mask (see Repetition
+schedule in the Callirrhoe-PRD specification), and a masked receiver costs no cycle, so on a
 free stream the selected receivers follow one another without a gap.
 
 A run armed with a mask of 0 streams nothing. Its last repetition is averaged
@@ -342,9 +342,11 @@ stream has no ``tkeep`` or ``tstrb``.
 Abort on memory test
 ~~~~~~~~~~~~~~~~~~~~
 
-If ``mbist_en`` rises during readout, the block offers no new bin. A beat
-already on offer stays on offer until it is taken. Then the packet in progress
-is closed:
+``mbist_en`` is registered at the pin before it acts. When it rises in cycle
+c, a run that is still ARMED in cycle c + 2 stops and returns to IDLE, as any
+run does. Otherwise the readout offers no new bin from cycle c + 3 on, so up
+to two bins can still be offered after the rise. A beat already on offer
+stays on offer until it is taken. Then the packet in progress is closed:
 
 * If the last beat offered had ``tlast``, nothing more is sent.
 * If it did not, one closing beat follows, with ``tdata`` 0, the same
@@ -357,7 +359,8 @@ The ``tuser`` of a closing beat is therefore always a receiver that the run's
 mask selects.
 
 STATUS.RO_ABORT is set and stays set until the next ARM. The run state stays
-READOUT, so ARM is ignored, until the closing beat is taken.
+READOUT, so ARM is ignored, until the closing beat is taken, or the beat on
+offer where that beat has ``tlast`` and no closing beat follows.
 
 Memory test port
 ----------------

@@ -352,7 +352,9 @@ effect at the next run. ARM and CAPTURE are
 ignored outside IDLE and while ``mbist_en`` is high. ARM wins when both are
 written at once. Raising ``mbist_en`` stops a run or a capture, returns the
 state to IDLE and loses the averages. During readout it closes the stream
-instead, and the state returns to IDLE when the closing beat is taken.
+instead, and the state returns to IDLE when the closing beat, or a last beat
+with ``tlast`` where no closing beat follows, is taken. The rise acts two
+cycles after it reaches the pin, as the interface document gives.
 
 Resets
 ------
