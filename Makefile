@@ -142,7 +142,7 @@ include flow/checks.mk
 include flow/antenna.mk
 include flow/handoff.mk
 
-all: synth rx top top-gds
+all: synth rx top top-gds eco synth-sky130-eco
 
 # Commands and Python modules that the build calls, each with the package that gives it. The sign-off command
 # and the four tools of tools/ come installed with the machine and have no package.
@@ -166,13 +166,14 @@ needs:
 
 .PHONY: needs
 
-# Full sign-off from a clean checkout: both levels to GDS, the sign-off command on each level in turn,
-# then the project's own checks and the hand-off views. Every step runs, and the run fails if one did.
-# The top's run needs the partition's, since it judges the partition's sign-off on the same GDS.
+# Full sign-off from a clean checkout: both levels to GDS, the 1.0 top and its ECO to release 1.1, the sign-off
+# command on each level in turn, then the project's own checks and the hand-off views. Every step runs, and the
+# run fails if one did. The top's run needs the partition's, since it judges the partition's sign-off on the
+# same GDS.
 SIGNOFF_JOBS ?= $(THREADS)
 signoff: needs
 	@failed=0; \
-	$(MAKE) --no-print-directory rx-final rx-abstract top-final top-gds synth-sky130 || failed=1; \
+	$(MAKE) --no-print-directory rx-final rx-abstract top-final top-gds eco eco-frozen synth-sky130-eco || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off of $$level"; \
 	  $(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
@@ -210,7 +211,7 @@ ci:
 # coverage since RTL freeze
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_LEVELS := prd_rx prd_top
-ci-signoff:
+ci-signoff: eco-src
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off $(CI_CHECKS) of $$level"; \
@@ -241,11 +242,12 @@ equiv-rx: $(EQUIV_RX)/prd_rx.v $(SYNTH_RX)/prd_rx.v
 	  EQUIV_CONSTANTS="scan_en:0" EQUIV_REMOVE=scan_out EQUIV_HINTS=$(SYNTH_RX)/stages THREADS=$(THREADS) \
 	  $(EQUIV_RUN)
 
-# Sign-off's early checks of the constraints: the partition at global placement, the top as placed
+# Sign-off's early checks of the constraints: the partition at global placement, the top as the ECO placed and
+# repaired it, before its detailed route
 EARLY_RX := $(RX_GLOBAL).def
-EARLY_TOP := $(if $(TOP),$(TOP)/7_detail.def,$(SYNTH_TOP)/prd_top.v)
+EARLY_TOP := $(ECO)/2_repair.def
 # The top's configuration names the partition's abstract at every corner
-EARLY_TOP_NEEDS := $(if $(TOP),$(TOP)/7_detail.odb,$(SYNTH_TOP)/prd_top.v) \
+EARLY_TOP_NEEDS := $(ECO)/2_repair.odb \
   $(foreach corner,slow typ fast,$(RX_ABSTRACT)/prd_rx_$(corner).lib)
 early: $(RX_GLOBAL).odb $(EARLY_TOP_NEEDS)
 	@failed=0; \

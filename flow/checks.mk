@@ -212,7 +212,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/ch
 CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
-  em-check em-check-bad antenna-strict antenna-strict-bad
+  em-check em-check-bad antenna-strict antenna-strict-bad release-1.0-check release-1.0-check-bad
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/steps.txt
