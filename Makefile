@@ -147,7 +147,7 @@ all: synth rx top top-gds eco synth-sky130-eco
 # Commands and Python modules that the build calls, each with the package that gives it. The sign-off command
 # and the four tools of tools/ come installed with the machine and have no package.
 NEEDS := make:make python3:python3 klayout:klayout openroad:openroad yosys:yosys verilator:verilator \
-  patch:patch taskset:util-linux sha256sum:coreutils git:git
+  patch:patch taskset:util-linux sha256sum:coreutils git:git z3:z3 tar:tar
 NEEDS_INSTALLED := signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
 NEEDS_PYTHON := numpy:python3-numpy klayout:klayout
 needs:
