@@ -68,6 +68,20 @@ proc signal_loads {net} {
   return $loads
 }
 
+# The database keeps the brackets of register names escaped, as read from the netlist
+proc db_name {name} {
+  return [string map {"\\" "" "\[" "\\\[" "\]" "\\\]"} $name]
+}
+
+proc find_inst {name} {
+  global block
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
 # Make the new nets and cells
 set nets [dict create]
 proc new_net {name} {
@@ -84,10 +98,10 @@ proc new_net {name} {
 set added {}
 foreach entry $eco_instances {
   lassign $entry name master_name source
-  if {[$block findInst $name] ne "NULL"} {
+  if {[find_inst $name] ne "NULL"} {
     error "eco: instance $name exists"
   }
-  lappend added [odb::dbInst_create $block [master_of $master_name] $name]
+  lappend added [odb::dbInst_create $block [master_of $master_name] [db_name $name]]
 }
 puts "eco: [llength $added] cells created"
 
@@ -128,7 +142,7 @@ proc ref_net {ref} {
 # Wire the new cells
 foreach entry $eco_connections {
   lassign $entry name pin ref
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[find_inst $name] findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco: $name has no pin $pin"
   }
@@ -154,7 +168,7 @@ foreach entry $eco_moves {
       $port connect $net
     }
   } else {
-    set iterm [[$block findInst $name] findITerm $pin]
+    set iterm [[find_inst $name] findITerm $pin]
     if {$iterm eq "NULL"} {
       error "eco: routed database has no pin $name/$pin"
     }
@@ -193,7 +207,7 @@ proc driver_of_inst {inst} {
 
 set removed {}
 foreach name $eco_removed {
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   if {$inst eq "NULL"} {
     error "eco: routed database has no register $name"
   }
@@ -261,6 +275,22 @@ for {set pass 0} {$pass < 20 && [llength $pending]} {incr pass} {
 }
 if {[llength $pending]} {
   error "eco: [llength $pending] new cells have no placed neighbour"
+}
+
+# Pull each new cell to the mean of all its neighbours, new ones included, so that a chain of new gates
+# between distant old pins spreads evenly along its path instead of bunching at the ends
+for {set pass 0} {$pass < $eco_place_passes} {incr pass} {
+  foreach inst $added {
+    set points [placed_neighbours $inst]
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      lassign $point x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+  }
 }
 
 # Hang the new loads of existing signals on the nearest net of each buffer tree with room. Clock trees
@@ -409,7 +439,7 @@ puts "eco: $rehung new loads moved down their buffer trees"
 # on the same clock net
 set enable [[$block findBTerm $scan_enable_port] getNet]
 foreach name $eco_new_flops {
-  set inst [$block findInst $name]
+  set inst [find_inst $name]
   set clock_net [[$inst findITerm CLK] getNet]
   lassign [$inst getLocation] x y
   set next NULL

@@ -9,6 +9,8 @@ set eco_max_fanout 8
 set eco_tie_low {sg13g2_tielo L_LO}
 set eco_tie_high {sg13g2_tiehi L_HI}
 set eco_prefix eco_
+# Passes that pull each new cell to the mean place of its neighbours before legalization
+set eco_place_passes 20
 
 # Spare cells
 # One group beside each block of control logic and along the readout, so a register fix finds a flop and its
@@ -42,5 +44,7 @@ set spare_span_sites {axis {u_axis.*}}
 set spare_tie_fanout 8
 
 # Repair of the changed logic
-set eco_setup_margin 0.10
+# The new cones' long wires between the register file and the readout came out 0.66 ns slower at sign-off
+# than the repair's estimates on global routes (u_regs.rdata_cross[3]), so the repair keeps more in hand
+set eco_setup_margin 0.80
 set eco_hold_margin 0.10

@@ -652,7 +652,7 @@ def main():
                 routed_master, routed_pins = routed.instances[routed_name]
                 resolved[net] = ("db", routed.canonical(routed_pins[pin]))
                 return resolved[net]
-            resolved[net] = ("new", f"eco_{base}_{pin}")
+            resolved[net] = ("new", "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", f"{base}_{pin}"))
             return resolved[net]
         gate_count += 1
         instance = f"eco_gate_{gate_count}"

@@ -26,7 +26,7 @@ def main():
     leaves = []
     with open(args.cells) as listing:
         for line in listing:
-            words = line.split()
+            words = line.replace("\\", "").split()
             if not words:
                 continue
             if words[0] == "removed":
