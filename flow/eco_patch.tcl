@@ -331,7 +331,7 @@ proc is_tree_cell {inst clock} {
 }
 
 proc leaf_choice {net inst clock} {
-  global eco_max_fanout
+  global eco_max_fanout eco_clock_reach
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance 0
@@ -359,6 +359,8 @@ proc leaf_choice {net inst clock} {
       set point [[$driver getInst] getLocation]
     }
     set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    # A clock leaf farther than its reach would slow the new sink's clock edge past the slew limit
+    if {$clock && $distance > $eco_clock_reach * [[ord::get_db_block] getDefUnits]} continue
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $candidate
       set best_distance $distance
@@ -402,7 +404,7 @@ proc new_clock_leaf {net inst} {
   set leaf [odb::dbNet_create $block "${eco_prefix}clock_leaf_net_$clock_leaves"]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
-  [$buffer findITerm X] connect $leaf
+  [$buffer findITerm [[[driver_of_inst $sibling] getMTerm] getName]] connect $leaf
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend ::added $buffer
@@ -436,7 +438,17 @@ foreach inst $added {
 puts "eco: $rehung new loads moved down their buffer trees"
 
 # Make the new registers scan flops on the scan enable, each spliced in ahead of its nearest old neighbour
-# on the same clock net
+# on the same clock tree
+proc tree_root {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst] 1]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 set enable [[$block findBTerm $scan_enable_port] getNet]
 foreach name $eco_new_flops {
   set inst [find_inst $name]
@@ -444,19 +456,21 @@ foreach name $eco_new_flops {
   lassign [$inst getLocation] x y
   set next NULL
   set next_distance 0
-  foreach iterm [$clock_net getITerms] {
-    set other [$iterm getInst]
-    if {$other eq $inst} continue
-    if {[$other findITerm SCD] eq "NULL" || ![dict exists $start_insts [$other getName]]} continue
-    lassign [$other getLocation] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$next eq "NULL" || $distance < $next_distance} {
-      set next $other
-      set next_distance $distance
+  foreach tree_net [tree_nets [tree_root $clock_net] 1] {
+    foreach iterm [$tree_net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[$other findITerm SCD] eq "NULL" || ![dict exists $start_insts [$other getName]]} continue
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$next eq "NULL" || $distance < $next_distance} {
+        set next $other
+        set next_distance $distance
+      }
     }
   }
   if {$next eq "NULL"} {
-    error "eco: no scan neighbour for $name on [$clock_net getName]"
+    error "eco: no scan neighbour for $name on the tree of [$clock_net getName]"
   }
   set scan_pin [$next findITerm SCD]
   set scan_net [$scan_pin getNet]

@@ -6,6 +6,9 @@
 set eco_tree_buffers {sg13g2_buf_*}
 set eco_tree_inverters {sg13g2_inv_*}
 set eco_max_fanout 8
+# A new flop joins a clock leaf whose driver stands within this many um, or else a new leaf beside it. Leaves
+# 160 um to 740 um away gave a clock slew of up to 164 ps at the typical corner, over the limit of 150 ps.
+set eco_clock_reach 60.0
 set eco_tie_low {sg13g2_tielo L_LO}
 set eco_tie_high {sg13g2_tiehi L_HI}
 set eco_prefix eco_

@@ -11,6 +11,8 @@ except = [
   "u_timer.run_mask[1]$_DFFE_PP1P_",
   "u_timer.run_mask[2]$_DFFE_PP1P_",
   "u_timer.run_mask[3]$_DFFE_PP1P_",
+  "eco_clock_leaf_1",
+  "eco_clock_leaf_2",
   "_08204_",
   "_08207_",
   "_08208_",
