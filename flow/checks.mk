@@ -73,7 +73,8 @@ delay-loop-check-bad:
 # The top-level testbench on both kits' RTL and netlists, compared beat by beat with the IHP RTL
 KITS_CHECK = python3 scripts/check_kits.py
 kits-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f $(ECO_IHP_F) $(ECO_SKY_F)
-	$(KITS_CHECK) --simulator '$(CHECK_SIM)' --out $(CHECKS)/kits --design rtl-ihp:$(ECO_IHP_F) \
+	$(KITS_CHECK) --simulator '$(CHECK_SIM)' --out $(CHECKS)/kits --bench $(ECO_SRC)/tb/prd_tb.sv \
+	  --design rtl-ihp:$(ECO_IHP_F) \
 	  --design rtl-sky130:$(ECO_SKY_F) --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
 	  --design sky130:$(CHECK_LISTS)/sky130_netlist.f
 

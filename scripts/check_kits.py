@@ -92,6 +92,7 @@ def main():
     parser.add_argument("--design", action="append", default=[], metavar="LABEL:LIST",
                         help="a design's file list, the first one the reference; *_tb.sv in it is left out")
     parser.add_argument("--runs", default="designs/prd_top.json", help="design.json with the bench's runs")
+    parser.add_argument("--bench", default=BENCH, help="the top-level testbench")
     parser.add_argument("--out", help="folder for the records and logs")
     parser.add_argument("--compare", nargs=2, metavar=("REFERENCE", "CANDIDATE"),
                         help="only compare two record files")
@@ -120,7 +121,7 @@ def main():
         label, _, design_list = entry.partition(":")
         labels.append(label)
         try:
-            entries = simulation.read_file_list(design_list, drop=[r"_tb\.sv$"]) + [BENCH, BEAT_LOG]
+            entries = simulation.read_file_list(design_list, drop=[r"_tb\.sv$"]) + [args.bench, BEAT_LOG]
             lists[label] = os.path.join(args.out, label, "files.f")
             simulation.write_file_list(lists[label], entries)
         except simulation.SimulationError as error:
