@@ -474,6 +474,9 @@ class Prover:
         answers = result.stdout.split()
         if len(answers) != len(pairs):
             raise SystemExit(f"eco patch: the solver answered {len(answers)} of {len(pairs)} checks: {result.stderr[-400:]}")
+        # An undecided check counts as unequal, which only copies a cone that might have been kept
+        progress(f"{os.path.basename(path)}: {answers.count('unsat')} proved equal, {answers.count('sat')} unequal, "
+                 f"{len(answers) - answers.count('unsat') - answers.count('sat')} undecided")
         return [answer == "unsat" for answer in answers]
 
 
