@@ -103,6 +103,11 @@ def run_session(args, corner, libs, mode, sdc, top_spef, out):
         annotation[kind] = int(count)
     if len(annotation) != 2:
         raise CheckError(f"{name}: no parasitic annotation report in {log}")
+    # An output that drives no net, a spare cell's, counts as unannotated but has no wire
+    open_outputs = re.search(r"^flat: (\d+) outputs drive no net$", text, re.M)
+    if not open_outputs:
+        raise CheckError(f"{name}: no count of open outputs in {log}")
+    annotation["unannotated"] -= min(annotation["unannotated"], int(open_outputs.group(1)))
     if any(annotation.values()):
         raise CheckError(f"{name}: {annotation['unannotated']} drivers without parasitics and "
                          f"{annotation['partially unannotated']} with part of them, log {log}")

@@ -28,6 +28,15 @@ read_spef $::env(FLAT_SPEF)
 puts "flat: parasitics of $::env(FLAT_TOP) from $::env(FLAT_SPEF)"
 report_parasitic_annotation
 
+# Count the outputs that drive no net, such as the spare cells', since they have no wire to annotate
+set open_outputs 0
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  if {[get_nets -quiet -of_objects $pin] eq ""} {
+    incr open_outputs
+  }
+}
+puts "flat: $open_outputs outputs drive no net"
+
 # Report the worst path of each side
 foreach side {max min} name {setup hold} {
   set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
