@@ -142,6 +142,9 @@ include flow/checks.mk
 include flow/antenna.mk
 include flow/handoff.mk
 
+# Block power at the typical and fast corners
+include flow/power.mk
+
 all: synth rx top top-gds eco synth-sky130-eco
 
 # Commands and Python modules that the build calls, each with the package that gives it. The sign-off command
