@@ -149,7 +149,53 @@ part is the four partitions and the log.
 
 Note that these are averages over a run that also holds register accesses and
 readouts, so the draw while profiles are averaged is higher. No power was
-computed at the slow or fast corner.
+computed at the slow corner.
+
+Fast corner
+~~~~~~~~~~~
+
+To size the chip's supply for the worst case, ``make power-corners`` also
+computes each level at the fast corner (1.32 V) on the same workload. The
+table gives both corners from the same sessions, and the block is the top's own
+cells and the log plus four partition copies.
+
+.. list-table:: Power and supply current, mode func, ``make power-corners`` on the sign-off runs of release 1.1's layouts
+   :header-rows: 1
+
+   * - Part
+     - Typical, 1.20 V (mW)
+     - Typical (mA)
+     - Fast, 1.32 V (mW)
+     - Fast (mA)
+   * - Each partition
+     - 25.34
+     - 21.1
+     - 31.65
+     - 24.0
+   * - The top's own cells and the log
+     - 16.67
+     - 13.9
+     - 20.31
+     - 15.4
+   * - Block
+     - 118.0
+     - 98.3
+     - 146.9
+     - 111.3
+
+The fast figures take the activity of sign-off's workload run unchanged and
+read each level's final layout with sign-off's parasitics extracted at the fast
+corner (``fast_1p32V_m40C``) and the kit's fast views of the cells (1.32 V,
+-40 C) and SRAMs (1.32 V, -55 C). As in sign-off, the top's figure leaves the
+partitions out and each copy counts with the partition's own session, whose
+activity is that of ``u_rx0`` in the partition's sign-off run, so glitches and
+the top's wires driven by partition outputs are left out at both corners.
+
+The runs behind the table are sign-off of the partition as at release 1.0 and
+of the top after the ECO of release 1.1, which gave ``power_mw`` of 25.38 mW
+and 118.28 mW. At the typical corner the sessions come out 0.17% and 0.22%
+below these figures, and ``make power-corners`` fails where a level is more
+than 2% off.
 
 Supply stripes
 ~~~~~~~~~~~~~~
@@ -544,6 +590,9 @@ What was run
    * - ``make antenna-strict``
      - the partition's GDS and the top's GDS with the four copies merged
      - PASS, no gate over the limit at either level
+   * - ``make power-corners``
+     - both levels' final layouts with sign-off's activity and parasitics
+     - 0.17% and 0.22% below sign-off's power at the typical corner
 
 The partition's LEF and Liberty in the hand-off folder are the views that the
 top's sign-off read. The top's own LEF and Liberty were read by the hand-off
