@@ -181,6 +181,7 @@ signoff: needs
 	  echo "sign-off of $$level"; \
 	  $(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory power-corners || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	$(MAKE) --no-print-directory handoff handoff-check handoff-check-bad || failed=1; \
 	echo "make signoff: $$( [ $$failed -eq 0 ] && echo pass || echo FAIL )"; \
