@@ -16,6 +16,21 @@ checks and the hand-off check passing. Its layouts are identical to those of
 commit ``17708b2``, whose sign-off in the working build gave the same
 figures.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the readout mask RO_MASK at address 0x40 of the register
+port, which selects the receivers whose profiles a run streams (see the
+Callirrhoe-PRD interface, sections Registers and Profile stream). The change
+was made as a functional ECO of the routed 1.0 top. The ports, the pin shapes,
+the outline, the supply stripes and the place of every 1.0 cell did not
+change: sign-off's frozen check held the top to release 1.0's routed layout,
+and the partition's routed DEF and netlist are those of 1.0, with a GDS of the
+same geometry (``make release-1.0-check``). A chip floorplanned with the 1.0
+views therefore takes the 1.1 views as they are. The top's timing views and
+its power change a little, as the tables below give, and scan chain 4 grows by
+the eight new registers to 2,874 flops.
+
 Outline and pins
 ----------------
 
@@ -515,6 +530,53 @@ scan ports control the resets directly.
    * - 5
      - the top's ``reg_clk`` registers
 
+Spare cells
+-----------
+
+The top holds nine groups of spare cells for metal-only changes after a
+release, one beside each block of control logic and two more along the
+readout. Each group holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_2`` and one
+``sg13g2_sdfrbpq_1``, named ``spare_GROUP_KIND_N``. Every input is tied low by
+the group's three ``sg13g2_tielo`` cells, the flop's clock and reset too, so
+every spare output is a known 0 and the flop stands off the scan chains. A
+fix that uses the flop must give it a clock leaf and a scan position of its
+own.
+
+.. list-table:: Spare groups, at the place of their flop in the final layout
+   :header-rows: 1
+
+   * - Group
+     - Stands beside
+     - x, y (um)
+   * - ``spare_tmpl``
+     - template capture
+     - 418.6, 1,527.1
+   * - ``spare_regs``
+     - register file
+     - 773.8, 1,493.1
+   * - ``spare_timer``
+     - timer
+     - 987.8, 1,553.6
+   * - ``spare_dcorr``
+     - delay correction
+     - 1,458.7, 1,512.0
+   * - ``spare_axis_west``
+     - readout, west end
+     - 1,813.0, 1,538.5
+   * - ``spare_axis``
+     - readout
+     - 2,384.2, 1,538.5
+   * - ``spare_log``
+     - log control
+     - 2,474.4, 1,496.9
+   * - ``spare_axis_east``
+     - readout, east end
+     - 2,651.0, 1,549.8
+   * - ``spare_mbist``
+     - memory test
+     - 2,829.6, 1,462.9
+
 Hand-off views
 --------------
 
@@ -572,9 +634,14 @@ What was run
      - the partition's database, GDS and netlists
      - SIGNOFF PASS
    * - Sign-off of ``prd_top``
-     - the top's database and GDS, with the partition's LEF, Liberty and GDS
-       as a macro
-     - SIGNOFF PASS
+     - the top's database and GDS after the ECO, with the partition's LEF,
+       Liberty and GDS as a macro, and the routed 1.0 top as the start of its
+       frozen check
+     - SIGNOFF PASS, ports, pins, outline, placement and clock tree kept
+   * - ``make release-1.0-check``
+     - the partition and the ECO's start, against release 1.0 built from its
+       own commit
+     - PASS, DEF and netlist equal, GDS of the same geometry
    * - ``make flat-timing-check``, ``make clock-tree-check``
      - both levels' final netlists with sign-off's parasitics of each level
      - PASS
