@@ -113,6 +113,7 @@ handoff_check = python3 scripts/check_handoff.py --timer '$(VIEW_RUN)' --tech-le
 handoff-check:
 	$(call handoff_check,SLOW FAST) --views $(HANDOFF) --out $(CHECKS)/handoff \
 	  --level prd_rx $(HANDOFF_SIGNOFF)/prd_rx/report.json --level prd_top $(HANDOFF_SIGNOFF)/prd_top/report.json \
+	  --source prd_top $(ECO)/final.def \
 	  --mode func --mode shift --partition prd_rx --abstract prd_top \
 	  $(foreach corner,$(HANDOFF_CORNERS),--library-corner $(corner)) --settings $(TOP_SETTINGS)
 

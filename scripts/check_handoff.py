@@ -27,13 +27,18 @@ def sha256(path):
 
 
 # Sign-off's figures serve only where its report judged the layout that the hand-off holds
-def signoff_figures(report, level, layout, failures):
+def signoff_figures(report, level, layout, failures, source=None):
     if not os.path.exists(report):
         failures.append(f"{level}: {report} is missing")
         return {}
     data = json.load(open(report))
-    judged = [digest for path, digest in data.get("inputs", {}).items()
-              if os.path.basename(path) == "final.def" and os.path.basename(os.path.dirname(path)) == level]
+    inputs = data.get("inputs", {})
+    if source:
+        # The level's layout as the configuration names it, where a frozen start is among the inputs too
+        judged = [digest for path, digest in inputs.items() if os.path.normpath(path) == os.path.normpath(source)]
+    else:
+        judged = [digest for path, digest in inputs.items()
+                  if os.path.basename(path) == "final.def" and os.path.basename(os.path.dirname(path)) == level]
     if not os.path.exists(layout):
         failures.append(f"{level}: {layout} is missing")
     elif not judged:
@@ -284,6 +289,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--corner", action="append", nargs="+", required=True, metavar="ROLE NAME LIB",
                         help="a corner to time: its role, sign-off's name for it and the kit's Liberty")
+    parser.add_argument("--source", action="append", nargs=2, default=[], metavar=("NAME", "LAYOUT"),
+                        help="the DEF that a level's sign-off configuration names, where it is not NAME/final.def")
     parser.add_argument("--level", action="append", nargs=2, required=True, metavar=("NAME", "REPORT"),
                         help="a level to time and sign-off's report of it")
     parser.add_argument("--mode", action="append", required=True, help="a mode; the first is the main one")
@@ -300,7 +307,7 @@ def main():
     budgets = {}
     for level, report in args.level:
         layout = os.path.join(args.views, level, f"{level}.def")
-        figures = signoff_figures(report, level, layout, failures)
+        figures = signoff_figures(report, level, layout, failures, dict(args.source).get(level))
         print(f"handoff check: {level}, sign-off's figures from {report}", flush=True)
         for mode in args.mode:
             for role, corner, *libs in args.corner:
