@@ -6,25 +6,28 @@ corner for setup and the worse of the slow and fast corners for hold. Overflow i
 global route with the routing stage's capacity adjustments. Area is the standard-cell area without
 fill.
 
-=========================  ==================  ========  ===  =====  ========  ===  ==========  ============================
-Run                        Stage reached       WNS (ns)  TNS  Hold   Overflow  DRC  Area (um2)  Record
-=========================  ==================  ========  ===  =====  ========  ===  ==========  ============================
-prd_rx, bands 0.15         global route        +0.82     0    -0.64  10        n/a  321,125     ``prd_rx_congestion.rst``
-prd_rx, bands 0.25         global route        +0.70     0    -0.65  1         n/a  321,125     ``prd_rx_congestion.rst``
-prd_rx, first route        final, extracted    +0.52     0    +0.06  0         0    312,186     ``prd_rx_first_route.rst``
-prd_rx, sign-off 1         sign-off, FAIL      +0.51     0    +0.05  0         0    312,186     ``prd_rx_signoff.rst``
-prd_rx, sign-off 2         sign-off, PASS      +0.51     0    +0.05  0         0    312,186     ``prd_rx_signoff.rst``
-prd_rx, sign-off 3         sign-off, PASS      +0.51     0    +0.05  0         0    312,186     ``prd_rx_signoff.rst``
-prd_rx, 964.32 um outline  sign-off, PASS      +0.43     0    +0.02  0         0    312,269     ``prd_rx_outline.rst``
-prd_rx, 111.52 um stripes  sign-off, PASS      +0.62     0    +0.03  0         0    313,050     ``prd_rx_outline.rst``
-prd_top, 8-row band        global route, FAIL  +0.79     0    +0.05  2 to 14   n/a  n/a         ``prd_top_log_position.rst``
-prd_top, 13-row band       global route        +1.27     0    +0.02  0         n/a  289,350     ``prd_top_log_position.rst``
-prd_top, first sign-off    sign-off, FAIL      +1.48     0    +0.03  0         0    n/a         ``prd_top_first_route.rst``
-prd_top, 25% cap margin    sign-off, FAIL      +1.46     0    +0.03  0         0    290,890     ``prd_top_first_route.rst``
-prd_top, hold margin 0.10  sign-off, PASS      +1.34     0    +0.05  0         0    291,001     ``prd_top_first_route.rst``
-make signoff, both levels  sign-off, PASS      +0.62     0    +0.03  0         0    313,050     README, Status
-prd_rx, shared tie cells   sign-off, PASS      +0.54     0    +0.07  2         0    307,640     ``tie_cells.rst``
-prd_top, 938 diodes        sign-off, FAIL      +0.72     0    +0.02  11        0    291,270     ``antenna_strict.rst``
-prd_top, 374 diodes        sign-off, PASS      +0.93     0    +0.02  11        0    287,223     ``antenna_strict.rst``
-release 1.0, both levels   release, PASS       +0.54     0    +0.02  2, 11     0    307,641     ``release_1.0.rst``
-=========================  ==================  ========  ===  =====  ========  ===  ==========  ============================
+=========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
+Run                        Stage reached       WNS (ns)  TNS    Hold   Overflow  DRC  Area (um2)  Record
+=========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
+prd_rx, bands 0.15         global route        +0.82     0      -0.64  10        n/a  321,125     ``prd_rx_congestion.rst``
+prd_rx, bands 0.25         global route        +0.70     0      -0.65  1         n/a  321,125     ``prd_rx_congestion.rst``
+prd_rx, first route        final, extracted    +0.52     0      +0.06  0         0    312,186     ``prd_rx_first_route.rst``
+prd_rx, sign-off 1         sign-off, FAIL      +0.51     0      +0.05  0         0    312,186     ``prd_rx_signoff.rst``
+prd_rx, sign-off 2         sign-off, PASS      +0.51     0      +0.05  0         0    312,186     ``prd_rx_signoff.rst``
+prd_rx, sign-off 3         sign-off, PASS      +0.51     0      +0.05  0         0    312,186     ``prd_rx_signoff.rst``
+prd_rx, 964.32 um outline  sign-off, PASS      +0.43     0      +0.02  0         0    312,269     ``prd_rx_outline.rst``
+prd_rx, 111.52 um stripes  sign-off, PASS      +0.62     0      +0.03  0         0    313,050     ``prd_rx_outline.rst``
+prd_top, 8-row band        global route, FAIL  +0.79     0      +0.05  2 to 14   n/a  n/a         ``prd_top_log_position.rst``
+prd_top, 13-row band       global route        +1.27     0      +0.02  0         n/a  289,350     ``prd_top_log_position.rst``
+prd_top, first sign-off    sign-off, FAIL      +1.48     0      +0.03  0         0    n/a         ``prd_top_first_route.rst``
+prd_top, 25% cap margin    sign-off, FAIL      +1.46     0      +0.03  0         0    290,890     ``prd_top_first_route.rst``
+prd_top, hold margin 0.10  sign-off, PASS      +1.34     0      +0.05  0         0    291,001     ``prd_top_first_route.rst``
+make signoff, both levels  sign-off, PASS      +0.62     0      +0.03  0         0    313,050     README, Status
+prd_rx, shared tie cells   sign-off, PASS      +0.54     0      +0.07  2         0    307,640     ``tie_cells.rst``
+prd_top, 938 diodes        sign-off, FAIL      +0.72     0      +0.02  11        0    291,270     ``antenna_strict.rst``
+prd_top, 374 diodes        sign-off, PASS      +0.93     0      +0.02  11        0    287,223     ``antenna_strict.rst``
+release 1.0, both levels   release, PASS       +0.54     0      +0.02  2, 11     0    307,641     ``release_1.0.rst``
+prd_top ECO, first         sign-off, FAIL      -0.15     -0.15  +0.02  9         0    n/a         ``prd_top_eco.rst``
+prd_top ECO, spread cones  sign-off, FAIL      +1.08     0      +0.02  9         0    n/a         ``prd_top_eco.rst``
+prd_top ECO, clock leaves  sign-off, PASS      +0.87     0      +0.02  9         0    290,446     ``prd_top_eco.rst``
+=========================  ==================  ========  =====  =====  ========  ===  ==========  ============================

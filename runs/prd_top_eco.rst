@@ -110,7 +110,9 @@ room stands within 60 um.
 
 The third sign-off (commit ``9f7e015``) passed every check but the record of
 the 1.0 figures, which the ECO moved: the wire length by 2% and the excepted
-endpoints by 16. The record was then renewed.
+endpoints by 16. The record was then renewed. The global routes that the ECO
+starts from keep the 1.0 route's overflow of 9 tracks, which detailed routing
+had cleared around the old wires, and the incremental routes added none.
 
 .. list-table:: The top before and after the ECO
    :header-rows: 1
