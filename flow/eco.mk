@@ -139,6 +139,11 @@ $(ECO)/frozen.toml: $(ECO)/1_patch.odb scripts/frozen_except.py
 	@python3 scripts/frozen_except.py --cells $(ECO)/1_patch.cells.txt --flops '^sg13g2_s?df' \
 	  --clock-cells '^eco_clock_leaf_' --spares spare_ --out $@
 
+# Picture of the routed top after the ECO, as at 1.0
+$(ECO)/prd_top_routed.png: $(ECO)/final.gds flow/top_gds_picture.py
+	@QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd gds=$< -rd lyp=$(IHP)/sg13g2.lyp -rd out=$@ -rd width=1000 \
+	  -r flow/top_gds_picture.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
 # Picture of the top after the ECO, new cells in red and spares in blue
 $(ECO)/prd_top_eco.png: $(ECO)/final.gds $(ECO)/final.def flow/eco_picture.py
 	@QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd gds=$< -rd lyp=$(IHP)/sg13g2.lyp -rd layout_def=$(ECO)/final.def \
@@ -150,7 +155,7 @@ eco-frozen: $(ECO)/frozen.toml
 eco-edits: $(ECO)/edits.tcl
 eco-patch: $(ECO)/1_patch.odb
 eco-final: $(ECO)/final.def $(ECO)/frozen.toml $(ECO)/reports/final_func.txt $(ECO)/reports/final_shift.txt $(ECO)/reports/cells.txt
-eco-gds: $(ECO)/final.gds $(ECO)/prd_top_eco.png
+eco-gds: $(ECO)/final.gds $(ECO)/prd_top_eco.png $(ECO)/prd_top_routed.png
 eco: eco-final eco-gds
 
 .PHONY: eco-frozen eco-src synth-eco synth-sky130-eco eco-edits eco-patch eco-final eco-gds eco
