@@ -287,10 +287,10 @@ reset value under ``rst_n``.
      - [3:0] readout mask, bit n for receiver n. A run streams the
        profiles of the receivers whose bit was set at its ARM.
 
-An ARM copies WS, WL, THRESH and RO_MASK into the run's working registers and clears
-TRIG_IGN, REP_COUNT, RO_ABORT, the gap flags, the estimates' valid bits and
-the log's write pointer and wrapped bit. The averages of the previous run are
-lost. A CAPTURE clears STATUS bit 3. LOG_HI reads 0 until the first LOG_LO
+An ARM copies WS, WL, THRESH and RO_MASK into the run's working registers and
+clears TRIG_IGN, REP_COUNT, RO_ABORT, the gap flags, the estimates' valid bits
+and the log's write pointer and wrapped bit. The averages of the previous run
+are lost. A CAPTURE clears STATUS bit 3. LOG_HI reads 0 until the first LOG_LO
 read after reset, and a log entry that has not been written since power-up
 reads as an unknown value.
 
@@ -326,8 +326,9 @@ to 3.
      - high on bin 511 of each receiver
 
 The first beat is offered in the same cycle whatever the mask (see Repetition
-schedule in the Callirrhoe-PRD specification), and a masked receiver costs no cycle, so on a
-free stream the selected receivers follow one another without a gap.
+schedule in the Callirrhoe-PRD specification), and a masked receiver costs no
+cycle, so on a free stream the selected receivers follow one another without a
+gap.
 
 A run armed with a mask of 0 streams nothing. Its last repetition is averaged
 as usual, and the state returns from ARMED to IDLE in the cycle in which it
