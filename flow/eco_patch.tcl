@@ -150,7 +150,6 @@ foreach entry $eco_connections {
 }
 
 # Move the changed inputs of kept registers, blocks and ports to their new cones
-set moved {}
 foreach entry $eco_moves {
   lassign $entry name pin ref
   set net [ref_net $ref]
@@ -174,7 +173,6 @@ foreach entry $eco_moves {
     }
     $iterm disconnect
     $iterm connect $net
-    lappend moved $iterm
   }
 }
 puts "eco: [llength $eco_moves] pins moved to new cones"
