@@ -9,12 +9,11 @@ specified in the Callirrhoe-PRD interface, and sizes and their derivation in
 the Callirrhoe-PRD specification, section Floorplan.
 
 Every figure in these notes names the run that made it. Unless a table says
-otherwise, that run is the release run of release 1.0, commit ``86d4f49``
+otherwise, that run is the release run of release 1.1, commit ``2203749``
 (``make signoff`` from a clean checkout, then ``signoff run --release`` on
 each level), which gave SIGNOFF PASS at both levels with the project's own
 checks and the hand-off check passing. Its layouts are identical to those of
-commit ``17708b2``, whose sign-off in the working build gave the same
-figures.
+the working build whose sign-off the ECO's record describes.
 
 Release 1.1
 -----------
@@ -117,19 +116,19 @@ averages over the whole run.
      - ``prd_top`` as reported
    * - ``power_mw``
      - 25.38
-     - 118.24
+     - 118.28
    * - ``internal_power_mw``
      - 21.36
-     - 13.55
+     - 13.58
    * - ``switching_power_mw``
      - 4.02
-     - 3.17
+     - 3.19
    * - ``leakage_power_mw``
      - 0.0048
-     - 0.0038
+     - 0.0039
    * - ``clock_power_mw``
      - 3.33
-     - 4.95
+     - 4.96
    * - ``macro_power_mw``
      - 9.29
      - 101.51
@@ -153,14 +152,14 @@ part is the four partitions and the log.
      - Power (mW)
      - Current in ``VDD`` and in ``VSS`` (mA)
    * - Block
-     - 118.24
-     - 98.5
+     - 118.28
+     - 98.6
    * - Each partition, inside the block's figure
      - 25.38
      - 21.1
    * - The top's own cells and the log, inside the block's figure
-     - 16.73
-     - 13.9
+     - 16.77
+     - 14.0
 
 Note that these are averages over a run that also holds register accesses and
 readouts, so the draw while profiles are averaged is higher. No power was
@@ -309,9 +308,9 @@ above comes on top of these figures.
      - 1.142
    * - ``prd_top``
      - 0.067%
-     - 0.072%
-     - 0.072
-     - 0.868
+     - 0.073%
+     - 0.073
+     - 0.870
    * - Sum of the levels (``make ir-check``)
      - 0.139%
      - 0.168%
@@ -352,31 +351,31 @@ arrival at the registers as the port's insertion delay.
    * - ``clk``
      - slow
      - registers
-     - 11,786
-     - 1.946
-     - 2.110
-     - 2.001
+     - 11,794
+     - 1.949
+     - 2.112
+     - 2.005
    * - ``clk``
      - slow
      - macro clock pins
      - 25
-     - 1.746
-     - 1.970
-     - 1.769
+     - 1.749
+     - 1.973
+     - 1.773
    * - ``clk``
      - fast
      - registers
-     - 11,786
-     - 0.840
-     - 0.980
-     - 0.874
+     - 11,794
+     - 0.841
+     - 0.981
+     - 0.875
    * - ``clk``
      - fast
      - macro clock pins
      - 25
-     - 0.764
-     - 0.845
-     - 0.779
+     - 0.765
+     - 0.846
+     - 0.781
    * - ``reg_clk``
      - slow
      - registers
@@ -394,7 +393,7 @@ arrival at the registers as the port's insertion delay.
 
 The specification limits the ``clk`` insertion delay to 5.1 ns and its skew
 over registers and macro clock pins together to 0.6 ns. The run measured
-2.110 ns and 0.364 ns at the slow corner and 0.980 ns and 0.216 ns at the fast
+2.112 ns and 0.364 ns at the slow corner and 0.981 ns and 0.216 ns at the fast
 corner.
 
 Port budgets
@@ -404,8 +403,8 @@ Every budget counts from the mean clock arrival at the registers, with a
 minimum delay of 0. Every input is driven by ``sg13g2_buf_4`` and every port is
 loaded with 20 fF. In the flat timing sessions the mean is taken over the
 registers of both levels, as in the table above. Sign-off of the top alone
-takes it over the top's own registers, where it is 2.037 ns (``clk``) and
-0.493 ns (``reg_clk``) at the slow corner and 0.881 ns and 0.204 ns at the fast
+takes it over the top's own registers, where it is 2.042 ns (``clk``) and
+0.493 ns (``reg_clk``) at the slow corner and 0.884 ns and 0.204 ns at the fast
 corner. The block meets every budget below in both.
 
 .. list-table:: Port budgets that the block was closed to

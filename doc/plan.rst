@@ -522,7 +522,7 @@ more, and the planned size is corrected to about 20,000 cells a receiver and
 each level by class, as the flow's cell report of the final database gives
 them (fill and macros left out).
 
-.. list-table:: Cells as placed at 12 taps, routed databases of commit ``17708b2``
+.. list-table:: Cells as placed at 12 taps, routed databases of release 1.1 (commit ``2203749``)
    :header-rows: 1
 
    * - Class
@@ -531,16 +531,16 @@ them (fill and macros left out).
      - Block
    * - Logic, port and repair buffers
      - 18,464
-     - 11,961
-     - 85,817
+     - 12,099
+     - 85,955
    * - Scan (lockup latches, scan enable and test mode trees)
      - 390
      - 524
      - 2,084
    * - Clock tree
      - 428
-     - 486
-     - 2,198
+     - 488
+     - 2,200
    * - Hold delay cells
      - 482
      - 87
@@ -553,12 +553,18 @@ them (fill and macros left out).
      - 21
      - 374
      - 458
+   * - Spare cells
+     - 0
+     - 108
+     - 108
    * - Total
      - 19,868
-     - 13,452
-     - 92,924
+     - 13,700
+     - 93,172
 
-The block column counts the partition four times. Each tie cell drives up to
+The block column counts the partition four times. Release 1.1's ECO added
+248 cells to the top, the 108 spare cells among them, and the partition is
+that of release 1.0. Each tie cell drives up to
 eight tied pins within 60 um along a macro's pin edge. The hold cells sit
 mainly on the SRAM inputs, whose hold is up to 1.03 ns at the slow corner. The
 top's diodes stand beside the gates that the partitions drive, whose drivers

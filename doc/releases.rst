@@ -1,8 +1,123 @@
 Callirrhoe-PRD releases
 =======================
 
-Release 1.0
+Release 1.1
 -----------
+
+Release 1.1 is commit ``2203749``. It adds the readout mask RO_MASK, so that
+firmware that runs fewer than four receivers reads only the profiles it needs.
+A run streams 512 beats for each receiver whose bit was set at its ARM, and a
+run armed with a mask of 0 ends without a readout. The Callirrhoe-PRD
+interface gives the register and every case where it meets other requests. The
+commits after the release add the records of its sign-off and these documents,
+a rule that draws the routed top, and the removal of an unused list from the
+ECO's patch step, none of which changes a layout.
+
+What changed
+~~~~~~~~~~~~
+
+The frozen 1.0 RTL, model and bench stay as committed, and the change is the
+patch ``eco/readout_mask.patch``, which the build applies to a copy of them.
+It touches ``prd_regs``, ``prd_timer``, ``prd_axis`` and ``prd_top`` above the
+wrappers, so both kits take it, and it adds the bench runs ``test=mask`` and
+``test=mask_resets``. Every vector of the nine 1.0 runs comes out of the
+patched generator unchanged, and the eleven runs take under 20 s together.
+The review of the change found no fault of the RTL and three of the
+specification, entered as rows 28 to 30 of the design review.
+
+The partition was not touched: its routed DEF and netlist equal those of
+release 1.0 and its GDS holds the same geometry (``make release-1.0-check``,
+which builds 1.0 from its own commit). The top was changed by a scripted ECO
+on its routed 1.0 database, which the Makefile rebuilds from the 1.0 scripts:
+
+#. the changed RTL is synthesized with the settings of 1.0,
+#. ``scripts/eco_patch.py`` finds the register inputs whose function changed,
+   by simulation and SMT proofs, and copies their cones into the database,
+   reusing every net proved to exist there,
+#. the dead gates are swept, the new registers become scan flops spliced into
+   chain 4, and nine groups of spare cells are laid down,
+#. the new cells are placed with every old cell locked, the new logic is
+   repaired, and the changed nets are routed incrementally around the wires
+   that stay,
+#. the antenna repair, fill and the final database, GDS and views follow as
+   for 1.0.
+
+Sign-off's frozen check held the ports, pin shapes, outline, the place of
+every 1.0 cell and the clock tree to the 1.0 layout, with the new registers,
+two new clock leaf buffers, the spares and the 107 swept cells named as
+exceptions. ``runs/prd_top_eco.rst`` records the patch, its runs and the top
+before and after.
+
+Sign-off
+~~~~~~~~
+
+In a clean checkout of the release commit, with an empty HOME, ``make
+signoff`` rebuilt the partition, release 1.0's top, the ECO and the sky130
+reference, and gave SIGNOFF PASS for ``prd_rx`` (30 checks) and ``prd_top``
+(33 checks, the frozen and rebuilt checks among them). The project's own
+checks passed, each of them also failing on its bad case, and so did the
+hand-off views and their check. ``signoff run signoff/NAME.toml --release``
+then gave SIGNOFF PASS on each level. The record of both runs is
+``runs/release_1.1.rst``.
+
+.. list-table:: Main figures of the release run
+   :header-rows: 1
+
+   * - Figure
+     - ``prd_rx``
+     - ``prd_top``
+   * - Setup slack, slow corner
+     - +0.54 ns
+     - +0.87 ns
+   * - Hold slack, worst corner
+     - +0.071 ns
+     - +0.023 ns
+   * - Static IR drop
+     - 0.095%
+     - 0.073%
+   * - Power at the sustained workload, typical corner
+     - 25.38 mW
+     - 118.28 mW, the whole block
+   * - Power of the block at the fast corner (``make power-corners``)
+     -
+     - 146.9 mW
+   * - Cells as placed
+     - 19,868
+     - 13,700, of which 108 spares
+   * - Mutants caught
+     - 96.7%
+     - 96.7%
+
+Flat timing of the whole hierarchy gave +0.55 ns of setup and +0.023 ns of
+hold, and the ``clk`` tree 2.11 ns of insertion delay and 0.36 ns of skew at
+the slow corner, as for 1.0.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the pending list of either level. The points listed for release
+1.0 below stand, with these of release 1.1:
+
+* The top's hold slack at the fast corner is +0.0231 ns, 0.2 ps below 1.0's
+  +0.0233 ns, on the same 1.0 scan hop into the log, which the ECO left alone.
+  The goal of the top's configuration, +0.023 ns, holds.
+* The run's own copy of the mask returns to 0xF under ``rst_n``, but no port
+  can see it, since every readout follows an ARM that reloads it. A lost reset
+  there would survive as a mutant, though none was drawn.
+* The abort's latency at the pin (rows 28 and 29 of the design review) is
+  specified, and the bench aborts clear of the boundary cycles. No run tests
+  the cycles c + 2 and c + 3 themselves.
+* ``mbist_en`` rising during a capture has no bench run, in 1.1 as in 1.0,
+  and coverage shows that branch of ``prd_timer`` as never run.
+* A spare flop has its clock tied low and stands off the chains, so a fix that
+  uses it must also give it a clock leaf and a scan position.
+* The ECO's repair aims at 0.8 ns of setup on the new logic, because its
+  estimates on global routes came out 0.66 ns kinder than sign-off's
+  extraction on the first try.
+* The power at the fast corner comes from the project's own OpenROAD sessions
+  on sign-off's activity and parasitics. They come within 0.22% of sign-off at
+  the typical corner, and leave out glitches as sign-off does.
+
 
 Release 1.0 is commit ``86d4f49``, the four-receiver profile detector at full
 size (12 correlator taps) for IHP SG13G2 at 117.5 MHz, with the sky130

@@ -30,4 +30,5 @@ release 1.0, both levels   release, PASS       +0.54     0      +0.02  2, 11    
 prd_top ECO, first         sign-off, FAIL      -0.15     -0.15  +0.02  9         0    n/a         ``prd_top_eco.rst``
 prd_top ECO, spread cones  sign-off, FAIL      +1.08     0      +0.02  9         0    n/a         ``prd_top_eco.rst``
 prd_top ECO, clock leaves  sign-off, PASS      +0.87     0      +0.02  9         0    290,446     ``prd_top_eco.rst``
+release 1.1, both levels   release, PASS       +0.54     0      +0.02  2, 9      0    307,641     ``release_1.1.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
