@@ -26,15 +26,15 @@ half of it in the middle of the die.
 
 Global route after hold repair, on the die at RTL freeze:
 
-===========================  =========  ========  =============  ==========================
-Band under the log           Strip      Band (um) Utilization    Global route
-===========================  =========  ========  =============  ==========================
-8 rows, one halo below edge  42 rows    36.20     53.9%          2 and 14 edges short in two placements
-8 rows, against the edge     42 rows    39.98     53.9%          1 edge over
-11 rows                      43 rows    43.76     52.7%          1 edge over, warning only
-12 rows                      44 rows    47.54     51.5%          0 in one of five placements, 1 to 3 in the rest
-13 rows                      45 rows    51.32     50.3%          0 in five placements
-===========================  =========  ========  =============  ==========================
+===========================  =======  =========  ===========  ===============================================
+Band under the log           Strip    Band (um)  Utilization  Global route
+===========================  =======  =========  ===========  ===============================================
+8 rows, one halo below edge  42 rows  36.20      53.9%        2 and 14 edges short in two placements
+8 rows, against the edge     42 rows  39.98      53.9%        1 edge over
+11 rows                      43 rows  43.76      52.7%        1 edge over, warning only
+12 rows                      44 rows  47.54      51.5%        0 in one of five placements, 1 to 3 in the rest
+13 rows                      45 rows  51.32      50.3%        0 in five placements
+===========================  =======  =========  ===========  ===============================================
 
 Utilization is the floorplan's estimate. The placed top comes to 54.6%, within the target. Every edge over
 capacity lay at the log's southwest corner, for example:
