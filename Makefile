@@ -141,6 +141,7 @@ include flow/eco.mk
 include flow/checks.mk
 include flow/antenna.mk
 include flow/handoff.mk
+include flow/docs.mk
 
 # Block power at the typical and fast corners
 include flow/power.mk
@@ -152,7 +153,7 @@ all: synth rx top top-gds eco synth-sky130-eco
 NEEDS := make:make python3:python3 klayout:klayout openroad:openroad yosys:yosys verilator:verilator \
   patch:patch taskset:util-linux sha256sum:coreutils git:git z3:z3 tar:tar
 NEEDS_INSTALLED := signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
-NEEDS_PYTHON := numpy:python3-numpy klayout:klayout
+NEEDS_PYTHON := numpy:python3-numpy klayout:klayout docutils:python3-docutils
 needs:
 	@missing=0; \
 	for entry in $(NEEDS); do \
@@ -193,7 +194,7 @@ signoff: needs
 # Each step runs even when one before it failed, so one run shows every failure, and ci fails if any did.
 # The partition's flow runs through global placement and the scan stitching that follows it.
 CI := $(BUILD)/ci
-CI_STEPS := ci-signoff rx-global equiv-rx early ci-floorplan
+CI_STEPS := ci-signoff rx-global equiv-rx early ci-floorplan docs-check docs-check-bad
 ci:
 	@mkdir -p $(CI)
 	@rm -f $(CI)/steps.txt
