@@ -21,7 +21,7 @@ import numpy
 
 sys.setrecursionlimit(100000)
 
-SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl|s?lgcp)")
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl(?!ygate)|s?lgcp)")
 REGISTER_SUFFIX = re.compile(r"\$_.*$")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 TIES = {"sg13g2_tielo": "0", "sg13g2_tiehi": "1"}
@@ -480,6 +480,71 @@ class Prover:
         return [answer == "unsat" for answer in answers]
 
 
+def states_of(netlist, blocks):
+    """Registers, clock gates and macros by their RTL name"""
+    found = {}
+    for name, (master, pins) in netlist.instances.items():
+        if is_state(master, blocks):
+            found[base_name(name)] = name
+    return found
+
+
+class Comparison:
+    """Equality of nets of an old and a new netlist: alike cones at once, unequal where simulation tells
+    them apart, and the solver for the rest"""
+
+    def __init__(self, old, new, blocks, functions, words):
+        self.old = old
+        self.new = new
+        self.old_signatures = Signatures(old, blocks, functions, words)
+        self.new_signatures = Signatures(new, blocks, functions, words)
+        self.old_structure = Structure(old, blocks)
+        self.new_structure = Structure(new, blocks)
+        self.prover = Prover({"old": old, "new": new}, blocks, functions)
+
+    def same(self, old_net, new_net):
+        if self.old_structure.of(old_net) == self.new_structure.of(new_net):
+            return True
+        if self.old_signatures.key(old_net) != self.new_signatures.key(new_net):
+            return False
+        return None
+
+    def changed_sinks(self, old_states, new_states, path):
+        """Register inputs and outputs of the new netlist whose cone differs from the old one's"""
+        old, new = self.old, self.new
+        sinks = []
+        for base, name in sorted(new_states.items()):
+            if base not in old_states:
+                continue
+            master, pins = new.instances[name]
+            old_master, old_pins = old.instances[old_states[base]]
+            for pin, net in sorted(pins.items()):
+                if new.direction(master, pin) == "output":
+                    continue
+                sinks.append((base, pin, net, old_pins.get(pin)))
+        for port, direction in sorted(new.ports.items()):
+            if direction != "output":
+                continue
+            if old.ports.get(port) != "output":
+                raise SystemExit(f"eco patch: output {port} is new")
+            sinks.append(("<port>", port, port, port))
+        changed = []
+        to_prove = []
+        for base, pin, net, old_net in sinks:
+            verdict = None if old_net is None else self.same(old_net, net)
+            if old_net is None or verdict is False:
+                changed.append((base, pin, net))
+            elif verdict is None:
+                to_prove.append((base, pin, net, old_net))
+        progress(f"{len(changed)} sinks differ in simulation, {len(to_prove)} to prove")
+        proofs = self.prover.equal([(old_net, net) for base, pin, net, old_net in to_prove], path)
+        for (base, pin, net, old_net), proved in zip(to_prove, proofs):
+            if not proved:
+                changed.append((base, pin, net))
+        changed.sort(key=lambda item: (item[0], item[1]))
+        return changed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="netlist that the routed database was built from")
@@ -502,39 +567,21 @@ def main():
     new = Netlist(args.new, lef_pins)
     routed = Netlist(args.routed, lef_pins)
     functions = read_liberty_functions(args.liberty)
-    old_signatures = Signatures(old, blocks, functions, args.words)
-    new_signatures = Signatures(new, blocks, functions, args.words)
-
-    old_structure = Structure(old, blocks)
-    new_structure = Structure(new, blocks)
-    prover = Prover({"old": old, "new": new}, blocks, functions)
+    comparison = Comparison(old, new, blocks, functions, args.words)
+    new_signatures = comparison.new_signatures
+    prover = comparison.prover
+    same = comparison.same
     work = os.path.dirname(os.path.abspath(args.out))
 
     # Index the old nets by their simulated value
     old_by_signature = defaultdict(list)
     for net in old.driver:
-        old_by_signature[old_signatures.key(net)].append(net)
+        old_by_signature[comparison.old_signatures.key(net)].append(net)
     progress(f"{len(old_by_signature)} functions of the old netlist indexed")
 
-    def same(old_net, new_net):
-        """Equal at once where the cones are alike, unequal where simulation tells them apart, else to prove"""
-        if old_structure.of(old_net) == new_structure.of(new_net):
-            return True
-        if old_signatures.key(old_net) != new_signatures.key(new_net):
-            return False
-        return None
-
-    # Registers, clock gates and macros of both netlists by their RTL name
-    def states(netlist):
-        found = {}
-        for name, (master, pins) in netlist.instances.items():
-            if is_state(master, blocks):
-                found[base_name(name)] = name
-        return found
-
-    old_states = states(old)
-    new_states = states(new)
-    routed_states = states(routed)
+    old_states = states_of(old, blocks)
+    new_states = states_of(new, blocks)
+    routed_states = states_of(routed, blocks)
     removed = sorted(set(old_states) - set(new_states))
     added = sorted(set(new_states) - set(old_states))
     for base in set(old_states) & set(new_states):
@@ -542,36 +589,7 @@ def main():
             raise SystemExit(f"eco patch: {base} is missing from the routed database")
 
     # Find the sinks whose cone changed, proving those that simulation cannot tell apart
-    sinks = []
-    for base, name in sorted(new_states.items()):
-        if base not in old_states:
-            continue
-        master, pins = new.instances[name]
-        old_master, old_pins = old.instances[old_states[base]]
-        for pin, net in sorted(pins.items()):
-            if new.direction(master, pin) == "output":
-                continue
-            sinks.append((base, pin, net, old_pins.get(pin)))
-    for port, direction in sorted(new.ports.items()):
-        if direction != "output":
-            continue
-        if old.ports.get(port) != "output":
-            raise SystemExit(f"eco patch: output {port} is new")
-        sinks.append(("<port>", port, port, port))
-    changed = []
-    to_prove = []
-    for base, pin, net, old_net in sinks:
-        verdict = None if old_net is None else same(old_net, net)
-        if old_net is None or verdict is False:
-            changed.append((base, pin, net))
-        elif verdict is None:
-            to_prove.append((base, pin, net, old_net))
-    progress(f"{len(changed)} sinks differ in simulation, {len(to_prove)} to prove")
-    proofs = prover.equal([(old_net, net) for base, pin, net, old_net in to_prove], os.path.join(work, "sinks.smt2"))
-    for (base, pin, net, old_net), proved in zip(to_prove, proofs):
-        if not proved:
-            changed.append((base, pin, net))
-    changed.sort(key=lambda item: (item[0], item[1]))
+    changed = comparison.changed_sinks(old_states, new_states, os.path.join(work, "sinks.smt2"))
     progress(f"{len(removed)} registers removed, {len(added)} added, {len(changed)} sinks with a changed cone")
 
     # Prove which nets of the changed cones exist in the old netlist
