@@ -132,8 +132,9 @@ Samples and trigger
 
 A sample is taken from ``rxN_*`` in every ``clk`` cycle, and a sample with
 ``rxN_valid`` low counts as zero. ``trig`` is sampled in every cycle, and a
-trigger event is its rising edge. The trigger rules, the schedule that follows
-an accepted trigger and the cycle of every bin are given in the specification.
+trigger event is its rising edge, or its falling edge when TRIG_POL is 1. The
+trigger rules, the schedule that follows an accepted trigger and the cycle of
+every bin are given in the specification.
 
 Register port
 -------------
@@ -180,8 +181,8 @@ reset value under ``rst_n``.
    * - 0x00
      - ID
      - RO
-     - 0x5052_4401
-     - [31:0] block identifier
+     - 0x5052_4402
+     - [31:8] block identifier 0x505244, [7:0] revision
    * - 0x01
      - CTRL
      - WO
@@ -286,6 +287,13 @@ reset value under ``rst_n``.
      - 0xF
      - [3:0] readout mask, bit n for receiver n. A run streams the
        profiles of the receivers whose bit was set at its ARM.
+   * - 0x41
+     - TRIG_POL
+     - RW
+     - 0
+     - [0] trigger polarity. With 0 the trigger event is the rising edge of
+       ``trig``, with 1 its falling edge. A write applies at once, in every
+       run state.
 
 An ARM copies WS, WL, THRESH and RO_MASK into the run's working registers and
 clears TRIG_IGN, REP_COUNT, RO_ABORT, the gap flags, the estimates' valid bits
@@ -294,9 +302,12 @@ are lost. A CAPTURE clears STATUS bit 3. LOG_HI reads 0 until the first LOG_LO
 read after reset, and a log entry that has not been written since power-up
 reads as an unknown value.
 
-RO_MASK was added in release 1.1, above the addresses of release 1.0, so every
-access below 0x40 behaves as in 1.0. Release 1.0 reads 0 at address 0x40, and
-firmware can tell the two apart by a read after reset.
+RO_MASK was added in release 1.1 and TRIG_POL in release 1.2, above the
+addresses of release 1.0, so every other access behaves as in 1.0. The revision
+in ID is 0x02 from release 1.2 on, and firmware tells 1.2 from the earlier
+releases by one read of ID. Releases 1.0 and 1.1 both read 0x5052_4401 there.
+After reset, release 1.1 reads 0xF at 0x40 and release 1.0 reads 0, so a read
+of RO_MASK tells those two apart. Both read 0 at 0x41.
 
 Each accepted repetition writes one log entry
 ``{est3, est2, est1, est0}`` of raw 16-bit estimates at LOG_PTR, which then
@@ -528,6 +539,15 @@ resource. Where it says the order is free, a bench must accept either outcome.
      - Ignored, with no other effect.
    * - ARM and CAPTURE in one write
      - ARM is performed and CAPTURE ignored.
+   * - Write of TRIG_POL in CAPTURE, ARMED or READOUT
+     - The polarity applies from the write's cycle W, as given under Trigger
+       polarity in the specification, and the write makes no trigger event by
+       itself, so nothing is taken or counted for it. In CAPTURE and ARMED the
+       next edge of the new polarity is the next event, and in READOUT events
+       are ignored and counted as before.
+   * - Trigger edge in the cycle in which a TRIG_POL write applies
+     - The edge is judged by the new polarity only, so it is an event if it
+       has the new polarity and no event otherwise.
    * - Trigger event in the cycle in which an ARM takes effect
      - Ignored and counted, so TRIG_IGN reads 1 after that ARM.
    * - TMPL_WR outside IDLE

@@ -285,10 +285,11 @@ Trigger rules
 ~~~~~~~~~~~~~
 
 A trigger event is a cycle T with ``trig`` high after a cycle with ``trig``
-low. Let r be the first cycle with ``rst_n`` high at the pin. The ``clk``
-domain leaves reset in cycle r + 2, and ``trig`` counts as high in every cycle
-before that, so a level held through reset makes no event. An event is
-accepted only when all of these hold:
+low. With TRIG_POL set to 1 it is a cycle T with ``trig`` low after a cycle
+with ``trig`` high. Let r be the first cycle with ``rst_n`` high at the pin.
+The ``clk`` domain leaves reset in cycle r + 2, and ``trig`` counts as high in
+every cycle before that. TRIG_POL is 0 after reset, so a level held through
+reset makes no event. An event is accepted only when all of these hold:
 
 * the run is ARMED and fewer than N of its triggers have been accepted, or
   the run is in CAPTURE and still waiting for its capture trigger
@@ -305,6 +306,18 @@ enabled. An event during reset is neither taken nor counted.
 WS is limited to 255, so the latest profile start is T + 508. Each
 repetition's profile has therefore started before another trigger can be
 accepted, and the resampler needs only one pending and one active delay.
+
+Trigger polarity
+~~~~~~~~~~~~~~~~
+
+A write of TRIG_POL applies from a ``clk`` cycle W, which lies before the
+write's ``cfg_ack`` rises. The event test for cycle T compares ``trig`` in
+cycles T - 1 and T, and both are judged by the polarity that holds for T. That
+is the old polarity for T < W and the new one for T >= W. An edge in cycle W is
+therefore an event only if it has the new polarity. A level held across W
+gives no event in either polarity, so a write makes no event by itself in any
+run state. The same events start repetitions and captures and are counted in
+TRIG_IGN.
 
 Throughput
 ~~~~~~~~~~
