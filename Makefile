@@ -134,8 +134,9 @@ synth: synth-rx synth-top synth-sky130
 # Layout of the top
 include flow/top.mk
 
-# Release 1.1, a functional ECO of the routed top
+# Release 1.1, a functional ECO of the routed top, and release 1.2, a metal-only ECO of that
 include flow/eco.mk
+include flow/metal.mk
 
 # The project's own checks and the hand-off views
 include flow/checks.mk
@@ -146,7 +147,7 @@ include flow/docs.mk
 # Block power at the typical and fast corners
 include flow/power.mk
 
-all: synth rx top top-gds eco synth-sky130-eco
+all: synth rx top top-gds eco metal synth-sky130-metal
 
 # Commands and Python modules that the build calls, each with the package that gives it. The sign-off command
 # and the four tools of tools/ come installed with the machine and have no package.
@@ -170,14 +171,14 @@ needs:
 
 .PHONY: needs
 
-# Full sign-off from a clean checkout: both levels to GDS, the 1.0 top and its ECO to release 1.1, the sign-off
-# command on each level in turn, then the project's own checks and the hand-off views. Every step runs, and the
-# run fails if one did. The top's run needs the partition's, since it judges the partition's sign-off on the
-# same GDS.
+# Full sign-off from a clean checkout: both levels to GDS, the 1.0 top, its ECO to release 1.1 and the metal-only
+# ECO to release 1.2, the sign-off command on each level in turn, then the project's own checks and the hand-off
+# views. Every step runs, and the run fails if one did. The top's run needs the partition's, since it judges
+# the partition's sign-off on the same GDS.
 SIGNOFF_JOBS ?= $(THREADS)
 signoff: needs
 	@failed=0; \
-	$(MAKE) --no-print-directory rx-final rx-abstract top-final top-gds eco eco-frozen synth-sky130-eco || failed=1; \
+	$(MAKE) --no-print-directory rx-final rx-abstract top-final top-gds eco metal synth-sky130-metal || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off of $$level"; \
 	  $(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
@@ -216,7 +217,7 @@ ci:
 # coverage since RTL freeze
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_LEVELS := prd_rx prd_top
-ci-signoff: eco-src
+ci-signoff: metal-src
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off $(CI_CHECKS) of $$level"; \

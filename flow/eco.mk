@@ -8,17 +8,22 @@ ECO_SRC := $(BUILD)/eco/src
 ECO_TREES := rtl tb model tests/cases
 ECO_SOURCES := $(RTL_COMMON) $(RTL_IHP) $(RTL_SKY) $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*.hex)
 
+# Copy the sources into $(@D), apply the patches named after the stamp, in order, and write the vectors again
+define patch_sources
+	@echo "eco: applying $(filter %.patch,$^) to a copy of the sources in $(@D)"
+	@rm -rf $(@D)/rtl $(@D)/tb $(@D)/model $(@D)/tests
+	@mkdir -p $(@D)/tests
+	@cp -r rtl tb model $(@D)/
+	@cp -r tests/cases $(@D)/tests/
+	@for patch in $(filter %.patch,$^); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@cd $(@D) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	@touch $@
+endef
+
 $(ECO_SRC)/inputs.sum: $(ECO_PATCH) $(ECO_SOURCES) FORCE
 	$(stamp)
-$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sum
-	@echo "eco: applying $(ECO_PATCH) to a copy of the sources"
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
-	@mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb model $(ECO_SRC)/
-	@cp -r tests/cases $(ECO_SRC)/tests/
-	@patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	@cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
-	@touch $@
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sum $(ECO_PATCH)
+	$(patch_sources)
 
 ECO_RTL_COMMON := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_COMMON))
 ECO_RTL_IHP := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_IHP))
@@ -33,19 +38,34 @@ $(ECO_IHP_F) $(ECO_SKY_F): $(ECO_SRC)/patched
 
 eco-src: $(ECO_SRC)/patched $(ECO_IHP_F) $(ECO_SKY_F)
 
-# Top level synthesis of the changed RTL, with the settings of 1.0
+# Top level synthesis of changed RTL, with the settings of 1.0, into the target's folder
+define synth_changed_ihp
+	@echo "synthesis of the changed prd_top for IHP"
+	$(SYNTH_ENV) SYNTH_TOP=prd_top SYNTH_OUT=$(@D) SYNTH_BLACKBOX=prd_rx SYNTH_BOX_LIBS=$(RX_ABSTRACT)/prd_rx_slow.lib \
+	  SYNTH_LIBS="$(SYNTH_TOP_LIBS)" \
+	  SYNTH_TECH_LEF=$(IHP_TECH_LEF) SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
+	  SYNTH_SDC=constraints/prd_top.func.sdc SYNTH_SOURCES="$(1)" \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@tail -12 $(@D)/synth.log
+endef
+
+define synth_changed_sky130
+	@echo "synthesis of the changed prd_top for the sky130 reference"
+	$(SYNTH_ENV) SYNTH_TOP=prd_top SYNTH_OUT=$(@D) \
+	  SYNTH_LIBS="$(SKY_CELLS_LIB) $(SKY_RAM_LIBS)" \
+	  SYNTH_TECH_LEF=$(SKY_TECH_LEF) SYNTH_DONT_USE="$(SKY_DONT_USE)" SYNTH_CLOCK_GATE=sky130_fd_sc_hd__sdlclkp_1 \
+	  SYNTH_SDC=constraints/prd_top.sky130.sdc SYNTH_SOURCES="$(1)" \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@tail -12 $(@D)/synth.log
+endef
+
+# Release 1.1's netlist
 SYNTH_ECO := $(BUILD)/synth/prd_top_eco
 $(SYNTH_ECO)/inputs.sum: $(ECO_SRC)/patched $(ECO_RTL_COMMON) $(ECO_RTL_IHP) constraints/prd_top.func.sdc \
   $(RX_ABSTRACT)/prd_rx_slow.lib $(SYNTH_TOP_LIBS) $(IHP_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_ECO)/prd_top.v: $(SYNTH_ECO)/inputs.sum
-	@echo "synthesis of the changed prd_top for IHP"
-	$(SYNTH_ENV) SYNTH_TOP=prd_top SYNTH_OUT=$(@D) SYNTH_BLACKBOX=prd_rx SYNTH_BOX_LIBS=$(RX_ABSTRACT)/prd_rx_slow.lib \
-	  SYNTH_LIBS="$(SYNTH_TOP_LIBS)" \
-	  SYNTH_TECH_LEF=$(IHP_TECH_LEF) SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
-	  SYNTH_SDC=constraints/prd_top.func.sdc SYNTH_SOURCES="$(ECO_RTL_IHP) $(ECO_RTL_COMMON)" \
-	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@tail -12 $(@D)/synth.log
+	$(call synth_changed_ihp,$(ECO_RTL_IHP) $(ECO_RTL_COMMON))
 
 # The sky130 reference, synthesized again from the changed RTL
 SYNTH_SKY_ECO := $(BUILD)/synth/sky130_eco
@@ -53,13 +73,7 @@ $(SYNTH_SKY_ECO)/inputs.sum: $(ECO_SRC)/patched $(ECO_RTL_COMMON) $(ECO_RTL_SKY)
   $(SKY_CELLS_LIB) $(SKY_RAM_LIBS) $(SKY_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_SKY_ECO)/prd_top.v: $(SYNTH_SKY_ECO)/inputs.sum
-	@echo "synthesis of the changed prd_top for the sky130 reference"
-	$(SYNTH_ENV) SYNTH_TOP=prd_top SYNTH_OUT=$(@D) \
-	  SYNTH_LIBS="$(SKY_CELLS_LIB) $(SKY_RAM_LIBS)" \
-	  SYNTH_TECH_LEF=$(SKY_TECH_LEF) SYNTH_DONT_USE="$(SKY_DONT_USE)" SYNTH_CLOCK_GATE=sky130_fd_sc_hd__sdlclkp_1 \
-	  SYNTH_SDC=constraints/prd_top.sky130.sdc SYNTH_SOURCES="$(ECO_RTL_SKY) $(ECO_RTL_COMMON)" \
-	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@tail -12 $(@D)/synth.log
+	$(call synth_changed_sky130,$(ECO_RTL_SKY) $(ECO_RTL_COMMON))
 
 synth-eco: $(SYNTH_ECO)/prd_top.v
 synth-sky130-eco: $(SYNTH_SKY_ECO)/prd_top.v
