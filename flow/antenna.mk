@@ -25,28 +25,28 @@ endef
 
 $(ANTENNA)/prd_rx.lyrdb: $(RX)/final.gds $(ANTENNA)/strict.drc
 	$(call antenna_deck,$<,prd_rx)
-$(ANTENNA)/prd_top.lyrdb: $(ECO)/final.gds $(ANTENNA)/strict.drc
+$(ANTENNA)/prd_top.lyrdb: $(RELEASE)/final.gds $(ANTENNA)/strict.drc
 	$(call antenna_deck,$<,prd_top)
 
 antenna-strict: $(ANTENNA)/prd_rx.lyrdb $(ANTENNA)/prd_top.lyrdb
 	@failed=0; \
 	$(ANTENNA_REPORT) $(ANTENNA)/prd_rx.lyrdb --name prd_rx || failed=1; \
-	$(ANTENNA_REPORT) $(ANTENNA)/prd_top.lyrdb --name prd_top --layout $(ECO)/final.gds || failed=1; \
+	$(ANTENNA_REPORT) $(ANTENNA)/prd_top.lyrdb --name prd_top --layout $(RELEASE)/final.gds || failed=1; \
 	exit $$failed
 
 # The bad case is the top's GDS without its diodes. The deck must show gates over the limit, and the nets
 # behind them tell which diodes still protect a net that the deck shows.
-$(ANTENNA)/no_diodes.gds: $(ECO)/final.gds scripts/antenna_report.py
+$(ANTENNA)/no_diodes.gds: $(RELEASE)/final.gds scripts/antenna_report.py
 	@mkdir -p $(@D)
 	@python3 scripts/antenna_report.py strip $< $@
 $(ANTENNA)/no_diodes.lyrdb: $(ANTENNA)/no_diodes.gds $(ANTENNA)/strict.drc
 	$(call antenna_deck,$<,prd_top)
 
 antenna-strict-bad: $(ANTENNA)/no_diodes.lyrdb
-	$(call expect_failure,antenna_bad,$(ANTENNA_REPORT) $< --name prd_top --layout $(ECO)/final.gds)
+	$(call expect_failure,antenna_bad,$(ANTENNA_REPORT) $< --name prd_top --layout $(RELEASE)/final.gds)
 	@sed -n 's/^antenna: gate at (\([0-9.-]*\), \([0-9.-]*\)).*/\1 \2/p' $(CHECKS)/antenna_bad/result.txt \
 	  > $(CHECKS)/antenna_bad/markers.txt
-	@STAGE_IN=$(ECO)/final.odb MARKERS=$(CHECKS)/antenna_bad/markers.txt DIODE_MASTER=sg13g2_antennanp \
+	@STAGE_IN=$(RELEASE)/final.odb MARKERS=$(CHECKS)/antenna_bad/markers.txt DIODE_MASTER=sg13g2_antennanp \
 	  $(PNR_RUN) scripts/antenna_nets.tcl > $(CHECKS)/antenna_bad/nets.log 2>&1 \
 	  || { tail -20 $(CHECKS)/antenna_bad/nets.log; exit 1; }
 	@grep "^antenna nets:" $(CHECKS)/antenna_bad/nets.log

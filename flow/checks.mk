@@ -19,10 +19,10 @@ $(CHECK_LISTS)/ihp_models.f: $(CHECK_CELLS) tb/kit_cells_ihp.sv tb/ihp.f
 	@mkdir -p $(@D)
 	@{ echo $(CHECK_CELLS); echo tb/kit_cells_ihp.sv; grep sg13g2_sram tb/ihp.f; } > $@
 
-$(CHECK_LISTS)/ihp_netlist.f: $(CHECK_LISTS)/ihp_models.f $(SYNTH_RX)/prd_rx.v $(SYNTH_ECO)/prd_top.v
-	@{ cat $<; echo $(SYNTH_RX)/prd_rx.v; echo $(SYNTH_ECO)/prd_top.v; } > $@
+$(CHECK_LISTS)/ihp_netlist.f: $(CHECK_LISTS)/ihp_models.f $(SYNTH_RX)/prd_rx.v $(SYNTH_RELEASE)/prd_top.v
+	@{ cat $<; echo $(SYNTH_RX)/prd_rx.v; echo $(SYNTH_RELEASE)/prd_top.v; } > $@
 
-$(CHECK_LISTS)/sky130_netlist.f: $(SYNTH_SKY_ECO)/prd_top.v tb/sky130.f
+$(CHECK_LISTS)/sky130_netlist.f: $(SYNTH_SKY_RELEASE)/prd_top.v tb/sky130.f
 	@mkdir -p $(@D)
 	@{ echo +define+FUNCTIONAL; echo +define+UNIT_DELAY=; \
 	  echo $(SKY)/sky130_fd_sc_hd/verilog/primitives.v; echo $(SKY)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v; \
@@ -52,8 +52,8 @@ endef
 
 # Four-state reset: the RTL, the IHP netlists and the flat sky130 netlist
 RESET_CHECK = python3 scripts/check_reset.py --simulator '$(CHECK_SIM)'
-reset-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f $(ECO_IHP_F)
-	$(RESET_CHECK) --out $(CHECKS)/reset --design rtl:$(ECO_IHP_F) --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
+reset-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f $(RELEASE_IHP_F)
+	$(RESET_CHECK) --out $(CHECKS)/reset --design rtl:$(RELEASE_IHP_F) --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
 	  --design sky130:$(CHECK_LISTS)/sky130_netlist.f --flat sky130
 
 reset-check-bad:
@@ -62,8 +62,8 @@ reset-check-bad:
 
 # Delay loop in register stages, on the RTL
 DELAY_LOOP_CHECK = python3 scripts/check_delay_loop.py --simulator '$(CHECK_SIM)'
-delay-loop-check: $(ECO_IHP_F)
-	$(DELAY_LOOP_CHECK) --design $(ECO_IHP_F) --out $(CHECKS)/delay_loop
+delay-loop-check: $(RELEASE_IHP_F)
+	$(DELAY_LOOP_CHECK) --design $(RELEASE_IHP_F) --out $(CHECKS)/delay_loop
 
 delay-loop-check-bad:
 	$(call patched_rtl,delay_loop_bad)
@@ -72,10 +72,10 @@ delay-loop-check-bad:
 
 # The top-level testbench on both kits' RTL and netlists, compared beat by beat with the IHP RTL
 KITS_CHECK = python3 scripts/check_kits.py
-kits-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f $(ECO_IHP_F) $(ECO_SKY_F)
-	$(KITS_CHECK) --simulator '$(CHECK_SIM)' --out $(CHECKS)/kits --bench $(ECO_SRC)/tb/prd_tb.sv \
-	  --design rtl-ihp:$(ECO_IHP_F) \
-	  --design rtl-sky130:$(ECO_SKY_F) --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
+kits-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f $(RELEASE_IHP_F) $(RELEASE_SKY_F)
+	$(KITS_CHECK) --simulator '$(CHECK_SIM)' --out $(CHECKS)/kits --bench $(RELEASE_SRC)/tb/prd_tb.sv \
+	  --design rtl-ihp:$(RELEASE_IHP_F) \
+	  --design rtl-sky130:$(RELEASE_SKY_F) --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
 	  --design sky130:$(CHECK_LISTS)/sky130_netlist.f
 
 kits-check-bad:
@@ -90,7 +90,7 @@ $(CHECK_SCAN)/prd_rx.v: $(RX)/7_detail.odb flow/netlist.tcl
 	@$(RX_ENV) STAGE_IN=$< NETLIST_OUT=$(basename $@) NETLIST_DROP="" $(PNR_RUN) flow/netlist.tcl \
 	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
-$(CHECK_SCAN)/prd_top.v: $(ECO)/final.odb flow/netlist.tcl
+$(CHECK_SCAN)/prd_top.v: $(RELEASE)/final.odb flow/netlist.tcl
 	@mkdir -p $(@D)
 	@echo "checks: netlist of the routed top after the ECO"
 	@$(TOP_ENV) STAGE_IN=$< NETLIST_OUT=$(basename $@) NETLIST_DROP="" $(PNR_RUN) flow/netlist.tcl \
@@ -124,16 +124,16 @@ FLAT_SIGNOFF := $(wildcard $(foreach level,prd_rx prd_top,$(SIGNOFF_OUT)/$(level
 FLAT_RUN = python3 scripts/check_flat_timing.py run --router '$(PNR_RUN)' \
   $(foreach lef,$(FLAT_LEFS),--lef $(lef)) \
   $(foreach corner,$(FLAT_CORNERS),--corner $(shell echo $(corner) | tr A-Z a-z) $(call flat_libs,$(corner)))
-$(FLAT)/sessions.json: $(RX)/final.odb $(ECO)/final.odb scripts/flat_timing.tcl scripts/check_flat_timing.py \
+$(FLAT)/sessions.json: $(RX)/final.odb $(RELEASE)/final.odb scripts/flat_timing.tcl scripts/check_flat_timing.py \
   constraints/prd_top.func.sdc constraints/prd_top.shift.sdc $(FLAT_SIGNOFF)
 	@mkdir -p $(@D)
-	@$(FLAT_RUN) --out $(@D) --top prd_top --netlist $(RX)/final.v --netlist $(ECO)/final.v \
+	@$(FLAT_RUN) --out $(@D) --top prd_top --netlist $(RX)/final.v --netlist $(RELEASE)/final.v \
 	  $(foreach index,0 1 2 3,--instance u_rx$(index)) \
 	  $(foreach mode,func shift,--mode $(mode) constraints/prd_top.$(mode).sdc) \
 	  $(foreach corner,$(FLAT_CORNERS),--block-spef $(shell echo $(corner) | tr A-Z a-z) $(call flat_spef,prd_rx,$(corner))) \
 	  --block-report $(SIGNOFF_OUT)/prd_rx/report.json --block-layout $(RX)/final.def \
 	  $(foreach corner,$(FLAT_CORNERS),--top-spef $(shell echo $(corner) | tr A-Z a-z) $(call flat_spef,prd_top,$(corner))) \
-	  --top-report $(SIGNOFF_OUT)/prd_top/report.json --top-layout $(ECO)/final.def --top-flow-spef $(ECO)/final.spef
+	  --top-report $(SIGNOFF_OUT)/prd_top/report.json --top-layout $(RELEASE)/final.def --top-flow-spef $(RELEASE)/final.spef
 
 flat-timing-check: $(FLAT)/sessions.json
 	python3 scripts/check_flat_timing.py slack $<
@@ -168,14 +168,14 @@ clock-tree-check-bad:
 # check's readers of DEF, LEF and settings serve here too.
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --filler 'sg13g2_fill_*' --filler 'sg13g2_decap_*'
 utilization-check: $(RX)/1_floorplan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TOP)/2_scan.odb $(TOP)/7_detail.odb \
-  $(ECO)/final.odb
+  $(RELEASE)/final.odb
 	@failed=0; \
 	$(UTILIZATION_CHECK) --level rx $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(RX_LEFS)),--lef $(lef)) \
 	  --stage floorplan $(RX)/1_floorplan.def --stage placed $(RX)/7_detail.def --stage final $(RX)/final.def \
 	  || failed=1; \
 	$(UTILIZATION_CHECK) --level top $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(TOP_LEFS)),--lef $(lef)) \
 	  --settings $(TOP_SETTINGS) \
-	  --stage scan $(TOP)/2_scan.def --stage placed $(TOP)/7_detail.def --stage final $(ECO)/final.def \
+	  --stage scan $(TOP)/2_scan.def --stage placed $(TOP)/7_detail.def --stage final $(RELEASE)/final.def \
 	  || failed=1; \
 	exit $$failed
 
@@ -188,7 +188,7 @@ utilization-check-bad:
 IR_CHECK = python3 scripts/check_ir_shares.py --share 1.5 --total 3.0
 ir-check:
 	$(IR_CHECK) --level prd_rx $(SIGNOFF_OUT)/prd_rx/report.json $(RX)/final.def \
-	  --level prd_top $(SIGNOFF_OUT)/prd_top/report.json $(ECO)/final.def
+	  --level prd_top $(SIGNOFF_OUT)/prd_top/report.json $(RELEASE)/final.def
 
 ir-check-bad:
 	$(call expect_failure,ir_bad,$(IR_CHECK) --level prd_rx tests/cases/ir_bad/prd_rx.json \
@@ -197,10 +197,10 @@ ir-check-bad:
 # DC electromigration: every supply segment and via of sign-off's current files against the technology LEF's
 # limits, with widths and cut counts from each level's own supply shapes
 EM_CHECK = python3 scripts/check_em.py --router '$(PNR_RUN)' --tech-lef $(IHP_TECH_LEF)
-em-check: $(RX)/final.odb $(ECO)/final.odb
+em-check: $(RX)/final.odb $(RELEASE)/final.odb
 	$(EM_CHECK) --out $(CHECKS)/em $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(sort $(RX_LEFS) $(TOP_LEFS))),--lef $(lef)) \
 	  --level prd_rx $(SIGNOFF_OUT)/prd_rx/ir $(RX)/final.def $(SIGNOFF_OUT)/prd_rx/report.json \
-	  --level prd_top $(SIGNOFF_OUT)/prd_top/ir $(ECO)/final.def $(SIGNOFF_OUT)/prd_top/report.json
+	  --level prd_top $(SIGNOFF_OUT)/prd_top/ir $(RELEASE)/final.def $(SIGNOFF_OUT)/prd_top/report.json
 
 # The bad case is one rail that carries 0.6 mA on 0.44 um of Metal1
 em-check-bad:
@@ -213,7 +213,8 @@ CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/ch
 CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
-  em-check em-check-bad antenna-strict antenna-strict-bad release-1.0-check release-1.0-check-bad
+  em-check em-check-bad antenna-strict antenna-strict-bad release-1.0-check release-1.0-check-bad \
+  release-1.1-check release-1.1-check-bad metal-masks metal-masks-bad
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/steps.txt

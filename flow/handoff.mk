@@ -8,7 +8,7 @@ corner_name = $(IHP_$(shell echo $(1) | tr a-z A-Z))
 
 # Sign-off's files serve only while its report names the level's layout as it is now
 HANDOFF_REPORTS = --signoff $(HANDOFF_SIGNOFF)/prd_rx/report.json $(RX)/final.def \
-  --signoff $(HANDOFF_SIGNOFF)/prd_top/report.json $(ECO)/final.def
+  --signoff $(HANDOFF_SIGNOFF)/prd_top/report.json $(RELEASE)/final.def
 HANDOFF_SIGNOFF_FILES = $(wildcard $(foreach level,prd_rx prd_top,$(HANDOFF_SIGNOFF)/$(level)/report.json \
   $(HANDOFF_SIGNOFF)/$(level)/parasitics/*.spef))
 
@@ -16,7 +16,7 @@ HANDOFF_SIGNOFF_FILES = $(wildcard $(foreach level,prd_rx prd_top,$(HANDOFF_SIGN
 # choose the same file as the hand-off folder gets.
 signoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call corner_name,$(2)).spef
 handoff_spefs = $(call signoff_spef,$(1),$(2)) \
-  $(if $(filter prd_rx,$(1)),$(RX_ABSTRACT)/prd_rx_$(2).spef,$(ECO)/final.spef)
+  $(if $(filter prd_rx,$(1)),$(RX_ABSTRACT)/prd_rx_$(2).spef,$(RELEASE)/final.spef)
 choose_spef = $$(python3 scripts/handoff.py --choose $(HANDOFF_REPORTS) \
   --view $(1)/$(1)_$(2).spef $(call handoff_spefs,$(1),$(2)))
 
@@ -25,11 +25,11 @@ choose_spef = $$(python3 scripts/handoff.py --choose $(HANDOFF_REPORTS) \
 $(HANDOFF_WORK)/prd_top.sdc: constraints/prd_top.func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(HANDOFF_WORK)/prd_top_%.lib: $(ECO)/final.odb $(HANDOFF_WORK)/prd_top.sdc scripts/top_views.tcl \
-  scripts/keepout_lef.tcl $(TOP_SETTINGS) $(ECO)/final.spef $(HANDOFF_SIGNOFF_FILES)
+$(HANDOFF_WORK)/prd_top_%.lib: $(RELEASE)/final.odb $(HANDOFF_WORK)/prd_top.sdc scripts/top_views.tcl \
+  scripts/keepout_lef.tcl $(TOP_SETTINGS) $(RELEASE)/final.spef $(HANDOFF_SIGNOFF_FILES)
 	@spef=$(call choose_spef,prd_top,$*) && echo "prd_top: views, $* corner, parasitics from $$spef" && \
 	  $(TOP_ENV) $(TOP_TREE_ENV) KIT_LIBS="$(call top_libs,$(shell echo $* | tr a-z A-Z))" \
-	  SDC=$(HANDOFF_WORK)/prd_top.sdc STAGE_IN=$(ECO)/final.odb CORNER=$* VIEW_SPEF=$$spef \
+	  SDC=$(HANDOFF_WORK)/prd_top.sdc STAGE_IN=$(RELEASE)/final.odb CORNER=$* VIEW_SPEF=$$spef \
 	  VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(HANDOFF_WORK)/prd_top.lef) $(PNR_RUN) scripts/top_views.tcl \
 	  > $(HANDOFF_WORK)/prd_top_$*.log 2>&1 || { tail -40 $(HANDOFF_WORK)/prd_top_$*.log; exit 1; }
 	@grep "^views: keep-out" $(HANDOFF_WORK)/prd_top_$*.log || true
@@ -52,12 +52,12 @@ $(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: $$($(4))/final.odb constraints/$(1).$(2)
 endef
 $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_sdc,prd_rx,$(mode),$(corner),RX,rx_libs,$(RX_ABSTRACT)/prd_rx_$(corner).lib)) \
-  $(eval $(call handoff_sdc,prd_top,$(mode),$(corner),ECO,top_libs,$(ECO)/final.spef))))
+  $(eval $(call handoff_sdc,prd_top,$(mode),$(corner),RELEASE,top_libs,$(RELEASE)/final.spef))))
 HANDOFF_SDC = $(foreach level,prd_rx prd_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc)))
 
 # File lists of both wrapper sets, the package first, relative to the hand-off folder
-$(HANDOFF_WORK)/%.f: $(ECO_SRC)/patched
+$(HANDOFF_WORK)/%.f: $(RELEASE_SRC)/patched
 	@mkdir -p $(@D)
 	@{ echo rtl/prd_pkg.sv; for file in $(RTL_$(if $(filter ihp,$*),IHP,SKY)) $(filter-out rtl/prd_pkg.sv,$(RTL_COMMON)); do \
 	  echo $$file; done; } > $@
@@ -74,15 +74,15 @@ handoff_level = \
     --view $(1)/$(1).$(mode).$(corner).sdc $(HANDOFF_WORK)/sdc/$(1).$(mode).$(corner).sdc))
 HANDOFF_VIEWS = \
   $(call handoff_level,prd_rx,$(RX),$(RX_ABSTRACT)/prd_rx) \
-  $(call handoff_level,prd_top,$(ECO),$(HANDOFF_WORK)/prd_top) \
-  --view sky130/prd_top.v $(SYNTH_SKY_ECO)/prd_top.v \
-  $(foreach file,$(RTL_COMMON) $(RTL_IHP) $(RTL_SKY),--view $(file) $(ECO_SRC)/$(file)) \
+  $(call handoff_level,prd_top,$(RELEASE),$(HANDOFF_WORK)/prd_top) \
+  --view sky130/prd_top.v $(SYNTH_SKY_RELEASE)/prd_top.v \
+  $(foreach file,$(RTL_COMMON) $(RTL_IHP) $(RTL_SKY),--view $(file) $(RELEASE_SRC)/$(file)) \
   $(foreach kit,ihp sky130,--view rtl/$(kit).f $(HANDOFF_WORK)/$(kit).f)
 
 HANDOFF_RUN = python3 scripts/handoff.py $(HANDOFF_REPORTS)
 handoff: $(RX)/final.gds $(RX)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(RX_ABSTRACT)/prd_rx_$(corner).lib) \
-  $(ECO)/final.gds $(ECO)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/prd_top_$(corner).lib) \
-  $(HANDOFF_WORK)/prd_top.lef $(HANDOFF_SDC) $(SYNTH_SKY_ECO)/prd_top.v $(HANDOFF_WORK)/ihp.f \
+  $(RELEASE)/final.gds $(RELEASE)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/prd_top_$(corner).lib) \
+  $(HANDOFF_WORK)/prd_top.lef $(HANDOFF_SDC) $(SYNTH_SKY_RELEASE)/prd_top.v $(HANDOFF_WORK)/ihp.f \
   $(HANDOFF_WORK)/sky130.f
 	@rm -rf $(addprefix $(HANDOFF)/,prd_rx prd_top sky130 rtl)
 	$(HANDOFF_RUN) --out $(HANDOFF) $(HANDOFF_VIEWS)
@@ -113,7 +113,7 @@ handoff_check = python3 scripts/check_handoff.py --timer '$(VIEW_RUN)' --tech-le
 handoff-check:
 	$(call handoff_check,SLOW FAST) --views $(HANDOFF) --out $(CHECKS)/handoff \
 	  --level prd_rx $(HANDOFF_SIGNOFF)/prd_rx/report.json --level prd_top $(HANDOFF_SIGNOFF)/prd_top/report.json \
-	  --source prd_top $(ECO)/final.def \
+	  --source prd_top $(RELEASE)/final.def \
 	  --mode func --mode shift --partition prd_rx --abstract prd_top \
 	  $(foreach corner,$(HANDOFF_CORNERS),--library-corner $(corner)) --settings $(TOP_SETTINGS)
 

@@ -10,7 +10,7 @@ POWER_CORNERS := typ fast
 
 # Final layouts, the top as the ECO left it
 POWER_RX_LAYOUT := $(RX)/final.def
-POWER_TOP_LAYOUT := $(ECO)/final.def
+POWER_TOP_LAYOUT := $(RELEASE)/final.def
 
 power_role = $(shell echo $(1) | tr a-z A-Z)
 power_spef = $(POWER_SIGNOFF)/$(1)/parasitics/$(IHP_$(call power_role,$(2))).spef

@@ -42,16 +42,43 @@ proc tree_cells {block port_names} {
 set clock_cells [tree_cells $block $::env(CLOCK_PORTS)]
 set scan_cells [tree_cells $block $::env(TEST_PORTS)]
 
-# Count every cell in its class
-set counts [dict create logic 0 scan 0 "clock tree" 0 hold 0 tie 0 antenna 0 spare 0]
+# Find the spares that a change has taken: those that drive a cell other than an unused spare
 set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match "${spare_prefix}*" [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+set used [dict create]
+set growing 1
+while {$growing} {
+  set growing 0
+  foreach inst $spares {
+    if {[dict exists $used $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {$other ne $inst && (![string match "${spare_prefix}*" [$other getName]] || [dict exists $used $other])} {
+          dict set used $inst 1
+          set growing 1
+        }
+      }
+    }
+  }
+}
+
+# Count every cell in its class; a spare that a change took counts in the class of its use
+set counts [dict create logic 0 scan 0 "clock tree" 0 hold 0 tie 0 antenna 0 spare 0]
 set total 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} continue
   incr total
-  if {[string match "${spare_prefix}*" [$inst getName]]} {
+  if {[string match "${spare_prefix}*" [$inst getName]] && ![dict exists $used $inst]} {
     set class spare
   } elseif {$name eq "sg13g2_antennanp"} {
     set class antenna
@@ -78,4 +105,4 @@ puts $report [format "%-11s %6d" total $total]
 close $report
 puts "cells: $total placed, [dict get $counts logic] logic, [dict get $counts hold] hold, [dict get $counts tie] tie,\
   [dict get $counts antenna] antenna, [dict get $counts {clock tree}] clock tree, [dict get $counts scan] scan,\
-  [dict get $counts spare] spare"
+  [dict get $counts spare] spare left, [dict size $used] spares taken"
