@@ -13,15 +13,15 @@
     "rtl/prd_farrow.sv",
     "rtl/prd_avg.sv",
     "rtl/prd_rx.sv",
-    "build/eco/src/rtl/prd_regs.sv",
-    "build/eco/src/rtl/prd_timer.sv",
+    "build/metal/src/rtl/prd_regs.sv",
+    "build/metal/src/rtl/prd_timer.sv",
     "rtl/prd_tmpl.sv",
     "rtl/prd_dcorr.sv",
     "rtl/prd_log.sv",
-    "build/eco/src/rtl/prd_axis.sv",
+    "build/metal/src/rtl/prd_axis.sv",
     "rtl/prd_mbist.sv",
     "rtl/prd_rx_port.sv",
-    "build/eco/src/rtl/prd_top.sv"
+    "build/metal/src/rtl/prd_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,7 +51,7 @@
   "bench": {
     "top": "prd_tb",
     "files": [
-      "build/eco/src/tb/prd_tb.sv"
+      "build/metal/src/tb/prd_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -72,7 +72,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/prd_model.py",
+  "model": "build/metal/src/model/prd_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

@@ -1,25 +1,41 @@
-include = ["signoff/prd_top.limits.toml", "signoff/prd_top.frozen.toml"]
+include = ["signoff/prd_top.limits.toml"]
 design = "designs/prd_top.json"
 
-# Release 1.1: the readout mask, made as a functional ECO of the routed 1.0 top
+# Release 1.2: the trigger polarity and the revision, made in spare cells and metal on the routed 1.1 top
 [files]
-synth = "build/synth/prd_top_eco/prd_top.v"
-def = "build/prd_top_eco/final.def"
-gds = "build/prd_top_eco/final.gds"
+synth = "build/synth/prd_top_metal/prd_top.v"
+def = "build/prd_top_metal/final.def"
+gds = "build/prd_top_metal/final.gds"
 
-# The ECO keeps the ports, pin shapes, outline, every start cell in its place and the clock tree
+# The change keeps every cell in its place and draws only Metal1 to Metal4 and Via1 to Via3
 [frozen]
-start = "build/prd_top/final.def"
-keep = ["ports", "pins", "outline", "placement", "clock_tree"]
+start = "build/prd_top_eco/final.def"
+keep = ["ports", "pins", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+except = ["spare_regs_flop_9"]
+reason = "spare_regs_flop_9 takes TRIG_POL, so its clock pin leaves its tie for a leaf of the register file's clock tree"
 
-# The frozen check's exceptions and the bench vectors, as committed, equal what the ECO build writes
-[[rebuilt]]
-committed = "signoff/prd_top.frozen.toml"
-built = "build/prd_top_eco/frozen.toml"
-
+# The bench vectors, as committed, equal what the patched model writes
 [[rebuilt]]
 committed = "tests/cases/*.hex"
-built = "build/eco/src/tests/cases/*.hex"
+built = "build/metal/src/tests/cases/*.hex"
+
+# No cell is added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Hold at the fast corner stays at release 1.0's margin or better
 [[goal]]
