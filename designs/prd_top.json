@@ -68,7 +68,8 @@
       "+test=log",
       "+test=gaps",
       "+test=mask",
-      "+test=mask_resets"
+      "+test=mask_resets",
+      "+test=polarity"
     ]
   },
   "spec": "doc/plan.rst",

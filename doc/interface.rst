@@ -49,7 +49,7 @@ Each receiver's group lies under its own partition.
      - in
      - ``clk``
      - input 3.4 ns
-     - repetition trigger, rising edge
+     - repetition trigger, on the edge that TRIG_POL selects
    * - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - in
      - ``reg_clk``

@@ -93,7 +93,9 @@ its largest tap has exponent 7:
 
 The taps are loaded into all four partitions, one tap per cycle, and the run
 state returns to IDLE. A gap sample (``env_valid`` low) inside the capture
-window sets a status bit but does not stop the capture. You can also load taps
+window sets a status bit but does not stop the capture. A capture that memory
+test stops while its taps are loaded leaves each tap with its old or its new
+code, so capture or load the template again after memory test. You can also load taps
 one at a time through the TMPL_WR register while the block is idle.
 
 Peak and fraction
