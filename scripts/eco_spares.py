@@ -221,6 +221,8 @@ def main():
     # Places that each patch net must reach: the pins moved onto it
     consumers = defaultdict(list)
     for kind, reference, term in moves:
+        if not term.startswith("gate:"):
+            continue
         instance = reference.rsplit("/", 1)[0]
         if kind == "move":
             consumers[term].append(places[instance])
@@ -380,7 +382,11 @@ def main():
     # Pins moved onto the patch's nets
     own_pins = {(instance, pin) for instance, pin, net in connections}
     for kind, reference, term in moves:
-        target = net_of(term[5:])
+        if term.startswith("gate:"):
+            target = net_of(term[5:])
+        else:
+            spot_of = places[reference.rsplit("/", 1)[0]]
+            target = min(candidates(term), key=lambda n: distance(spot_of, place_of_net(n)))
         if kind == "move":
             instance, pin = reference.rsplit("/", 1)
             connections.append((instance, pin, target))
@@ -415,7 +421,7 @@ def main():
                if not (base == "<port>" and fnmatch.fnmatchcase(pin, args.inserted))]
     missing = set(states_of(new, blocks)) - set(states_of(routed, blocks))
     if changed or missing:
-        for base, pin, net in changed[:20]:
+        for base, pin, net in changed[:60]:
             progress(f"not equal: {base}/{pin}")
         for base in sorted(missing):
             progress(f"no register: {base}")
