@@ -682,7 +682,7 @@ index 2f9914d..98e740c 100644
        end
      endcase
 diff --git a/rtl/prd_timer.sv b/rtl/prd_timer.sv
-index b4c67b3..152c6f7 100644
+index b4c67b3..94f93a2 100644
 --- a/rtl/prd_timer.sv
 +++ b/rtl/prd_timer.sv
 @@ -8,6 +8,7 @@ module prd_timer #(
@@ -717,6 +717,26 @@ index b4c67b3..152c6f7 100644
                    && !mbist_stop;
  
    // Count cycles since the last taken trigger and since the buffers refilled
+@@ -168,7 +175,9 @@ module prd_timer #(
+ 
+       case (run_state)
+         STATE_IDLE: begin
+-          if (arm && !mbist_stop) begin
++          // Commands, like triggers, need memory test off in their own cycle
++          // too, which mbist_en shows one cycle before mbist_stop
++          if (arm && !mbist_en && !mbist_stop) begin
+             run_state <= STATE_ARMED;
+             sch_clr <= 1'b1;
+             started_left <= reps;
+@@ -187,7 +196,7 @@ module prd_timer #(
+             end else begin
+               run_wl <= win_len;
+             end
+-          end else if (capture && !mbist_stop) begin
++          end else if (capture && !mbist_en && !mbist_stop) begin
+             run_state <= STATE_CAPTURE;
+             cap_waiting <= 1'b1;
+           end
 diff --git a/rtl/prd_top.sv b/rtl/prd_top.sv
 index e9d1dc9..2fc2b60 100644
 --- a/rtl/prd_top.sv
