@@ -351,8 +351,9 @@ carries their fixes.
      - The interface gives the latency: a rise in cycle c stops a run that
        is ARMED in cycle c + 2 and offers no bin from cycle c + 3 on.
      - bench runs test=mbist and test=mask_resets (aborts before the first
-       beat, in a packet and on a ``tlast``), each clear of the boundary
-       cycles, which no run tests on their own
+       beat, in a packet and on a ``tlast``), and from release 1.2 test=polarity,
+       which puts the rise in each cycle around the boundary (S + 767 to
+       S + 785)
    * - 29
      - The state was said to stay READOUT until the closing beat is taken,
        but a readout aborted while a ``tlast`` beat is on offer sends no
@@ -369,3 +370,86 @@ carries their fixes.
      - low
      - It names the section Repetition schedule.
      - none needed
+
+Review of release 1.2
+---------------------
+
+The trigger polarity and the revision of release 1.2 were reviewed against the
+requirements and the specification alone, by a reviewer who had no part in
+them, who worked the cases through the patched RTL and model by hand and ran
+no simulation. The new bench run found one fault of the RTL that dates from
+release 1.0, and the review found a second of the same kind. Both are fixed in
+the release's patch and its metal-only layout. The other findings are faults
+of the specification, which now carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - A capture waits and ``trig`` has its event in cycle T, in which
+       ``mbist_en`` rises. The trigger rules ignore and count the event,
+       since ``mbist_en`` is high in T. The timer judged ``mbist_en`` of cycle
+       T - 1, so it took the event, and the stop two cycles later lost it:
+       TRIG_IGN stayed as it was and nothing was captured. In ARMED the
+       repetition was lost the same way. Found by the bench, present since
+       release 1.0.
+     - low
+     - A trigger is taken only with ``mbist_en`` low in its own cycle and in
+       the cycle before. Two spare gates join the term into the timer.
+     - bench run test=polarity (the rise in each cycle of a capture), which
+       fails on the unfixed RTL
+   * - 32
+     - ``mbist_en`` rises in the cycle in which an ARM's write is performed,
+       with RO_ABORT set and TRIG_IGN at 5. The timer took the ARM, whose
+       clears ran before the rise stopped the run, so STATUS.RO_ABORT and
+       TRIG_IGN read 0, where an ARM while ``mbist_en`` is high is ignored
+       with no other effect. CAPTURE had the same window. Present since
+       release 1.0.
+     - low
+     - ARM and CAPTURE are taken only with ``mbist_en`` low in the command's
+       own cycle and in the cycle before. Four spare gates gate the command
+       pulses into the timer.
+     - bench run test=polarity (the rise in each cycle around an ARM and a
+       CAPTURE)
+   * - 33
+     - No cycle was given for an ARM or CAPTURE, so the rows "ARM while
+       ``mbist_en`` is high" and "Trigger event in the cycle in which an ARM
+       takes effect" named none, which let the RTL and the model differ in
+       row 32 unnoticed.
+     - low
+     - A command acts in the cycle W of its write, the cycle from which a
+       TRIG_POL write applies, and the specification's Runs section gives
+       the rule at W and W - 1.
+     - bench run test=polarity
+   * - 34
+     - The cycle W of a TRIG_POL write is bounded only by the rise of
+       ``cfg_ack``, so a bench cannot check the edge in cycle W at the exact
+       cycle, only that one switch point exists in the span of the transfer.
+     - low
+     - None needed. The bench checks one switch point, before ``cfg_ack``
+       rises, and every edge on either side of it.
+     - bench run test=polarity (the edge swept across a write)
+   * - 35
+     - A capture that memory test stops while its taps are loaded left the
+       taps unspecified, and the West edge table still named the rising edge
+       of ``trig`` as the trigger.
+     - low
+     - Each tap then holds its old or its new code, and the table names the
+       edge that TRIG_POL selects.
+     - bench run test=polarity (the rise in each cycle of a capture reads
+       every tap back)
+   * - 36
+     - The new term of the trigger rule reads ``mbist_en`` from its register
+       at the memory test block, about 700 um east of the timer, on the path
+       of every register that a taken trigger loads.
+     - low
+     - The layout joins the term at an input of the timer's gate that
+       settles early, so the event's late path gains no gate.
+     - sign-off slack of the top (+0.87 ns at the slow corner, as at 1.1)
+

@@ -9,11 +9,76 @@ specified in the Callirrhoe-PRD interface, and sizes and their derivation in
 the Callirrhoe-PRD specification, section Floorplan.
 
 Every figure in these notes names the run that made it. Unless a table says
-otherwise, that run is the release run of release 1.1, commit ``2203749``
-(``make signoff`` from a clean checkout, then ``signoff run --release`` on
-each level), which gave SIGNOFF PASS at both levels with the project's own
-checks and the hand-off check passing. Its layouts are identical to those of
-the working build whose sign-off the ECO's record describes.
+otherwise, that run is the release run of release 1.2 (``make signoff`` from a
+clean checkout, then ``signoff run --release`` on each level), which gave
+SIGNOFF PASS at both levels with the project's own checks and the hand-off
+check passing. Its record is ``runs/release_1.2.rst``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the register TRIG_POL at address 0x41, which selects the
+rising or the falling edge of ``trig`` as the trigger event, and carries the
+revision 0x02 in the low byte of ID, which reads 0x5052_4402 (see the
+Callirrhoe-PRD interface, section Registers). It also ignores ARM, CAPTURE
+and trigger events in the cycle in which ``mbist_en`` rises, as the
+specification always asked. The change was made in the metal layers alone on
+the routed 1.1 top: 17 of its spare cells take the new logic and no cell was
+added, removed, moved or resized, fill included. Sign-off's frozen check held
+the ports, pin shapes, outline, placement, base layers and clock tree to the
+routed 1.1 top, and held every layer above Metal4 unchanged. The partition is
+still the 1.0 layout (``make release-1.0-check``), and the ECO's start equals
+the routed 1.1 top built from its own commit (``make release-1.1-check``). A
+chip floorplanned with the 1.0 or 1.1 views therefore takes the 1.2 views as
+they are, and its base-layer masks stay as they were for 1.1.
+
+The masks that change are those of the wires and vias of Metal1 to Metal4, as
+``make metal-masks`` finds by comparing the 1.1 and 1.2 GDS layer by layer.
+
+.. list-table:: Masks of the top that release 1.2 changes (``make metal-masks``)
+   :header-rows: 1
+
+   * - Mask
+     - Changed
+   * - Activ, GatPoly, implants, Cont and every other base layer
+     - no, every cell is placed as in 1.1
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - yes
+   * - Via4, Metal5, TopVia1, TopMetal1
+     - no
+
+TRIG_POL is a spare scan flop on a leaf of the register file's gated clock,
+reset with the ``clk`` domain, and spliced into scan chain 4 between
+``u_tmpl.load_idx[1]`` and ``u_regs.addr[4]``, so that chain grows to 2,875
+flops. The other scan chains and every port are unchanged.
+
+.. list-table:: Spares taken by release 1.2, by group
+   :header-rows: 1
+
+   * - Group
+     - Taken
+     - Left
+   * - ``spare_regs`` (773.8, 1,493.1)
+     - the flop, 2 nand2, 2 nor2, 1 inv, the mux: the 0x41 decode,
+       TRIG_POL and its read-back
+     - 1 inv, 1 buf
+   * - ``spare_tmpl`` (418.6, 1,527.1)
+     - 1 inv, 1 nand2, the mux: the falling edge and the choice of edge
+     - 1 inv, 1 nand2, 2 nor2, 1 buf, the flop
+   * - ``spare_timer`` (987.8, 1,553.6)
+     - 2 inv, 2 nor2, the mux: the ID revision's bit 1, the trigger's and
+       ARM's test of ``mbist_en``
+     - 2 nand2, 1 buf, the flop
+   * - ``spare_dcorr`` (1,458.7, 1,512.0)
+     - 1 inv, 1 nor2: CAPTURE's test of ``mbist_en``
+     - 1 inv, 2 nand2, 1 nor2, the mux, 1 buf, the flop
+   * - the five groups along the readout, the log and memory test
+     - none
+     - all
+
+Of the 108 spare cells, 90 stay unused. The timer group's tie cell now also
+holds an input of the change's mux at 0, so the cell report counts 18 cells
+as taken.
 
 Release 1.1
 -----------
