@@ -188,8 +188,9 @@ reset value under ``rst_n``.
      - WO
      - 0
      - [0] ARM, [1] CAPTURE. Writing a 1 issues the command, which is
-       ignored outside IDLE and while ``mbist_en`` is high. ARM wins when
-       both are set.
+       ignored outside IDLE and while ``mbist_en`` is high (in the write's
+       cycle or the one before, see Runs in the specification). ARM wins
+       when both are set.
    * - 0x02
      - STATUS
      - RO
@@ -535,8 +536,10 @@ resource. Where it says the order is free, a bench must accept either outcome.
    * - Register write and an ARM
      - They are separate transfers. ARM uses every write acknowledged before
        it.
-   * - ARM or CAPTURE outside IDLE, or while ``mbist_en`` is high
-     - Ignored, with no other effect.
+   * - ARM or CAPTURE outside IDLE, or with ``mbist_en`` high in the
+       command's cycle W or in W - 1
+     - Ignored, with no other effect. A rise of ``mbist_en`` in W + 1 or
+       later finds the command taken, and then stops the run or capture.
    * - ARM and CAPTURE in one write
      - ARM is performed and CAPTURE ignored.
    * - Write of TRIG_POL in CAPTURE, ARMED or READOUT
@@ -548,8 +551,9 @@ resource. Where it says the order is free, a bench must accept either outcome.
    * - Trigger edge in the cycle in which a TRIG_POL write applies
      - The edge is judged by the new polarity only, so it is an event if it
        has the new polarity and no event otherwise.
-   * - Trigger event in the cycle in which an ARM takes effect
-     - Ignored and counted, so TRIG_IGN reads 1 after that ARM.
+   * - Trigger event in the cycle W of an ARM or a CAPTURE
+     - Ignored and counted, so TRIG_IGN reads 1 after that ARM. A capture
+       can take an event from cycle W + 1 on.
    * - TMPL_WR outside IDLE
      - Ignored.
    * - Trigger during readout, too early, while ``mbist_en`` is high, before

@@ -369,8 +369,9 @@ effect at the next run. ARM and CAPTURE are ignored outside IDLE and while
 A command acts in the ``clk`` cycle W in which the block performs its write,
 the same cycle from which a write of TRIG_POL applies (see Trigger polarity).
 An ARM or CAPTURE is ignored when ``mbist_en`` is high at the pin in cycle W or
-in cycle W - 1. A trigger event in cycle W of an ARM is ignored and counted in
-the new run's TRIG_IGN. Raising ``mbist_en`` stops a run or a capture, returns the
+in cycle W - 1. A trigger event in cycle W of an ARM or a CAPTURE is ignored
+and counted, in the new run's TRIG_IGN for an ARM, and a capture can take an
+event from cycle W + 1 on. Raising ``mbist_en`` stops a run or a capture, returns the
 state to IDLE and loses the averages. During readout it closes the stream
 instead, and the state returns to IDLE when the closing beat, or a last beat
 with ``tlast`` where no closing beat follows, is taken. The rise acts two
