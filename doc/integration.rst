@@ -698,14 +698,22 @@ What was run
      - the partition's database, GDS and netlists
      - SIGNOFF PASS
    * - Sign-off of ``prd_top``
-     - the top's database and GDS after the ECO, with the partition's LEF,
-       Liberty and GDS as a macro, and the routed 1.0 top as the start of its
-       frozen check
-     - SIGNOFF PASS, ports, pins, outline, placement and clock tree kept
+     - the top's database and GDS after the metal-only ECO, with the
+       partition's LEF, Liberty and GDS as a macro, and the routed 1.1 top as
+       the start of its frozen check
+     - SIGNOFF PASS, ports, pins, outline, placement, base layers and clock
+       tree kept, no layer above Metal4 changed
    * - ``make release-1.0-check``
-     - the partition and the ECO's start, against release 1.0 built from its
-       own commit
+     - the partition and the 1.1 ECO's start, against release 1.0 built from
+       its own commit
      - PASS, DEF and netlist equal, GDS of the same geometry
+   * - ``make release-1.1-check``
+     - the metal-only ECO's start, against release 1.1 built from its own
+       commit
+     - PASS, DEF and netlist equal, GDS of the same geometry
+   * - ``make metal-masks``
+     - the top's GDS of release 1.1 and of release 1.2, layer by layer
+     - PASS, Metal1 to Metal4 and Via1 to Via3 changed, no placement
    * - ``make flat-timing-check``, ``make clock-tree-check``
      - both levels' final netlists with sign-off's parasitics of each level
      - PASS

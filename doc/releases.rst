@@ -1,6 +1,61 @@
 Callirrhoe-PRD releases
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the register TRIG_POL at 0x41, which makes the falling edge
+of ``trig`` the trigger event for runs, captures and the count of ignored
+triggers, and carries the revision in the low byte of ID, which reads
+0x5052_4402. Firmware tells 1.2 from the earlier releases by one read of ID,
+and 1.1 from 1.0 by RO_MASK after reset. The release also ignores an ARM, a
+CAPTURE or a trigger event when ``mbist_en`` rises in its own cycle, as the
+specification always said: until 1.2 such an event was taken and then lost,
+and such an ARM cleared the run's flags before the rise stopped it (rows 31
+and 32 of the design review). The Callirrhoe-PRD interface and specification
+give the new register, the cycle W from which a write applies and every case
+where it meets other requests.
+
+What changed
+~~~~~~~~~~~~
+
+The change is the second patch ``eco/trigger_polarity.patch``, which the build
+applies after ``eco/readout_mask.patch`` to a copy of the frozen sources. It
+touches ``prd_regs``, ``prd_timer`` and ``prd_top`` above the wrappers, so
+both kits take it, and adds the bench run ``test=polarity``. That run holds
+falling-edge runs and captures to the rising-edge runs on the inverted
+waveform, writes TRIG_POL with ``trig`` held in every run state, sweeps an edge
+across a write, raises ``mbist_en`` in each cycle of a capture and around the
+abort's boundary cycles, and raises and lowers it in each cycle around an ARM
+and a CAPTURE. The patched generator reproduces every 1.1 vector except three
+ID reads, which now want 0x5052_4402: lines 15 and 144 of
+``regs_script.hex`` and line 80 of ``resets_script.hex``.
+
+The partition was not touched. The top was changed in the metal layers alone
+on the routed 1.1 top, which the Makefile rebuilds from the 1.0 scripts and
+the 1.1 ECO:
+
+#. the twice-patched RTL is synthesized with the settings of 1.0, as the
+   reference of the proof and of sign-off's equivalence check,
+#. ``scripts/eco_spares.py`` maps the gate patch of ``flow/metal_patch.txt``
+   onto the spare cells, choosing each spare by its wire length to the nets
+   that it joins, finds the decode terms in the routed netlist by
+   simulation, and proves the patched netlist equal to the resynthesized one
+   at every register input, macro input and output,
+#. ``flow/metal_patch.tcl`` joins 17 spares to their nets, and the 44 nets
+   whose pins changed are routed in a session of their own on Metal1 to
+   Metal4, with every other wire held as special wiring, and in a second
+   round with the two held nets that lay over a spare's pin,
+#. ``scripts/splice_nets.py`` takes those nets' wires into the patched layout,
+   and the final database, GDS and views follow as before.
+
+The masks that change are those of Metal1 to Metal4 and Via1 to Via3. Every
+base layer, every cell's place and fill, and Via4, Metal5, TopVia1 and
+TopMetal1 are as in 1.1 (``make metal-masks``). TRIG_POL is a spare scan flop
+on a leaf of the register file's gated clock, spliced into scan chain 4, which
+grows to 2,875 flops. ``runs/prd_top_metal.rst`` records the mapping and its
+runs.
+
 Release 1.1
 -----------
 

@@ -31,4 +31,7 @@ prd_top ECO, first         sign-off, FAIL      -0.15     -0.15  +0.02  9        
 prd_top ECO, spread cones  sign-off, FAIL      +1.08     0      +0.02  9         0    n/a         ``prd_top_eco.rst``
 prd_top ECO, clock leaves  sign-off, PASS      +0.87     0      +0.02  9         0    290,446     ``prd_top_eco.rst``
 release 1.1, both levels   release, PASS       +0.54     0      +0.02  2, 9      0    307,641     ``release_1.1.rst``
+prd_top metal, bit 0 mux   layout checks PASS  +0.003    0      +0.02  n/a       0    290,446     ``prd_top_metal.rst``
+prd_top metal, far gates   final, extracted    -0.59     -4.42  +0.07  n/a       n/a  290,446     ``prd_top_metal.rst``
+prd_top metal, early pins  layout checks PASS  +0.87     0      +0.02  n/a       0    290,446     ``prd_top_metal.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
