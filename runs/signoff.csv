@@ -20,13 +20,13 @@ prd_top,bench_update_rate_msps,470
 prd_top,cell_area_um2,290446
 prd_top,core_area_um2,6.38895e+06
 prd_top,die_area_um2,6.4193e+06
-prd_top,excepted_endpoints,2706
+prd_top,excepted_endpoints,2708
 prd_top,exceptions,16
 prd_top,hold_slack_ns,0.023061
 prd_top,max_delays_ns,8
 prd_top,period_ns,8.51
-prd_top,power_mw,118.279
-prd_top,setup_slack_ns,0.871256
-prd_top,synth_cells,9495
-prd_top,timed_endpoints,15793
-prd_top,wire_length_um,1.82337e+06
+prd_top,power_mw,118.281
+prd_top,setup_slack_ns,0.870159
+prd_top,synth_cells,9526
+prd_top,timed_endpoints,15799
+prd_top,wire_length_um,1.82816e+06

@@ -103,8 +103,8 @@ def run_session(args, corner, libs, mode, sdc, top_spef, out):
         annotation[kind] = int(count)
     if len(annotation) != 2:
         raise CheckError(f"{name}: no parasitic annotation report in {log}")
-    # An output that drives no net, a spare cell's, counts as unannotated but has no wire
-    open_outputs = re.search(r"^flat: (\d+) outputs drive no net$", text, re.M)
+    # An output that drives no net or a net with no load, a spare cell's, counts as unannotated but has no wire
+    open_outputs = re.search(r"^flat: (\d+) outputs drive no net or a net with no load$", text, re.M)
     if not open_outputs:
         raise CheckError(f"{name}: no count of open outputs in {log}")
     annotation["unannotated"] -= min(annotation["unannotated"], int(open_outputs.group(1)))

@@ -28,14 +28,18 @@ read_spef $::env(FLAT_SPEF)
 puts "flat: parasitics of $::env(FLAT_TOP) from $::env(FLAT_SPEF)"
 report_parasitic_annotation
 
-# Count the outputs that drive no net, such as the spare cells', since they have no wire to annotate
+# Count the outputs that drive no net, such as the spare cells', or a net with no load, such as a spare
+# tie whose loads a change took, since they have no wire to annotate
 set open_outputs 0
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
-  if {[get_nets -quiet -of_objects $pin] eq ""} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    incr open_outputs
+  } elseif {[llength [get_pins -quiet -of_objects $net]] == 1 && [get_ports -quiet -of_objects $net] eq ""} {
     incr open_outputs
   }
 }
-puts "flat: $open_outputs outputs drive no net"
+puts "flat: $open_outputs outputs drive no net or a net with no load"
 
 # Report the worst path of each side
 foreach side {max min} name {setup hold} {
