@@ -238,7 +238,7 @@ computes each level at the fast corner (1.32 V) on the same workload. The
 table gives both corners from the same sessions, and the block is the top's own
 cells and the log plus four partition copies.
 
-.. list-table:: Power and supply current, mode func, ``make power-corners`` on the sign-off runs of release 1.1's layouts
+.. list-table:: Power and supply current, mode func, ``make power-corners`` on the sign-off runs of release 1.2's layouts
    :header-rows: 1
 
    * - Part
@@ -271,8 +271,8 @@ activity is that of ``u_rx0`` in the partition's sign-off run, so glitches and
 the top's wires driven by partition outputs are left out at both corners.
 
 The runs behind the table are sign-off of the partition as at release 1.0 and
-of the top after the ECO of release 1.1, which gave ``power_mw`` of 25.38 mW
-and 118.28 mW. At the typical corner the sessions come out 0.17% and 0.22%
+of the top after the metal-only ECO of release 1.2, which gave ``power_mw`` of
+25.38 mW and 118.28 mW, as at release 1.1. At the typical corner the sessions come out 0.17% and 0.22%
 below these figures, and ``make power-corners`` fails where a level is more
 than 2% off.
 

@@ -543,7 +543,7 @@ more, and the planned size is corrected to about 20,000 cells a receiver and
 each level by class, as the flow's cell report of the final database gives
 them (fill and macros left out).
 
-.. list-table:: Cells as placed at 12 taps, routed databases of release 1.1 (commit ``2203749``)
+.. list-table:: Cells as placed at 12 taps, routed databases of release 1.2
    :header-rows: 1
 
    * - Class
@@ -552,8 +552,8 @@ them (fill and macros left out).
      - Block
    * - Logic, port and repair buffers
      - 18,464
-     - 12,099
-     - 85,955
+     - 12,116
+     - 85,972
    * - Scan (lockup latches, scan enable and test mode trees)
      - 390
      - 524
@@ -568,16 +568,16 @@ them (fill and macros left out).
      - 2,015
    * - Tie cells
      - 83
-     - 20
-     - 352
+     - 21
+     - 353
    * - Antenna diodes
      - 21
      - 374
      - 458
-   * - Spare cells
+   * - Spare cells left
      - 0
-     - 108
-     - 108
+     - 90
+     - 90
    * - Total
      - 19,868
      - 13,700
@@ -585,7 +585,8 @@ them (fill and macros left out).
 
 The block column counts the partition four times. Release 1.1's ECO added
 248 cells to the top, the 108 spare cells among them, and the partition is
-that of release 1.0. Each tie cell drives up to
+that of release 1.0. Release 1.2 took 17 spares and one of their tie cells
+into the logic, which the report counts in the classes of their use. Each tie cell drives up to
 eight tied pins within 60 um along a macro's pin edge. The hold cells sit
 mainly on the SRAM inputs, whose hold is up to 1.03 ns at the slow corner. The
 top's diodes stand beside the gates that the partitions drive, whose drivers

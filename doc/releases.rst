@@ -56,6 +56,82 @@ on a leaf of the register file's gated clock, spliced into scan chain 4, which
 grows to 2,875 flops. ``runs/prd_top_metal.rst`` records the mapping and its
 runs.
 
+Sign-off
+~~~~~~~~
+
+In a clean checkout of the release commit, with an empty HOME and with
+``PDK_ROOT`` and ``FLOW_HOME`` unset, ``make signoff`` rebuilt the partition,
+release 1.0's top, the 1.1 ECO, the metal-only ECO and the sky130 reference,
+and gave SIGNOFF PASS for ``prd_rx`` (30 checks) and ``prd_top`` (33 checks,
+the frozen, rebuilt and goal checks among them). The project's own checks
+passed, each of them also failing on its bad case, among them
+``release-1.0-check``, ``release-1.1-check`` and ``metal-masks``, and so did
+the hand-off views and their check. ``signoff run signoff/NAME.toml
+--release`` then gave SIGNOFF PASS on each level. The record of both runs is
+``runs/release_1.2.rst``.
+
+.. list-table:: Main figures of the release run
+   :header-rows: 1
+
+   * - Figure
+     - ``prd_rx``
+     - ``prd_top``
+   * - Setup slack, slow corner
+     - +0.54 ns
+     - +0.87 ns
+   * - Hold slack, worst corner
+     - +0.071 ns
+     - +0.023 ns
+   * - Static IR drop
+     - 0.095%
+     - 0.073%
+   * - Power at the sustained workload, typical corner
+     - 25.38 mW
+     - 118.28 mW, the whole block
+   * - Power of the block at the fast corner (``make power-corners``)
+     -
+     - 146.9 mW
+   * - Cells as placed
+     - 19,868
+     - 13,700, of which 90 spares left
+   * - Cells added, removed, resized and moved against 1.1
+     -
+     - 0, 0, 0, 0, with 46 nets rerouted
+   * - Mutants caught
+     - 96.7%
+     - 96.7%
+
+Flat timing of the whole hierarchy gave +0.55 ns of setup and +0.023 ns of
+hold, and the ``clk`` tree 2.11 ns of insertion delay and 0.36 ns of skew at
+the slow corner, as for 1.1.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the pending list of either level. The points listed for
+releases 1.0 and 1.1 below stand, but for three that release 1.2 closes (the
+bench now tests the abort's boundary cycles and a rise of ``mbist_en`` in each
+cycle of a capture, and a spare flop has been given a clock leaf and a scan
+position), with these of release 1.2:
+
+* The top's hold slack at the fast corner is +0.0231 ns, on the 1.0 scan hop
+  into the log, as at 1.1.
+* The bench finds the cycle W of a write from the ports, by an edge swept
+  across a TRIG_POL write, and then places commands and edges at that offset
+  from the request. The specification bounds W only by the rise of
+  ``cfg_ack``, so the offset holds for this bench's clocks but is not promised
+  for others.
+* After a capture that memory test stops while its taps are loaded, the bench
+  reads the top's copy of the taps (TMPL_RD) only. That the four partitions'
+  copies agree with it is not tested.
+* ``flow/metal_patch.txt`` names instances and pins of the routed 1.1 top
+  (such as ``_07625_`` and ``eco_gate_80``), so it holds for that database
+  alone. ``make release-1.1-check`` shows that the start is that database,
+  and the proof of ``scripts/eco_spares.py`` fails on any other.
+* 90 spares remain, but the register file's group keeps only one inverter and
+  its buffer, so a further fix there must reach the timer's group, about
+  210 um away, or the delay correction's, about 690 um away.
+
 Release 1.1
 -----------
 
