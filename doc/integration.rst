@@ -9,10 +9,10 @@ specified in the Callirrhoe-PRD interface, and sizes and their derivation in
 the Callirrhoe-PRD specification, section Floorplan.
 
 Every figure in these notes names the run that made it. Unless a table says
-otherwise, that run is the release run of release 1.2 (``make signoff`` from a
-clean checkout, then ``signoff run --release`` on each level), which gave
-SIGNOFF PASS at both levels with the project's own checks and the hand-off
-check passing. Its record is ``runs/release_1.2.rst``.
+otherwise, that run is the release run of release 1.2, commit ``0689e59``
+(``make signoff`` from a clean checkout, then ``signoff run --release`` on each
+level), which gave SIGNOFF PASS at both levels with the project's own checks
+and the hand-off check passing. Its record is ``runs/release_1.2.rst``.
 
 Release 1.2
 -----------

@@ -4,7 +4,7 @@ Callirrhoe-PRD releases
 Release 1.2
 -----------
 
-Release 1.2 adds the register TRIG_POL at 0x41, which makes the falling edge
+Release 1.2 is commit ``0689e59``. It adds the register TRIG_POL at 0x41, which makes the falling edge
 of ``trig`` the trigger event for runs, captures and the count of ignored
 triggers, and carries the revision in the low byte of ID, which reads
 0x5052_4402. Firmware tells 1.2 from the earlier releases by one read of ID,
@@ -14,7 +14,8 @@ specification always said: until 1.2 such an event was taken and then lost,
 and such an ARM cleared the run's flags before the rise stopped it (rows 31
 and 32 of the design review). The Callirrhoe-PRD interface and specification
 give the new register, the cycle W from which a write applies and every case
-where it meets other requests.
+where it meets other requests. The commits after the release add the records
+of its sign-off and these documents, none of which changes a layout.
 
 What changed
 ~~~~~~~~~~~~
