@@ -30,16 +30,16 @@
     "top": "prd_tb",
     "files": [
       "rtl/ihp/prd_ram_1p.sv",
-      "build/metal/src/rtl/prd_regs.sv",
-      "build/metal/src/rtl/prd_timer.sv",
+      "rtl/prd_regs.sv",
+      "rtl/prd_timer.sv",
       "rtl/prd_tmpl.sv",
       "rtl/prd_dcorr.sv",
       "rtl/prd_log.sv",
-      "build/metal/src/rtl/prd_axis.sv",
+      "rtl/prd_axis.sv",
       "rtl/prd_mbist.sv",
       "rtl/prd_rx_port.sv",
-      "build/metal/src/rtl/prd_top.sv",
-      "build/metal/src/tb/prd_tb.sv"
+      "rtl/prd_top.sv",
+      "tb/prd_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -59,7 +59,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/metal/src/model/prd_model.py",
+  "model": "model/prd_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],

@@ -13,15 +13,15 @@
     "rtl/prd_farrow.sv",
     "rtl/prd_avg.sv",
     "rtl/prd_rx.sv",
-    "build/metal/src/rtl/prd_regs.sv",
-    "build/metal/src/rtl/prd_timer.sv",
+    "rtl/prd_regs.sv",
+    "rtl/prd_timer.sv",
     "rtl/prd_tmpl.sv",
     "rtl/prd_dcorr.sv",
     "rtl/prd_log.sv",
-    "build/metal/src/rtl/prd_axis.sv",
+    "rtl/prd_axis.sv",
     "rtl/prd_mbist.sv",
     "rtl/prd_rx_port.sv",
-    "build/metal/src/rtl/prd_top.sv"
+    "rtl/prd_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,7 +51,7 @@
   "bench": {
     "top": "prd_tb",
     "files": [
-      "build/metal/src/tb/prd_tb.sv"
+      "tb/prd_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -73,7 +73,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/metal/src/model/prd_model.py",
+  "model": "model/prd_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

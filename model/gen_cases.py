@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Bench case generator
 
+import argparse
 import math
 import os
 import sys
@@ -47,6 +48,14 @@ OP_REBASE = 0x14
 OP_TRAIN = 0x15
 OP_ARM_PROBE = 0x16
 OP_RETAIN = 0x17
+OP_RO_MASK = 0x18
+OP_TRIG_LEVEL = 0x19
+OP_MBIST_AT = 0x1A
+OP_EITHER = 0x1B
+OP_TALLY = 0x1C
+OP_END_ABORT = 0x1D
+OP_DELTA = 0x1E
+OP_PLACED = 0x1F
 
 TREADY_HIGH = 0
 TREADY_RANDOM = 1
@@ -67,6 +76,12 @@ SPECIAL_FIRST_ACCESS = 5
 SPECIAL_TRIG_HELD = 6
 SPECIAL_CUT_ARM = 7
 SPECIAL_HELD_REG_RESET = 8
+SPECIAL_MASK_ABORT = 9
+SPECIAL_POLARITY_SWEEP = 10
+
+# Masked abort argument: no beat offered yet, and a closing beat with its tuser
+ABORT_BEFORE_FIRST = 0xFFFF
+ABORT_CLOSING = 1 << 16
 
 # Worst readout lengths in cycles for each tready mode of the bench
 READOUT_SLACK = {TREADY_HIGH: 2100, TREADY_RANDOM: 8600, TREADY_STALLS: 10500}
@@ -131,17 +146,21 @@ class Case:
     at `eta`, and a BEFORE command makes the bench fail where the host is later
     than planned."""
 
-    def __init__(self, name, stream, summary):
+    def __init__(self, name, stream, summary, share_beats=False, access=REG_ACCESS):
         self.name = name
         self.stream = stream
         self.summary = summary
+        self.access = access
         self.model = m.Detector(stream)
         self.model.clk_reset(0, RESET_RELEASE)
         self.words = [word(OP_PERIOD, stream.period)]
         self.beats = []
+        self.share_beats = share_beats
+        self.profiles = {}
         self.now = 0
         self.eta = 0
         self.last_trigger = -1
+        self.level = 0
         self.note(summary)
         self.wait(HOST_START)
 
@@ -174,11 +193,11 @@ class Case:
             self.host_ready()
         self.model.write(address, data, self.eta, self.now)
         self.words.append(word(OP_WRITE, address, data))
-        self.spend(REG_ACCESS)
+        self.spend(self.access)
 
     def read(self, address, mask=0xFFFFFFFF, expect=None, require=False):
         self.host_ready()
-        value, known = self.model.read(address, self.eta, self.now, self.eta + REG_ACCESS)
+        value, known = self.model.read(address, self.eta, self.now, self.eta + self.access)
         if expect is not None:
             value, known = expect, 0xFFFFFFFF
         assert not require or known == 0xFFFFFFFF, (self.name, address, self.eta)
@@ -186,19 +205,51 @@ class Case:
         if mask != 0xFFFFFFFF:
             self.words.append(word(OP_MASK, 0, mask))
         self.words.append(word(OP_READ, address, value & mask))
-        self.spend(REG_ACCESS)
+        self.spend(self.access)
+        return value
+
+    def read_either(self, address, first, second, mask=0xFFFFFFFF):
+        """Read that may return either of two values, which the bench tallies."""
+        self.host_ready()
+        assert first & mask != second & mask, (self.name, address, first, second)
+        self.words.append(word(OP_EITHER, address, first & mask))
+        self.words.append((mask << 32) | (second & mask))
+        self.spend(self.access)
+
+    def read_change(self, address, since):
+        """Read of a counter checked for its rise since its last read of this kind."""
+        self.host_ready()
+        value, known = self.model.read(address, self.eta, self.now, self.eta + self.access)
+        assert known == 0xFFFFFFFF, (self.name, address, self.eta)
+        baseline = since is None
+        self.words.append(word(OP_DELTA, address | (int(baseline) << 23),
+                               0 if baseline else value - since))
+        self.spend(self.access)
         return value
 
     def state(self, value):
         self.words.append(word(OP_STATE, 0, value))
-        self.spend(2 * REG_ACCESS)
+        self.spend(2 * self.access)
 
     def trigger(self, cycle, width=1):
+        """Pulse trig to the other level from its idle level for `width` cycles."""
         assert cycle > self.eta and cycle > self.last_trigger, (self.name, cycle, self.eta)
-        accepted = self.model.trigger(cycle)
+        leading = self.model.edge(cycle, rising=self.level == 0)
+        trailing = self.model.edge(cycle + width, rising=self.level == 1)
         self.last_trigger = cycle + width - 1
         self.words.append(word(OP_TRIG, cycle, width))
-        return accepted
+        return trailing if leading is None else leading
+
+    def trig_level(self, cycle, level):
+        """Set the idle level of trig from `cycle` on."""
+        assert cycle > self.eta and cycle > self.last_trigger, (self.name, cycle, self.eta)
+        result = None
+        if level != self.level:
+            result = self.model.edge(cycle, rising=level == 1)
+        self.level = level
+        self.last_trigger = cycle
+        self.words.append(word(OP_TRIG_LEVEL, cycle, level))
+        return result
 
     def train(self, cycle, count):
         """Trigger events in every other cycle from `cycle` on."""
@@ -231,6 +282,46 @@ class Case:
         self.words.append(word(OP_MBIST, 0, int(enable)))
         self.before(self.eta + 8)
         self.model.mbist_enable(self.eta, enable)
+
+    def mbist_at(self, cycle, enable):
+        """Change mbist_en in exactly `cycle`, which the host posts ahead."""
+        assert cycle >= self.now + 2, (self.name, cycle, self.now)
+        self.words.append(word(OP_MBIST_AT, cycle, int(enable)))
+        self.model.mbist_enable(cycle, enable)
+
+    def placed_command(self, command, offset, memory_test, level):
+        """CTRL write with trig, or mbist_en, set to `level` in cycle W + `offset`.
+
+        W is the cycle in which the write acts. The bench finds it from the
+        request, and the model takes it at `eta`. Returns the edge's outcome."""
+        self.wait(self.eta)
+        self.host_ready()
+        cycle = self.eta
+        at = cycle + offset
+        outcome = None
+
+        def change():
+            nonlocal outcome
+            if memory_test:
+                self.model.mbist_enable(at, bool(level))
+                return
+            if level != self.level:
+                outcome = self.model.edge(at, rising=level == 1)
+            self.level = level
+            self.last_trigger = max(self.last_trigger, at)
+
+        # Apply a change in W ahead of the write, but a trigger edge after it,
+        # because the new run counts that edge
+        meets = offset < 0 or (offset == 0 and memory_test)
+        if meets:
+            change()
+        self.model.write(m.REG_CTRL, command, cycle, self.now)
+        if not meets:
+            change()
+        place = (int(memory_test) << 16) | ((offset & 0xFF) << 8) | command
+        self.words.append(word(OP_PLACED, place, level))
+        self.spend(self.access)
+        return outcome
 
     def tready(self, mode):
         self.words.append(word(OP_TREADY, 0, mode))
@@ -266,16 +357,34 @@ class Case:
         self.words.append(word(OP_RO_WAIT))
         if check_time and mode == TREADY_HIGH:
             self.words.append(word(OP_RO_TIME, model.readout_first))
-        end = model.readout_first + READOUT_SLACK[mode]
+        end = model.readout_first + self.readout_slack(mode)
         self.wait(end)
         model.readout_done(end)
         self.state(m.IDLE)
         self.tready(TREADY_HIGH)
 
+    def readout_slack(self, mode):
+        count = len(self.model.beats())
+        return -(-READOUT_SLACK[mode] * count // (4 * m.BINS))
+
     def post_readout(self, mode):
+        """Post the readout of the run's mask, with the profiles of all four receivers."""
+        model = self.model
         self.tready(mode)
-        self.words.append(word(OP_READOUT, len(self.beats), 4 * m.BINS))
-        self.beats.extend(data for data, _, _ in self.model.beats())
+        if model.run_mask != m.ALL_RECEIVERS:
+            self.words.append(word(OP_RO_MASK, 0, model.run_mask))
+        base = self.register_beats()
+        self.words.append(word(OP_READOUT, base, len(model.beats())))
+
+    def register_beats(self):
+        """Index of the run's profile among the expected beats, adding it where new."""
+        profile = self.model.profile()
+        base = len(self.beats)
+        if self.share_beats:
+            base = self.profiles.setdefault(tuple(profile), base)
+        if base == len(self.beats):
+            self.beats.extend(profile)
+        return base
 
     def figure(self, kind, reps, reference):
         self.words.append(word(OP_FIGURE, (kind << 20) | reps, reference))
@@ -1070,8 +1179,665 @@ def gaps():
     return case
 
 
+def mask():
+    delays = [(0.0, 0.75, -1.25, 2.5), (0.0, -0.5, 1.75, -2.25)]
+    stream = make_stream(plain_blocks(delays), seed=20)
+    case = Case("mask", stream, "readout mask: every value, mask 0, writes during a run",
+                share_beats=True)
+    model = case.model
+    start, length = 50, 128
+
+    case.note("RO_MASK after reset and its field")
+    case.read(m.REG_RO_MASK)
+    for value in (0x00000000, 0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A, 0x12345678):
+        case.write(m.REG_RO_MASK, value)
+        case.read(m.REG_RO_MASK)
+    case.load_template(capture_codes(stream, 0, EDGE - 8))
+    case.setup(start, length, 1)
+
+    case.note("one repetition for every non-zero mask, first beat in the same cycle")
+    for value in range(1, 16):
+        case.note(f"mask {value:04b}")
+        case.write(m.REG_RO_MASK, value)
+        first = block_trigger(value % 2, 2, case.eta + ARM_LEAD)
+        case.arm(first)
+        case.run([first])
+        case.read(m.REG_REP_COUNT)
+
+    case.note("mask 0 ends the run in IDLE without a readout")
+    reps = 2
+    case.write(m.REG_REPS, reps - 1)
+    case.write(m.REG_RO_MASK, 0)
+    first = block_trigger(0, 2, case.eta + ARM_LEAD)
+    case.arm(first)
+    case.trigger(first)
+    case.trigger(first + BLOCK)
+    done = first + BLOCK + start + m.REPETITION_DONE
+    case.wait(done - 2 * REG_ACCESS)
+    case.read(m.REG_STATUS)
+    case.wait(done + 10)
+    status = case.read(m.REG_STATUS)
+    assert status & 3 == m.IDLE
+    late = case.eta + 20
+    case.trigger(late)
+    case.wait(late + 20)
+    case.check_run(reps)
+    for k in range(reps):
+        case.write(m.REG_LOG_ADDR, k)
+        case.read(m.REG_LOG_LO)
+        case.read(m.REG_LOG_HI)
+    case.wait(max(case.eta, done + m.TRIG_TO_FIRST_BEAT - m.REPETITION_DONE
+                  + READOUT_SLACK[TREADY_HIGH]))
+    case.read(m.REG_STATUS)
+
+    case.note("RO_MASK written during a run and its readout, ARM during readout")
+    case.write(m.REG_REPS, 0)
+    case.write(m.REG_RO_MASK, 0x5)
+    first = block_trigger(1, 2, case.eta + ARM_LEAD)
+    case.arm(first)
+    case.trigger(first)
+    case.wait(first + 40)
+    case.write(m.REG_RO_MASK, 0xA)
+    case.read(m.REG_RO_MASK)
+    case.post_readout(TREADY_LOW)
+    ignored = model.readout_first + 20
+    case.trigger(ignored)
+    case.wait(ignored + 20)
+    case.write(m.REG_RO_MASK, 0x6)
+    case.read(m.REG_RO_MASK)
+    case.write(m.REG_CTRL, m.CTRL_ARM)
+    for address in (m.REG_STATUS, m.REG_TRIG_IGN, m.REG_REP_COUNT, m.REG_LOG_PTR):
+        case.read(address)
+    assert model.state == m.READOUT and model.trig_ignored == 1
+    case.tready(TREADY_HIGH)
+    case.words.append(word(OP_RO_WAIT))
+    case.words.append(word(OP_RO_TIME, model.readout_first))
+    end = case.eta + case.readout_slack(TREADY_HIGH)
+    case.wait(end)
+    model.readout_done(end)
+    case.state(m.IDLE)
+    case.check_run(1)
+
+    case.note("the next ARM takes the mask written during readout")
+    first = block_trigger(0, 2, case.eta + ARM_LEAD)
+    case.arm(first)
+    case.run([first])
+    case.check_run(1)
+    return case
+
+
+def mask_resets():
+    delays = [(0.0, 1.25, -0.75, -2.0), (0.0, -1.5, 0.25, 2.75)]
+    stream = make_stream(plain_blocks(delays), seed=21)
+    case = Case("mask_resets", stream, "masked readouts closed by memory test, the mask in resets",
+                share_beats=True)
+    model = case.model
+    codes = capture_codes(stream, 0, EDGE - 8)
+    start, length = 60, 96
+    case.load_template(codes)
+    case.setup(start, length, 1)
+
+    def abort(value, offered, text):
+        case.note(text)
+        case.write(m.REG_RO_MASK, value)
+        first = block_trigger(0, 2, max(case.eta + ARM_LEAD, model.samples_from + 600))
+        case.arm(first)
+        case.trigger(first)
+        case.post_readout(TREADY_HIGH)
+        user = model.closing_user(offered)
+        argument = 0 if user is None else ABORT_CLOSING | user << 17
+        if offered:
+            argument |= offered - 1
+            rise = model.readout_first + offered
+        else:
+            argument |= ABORT_BEFORE_FIRST
+            rise = model.run_end + 3
+            case.wait(rise)
+        case.special(SPECIAL_MASK_ABORT, argument)
+        model.mbist_enable(rise, True)
+        case.rebase()
+        model.readout_done(0)
+        case.wait(0)
+        case.state(m.IDLE)
+        case.read(m.REG_STATUS)
+        case.read(m.REG_RO_MASK)
+        case.wait(case.eta)
+        case.mbist(False)
+        print(f"  mask_resets: mask {value:04b}, {offered} offered, closing tuser {user}")
+
+    abort(0b1100, 0, "memory test before the first beat, closing beat alone for receiver 2")
+    abort(0b1000, 0, "memory test before the first beat, closing beat alone for receiver 3")
+    abort(0b1010, 700, "memory test in the middle of receiver 3's packet")
+    abort(0b0110, m.BINS, "memory test with receiver 1's tlast beat held, no closing beat")
+    abort(0b1001, m.BINS + 1, "memory test with receiver 3's first beat held")
+
+    case.note("reg_rst_n alone during a masked readout keeps RO_MASK")
+    case.write(m.REG_RO_MASK, 0x6)
+    first = block_trigger(1, 2, max(case.eta + ARM_LEAD, model.samples_from + 600))
+    case.arm(first)
+    case.read(m.REG_STATUS)
+    case.trigger(first)
+    case.post_readout(TREADY_HIGH)
+    case.wait(model.readout_first + 100)
+    case.reset(RESET_REG)
+    case.read(m.REG_RO_MASK)
+    case.read(m.REG_STATUS)
+    assert case.eta < model.readout_first + len(model.beats())
+    case.words.append(word(OP_RO_WAIT))
+    case.words.append(word(OP_RO_TIME, model.readout_first))
+    end = model.readout_first + case.readout_slack(TREADY_HIGH)
+    case.wait(max(end, case.eta))
+    model.readout_done(case.eta)
+    case.state(m.IDLE)
+    case.check_run(1)
+
+    case.note("rst_n alone at its minimum length returns RO_MASK to 0xF")
+    case.write(m.REG_RO_MASK, 0x9)
+    case.read(m.REG_RO_MASK)
+    case.reset(RESET_CLK)
+    case.read(m.REG_RO_MASK)
+    case.read(m.REG_STATUS)
+
+    case.note("rst_n in the middle of a masked readout, then a run without writing RO_MASK")
+    case.load_template(codes)
+    case.setup(start, length, 1)
+    case.write(m.REG_RO_MASK, 0xA)
+    first = block_trigger(0, 2, case.eta + ARM_LEAD)
+    case.arm(first)
+    case.trigger(first)
+    case.post_readout(TREADY_HIGH)
+    case.wait(model.readout_first + 700)
+    case.reset(RESET_CLK)
+    case.read(m.REG_RO_MASK)
+    case.read(m.REG_STATUS)
+    case.load_template(codes)
+    case.setup(start, length, 1)
+    first = block_trigger(1, 2, case.eta + ARM_LEAD)
+    case.arm(first)
+    case.run([first])
+    case.check_run(1)
+    return case
+
+
+POLARITY_ACCESS = 64
+POLARITY_LEAD = 300
+POLARITY_CAP_OFF = 4
+POLARITY_WIDTH = 3
+ABORT_WATCH = 150
+GAP_BLOCK = 2
+GAP_SAMPLE = 300
+
+
+class PolarityCase(Case):
+    """Case whose trig moves between levels, with captures on the edges of block 0's pulse."""
+
+    def __init__(self, name, stream, summary, blocks):
+        super().__init__(name, stream, summary, share_beats=True, access=POLARITY_ACCESS)
+        self.blocks = blocks
+        self.offset = POLARITY_CAP_OFF
+        # Capture windows start 8 samples before the pulse's rising or falling edge.
+        self.rising_window = EDGE - 8 - self.offset
+        self.falling_window = EDGE + PULSE_WIDTH - 8 - self.offset
+
+    def next_trigger(self, phase, after):
+        """First cycle after `after` at `phase` of block 0 where a trigger can be taken."""
+        model = self.model
+        earliest = max(after, model.samples_from + m.WARMUP_SAMPLES)
+        if model.last_accepted is not None:
+            earliest = max(earliest, model.last_accepted + m.MIN_SPACING)
+        return block_trigger(0, self.blocks, earliest - phase - 1) + phase
+
+    def move(self, level, read=True):
+        cycle = self.eta + 10
+        self.trig_level(cycle, level)
+        self.wait(cycle + 10)
+        if read:
+            self.read(m.REG_TRIG_IGN)
+
+    def held(self, value, reads, settle=20):
+        """Write TRIG_POL with trig held, then read what a false event would change."""
+        self.write(m.REG_TRIG_POL, value)
+        self.wait(self.eta + settle)
+        for address in reads:
+            self.read(address)
+
+    def capture(self, phase, level, other=None):
+        """A capture taken as trig moves to `level`, after a change to `other` that is no event."""
+        trigger = self.next_trigger(phase, self.eta + 40)
+        if other is not None:
+            self.trig_level(trigger - 30, other)
+        self.before(trigger - 20)
+        assert self.trig_level(trigger, level)
+        self.wait(trigger + self.offset + m.CAPTURE_LATENCY + 4)
+        self.state(m.IDLE)
+        self.check_template()
+
+    def command_capture(self, phase, level):
+        self.write(m.REG_CTRL, m.CTRL_CAPTURE)
+        self.state(m.CAPTURE)
+        self.capture(phase, level)
+
+    def mbist(self, enable):
+        # Model the next command a cycle after a fall, because the host's write acts cycles later.
+        super().mbist(enable)
+        if not enable:
+            self.spend(1)
+
+
+def polarity_registers(case):
+    case.note("ID and TRIG_POL after reset, TRIG_POL's field")
+    case.read(m.REG_ID)
+    case.read(m.REG_TRIG_POL)
+    for value in (0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A, 0xFFFFFFFE, 0x00000001,
+                  0x12345678):
+        case.write(m.REG_TRIG_POL, value)
+        case.read(m.REG_TRIG_POL)
+    case.write(0x42, 0xFFFFFFFF)
+    for address in (m.REG_RO_MASK, 0x42, m.REG_TRIG_IGN):
+        case.read(address)
+
+    case.note("TRIG_POL written in IDLE with trig held low and high, then edges of each polarity")
+    case.held(1, [m.REG_TRIG_IGN])
+    case.move(1)
+    case.move(0)
+    case.held(0, [m.REG_TRIG_IGN])
+    case.move(1)
+    case.held(1, [m.REG_TRIG_IGN])
+    case.move(0)
+    case.move(1)
+    case.held(0, [m.REG_TRIG_IGN])
+    case.move(0)
+    case.move(1)
+    case.move(0, read=False)
+    assert case.model.trig_ignored == 4, case.model.trig_ignored
+
+
+def polarity_resets(case):
+    model = case.model
+    case.note("rst_n returns TRIG_POL to 0, with trig held low and then high")
+    case.write(m.REG_TRIG_POL, 1)
+    case.reset(RESET_CLK)
+    case.read(m.REG_TRIG_POL)
+    case.read(m.REG_TRIG_IGN)
+    case.move(1)
+    case.move(0)
+    case.write(m.REG_TRIG_POL, 1)
+    case.move(1)
+    case.reset(RESET_CLK)
+    case.read(m.REG_TRIG_POL)
+    case.read(m.REG_TRIG_IGN)
+    case.move(0)
+    case.move(1)
+    case.move(0, read=False)
+    assert model.trig_ignored == 1, model.trig_ignored
+
+    case.note("reg_rst_n alone keeps TRIG_POL")
+    case.write(m.REG_TRIG_POL, 1)
+    case.reset(RESET_REG)
+    case.read(m.REG_TRIG_POL)
+    case.move(1)
+    case.move(0)
+    assert model.trig_ignored == 2, model.trig_ignored
+    case.write(m.REG_TRIG_POL, 0)
+
+
+def four_repetitions(case):
+    """A run of four repetitions on pulses of trig, with its log; gives what both polarities share."""
+    model = case.model
+    first = case.next_trigger(0, case.eta + POLARITY_LEAD)
+    case.arm(first)
+    for j in range(4):
+        assert case.trigger(first + BLOCK * j, width=POLARITY_WIDTH)
+    case.expect_readout()
+    case.check_run(4)
+    for k in range(4):
+        case.write(m.REG_LOG_ADDR, k)
+        case.read(m.REG_LOG_LO)
+        case.read(m.REG_LOG_HI)
+    return (model.readout_first - first, model.profile(),
+            [rep.estimates for rep in model.repetitions], model.log[:4])
+
+
+def polarity_runs(case, start, length):
+    model = case.model
+    case.note("rising-edge reference: a capture, then four repetitions back to back")
+    case.write(m.REG_CAP_OFF, case.offset)
+    case.load_template([0] * m.TAPS)
+    case.command_capture(case.rising_window, 1)
+    case.move(0, read=False)
+    codes = list(model.codes)
+    case.setup(start, length, 4)
+    reference = four_repetitions(case)
+
+    case.note("falling edges on the inverted waveform: the same capture and repetitions")
+    case.held(1, [m.REG_TRIG_IGN])
+    case.move(1)
+    case.load_template([0] * m.TAPS)
+    case.command_capture(case.rising_window, 0)
+    case.move(1, read=False)
+    assert model.codes == codes
+    falling = four_repetitions(case)
+    assert falling == reference, "the falling-edge run differs from the rising-edge run"
+    print(f"  {case.name}: the falling-edge run equals the rising-edge run, first beat at "
+          f"trigger + {falling[0]}, last estimates {falling[2][-1]}")
+
+
+def polarity_states(case, start, length):
+    model = case.model
+    case.note("TRIG_POL written in ARMED with trig held, each level and direction")
+    case.setup(start, length, 4)
+    case.arm(case.next_trigger(0, case.eta + POLARITY_LEAD))
+
+    # Write only once a false event could be taken, so that one would show.
+    def armed_write(value):
+        case.wait(max(case.eta, model.last_accepted + m.MIN_SPACING + 5))
+        case.held(value, (m.REG_STATUS, m.REG_TRIG_IGN, m.REG_LOG_PTR), settle=260)
+
+    def armed_event(level):
+        trigger = case.next_trigger(0, case.eta + 20)
+        assert case.trig_level(trigger, level)
+        case.wait(trigger + 10)
+
+    armed_write(0)
+    case.move(0, read=False)
+    armed_event(1)
+    armed_write(1)
+    armed_event(0)
+    armed_write(0)
+    armed_event(1)
+    case.move(0, read=False)
+    armed_write(1)
+    case.move(1, read=False)
+    armed_event(0)
+    assert model.accepted == 4 and model.trig_ignored == 0
+
+    case.note("TRIG_POL written in READOUT with trig held, then edges counted as ignored")
+    case.post_readout(TREADY_LOW)
+    case.wait(model.readout_first + 20)
+    readout = (m.REG_TRIG_IGN, m.REG_STATUS)
+    case.held(0, readout)
+    case.move(1)
+    case.held(1, readout)
+    case.move(0)
+    case.move(1)
+    case.held(0, readout)
+    case.move(0)
+    case.held(1, readout)
+    case.move(1)
+    case.move(0)
+    assert model.state == m.READOUT and model.trig_ignored == 3, model.trig_ignored
+    case.tready(TREADY_HIGH)
+    case.words.append(word(OP_RO_WAIT))
+    case.words.append(word(OP_RO_TIME, model.readout_first))
+    end = case.eta + case.readout_slack(TREADY_HIGH)
+    case.wait(end)
+    model.readout_done(end)
+    case.state(m.IDLE)
+    case.check_run(4)
+
+    case.note("TRIG_POL written in CAPTURE with trig held, then the capture on the new polarity")
+    settle = case.offset + m.CAPTURE_LATENCY + 10
+
+    def capture_after_write(value, phase, level, other=None):
+        case.write(m.REG_CTRL, m.CTRL_CAPTURE)
+        case.state(m.CAPTURE)
+        case.wait(max(case.eta, model.last_accepted + m.MIN_SPACING + 5))
+        case.held(value, (m.REG_STATUS, m.REG_TRIG_IGN), settle=settle)
+        case.capture(phase, level, other)
+
+    capture_after_write(0, case.rising_window, 1)
+    capture_after_write(1, case.falling_window, 0)
+    case.move(1)
+    capture_after_write(0, case.rising_window, 1, other=0)
+    case.move(0)
+    capture_after_write(1, case.falling_window, 0, other=1)
+    case.held(0, [m.REG_TRIG_IGN])
+
+
+def capture_aborts(case):
+    """mbist_en rising in each cycle from a CAPTURE command to past the capture's end.
+
+    Each stopped capture would take the template of the pulse's falling edge, and
+    a full capture of its rising edge follows, which differs in every tap. A stop
+    before the last sample keeps the old taps, a later one may have loaded some,
+    and the bench holds the number loaded to never fall as the rise moves later."""
+    model = case.model
+    case.note("mbist_en rising in each cycle from a CAPTURE command to the capture's end")
+    case.command_capture(case.rising_window, 1)
+    case.move(0, read=False)
+    old_codes = list(model.codes)
+    new_codes = capture_codes(case.stream, case.falling_window, case.offset)
+    assert all(code >> 3 in (1, 3) for code in old_codes + new_codes)
+    assert all(old != new for old, new in zip(old_codes, new_codes))
+    lead = case.access + 5
+    count = case.read_change(m.REG_TRIG_IGN, None)
+    for j in range(lead + case.offset + m.CAPTURE_LATENCY):
+        trigger = case.next_trigger(case.falling_window, case.eta + lead)
+        command = trigger - lead
+        case.wait(command)
+
+        # Post the rise ahead of the step that it may fall inside
+        rise = command + 2 + j
+        if rise <= case.eta + 2:
+            case.mbist_at(rise, True)
+        case.write(m.REG_CTRL, m.CTRL_CAPTURE)
+        if case.eta + 2 < rise <= trigger:
+            case.mbist_at(rise, True)
+        case.trigger(trigger)
+        if rise > trigger:
+            case.mbist_at(rise, True)
+
+        case.wait(max(trigger + case.offset + m.CAPTURE_LATENCY, rise + m.MBIST_ACT) + 4)
+        case.read(m.REG_STATUS)
+        count = case.read_change(m.REG_TRIG_IGN, count)
+        for k in range(m.TAPS):
+            if model.alternatives[k] is None:
+                case.read(m.REG_TMPL_RD + k)
+            else:
+                case.read_either(m.REG_TMPL_RD + k, model.alternatives[k], model.codes[k])
+        if any(alternative is not None for alternative in model.alternatives):
+            case.words.append(word(OP_TALLY, 0))
+        case.mbist(False)
+        case.command_capture(case.rising_window, 1)
+        case.move(0, read=False)
+        assert model.codes == old_codes
+    case.words.append(word(OP_TALLY, 1))
+
+
+def end_abort(case, rise):
+    """mbist_en rising in `rise` near the end of a one-repetition run, with the stream free.
+    Returns whether the readout had begun and was closed."""
+    model = case.model
+    base = case.register_beats()
+    first_beat = model.readout_first
+    model.mbist_enable(rise, True)
+    offered = 0
+    user = 0
+    closing = model.state == m.READOUT
+    if closing:
+        offered = max(0, rise + m.MBIST_ACT - first_beat + 1)
+        user = model.closing_user(offered)
+    end = first_beat + ABORT_WATCH
+    plan = first_beat | (base << 24) | (offered << 40) | (int(closing) << 56) | (user << 57)
+    case.words.append(word(OP_END_ABORT, rise, end))
+    case.words.append(plan)
+    case.wait(end)
+    if closing:
+        model.readout_done(end)
+    return closing
+
+
+def end_aborts(case, start, length):
+    """mbist_en rising in each cycle from three before a run's last repetition is done to
+    two after its first beat's cycle, with the stream free."""
+    model = case.model
+    case.note("mbist_en rising in each cycle around a run's end and its first beat")
+    case.setup(start, length, 1)
+    stopped = 0
+    for j in range(m.TRIG_TO_FIRST_BEAT - m.REPETITION_DONE + 8):
+        first = case.next_trigger(0, case.eta + POLARITY_LEAD)
+        case.arm(first)
+        case.trigger(first)
+        if not end_abort(case, model.run_end - m.MBIST_ACT - 3 + j):
+            stopped += 1
+        case.read(m.REG_STATUS)
+        case.read(m.REG_TRIG_IGN)
+        case.mbist(False)
+    assert stopped == 3, stopped
+
+
+def arm_edges(case, start, length):
+    """A trigger edge in each cycle from W - 2 to W + 2 of an ARM, where W is the cycle in
+    which the ARM acts. Only the edge in W leaves TRIG_IGN at 1."""
+    model = case.model
+    case.note("an ARM with a trigger edge in each cycle from W - 2 to W + 2")
+    case.write(m.REG_RO_MASK, 0)
+    case.setup(start, length, 1)
+    for offset in range(-2, 3):
+        case.wait(max(case.eta + 20, model.last_accepted + m.MIN_SPACING + 20,
+                      model.samples_from + m.WARMUP_SAMPLES + 20))
+        accepted = case.placed_command(m.CTRL_ARM, offset, False, 1)
+        assert bool(accepted) == (offset > 0), (offset, accepted)
+        case.move(0, read=False)
+
+        # Read once a run started by the edge has ended. The model places that run's
+        # trigger only to within a few cycles, so its estimate flags go unchecked.
+        case.wait(case.eta + start + m.REPETITION_DONE + 60)
+        case.read(m.REG_STATUS, mask=0xFFFFF0FF if accepted else 0xFFFFFFFF)
+        for address in (m.REG_TRIG_IGN, m.REG_REP_COUNT, m.REG_LOG_PTR):
+            case.read(address)
+        assert model.trig_ignored == int(offset == 0), (offset, model.trig_ignored)
+
+        # Finish a run that is still armed
+        if model.state == m.ARMED:
+            assert case.trigger(case.eta + 40)
+            case.wait(model.run_end + 20)
+        case.state(m.IDLE)
+    case.write(m.REG_RO_MASK, m.ALL_RECEIVERS)
+
+
+def command_start(case):
+    """An aborted readout, a capture over a gap and ignored triggers, so that every value
+    that an ARM or CAPTURE clears is set."""
+    model = case.model
+    first = case.next_trigger(0, case.eta + POLARITY_LEAD)
+    case.arm(first)
+    case.trigger(first)
+    assert end_abort(case, model.readout_first - 8)
+    case.mbist(False)
+
+    # Capture the envelope around receiver 0's gap sample
+    case.write(m.REG_CTRL, m.CTRL_CAPTURE)
+    case.state(m.CAPTURE)
+    phase = GAP_SAMPLE - case.offset - m.TAPS // 2
+    earliest = max(case.eta + 40, model.samples_from + m.WARMUP_SAMPLES,
+                   model.last_accepted + m.MIN_SPACING)
+    trigger = block_trigger(GAP_BLOCK, case.blocks, earliest - phase - 1) + phase
+    case.before(trigger - 20)
+    assert case.trigger(trigger)
+    case.wait(trigger + case.offset + m.CAPTURE_LATENCY + 4)
+    case.state(m.IDLE)
+
+    case.train(case.eta + 20, 3)
+    case.wait(case.eta + 30)
+    assert model.capture_gap and model.ro_abort and model.log_ptr and model.trig_ignored
+    for address in (m.REG_STATUS, m.REG_TRIG_IGN, m.REG_REP_COUNT, m.REG_LOG_PTR):
+        case.read(address)
+
+
+def command_trial(case, command, offset, level):
+    """ARM or CAPTURE with mbist_en rising (level 1) or falling (level 0) in W + offset.
+
+    A command is ignored with mbist_en high in W - 1 or W. A command that is taken clears
+    its registers, and a rise then stops it. A trigger later in IDLE is counted."""
+    model = case.model
+    command_start(case)
+
+    # Keep the reads clear of the gap samples, so that the gap flags are known
+    phase = (case.eta - GAP_BLOCK * BLOCK - GAP_SAMPLE) % case.stream.period
+    if not 100 <= phase <= 1200:
+        case.wait(case.eta + (100 - phase) % case.stream.period)
+    if not level:
+        case.mbist(True)
+        case.wait(case.eta + 20)
+    before = (model.trig_ignored, model.ro_abort, model.log_ptr, model.capture_gap)
+    codes = list(model.codes)
+    case.placed_command(command, offset, True, level)
+    case.wait(case.eta + 20)
+    for address in (m.REG_STATUS, m.REG_TRIG_IGN, m.REG_REP_COUNT, m.REG_LOG_PTR, m.REG_EST):
+        case.read(address)
+    ignored = before == (model.trig_ignored, model.ro_abort, model.log_ptr, model.capture_gap)
+    assert ignored == (offset <= 0 if level else offset >= 0), (command, offset, level)
+
+    # Stop a command that mbist_en let through, then lower mbist_en
+    if model.state != m.IDLE:
+        case.mbist(True)
+        case.wait(case.eta + 20)
+        case.state(m.IDLE)
+    case.mbist(False)
+
+    # Fire a trigger that a waiting capture or run would take
+    trigger = max(case.eta + 40, model.samples_from + m.WARMUP_SAMPLES,
+                  model.last_accepted + m.MIN_SPACING)
+    case.before(trigger - 20)
+    assert case.trigger(trigger) is False
+    case.wait(trigger + case.offset + m.CAPTURE_LATENCY + 4)
+    case.read(m.REG_STATUS)
+    case.read(m.REG_TRIG_IGN)
+    if command == m.CTRL_CAPTURE:
+        assert capture_codes(case.stream, trigger, case.offset) != codes
+        case.check_template()
+
+
+def command_aborts(case, start, length):
+    """mbist_en changed in each cycle around the cycle W in which an ARM or CAPTURE acts,
+    each time from a fresh state."""
+    case.note("ARM and CAPTURE with mbist_en up in W - 2 to W + 2 and down in W - 1 to W + 1")
+    case.note("each after an aborted readout, a capture over a gap and ignored triggers")
+    case.setup(start, length, 1)
+    for command in (m.CTRL_ARM, m.CTRL_CAPTURE):
+        for offset in range(-2, 3):
+            command_trial(case, command, offset, 1)
+        for offset in range(-1, 2):
+            command_trial(case, command, offset, 0)
+
+
+def polarity():
+    delays = [(0.0, 0.5, -1.25, 2.25), (0.0, -0.75, 1.5, -0.5),
+              (0.0, 1.75, -2.5, 0.875), (0.0, -1.5, 0.25, 3.0)]
+    stream = make_stream(plain_blocks(delays), seed=22)
+
+    # Drop one sample of every receiver outside all windows, for the gap flags and a capture over it
+    stream.valid[:, GAP_BLOCK * BLOCK + GAP_SAMPLE] = 0
+    case = PolarityCase("polarity", stream,
+                        "trigger polarity and revision, memory test at capture and run ends",
+                        len(delays))
+    start, length = 60, 128
+    polarity_registers(case)
+
+    case.note("an edge in each cycle around a TRIG_POL write, both edges and both directions")
+    case.special(SPECIAL_POLARITY_SWEEP)
+    case.model.trig_pol = 0
+    case.model.trig_ignored = None
+    case.rebase()
+    case.wait(0)
+
+    polarity_resets(case)
+    polarity_runs(case, start, length)
+    polarity_states(case, start, length)
+    capture_aborts(case)
+    end_aborts(case, start, length)
+    arm_edges(case, start, length)
+    command_aborts(case, start, length)
+    return case
+
 def main():
-    builders = (workload, profile, regs, resets, mbist, axi, triggers, log, gaps)
+    global CASES
+    parser = argparse.ArgumentParser(description="Write the bench's case files")
+    parser.add_argument("--out", default=CASES, help="folder for the case files (default tests/cases)")
+    CASES = parser.parse_args().out
+    builders = (workload, profile, regs, resets, mbist, axi, triggers, log, gaps, mask, mask_resets,
+                polarity)
     for build in builders:
         print(f"case {build.__name__}")
         case = build()

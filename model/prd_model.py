@@ -18,7 +18,7 @@ REPS_MAX = 16384
 LOG_WORDS = 256
 MBIST_LATENCY = 8
 MBIST_IDLE = 8
-ID_VALUE = 0x50524401
+ID_VALUE = 0x50524402
 
 # Fixed latencies of the repetition schedule in clk cycles, named as in the
 # specification. S = T + WS is the window's first sample and L its last.
@@ -39,6 +39,9 @@ CAPTURE_LATENCY = 2 * TAPS + 24
 
 # Cycles between an event at the pins and its effect on a sticky flag, at most
 FLAG_SETTLE = 40
+
+# A rise of mbist_en at the pin in cycle c stops what is still running in cycle c + 2
+MBIST_ACT = 2
 
 IDLE = 0
 CAPTURE = 1
@@ -61,12 +64,16 @@ REG_LOG_PTR = 0x0B
 REG_LOG_ADDR = 0x0C
 REG_LOG_LO = 0x0D
 REG_LOG_HI = 0x0E
+REG_RO_MASK = 0x40
+REG_TRIG_POL = 0x41
 REG_EST = 0x10
 REG_DLY = 0x14
 REG_TMPL_RD = 0x20
 
 CTRL_ARM = 1
 CTRL_CAPTURE = 2
+
+ALL_RECEIVERS = (1 << RECEIVERS) - 1
 
 FIELD_MASKS = {
     REG_REPS: 0x3FFF,
@@ -286,6 +293,8 @@ class Detector:
         self.release = release
         self.samples_from = release
         self.mbist = False
+        self.mbist_fall = None
+        self.arm_cycle = None
         self.last_accepted = None
         self.trig_ignored = 0
         self.rep_count = 0
@@ -308,14 +317,23 @@ class Detector:
         self.working = None
         self.arm_window = (cycle, release)
         self.capture_end = None
+        self.ro_mask = ALL_RECEIVERS
+        self.run_mask = ALL_RECEIVERS
+        self.trig_pol = 0
+        self.alternatives = [None] * self.taps
 
     # Register writes
     def write(self, address, data, cycle, earliest=None):
         self.advance(cycle)
         if address in FIELD_MASKS:
             self.regs[address] = data & FIELD_MASKS[address]
+        elif address == REG_RO_MASK:
+            self.ro_mask = data & ALL_RECEIVERS
+        elif address == REG_TRIG_POL:
+            self.trig_pol = data & 1
         elif address == REG_CTRL:
-            if self.state != IDLE or self.mbist:
+            # Ignore a command with mbist_en high in its own cycle or the cycle before
+            if self.state != IDLE or self.mbist or self.mbist_fall == cycle:
                 return
             if data & CTRL_ARM:
                 self.arm(cycle, earliest)
@@ -326,13 +344,16 @@ class Detector:
             index = (data >> 8) & 31
             if self.state == IDLE and index < self.taps:
                 self.codes[index] = data & 31
+                self.alternatives[index] = None
 
     def arm(self, cycle, earliest=None):
         length = min(max(self.regs[REG_WIN_LEN], WL_MIN), WL_MAX)
         self.working = (self.regs[REG_WIN_START], length,
                         to_signed(self.regs[REG_THRESH], 32),
                         self.regs[REG_REPS] + 1, list(self.codes))
+        self.run_mask = self.ro_mask
         self.state = ARMED
+        self.arm_cycle = cycle
         self.arm_window = (cycle if earliest is None else earliest, cycle)
         self.trig_ignored = 0
         self.ro_abort = 0
@@ -392,6 +413,10 @@ class Detector:
             return ID_VALUE
         if address in FIELD_MASKS:
             return self.regs[address]
+        if address == REG_RO_MASK:
+            return self.ro_mask
+        if address == REG_TRIG_POL:
+            return self.trig_pol
         if address == REG_STATUS:
             value = self.state | (self.ro_abort << 2) | (self.capture_gap << 3)
             for n in range(RECEIVERS):
@@ -419,10 +444,17 @@ class Detector:
         return 0
 
     # Trigger events
+    def edge(self, cycle, rising):
+        """A change of trig in `cycle`, judged by the polarity that holds then."""
+        if rising != (self.trig_pol == 0):
+            return None
+        return self.trigger(cycle)
+
     def trigger(self, cycle):
         self.advance(cycle)
         waiting = self.state == CAPTURE and self.capture_end is None
-        armed = self.state == ARMED and self.accepted < self.working[3]
+        armed = (self.state == ARMED and self.accepted < self.working[3]
+                 and cycle != self.arm_cycle)
         spaced = self.last_accepted is None or cycle - self.last_accepted >= MIN_SPACING
         filled = cycle - self.samples_from >= WARMUP_SAMPLES
         if (waiting or armed) and spaced and filled and not self.mbist:
@@ -432,7 +464,8 @@ class Detector:
             else:
                 self.repetition(cycle)
             return True
-        self.trig_ignored = min(self.trig_ignored + 1, 0xFFFF)
+        if self.trig_ignored is not None:
+            self.trig_ignored = min(self.trig_ignored + 1, 0xFFFF)
         return False
 
     def capture(self, trigger):
@@ -440,8 +473,11 @@ class Detector:
         env = self.stream.envelope(0, first, self.taps)
         _, _, valid = self.stream.window(0, first, self.taps)
         self.capture_gap = int((valid == 0).any())
+        self.codes_before = list(self.codes)
         self.codes = quantize_template([int(e) for e in env])
+        self.alternatives = [None] * self.taps
         self.captured = [int(e) for e in env]
+        self.capture_last_sample = first + self.taps - 1
         self.capture_end = trigger + self.regs[REG_CAP_OFF] + CAPTURE_LATENCY
 
     def repetition(self, trigger):
@@ -471,7 +507,17 @@ class Detector:
         self.rep_done.append(trigger + start + REPETITION_DONE)
         if self.accepted == reps:
             self.run_end = trigger + start + REPETITION_DONE
-            self.readout_first = trigger + start + TRIG_TO_FIRST_BEAT
+            if self.run_mask:
+                self.readout_first = trigger + start + TRIG_TO_FIRST_BEAT
+
+    def stop_capture(self, act):
+        # Before its last sample the capture has no template to load. Later it may
+        # have loaded some taps, so each reads its old or its new code.
+        if act <= self.capture_last_sample:
+            self.codes = self.codes_before
+            return
+        self.alternatives = [old if old != new else None
+                             for old, new in zip(self.codes_before, self.codes)]
 
     def rebase(self, gap):
         """Restart the cycle count at least `gap` cycles after every past event."""
@@ -482,41 +528,66 @@ class Detector:
         self.run_end = None
         self.readout_first = None
         self.arm_window = None
+        self.arm_cycle = None
+        self.mbist_fall = None
 
     def advance(self, cycle):
         if self.state == CAPTURE and self.capture_end is not None and cycle > self.capture_end:
             self.state = IDLE
             self.capture_end = None
         if self.state == ARMED and self.run_end is not None and cycle >= self.run_end:
-            self.state = READOUT
+            self.state = READOUT if self.run_mask else IDLE
 
     def readout_done(self, cycle):
         self.advance(cycle)
         assert self.state == READOUT
         self.state = IDLE
 
-    def beats(self):
+    def receivers(self):
+        return [n for n in range(RECEIVERS) if self.run_mask >> n & 1]
+
+    def profile(self):
+        """{Q, I} of every bin of all four receivers, receiver 0 first."""
         words = []
         for n in range(RECEIVERS):
             i, q = self.accumulators[n]
             for k in range(BINS):
-                data = ((int(q[k]) & 0xFFFFFFFF) << 32) | (int(i[k]) & 0xFFFFFFFF)
-                words.append((data, n, int(k == BINS - 1)))
+                words.append(((int(q[k]) & 0xFFFFFFFF) << 32) | (int(i[k]) & 0xFFFFFFFF))
         return words
+
+    def beats(self):
+        profile = self.profile()
+        return [(profile[BINS * n + k], n, int(k == BINS - 1))
+                for n in self.receivers() for k in range(BINS)]
+
+    def closing_user(self, offered):
+        """tuser of the beat that closes an aborted readout, or None where none follows.
+
+        `offered` counts the beats offered before the abort, the held one included."""
+        if offered == 0:
+            return self.receivers()[0]
+        _, user, last = self.beats()[offered - 1]
+        return None if last else user
 
     # Memory test port
     def mbist_enable(self, cycle, enable):
+        """mbist_en at the pin from `cycle` on; a rise acts on the state of cycle + MBIST_ACT."""
         self.advance(cycle)
         if enable and not self.mbist:
+            act = cycle + MBIST_ACT
+            self.advance(act)
             if self.state == READOUT:
                 self.ro_abort = 1
             elif self.state in (ARMED, CAPTURE):
+                if self.state == CAPTURE and self.capture_end is not None:
+                    self.stop_capture(act)
                 self.state = IDLE
                 self.capture_end = None
                 self.run_end = None
-                self.rep_done = [done for done in self.rep_done if done <= cycle]
+                self.rep_done = [done for done in self.rep_done if done <= act]
         if not enable and self.mbist:
             self.samples_from = cycle
+            self.mbist_fall = cycle
         self.mbist = enable
 
 

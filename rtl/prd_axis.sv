@@ -8,6 +8,7 @@ module prd_axis #(
   input  logic             rst_n,
 
   input  logic             ro_start,
+  input  logic [3:0]       run_mask,
   input  logic             mbist_en,
   input  logic             clear,
   output logic             ro_done,
@@ -57,6 +58,8 @@ module prd_axis #(
   logic                close_needed;
   logic                close_load;
   logic                finished;
+  logic [1:0]          first_receiver;
+  logic [2:0]          next_receiver [4];
 
   assign issuing = active && !closing && (issued != 12'(BEATS));
   assign issue = issuing && (credits != 5'(DEPTH));
@@ -73,6 +76,28 @@ module prd_axis #(
   assign close_load = closing && out_free && close_needed && !(m_axis_tvalid && m_axis_tlast);
   assign finished = (taken && m_axis_tlast && (closing || (loaded == 12'(BEATS))))
                  || (closing && !m_axis_tvalid && !close_needed);
+
+  // Find the lowest selected receiver
+  always_comb begin
+    first_receiver = 2'd0;
+    for (int n = 3; n >= 0; n--) begin
+      if (run_mask[n]) begin
+        first_receiver = 2'(n);
+      end
+    end
+  end
+
+  // Find the next selected receiver above each one, or 4 at the end
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      next_receiver[r] = 3'd4;
+      for (int n = 3; n > r; n--) begin
+        if (run_mask[n]) begin
+          next_receiver[r] = 3'(n);
+        end
+      end
+    end
+  end
 
   // Follow the readout from start to the last beat taken
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,13 +136,18 @@ module prd_axis #(
     end else begin
       rd_en <= '0;
       if (ro_start) begin
-        issued <= '0;
+        issued <= {1'b0, first_receiver, 9'd0};
         credits <= '0;
       end else begin
         if (issue) begin
           rd_en[issued[10:9]] <= 1'b1;
           rd_addr <= issued[8:0];
-          issued <= issued + 12'd1;
+          issued[8:0] <= issued[8:0] + 9'd1;
+          // Step from bin 511 straight to the next selected receiver, which
+          // spends no cycle on a masked one. A receiver of 4 ends the reads.
+          if (issued[8:0] == 9'd511) begin
+            issued[11:9] <= next_receiver[issued[10:9]];
+          end
         end
         credits <= credits + 5'(issue) - 5'(pop);
       end
@@ -166,9 +196,12 @@ module prd_axis #(
     if (!rst_n) begin
       loaded <= '0;
     end else if (ro_start) begin
-      loaded <= '0;
+      loaded <= {1'b0, first_receiver, 9'd0};
     end else if (pop) begin
-      loaded <= loaded + 12'd1;
+      loaded[8:0] <= loaded[8:0] + 9'd1;
+      if (loaded[8:0] == 9'd511) begin
+        loaded[11:9] <= next_receiver[loaded[10:9]];
+      end
     end
   end
 
@@ -231,7 +264,7 @@ module prd_axis #(
     end else if (ro_start) begin
       offered_any <= 1'b0;
       offered_last <= 1'b0;
-      offered_user <= '0;
+      offered_user <= first_receiver;
     end else if (out_free && !closing && (skid_valid || pop)) begin
       offered_any <= 1'b1;
       offered_last <= skid_valid ? skid_last : (loaded[8:0] == 9'd511);

@@ -26,6 +26,8 @@ module prd_regs #(
   output logic [31:0]           thresh,
   output logic [7:0]            cap_off,
   output logic [7:0]            log_addr,
+  output logic [3:0]            ro_mask,
+  output logic                  trig_pol,
 
   // command pulses
   output logic                  arm,
@@ -68,8 +70,11 @@ module prd_regs #(
   localparam logic [7:0]  ADDR_LOG_ADDR  = 8'h0C;
   localparam logic [7:0]  ADDR_LOG_LO    = 8'h0D;
   localparam logic [7:0]  ADDR_LOG_HI    = 8'h0E;
-  localparam logic [31:0] ID_VALUE       = 32'h5052_4401;
+  localparam logic [7:0]  ADDR_RO_MASK   = 8'h40;
+  localparam logic [7:0]  ADDR_TRIG_POL  = 8'h41;
+  localparam logic [31:0] ID_VALUE       = 32'h5052_4402;
   localparam logic [7:0]  WIN_LEN_RESET  = 8'd224;
+  localparam logic [3:0]  RO_MASK_RESET  = 4'hF;
 
   // The clock side holds every access for this many cycles, enough for a
   // log entry to be read and captured even behind a log write.
@@ -287,6 +292,8 @@ module prd_regs #(
       thresh <= '0;
       cap_off <= '0;
       log_addr <= '0;
+      ro_mask <= RO_MASK_RESET;
+      trig_pol <= 1'b0;
     end else begin
       case (addr)
         ADDR_REPS:      reps <= wdata[13:0];
@@ -295,6 +302,8 @@ module prd_regs #(
         ADDR_THRESH:    thresh <= wdata;
         ADDR_CAP_OFF:   cap_off <= wdata[7:0];
         ADDR_LOG_ADDR:  log_addr <= wdata[7:0];
+        ADDR_RO_MASK:   ro_mask <= wdata[3:0];
+        ADDR_TRIG_POL:  trig_pol <= wdata[0];
         default: begin
         end
       endcase
@@ -338,6 +347,8 @@ module prd_regs #(
       ADDR_LOG_ADDR:  read_value = {24'd0, log_addr};
       ADDR_LOG_LO:    read_value = log_entry[31:0];
       ADDR_LOG_HI:    read_value = log_entry[63:32];
+      ADDR_RO_MASK:   read_value = {28'd0, ro_mask};
+      ADDR_TRIG_POL:  read_value = {31'd0, trig_pol};
       default: begin
       end
     endcase

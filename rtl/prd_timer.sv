@@ -8,6 +8,7 @@ module prd_timer #(
   input  logic        rst_n,
 
   input  logic        trig,
+  input  logic        trig_pol,
   input  logic        mbist_en,
 
   // commands and settings
@@ -17,6 +18,7 @@ module prd_timer #(
   input  logic [7:0]  win_len,
   input  logic [13:0] reps,
   input  logic [31:0] thresh,
+  input  logic [3:0]  ro_mask,
 
   // template capture and readout
   input  logic        cap_done,
@@ -30,6 +32,7 @@ module prd_timer #(
   output logic        sch_first,
   output logic        sch_clr,
   output logic [31:0] run_thresh,
+  output logic [3:0]  run_mask,
 
   // status
   output logic [1:0]  run_state,
@@ -53,6 +56,7 @@ module prd_timer #(
 
   localparam logic [7:0] WIN_LEN_MIN = 8'd32;
   localparam logic [7:0] WIN_LEN_MAX = 8'd224;
+  localparam logic [3:0] RUN_MASK_RESET = 4'hF;
 
   logic [9:0]  done_cycles;
   logic        trig_now;
@@ -97,9 +101,14 @@ module prd_timer #(
     end
   end
 
-  assign trig_event = trig_now && !trig_last;
+  // Compare both samples under the same polarity, so that a change of the
+  // polarity alone never makes an event.
+  assign trig_event = (trig_now ^ trig_pol) && !(trig_last ^ trig_pol);
 
   // Decide whether this trigger starts a repetition or a capture
+  // Memory test must be off in the trigger's own cycle (mbist_en, registered
+  // once like trig_now) and in the cycle before (mbist_stop), whose fall the
+  // fill count has not seen yet.
   assign open_for_trigger = ((run_state == STATE_ARMED) && !started_all)
                          || ((run_state == STATE_CAPTURE) && cap_waiting);
 
@@ -107,6 +116,7 @@ module prd_timer #(
                   && open_for_trigger
                   && (since_take == 10'(MIN_SPACING))
                   && (fill == 10'(FILL_CYCLES))
+                  && !mbist_en
                   && !mbist_stop;
 
   // Count cycles since the last taken trigger and since the buffers refilled
@@ -152,6 +162,7 @@ module prd_timer #(
       run_ws <= '0;
       run_wl <= WIN_LEN_MAX;
       run_thresh <= '0;
+      run_mask <= RUN_MASK_RESET;
     end else begin
       cap_take <= 1'b0;
       ro_start <= 1'b0;
@@ -164,7 +175,9 @@ module prd_timer #(
 
       case (run_state)
         STATE_IDLE: begin
-          if (arm && !mbist_stop) begin
+          // Commands, like triggers, need memory test off in their own cycle
+          // too, which mbist_en shows one cycle before mbist_stop
+          if (arm && !mbist_en && !mbist_stop) begin
             run_state <= STATE_ARMED;
             sch_clr <= 1'b1;
             started_left <= reps;
@@ -175,6 +188,7 @@ module prd_timer #(
             trig_ignored <= {15'd0, trig_event};
             run_ws <= win_start;
             run_thresh <= thresh;
+            run_mask <= ro_mask;
             if (win_len < WIN_LEN_MIN) begin
               run_wl <= WIN_LEN_MIN;
             end else if (win_len > WIN_LEN_MAX) begin
@@ -182,7 +196,7 @@ module prd_timer #(
             end else begin
               run_wl <= win_len;
             end
-          end else if (capture && !mbist_stop) begin
+          end else if (capture && !mbist_en && !mbist_stop) begin
             run_state <= STATE_CAPTURE;
             cap_waiting <= 1'b1;
           end
@@ -213,8 +227,13 @@ module prd_timer #(
             if (rep_done) begin
               rep_count <= rep_count + 15'd1;
               if (done_left == 14'd0) begin
-                run_state <= STATE_READOUT;
-                ro_start <= 1'b1;
+                // Skip the readout when the mask selects no receiver
+                if (run_mask == 4'd0) begin
+                  run_state <= STATE_IDLE;
+                end else begin
+                  run_state <= STATE_READOUT;
+                  ro_start <= 1'b1;
+                end
               end else begin
                 done_left <= done_left - 14'd1;
               end

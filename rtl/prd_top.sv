@@ -110,6 +110,8 @@ module prd_top #(
   logic [31:0]         thresh;
   logic [7:0]          cap_off;
   logic [7:0]          log_addr;
+  logic [3:0]          ro_mask;
+  logic                trig_pol;
   logic                arm;
   logic                capture;
   logic                tmpl_write;
@@ -129,6 +131,7 @@ module prd_top #(
   logic                sch_first;
   logic                sch_clr;
   logic [31:0]         run_thresh;
+  logic [3:0]          run_mask;
   logic [1:0]          run_state;
   logic [14:0]         rep_count;
   logic [15:0]         trig_ignored;
@@ -262,6 +265,8 @@ module prd_top #(
     .thresh         (thresh),
     .cap_off        (cap_off),
     .log_addr       (log_addr),
+    .ro_mask        (ro_mask),
+    .trig_pol       (trig_pol),
     .arm            (arm),
     .capture        (capture),
     .tmpl_write     (tmpl_write),
@@ -289,6 +294,7 @@ module prd_top #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .trig         (trig),
+    .trig_pol     (trig_pol),
     .mbist_en     (mbist_on),
     .arm          (arm),
     .capture      (capture),
@@ -296,6 +302,7 @@ module prd_top #(
     .win_len      (win_len),
     .reps         (reps),
     .thresh       (thresh),
+    .ro_mask      (ro_mask),
     .cap_done     (cap_done),
     .ro_done      (ro_done),
     .cap_take     (cap_take),
@@ -305,6 +312,7 @@ module prd_top #(
     .sch_first    (sch_first),
     .sch_clr      (sch_clr),
     .run_thresh   (run_thresh),
+    .run_mask     (run_mask),
     .run_state    (run_state),
     .rep_count    (rep_count),
     .trig_ignored (trig_ignored)
@@ -375,6 +383,7 @@ module prd_top #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .ro_start      (ro_start),
+    .run_mask      (run_mask),
     .mbist_en      (mbist_on),
     .clear         (sch_clr),
     .ro_done       (ro_done),

@@ -29,6 +29,14 @@ module prd_tb;
   localparam logic [7:0] OP_TRAIN = 8'h15;
   localparam logic [7:0] OP_ARM_PROBE = 8'h16;
   localparam logic [7:0] OP_RETAIN = 8'h17;
+  localparam logic [7:0] OP_RO_MASK = 8'h18;
+  localparam logic [7:0] OP_TRIG_LEVEL = 8'h19;
+  localparam logic [7:0] OP_MBIST_AT = 8'h1A;
+  localparam logic [7:0] OP_EITHER = 8'h1B;
+  localparam logic [7:0] OP_TALLY = 8'h1C;
+  localparam logic [7:0] OP_END_ABORT = 8'h1D;
+  localparam logic [7:0] OP_DELTA = 8'h1E;
+  localparam logic [7:0] OP_PLACED = 8'h1F;
 
   localparam int SPECIAL_REG_SWEEP = 1;
   localparam int SPECIAL_REQ_THROUGH_RESET = 2;
@@ -38,6 +46,9 @@ module prd_tb;
   localparam int SPECIAL_TRIG_HELD = 6;
   localparam int SPECIAL_CUT_ARM = 7;
   localparam int SPECIAL_HELD_REG_RESET = 8;
+  localparam int SPECIAL_MASK_ABORT = 9;
+  localparam int SPECIAL_POLARITY_SWEEP = 10;
+  localparam int ABORT_BEFORE_FIRST = 16'hFFFF;
 
   localparam int TREADY_HIGH = 0;
   localparam int TREADY_RANDOM = 1;
@@ -58,15 +69,16 @@ module prd_tb;
   localparam logic [7:0] REG_WIN_START = 8'h04;
   localparam logic [7:0] REG_WIN_LEN = 8'h05;
   localparam logic [7:0] REG_REP_COUNT = 8'h08;
+  localparam logic [7:0] REG_TRIG_IGN = 8'h09;
   localparam logic [7:0] REG_LOG_LO = 8'h0D;
   localparam logic [7:0] REG_LOG_HI = 8'h0E;
-  localparam logic [31:0] ID_VALUE = 32'h5052_4401;
+  localparam logic [7:0] REG_TRIG_POL = 8'h41;
 
   localparam int RECEIVERS = 4;
   localparam int BINS = 512;
   localparam int MBIST_LATENCY = 8;
   localparam int MBIST_IDLE = 8;
-  localparam int SCRIPT_WORDS = 8192;
+  localparam int SCRIPT_WORDS = 16384;
   localparam int BEAT_WORDS = 16384;
   localparam int STREAM_WORDS = 8192;
   localparam int TRIGGER_SLOTS = 1024;
@@ -75,6 +87,7 @@ module prd_tb;
   localparam longint STALL_LIMIT = 200_000;
   localparam int REG_TIMEOUT = 400;
   localparam int POLL_LIMIT = 400;
+  localparam int POLARITY_REQUEST_DELAY = 8;
 
   // Clocks and run settings
   real clk_period = 8.51;
@@ -87,6 +100,9 @@ module prd_tb;
   logic reg_rst_n = 1'b0;
   int errors = 0;
   bit finished = 1'b0;
+
+  // ID as the case's vectors read it, so that the steps coded here follow the release
+  logic [31:0] id_value = 'x;
 
   // Design ports
   logic [15:0] rx_i [RECEIVERS];
@@ -222,6 +238,13 @@ module prd_tb;
   longint train_first = -1;
   longint train_count = 0;
 
+  // Idle level of trig from a given cycle on; a pulse drives the other level
+  longint level_cycle [TRIGGER_SLOTS];
+  logic level_value [TRIGGER_SLOTS];
+  int level_tail = 0;
+  int level_head = 0;
+  logic trig_idle = 1'b0;
+
   // Stream control
   int tready_mode = TREADY_HIGH;
   int tready_force = -1;
@@ -235,6 +258,9 @@ module prd_tb;
   int readout_base_index = 0;
   int readout_count = 0;
   bit readout_manual = 1'b0;
+  logic [3:0] readout_mask = 4'hF;
+  logic [3:0] next_readout_mask = 4'hF;
+  int readout_hold = -1;
   int readout_cancel = 0;
   int readout_cancelled = 0;
   bit readout_active = 1'b0;
@@ -243,6 +269,7 @@ module prd_tb;
   longint readout_first = -1;
   longint readout_last = -1;
   bit readout_cut = 1'b0;
+  int unexpected_beats = 0;
   logic previous_hold = 1'b0;
   logic [66:0] previous_beat;
 
@@ -257,6 +284,28 @@ module prd_tb;
 
   function automatic logic [131:0] sample_at(longint at);
     return stream[int'(at % longint'(stream_period))];
+  endfunction
+
+  // Receiver of the given packet of a readout under its mask
+  function automatic int packet_receiver(input logic [3:0] mask, input int packet);
+    int seen;
+    seen = 0;
+    for (int n = 0; n < RECEIVERS; n++) begin
+      if (mask[n]) begin
+        if (seen == packet)
+          return n;
+        seen++;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Expected {tuser, tlast, tdata} of beat `index` of the current readout
+  function automatic logic [66:0] expected_beat(input int index);
+    int receiver;
+    receiver = packet_receiver(readout_mask, index / BINS);
+    return {2'(receiver), index % BINS == BINS - 1,
+            expected_beats[readout_base_index + BINS * receiver + index % BINS]};
   endfunction
 
   // Drive samples, trigger and tready, and check the stream
@@ -275,14 +324,18 @@ module prd_tb;
       rx_valid[n] <= sample[33 * n + 32];
     end
 
-    // Advance the trigger queue and raise trig inside a pulse
+    // Advance the trigger queues and drive trig away from its idle level inside a pulse
     while (trigger_head != trigger_tail && trigger_last[trigger_head % TRIGGER_SLOTS] < next)
       trigger_head++;
-    trigger_next = trigger_force;
+    while (level_head != level_tail && level_cycle[level_head % TRIGGER_SLOTS] <= next) begin
+      trig_idle = level_value[level_head % TRIGGER_SLOTS];
+      level_head++;
+    end
+    trigger_next = trigger_force | trig_idle;
     if (train_first >= 0 && next >= train_first && next < train_first + 2 * train_count)
       trigger_next = (next - train_first) % 2 == 0;
     if (trigger_head != trigger_tail && trigger_first[trigger_head % TRIGGER_SLOTS] <= next)
-      trigger_next = 1'b1;
+      trigger_next = ~trig_idle;
     trig <= trigger_next;
 
     // Choose tready for the next cycle
@@ -306,6 +359,11 @@ module prd_tb;
       endcase
       if (tready_mode != TREADY_STALLS)
         stall_count <= 0;
+
+      // Stop taking beats once the given number has been taken
+      if (readout_hold >= 0 &&
+          readout_index + int'(m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) >= readout_hold)
+        m_axis_tready <= 1'b0;
     end
 
     // Start a readout the host asked for
@@ -317,6 +375,7 @@ module prd_tb;
       readout_first <= -1;
       readout_last <= cycle;
       readout_cut <= 1'b0;
+      unexpected_beats <= 0;
     end
 
     if (readout_cancel != readout_cancelled) begin
@@ -346,15 +405,17 @@ module prd_tb;
         readout_first <= cycle;
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && !readout_manual) begin
         if (!readout_active) begin
-          fail($sformatf("unexpected beat %h", beat));
+          // Report the first few of a stretch, so that later steps still print their errors.
+          if (unexpected_beats < 4)
+            fail($sformatf("unexpected beat %h", beat));
+          unexpected_beats <= unexpected_beats + 1;
         end else begin
           logic [66:0] want;
-          want = {2'(readout_index / BINS), readout_index % BINS == BINS - 1,
-                  expected_beats[readout_base_index + readout_index]};
+          want = expected_beat(readout_index);
           if (beat !== want) begin
             if (readout_index - readout_matched < 8)
               fail($sformatf("beat %0d (receiver %0d, bin %0d): got user %0d last %b %h, want user %0d last %b %h",
-                             readout_index, readout_index / BINS, readout_index % BINS,
+                             readout_index, want[66:65], readout_index % BINS,
                              beat[66:65], beat[64], beat[63:0], want[66:65], want[64], want[63:0]));
           end else begin
             readout_matched <= readout_matched + 1;
@@ -436,8 +497,7 @@ module prd_tb;
   end
 
   // Register access by the host on reg_clk
-  task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data);
+  task automatic reg_request(input logic write, input logic [7:0] address, input logic [31:0] data);
     int waited;
     waited = 0;
     while (cfg_ack !== 1'b0 && waited < REG_TIMEOUT) begin
@@ -449,6 +509,11 @@ module prd_tb;
     cfg_addr <= address;
     cfg_wdata <= data;
     cfg_req <= 1'b1;
+  endtask
+
+  task automatic reg_complete(input logic write, input logic [7:0] address,
+                              output logic [31:0] read_data);
+    int waited;
     read_data = 'x;
     waited = 0;
     do begin
@@ -471,6 +536,12 @@ module prd_tb;
     end while (cfg_ack !== 1'b0 && waited < REG_TIMEOUT);
     if (cfg_ack !== 1'b0)
       fail($sformatf("cfg_ack stays high after the request for address %h", address));
+  endtask
+
+  task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    reg_request(write, address, data);
+    reg_complete(write, address, read_data);
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
@@ -762,6 +833,92 @@ module prd_tb;
     wait_clk(2);
   endtask
 
+  // Masked readout closed by memory test. The argument holds the number of beats
+  // taken before the stream is held, or ABORT_BEFORE_FIRST to raise mbist_en before
+  // the first beat, then [16] a closing beat follows and [18:17] its tuser.
+  task automatic masked_abort(input logic [31:0] argument);
+    logic [66:0] offered;
+    logic [66:0] closing;
+    int hold;
+    int waited;
+    hold = int'(argument[15:0]);
+    closing = {argument[18:17], 1'b1, 64'h0};
+
+    // Raise mbist_en before the first beat, or with the given beat held on offer
+    if (hold == ABORT_BEFORE_FIRST) begin
+      @(negedge clk);
+      tready_force = 0;
+      readout_manual = 1'b1;
+      if (m_axis_tvalid !== 1'b0)
+        fail("a beat is on offer before the first beat's cycle");
+      mbist_en <= 1'b1;
+      $display("  memory test enabled before the first beat");
+    end else begin
+      readout_hold = hold;
+      waited = 0;
+      while (!(readout_active && readout_index == hold && m_axis_tvalid === 1'b1 &&
+               m_axis_tready !== 1'b1) && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      @(negedge clk);
+      tready_force = 0;
+      readout_manual = 1'b1;
+      offered = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+      if (readout_index != hold || m_axis_tvalid !== 1'b1)
+        fail($sformatf("the stream was not held at beat %0d", hold));
+      else if (offered !== expected_beat(hold))
+        fail($sformatf("held beat %0d is %h, want %h", hold, offered, expected_beat(hold)));
+      mbist_en <= 1'b1;
+      $display("  memory test enabled with beat %0d held (receiver %0d, bin %0d)", hold,
+               offered[66:65], hold % BINS);
+    end
+    wait_clk(100);
+    reg_write(REG_CTRL, 32'h1);
+    reg_check(REG_STATUS, 32'h1007, 32'h1007, "STATUS with the stream held after the abort");
+
+    // Take the held beat
+    if (hold != ABORT_BEFORE_FIRST) begin
+      if (m_axis_tvalid !== 1'b1 || {m_axis_tuser, m_axis_tlast, m_axis_tdata} !== offered)
+        fail("the beat on offer was not held");
+      @(negedge clk);
+      tready_force = 1;
+      @(negedge clk);
+      tready_force = 0;
+      wait_clk(20);
+    end
+
+    // Expect the closing beat, or none after a beat with tlast
+    if (argument[16]) begin
+      if (m_axis_tvalid !== 1'b1 || {m_axis_tuser, m_axis_tlast, m_axis_tdata} !== closing)
+        fail($sformatf("closing beat valid %b user %0d last %b data %h, want user %0d last 1 data 0",
+                       m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata, closing[66:65]));
+      reg_write(REG_CTRL, 32'h1);
+      reg_check(REG_STATUS, 32'h1007, 32'h1007, "STATUS with the closing beat held");
+      @(negedge clk);
+      tready_force = 1;
+      @(negedge clk);
+      tready_force = 0;
+      @(posedge clk);
+      $display("  closing beat of receiver %0d taken", closing[66:65]);
+    end
+    waited = 0;
+    repeat (200) begin
+      @(posedge clk);
+      if (m_axis_tvalid === 1'b1)
+        waited++;
+    end
+    if (waited != 0)
+      fail($sformatf("%0d cycles with a beat on offer after the stream was closed", waited));
+    poll(REG_STATUS, 32'h1004, 32'h1007);
+    @(negedge clk);
+    readout_hold = -1;
+    tready_force = -1;
+    readout_manual = 1'b0;
+    readout_cancel++;
+    wait_clk(2);
+  endtask
+
   // One register transfer cut by a reset a given number of clk cycles after cfg_req rises
   logic [7:0] sweep_value = 8'h11;
 
@@ -834,7 +991,7 @@ module prd_tb;
     if ((which & RESET_REG) && ack_count - acks_before != int'(acked))
       fail($sformatf("reset %0d at offset %0d: %0d acknowledges, host saw %0d", which, offset,
                      ack_count - acks_before, acked));
-    if (acked && !write && data !== ID_VALUE)
+    if (acked && !write && data !== id_value)
       fail($sformatf("reset %0d at offset %0d: ID read %h", which, offset, data));
 
     // Read back at once: the first access after the reset
@@ -1016,7 +1173,7 @@ module prd_tb;
       reg_read(REG_WIN_START, data);
       if (data !== (which == RESET_REG ? 32'h42 : 32'h0))
         fail($sformatf("first access after reset %0d read WIN_START %h", which, data));
-      reg_check(REG_ID, ID_VALUE, '1, "ID after reset");
+      reg_check(REG_ID, id_value, '1, "ID after reset");
       reg_write(REG_WIN_LEN, 32'h77);
       reg_check(REG_WIN_LEN, 32'h77, '1, "WIN_LEN after reset");
     end
@@ -1074,9 +1231,228 @@ module prd_tb;
     wait_clk(10);
   endtask
 
+  // Trig and mbist_en changes in given cycles
+  task automatic post_level(input longint at, input logic value);
+    if (level_tail - level_head >= TRIGGER_SLOTS)
+      fail("trig level queue full");
+    level_cycle[level_tail % TRIGGER_SLOTS] = at;
+    level_value[level_tail % TRIGGER_SLOTS] = value;
+    level_tail++;
+  endtask
+
+  task automatic mbist_change(input longint at, input logic value);
+    @(negedge clk);
+    while (cycle < at)
+      @(negedge clk);
+    if (cycle > at)
+      fail($sformatf("mbist_en change due in cycle %0d came late", at - base));
+    mbist_en <= value;
+  endtask
+
+  task automatic mbist_at(input longint at, input logic value);
+    fork
+      mbist_change(at, value);
+    join_none
+  endtask
+
+  // One edge of trig placed against a TRIG_POL write. It tells whether the new
+  // polarity judged the edge, and gives the edge's cycle and the cycle in which
+  // cfg_ack was seen high, both counted from the reg_clk edge that took the request.
+  task automatic polarity_trial(input logic old_polarity, input logic rising, input int place,
+                                output int edge_offset, output int ack_offset, output bit by_new);
+    logic [31:0] before_count;
+    logic [31:0] after_count;
+    longint edge_cycle;
+    longint taken_cycle;
+    int waited;
+    progress_cycle = cycle;
+
+    // Set the old polarity and the level before the edge, then read the count
+    reg_write(REG_TRIG_POL, 32'(old_polarity));
+    @(negedge clk);
+    post_level(cycle + 2, ~rising);
+    wait_clk(4);
+    reg_read(REG_TRIG_IGN, before_count);
+
+    // Place the edge `place` clk cycles after a reg_clk edge and raise the request
+    // eight reg_clk cycles after that edge. The request then lies at a fixed time
+    // and the edge moves by whole clk cycles.
+    @(negedge reg_clk);
+    edge_cycle = cycle + place;
+    post_level(edge_cycle, rising);
+    repeat (POLARITY_REQUEST_DELAY) @(negedge reg_clk);
+    cfg_we <= 1'b1;
+    cfg_addr <= REG_TRIG_POL;
+    cfg_wdata <= 32'(~old_polarity);
+    cfg_req <= 1'b1;
+    @(posedge reg_clk);
+    taken_cycle = cycle;
+    waited = 0;
+    while (cfg_ack !== 1'b1 && waited < 4 * REG_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (cfg_ack !== 1'b1)
+      fail("no cfg_ack for a TRIG_POL write");
+    ack_offset = int'(cycle - taken_cycle);
+    @(negedge reg_clk);
+    cfg_req <= 1'b0;
+    while (cfg_ack !== 1'b0)
+      @(posedge reg_clk);
+    while (cycle < edge_cycle + 8)
+      @(negedge clk);
+    reg_read(REG_TRIG_IGN, after_count);
+
+    // A rising edge is an event under polarity 0 and a falling one under 1
+    edge_offset = int'(edge_cycle - taken_cycle);
+    if (after_count != before_count && after_count != before_count + 1)
+      fail($sformatf("one edge moved TRIG_IGN from %0d to %0d", before_count, after_count));
+    by_new = (after_count != before_count) == (rising == old_polarity);
+  endtask
+
+  // Cycles from the reg_clk edge that takes a write's request to the cycle W in
+  // which the write acts, where the TRIG_POL sweep found them fixed
+  int write_offset = -1;
+
+  task automatic polarity_sweep();
+    int edge_offset;
+    int ack_offset;
+    bit by_new;
+    int latest_old;
+    int earliest_new;
+    int earliest_ack;
+    string direction;
+    latest_old = -1000;
+    earliest_new = 1000;
+    earliest_ack = 1000;
+    for (int old_polarity = 0; old_polarity <= 1; old_polarity++) begin
+      for (int rising = 0; rising <= 1; rising++) begin
+        for (int place = 30; place <= 78; place++) begin
+          polarity_trial(old_polarity[0], rising[0], place, edge_offset, ack_offset, by_new);
+          if (by_new && edge_offset < earliest_new)
+            earliest_new = edge_offset;
+          if (!by_new && edge_offset > latest_old)
+            latest_old = edge_offset;
+          if (ack_offset < earliest_ack)
+            earliest_ack = ack_offset;
+          if (!by_new && edge_offset >= ack_offset)
+            fail($sformatf("edge %0d cycles after the request judged by the old polarity, cfg_ack up after %0d",
+                           edge_offset, ack_offset));
+        end
+        direction = rising ? "rising" : "falling";
+        $display("  TRIG_POL %0d to %0d with %s edges swept", old_polarity, 1 - old_polarity, direction);
+      end
+    end
+
+    // Edges are judged by the old polarity up to one cycle and by the new from
+    // there on. Where the two meet, the phase of the request against clk decides.
+    if (latest_old > earliest_new || earliest_new < 1)
+      fail($sformatf("edges judged by the old polarity up to %0d cycles after the request and by the new from %0d",
+                     latest_old, earliest_new));
+    $display("  the old polarity judges edges up to %0d cycles after the request is taken, the new from %0d, cfg_ack rises after %0d or more",
+             latest_old, earliest_new, earliest_ack);
+    if (latest_old + 1 == earliest_new)
+      write_offset = earliest_new;
+    reg_write(REG_TRIG_POL, 32'h0);
+    @(negedge clk);
+    post_level(cycle + 2, 1'b0);
+    wait_clk(4);
+  endtask
+
+  // CTRL write with trig or mbist_en set to a level in cycle W + offset
+  task automatic placed_command(input logic [7:0] command, input int offset, input bit memory_test,
+                                input logic level);
+    longint taken_cycle;
+    longint at;
+    logic [31:0] unused;
+    string name;
+    string signal;
+    string sign;
+    int distance;
+    if (write_offset < 0) begin
+      fail("the cycle in which a write acts is not fixed against its request");
+      return;
+    end
+    reg_request(1'b1, REG_CTRL, 32'(command));
+    @(posedge reg_clk);
+    taken_cycle = cycle;
+    at = taken_cycle + write_offset + offset;
+    sign = offset < 0 ? "-" : "+";
+    distance = offset < 0 ? -offset : offset;
+    if (at <= taken_cycle)
+      fail($sformatf("a change in W %s %0d comes before the request is taken", sign, distance));
+    if (memory_test)
+      mbist_at(at, level);
+    else
+      post_level(at, level);
+    reg_complete(1'b1, REG_CTRL, unused);
+    name = command[0] ? "ARM" : "CAPTURE";
+    signal = memory_test ? "mbist_en" : "trig";
+    $display("  %s in W = %0d, %0d cycles after the request was taken, %s to %0d in W %s %0d",
+             name, taken_cycle + write_offset - base, write_offset, signal, level, sign, distance);
+  endtask
+
+  // Memory test raised in a given cycle around a run's end, with the stream
+  // free. The plan holds [23:0] the cycle of the first beat, [39:24] the index of
+  // the run's beats, [55:40] the bins still offered, [56] a closing beat follows
+  // and [58:57] its tuser.
+  task automatic end_abort(input longint rise, input longint watch_end, input logic [63:0] plan);
+    logic [66:0] beat;
+    logic [66:0] closing;
+    longint first_beat;
+    int offered;
+    int taken;
+    string ending;
+    first_beat = longint'(plan[23:0]);
+    offered = int'(plan[55:40]);
+    closing = {plan[58:57], 1'b1, 64'h0};
+    readout_base_index = int'(plan[39:24]);
+    readout_mask = 4'hF;
+    readout_manual = 1'b1;
+    mbist_at(base + rise, 1'b1);
+    taken = 0;
+    @(negedge clk);
+    while (cycle - base < watch_end) begin
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+        if (taken < offered) begin
+          if (beat !== expected_beat(taken))
+            fail($sformatf("bin %0d is user %0d last %b %h, want %h", taken, beat[66:65], beat[64],
+                           beat[63:0], expected_beat(taken)));
+          if (cycle - base != first_beat + taken)
+            fail($sformatf("bin %0d offered in cycle %0d, want %0d", taken, cycle - base,
+                           first_beat + taken));
+        end else if (taken == offered && plan[56]) begin
+          if (beat !== closing)
+            fail($sformatf("closing beat user %0d last %b %h, want user %0d last 1 data 0",
+                           beat[66:65], beat[64], beat[63:0], closing[66:65]));
+        end else begin
+          fail($sformatf("beat user %0d last %b %h in cycle %0d after the stream was closed",
+                         beat[66:65], beat[64], beat[63:0], cycle - base));
+        end
+        taken++;
+      end
+      @(negedge clk);
+    end
+    if (taken != offered + int'(plan[56]))
+      fail($sformatf("%0d beats after mbist_en rose %0d cycles before the first beat's cycle, want %0d",
+                     taken, first_beat - rise, offered + int'(plan[56])));
+    ending = plan[56] ? "then a closing beat" : "and no stream";
+    $display("  mbist_en up %0d cycles before the first beat's cycle: %0d bins %s", first_beat - rise,
+             offered, ending);
+    readout_manual = 1'b0;
+  endtask
+
   // Script interpreter
   int arm_taken = 0;
   int arm_ignored = 0;
+  int either_first = 0;
+  int either_second = 0;
+  int tally_last = 0;
+  int tally_none = 0;
+  int tally_some = 0;
+  int tally_all = 0;
+  logic [31:0] delta_base = '0;
 
   task automatic wait_until(input longint target);
     while (cycle - base < target)
@@ -1108,7 +1484,50 @@ module prd_tb;
           if ((data & mask) !== b)
             fail($sformatf("register %h read %h, want %h under mask %h (script word %0d)",
                            a[7:0], data, b, mask, pc - 1));
+          if (a[7:0] == REG_ID && mask == '1)
+            id_value = b;
           mask = '1;
+        end
+        OP_DELTA: begin
+          // A counter checked for its rise since the last such read, so that one miss shows once
+          reg_read(a[7:0], data);
+          if (!a[23] && data - delta_base !== b)
+            fail($sformatf("register %h read %h, a rise of %0d since %h, want %0d (script word %0d)",
+                           a[7:0], data, data - delta_base, delta_base, b, pc - 1));
+          delta_base = data;
+        end
+        OP_EITHER: begin
+          logic [63:0] other;
+          other = script[pc];
+          pc++;
+          reg_read(a[7:0], data);
+          if ((data & other[63:32]) === b)
+            either_first++;
+          else if ((data & other[63:32]) === other[31:0])
+            either_second++;
+          else
+            fail($sformatf("register %h read %h, want %h or %h under mask %h (script word %0d)",
+                           a[7:0], data, b, other[31:0], other[63:32], pc - 2));
+        end
+        OP_TALLY: begin
+          if (a == 0) begin
+            if (either_second < tally_last)
+              fail($sformatf("a later rise left %0d taps loaded where an earlier one left %0d",
+                             either_second, tally_last));
+            tally_last = either_second;
+            if (either_second == 0)
+              tally_none++;
+            else if (either_first == 0)
+              tally_all++;
+            else
+              tally_some++;
+            either_first = 0;
+            either_second = 0;
+          end else begin
+            $display("  stopped captures that read back no new tap %0d, some %0d, all %0d",
+                     tally_none, tally_some, tally_all);
+            tally_last = 0;
+          end
         end
         OP_MASK: mask = b;
         OP_POLL: begin
@@ -1131,6 +1550,23 @@ module prd_tb;
           trigger_last[trigger_tail % TRIGGER_SLOTS] = longint'(a) + base + longint'(b) - 1;
           trigger_tail++;
         end
+        OP_TRIG_LEVEL: begin
+          @(negedge clk);
+          if (cycle - base + 2 > longint'(a))
+            fail($sformatf("trig level change at %0d posted late", a));
+          post_level(longint'(a) + base, b[0]);
+        end
+        OP_MBIST_AT: begin
+          @(negedge clk);
+          if (cycle - base + 1 > longint'(a))
+            fail($sformatf("mbist_en change at %0d posted late", a));
+          mbist_at(longint'(a) + base, b[0]);
+        end
+        OP_PLACED: placed_command(a[7:0], int'($signed(a[15:8])), a[16], b[0]);
+        OP_END_ABORT: begin
+          end_abort(longint'(a), longint'(b), script[pc]);
+          pc++;
+        end
         OP_TRAIN: begin
           @(negedge clk);
           train_first = longint'(a) + base;
@@ -1140,8 +1576,11 @@ module prd_tb;
           @(negedge clk);
           readout_base_index = int'(a);
           readout_count = int'(b);
+          readout_mask = next_readout_mask;
+          next_readout_mask = 4'hF;
           readout_request++;
         end
+        OP_RO_MASK: next_readout_mask = b[3:0];
         OP_RO_WAIT: begin
           // Allow for the run itself until the first beat, then for stalls between beats.
           while (readout_finished != readout_request &&
@@ -1197,6 +1636,8 @@ module prd_tb;
             SPECIAL_TRIG_HELD: trigger_held();
             SPECIAL_CUT_ARM: cut_arm();
             SPECIAL_HELD_REG_RESET: held_reg_reset();
+            SPECIAL_MASK_ABORT: masked_abort(b);
+            SPECIAL_POLARITY_SWEEP: polarity_sweep();
             default: fail($sformatf("unknown special step %0d", a));
           endcase
         end
