@@ -51,10 +51,36 @@ SKY_RAM_LIBS  := $(SKY)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8
 SKY_DONT_USE  := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__probe* \
                  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 
-# Sources
+# Sources of the release, which the bench, the checks, the sky130 reference and the hand-off views read
 RTL_COMMON := $(sort $(wildcard rtl/prd_*.sv))
 RTL_IHP    := $(sort $(wildcard rtl/ihp/*.sv))
 RTL_SKY    := $(sort $(wildcard rtl/sky130/*.sv))
+
+# Release 1.0's frozen RTL, from which the partition and the 1.0 top are laid out. Releases 1.1 and 1.2 are
+# ECOs of that layout (flow/eco.mk and flow/metal.mk), and rtl/ holds the RTL with both changes. The frozen
+# sources are taken from the last commit that held them in rtl/, so a checkout needs its history.
+FROZEN_COMMIT := 7d07b10
+FROZEN_SRC    := $(BUILD)/frozen/src
+FROZEN_FILES  := $(shell git ls-tree -r --name-only $(FROZEN_COMMIT) rtl 2> /dev/null)
+FROZEN_COMMON := $(addprefix $(FROZEN_SRC)/,$(sort $(filter rtl/prd_%.sv,$(FROZEN_FILES))))
+FROZEN_IHP    := $(addprefix $(FROZEN_SRC)/,$(sort $(filter rtl/ihp/%.sv,$(FROZEN_FILES))))
+
+$(FROZEN_SRC)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(FROZEN_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(FROZEN_SRC)/extracted: $(FROZEN_SRC)/commit.txt
+	@echo "release 1.0: RTL, model and bench of commit $(FROZEN_COMMIT)"
+	@git cat-file -e $(FROZEN_COMMIT)^{commit} 2> /dev/null \
+	  || { echo "release 1.0: commit $(FROZEN_COMMIT) is not in this checkout's history"; exit 1; }
+	@rm -rf $(FROZEN_SRC)/rtl $(FROZEN_SRC)/tb $(FROZEN_SRC)/model
+	@git archive $(FROZEN_COMMIT) rtl tb model | tar -x -C $(FROZEN_SRC)
+	@touch $@
+$(FROZEN_COMMON) $(FROZEN_IHP): $(FROZEN_SRC)/extracted
+
+frozen-src: $(FROZEN_SRC)/extracted
+
+.PHONY: frozen-src
 
 # Refresh a checksum stamp only when the content of its inputs changes, so that a stage
 # reruns on new content and not on new dates
@@ -77,10 +103,10 @@ $(SYNTH_SETTINGS): FORCE
 	@echo '$(SYNTH_ENV) $(IHP_DONT_USE) $(SKY_DONT_USE)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Receiver partition, IHP
+# Receiver partition, IHP, from release 1.0's RTL
 SYNTH_RX := $(BUILD)/synth/prd_rx
 SYNTH_RX_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_SLOW))
-$(SYNTH_RX)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_rx.func.sdc $(SYNTH_RX_LIBS) $(IHP_TECH_LEF) \
+$(SYNTH_RX)/inputs.sum: $(FROZEN_COMMON) $(FROZEN_IHP) constraints/prd_rx.func.sdc $(SYNTH_RX_LIBS) $(IHP_TECH_LEF) \
   $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_RX)/prd_rx.v: $(SYNTH_RX)/inputs.sum
@@ -88,17 +114,17 @@ $(SYNTH_RX)/prd_rx.v: $(SYNTH_RX)/inputs.sum
 	$(SYNTH_ENV) SYNTH_TOP=prd_rx SYNTH_OUT=$(@D) \
 	  SYNTH_LIBS="$(SYNTH_RX_LIBS)" \
 	  SYNTH_TECH_LEF=$(IHP_TECH_LEF) SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
-	  SYNTH_SDC=constraints/prd_rx.func.sdc SYNTH_SOURCES="$(RTL_IHP) $(RTL_COMMON)" \
+	  SYNTH_SDC=constraints/prd_rx.func.sdc SYNTH_SOURCES="$(FROZEN_IHP) $(FROZEN_COMMON)" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@tail -12 $(@D)/synth.log
 
 # Layout of the partition
 include flow/rx.mk
 
-# Top level, IHP, with the hardened partition as a black box timed by its abstract
+# Top level, IHP, from release 1.0's RTL, with the hardened partition as a black box timed by its abstract
 SYNTH_TOP := $(BUILD)/synth/prd_top
 SYNTH_TOP_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) $(foreach ram,$(IHP_RAM_1P) $(IHP_RAM_2P),$(call ihp_ram_lib,$(ram),$(IHP_RAM_SLOW)))
-$(SYNTH_TOP)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_top.func.sdc $(RX_ABSTRACT)/prd_rx_slow.lib \
+$(SYNTH_TOP)/inputs.sum: $(FROZEN_COMMON) $(FROZEN_IHP) constraints/prd_top.func.sdc $(RX_ABSTRACT)/prd_rx_slow.lib \
   $(SYNTH_TOP_LIBS) $(IHP_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_TOP)/prd_top.v: $(SYNTH_TOP)/inputs.sum
@@ -106,11 +132,11 @@ $(SYNTH_TOP)/prd_top.v: $(SYNTH_TOP)/inputs.sum
 	$(SYNTH_ENV) SYNTH_TOP=prd_top SYNTH_OUT=$(@D) SYNTH_BLACKBOX=prd_rx SYNTH_BOX_LIBS=$(RX_ABSTRACT)/prd_rx_slow.lib \
 	  SYNTH_LIBS="$(SYNTH_TOP_LIBS)" \
 	  SYNTH_TECH_LEF=$(IHP_TECH_LEF) SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
-	  SYNTH_SDC=constraints/prd_top.func.sdc SYNTH_SOURCES="$(RTL_IHP) $(RTL_COMMON)" \
+	  SYNTH_SDC=constraints/prd_top.func.sdc SYNTH_SOURCES="$(FROZEN_IHP) $(FROZEN_COMMON)" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@tail -12 $(@D)/synth.log
 
-# Whole design for the sky130 reference at 90 MHz; its SRAMs have typical views only
+# Whole design of the release for the sky130 reference at 90 MHz; its SRAMs have typical views only
 SYNTH_SKY := $(BUILD)/synth/sky130
 $(SYNTH_SKY)/inputs.sum: $(RTL_COMMON) $(RTL_SKY) constraints/prd_top.sky130.sdc $(SKY_CELLS_LIB) $(SKY_RAM_LIBS) \
   $(SKY_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
@@ -123,6 +149,19 @@ $(SYNTH_SKY)/prd_top.v: $(SYNTH_SKY)/inputs.sum
 	  SYNTH_SDC=constraints/prd_top.sky130.sdc SYNTH_SOURCES="$(RTL_SKY) $(RTL_COMMON)" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@tail -12 $(@D)/synth.log
+
+# Bench vectors written again by the model, which sign-off holds equal to the committed ones
+CASES := $(BUILD)/cases
+$(CASES)/inputs.sum: model/gen_cases.py model/prd_model.py FORCE
+	$(stamp)
+$(CASES)/written: $(CASES)/inputs.sum
+	@echo "cases: the model writes the bench vectors into $(@D)"
+	@python3 model/gen_cases.py --out $(@D) > $(@D)/gen_cases.log 2>&1 || { tail -20 $(@D)/gen_cases.log; exit 1; }
+	@touch $@
+
+cases: $(CASES)/written
+
+.PHONY: cases
 
 synth-rx: $(SYNTH_RX)/prd_rx.v
 synth-top: $(SYNTH_TOP)/prd_top.v
@@ -147,7 +186,7 @@ include flow/docs.mk
 # Block power at the typical and fast corners
 include flow/power.mk
 
-all: synth rx top top-gds eco metal synth-sky130-metal
+all: synth rx top top-gds eco metal cases
 
 # Commands and Python modules that the build calls, each with the package that gives it. The sign-off command
 # and the four tools of tools/ come installed with the machine and have no package.
@@ -178,7 +217,7 @@ needs:
 SIGNOFF_JOBS ?= $(THREADS)
 signoff: needs
 	@failed=0; \
-	$(MAKE) --no-print-directory rx-final rx-abstract top-final top-gds eco metal synth-sky130-metal || failed=1; \
+	$(MAKE) --no-print-directory rx-final rx-abstract top-final top-gds eco metal synth-sky130 cases || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off of $$level"; \
 	  $(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
@@ -195,7 +234,8 @@ signoff: needs
 # Each step runs even when one before it failed, so one run shows every failure, and ci fails if any did.
 # The partition's flow runs through global placement and the scan stitching that follows it.
 CI := $(BUILD)/ci
-CI_STEPS := ci-signoff rx-global equiv-rx early ci-floorplan docs-check docs-check-bad
+CI_STEPS := ci-signoff periods-check periods-check-bad sources-check sources-check-bad rx-global equiv-rx early \
+  ci-floorplan docs-check docs-check-bad
 ci:
 	@mkdir -p $(CI)
 	@rm -f $(CI)/steps.txt
@@ -217,7 +257,7 @@ ci:
 # coverage since RTL freeze
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_LEVELS := prd_rx prd_top
-ci-signoff: metal-src
+ci-signoff: cases
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off $(CI_CHECKS) of $$level"; \

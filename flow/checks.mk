@@ -52,8 +52,8 @@ endef
 
 # Four-state reset: the RTL, the IHP netlists and the flat sky130 netlist
 RESET_CHECK = python3 scripts/check_reset.py --simulator '$(CHECK_SIM)'
-reset-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f $(RELEASE_IHP_F)
-	$(RESET_CHECK) --out $(CHECKS)/reset --design rtl:$(RELEASE_IHP_F) --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
+reset-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f tb/ihp.f
+	$(RESET_CHECK) --out $(CHECKS)/reset --design rtl:tb/ihp.f --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
 	  --design sky130:$(CHECK_LISTS)/sky130_netlist.f --flat sky130
 
 reset-check-bad:
@@ -62,8 +62,8 @@ reset-check-bad:
 
 # Delay loop in register stages, on the RTL
 DELAY_LOOP_CHECK = python3 scripts/check_delay_loop.py --simulator '$(CHECK_SIM)'
-delay-loop-check: $(RELEASE_IHP_F)
-	$(DELAY_LOOP_CHECK) --design $(RELEASE_IHP_F) --out $(CHECKS)/delay_loop
+delay-loop-check: tb/ihp.f
+	$(DELAY_LOOP_CHECK) --design tb/ihp.f --out $(CHECKS)/delay_loop
 
 delay-loop-check-bad:
 	$(call patched_rtl,delay_loop_bad)
@@ -72,15 +72,41 @@ delay-loop-check-bad:
 
 # The top-level testbench on both kits' RTL and netlists, compared beat by beat with the IHP RTL
 KITS_CHECK = python3 scripts/check_kits.py
-kits-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f $(RELEASE_IHP_F) $(RELEASE_SKY_F)
-	$(KITS_CHECK) --simulator '$(CHECK_SIM)' --out $(CHECKS)/kits --bench $(RELEASE_SRC)/tb/prd_tb.sv \
-	  --design rtl-ihp:$(RELEASE_IHP_F) \
-	  --design rtl-sky130:$(RELEASE_SKY_F) --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
+kits-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f tb/ihp.f tb/sky130.f
+	$(KITS_CHECK) --simulator '$(CHECK_SIM)' --out $(CHECKS)/kits --bench tb/prd_tb.sv \
+	  --design rtl-ihp:tb/ihp.f \
+	  --design rtl-sky130:tb/sky130.f --design ihp:$(CHECK_LISTS)/ihp_netlist.f \
 	  --design sky130:$(CHECK_LISTS)/sky130_netlist.f
 
 kits-check-bad:
 	$(call expect_failure,kits_bad,$(KITS_CHECK) --compare tests/cases/kits_bad/reference.txt \
 	  tests/cases/kits_bad/candidate.txt)
+
+# The bench at every speed grade's clk period and at two phases of reg_clk against clk, on both kits' RTL, with
+# the kits' records compared at each setting
+PERIODS_CHECK = python3 scripts/check_periods.py --simulator '$(CHECK_SIM)' --jobs $(THREADS)
+BENCH_PERIODS := 7.5 8.0 8.51
+BENCH_PHASES := 3.3 7.3
+periods-check:
+	$(PERIODS_CHECK) --out $(CHECKS)/periods --design rtl-ihp:tb/ihp.f --design rtl-sky130:tb/sky130.f \
+	  $(foreach period,$(BENCH_PERIODS),--period $(period)) $(foreach phase,$(BENCH_PHASES),--phase $(phase))
+
+# The bad case is release 1.2's bench and vectors at 8.0 ns, where the ARM sweep's trials, placed by the ratio
+# of the clocks, all land on one side of the capture's end
+periods-check-bad: $(METAL_SRC)/patched
+	@cd $(METAL_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	$(call expect_failure,periods_bad,$(PERIODS_CHECK) --out $(CHECKS)/periods_bad/run --root $(METAL_SRC) \
+	  --bench $(METAL_SRC)/tb/prd_tb.sv --design rtl-ihp:$(METAL_SRC)/tb/ihp.f --run +test=profile \
+	  --period 8.0 --phase 3.3)
+
+# Release 1.0's RTL with both ECO patches is the RTL in rtl/, so that the layout of release 1.2 is that of rtl/
+sources-check: $(METAL_SRC)/patched
+	@echo "sources: release 1.0's RTL with $(notdir $(METAL_PATCHES)) against rtl/"
+	@diff -r -q $(METAL_SRC)/rtl rtl && echo "sources: identical"
+
+# The bad case is release 1.1's copy, which lacks the polarity patch
+sources-check-bad: $(ECO_SRC)/patched
+	$(call expect_failure,sources_bad,diff -r -q $(ECO_SRC)/rtl rtl)
 
 # Scan shift through every chain of the placed netlists; the partition's netlist stands in for each copy
 CHECK_SCAN := $(CHECKS)/scan
@@ -210,7 +236,8 @@ em-check-bad:
 # Every check and every bad case, each run even when one before it failed. The steps name this file
 # too while the Makefile does not include it.
 CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/checks.mk' Makefile),,-f Makefile -f flow/checks.mk)
-CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
+CHECK_STEPS := sources-check sources-check-bad reset-check reset-check-bad delay-loop-check delay-loop-check-bad \
+  kits-check kits-check-bad periods-check periods-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
   em-check em-check-bad antenna-strict antenna-strict-bad release-1.0-check release-1.0-check-bad \
@@ -232,7 +259,8 @@ checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad kits-check kits-check-bad \
+.PHONY: sources-check sources-check-bad reset-check reset-check-bad delay-loop-check delay-loop-check-bad \
+  kits-check kits-check-bad periods-check periods-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
   em-check em-check-bad antenna-strict antenna-strict-bad checks

@@ -1,42 +1,30 @@
 # Release 1.1: functional ECO of the routed 1.0 top
 
-# The frozen 1.0 RTL and bench stay as committed. The change stands as a patch, applied to a copy, whose
-# model then writes every bench vector again. Sign-off holds the committed vectors in tests/cases, the new
-# runs' among them, equal to these.
+# The change stands as a patch of release 1.0's frozen RTL, model and bench, applied to a copy. Release 1.2's
+# patch follows it (flow/metal.mk), and rtl/ holds the RTL with both.
 ECO_PATCH := eco/readout_mask.patch
 ECO_SRC := $(BUILD)/eco/src
-ECO_TREES := rtl tb model tests/cases
-ECO_SOURCES := $(RTL_COMMON) $(RTL_IHP) $(RTL_SKY) $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*.hex)
 
-# Copy the sources into $(@D), apply the patches named after the stamp, in order, and write the vectors again
+# Copy release 1.0's sources into $(@D) and apply the patches named after the stamp, in order
 define patch_sources
-	@echo "eco: applying $(filter %.patch,$^) to a copy of the sources in $(@D)"
-	@rm -rf $(@D)/rtl $(@D)/tb $(@D)/model $(@D)/tests
-	@mkdir -p $(@D)/tests
-	@cp -r rtl tb model $(@D)/
-	@cp -r tests/cases $(@D)/tests/
+	@echo "eco: applying $(filter %.patch,$^) to a copy of release 1.0's sources in $(@D)"
+	@rm -rf $(@D)/rtl $(@D)/tb $(@D)/model
+	@mkdir -p $(@D)
+	@cp -r $(FROZEN_SRC)/rtl $(FROZEN_SRC)/tb $(FROZEN_SRC)/model $(@D)/
 	@for patch in $(filter %.patch,$^); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
-	@cd $(@D) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
 	@touch $@
 endef
 
-$(ECO_SRC)/inputs.sum: $(ECO_PATCH) $(ECO_SOURCES) FORCE
+$(ECO_SRC)/inputs.sum: $(ECO_PATCH) $(FROZEN_SRC)/extracted FORCE
 	$(stamp)
 $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sum $(ECO_PATCH)
 	$(patch_sources)
 
-ECO_RTL_COMMON := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_COMMON))
-ECO_RTL_IHP := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_IHP))
-ECO_RTL_SKY := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SKY))
-$(ECO_RTL_COMMON) $(ECO_RTL_IHP) $(ECO_RTL_SKY): $(ECO_SRC)/patched
+ECO_RTL_COMMON := $(patsubst $(FROZEN_SRC)/%,$(ECO_SRC)/%,$(FROZEN_COMMON))
+ECO_RTL_IHP := $(patsubst $(FROZEN_SRC)/%,$(ECO_SRC)/%,$(FROZEN_IHP))
+$(ECO_RTL_COMMON) $(ECO_RTL_IHP): $(ECO_SRC)/patched
 
-# The bench's file lists for each kit, naming the patched copy
-ECO_IHP_F := $(ECO_SRC)/ihp.f
-ECO_SKY_F := $(ECO_SRC)/sky130.f
-$(ECO_IHP_F) $(ECO_SKY_F): $(ECO_SRC)/patched
-	@sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' -e 's#^tb/#$(ECO_SRC)/tb/#' $(ECO_SRC)/tb/$(notdir $@) > $@
-
-eco-src: $(ECO_SRC)/patched $(ECO_IHP_F) $(ECO_SKY_F)
+eco-src: $(ECO_SRC)/patched
 
 # Top level synthesis of changed RTL, with the settings of 1.0, into the target's folder
 define synth_changed_ihp
@@ -49,16 +37,6 @@ define synth_changed_ihp
 	@tail -12 $(@D)/synth.log
 endef
 
-define synth_changed_sky130
-	@echo "synthesis of the changed prd_top for the sky130 reference"
-	$(SYNTH_ENV) SYNTH_TOP=prd_top SYNTH_OUT=$(@D) \
-	  SYNTH_LIBS="$(SKY_CELLS_LIB) $(SKY_RAM_LIBS)" \
-	  SYNTH_TECH_LEF=$(SKY_TECH_LEF) SYNTH_DONT_USE="$(SKY_DONT_USE)" SYNTH_CLOCK_GATE=sky130_fd_sc_hd__sdlclkp_1 \
-	  SYNTH_SDC=constraints/prd_top.sky130.sdc SYNTH_SOURCES="$(1)" \
-	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@tail -12 $(@D)/synth.log
-endef
-
 # Release 1.1's netlist
 SYNTH_ECO := $(BUILD)/synth/prd_top_eco
 $(SYNTH_ECO)/inputs.sum: $(ECO_SRC)/patched $(ECO_RTL_COMMON) $(ECO_RTL_IHP) constraints/prd_top.func.sdc \
@@ -67,16 +45,7 @@ $(SYNTH_ECO)/inputs.sum: $(ECO_SRC)/patched $(ECO_RTL_COMMON) $(ECO_RTL_IHP) con
 $(SYNTH_ECO)/prd_top.v: $(SYNTH_ECO)/inputs.sum
 	$(call synth_changed_ihp,$(ECO_RTL_IHP) $(ECO_RTL_COMMON))
 
-# The sky130 reference, synthesized again from the changed RTL
-SYNTH_SKY_ECO := $(BUILD)/synth/sky130_eco
-$(SYNTH_SKY_ECO)/inputs.sum: $(ECO_SRC)/patched $(ECO_RTL_COMMON) $(ECO_RTL_SKY) constraints/prd_top.sky130.sdc \
-  $(SKY_CELLS_LIB) $(SKY_RAM_LIBS) $(SKY_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
-$(SYNTH_SKY_ECO)/prd_top.v: $(SYNTH_SKY_ECO)/inputs.sum
-	$(call synth_changed_sky130,$(ECO_RTL_SKY) $(ECO_RTL_COMMON))
-
 synth-eco: $(SYNTH_ECO)/prd_top.v
-synth-sky130-eco: $(SYNTH_SKY_ECO)/prd_top.v
 
 # Edits that take the routed 1.0 top to the changed netlist
 ECO := $(BUILD)/prd_top_eco
@@ -172,7 +141,7 @@ eco-final: $(ECO)/final.def $(ECO)/frozen.toml $(ECO)/reports/final_func.txt $(E
 eco-gds: $(ECO)/final.gds $(ECO)/prd_top_eco.png $(ECO)/prd_top_routed.png
 eco: eco-final eco-gds
 
-.PHONY: eco-frozen eco-src synth-eco synth-sky130-eco eco-edits eco-patch eco-final eco-gds eco
+.PHONY: eco-frozen eco-src synth-eco eco-edits eco-patch eco-final eco-gds eco
 
 # The partition and the ECO's start, against release 1.0 built from its own commit in a folder of its own
 RELEASE_1_0 := 86d4f49

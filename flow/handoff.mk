@@ -57,7 +57,7 @@ HANDOFF_SDC = $(foreach level,prd_rx prd_top,$(foreach mode,func shift,$(foreach
   $(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc)))
 
 # File lists of both wrapper sets, the package first, relative to the hand-off folder
-$(HANDOFF_WORK)/%.f: $(RELEASE_SRC)/patched
+$(HANDOFF_WORK)/%.f: FORCE
 	@mkdir -p $(@D)
 	@{ echo rtl/prd_pkg.sv; for file in $(RTL_$(if $(filter ihp,$*),IHP,SKY)) $(filter-out rtl/prd_pkg.sv,$(RTL_COMMON)); do \
 	  echo $$file; done; } > $@
@@ -76,7 +76,7 @@ HANDOFF_VIEWS = \
   $(call handoff_level,prd_rx,$(RX),$(RX_ABSTRACT)/prd_rx) \
   $(call handoff_level,prd_top,$(RELEASE),$(HANDOFF_WORK)/prd_top) \
   --view sky130/prd_top.v $(SYNTH_SKY_RELEASE)/prd_top.v \
-  $(foreach file,$(RTL_COMMON) $(RTL_IHP) $(RTL_SKY),--view $(file) $(RELEASE_SRC)/$(file)) \
+  $(foreach file,$(RTL_COMMON) $(RTL_IHP) $(RTL_SKY),--view $(file) $(file)) \
   $(foreach kit,ihp sky130,--view rtl/$(kit).f $(HANDOFF_WORK)/$(kit).f)
 
 HANDOFF_RUN = python3 scripts/handoff.py $(HANDOFF_REPORTS)

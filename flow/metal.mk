@@ -1,45 +1,27 @@
 # Release 1.2: metal-only ECO of the routed 1.1 top
 
-# Sources of 1.2
-# The polarity patch applies after the readout mask patch, to a copy of the frozen sources of 1.0
+# Sources of 1.2: the polarity patch applies after the readout mask patch to a copy of release 1.0's sources,
+# and the result must be the RTL in rtl/, from which the netlists of 1.2 are synthesized
 METAL_PATCHES := $(ECO_PATCH) eco/trigger_polarity.patch
 METAL_SRC := $(BUILD)/metal/src
-$(METAL_SRC)/inputs.sum: $(METAL_PATCHES) $(ECO_SOURCES) FORCE
+$(METAL_SRC)/inputs.sum: $(METAL_PATCHES) $(FROZEN_SRC)/extracted FORCE
 	$(stamp)
 $(METAL_SRC)/patched: $(METAL_SRC)/inputs.sum $(METAL_PATCHES)
 	$(patch_sources)
 
-METAL_RTL_COMMON := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_COMMON))
-METAL_RTL_IHP := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_IHP))
-METAL_RTL_SKY := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_SKY))
-$(METAL_RTL_COMMON) $(METAL_RTL_IHP) $(METAL_RTL_SKY): $(METAL_SRC)/patched
+metal-src: $(METAL_SRC)/patched
 
-METAL_IHP_F := $(METAL_SRC)/ihp.f
-METAL_SKY_F := $(METAL_SRC)/sky130.f
-$(METAL_IHP_F) $(METAL_SKY_F): $(METAL_SRC)/patched
-	@sed -e 's#^rtl/#$(METAL_SRC)/rtl/#' -e 's#^tb/#$(METAL_SRC)/tb/#' $(METAL_SRC)/tb/$(notdir $@) > $@
-
-metal-src: $(METAL_SRC)/patched $(METAL_IHP_F) $(METAL_SKY_F)
-
-# Netlists of 1.2 for both kits, which sign-off compares the layout with
+# Release 1.2's netlist for IHP, which sign-off compares the layout with
 SYNTH_METAL := $(BUILD)/synth/prd_top_metal
-$(SYNTH_METAL)/inputs.sum: $(METAL_SRC)/patched $(METAL_RTL_COMMON) $(METAL_RTL_IHP) constraints/prd_top.func.sdc \
+$(SYNTH_METAL)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_top.func.sdc \
   $(RX_ABSTRACT)/prd_rx_slow.lib $(SYNTH_TOP_LIBS) $(IHP_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_METAL)/prd_top.v: $(SYNTH_METAL)/inputs.sum
-	$(call synth_changed_ihp,$(METAL_RTL_IHP) $(METAL_RTL_COMMON))
-
-SYNTH_SKY_METAL := $(BUILD)/synth/sky130_metal
-$(SYNTH_SKY_METAL)/inputs.sum: $(METAL_SRC)/patched $(METAL_RTL_COMMON) $(METAL_RTL_SKY) constraints/prd_top.sky130.sdc \
-  $(SKY_CELLS_LIB) $(SKY_RAM_LIBS) $(SKY_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
-	$(stamp)
-$(SYNTH_SKY_METAL)/prd_top.v: $(SYNTH_SKY_METAL)/inputs.sum
-	$(call synth_changed_sky130,$(METAL_RTL_SKY) $(METAL_RTL_COMMON))
+	$(call synth_changed_ihp,$(RTL_IHP) $(RTL_COMMON))
 
 synth-metal: $(SYNTH_METAL)/prd_top.v
-synth-sky130-metal: $(SYNTH_SKY_METAL)/prd_top.v
 
-.PHONY: metal-src synth-metal synth-sky130-metal
+.PHONY: metal-src synth-metal
 
 # Spares that take the change on the routed 1.1 top, and the proof that the patched netlist is 1.2's
 METAL := $(BUILD)/prd_top_metal
@@ -107,14 +89,11 @@ metal-final: $(METAL)/final.def
 
 .PHONY: metal-edits metal-final
 
-# The released top and its sources, which the checks, the hand-off views and the power figures read
+# The released top and its netlists, which the checks, the hand-off views and the power figures read
 RELEASE := $(METAL)
 RELEASE_ENV = $(TOP_ENV)
-RELEASE_SRC := $(METAL_SRC)
-RELEASE_IHP_F := $(METAL_IHP_F)
-RELEASE_SKY_F := $(METAL_SKY_F)
 SYNTH_RELEASE := $(SYNTH_METAL)
-SYNTH_SKY_RELEASE := $(SYNTH_SKY_METAL)
+SYNTH_SKY_RELEASE := $(SYNTH_SKY)
 
 # GDS, as at 1.0
 $(METAL)/final.gds: $(METAL)/final.def $(METAL)/final.odb flow/top_gds.py $(TOP_CELL_GDS)

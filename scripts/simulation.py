@@ -44,7 +44,7 @@ def write_file_list(path, entries):
 
 
 # Run one simulation: the command template names {files}, {top} and {args}
-def run(template, file_list, top, arguments, log_path, timeout, echo=None):
+def run(template, file_list, top, arguments, log_path, timeout, echo=None, cwd=None):
     for field in ("{files}", "{top}", "{args}"):
         if field not in template:
             raise SimulationError(f"the simulator command lacks {field}: {template}")
@@ -54,7 +54,7 @@ def run(template, file_list, top, arguments, log_path, timeout, echo=None):
     os.makedirs(os.path.dirname(log_path) or ".", exist_ok=True)
     start = time.time()
     process = subprocess.Popen(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                               text=True, errors="replace", start_new_session=True)
+                               text=True, errors="replace", start_new_session=True, cwd=cwd)
 
     # End the run's own process group when it overstays
     expired = threading.Event()

@@ -15,10 +15,10 @@ layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 except = ["spare_regs_flop_9"]
 reason = "spare_regs_flop_9 takes TRIG_POL, so its clock pin leaves its tie for a leaf of the register file's clock tree"
 
-# The bench vectors, as committed, equal what the patched model writes
+# The bench vectors, as committed, equal what the model writes
 [[rebuilt]]
 committed = "tests/cases/*.hex"
-built = "build/metal/src/tests/cases/*.hex"
+built = "build/cases/*.hex"
 
 # No cell is added, removed, resized or moved
 [[goal]]
