@@ -57,10 +57,10 @@ HANDOFF_SDC = $(foreach level,prd_rx prd_top,$(foreach mode,func shift,$(foreach
   $(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc)))
 
 # File lists of both wrapper sets, the package first, relative to the hand-off folder
-$(HANDOFF_WORK)/%.f: FORCE
+$(HANDOFF_WORK)/ihp.f $(HANDOFF_WORK)/sky130.f: flow/handoff.mk
 	@mkdir -p $(@D)
-	@{ echo rtl/prd_pkg.sv; for file in $(RTL_$(if $(filter ihp,$*),IHP,SKY)) $(filter-out rtl/prd_pkg.sv,$(RTL_COMMON)); do \
-	  echo $$file; done; } > $@
+	@{ echo rtl/prd_pkg.sv; for file in $(RTL_$(if $(filter ihp.f,$(notdir $@)),IHP,SKY)) \
+	  $(filter-out rtl/prd_pkg.sv,$(RTL_COMMON)); do echo $$file; done; } > $@
 
 # Each view, then the files it is taken from, the preferred first
 handoff_level = \
