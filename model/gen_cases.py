@@ -18,6 +18,11 @@ BLOCK = m.MIN_SPACING
 EDGE = 100
 RESET_RELEASE = 32
 HOST_START = 120
+
+# A register access takes up to 9.5 reg_clk cycles (380 ns) from the host's call,
+# which the access budgets in clk cycles must cover at the fastest clk of 7.5 ns
+ACCESS_NS = 380
+FASTEST_CLK_NS = 7.5
 REG_ACCESS = 160
 RESET_SPAN = 80
 REBASE_GAP = 1200
@@ -78,6 +83,17 @@ SPECIAL_CUT_ARM = 7
 SPECIAL_HELD_REG_RESET = 8
 SPECIAL_MASK_ABORT = 9
 SPECIAL_POLARITY_SWEEP = 10
+
+# Steps of the ARM probe
+PROBE_READ = 0
+PROBE_RESULT = 1
+PROBE_PLACE = 2
+PROBE_ARM = 3
+
+# Cycles from the falling reg_clk edge that raises a placed request to the
+# cycle that its taking edge leads to, at most half a reg_clk period and one clk
+PROBE_RAISE = 8
+assert PROBE_RAISE > 20.35 / FASTEST_CLK_NS + 1
 
 # Masked abort argument: no beat offered yet, and a closing beat with its tuser
 ABORT_BEFORE_FIRST = 0xFFFF
@@ -143,8 +159,8 @@ class Case:
 
     `now` is the earliest and `eta` the latest cycle at which the bench's host
     can reach the current command. Register commands are applied to the model
-    at `eta`, and a BEFORE command makes the bench fail where the host is later
-    than planned."""
+    at `eta`, and the bench fails where the host reaches a WAIT or a BEFORE
+    command later than planned."""
 
     def __init__(self, name, stream, summary, share_beats=False, access=REG_ACCESS):
         self.name = name
@@ -322,6 +338,14 @@ class Case:
         self.words.append(word(OP_PLACED, place, level))
         self.spend(self.access)
         return outcome
+
+    def probe_arm(self, target):
+        """ARM whose request the bench raises so that it is taken in cycle `target`."""
+        assert target > self.last_trigger, (self.name, target, self.last_trigger)
+        self.words.append(word(OP_ARM_PROBE, PROBE_ARM, m.CTRL_ARM))
+        self.model.write(m.REG_CTRL, m.CTRL_ARM, target, target)
+        self.now = target
+        self.eta = target + self.access
 
     def tready(self, mode):
         self.words.append(word(OP_TREADY, 0, mode))
@@ -550,9 +574,10 @@ def arm_sweep(case, blocks):
     ignored in turn, so the run always starts with the captured template and
     the new threshold, which the estimates of all four receivers show.
 
-    The trials are one stream period apart, which moves the register clock by
-    0.79 clk cycles against the capture each time, so six trials at one lead
-    land the ARM in every cycle of a span of about five.
+    The bench shifts each trial's count against the reg_clk edge that takes the
+    first ARM, so that the ARM is taken exactly `lead` cycles after the capture's
+    first sample at every clock ratio. The leads step by one cycle over 36
+    cycles centred on the model's bound of the capture's end.
     """
     model = case.model
     stream = case.stream
@@ -561,11 +586,13 @@ def arm_sweep(case, blocks):
     case.note("ARM in every cycle around the end of a capture's tap load")
     case.setup(start, length, 1)
     case.write(m.REG_CAP_OFF, offset)
-    leads = [lead for lead in range(22, 46, 4) for _ in range(6)]
+    leads = range(m.CAPTURE_LATENCY - 18, m.CAPTURE_LATENCY + 18)
     for trial, lead in enumerate(leads):
         capture = block_trigger(4, blocks, max(case.eta + 4 * REG_ACCESS,
                                                 model.samples_from + m.WARMUP_SAMPLES))
         repetition = capture + 2 * BLOCK
+        target = capture + offset + lead
+        case.words.append(word(OP_ARM_PROBE, PROBE_PLACE | lead << 8, target))
         codes = capture_codes(stream, capture, offset)
         peaks = sorted(int(m.correlate(stream.envelope(n, repetition + start - m.TAPS,
                                                        length + m.TAPS), codes)[m.TAPS:].max())
@@ -580,11 +607,11 @@ def arm_sweep(case, blocks):
         assert case.trigger(capture)
         assert model.codes == codes
 
-        case.wait(capture + offset + lead)
-        case.write(m.REG_CTRL, m.CTRL_ARM)
+        case.before(target - PROBE_RAISE)
+        case.probe_arm(target)
         status, known = model.read(m.REG_STATUS, case.eta, case.now, case.eta + REG_ACCESS)
         case.words.append(word(OP_MASK, 0, known & ~0x2))
-        case.words.append(word(OP_ARM_PROBE, 0, status & ~0x3))
+        case.words.append(word(OP_ARM_PROBE, PROBE_READ, status & ~0x3))
         case.spend(REG_ACCESS)
         case.write(m.REG_CTRL, m.CTRL_ARM)
         case.before(repetition - 20)
@@ -598,7 +625,7 @@ def arm_sweep(case, blocks):
         case.mbist(False)
         for n in range(m.RECEIVERS):
             case.read(m.REG_EST + n)
-    case.words.append(word(OP_ARM_PROBE, 1))
+    case.words.append(word(OP_ARM_PROBE, PROBE_RESULT))
     case.check_template()
 
 
@@ -1360,6 +1387,7 @@ def mask_resets():
 
 
 POLARITY_ACCESS = 64
+assert min(REG_ACCESS, POLARITY_ACCESS) > ACCESS_NS / FASTEST_CLK_NS
 POLARITY_LEAD = 300
 POLARITY_CAP_OFF = 4
 POLARITY_WIDTH = 3

@@ -50,6 +50,11 @@ module prd_tb;
   localparam int SPECIAL_POLARITY_SWEEP = 10;
   localparam int ABORT_BEFORE_FIRST = 16'hFFFF;
 
+  localparam int PROBE_READ = 0;
+  localparam int PROBE_RESULT = 1;
+  localparam int PROBE_PLACE = 2;
+  localparam int PROBE_ARM = 3;
+
   localparam int TREADY_HIGH = 0;
   localparam int TREADY_RANDOM = 1;
   localparam int TREADY_STALLS = 2;
@@ -87,11 +92,12 @@ module prd_tb;
   localparam longint STALL_LIMIT = 200_000;
   localparam int REG_TIMEOUT = 400;
   localparam int POLL_LIMIT = 400;
-  localparam int POLARITY_REQUEST_DELAY = 8;
+  localparam int POLARITY_LEAD = 4;
 
   // Clocks and run settings
   real clk_period = 8.51;
   real reg_period = 40.0;
+  real reg_phase = 3.3;
   string test_name;
   int seed = 1;
   logic clk = 1'b0;
@@ -211,23 +217,65 @@ module prd_tb;
   endtask
 
   // Clock generators
+  // The host places requests against clk from these edge times in ps, which
+  // are the delays as the simulator rounds them to its 1 ps precision.
+  longint clk_half_ps = 1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
+    clk_half_ps = longint'(clk_period * 500.0);
     forever begin
       #(clk_period / 2.0) clk = ~clk;
     end
   end
 
+  // Vary each half period of reg_clk a little around 20 ns so that the crossings drift
+  function automatic real reg_half(input int toggle);
+    return reg_period / 2.0 + 0.07 * ((toggle % 11) - 5);
+  endfunction
+
   int reg_ticks = 0;
+  longint reg_edge_ps = 0;
 
   initial begin
-    #(3.3);
+    void'($value$plusargs("reg_phase_ns=%f", reg_phase));
+    reg_edge_ps = longint'(reg_phase * 1000.0);
+    #(reg_phase);
     forever begin
-      // Vary each half period a little around 20 ns so that the crossings drift.
-      #(reg_period / 2.0 + 0.07 * ((reg_ticks % 11) - 5)) reg_clk = ~reg_clk;
+      #(reg_half(reg_ticks));
+      reg_edge_ps += longint'(reg_half(reg_ticks) * 1000.0);
       reg_ticks++;
+      reg_clk = ~reg_clk;
     end
   end
+
+  // Copy $realtime to a real before scaling it, because one simulator
+  // truncates it to whole ns inside a product.
+  function automatic longint now_ps();
+    real at;
+    at = $realtime;
+    return longint'(at * 1000.0);
+  endfunction
+
+  // Cycle that the first rising clk edge after time `at` samples. A clk edge in
+  // the same time step as a reg_clk edge still samples the values from before it.
+  function automatic longint cycle_after(input longint at);
+    return (at + clk_half_ps) / (2 * clk_half_ps);
+  endfunction
+
+  // Time of the reg_clk edge after which reg_ticks reads `toggle`; odd toggles rise
+  function automatic longint reg_toggle_ps(input int toggle);
+    longint at;
+    at = reg_edge_ps;
+    for (int k = reg_ticks; k < toggle; k++)
+      at += longint'(reg_half(k) * 1000.0);
+    return at;
+  endfunction
+
+  // clk cycles in one reg_clk period, rounded up
+  function automatic int reg_period_cycles();
+    return int'($ceil(reg_period / clk_period));
+  endfunction
 
   // Trigger queue, filled by the host and drained by the clk process
   longint trigger_first [TRIGGER_SLOTS];
@@ -282,8 +330,11 @@ module prd_tb;
   bit mbist_was_on = 1'b0;
   longint mbist_rise = 0;
 
+  // The stream follows the count, which the ARM probe may shift by a few cycles
   function automatic logic [131:0] sample_at(longint at);
-    return stream[int'(at % longint'(stream_period))];
+    longint index;
+    index = (at - base) % longint'(stream_period);
+    return stream[int'(index < 0 ? index + stream_period : index)];
   endfunction
 
   // Receiver of the given packet of a readout under its mask
@@ -316,6 +367,9 @@ module prd_tb;
     logic [66:0] beat;
     next = cycle + 1;
     cycle <= next;
+    if (now_ps() != (2 * cycle + 1) * clk_half_ps)
+      fail($sformatf("clk rose at %0d ps, where the host expects %0d ps", now_ps(),
+                     (2 * cycle + 1) * clk_half_ps));
 
     sample = sample_at(next);
     for (int n = 0; n < RECEIVERS; n++) begin
@@ -456,6 +510,14 @@ module prd_tb;
     end
   end
 
+  // Requests raised at a falling reg_clk edge chosen ahead, so that stimuli can
+  // be placed against the edge that takes them. The port takes a request at the
+  // next rising edge, and the cycle that the first clk edge after it samples is
+  // the taken cycle from which the write's cycle W follows. The toggle counts
+  // of both edges are kept, the second until cfg_ack rises.
+  int planned_toggle = -1;
+  int planned_take = -1;
+
   // Register port monitor
   int ack_count = 0;
   logic previous_ack = 1'b0;
@@ -466,6 +528,8 @@ module prd_tb;
   bit port_started = 1'b0;
 
   always @(posedge reg_clk) begin
+    if (now_ps() != reg_edge_ps)
+      fail($sformatf("reg_clk rose at %0d ps, where the host expects %0d ps", now_ps(), reg_edge_ps));
     if (rst_n !== 1'b1)
       clk_reset_edges <= clk_reset_edges + 1;
     else
@@ -488,6 +552,16 @@ module prd_tb;
           fail("cfg_ack rose without a request");
         if (reg_rst_n !== 1'b1 || rst_n !== 1'b1)
           fail("cfg_ack rose during reset");
+
+        // Check the acknowledge of a planned request against the edge that took it
+        if (planned_take >= 0) begin
+          int cycles;
+          cycles = (reg_ticks - 2 - planned_take) / 2;
+          if (cycles < 5 || cycles > 6)
+            fail($sformatf("cfg_ack rose %0d reg_clk cycles after the edge that took a planned request, want 5 or 6",
+                           cycles));
+          planned_take = -1;
+        end
       end
     end
     previous_ack <= cfg_ack;
@@ -544,6 +618,42 @@ module prd_tb;
     reg_complete(write, address, read_data);
   endtask
 
+  // Plan the earliest request taken in `earliest` or later, at least `lead` reg_clk cycles ahead
+  task automatic plan_request(input int lead, input longint earliest, output longint taken);
+    planned_toggle = reg_ticks + 2 * lead;
+    if (planned_toggle % 2 == 1)
+      planned_toggle++;
+    while (cycle_after(reg_toggle_ps(planned_toggle + 1)) < earliest)
+      planned_toggle += 2;
+    taken = cycle_after(reg_toggle_ps(planned_toggle + 1));
+  endtask
+
+  // Raise the planned request, then check that the clk edge after the taking edge samples `taken`
+  task automatic raise_request(input logic write, input logic [7:0] address, input logic [31:0] data,
+                               input longint taken);
+    longint rise;
+    if (reg_ticks > planned_toggle)
+      fail($sformatf("the host came %0d reg_clk edges late for a planned request",
+                     reg_ticks - planned_toggle));
+    while (reg_ticks < planned_toggle)
+      @(reg_clk);
+    if (cfg_ack !== 1'b0)
+      fail("cfg_ack high when a planned request is raised");
+    cfg_we <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    cfg_req <= 1'b1;
+    @(posedge reg_clk);
+    planned_take = reg_ticks;
+    rise = now_ps();
+    do
+      @(posedge clk);
+    while (now_ps() <= rise);
+    if (cycle != taken)
+      fail($sformatf("request taken before the clk edge of cycle %0d, planned for %0d", cycle - base,
+                     taken - base));
+  endtask
+
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] unused;
     reg_access(1'b1, address, data, unused);
@@ -582,10 +692,12 @@ module prd_tb;
   // edge instead. Verilator lets a process woken by a rising edge drive a value
   // that the same edge then samples, which would shift inputs by a cycle.
   longint reset_cycle = -1;
+  longint reset_ps = -1;
 
   task automatic assert_reset(input int which, input bit hold_request = 1'b0);
     @(negedge clk);
     reset_cycle = cycle;
+    reset_ps = now_ps();
     fork
       if (which & RESET_CLK) begin
         rst_n <= 1'b0;
@@ -919,10 +1031,30 @@ module prd_tb;
     wait_clk(2);
   endtask
 
-  // One register transfer cut by a reset a given number of clk cycles after cfg_req rises
+  // Longest of a few register transfers, in clk cycles from the host's request
+  int transfer_span = -1;
+
+  task automatic measure_transfer();
+    longint start;
+    logic [31:0] data;
+    if (transfer_span >= 0)
+      return;
+    for (int k = 0; k < 4; k++) begin
+      start = cycle;
+      reg_read(REG_ID, data);
+      if (int'(cycle - start) > transfer_span)
+        transfer_span = int'(cycle - start);
+    end
+    $display("  a register transfer takes %0d clk cycles", transfer_span);
+  endtask
+
+  // One register transfer cut by a reset a given number of clk cycles after cfg_req rises.
+  // It tells whether the host saw cfg_ack before the reset, and whether a write
+  // cut by reg_rst_n alone was performed without its acknowledge.
   logic [7:0] sweep_value = 8'h11;
 
-  task automatic cut_transfer(input int which, input bit write, input int offset);
+  task automatic cut_transfer(input int which, input bit write, input int offset,
+                              output bit completed, output bit performed);
     logic [7:0] old_value;
     logic [7:0] new_value;
     logic [31:0] data;
@@ -995,7 +1127,9 @@ module prd_tb;
       fail($sformatf("reset %0d at offset %0d: ID read %h", which, offset, data));
 
     // Read back at once: the first access after the reset
+    completed = acked && !acked_after_release;
     reg_read(REG_WIN_START, data);
+    performed = write && which == RESET_REG && !acked && data === 32'(new_value);
     if (write) begin
       if (which == RESET_CLK) begin
         // A write acknowledged before the reset is cleared by it, and a held one is redone after.
@@ -1032,9 +1166,11 @@ module prd_tb;
 
   // A request held through reg_rst_n is a new transfer once the port leaves
   // reset. It gets exactly one acknowledge in all, and a repeated ARM is ignored.
-  task automatic held_transfer(input bit command, input int offset);
+  // The trial tells whether that acknowledge came before the reset.
+  task automatic held_transfer(input bit command, input int offset, output bit acked_first);
     logic [7:0] value;
     logic [31:0] status;
+    longint ack_ps;
     int acks_before;
     int waited;
     progress_cycle = cycle;
@@ -1057,10 +1193,12 @@ module prd_tb;
           @(posedge reg_clk);
           waited++;
         end
+        ack_ps = now_ps();
         @(negedge reg_clk);
         cfg_req <= 1'b0;
       end
     join
+    acked_first = ack_ps < reset_ps;
     while (cfg_ack !== 1'b0) @(posedge reg_clk);
     if (ack_count - acks_before != 1)
       fail($sformatf("request held through reg_rst_n at offset %0d: %0d acknowledges", offset,
@@ -1091,36 +1229,64 @@ module prd_tb;
 
   task automatic held_reg_reset();
     string what;
+    bit acked_first;
+    bit first_acked;
+    int acked_count;
+    measure_transfer();
     for (int command = 0; command <= 1; command++) begin
-      for (int offset = 0; offset <= 51; offset++)
-        held_transfer(command[0], offset);
+      acked_count = 0;
+      for (int offset = 0; offset <= transfer_span + 4; offset++) begin
+        held_transfer(command[0], offset, acked_first);
+        if (offset == 0)
+          first_acked = acked_first;
+        acked_count += int'(acked_first);
+      end
       what = command ? "an ARM" : "a write";
-      $display("  %s held through reg_rst_n at offsets 0 to 51", what);
+      $display("  %s held through reg_rst_n at offsets 0 to %0d, acknowledged before the reset at %0d",
+               what, transfer_span + 4, acked_count);
+      if (first_acked || !acked_first)
+        fail($sformatf("the sweep of %s held through reg_rst_n did not cross its acknowledge", what));
     end
     reg_write(REG_WIN_START, 32'h0);
   endtask
 
+  // Each sweep must start with the reset before the request is taken and end
+  // with it after the acknowledge, so that it crosses the whole transfer.
   task automatic register_sweep();
-    longint start;
-    int span;
-    logic [31:0] data;
+    bit completed;
+    bit performed;
+    bit first_completed;
+    int completed_count;
+    int performed_count;
+    string kind;
     reg_write(REG_WIN_START, 32'(sweep_value));
-    start = cycle;
-    reg_read(REG_ID, data);
-    span = int'(cycle - start);
-    $display("  a register transfer takes %0d clk cycles", span);
+    measure_transfer();
     for (int which = RESET_CLK; which <= RESET_BOTH; which++) begin
       for (int write = 0; write <= 1; write++) begin
-        for (int offset = 0; offset <= span + 4; offset++)
-          cut_transfer(which, write[0], offset);
-        $display("  reset %0d cut %s transfers at offsets 0 to %0d", which,
-                 write ? "write" : "read", span + 4);
+        completed_count = 0;
+        performed_count = 0;
+        for (int offset = 0; offset <= transfer_span + 4; offset++) begin
+          cut_transfer(which, write[0], offset, completed, performed);
+          if (offset == 0)
+            first_completed = completed;
+          completed_count += int'(completed);
+          performed_count += int'(performed);
+        end
+        kind = write ? "write" : "read";
+        $display("  reset %0d cut %s transfers at offsets 0 to %0d, %0d of them after cfg_ack%s", which,
+                 kind, transfer_span + 4, completed_count,
+                 which == RESET_REG && write ? $sformatf(", %0d performed without it", performed_count) : "");
+        if (first_completed || !completed)
+          fail($sformatf("the reset %0d sweep of %s transfers did not cross the transfer", which, kind));
+        if (which == RESET_REG && write && performed_count == 0)
+          fail("the reg_rst_n sweep of writes did not cross the cycle in which the write is performed");
       end
     end
   endtask
 
   task automatic request_through_reset();
     int acks_before;
+    longint take_ps;
     logic [31:0] data;
 
     // Raise the request while rst_n is asserted
@@ -1130,6 +1296,8 @@ module prd_tb;
       begin
         wait_clk(4);
         @(negedge reg_clk);
+        if (rst_n !== 1'b0)
+          fail("the request to be raised in rst_n came after rst_n rose");
         cfg_we <= 1'b1;
         cfg_addr <= REG_WIN_START;
         cfg_wdata <= 32'h5A;
@@ -1152,8 +1320,11 @@ module prd_tb;
     cfg_addr <= REG_WIN_LEN;
     cfg_wdata <= 32'h3C;
     cfg_req <= 1'b1;
+    take_ps = reg_toggle_ps(reg_ticks + 1);
     @(posedge clk);
     assert_reset(RESET_CLK);
+    if (reset_ps >= take_ps)
+      fail("rst_n asserted after the port took the request it was to cut");
     while (cfg_ack !== 1'b1) @(posedge reg_clk);
     @(negedge reg_clk);
     cfg_req <= 1'b0;
@@ -1185,8 +1356,11 @@ module prd_tb;
   task automatic cut_arm();
     logic [31:0] status;
     int taken;
+    bit first_taken;
+    bit last_taken;
     taken = 0;
-    for (int offset = 0; offset <= 46; offset++) begin
+    measure_transfer();
+    for (int offset = 0; offset <= transfer_span + 4; offset++) begin
       progress_cycle = cycle;
       @(negedge reg_clk);
       cfg_we <= 1'b1;
@@ -1196,6 +1370,9 @@ module prd_tb;
       repeat (offset + 1) @(posedge clk);
       assert_reset(RESET_REG);
       reg_read(REG_STATUS, status);
+      last_taken = status[1:0] == 2'd2;
+      if (offset == 0)
+        first_taken = last_taken;
       if (status[1:0] == 2'd2) begin
         taken++;
         reg_write(REG_CTRL, 32'h1);
@@ -1212,7 +1389,9 @@ module prd_tb;
       end
       reg_check(REG_STATUS, 32'h0, 32'h3, "STATUS before the next cut ARM");
     end
-    $display("  ARM cut by reg_rst_n took effect at %0d of 47 offsets", taken);
+    $display("  ARM cut by reg_rst_n took effect at %0d of %0d offsets", taken, transfer_span + 5);
+    if (first_taken || !last_taken)
+      fail("the sweep of an ARM cut by reg_rst_n did not cross the ARM's write");
   endtask
 
   task automatic trigger_held();
@@ -1256,14 +1435,14 @@ module prd_tb;
   endtask
 
   // One edge of trig placed against a TRIG_POL write. It tells whether the new
-  // polarity judged the edge, and gives the edge's cycle and the cycle in which
-  // cfg_ack was seen high, both counted from the reg_clk edge that took the request.
-  task automatic polarity_trial(input logic old_polarity, input logic rising, input int place,
-                                output int edge_offset, output int ack_offset, output bit by_new);
+  // polarity judged the edge and gives the cycle in which cfg_ack was seen high,
+  // both counted from the cycle that the request's taking edge leads to.
+  task automatic polarity_trial(input logic old_polarity, input logic rising, input int offset,
+                                output int ack_offset, output bit by_new);
     logic [31:0] before_count;
     logic [31:0] after_count;
-    longint edge_cycle;
     longint taken_cycle;
+    longint edge_cycle;
     int waited;
     progress_cycle = cycle;
 
@@ -1274,19 +1453,14 @@ module prd_tb;
     wait_clk(4);
     reg_read(REG_TRIG_IGN, before_count);
 
-    // Place the edge `place` clk cycles after a reg_clk edge and raise the request
-    // eight reg_clk cycles after that edge. The request then lies at a fixed time
-    // and the edge moves by whole clk cycles.
-    @(negedge reg_clk);
-    edge_cycle = cycle + place;
+    // Plan the request and place the edge `offset` cycles from its taken cycle
+    plan_request(POLARITY_LEAD, 0, taken_cycle);
+    edge_cycle = taken_cycle + offset;
+    @(negedge clk);
+    if (edge_cycle < cycle + 2)
+      fail($sformatf("an edge %0d cycles from a planned request posted late", offset));
     post_level(edge_cycle, rising);
-    repeat (POLARITY_REQUEST_DELAY) @(negedge reg_clk);
-    cfg_we <= 1'b1;
-    cfg_addr <= REG_TRIG_POL;
-    cfg_wdata <= 32'(~old_polarity);
-    cfg_req <= 1'b1;
-    @(posedge reg_clk);
-    taken_cycle = cycle;
+    raise_request(1'b1, REG_TRIG_POL, 32'(~old_polarity), taken_cycle);
     waited = 0;
     while (cfg_ack !== 1'b1 && waited < 4 * REG_TIMEOUT) begin
       @(negedge clk);
@@ -1304,55 +1478,68 @@ module prd_tb;
     reg_read(REG_TRIG_IGN, after_count);
 
     // A rising edge is an event under polarity 0 and a falling one under 1
-    edge_offset = int'(edge_cycle - taken_cycle);
     if (after_count != before_count && after_count != before_count + 1)
       fail($sformatf("one edge moved TRIG_IGN from %0d to %0d", before_count, after_count));
     by_new = (after_count != before_count) == (rising == old_polarity);
   endtask
 
-  // Cycles from the reg_clk edge that takes a write's request to the cycle W in
-  // which the write acts, where the TRIG_POL sweep found them fixed
+  // Cycles from the taken cycle of a write's request to the cycle W in which
+  // the write acts, where the TRIG_POL sweep found them fixed
   int write_offset = -1;
 
+  // Sweep the edge from two reg_clk periods before the request's taken cycle to
+  // one period after cfg_ack rises, in every cycle, for each polarity and direction.
   task automatic polarity_sweep();
-    int edge_offset;
     int ack_offset;
     bit by_new;
+    int first_offset;
+    int last_offset;
     int latest_old;
     int earliest_new;
     int earliest_ack;
+    int latest_ack;
     string direction;
     latest_old = -1000;
     earliest_new = 1000;
     earliest_ack = 1000;
+    latest_ack = -1000;
+    first_offset = -2 * reg_period_cycles();
     for (int old_polarity = 0; old_polarity <= 1; old_polarity++) begin
       for (int rising = 0; rising <= 1; rising++) begin
-        for (int place = 30; place <= 78; place++) begin
-          polarity_trial(old_polarity[0], rising[0], place, edge_offset, ack_offset, by_new);
-          if (by_new && edge_offset < earliest_new)
-            earliest_new = edge_offset;
-          if (!by_new && edge_offset > latest_old)
-            latest_old = edge_offset;
+        last_offset = first_offset;
+        for (int offset = first_offset; offset <= last_offset; offset++) begin
+          polarity_trial(old_polarity[0], rising[0], offset, ack_offset, by_new);
+          if (ack_offset + reg_period_cycles() > last_offset)
+            last_offset = ack_offset + reg_period_cycles();
+          if (by_new && offset < earliest_new)
+            earliest_new = offset;
+          if (!by_new && offset > latest_old)
+            latest_old = offset;
           if (ack_offset < earliest_ack)
             earliest_ack = ack_offset;
-          if (!by_new && edge_offset >= ack_offset)
+          if (ack_offset > latest_ack)
+            latest_ack = ack_offset;
+          if (!by_new && offset >= ack_offset)
             fail($sformatf("edge %0d cycles after the request judged by the old polarity, cfg_ack up after %0d",
-                           edge_offset, ack_offset));
+                           offset, ack_offset));
         end
         direction = rising ? "rising" : "falling";
-        $display("  TRIG_POL %0d to %0d with %s edges swept", old_polarity, 1 - old_polarity, direction);
+        $display("  TRIG_POL %0d to %0d with %s edges swept from %0d to %0d cycles after the request",
+                 old_polarity, 1 - old_polarity, direction, first_offset, last_offset);
       end
     end
 
     // Edges are judged by the old polarity up to one cycle and by the new from
-    // there on. Where the two meet, the phase of the request against clk decides.
+    // the next, in every run, because each edge is placed from the taken cycle.
     if (latest_old > earliest_new || earliest_new < 1)
       fail($sformatf("edges judged by the old polarity up to %0d cycles after the request and by the new from %0d",
                      latest_old, earliest_new));
-    $display("  the old polarity judges edges up to %0d cycles after the request is taken, the new from %0d, cfg_ack rises after %0d or more",
-             latest_old, earliest_new, earliest_ack);
+    $display("  the old polarity judges edges up to %0d cycles after the request is taken, the new from %0d, cfg_ack rises after %0d to %0d",
+             latest_old, earliest_new, earliest_ack, latest_ack);
     if (latest_old + 1 == earliest_new)
       write_offset = earliest_new;
+    else
+      fail("the TRIG_POL sweep did not find one cycle from which the write acts");
     reg_write(REG_TRIG_POL, 32'h0);
     @(negedge clk);
     post_level(cycle + 2, 1'b0);
@@ -1373,18 +1560,20 @@ module prd_tb;
       fail("the cycle in which a write acts is not fixed against its request");
       return;
     end
-    reg_request(1'b1, REG_CTRL, 32'(command));
-    @(posedge reg_clk);
-    taken_cycle = cycle;
+    plan_request(POLARITY_LEAD, 0, taken_cycle);
     at = taken_cycle + write_offset + offset;
     sign = offset < 0 ? "-" : "+";
     distance = offset < 0 ? -offset : offset;
     if (at <= taken_cycle)
       fail($sformatf("a change in W %s %0d comes before the request is taken", sign, distance));
+    @(negedge clk);
+    if (at < cycle + 2)
+      fail($sformatf("a change in W %s %0d posted late", sign, distance));
     if (memory_test)
       mbist_at(at, level);
     else
       post_level(at, level);
+    raise_request(1'b1, REG_CTRL, 32'(command), taken_cycle);
     reg_complete(1'b1, REG_CTRL, unused);
     name = command[0] ? "ARM" : "CAPTURE";
     signal = memory_test ? "mbist_en" : "trig";
@@ -1446,6 +1635,10 @@ module prd_tb;
   // Script interpreter
   int arm_taken = 0;
   int arm_ignored = 0;
+  longint probe_taken = -1;
+  int probe_lead = 0;
+  int probe_latest_ignored = -1000;
+  int probe_earliest_taken = 1000;
   int either_first = 0;
   int either_second = 0;
   int tally_last = 0;
@@ -1453,6 +1646,7 @@ module prd_tb;
   int tally_some = 0;
   int tally_all = 0;
   logic [31:0] delta_base = '0;
+  longint host_margin = CYCLE_LIMIT;
 
   task automatic wait_until(input longint target);
     while (cycle - base < target)
@@ -1526,6 +1720,8 @@ module prd_tb;
           end else begin
             $display("  stopped captures that read back no new tap %0d, some %0d, all %0d",
                      tally_none, tally_some, tally_all);
+            if (tally_none == 0 || tally_all == 0)
+              fail("the mbist_en sweep did not cross the capture's tap load");
             tally_last = 0;
           end
         end
@@ -1535,7 +1731,14 @@ module prd_tb;
           mask = '1;
         end
         OP_STATE: poll(REG_STATUS, b, 32'h3);
-        OP_WAIT: wait_until(longint'(a));
+        OP_WAIT: begin
+          // A host past the wait took longer than the case's register access budget
+          if (cycle - base > longint'(a))
+            fail($sformatf("the host is late: cycle %0d reached before the wait for it", a));
+          else if (longint'(a) - (cycle - base) < host_margin)
+            host_margin = longint'(a) - (cycle - base);
+          wait_until(longint'(a));
+        end
         OP_BEFORE: begin
           if (cycle - base >= longint'(a))
             fail($sformatf("the host is late: cycle %0d reached before step %0d", a, pc - 1));
@@ -1676,23 +1879,52 @@ module prd_tb;
           $display("  log entry %0d read %0d times until it changed", a, reads);
         end
         OP_ARM_PROBE: begin
-          // Count whether an ARM sent during a capture was taken or ignored
-          if (a == 0) begin
-            reg_read(REG_STATUS, data);
-            if ((data & 32'hFFFF_FFFD & mask) !== (b & mask))
-              fail($sformatf("STATUS %h after an ARM during capture, want %h or %h under mask %h",
-                             data, b, b | 32'h2, mask));
-            else if (data[1])
-              arm_taken++;
-            else
-              arm_ignored++;
-            mask = '1;
-          end else begin
-            $display("  ARM during capture taken %0d times, ignored %0d times", arm_taken,
-                     arm_ignored);
-            if (arm_taken == 0 || arm_ignored == 0)
-              fail("the ARM sweep did not cross the end of the capture");
-          end
+          case (int'(a[7:0]))
+            PROBE_READ: begin
+              // Count whether an ARM sent during a capture was taken or ignored
+              reg_read(REG_STATUS, data);
+              if ((data & 32'hFFFF_FFFD & mask) !== (b & mask)) begin
+                fail($sformatf("STATUS %h after an ARM during capture, want %h or %h under mask %h",
+                               data, b, b | 32'h2, mask));
+              end else if (data[1]) begin
+                arm_taken++;
+                if (probe_lead < probe_earliest_taken)
+                  probe_earliest_taken = probe_lead;
+              end else begin
+                arm_ignored++;
+                if (probe_lead > probe_latest_ignored)
+                  probe_latest_ignored = probe_lead;
+              end
+              mask = '1;
+            end
+            PROBE_PLACE: begin
+              // Shift the count so that the probing ARM's request is taken in cycle b exactly
+              longint taken;
+              plan_request(1, base + longint'(b), taken);
+              $display("  count shifted by %0d cycles, so that the ARM's request is taken %0d cycles after the capture's first sample",
+                       taken - base - longint'(b), a[23:8]);
+              base = taken - longint'(b);
+              probe_taken = taken;
+              probe_lead = int'(a[23:8]);
+            end
+            PROBE_ARM: begin
+              raise_request(1'b1, REG_CTRL, b, probe_taken);
+              reg_complete(1'b1, REG_CTRL, data);
+            end
+            PROBE_RESULT: begin
+              $display("  ARM during capture taken %0d times, ignored %0d times", arm_taken,
+                       arm_ignored);
+              if (arm_taken == 0 || arm_ignored == 0)
+                fail("the ARM sweep did not cross the end of the capture");
+              else if (probe_latest_ignored > probe_earliest_taken)
+                fail($sformatf("an ARM whose request was taken %0d cycles after the capture's first sample was ignored, one at %0d acted",
+                               probe_latest_ignored, probe_earliest_taken));
+              else
+                $display("  ARM ignored with its request taken up to %0d cycles after the capture's first sample, acting from %0d",
+                         probe_latest_ignored, probe_earliest_taken);
+            end
+            default: fail($sformatf("unknown ARM probe step %0d", a[7:0]));
+          endcase
         end
         OP_RETAIN: begin
           retention(longint'(a), longint'(b), int'(script[pc]));
@@ -1728,7 +1960,8 @@ module prd_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $display("test %s, clk %.3f ns, reg_clk %.1f ns, seed %0d", test_name, clk_period, reg_period, seed);
+    $display("test %s, clk %.3f ns, reg_clk %.1f ns with its first edge at %.2f ns, seed %0d", test_name,
+             clk_period, reg_period, reg_phase, seed);
 
     // Release both resets
     fork
@@ -1745,6 +1978,7 @@ module prd_tb;
     join
 
     run_script();
+    $display("  the host reached every wait in time, %0d cycles ahead at the least", host_margin);
     wait_clk(20);
     finish_run();
   end
