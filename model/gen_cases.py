@@ -592,6 +592,11 @@ def arm_sweep(case, blocks):
                                                 model.samples_from + m.WARMUP_SAMPLES))
         repetition = capture + 2 * BLOCK
         target = capture + offset + lead
+
+        # The shift of the count replays a few samples, so it comes while nothing runs and
+        # long before the capture's window and the repetition's record buffer reads
+        assert model.state == m.IDLE, (trial, model.state)
+        assert capture + offset - case.eta > m.BINS, (trial, capture, case.eta)
         case.words.append(word(OP_ARM_PROBE, PROBE_PLACE | lead << 8, target))
         codes = capture_codes(stream, capture, offset)
         peaks = sorted(int(m.correlate(stream.envelope(n, repetition + start - m.TAPS,
@@ -607,7 +612,13 @@ def arm_sweep(case, blocks):
         assert case.trigger(capture)
         assert model.codes == codes
 
+        # Whether the first ARM acts or the second, nothing that an ARM clears or counts
+        # may differ between them: no trigger and no gap sample in between
         case.before(target - PROBE_RAISE)
+        assert case.last_trigger < target, (trial, case.last_trigger)
+        for n in range(m.RECEIVERS):
+            _, _, valid = stream.window(n, target - m.FLAG_SETTLE, repetition - target)
+            assert (valid != 0).all(), (trial, n)
         case.probe_arm(target)
         status, known = model.read(m.REG_STATUS, case.eta, case.now, case.eta + REG_ACCESS)
         case.words.append(word(OP_MASK, 0, known & ~0x2))
@@ -625,7 +636,7 @@ def arm_sweep(case, blocks):
         case.mbist(False)
         for n in range(m.RECEIVERS):
             case.read(m.REG_EST + n)
-    case.words.append(word(OP_ARM_PROBE, PROBE_RESULT))
+    case.words.append(word(OP_ARM_PROBE, PROBE_RESULT, m.CAPTURE_LATENCY))
     case.check_template()
 
 
@@ -1386,8 +1397,10 @@ def mask_resets():
     return case
 
 
+# A placed command plans its request one reg_clk period ahead, up to 11 reg_clk cycles in all
+PLACED_ACCESS_NS = 440
 POLARITY_ACCESS = 64
-assert min(REG_ACCESS, POLARITY_ACCESS) > ACCESS_NS / FASTEST_CLK_NS
+assert min(REG_ACCESS, POLARITY_ACCESS) > PLACED_ACCESS_NS / FASTEST_CLK_NS
 POLARITY_LEAD = 300
 POLARITY_CAP_OFF = 4
 POLARITY_WIDTH = 3

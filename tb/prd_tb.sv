@@ -93,6 +93,8 @@ module prd_tb;
   localparam int REG_TIMEOUT = 400;
   localparam int POLL_LIMIT = 400;
   localparam int POLARITY_LEAD = 4;
+  localparam int PLACED_LEAD = 1;
+  localparam real EDGE_GUARD_NS = 0.1;
 
   // Clocks and run settings
   real clk_period = 8.51;
@@ -691,11 +693,26 @@ module prd_tb;
   // Every input that the design samples on a rising edge changes on a falling
   // edge instead. Verilator lets a process woken by a rising edge drive a value
   // that the same edge then samples, which would shift inputs by a cycle.
+  // A reset edge that falls in the same time step as an edge of the other clock
+  // is moved 0.1 ns later. Otherwise the simulator's order of events decides
+  // which edge of that clock sees it, and simulators differ there.
   longint reset_cycle = -1;
   longint reset_ps = -1;
 
+  function automatic bit on_reg_edge();
+    longint at;
+    at = now_ps();
+    return at == reg_edge_ps || at == reg_toggle_ps(reg_ticks + 1);
+  endfunction
+
+  function automatic bit on_clk_edge();
+    return now_ps() % clk_half_ps == 0;
+  endfunction
+
   task automatic assert_reset(input int which, input bit hold_request = 1'b0);
     @(negedge clk);
+    while (on_reg_edge())
+      #(EDGE_GUARD_NS);
     reset_cycle = cycle;
     reset_ps = now_ps();
     fork
@@ -703,6 +720,8 @@ module prd_tb;
         rst_n <= 1'b0;
         repeat (RESET_CLK_CYCLES) @(posedge clk);
         @(negedge clk);
+        while (on_reg_edge())
+          #(EDGE_GUARD_NS);
         rst_n <= 1'b1;
       end
       if (which & RESET_REG) begin
@@ -711,6 +730,8 @@ module prd_tb;
           cfg_req <= 1'b0;
         repeat (RESET_REG_CYCLES) @(posedge reg_clk);
         @(negedge reg_clk);
+        while (on_clk_edge())
+          #(EDGE_GUARD_NS);
         reg_rst_n <= 1'b1;
       end
     join
@@ -1560,7 +1581,7 @@ module prd_tb;
       fail("the cycle in which a write acts is not fixed against its request");
       return;
     end
-    plan_request(POLARITY_LEAD, 0, taken_cycle);
+    plan_request(PLACED_LEAD, 0, taken_cycle);
     at = taken_cycle + write_offset + offset;
     sign = offset < 0 ? "-" : "+";
     distance = offset < 0 ? -offset : offset;
@@ -1912,10 +1933,15 @@ module prd_tb;
               reg_complete(1'b1, REG_CTRL, data);
             end
             PROBE_RESULT: begin
+              // b holds the model's bound on the capture's end after its first sample. An ARM
+              // taken there or later acts after it, since a write acts after its request is taken.
               $display("  ARM during capture taken %0d times, ignored %0d times", arm_taken,
                        arm_ignored);
               if (arm_taken == 0 || arm_ignored == 0)
                 fail("the ARM sweep did not cross the end of the capture");
+              else if (probe_latest_ignored >= int'(b))
+                fail($sformatf("an ARM whose request was taken %0d cycles after the capture's first sample was ignored, at or after the model's bound of %0d on the capture's end",
+                               probe_latest_ignored, b));
               else if (probe_latest_ignored > probe_earliest_taken)
                 fail($sformatf("an ARM whose request was taken %0d cycles after the capture's first sample was ignored, one at %0d acted",
                                probe_latest_ignored, probe_earliest_taken));
@@ -1960,7 +1986,7 @@ module prd_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $display("test %s, clk %.3f ns, reg_clk %.1f ns with its first edge at %.2f ns, seed %0d", test_name,
+    $display("test %s, clk %.3f ns, reg_clk %.1f ns offset by %.2f ns, seed %0d", test_name,
              clk_period, reg_period, reg_phase, seed);
 
     // Release both resets
@@ -1968,11 +1994,15 @@ module prd_tb;
       begin
         while (cycle < START_RELEASE) @(posedge clk);
         @(negedge clk);
+        while (on_reg_edge())
+          #(EDGE_GUARD_NS);
         rst_n <= 1'b1;
       end
       begin
         repeat (RESET_REG_CYCLES + 2) @(posedge reg_clk);
         @(negedge reg_clk);
+        while (on_clk_edge())
+          #(EDGE_GUARD_NS);
         reg_rst_n <= 1'b1;
       end
     join
