@@ -453,3 +453,82 @@ of the specification, which now carries their fixes.
        settles early, so the event's late path gains no gate.
      - sign-off slack of the top (+0.87 ns at the slow corner, as at 1.1)
 
+
+Review of the bench for every clock period
+------------------------------------------
+
+The bench that places its sweeps from the ``reg_clk`` edge that takes a request
+was compared with release 1.2's bench check by check, by a reviewer who had no
+part in it. The reviewer ran about 6,800 simulations (both simulators, both
+kits, ``clk`` periods from 7.5 to 8.51 ns in steps of 0.01 ns and up to 20
+phases of ``reg_clk``) and RTL mutants that keep a capture up to 16 cycles
+longer. No check of the old bench was dropped, every sweep kept its checks,
+and only ``profile_script.hex`` changed among the vectors. The RTL did not
+change, and no run showed a fault of it. The findings below were faults of the
+bench and the case generator, and the bench now carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - The ARM sweep's trials span 36 cycles around the model's bound on the
+       capture's end and needed only both outcomes and one switch. A capture
+       that stays in CAPTURE 3 to 15 cycles after its last tap is loaded passed
+       all twelve runs, where release 1.2's narrow window had failed
+       ``test=profile``.
+     - medium
+     - An ARM whose request is taken at or after the model's bound (48 cycles
+       after the capture's first sample) must act. A capture kept two or more
+       cycles longer now fails. One cycle longer still passes, because a write
+       acts three cycles after its request is taken.
+     - bench run test=profile, which fails on the RTL with the capture's end
+       moved two and three cycles later
+   * - 38
+     - ``test=regs`` failed on Verilator at seven periods between 7.55 and
+       8.49 ns ("cfg_ack high while reg_rst_n is asserted", "reset 2 at offset
+       32: 1 acknowledges, host saw 0"), and release 1.2's bench at 8.05 and
+       8.31 ns. In each case a ``reg_clk`` rising edge fell in the same
+       picosecond as the ``clk`` falling edge at which the host drove the
+       reset, so the simulator's order of events decided which edge saw it.
+     - medium
+     - A reset edge that falls in the same time step as an edge of the other
+       clock moves 0.1 ns later.
+     - the twelve runs on Verilator at every period from 7.5 to 8.51 ns in
+       steps of 0.01 ns at both phases, and sign-off's bench check
+   * - 39
+     - The case generator applies the probing ARM to the model at the cycle in
+       which its request is taken, while the design acts in W, three cycles
+       later, so the model calls ARMs at leads 47 and 48 ignored where the
+       design takes them. No check fails, because the read of STATUS masks the
+       state bit and tallies it, and no flag that an ARM clears differs in this
+       stream.
+     - low
+     - The model keeps that cycle, because the specification bounds W only by
+       the rise of ``cfg_ack``. The generator asserts that no trigger and no
+       gap sample lie between the probe and the second ARM, so that nothing an
+       ARM clears or counts can differ between the two, and that the probe's
+       shift of the count comes while nothing runs and over 512 cycles before
+       the capture's window.
+     - the case generator's assertions
+   * - 40
+     - A placed command planned its request four ``reg_clk`` periods ahead and
+       took up to 13 periods, 70 cycles at 7.5 ns, against the generator's
+       budget of 64. At some phases the next trig change was posted with 4
+       cycles to spare against a limit of 2.
+     - low
+     - A placed command plans one period ahead, and the generator budgets it
+       at 440 ns, 59 cycles at 7.5 ns.
+     - bench run test=polarity at every period and phase, with the host's
+       late-post and late-wait checks
+   * - 41
+     - The run's first line gave the ``+reg_phase_ns`` value as the time of
+       ``reg_clk``'s first edge, which comes half a period later.
+     - low
+     - The line calls it the offset of ``reg_clk``.
+     - none needed
