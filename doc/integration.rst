@@ -12,7 +12,12 @@ Every figure in these notes names the run that made it. Unless a table says
 otherwise, that run is the release run of release 1.2, commit ``0689e59``
 (``make signoff`` from a clean checkout, then ``signoff run --release`` on each
 level), which gave SIGNOFF PASS at both levels with the project's own checks
-and the hand-off check passing. Its record is ``runs/release_1.2.rst``.
+and the hand-off check passing. Its record is ``runs/release_1.2.rst``. The
+sign-off run of commit ``d062bf3``, which keeps that layout byte for byte and
+brings the sources and the bench up to it, gave the same figures and wrote the
+hand-off views again from the same layout (see the Callirrhoe-PRD releases).
+The RTL views of the hand-off folder are the files of ``rtl/``, which hold
+release 1.2's RTL.
 
 Release 1.2
 -----------

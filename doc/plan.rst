@@ -509,7 +509,10 @@ RTL freeze
 The RTL is frozen at commit ``c347f0c`` (TAPS = 12, set from the first placed
 cell count). The outline below is derived from the synthesized areas at that
 commit and is fixed. After freeze, an RTL change needs a reason from a report,
-a review or a failing test.
+a review or a failing test. Releases 1.1 and 1.2 changed the top's RTL as ECOs
+of its routed layout. ``rtl/`` holds the RTL with both changes, and the build
+lays out release 1.0's frozen RTL and then applies the two ECOs (see the
+Callirrhoe-PRD releases).
 
 .. list-table:: Synthesized size at RTL freeze (IHP, slow corner)
    :header-rows: 1

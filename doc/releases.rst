@@ -1,6 +1,85 @@
 Callirrhoe-PRD releases
 =======================
 
+Sources and bench after release 1.2
+-----------------------------------
+
+Commit ``d062bf3`` and the documents after it keep release 1.2's layout and
+bring the sources and the bench up to it, so that the bench and its vectors can
+be fixed before the layout work of a 125 MHz speed grade starts. No register,
+port, pin or mask changes, and firmware sees release 1.2.
+
+What changed
+~~~~~~~~~~~~
+
+``rtl/``, ``model/`` and ``tb/`` hold release 1.2's sources, with
+``eco/readout_mask.patch`` and ``eco/trigger_polarity.patch`` folded in, and
+both design files name them directly. The two patches stay in ``eco/`` as the
+records of the ECOs, and the build still applies them: the partition and the
+1.0 top are laid out from release 1.0's frozen RTL, which the Makefile takes
+from ``rtl/`` of commit ``7d07b10`` in the history, release 1.1's ECO patches
+a copy of it, and release 1.2's netlist is synthesized from ``rtl/``. Every
+netlist was byte-identical to the one built before the fold, and the routed
+DEFs are release 1.2's. ``make sources-check`` shows that release 1.0's RTL
+with both patches is ``rtl/``, and fails on release 1.1's copy. A checkout
+therefore needs its history, and CI fetches it where its clone is shallow.
+
+The bench changed because two sweeps left their position to the ratio of the
+clocks. The ARM sweep landed all 36 trials during the capture at 8.0 ns, and
+the TRIG_POL sweep found no fixed cycle W at 7.7 ns, where a ``reg_clk`` edge
+can fall in the same time step as a ``clk`` edge. The host now plans each
+request at a ``reg_clk`` edge that it chooses, and places the trig edges,
+the ``mbist_en`` changes and, in the ARM sweep, the whole trial from the
+cycle in which that request is taken. The reset sweeps take their spans from
+measured transfers. Every sweep fails where it did not cross what it sweeps,
+the ARM sweep also where an ARM taken after the model's bound on the capture's
+end was ignored, and the host fails where it reaches a wait late. Reset edges
+keep off the other clock's edges. ``+reg_phase_ns`` offsets ``reg_clk``.
+Every check of the 1.2 bench stays. Only ``profile_script.hex`` changed among
+the vectors, for the new ARM sweep, and every other vector file is reproduced
+byte for byte. ``runs/bench_periods.rst`` records the change, and rows 37 to 41
+of the design review its check-by-check review.
+
+``make periods-check`` runs the twelve runs at 7.5, 8.0 and 8.51 ns, with
+``reg_clk`` offset by 3.3 and by 7.3 ns, on both kits' RTL, and compares the
+kits' records at each setting. It runs in CI, and its bad case is release
+1.2's bench at 8.0 ns. The RTL did not change, and no run at any period or
+offset showed a fault of it.
+
+Sign-off
+~~~~~~~~
+
+In a clean checkout of ``d062bf3``, with an empty HOME and with ``PDK_ROOT``
+and ``FLOW_HOME`` unset, ``make signoff`` rebuilt the partition, release 1.0's
+top, the 1.1 ECO, the metal-only ECO and the sky130 reference, and gave
+SIGNOFF PASS for ``prd_rx`` (30 checks) and ``prd_top`` (33 checks, the frozen,
+rebuilt and goal checks among them). The routed DEFs are byte-identical to
+release 1.2's (partition ``9c4c1e34...``, top ``29100e07...``), and every
+layout figure equals release 1.2's: setup +0.54 ns and +0.87 ns, hold
++0.071 ns and +0.023 ns, static IR drop 0.095% and 0.073%, and 118.28 mW for
+the block at the typical corner. Mutants caught are 96.7% at both levels, with
+the three survivors of ``tb/pending`` and no other, and coverage passes.
+The project's own checks passed 30 of 30, among them ``make periods-check``
+and ``make sources-check`` with their bad cases, and so did the hand-off views
+and their check. The run took 3,137 s on eight threads, and ``signoff run
+signoff/NAME.toml --release`` then passed on each level. The block's power at
+the fast corner is 146.9 mW, as before (``make power-corners``).
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the pending list of either level. The points of release 1.2
+below stand, with the one on the cycle W of a write measured again at every
+period, and these:
+
+* The model's bound on a capture's end is checked against the cycle in which
+  an ARM's request is taken, not against the ARM's cycle W, so a capture that
+  ends one cycle later than the RTL's does still passes the ARM sweep.
+* The bench runs at several periods on the RTL only. The netlists run at
+  8.51 ns, in ``make kits-check`` and sign-off's gate simulation.
+* A checkout without its history cannot build the layout, since release 1.0's
+  RTL is read from commit ``7d07b10``.
+
 Release 1.2
 -----------
 
@@ -119,9 +198,11 @@ position), with these of release 1.2:
   into the log, as at 1.1.
 * The bench finds the cycle W of a write from the ports, by an edge swept
   across a TRIG_POL write, and then places commands and edges at that offset
-  from the request. The specification bounds W only by the rise of
-  ``cfg_ack``, so the offset holds for this bench's clocks but is not promised
-  for others.
+  from the cycle in which the request is taken. At every ``clk`` period from
+  7.5 to 8.51 ns and both ``reg_clk`` offsets it found W three cycles after
+  that cycle (``runs/bench_periods.rst``). The specification bounds W only by
+  the rise of ``cfg_ack``, so the offset is the RTL's, measured again in each
+  run, and not promised.
 * After a capture that memory test stops while its taps are loaded, the bench
   reads the top's copy of the taps (TMPL_RD) only. That the four partitions'
   copies agree with it is not tested.

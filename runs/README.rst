@@ -35,4 +35,5 @@ prd_top metal, bit 0 mux   layout checks PASS  +0.003    0      +0.02  n/a      
 prd_top metal, far gates   final, extracted    -0.59     -4.42  +0.07  n/a       n/a  290,446     ``prd_top_metal.rst``
 prd_top metal, early pins  layout checks PASS  +0.87     0      +0.02  n/a       0    290,446     ``prd_top_metal.rst``
 release 1.2, both levels   release, PASS       +0.54     0      +0.02  2, 9      0    307,641     ``release_1.2.rst``
+1.2 layout, new bench      release, PASS       +0.54     0      +0.02  2, 9      0    307,641     ``bench_periods.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================

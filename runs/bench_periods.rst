@@ -98,6 +98,39 @@ sign-off's bench check uses, the twelve runs of commit ``d062bf3`` passed at
 every period from 7.50 to 8.51 ns in steps of 0.01 ns, with ``reg_clk``
 offset by 3.3 and by 7.3 ns (2,448 runs).
 
+Sign-off
+--------
+
+A ``make signoff`` from a clean checkout of ``d062bf3``, with an empty HOME and
+with ``PDK_ROOT`` and ``FLOW_HOME`` unset, judged release 1.2's layout against
+the folded sources and this bench:
+
+.. code-block:: text
+
+   SIGNOFF PASS prd_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS prd_top: 33 passed; not applicable: faults
+   periods-check          pass
+   periods-check-bad      pass
+   sources-check          pass
+   sources-check-bad      pass
+   30 passed, 0 failed
+   handoff check: PASS (8 sessions within 10 ps of sign-off, abstracts of prd_top complete)
+   make signoff ended with 0 after 3137 s
+
+``signoff run signoff/NAME.toml --release`` then passed on each level. The
+routed DEFs were byte-identical to release 1.2's, and so were the figures:
+
+==============================  ===============  ===============
+Figure                          Release 1.2      ``d062bf3``
+==============================  ===============  ===============
+Setup slack, partition and top  +0.538, +0.870   +0.538, +0.870
+Hold slack, partition and top   +0.071, +0.023   +0.071, +0.023
+Static IR drop, top             0.073%           0.073%
+Block power, typical corner     118.28 mW        118.28 mW
+Mutants caught, both levels     96.7%            96.7%
+Bench cycles of the workload    21,535           21,535
+==============================  ===============  ===============
+
 Not checked
 -----------
 
