@@ -1,9 +1,17 @@
 # Receiver partition, functional mode
 
 # Clock
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Hold scan_en and test_mode low, as the top does in this mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Limit transitions on data and clock paths
+set_max_transition 0.8 [current_design]
+set_max_transition 0.3 -clock_path [all_clocks]
 
 # On-chip variation on cells and nets
 set_timing_derate -early 0.95 -cell_delay
@@ -37,5 +45,5 @@ set_input_delay {*}$outside -max 4.0 $others
 set_input_delay {*}$outside -min 0.0 $others
 
 # Estimates, envelope, return bus and scan outputs, north edge
-set_output_delay {*}$outside -max 4.0 [all_outputs]
+set_output_delay {*}$outside -max 3.5 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

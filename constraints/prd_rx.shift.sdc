@@ -10,6 +10,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Test mode is on for the whole of scan, as the interface specifies for shift.
 set_case_analysis 1 [get_ports test_mode]
 
+# Limit transitions on data and clock paths
+set_max_transition 0.8 [current_design]
+set_max_transition 0.3 -clock_path [all_clocks]
+
 # On-chip variation on cells and nets
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

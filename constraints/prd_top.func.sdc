@@ -1,7 +1,7 @@
 # prd_top functional mode
 
 # Define the clocks
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period 8.0 [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -11,6 +11,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Hold test_mode low, since every synchronizer and reset pipeline is in use in this mode
 set_case_analysis 0 [get_ports test_mode]
+
+# Limit transitions on data and clock paths
+set_max_transition 0.8 [current_design]
+set_max_transition 0.3 -clock_path [all_clocks]
 
 # Load and drive every port
 set_load 0.020 [get_ports *]
@@ -54,8 +58,8 @@ set_output_delay {*}$clk_outside -min 0.0 $north_outputs
 
 # Bound the resets
 # These inputs are asynchronous. The resets assert at once and are released through synchronizers. Bound
-# their delay to one clk cycle less margin, so that an assertion reaches every register within the cycle in
-# which it arrives, and drop the hold check, which has no meaning for them.
+# their delay to one clk cycle, so that an assertion reaches every register within the cycle in which it
+# arrives, and drop the hold check, which has no meaning for them.
 set async_inputs [get_ports {rst_n reg_rst_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

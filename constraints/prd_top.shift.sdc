@@ -12,6 +12,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode high, which bypasses the synchronizers and reset pipelines while shifting
 set_case_analysis 1 [get_ports test_mode]
 
+# Limit transitions on data and clock paths
+set_max_transition 0.8 [current_design]
+set_max_transition 0.3 -clock_path [all_clocks]
+
 # Load and drive every port
 set_load 0.020 [get_ports *]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -6,7 +6,42 @@ synth = "build/synth/prd_rx/prd_rx.v"
 def = "build/prd_rx/final.def"
 gds = "build/prd_rx/final.gds"
 
-# partition budgets: the top's 3.0 ns plus its buffer and wire on the samples, 4.0 ns elsewhere
+# The partition keeps release 1.2's outline and pins, so that its abstract and the top's sample ports under
+# its pins stay as they are. The start is a cut of release 1.2's routed partition, written by
+# scripts/cut_def.py.
+[frozen]
+start = "signoff/prd_rx_1.2_cut.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the partition's abstract keeps release 1.2's outline and pins in the 125 MHz grade"
+
+[[rebuilt]]
+committed = "tests/cases/*.hex"
+built = "build/cases/*.hex"
+
+# 125 MHz grade: clk at 8.0 ns and 500 Msample/s
+[[goal]]
+figure = "period_ns"
+max = 8.0
+
+[[goal]]
+figure = "bench_update_rate_msps"
+min = 500.0
+
+# Hold at the fast corner keeps 50 ps in hand in both modes
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.05
+
+# Design rules that every SDC sets
+[timing]
+max_slew_ns = 0.8
+
+# partition budgets at 8.0 ns: the top's 3.0 ns plus its buffer and wire on the samples, 4.0 ns on the
+# other inputs and 3.5 ns on the outputs, which the top's capture registers need by 4.18 ns
 [[timing.port]]
 name = "rx_*"
 input_ns = [0.0, 3.5]
@@ -14,7 +49,7 @@ input_ns = [0.0, 3.5]
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

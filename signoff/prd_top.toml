@@ -1,50 +1,44 @@
 include = ["signoff/prd_top.limits.toml"]
 design = "designs/prd_top.json"
 
-# Release 1.2: the trigger polarity and the revision, made in spare cells and metal on the routed 1.1 top
 [files]
-synth = "build/synth/prd_top_metal/prd_top.v"
-def = "build/prd_top_metal/final.def"
-gds = "build/prd_top_metal/final.gds"
+synth = "build/synth/prd_top/prd_top.v"
+def = "build/prd_top/final.def"
+gds = "build/prd_top/final.gds"
 
-# The change keeps every cell in its place and draws only Metal1 to Metal4 and Via1 to Via3
+# The chip takes the 125 MHz grade as a drop-in, so the outline, ports and pins stay release 1.2's. The start
+# is a cut of release 1.2's routed top (die, rows, pins and the four partitions), written by scripts/cut_def.py.
 [frozen]
-start = "build/prd_top_eco/final.def"
-keep = ["ports", "pins", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-except = ["spare_regs_flop_9"]
-reason = "spare_regs_flop_9 takes TRIG_POL, so its clock pin leaves its tie for a leaf of the register file's clock tree"
+start = "signoff/prd_top_1.2_cut.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 125 MHz grade replaces release 1.2 in the chip with the same outline, ports and pin shapes"
 
 # The bench vectors, as committed, equal what the model writes
 [[rebuilt]]
 committed = "tests/cases/*.hex"
 built = "build/cases/*.hex"
 
-# No cell is added, removed, resized or moved
+# 125 MHz grade: clk at 8.0 ns and 500 Msample/s
 [[goal]]
-figure = "cells_added"
-max = 0
+figure = "period_ns"
+max = 8.0
 
 [[goal]]
-figure = "cells_removed"
-max = 0
+figure = "bench_update_rate_msps"
+min = 500.0
 
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Hold at the fast corner stays at release 1.0's margin or better
+# Hold at the fast corner keeps 50 ps in hand in both modes
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.023
+min = 0.05
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.023
+min = 0.05
+
+# Design rules that every SDC sets
+[timing]
+max_slew_ns = 0.8
 
 # scan ports: the clk budget in functional mode, where scan_en holds them idle
 [[timing.port]]
