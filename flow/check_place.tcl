@@ -9,6 +9,7 @@ foreach lib $::env(KIT_LIBS) {
 read_db $::env(STAGE_IN)
 tee -variable sdc_text [list read_sdc $::env(SDC)]
 source $::env(KIT_RC)
+source $::env(FLOW_DIR)/via_rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

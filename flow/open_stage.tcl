@@ -26,6 +26,7 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(KIT_RC)
+source $::env(FLOW_DIR)/via_rc.tcl
 if {[info exists ::env(KIT_RCX)]} {
   set_extraction_rules_file $::env(KIT_RCX)
 }

@@ -1,10 +1,9 @@
 # Placed cells by class
 
 # Classes, in the order they are judged: fill and macros are left out, spare cells and their ties go by the
-# name that the ECO gives them, antenna diodes and tie cells go by
-# master, hold cells by the name that hold repair gives them, clock tree and scan cells by the buffer trees
-# that grow from the clock ports and the test ports, and the rest is logic. Clock gates come from the RTL and
-# count as logic.
+# prefix that the detail stage gives them, antenna diodes and tie cells go by master, hold cells by the name
+# that hold repair gives them, clock tree and scan cells by the buffer trees that grow from the clock ports
+# and the test ports, and the rest is logic. Clock gates come from the RTL and count as logic.
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 

@@ -13,12 +13,12 @@ RX_ENV = FLOW_DIR=flow SETTINGS=$(RX_SETTINGS) KIT_RC=$(IHP_RC) KIT_RCX=$(RX_RCX
 
 # Behind the clock tree the budgets follow it, and from hold repair on both corners are timed
 RX_TREE_ENV = CLOCK_TREE_BUILT=1
-RX_CORNERS_ENV = CLOCK_TREE_BUILT=1 FAST_LIBS="$(call rx_libs,FAST)"
+RX_CORNERS_ENV = CLOCK_TREE_BUILT=1 FAST_LIBS="$(call rx_libs,FAST)" SHIFT_SDC=constraints/prd_rx.shift.sdc
 
 # Inputs of every stage besides its own script and the stage before, the stage environment among them
-RX_COMMON := $(RX_SETTINGS) flow/open_stage.tcl flow/save_stage.tcl constraints/prd_rx.func.sdc tools/tools.mk \
+RX_COMMON := $(RX_SETTINGS) flow/open_stage.tcl flow/via_rc.tcl flow/save_stage.tcl constraints/prd_rx.func.sdc tools/tools.mk \
   $(RX_LEFS) $(call rx_libs,SLOW) $(IHP_RC) $(RX_RCX) $(RX)/environment.txt
-RX_LATE := $(RX_COMMON) flow/report_slack.tcl $(call rx_libs,FAST)
+RX_LATE := $(RX_COMMON) flow/report_slack.tcl $(call rx_libs,FAST) constraints/prd_rx.shift.sdc
 
 $(RX)/environment.txt: FORCE
 	@mkdir -p $(@D)
@@ -30,7 +30,7 @@ define rx_run
 	@echo "prd_rx: $(notdir $(basename $@))"
 	@start=$$(date +%s); $(RX_ENV) $(3) STAGE_IN=$(2) STAGE_OUT=$(basename $@) $(PNR_RUN) $(1) > $(basename $@).log 2>&1 \
 	  || { tail -40 $(basename $@).log; exit 1; }; echo "time: $$(( $$(date +%s) - start )) s" >> $(basename $@).log
-	@grep -h -E "^(floorplan|scan|pins|clock|hold|antenna|route|timing|time|saved)" $(basename $@).log || true
+	@grep -h -E "^(floorplan|scan|pins|clock|hold|antenna|route|timing|eco|time|saved)" $(basename $@).log || true
 endef
 
 # Floorplan: outline, tracks, macros
@@ -46,7 +46,7 @@ $(RX)/2_scan.odb: $(RX)/2_scan.sum
 	$(call rx_run,flow/scan_swap.tcl,$(RX)/1_floorplan.odb)
 
 # Pins
-$(RX)/3_pins.sum: flow/rx_pins.tcl $(RX)/2_scan.odb $(RX_COMMON) FORCE
+$(RX)/3_pins.sum: flow/rx_pins.tcl flow/frozen_pins.tcl signoff/prd_rx_1.2_cut.def $(RX)/2_scan.odb $(RX_COMMON) FORCE
 	$(stamp)
 $(RX)/3_pins.odb: $(RX)/3_pins.sum
 	$(call rx_run,flow/rx_pins.tcl,$(RX)/2_scan.odb)
@@ -70,7 +70,7 @@ $(RX)/6_stitch.odb: $(RX)/6_stitch.sum
 	$(call rx_run,flow/scan_stitch.tcl,$(RX)/5_place.odb)
 
 # Repair and detailed placement
-$(RX)/7_detail.sum: flow/rx_detail.tcl flow/share_ties.tcl $(RX)/6_stitch.odb $(RX_COMMON) FORCE
+$(RX)/7_detail.sum: flow/rx_detail.tcl flow/share_ties.tcl flow/spares.tcl $(RX)/6_stitch.odb $(RX_COMMON) FORCE
 	$(stamp)
 $(RX)/7_detail.odb: $(RX)/7_detail.sum
 	$(call rx_run,flow/rx_detail.tcl,$(RX)/6_stitch.odb)
@@ -105,17 +105,23 @@ $(RX)/12_route.sum: flow/rx_route.tcl $(RX)/11_groute.odb $(RX_LATE) FORCE
 $(RX)/12_route.odb: $(RX)/12_route.sum
 	$(call rx_run,flow/rx_route.tcl,$(RX)/11_groute.odb,$(RX_CORNERS_ENV))
 
-# Fill
-$(RX)/13_fill.sum: flow/rx_fill.tcl $(RX)/12_route.odb $(RX_LATE) FORCE
+# Hold on the routed database
+$(RX)/13_eco.sum: flow/route_eco.tcl $(RX)/12_route.odb $(RX_LATE) FORCE
 	$(stamp)
-$(RX)/13_fill.odb: $(RX)/13_fill.sum
-	$(call rx_run,flow/rx_fill.tcl,$(RX)/12_route.odb,$(RX_CORNERS_ENV))
+$(RX)/13_eco.odb: $(RX)/13_eco.sum
+	$(call rx_run,flow/route_eco.tcl,$(RX)/12_route.odb,$(RX_CORNERS_ENV))
+
+# Fill
+$(RX)/14_fill.sum: flow/rx_fill.tcl $(RX)/13_eco.odb $(RX_LATE) FORCE
+	$(stamp)
+$(RX)/14_fill.odb: $(RX)/14_fill.sum
+	$(call rx_run,flow/rx_fill.tcl,$(RX)/13_eco.odb,$(RX_CORNERS_ENV))
 
 # Final database, netlist and timing on extracted wires
-$(RX)/final.sum: flow/rx_final.tcl $(RX)/13_fill.odb $(RX_LATE) FORCE
+$(RX)/final.sum: flow/rx_final.tcl $(RX)/14_fill.odb $(RX_LATE) FORCE
 	$(stamp)
 $(RX)/final.odb: $(RX)/final.sum
-	$(call rx_run,flow/rx_final.tcl,$(RX)/13_fill.odb,$(RX_CORNERS_ENV))
+	$(call rx_run,flow/rx_final.tcl,$(RX)/14_fill.odb,$(RX_CORNERS_ENV))
 # The final stage writes the DEF beside the database; the empty recipe makes make read its new date,
 # so the GDS and picture follow every new database
 $(RX)/final.def: $(RX)/final.odb ;

@@ -27,7 +27,7 @@ foreach pin $ram_clocks {
   lappend macro_arrivals [get_property $pin arrival_max_rise]
 }
 set flop_arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] ne $ram_master} {
     lappend flop_arrivals [get_property $pin arrival_max_rise]
   }

@@ -13,6 +13,7 @@ read_verilog $::env(NETLIST)
 link_design prd_rx
 read_sdc $::env(SDC)
 source $::env(KIT_RC)
+source $::env(FLOW_DIR)/via_rc.tcl
 set_dont_use $::env(KIT_DONT_USE)
 
 # Sum the synthesized cells and macros
@@ -31,10 +32,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core from the utilization and the outline on the partition grid
+# Size the outline on the partition grid, with the core rows frozen at RTL freeze
 set width [expr {$grid_x * $outline_steps_x}]
 set core_width [expr {$width - 2 * $core_margin_x}]
-set core_height [expr {$grid_y * ceil(($cell_area + $macro_area) / $utilization / $core_width / $grid_y)}]
+set core_height [expr {$grid_y * $core_rows}]
 set height [expr {$core_height + 2 * $core_margin_y}]
 set core [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site

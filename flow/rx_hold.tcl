@@ -17,5 +17,14 @@ detailed_placement
 check_placement
 
 unset_clock_uncertainty -hold $ram_clocks
+
+# Pad the scan paths too, which only the shift mode times, then read the functional constraints again
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/report_slack.tcl
 source $::env(FLOW_DIR)/save_stage.tcl

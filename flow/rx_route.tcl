@@ -13,3 +13,7 @@ close $report
 puts "route: $markers violations left, [check_antennas] nets over the antenna limit"
 
 source $::env(FLOW_DIR)/save_stage.tcl
+
+# Extract the routed wires for the ECO stage, after the save, since extraction drops the router's patches
+extract_parasitics -ext_model_file $::env(KIT_RCX)
+write_spef $::env(STAGE_OUT).spef

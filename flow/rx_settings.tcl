@@ -13,6 +13,9 @@ set core_margin_y 3.78
 # The 685.49 um SRAM strip against the east edge plus a logic column of about 265 um on the west. At 49
 # steps the 52% core is about 1,420 um tall and the die about 2.54:1; at 52 steps it was 2.83:1.
 set outline_steps_x 49
+# The core height was frozen at RTL freeze: 373 rows held release 1.0's 703,807 um2 of cells and macros at
+# 52.0%. Later netlists keep the outline, because the top's die and the chip's floorplan are built on it.
+set core_rows 373
 set site CoreSite
 set ram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -53,6 +56,8 @@ set pin_span {59.04 295.20}
 set south_ports {rx_*}
 set pin_layers_vertical Metal4
 set pin_layers_horizontal Metal3
+# Release 1.2's ports, layers and shapes, from the cut of its routed partition
+set frozen_pins signoff/prd_rx_1.2_cut.def
 
 # Routing layers
 set signal_layers Metal1-Metal5
@@ -72,6 +77,12 @@ set ram_strap_width 3.0
 set ram_strap_pitch 20.0
 set ram_strap_offset 4.0
 
+# Port buffers
+# scan_en and test_mode are held by case analysis in the functional constraints, so buffer_ports leaves
+# them out
+set case_ports {scan_en test_mode}
+set port_buffer sg13g2_buf_4
+
 # Global placement
 set place_density 0.62
 
@@ -82,6 +93,39 @@ set place_density 0.62
 set tie_ports {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set tie_fanout 8
 set tie_span 60.0
+
+# Spare cells
+# Groups stand among the flops where a later register fix would land, beside the clock leaves and reset
+# buffers that a spare flop would join. The partition's own port and control registers share the north
+# band with the peak estimator's window and divider state, so one group serves both. The record buffer's
+# delay and read control has one, and so do the averager's bin counter and enables with the return bus
+# pipeline beside them, under the averager's I macro.
+set spare_prefix spare_
+set spare_cells {
+  inv    sg13g2_inv_1
+  inv    sg13g2_inv_1
+  nand   sg13g2_nand2_1
+  nand   sg13g2_nand2_1
+  nor    sg13g2_nor2_1
+  nor    sg13g2_nor2_1
+  mux    sg13g2_mux2_1
+  buf    sg13g2_buf_2
+  flop   sg13g2_sdfrbpq_1
+}
+set spare_sites {
+  ctrl {tmpl_load* window_next* prof_* clear* running* gap* read_en* test_sel* ret_valid* u_peak.window*
+        u_peak.stage* u_peak.count* u_peak.first_seen* u_peak.after_due* u_peak.peak_at_end* u_peak.flagged*
+        u_peak.est_valid* u_peak.est_flag*}
+  rbuf {u_rbuf.pending_first* u_rbuf.lead* u_rbuf.active_first* u_rbuf.reads_left* u_rbuf.read_men*
+        u_rbuf.read_start* u_rbuf.read_first* u_rbuf.write_men*}
+  avg  {u_avg.next_bin* u_avg.read_men* u_avg.write_men* u_avg.test_a_men* u_avg.test_b_men* read_pipe*
+        answer_pipe* sel_pipe*}
+}
+set spare_span_sites {}
+set spare_sets {}
+# Every input is tied low, the flop's clock and reset too, so each spare output is a known 0
+set spare_tie sg13g2_tielo/L_LO
+set spare_tie_fanout 8
 
 # Scan stitching
 # Four chains on clk, none ending on the first flop of a synchronizer
@@ -97,14 +141,31 @@ set cts_fanout 8
 set cts_max_skew 0.30
 set macro_lead_limit 0.30
 
+# Design rule repair
+# Slews and loads keep 30% and 25% of their limits in hand, because sign-off extracts 12% more
+# capacitance at the slow corner than the estimates before routing take
+set slew_margin 30
+set cap_margin 25
+
 # Repair behind the tree
 # Sign-off extracts 12% more capacitance at the slow corner than the estimates take, which costs the
-# longest paths up to about 0.1 ns.
+# longest paths up to about 0.1 ns. Hold keeps 0.12 ns in hand, since sign-off read an input port's hold
+# 0.04 ns below the routed estimate, and the fast corner must keep 0.05 ns.
 set setup_margin 0.10
-set hold_margin 0.08
+set hold_margin 0.12
 # Hold into the SRAMs, whose input hold is up to 1.03 ns at the slow corner, is repaired against a clock
-# uncertainty of 0.15 ns at their clock pins, 0.1 ns more than the constraints give
-set ram_hold_uncertainty 0.15
+# uncertainty of 0.2 ns at their clock pins, 0.15 ns more than the constraints give. Routing took up to
+# 0.08 ns from an address pin's hold after a repair at 0.15 ns.
+set ram_hold_uncertainty 0.20
+
+# Routed ECO
+# Slews and hold are mended again on the routed database, where routing had taken up to 0.09 ns from the
+# SRAMs' input hold after the hold stage and left two nets at 0.82 ns at sign-off's slow corner. The slew
+# margin covers sign-off's 12% more capacitance than the extraction.
+set eco_macro_master $ram_master
+set eco_macro_hold_uncertainty 0.20
+set eco_slew_margin 20
+set eco_hold_margin 0.12
 
 # Global route
 # Capacities cut by the share that detailed routing needs on each layer of the kit

@@ -15,12 +15,12 @@ TOP_ENV = FLOW_DIR=flow SETTINGS=$(TOP_SETTINGS) KIT_RC=$(IHP_RC) KIT_RCX=$(TOP_
 
 # Behind the clock tree the budgets follow it, and from hold repair on both corners are timed
 TOP_TREE_ENV = CLOCK_TREE_BUILT=1
-TOP_CORNERS_ENV = CLOCK_TREE_BUILT=1 FAST_LIBS="$(call top_libs,FAST)"
+TOP_CORNERS_ENV = CLOCK_TREE_BUILT=1 FAST_LIBS="$(call top_libs,FAST)" SHIFT_SDC=constraints/prd_top.shift.sdc
 
 # Inputs of every stage besides its own script and the stage before, the stage environment among them
-TOP_COMMON := $(TOP_SETTINGS) flow/open_stage.tcl flow/save_stage.tcl constraints/prd_top.func.sdc tools/tools.mk \
+TOP_COMMON := $(TOP_SETTINGS) flow/open_stage.tcl flow/via_rc.tcl flow/save_stage.tcl constraints/prd_top.func.sdc tools/tools.mk \
   $(TOP_LEFS) $(call top_libs,SLOW) $(IHP_RC) $(TOP)/environment.txt
-TOP_LATE := $(TOP_COMMON) flow/report_slack.tcl $(TOP_RCX) $(call top_libs,FAST)
+TOP_LATE := $(TOP_COMMON) flow/report_slack.tcl $(TOP_RCX) $(call top_libs,FAST) constraints/prd_top.shift.sdc
 
 $(TOP)/environment.txt: FORCE
 	@mkdir -p $(@D)
@@ -32,7 +32,7 @@ define top_run
 	@echo "prd_top: $(notdir $(basename $@))"
 	@start=$$(date +%s); $(TOP_ENV) $(3) STAGE_IN=$(2) STAGE_OUT=$(basename $@) $(PNR_RUN) $(1) > $(basename $@).log 2>&1 \
 	  || { tail -40 $(basename $@).log; exit 1; }; echo "time: $$(( $$(date +%s) - start )) s" >> $(basename $@).log
-	@grep -h -E "^(floorplan|scan|pins|grid|detail|antenna|clock|hold|route|timing|time|saved)" $(basename $@).log || true
+	@grep -h -E "^(floorplan|scan|pins|grid|detail|antenna|clock|hold|route|timing|eco|time|saved)" $(basename $@).log || true
 endef
 
 # Floorplan: outline from the partition and the strip, partitions, log, rows and keep-out
@@ -48,7 +48,7 @@ $(TOP)/2_scan.odb: $(TOP)/2_scan.sum
 	$(call top_run,flow/scan_swap.tcl,$(TOP)/1_floorplan.odb)
 
 # Pins
-$(TOP)/3_pins.sum: flow/top_pins.tcl $(TOP)/2_scan.odb $(TOP_COMMON) FORCE
+$(TOP)/3_pins.sum: flow/top_pins.tcl flow/frozen_pins.tcl signoff/prd_top_1.2_cut.def $(TOP)/2_scan.odb $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/3_pins.odb: $(TOP)/3_pins.sum
 	$(call top_run,flow/top_pins.tcl,$(TOP)/2_scan.odb)
@@ -72,7 +72,7 @@ $(TOP)/6_stitch.odb: $(TOP)/6_stitch.sum
 	$(call top_run,flow/scan_stitch.tcl,$(TOP)/5_place.odb)
 
 # Port buffers, repair and detailed placement
-$(TOP)/7_detail.sum: flow/top_detail.tcl flow/share_ties.tcl $(TOP)/6_stitch.odb $(TOP_COMMON) FORCE
+$(TOP)/7_detail.sum: flow/top_detail.tcl flow/share_ties.tcl flow/spares.tcl $(TOP)/6_stitch.odb $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/7_detail.odb: $(TOP)/7_detail.sum
 	$(call top_run,flow/top_detail.tcl,$(TOP)/6_stitch.odb)
@@ -113,17 +113,23 @@ $(TOP)/13_route.sum: flow/top_route.tcl $(TOP)/12_groute.odb $(TOP_LATE) FORCE
 $(TOP)/13_route.odb: $(TOP)/13_route.sum
 	$(call top_run,flow/top_route.tcl,$(TOP)/12_groute.odb,$(TOP_CORNERS_ENV))
 
-# Fill
-$(TOP)/14_fill.sum: flow/top_fill.tcl $(TOP)/13_route.odb $(TOP_LATE) FORCE
+# Hold on the routed database
+$(TOP)/14_eco.sum: flow/route_eco.tcl $(TOP)/13_route.odb $(TOP_LATE) FORCE
 	$(stamp)
-$(TOP)/14_fill.odb: $(TOP)/14_fill.sum
-	$(call top_run,flow/top_fill.tcl,$(TOP)/13_route.odb,$(TOP_CORNERS_ENV))
+$(TOP)/14_eco.odb: $(TOP)/14_eco.sum
+	$(call top_run,flow/route_eco.tcl,$(TOP)/13_route.odb,$(TOP_CORNERS_ENV))
+
+# Fill
+$(TOP)/15_fill.sum: flow/top_fill.tcl $(TOP)/14_eco.odb $(TOP_LATE) FORCE
+	$(stamp)
+$(TOP)/15_fill.odb: $(TOP)/15_fill.sum
+	$(call top_run,flow/top_fill.tcl,$(TOP)/14_eco.odb,$(TOP_CORNERS_ENV))
 
 # Final database, netlist and timing on extracted wires
-$(TOP)/final.sum: flow/top_final.tcl $(TOP)/14_fill.odb $(TOP_LATE) FORCE
+$(TOP)/final.sum: flow/top_final.tcl $(TOP)/15_fill.odb $(TOP_LATE) FORCE
 	$(stamp)
 $(TOP)/final.odb: $(TOP)/final.sum
-	$(call top_run,flow/top_final.tcl,$(TOP)/14_fill.odb,$(TOP_CORNERS_ENV))
+	$(call top_run,flow/top_final.tcl,$(TOP)/15_fill.odb,$(TOP_CORNERS_ENV))
 $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb
 
 # Congestion map of the strip from the global routes
@@ -198,6 +204,12 @@ floorplan-check-bad:
 	  if ! tail -1 $(TOP)/floorplan_bad.txt | grep -qxF "$$(cat $(FLOORPLAN_BAD)/expected.txt)"; then \
 	    echo "the bad case failed otherwise than expected: $$(cat $(FLOORPLAN_BAD)/expected.txt)"; exit 1; fi; \
 	  echo "the bad case fails as expected"
+
+# The released top and its netlists, which the checks, the hand-off views and the power figures read
+RELEASE := $(TOP)
+RELEASE_ENV = $(TOP_ENV)
+SYNTH_RELEASE := $(SYNTH_TOP)
+SYNTH_SKY_RELEASE := $(SYNTH_SKY)
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/4_grid.odb

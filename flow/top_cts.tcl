@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
   lappend gated [[[$inst findITerm GCLK] getNet] getName]
 }
 puts "clock: trees behind the gates on [join $gated { }]"
-clock_tree_synthesis -clk_nets $gated -sink_clustering_size $cts_fanout -max_skew $cts_max_skew
+clock_tree_synthesis -clk_nets $gated -root_buf $gate_root_buffer -sink_clustering_size $cts_fanout -max_skew $cts_max_skew
 
 # Grow a tree below each leaf, and one on reg_clk. Each partition pin counts with the latency of its view and
 # each gate with the tree behind it, so the top's registers on a leaf arrive with the partition's.

@@ -15,8 +15,12 @@ foreach name $case_ports {
   puts "detail: buffered $name"
 }
 
-# Buffer long and heavy nets, scan_en and the resets among them
-repair_design -cap_margin $cap_margin
+# Buffer long and heavy nets, scan_en and the resets among them. scan_en and test_mode are freed for this
+# repair, since under case analysis they carry no transition, and the selects of the reset bypass reached
+# 1.19 ns at the slow corner at sign-off.
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports $case_ports]
 
 # Share tie cells along the log's pin edge, after the repair that gives each tied pin its own. One tie
 # cell would hold the log's 128 mask pins and its delay pin, and a buffer tree on that net would crowd
@@ -26,6 +30,10 @@ share_ties $tie_ports $tie_fanout $tie_span
 
 # Mend setup against the ideal clocks, with the derates and uncertainty of the constraints
 repair_timing -setup
+
+# Lay down the spare groups. Scan stitching has run already, so no chain takes their flops.
+source $::env(FLOW_DIR)/spares.tcl
+add_spare_groups $spare_prefix $spare_cells $spare_sites $spare_span_sites $spare_sets $spare_tie $spare_tie_fanout
 
 # Legalize
 detailed_placement

@@ -13,6 +13,7 @@ read_verilog $::env(NETLIST)
 link_design prd_top
 read_sdc $::env(SDC)
 source $::env(KIT_RC)
+source $::env(FLOW_DIR)/via_rc.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -13,10 +13,21 @@ puts [format "hold: %d log clock pins with %.2f ns of hold uncertainty" [llength
 
 # Pad the short paths, mend the loads of the new cells, then legalize
 repair_timing -hold -hold_margin $hold_margin
-repair_design -cap_margin $cap_margin
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports $case_ports]
 detailed_placement
 check_placement
 
 unset_clock_uncertainty -hold $log_clocks
+
+# Pad the scan paths too, which only the shift mode times, then read the functional constraints again
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/report_slack.tcl
 source $::env(FLOW_DIR)/save_stage.tcl

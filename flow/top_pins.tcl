@@ -72,4 +72,12 @@ set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" \
   [expr {$centre - $north_span / 2}] [expr {$centre + $north_span / 2}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
+# Put every port where release 1.2 has it, so that the chip takes this grade as a drop-in. The pin placer
+# orders the west and north groups by the netlist, which a new synthesis changes.
+if {[info exists frozen_pins]} {
+  source $::env(FLOW_DIR)/frozen_pins.tcl
+  lassign [place_frozen_pins $frozen_pins $placed] count moved
+  puts "pins: $count ports at release 1.2's places, $moved of the sample and clock pins placed above moved"
+}
+
 source $::env(FLOW_DIR)/save_stage.tcl

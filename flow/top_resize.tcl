@@ -8,12 +8,17 @@ source $::env(SETTINGS)
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# Mend slew, load and fanout, then setup with the propagated clocks
-repair_design -cap_margin $cap_margin
+# Mend slew, load and fanout with scan_en and test_mode freed as at placement, then setup with the
+# propagated clocks
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports $case_ports]
 repair_timing -setup -setup_margin $setup_margin
 
 # Mend the loads once more, since setup repair rebuffers nets up to the full limit
-repair_design -cap_margin $cap_margin
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports $case_ports]
 
 # Legalize
 detailed_placement

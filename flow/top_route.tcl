@@ -6,6 +6,13 @@ source $::env(SETTINGS)
 set_routing_layers -signal $signal_layers
 detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1
 
+# Put diodes on the nets that the router's own layer changes could not mend, and route them again
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1
+  puts "route: antenna round $round"
+}
+
 # Count what the router left
 set report [open $::env(STAGE_OUT).drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
@@ -13,3 +20,7 @@ close $report
 puts "route: $markers violations left, [check_antennas] nets over the antenna limit"
 
 source $::env(FLOW_DIR)/save_stage.tcl
+
+# Extract the routed wires for the ECO stage, after the save, since extraction drops the router's patches
+extract_parasitics -ext_model_file $::env(KIT_RCX)
+write_spef $::env(STAGE_OUT).spef

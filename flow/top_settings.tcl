@@ -63,6 +63,8 @@ set west_ports {trig cfg_* reg_clk rst_n reg_rst_n test_mode scan_en scan_in* sc
 set north_ports {m_axis_* mbist_*}
 set north_span 600.0
 set pin_layers_vertical Metal4
+# Release 1.2's ports, layers and shapes, from the cut of its routed top that sign-off's frozen check reads
+set frozen_pins signoff/prd_top_1.2_cut.def
 set pin_layers_horizontal Metal3
 
 # Routing layers
@@ -108,11 +110,49 @@ set tie_ports {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set tie_fanout 8
 set tie_span 60.0
 
+# Spare cells
+# One group among the flops of each unit and two more along the readout, so that a register fix finds a
+# flop and its gates beside the clock leaves and reset buffers of its unit. A fix of one register bit takes
+# the flop, a mux for its load enable, two 2-input gates for the decode and an inverter, and a set holds
+# twice the gates for a second term.
+set spare_prefix spare_
+set spare_cells {
+  inv    sg13g2_inv_1
+  inv    sg13g2_inv_1
+  nand   sg13g2_nand2_1
+  nand   sg13g2_nand2_1
+  nor    sg13g2_nor2_1
+  nor    sg13g2_nor2_1
+  mux    sg13g2_mux2_1
+  buf    sg13g2_buf_2
+  flop   sg13g2_sdfrbpq_1
+}
+set spare_sites {
+  regs    {u_regs.*}
+  timer   {u_timer.*}
+  tmpl    {u_tmpl.*}
+  dcorr   {u_dcorr.*}
+  axis    {u_axis.*}
+  mbist   {u_mbist.*}
+  log     {u_log.*}
+}
+set spare_span_sites {axis {u_axis.*}}
+# The register file's group holds two sets, 18 cells where release 1.1 gave it 9. Release 1.2's TRIG_POL fix
+# took 7 of the 9 and left an inverter and the buffer, so a second fix of that size would have had to reach
+# the timer's group, over 200 um away.
+set spare_sets {regs 2}
+# Every input is tied low, the flop's clock and reset too, so each spare output is a known 0
+set spare_tie sg13g2_tielo/L_LO
+set spare_tie_fanout 8
+
 # Design rule repair
 # Repairs keep 25% of each capacitance limit in hand, because sign-off extracts 12% more capacitance at the
 # slow corner than the flow, whose estimates before routing come lower still on long nets. With no margin
 # six nets came out up to 9% over at sign-off, and with 15% one delay cell still 1% over.
 set cap_margin 25
+# Slews keep 30% of the constraints' 0.8 ns in hand for the same reason. Without it sign-off read 33 pins
+# over the limit at the slow corner, up to 1.25 ns, on nets that the flow had estimated within it.
+set slew_margin 30
 
 # Antenna diodes
 set antenna_diode sg13g2_antennanp
@@ -124,6 +164,9 @@ set antenna_diode sg13g2_antennanp
 set partition_clock_pin clk
 set register_clock_port reg_clk
 set clock_gate_master sg13g2_slgcp_1
+# The gate's weak output drove an inv_16 at the root of its tree and reached 0.32 ns of transition at the
+# slow corner, over the constraints' 0.3 ns, so a buffer with a small input starts each gated tree
+set gate_root_buffer sg13g2_buf_4
 set trunk_buffer sg13g2_buf_16
 set cts_fanout 8
 set cts_max_skew 0.12
@@ -141,6 +184,14 @@ set hold_margin 0.10
 # Hold into the log, whose data inputs need up to 1.03 ns of hold at the slow corner, is repaired against a
 # clock uncertainty of 0.15 ns at its clock pins, 0.1 ns more than the constraints give
 set log_hold_uncertainty 0.15
+
+# Routed ECO
+# Slews and hold are mended again on the routed database, the log's inputs against the wider uncertainty of
+# the hold stage
+set eco_macro_master $log_master
+set eco_macro_hold_uncertainty $log_hold_uncertainty
+set eco_slew_margin 20
+set eco_hold_margin $hold_margin
 
 # Global route and antennas
 set antenna_margin 30
