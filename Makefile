@@ -51,36 +51,10 @@ SKY_RAM_LIBS  := $(SKY)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8
 SKY_DONT_USE  := sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__probe* \
                  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 
-# Sources of the release, which the bench, the checks, the sky130 reference and the hand-off views read
+# Sources of the release, which synthesis, the bench, the checks and the hand-off views read
 RTL_COMMON := $(sort $(wildcard rtl/prd_*.sv))
 RTL_IHP    := $(sort $(wildcard rtl/ihp/*.sv))
 RTL_SKY    := $(sort $(wildcard rtl/sky130/*.sv))
-
-# Release 1.0's frozen RTL, from which the partition and the 1.0 top are laid out. Releases 1.1 and 1.2 are
-# ECOs of that layout (flow/eco.mk and flow/metal.mk), and rtl/ holds the RTL with both changes. The frozen
-# sources are taken from the last commit that held them in rtl/, so a checkout needs its history.
-FROZEN_COMMIT := 7d07b10
-FROZEN_SRC    := $(BUILD)/frozen/src
-FROZEN_FILES  := $(shell git ls-tree -r --name-only $(FROZEN_COMMIT) rtl 2> /dev/null)
-FROZEN_COMMON := $(addprefix $(FROZEN_SRC)/,$(sort $(filter rtl/prd_%.sv,$(FROZEN_FILES))))
-FROZEN_IHP    := $(addprefix $(FROZEN_SRC)/,$(sort $(filter rtl/ihp/%.sv,$(FROZEN_FILES))))
-
-$(FROZEN_SRC)/commit.txt: FORCE
-	@mkdir -p $(@D)
-	@echo $(FROZEN_COMMIT) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(FROZEN_SRC)/extracted: $(FROZEN_SRC)/commit.txt
-	@echo "release 1.0: RTL, model and bench of commit $(FROZEN_COMMIT)"
-	@git cat-file -e $(FROZEN_COMMIT)^{commit} 2> /dev/null \
-	  || { echo "release 1.0: commit $(FROZEN_COMMIT) is not in this checkout's history"; exit 1; }
-	@rm -rf $(FROZEN_SRC)/rtl $(FROZEN_SRC)/tb $(FROZEN_SRC)/model
-	@git archive $(FROZEN_COMMIT) rtl tb model | tar -x -C $(FROZEN_SRC)
-	@touch $@
-$(FROZEN_COMMON) $(FROZEN_IHP): $(FROZEN_SRC)/extracted
-
-frozen-src: $(FROZEN_SRC)/extracted
-
-.PHONY: frozen-src
 
 # Refresh a checksum stamp only when the content of its inputs changes, so that a stage
 # reruns on new content and not on new dates
@@ -103,10 +77,10 @@ $(SYNTH_SETTINGS): FORCE
 	@echo '$(SYNTH_ENV) $(IHP_DONT_USE) $(SKY_DONT_USE)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Receiver partition, IHP, from release 1.0's RTL
+# Receiver partition, IHP
 SYNTH_RX := $(BUILD)/synth/prd_rx
 SYNTH_RX_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_SLOW))
-$(SYNTH_RX)/inputs.sum: $(FROZEN_COMMON) $(FROZEN_IHP) constraints/prd_rx.func.sdc $(SYNTH_RX_LIBS) $(IHP_TECH_LEF) \
+$(SYNTH_RX)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_rx.func.sdc $(SYNTH_RX_LIBS) $(IHP_TECH_LEF) \
   $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_RX)/prd_rx.v: $(SYNTH_RX)/inputs.sum
@@ -114,17 +88,17 @@ $(SYNTH_RX)/prd_rx.v: $(SYNTH_RX)/inputs.sum
 	$(SYNTH_ENV) SYNTH_TOP=prd_rx SYNTH_OUT=$(@D) \
 	  SYNTH_LIBS="$(SYNTH_RX_LIBS)" \
 	  SYNTH_TECH_LEF=$(IHP_TECH_LEF) SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
-	  SYNTH_SDC=constraints/prd_rx.func.sdc SYNTH_SOURCES="$(FROZEN_IHP) $(FROZEN_COMMON)" \
+	  SYNTH_SDC=constraints/prd_rx.func.sdc SYNTH_SOURCES="$(RTL_IHP) $(RTL_COMMON)" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@tail -12 $(@D)/synth.log
 
 # Layout of the partition
 include flow/rx.mk
 
-# Top level, IHP, from release 1.0's RTL, with the hardened partition as a black box timed by its abstract
+# Top level, IHP, with the hardened partition as a black box timed by its abstract
 SYNTH_TOP := $(BUILD)/synth/prd_top
 SYNTH_TOP_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) $(foreach ram,$(IHP_RAM_1P) $(IHP_RAM_2P),$(call ihp_ram_lib,$(ram),$(IHP_RAM_SLOW)))
-$(SYNTH_TOP)/inputs.sum: $(FROZEN_COMMON) $(FROZEN_IHP) constraints/prd_top.func.sdc $(RX_ABSTRACT)/prd_rx_slow.lib \
+$(SYNTH_TOP)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_top.func.sdc $(RX_ABSTRACT)/prd_rx_slow.lib \
   $(SYNTH_TOP_LIBS) $(IHP_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 $(SYNTH_TOP)/prd_top.v: $(SYNTH_TOP)/inputs.sum
@@ -132,7 +106,7 @@ $(SYNTH_TOP)/prd_top.v: $(SYNTH_TOP)/inputs.sum
 	$(SYNTH_ENV) SYNTH_TOP=prd_top SYNTH_OUT=$(@D) SYNTH_BLACKBOX=prd_rx SYNTH_BOX_LIBS=$(RX_ABSTRACT)/prd_rx_slow.lib \
 	  SYNTH_LIBS="$(SYNTH_TOP_LIBS)" \
 	  SYNTH_TECH_LEF=$(IHP_TECH_LEF) SYNTH_DONT_USE="$(IHP_DONT_USE)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1 \
-	  SYNTH_SDC=constraints/prd_top.func.sdc SYNTH_SOURCES="$(FROZEN_IHP) $(FROZEN_COMMON)" \
+	  SYNTH_SDC=constraints/prd_top.func.sdc SYNTH_SOURCES="$(RTL_IHP) $(RTL_COMMON)" \
 	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@tail -12 $(@D)/synth.log
 
@@ -173,20 +147,17 @@ synth: synth-rx synth-top synth-sky130
 # Layout of the top
 include flow/top.mk
 
-# Release 1.1, a functional ECO of the routed top, and release 1.2, a metal-only ECO of that
-include flow/eco.mk
-include flow/metal.mk
-
 # The project's own checks and the hand-off views
 include flow/checks.mk
 include flow/antenna.mk
 include flow/handoff.mk
 include flow/docs.mk
+include flow/release.mk
 
 # Block power at the typical and fast corners
 include flow/power.mk
 
-all: synth rx top top-gds eco metal cases
+all: synth rx top top-gds cases
 
 # Commands and Python modules that the build calls, each with the package that gives it. The sign-off command
 # and the four tools of tools/ come installed with the machine and have no package.
@@ -210,14 +181,13 @@ needs:
 
 .PHONY: needs
 
-# Full sign-off from a clean checkout: both levels to GDS, the 1.0 top, its ECO to release 1.1 and the metal-only
-# ECO to release 1.2, the sign-off command on each level in turn, then the project's own checks and the hand-off
-# views. Every step runs, and the run fails if one did. The top's run needs the partition's, since it judges
-# the partition's sign-off on the same GDS.
+# Full sign-off from a clean checkout: both levels to GDS, the sign-off command on each level in turn, then the
+# project's own checks and the hand-off views. Every step runs, and the run fails if one did. The top's run
+# needs the partition's, since it judges the partition's sign-off on the same GDS.
 SIGNOFF_JOBS ?= $(THREADS)
 signoff: needs
 	@failed=0; \
-	$(MAKE) --no-print-directory rx-final rx-abstract top-final top-gds eco metal synth-sky130 cases || failed=1; \
+	$(MAKE) --no-print-directory rx-final rx-abstract top-final top-gds synth-sky130 cases || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off of $$level"; \
 	  $(PIN) signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed=1; \
@@ -234,7 +204,7 @@ signoff: needs
 # Each step runs even when one before it failed, so one run shows every failure, and ci fails if any did.
 # The partition's flow runs through global placement and the scan stitching that follows it.
 CI := $(BUILD)/ci
-CI_STEPS := ci-signoff periods-check periods-check-bad sources-check sources-check-bad rx-global equiv-rx early \
+CI_STEPS := ci-signoff periods-check periods-check-bad rx-global equiv-rx early \
   ci-floorplan docs-check docs-check-bad
 ci:
 	@mkdir -p $(CI)
@@ -288,12 +258,11 @@ equiv-rx: $(EQUIV_RX)/prd_rx.v $(SYNTH_RX)/prd_rx.v
 	  EQUIV_CONSTANTS="scan_en:0" EQUIV_REMOVE=scan_out EQUIV_HINTS=$(SYNTH_RX)/stages THREADS=$(THREADS) \
 	  $(EQUIV_RUN)
 
-# Sign-off's early checks of the constraints: the partition at global placement, the top as the ECO placed and
-# repaired it, before its detailed route
+# Sign-off's early checks of the constraints: the partition at global placement, the top placed and repaired
 EARLY_RX := $(RX_GLOBAL).def
-EARLY_TOP := $(ECO)/2_repair.def
+EARLY_TOP := $(TOP)/7_detail.def
 # The top's configuration names the partition's abstract at every corner
-EARLY_TOP_NEEDS := $(ECO)/2_repair.odb \
+EARLY_TOP_NEEDS := $(TOP)/7_detail.odb \
   $(foreach corner,slow typ fast,$(RX_ABSTRACT)/prd_rx_$(corner).lib)
 early: $(RX_GLOBAL).odb $(EARLY_TOP_NEEDS)
 	@failed=0; \

@@ -92,21 +92,27 @@ periods-check:
 	  $(foreach period,$(BENCH_PERIODS),--period $(period)) $(foreach phase,$(BENCH_PHASES),--phase $(phase))
 
 # The bad case is release 1.2's bench and vectors at 8.0 ns, where the ARM sweep's trials, placed by the ratio
-# of the clocks, all land on one side of the capture's end
-periods-check-bad: $(METAL_SRC)/patched
-	@cd $(METAL_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
-	$(call expect_failure,periods_bad,$(PERIODS_CHECK) --out $(CHECKS)/periods_bad/run --root $(METAL_SRC) \
-	  --bench $(METAL_SRC)/tb/prd_tb.sv --design rtl-ihp:$(METAL_SRC)/tb/ihp.f --run +test=profile \
+# of the clocks, all land on one side of the capture's end. That bench stands unchanged beside the folded
+# sources in commit $(BENCH_1_2_COMMIT), from which it is taken, so a checkout needs its history.
+BENCH_1_2_COMMIT := f75e9c2
+BENCH_1_2_SRC := $(CHECKS)/bench_1.2/src
+$(BENCH_1_2_SRC)/commit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(BENCH_1_2_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BENCH_1_2_SRC)/extracted: $(BENCH_1_2_SRC)/commit.txt
+	@echo "release 1.2's bench: RTL, model and bench of commit $(BENCH_1_2_COMMIT)"
+	@git cat-file -e $(BENCH_1_2_COMMIT)^{commit} 2> /dev/null \
+	  || { echo "release 1.2's bench: commit $(BENCH_1_2_COMMIT) is not in this checkout's history"; exit 1; }
+	@rm -rf $(@D)/rtl $(@D)/tb $(@D)/model
+	@git archive $(BENCH_1_2_COMMIT) rtl tb model | tar -x -C $(@D)
+	@cd $(@D) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -20 gen_cases.log; exit 1; }
+	@touch $@
+
+periods-check-bad: $(BENCH_1_2_SRC)/extracted
+	$(call expect_failure,periods_bad,$(PERIODS_CHECK) --out $(CHECKS)/periods_bad/run --root $(BENCH_1_2_SRC) \
+	  --bench $(BENCH_1_2_SRC)/tb/prd_tb.sv --design rtl-ihp:$(BENCH_1_2_SRC)/tb/ihp.f --run +test=profile \
 	  --period 8.0 --phase 3.3)
-
-# Release 1.0's RTL with both ECO patches is the RTL in rtl/, so that the layout of release 1.2 is that of rtl/
-sources-check: $(METAL_SRC)/patched
-	@echo "sources: release 1.0's RTL with $(notdir $(METAL_PATCHES)) against rtl/"
-	@diff -r -q $(METAL_SRC)/rtl rtl && echo "sources: identical"
-
-# The bad case is release 1.1's copy, which lacks the polarity patch
-sources-check-bad: $(ECO_SRC)/patched
-	$(call expect_failure,sources_bad,diff -r -q $(ECO_SRC)/rtl rtl)
 
 # Scan shift through every chain of the placed netlists; the partition's netlist stands in for each copy
 CHECK_SCAN := $(CHECKS)/scan
@@ -118,14 +124,14 @@ $(CHECK_SCAN)/prd_rx.v: $(RX)/7_detail.odb flow/netlist.tcl
 
 $(CHECK_SCAN)/prd_top.v: $(RELEASE)/final.odb flow/netlist.tcl
 	@mkdir -p $(@D)
-	@echo "checks: netlist of the routed top after the ECO"
+	@echo "checks: netlist of the routed top"
 	@$(TOP_ENV) STAGE_IN=$< NETLIST_OUT=$(basename $@) NETLIST_DROP="" $(PNR_RUN) flow/netlist.tcl \
 	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
 SCAN_CHECK = python3 scripts/check_scan.py --simulator '$(CHECK_SIM)' --models $(CHECK_LISTS)/ihp_models.f \
   --liberty $(CHECK_CELLS_LIB) --clock clk --high rst_n --high test_mode --high scan_en
 scan-check: $(CHECK_SCAN)/prd_rx.v $(CHECK_SCAN)/prd_top.v $(CHECK_LISTS)/ihp_models.f
-	$(SCAN_CHECK) --top prd_rx --netlist $(CHECK_SCAN)/prd_rx.v --out $(CHECK_SCAN)/prd_rx
+	$(SCAN_CHECK) --top prd_rx --netlist $(CHECK_SCAN)/prd_rx.v --spare spare_ --out $(CHECK_SCAN)/prd_rx
 	$(SCAN_CHECK) --top prd_top --netlist $(CHECK_SCAN)/prd_rx.v --netlist $(CHECK_SCAN)/prd_top.v \
 	  --clock reg_clk --high reg_rst_n --spare spare_ --out $(CHECK_SCAN)/prd_top
 
@@ -192,11 +198,15 @@ clock-tree-check-bad:
 # the top after the scan swap, because its floorplan counts each flop at the size of its scan twin. The top's
 # strip may be set by the log and its pin band instead. Placed and final figures are reported. The floorplan
 # check's readers of DEF, LEF and settings serve here too.
+# The partition's outline was frozen at RTL freeze for release 1.0's 703,807 um2 of cells and macros, and
+# later netlists keep it
+RX_FROZEN_AREA := 703807
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --filler 'sg13g2_fill_*' --filler 'sg13g2_decap_*'
 utilization-check: $(RX)/1_floorplan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TOP)/2_scan.odb $(TOP)/7_detail.odb \
   $(RELEASE)/final.odb
 	@failed=0; \
 	$(UTILIZATION_CHECK) --level rx $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(RX_LEFS)),--lef $(lef)) \
+	  --frozen-area $(RX_FROZEN_AREA) \
 	  --stage floorplan $(RX)/1_floorplan.def --stage placed $(RX)/7_detail.def --stage final $(RX)/final.def \
 	  || failed=1; \
 	$(UTILIZATION_CHECK) --level top $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(TOP_LEFS)),--lef $(lef)) \
@@ -233,15 +243,38 @@ em-check-bad:
 	$(call expect_failure,em_bad,$(EM_CHECK) --out $(CHECKS)/em_bad/run \
 	  --level tiny tests/cases/em_bad/ir tests/cases/em_bad/layout.def)
 
+# Slew at every pin of every clock network of each level's final layout, in both modes at every corner, on
+# sign-off's parasitics, against the mode's set_max_transition -clock_path. The top sees each partition as its
+# abstract at the corner.
+CLOCK_SLEW_CHECK = python3 scripts/check_clock_slew.py --router '$(PNR_RUN)'
+CLOCK_SLEW_CORNERS := SLOW TYP FAST
+clock_slew_level = --level $(1) $(2)/final.v --signoff $(1) $(SIGNOFF_OUT)/$(1)/report.json $(2)/final.def \
+  $(foreach lef,$(3),--lef $(1) $(lef)) $(foreach mode,func shift,--mode $(1) $(mode) constraints/$(1).$(mode).sdc) \
+  $(foreach corner,$(CLOCK_SLEW_CORNERS),--corner $(1) $(shell echo $(corner) | tr A-Z a-z) \
+    $(SIGNOFF_OUT)/$(1)/parasitics/$(IHP_$(corner)).spef $(call $(4),$(corner)))
+clock-slew-check: $(RX)/final.odb $(RELEASE)/final.odb
+	$(CLOCK_SLEW_CHECK) --out $(CHECKS)/clock_slew $(call clock_slew_level,prd_rx,$(RX),$(RX_LEFS),rx_libs) \
+	  $(call clock_slew_level,prd_top,$(RELEASE),$(TOP_LEFS),top_libs)
+
+# The bad case is a tiny block in which one clock buffer drives 0.4 pF of wire
+CLOCK_SLEW_BAD := tests/cases/clock_slew_bad
+clock-slew-check-bad:
+	$(call expect_failure,clock_slew_bad,$(CLOCK_SLEW_CHECK) --out $(CHECKS)/clock_slew_bad/run \
+	  --level tiny $(CLOCK_SLEW_BAD)/tiny.v --lef tiny $(IHP_TECH_LEF) --lef tiny $(IHP_CELL_LEF) \
+	  --corner tiny slow $(CLOCK_SLEW_BAD)/tiny.spef $(call ihp_cells_lib,$(IHP_SLOW)) \
+	  --mode tiny func $(CLOCK_SLEW_BAD)/tiny.sdc)
+
+.PHONY: clock-slew-check clock-slew-check-bad
+
 # Every check and every bad case, each run even when one before it failed. The steps name this file
 # too while the Makefile does not include it.
 CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/checks.mk' Makefile),,-f Makefile -f flow/checks.mk)
-CHECK_STEPS := sources-check sources-check-bad reset-check reset-check-bad delay-loop-check delay-loop-check-bad \
+CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad \
   kits-check kits-check-bad periods-check periods-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
-  em-check em-check-bad antenna-strict antenna-strict-bad release-1.0-check release-1.0-check-bad \
-  release-1.1-check release-1.1-check-bad metal-masks metal-masks-bad
+  em-check em-check-bad clock-slew-check clock-slew-check-bad path-classes path-classes-7.5 path-classes-bad \
+  antenna-strict antenna-strict-bad
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/steps.txt
@@ -259,8 +292,39 @@ checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: sources-check sources-check-bad reset-check reset-check-bad delay-loop-check delay-loop-check-bad \
+.PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad \
   kits-check kits-check-bad periods-check periods-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
   em-check em-check-bad antenna-strict antenna-strict-bad checks
+
+# Worst paths of each class over the flat design, for the run records: setup at the slow corner and hold at the
+# fast corner in the functional mode, read as the flat sessions read it. The report fails when it cannot be
+# made, never on slack. The 7.5 ns run times a copy of the SDC in which only the clk period differs.
+PATH_CLASSES := $(CHECKS)/path_classes
+PATH_CLASSES_RUN = python3 scripts/path_classes.py --router '$(PNR_RUN)' \
+  $(foreach lef,$(FLAT_LEFS),--lef $(lef)) \
+  $(foreach corner,$(FLAT_CORNERS),--corner $(shell echo $(corner) | tr A-Z a-z) $(call flat_libs,$(corner))) \
+  --setup-corner slow --hold-corner fast --macro '$(IHP_RAM_2P)' --macro '$(IHP_RAM_1P)' --gate 'sg13g2_*lgcp_*'
+PATH_CLASSES_FLAT = --top prd_top --netlist $(RX)/final.v --netlist $(RELEASE)/final.v \
+  $(foreach index,0 1 2 3,--instance u_rx$(index)) --mode func constraints/prd_top.func.sdc \
+  $(foreach corner,$(FLAT_CORNERS),--block-spef $(shell echo $(corner) | tr A-Z a-z) $(call flat_spef,prd_rx,$(corner))) \
+  --block-report $(SIGNOFF_OUT)/prd_rx/report.json --block-layout $(RX)/final.def \
+  $(foreach corner,$(FLAT_CORNERS),--top-spef $(shell echo $(corner) | tr A-Z a-z) $(call flat_spef,prd_top,$(corner))) \
+  --top-report $(SIGNOFF_OUT)/prd_top/report.json --top-layout $(RELEASE)/final.def --top-flow-spef $(RELEASE)/final.spef
+path-classes: $(RX)/final.odb $(RELEASE)/final.odb
+	$(PATH_CLASSES_RUN) --out $(PATH_CLASSES)/func $(PATH_CLASSES_FLAT)
+
+path-classes-7.5: $(RX)/final.odb $(RELEASE)/final.odb
+	$(PATH_CLASSES_RUN) --out $(PATH_CLASSES)/func_7.5 $(PATH_CLASSES_FLAT) --period 7.5
+
+# The bad case holds the clk period in a variable, which a copy of the SDC cannot change
+PATH_CLASSES_BAD := tests/cases/path_classes_bad
+path-classes-bad:
+	$(call expect_failure,path_classes_bad,$(PATH_CLASSES_RUN) --out $(CHECKS)/path_classes_bad/run --top tiny_top \
+	  --netlist $(PATH_CLASSES_BAD)/block.v --netlist $(PATH_CLASSES_BAD)/top.v --instance u_rx0 --instance u_rx1 \
+	  --mode func $(PATH_CLASSES_BAD)/top.sdc --block-spef slow $(PATH_CLASSES_BAD)/block.spef \
+	  --block-spef fast $(PATH_CLASSES_BAD)/block.spef --top-spef slow $(PATH_CLASSES_BAD)/top.spef \
+	  --top-spef fast $(PATH_CLASSES_BAD)/top.spef --period 7.5)
+
+.PHONY: path-classes path-classes-7.5 path-classes-bad

@@ -8,7 +8,7 @@ POWER := $(BUILD)/power
 POWER_SIGNOFF := $(BUILD)/signoff
 POWER_CORNERS := typ fast
 
-# Final layouts, the top as the ECO left it
+# Final layouts
 POWER_RX_LAYOUT := $(RX)/final.def
 POWER_TOP_LAYOUT := $(RELEASE)/final.def
 

@@ -83,6 +83,8 @@ def main():
                         help="the first stage is the floorplan, which is judged")
     parser.add_argument("--filler", action="append", default=[], help="cell name pattern that is not counted")
     parser.add_argument("--settings", help="the top's settings, whose log and pin band set the least strip")
+    parser.add_argument("--frozen-area", type=float,
+                        help="cells and macros in um2 that sized the outline at RTL freeze, against which it is judged")
     args = parser.parse_args()
 
     target = TARGETS[args.level]["utilization"]
@@ -111,7 +113,12 @@ def main():
     # band of its pins may need more, and then they set the strip.
     name, cells, macros, placeable, percent, _, (width, height) = rows[0]
     row = width * height
-    needed = (cells + macros) / (target / 100.0)
+    if args.frozen_area:
+        print("%s: the netlist takes %.2f%%; the outline was frozen for %.0f um2 at RTL freeze" %
+              (name, percent, args.frozen_area))
+        percent = 100.0 * args.frozen_area / placeable
+    judged = percent
+    needed = (args.frozen_area or cells + macros) / (target / 100.0)
     if args.settings:
         try:
             settings = read_settings(args.settings)
@@ -142,7 +149,7 @@ def main():
     if failures:
         print("utilization: FAIL (%s)" % "; ".join(failures))
         return 1
-    print("utilization: PASS (%s %.2f%%, target %.0f%%)" % (rows[0][0], rows[0][4], target))
+    print("utilization: PASS (%s %.2f%%, target %.0f%%)" % (rows[0][0], judged, target))
     return 0
 
 

@@ -1,0 +1,8 @@
+module tiny_rx (clk, rst_n, d, q);
+ input clk;
+ input rst_n;
+ input d;
+ output q;
+
+ sg13g2_dfrbpq_1 u_flop (.CLK(clk), .RESET_B(rst_n), .D(d), .Q(q));
+endmodule
