@@ -28,9 +28,9 @@ read_spef $::env(FLAT_SPEF)
 puts "flat: parasitics of $::env(FLAT_TOP) from $::env(FLAT_SPEF)"
 report_parasitic_annotation
 
-# Count the outputs that drive no net, such as the spare cells', or a net with no load, such as a spare
-# tie whose loads a change took, since they have no wire to annotate. A net into a partition lists no pin
-# of it at this level, so those nets are found from the partitions' pins.
+# Count the outputs that drive no net, such as the spare cells' at both levels, or a net with no load, such
+# as a spare tie whose loads a change took, since they have no wire to annotate. A net into a partition
+# lists no pin of it at this level, so those nets are found from the partitions' pins.
 set into_partitions [dict create]
 foreach pin [get_pins -of_objects [get_cells * -filter "is_hierarchical == true"]] {
   set net [get_nets -quiet -of_objects $pin]
@@ -40,10 +40,6 @@ foreach pin [get_pins -of_objects [get_cells * -filter "is_hierarchical == true"
 }
 set open_outputs 0
 foreach pin [get_pins -of_objects [get_cells * -filter "is_hierarchical == false"] -filter "direction == output"] {
-  # Only the top's own cells: a partition's are annotated from its own parasitics
-  if {[llength [split [get_full_name $pin] /]] != 2} {
-    continue
-  }
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
     incr open_outputs

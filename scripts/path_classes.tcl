@@ -42,9 +42,6 @@ foreach pin [get_pins -of_objects [get_cells * -filter "is_hierarchical == true"
 }
 set open_outputs 0
 foreach pin [get_pins -of_objects [get_cells * -filter "is_hierarchical == false"] -filter "direction == output"] {
-  if {[llength [split [get_full_name $pin] /]] != 2} {
-    continue
-  }
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
     incr open_outputs
