@@ -107,14 +107,14 @@ foreach inst [$block getInsts] {
   lappend gated [[[$inst findITerm GCLK] getNet] getName]
 }
 puts "clock: trees behind the gates on [join $gated { }]"
-clock_tree_synthesis -clk_nets $gated -root_buf $gate_root_buffer -sink_clustering_size $cts_fanout -max_skew $cts_max_skew
+clock_tree_synthesis -clk_nets $gated -root_buf $gate_root_buffer -sink_clustering_size $cts_fanout -max_skew $cts_max_skew -max_slew $cts_max_slew
 
 # Grow a tree below each leaf, and one on reg_clk. Each partition pin counts with the latency of its view and
 # each gate with the tree behind it, so the top's registers on a leaf arrive with the partition's.
 set register_net [[$block findBTerm $register_clock_port] getNet]
 set tree_nets [lmap net [concat $leaf_nets [list $register_net]] {$net getName}]
 puts "clock: trees on [join $tree_nets { }]"
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_fanout -max_skew $cts_max_skew
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_fanout -max_skew $cts_max_skew -max_slew $cts_max_slew
 set_propagated_clock [all_clocks]
 
 # Legalize the tree's buffers

@@ -167,6 +167,9 @@ set clock_gate_master sg13g2_slgcp_1
 # The gate's weak output drove an inv_16 at the root of its tree and reached 0.32 ns of transition at the
 # slow corner, over the constraints' 0.3 ns, so a buffer with a small input starts each gated tree
 set gate_root_buffer sg13g2_buf_4
+# The trees aim below the constraints' 0.3 ns, since sign-off's slow corner reads 12% more capacitance than
+# the extraction, and a 1.66 mm branch behind the log's entry gate reached 0.324 ns there
+set cts_max_slew 0.22
 set trunk_buffer sg13g2_buf_16
 set cts_fanout 8
 set cts_max_skew 0.12
