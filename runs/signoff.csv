@@ -17,16 +17,16 @@ prd_rx,wire_length_um,1.11325e+06
 prd_top,bench_cycles,21572
 prd_top,bench_sustained_rate_msps,497.1
 prd_top,bench_update_rate_msps,500
-prd_top,cell_area_um2,296275
+prd_top,cell_area_um2,294873
 prd_top,core_area_um2,6.38895e+06
 prd_top,die_area_um2,6.4193e+06
 prd_top,excepted_endpoints,2708
 prd_top,exceptions,16
-prd_top,hold_slack_ns,0.128322
+prd_top,hold_slack_ns,0.126278
 prd_top,max_delays_ns,8
 prd_top,period_ns,8
-prd_top,power_mw,124.009
-prd_top,setup_slack_ns,0.284367
+prd_top,power_mw,123.82
+prd_top,setup_slack_ns,0.521188
 prd_top,synth_cells,9516
 prd_top,timed_endpoints,15799
-prd_top,wire_length_um,1.7467e+06
+prd_top,wire_length_um,1.74399e+06
