@@ -28,11 +28,18 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set samples [get_ports {rx_i[*] rx_q[*] rx_valid}]
-set inputs [all_inputs -no_clocks]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 set others {}
-foreach port $inputs {
-  if {![string match rx_* [get_name $port]]} {
+foreach port [all_inputs -no_clocks] {
+  if {![string match rx_* [get_name $port]] && ![string match scan_in* [get_name $port]]} {
     lappend others $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} {
+    lappend outputs $port
   }
 }
 
@@ -40,10 +47,19 @@ foreach port $inputs {
 set_input_delay {*}$outside -max 3.5 $samples
 set_input_delay {*}$outside -min 0.0 $samples
 
-# Schedule, template, delay, readout, memory test, reset and scan, north edge
+# Schedule, template, delay, readout, memory test and reset, north edge
 set_input_delay {*}$outside -max 4.0 $others
 set_input_delay {*}$outside -min 0.0 $others
 
-# Estimates, envelope, return bus and scan outputs, north edge
-set_output_delay {*}$outside -max 3.5 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+# Estimates, envelope and return bus, north edge
+set_output_delay {*}$outside -max 4.0 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
+
+# Budget the scan ports
+# scan_en is 0 here, yet the scan flops still sample scan_in and drive scan_out. The top gives its scan
+# ports 4.2 ns of the cycle on clk, and its buffers and wires to and from the partition's pins take up to
+# 0.4 ns in and 1.8 ns out.
+set_input_delay {*}$outside -max 4.7 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 6.0 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs

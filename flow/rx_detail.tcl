@@ -27,8 +27,13 @@ set_case_analysis 0 [get_ports $case_ports]
 source $::env(FLOW_DIR)/share_ties.tcl
 share_ties $tie_ports $tie_fanout $tie_span
 
-# Mend setup against the ideal clock, with the derates and uncertainty of the constraints
+# Mend setup against the ideal clock, with the derates and uncertainty of the constraints. test_mode and
+# scan_en are freed here too, so that the reset bypass from rst_n is held within the cycle: in the shift
+# mode the top bounds rst_n to every register at 8.0 ns, and that path missed it by 1.67 ns inside u_rx3
+# while only the functional path through the reset register was repaired.
+unset_case_analysis [get_ports $case_ports]
 repair_timing -setup
+set_case_analysis 0 [get_ports $case_ports]
 
 # Lay down the spare groups. Scan stitching has run already, so no chain takes their flops.
 source $::env(FLOW_DIR)/spares.tcl

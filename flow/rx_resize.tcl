@@ -8,12 +8,12 @@ source $::env(SETTINGS)
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# Mend slew, load and fanout with scan_en and test_mode freed as at placement, then setup with the
-# propagated clock
+# Mend slew, load and fanout, then setup with the propagated clock, with scan_en and test_mode freed as at
+# placement
 unset_case_analysis [get_ports $case_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports $case_ports]
 repair_timing -setup -setup_margin $setup_margin
+set_case_analysis 0 [get_ports $case_ports]
 
 # Legalize
 detailed_placement

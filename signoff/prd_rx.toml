@@ -40,16 +40,22 @@ min = 0.05
 [timing]
 max_slew_ns = 0.8
 
-# partition budgets at 8.0 ns: the top's 3.0 ns plus its buffer and wire on the samples, 4.0 ns on the
-# other inputs and 3.5 ns on the outputs, which the top's capture registers need by 4.18 ns
+# partition budgets at 8.0 ns: the top's 3.0 ns plus its buffer and wire on the samples, 4.0 ns elsewhere,
+# and on the scan ports in the functional mode the top's 4.2 ns plus its buffers and wires
 [[timing.port]]
 name = "rx_*"
 input_ns = [0.0, 3.5]
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
 name = "*"
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 3.5]
+output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
