@@ -215,12 +215,15 @@ utilization-check: $(RX)/1_floorplan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TO
 	  || failed=1; \
 	exit $$failed
 
-# The second bad case has an outline four rows taller than its frozen area needs
+# The second bad case has an outline four rows taller than its frozen area needs, and the third a netlist
+# that fills its frozen outline to 62.75%
 utilization-check-bad:
 	$(call expect_failure,utilization_bad,$(UTILIZATION_CHECK) --level rx --lef tests/cases/utilization_bad/cells.lef \
 	  --stage floorplan tests/cases/utilization_bad/floorplan.def)
 	$(call expect_failure,utilization_frozen_bad,$(UTILIZATION_CHECK) --level rx \
 	  --lef tests/cases/utilization_bad/cells.lef --stage floorplan tests/cases/utilization_bad/floorplan.def --frozen-area 300)
+	$(call expect_failure,utilization_growth_bad,$(UTILIZATION_CHECK) --level rx \
+	  --lef tests/cases/utilization_bad/cells.lef --stage floorplan tests/cases/utilization_bad/floorplan.def --frozen-area 600)
 
 # Static IR drop of each level from its sign-off report, against the specification's share of each level and
 # the limit of their sum. Each report must have judged the layout as it is now.

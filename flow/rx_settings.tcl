@@ -123,7 +123,7 @@ set spare_sites {
 }
 set spare_span_sites {}
 set spare_sets {}
-# Every input is tied low, the flop's clock and reset too, so each spare output is a known 0
+# Every input is tied low, the flop's clock and reset too, so each spare output is a known constant
 set spare_tie sg13g2_tielo/L_LO
 set spare_tie_fanout 8
 

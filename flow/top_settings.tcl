@@ -141,7 +141,7 @@ set spare_span_sites {axis {u_axis.*}}
 # took 7 of the 9 and left an inverter and the buffer, so a second fix of that size would have had to reach
 # the timer's group, over 200 um away.
 set spare_sets {regs 2}
-# Every input is tied low, the flop's clock and reset too, so each spare output is a known 0
+# Every input is tied low, the flop's clock and reset too, so each spare output is a known constant
 set spare_tie sg13g2_tielo/L_LO
 set spare_tie_fanout 8
 

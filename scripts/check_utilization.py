@@ -13,6 +13,9 @@ from check_floorplan import TARGETS, placed_size, read_def, read_lef, read_setti
 # Rounding of the utilization at the floorplan, in square microns
 AREA_TOLERANCE = 1.0
 
+# Points by which a later netlist may fill a frozen outline beyond the target that sized it
+FROZEN_GROWTH = 1.0
+
 
 class CheckError(Exception):
     pass
@@ -116,6 +119,9 @@ def main():
     if args.frozen_area:
         print("%s: the netlist takes %.2f%%; the outline was frozen for %.0f um2 at RTL freeze" %
               (name, percent, args.frozen_area))
+        if percent > target + FROZEN_GROWTH + 1e-6:
+            failures.append("%s: the netlist takes %.2f%%, over %.0f%% in the frozen outline" %
+                            (name, percent, target + FROZEN_GROWTH))
         percent = 100.0 * args.frozen_area / placeable
     judged = percent
     needed = (args.frozen_area or cells + macros) / (target / 100.0)
