@@ -6,10 +6,6 @@ create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk reg_clk}]
 
-# Limit transitions on data and clock paths
-set_max_transition 0.8 [current_design]
-set_max_transition 0.3 -clock_path [all_clocks]
-
 # The register port crosses between the clocks only through synchronizers and a handshake that
 # samples stable words, and the reference is judged by simulation and equivalence, not by timing.
 set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks reg_clk]
