@@ -36,4 +36,36 @@ prd_top metal, far gates   final, extracted    -0.59     -4.42  +0.07  n/a      
 prd_top metal, early pins  layout checks PASS  +0.87     0      +0.02  n/a       0    290,446     ``prd_top_metal.rst``
 release 1.2, both levels   release, PASS       +0.54     0      +0.02  2, 9      0    307,641     ``release_1.2.rst``
 1.2 layout, new bench      release, PASS       +0.54     0      +0.02  2, 9      0    307,641     ``bench_periods.rst``
+prd_rx 2.0, 1,421 um tall  final, extracted    +0.56     0      +0.07  n/a       0    n/a         ``closure_2.0.rst``
+prd_rx 2.0, one tie tree   timing, FAIL        +0.42     0      +0.04  n/a       n/a  n/a         ``closure_2.0.rst``
+prd_top 2.0, first top     timing, FAIL        +1.09     0      +0.04  n/a       n/a  n/a         ``closure_2.0.rst``
+prd_top 2.0, 600 um wires  final, extracted    -1.01     -9.96  +0.05  n/a       0    n/a         ``closure_2.0.rst``
+prd_top 2.0, 7.5 ns bound  final, FAIL shift   -0.003    -0.01  +0.09  n/a       0    n/a         ``closure_2.0.rst``
+prd_top 2.0, shift setup   final, extracted    -0.20     -1.92  +0.08  n/a       0    n/a         ``closure_2.0.rst``
+prd_top 2.0, 8.0 ns bound  timing, PASS        +0.10     0      +0.07  n/a       n/a  n/a         ``closure_2.0.rst``
+prd_rx 2.0, scan enables   timing, FAIL        +0.45     0      +0.09  n/a       n/a  n/a         ``closure_2.0.rst``
+prd_rx 2.0, scan trees     timing, PASS        +0.54     0      +0.03  n/a       n/a  n/a         ``closure_2.0.rst``
+prd_rx 2.0, routed ECO     sign-off, FAIL      +0.54     0      +0.11  n/a       0    312,690     ``closure_2.0.rst``
+prd_top 2.0, bypass mux    timing, FAIL        +0.28     0      +0.07  n/a       n/a  n/a         ``closure_2.0.rst``
+prd_top 2.0, scan trees    timing, PASS        +0.36     0      +0.07  n/a       n/a  n/a         ``closure_2.0.rst``
+prd_top 2.0, placed pins   frozen, FAIL        n/a       n/a    n/a    n/a       n/a  n/a         ``closure_2.0.rst``
+prd_rx 2.0, ECO estimates  sign-off, FAIL      n/a       n/a    n/a    n/a       n/a  n/a         ``closure_2.0.rst``
+prd_rx 2.0, run17          sign-off, FAIL      +0.47     0      +0.15  5         0    315,960     ``closure_2.0.rst``
+prd_top 2.0, run17 trees   sign-off, FAIL      +0.28     0      +0.13  3         0    296,275     ``closure_2.0.rst``
+prd_top 2.0, trees 0.22    sign-off, FAIL      +0.52     0      +0.13  0         0    294,873     ``closure_2.0.rst``
+prd_rx 2.0, scan budgets   sign-off, FAIL      +0.45     0      +0.15  6         0    320,652     ``closure_2.0.rst``
+prd_top 2.0, run19         sign-off, FAIL      +0.99     0      +0.14  16        0    299,222     ``closure_2.0.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
+
+The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
+marked timing are sign-off with ``--only timing``, which has no DRC or area figure, and overflow is known only
+for run17, run18 and run19, whose global route logs were read. The full sign-off runs of run17, run18 and run19
+failed only on the record check, whose recorded figures were those of an earlier layout, and at the top
+also on the levels check, which reads the partition's verdict. run19 is the last layout of both levels.
+
+Records of release 2.0:
+
+- ``closure_2.0.rst``: the layout runs of both levels at 8.0 ns, from the first outline to the scan port budgets of run19.
+- ``paths_2.0.rst``: worst paths by class of release 1.2's layout at 8.0 ns and of the 2.0 layout.
+- ``grade_7.5.rst``: the 2.0 layout timed at 7.5 ns, and what bounds the next grade.
+- ``release_2.0.rst``: the release run of the final commit.
