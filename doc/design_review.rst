@@ -532,3 +532,78 @@ bench and the case generator, and the bench now carries their fixes.
      - low
      - The line calls it the offset of ``reg_clk``.
      - none needed
+
+Review of release 2.0
+---------------------
+
+The 125 MHz grade was reviewed against the requirements, the specification and
+the interface by a reviewer who had no part in it, on its routed layouts, with
+timing sessions of the reviewer's own on sign-off's parasitics. It holds no RTL
+change. The points that the review found to hold are the input budgets, the
+functional reset and crossing bounds against the handshake, the case analysis
+of ``scan_en`` and ``test_mode`` in the functional mode, the transition limits
+at every corner and mode, the frozen outline and pins, the delay loop and read
+offset, which are counted in cycles, the SRAM read path (+0.561 ns) and the
+macros' clock lead (0.14 to 0.23 ns), the insertion delay and skew, the spares'
+places and their absence from the chains, hold and the throughput figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 42
+     - In the shift mode the top bounds ``rst_n`` to every register at
+       8.0 ns. Through the partitions' reset bypass the path reached
+       ``u_rx3/ret_data[19]`` at 9.235 ns at the slow corner, 1.669 ns late
+       (123 endpoints in ``u_rx2`` and ``u_rx3``). The partition's functional
+       constraints now hold ``test_mode`` at 0, so its repair no longer timed
+       the bypass, and its abstract gives ``rst_n`` only the boundary
+       register's arc, so neither level's sign-off saw the path.
+     - high
+     - The partition's setup repair runs with ``scan_en`` and ``test_mode``
+       free, as its design-rule repair already did, which holds the bypass
+       within the cycle as the constraints of releases 1.x did.
+     - flat timing in the shift mode (``make flat-timing-check``), slow corner
+       +1.276 ns, with ``rst_n`` into the top's registers now the worst
+   * - 43
+     - The partition's outputs were budgeted at 3.5 ns from a derivation that
+       had the direction of the budget reversed. The 2.0 top accepts
+       ``u_rx0/ret_data[21]`` up to 3.757 ns after the partition's reference,
+       while 3.5 ns let it arrive up to 4.24 ns after. ``scan_in`` reaches the
+       partition 4.57 ns after its reference against a budget of 4.0 ns, and
+       ``scan_out`` is needed 1.76 ns after it.
+     - medium
+     - Outputs are budgeted at 4.0 ns again, which needs 8.0 - 0.26 - 3.757 =
+       3.98 ns at least. The scan ports get the top's 4.2 ns plus its buffers
+       and wires in the functional mode: 4.7 ns in and 6.0 ns out.
+     - the partition's sign-off against its port budgets, and flat timing. No
+       check compares the top's needs with the budgets.
+   * - 44
+     - The run records and figures of the first drafts described a top that
+       the head no longer built: the top's record check failed on setup
+       (0.52119 against 0.28437), and the cell table and DEF hash were those of
+       an earlier layout.
+     - medium
+     - The records and figures are those of the final layout's sign-off, and
+       ``runs/signoff.csv`` holds its figures.
+     - sign-off's record check at both levels
+   * - 45
+     - With the outline frozen, the utilization check judged only the constant
+       area that sized it. A floorplan grown to 54.09% with 3,000 more cells
+       still passed.
+     - low
+     - The check also fails where a netlist fills the frozen outline more than
+       one point above the target, 53%. The 2.0 netlist takes 52.10%.
+     - ``make utilization-check-bad``, with a netlist at 62.75% in a frozen
+       outline
+   * - 46
+     - The notes and settings said that every spare output is a known 0, while
+       the tied inverters, NAND2 and NOR2 drive 1.
+     - low
+     - The comments call them known constants.
+     - none run

@@ -9,96 +9,180 @@ specified in the Callirrhoe-PRD interface, and sizes and their derivation in
 the Callirrhoe-PRD specification, section Floorplan.
 
 Every figure in these notes names the run that made it. Unless a table says
-otherwise, that run is the release run of release 1.2, commit ``0689e59``
-(``make signoff`` from a clean checkout, then ``signoff run --release`` on each
-level), which gave SIGNOFF PASS at both levels with the project's own checks
-and the hand-off check passing. Its record is ``runs/release_1.2.rst``. The
-sign-off run of commit ``d062bf3``, which keeps that layout byte for byte and
-brings the sources and the bench up to it, gave the same figures and wrote the
-hand-off views again from the same layout (see the Callirrhoe-PRD releases).
-The RTL views of the hand-off folder are the files of ``rtl/``, which hold
-release 1.2's RTL.
+otherwise, that run is the sign-off run of the final commit of release 2.0
+(``make signoff``), whose record in ``runs/`` is "Release 2.0 release run".
+Figures that a table marks as release 1.2's come from the release run of
+release 1.2, commit ``0689e59``. The RTL views of the hand-off folder are the
+files of ``rtl/``, which hold release 1.2's RTL unchanged.
 
-Release 1.2
------------
+The 125 MHz grade
+-----------------
 
-Release 1.2 adds the register TRIG_POL at address 0x41, which selects the
-rising or the falling edge of ``trig`` as the trigger event, and carries the
-revision 0x02 in the low byte of ID, which reads 0x5052_4402 (see the
-Callirrhoe-PRD interface, section Registers). It also ignores ARM, CAPTURE
-and trigger events in the cycle in which ``mbist_en`` rises, as the
-specification always asked. The change was made in the metal layers alone on
-the routed 1.1 top: 17 of its spare cells take the new logic and no cell was
-added, removed, moved or resized, fill included. Sign-off's frozen check held
-the ports, pin shapes, outline, placement, base layers and clock tree to the
-routed 1.1 top, and held every layer above Metal4 unchanged. The partition is
-still the 1.0 layout (``make release-1.0-check``), and the ECO's start equals
-the routed 1.1 top built from its own commit (``make release-1.1-check``). A
-chip floorplanned with the 1.0 or 1.1 views therefore takes the 1.2 views as
-they are, and its base-layer masks stay as they were for 1.1.
+Release 2.0 runs ``clk`` at 8.0 ns (125 MHz), where releases 1.0 to 1.2 ran it
+at 8.51 ns (117.5 MHz). The function, the registers and the ports did not
+change, and the chip changes only its clock. Every port budget keeps its value
+in nanoseconds from the mean clock arrival (see Port budgets): 3.0 ns on the
+south edge samples, 3.4 ns on ``trig``, 18 ns of the 40 ns ``reg_clk`` period
+on the register port and 4.2 ns on the north edge. The logic that the chip
+places around the block therefore keeps the same budget in a shorter cycle.
 
-The masks that change are those of the wires and vias of Metal1 to Metal4, as
-``make metal-masks`` finds by comparing the 1.1 and 1.2 GDS layer by layer.
+Both levels were laid out again, so every mask of the block differs from
+release 1.2's, and so do the timing views. The outline and the pins of the
+abstract did not change. Sign-off's frozen check held the ports, the pin
+shapes, the pin order and the outline of both levels to release 1.2's routed
+layouts and found 0 changes at either level. A chip floorplanned with the 1.2
+views therefore takes the 2.0 views in the same place.
 
-.. list-table:: Masks of the top that release 1.2 changes (``make metal-masks``)
+Power at 125 MHz
+~~~~~~~~~~~~~~~~
+
+The block draws more power than at 117.5 MHz, because the same workload runs
+at a higher clock rate. ``make power-corners`` computes each level at the
+typical corner (1.20 V) and at the fast corner (1.32 V) on the activity of
+sign-off's workload run, and the block is the top's own cells and the log plus
+four partition copies.
+
+.. list-table:: Power and supply current at 125 MHz, mode func, ``make power-corners`` in the sign-off run of the final commit
    :header-rows: 1
 
-   * - Mask
-     - Changed
-   * - Activ, GatPoly, implants, Cont and every other base layer
-     - no, every cell is placed as in 1.1
-   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
-     - yes
-   * - Via4, Metal5, TopVia1, TopMetal1
-     - no
+   * - Part
+     - Typical, 1.20 V (mW)
+     - Typical (mA)
+     - Fast, 1.32 V (mW)
+     - Fast (mA)
+   * - Each partition
+     - 26.71
+     - 22.3
+     - 33.40
+     - 25.3
+   * - The top's own cells and the log
+     - 16.70
+     - 13.9
+     - 20.44
+     - 15.5
+   * - Block
+     - 123.5
+     - 102.9
+     - 154.1
+     - 116.7
 
-TRIG_POL is a spare scan flop on a leaf of the register file's gated clock,
-reset with the ``clk`` domain, and spliced into scan chain 4 between
-``u_tmpl.load_idx[1]`` and ``u_regs.addr[4]``, so that chain grows to 2,875
-flops. The other scan chains and every port are unchanged.
+Release 1.2's layouts drew 118.0 mW at the typical corner and 146.9 mW at the
+fast corner by the same check, so the block draws about 5% more at 125 MHz. The
+workload also runs 172,580 ns where it ran 183,267 ns at 117.5 MHz.
 
-.. list-table:: Spares taken by release 1.2, by group
+The fast figures read each level's final layout with sign-off's parasitics
+extracted at the fast corner (``fast_1p32V_m40C``) and the kit's fast views of
+the cells (1.32 V, -40 C) and SRAMs (1.32 V, -55 C). As in sign-off, each
+partition copy counts with the partition's own session, whose activity is that
+of ``u_rx0`` in the partition's sign-off run, so glitches and the top's wires
+driven by partition outputs are left out at both corners. At the typical
+corner the sessions come out 0.16% (partition), 0.56% (the top's own part)
+and 0.21% (block) below sign-off's figures, and ``make power-corners`` fails
+where a level is more than 2% off.
+
+Clocking at 125 MHz
+~~~~~~~~~~~~~~~~~~~
+
+The flat clock check (``make clock-tree-check``) times both levels from their
+netlists and sign-off's parasitics. It measured an insertion delay of at most
+2.313 ns and a skew of 0.432 ns at the slow corner, and 0.980 ns and 0.155 ns
+at the fast corner, against the specification's 5.1 ns and 0.6 ns. Release
+1.2 measured 2.112 ns and 0.364 ns at the slow corner. The macro clock pins
+arrive about 0.2 ns ahead of the registers, as the specification plans. The
+table under Clocks gives the arrivals.
+
+Every pin of every clock network stays within the 0.3 ns slew limit of the
+constraints, in both modes at the slow, typical and fast corners
+(``make clock-slew-check``). The worst is 0.219 ns in the partition, at an
+averager macro's clock pin, and 0.245 ns in the top, both at the slow corner.
+The top's trees are built to 0.22 ns of transition to keep that margin.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold groups of spare cells for metal-only changes after a release.
+A group stands among the flops of the logic that it serves, beside their clock
+leaves and reset buffers. Each set holds two ``sg13g2_inv_1``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one
+``sg13g2_buf_2`` and one ``sg13g2_sdfrbpq_1``, named ``spare_GROUP_KIND_N``.
+Every input is tied low by ``sg13g2_tielo`` cells with at most eight pins
+each, the flop's clock and reset too, so every spare output is a known
+constant (1 from the inverters, NAND2 and NOR2, 0 from the others). The
+flops stand off the scan chains, so a fix that uses one must give it a clock
+leaf and a scan position of its own.
+
+.. list-table:: Spare groups of the top, at the place of their flop in the final layout
    :header-rows: 1
 
    * - Group
-     - Taken
-     - Left
-   * - ``spare_regs`` (773.8, 1,493.1)
-     - the flop, 2 nand2, 2 nor2, 1 inv, the mux: the 0x41 decode,
-       TRIG_POL and its read-back
-     - 1 inv, 1 buf
-   * - ``spare_tmpl`` (418.6, 1,527.1)
-     - 1 inv, 1 nand2, the mux: the falling edge and the choice of edge
-     - 1 inv, 1 nand2, 2 nor2, 1 buf, the flop
-   * - ``spare_timer`` (987.8, 1,553.6)
-     - 2 inv, 2 nor2, the mux: the ID revision's bit 1, the trigger's and
-       ARM's test of ``mbist_en``
-     - 2 nand2, 1 buf, the flop
-   * - ``spare_dcorr`` (1,458.7, 1,512.0)
-     - 1 inv, 1 nor2: CAPTURE's test of ``mbist_en``
-     - 1 inv, 2 nand2, 1 nor2, the mux, 1 buf, the flop
-   * - the five groups along the readout, the log and memory test
-     - none
-     - all
+     - Stands beside
+     - Cells
+     - x, y (um)
+   * - ``spare_tmpl``
+     - template capture
+     - 9 and 3 ties
+     - 376.8, 1,504.4
+   * - ``spare_regs``
+     - register file
+     - two sets of 9 and 5 ties
+     - 720.5, 1,508.2 and 719.5, 1,515.8
+   * - ``spare_timer``
+     - timer
+     - 9 and 3 ties
+     - 949.9, 1,553.6
+   * - ``spare_dcorr``
+     - delay correction
+     - 9 and 3 ties
+     - 1,424.6, 1,508.2
+   * - ``spare_axis_west``
+     - readout, west end
+     - 9 and 3 ties
+     - 1,772.6, 1,527.1
+   * - ``spare_axis``
+     - readout
+     - 9 and 3 ties
+     - 2,345.8, 1,534.7
+   * - ``spare_log``
+     - log control
+     - 9 and 3 ties
+     - 2,509.9, 1,504.4
+   * - ``spare_axis_east``
+     - readout, east end
+     - 9 and 3 ties
+     - 2,644.3, 1,527.1
+   * - ``spare_mbist``
+     - memory test
+     - 9 and 3 ties
+     - 2,856.5, 1,470.4
 
-Of the 108 spare cells, 90 stay unused. The timer group's tie cell now also
-holds an input of the change's mux at 0, so the cell report counts 18 cells
-as taken.
+The top holds 119 spare cells in all, 90 spares and 29 ties. The register
+file's group holds two sets, because release 1.2's change took 7 of the 9
+cells of its single group.
 
-Release 1.1
------------
+.. list-table:: Spare groups of each partition copy, from the partition's own southwest corner
+   :header-rows: 1
 
-Release 1.1 adds the readout mask RO_MASK at address 0x40 of the register
-port, which selects the receivers whose profiles a run streams (see the
-Callirrhoe-PRD interface, sections Registers and Profile stream). The change
-was made as a functional ECO of the routed 1.0 top. The ports, the pin shapes,
-the outline, the supply stripes and the place of every 1.0 cell did not
-change: sign-off's frozen check held the top to release 1.0's routed layout,
-and the partition's routed DEF and netlist are those of 1.0, with a GDS of the
-same geometry (``make release-1.0-check``). A chip floorplanned with the 1.0
-views therefore takes the 1.1 views as they are. The top's timing views and
-its power change a little, as the tables below give, and scan chain 4 grows by
-the eight new registers to 2,874 flops.
+   * - Group
+     - Stands beside
+     - Cells
+     - x, y (um)
+   * - ``spare_ctrl``
+     - the partition's port and control registers and the peak estimator's
+       window and divider state, in the north band
+     - 9 and 3 ties
+     - 167.0, 1,292.8
+   * - ``spare_rbuf``
+     - the record buffer's delay and read control
+     - 9 and 3 ties
+     - 325.4, 1,326.8
+   * - ``spare_avg``
+     - the averager's bin counter and enables and the return bus pipeline,
+       under the averager's I macro
+     - 9 and 3 ties
+     - 448.3, 1,307.9
+
+Each copy holds 36 spare cells (27 spares and 9 ties), 144 over the four
+copies. The scan check passes with every spare flop off the chains.
 
 Outline and pins
 ----------------
@@ -107,7 +191,7 @@ The block is a rectangle of 4,014.72 x 1,598.94 um, fixed at RTL freeze. Its
 origin is the southwest corner. Pins on the south and north edges are on
 Metal4, and pins on the west edge on Metal3.
 
-.. list-table:: Pin sides (pin centres in the final layout of the run)
+.. list-table:: Pin sides (pin centres in the final layout, the same as release 1.2's)
    :header-rows: 1
    :widths: 12 58 30
 
@@ -174,42 +258,42 @@ power on the sustained workload of the testbench (``+test=workload``), which
 holds a run of one repetition and a run of 16 repetitions back to back at the
 515-cycle spacing, each followed by its readout of 2,048 beats. The activity
 comes from a simulation of the final netlists without cell delays, so glitch
-power is left out, and it annotates every pin. Power is computed at the typical corner
-(``typ_1p20V_25C``, 1.20 V) in the functional mode only, and the figures are
-averages over the whole run.
+power is left out, and it annotates every pin. Power is computed at the
+typical corner (``typ_1p20V_25C``, 1.20 V) in the functional mode only, and
+the figures are averages over the whole run.
 
-.. list-table:: Power at the sustained workload, mode func, corner typ_1p20V_25C
+.. list-table:: Power at the sustained workload, mode func, corner typ_1p20V_25C, ``clk`` at 8.0 ns
    :header-rows: 1
 
    * - Sign-off figure (mW)
      - ``prd_rx``, one copy
      - ``prd_top`` as reported
    * - ``power_mw``
-     - 25.38
-     - 118.28
+     - 26.75
+     - 123.79
    * - ``internal_power_mw``
-     - 21.36
-     - 13.58
+     - 22.23
+     - 13.57
    * - ``switching_power_mw``
-     - 4.02
-     - 3.19
+     - 4.51
+     - 3.22
    * - ``leakage_power_mw``
-     - 0.0048
-     - 0.0039
+     - 0.0050
+     - 0.0040
    * - ``clock_power_mw``
-     - 3.33
-     - 4.96
+     - 3.21
+     - 4.34
    * - ``macro_power_mw``
-     - 9.29
-     - 101.51
+     - 9.87
+     - 107.00
    * - Workload (``workload_ns``)
-     - 183,267 ns
-     - 183,267 ns
+     - 172,580 ns
+     - 172,580 ns
 
 The partition's figure is that of ``u_rx0``, whose final netlist runs in the
 top's testbench, and its macro part is its three SRAMs. The top's run
 simulates the top's final netlist with the partitions as RTL, and then counts
-each of the four partitions with the 25.38 mW of the partition's own run,
+each of the four partitions with the 26.75 mW of the partition's own run,
 inside its macro part. The top's ``power_mw`` is therefore the whole block, and
 you must not add the partitions to it again. Its internal, switching and
 leakage parts cover only the top's own cells and the log macro, and its macro
@@ -222,64 +306,19 @@ part is the four partitions and the log.
      - Power (mW)
      - Current in ``VDD`` and in ``VSS`` (mA)
    * - Block
-     - 118.28
-     - 98.6
+     - 123.79
+     - 103.2
    * - Each partition, inside the block's figure
-     - 25.38
-     - 21.1
+     - 26.75
+     - 22.3
    * - The top's own cells and the log, inside the block's figure
-     - 16.77
+     - 16.79
      - 14.0
 
 Note that these are averages over a run that also holds register accesses and
 readouts, so the draw while profiles are averaged is higher. No power was
-computed at the slow corner.
-
-Fast corner
-~~~~~~~~~~~
-
-To size the chip's supply for the worst case, ``make power-corners`` also
-computes each level at the fast corner (1.32 V) on the same workload. The
-table gives both corners from the same sessions, and the block is the top's own
-cells and the log plus four partition copies.
-
-.. list-table:: Power and supply current, mode func, ``make power-corners`` on the sign-off runs of release 1.2's layouts
-   :header-rows: 1
-
-   * - Part
-     - Typical, 1.20 V (mW)
-     - Typical (mA)
-     - Fast, 1.32 V (mW)
-     - Fast (mA)
-   * - Each partition
-     - 25.34
-     - 21.1
-     - 31.65
-     - 24.0
-   * - The top's own cells and the log
-     - 16.67
-     - 13.9
-     - 20.31
-     - 15.4
-   * - Block
-     - 118.0
-     - 98.3
-     - 146.9
-     - 111.3
-
-The fast figures take the activity of sign-off's workload run unchanged and
-read each level's final layout with sign-off's parasitics extracted at the fast
-corner (``fast_1p32V_m40C``) and the kit's fast views of the cells (1.32 V,
--40 C) and SRAMs (1.32 V, -55 C). As in sign-off, the top's figure leaves the
-partitions out and each copy counts with the partition's own session, whose
-activity is that of ``u_rx0`` in the partition's sign-off run, so glitches and
-the top's wires driven by partition outputs are left out at both corners.
-
-The runs behind the table are sign-off of the partition as at release 1.0 and
-of the top after the metal-only ECO of release 1.2, which gave ``power_mw`` of
-25.38 mW and 118.28 mW, as at release 1.1. At the typical corner the sessions come out 0.17% and 0.22%
-below these figures, and ``make power-corners`` fails where a level is more
-than 2% off.
+computed at the slow corner. The fast corner is given above, under Power at
+125 MHz.
 
 Supply stripes
 ~~~~~~~~~~~~~~
@@ -356,11 +395,11 @@ the new crossings.
 IR drop and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 3% static IR limit of each rail is shared as 1.5% in the partitions and
+The 3% static IR limit of each rail is split as 1.5% in the partitions and
 1.5% in the top, because the drops of the two levels add. The partition's
 analysis holds its TopMetal1 pins at the ideal supply. The top's analysis
 holds the 288 crossings of each net at the ideal supply and draws each
-partition's 25.38 mW through the top's grid. The drop in the chip's straps and
+partition's 26.75 mW through the top's grid. The drop in the chip's straps and
 above comes on top of these figures.
 
 .. list-table:: Static IR drop at the power above (1.20 V)
@@ -372,30 +411,30 @@ above comes on top of these figures.
      - ``ir_drop_pct``
      - ``ir_drop_mv``
    * - ``prd_rx``
-     - 0.072%
-     - 0.095%
-     - 0.095
-     - 1.142
+     - 0.062%
+     - 0.080%
+     - 0.080
+     - 0.959
    * - ``prd_top``
-     - 0.067%
-     - 0.073%
-     - 0.073
-     - 0.870
+     - 0.069%
+     - 0.062%
+     - 0.069
+     - 0.822
    * - Sum of the levels (``make ir-check``)
-     - 0.139%
-     - 0.168%
+     - 0.131%
+     - 0.142%
      -
      -
 
 ``make em-check`` holds every supply segment and via of both levels' current
-files to the DC current limits of the technology LEF. The worst is 0.17 of the
+files to the DC current limits of the technology LEF. The worst is 0.23 of the
 limit, on a Metal1 segment of the partition's ``VSS`` grid. The top's TopMetal1
-stripes carry at most 1.59 mA, 0.03 of their limit.
+stripes carry at most 1.67 mA, 0.03 of their limit.
 
 Clocks
 ------
 
-``clk`` (117.5 MHz) enters at the middle of the north edge and runs as a
+``clk`` (125 MHz) enters at the middle of the north edge and runs as a
 balanced trunk along the strip to the four partition clock pins and to the
 strip's own sinks. ``reg_clk`` (25 MHz) enters on the west edge, is
 asynchronous to ``clk`` and clocks only the register port's own side. The
@@ -408,7 +447,7 @@ corners. Each pin counts at the midpoint of its early and late arrival under
 the 5% derates. Balance your tree to the block's clock ports with the mean
 arrival at the registers as the port's insertion delay.
 
-.. list-table:: Clock arrival from the port, mode func (shift gives the same), ``make clock-tree-check`` on the files of the run
+.. list-table:: Clock arrival from the port, mode func (shift gives the same), ``make clock-tree-check`` in the sign-off run of the final commit
    :header-rows: 1
 
    * - Clock
@@ -421,50 +460,49 @@ arrival at the registers as the port's insertion delay.
    * - ``clk``
      - slow
      - registers
-     - 11,794
-     - 1.949
-     - 2.112
-     - 2.005
+     - 11,795
+     - 2.032
+     - 2.313
+     - 2.131
    * - ``clk``
      - slow
      - macro clock pins
      - 25
-     - 1.749
-     - 1.973
-     - 1.773
+     - 1.881
+     - 2.107
+     - 1.932
    * - ``clk``
      - fast
      - registers
-     - 11,794
-     - 0.841
-     - 0.981
-     - 0.875
+     - 11,795
+     - 0.868
+     - 0.980
+     - 0.922
    * - ``clk``
      - fast
      - macro clock pins
      - 25
-     - 0.765
-     - 0.846
-     - 0.781
+     - 0.825
+     - 0.887
+     - 0.852
    * - ``reg_clk``
      - slow
      - registers
      - 81
-     - 0.490
-     - 0.498
      - 0.493
+     - 0.504
+     - 0.498
    * - ``reg_clk``
      - fast
      - registers
      - 81
-     - 0.200
-     - 0.208
      - 0.204
+     - 0.209
+     - 0.206
 
 The specification limits the ``clk`` insertion delay to 5.1 ns and its skew
-over registers and macro clock pins together to 0.6 ns. The run measured
-2.112 ns and 0.364 ns at the slow corner and 0.981 ns and 0.216 ns at the fast
-corner.
+over registers and macro clock pins together to 0.6 ns, and the run's figures
+against these limits are given above, under Clocking at 125 MHz.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -473,8 +511,8 @@ Every budget counts from the mean clock arrival at the registers, with a
 minimum delay of 0. Every input is driven by ``sg13g2_buf_4`` and every port is
 loaded with 20 fF. In the flat timing sessions the mean is taken over the
 registers of both levels, as in the table above. Sign-off of the top alone
-takes it over the top's own registers, where it is 2.042 ns (``clk``) and
-0.493 ns (``reg_clk``) at the slow corner and 0.884 ns and 0.204 ns at the fast
+takes it over the top's own registers, where it is 2.187 ns (``clk``) and
+0.498 ns (``reg_clk``) at the slow corner and 0.918 ns and 0.206 ns at the fast
 corner. The block meets every budget below in both.
 
 .. list-table:: Port budgets that the block was closed to
@@ -534,7 +572,7 @@ You can drive them from separate sources and release them in any order.
    * - Reset
      - Minimum length
    * - ``rst_n``
-     - 16 ``clk`` cycles (136 ns)
+     - 16 ``clk`` cycles (128 ns)
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles (320 ns)
 
@@ -576,7 +614,7 @@ domain.
      - ``scan_en``
      - ``test_mode``
    * - ``func``
-     - 117.5 MHz and 25 MHz
+     - 125 MHz and 25 MHz
      - 0
      - 0
    * - ``shift``
@@ -599,52 +637,16 @@ scan ports control the resets directly.
    * - 5
      - the top's ``reg_clk`` registers
 
-Spare cells
------------
+Earlier releases
+----------------
 
-The top holds nine groups of spare cells for metal-only changes after a
-release, one beside each block of control logic and two more along the
-readout. Each group holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two
-``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_2`` and one
-``sg13g2_sdfrbpq_1``, named ``spare_GROUP_KIND_N``. Every input is tied low by
-the group's three ``sg13g2_tielo`` cells, the flop's clock and reset too, so
-every spare output is a known 0 and the flop stands off the scan chains. A
-fix that uses the flop must give it a clock leaf and a scan position of its
-own.
-
-.. list-table:: Spare groups, at the place of their flop in the final layout
-   :header-rows: 1
-
-   * - Group
-     - Stands beside
-     - x, y (um)
-   * - ``spare_tmpl``
-     - template capture
-     - 418.6, 1,527.1
-   * - ``spare_regs``
-     - register file
-     - 773.8, 1,493.1
-   * - ``spare_timer``
-     - timer
-     - 987.8, 1,553.6
-   * - ``spare_dcorr``
-     - delay correction
-     - 1,458.7, 1,512.0
-   * - ``spare_axis_west``
-     - readout, west end
-     - 1,813.0, 1,538.5
-   * - ``spare_axis``
-     - readout
-     - 2,384.2, 1,538.5
-   * - ``spare_log``
-     - log control
-     - 2,474.4, 1,496.9
-   * - ``spare_axis_east``
-     - readout, east end
-     - 2,651.0, 1,549.8
-   * - ``spare_mbist``
-     - memory test
-     - 2,829.6, 1,462.9
+Release 1.1 added the readout mask RO_MASK at address 0x40, and release 1.2
+the trigger polarity TRIG_POL at address 0x41 and the revision 0x02 in the low
+byte of ID, which reads 0x5052_4402 (see the Callirrhoe-PRD interface, section
+Registers). Both were made as ECOs of the routed 1.0 top, so releases 1.0 to
+1.2 kept one outline, one set of pins and the 1.0 placement, and 1.2 changed
+only the masks of Metal1 to Metal4 and Via1 to Via3. Release 2.0 keeps both
+registers and reads the same ID, since its RTL is release 1.2's.
 
 Hand-off views
 --------------
@@ -700,48 +702,43 @@ What was run
      - What it read
      - Result in the run
    * - Sign-off of ``prd_rx``
-     - the partition's database, GDS and netlists
-     - SIGNOFF PASS
+     - the partition's database, GDS and netlists, with the cut of release
+       1.2's routed partition as the start of its frozen check
+     - SIGNOFF PASS, ports, pins, pin order and outline unchanged
    * - Sign-off of ``prd_top``
-     - the top's database and GDS after the metal-only ECO, with the
-       partition's LEF, Liberty and GDS as a macro, and the routed 1.1 top as
-       the start of its frozen check
-     - SIGNOFF PASS, ports, pins, outline, placement, base layers and clock
-       tree kept, no layer above Metal4 changed
-   * - ``make release-1.0-check``
-     - the partition and the 1.1 ECO's start, against release 1.0 built from
-       its own commit
-     - PASS, DEF and netlist equal, GDS of the same geometry
-   * - ``make release-1.1-check``
-     - the metal-only ECO's start, against release 1.1 built from its own
-       commit
-     - PASS, DEF and netlist equal, GDS of the same geometry
-   * - ``make metal-masks``
-     - the top's GDS of release 1.1 and of release 1.2, layer by layer
-     - PASS, Metal1 to Metal4 and Via1 to Via3 changed, no placement
+     - the top's database and GDS, with the partition's LEF, Liberty and GDS
+       as a macro, and the cut of release 1.2's routed top as the start of its
+       frozen check
+     - SIGNOFF PASS, ports, pins, pin order and outline unchanged
    * - ``make flat-timing-check``, ``make clock-tree-check``
      - both levels' final netlists with sign-off's parasitics of each level
-     - PASS
+     - PASS, setup +0.450 ns and hold +0.140 ns, insertion 2.313 ns and skew
+       0.432 ns at the slow corner
+   * - ``make clock-slew-check``
+     - both levels' final netlists with sign-off's parasitics, in both modes
+       at the slow, typical and fast corners
+     - PASS, worst 0.245 ns against 0.3 ns
    * - ``make ir-check``, ``make em-check``
      - sign-off's IR reports and current files of both levels
-     - PASS
+     - PASS, 0.142% in sum, worst 0.23 of the DC limit
+   * - ``make power-corners``
+     - both levels' final layouts with sign-off's activity and parasitics
+     - 0.16% (partition) and 0.21% (block) below sign-off's power at the
+       typical corner
+   * - ``make antenna-strict``
+     - the partition's GDS and the top's GDS with the four copies merged
+     - PASS, no gate over the limit at either level
    * - ``make handoff``
      - every view, which it copies into the hand-off folder
      - PASS, 60 views
    * - ``make handoff-check``
      - the hand-off folder and the kit alone, in fresh timing sessions
      - PASS, 8 sessions within 1 ps of sign-off
-   * - ``make antenna-strict``
-     - the partition's GDS and the top's GDS with the four copies merged
-     - PASS, no gate over the limit at either level
-   * - ``make power-corners``
-     - both levels' final layouts with sign-off's activity and parasitics
-     - 0.17% and 0.22% below sign-off's power at the typical corner
 
 The partition's LEF and Liberty in the hand-off folder are the views that the
 top's sign-off read. The top's own LEF and Liberty were read by the hand-off
 check only, which holds them to the ports, budgets and keep-out and does not
-time the chip around them. No check of either level is on the pending list.
+time the chip around them.
 
 Some figures are estimates:
 

@@ -98,7 +98,7 @@ Each receiver's group lies under its own partition.
      - in
      -
      -
-     - 117.5 MHz, at the middle of the edge
+     - 125 MHz, at the middle of the edge
    * - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tuser[1:0]``
      - out
@@ -187,7 +187,7 @@ reset value under ``rst_n``.
      - CTRL
      - WO
      - 0
-     - [0] ARM, [1] CAPTURE. Writing a 1 issues the command, which is
+     - [0] ARM, [1] CAPTURE. Writing a 1 gives the command, which is
        ignored outside IDLE and while ``mbist_en`` is high (in the write's
        cycle or the one before, see Runs in the specification). ARM wins
        when both are set.
@@ -656,19 +656,49 @@ partition's pins, with T the trigger, S = T + WS and L = S + WL - 1.
      - sticky gap flag
    * - ``ret_data[63:0]``, ``ret_valid``
      - out
-     - return bus, shared by readout ({Q, I} of the bin) and memory test
+     - return bus, used by readout ({Q, I} of the bin) and by memory test
        read-back ({B, A} of the selected macro). Each read returns one word
        with ``ret_valid`` high, and the bus is 0 between reads, so the top
        can merge the buses with an OR.
 
-.. list-table:: Partition budgets
+.. list-table:: Partition budgets, in the partition's functional SDC, from the mean clock arrival
    :header-rows: 1
 
    * - Ports
      - Budget
    * - ``rx_*``
-     - input 3.5 ns, the top's 3.0 ns plus its buffer and wire
+     - input 3.5 ns
+   * - ``scan_in[3:0]``
+     - input 4.7 ns
    * - every other input
      - input 4.0 ns
-   * - every output
+   * - ``scan_out[3:0]``
+     - output 6.0 ns
+   * - every other output
      - output 4.0 ns
+
+The budgets hold at 8.0 ns, and every time below counts from the mean clock
+arrival:
+
+* The samples pass the top through buffers only. The top's 3.0 ns budget and
+  0.41 ns of buffer and wire bring them to the partition pins by 3.41 ns, so
+  ``rx_*`` get 3.5 ns.
+* The top's registers drive every other partition input by 2.36 ns at most
+  (``dly_delay[16]`` of ``u_rx3``, with ``rd_en`` at 2.19 ns and ``rst_n`` at
+  2.16 ns), so 4.0 ns leaves 1.64 ns in hand.
+* The 2.0 top accepts a partition output up to 3.757 ns after the mean
+  (``ret_data[21]`` of ``u_rx0``). With 0.26 ns of setup uncertainty an output
+  budget must be at least 8.0 - 0.26 - 3.757 = 3.98 ns to cover that, and
+  4.0 ns requires the outputs by 3.74 ns. The outputs come from registers and
+  arrive about 1.3 ns after the mean (``ret_data`` at 1.33 ns).
+* The partitions' scan ports are wired to the top's scan ports, which have
+  4.2 ns of the ``clk`` cycle in the ``func`` mode. ``scan_in`` reaches the
+  partition 4.57 ns after the mean, and the top needs ``scan_out`` 1.76 ns
+  after it, so the budgets are 4.7 ns in and 8.0 - 0.26 - 1.76 =
+  5.98 ns, rounded to 6.0 ns, out. The scan flops still sample ``scan_in`` and
+  drive ``scan_out`` with ``scan_en`` at 0, so these paths are timed in that
+  mode. In the ``shift`` mode every port has 4.0 ns of the 50 ns cycle.
+
+The sample and input figures were measured over release 1.2's routed top and
+the output and scan figures over release 2.0's, both with sign-off's
+parasitics at the slow corner.

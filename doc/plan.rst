@@ -8,7 +8,7 @@ delay and adds the resampled profile of 512 complex bins into an average over
 many repetitions. The top level ``prd_top`` holds the timer, the template
 capture, the delay correction, the delay log, the registers and the AXI4-Stream
 readout. The receiver partition ``prd_rx`` is hardened once and placed four
-times (``u_rx0`` to ``u_rx3``). The block runs at 117.5 MHz on IHP SG13G2 and
+times (``u_rx0`` to ``u_rx3``). The block runs at 125 MHz on IHP SG13G2 and
 is synthesized at 90 MHz for sky130 as the reference, and both kits give
 bit-identical profiles with identical cycle counts.
 
@@ -325,8 +325,8 @@ Throughput
 ~~~~~~~~~~
 
 Inside a profile, every cycle updates one bin in every receiver, which is
-4 x 117.5 = 470 Msample/s. Back-to-back repetitions sustain 512/515 of that,
-467.3 Msample/s. No design with one read port on the record buffer can do
+4 x 125 = 500 Msample/s. Back-to-back repetitions sustain 512/515 of that,
+497.1 Msample/s. No design with one read port on the record buffer can do
 better once the integer delay grows between repetitions, because the new
 window then needs 515 samples that no earlier read has fetched.
 
@@ -408,14 +408,14 @@ reset does to a register transfer is given in the interface document.
    * - Reset
      - Minimum length
    * - ``rst_n``
-     - 16 ``clk`` cycles (136 ns)
+     - 16 ``clk`` cycles (128 ns)
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles (320 ns)
 
 ``rst_n`` clears the top's synchronizer and reset pipeline at once, and the
 partitions are in reset from the second ``clk`` edge, so every ``clk`` register
 with a reset is cleared within two cycles. The same pulse holds the register
-port's ``reg_clk`` side in reset. 136 ns spans at least three ``reg_clk``
+port's ``reg_clk`` side in reset. 128 ns spans at least three ``reg_clk``
 edges, which flushes that side's acknowledge synchronizer (it has no reset) to
 zero, so both sides of the handshake start from idle.
 
@@ -438,7 +438,7 @@ Clocks, modes and test
      - ``reg_clk``
      - ``scan_en``
    * - ``func``
-     - 8.51 ns (117.5 MHz)
+     - 8.0 ns (125 MHz)
      - 40 ns (25 MHz), asynchronous to ``clk``
      - 0
    * - ``shift``
@@ -446,10 +446,25 @@ Clocks, modes and test
      - 50 ns
      - 1
 
-``clk`` is the only clock inside the partitions, and ``reg_clk`` clocks only
-the register port's own side in the top. Setup is checked at the slow corner
-(1.08 V, 125 C) with OCV and hold at the slow and fast corners. The clock
-uncertainty is 0.26 ns for setup and 50 ps for hold.
+``clk`` runs at 125 MHz from release 2.0 on. Releases 1.0 to 1.2 ran it at
+117.5 MHz (8.51 ns), and the block still meets every target set for that
+clock. ``clk`` is the only clock inside the partitions, and ``reg_clk`` clocks
+only the register port's own side in the top. Setup is checked at the slow
+corner (1.08 V, 125 C) with OCV and hold at the slow and fast corners. The
+clock uncertainty is 0.26 ns for setup and 50 ps for hold.
+
+Every mode of both levels limits transitions to 0.8 ns on data paths and to
+0.3 ns on clock paths (``set_max_transition -clock_path``). The clock tree is
+built to meet 0.3 ns at the slow corner, and ``make clock-slew-check`` reads
+the slew at every pin of every clock network in both modes and at every
+corner.
+
+In the ``func`` mode both levels hold ``scan_en`` and ``test_mode`` at 0 by
+case analysis, the partition as well as the top, so that the mode times no
+path from ``test_mode`` through a reset bypass. The ``shift`` mode holds both
+at 1. Because case analysis also hides the transitions on the trees of these
+two ports, the flow lifts it while it repairs design rules, and both levels
+buffer the two ports.
 
 The design is full scan with mux-D flops. Every chain stays within one clock
 domain, and chains are stitched by location after the first placement. Clock
@@ -510,9 +525,9 @@ The RTL is frozen at commit ``c347f0c`` (TAPS = 12, set from the first placed
 cell count). The outline below is derived from the synthesized areas at that
 commit and is fixed. After freeze, an RTL change needs a reason from a report,
 a review or a failing test. Releases 1.1 and 1.2 changed the top's RTL as ECOs
-of its routed layout. ``rtl/`` holds the RTL with both changes, and the build
-lays out release 1.0's frozen RTL and then applies the two ECOs (see the
-Callirrhoe-PRD releases).
+of its routed layout. ``rtl/`` holds the RTL with both changes, and from
+release 2.0 on both levels are laid out from it (see the Callirrhoe-PRD
+releases).
 
 .. list-table:: Synthesized size at RTL freeze (IHP, slow corner)
    :header-rows: 1
@@ -546,51 +561,63 @@ more, and the planned size is corrected to about 20,000 cells a receiver and
 each level by class, as the flow's cell report of the final database gives
 them (fill and macros left out).
 
-.. list-table:: Cells as placed at 12 taps, routed databases of release 1.2
+.. list-table:: Cells as placed at 12 taps, routed databases of release 2.0, with release 1.2's block
    :header-rows: 1
 
    * - Class
      - ``prd_rx``
      - ``prd_top``
      - Block
+     - Block, release 1.2
    * - Logic, port and repair buffers
-     - 18,464
-     - 12,116
+     - 18,802
+     - 12,306
+     - 87,514
      - 85,972
    * - Scan (lockup latches, scan enable and test mode trees)
-     - 390
-     - 524
+     - 489
+     - 549
+     - 2,505
      - 2,084
    * - Clock tree
-     - 428
-     - 488
+     - 512
+     - 491
+     - 2,539
      - 2,200
    * - Hold delay cells
-     - 482
-     - 87
+     - 1,055
+     - 552
+     - 4,772
      - 2,015
    * - Tie cells
-     - 83
-     - 21
+     - 428
+     - 324
+     - 2,036
      - 353
    * - Antenna diodes
-     - 21
+     - 8
      - 374
+     - 406
      - 458
-   * - Spare cells left
-     - 0
-     - 90
+   * - Spare cells and their ties
+     - 36
+     - 119
+     - 263
      - 90
    * - Total
-     - 19,868
-     - 13,700
+     - 21,330
+     - 14,715
+     - 100,035
      - 93,172
 
-The block column counts the partition four times. Release 1.1's ECO added
-248 cells to the top, the 108 spare cells among them, and the partition is
-that of release 1.0. Release 1.2 took 17 spares and one of their tie cells
-into the logic, which the report counts in the classes of their use. Each tie cell drives up to
-eight tied pins within 60 um along a macro's pin edge. The hold cells sit
+The block columns count the partition four times. Release 2.0 holds 6,863
+cells more than release 1.2, and hold cells and tie cells make 4,440 of
+them. Release 2.0 repairs hold with larger margins and in the
+``shift`` mode too, and it repairs the tie fanout before placement. Release
+1.2's spares row counts only the spares left unused. Sign-off's size check,
+which leaves buffers and ties aside, counts 16,936 cells in the partition
+against the 36,000 that its limits plan. Each tie cell drives up to eight
+tied pins within 60 um along a macro's pin edge. The hold cells sit
 mainly on the SRAM inputs, whose hold is up to 1.03 ns at the slow corner. The
 top's diodes stand beside the gates that the partitions drive, whose drivers
 join the top's wires only through the partition's upper layers, and beside
@@ -699,6 +726,41 @@ Long buses run east and west on Metal3 and Metal5. Readout and memory test
 share one 64-bit return bus in each half of the die, merged beside each
 partition, because only one macro or partition answers at a time.
 
+Frozen outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline above stays as it was frozen. At 8.0 ns synthesis gives
+253,642 um\ :sup:`2` of partition cells, which with the macros at 52% would
+need 374 rows, a partition 1,421.28 um tall that no longer fits the die. The
+partition therefore keeps its 373 rows, and the utilization check judges the
+outline against the 703,807 um\ :sup:`2` that sized it (51.97%). It also
+fails where a later netlist fills the outline more than one point above the
+52% target, and the 2.0 netlist takes 52.10%.
+
+From release 2.0 on, the pins of both levels stay where release 1.2 put them,
+so the outline and pins of both abstracts are release 1.2's. The
+flow places every signal port from a cut of release 1.2's routed DEF
+(``signoff/prd_top_1.2_cut.def`` and ``signoff/prd_rx_1.2_cut.def``, written
+by ``scripts/cut_def.py``). Sign-off's frozen check then holds the ports, the
+pin shapes, the pin order and the outline of each level to that cut. The pin
+spans that this section and the integration notes give are therefore
+release 1.2's.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold groups of spare cells for metal-only fixes. A group stands
+among the flops that a later register fix would touch, beside their clock
+leaves and reset buffers, and holds two inverters, two NAND2, two NOR2, a mux,
+a buffer and a scan flop, with every input tied low. The top has nine groups
+(one for each of the register file, timer, template capture, delay
+correction, memory test and log, and three along the readout), and the
+register file's group holds two sets. The partition has three: its port and
+control registers with the peak estimator's state, the record buffer's delay
+and read control, and the averager's bin counter and enables with the return
+bus pipeline. The spare flops are never on a scan chain, and their clocks and
+resets are tied. The integration notes give the places of the groups.
+
 Layers
 ~~~~~~
 
@@ -725,7 +787,7 @@ Power grid
   stated in the integration notes.
 
 Static IR drop may not exceed 3% of the supply on each rail. Because the drops
-of the two levels add, the limit is shared as 1.5% in the partition and 1.5%
+of the two levels add, the limit is split as 1.5% in the partition and 1.5%
 in the top.
 
 Clock tree
@@ -736,13 +798,45 @@ along the strip to the four partition clock pins and to the strip's own sinks.
 Measured flat, from the ``clk`` port to any register or macro clock pin, the
 insertion delay is at most 5.1 ns and the skew at most 0.6 ns.
 
-The SRAMs' clock to output is 6.56 ns at the slow corner, which leaves about
-1.2 ns of the cycle, and their data inputs need up to 1.03 ns of hold at the
-slow corner. Macro clock pins are therefore clocked up to 0.3 ns ahead of the
-flops, which helps both, and delay cells on the macro inputs cover the rest of
-the hold. A later macro clock would make hold worse. The skew budget is then
+The SRAMs' read takes most of the cycle (see Timing risks), and their data
+inputs need up to 1.03 ns of hold at the slow corner. Macro clock pins are
+therefore clocked up to 0.3 ns ahead of the flops, which helps both, and
+delay cells on the macro inputs cover the rest of the hold. A later macro
+clock would make hold worse. The skew budget is then
 split as follows: every flop clock pin at both levels lies in a window of
 0.3 ns, and the partitions' macro clock pins arrive up to 0.3 ns before that
 window opens. The log's clock pins lie inside the window, where the top's
 tree leaves them (1.97 ns against flops from 1.95 to 2.11 ns at the slow
 corner in release 1.0's flat timing).
+
+Timing risks
+------------
+
+These paths set the margin of the block at 125 MHz. The figures are the worst
+paths by class over the flat design (``make path-classes``) in the sign-off
+run of the final commit, setup at the slow corner:
+
+* SRAM read. An SRAM's clock to output takes 6.63 ns before the derates,
+  82.9% of the 8.0 ns cycle, and 6.96 ns (87.0%) with the 5% late derate
+  (``B_CLK`` to ``B_DOUT[16]`` of ``u_rx3``'s averager I macro). Each SRAM
+  output therefore goes straight into a register beside the pin, and the
+  class keeps +0.528 ns.
+* Farrow multipliers. Each multiply-add is its own pipeline stage. The last
+  stage (``u_farrow.g_part[1].v0`` to ``result``) is the worst setup path of
+  the block, at +0.450 ns.
+* Register file read. The path from the captured address (``u_regs.addr``)
+  through the register file's read decode and multiplexer to the read data
+  crossing registers (``u_regs.rdata_cross``) spans the west end of the strip
+  in one ``clk`` cycle. It is the top's worst setup path, at +0.991 ns.
+* Resets. ``rst_n`` and ``reg_rst_n`` are bounded at 8.0 ns to every register,
+  one ``clk`` cycle with no margin, because a bound of 7.5 ns was missed by
+  the ``shift`` mode's reset bypass. The partition's setup repair runs with
+  ``test_mode`` free so that the bypass inside each partition stays within
+  the bound.
+* SRAM input hold, up to 1.03 ns at the slow corner, is covered by the early
+  macro clock and by delay cells on the macro inputs (see Clock tree).
+
+At 7.5 ns (``make path-classes-7.5``) the SRAM read alone would take 88.4% of
+the cycle before the derates. The Farrow class would fail by 0.050 ns, and the
+SRAM output class (+0.028 ns) and the peak and fraction class (+0.134 ns)
+would keep little margin.

@@ -1,6 +1,276 @@
 Callirrhoe-PRD releases
 =======================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 125 MHz speed grade, commit ``COMMIT``. ``clk`` runs at
+8.0 ns, so the averagers update 500 Msample/s inside a profile (4 x 125) and
+sustain 497.1 Msample/s over back-to-back repetitions. The function, the
+registers and the ports are release 1.2's, and so are the outline of
+4,014.72 x 1,598.94 um, the pin shapes, the pin order and the keep-out. The
+chip takes the block in place of release 1.2 and changes only its clock.
+Every mask changes, because both levels were laid out again.
+
+What changed
+~~~~~~~~~~~~
+
+No RTL, bench or vector changed. Both levels are laid out from ``rtl/``,
+which holds release 1.2's sources, where releases 1.0 to 1.2 were the 1.0
+layout with two ECOs. The ECO flows (``flow/eco.mk``, ``flow/metal.mk``, their
+scripts and the patches in ``eco/``) left the head, and commit ``0689e59``
+holds them. ``make release-1.2`` rebuilds release 1.2 from that commit and
+shows both routed DEFs byte-identical to the release's.
+
+The constraints changed as follows:
+
+* ``clk`` is 8.0 ns in the functional SDC of both levels and in both design
+  files. The uncertainty (0.26 ns setup, 0.05 ns hold), the 5% derates,
+  ``reg_clk`` at 40 ns and the shift mode at 50 ns are unchanged.
+* Every SDC of both levels, in both modes, sets ``set_max_transition``
+  0.8 ns on the design and 0.3 ns on clock paths, and both sign-off
+  configurations set ``max_slew_ns`` = 0.8. The sky130 reference keeps
+  release 1.2's SDC and netlist, because its synthesis with those limits gave
+  another netlist, and the reference is judged by simulation and
+  equivalence, not by timing.
+* The partition's functional SDC holds ``scan_en`` and ``test_mode`` at 0 by
+  case analysis, as the top's does. Release 1.0's worst partition path ran
+  from ``test_mode`` through the reset bypass to ``ret_data[15]``, where a
+  ``nand2_1`` drove 160 fF at 1.49 ns. The functional mode no longer times
+  that path, and the flow repairs it with the case analysis lifted (see the
+  layout changes below).
+* The partition keeps 3.5 ns on ``rx_*`` and 4.0 ns on its other inputs and
+  its outputs. Its scan ports, which the functional mode times with
+  ``scan_en`` at 0, get the top's 4.2 ns plus the top's buffers and wires,
+  4.7 ns in and 6.0 ns out. An output budget of 3.5 ns was tried first and
+  withdrawn, because it let an output arrive later than the top accepts it
+  (row 43 of the design review). The Callirrhoe-PRD interface gives the
+  derivation.
+* The reset and crossing bounds stay at 8.0 ns, which is now one ``clk`` cycle
+  with no margin (see Open items).
+* Both sign-off configurations set goals of ``period_ns`` at most 8.0,
+  ``bench_update_rate_msps`` at least 500 and fast-corner hold of at least
+  0.05 ns in both modes.
+
+The partition keeps its outline of 373 rows. Synthesis at 8.0 ns gives
+253,642 um\ :sup:`2` of cells, where release 1.0 had 251,857, and at 52% that
+would have taken one row more (1,421.28 um) and broken the top's die. The
+utilization check therefore judges the outline against the 703,807 um\ :sup:`2`
+that sized it at RTL freeze (51.97%), and it fails where a later netlist fills
+the outline more than one point above the 52% target. The 2.0 netlist takes
+52.10%.
+
+The layout flow changed where a report asked for it:
+
+.. list-table:: Layout changes of release 2.0
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Report that asked for it
+   * - Both levels place every signal port from the cut of release 1.2
+       (``flow/frozen_pins.tcl``).
+     - On the first 2.0 top, sign-off's frozen check found 409 pin changes and
+       395 pin-order changes, because the pin placer orders the west and north
+       groups by the netlist, and 236 of the partition's 248 pins had moved.
+   * - The partition's setup repair also runs with ``scan_en`` and
+       ``test_mode`` free.
+     - In the ``shift`` mode the top bounds ``rst_n`` to every register at
+       8.0 ns, and the reset bypass inside ``u_rx3`` missed that bound by
+       1.67 ns in flat timing (row 42 of the design review). Neither level's
+       sign-off saw the path.
+   * - ``repair_tie_fanout`` runs before global placement at both levels.
+     - Timing-driven placement buffered the tie net behind every reset-less
+       flop's RESET_B into a tree with transitions up to 2.0 ns, 171 pins
+       over 0.8 ns at the slow corner.
+   * - Every stage sets the via resistance of the technology LEF
+       (``flow/via_rc.tcl``).
+     - The platform's RC script sets 2 ohm a via cut where the LEF gives
+       20 ohm, as sign-off extracts. A 1.7 mm net behind a ``buf_8`` had
+       1,010 ohm in the flow and 3,224 ohm in sign-off, with 0.50 ns against
+       1.22 ns of transition.
+   * - Design-rule repair keeps 30% of the slew limit and 25% of the
+       capacitance limit in hand, and a repair on the global routes follows
+       global routing.
+     - Sign-off extracts about 12% more capacitance at the slow corner than
+       the flow, and the flow's estimates before routing come lower still on
+       long nets.
+   * - Every ``repair_design`` lifts the case analysis of ``scan_en`` and
+       ``test_mode`` while it runs, and the partition buffers both ports.
+     - With the case analysis in place the repair saw no transition on their
+       trees, and sign-off read 1.04 ns on the partition's scan enable pins
+       and 1.19 ns on the top's reset bypass mux selects.
+   * - The hold stage pads the scan paths against the shift mode's
+       constraints too, repairs SRAM input hold against 0.20 ns of clock
+       uncertainty (was 0.15 ns), and the partition keeps 0.12 ns of hold
+       margin (was 0.08 ns).
+     - The first 2.0 top had +0.0445 ns of fast hold in the shift mode, on
+       ``u_log.entry_load`` to ``u_log.entry[31]``.
+   * - A routed ECO stage (``flow/route_eco.tcl``) repairs slews and loads
+       with 20% margin and pads hold on the routed database, with the route
+       stage's own extraction, and routes the changed nets again.
+     - Sign-off read the partition's fast hold at +0.028 ns (record buffer
+       ``A_DIN[26]``) and two slews at 0.82 ns. In the final run it added
+       472 cells in the partition and 455 in the top.
+   * - Antennas that the router's layer changes cannot mend get diodes after
+       detailed routing, and a second detailed route follows.
+     - ``mbist_din[14]`` stayed over the limit after the router's repair.
+   * - The top's clock trees are built to 0.22 ns of transition
+       (``cts_max_slew``), below the constraints' 0.3 ns.
+     - The clock slew check read 0.324 ns at the slow corner on a 1.66 mm
+       branch behind the log's entry gate (``u_log.u_entry_icg``), because
+       sign-off reads 12% more capacitance there than the flow's extraction.
+       Release 1.2's layout reads 0.302 ns behind ``u_regs.u_file_icg``. The
+       gated trees are also asked for a ``buf_4`` at the root
+       (``gate_root_buffer``), which the tree builder does not keep: each gate
+       drives a ``buf_16``.
+   * - Spare groups at both levels (``flow/spares.tcl``).
+     - Release 1.2's fix took 7 of the 9 spares in the register file's
+       group, and the partition had none.
+
+Two more attempts were tried and removed. A maximum wire length of 600 um
+left setup at -1.8 ns after the clock tree, with chains of ``buf_1`` and
+``buf_2`` on long nets. A setup repair in the shift mode, run in the hold
+stage, broke functional setup (-0.54 ns, on chains of ``buf_1`` on the AXI
+FIFO's write enable).
+
+The top has nine spare groups of 119 cells (90 spares and 29 ties). The
+register file's group holds two sets of nine. The partition has three groups
+of 36 cells (27 spares and 9 ties), 144 over the four copies. The
+Callirrhoe-PRD integration notes give their places and contents.
+
+The checks changed with the flows:
+
+* ``make clock-slew-check`` reads the slew at every pin of every clock network
+  of each level's final layout, in both modes at the slow, typical and fast
+  corners on sign-off's parasitics, against the SDC's clock-path limit. Its bad
+  case is one ``buf_1`` driving 0.4 pF of clock wire (2.512 ns). Release 1.2's
+  layout would have failed it at the top's slow corner (0.302 ns behind
+  ``u_regs.u_file_icg``).
+* ``make path-classes`` and ``make path-classes-7.5`` report the worst paths by
+  class over the flat design, setup at the slow and hold at the fast corner,
+  the second with only the ``clk`` period changed to 7.5 ns. They fail only
+  where the report cannot be made.
+* ``release-1.0-check``, ``release-1.1-check``, ``metal-masks`` and
+  ``sources-check`` judged the ECOs of releases 1.x and were removed with
+  their bad cases. The bad case of ``make periods-check`` now takes release
+  1.2's bench from commit ``f75e9c2``, where it stands unchanged beside the
+  folded sources.
+* ``make release-1.2`` and ``make frozen-start``, with their bad cases, are run
+  by hand and are not part of ``make signoff`` or CI.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The records in ``runs/`` are "Release 2.0 layout closure" (each layout run,
+its failing reports and the change that followed), "Release 2.0 worst paths"
+(the worst path of each class before and after), "Bound of the next grade"
+(the same classes at 7.5 ns) and "Release 2.0 release run".
+
+In flat timing at 8.0 ns, release 1.2's layout had +0.038 ns of setup (in the
+Farrow resampler) and +0.023 ns of hold (on a scan hop into the log).
+Release 2.0's final layout has +0.450 ns (in the Farrow resampler) and
++0.140 ns (in the register file).
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` of the final commit rebuilt both levels from ``rtl/`` and the
+sky130 reference, and gave SIGNOFF PASS for ``prd_rx`` (32 checks) and
+``prd_top`` (33 checks, the frozen, rebuilt, levels and goal checks among
+them). The frozen check of each level found 0 changes of ports, pins, pin
+order and outline against release 1.2's routed layout. The project's own
+checks passed 27 of 27, each of them also failing on its bad case, and so
+did the hand-off views and their check. ``runs/`` holds the record "Release 2.0
+release run".
+
+.. list-table:: Main figures of the release run
+   :header-rows: 1
+
+   * - Figure
+     - ``prd_rx``
+     - ``prd_top``
+   * - Setup slack, slow corner
+     - +0.45 ns
+     - +0.99 ns
+   * - Hold slack, worst corner (fast)
+     - +0.152 ns
+     - +0.140 ns
+   * - Static IR drop
+     - 0.080%
+     - 0.069%
+   * - Power at the sustained workload, typical corner
+     - 26.75 mW
+     - 123.79 mW, the whole block
+   * - Power of the block at the fast corner (``make power-corners``)
+     -
+     - 154.1 mW
+   * - Cells as placed
+     - 21,330, of which 36 spare cells and ties
+     - 14,715, of which 119 spare cells and ties
+   * - Mutants caught
+     - 96.7%
+     - 96.7%
+
+Flat timing of the whole hierarchy gave +0.450 ns of setup and +0.140 ns of
+hold, and the ``clk`` tree 2.313 ns of insertion delay and 0.432 ns of skew at
+the slow corner. The worst clock slew is 0.245 ns, at the top's slow corner.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the pending list of either level. These points stay open:
+
+* The locked limits still state 117.5 MHz (``period_ns`` 8.51) and
+  470 Msample/s. The goals of both configurations tighten them to 8.0 ns and
+  500 Msample/s, so the release is judged at 125 MHz, but the limits
+  themselves are release 1.x's until they are locked again.
+* The reset and crossing bounds stay at 8.0 ns, one ``clk`` cycle with no
+  margin, where at 8.51 ns they kept 0.51 ns. A bound of 7.5 ns was tried.
+  The reset bypass of the shift mode, which the flow's functional constraints
+  do not time, reached 7.247 ns against it, -0.003 ns in the flow's shift
+  report, so the bound stayed where release 1.2 had it. That layout predates
+  the partition's setup repair with ``test_mode`` free, and in the final
+  layout the reset paths keep +1.276 ns against the 8.0 ns bound in flat
+  timing of the shift mode.
+* The least setup margin of the block is +0.450 ns, in the Farrow
+  resampler's last stage (``u_farrow.g_part[1].v0`` to ``result``), and that
+  of the top +0.991 ns, on the register file's read path (``u_regs.addr`` to
+  ``u_regs.rdata_cross``), both in flat timing. At 7.5 ns the Farrow stage
+  fails by 0.050 ns and the SRAM outputs keep +0.028 ns (the record "Bound of
+  the next grade").
+* No check compares what the top needs at the partition pins with the
+  partition's port budgets. The budgets were derived by hand from timing
+  sessions over the routed tops (row 43 of the design review).
+* The partition's 2.0 netlist takes 52.10% of the frozen outline, which was
+  sized for 51.97%, and the utilization check fails above 53%. The outline
+  has no row to spare for a larger netlist.
+* The ID register still reads 0x5052_4402, since no RTL changed, so firmware
+  cannot tell release 2.0 from release 1.2 by a read.
+
+These points of release 1.2 and of its bench carry over:
+
+* The model's bound on a capture's end is checked against the cycle in which
+  an ARM's request is taken, not against the ARM's cycle W.
+* The bench runs at several periods on the RTL only. The netlists run at
+  8.0 ns, in ``make kits-check`` and sign-off's gate simulation.
+* The bench finds W three cycles after the cycle in which a request is taken,
+  at every period. That offset is the RTL's, measured again in each run, and
+  the specification does not promise it.
+* After a capture that memory test stops while its taps are loaded, the bench
+  reads the top's copy of the taps (TMPL_RD) only.
+* The register file's spare group has room again, with two full sets of nine
+  cells. A spare flop still has its clock tied low and stands off the chains,
+  so a fix that uses it must give it a clock leaf and a scan position.
+
+Release 2.0 closes two points of release 1.2. The top's fast hold on the 1.0
+scan hop into the log (+0.0231 ns) is gone with the new layout, and hold is
+now above 0.05 ns at both levels. ``flow/metal_patch.txt``, which held only
+for the routed 1.1 top, left the head with the ECO flows. Since the layout is
+now built from ``rtl/``, a checkout needs its history only for ``make
+release-1.2`` (and so for ``make frozen-start`` without given paths) and for
+the bad case of ``make periods-check``.
+
 Sources and bench after release 1.2
 -----------------------------------
 
@@ -331,6 +601,8 @@ Nothing is on the pending list of either level. The points listed for release
   on sign-off's activity and parasitics. They come within 0.22% of sign-off at
   the typical corner, and leave out glitches as sign-off does.
 
+Release 1.0
+-----------
 
 Release 1.0 is commit ``86d4f49``, the four-receiver profile detector at full
 size (12 correlator taps) for IHP SG13G2 at 117.5 MHz, with the sky130
