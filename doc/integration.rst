@@ -9,7 +9,7 @@ specified in the Callirrhoe-PRD interface, and sizes and their derivation in
 the Callirrhoe-PRD specification, section Floorplan.
 
 Every figure in these notes names the run that made it. Unless a table says
-otherwise, that run is the sign-off run of the final commit of release 2.0
+otherwise, that run is the sign-off run of commit ``ba9f9e2`` of release 2.0
 (``make signoff``), whose record in ``runs/`` is "Release 2.0 release run".
 Figures that a table marks as release 1.2's come from the release run of
 release 1.2, commit ``0689e59``. The RTL views of the hand-off folder are the
@@ -42,7 +42,7 @@ typical corner (1.20 V) and at the fast corner (1.32 V) on the activity of
 sign-off's workload run, and the block is the top's own cells and the log plus
 four partition copies.
 
-.. list-table:: Power and supply current at 125 MHz, mode func, ``make power-corners`` in the sign-off run of the final commit
+.. list-table:: Power and supply current at 125 MHz, mode func, ``make power-corners`` in the sign-off run of commit ``ba9f9e2``
    :header-rows: 1
 
    * - Part
@@ -447,7 +447,7 @@ corners. Each pin counts at the midpoint of its early and late arrival under
 the 5% derates. Balance your tree to the block's clock ports with the mean
 arrival at the registers as the port's insertion delay.
 
-.. list-table:: Clock arrival from the port, mode func (shift gives the same), ``make clock-tree-check`` in the sign-off run of the final commit
+.. list-table:: Clock arrival from the port, mode func (shift gives the same), ``make clock-tree-check`` in the sign-off run of commit ``ba9f9e2``
    :header-rows: 1
 
    * - Clock

@@ -814,7 +814,7 @@ Timing risks
 
 These paths set the margin of the block at 125 MHz. The figures are the worst
 paths by class over the flat design (``make path-classes``) in the sign-off
-run of the final commit, setup at the slow corner:
+run of commit ``ba9f9e2``, setup at the slow corner:
 
 * SRAM read. An SRAM's clock to output takes 6.63 ns before the derates,
   82.9% of the 8.0 ns cycle, and 6.96 ns (87.0%) with the 5% late derate

@@ -4,7 +4,7 @@ Callirrhoe-PRD releases
 Release 2.0
 -----------
 
-Release 2.0 is the 125 MHz speed grade, commit ``COMMIT``. ``clk`` runs at
+Release 2.0 is the 125 MHz speed grade, commit ``ba9f9e2``. ``clk`` runs at
 8.0 ns, so the averagers update 500 Msample/s inside a profile (4 x 125) and
 sustain 497.1 Msample/s over back-to-back repetitions. The function, the
 registers and the ports are release 1.2's, and so are the outline of
@@ -175,14 +175,14 @@ Release 2.0's final layout has +0.450 ns (in the Farrow resampler) and
 Sign-off
 ~~~~~~~~
 
-``make signoff`` of the final commit rebuilt both levels from ``rtl/`` and the
+``make signoff`` of commit ``ba9f9e2`` rebuilt both levels from ``rtl/`` and the
 sky130 reference, and gave SIGNOFF PASS for ``prd_rx`` (32 checks) and
 ``prd_top`` (33 checks, the frozen, rebuilt, levels and goal checks among
 them). The frozen check of each level found 0 changes of ports, pins, pin
 order and outline against release 1.2's routed layout. The project's own
 checks passed 27 of 27, each of them also failing on its bad case, and so
-did the hand-off views and their check. ``runs/`` holds the record "Release 2.0
-release run".
+did the hand-off views and their check. ``signoff run --release`` then passed
+on each level. ``runs/`` holds the record "Release 2.0 release run".
 
 .. list-table:: Main figures of the release run
    :header-rows: 1

@@ -68,4 +68,4 @@ Records of release 2.0:
 - ``closure_2.0.rst``: the layout runs of both levels at 8.0 ns, from the first outline to the scan port budgets of run19.
 - ``paths_2.0.rst``: worst paths by class of release 1.2's layout at 8.0 ns and of the 2.0 layout.
 - ``grade_7.5.rst``: the 2.0 layout timed at 7.5 ns, and what bounds the next grade.
-- ``release_2.0.rst``: the release run of the final commit.
+- ``release_2.0.rst``: the release run of commit ``ba9f9e2``.
