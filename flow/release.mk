@@ -1,69 +1,96 @@
-# Release 1.2 from its own commit
+# Releases from their own commits
 
-RELEASE_1_2 := 0689e59
-RELEASE_1_2_DIR := $(BUILD)/release_1.2
-RELEASE_1_2_TREE := $(RELEASE_1_2_DIR)/tree
-RELEASE_1_2_RX_DEF := $(RELEASE_1_2_TREE)/build/prd_rx/final.def
-RELEASE_1_2_BUILT_TOP_DEF := $(RELEASE_1_2_TREE)/build/prd_top_metal/final.def
-
-# Routed DEFs of the signed-off release
-RELEASE_1_2_RX_SHA256 := 9c4c1e349324cfb694dbdfe0b2aba6e36ff7a000298edda97632f48aaafcf14d
-RELEASE_1_2_TOP_SHA256 := 29100e0701396c3cf97672e91596ad99e612f60072f8de87ce285697e09b0228
-
-# Record the full commit, rewritten only when it changes
-$(RELEASE_1_2_DIR)/commit.txt: FORCE
+# Record the full commit $(2) of release $(1), rewritten only when it changes
+define release_commit
 	@mkdir -p $(@D)
-	@git rev-parse --verify -q $(RELEASE_1_2)^{commit} > $@.new 2> /dev/null \
-	  || { rm -f $@.new; echo "release 1.2: commit $(RELEASE_1_2) is not in this checkout's history"; exit 1; }
+	@git rev-parse --verify -q $(2)^{commit} > $@.new 2> /dev/null \
+	  || { rm -f $@.new; echo "release $(1): commit $(2) is not in this checkout's history"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(RELEASE_1_2_DIR)/tree.sum: $(RELEASE_1_2_DIR)/commit.txt FORCE
-	$(stamp)
+endef
 
 # Extract the commit's files once, since new dates in the tree would rerun its date-driven rules
-$(RELEASE_1_2_DIR)/extracted: $(RELEASE_1_2_DIR)/tree.sum
-	@echo "release 1.2: files of commit $(RELEASE_1_2) into $(RELEASE_1_2_TREE)"
-	@rm -rf $(RELEASE_1_2_TREE)
-	@mkdir -p $(RELEASE_1_2_TREE)
-	@git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_TREE)
+define release_extract
+	@echo "release $(1): files of commit $(2) into $(@D)/tree"
+	@rm -rf $(@D)/tree
+	@mkdir -p $(@D)/tree
+	@git archive $(2) | tar -x -C $(@D)/tree
 	@touch $@
+endef
 
-# Run the commit's own Makefile for the two routed DEFs. That path calls no git, which the tree lacks. The
-# whole make is pinned, since the old flow runs its Python steps unpinned.
-release-1.2-build: $(RELEASE_1_2_DIR)/extracted
-	@echo "release 1.2: layout of prd_rx and prd_top_metal in $(RELEASE_1_2_TREE) on CPUs $(CPUS), $(THREADS) threads"
-	@start=$$(date +%s); \
-	$(PIN) $(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) build/prd_rx/final.def build/prd_top_metal/final.def \
-	  THREADS=$(THREADS) CPUS=$(CPUS) 2>&1 | tee $(RELEASE_1_2_DIR)/build.log; \
+# Name the level of a routed DEF from its build folder
+def_level = $(notdir $(patsubst %/,%,$(dir $(1))))
+
+# Run the commit's own Makefile in $(2)/tree for the DEFs $(3) and $(4). The tree is no git checkout, so that
+# path must call no git. The whole make is pinned, since release 1.2's flow runs its Python steps unpinned.
+# BUILD=build is given again because a BUILD on this make's command line reaches the inner make through
+# MAKEFLAGS and would move its outputs away from the targets asked for.
+define release_build
+	@echo "release $(1): layout of $(call def_level,$(3)) and $(call def_level,$(4)) in $(2)/tree on CPUs $(CPUS), $(THREADS) threads"
+	@+start=$$(date +%s); \
+	$(PIN) $(MAKE) --no-print-directory -C $(2)/tree $(3) $(4) BUILD=build THREADS=$(THREADS) CPUS=$(CPUS) 2>&1 \
+	  | tee $(2)/build.log; \
 	status=$${PIPESTATUS[0]}; \
-	echo "release 1.2: layout ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
+	echo "release $(1): layout ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+endef
 
-# Print each DEF, its sha256 and the verdict, from pairs FILE=SHA256. Exit 1 on a missing or different file.
+# Print each DEF of release $(1), its sha256 and the verdict, from pairs FILE=SHA256 in $(2). Exit 1 on a
+# missing or different file.
 same_as_release = ( failed=0; \
-  for pair in $(1); do \
+  for pair in $(2); do \
     file=$${pair%%=*}; expected=$${pair\#*=}; \
-    if [ ! -f $$file ]; then echo "release 1.2: $$file MISSING"; failed=1; continue; fi; \
+    if [ ! -f $$file ]; then echo "release $(1): $$file MISSING"; failed=1; continue; fi; \
     actual=$$(sha256sum $$file | cut -d ' ' -f 1); \
-    if [ "$$actual" = "$$expected" ]; then echo "release 1.2: $$file sha256 $$actual identical"; \
-    else echo "release 1.2: $$file sha256 $$actual DIFFERS from release 1.2, which has $$expected"; failed=1; fi; \
+    if [ "$$actual" = "$$expected" ]; then echo "release $(1): $$file sha256 $$actual identical"; \
+    else echo "release $(1): $$file sha256 $$actual DIFFERS from release $(1), which has $$expected"; failed=1; fi; \
   done; \
-  if [ $$failed -eq 0 ]; then echo "release 1.2: pass"; else echo "release 1.2: FAIL"; fi; \
+  if [ $$failed -eq 0 ]; then echo "release $(1): pass"; else echo "release $(1): FAIL"; fi; \
   exit $$failed )
 
-release-1.2: release-1.2-build
-	@$(call same_as_release,$(RELEASE_1_2_RX_DEF)=$(RELEASE_1_2_RX_SHA256) \
-	  $(RELEASE_1_2_BUILT_TOP_DEF)=$(RELEASE_1_2_TOP_SHA256))
+# Write the DEF $(2) to $(3) with the x of its first placed component moved by one unit
+define release_moved_def
+	@mkdir -p $(dir $(3))
+	@awk '!moved && / PLACED \( / { $$(NF - 4) += 1; moved = 1; print "release $(1) bad case: " $$2 " moved by one unit in x" > "/dev/stderr" } \
+	  { print }' $(2) > $(3)
+endef
 
-# The bad case is the built partition DEF with the x of its first placed component moved by one unit
-RELEASE_1_2_BAD := $(CHECKS)/release_1.2_bad
-release-1.2-bad: release-1.2-build
-	@mkdir -p $(RELEASE_1_2_BAD)
-	@awk '!moved && / PLACED \( / { $$(NF - 4) += 1; moved = 1; print "release 1.2 bad case: " $$2 " moved by one unit in x" > "/dev/stderr" } \
-	  { print }' $(RELEASE_1_2_RX_DEF) > $(RELEASE_1_2_BAD)/final.def
-	$(call expect_failure,release_1.2_bad,$(call same_as_release,$(RELEASE_1_2_BAD)/final.def=$(RELEASE_1_2_RX_SHA256)))
+# Rules of release $(1) from commit $(2): the partition's DEF $(3) and the top's DEF $(5), as paths in the
+# commit's tree, must have the sha256 $(4) and $(6). The bad case is the built partition DEF with one
+# component moved.
+define release_rules
+$(BUILD)/release_$(1)/commit.txt: FORCE
+	$$(call release_commit,$(1),$(2))
 
-.PHONY: release-1.2-build release-1.2 release-1.2-bad
+$(BUILD)/release_$(1)/tree.sum: $(BUILD)/release_$(1)/commit.txt FORCE
+	$$(stamp)
+
+$(BUILD)/release_$(1)/extracted: $(BUILD)/release_$(1)/tree.sum
+	$$(call release_extract,$(1),$(2))
+
+release-$(1)-build: $(BUILD)/release_$(1)/extracted
+	$$(call release_build,$(1),$(BUILD)/release_$(1),$(3),$(5))
+
+release-$(1): release-$(1)-build
+	@$$(call same_as_release,$(1),$(BUILD)/release_$(1)/tree/$(3)=$(4) $(BUILD)/release_$(1)/tree/$(5)=$(6))
+
+release-$(1)-bad: release-$(1)-build
+	$$(call release_moved_def,$(1),$(BUILD)/release_$(1)/tree/$(3),$(CHECKS)/release_$(1)_bad/final.def)
+	$$(call expect_failure,release_$(1)_bad,$$(call same_as_release,$(1),$(CHECKS)/release_$(1)_bad/final.def=$(4)))
+
+.PHONY: release-$(1)-build release-$(1) release-$(1)-bad
+endef
+
+# Release 1.2
+RELEASE_1_2 := 0689e59
+RELEASE_1_2_TREE := $(BUILD)/release_1.2/tree
+RELEASE_1_2_RX_DEF := $(RELEASE_1_2_TREE)/build/prd_rx/final.def
+RELEASE_1_2_BUILT_TOP_DEF := $(RELEASE_1_2_TREE)/build/prd_top_metal/final.def
+$(eval $(call release_rules,1.2,$(RELEASE_1_2),build/prd_rx/final.def,9c4c1e349324cfb694dbdfe0b2aba6e36ff7a000298edda97632f48aaafcf14d,build/prd_top_metal/final.def,29100e0701396c3cf97672e91596ad99e612f60072f8de87ce285697e09b0228))
+
+# Release 2.0, whose records came one commit later and changed documents only. The top's DEF also builds the
+# partition's abstract, which the top's synthesis and layout read.
+RELEASE_2_0 := ba9f9e2
+$(eval $(call release_rules,2.0,$(RELEASE_2_0),build/prd_rx/final.def,15ff2cc2625146ced655585ef4c86740bd5af43e882fcdd1860364ebe488fb8c,build/prd_top/final.def,ffce52b0aebf770905d538f12c6a892aa27fd2ebbc28a94287710ec2a70a89ae))
 
 # Starts of the 2.0 layouts for sign-off's frozen tables: outline, rows, pins and the macros or partitions of
 # release 1.2's routed DEFs. The flow also places every port from them.
