@@ -76,7 +76,7 @@ $(RX)/7_detail.odb: $(RX)/7_detail.sum
 	$(call rx_run,flow/rx_detail.tcl,$(RX)/6_stitch.odb)
 
 # Clock tree
-$(RX)/8_cts.sum: flow/rx_cts.tcl $(RX)/7_detail.odb $(RX_COMMON) flow/report_slack.tcl FORCE
+$(RX)/8_cts.sum: flow/rx_cts.tcl flow/gated_trees.tcl $(RX)/7_detail.odb $(RX_COMMON) flow/report_slack.tcl FORCE
 	$(stamp)
 $(RX)/8_cts.odb: $(RX)/8_cts.sum
 	$(call rx_run,flow/rx_cts.tcl,$(RX)/7_detail.odb)

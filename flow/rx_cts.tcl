@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/open_stage.tcl
 source $::env(SETTINGS)
+source $::env(FLOW_DIR)/gated_trees.tcl
 
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
@@ -40,6 +41,8 @@ set macro_last [tcl::mathfunc::max {*}$macro_arrivals]
 puts [format "clock: %d flops from %.3f to %.3f ns, mean %.3f ns" [llength $flop_arrivals] $flop_first $flop_last $flop_mean]
 puts [format "clock: %d macro clock pins from %.3f to %.3f ns, %.3f to %.3f ns ahead of the flops' mean" \
   [llength $macro_arrivals] $macro_first $macro_last [expr {$flop_mean - $macro_last}] [expr {$flop_mean - $macro_first}]]
+set block [ord::get_db_block]
+report_gated_trees $clock_gate_master
 if {$macro_last > $flop_mean || $flop_first - $macro_first > $macro_lead_limit} {
   error "clock: the macros are not within $macro_lead_limit ns ahead of the flops"
 }

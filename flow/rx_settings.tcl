@@ -138,6 +138,7 @@ set scan_sync_first {*g_stage*0*.u_flop}
 # Liberty allows a fanout of 8 on every net, clock nets too. The flops' arrivals stay in a window of 0.3 ns,
 # and the macros may come up to 0.3 ns before that window, which helps their read path and input hold.
 set cts_fanout 8
+set clock_gate_master sg13g2_slgcp_1
 set cts_max_skew 0.30
 set macro_lead_limit 0.30
 

@@ -84,7 +84,7 @@ $(TOP)/8_antenna.odb: $(TOP)/8_antenna.sum
 	$(call top_run,flow/top_antenna.tcl,$(TOP)/7_detail.odb)
 
 # Clock trunk and trees
-$(TOP)/9_cts.sum: flow/top_cts.tcl $(TOP)/8_antenna.odb $(TOP_COMMON) flow/report_slack.tcl FORCE
+$(TOP)/9_cts.sum: flow/top_cts.tcl flow/gated_trees.tcl $(TOP)/8_antenna.odb $(TOP_COMMON) flow/report_slack.tcl FORCE
 	$(stamp)
 $(TOP)/9_cts.odb: $(TOP)/9_cts.sum
 	$(call top_run,flow/top_cts.tcl,$(TOP)/8_antenna.odb)

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/open_stage.tcl
 source $::env(SETTINGS)
+source $::env(FLOW_DIR)/gated_trees.tcl
 
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
@@ -109,6 +110,15 @@ foreach inst [$block getInsts] {
 puts "clock: trees behind the gates on [join $gated { }]"
 clock_tree_synthesis -clk_nets $gated -root_buf $gate_root_buffer -sink_clustering_size $cts_fanout -max_skew $cts_max_skew -max_slew $cts_max_slew
 
+# Hold the gated trees as built while the leaves grow. The leaves' call otherwise resizes them into its own
+# balance, with a buf_16 at each gate and inv_16 cells below it.
+set gated_cells {}
+foreach net $gated {
+  lappend gated_cells {*}[tree_cells $net]
+}
+set gated_cells [get_cells $gated_cells]
+set_dont_touch $gated_cells
+
 # Grow a tree below each leaf, and one on reg_clk. Each partition pin counts with the latency of its view and
 # each gate with the tree behind it, so the top's registers on a leaf arrive with the partition's.
 set register_net [[$block findBTerm $register_clock_port] getNet]
@@ -116,6 +126,7 @@ set tree_nets [lmap net [concat $leaf_nets [list $register_net]] {$net getName}]
 puts "clock: trees on [join $tree_nets { }]"
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_fanout -max_skew $cts_max_skew -max_slew $cts_max_slew
 set_propagated_clock [all_clocks]
+unset_dont_touch $gated_cells
 
 # Legalize the tree's buffers
 detailed_placement
@@ -222,7 +233,8 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# Report the window over both levels
+# Report each gated branch, and the window over both levels
+report_gated_trees $clock_gate_master
 lassign [top_arrivals] flops macros
 set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
 puts [format "clock: %d top flops from %.3f to %.3f ns, mean %.3f ns" [llength $flops] \

@@ -165,8 +165,7 @@ set partition_clock_pin clk
 set register_clock_port reg_clk
 set clock_gate_master sg13g2_slgcp_1
 # The gate's weak output drove an inv_16 at the root of its tree and reached 0.32 ns of transition at the
-# slow corner. The gated trees are asked for a buf_4 at the root, which the tree builder weighs but does not
-# keep: each gate drives a buf_16, and its output stays within the limit.
+# slow corner, so each gated tree starts with a buf_4
 set gate_root_buffer sg13g2_buf_4
 # The trees aim below the constraints' 0.3 ns, since sign-off's slow corner reads 12% more capacitance than
 # the extraction, and a 1.66 mm branch behind the log's entry gate reached 0.324 ns there
