@@ -6,13 +6,13 @@ synth = "build/synth/prd_rx/prd_rx.v"
 def = "build/prd_rx/final.def"
 gds = "build/prd_rx/final.gds"
 
-# The partition keeps release 1.2's outline and pins, so that its abstract and the top's sample ports under
-# its pins stay as they are. The start is a cut of release 1.2's routed partition, written by
-# scripts/cut_def.py.
+# The partition keeps release 1.2's outline and pins in releases 2.0 and 2.1, so that its abstract and the
+# top's sample ports under its pins stay as they are. The start is a cut of release 1.2's routed partition,
+# written by scripts/cut_def.py.
 [frozen]
 start = "signoff/prd_rx_1.2_cut.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the partition's abstract keeps release 1.2's outline and pins in the 125 MHz grade"
+reason = "the partition's abstract keeps release 1.2's outline and pins in releases 2.0 and 2.1"
 
 [[rebuilt]]
 committed = "tests/cases/*.hex"
@@ -35,6 +35,11 @@ min = 0.05
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
 min = 0.05
+
+# Power of release 2.1 on the workload at the typical corner, one copy
+[[goal]]
+figure = "power_mw"
+max = 25.0
 
 # Design rules that every SDC sets
 [timing]

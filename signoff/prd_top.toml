@@ -6,12 +6,13 @@ synth = "build/synth/prd_top/prd_top.v"
 def = "build/prd_top/final.def"
 gds = "build/prd_top/final.gds"
 
-# The chip takes the 125 MHz grade as a drop-in, so the outline, ports and pins stay release 1.2's. The start
-# is a cut of release 1.2's routed top (die, rows, pins and the four partitions), written by scripts/cut_def.py.
+# The chip takes releases 2.0 and 2.1 as drop-ins, so the outline, ports and pins stay release 1.2's. The
+# start is a cut of release 1.2's routed top (die, rows, pins and the four partitions), written by
+# scripts/cut_def.py.
 [frozen]
 start = "signoff/prd_top_1.2_cut.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 125 MHz grade replaces release 1.2 in the chip with the same outline, ports and pin shapes"
+reason = "releases 2.0 and 2.1 replace release 1.2 in the chip with the same outline, ports and pin shapes"
 
 # The bench vectors, as committed, equal what the model writes
 [[rebuilt]]
@@ -35,6 +36,17 @@ min = 0.05
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
 min = 0.05
+
+# Power of release 2.1 on the workload at the typical corner: the block, 10% below release 2.0's 123.79 mW, and
+# the top's own cells, with the four partitions counted as macros
+[[goal]]
+figure = "power_mw"
+max = 111.0
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.0
 
 # Design rules that every SDC sets
 [timing]
