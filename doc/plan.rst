@@ -472,6 +472,69 @@ gates take ``scan_en`` on their test enable. In ``test_mode`` every
 synchronizer and reset pipeline is bypassed, so the scan ports control every
 reset directly.
 
+Clock gates
+~~~~~~~~~~~
+
+Each clock gate passes the clock edges of the cycles in which its enable is
+asserted. Its share on the workload is the number of workload cycles whose
+clock edge it passes, over the workload's cycles. You measure it from the
+activity of sign-off's workload run as the toggle rate at the gate's ``GCLK``
+pin over that at its ``CLK`` pin. The power check (``make power-units``) fails
+where a gate's share exceeds the share in the table by more than 2 points,
+where a gate of the layout has no row in the table, and where a row names a
+gate that the layout lacks. A gate whose enable is stuck at 1 reads about
+100%. The shares in the table were measured on release 2.0's sign-off, and
+the flops of a gate are those whose clock comes through it.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Level
+     - Flops
+     - Enable
+     - Enabled on the workload (%)
+   * - ``u_peak.u_peak_gate.u_cell``
+     - ``prd_rx``
+     - 139
+     - Edge window, and the cycle before it
+     - 10.17
+   * - ``u_peak.u_div_gate.u_cell``
+     - ``prd_rx``
+     - 175
+     - Fraction and divider stages in flight
+     - 0.47
+   * - ``u_tmpl_gate.u_cell``
+     - ``prd_rx``
+     - 92
+     - Template tap load, or reset
+     - 0.30
+   * - ``u_regs.u_file_icg.u_cell``
+     - ``prd_top``
+     - 83
+     - Register write, or reset
+     - 0.25
+   * - ``u_tmpl.u_bank_icg.u_cell``
+     - ``prd_top``
+     - 204
+     - Template capture and its two rotations
+     - 0.00
+   * - ``u_tmpl.u_code_icg.u_cell``
+     - ``prd_top``
+     - 60
+     - Template tap write, or reset
+     - 0.28
+   * - ``u_log.u_dout_icg.u_cell``
+     - ``prd_top``
+     - 64
+     - Log macro read, by function or memory test
+     - 0.00
+   * - ``u_log.u_entry_icg.u_cell``
+     - ``prd_top``
+     - 64
+     - Functional log read, or reset
+     - 0.16
+
 Memories and wrappers
 ---------------------
 

@@ -65,3 +65,36 @@ $(POWER)/corners.txt: $(POWER_SESSIONS)
 power-corners: $(POWER)/corners.txt
 
 .PHONY: power-corners
+
+# Power by unit and class at both levels, and the share of cycles that each clock gate passes, from
+# sign-off's instance power and activity. Set POWER_UNITS_BEFORE to another sign-off output folder for
+# the before and after columns.
+POWER_UNITS := $(BUILD)/power_units
+POWER_UNITS_SIGNOFF ?= $(BUILD)/signoff
+POWER_UNITS_BEFORE ?=
+POWER_UNITS_LIBERTY := $(call ihp_cells_lib,$(IHP_TYP))
+POWER_UNITS_RUN = python3 scripts/power_units.py --liberty $(POWER_UNITS_LIBERTY)
+power_units_files = $(foreach level,prd_rx prd_top,$(foreach file,power/instances.tsv activity/activity.tcl \
+  report.json layout/final.v,$(1)/$(level)/$(file)))
+
+# Inputs listed rather than made prerequisites, as for the corners above
+POWER_UNITS_INPUTS := scripts/power_units.py doc/plan.rst $(POWER_UNITS_LIBERTY) \
+  $(call power_units_files,$(POWER_UNITS_SIGNOFF)) \
+  $(if $(POWER_UNITS_BEFORE),$(call power_units_files,$(POWER_UNITS_BEFORE)))
+power-units:
+	@for file in $(POWER_UNITS_INPUTS); do \
+	  [ -f $$file ] || { echo "power-units: $$file is missing; run sign-off of both levels first"; exit 1; }; \
+	done
+	@mkdir -p $(POWER_UNITS)
+	$(POWER_UNITS_RUN) --signoff $(POWER_UNITS_SIGNOFF) --partition prd_rx --top prd_top --plan doc/plan.rst \
+	  $(if $(POWER_UNITS_BEFORE),--before $(POWER_UNITS_BEFORE)) --out $(POWER_UNITS)/units.rst \
+	  | tee $(POWER_UNITS)/units.log; exit $${PIPESTATUS[0]}
+
+# Each bad case is one small partition with its own plan
+power_units_bad = $(POWER_UNITS_RUN) --signoff tests/cases/$(1) --partition prd_rx --plan tests/cases/$(1)/plan.rst
+power-units-bad:
+	$(call expect_failure,power_units_bad_gate,$(call power_units_bad,power_units_bad_gate))
+	$(call expect_failure,power_units_bad_missing,$(call power_units_bad,power_units_bad_missing))
+	$(call expect_failure,power_units_bad_line,$(call power_units_bad,power_units_bad_line))
+
+.PHONY: power-units power-units-bad
