@@ -272,6 +272,23 @@ clock-slew-check-bad:
 
 .PHONY: clock-slew-check clock-slew-check-bad
 
+# Partition budgets against what the routed top gives and needs at every pin of every copy, in both modes, late
+# at the slow corner and early at the fast corner. The partition's own sessions resolve its SDC and measure the
+# mean clock arrival from which its budgets count, and the top's sessions see it as its abstract.
+BUDGET_OUT ?= $(CHECKS)/budgets
+BUDGET_CHECK = python3 scripts/check_budgets.py --router '$(PNR_RUN)' --partition prd_rx --top prd_top \
+  --setup-corner slow --hold-corner fast
+BUDGET_LEVELS = $(call clock_slew_level,prd_rx,$(RX),$(RX_LEFS),rx_libs) \
+  $(call clock_slew_level,prd_top,$(RELEASE),$(TOP_LEFS),top_libs)
+budget-check: $(RX)/final.odb $(RELEASE)/final.odb
+	$(BUDGET_CHECK) --out $(BUDGET_OUT)/run $(BUDGET_LEVELS)
+
+# The bad case times the partition's functional SDC of the first 2.0 draft, with every output at 3.5 ns and the
+# scan inputs at 4.0 ns, in place of the current one. The later --mode of a name replaces the earlier.
+budget-check-bad: $(RX)/final.odb $(RELEASE)/final.odb
+	$(call expect_failure,budget_bad,$(BUDGET_CHECK) --out $(BUDGET_OUT)/budget_bad $(BUDGET_LEVELS) \
+	  --mode prd_rx func tests/cases/budget_bad/prd_rx.func.sdc)
+
 # Every check and every bad case, each run even when one before it failed. The steps name this file
 # too while the Makefile does not include it.
 CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/checks.mk' Makefile),,-f Makefile -f flow/checks.mk)
@@ -279,7 +296,8 @@ CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad
   kits-check kits-check-bad periods-check periods-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
-  em-check em-check-bad clock-slew-check clock-slew-check-bad path-classes path-classes-7.5 path-classes-bad \
+  em-check em-check-bad clock-slew-check clock-slew-check-bad budget-check budget-check-bad \
+  power-units power-units-bad path-classes path-classes-7.5 path-classes-bad \
   antenna-strict antenna-strict-bad
 checks:
 	@mkdir -p $(CHECKS)
@@ -302,7 +320,7 @@ checks:
   kits-check kits-check-bad periods-check periods-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
-  em-check em-check-bad antenna-strict antenna-strict-bad checks
+  em-check em-check-bad budget-check budget-check-bad antenna-strict antenna-strict-bad checks
 
 # Worst paths of each class over the flat design, for the run records: setup at the slow corner and hold at the
 # fast corner in the functional mode, read as the flat sessions read it. The report fails when it cannot be
