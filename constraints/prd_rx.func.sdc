@@ -43,9 +43,11 @@ foreach port [all_outputs] {
   }
 }
 
-# Samples from the front end, south edge
+# Samples from the front end, south edge. The top passes them and scan_in on short wires, and at the fast
+# corner they reach the pins up to 0.08 ns before the partition's mean clock arrival, so their minimum is
+# -0.15 ns.
 set_input_delay {*}$outside -max 3.5 $samples
-set_input_delay {*}$outside -min 0.0 $samples
+set_input_delay {*}$outside -min -0.15 $samples
 
 # Schedule, template, delay, readout, memory test and reset, north edge
 set_input_delay {*}$outside -max 4.0 $others
@@ -60,6 +62,6 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # ports 4.2 ns of the cycle on clk, and its buffers and wires to and from the partition's pins take up to
 # 0.4 ns in and 1.8 ns out.
 set_input_delay {*}$outside -max 4.7 $scan_inputs
-set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_input_delay {*}$outside -min -0.15 $scan_inputs
 set_output_delay {*}$outside -max 6.0 $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs

@@ -28,12 +28,34 @@ set_load 0.020 [all_outputs]
 # Budgets count from the mean clock arrival, as in the functional mode
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en test_mode}]]
+set samples [get_ports {rx_i[*] rx_q[*] rx_valid}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set others {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_name $port]
+  if {![string match rx_* $name] && ![string match scan_* $name] && $name ne "test_mode"} {
+    lappend others $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_name $port]]} {
+    lappend outputs $port
+  }
+}
 
-# Scan inputs and every other input
-set_input_delay {*}$outside -max 4.0 $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
+# Samples and every other input
+set_input_delay {*}$outside -max 4.0 $samples
+set_input_delay {*}$outside -min -0.15 $samples
+set_input_delay {*}$outside -max 4.0 $others
+set_input_delay {*}$outside -min 0.0 $others
+set_output_delay {*}$outside -max 4.0 $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
 
-# Scan outputs and every other output
-set_output_delay {*}$outside -max 4.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+# Budget the scan ports. The tester drives scan_in and samples scan_out 20 ns from the top's clock, and the
+# top's buffers and wires take up to 0.4 ns in and 1.6 ns out.
+set_input_delay {*}$outside -max 21.0 $scan_inputs
+set_input_delay {*}$outside -min -0.15 $scan_inputs
+set_output_delay {*}$outside -max 22.0 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs

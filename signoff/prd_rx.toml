@@ -57,6 +57,13 @@ modes = ["func"]
 input_ns = [0.0, 4.7]
 output_ns = [0.0, 6.0]
 
+# and while shifting, the top's 20 ns for the tester plus its buffers and wires
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 21.0]
+output_ns = [0.0, 22.0]
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 4.0]
