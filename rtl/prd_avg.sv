@@ -3,10 +3,12 @@
 module prd_avg (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               hold,
 
   input  logic               ahead_valid,
   input  logic               ahead_start,
+  input  logic               ahead_first,
   input  logic signed [17:0] bin_i,
   input  logic signed [17:0] bin_q,
   input  logic               bin_valid,
@@ -32,18 +34,39 @@ module prd_avg (
   output logic [31:0]        b_data_q
 );
 
+  // Follow each bin from its read to its write
+  logic [2:1] write_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_due <= '0;
+    else
+      write_due <= {write_due[1], ahead_valid};
+  end
+
+  // Clock the bin pipeline from the read of a bin to its write
+  logic pipe_clk;
+
+  prd_icg u_pipe_gate (
+    .clk     (clk),
+    .en      (ahead_valid | rd_en | (|write_due) | bin_valid),
+    .test_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
   // Read each bin two cycles ahead of its resampled value, or a bin for
-  // readout, which never overlaps a profile
+  // readout, which never overlaps a profile. The first repetition writes
+  // without adding, so its bins are not read.
   logic [8:0] next_bin;
   logic [8:0] read_addr;
   logic       read_men;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (ahead_valid)
       next_bin <= (ahead_start ? 9'd0 : next_bin) + 9'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (ahead_valid)
       read_addr <= ahead_start ? 9'd0 : next_bin;
     else
@@ -54,13 +77,13 @@ module prd_avg (
     if (!rst_n)
       read_men <= 1'b0;
     else
-      read_men <= (ahead_valid | rd_en) & ~hold;
+      read_men <= ((ahead_valid & ~ahead_first) | rd_en) & ~hold;
   end
 
   // Carry the bin address to the write
   logic [8:0] pipe_addr [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     pipe_addr[0] <= read_addr;
     pipe_addr[1] <= pipe_addr[0];
   end
@@ -71,7 +94,7 @@ module prd_avg (
   logic [31:0] write_q;
   logic        write_men;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     write_addr <= pipe_addr[1];
     write_i <= bin_first ? 32'(bin_i) : b_data_i + 32'(bin_i);
     write_q <= bin_first ? 32'(bin_q) : b_data_q + 32'(bin_q);
@@ -110,7 +133,25 @@ module prd_avg (
     end
   end
 
+  // Clock the test copies and the port A read data only in memory test
+  logic test_clk;
+  logic test_due;
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      test_due <= 1'b0;
+    else
+      test_due <= test_a_men_i | test_a_men_q | test_b_men_i | test_b_men_q;
+  end
+
+  prd_icg u_test_gate (
+    .clk     (clk),
+    .en      (bist_pick_i | bist_pick_q | test_due),
+    .test_en (scan_en),
+    .gclk    (test_clk)
+  );
+
+  always_ff @(posedge test_clk) begin
     test_a_wen <= bist_a_wen;
     test_a_ren <= bist_a_ren;
     test_a_addr <= bist_a_addr;
@@ -171,14 +212,34 @@ module prd_avg (
     .bist_b_addr (test_b_addr)
   );
 
-  // Register the read data beside the macros. The macros hold their outputs
-  // until the next read, so the registers load every cycle and no enable
-  // adds to the read path.
+  // Register the read data beside the macros, on clocks that run only in
+  // the cycle after a read. The gates add nothing to the read path, and the
+  // macros hold their outputs until the next read anyway.
+  logic read_due;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
-    a_data_i <= a_dout_i;
+    if (!rst_n)
+      read_due <= 1'b0;
+    else
+      read_due <= read_men;
+  end
+
+  prd_icg u_read_gate (
+    .clk     (clk),
+    .en      (read_due | test_due),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     b_data_i <= b_dout_i;
-    a_data_q <= a_dout_q;
     b_data_q <= b_dout_q;
+  end
+
+  always_ff @(posedge test_clk) begin
+    a_data_i <= a_dout_i;
+    a_data_q <= a_dout_q;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module prd_farrow (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
 
   input  logic [31:0] sample,
@@ -13,6 +14,7 @@ module prd_farrow (
 
   output logic        ahead_valid,
   output logic        ahead_start,
+  output logic        ahead_first,
 
   output logic signed [17:0] bin_i,
   output logic signed [17:0] bin_q,
@@ -27,8 +29,9 @@ module prd_farrow (
   logic [2:0]  fill;
   logic        window_valid;
   logic        window_start;
+  logic        stage_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (sample_valid) begin
       older[0] <= sample;
       older[1] <= older[0];
@@ -69,6 +72,15 @@ module prd_farrow (
   logic [2:1] stage_start;
   logic [7:0] stage_mu [1:3];
 
+  // Clock the datapath only while a sample arrives or a bin is in flight.
+  // Every stage value that is later used enters with one of these high.
+  prd_icg u_stage_gate (
+    .clk     (clk),
+    .en      (sample_valid | (|stage_valid)),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       stage_valid <= '0;
@@ -79,7 +91,7 @@ module prd_farrow (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     stage_first <= {stage_first[3:1], sample_first};
     stage_start <= {stage_start[1], window_start};
     stage_mu[1] <= sample_mu;
@@ -90,6 +102,7 @@ module prd_farrow (
 
   assign ahead_valid = stage_valid[2];
   assign ahead_start = stage_start[2];
+  assign ahead_first = stage_first[2];
 
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic signed [15:0] xm1;
@@ -108,7 +121,7 @@ module prd_farrow (
     logic signed [W-1:0] c1;
     logic signed [15:0]  centre1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       c3 <= W'(xp2 - xm1) + 3 * (W'(x0) - W'(xp1));
       c2 <= 3 * (W'(xm1) + W'(xp1)) - 6 * W'(x0);
       c1 <= 6 * W'(xp1) - 2 * W'(xm1) - 3 * W'(x0) - W'(xp2);
@@ -123,25 +136,25 @@ module prd_farrow (
     logic signed [15:0]  centre3;
     logic signed [W-1:0] v0;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       v2 <= W'((c3 * $signed({1'b0, stage_mu[1]}) + (W+9)'(c2 <<< 8)) >>> 8);
       c1_2 <= c1;
       centre2 <= centre1;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       v1 <= W'((v2 * $signed({1'b0, stage_mu[2]}) + (W+9)'(c1_2 <<< 8)) >>> 8);
       centre3 <= centre2;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       v0 <= W'((v1 * $signed({1'b0, stage_mu[3]}) + (W+9)'(6 * (W+9)'(centre3) <<< 8)) >>> 8);
     end
 
     // Scale by one sixth with rounding
     logic signed [17:0] result;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       result <= 18'(((W+17)'(v0) * 43691 + (W+17)'(131072)) >>> 18);
     end
 

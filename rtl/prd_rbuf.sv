@@ -3,6 +3,7 @@
 module prd_rbuf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [15:0] sample_i,
   input  logic [15:0] sample_q,
@@ -122,6 +123,17 @@ module prd_rbuf (
   logic       read_start;
   logic [7:0] read_mu;
   logic       read_first;
+  logic       tag_valid;
+  logic       test_due;
+  logic       read_clk;
+
+  // Clock the read side from the first read address to the last read data
+  prd_icg u_read_gate (
+    .clk     (clk),
+    .en      ((reads_left != 10'd0) | read_men | tag_valid | test_due),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n || hold)
@@ -140,7 +152,7 @@ module prd_rbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     read_addr <= write_addr + active_offset;
     read_start <= (reads_left == 10'(READS));
     read_mu <= active_mu;
@@ -167,7 +179,24 @@ module prd_rbuf (
     end
   end
 
+  // Clock the test copies and the port A read data only in memory test
+  logic test_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      test_due <= 1'b0;
+    else
+      test_due <= test_a_men | test_b_men;
+  end
+
+  prd_icg u_test_gate (
+    .clk     (clk),
+    .en      (bist_pick | test_due),
+    .test_en (scan_en),
+    .gclk    (test_clk)
+  );
+
+  always_ff @(posedge test_clk) begin
     test_a_wen <= bist_a_wen;
     test_a_ren <= bist_a_ren;
     test_a_addr <= bist_a_addr;
@@ -204,9 +233,8 @@ module prd_rbuf (
   );
 
   // Register the read data beside the macro, for the resampler and the test.
-  // The macro holds its output until the next read, so the registers load
-  // every cycle and no enable adds to the read path.
-  logic tag_valid;
+  // The read clock runs in the cycle after every read, so no enable adds to
+  // the read path.
   logic tag_start;
   logic tag_first;
   logic [7:0] tag_mu;
@@ -221,7 +249,7 @@ module prd_rbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     tag_start <= read_start;
     tag_first <= read_first;
     tag_mu <= read_mu;
@@ -230,9 +258,12 @@ module prd_rbuf (
     stream_mu <= tag_mu;
   end
 
-  always_ff @(posedge clk) begin
-    a_data <= a_dout;
+  always_ff @(posedge read_clk) begin
     b_data <= b_dout;
+  end
+
+  always_ff @(posedge test_clk) begin
+    a_data <= a_dout;
   end
 
 endmodule

@@ -140,6 +140,20 @@ module prd_rx #(
     tmpl_index <= tmpl_idx;
     tmpl_code <= tmpl_tap;
     read_addr <= rd_addr;
+  end
+
+  // Copy the memory test inputs only while the test port is enabled. No
+  // copy is read before test_ok, which needs test_on a cycle ahead.
+  logic test_clk;
+
+  prd_icg u_test_gate (
+    .clk     (clk),
+    .en      (test_on),
+    .test_en (scan_en),
+    .gclk    (test_clk)
+  );
+
+  always_ff @(posedge test_clk) begin
     test_sel <= mbist_sel;
     test_a_men <= mbist_a_men;
     test_a_wen <= mbist_a_wen;
@@ -272,6 +286,7 @@ module prd_rx #(
   prd_rbuf u_rbuf (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .sample_i     (sample_i),
     .sample_q     (sample_q),
     .sample_valid (sample_valid),
@@ -301,6 +316,7 @@ module prd_rx #(
 
   logic               ahead_valid;
   logic               ahead_start;
+  logic               ahead_first;
   logic signed [17:0] bin_i;
   logic signed [17:0] bin_q;
   logic               bin_valid;
@@ -309,6 +325,7 @@ module prd_rx #(
   prd_farrow u_farrow (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .flush        (hold),
     .sample       (rbuf_b_data),
     .sample_valid (stream_valid),
@@ -317,6 +334,7 @@ module prd_rx #(
     .sample_mu    (stream_mu),
     .ahead_valid  (ahead_valid),
     .ahead_start  (ahead_start),
+    .ahead_first  (ahead_first),
     .bin_i        (bin_i),
     .bin_q        (bin_q),
     .bin_valid    (bin_valid),
@@ -332,9 +350,11 @@ module prd_rx #(
   prd_avg u_avg (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .hold        (hold),
     .ahead_valid (ahead_valid),
     .ahead_start (ahead_start),
+    .ahead_first (ahead_first),
     .bin_i       (bin_i),
     .bin_q       (bin_q),
     .bin_valid   (bin_valid),
@@ -386,7 +406,21 @@ module prd_rx #(
       sel_pipe[stage] <= sel_pipe[stage-1];
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the return bus from the answer to the cycle that clears it. The
+  // bus is zero whenever ret_valid is low, so holding it then is sound.
+  logic return_due;
+  logic return_clk;
+
+  assign return_due = read_pipe[READ_RETURN_LATENCY-2] | answer_pipe[TEST_RETURN_LATENCY-2];
+
+  prd_icg u_return_gate (
+    .clk     (clk),
+    .en      (return_due | ret_valid | ~reset_n),
+    .test_en (scan_en),
+    .gclk    (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     if (!reset_n) begin
       ret_data <= '0;
       ret_valid <= 1'b0;
