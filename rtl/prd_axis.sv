@@ -6,6 +6,7 @@ module prd_axis #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             ro_start,
   input  logic [3:0]       run_mask,
@@ -60,6 +61,8 @@ module prd_axis #(
   logic                finished;
   logic [1:0]          first_receiver;
   logic [2:0]          next_receiver [4];
+  logic                stream_clk;
+  logic                skid_clk;
 
   assign issuing = active && !closing && (issued != 12'(BEATS));
   assign issue = issuing && (credits != 5'(DEPTH));
@@ -99,6 +102,16 @@ module prd_axis #(
     end
   end
 
+  // Clock the counters and the output register only during a readout
+  // Nothing behind this gate changes outside a readout, and the last beat
+  // taken clears m_axis_tvalid while active is still high.
+  prd_icg u_stream_gate (
+    .clk     (clk),
+    .en      (active || ro_start),
+    .test_en (scan_en),
+    .gclk    (stream_clk)
+  );
+
   // Follow the readout from start to the last beat taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +140,7 @@ module prd_axis #(
   end
 
   // Issue bin reads while the buffer has room for their data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= '0;
       rd_addr <= '0;
@@ -154,14 +167,26 @@ module prd_axis #(
     end
   end
 
-  // Buffer the returning bins
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[write_ptr] <= ret_data;
+  // Buffer the returning bins, each entry on its own gate
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_data;
+
+    prd_icg u_entry_gate (
+      .clk     (clk),
+      .en      (push && (write_ptr == PTR_BITS'(k))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= ret_data;
     end
+
+    assign fifo[k] = entry_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
@@ -192,7 +217,7 @@ module prd_axis #(
   end
 
   // Number each popped beat, which gives its receiver and tlast
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded <= '0;
     end else if (ro_start) begin
@@ -206,7 +231,7 @@ module prd_axis #(
   end
 
   // Hold a popped beat while the output register is taken
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
     end else if (closing || ro_start) begin
@@ -218,7 +243,14 @@ module prd_axis #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  prd_icg u_skid_gate (
+    .clk     (clk),
+    .en      (pop),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (pop) begin
       skid_data <= fifo_out;
       skid_last <= (loaded[8:0] == 9'd511);
@@ -227,7 +259,7 @@ module prd_axis #(
   end
 
   // Offer one beat and hold it until taken
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tdata <= '0;
@@ -256,7 +288,7 @@ module prd_axis #(
   end
 
   // Remember the last beat offered, for the closing beat
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       offered_any <= 1'b0;
       offered_last <= 1'b0;

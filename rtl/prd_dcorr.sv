@@ -3,6 +3,7 @@
 module prd_dcorr (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            clear,
 
   // estimates, captured next to each partition
@@ -25,6 +26,7 @@ module prd_dcorr (
   logic [3:0][7:0]  low_diff;
   logic [3:0][8:0]  high_diff;
   logic [3:0][8:0]  high_diff_less;
+  logic             estimate_clk;
 
   // Subtract the reference receiver's estimate from every receiver's
   // The upper byte is formed for both borrows and picked by the lower one,
@@ -39,20 +41,32 @@ module prd_dcorr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dly_delay <= '0;
       dly_valid <= 1'b0;
       log_write <= 1'b0;
-      est_last <= '0;
-      flag_last <= '0;
     end else begin
       dly_valid <= est_valid[0];
       log_write <= est_valid[0];
-      if (est_valid[0]) begin
-        for (int n = 0; n < 4; n++) begin
-          dly_delay[n] <= {low_borrow[n] ? high_diff_less[n] : high_diff[n], low_diff[n]};
-          est_last[n] <= est_delay[n];
-          flag_last[n] <= est_flag[n];
-        end
+    end
+  end
+
+  // Clock the delays and the last estimates once per repetition
+  prd_icg u_estimate_gate (
+    .clk     (clk),
+    .en      (est_valid[0]),
+    .test_en (scan_en),
+    .gclk    (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dly_delay <= '0;
+      est_last <= '0;
+      flag_last <= '0;
+    end else if (est_valid[0]) begin
+      for (int n = 0; n < 4; n++) begin
+        dly_delay[n] <= {low_borrow[n] ? high_diff_less[n] : high_diff[n], low_diff[n]};
+        est_last[n] <= est_delay[n];
+        flag_last[n] <= est_flag[n];
       end
     end
   end

@@ -28,7 +28,8 @@ module prd_log (
 
   // return bus of the east half
   input  logic [63:0] chain_data,
-  output logic [63:0] chain_data_out
+  output logic [63:0] chain_data_out,
+  output logic        bist_return
 );
 
   logic        read_pending;
@@ -54,7 +55,7 @@ module prd_log (
   logic [63:0] dout_q;
   logic        entry_load;
   logic        entry_clk;
-  logic        bist_return;
+  logic        input_clk;
 
   // Keep functional accesses off the macro in the cycle before and after
   // its BIST enable changes.
@@ -115,7 +116,17 @@ module prd_log (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the address and data registers only for an access
+  // The macro reads them only beside its functional or BIST enable, and
+  // those load from the same terms in the same cycle.
+  prd_icg u_input_icg (
+    .clk     (clk),
+    .en      (write_go || read_go || bist_en),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     ram_addr <= write_go ? write_ptr : read_addr_q;
     ram_din <= write_data;
     bist_addr_q <= bist_addr;

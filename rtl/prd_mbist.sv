@@ -3,6 +3,7 @@
 module prd_mbist (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // port group at the north edge
   input  logic            mbist_en,
@@ -45,6 +46,7 @@ module prd_mbist (
   input  logic            west_valid,
   input  logic [63:0]     east_data,
   input  logic            east_valid,
+  input  logic            log_valid,
   output logic [63:0]     ret_data,
   output logic            ret_valid
 );
@@ -64,6 +66,9 @@ module prd_mbist (
   logic [8:0]  b_addr_q;
   logic [31:0] din_q;
   logic        log_hit;
+  logic        test_clk;
+  logic        word_held;
+  logic        return_clk;
 
   logic [LOG_STAGES-1:0] log_en_pipe;
   logic [LOG_STAGES-1:0] log_men_pipe;
@@ -72,8 +77,18 @@ module prd_mbist (
   logic [7:0]            log_addr_pipe [LOG_STAGES];
   logic [31:0]           log_din_pipe [LOG_STAGES];
 
+  // Clock the port group and the log's delay line only around a test
+  // The gate stays open until the disable has passed the last log stage, and
+  // during reset so that the registers without a reset hold a known word.
+  prd_icg u_test_gate (
+    .clk     (clk),
+    .en      (mbist_en || enabled || (log_en_pipe != '0) || !rst_n),
+    .test_en (scan_en),
+    .gclk    (test_clk)
+  );
+
   // Register the port group at the pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled <= 1'b0;
       sel_q <= 4'hF;
@@ -93,7 +108,7 @@ module prd_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clk) begin
     a_addr_q <= mbist_a_addr;
     b_addr_q <= mbist_b_addr;
     din_q <= mbist_din;
@@ -123,7 +138,7 @@ module prd_mbist (
   // Delay the log's port A requests
   assign log_hit = (sel_q == LOG_SELECT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       log_en_pipe <= '0;
       log_men_pipe <= '0;
@@ -137,7 +152,7 @@ module prd_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge test_clk) begin
     log_addr_pipe[0] <= a_addr_q[7:0];
     log_din_pipe[0] <= din_q;
     for (int s = 1; s < LOG_STAGES; s++) begin
@@ -154,8 +169,26 @@ module prd_mbist (
   assign log_addr = log_addr_pipe[LOG_STAGES-1];
   assign log_din = log_din_pipe[LOG_STAGES-1];
 
-  // Merge the two halves of the return bus
+  // Clock the return register while a word arrives and once after it
+  // Every source holds its word at 0 between reads, so the register only has
+  // to load in a cycle with a word and in the cycle that clears it.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_held <= 1'b0;
+    end else begin
+      word_held <= west_valid || east_valid || log_valid;
+    end
+  end
+
+  prd_icg u_return_gate (
+    .clk     (clk),
+    .en      (west_valid || east_valid || log_valid || word_held),
+    .test_en (scan_en),
+    .gclk    (return_clk)
+  );
+
+  // Merge the two halves of the return bus
+  always_ff @(posedge return_clk or negedge rst_n) begin
     if (!rst_n) begin
       ret_data <= '0;
       ret_valid <= 1'b0;

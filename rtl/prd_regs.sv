@@ -122,6 +122,9 @@ module prd_regs #(
   logic [31:0]   wdata;
   logic [31:0]   read_value;
   logic          file_clk;
+  logic          fields_load;
+  logic          rdata_load;
+  logic          access_clk;
 
   // Hold the port side in reset while either domain is in reset
   // Either reset then drops cfg_ack at once and aborts the transfer in
@@ -264,9 +267,20 @@ module prd_regs #(
     end
   end
 
+  // Clock the sampled fields and the read data only when they load
+  assign fields_load = (access_state == ACCESS_IDLE) && request_seen;
+  assign rdata_load = (access_state == ACCESS_RUN) && (access_count == 4'(ACCESS_CYCLES - 2));
+
+  prd_icg u_access_icg (
+    .clk     (clk),
+    .en      (fields_load || rdata_load),
+    .test_en (scan_en),
+    .gclk    (access_clk)
+  );
+
   // Sample the request fields once the synchronized request is seen
-  always_ff @(posedge clk) begin
-    if (access_state == ACCESS_IDLE && request_seen) begin
+  always_ff @(posedge access_clk) begin
+    if (fields_load) begin
       addr <= addr_cross;
       wdata <= wdata_cross;
     end
@@ -323,7 +337,7 @@ module prd_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (write_go) begin
       tmpl_write_idx <= wdata[12:8];
       tmpl_write_tap <= wdata[4:0];
@@ -368,8 +382,8 @@ module prd_regs #(
   end
 
   // Load the crossing read data one cycle before the acknowledge
-  always_ff @(posedge clk) begin
-    if (access_state == ACCESS_RUN && access_count == 4'(ACCESS_CYCLES - 2)) begin
+  always_ff @(posedge access_clk) begin
+    if (rdata_load) begin
       rdata_cross <= read_value;
     end
   end

@@ -7,6 +7,7 @@ module prd_rx_port #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        raw_rst_n,
   input  logic        rx_rst_stage,
 
@@ -79,6 +80,8 @@ module prd_rx_port #(
 );
 
   logic        rst_stage;
+  logic        data_clk;
+  logic        test_clk;
   logic [63:0] ret_data_q;
   logic        ret_valid_q;
 
@@ -104,12 +107,6 @@ module prd_rx_port #(
       dly_valid <= 1'b0;
       rd_en <= 1'b0;
       mbist_en <= 1'b0;
-      mbist_sel <= 2'd3;
-      mbist_a_men <= 1'b0;
-      mbist_a_wen <= 1'b0;
-      mbist_a_ren <= 1'b0;
-      mbist_b_men <= 1'b0;
-      mbist_b_ren <= 1'b0;
     end else begin
       sch_win <= sch_win_in;
       sch_prof <= sch_prof_in;
@@ -119,6 +116,67 @@ module prd_rx_port #(
       dly_valid <= dly_valid_in;
       rd_en <= rd_en_in;
       mbist_en <= mbist_en_in;
+    end
+  end
+
+  // Clock the data inputs and the estimate only when one of them is taken
+  // The partition reads each data input only beside its strobe, and its
+  // estimate changes only with est_valid. The gate also opens during reset,
+  // so that the pins carry a known word after it.
+  prd_icg u_data_gate (
+    .clk     (clk),
+    .en      (tmpl_we_in || dly_valid_in || rd_en_in || est_valid || !rst_n),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    tmpl_idx <= tmpl_idx_in;
+    tmpl_tap <= tmpl_tap_in;
+    dly_delay <= dly_delay_in;
+    rd_addr <= rd_addr_in;
+  end
+
+  // Capture the estimate
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_flag_q <= 1'b0;
+      est_delay_q <= '0;
+    end else begin
+      est_flag_q <= est_flag;
+      est_delay_q <= est_delay;
+    end
+  end
+
+  // Capture the estimate strobe and the gap flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_valid_q <= 1'b0;
+      gap_q <= 1'b0;
+    end else begin
+      est_valid_q <= est_valid;
+      gap_q <= gap;
+    end
+  end
+
+  // Clock the memory test inputs only while the test port is enabled
+  // The partition takes them only while its registered mbist_en is high.
+  prd_icg u_test_gate (
+    .clk     (clk),
+    .en      (mbist_en_in || !rst_n),
+    .test_en (scan_en),
+    .gclk    (test_clk)
+  );
+
+  always_ff @(posedge test_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_sel <= 2'd3;
+      mbist_a_men <= 1'b0;
+      mbist_a_wen <= 1'b0;
+      mbist_a_ren <= 1'b0;
+      mbist_b_men <= 1'b0;
+      mbist_b_ren <= 1'b0;
+    end else begin
       mbist_sel <= mbist_sel_in;
       mbist_a_men <= mbist_a_men_in;
       mbist_a_wen <= mbist_a_wen_in;
@@ -128,30 +186,10 @@ module prd_rx_port #(
     end
   end
 
-  // Drive the data inputs
-  always_ff @(posedge clk) begin
-    tmpl_idx <= tmpl_idx_in;
-    tmpl_tap <= tmpl_tap_in;
-    dly_delay <= dly_delay_in;
-    rd_addr <= rd_addr_in;
+  always_ff @(posedge test_clk) begin
     mbist_a_addr <= mbist_a_addr_in;
     mbist_b_addr <= mbist_b_addr_in;
     mbist_din <= mbist_din_in;
-  end
-
-  // Capture the estimate and the gap flag
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      est_valid_q <= 1'b0;
-      est_flag_q <= 1'b0;
-      est_delay_q <= '0;
-      gap_q <= 1'b0;
-    end else begin
-      est_valid_q <= est_valid;
-      est_flag_q <= est_flag;
-      est_delay_q <= est_delay;
-      gap_q <= gap;
-    end
   end
 
   // Take the return bus, which the partition holds at zero when silent

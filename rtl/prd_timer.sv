@@ -6,6 +6,7 @@ module prd_timer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        trig,
   input  logic        trig_pol,
@@ -83,6 +84,8 @@ module prd_timer #(
   logic [9:0]  slot_left [2];
   logic        slot_next;
   logic        rep_done;
+  logic        arm_take;
+  logic        settings_clk;
 
   assign done_cycles = 10'(PROFILE_CYCLES - 1);
 
@@ -159,10 +162,6 @@ module prd_timer #(
       first_next <= 1'b0;
       rep_count <= '0;
       trig_ignored <= '0;
-      run_ws <= '0;
-      run_wl <= WIN_LEN_MAX;
-      run_thresh <= '0;
-      run_mask <= RUN_MASK_RESET;
     end else begin
       cap_take <= 1'b0;
       ro_start <= 1'b0;
@@ -186,16 +185,6 @@ module prd_timer #(
             first_next <= 1'b1;
             rep_count <= '0;
             trig_ignored <= {15'd0, trig_event};
-            run_ws <= win_start;
-            run_thresh <= thresh;
-            run_mask <= ro_mask;
-            if (win_len < WIN_LEN_MIN) begin
-              run_wl <= WIN_LEN_MIN;
-            end else if (win_len > WIN_LEN_MAX) begin
-              run_wl <= WIN_LEN_MAX;
-            end else begin
-              run_wl <= win_len;
-            end
           end else if (capture && !mbist_en && !mbist_stop) begin
             run_state <= STATE_CAPTURE;
             cap_waiting <= 1'b1;
@@ -246,6 +235,36 @@ module prd_timer #(
           end
         end
       endcase
+    end
+  end
+
+  // Copy the settings into the run when it is armed, on their own gate
+  assign arm_take = (run_state == STATE_IDLE) && arm && !mbist_en && !mbist_stop;
+
+  prd_icg u_settings_gate (
+    .clk     (clk),
+    .en      (arm),
+    .test_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_ws <= '0;
+      run_wl <= WIN_LEN_MAX;
+      run_thresh <= '0;
+      run_mask <= RUN_MASK_RESET;
+    end else if (arm_take) begin
+      run_ws <= win_start;
+      run_thresh <= thresh;
+      run_mask <= ro_mask;
+      if (win_len < WIN_LEN_MIN) begin
+        run_wl <= WIN_LEN_MIN;
+      end else if (win_len > WIN_LEN_MAX) begin
+        run_wl <= WIN_LEN_MAX;
+      end else begin
+        run_wl <= win_len;
+      end
     end
   end
 

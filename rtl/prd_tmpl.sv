@@ -94,6 +94,7 @@ module prd_tmpl #(
   logic [2:0]             thresh_left;
   logic [4:0]             thresh_idx;
   logic [34:0]            thresh_bits;
+  logic                   work_clk;
 
   // Find the position of the highest set bit
   function automatic logic [4:0] top_bit(input logic [DIFF_BITS-1:0] value);
@@ -171,8 +172,19 @@ module prd_tmpl #(
     end
   end
 
+  // Clock the capture datapath and the bus loader only while they work
+  // A step other than idle always follows a cycle of capturing, so
+  // capturing_q covers every step of a capture and the cycle that ends it.
+  // The gate stays open while tmpl_we is high, so that the strobe falls.
+  prd_icg u_work_icg (
+    .clk     (clk),
+    .en      (capturing || capturing_q || thresh_load || (thresh_left != 3'd0) || write || tmpl_we),
+    .test_en (scan_en),
+    .gclk    (work_clk)
+  );
+
   // Capture the envelope beside receiver 0 while a capture waits or grabs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     if ((step == STEP_WAIT) || grab) begin
       env_q <= env_data;
       env_valid_q <= env_valid;
@@ -205,7 +217,7 @@ module prd_tmpl #(
 
   // The carry into the upper sum bits is added a cycle late, which the
   // first difference, two cycles after the last grab, allows.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_low <= '0;
       sum_carry <= 1'b0;
@@ -246,7 +258,7 @@ module prd_tmpl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     product <= SUM_BITS'(TAPS) * SUM_BITS'(bank[0]);
     {borrow, diff_low} <= {1'b0, product[HALF_BITS-1:0]} - {1'b0, sum[HALF_BITS-1:0]};
     product_high <= product[SUM_BITS-1:HALF_BITS];
@@ -258,7 +270,7 @@ module prd_tmpl #(
   end
 
   // Keep the largest magnitude and its scale
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak <= '0;
       scale <= '0;
@@ -282,7 +294,7 @@ module prd_tmpl #(
   end
 
   // Drive the template bus from the loader, the threshold or the host
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       tmpl_we <= 1'b0;
       tmpl_idx <= '0;

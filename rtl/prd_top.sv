@@ -188,6 +188,7 @@ module prd_top #(
   logic [63:0]         east_data_3;
   logic                east_valid_3;
   logic [63:0]         east_data_log;
+  logic                east_valid_log;
   logic [63:0]         east_data;
   logic                east_valid;
 
@@ -293,6 +294,7 @@ module prd_top #(
   prd_timer #(.PROFILE_CYCLES(PROFILE_CYCLES)) u_timer (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .trig         (trig),
     .trig_pol     (trig_pol),
     .mbist_en     (mbist_on),
@@ -344,6 +346,7 @@ module prd_top #(
   prd_dcorr u_dcorr (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .clear     (sch_clr),
     .est_delay (est_delay),
     .est_valid (est_valid),
@@ -376,12 +379,14 @@ module prd_top #(
     .bist_addr       (log_bist_addr),
     .bist_din        (log_din),
     .chain_data      (east_data_3),
-    .chain_data_out  (east_data_log)
+    .chain_data_out  (east_data_log),
+    .bist_return     (east_valid_log)
   );
 
   prd_axis #(.DEPTH(READ_DEPTH)) u_axis (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .ro_start      (ro_start),
     .run_mask      (run_mask),
     .mbist_en      (mbist_on),
@@ -402,6 +407,7 @@ module prd_top #(
   prd_mbist u_mbist (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .mbist_en     (mbist_en),
     .mbist_sel    (mbist_sel),
     .mbist_a_men  (mbist_a_men),
@@ -434,6 +440,7 @@ module prd_top #(
     .west_valid   (west_valid),
     .east_data    (east_data),
     .east_valid   (east_valid),
+    .log_valid    (east_valid_log),
     .ret_data     (ret_data),
     .ret_valid    (ret_valid)
   );
@@ -443,6 +450,7 @@ module prd_top #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .raw_rst_n       (rst_n),
     .rx_rst_stage    (rx_rst_stage),
     .sch_win_in      (sch_win),
@@ -508,6 +516,7 @@ module prd_top #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .raw_rst_n       (rst_n),
     .rx_rst_stage    (rx_rst_stage),
     .sch_win_in      (sch_win),
@@ -573,6 +582,7 @@ module prd_top #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .raw_rst_n       (rst_n),
     .rx_rst_stage    (rx_rst_stage),
     .sch_win_in      (sch_win),
@@ -638,6 +648,7 @@ module prd_top #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .raw_rst_n       (rst_n),
     .rx_rst_stage    (rx_rst_stage),
     .sch_win_in      (sch_win),
