@@ -104,10 +104,12 @@ module prd_axis #(
 
   // Clock the counters and the output register only during a readout
   // Nothing behind this gate changes outside a readout, and the last beat
-  // taken clears m_axis_tvalid while active is still high.
+  // taken clears m_axis_tvalid while active is still high. The gate also
+  // opens in reset, since a reset that is low from power-up has no edge to
+  // clear these registers by in simulation.
   prd_icg u_stream_gate (
     .clk     (clk),
-    .en      (active || ro_start),
+    .en      (active || ro_start || !rst_n),
     .test_en (scan_en),
     .gclk    (stream_clk)
   );

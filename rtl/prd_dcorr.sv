@@ -49,10 +49,10 @@ module prd_dcorr (
     end
   end
 
-  // Clock the delays and the last estimates once per repetition
+  // Clock the delays and the last estimates once per repetition, and in reset
   prd_icg u_estimate_gate (
     .clk     (clk),
-    .en      (est_valid[0]),
+    .en      (est_valid[0] || !rst_n),
     .test_en (scan_en),
     .gclk    (estimate_clk)
   );

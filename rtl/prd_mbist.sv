@@ -169,7 +169,8 @@ module prd_mbist (
   assign log_addr = log_addr_pipe[LOG_STAGES-1];
   assign log_din = log_din_pipe[LOG_STAGES-1];
 
-  // Clock the return register while a word arrives and once after it
+  // Clock the return register while a word arrives and once after it, and
+  // in reset
   // Every source holds its word at 0 between reads, so the register only has
   // to load in a cycle with a word and in the cycle that clears it.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -182,7 +183,7 @@ module prd_mbist (
 
   prd_icg u_return_gate (
     .clk     (clk),
-    .en      (west_valid || east_valid || log_valid || word_held),
+    .en      (west_valid || east_valid || log_valid || word_held || !rst_n),
     .test_en (scan_en),
     .gclk    (return_clk)
   );

@@ -238,12 +238,13 @@ module prd_timer #(
     end
   end
 
-  // Copy the settings into the run when it is armed, on their own gate
+  // Copy the settings into the run when it is armed, on their own gate that
+  // also opens in reset
   assign arm_take = (run_state == STATE_IDLE) && arm && !mbist_en && !mbist_stop;
 
   prd_icg u_settings_gate (
     .clk     (clk),
-    .en      (arm),
+    .en      (arm || !rst_n),
     .test_en (scan_en),
     .gclk    (settings_clk)
   );

@@ -175,10 +175,11 @@ module prd_tmpl #(
   // Clock the capture datapath and the bus loader only while they work
   // A step other than idle always follows a cycle of capturing, so
   // capturing_q covers every step of a capture and the cycle that ends it.
-  // The gate stays open while tmpl_we is high, so that the strobe falls.
+  // The gate stays open while tmpl_we is high, so that the strobe falls, and
+  // in reset.
   prd_icg u_work_icg (
     .clk     (clk),
-    .en      (capturing || capturing_q || thresh_load || (thresh_left != 3'd0) || write || tmpl_we),
+    .en      (capturing || capturing_q || thresh_load || (thresh_left != 3'd0) || write || tmpl_we || !rst_n),
     .test_en (scan_en),
     .gclk    (work_clk)
   );
