@@ -199,6 +199,8 @@ set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
 
 # Delay each partition's clock pin until its latest registers, by its view, arrive with the mean of the top's
 # flops, which the tree builder leaves about 0.2 ns after them. Its SRAMs then lead the flops, as they should.
+# The first buffer also stays where the leaf drives more than the kit's fanout, since the tree builder counts
+# the partition's pin as one more sink on the leaf's own net and gave it nine.
 foreach name $partition_names {
   set pin [get_pins $name/$partition_clock_pin]
   set added 0
@@ -211,14 +213,14 @@ foreach name $partition_names {
         lappend loads $load
       }
     }
-    set before [get_property [get_pins -of_objects $net -filter "direction == output"] arrival_max_rise]
+    set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
     set box [[[$block findInst $name] findITerm $partition_clock_pin] getBBox]
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 2.0}]]
     set cell [insert_buffer -buffer_cell $partition_delay_buffer -load_pins $loads -location $location \
       -buffer_name ${name}_clock_delay -net_name ${name}_clock_late]
     estimate_parasitics -placement
     lassign [partition_arrivals $name] new_arrival new_early new_late
-    if {$new_late - $flop_mean > $flop_mean - $late} {
+    if {$new_late - $flop_mean > $flop_mean - $late && $fanout <= $cts_fanout} {
       remove_buffers [get_full_name $cell]
       estimate_parasitics -placement
       break
