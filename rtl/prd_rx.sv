@@ -380,7 +380,9 @@ module prd_rx #(
 
   // Follow readout and memory test reads to the return bus. Each read
   // returns one word with ret_valid, and the bus stays zero between them so
-  // that the top can merge the buses of all partitions.
+  // that the top can merge the buses of all partitions. A readout read that
+  // the memory test sequence holds off reaches no macro, so it returns
+  // nothing.
   logic test_read;
 
   assign test_read = test_ok && test_sel != 2'd3
@@ -395,7 +397,7 @@ module prd_rx #(
       read_pipe <= '0;
       answer_pipe <= '0;
     end else begin
-      read_pipe <= {read_pipe[READ_RETURN_LATENCY-3:1], read_en};
+      read_pipe <= {read_pipe[READ_RETURN_LATENCY-3:1], read_en & ~hold};
       answer_pipe <= {answer_pipe[TEST_RETURN_LATENCY-3:1], test_read};
     end
   end
