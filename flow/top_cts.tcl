@@ -124,7 +124,11 @@ set_dont_touch $gated_cells
 set register_net [[$block findBTerm $register_clock_port] getNet]
 set tree_nets [lmap net [concat $leaf_nets [list $register_net]] {$net getName}]
 puts "clock: trees on [join $tree_nets { }]"
+# The builder gave one leaf net nine branches of its own beside the partition's pin, over the kit's fanout, so
+# the leaves are built one load under it
+set_max_fanout [expr {$cts_fanout - 1}] [current_design]
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_fanout -max_skew $cts_max_skew -max_slew $cts_max_slew
+set_max_fanout $cts_fanout [current_design]
 set_propagated_clock [all_clocks]
 unset_dont_touch $gated_cells
 
@@ -199,8 +203,6 @@ set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
 
 # Delay each partition's clock pin until its latest registers, by its view, arrive with the mean of the top's
 # flops, which the tree builder leaves about 0.2 ns after them. Its SRAMs then lead the flops, as they should.
-# The first buffer also stays where the leaf drives more than the kit's fanout, since the tree builder counts
-# the partition's pin as one more sink on the leaf's own net and gave it nine.
 foreach name $partition_names {
   set pin [get_pins $name/$partition_clock_pin]
   set added 0
@@ -213,14 +215,13 @@ foreach name $partition_names {
         lappend loads $load
       }
     }
-    set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
     set box [[[$block findInst $name] findITerm $partition_clock_pin] getBBox]
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 2.0}]]
     set cell [insert_buffer -buffer_cell $partition_delay_buffer -load_pins $loads -location $location \
       -buffer_name ${name}_clock_delay -net_name ${name}_clock_late]
     estimate_parasitics -placement
     lassign [partition_arrivals $name] new_arrival new_early new_late
-    if {$new_late - $flop_mean > $flop_mean - $late && $fanout <= $cts_fanout} {
+    if {$new_late - $flop_mean > $flop_mean - $late} {
       remove_buffers [get_full_name $cell]
       estimate_parasitics -placement
       break
