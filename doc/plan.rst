@@ -168,7 +168,11 @@ The averager keeps 512 bins of 32-bit I and 32-bit Q in two separate
 memories. The first repetition of a run writes ``acc(k) = r(k)``,
 sign-extended to 32 bits, and every later repetition adds
 ``acc(k) = acc(k) + r(k)`` in 32-bit two's complement. A run holds 1 to 16,384
-repetitions, so an 18-bit result summed 2\ :sup:`14` times fits 32 bits.
+repetitions, so an 18-bit result summed 2\ :sup:`14` times fits 32 bits. The
+first repetition does not read the memories, because it adds nothing to what
+it would read. From release 2.1 on, a readout read that the memory test
+sequence holds off (``mbist_en`` rising while bin reads are in flight) returns
+no word on the return bus, as no macro is read.
 
 Repetition schedule
 -------------------
@@ -475,16 +479,28 @@ reset directly.
 Clock gates
 ~~~~~~~~~~~
 
-Each clock gate passes the clock edges of the cycles in which its enable is
-asserted. Its share on the workload is the number of workload cycles whose
-clock edge it passes, over the workload's cycles. You measure it from the
-activity of sign-off's workload run as the toggle rate at the gate's ``GCLK``
-pin over that at its ``CLK`` pin. The power check (``make power-units``) fails
-where a gate's share exceeds the share in the table by more than 2 points,
-where a gate of the layout has no row in the table, and where a row names a
-gate that the layout lacks. A gate whose enable is stuck at 1 reads about
-100%. The shares in the table were measured on release 2.0's sign-off, and
-the flops of a gate are those whose clock comes through it.
+Registers that hold their value for long stretches take their clock through
+a gate (``prd_icg``), whose enable covers every cycle in which one of them
+loads. Each register keeps its own load condition behind the gate, so an
+enable that is open more often changes only power. Every gate takes
+``scan_en`` on its test enable, and a gate over registers with a reset also
+opens in reset. Release 2.1 added the gates of the Farrow resampler, the
+averager, the record buffer's read side, the memory test copies and the
+return buses, and those of the top's readout, memory test port, partition
+ports, delay correction, template capture, timer settings, log inputs and
+register transfers.
+
+A gate's share on the workload is the number of workload cycles whose clock
+edge it passes, over the workload's 21,572 cycles. The table gives the share
+that the workload asks for. Its 17 profiles read 515 words each (40.6%), its
+two readouts take 4,096 beats (19.0%), each receiver returns 1,024 bins of
+them (4.7%), and its 17 edge windows take 10.2%. Reset adds about 0.16%.
+You measure the share from the activity of sign-off's workload run as the
+toggle rate at the gate's ``GCLK`` pin over that at its ``CLK`` pin. The power
+check (``make power-units``) fails where a gate's share exceeds the table's
+by more than 2 points, where a gate of the layout has no row, and where a row
+names a gate that the layout lacks. A gate whose enable is stuck at 1 reads
+about 100%. The flops of a gate are those whose clock comes through it.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -494,46 +510,221 @@ the flops of a gate are those whose clock comes through it.
      - Flops
      - Enable
      - Enabled on the workload (%)
-   * - ``u_peak.u_peak_gate.u_cell``
+   * - ``u_farrow.u_stage_gate.u_cell``
      - ``prd_rx``
-     - 139
-     - Edge window, and the cycle before it
-     - 10.17
-   * - ``u_peak.u_div_gate.u_cell``
+     - 567
+     - A record buffer word for a profile, or a bin in the stages
+     - 40.6
+   * - ``u_avg.u_pipe_gate.u_cell``
      - ``prd_rx``
-     - 175
-     - Fraction and divider stages in flight
-     - 0.47
+     - 109
+     - A bin ahead, in flight or due for writing, or a readout read
+     - 45.3
+   * - ``u_avg.u_read_gate.u_cell``
+     - ``prd_rx``
+     - 64
+     - The cycle after an averager read or a memory test access
+     - 40.4
+   * - ``u_avg.u_test_gate.u_cell``
+     - ``prd_rx``
+     - 117
+     - Memory test access of an averager macro, and the cycle after
+     - 0.0
+   * - ``u_rbuf.u_read_gate.u_cell``
+     - ``prd_rx``
+     - 71
+     - Profile reads of the record buffer, and the two cycles after
+     - 40.6
+   * - ``u_rbuf.u_test_gate.u_cell``
+     - ``prd_rx``
+     - 85
+     - Memory test access of the record buffer, and the cycle after
+     - 0.0
+   * - ``u_test_gate.u_cell``
+     - ``prd_rx``
+     - 57
+     - Memory test port enabled at the partition's pins
+     - 0.0
+   * - ``u_return_gate.u_cell``
+     - ``prd_rx``
+     - 65
+     - A word for the return bus, the cycle that clears it, or reset
+     - 4.9
    * - ``u_tmpl_gate.u_cell``
      - ``prd_rx``
      - 92
      - Template tap load, or reset
-     - 0.30
-   * - ``u_regs.u_file_icg.u_cell``
+     - 0.3
+   * - ``u_peak.u_peak_gate.u_cell``
+     - ``prd_rx``
+     - 139
+     - Edge window, and the cycle before it
+     - 10.2
+   * - ``u_peak.u_div_gate.u_cell``
+     - ``prd_rx``
+     - 175
+     - Fraction and divider stages in flight
+     - 0.5
+   * - ``u_axis.g_entry[0].u_entry_gate.u_cell``
      - ``prd_top``
-     - 83
-     - Register write, or reset
-     - 0.25
+     - 64
+     - A returned bin written into readout buffer entry 0
+     - 1.9
+   * - ``u_axis.g_entry[1].u_entry_gate.u_cell``
+     - ``prd_top``
+     - 64
+     - A returned bin written into readout buffer entry 1
+     - 1.9
+   * - ``u_axis.g_entry[2].u_entry_gate.u_cell``
+     - ``prd_top``
+     - 64
+     - A returned bin written into readout buffer entry 2
+     - 1.9
+   * - ``u_axis.g_entry[3].u_entry_gate.u_cell``
+     - ``prd_top``
+     - 64
+     - A returned bin written into readout buffer entry 3
+     - 1.9
+   * - ``u_axis.g_entry[4].u_entry_gate.u_cell``
+     - ``prd_top``
+     - 64
+     - A returned bin written into readout buffer entry 4
+     - 1.9
+   * - ``u_axis.g_entry[5].u_entry_gate.u_cell``
+     - ``prd_top``
+     - 64
+     - A returned bin written into readout buffer entry 5
+     - 1.9
+   * - ``u_axis.g_entry[6].u_entry_gate.u_cell``
+     - ``prd_top``
+     - 64
+     - A returned bin written into readout buffer entry 6
+     - 1.9
+   * - ``u_axis.g_entry[7].u_entry_gate.u_cell``
+     - ``prd_top``
+     - 64
+     - A returned bin written into readout buffer entry 7
+     - 1.9
+   * - ``u_axis.g_entry[8].u_entry_gate.u_cell``
+     - ``prd_top``
+     - 64
+     - A returned bin written into readout buffer entry 8
+     - 1.9
+   * - ``u_axis.g_entry[9].u_entry_gate.u_cell``
+     - ``prd_top``
+     - 64
+     - A returned bin written into readout buffer entry 9
+     - 1.9
+   * - ``u_axis.u_skid_gate.u_cell``
+     - ``prd_top``
+     - 67
+     - A beat taken from the readout buffer
+     - 19.0
+   * - ``u_axis.u_stream_gate.u_cell``
+     - ``prd_top``
+     - 128
+     - A readout, or its start, or reset
+     - 19.3
+   * - ``u_mbist.u_return_gate.u_cell``
+     - ``prd_top``
+     - 65
+     - A word on either half of the return bus, the cycle after it, or reset
+     - 19.2
+   * - ``u_mbist.u_test_gate.u_cell``
+     - ``prd_top``
+     - 192
+     - Memory test port enabled, its log requests in flight, or reset
+     - 0.2
+   * - ``u_port0.u_data_gate.u_cell``
+     - ``prd_top``
+     - 53
+     - A template word, delay, bin read or estimate for the partition, or reset
+     - 5.2
+   * - ``u_port1.u_data_gate.u_cell``
+     - ``prd_top``
+     - 53
+     - A template word, delay, bin read or estimate for the partition, or reset
+     - 5.2
+   * - ``u_port2.u_data_gate.u_cell``
+     - ``prd_top``
+     - 53
+     - A template word, delay, bin read or estimate for the partition, or reset
+     - 5.2
+   * - ``u_port3.u_data_gate.u_cell``
+     - ``prd_top``
+     - 53
+     - A template word, delay, bin read or estimate for the partition, or reset
+     - 5.2
+   * - ``u_port0.u_test_gate.u_cell``
+     - ``prd_top``
+     - 57
+     - Memory test port enabled, or reset
+     - 0.2
+   * - ``u_port1.u_test_gate.u_cell``
+     - ``prd_top``
+     - 57
+     - Memory test port enabled, or reset
+     - 0.2
+   * - ``u_port2.u_test_gate.u_cell``
+     - ``prd_top``
+     - 57
+     - Memory test port enabled, or reset
+     - 0.2
+   * - ``u_port3.u_test_gate.u_cell``
+     - ``prd_top``
+     - 57
+     - Memory test port enabled, or reset
+     - 0.2
+   * - ``u_dcorr.u_estimate_gate.u_cell``
+     - ``prd_top``
+     - 136
+     - Receiver 0's estimate, or reset
+     - 0.2
+   * - ``u_timer.u_settings_gate.u_cell``
+     - ``prd_top``
+     - 52
+     - ARM, or reset
+     - 0.2
+   * - ``u_tmpl.u_work_icg.u_cell``
+     - ``prd_top``
+     - 231
+     - Template capture and broadcast, a template write, or reset
+     - 0.4
    * - ``u_tmpl.u_bank_icg.u_cell``
      - ``prd_top``
      - 204
      - Template capture and its two rotations
-     - 0.00
+     - 0.0
    * - ``u_tmpl.u_code_icg.u_cell``
      - ``prd_top``
      - 60
      - Template tap write, or reset
-     - 0.28
+     - 0.3
+   * - ``u_log.u_input_icg.u_cell``
+     - ``prd_top``
+     - 112
+     - A log write, a log read or memory test of the log
+     - 0.1
    * - ``u_log.u_dout_icg.u_cell``
      - ``prd_top``
      - 64
      - Log macro read, by function or memory test
-     - 0.00
+     - 0.0
    * - ``u_log.u_entry_icg.u_cell``
      - ``prd_top``
      - 64
      - Functional log read, or reset
-     - 0.16
+     - 0.2
+   * - ``u_regs.u_access_icg.u_cell``
+     - ``prd_top``
+     - 72
+     - Address, data and read data of a register transfer
+     - 0.5
+   * - ``u_regs.u_file_icg.u_cell``
+     - ``prd_top``
+     - 93
+     - Register write, or reset
+     - 0.3
 
 Memories and wrappers
 ---------------------

@@ -213,7 +213,9 @@ def read_activity(path):
         match = re.fullmatch(r'set "::so::activity\(([^)]+)\)" \{(\S+) (\S+)\}', line.strip())
         if match:
             try:
-                activity[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+                # Tcl quotes the brackets of an index inside a name
+                name = match.group(1).replace("\\[", "[").replace("\\]", "]")
+                activity[name] = (float(match.group(2)), float(match.group(3)))
                 continue
             except ValueError:
                 pass
