@@ -581,8 +581,8 @@ places and their absence from the chains, hold and the throughput figures.
      - Outputs are budgeted at 4.0 ns again, which needs 8.0 - 0.26 - 3.757 =
        3.98 ns at least. The scan ports get the top's 4.2 ns plus its buffers
        and wires in the functional mode: 4.7 ns in and 6.0 ns out.
-     - the partition's sign-off against its port budgets, and flat timing. No
-       check compares the top's needs with the budgets.
+     - the partition's sign-off against its port budgets, flat timing, and
+       from release 2.1 on ``make budget-check`` (row 50)
    * - 44
      - The run records and figures of the first drafts described a top that
        the head no longer built: the top's record check failed on setup
@@ -607,3 +607,78 @@ places and their absence from the chains, hold and the throughput figures.
      - low
      - The comments call them known constants.
      - none run
+
+Review of release 2.1
+---------------------
+
+The clock gates and memory enables of release 2.1 were reviewed against the
+interface and the specification by a reviewer who wrote none of them. The
+reviewer worked each gate through the cycle after each reset, each reset alone
+in mid-traffic, the memory test port enabled and disabled in mid-run and
+mid-readout, readouts with back-pressure and abort, template capture and
+writes, a run's first repetition, log accesses, register reads and scan, and
+ran release 2.0's RTL and the new RTL side by side on all twelve bench runs,
+comparing every output of ``prd_top`` and of each partition in every cycle.
+Eleven runs gave identical traces. The review found every register behind a
+gate loaded in each cycle whose value is used later, no enable from a macro
+output and no loop, every gate open in reset where its registers have one, and
+no new access beside a ``BIST_EN`` change. The review did not run the
+netlists, random start states or timing. Sign-off's gate-level runs from
+random starts found one more fault, which stands as row 47.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - The top's new gates over registers with an asynchronous reset stayed
+       closed in reset. A reset that is low from power-up gives those
+       registers no edge in simulation, so from a random start the delay and
+       estimate registers (0x10 to 0x17) and STATUS bit 11 read their start
+       state after reset in the partition's gate-level runs.
+     - high
+     - The gates of the readout counters, the memory test return, the delay
+       correction, the template capture and the timer's settings also open in
+       reset, as the others did.
+     - sign-off's gate-level runs of both levels, from three random starts
+       and from all ones
+   * - 48
+     - ``mbist_en`` rising eight cycles before a readout's first beat (bench
+       run test=polarity) held off the bin reads already sent to ``u_rx0``,
+       but the partition still returned a word on ``ret_data`` two cycles
+       later, and ``mbist_dout`` showed it while no memory test read was out,
+       where the interface gives 0. The word was the averager's last read,
+       stale in release 2.0 too, and another one in 2.1, where the first
+       repetition no longer reads.
+     - low
+     - A readout read that the memory test sequence holds off returns no
+       word, so the bus stays 0.
+     - the side-by-side run of the review on test=polarity. The locked bench
+       does not check ``mbist_dout`` there, which is listed as a weakness of
+       the bench.
+   * - 49
+     - The specification's table of clock gates held release 2.0's eight
+       gates only, so ``make power-units`` would fail on every 2.1 layout.
+     - medium
+     - Every gate of 2.1 has a row with its enable and share.
+     - ``make power-units``
+   * - 50
+     - The new check of the partition's budgets against the routed 2.0 top
+       failed in the shift mode, where ``scan_in`` reached ``u_rx0`` 20.37 ns
+       after the partition's reference against a budget of 4.0 ns and
+       ``scan_out`` was needed 28.21 ns after it, while 4.0 ns let it come at
+       45.74 ns. At the fast corner the samples reached ``u_rx2`` up to
+       0.077 ns before the reference against a minimum of 0.
+     - medium
+     - The shift-mode scan ports are budgeted at 21.0 ns in and 22.0 ns out,
+       and the samples and scan inputs have a minimum of -0.15 ns in both
+       modes. Row 43's figures for the outputs (3.757 ns at
+       ``ret_data[21]``) were not reproduced: the check counts from the
+       partition's mean clock arrival, and finds 5.08 ns there.
+     - ``make budget-check``, and ``make budget-check-bad`` with the first
+       2.0 draft's 3.5 ns outputs, which fail on ``scan_out``
