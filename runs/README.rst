@@ -55,6 +55,11 @@ prd_top 2.0, run17 trees   sign-off, FAIL      +0.28     0      +0.13  3        
 prd_top 2.0, trees 0.22    sign-off, FAIL      +0.52     0      +0.13  0         0    294,873     ``closure_2.0.rst``
 prd_rx 2.0, scan budgets   sign-off, FAIL      +0.45     0      +0.15  6         0    320,652     ``closure_2.0.rst``
 prd_top 2.0, run19         sign-off, FAIL      +0.99     0      +0.14  16        0    299,222     ``closure_2.0.rst``
+prd_rx 2.1, t1 gates       sign-off, FAIL      +0.28     0      +0.15  n/a       0    n/a         ``closure_2.1.rst``
+prd_top 2.1, t1 gates      final, extracted    +1.06     0      +0.15  n/a       n/a  n/a         ``closure_2.1.rst``
+prd_rx 2.1, t3 return      sign-off, FAIL      +0.44     0      +0.16  10        0    321,196     ``closure_2.1.rst``
+prd_top 2.1, t3 delay buf  clock tree, FAIL    +0.99     0      -0.61  n/a       n/a  n/a         ``closure_2.1.rst``
+prd_top 2.1, t4 fanout 7   sign-off, FAIL      +0.91     0      +0.14  16        0    297,030     ``closure_2.1.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
@@ -63,9 +68,20 @@ for run17, run18 and run19, whose global route logs were read. The full sign-off
 failed only on the record check, whose recorded figures were those of an earlier layout, and at the top
 also on the levels check, which reads the partition's verdict. run19 is the last layout of both levels.
 
+The 2.1 rows name the runs of ``closure_2.1.rst``. Its t1 top row gives the flow's own extraction, and the
+t3 top row the flow's figures at the tree stage, where the skew by the views (0.702 ns) stopped it. The full
+sign-off runs of t3 and t4 failed only on the record check, whose recorded figures were release 2.0's, and at
+the top also on the levels check, which reads the partition's verdict. t3's partition and t4's top are the last
+layouts.
+
 Records of release 2.0:
 
 - ``closure_2.0.rst``: the layout runs of both levels at 8.0 ns, from the first outline to the scan port budgets of run19.
 - ``paths_2.0.rst``: worst paths by class of release 1.2's layout at 8.0 ns and of the 2.0 layout.
 - ``grade_7.5.rst``: the 2.0 layout timed at 7.5 ns, and what bounds the next grade.
 - ``release_2.0.rst``: the release run of commit ``ba9f9e2``.
+
+Records of release 2.1:
+
+- ``closure_2.1.rst``: the layout runs of both levels with the clock gates, from the held gated trees to the leaves' fanout.
+- ``power_units_2.1.rst``: power by unit and class and the clock gates' shares, against release 2.0's release run, written by ``make power-units``.

@@ -587,7 +587,9 @@ def main():
             if not partitions:
                 raise Failure(f"{args.top} holds no copy of {args.partition}")
 
-        lines = ["Power by unit and class", "=======================", ""]
+        lines = [".. Written by scripts/power_units.py (make power-units) from the sign-off runs named below.",
+                 "   Do not edit; run it again.", "",
+                 "Power by unit and class", "=======================", ""]
         for level in levels:
             lines.append(origin_line(level, "After" if before else "Level"))
             lines.append("")
