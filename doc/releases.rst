@@ -1,6 +1,177 @@
 Callirrhoe-PRD releases
 =======================
 
+Release 2.1
+-----------
+
+Release 2.1 is the power recovery of the 125 MHz grade.
+It draws 91.58 mW at the typical corner on the testbench's workload, where
+release 2.0 drew 123.79 mW, with the same function, registers and ports, and
+with release 2.0's outline, pin shapes, pin order and keep-out (which are
+release 1.2's). The chip takes the block in place of release 2.0 and changes
+nothing but the views. Every mask changes, because both levels were laid out
+again. The ID register still reads 0x5052_4402, since the function did not
+change.
+
+What changed
+~~~~~~~~~~~~
+
+The RTL gates the clocks of register groups that hold their value, and each
+gate is a ``prd_icg`` with ``scan_en`` on its test enable. The partition gates
+the Farrow resampler outside profile reads, the averager's bin pipeline, read
+data and test copies, the record buffer's read side and test copies, the
+boundary copies of the memory test port and the return bus. The top gates
+each entry of the readout buffer, the readout counters, skid and output
+registers outside a readout, the memory test port and its return register,
+each partition port's data and test copies, the delay correction, the
+template capture, the timer's run settings, the log's inputs and the register
+port's crossing words. The Callirrhoe-PRD specification lists every gate with
+its enable and its share of the workload (section Clock gates), and the
+record "Power by unit and class" gives the power of each unit before and
+after. Two enables of the memories changed:
+
+* The averager does not read its memories in a run's first repetition, whose
+  data is never added.
+* A readout read that the memory test sequence holds off returns no word on
+  the partition's return bus. In release 2.0 that bus, and so ``mbist_dout``,
+  carried the averager's last word there for two cycles (row 48 of the design
+  review).
+
+The correlator and the envelope stage still take every sample, because an
+edge window can open four cycles after a trigger and needs the 12 samples
+before it. No bench, vector, register or port changed.
+
+The partition's SDCs budget the minimum arrival of the samples and of
+``scan_in`` at -0.15 ns, and the shift mode's scan ports at 21.0 ns in and
+22.0 ns out, where every port had 4.0 ns. The new budget check found the old
+values kinder than the routed top allows (row 50 of the design review). Both
+sign-off configurations set power goals: the partition at most 25.0 mW, the
+block at most 111.0 mW and the top's own cells (``power_mw`` less
+``macro_power_mw``) at most 11.0 mW.
+
+The top's tree builder resized the gated trees when it grew the leaves and
+gave every gate a ``buf_16``, where ``buf_4`` was asked for. The gated trees
+are now held as built during the leaves' call, so each gate drives a
+``buf_4``, and the leaves are built one load under the kit's fanout of 8,
+since the builder once gave a leaf nine branches beside its partition's pin.
+Both levels' tree stages report each gated branch's sinks, arrivals, skew
+and slew. The record "Release 2.1 layout closure" gives each run.
+
+The checks changed with the design:
+
+* ``make budget-check`` compares the partition's budgets with what the routed
+  top gives and needs at every pin of every copy, in both modes, late at the
+  slow corner and early at the fast corner. Its bad case is the first 2.0
+  draft's 3.5 ns output budget.
+* ``make power-units`` splits each level's sign-off power by unit and class
+  and fails where a clock gate is enabled more than 2 points above the
+  specification's share. Its bad cases are a gate enabled in every cycle, a
+  missing file and an unparsed line.
+* ``make release-2.0`` rebuilds release 2.0 from commit ``ba9f9e2`` and shows
+  both routed DEFs byte-identical to its own, with a bad case, outside
+  ``make signoff`` and CI. ``make release-1.2`` shares its rules and keeps
+  working.
+
+Sign-off
+~~~~~~~~
+
+The figures below come from the last layouts of the record "Release 2.1
+layout closure", whose sign-off runs failed only on the record of release
+2.0's figures. The release run rebuilds them from ``rtl/`` and its record is
+"Release 2.1 release run".
+
+.. list-table:: Main figures of release 2.1 against release 2.0, typical corner for power
+   :header-rows: 1
+
+   * - Figure
+     - ``prd_rx``
+     - ``prd_top``
+     - Release 2.0
+   * - Setup slack, slow corner
+     - +0.44 ns
+     - +0.91 ns
+     - +0.45 ns and +0.99 ns
+   * - Hold slack, fast corner, both modes
+     - +0.157 ns
+     - +0.141 ns
+     - +0.152 ns and +0.140 ns
+   * - Power on the workload
+     - 21.76 mW
+     - 91.58 mW, the block, of which 4.53 mW are the top's own cells
+     - 26.75 mW, 123.79 mW and 16.79 mW
+   * - Power of the block at the fast corner (``make power-corners``)
+     -
+     - 114.2 mW
+     - 154.1 mW
+   * - Static IR drop
+     - 0.072%
+     - 0.064%
+     - 0.080% and 0.069%
+   * - Cells as placed
+     - 21,344, of which 36 spare cells and ties
+     - 14,077, of which 119 spare cells and ties
+     - 21,330 and 14,715
+   * - Mutants caught, all and control logic
+     - 100% and 90%
+     - 90% and 90%
+     - 96.7% at both levels
+
+Flat timing of the whole hierarchy gave +0.440 ns of setup, in the Farrow
+resampler's last stage, and +0.141 ns of hold, and the ``clk`` tree an
+insertion delay of 1.861 to 2.432 ns and 0.571 ns of skew at the slow corner.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the pending list of either level. The locked limits hold the
+specification's 117.5 MHz and 470 Msample/s, the floor that every grade
+meets, and a grade states its own period and rate as its configuration's
+goals, so the limits' ``period_ns`` of 8.51 is not an open point. These points
+stay open:
+
+* The flat ``clk`` skew is 0.571 ns against 0.6 ns. The latest clock pins are
+  the log's read data registers behind their gate at the east end of the
+  strip (2.553 ns late at the slow corner), and the earliest the partitions'
+  SRAMs, which lead their flops on purpose.
+* The reset and crossing bounds stay at 8.0 ns, one ``clk`` cycle with no
+  margin. The reset paths keep +1.161 ns against it in flat timing of the
+  shift mode.
+* The least setup margin of the block is +0.440 ns, in the Farrow resampler's
+  last stage. At 7.5 ns that stage fails by 0.060 ns and the SRAM outputs
+  keep +0.006 ns.
+* The partition's 2.1 netlist takes 52.14% of the frozen outline, which was
+  sized for 51.97%, and the utilization check fails above 53%.
+* The locked bench does not drive the memory test port's ``mbist_a_wen`` or
+  ``mbist_a_ren`` without ``mbist_a_men``, nor ``mbist_b_men`` without
+  ``mbist_b_ren``, so a copy of ``mbist_a_men`` or ``mbist_b_ren`` stuck at 1
+  survives as a mutant although a port can see it (``tb/pending``). Nor does
+  it check ``mbist_dout`` after a readout read that the memory test sequence
+  holds off (row 48 of the design review).
+* The top's own power in ``make power-corners`` comes out 1.92% below
+  sign-off's at the typical corner, against that check's tolerance of 2%,
+  since the top's own cells now draw only 4.5 mW.
+* The sky130 reference misses 11.11 ns by 1.13 ns in synthesis's estimate,
+  on a path from ``reg_rst_n`` (release 2.0: 1.02 ns).
+
+These points of releases 1.2 and 2.0 and of the bench carry over:
+
+* The spare cells' output constants were not simulated (row 46 of the design
+  review).
+* The model's bound on a capture's end is checked against the cycle in which
+  an ARM's request is taken, not against the ARM's cycle W.
+* The bench runs at several periods on the RTL only. The netlists run at
+  8.0 ns, in ``make kits-check`` and sign-off's gate simulation.
+* The bench finds W three cycles after the cycle in which a request is taken,
+  at every period. That offset is the RTL's, measured again in each run, and
+  the specification does not promise it.
+* After a capture that memory test stops while its taps are loaded, the bench
+  reads the top's copy of the taps (TMPL_RD) only.
+
+Release 2.1 closes three points of release 2.0. The budget check compares the
+top's needs at the partition pins with the partition's budgets (row 43 of the
+design review), every gated tree of the top starts with a ``buf_4``, and the
+locked limits are the floor of every grade, as stated above.
+
 Release 2.0
 -----------
 
