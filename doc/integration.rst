@@ -9,40 +9,61 @@ specified in the Callirrhoe-PRD interface, and sizes and their derivation in
 the Callirrhoe-PRD specification, section Floorplan.
 
 Every figure in these notes names the run that made it. Unless a table says
-otherwise, that run is the sign-off run of commit ``ba9f9e2`` of release 2.0
-(``make signoff``), whose record in ``runs/`` is "Release 2.0 release run".
-Figures that a table marks as release 1.2's come from the release run of
+otherwise, that run is the release run of release 2.1 (``make signoff``),
+whose record in ``runs/`` is "Release 2.1 release run" and names its commit.
+Figures marked as release 2.0's come from the release run of release 2.0,
+commit ``ba9f9e2``, and those marked as release 1.2's from the release run of
 release 1.2, commit ``0689e59``. The RTL views of the hand-off folder are the
-files of ``rtl/``, which hold release 1.2's RTL unchanged.
+files of ``rtl/``, which hold release 2.1's RTL.
 
 The 125 MHz grade
 -----------------
 
-Release 2.0 runs ``clk`` at 8.0 ns (125 MHz), where releases 1.0 to 1.2 ran it
-at 8.51 ns (117.5 MHz). The function, the registers and the ports did not
-change, and the chip changes only its clock. Every port budget keeps its value
-in nanoseconds from the mean clock arrival (see Port budgets): 3.0 ns on the
-south edge samples, 3.4 ns on ``trig``, 18 ns of the 40 ns ``reg_clk`` period
-on the register port and 4.2 ns on the north edge. The logic that the chip
-places around the block therefore keeps the same budget in a shorter cycle.
+Releases 2.0 and 2.1 run ``clk`` at 8.0 ns (125 MHz), where releases 1.0 to
+1.2 ran it at 8.51 ns (117.5 MHz). The function, the registers and the ports
+are those of release 1.2, and the chip changes only its clock. Every port
+budget keeps its value in nanoseconds from the mean clock arrival (see Port
+budgets): 3.0 ns on the south edge samples, 3.4 ns on ``trig``, 18 ns of the
+40 ns ``reg_clk`` period on the register port and 4.2 ns on the north edge.
+The logic that the chip places around the block therefore keeps the same
+budget in a shorter cycle.
+
+Release 2.1 is a new base-layer revision of the grade that draws about a
+quarter less power than release 2.0. Registers that hold their value for long
+stretches now take their clock through a gate, and the averager no longer
+reads its macros in a run's first repetition, whose data is never added. The
+function did not change, so ID still reads 0x5052_4402. One corner case now
+behaves as the Callirrhoe-PRD interface gives: ``mbist_dout`` stays 0 when a
+rise of ``mbist_en`` holds off a readout read already sent to a partition,
+where release 2.0 showed the averager's last word there.
 
 Both levels were laid out again, so every mask of the block differs from
-release 1.2's, and so do the timing views. The outline and the pins of the
-abstract did not change. Sign-off's frozen check held the ports, the pin
-shapes, the pin order and the outline of both levels to release 1.2's routed
-layouts and found 0 changes at either level. A chip floorplanned with the 1.2
-views therefore takes the 2.0 views in the same place.
+release 2.0's, and so do the timing views. The outline, the pins and the
+budgets at the block's ports did not change. Sign-off's frozen check held the
+ports, the pin shapes, the pin order and the outline of both levels to
+release 1.2's routed layouts, as for release 2.0, and found 0 changes at
+either level. Release 2.1 therefore replaces release 2.0 in place. You take
+its GDS, LEF, Liberty, netlist, SPEF and SDC in the same place and change
+nothing else. Note that the mean clock arrival that you balance your tree to
+moves from release 2.0's 2.131 ns to 2.189 ns at the slow corner and from
+0.922 ns to 0.955 ns at the fast corner (see Clocks), and the 2.1 timing views
+are written from the 2.1 tree.
+
+Inside the block, the partition's own constraints gained minimum budgets on
+the samples and scan inputs and the shift-mode scan budgets that the routed
+top needs. The Callirrhoe-PRD interface gives them in section Receiver
+partition ports. They do not reach the block's ports.
 
 Power at 125 MHz
 ~~~~~~~~~~~~~~~~
 
-The block draws more power than at 117.5 MHz, because the same workload runs
-at a higher clock rate. ``make power-corners`` computes each level at the
-typical corner (1.20 V) and at the fast corner (1.32 V) on the activity of
-sign-off's workload run, and the block is the top's own cells and the log plus
-four partition copies.
+Release 2.1 draws about 26% less than release 2.0 at both corners, and less
+than release 1.2 drew at 117.5 MHz. ``make power-corners`` computes each level
+at the typical corner (1.20 V) and at the fast corner (1.32 V) on the activity
+of sign-off's workload run (172,580 ns), and the block is the top's own cells
+and the log plus four partition copies.
 
-.. list-table:: Power and supply current at 125 MHz, mode func, ``make power-corners`` in the sign-off run of commit ``ba9f9e2``
+.. list-table:: Power and supply current at 125 MHz, mode func, ``make power-corners`` in the release run
    :header-rows: 1
 
    * - Part
@@ -51,24 +72,24 @@ four partition copies.
      - Fast, 1.32 V (mW)
      - Fast (mA)
    * - Each partition
-     - 26.71
-     - 22.3
-     - 33.40
-     - 25.3
+     - 21.69
+     - 18.1
+     - 27.19
+     - 20.6
    * - The top's own cells and the log
-     - 16.70
-     - 13.9
-     - 20.44
-     - 15.5
+     - 4.45
+     - 3.7
+     - 5.39
+     - 4.1
    * - Block
-     - 123.5
-     - 102.9
-     - 154.1
-     - 116.7
+     - 91.2
+     - 76.0
+     - 114.2
+     - 86.5
 
-Release 1.2's layouts drew 118.0 mW at the typical corner and 146.9 mW at the
-fast corner by the same check, so the block draws about 5% more at 125 MHz. The
-workload also runs 172,580 ns where it ran 183,267 ns at 117.5 MHz.
+By the same check, release 2.0's layouts drew 123.5 mW at the typical corner
+and 154.1 mW at the fast corner, and release 1.2's drew 118.0 mW and
+146.9 mW.
 
 The fast figures read each level's final layout with sign-off's parasitics
 extracted at the fast corner (``fast_1p32V_m40C``) and the kit's fast views of
@@ -76,8 +97,8 @@ the cells (1.32 V, -40 C) and SRAMs (1.32 V, -55 C). As in sign-off, each
 partition copy counts with the partition's own session, whose activity is that
 of ``u_rx0`` in the partition's sign-off run, so glitches and the top's wires
 driven by partition outputs are left out at both corners. At the typical
-corner the sessions come out 0.16% (partition), 0.56% (the top's own part)
-and 0.21% (block) below sign-off's figures, and ``make power-corners`` fails
+corner the sessions come out 0.31% (partition), 1.92% (the top's own part)
+and 0.39% (block) below sign-off's figures, and ``make power-corners`` fails
 where a level is more than 2% off.
 
 Clocking at 125 MHz
@@ -85,16 +106,19 @@ Clocking at 125 MHz
 
 The flat clock check (``make clock-tree-check``) times both levels from their
 netlists and sign-off's parasitics. It measured an insertion delay of at most
-2.313 ns and a skew of 0.432 ns at the slow corner, and 0.980 ns and 0.155 ns
+2.432 ns and a skew of 0.571 ns at the slow corner, and 1.091 ns and 0.289 ns
 at the fast corner, against the specification's 5.1 ns and 0.6 ns. Release
-1.2 measured 2.112 ns and 0.364 ns at the slow corner. The macro clock pins
-arrive about 0.2 ns ahead of the registers, as the specification plans. The
-table under Clocks gives the arrivals.
+2.0 measured 2.313 ns and 0.432 ns at the slow corner. The skew of 2.1 runs
+from an averager macro's clock pin in ``u_rx0``, which is clocked early on
+purpose, to a register of the log (``u_log.dout_q[13]``), and stands 0.029 ns
+under its limit. The macro clock pins arrive about 0.24 ns ahead of the
+registers, as the specification plans. The table under Clocks gives the
+arrivals.
 
 Every pin of every clock network stays within the 0.3 ns slew limit of the
 constraints, in both modes at the slow, typical and fast corners
-(``make clock-slew-check``). The worst is 0.219 ns in the partition, at an
-averager macro's clock pin, and 0.245 ns in the top, both at the slow corner.
+(``make clock-slew-check``). The worst is 0.258 ns in the partition and
+0.252 ns in the top, both at the input of a clock inverter at the slow corner.
 The top's trees are built to 0.22 ns of transition to keep that margin.
 
 Spare cells
@@ -121,39 +145,39 @@ leaf and a scan position of its own.
    * - ``spare_tmpl``
      - template capture
      - 9 and 3 ties
-     - 376.8, 1,504.4
+     - 427.7, 1,515.8
    * - ``spare_regs``
      - register file
      - two sets of 9 and 5 ties
-     - 720.5, 1,508.2 and 719.5, 1,515.8
+     - 754.1, 1,512.0 and 768.0, 1,508.2
    * - ``spare_timer``
      - timer
      - 9 and 3 ties
-     - 949.9, 1,553.6
+     - 1,033.4, 1,546.0
    * - ``spare_dcorr``
      - delay correction
      - 9 and 3 ties
-     - 1,424.6, 1,508.2
+     - 1,554.2, 1,508.2
    * - ``spare_axis_west``
      - readout, west end
      - 9 and 3 ties
-     - 1,772.6, 1,527.1
+     - 1,901.3, 1,534.7
    * - ``spare_axis``
      - readout
      - 9 and 3 ties
-     - 2,345.8, 1,534.7
+     - 2,438.9, 1,527.1
    * - ``spare_log``
      - log control
      - 9 and 3 ties
-     - 2,509.9, 1,504.4
+     - 2,486.4, 1,489.3
    * - ``spare_axis_east``
      - readout, east end
      - 9 and 3 ties
-     - 2,644.3, 1,527.1
+     - 2,716.3, 1,534.7
    * - ``spare_mbist``
      - memory test
      - 9 and 3 ties
-     - 2,856.5, 1,470.4
+     - 2,782.1, 1,481.8
 
 The top holds 119 spare cells in all, 90 spares and 29 ties. The register
 file's group holds two sets, because release 1.2's change took 7 of the 9
@@ -170,16 +194,16 @@ cells of its single group.
      - the partition's port and control registers and the peak estimator's
        window and divider state, in the north band
      - 9 and 3 ties
-     - 167.0, 1,292.8
+     - 157.9, 1,277.6
    * - ``spare_rbuf``
      - the record buffer's delay and read control
      - 9 and 3 ties
-     - 325.4, 1,326.8
+     - 287.5, 982.8
    * - ``spare_avg``
      - the averager's bin counter and enables and the return bus pipeline,
        under the averager's I macro
      - 9 and 3 ties
-     - 448.3, 1,307.9
+     - 389.8, 1,009.3
 
 Each copy holds 36 spare cells (27 spares and 9 ties), 144 over the four
 copies. The scan check passes with every spare flop off the chains.
@@ -262,30 +286,30 @@ power is left out, and it annotates every pin. Power is computed at the
 typical corner (``typ_1p20V_25C``, 1.20 V) in the functional mode only, and
 the figures are averages over the whole run.
 
-.. list-table:: Power at the sustained workload, mode func, corner typ_1p20V_25C, ``clk`` at 8.0 ns
+.. list-table:: Power at the sustained workload, mode func, corner typ_1p20V_25C, ``clk`` at 8.0 ns, sign-off in the release run
    :header-rows: 1
 
    * - Sign-off figure (mW)
      - ``prd_rx``, one copy
      - ``prd_top`` as reported
    * - ``power_mw``
-     - 26.75
-     - 123.79
+     - 21.76
+     - 91.58
    * - ``internal_power_mw``
-     - 22.23
-     - 13.57
+     - 17.83
+     - 3.08
    * - ``switching_power_mw``
-     - 4.51
-     - 3.22
+     - 3.93
+     - 1.45
    * - ``leakage_power_mw``
      - 0.0050
-     - 0.0040
+     - 0.0041
    * - ``clock_power_mw``
-     - 3.21
-     - 4.34
+     - 2.04
+     - 2.01
    * - ``macro_power_mw``
-     - 9.87
-     - 107.00
+     - 9.50
+     - 87.05
    * - Workload (``workload_ns``)
      - 172,580 ns
      - 172,580 ns
@@ -293,7 +317,7 @@ the figures are averages over the whole run.
 The partition's figure is that of ``u_rx0``, whose final netlist runs in the
 top's testbench, and its macro part is its three SRAMs. The top's run
 simulates the top's final netlist with the partitions as RTL, and then counts
-each of the four partitions with the 26.75 mW of the partition's own run,
+each of the four partitions with the 21.76 mW of the partition's own run,
 inside its macro part. The top's ``power_mw`` is therefore the whole block, and
 you must not add the partitions to it again. Its internal, switching and
 leakage parts cover only the top's own cells and the log macro, and its macro
@@ -306,19 +330,69 @@ part is the four partitions and the log.
      - Power (mW)
      - Current in ``VDD`` and in ``VSS`` (mA)
    * - Block
-     - 123.79
-     - 103.2
+     - 91.58
+     - 76.3
    * - Each partition, inside the block's figure
-     - 26.75
-     - 22.3
+     - 21.76
+     - 18.1
    * - The top's own cells and the log, inside the block's figure
-     - 16.79
-     - 14.0
+     - 4.53
+     - 3.8
 
 Note that these are averages over a run that also holds register accesses and
 readouts, so the draw while profiles are averaged is higher. No power was
 computed at the slow corner. The fast corner is given above, under Power at
 125 MHz.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-units`` splits each level's sign-off power by cell class. Release
+2.1 saves most in the flops and the clock network, because the new gates stop
+the clock of registers that keep their value. The averager macros draw
+less because a run's first repetition no longer reads them.
+
+.. list-table:: Power by class on the workload, corner typ_1p20V_25C, ``make power-units`` in the release run
+   :header-rows: 1
+
+   * - Class (mW)
+     - ``prd_rx``, one copy, release 2.0
+     - ``prd_rx``, one copy
+     - The top's own cells, release 2.0
+     - The top's own cells
+   * - Flops
+     - 11.10
+     - 7.52
+     - 11.98
+     - 2.14
+   * - Clock network
+     - 3.21
+     - 2.04
+     - 4.34
+     - 2.01
+   * - Macros
+     - 9.87
+     - 9.50
+     - 0.00
+     - 0.00
+   * - Other logic
+     - 2.57
+     - 2.70
+     - 0.47
+     - 0.38
+   * - Total
+     - 26.75
+     - 21.76
+     - 16.79
+     - 4.53
+
+The check also measures the share of the workload's cycles that each of the
+43 clock gates of the two levels passes, and holds it to the specification's
+table of gates. Every gate came within 0.05 points of its specified share.
+The busiest are the averager's pipeline gate (45.3%), the Farrow resampler's
+stage gate and the record buffer's read gate (40.6% each), which follow the
+profiles. A workload with more profiles or readouts per second than sign-off's
+opens the gates more often and draws more than the figures above.
 
 Supply stripes
 ~~~~~~~~~~~~~~
@@ -399,10 +473,10 @@ The 3% static IR limit of each rail is split as 1.5% in the partitions and
 1.5% in the top, because the drops of the two levels add. The partition's
 analysis holds its TopMetal1 pins at the ideal supply. The top's analysis
 holds the 288 crossings of each net at the ideal supply and draws each
-partition's 26.75 mW through the top's grid. The drop in the chip's straps and
+partition's 21.76 mW through the top's grid. The drop in the chip's straps and
 above comes on top of these figures.
 
-.. list-table:: Static IR drop at the power above (1.20 V)
+.. list-table:: Static IR drop at the power above (1.20 V), sign-off and ``make ir-check`` in the release run
    :header-rows: 1
 
    * - Level
@@ -411,25 +485,26 @@ above comes on top of these figures.
      - ``ir_drop_pct``
      - ``ir_drop_mv``
    * - ``prd_rx``
-     - 0.062%
-     - 0.080%
-     - 0.080
-     - 0.959
+     - 0.045%
+     - 0.072%
+     - 0.072
+     - 0.863
    * - ``prd_top``
-     - 0.069%
-     - 0.062%
-     - 0.069
-     - 0.822
+     - 0.064%
+     - 0.051%
+     - 0.064
+     - 0.767
    * - Sum of the levels (``make ir-check``)
-     - 0.131%
-     - 0.142%
+     - 0.109%
+     - 0.123%
      -
      -
 
 ``make em-check`` holds every supply segment and via of both levels' current
-files to the DC current limits of the technology LEF. The worst is 0.23 of the
-limit, on a Metal1 segment of the partition's ``VSS`` grid. The top's TopMetal1
-stripes carry at most 1.67 mA, 0.03 of their limit.
+files to the DC current limits of the technology LEF. The worst is 0.16 of the
+limit, on a Metal1 segment of the top's ``VSS`` grid, where release 2.0's was
+0.23 in the partition. The top's TopMetal1 stripes carry at most 1.33 mA, 0.03
+of their limit.
 
 Clocks
 ------
@@ -447,7 +522,7 @@ corners. Each pin counts at the midpoint of its early and late arrival under
 the 5% derates. Balance your tree to the block's clock ports with the mean
 arrival at the registers as the port's insertion delay.
 
-.. list-table:: Clock arrival from the port, mode func (shift gives the same), ``make clock-tree-check`` in the sign-off run of commit ``ba9f9e2``
+.. list-table:: Clock arrival from the port, mode func (shift gives the same), ``make clock-tree-check`` in the release run
    :header-rows: 1
 
    * - Clock
@@ -460,45 +535,45 @@ arrival at the registers as the port's insertion delay.
    * - ``clk``
      - slow
      - registers
-     - 11,795
-     - 2.032
-     - 2.313
-     - 2.131
+     - 11,816
+     - 2.059
+     - 2.432
+     - 2.189
    * - ``clk``
      - slow
      - macro clock pins
      - 25
-     - 1.881
-     - 2.107
-     - 1.932
+     - 1.861
+     - 2.330
+     - 1.947
    * - ``clk``
      - fast
      - registers
-     - 11,795
-     - 0.868
-     - 0.980
-     - 0.922
+     - 11,816
+     - 0.885
+     - 1.091
+     - 0.955
    * - ``clk``
      - fast
      - macro clock pins
      - 25
-     - 0.825
-     - 0.887
-     - 0.852
+     - 0.801
+     - 0.990
+     - 0.849
    * - ``reg_clk``
      - slow
      - registers
      - 81
-     - 0.493
+     - 0.496
      - 0.504
-     - 0.498
+     - 0.500
    * - ``reg_clk``
      - fast
      - registers
      - 81
      - 0.204
-     - 0.209
-     - 0.206
+     - 0.211
+     - 0.208
 
 The specification limits the ``clk`` insertion delay to 5.1 ns and its skew
 over registers and macro clock pins together to 0.6 ns, and the run's figures
@@ -511,8 +586,8 @@ Every budget counts from the mean clock arrival at the registers, with a
 minimum delay of 0. Every input is driven by ``sg13g2_buf_4`` and every port is
 loaded with 20 fF. In the flat timing sessions the mean is taken over the
 registers of both levels, as in the table above. Sign-off of the top alone
-takes it over the top's own registers, where it is 2.187 ns (``clk``) and
-0.498 ns (``reg_clk``) at the slow corner and 0.918 ns and 0.206 ns at the fast
+takes it over the top's own registers, where it is 2.285 ns (``clk``) and
+0.500 ns (``reg_clk``) at the slow corner and 0.999 ns and 0.208 ns at the fast
 corner. The block meets every budget below in both.
 
 .. list-table:: Port budgets that the block was closed to
@@ -645,8 +720,10 @@ the trigger polarity TRIG_POL at address 0x41 and the revision 0x02 in the low
 byte of ID, which reads 0x5052_4402 (see the Callirrhoe-PRD interface, section
 Registers). Both were made as ECOs of the routed 1.0 top, so releases 1.0 to
 1.2 kept one outline, one set of pins and the 1.0 placement, and 1.2 changed
-only the masks of Metal1 to Metal4 and Via1 to Via3. Release 2.0 keeps both
-registers and reads the same ID, since its RTL is release 1.2's.
+only the masks of Metal1 to Metal4 and Via1 to Via3. Release 2.0 took release 1.2's
+RTL to 125 MHz unchanged, and release 2.1 adds clock gates and trims memory
+enables without a change of function, so both keep the two registers and read
+the same ID.
 
 Hand-off views
 --------------
@@ -688,8 +765,8 @@ modes at the slow and fast corners. It fails on an unconstrained endpoint, a
 constraint that matches nothing, a net without parasitics, or a worst slack
 more than 10 ps from sign-off's. It also reads the top's LEF and Liberty at
 each corner and fails on a missing pin or arc, or on an obstruction below
-TopMetal1 in the keep-out. On the views of the run every slack came within
-1 ps of sign-off's.
+TopMetal1 in the keep-out. In the release run all eight sessions came
+within 1 ps of sign-off.
 
 What was run
 ------------
@@ -700,7 +777,7 @@ What was run
 
    * - Check
      - What it read
-     - Result in the run
+     - Result
    * - Sign-off of ``prd_rx``
      - the partition's database, GDS and netlists, with the cut of release
        1.2's routed partition as the start of its frozen check
@@ -712,19 +789,31 @@ What was run
      - SIGNOFF PASS, ports, pins, pin order and outline unchanged
    * - ``make flat-timing-check``, ``make clock-tree-check``
      - both levels' final netlists with sign-off's parasitics of each level
-     - PASS, setup +0.450 ns and hold +0.140 ns, insertion 2.313 ns and skew
-       0.432 ns at the slow corner
+     - PASS, setup +0.440 ns and hold +0.141 ns, insertion 2.432 ns and skew
+       0.571 ns at the slow corner
    * - ``make clock-slew-check``
      - both levels' final netlists with sign-off's parasitics, in both modes
        at the slow, typical and fast corners
-     - PASS, worst 0.245 ns against 0.3 ns
+     - PASS, worst 0.258 ns against 0.3 ns
    * - ``make ir-check``, ``make em-check``
      - sign-off's IR reports and current files of both levels
-     - PASS, 0.142% in sum, worst 0.23 of the DC limit
+     - PASS, 0.123% in sum, worst 0.16 of the DC limit
+   * - ``make utilization-check``
+     - both levels' floorplan, placed and final layouts
+     - PASS, 51.97% in the partition's floorplan (target 52%) and 48.66% in
+       the top's, where the log macro sets the strip
+   * - ``make budget-check``
+     - the partition's budgets against the routed top, at every pin of every
+       copy in both modes, late at the slow and early at the fast corner
+     - PASS, least margin 0.046 ns (``rd_addr[6]`` of ``u_rx0``, early)
    * - ``make power-corners``
      - both levels' final layouts with sign-off's activity and parasitics
-     - 0.16% (partition) and 0.21% (block) below sign-off's power at the
+     - 0.31% (partition) and 0.39% (block) below sign-off's power at the
        typical corner
+   * - ``make power-units``
+     - sign-off's instance power and activity of both levels, and the
+       specification's table of clock gates
+     - PASS, every gate within 0.05 points of its share
    * - ``make antenna-strict``
      - the partition's GDS and the top's GDS with the four copies merged
      - PASS, no gate over the limit at either level
@@ -734,6 +823,10 @@ What was run
    * - ``make handoff-check``
      - the hand-off folder and the kit alone, in fresh timing sessions
      - PASS, 8 sessions within 1 ps of sign-off
+
+Every check also failed on its bad case. The builds of the last layouts of the
+record "Release 2.1 layout closure" gave the same figures, since the release
+run rebuilds them byte for byte.
 
 The partition's LEF and Liberty in the hand-off folder are the views that the
 top's sign-off read. The top's own LEF and Liberty were read by the hand-off

@@ -661,44 +661,93 @@ partition's pins, with T the trigger, S = T + WS and L = S + WL - 1.
        with ``ret_valid`` high, and the bus is 0 between reads, so the top
        can merge the buses with an OR.
 
-.. list-table:: Partition budgets, in the partition's functional SDC, from the mean clock arrival
+.. list-table:: Partition budgets, in the partition's SDCs, from the mean clock arrival
    :header-rows: 1
 
    * - Ports
-     - Budget
+     - ``func``, max (ns)
+     - ``func``, min (ns)
+     - ``shift``, max (ns)
+     - ``shift``, min (ns)
    * - ``rx_*``
-     - input 3.5 ns
+     - input 3.5
+     - input -0.15
+     - input 4.0
+     - input -0.15
    * - ``scan_in[3:0]``
-     - input 4.7 ns
+     - input 4.7
+     - input -0.15
+     - input 21.0
+     - input -0.15
    * - every other input
-     - input 4.0 ns
+     - input 4.0
+     - input 0
+     - input 4.0
+     - input 0
    * - ``scan_out[3:0]``
-     - output 6.0 ns
+     - output 6.0
+     - output 0
+     - output 22.0
+     - output 0
    * - every other output
-     - output 4.0 ns
+     - output 4.0
+     - output 0
+     - output 4.0
+     - output 0
 
-The budgets hold at 8.0 ns, and every time below counts from the mean clock
-arrival:
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 and have no
+budget. The clock is 8.0 ns in the ``func`` mode and 50 ns in the ``shift``
+mode, with 0.26 ns of setup uncertainty in both.
 
-* The samples pass the top through buffers only. The top's 3.0 ns budget and
-  0.41 ns of buffer and wire bring them to the partition pins by 3.41 ns, so
-  ``rx_*`` get 3.5 ns.
-* The top's registers drive every other partition input by 2.36 ns at most
-  (``dly_delay[16]`` of ``u_rx3``, with ``rd_en`` at 2.19 ns and ``rst_n`` at
-  2.16 ns), so 4.0 ns leaves 1.64 ns in hand.
-* The 2.0 top accepts a partition output up to 3.757 ns after the mean
-  (``ret_data[21]`` of ``u_rx0``). With 0.26 ns of setup uncertainty an output
-  budget must be at least 8.0 - 0.26 - 3.757 = 3.98 ns to cover that, and
-  4.0 ns requires the outputs by 3.74 ns. The outputs come from registers and
-  arrive about 1.3 ns after the mean (``ret_data`` at 1.33 ns).
+Every time below counts from the partition's reference in the top, which is
+the mean clock arrival at the copy's registers. It is taken as the midpoint of
+the early and late clock arrival at the copy's ``clk`` pin plus the
+partition's own mean arrival at its registers (1.313 ns at the slow corner and
+0.537 ns at the fast corner). ``make budget-check`` measures every pin of every copy over the
+routed top with sign-off's parasitics, the latest arrival at the slow corner
+and the earliest at the fast corner, and fails where a pin is outside its
+budget. The figures are those of release 2.1's top unless they are marked as
+release 2.0's.
+
+* The samples pass the top through buffers only, and reach the partition pins
+  by 3.30 ns at most (``rx_q[4]`` of ``u_rx0``), so ``rx_*`` get 3.5 ns.
+* The top's registers drive every other partition input by 2.79 ns at most
+  (``rst_n`` of ``u_rx3``, with ``dly_delay[13]`` at 2.64 ns and ``rd_en`` at
+  2.58 ns), so 4.0 ns leaves 1.21 ns in hand.
+* The top needs the partition's outputs 4.17 ns after the reference at the
+  earliest (``ret_data[58]`` of ``u_rx0``). With 0.26 ns of setup uncertainty
+  an output budget must be at least 8.0 - 0.26 - 4.17 = 3.57 ns to cover
+  that, and 4.0 ns requires the outputs by 3.74 ns, 0.43 ns before the top
+  needs them. Release 2.0's derivation gave 3.757 ns at ``ret_data[21]`` of
+  ``u_rx0``, which the check did not reproduce. It finds 5.08 ns at that pin on
+  release 2.0's top and 5.22 ns on release 2.1's. The outputs come from
+  registers, and the partition's own sign-off meets every output budget with
+  at least 0.608 ns of slack at the slow corner.
 * The partitions' scan ports are wired to the top's scan ports, which have
   4.2 ns of the ``clk`` cycle in the ``func`` mode. ``scan_in`` reaches the
-  partition 4.57 ns after the mean, and the top needs ``scan_out`` 1.76 ns
-  after it, so the budgets are 4.7 ns in and 8.0 - 0.26 - 1.76 =
-  5.98 ns, rounded to 6.0 ns, out. The scan flops still sample ``scan_in`` and
-  drive ``scan_out`` with ``scan_en`` at 0, so these paths are timed in that
-  mode. In the ``shift`` mode every port has 4.0 ns of the 50 ns cycle.
-
-The sample and input figures were measured over release 1.2's routed top and
-the output and scan figures over release 2.0's, both with sign-off's
-parasitics at the slow corner.
+  partition 4.58 ns after the reference (``scan_in[0]`` of ``u_rx0``), so it
+  gets 4.7 ns. The top needs ``scan_out`` 1.93 ns after the reference
+  (``scan_out[2]`` of ``u_rx3``), so its budget must be at least
+  8.0 - 0.26 - 1.93 = 5.81 ns, and it keeps 6.0 ns. The scan flops still
+  sample ``scan_in`` and drive ``scan_out`` with ``scan_en`` at 0, so these
+  paths are timed in that mode.
+* In the ``shift`` mode the tester drives ``scan_in`` and samples
+  ``scan_out`` 20 ns from the top's clock, and the top's buffers and wires
+  come on top of that. ``scan_in`` reaches the partition 20.38 ns after the
+  reference (``scan_in[0]`` of ``u_rx0``), so it gets 21.0 ns. The top needs
+  ``scan_out`` 28.13 ns after the reference (``scan_out[2]`` of ``u_rx3``), so
+  its budget must be at least 50.0 - 0.26 - 28.13 = 21.61 ns, and 22.0 ns
+  requires it by 27.74 ns. Before release 2.1 every port had 4.0 ns of the
+  50 ns cycle in this mode. On release 2.0's top the check found ``scan_in``
+  at 20.37 ns, 16.37 ns over that budget, and ``scan_out`` needed at
+  28.21 ns, where 4.0 ns let it come as late as 45.74 ns. Every other port
+  keeps 4.0 ns.
+* The samples and ``scan_in`` pass the top on short wires, so at the fast
+  corner they can reach the partition before the reference. The samples come
+  up to 0.077 ns early (``rx_i[4]`` of ``u_rx2``), on release 2.0's top and on
+  2.1's alike, and ``scan_in`` 0.001 ns early (``scan_in[1]`` of ``u_rx0``).
+  Their minimum is therefore -0.15 ns in both modes, which leaves 0.073 ns.
+  Every other input arrives at least 0.046 ns after the reference
+  (``rd_addr[6]`` of ``u_rx0``), so its minimum stays 0. With every output's
+  minimum of 0, the top's hold is met with at least 0.131 ns to spare
+  (``est_flag`` of ``u_rx1``).
