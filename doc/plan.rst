@@ -815,62 +815,63 @@ more, and the planned size is corrected to about 20,000 cells a receiver and
 each level by class, as the flow's cell report of the final database gives
 them (fill and macros left out).
 
-.. list-table:: Cells as placed at 12 taps, routed databases of release 2.0, with release 1.2's block
+.. list-table:: Cells as placed at 12 taps, routed databases of release 2.1, with release 2.0's block
    :header-rows: 1
 
    * - Class
      - ``prd_rx``
      - ``prd_top``
      - Block
-     - Block, release 1.2
+     - Block, release 2.0
    * - Logic, port and repair buffers
-     - 18,802
-     - 12,306
+     - 18,812
+     - 10,739
+     - 85,987
      - 87,514
-     - 85,972
    * - Scan (lockup latches, scan enable and test mode trees)
-     - 489
-     - 549
+     - 488
+     - 568
+     - 2,520
      - 2,505
-     - 2,084
    * - Clock tree
-     - 512
-     - 491
+     - 442
+     - 653
+     - 2,421
      - 2,539
-     - 2,200
    * - Hold delay cells
-     - 1,055
-     - 552
+     - 1,121
+     - 1,316
+     - 5,800
      - 4,772
-     - 2,015
    * - Tie cells
-     - 428
-     - 324
+     - 440
+     - 308
+     - 2,068
      - 2,036
-     - 353
    * - Antenna diodes
-     - 8
+     - 5
      - 374
+     - 394
      - 406
-     - 458
    * - Spare cells and their ties
      - 36
      - 119
      - 263
-     - 90
+     - 263
    * - Total
-     - 21,330
-     - 14,715
+     - 21,344
+     - 14,077
+     - 99,453
      - 100,035
-     - 93,172
 
-The block columns count the partition four times. Release 2.0 holds 6,863
-cells more than release 1.2, and hold cells and tie cells make 4,440 of
-them. Release 2.0 repairs hold with larger margins and in the
-``shift`` mode too, and it repairs the tie fanout before placement. Release
-1.2's spares row counts only the spares left unused. Sign-off's size check,
-which leaves buffers and ties aside, counts 16,936 cells in the partition
-against the 36,000 that its limits plan. Each tie cell drives up to eight
+The block columns count the partition four times. Release 2.0 held 6,863
+cells more than release 1.2, because it repairs hold with larger margins and
+in the ``shift`` mode too, and repairs the tie fanout before placement.
+Release 2.1 holds 582 cells fewer than release 2.0. The top has 1,567 logic
+cells fewer, among them the load multiplexers of the readout buffer's 640
+bits, which now load on their own gates, and 764 hold cells more. Sign-off's
+size check, which leaves buffers and ties aside, counts 16,960 cells in the
+partition against the 36,000 that its limits plan. Each tie cell drives up to eight
 tied pins within 60 um along a macro's pin edge. The hold cells sit
 mainly on the SRAM inputs, whose hold is up to 1.03 ns at the slow corner. The
 top's diodes stand beside the gates that the partitions drive, whose drivers
@@ -989,7 +990,7 @@ need 374 rows, a partition 1,421.28 um tall that no longer fits the die. The
 partition therefore keeps its 373 rows, and the utilization check judges the
 outline against the 703,807 um\ :sup:`2` that sized it (51.97%). It also
 fails where a later netlist fills the outline more than one point above the
-52% target, and the 2.0 netlist takes 52.10%.
+52% target. The 2.0 netlist takes 52.10% and the 2.1 netlist 52.14%.
 
 From release 2.0 on, the pins of both levels stay where release 1.2 put them,
 so the outline and pins of both abstracts are release 1.2's. The
