@@ -10,7 +10,7 @@ the Callirrhoe-PRD specification, section Floorplan.
 
 Every figure in these notes names the run that made it. Unless a table says
 otherwise, that run is the release run of release 2.1 (``make signoff``),
-whose record in ``runs/`` is "Release 2.1 release run" and names its commit.
+commit ``21845f0``, whose record in ``runs/`` is "Release 2.1 release run".
 Figures marked as release 2.0's come from the release run of release 2.0,
 commit ``ba9f9e2``, and those marked as release 1.2's from the release run of
 release 1.2, commit ``0689e59``. The RTL views of the hand-off folder are the

@@ -4,7 +4,7 @@ Callirrhoe-PRD releases
 Release 2.1
 -----------
 
-Release 2.1 is the power recovery of the 125 MHz grade.
+Release 2.1 is the power recovery of the 125 MHz grade, commit ``21845f0``.
 It draws 91.58 mW at the typical corner on the testbench's workload, where
 release 2.0 drew 123.79 mW, with the same function, registers and ports, and
 with release 2.0's outline, pin shapes, pin order and keep-out (which are
@@ -75,10 +75,15 @@ The checks changed with the design:
 Sign-off
 ~~~~~~~~
 
-The figures below come from the last layouts of the record "Release 2.1
-layout closure", whose sign-off runs failed only on the record of release
-2.0's figures. The release run rebuilds them from ``rtl/`` and its record is
-"Release 2.1 release run".
+``make signoff`` of commit ``21845f0`` rebuilt both levels from ``rtl/`` and the
+sky130 reference in a clean checkout, and gave SIGNOFF PASS for ``prd_rx`` (32
+checks) and ``prd_top`` (33 checks, the frozen, rebuilt, levels and goal checks
+among them). Its routed DEFs are byte-identical to the last layouts of the
+record "Release 2.1 layout closure". The frozen check of each level found 0
+changes of ports, pins, pin order and outline. The project's own checks passed
+31 of 31, each of them also failing on its bad case, and so did the hand-off
+views and their check. ``signoff run --release`` then passed on each level.
+``runs/`` holds the record "Release 2.1 release run".
 
 .. list-table:: Main figures of release 2.1 against release 2.0, typical corner for power
    :header-rows: 1

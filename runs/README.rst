@@ -60,6 +60,7 @@ prd_top 2.1, t1 gates      final, extracted    +1.06     0      +0.15  n/a      
 prd_rx 2.1, t3 return      sign-off, FAIL      +0.44     0      +0.16  10        0    321,196     ``closure_2.1.rst``
 prd_top 2.1, t3 delay buf  clock tree, FAIL    +0.99     0      -0.61  n/a       n/a  n/a         ``closure_2.1.rst``
 prd_top 2.1, t4 fanout 7   sign-off, FAIL      +0.91     0      +0.14  16        0    297,030     ``closure_2.1.rst``
+release 2.1, both levels   release, PASS       +0.44     0      +0.14  10, 16    0    321,196     ``release_2.1.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
@@ -85,3 +86,4 @@ Records of release 2.1:
 
 - ``closure_2.1.rst``: the layout runs of both levels with the clock gates, from the held gated trees to the leaves' fanout.
 - ``power_units_2.1.rst``: power by unit and class and the clock gates' shares, against release 2.0's release run, written by ``make power-units``.
+- ``release_2.1.rst``: the release run of commit ``21845f0``.
