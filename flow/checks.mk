@@ -33,6 +33,7 @@ $(CHECK_LISTS)/sky130_netlist.f: $(SYNTH_SKY_RELEASE)/prd_top.v tb/sky130.f
 define expect_failure
 	@mkdir -p $(CHECKS)/$(1)
 	@echo "$(1): the check must fail on this case"
+	@test -s tests/cases/$(1)/expected.txt || { echo "$(1): tests/cases/$(1)/expected.txt is missing or empty"; exit 1; }
 	@$(2) > $(CHECKS)/$(1)/result.txt 2>&1; status=$$?; cat $(CHECKS)/$(1)/result.txt; \
 	  if [ $$status -ne 1 ]; then echo "$(1): the check did not fail (exit $$status)"; exit 1; fi; \
 	  if ! grep -qF "$$(cat tests/cases/$(1)/expected.txt)" $(CHECKS)/$(1)/result.txt; then \

@@ -92,6 +92,12 @@ $(eval $(call release_rules,1.2,$(RELEASE_1_2),build/prd_rx/final.def,9c4c1e3493
 RELEASE_2_0 := ba9f9e2
 $(eval $(call release_rules,2.0,$(RELEASE_2_0),build/prd_rx/final.def,15ff2cc2625146ced655585ef4c86740bd5af43e882fcdd1860364ebe488fb8c,build/prd_top/final.def,ffce52b0aebf770905d538f12c6a892aa27fd2ebbc28a94287710ec2a70a89ae))
 
+# Release 2.1, whose records came one commit later and changed documents only
+RELEASE_2_1 := 21845f0
+# It was laid out on 12 threads, and synthesis and layout repeat exactly only at that count
+release-2.1-build: THREADS = 12
+$(eval $(call release_rules,2.1,$(RELEASE_2_1),build/prd_rx/final.def,093837025600ea8a5c801e1879842b12204f172524cfed9a597e2ad4dd14f6ce,build/prd_top/final.def,9dee7e8cdcc7e272afd3f801d75c6ad6800b046dc3283aabac694805d89f968a))
+
 # Starts of the 2.0 layouts for sign-off's frozen tables: outline, rows, pins and the macros or partitions of
 # release 1.2's routed DEFs. The flow also places every port from them.
 RELEASE_1_2_TOP_DEF ?= $(RELEASE_1_2_BUILT_TOP_DEF)
