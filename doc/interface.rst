@@ -110,7 +110,7 @@ Each receiver's group lies under its own partition.
      - ``clk``
      - input 4.2 ns
      - stream back-pressure
-   * - ``mbist_en``, ``mbist_sel[3:0]``, ``mbist_a_men``, ``mbist_a_wen``,
+   * - ``mbist_en``, ``mbist_sel[4:0]``, ``mbist_a_men``, ``mbist_a_wen``,
        ``mbist_a_ren``, ``mbist_a_addr[8:0]``, ``mbist_b_men``,
        ``mbist_b_ren``, ``mbist_b_addr[8:0]``, ``mbist_din[31:0]``
      - in
@@ -181,7 +181,7 @@ reset value under ``rst_n``.
    * - 0x00
      - ID
      - RO
-     - 0x5052_4402
+     - 0x5052_4403
      - [31:8] block identifier 0x505244, [7:0] revision
    * - 0x01
      - CTRL
@@ -305,8 +305,8 @@ reads as an unknown value.
 
 RO_MASK was added in release 1.1 and TRIG_POL in release 1.2, above the
 addresses of release 1.0, so every other access behaves as in 1.0. The revision
-in ID is 0x02 from release 1.2 on, and firmware tells 1.2 from the earlier
-releases by one read of ID. Releases 1.0 and 1.1 both read 0x5052_4401 there.
+in ID is 0x02 in releases 1.2 to 2.1 and 0x03 from release 3.0 on, so firmware
+and the chip's test program tell the releases apart by one read of ID. Releases 1.0 and 1.1 both read 0x5052_4401 there.
 After reset, release 1.1 reads 0xF at 0x40 and release 1.0 reads 0, so a read
 of RO_MASK tells those two apart. Both read 0 at 0x41.
 
@@ -379,43 +379,63 @@ Memory test port
 ----------------
 
 The memory test port group gives the chip's memory test controller direct
-access to the block's 13 macros. While ``mbist_en`` is high, any run is
-stopped and the datapath leaves every memory idle.
+access to the block's 25 macros. While ``mbist_en`` is high, any run is
+stopped and the datapath leaves every memory idle. From release 3.0 on,
+``mbist_sel`` is 5 bits wide, and every other signal of the group and its
+timing is as in release 2.1.
 
-.. list-table:: Macro select
+.. list-table:: Macro select, release 3.0
    :header-rows: 1
 
    * - ``mbist_sel``
      - Macro
+     - Ports and address
      - ``mbist_dout``
-   * - 3n, n = 0 to 3
-     - record buffer of receiver n (2P 512x32)
-     - {port B data, port A data}
-   * - 3n + 1
-     - averager I of receiver n (2P 512x32)
-     - {port B data, port A data}
-   * - 3n + 2
-     - averager Q of receiver n (2P 512x32)
-     - {port B data, port A data}
-   * - 12
+   * - 6n, n = 0 to 3
+     - record buffer of receiver n, I half (2P 512x16)
+     - A and B, ``mbist_a_addr[8:0]`` and ``mbist_b_addr[8:0]``
+     - {16'b0, port B data, 16'b0, port A data}
+   * - 6n + 1
+     - record buffer of receiver n, Q half (2P 512x16)
+     - A and B, as the I half
+     - {16'b0, port B data, 16'b0, port A data}
+   * - 6n + 2, 6n + 3
+     - averager I of receiver n, even and odd bank (1P 256x32)
+     - A only, ``mbist_a_addr[7:0]``
+     - {32'b0, data}
+   * - 6n + 4, 6n + 5
+     - averager Q of receiver n, even and odd bank (1P 256x32)
+     - A only, ``mbist_a_addr[7:0]``
+     - {32'b0, data}
+   * - 24
      - delay log (1P 256x64)
+     - A only, ``mbist_a_addr[7:0]``
      - the 64-bit word
-   * - 13 to 15
+   * - 25 to 31
+     - none
      - none
      - 0
 
-Port A of a 2P macro takes ``mbist_a_men``, ``mbist_a_wen``, ``mbist_a_ren``,
-``mbist_a_addr`` and ``mbist_din``. Port B takes ``mbist_b_men``,
-``mbist_b_ren`` and ``mbist_b_addr`` and has no write, because the sky130
-reference's second port only reads. The log takes ``mbist_a_addr[7:0]`` and
-writes ``{mbist_din, mbist_din}``, and ignores the port B signals. Do not
-assert a port's write and read enables in the same cycle.
+Port A of a macro takes ``mbist_a_men``, ``mbist_a_wen``, ``mbist_a_ren``,
+``mbist_a_addr`` and ``mbist_din``. Port B of a record buffer half takes
+``mbist_b_men``, ``mbist_b_ren`` and ``mbist_b_addr`` and has no write,
+because the sky130 reference's second port only reads. A record buffer half
+writes ``mbist_din[15:0]``, an averager bank ``mbist_din``, and the log
+``{mbist_din, mbist_din}``. The single-port macros ignore the port B signals
+and the address bit 8. Do not assert a port's write and read enables in the
+same cycle. With a select of 25 to 31 no macro is accessed, and
+``mbist_dout`` stays 0.
+
+Word w of an averager bank holds bin 2w (even bank) or 2w + 1 (odd bank) of
+its receiver. The I half and the Q half of a record buffer share their
+addresses, and word a of the pair holds {Q, I} of one sample.
 
 A read presented at the pins in cycle c returns its data on ``mbist_dout`` in
 cycle c + 8, for every macro. Only the half of ``mbist_dout`` whose port was
 read in cycle c is defined, and ``mbist_dout`` is 0 in the cycles between
-read data. While ``mbist_en`` is low, ``mbist_dout`` carries no memory test
-data and you must ignore it.
+read data. The bits that the table gives as 0 read 0 whenever a read returns.
+While ``mbist_en`` is low, ``mbist_dout`` carries no memory test data and you
+must ignore it.
 
 Keep the port idle, with every ``men`` low, for 8 cycles before and 8 cycles
 after every change of ``mbist_en``. The block itself keeps the datapath off
@@ -636,14 +656,16 @@ partition's pins, with T the trigger, S = T + WS and L = S + WL - 1.
    * - ``rd_en``, ``rd_addr[8:0]``
      - in
      - readout of one bin, answered on the return bus 5 cycles later
-   * - ``mbist_en``, ``mbist_sel[1:0]``, ``mbist_a_men``, ``mbist_a_wen``,
+   * - ``mbist_en``, ``mbist_sel[2:0]``, ``mbist_a_men``, ``mbist_a_wen``,
        ``mbist_a_ren``, ``mbist_a_addr[8:0]``, ``mbist_b_men``,
        ``mbist_b_ren``, ``mbist_b_addr[8:0]``, ``mbist_din[31:0]``
      - in
-     - memory test, with ``mbist_sel`` 0 for the record buffer, 1 for
-       averager I, 2 for averager Q and 3 for none. A read is answered on the
-       return bus 5 cycles later. The partition sequences its macros' BIST
-       enables itself.
+     - memory test, with ``mbist_sel`` 0 and 1 for the record buffer's I
+       and Q halves, 2 and 3 for averager I's even and odd banks, 4 and 5 for
+       averager Q's even and odd banks, and 6 and 7 for none. A read is
+       answered on the return bus 5 cycles later, laid out as on
+       ``mbist_dout``. The partition sequences its macros' BIST enables
+       itself.
    * - ``est_delay[15:0]``, ``est_valid``, ``est_flag``
      - out
      - one estimate per repetition, in cycle L + 14
