@@ -17,12 +17,12 @@ module prd_rbuf (
 
   input  logic        hold,
   input  logic        bist_en,
-  input  logic        bist_pick,
+  input  logic [1:0]  bist_pick,
   input  logic        bist_a_men,
   input  logic        bist_a_wen,
   input  logic        bist_a_ren,
   input  logic [8:0]  bist_a_addr,
-  input  logic [31:0] bist_din,
+  input  logic [15:0] bist_din,
   input  logic        bist_b_men,
   input  logic        bist_b_ren,
   input  logic [8:0]  bist_b_addr,
@@ -159,23 +159,24 @@ module prd_rbuf (
     read_first <= active_first;
   end
 
-  // Register the memory test port beside the macro
-  logic       test_a_men;
-  logic       test_a_wen;
-  logic       test_a_ren;
-  logic [8:0] test_a_addr;
-  logic [31:0] test_din;
-  logic       test_b_men;
-  logic       test_b_ren;
-  logic [8:0] test_b_addr;
+  // Register the memory test port beside the macro, one enable for each
+  // half of the word
+  logic [1:0]  test_a_men;
+  logic        test_a_wen;
+  logic        test_a_ren;
+  logic [8:0]  test_a_addr;
+  logic [15:0] test_din;
+  logic [1:0]  test_b_men;
+  logic        test_b_ren;
+  logic [8:0]  test_b_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      test_a_men <= 1'b0;
-      test_b_men <= 1'b0;
+      test_a_men <= '0;
+      test_b_men <= '0;
     end else begin
-      test_a_men <= bist_pick & bist_a_men;
-      test_b_men <= bist_pick & bist_b_men;
+      test_a_men <= bist_pick & {2{bist_a_men}};
+      test_b_men <= bist_pick & {2{bist_b_men}};
     end
   end
 
@@ -186,12 +187,12 @@ module prd_rbuf (
     if (!rst_n)
       test_due <= 1'b0;
     else
-      test_due <= test_a_men | test_b_men;
+      test_due <= (|test_a_men) | (|test_b_men);
   end
 
   prd_icg u_test_gate (
     .clk     (clk),
-    .en      (bist_pick | test_due),
+    .en      ((|bist_pick) | test_due),
     .test_en (scan_en),
     .gclk    (test_clk)
   );
@@ -205,7 +206,7 @@ module prd_rbuf (
     test_b_addr <= bist_b_addr;
   end
 
-  // Macro
+  // Macros, I half in bits 15:0 and Q half in bits 31:16
   logic [31:0] a_dout;
   logic [31:0] b_dout;
 
