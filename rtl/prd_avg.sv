@@ -18,20 +18,15 @@ module prd_avg (
   input  logic [8:0]         rd_addr,
 
   input  logic               bist_en,
-  input  logic               bist_pick_i,
-  input  logic               bist_pick_q,
-  input  logic               bist_a_men,
-  input  logic               bist_a_wen,
-  input  logic               bist_a_ren,
-  input  logic [8:0]         bist_a_addr,
+  input  logic [1:0]         bist_pick_i,
+  input  logic [1:0]         bist_pick_q,
+  input  logic               bist_men,
+  input  logic               bist_wen,
+  input  logic               bist_ren,
+  input  logic [7:0]         bist_addr,
   input  logic [31:0]        bist_din,
-  input  logic               bist_b_men,
-  input  logic               bist_b_ren,
-  input  logic [8:0]         bist_b_addr,
-  output logic [31:0]        a_data_i,
-  output logic [31:0]        b_data_i,
-  output logic [31:0]        a_data_q,
-  output logic [31:0]        b_data_q
+  output logic [31:0]        data_i,
+  output logic [31:0]        data_q
 );
 
   // Follow each bin from its read to its write
@@ -96,8 +91,8 @@ module prd_avg (
 
   always_ff @(posedge pipe_clk) begin
     write_addr <= pipe_addr[1];
-    write_i <= bin_first ? 32'(bin_i) : b_data_i + 32'(bin_i);
-    write_q <= bin_first ? 32'(bin_q) : b_data_q + 32'(bin_q);
+    write_i <= bin_first ? 32'(bin_i) : data_i + 32'(bin_i);
+    write_q <= bin_first ? 32'(bin_q) : data_q + 32'(bin_q);
   end
 
   always_ff @(posedge clk) begin
@@ -107,33 +102,26 @@ module prd_avg (
       write_men <= bin_valid & ~hold;
   end
 
-  // Register the memory test port beside the macros
-  logic       test_a_men_i;
-  logic       test_a_men_q;
-  logic       test_b_men_i;
-  logic       test_b_men_q;
-  logic       test_a_wen;
-  logic       test_a_ren;
-  logic [8:0] test_a_addr;
+  // Register the memory test port beside the macros, one enable for each
+  // bank
+  logic [1:0]  test_men_i;
+  logic [1:0]  test_men_q;
+  logic        test_wen;
+  logic        test_ren;
+  logic [7:0]  test_addr;
   logic [31:0] test_din;
-  logic       test_b_ren;
-  logic [8:0] test_b_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      test_a_men_i <= 1'b0;
-      test_a_men_q <= 1'b0;
-      test_b_men_i <= 1'b0;
-      test_b_men_q <= 1'b0;
+      test_men_i <= '0;
+      test_men_q <= '0;
     end else begin
-      test_a_men_i <= bist_pick_i & bist_a_men;
-      test_a_men_q <= bist_pick_q & bist_a_men;
-      test_b_men_i <= bist_pick_i & bist_b_men;
-      test_b_men_q <= bist_pick_q & bist_b_men;
+      test_men_i <= bist_pick_i & {2{bist_men}};
+      test_men_q <= bist_pick_q & {2{bist_men}};
     end
   end
 
-  // Clock the test copies and the port A read data only in memory test
+  // Clock the test copies only when a bank is picked
   logic test_clk;
   logic test_due;
 
@@ -141,80 +129,65 @@ module prd_avg (
     if (!rst_n)
       test_due <= 1'b0;
     else
-      test_due <= test_a_men_i | test_a_men_q | test_b_men_i | test_b_men_q;
+      test_due <= (|test_men_i) | (|test_men_q);
   end
 
   prd_icg u_test_gate (
     .clk     (clk),
-    .en      (bist_pick_i | bist_pick_q | test_due),
+    .en      ((|bist_pick_i) | (|bist_pick_q)),
     .test_en (scan_en),
     .gclk    (test_clk)
   );
 
   always_ff @(posedge test_clk) begin
-    test_a_wen <= bist_a_wen;
-    test_a_ren <= bist_a_ren;
-    test_a_addr <= bist_a_addr;
+    test_wen <= bist_wen;
+    test_ren <= bist_ren;
+    test_addr <= bist_addr;
     test_din <= bist_din;
-    test_b_ren <= bist_b_ren;
-    test_b_addr <= bist_b_addr;
   end
 
-  // Macros
-  logic [31:0] a_dout_i;
-  logic [31:0] b_dout_i;
-  logic [31:0] a_dout_q;
-  logic [31:0] b_dout_q;
+  // Banked macros. A bin's read and its write three cycles later fall in
+  // different banks, and so do the read and the write of every cycle.
+  logic [31:0] dout_i;
+  logic [31:0] dout_q;
 
-  prd_ram_2p #(.WORDS(512), .BITS(32)) u_ram_i (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .a_men       (write_men),
-    .a_wen       (write_men),
-    .a_addr      (write_addr),
-    .a_din       (write_i),
-    .a_dout      (a_dout_i),
-    .b_men       (read_men),
-    .b_ren       (read_men),
-    .b_addr      (read_addr),
-    .b_dout      (b_dout_i),
-    .bist_en     (bist_en),
-    .bist_a_men  (test_a_men_i),
-    .bist_a_wen  (test_a_wen),
-    .bist_a_ren  (test_a_ren),
-    .bist_a_addr (test_a_addr),
-    .bist_a_din  (test_din),
-    .bist_b_men  (test_b_men_i),
-    .bist_b_ren  (test_b_ren),
-    .bist_b_addr (test_b_addr)
+  prd_ram_banked #(.WORDS(512), .BITS(32)) u_ram_i (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .w_men     (write_men),
+    .w_addr    (write_addr),
+    .w_din     (write_i),
+    .r_men     (read_men),
+    .r_addr    (read_addr),
+    .r_dout    (dout_i),
+    .bist_en   (bist_en),
+    .bist_men  (test_men_i),
+    .bist_wen  (test_wen),
+    .bist_ren  (test_ren),
+    .bist_addr (test_addr),
+    .bist_din  (test_din)
   );
 
-  prd_ram_2p #(.WORDS(512), .BITS(32)) u_ram_q (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .a_men       (write_men),
-    .a_wen       (write_men),
-    .a_addr      (write_addr),
-    .a_din       (write_q),
-    .a_dout      (a_dout_q),
-    .b_men       (read_men),
-    .b_ren       (read_men),
-    .b_addr      (read_addr),
-    .b_dout      (b_dout_q),
-    .bist_en     (bist_en),
-    .bist_a_men  (test_a_men_q),
-    .bist_a_wen  (test_a_wen),
-    .bist_a_ren  (test_a_ren),
-    .bist_a_addr (test_a_addr),
-    .bist_a_din  (test_din),
-    .bist_b_men  (test_b_men_q),
-    .bist_b_ren  (test_b_ren),
-    .bist_b_addr (test_b_addr)
+  prd_ram_banked #(.WORDS(512), .BITS(32)) u_ram_q (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .w_men     (write_men),
+    .w_addr    (write_addr),
+    .w_din     (write_q),
+    .r_men     (read_men),
+    .r_addr    (read_addr),
+    .r_dout    (dout_q),
+    .bist_en   (bist_en),
+    .bist_men  (test_men_q),
+    .bist_wen  (test_wen),
+    .bist_ren  (test_ren),
+    .bist_addr (test_addr),
+    .bist_din  (test_din)
   );
 
-  // Register the read data beside the macros, on clocks that run only in
-  // the cycle after a read. The gates add nothing to the read path, and the
-  // macros hold their outputs until the next read anyway.
+  // Register the read data beside the macros, on a clock that runs only in
+  // the cycle after a read or a test access. Functional and test reads share
+  // the register, and the banks hold their outputs until the next read.
   logic read_due;
   logic read_clk;
 
@@ -233,13 +206,8 @@ module prd_avg (
   );
 
   always_ff @(posedge read_clk) begin
-    b_data_i <= b_dout_i;
-    b_data_q <= b_dout_q;
-  end
-
-  always_ff @(posedge test_clk) begin
-    a_data_i <= a_dout_i;
-    a_data_q <= a_dout_q;
+    data_i <= dout_i;
+    data_q <= dout_q;
   end
 
 endmodule
