@@ -38,7 +38,7 @@ module prd_rx #(
   input  logic [8:0]  rd_addr,
 
   input  logic        mbist_en,
-  input  logic [1:0]  mbist_sel,
+  input  logic [2:0]  mbist_sel,
   input  logic        mbist_a_men,
   input  logic        mbist_a_wen,
   input  logic        mbist_a_ren,
@@ -69,6 +69,14 @@ module prd_rx #(
 
   // Indexes 24 to 30 carry the peak threshold, five bits each from bit 0
   localparam int THRESHOLD_INDEX = 24;
+
+  // Memory test selects of the partition, where 6 and 7 pick no macro
+  localparam logic [2:0] SEL_REC_I = 3'd0;
+  localparam logic [2:0] SEL_REC_Q = 3'd1;
+  localparam logic [2:0] SEL_AVG_I_EVEN = 3'd2;
+  localparam logic [2:0] SEL_AVG_I_ODD = 3'd3;
+  localparam logic [2:0] SEL_AVG_Q_EVEN = 3'd4;
+  localparam logic [2:0] SEL_AVG_Q_ODD = 3'd5;
 
   // Chains are stitched in the netlist
   /* verilator lint_off UNUSEDSIGNAL */
@@ -103,7 +111,7 @@ module prd_rx #(
   logic        read_en;
   logic [8:0]  read_addr;
   logic        test_on;
-  logic [1:0]  test_sel;
+  logic [2:0]  test_sel;
   logic        test_a_men;
   logic        test_a_wen;
   logic        test_a_ren;
@@ -297,12 +305,12 @@ module prd_rx #(
     .dly_valid    (dly_valid),
     .hold         (hold),
     .bist_en      (test_on3),
-    .bist_pick    (test_ok && test_sel == 2'd0),
+    .bist_pick    ({test_ok && test_sel == SEL_REC_Q, test_ok && test_sel == SEL_REC_I}),
     .bist_a_men   (test_a_men),
     .bist_a_wen   (test_a_wen),
     .bist_a_ren   (test_a_ren),
     .bist_a_addr  (test_a_addr),
-    .bist_din     (test_din),
+    .bist_din     (test_din[15:0]),
     .bist_b_men   (test_b_men),
     .bist_b_ren   (test_b_ren),
     .bist_b_addr  (test_b_addr),
@@ -342,10 +350,8 @@ module prd_rx #(
   );
 
   // Averager
-  logic [31:0] avg_a_data_i;
-  logic [31:0] avg_b_data_i;
-  logic [31:0] avg_a_data_q;
-  logic [31:0] avg_b_data_q;
+  logic [31:0] avg_data_i;
+  logic [31:0] avg_data_q;
 
   prd_avg u_avg (
     .clk         (clk),
@@ -362,35 +368,36 @@ module prd_rx #(
     .rd_en       (read_en),
     .rd_addr     (read_addr),
     .bist_en     (test_on3),
-    .bist_pick_i (test_ok && test_sel == 2'd1),
-    .bist_pick_q (test_ok && test_sel == 2'd2),
-    .bist_a_men  (test_a_men),
-    .bist_a_wen  (test_a_wen),
-    .bist_a_ren  (test_a_ren),
-    .bist_a_addr (test_a_addr),
+    .bist_pick_i ({test_ok && test_sel == SEL_AVG_I_ODD, test_ok && test_sel == SEL_AVG_I_EVEN}),
+    .bist_pick_q ({test_ok && test_sel == SEL_AVG_Q_ODD, test_ok && test_sel == SEL_AVG_Q_EVEN}),
+    .bist_men    (test_a_men),
+    .bist_wen    (test_a_wen),
+    .bist_ren    (test_a_ren),
+    .bist_addr   (test_a_addr[7:0]),
     .bist_din    (test_din),
-    .bist_b_men  (test_b_men),
-    .bist_b_ren  (test_b_ren),
-    .bist_b_addr (test_b_addr),
-    .a_data_i    (avg_a_data_i),
-    .b_data_i    (avg_b_data_i),
-    .a_data_q    (avg_a_data_q),
-    .b_data_q    (avg_b_data_q)
+    .data_i      (avg_data_i),
+    .data_q      (avg_data_q)
   );
 
   // Follow readout and memory test reads to the return bus. Each read
   // returns one word with ret_valid, and the bus stays zero between them so
   // that the top can merge the buses of all partitions. A readout read that
   // the memory test sequence holds off reaches no macro, so it returns
-  // nothing.
+  // nothing. The averager banks have no port B, so only a port A read of
+  // them answers.
   logic test_read;
+  logic record_pick;
+  logic bank_pick;
 
-  assign test_read = test_ok && test_sel != 2'd3
-                     && ((test_a_men && test_a_ren) || (test_b_men && test_b_ren));
+  assign record_pick = (test_sel == SEL_REC_I) || (test_sel == SEL_REC_Q);
+  assign bank_pick = (test_sel >= SEL_AVG_I_EVEN) && (test_sel <= SEL_AVG_Q_ODD);
+  assign test_read = test_ok
+                     && ((record_pick && ((test_a_men && test_a_ren) || (test_b_men && test_b_ren)))
+                         || (bank_pick && test_a_men && test_a_ren));
 
   logic [READ_RETURN_LATENCY-2:1] read_pipe;
   logic [TEST_RETURN_LATENCY-2:1] answer_pipe;
-  logic [1:0]                     sel_pipe [TEST_RETURN_LATENCY-2:1];
+  logic [2:0]                     sel_pipe [TEST_RETURN_LATENCY-2:1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -429,12 +436,13 @@ module prd_rx #(
     end else begin
       ret_valid <= read_pipe[READ_RETURN_LATENCY-2] | answer_pipe[TEST_RETURN_LATENCY-2];
       if (read_pipe[READ_RETURN_LATENCY-2])
-        ret_data <= {avg_b_data_q, avg_b_data_i};
+        ret_data <= {avg_data_q, avg_data_i};
       else if (answer_pipe[TEST_RETURN_LATENCY-2])
         case (sel_pipe[TEST_RETURN_LATENCY-2])
-          2'd0:    ret_data <= {rbuf_b_data, rbuf_a_data};
-          2'd1:    ret_data <= {avg_b_data_i, avg_a_data_i};
-          default: ret_data <= {avg_b_data_q, avg_a_data_q};
+          SEL_REC_I: ret_data <= {16'd0, rbuf_b_data[15:0], 16'd0, rbuf_a_data[15:0]};
+          SEL_REC_Q: ret_data <= {16'd0, rbuf_b_data[31:16], 16'd0, rbuf_a_data[31:16]};
+          SEL_AVG_I_EVEN, SEL_AVG_I_ODD: ret_data <= {32'd0, avg_data_i};
+          default: ret_data <= {32'd0, avg_data_q};
         endcase
       else
         ret_data <= '0;
