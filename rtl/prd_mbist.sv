@@ -7,7 +7,7 @@ module prd_mbist (
 
   // port group at the north edge
   input  logic            mbist_en,
-  input  logic [3:0]      mbist_sel,
+  input  logic [4:0]      mbist_sel,
   input  logic            mbist_a_men,
   input  logic            mbist_a_wen,
   input  logic            mbist_a_ren,
@@ -22,7 +22,7 @@ module prd_mbist (
   output logic            enabled,
 
   // toward the partitions, registered again next to each
-  output logic [3:0][1:0] rx_sel,
+  output logic [3:0][2:0] rx_sel,
   output logic            rx_a_men,
   output logic            rx_a_wen,
   output logic            rx_a_ren,
@@ -54,9 +54,10 @@ module prd_mbist (
   // The log sits one stage from this port and answers in 2 cycles, so
   // its requests wait 3 stages to meet the partitions' 8-cycle latency.
   localparam int LOG_STAGES = 3;
-  localparam logic [3:0] LOG_SELECT = 4'd12;
+  localparam logic [4:0] LOG_SELECT = 5'd24;
+  localparam int RX_MACROS = 6;
 
-  logic [3:0]  sel_q;
+  logic [4:0]  sel_q;
   logic        a_men_q;
   logic        a_wen_q;
   logic        a_ren_q;
@@ -91,7 +92,7 @@ module prd_mbist (
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled <= 1'b0;
-      sel_q <= 4'hF;
+      sel_q <= 5'h1F;
       a_men_q <= 1'b0;
       a_wen_q <= 1'b0;
       a_ren_q <= 1'b0;
@@ -114,13 +115,13 @@ module prd_mbist (
     din_q <= mbist_din;
   end
 
-  // Decode the macro select into each partition's select, 3 for none
+  // Decode the macro select into each partition's select, 7 for none
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      rx_sel[n] = 2'd3;
-      for (int m = 0; m < 3; m++) begin
-        if (sel_q == 4'(3 * n + m)) begin
-          rx_sel[n] = 2'(m);
+      rx_sel[n] = 3'd7;
+      for (int m = 0; m < RX_MACROS; m++) begin
+        if (sel_q == 5'(RX_MACROS * n + m)) begin
+          rx_sel[n] = 3'(m);
         end
       end
     end

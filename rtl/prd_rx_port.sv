@@ -24,7 +24,7 @@ module prd_rx_port #(
   input  logic        rd_en_in,
   input  logic [8:0]  rd_addr_in,
   input  logic        mbist_en_in,
-  input  logic [1:0]  mbist_sel_in,
+  input  logic [2:0]  mbist_sel_in,
   input  logic        mbist_a_men_in,
   input  logic        mbist_a_wen_in,
   input  logic        mbist_a_ren_in,
@@ -48,7 +48,7 @@ module prd_rx_port #(
   output logic        rd_en,
   output logic [8:0]  rd_addr,
   output logic        mbist_en,
-  output logic [1:0]  mbist_sel,
+  output logic [2:0]  mbist_sel,
   output logic        mbist_a_men,
   output logic        mbist_a_wen,
   output logic        mbist_a_ren,
@@ -170,7 +170,7 @@ module prd_rx_port #(
 
   always_ff @(posedge test_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mbist_sel <= 2'd3;
+      mbist_sel <= 3'd7;
       mbist_a_men <= 1'b0;
       mbist_a_wen <= 1'b0;
       mbist_a_ren <= 1'b0;

@@ -50,7 +50,7 @@ module prd_top #(
 
   // memory test, north edge
   input  logic        mbist_en,
-  input  logic [3:0]  mbist_sel,
+  input  logic [4:0]  mbist_sel,
   input  logic        mbist_a_men,
   input  logic        mbist_a_wen,
   input  logic        mbist_a_ren,
@@ -161,7 +161,7 @@ module prd_top #(
   logic [3:0]          rd_en;
   logic [8:0]          rd_addr;
   logic                mbist_on;
-  logic [3:0][1:0]     rx_sel;
+  logic [3:0][2:0]     rx_sel;
   logic                rx_a_men;
   logic                rx_a_wen;
   logic                rx_a_ren;
@@ -206,7 +206,7 @@ module prd_top #(
   logic [3:0]          pin_rd_en;
   logic [3:0][8:0]     pin_rd_addr;
   logic [3:0]          pin_mbist_en;
-  logic [3:0][1:0]     pin_mbist_sel;
+  logic [3:0][2:0]     pin_mbist_sel;
   logic [3:0]          pin_mbist_a_men;
   logic [3:0]          pin_mbist_a_wen;
   logic [3:0]          pin_mbist_a_ren;
