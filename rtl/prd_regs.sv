@@ -72,7 +72,7 @@ module prd_regs #(
   localparam logic [7:0]  ADDR_LOG_HI    = 8'h0E;
   localparam logic [7:0]  ADDR_RO_MASK   = 8'h40;
   localparam logic [7:0]  ADDR_TRIG_POL  = 8'h41;
-  localparam logic [31:0] ID_VALUE       = 32'h5052_4402;
+  localparam logic [31:0] ID_VALUE       = 32'h5052_4403;
   localparam logic [7:0]  WIN_LEN_RESET  = 8'd224;
   localparam logic [3:0]  RO_MASK_RESET  = 4'hF;
 
