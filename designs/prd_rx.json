@@ -5,6 +5,7 @@
     "rtl/ihp/prd_icg.sv",
     "rtl/ihp/prd_sync.sv",
     "rtl/ihp/prd_ram_2p.sv",
+    "rtl/ihp/prd_ram_banked.sv",
     "rtl/prd_env.sv",
     "rtl/prd_corr.sv",
     "rtl/prd_peak.sv",
@@ -61,7 +62,8 @@
   "spec": "doc/plan.rst",
   "model": "model/prd_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

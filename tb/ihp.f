@@ -5,6 +5,7 @@ tb/kit_cells_ihp.sv
 rtl/ihp/prd_icg.sv
 rtl/ihp/prd_ram_1p.sv
 rtl/ihp/prd_ram_2p.sv
+rtl/ihp/prd_ram_banked.sv
 rtl/ihp/prd_sync.sv
 rtl/prd_avg.sv
 rtl/prd_axis.sv
@@ -22,7 +23,8 @@ rtl/prd_rx_port.sv
 rtl/prd_timer.sv
 rtl/prd_tmpl.sv
 rtl/prd_top.sv
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v

@@ -4,6 +4,7 @@ tb/kit_cells_sky130.sv
 rtl/sky130/prd_icg.sv
 rtl/sky130/prd_ram_1p.sv
 rtl/sky130/prd_ram_2p.sv
+rtl/sky130/prd_ram_banked.sv
 rtl/sky130/prd_sync.sv
 rtl/prd_avg.sv
 rtl/prd_axis.sv
