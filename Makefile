@@ -18,7 +18,12 @@ IHP           := $(FLOW_HOME)/platforms/ihp-sg13g2
 IHP_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 IHP_TECH_LEF  := $(IHP)/lef/sg13g2_tech.lef
 IHP_CELL_LEF  := $(IHP)/lef/sg13g2_stdcell.lef
+# Release 3.0 places a two-port 512x16 for each half of the record buffer and a single-port 256x32 for
+# each averager bank. IHP_RAM_2P keeps release 2.1's macro, whose name the frozen start of release 1.2
+# is checked against.
 IHP_RAM_2P    := RM_IHPSG13_2P_512x32_c2_bm_bist
+IHP_RAM_REC   := RM_IHPSG13_2P_512x16_c2_bm_bist
+IHP_RAM_BANK  := RM_IHPSG13_1P_256x32_c2_bm_bist
 IHP_RAM_1P    := RM_IHPSG13_1P_256x64_c2_bm_bist
 IHP_RC        := $(IHP)/setRC.tcl
 ihp_cells_lib  = $(IHP)/lib/sg13g2_stdcell_$(1).lib
@@ -79,7 +84,8 @@ $(SYNTH_SETTINGS): FORCE
 
 # Receiver partition, IHP
 SYNTH_RX := $(BUILD)/synth/prd_rx
-SYNTH_RX_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_SLOW))
+SYNTH_RX_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) \
+  $(foreach ram,$(IHP_RAM_REC) $(IHP_RAM_BANK),$(call ihp_ram_lib,$(ram),$(IHP_RAM_SLOW)))
 $(SYNTH_RX)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_rx.func.sdc $(SYNTH_RX_LIBS) $(IHP_TECH_LEF) \
   $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
@@ -97,7 +103,8 @@ include flow/rx.mk
 
 # Top level, IHP, with the hardened partition as a black box timed by its abstract
 SYNTH_TOP := $(BUILD)/synth/prd_top
-SYNTH_TOP_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) $(foreach ram,$(IHP_RAM_1P) $(IHP_RAM_2P),$(call ihp_ram_lib,$(ram),$(IHP_RAM_SLOW)))
+SYNTH_TOP_LIBS := $(call ihp_cells_lib,$(IHP_SLOW)) \
+  $(foreach ram,$(IHP_RAM_1P) $(IHP_RAM_REC) $(IHP_RAM_BANK),$(call ihp_ram_lib,$(ram),$(IHP_RAM_SLOW)))
 $(SYNTH_TOP)/inputs.sum: $(RTL_COMMON) $(RTL_IHP) constraints/prd_top.func.sdc $(RX_ABSTRACT)/prd_rx_slow.lib \
   $(SYNTH_TOP_LIBS) $(IHP_TECH_LEF) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
