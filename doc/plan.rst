@@ -12,6 +12,11 @@ times (``u_rx0`` to ``u_rx3``). The block runs at 125 MHz on IHP SG13G2 and
 is synthesized at 90 MHz for sky130 as the reference, and both kits give
 bit-identical profiles with identical cycle counts.
 
+Release 3.0 is the single-port derivative of the same two levels. Each
+receiver holds its record buffer in two two-port halves and its averages in
+single-port banks, so the block places 25 SRAM macros on IHP where release
+2.1 placed 13, and the outline is derived again (see Memories and wrappers).
+
 You find the ports, registers and their protocols in the Callirrhoe-PRD
 interface document.
 
@@ -132,8 +137,13 @@ The top subtracts the reference estimate from each receiver's::
    d(n) = est(n) - est(0)
 
 as signed Q9.8 in 17 bits, so ``d(0)`` is always zero. The resampler splits it
-into an integer part ``D = d >>> 8`` and a fraction ``mu = d & 255``. With
-estimates between 0 and 56,960 (p at most 222), D lies in -223 to 222.
+into an integer part ``D = d >>> 8`` and a fraction ``mu = d & 255``.
+
+An estimate lies between 0 and 57,088. The largest unflagged estimate is
+56,960 (p = 222 with q = 128), and a flagged estimate at p = WL - 1 = 223 is
+57,088. The corrected delay therefore lies in -57,088 to 57,088, and D in
+-223 to 223, with ``mu = 0`` at both ends. Releases up to 2.1 gave 222 as the
+upper end, which left out the flagged estimate at the window's last position.
 
 Farrow resampler
 ~~~~~~~~~~~~~~~~
@@ -165,14 +175,15 @@ Coherent averager
 ~~~~~~~~~~~~~~~~~
 
 The averager keeps 512 bins of 32-bit I and 32-bit Q in two separate
-memories. The first repetition of a run writes ``acc(k) = r(k)``,
-sign-extended to 32 bits, and every later repetition adds
-``acc(k) = acc(k) + r(k)`` in 32-bit two's complement. A run holds 1 to 16,384
-repetitions, so an 18-bit result summed 2\ :sup:`14` times fits 32 bits. The
-first repetition does not read the memories, because it adds nothing to what
-it would read. From release 2.1 on, a readout read that the memory test
-sequence holds off (``mbist_en`` rising while bin reads are in flight) returns
-no word on the return bus, as no macro is read.
+memories. Each memory is held in an even and an odd bank, and bin k lies in
+bank k mod 2 at word k div 2 (see Averager banks). The first repetition of a
+run writes ``acc(k) = r(k)``, sign-extended to 32 bits, and every later
+repetition adds ``acc(k) = acc(k) + r(k)`` in 32-bit two's complement. A run
+holds 1 to 16,384 repetitions, so an 18-bit result summed 2\ :sup:`14` times
+fits 32 bits. The first repetition does not read the memories, because it adds
+nothing to what it would read. From release 2.1 on, a readout read that the
+memory test sequence holds off (``mbist_en`` rising while bin reads are in
+flight) returns no word on the return bus, as no macro is read.
 
 Repetition schedule
 -------------------
@@ -211,6 +222,9 @@ localparams that state each latency in the RTL.
    * - Record buffer reads, 515 in all
      - S + 253 to S + 767
      - ``PROFILE_FIRST_READ``, ``PROFILE_LAST_READ``
+   * - Bin k read from the averager, from the second repetition of a run on
+     - S + 261 + k
+     -
    * - Bin k written into the averager
      - S + 264 + k
      - ``BIN_UPDATE_LATENCY``
@@ -246,8 +260,10 @@ The offset of 256 samples is the sum of three parts:
 * 8 cycles for loading the active delay, reading the record buffer and
   filling the cubic window
 
-The delay range of about 224 samples either way fits the 512-word record
-buffer.
+The delay range of -223 to 223 samples fits the 512-word record buffer. At
+D = -223, read 0 of a profile takes a sample that reached the pins 477 cycles
+before, and at D = 223 read 514 takes one from 31 cycles before, so every read
+finds a word of the 512 written last.
 
 Delay loop
 ~~~~~~~~~~
@@ -333,6 +349,32 @@ Inside a profile, every cycle updates one bin in every receiver, which is
 497.1 Msample/s. No design with one read port on the record buffer can do
 better once the integer delay grows between repetitions, because the new
 window then needs 515 samples that no earlier read has fetched.
+
+Averager banks
+~~~~~~~~~~~~~~
+
+Bin k of I and of Q lies in bank k mod 2, at word k div 2. Within a profile
+the bins follow one another in consecutive cycles, and bin k is read in cycle
+S + 261 + k and written back three cycles later, in S + 264 + k. In every
+cycle the read of bin k therefore meets the write of bin k - 3, which lies in
+the other bank. Each access enables only its own bank. The first repetition of
+a run writes without reading, and a readout reads the bins in order while no
+profile runs, so neither ever asks one bank for two accesses.
+
+The latency from read to write is fixed at 3, because the next profile's reads
+follow the writes closely. At the minimum spacing of 515 cycles the last write
+of a profile (bin 511, S + 775) comes one cycle before the first read of the
+next (S + 776). With a latency L, the write of bin k of one profile meets the
+read of bin j of the next where k - j = 515 - L. An even L puts the read and
+the write of each cycle inside a profile in one bank. An odd L of 5 or more
+makes 515 - L even and at most 510, so a write and a read of the same parity
+meet. With L = 5, cycle S + 774 would read bin 0 of the next profile and write
+bin 510, both in the even bank (design review, row D4). Three cycles are also
+the shortest read, register and add, and a longer trigger spacing only moves
+the next profile's reads later.
+
+Every bank's enable stays low in the cycle before and the cycle after a change
+of ``mbist_en``, as the IHP macros require (see Memories and wrappers).
 
 Runs
 ----
@@ -729,39 +771,128 @@ about 100%. The flops of a gate are those whose clock comes through it.
 Memories and wrappers
 ---------------------
 
-.. list-table:: Memories
+From release 3.0 on, each receiver holds six IHP macros and the top holds
+one, 25 in all as placed. The record buffer is split into an I half and a Q
+half at the same addresses, and each averager memory into an even and an odd
+bank. The sky130 reference keeps the memories of release 2.1.
+
+.. list-table:: Memories of release 3.0
    :header-rows: 1
 
    * - Use
-     - Count
+     - Wrapper
      - IHP SG13G2
+     - IHP count
+     - IHP size (um)
      - sky130 reference
-   * - Record buffer (port A writes, port B reads)
-     - 1 per receiver
-     - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - sky130_sram_2kbyte_1rw1r_32x512_8
-   * - Averager I and averager Q
+   * - Record buffer, I and Q halves (port A writes, port B reads)
+     - ``prd_ram_2p``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
      - 2 per receiver
-     - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 402.61 x 219.77
+     - one sky130_sram_2kbyte_1rw1r_32x512_8 per receiver
+   * - Averager I, even and odd bins
+     - ``prd_ram_banked``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2 per receiver
+     - 416.64 x 118.78
+     - one sky130_sram_2kbyte_1rw1r_32x512_8 per receiver, with the bank as
+       address bit 0
+   * - Averager Q, even and odd bins
+     - ``prd_ram_banked``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2 per receiver
+     - 416.64 x 118.78
+     - as averager I
    * - Delay log
-     - 1 in the top
+     - ``prd_ram_1p``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1 in the top
+     - 784.48 x 118.78
      - two sky130_sram_1kbyte_1rw1r_32x256_8
+   * - Block
+     -
+     -
+     - 25
+     -
+     - 14 macros for 13 memories, as in release 2.1
+
+The sizes are those of the kit's LEF views. A receiver's six macros take
+374,917 um\ :sup:`2`, where release 2.1's three 2P 512x32 (685.49 x
+219.77 um) took 451,950 um\ :sup:`2`, and none is wider than 416.64 um.
 
 Memories, clock gates and synchronizers sit behind the wrappers
-``prd_ram_2p``, ``prd_ram_1p``, ``prd_icg`` and ``prd_sync``, which are selected
-at build from ``rtl/ihp/`` or ``rtl/sky130/``. The RTL above them is the same
-for both kits. It writes whole words and uses read data only in the cycle after
-the read, and every macro output is registered once beside the macro. The
-sky130 wrappers absorb their macros' half-cycle read and reach the memory test
-port through the functional ports. On IHP the ``*_DLY`` pins are tied high and
-the bit masks to all ones.
+``prd_ram_2p``, ``prd_ram_banked``, ``prd_ram_1p``, ``prd_icg`` and
+``prd_sync``, which are selected at build from ``rtl/ihp/`` or
+``rtl/sky130/``. The RTL above them is the same for both kits. It writes whole
+words and uses read data only in the cycle after the read, and every macro
+output is registered once beside the macro. The sky130 wrappers absorb their
+macros' half-cycle read and reach the memory test port through the functional
+ports. On IHP the ``*_DLY`` pins are tied high and the bit masks to all ones.
+
+``prd_ram_2p`` is a two-port RAM of 512 words of 32 bits, kept as two 16-bit
+halves. On IHP each half is one 2P 512x16, and both halves take the same
+addresses and enables, so the record buffer behaves as one 2P 512x32. On
+sky130 one 1rw1r 512x32 holds both halves, and a memory test write of one half
+masks the bytes of the other.
+
+``prd_ram_banked`` has one write port and one read port over 512 words. Word
+k lies in bank k mod 2 at word k div 2 of that bank. On IHP each bank is one
+1P 256x32, and an access enables only its own bank, so a bank that no access
+needs in a cycle stays idle. On sky130 one 1rw1r 512x32 holds both banks with
+the bank as address bit 0, writes take the read-write port and reads the read
+port, so the reference keeps one macro for each averager memory. Because the
+IHP banks have one port each, the write and the read of one cycle must use
+different banks. The wrapper asserts this on both kits in every simulation,
+outside memory test, and the averager's schedule keeps it (see Averager
+banks).
 
 Macro clocks are not gated. The memory enables save their power instead. The
 IHP macros allow no access in the cycle before and the cycle after their BIST
-enable changes, so every functional memory enable is held low for one cycle on
-each side of a change of ``mbist_en``.
+enable changes, so every functional memory enable, each bank's included, is
+held low for one cycle on each side of a change of ``mbist_en``. The memory
+test port reaches every macro through its wrapper, with the select that the
+interface document gives for each of the 25 IHP macros. The sky130 wrappers map
+each select onto their own macros, by byte mask for a record buffer half and
+by address bit 0 for a bank, so both kits return the same data.
+
+Record buffer ports
+~~~~~~~~~~~~~~~~~~~
+
+The record buffer stays two-port, because it cannot be banked. At the minimum
+trigger spacing of 515 cycles it is written in every cycle and read in every
+cycle, so two single-port banks by sample parity would both be busy in every
+cycle. A change of the delay's parity between back-to-back repetitions then
+asks one bank for one access more than it has. With D = 3 and then D = 4,
+read 514 of the first profile takes sample S + 516 in cycle S + 767, and read
+0 of the next takes sample S + 518 in cycle S + 768. Both lie in the even
+bank, which must also take one write in those two cycles. With D alternating
+between odd and even, each bank falls one access behind at every second
+repetition, so no write buffer of finite depth catches up (design review, row
+D1). The record buffer therefore keeps release 2.1's schedule on two 2P
+512x16.
+
+Where release 3.0 departs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 departs from the block's requirements in exactly two points,
+because changing the memories and the outline is its purpose:
+
+* The IHP memories are those of the table above, 25 macros as placed. The
+  requirements name one 2P 512x32 record buffer and two 2P 512x32 averager
+  memories in each receiver, 13 macros in all with the log.
+* The outline is set again at release 3.0's RTL freeze, by the rules that set
+  release 1.0's: 52% utilization in the partitions and 54% in the top, a die
+  of about 2.5:1 with the partitions in a row along the south edge, plain
+  channels of at most 40 um and the keep-out at the northeast corner. The die
+  may take at most 5.9 mm\ :sup:`2`.
+
+Every other requirement holds as written, among them the sky130 reference's
+memories and the clocks, modes, edges, port budgets and targets. Every latency
+seen at a port stays as in release 2.1. The ports change only in
+``mbist_sel``, which grows to 5 bits, and the registers only in ID, which
+reads 0x5052_4403 (revision 3), so that firmware and the chip's test program
+can tell release 3.0 from earlier releases by one read.
 
 Floorplan
 ---------
@@ -1054,22 +1185,32 @@ Measured flat, from the ``clk`` port to any register or macro clock pin, the
 insertion delay is at most 5.1 ns and the skew at most 0.6 ns.
 
 The SRAMs' read takes most of the cycle (see Timing risks), and their data
-inputs need up to 1.03 ns of hold at the slow corner. Macro clock pins are
-therefore clocked up to 0.3 ns ahead of the flops, which helps both, and
-delay cells on the macro inputs cover the rest of the hold. A later macro
-clock would make hold worse. The skew budget is then
-split as follows: every flop clock pin at both levels lies in a window of
-0.3 ns, and the partitions' macro clock pins arrive up to 0.3 ns before that
-window opens. The log's clock pins lie inside the window, where the top's
-tree leaves them (1.97 ns against flops from 1.95 to 2.11 ns at the slow
-corner in release 1.0's flat timing).
+inputs need a long hold at the slow corner. Macro clock pins are therefore
+clocked up to 0.3 ns ahead of the flops, which helps both, and delay cells on
+the macro inputs cover the rest of the hold. A later macro clock would make
+hold worse. The skew budget is then split as follows: every flop clock pin at
+both levels lies in a window of 0.3 ns, and the partitions' macro clock pins
+arrive up to 0.3 ns before that window opens. The log's clock pins lie inside
+the window, where the top's tree leaves them (1.97 ns against flops from 1.95
+to 2.11 ns at the slow corner in release 1.0's flat timing).
+
+Release 3.0 keeps this plan. The kit's slow Liberty gives the new macros the
+same hold tables as the 2P 512x32 (up to 1.38 ns at the largest slews), so
+their inputs need about the hold that release 2.1's layout met, up to 1.03 ns
+at its pins. The flat skew limit therefore stays 0.6 ns. A limit of 0.5 ns
+would not hold with the lead, because release 2.1's release run measured
+0.571 ns with this structure, with the macros about 0.24 ns ahead (design
+review, row D5). The clock tree check and
+its record give the skew over the flops and the macros' lead over them
+separately, beside the flat skew over both.
 
 Timing risks
 ------------
 
 These paths set the margin of the block at 125 MHz. The figures are the worst
 paths by class over the flat design (``make path-classes``) in the sign-off
-run of commit ``ba9f9e2``, setup at the slow corner:
+run of commit ``ba9f9e2`` (release 2.0, with the 2P 512x32), setup at the
+slow corner:
 
 * SRAM read. An SRAM's clock to output takes 6.63 ns before the derates,
   82.9% of the 8.0 ns cycle, and 6.96 ns (87.0%) with the 5% late derate
@@ -1095,3 +1236,10 @@ At 7.5 ns (``make path-classes-7.5``) the SRAM read alone would take 88.4% of
 the cycle before the derates. The Farrow class would fail by 0.050 ns, and the
 SRAM output class (+0.028 ns) and the peak and fraction class (+0.134 ns)
 would keep little margin.
+
+Release 3.0's macros read faster. At the smallest clock slew and load of the
+kit's slow Liberty tables, clock to output takes 5.13 ns in an averager bank
+and 6.36 ns in a record buffer half, where the 2P 512x32 takes 6.56 ns. These
+are estimates from the macro views, and the SRAM class of release 3.0 is to
+be measured on its layout. Each output still goes straight into a register
+beside the pin.
