@@ -3,9 +3,9 @@ Callirrhoe-PRD interface
 
 ``prd_top`` takes four streams of complex samples on its south edge and a
 trigger and a register port on its west edge. It returns averaged profiles on
-an AXI4-Stream and offers its 13 memories to the chip's memory test controller
-on its north edge. Inside, four copies of the receiver partition ``prd_rx``
-do the signal processing, and their ports are given at the end. The
+an AXI4-Stream and offers its 25 SRAM macros to the chip's memory test
+controller on its north edge. Inside, four copies of the receiver partition
+``prd_rx`` do the signal processing, and their ports are given at the end. The
 arithmetic, the repetition schedule and the cycle numbering that the ports
 follow are given in the Callirrhoe-PRD specification.
 
@@ -679,9 +679,9 @@ partition's pins, with T the trigger, S = T + WS and L = S + WL - 1.
    * - ``ret_data[63:0]``, ``ret_valid``
      - out
      - return bus, used by readout ({Q, I} of the bin) and by memory test
-       read-back ({B, A} of the selected macro). Each read returns one word
-       with ``ret_valid`` high, and the bus is 0 between reads, so the top
-       can merge the buses with an OR.
+       read-back (the selected macro's data, laid out as on ``mbist_dout``).
+       Each read returns one word with ``ret_valid`` high, and the bus is 0
+       between reads, so the top can merge the buses with an OR.
 
 .. list-table:: Partition budgets, in the partition's SDCs, from the mean clock arrival
    :header-rows: 1
@@ -729,7 +729,8 @@ partition's own mean arrival at its registers (1.313 ns at the slow corner and
 routed top with sign-off's parasitics, the latest arrival at the slow corner
 and the earliest at the fast corner, and fails where a pin is outside its
 budget. The figures are those of release 2.1's top unless they are marked as
-release 2.0's.
+release 2.0's. Release 3.0's top is laid out on a new outline, so the same
+check holds these budgets to it once it is routed.
 
 * The samples pass the top through buffers only, and reach the partition pins
   by 3.30 ns at most (``rx_q[4]`` of ``u_rx0``), so ``rx_*`` get 3.5 ns.
