@@ -3,10 +3,12 @@ Design review
 
 The plan of Callirrhoe-PRD was reviewed twice before design work, each time
 against the requirements alone, and the changes made after the first placement
-were reviewed once more. The reviewers worked concrete cases through the
-design and reported only faults that they could show. Every fault below held
-for the design as it then stood, and the specification carries the fixes of
-the first two reviews. No requirement was eased.
+were reviewed once more. Later releases had reviews of their own, and the
+plan of release 3.0 was reviewed before its design work. The reviewers worked
+concrete cases through the design and reported only faults that they could
+show. Every fault below held for the design as it then stood, and the
+specification carries the fixes of the first two reviews. No requirement was
+eased.
 
 You can use the last column to find the bench run or the layout run that shows
 a fault stays fixed. Bench runs are named by their plusarg (``+test=NAME``).
@@ -682,3 +684,95 @@ random starts found one more fault, which stands as row 47.
        partition's mean clock arrival, and finds 5.08 ns there.
      - ``make budget-check``, and ``make budget-check-bad`` with the first
        2.0 draft's 3.5 ns outputs, which fail on ``scan_out``
+
+Review of the release 3.0 plan
+------------------------------
+
+The plan of release 3.0, the single-port derivative, was reviewed once before
+its design work, by a reviewer who had no part in it and who read the
+requirements, the plan, release 2.1's specification, interface and RTL, and
+the kit's views of the new macros. The review ran nothing. The specification
+carries every fix, and no requirement of release 2.1 was eased. No run of
+release 3.0 existed then, so the last column names the bench case or check
+that covers each row once it runs. The RTL of release 3.0 has a review of its
+own, whose rows follow this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan first banked the record buffer into two 1P 256x32 by sample
+       parity. At the 515-cycle spacing the buffer is written and read in
+       every cycle, so both banks are busy in every cycle. With a receiver's
+       D going from 3 to 4 between back-to-back repetitions, read 514 of the
+       first profile (sample S + 516) and read 0 of the second (sample
+       S + 518) both need the even bank, in cycles S + 767 and S + 768, in
+       which it also takes a write. With D alternating between odd and even,
+       each bank falls one access behind at every second repetition, so no
+       write buffer of finite depth helps.
+     - high
+     - The record buffer stays two-port, as two 2P 512x16 (the I and Q
+       halves at the same addresses), with release 2.1's schedule.
+     - a bench case with triggers 515 cycles apart in which a receiver's D
+       alternates between odd and even over many repetitions, on both kits,
+       with the banked wrapper's assertion running in it
+   * - D2
+     - The requirements name the memories (one 2P 512x32 record buffer and
+       two 2P 512x32 averager memories a receiver, 13 macros), and the plan
+       said that the requirements win, so as written it overruled its own
+       change. One wrapper for each IHP bank would also have put the sky130
+       reference on 24 macros of 32x256.
+     - high
+     - The specification lists the two points where release 3.0 departs
+       (the IHP memories, 25 macros, and the outline set again by the same
+       rules) and holds every other requirement. Each averager memory is one
+       banked wrapper, which on sky130 is the same 1rw1r 512x32 with the bank
+       as address bit 0, so the reference keeps its memories.
+     - the specification's memory table and departures, bench run
+       test=mbist (the memory test of all 25 macros and of selects 25 to
+       31), ``make kits-check`` identical on every run, and the sky130
+       synthesis report's macro count
+   * - D3
+     - The partition's TopMetal1 stripes are its supply pins, on a 111.52 um
+       pitch, and only a partition pitch that is a multiple of the stripe
+       pitch keeps every copy's stripes under the top's. At a partition pitch
+       of 944.64 um, the stripes of copies 1 to 3 would start 52.48, 104.96
+       and 45.92 um into the top's pitch of 111.52 um, under none of the
+       top's stripes.
+     - medium
+     - The stripe pitch divides the partition pitch (104.96 um for
+       944.64 um), and the IR drop is computed again on the new grid.
+     - the floorplan check in CI, which holds the partition grid and the
+       stripes, and sign-off's IR figures of both levels
+   * - D4
+     - An odd latency L from the averager's read to its write does not by
+       itself keep the banks apart. At the 515-cycle spacing an L of 5 or
+       more lets the writes of one profile overlap the reads of the next, and
+       515 - L is even, so both fall in one bank. With L = 5, cycle S + 774
+       reads bin 0 and writes bin 510, both in the even bank.
+     - low
+     - L is fixed at 3, as in release 2.1, and the specification gives the
+       reason under Averager banks.
+     - the banked wrapper's assertion that a cycle's two accesses use
+       different banks, in every bench run on both kits
+   * - D5
+     - The plan asked for a flat skew of at most 0.5 ns, but the clock plan
+       clocks the macros up to 0.3 ns ahead of the flops for their input
+       hold, and release 2.1 measured 0.571 ns with that structure.
+     - medium
+     - The skew limit stays 0.6 ns. The records give the flops' skew and the
+       macros' lead separately.
+     - ``make clock-tree-check`` on release 3.0's layout, and its record in
+       runs/
+
+The review also found that the specification gave D only up to 222 samples,
+from the largest unflagged estimate. A flagged estimate at p = WL - 1 = 223 is
+57,088, so D reaches 223 (low). The specification now gives D as -223 to 223,
+and a bench case holds receivers at D = -223 and D = +223, with their
+profiles against the model on both kits.
