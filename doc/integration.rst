@@ -13,8 +13,64 @@ otherwise, that run is the release run of release 2.1 (``make signoff``),
 commit ``21845f0``, whose record in ``runs/`` is "Release 2.1 release run".
 Figures marked as release 2.0's come from the release run of release 2.0,
 commit ``ba9f9e2``, and those marked as release 1.2's from the release run of
-release 1.2, commit ``0689e59``. The RTL views of the hand-off folder are the
-files of ``rtl/``, which hold release 2.1's RTL.
+release 1.2, commit ``0689e59``. Release 3.0 has no layout yet, so these
+notes mark each of its figures as to be measured. The RTL views of the
+hand-off folder are the files of ``rtl/``, which now hold release 3.0's RTL,
+and release 2.1's RTL is that of its commit.
+
+Release 3.0
+-----------
+
+Release 3.0 is the single-port derivative of the 125 MHz grade. Its function,
+its registers but ID and its port budgets are those of release 2.1, and every
+latency seen at a port is unchanged. Each receiver now holds its record
+buffer in two 2P 512x16 and its averages in four 1P 256x32 banks, so the
+block holds 25 SRAM macros where release 2.1 held 13, and the outline is
+derived again from the smaller macros at release 3.0's RTL freeze.
+
+Release 3.0 is therefore not a drop-in for release 2.1. Its outline, pin
+places, supply stripes and every view differ, so you take all of its views
+and place the block again. The frozen check that held releases 2.0 and 2.1 to
+release 1.2's outline and pins does not apply to it.
+
+.. list-table:: What the chip sees change from release 2.1 to release 3.0
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Item
+     - Release 3.0
+     - Release 2.1
+   * - Outline
+     - set at release 3.0's RTL freeze by the rules of the specification,
+       with the die at most 5.9 mm\ :sup:`2`, to be measured
+     - 4,014.72 x 1,598.94 um
+   * - Pins
+     - the same names on the same edges and in the same order along each
+       edge, placed again with the outline, and ``mbist_sel[4]`` added on
+       the north edge. Spans to be measured.
+     - as under Outline and pins
+   * - TopMetal1 stripes and the keep-out
+     - a stripe pitch that divides the new partition pitch, and the keep-out
+       at the new northeast corner, to be measured
+     - 111.52 um, keep-out from x = 3,914.72 um
+   * - Memory test
+     - 25 macros on ``mbist_sel[4:0]``
+     - 13 macros on ``mbist_sel[3:0]``
+   * - ID
+     - 0x5052_4403
+     - 0x5052_4402
+   * - Power, IR drop and clock arrival
+     - to be measured
+     - as in these notes
+   * - Views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+     - all new
+     - release 2.1's
+
+The TopMetal2 strap rows that sign-off assumes (see TopMetal2 straps) are
+stated again for the new height once release 3.0 is laid out. The sky130
+reference netlist keeps release 2.1's memories, so it still holds 14 macros
+for its 13 memories. Release 2.1 stays available from its commit
+``21845f0``.
 
 The 125 MHz grade
 -----------------
@@ -211,9 +267,11 @@ copies. The scan check passes with every spare flop off the chains.
 Outline and pins
 ----------------
 
-The block is a rectangle of 4,014.72 x 1,598.94 um, fixed at RTL freeze. Its
-origin is the southwest corner. Pins on the south and north edges are on
-Metal4, and pins on the west edge on Metal3.
+The block is a rectangle of 4,014.72 x 1,598.94 um in release 2.1, fixed at
+RTL freeze. Release 3.0's outline is set at its own RTL freeze and is to be
+measured, and its pins keep the edges and the order below. The origin is the
+southwest corner. Pins on the south and north edges are on Metal4, and pins on
+the west edge on Metal3.
 
 .. list-table:: Pin sides (pin centres in the final layout, the same as release 1.2's)
    :header-rows: 1
@@ -659,16 +717,21 @@ interface gives what each port does under each reset in section Resets.
 Memory test
 -----------
 
-The block's 13 macros are reached through the ``mbist_*`` port group, which
-you connect to the chip's memory test controller. Macros 0 to 11 belong to
-the receivers and macro 12 is the delay log. The Callirrhoe-PRD interface
-gives the macro select, the port signals and the read latency in section
-Memory test port.
+The block's 25 macros are reached through the ``mbist_*`` port group, which
+you connect to the chip's memory test controller. From release 3.0 on
+``mbist_sel`` has 5 bits and selects one of the 25 macros, or none for
+selects 25 to 31. The Callirrhoe-PRD interface gives the select table, each
+macro's ports, address bits and data lanes, and the read latency in section
+Memory test port. Your test program must change with the release, because
+each record buffer half is a 512x16 and each averager bank a 256x32 on port A
+alone, where release 2.1's selects 0 to 11 reached three 2P 512x32 in each
+receiver and select 12 the log.
 
 Your controller must keep the port idle, with every ``men`` low, for 8 cycles
 before and 8 cycles after every change of ``mbist_en``, because the IHP macros
-allow no access in the cycle before and after their BIST enable changes. The
-block guards the functional side of that rule itself. Raising ``mbist_en``
+allow no access in the cycle before and after their BIST enable changes.
+These idle cycles are the same in every release. The block guards the
+functional side of that rule itself, for each averager bank as well. Raising ``mbist_en``
 stops any run of the detector and loses its averages, so enable memory test
 only while the instrument is not measuring. During a readout it closes the
 stream packet early, with a closing beat as the Callirrhoe-PRD interface gives
