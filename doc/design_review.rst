@@ -719,9 +719,9 @@ own, whose rows follow this section.
      - high
      - The record buffer stays two-port, as two 2P 512x16 (the I and Q
        halves at the same addresses), with release 2.1's schedule.
-     - a bench case with triggers 515 cycles apart in which a receiver's D
-       alternates between odd and even over many repetitions, on both kits,
-       with the banked wrapper's assertion running in it
+     - the bench case ``delays`` (triggers 515 cycles apart, receiver 2's D
+       alternating between 3 and 4 over 32 repetitions), on both kits, with
+       the banked wrapper's assertion running in it
    * - D2
      - The requirements name the memories (one 2P 512x32 record buffer and
        two 2P 512x32 averager memories a receiver, 13 macros), and the plan
@@ -774,5 +774,5 @@ own, whose rows follow this section.
 The review also found that the specification gave D only up to 222 samples,
 from the largest unflagged estimate. A flagged estimate at p = WL - 1 = 223 is
 57,088, so D reaches 223 (low). The specification now gives D as -223 to 223,
-and a bench case holds receivers at D = -223 and D = +223, with their
-profiles against the model on both kits.
+and the bench case ``delays`` holds receivers at D = -223 and D = +223, alone
+and back to back, with their profiles against the model on both kits.

@@ -730,7 +730,7 @@ receiver and select 12 the log.
 Your controller must keep the port idle, with every ``men`` low, for 8 cycles
 before and 8 cycles after every change of ``mbist_en``, because the IHP macros
 allow no access in the cycle before and after their BIST enable changes.
-These idle cycles are the same in every release. The block guards the
+These idle cycles are the same in release 3.0 as in release 2.1. The block guards the
 functional side of that rule itself, for each averager bank as well. Raising ``mbist_en``
 stops any run of the detector and loses its averages, so enable memory test
 only while the instrument is not measuring. During a readout it closes the

@@ -530,7 +530,9 @@ opens in reset. Release 2.1 added the gates of the Farrow resampler, the
 averager, the record buffer's read side, the memory test copies and the
 return buses, and those of the top's readout, memory test port, partition
 ports, delay correction, template capture, timer settings, log inputs and
-register transfers.
+register transfers. Release 3.0 keeps every gate and its share. The flop
+counts in the table are release 2.1's, and release 3.0's follow from its
+layout.
 
 A gate's share on the workload is the number of workload cycles whose clock
 edge it passes, over the workload's 21,572 cycles. The table gives the share
@@ -570,7 +572,7 @@ about 100%. The flops of a gate are those whose clock comes through it.
    * - ``u_avg.u_test_gate.u_cell``
      - ``prd_rx``
      - 117
-     - Memory test access of an averager macro, and the cycle after
+     - Memory test port enabled with a bank of the averager selected
      - 0.0
    * - ``u_rbuf.u_read_gate.u_cell``
      - ``prd_rx``
