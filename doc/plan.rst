@@ -369,9 +369,9 @@ read of bin j of the next where k - j = 515 - L. An even L puts the read and
 the write of each cycle inside a profile in one bank. An odd L of 5 or more
 makes 515 - L even and at most 510, so a write and a read of the same parity
 meet. With L = 5, cycle S + 774 would read bin 0 of the next profile and write
-bin 510, both in the even bank (design review, row D4). Three cycles are also
-the shortest read, register and add, and a longer trigger spacing only moves
-the next profile's reads later.
+bin 510, both in the even bank (Callirrhoe-PRD design review, row D4). Three
+cycles are also the shortest read, register and add, and a longer trigger
+spacing only moves the next profile's reads later.
 
 Every bank's enable stays low in the cycle before and the cycle after a change
 of ``mbist_en``, as the IHP macros require (see Memories and wrappers).
@@ -870,9 +870,9 @@ read 514 of the first profile takes sample S + 516 in cycle S + 767, and read
 0 of the next takes sample S + 518 in cycle S + 768. Both lie in the even
 bank, which must also take one write in those two cycles. With D alternating
 between odd and even, each bank falls one access behind at every second
-repetition, so no write buffer of finite depth catches up (design review, row
-D1). The record buffer therefore keeps release 2.1's schedule on two 2P
-512x16.
+repetition, so no write buffer of finite depth catches up (Callirrhoe-PRD
+design review, row D1). The record buffer therefore keeps release 2.1's
+schedule on two 2P 512x16.
 
 Where release 3.0 departs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -891,7 +891,7 @@ because changing the memories and the outline is its purpose:
 
 Every other requirement holds as written, among them the sky130 reference's
 memories and the clocks, modes, edges, port budgets and targets. Every latency
-seen at a port stays as in release 2.1. The ports change only in
+seen at a port stays as in release 2.1. The block's ports change only in
 ``mbist_sel``, which grows to 5 bits, and the registers only in ID, which
 reads 0x5052_4403 (revision 3), so that firmware and the chip's test program
 can tell release 3.0 from earlier releases by one read.
@@ -1201,10 +1201,10 @@ same hold tables as the 2P 512x32 (up to 1.38 ns at the largest slews), so
 their inputs need about the hold that release 2.1's layout met, up to 1.03 ns
 at its pins. The flat skew limit therefore stays 0.6 ns. A limit of 0.5 ns
 would not hold with the lead, because release 2.1's release run measured
-0.571 ns with this structure, with the macros about 0.24 ns ahead (design
-review, row D5). The clock tree check and
-its record give the skew over the flops and the macros' lead over them
-separately, beside the flat skew over both.
+0.571 ns with this structure, with the macros about 0.24 ns ahead
+(Callirrhoe-PRD design review, row D5). The clock tree check and its record
+give the skew over the flops and the macros' lead over them separately,
+beside the flat skew over both.
 
 Timing risks
 ------------
