@@ -146,8 +146,8 @@ module prd_avg (
     test_din <= bist_din;
   end
 
-  // Banked macros. A bin's read and its write three cycles later fall in
-  // different banks, and so do the read and the write of every cycle.
+  // Banked macros, even bins in bank 0. Within a profile the write of bin k
+  // meets the read of bin k + 3, which lies in the other bank.
   logic [31:0] dout_i;
   logic [31:0] dout_q;
 
