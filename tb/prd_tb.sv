@@ -129,7 +129,7 @@ module prd_tb;
   logic m_axis_tlast;
   logic [1:0] m_axis_tuser;
   logic mbist_en = 1'b0;
-  logic [3:0] mbist_sel = '0;
+  logic [4:0] mbist_sel = '0;
   logic mbist_a_men = 1'b0;
   logic mbist_a_wen = 1'b0;
   logic mbist_a_ren = 1'b0;
@@ -495,12 +495,16 @@ module prd_tb;
           (mbist_dout & mbist_mask[cycle % 16]) !== mbist_other[cycle % 16])
         fail($sformatf("mbist_dout %h, want %h or %h under mask %h", mbist_dout,
                        mbist_expect[cycle % 16], mbist_other[cycle % 16], mbist_mask[cycle % 16]));
-    end else if (mbist_en === 1'b1 && mbist_was_on && cycle >= mbist_rise + 2 * MBIST_IDLE &&
+    end else if (mbist_en === 1'b1 && mbist_was_on && cycle >= mbist_rise + MBIST_IDLE &&
                  mbist_dout !== 64'h0) begin
-      fail($sformatf("mbist_dout %h in a cycle with no read answer due", mbist_dout));
+      fail($sformatf("mbist_dout %h in a cycle with no read answer due, %0d cycles after mbist_en rose",
+                     mbist_dout, cycle - mbist_rise));
     end
 
-    // Note when mbist_en rises. The first answer can come 16 cycles later.
+    // Note when mbist_en rises. Readout reads that reached a macro before the
+    // rise acted may still show on mbist_dout in the 8 idle cycles after it, so
+    // mbist_dout must be 0 from then on but for read answers. A readout read
+    // that the rise holds off returns no word, and that word would come later.
     if (mbist_en === 1'b1 && !mbist_was_on)
       mbist_rise <= cycle;
     mbist_was_on <= mbist_en === 1'b1;
@@ -737,7 +741,52 @@ module prd_tb;
     join
   endtask
 
-  // Memory test patterns
+  // Memory test selects: 6n and 6n + 1 are the I and Q halves of receiver n's
+  // record buffer, 6n + 2 to 6n + 5 its averager banks (I even, I odd, Q even,
+  // Q odd), 24 is the log, and 25 to 31 reach no macro.
+  localparam int SELECTS = 32;
+  localparam int LOG_SELECT = 24;
+  localparam int RECORD_WORDS = 512;
+  localparam int BANK_WORDS = 256;
+
+  function automatic bit is_record(input int select);
+    return select < LOG_SELECT && select % 6 < 2;
+  endfunction
+
+  function automatic int macro_words(input int select);
+    if (is_record(select))
+      return RECORD_WORDS;
+    if (select <= LOG_SELECT)
+      return BANK_WORDS;
+    return 0;
+  endfunction
+
+  function automatic int bank_select(input int receiver, input int part, input int bin);
+    return 6 * receiver + 2 + 2 * part + bin % 2;
+  endfunction
+
+  // Data last written through the port, by select and word
+  logic [31:0] macro_image [SELECTS][RECORD_WORDS];
+  int mbist_issued = 0;
+
+  // Word that a read of port A returns for test data `data`: a record buffer
+  // half keeps din[15:0], a bank din and the log {din, din}
+  function automatic logic [63:0] stored(input int select, input logic [31:0] data);
+    if (is_record(select))
+      return {48'h0, data[15:0]};
+    if (select < LOG_SELECT)
+      return {32'h0, data};
+    if (select == LOG_SELECT)
+      return {data, data};
+    return '0;
+  endfunction
+
+  function automatic logic [63:0] image_word(input int select, input int address);
+    if (macro_words(select) == 0)
+      return '0;
+    return stored(select, macro_image[select][address % macro_words(select)]);
+  endfunction
+
   function automatic logic [31:0] pattern(input int macro, input int address, input bit invert);
     logic [31:0] value;
     value = (32'(address) * 32'h9E37_79B1) ^ (32'(macro) * 32'h7F4A_7C15) ^ {23'(address), 9'(~address)};
@@ -752,49 +801,80 @@ module prd_tb;
     mbist_b_ren <= 1'b0;
   endtask
 
-  task automatic mbist_write(input int macro, input int address, input bit invert);
+  // Drive every signal of the port for the next cycle
+  task automatic mbist_drive(input int select, input logic [2:0] a_enables, input int a_address,
+                             input logic [1:0] b_enables, input int b_address, input logic [31:0] data);
     @(negedge clk);
-    mbist_sel <= 4'(macro);
-    mbist_a_men <= 1'b1;
-    mbist_a_wen <= 1'b1;
-    mbist_a_ren <= 1'b0;
-    mbist_a_addr <= 9'(address);
-    mbist_din <= pattern(macro, address, invert);
-    mbist_b_men <= 1'b0;
-    mbist_b_ren <= 1'b0;
+    mbist_sel <= 5'(select);
+    {mbist_a_men, mbist_a_wen, mbist_a_ren} <= a_enables;
+    mbist_a_addr <= 9'(a_address);
+    {mbist_b_men, mbist_b_ren} <= b_enables;
+    mbist_b_addr <= 9'(b_address);
+    mbist_din <= data;
   endtask
 
-  // Read port A at one address and, for a 2P macro, port B at another
-  task automatic mbist_read_word(input int macro, input int address, input int other,
-                                 input logic [63:0] want, input logic [63:0] alternative);
+  // Expect `want` under `mask` on mbist_dout 8 cycles after the cycle being driven
+  task automatic mbist_answer(input logic [63:0] want, input logic [63:0] alternative,
+                              input logic [63:0] mask);
     longint due;
     int slot;
-    @(negedge clk);
-    mbist_sel <= 4'(macro);
-    mbist_a_men <= 1'b1;
-    mbist_a_wen <= 1'b0;
-    mbist_a_ren <= 1'b1;
-    mbist_a_addr <= 9'(address);
-    mbist_b_men <= macro < 12;
-    mbist_b_ren <= macro < 12;
-    mbist_b_addr <= 9'(other);
     due = cycle + MBIST_LATENCY;
     slot = int'(due % 16);
     mbist_due[slot] = due;
-    mbist_expect[slot] = want;
-    mbist_other[slot] = alternative;
-    mbist_mask[slot] = '1;
+    mbist_expect[slot] = want & mask;
+    mbist_other[slot] = alternative & mask;
+    mbist_mask[slot] = mask;
+    mbist_issued++;
   endtask
 
-  task automatic mbist_read(input int macro, input int address, input int other, input bit invert);
+  task automatic mbist_write(input int select, input int address, input logic [31:0] data);
+    mbist_drive(select, 3'b110, address, 2'b00, 0, data);
+    if (macro_words(select) > 0)
+      macro_image[select][address % macro_words(select)] = data;
+  endtask
+
+  // Write port A of a record buffer half and read port B at another word in the same cycle
+  task automatic mbist_write_read(input int select, input int address, input int other,
+                                  input logic [31:0] data);
     logic [63:0] want;
-    if (macro == 12)
-      want = {pattern(macro, address, invert), pattern(macro, address, invert)};
-    else if (macro < 12)
-      want = {pattern(macro, other, invert), pattern(macro, address, invert)};
-    else
-      want = '0;
-    mbist_read_word(macro, address, other, want, want);
+    want = {image_word(select, other)[31:0], 32'h0};
+    mbist_drive(select, 3'b110, address, 2'b11, other, data);
+    mbist_answer(want, want, 64'hFFFF_FFFF_0000_0000);
+    macro_image[select][address % macro_words(select)] = data;
+  endtask
+
+  // Read port A and, where `b_read` is set, port B. The single-port macros and
+  // selects 25 to 31 must ignore port B, so it is driven there too.
+  task automatic mbist_read(input int select, input int address, input int other, input bit a_read,
+                            input bit b_read);
+    logic [63:0] want;
+    logic [63:0] mask;
+    want = '0;
+    mask = '0;
+    if (is_record(select)) begin
+      if (a_read) begin
+        want[31:0] = image_word(select, address)[31:0];
+        mask[31:0] = '1;
+      end
+      if (b_read) begin
+        want[63:32] = image_word(select, other)[31:0];
+        mask[63:32] = '1;
+      end
+    end else if (a_read) begin
+      want = image_word(select, address);
+      mask = '1;
+    end
+    mbist_drive(select, {a_read, 1'b0, a_read}, address, {b_read, b_read}, other, 32'h0);
+    if (mask != 64'h0)
+      mbist_answer(want, want, mask);
+  endtask
+
+  // Raise mbist_en with exactly MBIST_IDLE idle cycles before the first access
+  task automatic mbist_open();
+    @(negedge clk);
+    mbist_idle();
+    mbist_en <= 1'b1;
+    repeat (MBIST_IDLE - 1) @(negedge clk);
   endtask
 
   // Leave exactly MBIST_IDLE idle cycles after the last access, then drop mbist_en
@@ -805,51 +885,115 @@ module prd_tb;
     mbist_en <= 1'b0;
   endtask
 
+  // Address of a single-port macro's word with bit 8 set by `flip`, which the macro ignores
+  function automatic int with_bit8(input int select, input int address, input bit flip);
+    if (is_record(select) || macro_words(select) == 0)
+      return address;
+    return address | (int'(flip ^ address[0]) << 8);
+  endfunction
+
   task automatic memory_test();
     int words;
+    int issued_before;
     int checked_before;
+    int ends [4];
+    int inverted [10];
     @(negedge clk);
     mbist_idle();
-    mbist_en <= 1'b1;
-    wait_clk(MBIST_IDLE + 2);
-    reg_check(REG_STATUS, 32'h1000, 32'h1003, "STATUS with memory test enabled");
     checked_before = mbist_checked;
+    issued_before = mbist_issued;
 
-    // Write every macro, then read them all, so that no two share a word
-    for (int macro = 0; macro <= 12; macro++) begin
-      words = macro == 12 ? 256 : 512;
-      for (int address = 0; address < words; address++)
-        mbist_write(macro, address, 1'b0);
+    // Fill every word of every macro. Port B of a record buffer half reads the
+    // word written one cycle before, in the cycle of the next write.
+    mbist_open();
+    for (int select = 0; select <= LOG_SELECT; select++) begin
+      words = macro_words(select);
+      for (int address = 0; address < words; address++) begin
+        if (is_record(select) && address > 0)
+          mbist_write_read(select, address, address - 1, pattern(select, address, 1'b0));
+        else
+          mbist_write(select, with_bit8(select, address, 1'b0), pattern(select, address, 1'b0));
+      end
     end
-    for (int macro = 0; macro <= 15; macro++) begin
-      words = macro == 12 ? 256 : macro > 12 ? 4 : 512;
-      for (int address = 0; address < words; address++)
-        mbist_read(macro, address, (address + 257) % 512, 1'b0);
-      $display("  macro %0d read back", macro);
+    @(negedge clk);
+    mbist_idle();
+    reg_check(REG_STATUS, 32'h1000, 32'h1003, "STATUS with memory test enabled");
+
+    // Selects 25 to 31 reach no macro: writes there change nothing and reads answer 0
+    for (int select = LOG_SELECT + 1; select < SELECTS; select++) begin
+      for (int address = 0; address < RECORD_WORDS; address++) begin
+        mbist_write(select, address, pattern(select, address, 1'b1));
+        if (address % 64 == 63)
+          mbist_read(select, address, 511 - address, 1'b1, 1'b1);
+      end
+    end
+    $display("  selects %0d to %0d written and read", LOG_SELECT + 1, SELECTS - 1);
+
+    // Enables without their men neither write nor answer: port A's write and
+    // read enable, port B's read enable, and port B's men without its read enable
+    for (int select = 0; select <= LOG_SELECT; select++) begin
+      words = macro_words(select);
+      ends = '{0, words - 1, words / 2 + 1, 3 * words / 4};
+      foreach (ends[k]) begin
+        mbist_drive(select, 3'b010, ends[k], 2'b00, 0, ~macro_image[select][ends[k]]);
+        mbist_drive(select, 3'b001, ends[k], 2'b00, 0, 32'h0);
+        mbist_drive(select, 3'b000, ends[k], 2'b01, ends[k], 32'h0);
+        mbist_drive(select, 3'b000, ends[k], 2'b10, ends[k], 32'h0);
+        mbist_drive(select, 3'b100, ends[k], 2'b00, ends[k], ~macro_image[select][ends[k]]);
+      end
+    end
+    $display("  enables without men tried on every macro");
+
+    // Read every word back, both ports of a record buffer half at different words
+    for (int select = 0; select < SELECTS; select++) begin
+      words = macro_words(select);
+      for (int address = 0; address < (words > 0 ? words : 64); address++)
+        mbist_read(select, with_bit8(select, address, 1'b1), (address + 257) % RECORD_WORDS, 1'b1,
+                   1'b1);
+      $display("  select %0d read back", select);
     end
 
-    // Invert a few words of each macro and read them on both ports
-    for (int macro = 0; macro <= 12; macro++) begin
-      for (int address = 0; address < 8; address++)
-        mbist_write(macro, address * 31, 1'b1);
-      for (int address = 0; address < 8; address++)
-        mbist_read(macro, address * 31, address * 31, 1'b1);
+    // One port alone at the lowest and highest word of each record buffer half,
+    // and port B alone on the single-port macros, which must not answer
+    for (int select = 0; select <= LOG_SELECT; select++) begin
+      words = macro_words(select);
+      for (int address = 0; address < words; address += words - 1) begin
+        mbist_read(select, address, words - 1 - address, 1'b1, 1'b0);
+        mbist_read(select, words - 1 - address, address, 1'b0, 1'b1);
+      end
     end
 
-    // The last read, of the log, returns in the last cycle before mbist_en falls
+    // Invert the ends and a few words between, then read them on both ports
+    for (int select = 0; select <= LOG_SELECT; select++) begin
+      words = macro_words(select);
+      for (int k = 0; k < 10; k++) begin
+        inverted[k] = k < 9 ? 31 * k : words - 1;
+        mbist_write(select, inverted[k], pattern(select, inverted[k], 1'b1));
+      end
+      foreach (inverted[k])
+        mbist_read(select, inverted[k], inverted[k], 1'b1, 1'b1);
+    end
+
+    // The last read returns in the last cycle before mbist_en falls
     mbist_close();
     wait_clk(MBIST_IDLE + 2);
-    if (mbist_checked - checked_before != 13 * 512 - 256 + 12 + 13 * 8)
-      fail($sformatf("memory test checked %0d reads", mbist_checked - checked_before));
+    if (mbist_checked - checked_before != mbist_issued - issued_before)
+      fail($sformatf("memory test checked %0d of %0d reads", mbist_checked - checked_before,
+                     mbist_issued - issued_before));
+    $display("  memory test: %0d reads checked", mbist_checked - checked_before);
+  endtask
+
+  // Read one word of port A with two acceptable answers, port B idle
+  task automatic mbist_read_word(input int select, input int address, input logic [63:0] want,
+                                 input logic [63:0] alternative);
+    mbist_drive(select, 3'b101, address, 2'b00, 0, 32'h0);
+    mbist_answer(want, alternative, '1);
   endtask
 
   // Averages kept through rst_n in the middle of a profile. Bins updated before
   // the reset hold the new profile, and bins due from the partitions' second
-  // edge in reset on keep the memory test pattern.
-  function automatic bit pattern_inverted(input int address);
-    return address % 31 == 0 && address / 31 < 8;
-  endfunction
-
+  // edge in reset on keep the memory test's data. Bin k of averager I or Q of
+  // receiver n is word k div 2 of its even or odd bank.
   task automatic retention(input longint reset_at, input longint first_update, input int beat_base);
     longint cut;
     longint update;
@@ -857,7 +1001,7 @@ module prd_tb;
     int fresh;
     int kept;
     int either;
-    logic [31:0] value;
+    int select;
     logic [63:0] fresh_word;
     logic [63:0] kept_word;
     wait_until(reset_at);
@@ -876,18 +1020,17 @@ module prd_tb;
       for (int part = 0; part < 2; part++) begin
         for (int address = 0; address < BINS; address++) begin
           update = first_update + address;
-          value = expected_beats[beat_base + BINS * n + address][32 * part +: 32];
-          fresh_word = {value, value};
-          value = pattern(3 * n + 1 + part, address, pattern_inverted(address));
-          kept_word = {value, value};
+          select = bank_select(n, part, address);
+          fresh_word = {32'h0, expected_beats[beat_base + BINS * n + address][32 * part +: 32]};
+          kept_word = image_word(select, address / 2);
           if (update < cut) begin
-            mbist_read_word(3 * n + 1 + part, address, address, fresh_word, fresh_word);
+            mbist_read_word(select, address / 2, fresh_word, fresh_word);
             fresh++;
           end else if (update > cut + 1) begin
-            mbist_read_word(3 * n + 1 + part, address, address, kept_word, kept_word);
+            mbist_read_word(select, address / 2, kept_word, kept_word);
             kept++;
           end else begin
-            mbist_read_word(3 * n + 1 + part, address, address, fresh_word, kept_word);
+            mbist_read_word(select, address / 2, fresh_word, kept_word);
             either++;
           end
         end
@@ -1965,34 +2108,27 @@ module prd_tb;
     end
   endtask
 
-  // Main sequence
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    void'($value$plusargs("seed=%d", seed));
-    lfsr = 32'h1 + 32'(seed) * 32'h2545_F491;
-    for (int k = 0; k < 16; k++)
-      mbist_due[k] = -1;
-    for (int n = 0; n < RECEIVERS; n++) begin
-      rx_i[n] = '0;
-      rx_q[n] = '0;
-      rx_valid[n] = 1'b0;
-    end
-    $readmemh($sformatf("tests/cases/%s_script.hex", test_name), script);
-    $readmemh($sformatf("tests/cases/%s_beats.hex", test_name), expected_beats);
-    $readmemh($sformatf("tests/cases/%s_stream.hex", test_name), stream);
+  // Read a case's script, expected beats and samples
+  task automatic load_case(input string name);
+    foreach (script[k])
+      script[k] = 'x;
+    $readmemh($sformatf("tests/cases/%s_script.hex", name), script);
+    $readmemh($sformatf("tests/cases/%s_beats.hex", name), expected_beats);
+    $readmemh($sformatf("tests/cases/%s_stream.hex", name), stream);
     if (script[0] === 'x) begin
-      $display("ERROR: no case files for test %s", test_name);
+      $display("ERROR: no case files for test %s", name);
       $display("BENCH FAIL");
       $finish;
     end
-    $display("test %s, clk %.3f ns, reg_clk %.1f ns offset by %.2f ns, seed %0d", test_name,
+    $display("test %s, clk %.3f ns, reg_clk %.1f ns offset by %.2f ns, seed %0d", name,
              clk_period, reg_period, reg_phase, seed);
+  endtask
 
-    // Release both resets
+  // Release both resets as at power-up, rst_n in cycle START_RELEASE of the count
+  task automatic release_resets();
     fork
       begin
-        while (cycle < START_RELEASE) @(posedge clk);
+        while (cycle - base < START_RELEASE) @(posedge clk);
         @(negedge clk);
         while (on_reg_edge())
           #(EDGE_GUARD_NS);
@@ -2006,10 +2142,61 @@ module prd_tb;
         reg_rst_n <= 1'b1;
       end
     join
+  endtask
 
+  // A run may play a second case after its own (+next=NAME), so that new
+  // cases fit within the bench's runs. The second case starts from both resets
+  // asserted as at power-up, on a fresh count, and its vectors are written as
+  // for a run of its own. Only the macros' contents carry over.
+  task automatic next_case(input string name);
+    if (trig_idle !== 1'b0 || trigger_head != trigger_tail || readout_active)
+      fail("trig or the stream still busy at the end of the first case");
+    @(negedge clk);
+    while (on_reg_edge())
+      #(EDGE_GUARD_NS);
+    rst_n <= 1'b0;
+    reg_rst_n <= 1'b0;
+    cfg_req <= 1'b0;
+    mbist_idle();
+    mbist_en <= 1'b0;
+    base = cycle;
+    progress_cycle = cycle;
+    stream_period = 1;
+    tready_mode = TREADY_HIGH;
+    tready_force = -1;
+    host_margin = CYCLE_LIMIT;
+    load_case(name);
+    release_resets();
+  endtask
+
+  // Main sequence
+  initial begin
+    string next_name;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("next=%s", next_name))
+      next_name = "";
+    void'($value$plusargs("seed=%d", seed));
+    lfsr = 32'h1 + 32'(seed) * 32'h2545_F491;
+    for (int k = 0; k < 16; k++)
+      mbist_due[k] = -1;
+    for (int n = 0; n < RECEIVERS; n++) begin
+      rx_i[n] = '0;
+      rx_q[n] = '0;
+      rx_valid[n] = 1'b0;
+    end
+    load_case(test_name);
+    release_resets();
     run_script();
     $display("  the host reached every wait in time, %0d cycles ahead at the least", host_margin);
     wait_clk(20);
+
+    if (next_name != "") begin
+      next_case(next_name);
+      run_script();
+      $display("  the host reached every wait in time, %0d cycles ahead at the least", host_margin);
+      wait_clk(20);
+    end
     finish_run();
   end
 

@@ -90,7 +90,7 @@ module prd_loop_tb;
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tuser  (m_axis_tuser),
     .mbist_en      (1'b0),
-    .mbist_sel     (4'd0),
+    .mbist_sel     (5'd0),
     .mbist_a_men   (1'b0),
     .mbist_a_wen   (1'b0),
     .mbist_a_ren   (1'b0),

@@ -67,7 +67,7 @@ module prd_reset_tb;
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tuser  (m_axis_tuser),
     .mbist_en      (1'b0),
-    .mbist_sel     (4'bx),
+    .mbist_sel     (5'bx),
     .mbist_a_men   (1'b0),
     .mbist_a_wen   (1'b0),
     .mbist_a_ren   (1'b0),
