@@ -18,7 +18,7 @@ REPS_MAX = 16384
 LOG_WORDS = 256
 MBIST_LATENCY = 8
 MBIST_IDLE = 8
-ID_VALUE = 0x50524402
+ID_VALUE = 0x50524403
 
 # Fixed latencies of the repetition schedule in clk cycles, named as in the
 # specification. S = T + WS is the window's first sample and L its last.
