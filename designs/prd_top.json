@@ -64,7 +64,7 @@
       "+test=regs",
       "+test=resets",
       "+test=mbist",
-      "+test=axi",
+      "+test=axi +next=delays",
       "+test=triggers",
       "+test=log",
       "+test=gaps",

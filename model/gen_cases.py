@@ -1872,13 +1872,96 @@ def polarity():
     command_aborts(case, start, length)
     return case
 
+# Delay ramps of the case at the ends of the delay range: from this sample of a
+# block on, a receiver's I rises or falls by RAMP_STEP a sample with Q at zero, so
+# that a one-tap template puts its peak at the first or last window position
+RAMP_START = 240
+RAMP_STEP = 40
+RAMP_APEX = 366
+
+
+def ramp(kind):
+    t = np.arange(BLOCK - RAMP_START)
+    if kind == "rising":
+        return 1000 + RAMP_STEP * t
+    if kind == "falling":
+        return 1000 + RAMP_STEP * (len(t) - 1 - t)
+    return 11000 - RAMP_STEP * np.abs(t + RAMP_START - RAMP_APEX)
+
+
+def whole_delays(model, first=0):
+    return [[d >> 8 for d in rep.delays] for rep in model.repetitions[first:]]
+
+
+def delays():
+    """Played after the axi case in the same run, because the top's bench has its
+    twelve runs. Back-to-back repetitions in which the integer delays change parity
+    from each repetition to the next, and receivers at both ends of the delay range."""
+    rows = [(0.0, 0.5, 3.5, -1.25), (0.0, -0.5, 4.5, -2.25)]
+    blocks = plain_blocks(rows, width=120)
+    stream = make_stream(blocks, seed=23)
+    kinds = (("falling", "rising", "rising", "apex"), ("rising", "falling", "falling", "apex"))
+    for b, row in enumerate(kinds):
+        span = slice(b * BLOCK + RAMP_START, (b + 1) * BLOCK)
+        for n, kind in enumerate(row):
+            stream.i[n, span] = ramp(kind)
+            stream.q[n, span] = 0
+            stream.valid[n, span] = 1
+    case = Case("delays", stream, "delay parity changing at the minimum spacing, delays of -223 and +223")
+    model = case.model
+    codes = capture_codes(stream, 0, EDGE - 8)
+
+    case.note("integer delays alternating in parity, receiver 2 between 3 and 4")
+    case.load_template(codes)
+    start, length = 60, 128
+    for block, reps in ((0, 32), (0, 2), (1, 3)):
+        case.note(f"{reps} repetitions at {BLOCK} cycles from block {block}")
+        case.setup(start, length, reps)
+        first = block_trigger(block, 2, case.eta + ARM_LEAD)
+        case.arm(first)
+        done = len(model.repetitions)
+        case.run([first + BLOCK * j for j in range(reps)])
+        case.check_run(reps)
+        whole = whole_delays(model, done)
+        print(f"  delays: integer delays from block {block}: {whole[:4]}")
+        for j, row in enumerate(whole):
+            want = [0, -1, 4, -3] if (block + j) % 2 else [0, 0, 3, -2]
+            assert row == want, (block, j, row)
+
+    case.note("a one-tap template on ramps: delays of +223 and -223, then both back to back")
+    case.load_template([0] * (m.TAPS - 1) + [tap_code(1)])
+    start, length = 255, 224
+    ends = ([0, 223, 223], [0, -223, -223])
+    case.setup(start, length, 1)
+    for block in (0, 1):
+        first = block_trigger(block, 2, case.eta + ARM_LEAD)
+        case.arm(first)
+        case.run([first])
+        case.check_run(1)
+        rep = model.repetitions[-1]
+        print(f"  delays: block {block} estimates {rep.estimates} delays {rep.delays}")
+        assert rep.flags[:3] == [1, 1, 1], rep.flags
+        assert [d >> 8 for d in rep.delays[:3]] == ends[block], rep.delays
+        assert [d & 255 for d in rep.delays[:3]] == [0, 0, 0], rep.delays
+    reps = 16
+    case.write(m.REG_REPS, reps - 1)
+    first = block_trigger(0, 2, case.eta + ARM_LEAD)
+    case.arm(first)
+    done = len(model.repetitions)
+    case.run([first + BLOCK * j for j in range(reps)])
+    case.check_run(reps)
+    for j, row in enumerate(whole_delays(model, done)):
+        assert row[:3] == ends[j % 2], (j, row)
+    return case
+
+
 def main():
     global CASES
     parser = argparse.ArgumentParser(description="Write the bench's case files")
     parser.add_argument("--out", default=CASES, help="folder for the case files (default tests/cases)")
     CASES = parser.parse_args().out
     builders = (workload, profile, regs, resets, mbist, axi, triggers, log, gaps, mask, mask_resets,
-                polarity)
+                polarity, delays)
     for build in builders:
         print(f"case {build.__name__}")
         case = build()
