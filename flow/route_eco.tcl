@@ -45,7 +45,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $case_ports]
 
 # Pad the short paths into the macros against the wider uncertainty of the hold stage, then every other one
-set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $eco_macro_master" *] \
+set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ $eco_macro_master" *] \
   -filter "name =~ *CLK"]
 set_clock_uncertainty -hold $eco_macro_hold_uncertainty $macro_clocks
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -2,8 +2,9 @@
 
 RX := $(BUILD)/prd_rx
 
-RX_LEFS := $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(call ihp_ram_lef,$(IHP_RAM_2P))
-rx_libs  = $(call ihp_cells_lib,$(IHP_$(1))) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_$(1)))
+RX_RAMS := $(IHP_RAM_REC) $(IHP_RAM_BANK)
+RX_LEFS := $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(foreach ram,$(RX_RAMS),$(call ihp_ram_lef,$(ram)))
+rx_libs  = $(call ihp_cells_lib,$(IHP_$(1))) $(foreach ram,$(RX_RAMS),$(call ihp_ram_lib,$(ram),$(IHP_RAM_$(1))))
 
 RX_SETTINGS ?= flow/rx_settings.tcl
 RX_RCX := $(IHP)/IHP_rcx_patterns.rules
@@ -128,7 +129,7 @@ $(RX)/final.def: $(RX)/final.odb ;
 
 # GDS: the routed DEF with the kit's drawn cells and SRAM
 RX_CELL_GDS := $(IHP)/gds/sg13g2_stdcell.gds \
-  $(firstword $(wildcard $(IHP)/gds/$(IHP_RAM_2P).gds $(IHP_SRAM)/gds/$(IHP_RAM_2P).gds))
+  $(foreach ram,$(RX_RAMS),$(firstword $(wildcard $(IHP)/gds/$(ram).gds $(IHP_SRAM)/gds/$(ram).gds)))
 $(RX)/final.gds: $(RX)/final.def flow/merge_gds.py $(RX_CELL_GDS)
 	@echo "prd_rx: GDS"
 	@QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd def=$< -rd out=$@ -rd top=prd_rx -rd lefs="$(RX_LEFS)" \

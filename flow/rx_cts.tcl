@@ -22,14 +22,14 @@ estimate_parasitics -placement
 
 # Measure the macros' lead on the flops. A macro clocked after the flops loses input hold and read time,
 # so the stage stops there.
-set ram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $ram_master" *] -filter "name =~ *CLK"]
+set ram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ $ram_pattern" *] -filter "name =~ *CLK"]
 set macro_arrivals {}
 foreach pin $ram_clocks {
   lappend macro_arrivals [get_property $pin arrival_max_rise]
 }
 set flop_arrivals {}
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne $ram_master} {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $ram_masters} {
     lappend flop_arrivals [get_property $pin arrival_max_rise]
   }
 }

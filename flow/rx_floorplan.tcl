@@ -16,13 +16,18 @@ source $::env(KIT_RC)
 source $::env(FLOW_DIR)/via_rc.tcl
 set_dont_use $::env(KIT_DONT_USE)
 
-# Sum the synthesized cells and macros
+# Sum the synthesized cells and macros. Each flop counts at the size of its scan twin, which the scan swap
+# puts in its place after the floorplan.
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[dict exists $scan_masters [$master getName]]} {
+    set master [$db findMaster [dict get $scan_masters [$master getName]]]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -30,17 +35,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 
-# Size the outline on the partition grid, with the core rows frozen at RTL freeze
+# Size the outline on the partition grid, with the core rows set at RTL freeze
 set width [expr {$grid_x * $outline_steps_x}]
 set core_width [expr {$width - 2 * $core_margin_x}]
 set core_height [expr {$grid_y * $core_rows}]
 set height [expr {$core_height + 2 * $core_margin_y}]
+set needed [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $grid_y - 1e-9))}]
 set core [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
 puts [format "floorplan: outline %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" $width $height \
   $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts "floorplan: $core_rows core rows, $needed needed at [expr {round(100 * $utilization)}]%"
 
 # Make the tracks on the cells' grid
 foreach layer $track_layers {
@@ -52,12 +59,12 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Find the macros by master and instance path
 set found {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $ram_master} {
+  if {[[$inst getMaster] getName] in $ram_masters} {
     lappend found $inst
   }
 }
 set placed {}
-foreach {role pattern orient} $macro_plan {
+foreach {role pattern orient share} $macro_plan {
   set matches {}
   foreach inst $found {
     if {[string match $pattern [$inst getName]]} {
@@ -65,26 +72,29 @@ foreach {role pattern orient} $macro_plan {
     }
   }
   if {[llength $matches] != 1} {
-    error "floorplan: $role matches [llength $matches] instances of $ram_master by $pattern"
+    error "floorplan: $role matches [llength $matches] macros by $pattern"
   }
-  dict set placed $role [list [lindex $matches 0] $orient]
+  dict set placed $role [list [lindex $matches 0] $orient $share]
 }
 if {[dict size $placed] != [llength $found]} {
-  error "floorplan: [llength $found] instances of $ram_master, [dict size $placed] placed by the plan"
+  error "floorplan: [llength $found] macros of $ram_masters, [dict size $placed] placed by the plan"
 }
 
-# Stack the macros against the east edge between the bands
-set ram [[lindex $found 0] getMaster]
-set ram_width [expr {double([$ram getWidth]) / $dbu}]
-set ram_height [expr {double([$ram getHeight]) / $dbu}]
-set free [expr {$core_height - 3 * $ram_height}]
-set x [expr {$width - $core_margin_x - $ram_width}]
+# Stack the macros against the east edge, each above its band
+set stack 0.0
+foreach inst $found {
+  set stack [expr {$stack + double([[$inst getMaster] getHeight]) / $dbu}]
+}
+set free [expr {$core_height - $stack}]
 set y $core_margin_y
-set index 0
 foreach {role entry} $placed {
-  set y [expr {$y + [lindex $band_shares $index] * $free}]
+  lassign $entry inst orient share
+  set ram [$inst getMaster]
+  set ram_width [expr {double([$ram getWidth]) / $dbu}]
+  set ram_height [expr {double([$ram getHeight]) / $dbu}]
+  set x [expr {$width - $core_margin_x - $ram_width}]
+  set y [expr {$y + $share * $free}]
   set y [expr {$grid_y * round($y / $grid_y)}]
-  lassign $entry inst orient
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus LOCKED
   puts [format "floorplan: %s %s at %.2f %.2f %s" $role [$inst getName] $x $y $orient]
@@ -100,8 +110,8 @@ foreach {role entry} $placed {
       -max_density $pin_edge_density
   }
   set y [expr {$y + $ram_height}]
-  incr index
 }
+puts [format "floorplan: control band %.2f um" [expr {$core_margin_y + $core_height - $y}]]
 
 # Keep wires out of the strip between the macros and the east edge. Its few tracks look like a short way
 # from one band to the next, but nets there end up in single file beside the macros' supply pins.

@@ -22,12 +22,14 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch $stripe_p
   -spacing [expr {$stripe_pitch / 2 - $stripe_width}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Metal5 straps across each SRAM's Metal4 supply pins, joined to the stripes
-define_pdn_grid -macro -name rams -cells $ram_master -voltage_domains CORE -starts_with POWER -grid_over_boundary
-add_pdn_stripe -grid rams -layer Metal5 -width $ram_strap_width -pitch $ram_strap_pitch -offset $ram_strap_offset \
-  -spacing [expr {$ram_strap_pitch / 2 - $ram_strap_width}]
-add_pdn_connect -grid rams -layers {Metal4 Metal5}
-add_pdn_connect -grid rams -layers {Metal5 TopMetal1}
+# Metal5 straps across each SRAM's Metal4 supply pins, joined to the stripes, one grid for each master
+foreach master $ram_masters {
+  define_pdn_grid -macro -name $master -cells $master -voltage_domains CORE -starts_with POWER -grid_over_boundary
+  add_pdn_stripe -grid $master -layer Metal5 -width $ram_strap_width -pitch $ram_strap_pitch \
+    -offset [dict get $ram_strap_offsets $master] -spacing [expr {$ram_strap_pitch / 2 - $ram_strap_width}]
+  add_pdn_connect -grid $master -layers {Metal4 Metal5}
+  add_pdn_connect -grid $master -layers {Metal5 TopMetal1}
+}
 
 pdngen
 check_power_grid -net VDD

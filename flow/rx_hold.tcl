@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # Ask more hold at the SRAMs' clock pins than at the flops, for this repair only
-set ram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $ram_master" *] -filter "name =~ *CLK"]
+set ram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ $ram_pattern" *] -filter "name =~ *CLK"]
 set_clock_uncertainty -hold $ram_hold_uncertainty $ram_clocks
 puts [format "hold: %d SRAM clock pins with %.2f ns of hold uncertainty" [llength $ram_clocks] $ram_hold_uncertainty]
 

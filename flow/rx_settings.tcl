@@ -10,26 +10,28 @@ set utilization 0.52
 # so no rail reaches the outline and the top's rows never abut a partition rail
 set core_margin_x 1.92
 set core_margin_y 3.78
-# The 685.49 um SRAM strip against the east edge plus a logic column of about 265 um on the west. At 49
-# steps the 52% core is about 1,420 um tall and the die about 2.54:1; at 52 steps it was 2.83:1.
-set outline_steps_x 49
-# The core height was frozen at RTL freeze: 373 rows held release 1.0's 703,807 um2 of cells and macros at
-# 52.0%. Later netlists keep the outline, because the top's die and the chip's floorplan are built on it.
-set core_rows 373
+# A macro column of 416.64 um against the east edge and a logic column of about 500 um on the west. At 47
+# steps the 52% core is 363 rows tall and the die 2.47:1, where 46 steps give 2.37:1 and 48 give 2.57:1.
+set outline_steps_x 47
+# The core height was set at the RTL freeze of release 3.0: 363 rows hold its 657,113 um2 of cells, with
+# every flop at the size of its scan twin, and macros at 52.0%. Later netlists keep the outline.
+set core_rows 363
 set site CoreSite
-set ram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set ram_masters {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set ram_pattern RM_IHPSG13_*_c2_bm_bist
 
-# Bands from south to north, as shares of the height that the macros leave: input to peak, resampler,
-# averager, control and ports. The averager band carries the pin nets of both averager macros, 358 from
-# the logic column and 394 from tie cells, so it is sized for those tracks rather than for its cells. At
-# 0.15 its west end overflowed at global route.
-set band_shares {0.28 0.31 0.25 0.16}
-
-# Macros by instance path, with orientation; MX turns the pins north
+# Macros from south to north by instance path, with orientation and the share of the height that the
+# macros leave for the band below each one. MX turns the pins north. Both record buffer halves face north,
+# the I half into a channel under the Q half and the Q half into the resampler band. Each averager memory
+# is a pair of banks whose pins face each other across its own band, and the two pairs stand back to back.
+# The remaining share is the control and port band at the north.
 set macro_plan {
-  record_buffer u_rbuf.u_ram.* MX
-  average_q     u_avg.u_ram_q.* MX
-  average_i     u_avg.u_ram_i.* R0
+  record_i       u_rbuf.u_ram.g_half*0*.u_macro  MX 0.05
+  record_q       u_rbuf.u_ram.g_half*1*.u_macro  MX 0.15
+  average_i_even u_avg.u_ram_i.g_bank*0*.u_macro MX 0.18
+  average_i_odd  u_avg.u_ram_i.g_bank*1*.u_macro R0 0.25
+  average_q_even u_avg.u_ram_q.g_bank*0*.u_macro MX 0.02
+  average_q_odd  u_avg.u_ram_q.g_bank*1*.u_macro R0 0.25
 }
 set macro_halo 10.0
 # Cells stay sparse in front of the pin edge so the macro pins keep their access
@@ -56,26 +58,27 @@ set pin_span {59.04 295.20}
 set south_ports {rx_*}
 set pin_layers_vertical Metal4
 set pin_layers_horizontal Metal3
-# Release 1.2's ports, layers and shapes, from the cut of its routed partition
-set frozen_pins signoff/prd_rx_1.2_cut.def
+# Release 2.1's ports, layers, shapes and order, which are those of the cut of release 1.2's routed partition
+set release_pins signoff/prd_rx_1.2_cut.def
 
 # Routing layers
 set signal_layers Metal1-Metal5
 
 # Power grid
 set rail_width 0.44
-# TopMetal1 stripes are the partition's supply pins. VDD and VSS alternate every 55.76 um (17 TopMetal1
-# tracks) on a 111.52 um pitch, nine pitches to the partition pitch of 1003.68 um, so the top continues
+# TopMetal1 stripes are the partition's supply pins. VDD and VSS alternate every 68.88 um (21 TopMetal1
+# tracks) on a 137.76 um pitch, seven pitches to the partition pitch of 964.32 um, so the top continues
 # one pitch across the die. The first VDD stripe is centred 6.56 um from the west edge and the last VSS
-# stripe 954.48 um, which leaves the channel east of it between two stripes of the pitch.
+# stripe 902.00 um, which leaves the channel east of it between two stripes of the pitch.
 set stripe_width 3.28
-set stripe_pitch 111.52
+set stripe_pitch 137.76
 set stripe_offset 4.64
-# Metal5 straps over each SRAM cross its Metal4 pins: VDD! in the 47 um next to the pin edge,
-# VDDARRAY! beyond it, VSS! over the full height
+# Metal5 straps over each SRAM cross its Metal4 pins: VDD! next to the pin edge, VDDARRAY! beyond it and
+# VSS! over the full height. Each master's offset keeps every strap off the gap between VDD! and VDDARRAY!
+# (47.05 to 53.41 um from the pin edge of the 2P 512x16, 38.83 to 45.47 um of the 1P 256x32).
 set ram_strap_width 3.0
 set ram_strap_pitch 20.0
-set ram_strap_offset 4.0
+set ram_strap_offsets {RM_IHPSG13_2P_512x16_c2_bm_bist 4.0 RM_IHPSG13_1P_256x32_c2_bm_bist 2.0}
 
 # Port buffers
 # scan_en and test_mode are held by case analysis in the functional constraints, so buffer_ports leaves
@@ -163,7 +166,7 @@ set ram_hold_uncertainty 0.20
 # Slews and hold are mended again on the routed database, where routing had taken up to 0.09 ns from the
 # SRAMs' input hold after the hold stage and left two nets at 0.82 ns at sign-off's slow corner. The slew
 # margin covers sign-off's 12% more capacitance than the extraction.
-set eco_macro_master $ram_master
+set eco_macro_master $ram_pattern
 set eco_macro_hold_uncertainty 0.20
 set eco_slew_margin 20
 set eco_hold_margin 0.12
