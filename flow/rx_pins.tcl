@@ -25,12 +25,12 @@ set_io_pin_constraint -pin_names $north -region top:$begin-$end
 set_io_pin_constraint -pin_names $south -region bottom:$begin-$end
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
-# Put every port where release 1.2 has it, so that the top's sample ports stay under their pins and the
-# abstract keeps its pins. The pin placer orders them by the netlist, which a new synthesis changes.
-if {[info exists frozen_pins]} {
+# Keep every port's edge, layer, shape and order from release 2.1, which are release 1.2's, with the north
+# pins following the north edge. The pin placer orders them by the netlist, which a new synthesis changes.
+if {[info exists release_pins]} {
   source $::env(FLOW_DIR)/frozen_pins.tcl
-  lassign [place_frozen_pins $frozen_pins {}] count moved
-  puts "pins: $count ports at release 1.2's places"
+  lassign [place_release_pins $release_pins {} {north {low high} south {low low}}] count added pushed
+  puts "pins: $count ports in release 2.1's order, [llength $added] new ([join $added { }]), $pushed moved aside"
 }
 
 source $::env(FLOW_DIR)/save_stage.tcl

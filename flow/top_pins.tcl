@@ -24,7 +24,8 @@ foreach {name prefix} $sample_ports {
     }
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    place_pin -pin_name $port_name -layer $pin_layers_vertical -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name $port_name -layer $pin_layers_vertical -location [list $x 0] -pin_size $pin_size_vertical \
+      -force_to_die_boundary
     lappend placed $port_name
     incr count
   }
@@ -33,7 +34,7 @@ foreach {name prefix} $sample_ports {
 
 # Put the clock at the centre of the north edge
 place_pin -pin_name $clock_port -layer $pin_layers_vertical -location [list [expr {$die_width / 2}] $die_height] \
-  -force_to_die_boundary
+  -pin_size $pin_size_vertical -force_to_die_boundary
 lappend placed $clock_port
 puts [format "pins: %s at %.2f on the north edge" $clock_port [expr {$die_width / 2}]]
 
@@ -72,12 +73,14 @@ set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" \
   [expr {$centre - $north_span / 2}] [expr {$centre + $north_span / 2}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 
-# Put every port where release 1.2 has it, so that the chip takes this grade as a drop-in. The pin placer
-# orders the west and north groups by the netlist, which a new synthesis changes.
-if {[info exists frozen_pins]} {
+# Keep every other port's edge, layer, shape and order from release 2.1, which are release 1.2's. The west
+# pins keep their distance to the north edge, so they stay beside the strip, and the north pins their
+# distance to the centre, around the clock. The pin placer orders them by the netlist, which a new synthesis
+# changes.
+if {[info exists release_pins]} {
   source $::env(FLOW_DIR)/frozen_pins.tcl
-  lassign [place_frozen_pins $frozen_pins $placed] count moved
-  puts "pins: $count ports at release 1.2's places, $moved of the sample and clock pins placed above moved"
+  lassign [place_release_pins $release_pins $placed {west {low high} north {centre high}}] count added pushed
+  puts "pins: $count ports in release 2.1's order, [llength $added] new ([join $added { }]), $pushed moved aside"
 }
 
 source $::env(FLOW_DIR)/save_stage.tcl
