@@ -74,17 +74,27 @@ add_pdn_connect -grid log -layers {Metal5 TopMetal1}
 # Build the grid
 pdngen
 
-# Run every stripe over the die's full height, across the channels, the margins and the partitions' own stripes,
-# which it overlaps and so joins. The grid generator stops its stripes short of the partitions' edges, and ends
-# those at the north and south edges 0.22 um outside the die, so its pieces there are removed.
+# Run every stripe of the partition pitch over the die's full height, across the channels, the margins and the
+# partitions' own stripes, which it overlaps and so joins. The grid generator stops its stripes short of the
+# partitions' edges, and ends those at the north and south edges 0.22 um outside the die, so its pieces there
+# are removed. It also adds a short stripe for the rows between the log and the keep-out, which no stripe of
+# the pitch reaches, and that piece stays as it is.
 set tech_layer [[ord::get_db_tech] findLayer TopMetal1]
 set die_top [[$block getDieArea] yMax]
 foreach net {VDD VSS} {
+  set phases {}
+  foreach stripe $stripes {
+    lassign $stripe stripe_net low high
+    if {$stripe_net eq $net} {
+      lappend phases [expr {($rx_x + ($low + $high) / 2) % $pitch}]
+    }
+  }
   set spans {}
   set outside 0
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $tech_layer} continue
+      if {(([$box xMin] + [$box xMax]) / 2) % $pitch ni $phases} continue
       dict set spans [$box xMin] [$box xMax]
       if {[$box yMin] < 0 || [$box yMax] > $die_top} {
         odb::dbSBox_destroy $box

@@ -20,10 +20,12 @@ set utilization 0.54
 # and global route overflowed there. At the east end the band carries receiver 3's nets and the log's own,
 # about 360 in all, westward past the log's corner, because no vertical layer below TopMetal1 crosses the log
 # and the Metal5 over it is out of their reach. The band sets the strip: with 8 to 11 rows global route
-# still overflowed there, and 12 rows passed in only some placements.
+# still overflowed there, and 12 rows passed in only some placements. In release 3.0 the log stands over
+# nearly all of receiver 3's north pins, and a band of 13.6 rows left 12 tracks of overflow at the log's
+# south-west corner, so the band keeps 14 rows and the strip takes 46.
 set log_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set log_orient R0
-set log_band 49.14
+set log_band 52.92
 set log_halo 3.78
 
 # The northeast keep-out holds no cells and no wires below TopMetal1
@@ -63,8 +65,9 @@ set west_ports {trig cfg_* reg_clk rst_n reg_rst_n test_mode scan_en scan_in* sc
 set north_ports {m_axis_* mbist_*}
 set north_span 600.0
 set pin_layers_vertical Metal4
-# Release 1.2's ports, layers and shapes, from the cut of its routed top that sign-off's frozen check reads
-set frozen_pins signoff/prd_top_1.2_cut.def
+set pin_size_vertical {0.20 0.72}
+# Release 2.1's ports, layers, shapes and order, which are those of the cut of release 1.2's routed top
+set release_pins signoff/prd_top_1.2_cut.def
 set pin_layers_horizontal Metal3
 
 # Routing layers
