@@ -147,8 +147,8 @@ scan-check-bad: $(CHECK_LISTS)/ihp_models.f
 # then the flow's one extraction stands in, which the checks never pass.
 FLAT := $(CHECKS)/flat
 SIGNOFF_OUT := $(BUILD)/signoff
-FLAT_LEFS := $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(call ihp_ram_lef,$(IHP_RAM_2P)) $(call ihp_ram_lef,$(IHP_RAM_1P))
-flat_libs = $(call ihp_cells_lib,$(IHP_$(1))) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_$(1))) \
+FLAT_LEFS := $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(foreach ram,$(RX_RAMS),$(call ihp_ram_lef,$(ram))) $(call ihp_ram_lef,$(IHP_RAM_1P))
+flat_libs = $(call ihp_cells_lib,$(IHP_$(1))) $(foreach ram,$(RX_RAMS),$(call ihp_ram_lib,$(ram),$(IHP_RAM_$(1)))) \
   $(call ihp_ram_lib,$(IHP_RAM_1P),$(IHP_RAM_$(1)))
 FLAT_CORNERS := SLOW FAST
 flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(IHP_$(2)).spef
@@ -184,7 +184,7 @@ flat-timing-check-bad:
 # flat sessions, against the specification's limits
 CLOCK_LIMITS := --latency-limit 5.1 --skew-limit 0.6
 clock-tree-check: $(FLAT)/sessions.json
-	python3 scripts/check_flat_timing.py clock $< $(CLOCK_LIMITS) --macro '$(IHP_RAM_2P)' --macro '$(IHP_RAM_1P)'
+	python3 scripts/check_flat_timing.py clock $< $(CLOCK_LIMITS) $(foreach ram,$(RX_RAMS),--macro '$(ram)') --macro '$(IHP_RAM_1P)'
 
 # The bad case clocks one of its two copies through two delay cells
 CLOCK_BAD := tests/cases/clock_tree_bad
@@ -195,20 +195,20 @@ clock-tree-check-bad:
 	  --top-spef slow $(CLOCK_BAD)/top.spef --top-spef fast $(CLOCK_BAD)/top.spef \
 	  && python3 scripts/check_flat_timing.py clock $(CHECKS)/clock_tree_bad/run/sessions.json $(CLOCK_LIMITS); })
 
-# Utilization of each level by stage, judged where the outline was sized: the partition at its floorplan, and
-# the top after the scan swap, because its floorplan counts each flop at the size of its scan twin. The top's
-# strip may be set by the log and its pin band instead. Placed and final figures are reported. The floorplan
-# check's readers of DEF, LEF and settings serve here too.
-# The partition's outline was frozen at RTL freeze for release 1.0's 703,807 um2 of cells and macros, and
+# Utilization of each level by stage, judged where the outline was sized: both levels after the scan swap,
+# because their floorplans count each flop at the size of its scan twin. The top's strip may be set by the
+# log and its pin band instead. Placed and final figures are reported. The floorplan check's readers of DEF,
+# LEF and settings serve here too.
+# The partition's outline was set at the RTL freeze of release 3.0 for 657,181 um2 of cells and macros, and
 # later netlists keep it
-RX_FROZEN_AREA := 703807
+RX_FROZEN_AREA := 657181
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --filler 'sg13g2_fill_*' --filler 'sg13g2_decap_*'
-utilization-check: $(RX)/1_floorplan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TOP)/2_scan.odb $(TOP)/7_detail.odb \
+utilization-check: $(RX)/2_scan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TOP)/2_scan.odb $(TOP)/7_detail.odb \
   $(RELEASE)/final.odb
 	@failed=0; \
 	$(UTILIZATION_CHECK) --level rx $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(RX_LEFS)),--lef $(lef)) \
 	  --frozen-area $(RX_FROZEN_AREA) \
-	  --stage floorplan $(RX)/1_floorplan.def --stage placed $(RX)/7_detail.def --stage final $(RX)/final.def \
+	  --stage scan $(RX)/2_scan.def --stage placed $(RX)/7_detail.def --stage final $(RX)/final.def \
 	  || failed=1; \
 	$(UTILIZATION_CHECK) --level top $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(TOP_LEFS)),--lef $(lef)) \
 	  --settings $(TOP_SETTINGS) \
@@ -330,7 +330,7 @@ PATH_CLASSES := $(CHECKS)/path_classes
 PATH_CLASSES_RUN = python3 scripts/path_classes.py --router '$(PNR_RUN)' \
   $(foreach lef,$(FLAT_LEFS),--lef $(lef)) \
   $(foreach corner,$(FLAT_CORNERS),--corner $(shell echo $(corner) | tr A-Z a-z) $(call flat_libs,$(corner))) \
-  --setup-corner slow --hold-corner fast --macro '$(IHP_RAM_2P)' --macro '$(IHP_RAM_1P)' --gate 'sg13g2_*lgcp_*'
+  --setup-corner slow --hold-corner fast $(foreach ram,$(RX_RAMS),--macro '$(ram)') --macro '$(IHP_RAM_1P)' --gate 'sg13g2_*lgcp_*'
 PATH_CLASSES_FLAT = --top prd_top --netlist $(RX)/final.v --netlist $(RELEASE)/final.v \
   $(foreach index,0 1 2 3,--instance u_rx$(index)) --mode func constraints/prd_top.func.sdc \
   $(foreach corner,$(FLAT_CORNERS),--block-spef $(shell echo $(corner) | tr A-Z a-z) $(call flat_spef,prd_rx,$(corner))) \

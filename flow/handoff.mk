@@ -102,9 +102,9 @@ handoff-bad:
 # Timing of each level from the hand-off folder and the kit alone, a session for each mode at the slow and fast
 # corners, against sign-off's worst slacks of the same layout; and the top's LEF and Liberty against its ports,
 # its budgets and the keep-out
-HANDOFF_CHECK_LEFS := $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(call ihp_ram_lef,$(IHP_RAM_2P)) \
+HANDOFF_CHECK_LEFS := $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(foreach ram,$(RX_RAMS),$(call ihp_ram_lef,$(ram))) \
   $(call ihp_ram_lef,$(IHP_RAM_1P))
-handoff_check_libs = $(call ihp_cells_lib,$(IHP_$(1))) $(call ihp_ram_lib,$(IHP_RAM_2P),$(IHP_RAM_$(1))) \
+handoff_check_libs = $(call ihp_cells_lib,$(IHP_$(1))) $(foreach ram,$(RX_RAMS),$(call ihp_ram_lib,$(ram),$(IHP_RAM_$(1)))) \
   $(call ihp_ram_lib,$(IHP_RAM_1P),$(IHP_RAM_$(1)))
 handoff_check = python3 scripts/check_handoff.py --timer '$(VIEW_RUN)' --tech-lef $(IHP_TECH_LEF) \
   $(foreach lef,$(HANDOFF_CHECK_LEFS),--lef $(lef)) \

@@ -14,6 +14,7 @@ GRID_Y = 3.78
 UTILIZATION_BELOW = 4.0
 UTILIZATION_ABOVE = 6.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+STRIPE_TRACK = 3.28
 
 TARGETS = {
     "top": {
@@ -44,7 +45,10 @@ TARGETS = {
         "utilization": 52.0,
         "signal_layers": "Metal1-Metal5",
         "top_layer": "Metal5",
-        "macro_faces": {"record_buffer": "north", "average_q": "north", "average_i": "south"},
+        "macro_column": [("record_i", "north"), ("record_q", "north"), ("average_i_even", "north"),
+                         ("average_i_odd", "south"), ("average_q_even", "north"), ("average_q_odd", "south")],
+        "logic_column": 450.0,
+        "channel": 39.36,
         "south": ["rx_*"],
         "north_span": 300.0,
         "chains": {0: [], 1: [], 2: [], 3: []},
@@ -155,7 +159,8 @@ def placed_size(size, orient):
 def read_def(path):
     text = open(path).read()
     design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {}, "blockages": [],
-              "nets": {}, "wires": [], "vias": {}, "special": []}
+              "nets": {}, "wires": [], "vias": {}, "special": [],
+              "special_nets": {}}
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if units:
         design["units"] = float(units.group(1))
@@ -217,7 +222,9 @@ def read_def(path):
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", body):
             design["wires"].append(layer)
     for statement in section("SPECIALNETS").split(";"):
-        for segment in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(.*?)(?=\bNEW\b|$)", statement, re.S):
+        net = re.search(r"-\s+(\S+)", statement)
+        shapes = design["special_nets"].setdefault(net.group(1), []) if net else []
+        for segment in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)(.*?)(?=\b(?:NEW|ROUTED)\b|$)", statement, re.S):
             layer, width, rest = segment.group(1), int(segment.group(2)) / scale, segment.group(3)
             points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)]
             via = re.search(r"\)\s*(\S+)\s*$", rest.strip())
@@ -229,8 +236,9 @@ def read_def(path):
             if len(points) >= 2:
                 (ax, ay), (bx, by) = points[0], points[1]
                 half = width / 2
-                design["special"].append((layer, (min(ax, bx) - half, min(ay, by) - half,
-                                                  max(ax, bx) + half, max(ay, by) + half)))
+                rect = (min(ax, bx) - half, min(ay, by) - half, max(ax, bx) + half, max(ay, by) + half)
+                design["special"].append((layer, rect))
+                shapes.append((layer, rect))
     return design
 
 
@@ -244,6 +252,20 @@ def covers(a, b):
 
 def on_grid(value, step):
     return abs(value / step - round(value / step)) < 1e-6
+
+
+# Centres of the north-south TopMetal1 stripes of a supply net that cross most of the die
+def stripe_centres(design, net):
+    centres = set()
+    height = design["die"][3] - design["die"][1]
+    for layer, rect in design["special_nets"].get(net, []):
+        if layer == "TopMetal1" and rect[3] - rect[1] > 0.9 * height:
+            centres.add(round((rect[0] + rect[2]) / 2, 3))
+    return sorted(centres)
+
+
+def on_pitch(values, start, pitch, tolerance=0.002):
+    return all(abs((v - start) - pitch * round((v - start) / pitch)) < tolerance for v in values)
 
 
 def matches(name, patterns):
@@ -436,6 +458,7 @@ class Top(Level):
         self.check_keepout()
         self.check_log(boxes)
         self.check_pins(boxes)
+        self.check_stripes(boxes)
         self.check_layers()
         used = sum(self.area(name) for name in self.design["components"] if name not in names)
         placeable = (die[2] - die[0]) * (die[3] - strip_bottom) - keepout * keepout
@@ -529,6 +552,41 @@ class Top(Level):
         else:
             self.passed("log", message + ", pins facing " + self.target["log_faces"])
 
+    # TopMetal1 stripes on one pitch over the die, which every partition's own stripes continue
+    def check_stripes(self, boxes):
+        problems = []
+        found = []
+        names = self.target["partitions"]
+        for net in ("VDD", "VSS"):
+            centres = stripe_centres(self.design, net)
+            if len(centres) < 2:
+                problems.append("%d %s stripes" % (len(centres), net))
+                continue
+            pitch = min(b - a for a, b in zip(centres, centres[1:]))
+            if not on_pitch(centres, centres[0], pitch):
+                problems.append("%s stripes off a pitch of %.2f um" % (net, pitch))
+            if len(boxes) > 1 and not on_pitch([boxes[1][0] - boxes[0][0]], 0.0, pitch):
+                problems.append("partition pitch %.2f um not a multiple of the %s pitch %.2f um" % (
+                    boxes[1][0] - boxes[0][0], net, pitch))
+            missing = 0
+            for name in names:
+                pins = [rect for pin, layer, rect in self.pin_rects(name, net, signal=False) if layer == "TopMetal1"]
+                if not pins:
+                    problems.append("%s has no TopMetal1 %s pin" % (name, net))
+                    continue
+                for rect in pins:
+                    middle = (rect[0] + rect[2]) / 2
+                    if not any(abs(middle - centre) < 0.002 for centre in centres):
+                        missing += 1
+                        print("      %s %s pin at %.3f under no stripe" % (name, net, middle))
+            if missing:
+                problems.append("%d %s pins of the partitions under no stripe" % (missing, net))
+            found.append("%d %s every %.2f um" % (len(centres), net, pitch))
+        if problems:
+            self.fail("stripes", "; ".join(problems))
+        else:
+            self.passed("stripes", ", ".join(found) + ", over every partition stripe")
+
     # Pin sides by port name
     def check_pins(self, boxes):
         die = self.design["die"]
@@ -579,6 +637,7 @@ class Partition(Level):
         die = self.design["die"]
         self.check_outline()
         self.check_macros()
+        self.check_stripes()
         self.check_pins()
         self.check_layers()
         used = sum(self.area(name) for name in self.design["components"])
@@ -595,30 +654,78 @@ class Partition(Level):
         else:
             self.fail("outline", message + " off the %.2f x %.2f um grid" % (GRID_X, GRID_Y))
 
-    # Each SRAM's pins face the band that the plan gives it
+    # The SRAMs in one column against the east edge, in the planned order from south to north, each facing
+    # its band, with the logic column west of them
     def check_macros(self):
         plan = words(self.settings.get("macro_plan", ""))
+        entries = dict((role, pattern) for role, pattern in zip(plan[0::4], plan[1::4]))
+        margin = float(self.settings.get("core_margin_x", "0"))
+        east = self.design["die"][2] - margin
         problems = []
         found = []
-        for role, pattern, _ in zip(plan[0::3], plan[1::3], plan[2::3]):
-            faces = self.target["macro_faces"].get(role)
-            names = [n for n in self.blocks() if fnmatch.fnmatchcase(n, pattern)]
-            if faces is None or len(names) != 1:
+        stack = []
+        for role, faces in self.target["macro_column"]:
+            names = [n for n in self.blocks() if fnmatch.fnmatchcase(n, entries.get(role, ""))]
+            if role not in entries or len(names) != 1:
                 problems.append("%s matches %d macros" % (role, len(names)))
                 continue
+            box = self.box(names[0])
             sides = set()
             for _, _, rect in self.pin_rects(names[0]):
-                sides.update(self.edge_of(rect, self.box(names[0])))
+                sides.update(self.edge_of(rect, box))
             found.append("%s %s" % (role, " ".join(sorted(sides))))
             if sides != {faces}:
                 problems.append("%s pins face %s, not %s" % (role, " ".join(sorted(sides)), faces))
-        missing = set(self.target["macro_faces"]) - set(plan[0::3])
-        if missing:
-            problems.append("no plan for " + " ".join(sorted(missing)))
+            if abs(box[2] - east) > 0.5:
+                problems.append("%s ends %.2f um from the core's east edge" % (role, east - box[2]))
+            if box[0] - margin < self.target["logic_column"]:
+                problems.append("%s leaves a logic column of %.2f um" % (role, box[0] - margin))
+            stack.append((box[1], role, box))
+        if len(self.blocks()) != len(self.target["macro_column"]):
+            problems.append("%d macros, %d planned" % (len(self.blocks()), len(self.target["macro_column"])))
+        order = [role for _, role, _ in sorted(stack)]
+        if order != [role for role, _ in self.target["macro_column"] if role in order]:
+            problems.append("order from south to north " + " ".join(order))
+        for (_, lower, low), (_, upper, high) in zip(sorted(stack), sorted(stack)[1:]):
+            if high[1] < low[3]:
+                problems.append("%s overlaps %s" % (upper, lower))
         if problems:
             self.fail("macros", "; ".join(problems))
         else:
-            self.passed("macros", ", ".join(found))
+            self.passed("macros", ", ".join(found) + ", against the east edge")
+
+    # TopMetal1 stripes, the partition's supply pins, on a pitch that divides the partition pitch, VSS half a
+    # pitch from VDD
+    def check_stripes(self):
+        width = self.design["die"][2] - self.design["die"][0]
+        partition_pitch = width + self.target["channel"]
+        problems = []
+        try:
+            pitch = float(self.settings.get("stripe_pitch", ""))
+        except ValueError:
+            self.fail("stripes", "no stripe_pitch setting")
+            return
+        count = partition_pitch / pitch
+        if abs(count - round(count)) > 1e-6:
+            problems.append("pitch %.2f um does not divide the partition pitch %.2f um" % (pitch, partition_pitch))
+        if not on_pitch([pitch / 2], 0.0, STRIPE_TRACK):
+            problems.append("half pitch %.2f um off the %.2f um TopMetal1 tracks" % (pitch / 2, STRIPE_TRACK))
+        vdd = stripe_centres(self.design, "VDD")
+        vss = stripe_centres(self.design, "VSS")
+        if not vdd or not vss:
+            problems.append("%d VDD and %d VSS stripes" % (len(vdd), len(vss)))
+        else:
+            if not on_pitch(vdd, vdd[0], pitch) or not on_pitch(vss, vdd[0] + pitch / 2, pitch):
+                problems.append("stripes off the %.2f um pitch" % pitch)
+            pins = {name: pin for name, pin in self.design["pins"].items() if pin["special"]}
+            if not pins:
+                problems.append("no supply pins")
+        message = "%d VDD and %d VSS every %.2f um, %d to the partition pitch of %.2f um" % (
+            len(vdd), len(vss), pitch, round(count), partition_pitch)
+        if problems:
+            self.fail("stripes", "; ".join(problems))
+        else:
+            self.passed("stripes", message)
 
     # Samples on the south edge, every other pin on the north edge over the logic column
     def check_pins(self):

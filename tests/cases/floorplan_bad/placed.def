@@ -1,7 +1,8 @@
 # Placed top level, much reduced, with one planted fault for each floorplan target:
 # u_rx2 off the grid with a wide channel, a cell and no Metal3 blockage in the keep-out, the log
 # flipped so that its pins face north, trig on the north edge, a pin on TopMetal2, a nearly empty strip,
-# chain 0 around u_rx1 and chain 4 cut after its flop.
+# chain 0 around u_rx1, chain 4 cut after its flop, and the VSS stripe over u_rx1 one TopMetal1 track off
+# its pitch.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -103,6 +104,25 @@ BLOCKAGES 5 ;
     - LAYER Metal4 RECT ( 214880 100340 ) ( 314880 200340 ) ;
     - LAYER Metal5 RECT ( 214880 100340 ) ( 314880 200340 ) ;
 END BLOCKAGES
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED TopMetal1 3280 + SHAPE STRIPE ( 26240 0 ) ( 26240 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 65600 0 ) ( 65600 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 104960 0 ) ( 104960 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 144320 0 ) ( 144320 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 183680 0 ) ( 183680 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 223040 0 ) ( 223040 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 262400 0 ) ( 262400 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 301760 0 ) ( 301760 200340 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED TopMetal1 3280 + SHAPE STRIPE ( 45920 0 ) ( 45920 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 85280 0 ) ( 85280 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 127920 0 ) ( 127920 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 164000 0 ) ( 164000 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 203360 0 ) ( 203360 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 242720 0 ) ( 242720 200340 )
+      NEW TopMetal1 3280 + SHAPE STRIPE ( 282080 0 ) ( 282080 200340 ) ;
+END SPECIALNETS
 NETS 31 ;
     - rx0_i[0] ( PIN rx0_i[0] ) ( u_rx0 rx_i[0] ) + USE SIGNAL ;
     - rx1_i[0] ( PIN rx1_i[0] ) ( u_rx1 rx_i[0] ) + USE SIGNAL ;

@@ -77,6 +77,22 @@ MACRO prd_rx
         RECT 11.9 37.3 12.1 37.8 ;
     END
   END scan_out[3]
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT 4.92 0 8.2 37.8 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT 24.6 0 27.88 37.8 ;
+    END
+  END VSS
 END prd_rx
 
 MACRO delay_log
