@@ -6,14 +6,6 @@ synth = "build/synth/prd_rx/prd_rx.v"
 def = "build/prd_rx/final.def"
 gds = "build/prd_rx/final.gds"
 
-# The partition keeps release 1.2's outline and pins in releases 2.0 and 2.1, so that its abstract and the
-# top's sample ports under its pins stay as they are. The start is a cut of release 1.2's routed partition,
-# written by scripts/cut_def.py.
-[frozen]
-start = "signoff/prd_rx_1.2_cut.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the partition's abstract keeps release 1.2's outline and pins in releases 2.0 and 2.1"
-
 [[rebuilt]]
 committed = "tests/cases/*.hex"
 built = "build/cases/*.hex"
@@ -26,6 +18,11 @@ max = 8.0
 [[goal]]
 figure = "bench_update_rate_msps"
 min = 500.0
+
+# Outline of release 3.0, set at its RTL freeze: 924.96 x 1,379.70 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1277000.0
 
 # Hold at the fast corner keeps 50 ps in hand in both modes
 [[goal]]

@@ -6,14 +6,6 @@ synth = "build/synth/prd_top/prd_top.v"
 def = "build/prd_top/final.def"
 gds = "build/prd_top/final.gds"
 
-# The chip takes releases 2.0 and 2.1 as drop-ins, so the outline, ports and pins stay release 1.2's. The
-# start is a cut of release 1.2's routed top (die, rows, pins and the four partitions), written by
-# scripts/cut_def.py.
-[frozen]
-start = "signoff/prd_top_1.2_cut.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 2.0 and 2.1 replace release 1.2 in the chip with the same outline, ports and pin shapes"
-
 # The bench vectors, as committed, equal what the model writes
 [[rebuilt]]
 committed = "tests/cases/*.hex"
@@ -27,6 +19,12 @@ max = 8.0
 [[goal]]
 figure = "bench_update_rate_msps"
 min = 500.0
+
+# Outline of release 3.0, set at its RTL freeze: 3,857.28 x 1,564.92 um, the partitions at 52% and the strip
+# set by the log and its pin band
+[[goal]]
+figure = "die_area_um2"
+max = 6037000.0
 
 # Hold at the fast corner keeps 50 ps in hand in both modes
 [[goal]]
@@ -71,152 +69,120 @@ output_ns = [0.0, 4.2]
 # 200 um. The layout's grid stage writes the same points for the current die.
 [power]
 sources.VDD = [
-  ["TopMetal1", 26.24, 90.00], ["TopMetal1", 137.76, 90.00], ["TopMetal1", 249.28, 90.00], ["TopMetal1", 360.80, 90.00],
-  ["TopMetal1", 472.32, 90.00], ["TopMetal1", 583.84, 90.00], ["TopMetal1", 695.36, 90.00], ["TopMetal1", 806.88, 90.00],
-  ["TopMetal1", 918.40, 90.00], ["TopMetal1", 1029.92, 90.00], ["TopMetal1", 1141.44, 90.00], ["TopMetal1", 1252.96, 90.00],
-  ["TopMetal1", 1364.48, 90.00], ["TopMetal1", 1476.00, 90.00], ["TopMetal1", 1587.52, 90.00], ["TopMetal1", 1699.04, 90.00],
-  ["TopMetal1", 1810.56, 90.00], ["TopMetal1", 1922.08, 90.00], ["TopMetal1", 2033.60, 90.00], ["TopMetal1", 2145.12, 90.00],
-  ["TopMetal1", 2256.64, 90.00], ["TopMetal1", 2368.16, 90.00], ["TopMetal1", 2479.68, 90.00], ["TopMetal1", 2591.20, 90.00],
-  ["TopMetal1", 2702.72, 90.00], ["TopMetal1", 2814.24, 90.00], ["TopMetal1", 2925.76, 90.00], ["TopMetal1", 3037.28, 90.00],
-  ["TopMetal1", 3148.80, 90.00], ["TopMetal1", 3260.32, 90.00], ["TopMetal1", 3371.84, 90.00], ["TopMetal1", 3483.36, 90.00],
-  ["TopMetal1", 3594.88, 90.00], ["TopMetal1", 3706.40, 90.00], ["TopMetal1", 3817.92, 90.00], ["TopMetal1", 3929.44, 90.00],
-  ["TopMetal1", 26.24, 290.00], ["TopMetal1", 137.76, 290.00], ["TopMetal1", 249.28, 290.00], ["TopMetal1", 360.80, 290.00],
-  ["TopMetal1", 472.32, 290.00], ["TopMetal1", 583.84, 290.00], ["TopMetal1", 695.36, 290.00], ["TopMetal1", 806.88, 290.00],
-  ["TopMetal1", 918.40, 290.00], ["TopMetal1", 1029.92, 290.00], ["TopMetal1", 1141.44, 290.00], ["TopMetal1", 1252.96, 290.00],
-  ["TopMetal1", 1364.48, 290.00], ["TopMetal1", 1476.00, 290.00], ["TopMetal1", 1587.52, 290.00], ["TopMetal1", 1699.04, 290.00],
-  ["TopMetal1", 1810.56, 290.00], ["TopMetal1", 1922.08, 290.00], ["TopMetal1", 2033.60, 290.00], ["TopMetal1", 2145.12, 290.00],
-  ["TopMetal1", 2256.64, 290.00], ["TopMetal1", 2368.16, 290.00], ["TopMetal1", 2479.68, 290.00], ["TopMetal1", 2591.20, 290.00],
-  ["TopMetal1", 2702.72, 290.00], ["TopMetal1", 2814.24, 290.00], ["TopMetal1", 2925.76, 290.00], ["TopMetal1", 3037.28, 290.00],
-  ["TopMetal1", 3148.80, 290.00], ["TopMetal1", 3260.32, 290.00], ["TopMetal1", 3371.84, 290.00], ["TopMetal1", 3483.36, 290.00],
-  ["TopMetal1", 3594.88, 290.00], ["TopMetal1", 3706.40, 290.00], ["TopMetal1", 3817.92, 290.00], ["TopMetal1", 3929.44, 290.00],
-  ["TopMetal1", 26.24, 490.00], ["TopMetal1", 137.76, 490.00], ["TopMetal1", 249.28, 490.00], ["TopMetal1", 360.80, 490.00],
-  ["TopMetal1", 472.32, 490.00], ["TopMetal1", 583.84, 490.00], ["TopMetal1", 695.36, 490.00], ["TopMetal1", 806.88, 490.00],
-  ["TopMetal1", 918.40, 490.00], ["TopMetal1", 1029.92, 490.00], ["TopMetal1", 1141.44, 490.00], ["TopMetal1", 1252.96, 490.00],
-  ["TopMetal1", 1364.48, 490.00], ["TopMetal1", 1476.00, 490.00], ["TopMetal1", 1587.52, 490.00], ["TopMetal1", 1699.04, 490.00],
-  ["TopMetal1", 1810.56, 490.00], ["TopMetal1", 1922.08, 490.00], ["TopMetal1", 2033.60, 490.00], ["TopMetal1", 2145.12, 490.00],
-  ["TopMetal1", 2256.64, 490.00], ["TopMetal1", 2368.16, 490.00], ["TopMetal1", 2479.68, 490.00], ["TopMetal1", 2591.20, 490.00],
-  ["TopMetal1", 2702.72, 490.00], ["TopMetal1", 2814.24, 490.00], ["TopMetal1", 2925.76, 490.00], ["TopMetal1", 3037.28, 490.00],
-  ["TopMetal1", 3148.80, 490.00], ["TopMetal1", 3260.32, 490.00], ["TopMetal1", 3371.84, 490.00], ["TopMetal1", 3483.36, 490.00],
-  ["TopMetal1", 3594.88, 490.00], ["TopMetal1", 3706.40, 490.00], ["TopMetal1", 3817.92, 490.00], ["TopMetal1", 3929.44, 490.00],
-  ["TopMetal1", 26.24, 690.00], ["TopMetal1", 137.76, 690.00], ["TopMetal1", 249.28, 690.00], ["TopMetal1", 360.80, 690.00],
-  ["TopMetal1", 472.32, 690.00], ["TopMetal1", 583.84, 690.00], ["TopMetal1", 695.36, 690.00], ["TopMetal1", 806.88, 690.00],
-  ["TopMetal1", 918.40, 690.00], ["TopMetal1", 1029.92, 690.00], ["TopMetal1", 1141.44, 690.00], ["TopMetal1", 1252.96, 690.00],
-  ["TopMetal1", 1364.48, 690.00], ["TopMetal1", 1476.00, 690.00], ["TopMetal1", 1587.52, 690.00], ["TopMetal1", 1699.04, 690.00],
-  ["TopMetal1", 1810.56, 690.00], ["TopMetal1", 1922.08, 690.00], ["TopMetal1", 2033.60, 690.00], ["TopMetal1", 2145.12, 690.00],
-  ["TopMetal1", 2256.64, 690.00], ["TopMetal1", 2368.16, 690.00], ["TopMetal1", 2479.68, 690.00], ["TopMetal1", 2591.20, 690.00],
-  ["TopMetal1", 2702.72, 690.00], ["TopMetal1", 2814.24, 690.00], ["TopMetal1", 2925.76, 690.00], ["TopMetal1", 3037.28, 690.00],
-  ["TopMetal1", 3148.80, 690.00], ["TopMetal1", 3260.32, 690.00], ["TopMetal1", 3371.84, 690.00], ["TopMetal1", 3483.36, 690.00],
-  ["TopMetal1", 3594.88, 690.00], ["TopMetal1", 3706.40, 690.00], ["TopMetal1", 3817.92, 690.00], ["TopMetal1", 3929.44, 690.00],
-  ["TopMetal1", 26.24, 890.00], ["TopMetal1", 137.76, 890.00], ["TopMetal1", 249.28, 890.00], ["TopMetal1", 360.80, 890.00],
-  ["TopMetal1", 472.32, 890.00], ["TopMetal1", 583.84, 890.00], ["TopMetal1", 695.36, 890.00], ["TopMetal1", 806.88, 890.00],
-  ["TopMetal1", 918.40, 890.00], ["TopMetal1", 1029.92, 890.00], ["TopMetal1", 1141.44, 890.00], ["TopMetal1", 1252.96, 890.00],
-  ["TopMetal1", 1364.48, 890.00], ["TopMetal1", 1476.00, 890.00], ["TopMetal1", 1587.52, 890.00], ["TopMetal1", 1699.04, 890.00],
-  ["TopMetal1", 1810.56, 890.00], ["TopMetal1", 1922.08, 890.00], ["TopMetal1", 2033.60, 890.00], ["TopMetal1", 2145.12, 890.00],
-  ["TopMetal1", 2256.64, 890.00], ["TopMetal1", 2368.16, 890.00], ["TopMetal1", 2479.68, 890.00], ["TopMetal1", 2591.20, 890.00],
-  ["TopMetal1", 2702.72, 890.00], ["TopMetal1", 2814.24, 890.00], ["TopMetal1", 2925.76, 890.00], ["TopMetal1", 3037.28, 890.00],
-  ["TopMetal1", 3148.80, 890.00], ["TopMetal1", 3260.32, 890.00], ["TopMetal1", 3371.84, 890.00], ["TopMetal1", 3483.36, 890.00],
-  ["TopMetal1", 3594.88, 890.00], ["TopMetal1", 3706.40, 890.00], ["TopMetal1", 3817.92, 890.00], ["TopMetal1", 3929.44, 890.00],
-  ["TopMetal1", 26.24, 1090.00], ["TopMetal1", 137.76, 1090.00], ["TopMetal1", 249.28, 1090.00], ["TopMetal1", 360.80, 1090.00],
-  ["TopMetal1", 472.32, 1090.00], ["TopMetal1", 583.84, 1090.00], ["TopMetal1", 695.36, 1090.00], ["TopMetal1", 806.88, 1090.00],
-  ["TopMetal1", 918.40, 1090.00], ["TopMetal1", 1029.92, 1090.00], ["TopMetal1", 1141.44, 1090.00], ["TopMetal1", 1252.96, 1090.00],
-  ["TopMetal1", 1364.48, 1090.00], ["TopMetal1", 1476.00, 1090.00], ["TopMetal1", 1587.52, 1090.00], ["TopMetal1", 1699.04, 1090.00],
-  ["TopMetal1", 1810.56, 1090.00], ["TopMetal1", 1922.08, 1090.00], ["TopMetal1", 2033.60, 1090.00], ["TopMetal1", 2145.12, 1090.00],
-  ["TopMetal1", 2256.64, 1090.00], ["TopMetal1", 2368.16, 1090.00], ["TopMetal1", 2479.68, 1090.00], ["TopMetal1", 2591.20, 1090.00],
-  ["TopMetal1", 2702.72, 1090.00], ["TopMetal1", 2814.24, 1090.00], ["TopMetal1", 2925.76, 1090.00], ["TopMetal1", 3037.28, 1090.00],
-  ["TopMetal1", 3148.80, 1090.00], ["TopMetal1", 3260.32, 1090.00], ["TopMetal1", 3371.84, 1090.00], ["TopMetal1", 3483.36, 1090.00],
-  ["TopMetal1", 3594.88, 1090.00], ["TopMetal1", 3706.40, 1090.00], ["TopMetal1", 3817.92, 1090.00], ["TopMetal1", 3929.44, 1090.00],
-  ["TopMetal1", 26.24, 1290.00], ["TopMetal1", 137.76, 1290.00], ["TopMetal1", 249.28, 1290.00], ["TopMetal1", 360.80, 1290.00],
-  ["TopMetal1", 472.32, 1290.00], ["TopMetal1", 583.84, 1290.00], ["TopMetal1", 695.36, 1290.00], ["TopMetal1", 806.88, 1290.00],
-  ["TopMetal1", 918.40, 1290.00], ["TopMetal1", 1029.92, 1290.00], ["TopMetal1", 1141.44, 1290.00], ["TopMetal1", 1252.96, 1290.00],
-  ["TopMetal1", 1364.48, 1290.00], ["TopMetal1", 1476.00, 1290.00], ["TopMetal1", 1587.52, 1290.00], ["TopMetal1", 1699.04, 1290.00],
-  ["TopMetal1", 1810.56, 1290.00], ["TopMetal1", 1922.08, 1290.00], ["TopMetal1", 2033.60, 1290.00], ["TopMetal1", 2145.12, 1290.00],
-  ["TopMetal1", 2256.64, 1290.00], ["TopMetal1", 2368.16, 1290.00], ["TopMetal1", 2479.68, 1290.00], ["TopMetal1", 2591.20, 1290.00],
-  ["TopMetal1", 2702.72, 1290.00], ["TopMetal1", 2814.24, 1290.00], ["TopMetal1", 2925.76, 1290.00], ["TopMetal1", 3037.28, 1290.00],
-  ["TopMetal1", 3148.80, 1290.00], ["TopMetal1", 3260.32, 1290.00], ["TopMetal1", 3371.84, 1290.00], ["TopMetal1", 3483.36, 1290.00],
-  ["TopMetal1", 3594.88, 1290.00], ["TopMetal1", 3706.40, 1290.00], ["TopMetal1", 3817.92, 1290.00], ["TopMetal1", 3929.44, 1290.00],
-  ["TopMetal1", 26.24, 1490.00], ["TopMetal1", 137.76, 1490.00], ["TopMetal1", 249.28, 1490.00], ["TopMetal1", 360.80, 1490.00],
-  ["TopMetal1", 472.32, 1490.00], ["TopMetal1", 583.84, 1490.00], ["TopMetal1", 695.36, 1490.00], ["TopMetal1", 806.88, 1490.00],
-  ["TopMetal1", 918.40, 1490.00], ["TopMetal1", 1029.92, 1490.00], ["TopMetal1", 1141.44, 1490.00], ["TopMetal1", 1252.96, 1490.00],
-  ["TopMetal1", 1364.48, 1490.00], ["TopMetal1", 1476.00, 1490.00], ["TopMetal1", 1587.52, 1490.00], ["TopMetal1", 1699.04, 1490.00],
-  ["TopMetal1", 1810.56, 1490.00], ["TopMetal1", 1922.08, 1490.00], ["TopMetal1", 2033.60, 1490.00], ["TopMetal1", 2145.12, 1490.00],
-  ["TopMetal1", 2256.64, 1490.00], ["TopMetal1", 2368.16, 1490.00], ["TopMetal1", 2479.68, 1490.00], ["TopMetal1", 2591.20, 1490.00],
-  ["TopMetal1", 2702.72, 1490.00], ["TopMetal1", 2814.24, 1490.00], ["TopMetal1", 2925.76, 1490.00], ["TopMetal1", 3037.28, 1490.00],
-  ["TopMetal1", 3148.80, 1490.00], ["TopMetal1", 3260.32, 1490.00], ["TopMetal1", 3371.84, 1490.00], ["TopMetal1", 3483.36, 1490.00],
-  ["TopMetal1", 3594.88, 1490.00], ["TopMetal1", 3706.40, 1490.00], ["TopMetal1", 3817.92, 1490.00], ["TopMetal1", 3929.44, 1490.00],
+  ["TopMetal1", 26.24, 90.00], ["TopMetal1", 164.00, 90.00], ["TopMetal1", 301.76, 90.00], ["TopMetal1", 439.52, 90.00],
+  ["TopMetal1", 577.28, 90.00], ["TopMetal1", 715.04, 90.00], ["TopMetal1", 852.80, 90.00], ["TopMetal1", 990.56, 90.00],
+  ["TopMetal1", 1128.32, 90.00], ["TopMetal1", 1266.08, 90.00], ["TopMetal1", 1403.84, 90.00], ["TopMetal1", 1541.60, 90.00],
+  ["TopMetal1", 1679.36, 90.00], ["TopMetal1", 1817.12, 90.00], ["TopMetal1", 1954.88, 90.00], ["TopMetal1", 2092.64, 90.00],
+  ["TopMetal1", 2230.40, 90.00], ["TopMetal1", 2368.16, 90.00], ["TopMetal1", 2505.92, 90.00], ["TopMetal1", 2643.68, 90.00],
+  ["TopMetal1", 2781.44, 90.00], ["TopMetal1", 2919.20, 90.00], ["TopMetal1", 3056.96, 90.00], ["TopMetal1", 3194.72, 90.00],
+  ["TopMetal1", 3332.48, 90.00], ["TopMetal1", 3470.24, 90.00], ["TopMetal1", 3608.00, 90.00], ["TopMetal1", 3745.76, 90.00],
+  ["TopMetal1", 26.24, 290.00], ["TopMetal1", 164.00, 290.00], ["TopMetal1", 301.76, 290.00], ["TopMetal1", 439.52, 290.00],
+  ["TopMetal1", 577.28, 290.00], ["TopMetal1", 715.04, 290.00], ["TopMetal1", 852.80, 290.00], ["TopMetal1", 990.56, 290.00],
+  ["TopMetal1", 1128.32, 290.00], ["TopMetal1", 1266.08, 290.00], ["TopMetal1", 1403.84, 290.00], ["TopMetal1", 1541.60, 290.00],
+  ["TopMetal1", 1679.36, 290.00], ["TopMetal1", 1817.12, 290.00], ["TopMetal1", 1954.88, 290.00], ["TopMetal1", 2092.64, 290.00],
+  ["TopMetal1", 2230.40, 290.00], ["TopMetal1", 2368.16, 290.00], ["TopMetal1", 2505.92, 290.00], ["TopMetal1", 2643.68, 290.00],
+  ["TopMetal1", 2781.44, 290.00], ["TopMetal1", 2919.20, 290.00], ["TopMetal1", 3056.96, 290.00], ["TopMetal1", 3194.72, 290.00],
+  ["TopMetal1", 3332.48, 290.00], ["TopMetal1", 3470.24, 290.00], ["TopMetal1", 3608.00, 290.00], ["TopMetal1", 3745.76, 290.00],
+  ["TopMetal1", 26.24, 490.00], ["TopMetal1", 164.00, 490.00], ["TopMetal1", 301.76, 490.00], ["TopMetal1", 439.52, 490.00],
+  ["TopMetal1", 577.28, 490.00], ["TopMetal1", 715.04, 490.00], ["TopMetal1", 852.80, 490.00], ["TopMetal1", 990.56, 490.00],
+  ["TopMetal1", 1128.32, 490.00], ["TopMetal1", 1266.08, 490.00], ["TopMetal1", 1403.84, 490.00], ["TopMetal1", 1541.60, 490.00],
+  ["TopMetal1", 1679.36, 490.00], ["TopMetal1", 1817.12, 490.00], ["TopMetal1", 1954.88, 490.00], ["TopMetal1", 2092.64, 490.00],
+  ["TopMetal1", 2230.40, 490.00], ["TopMetal1", 2368.16, 490.00], ["TopMetal1", 2505.92, 490.00], ["TopMetal1", 2643.68, 490.00],
+  ["TopMetal1", 2781.44, 490.00], ["TopMetal1", 2919.20, 490.00], ["TopMetal1", 3056.96, 490.00], ["TopMetal1", 3194.72, 490.00],
+  ["TopMetal1", 3332.48, 490.00], ["TopMetal1", 3470.24, 490.00], ["TopMetal1", 3608.00, 490.00], ["TopMetal1", 3745.76, 490.00],
+  ["TopMetal1", 26.24, 690.00], ["TopMetal1", 164.00, 690.00], ["TopMetal1", 301.76, 690.00], ["TopMetal1", 439.52, 690.00],
+  ["TopMetal1", 577.28, 690.00], ["TopMetal1", 715.04, 690.00], ["TopMetal1", 852.80, 690.00], ["TopMetal1", 990.56, 690.00],
+  ["TopMetal1", 1128.32, 690.00], ["TopMetal1", 1266.08, 690.00], ["TopMetal1", 1403.84, 690.00], ["TopMetal1", 1541.60, 690.00],
+  ["TopMetal1", 1679.36, 690.00], ["TopMetal1", 1817.12, 690.00], ["TopMetal1", 1954.88, 690.00], ["TopMetal1", 2092.64, 690.00],
+  ["TopMetal1", 2230.40, 690.00], ["TopMetal1", 2368.16, 690.00], ["TopMetal1", 2505.92, 690.00], ["TopMetal1", 2643.68, 690.00],
+  ["TopMetal1", 2781.44, 690.00], ["TopMetal1", 2919.20, 690.00], ["TopMetal1", 3056.96, 690.00], ["TopMetal1", 3194.72, 690.00],
+  ["TopMetal1", 3332.48, 690.00], ["TopMetal1", 3470.24, 690.00], ["TopMetal1", 3608.00, 690.00], ["TopMetal1", 3745.76, 690.00],
+  ["TopMetal1", 26.24, 890.00], ["TopMetal1", 164.00, 890.00], ["TopMetal1", 301.76, 890.00], ["TopMetal1", 439.52, 890.00],
+  ["TopMetal1", 577.28, 890.00], ["TopMetal1", 715.04, 890.00], ["TopMetal1", 852.80, 890.00], ["TopMetal1", 990.56, 890.00],
+  ["TopMetal1", 1128.32, 890.00], ["TopMetal1", 1266.08, 890.00], ["TopMetal1", 1403.84, 890.00], ["TopMetal1", 1541.60, 890.00],
+  ["TopMetal1", 1679.36, 890.00], ["TopMetal1", 1817.12, 890.00], ["TopMetal1", 1954.88, 890.00], ["TopMetal1", 2092.64, 890.00],
+  ["TopMetal1", 2230.40, 890.00], ["TopMetal1", 2368.16, 890.00], ["TopMetal1", 2505.92, 890.00], ["TopMetal1", 2643.68, 890.00],
+  ["TopMetal1", 2781.44, 890.00], ["TopMetal1", 2919.20, 890.00], ["TopMetal1", 3056.96, 890.00], ["TopMetal1", 3194.72, 890.00],
+  ["TopMetal1", 3332.48, 890.00], ["TopMetal1", 3470.24, 890.00], ["TopMetal1", 3608.00, 890.00], ["TopMetal1", 3745.76, 890.00],
+  ["TopMetal1", 26.24, 1090.00], ["TopMetal1", 164.00, 1090.00], ["TopMetal1", 301.76, 1090.00], ["TopMetal1", 439.52, 1090.00],
+  ["TopMetal1", 577.28, 1090.00], ["TopMetal1", 715.04, 1090.00], ["TopMetal1", 852.80, 1090.00], ["TopMetal1", 990.56, 1090.00],
+  ["TopMetal1", 1128.32, 1090.00], ["TopMetal1", 1266.08, 1090.00], ["TopMetal1", 1403.84, 1090.00], ["TopMetal1", 1541.60, 1090.00],
+  ["TopMetal1", 1679.36, 1090.00], ["TopMetal1", 1817.12, 1090.00], ["TopMetal1", 1954.88, 1090.00], ["TopMetal1", 2092.64, 1090.00],
+  ["TopMetal1", 2230.40, 1090.00], ["TopMetal1", 2368.16, 1090.00], ["TopMetal1", 2505.92, 1090.00], ["TopMetal1", 2643.68, 1090.00],
+  ["TopMetal1", 2781.44, 1090.00], ["TopMetal1", 2919.20, 1090.00], ["TopMetal1", 3056.96, 1090.00], ["TopMetal1", 3194.72, 1090.00],
+  ["TopMetal1", 3332.48, 1090.00], ["TopMetal1", 3470.24, 1090.00], ["TopMetal1", 3608.00, 1090.00], ["TopMetal1", 3745.76, 1090.00],
+  ["TopMetal1", 26.24, 1290.00], ["TopMetal1", 164.00, 1290.00], ["TopMetal1", 301.76, 1290.00], ["TopMetal1", 439.52, 1290.00],
+  ["TopMetal1", 577.28, 1290.00], ["TopMetal1", 715.04, 1290.00], ["TopMetal1", 852.80, 1290.00], ["TopMetal1", 990.56, 1290.00],
+  ["TopMetal1", 1128.32, 1290.00], ["TopMetal1", 1266.08, 1290.00], ["TopMetal1", 1403.84, 1290.00], ["TopMetal1", 1541.60, 1290.00],
+  ["TopMetal1", 1679.36, 1290.00], ["TopMetal1", 1817.12, 1290.00], ["TopMetal1", 1954.88, 1290.00], ["TopMetal1", 2092.64, 1290.00],
+  ["TopMetal1", 2230.40, 1290.00], ["TopMetal1", 2368.16, 1290.00], ["TopMetal1", 2505.92, 1290.00], ["TopMetal1", 2643.68, 1290.00],
+  ["TopMetal1", 2781.44, 1290.00], ["TopMetal1", 2919.20, 1290.00], ["TopMetal1", 3056.96, 1290.00], ["TopMetal1", 3194.72, 1290.00],
+  ["TopMetal1", 3332.48, 1290.00], ["TopMetal1", 3470.24, 1290.00], ["TopMetal1", 3608.00, 1290.00], ["TopMetal1", 3745.76, 1290.00],
+  ["TopMetal1", 26.24, 1490.00], ["TopMetal1", 164.00, 1490.00], ["TopMetal1", 301.76, 1490.00], ["TopMetal1", 439.52, 1490.00],
+  ["TopMetal1", 577.28, 1490.00], ["TopMetal1", 715.04, 1490.00], ["TopMetal1", 852.80, 1490.00], ["TopMetal1", 990.56, 1490.00],
+  ["TopMetal1", 1128.32, 1490.00], ["TopMetal1", 1266.08, 1490.00], ["TopMetal1", 1403.84, 1490.00], ["TopMetal1", 1541.60, 1490.00],
+  ["TopMetal1", 1679.36, 1490.00], ["TopMetal1", 1817.12, 1490.00], ["TopMetal1", 1954.88, 1490.00], ["TopMetal1", 2092.64, 1490.00],
+  ["TopMetal1", 2230.40, 1490.00], ["TopMetal1", 2368.16, 1490.00], ["TopMetal1", 2505.92, 1490.00], ["TopMetal1", 2643.68, 1490.00],
+  ["TopMetal1", 2781.44, 1490.00], ["TopMetal1", 2919.20, 1490.00], ["TopMetal1", 3056.96, 1490.00], ["TopMetal1", 3194.72, 1490.00],
+  ["TopMetal1", 3332.48, 1490.00], ["TopMetal1", 3470.24, 1490.00], ["TopMetal1", 3608.00, 1490.00], ["TopMetal1", 3745.76, 1490.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 82.00, 110.00], ["TopMetal1", 193.52, 110.00], ["TopMetal1", 305.04, 110.00], ["TopMetal1", 416.56, 110.00],
-  ["TopMetal1", 528.08, 110.00], ["TopMetal1", 639.60, 110.00], ["TopMetal1", 751.12, 110.00], ["TopMetal1", 862.64, 110.00],
-  ["TopMetal1", 974.16, 110.00], ["TopMetal1", 1085.68, 110.00], ["TopMetal1", 1197.20, 110.00], ["TopMetal1", 1308.72, 110.00],
-  ["TopMetal1", 1420.24, 110.00], ["TopMetal1", 1531.76, 110.00], ["TopMetal1", 1643.28, 110.00], ["TopMetal1", 1754.80, 110.00],
-  ["TopMetal1", 1866.32, 110.00], ["TopMetal1", 1977.84, 110.00], ["TopMetal1", 2089.36, 110.00], ["TopMetal1", 2200.88, 110.00],
-  ["TopMetal1", 2312.40, 110.00], ["TopMetal1", 2423.92, 110.00], ["TopMetal1", 2535.44, 110.00], ["TopMetal1", 2646.96, 110.00],
-  ["TopMetal1", 2758.48, 110.00], ["TopMetal1", 2870.00, 110.00], ["TopMetal1", 2981.52, 110.00], ["TopMetal1", 3093.04, 110.00],
-  ["TopMetal1", 3204.56, 110.00], ["TopMetal1", 3316.08, 110.00], ["TopMetal1", 3427.60, 110.00], ["TopMetal1", 3539.12, 110.00],
-  ["TopMetal1", 3650.64, 110.00], ["TopMetal1", 3762.16, 110.00], ["TopMetal1", 3873.68, 110.00], ["TopMetal1", 3985.20, 110.00],
-  ["TopMetal1", 82.00, 310.00], ["TopMetal1", 193.52, 310.00], ["TopMetal1", 305.04, 310.00], ["TopMetal1", 416.56, 310.00],
-  ["TopMetal1", 528.08, 310.00], ["TopMetal1", 639.60, 310.00], ["TopMetal1", 751.12, 310.00], ["TopMetal1", 862.64, 310.00],
-  ["TopMetal1", 974.16, 310.00], ["TopMetal1", 1085.68, 310.00], ["TopMetal1", 1197.20, 310.00], ["TopMetal1", 1308.72, 310.00],
-  ["TopMetal1", 1420.24, 310.00], ["TopMetal1", 1531.76, 310.00], ["TopMetal1", 1643.28, 310.00], ["TopMetal1", 1754.80, 310.00],
-  ["TopMetal1", 1866.32, 310.00], ["TopMetal1", 1977.84, 310.00], ["TopMetal1", 2089.36, 310.00], ["TopMetal1", 2200.88, 310.00],
-  ["TopMetal1", 2312.40, 310.00], ["TopMetal1", 2423.92, 310.00], ["TopMetal1", 2535.44, 310.00], ["TopMetal1", 2646.96, 310.00],
-  ["TopMetal1", 2758.48, 310.00], ["TopMetal1", 2870.00, 310.00], ["TopMetal1", 2981.52, 310.00], ["TopMetal1", 3093.04, 310.00],
-  ["TopMetal1", 3204.56, 310.00], ["TopMetal1", 3316.08, 310.00], ["TopMetal1", 3427.60, 310.00], ["TopMetal1", 3539.12, 310.00],
-  ["TopMetal1", 3650.64, 310.00], ["TopMetal1", 3762.16, 310.00], ["TopMetal1", 3873.68, 310.00], ["TopMetal1", 3985.20, 310.00],
-  ["TopMetal1", 82.00, 510.00], ["TopMetal1", 193.52, 510.00], ["TopMetal1", 305.04, 510.00], ["TopMetal1", 416.56, 510.00],
-  ["TopMetal1", 528.08, 510.00], ["TopMetal1", 639.60, 510.00], ["TopMetal1", 751.12, 510.00], ["TopMetal1", 862.64, 510.00],
-  ["TopMetal1", 974.16, 510.00], ["TopMetal1", 1085.68, 510.00], ["TopMetal1", 1197.20, 510.00], ["TopMetal1", 1308.72, 510.00],
-  ["TopMetal1", 1420.24, 510.00], ["TopMetal1", 1531.76, 510.00], ["TopMetal1", 1643.28, 510.00], ["TopMetal1", 1754.80, 510.00],
-  ["TopMetal1", 1866.32, 510.00], ["TopMetal1", 1977.84, 510.00], ["TopMetal1", 2089.36, 510.00], ["TopMetal1", 2200.88, 510.00],
-  ["TopMetal1", 2312.40, 510.00], ["TopMetal1", 2423.92, 510.00], ["TopMetal1", 2535.44, 510.00], ["TopMetal1", 2646.96, 510.00],
-  ["TopMetal1", 2758.48, 510.00], ["TopMetal1", 2870.00, 510.00], ["TopMetal1", 2981.52, 510.00], ["TopMetal1", 3093.04, 510.00],
-  ["TopMetal1", 3204.56, 510.00], ["TopMetal1", 3316.08, 510.00], ["TopMetal1", 3427.60, 510.00], ["TopMetal1", 3539.12, 510.00],
-  ["TopMetal1", 3650.64, 510.00], ["TopMetal1", 3762.16, 510.00], ["TopMetal1", 3873.68, 510.00], ["TopMetal1", 3985.20, 510.00],
-  ["TopMetal1", 82.00, 710.00], ["TopMetal1", 193.52, 710.00], ["TopMetal1", 305.04, 710.00], ["TopMetal1", 416.56, 710.00],
-  ["TopMetal1", 528.08, 710.00], ["TopMetal1", 639.60, 710.00], ["TopMetal1", 751.12, 710.00], ["TopMetal1", 862.64, 710.00],
-  ["TopMetal1", 974.16, 710.00], ["TopMetal1", 1085.68, 710.00], ["TopMetal1", 1197.20, 710.00], ["TopMetal1", 1308.72, 710.00],
-  ["TopMetal1", 1420.24, 710.00], ["TopMetal1", 1531.76, 710.00], ["TopMetal1", 1643.28, 710.00], ["TopMetal1", 1754.80, 710.00],
-  ["TopMetal1", 1866.32, 710.00], ["TopMetal1", 1977.84, 710.00], ["TopMetal1", 2089.36, 710.00], ["TopMetal1", 2200.88, 710.00],
-  ["TopMetal1", 2312.40, 710.00], ["TopMetal1", 2423.92, 710.00], ["TopMetal1", 2535.44, 710.00], ["TopMetal1", 2646.96, 710.00],
-  ["TopMetal1", 2758.48, 710.00], ["TopMetal1", 2870.00, 710.00], ["TopMetal1", 2981.52, 710.00], ["TopMetal1", 3093.04, 710.00],
-  ["TopMetal1", 3204.56, 710.00], ["TopMetal1", 3316.08, 710.00], ["TopMetal1", 3427.60, 710.00], ["TopMetal1", 3539.12, 710.00],
-  ["TopMetal1", 3650.64, 710.00], ["TopMetal1", 3762.16, 710.00], ["TopMetal1", 3873.68, 710.00], ["TopMetal1", 3985.20, 710.00],
-  ["TopMetal1", 82.00, 910.00], ["TopMetal1", 193.52, 910.00], ["TopMetal1", 305.04, 910.00], ["TopMetal1", 416.56, 910.00],
-  ["TopMetal1", 528.08, 910.00], ["TopMetal1", 639.60, 910.00], ["TopMetal1", 751.12, 910.00], ["TopMetal1", 862.64, 910.00],
-  ["TopMetal1", 974.16, 910.00], ["TopMetal1", 1085.68, 910.00], ["TopMetal1", 1197.20, 910.00], ["TopMetal1", 1308.72, 910.00],
-  ["TopMetal1", 1420.24, 910.00], ["TopMetal1", 1531.76, 910.00], ["TopMetal1", 1643.28, 910.00], ["TopMetal1", 1754.80, 910.00],
-  ["TopMetal1", 1866.32, 910.00], ["TopMetal1", 1977.84, 910.00], ["TopMetal1", 2089.36, 910.00], ["TopMetal1", 2200.88, 910.00],
-  ["TopMetal1", 2312.40, 910.00], ["TopMetal1", 2423.92, 910.00], ["TopMetal1", 2535.44, 910.00], ["TopMetal1", 2646.96, 910.00],
-  ["TopMetal1", 2758.48, 910.00], ["TopMetal1", 2870.00, 910.00], ["TopMetal1", 2981.52, 910.00], ["TopMetal1", 3093.04, 910.00],
-  ["TopMetal1", 3204.56, 910.00], ["TopMetal1", 3316.08, 910.00], ["TopMetal1", 3427.60, 910.00], ["TopMetal1", 3539.12, 910.00],
-  ["TopMetal1", 3650.64, 910.00], ["TopMetal1", 3762.16, 910.00], ["TopMetal1", 3873.68, 910.00], ["TopMetal1", 3985.20, 910.00],
-  ["TopMetal1", 82.00, 1110.00], ["TopMetal1", 193.52, 1110.00], ["TopMetal1", 305.04, 1110.00], ["TopMetal1", 416.56, 1110.00],
-  ["TopMetal1", 528.08, 1110.00], ["TopMetal1", 639.60, 1110.00], ["TopMetal1", 751.12, 1110.00], ["TopMetal1", 862.64, 1110.00],
-  ["TopMetal1", 974.16, 1110.00], ["TopMetal1", 1085.68, 1110.00], ["TopMetal1", 1197.20, 1110.00], ["TopMetal1", 1308.72, 1110.00],
-  ["TopMetal1", 1420.24, 1110.00], ["TopMetal1", 1531.76, 1110.00], ["TopMetal1", 1643.28, 1110.00], ["TopMetal1", 1754.80, 1110.00],
-  ["TopMetal1", 1866.32, 1110.00], ["TopMetal1", 1977.84, 1110.00], ["TopMetal1", 2089.36, 1110.00], ["TopMetal1", 2200.88, 1110.00],
-  ["TopMetal1", 2312.40, 1110.00], ["TopMetal1", 2423.92, 1110.00], ["TopMetal1", 2535.44, 1110.00], ["TopMetal1", 2646.96, 1110.00],
-  ["TopMetal1", 2758.48, 1110.00], ["TopMetal1", 2870.00, 1110.00], ["TopMetal1", 2981.52, 1110.00], ["TopMetal1", 3093.04, 1110.00],
-  ["TopMetal1", 3204.56, 1110.00], ["TopMetal1", 3316.08, 1110.00], ["TopMetal1", 3427.60, 1110.00], ["TopMetal1", 3539.12, 1110.00],
-  ["TopMetal1", 3650.64, 1110.00], ["TopMetal1", 3762.16, 1110.00], ["TopMetal1", 3873.68, 1110.00], ["TopMetal1", 3985.20, 1110.00],
-  ["TopMetal1", 82.00, 1310.00], ["TopMetal1", 193.52, 1310.00], ["TopMetal1", 305.04, 1310.00], ["TopMetal1", 416.56, 1310.00],
-  ["TopMetal1", 528.08, 1310.00], ["TopMetal1", 639.60, 1310.00], ["TopMetal1", 751.12, 1310.00], ["TopMetal1", 862.64, 1310.00],
-  ["TopMetal1", 974.16, 1310.00], ["TopMetal1", 1085.68, 1310.00], ["TopMetal1", 1197.20, 1310.00], ["TopMetal1", 1308.72, 1310.00],
-  ["TopMetal1", 1420.24, 1310.00], ["TopMetal1", 1531.76, 1310.00], ["TopMetal1", 1643.28, 1310.00], ["TopMetal1", 1754.80, 1310.00],
-  ["TopMetal1", 1866.32, 1310.00], ["TopMetal1", 1977.84, 1310.00], ["TopMetal1", 2089.36, 1310.00], ["TopMetal1", 2200.88, 1310.00],
-  ["TopMetal1", 2312.40, 1310.00], ["TopMetal1", 2423.92, 1310.00], ["TopMetal1", 2535.44, 1310.00], ["TopMetal1", 2646.96, 1310.00],
-  ["TopMetal1", 2758.48, 1310.00], ["TopMetal1", 2870.00, 1310.00], ["TopMetal1", 2981.52, 1310.00], ["TopMetal1", 3093.04, 1310.00],
-  ["TopMetal1", 3204.56, 1310.00], ["TopMetal1", 3316.08, 1310.00], ["TopMetal1", 3427.60, 1310.00], ["TopMetal1", 3539.12, 1310.00],
-  ["TopMetal1", 3650.64, 1310.00], ["TopMetal1", 3762.16, 1310.00], ["TopMetal1", 3873.68, 1310.00], ["TopMetal1", 3985.20, 1310.00],
-  ["TopMetal1", 82.00, 1510.00], ["TopMetal1", 193.52, 1510.00], ["TopMetal1", 305.04, 1510.00], ["TopMetal1", 416.56, 1510.00],
-  ["TopMetal1", 528.08, 1510.00], ["TopMetal1", 639.60, 1510.00], ["TopMetal1", 751.12, 1510.00], ["TopMetal1", 862.64, 1510.00],
-  ["TopMetal1", 974.16, 1510.00], ["TopMetal1", 1085.68, 1510.00], ["TopMetal1", 1197.20, 1510.00], ["TopMetal1", 1308.72, 1510.00],
-  ["TopMetal1", 1420.24, 1510.00], ["TopMetal1", 1531.76, 1510.00], ["TopMetal1", 1643.28, 1510.00], ["TopMetal1", 1754.80, 1510.00],
-  ["TopMetal1", 1866.32, 1510.00], ["TopMetal1", 1977.84, 1510.00], ["TopMetal1", 2089.36, 1510.00], ["TopMetal1", 2200.88, 1510.00],
-  ["TopMetal1", 2312.40, 1510.00], ["TopMetal1", 2423.92, 1510.00], ["TopMetal1", 2535.44, 1510.00], ["TopMetal1", 2646.96, 1510.00],
-  ["TopMetal1", 2758.48, 1510.00], ["TopMetal1", 2870.00, 1510.00], ["TopMetal1", 2981.52, 1510.00], ["TopMetal1", 3093.04, 1510.00],
-  ["TopMetal1", 3204.56, 1510.00], ["TopMetal1", 3316.08, 1510.00], ["TopMetal1", 3427.60, 1510.00], ["TopMetal1", 3539.12, 1510.00],
-  ["TopMetal1", 3650.64, 1510.00], ["TopMetal1", 3762.16, 1510.00], ["TopMetal1", 3873.68, 1510.00], ["TopMetal1", 3985.20, 1510.00],
+  ["TopMetal1", 95.12, 110.00], ["TopMetal1", 232.88, 110.00], ["TopMetal1", 370.64, 110.00], ["TopMetal1", 508.40, 110.00],
+  ["TopMetal1", 646.16, 110.00], ["TopMetal1", 783.92, 110.00], ["TopMetal1", 921.68, 110.00], ["TopMetal1", 1059.44, 110.00],
+  ["TopMetal1", 1197.20, 110.00], ["TopMetal1", 1334.96, 110.00], ["TopMetal1", 1472.72, 110.00], ["TopMetal1", 1610.48, 110.00],
+  ["TopMetal1", 1748.24, 110.00], ["TopMetal1", 1886.00, 110.00], ["TopMetal1", 2023.76, 110.00], ["TopMetal1", 2161.52, 110.00],
+  ["TopMetal1", 2299.28, 110.00], ["TopMetal1", 2437.04, 110.00], ["TopMetal1", 2574.80, 110.00], ["TopMetal1", 2712.56, 110.00],
+  ["TopMetal1", 2850.32, 110.00], ["TopMetal1", 2988.08, 110.00], ["TopMetal1", 3125.84, 110.00], ["TopMetal1", 3263.60, 110.00],
+  ["TopMetal1", 3401.36, 110.00], ["TopMetal1", 3539.12, 110.00], ["TopMetal1", 3676.88, 110.00], ["TopMetal1", 3814.64, 110.00],
+  ["TopMetal1", 95.12, 310.00], ["TopMetal1", 232.88, 310.00], ["TopMetal1", 370.64, 310.00], ["TopMetal1", 508.40, 310.00],
+  ["TopMetal1", 646.16, 310.00], ["TopMetal1", 783.92, 310.00], ["TopMetal1", 921.68, 310.00], ["TopMetal1", 1059.44, 310.00],
+  ["TopMetal1", 1197.20, 310.00], ["TopMetal1", 1334.96, 310.00], ["TopMetal1", 1472.72, 310.00], ["TopMetal1", 1610.48, 310.00],
+  ["TopMetal1", 1748.24, 310.00], ["TopMetal1", 1886.00, 310.00], ["TopMetal1", 2023.76, 310.00], ["TopMetal1", 2161.52, 310.00],
+  ["TopMetal1", 2299.28, 310.00], ["TopMetal1", 2437.04, 310.00], ["TopMetal1", 2574.80, 310.00], ["TopMetal1", 2712.56, 310.00],
+  ["TopMetal1", 2850.32, 310.00], ["TopMetal1", 2988.08, 310.00], ["TopMetal1", 3125.84, 310.00], ["TopMetal1", 3263.60, 310.00],
+  ["TopMetal1", 3401.36, 310.00], ["TopMetal1", 3539.12, 310.00], ["TopMetal1", 3676.88, 310.00], ["TopMetal1", 3814.64, 310.00],
+  ["TopMetal1", 95.12, 510.00], ["TopMetal1", 232.88, 510.00], ["TopMetal1", 370.64, 510.00], ["TopMetal1", 508.40, 510.00],
+  ["TopMetal1", 646.16, 510.00], ["TopMetal1", 783.92, 510.00], ["TopMetal1", 921.68, 510.00], ["TopMetal1", 1059.44, 510.00],
+  ["TopMetal1", 1197.20, 510.00], ["TopMetal1", 1334.96, 510.00], ["TopMetal1", 1472.72, 510.00], ["TopMetal1", 1610.48, 510.00],
+  ["TopMetal1", 1748.24, 510.00], ["TopMetal1", 1886.00, 510.00], ["TopMetal1", 2023.76, 510.00], ["TopMetal1", 2161.52, 510.00],
+  ["TopMetal1", 2299.28, 510.00], ["TopMetal1", 2437.04, 510.00], ["TopMetal1", 2574.80, 510.00], ["TopMetal1", 2712.56, 510.00],
+  ["TopMetal1", 2850.32, 510.00], ["TopMetal1", 2988.08, 510.00], ["TopMetal1", 3125.84, 510.00], ["TopMetal1", 3263.60, 510.00],
+  ["TopMetal1", 3401.36, 510.00], ["TopMetal1", 3539.12, 510.00], ["TopMetal1", 3676.88, 510.00], ["TopMetal1", 3814.64, 510.00],
+  ["TopMetal1", 95.12, 710.00], ["TopMetal1", 232.88, 710.00], ["TopMetal1", 370.64, 710.00], ["TopMetal1", 508.40, 710.00],
+  ["TopMetal1", 646.16, 710.00], ["TopMetal1", 783.92, 710.00], ["TopMetal1", 921.68, 710.00], ["TopMetal1", 1059.44, 710.00],
+  ["TopMetal1", 1197.20, 710.00], ["TopMetal1", 1334.96, 710.00], ["TopMetal1", 1472.72, 710.00], ["TopMetal1", 1610.48, 710.00],
+  ["TopMetal1", 1748.24, 710.00], ["TopMetal1", 1886.00, 710.00], ["TopMetal1", 2023.76, 710.00], ["TopMetal1", 2161.52, 710.00],
+  ["TopMetal1", 2299.28, 710.00], ["TopMetal1", 2437.04, 710.00], ["TopMetal1", 2574.80, 710.00], ["TopMetal1", 2712.56, 710.00],
+  ["TopMetal1", 2850.32, 710.00], ["TopMetal1", 2988.08, 710.00], ["TopMetal1", 3125.84, 710.00], ["TopMetal1", 3263.60, 710.00],
+  ["TopMetal1", 3401.36, 710.00], ["TopMetal1", 3539.12, 710.00], ["TopMetal1", 3676.88, 710.00], ["TopMetal1", 3814.64, 710.00],
+  ["TopMetal1", 95.12, 910.00], ["TopMetal1", 232.88, 910.00], ["TopMetal1", 370.64, 910.00], ["TopMetal1", 508.40, 910.00],
+  ["TopMetal1", 646.16, 910.00], ["TopMetal1", 783.92, 910.00], ["TopMetal1", 921.68, 910.00], ["TopMetal1", 1059.44, 910.00],
+  ["TopMetal1", 1197.20, 910.00], ["TopMetal1", 1334.96, 910.00], ["TopMetal1", 1472.72, 910.00], ["TopMetal1", 1610.48, 910.00],
+  ["TopMetal1", 1748.24, 910.00], ["TopMetal1", 1886.00, 910.00], ["TopMetal1", 2023.76, 910.00], ["TopMetal1", 2161.52, 910.00],
+  ["TopMetal1", 2299.28, 910.00], ["TopMetal1", 2437.04, 910.00], ["TopMetal1", 2574.80, 910.00], ["TopMetal1", 2712.56, 910.00],
+  ["TopMetal1", 2850.32, 910.00], ["TopMetal1", 2988.08, 910.00], ["TopMetal1", 3125.84, 910.00], ["TopMetal1", 3263.60, 910.00],
+  ["TopMetal1", 3401.36, 910.00], ["TopMetal1", 3539.12, 910.00], ["TopMetal1", 3676.88, 910.00], ["TopMetal1", 3814.64, 910.00],
+  ["TopMetal1", 95.12, 1110.00], ["TopMetal1", 232.88, 1110.00], ["TopMetal1", 370.64, 1110.00], ["TopMetal1", 508.40, 1110.00],
+  ["TopMetal1", 646.16, 1110.00], ["TopMetal1", 783.92, 1110.00], ["TopMetal1", 921.68, 1110.00], ["TopMetal1", 1059.44, 1110.00],
+  ["TopMetal1", 1197.20, 1110.00], ["TopMetal1", 1334.96, 1110.00], ["TopMetal1", 1472.72, 1110.00], ["TopMetal1", 1610.48, 1110.00],
+  ["TopMetal1", 1748.24, 1110.00], ["TopMetal1", 1886.00, 1110.00], ["TopMetal1", 2023.76, 1110.00], ["TopMetal1", 2161.52, 1110.00],
+  ["TopMetal1", 2299.28, 1110.00], ["TopMetal1", 2437.04, 1110.00], ["TopMetal1", 2574.80, 1110.00], ["TopMetal1", 2712.56, 1110.00],
+  ["TopMetal1", 2850.32, 1110.00], ["TopMetal1", 2988.08, 1110.00], ["TopMetal1", 3125.84, 1110.00], ["TopMetal1", 3263.60, 1110.00],
+  ["TopMetal1", 3401.36, 1110.00], ["TopMetal1", 3539.12, 1110.00], ["TopMetal1", 3676.88, 1110.00], ["TopMetal1", 3814.64, 1110.00],
+  ["TopMetal1", 95.12, 1310.00], ["TopMetal1", 232.88, 1310.00], ["TopMetal1", 370.64, 1310.00], ["TopMetal1", 508.40, 1310.00],
+  ["TopMetal1", 646.16, 1310.00], ["TopMetal1", 783.92, 1310.00], ["TopMetal1", 921.68, 1310.00], ["TopMetal1", 1059.44, 1310.00],
+  ["TopMetal1", 1197.20, 1310.00], ["TopMetal1", 1334.96, 1310.00], ["TopMetal1", 1472.72, 1310.00], ["TopMetal1", 1610.48, 1310.00],
+  ["TopMetal1", 1748.24, 1310.00], ["TopMetal1", 1886.00, 1310.00], ["TopMetal1", 2023.76, 1310.00], ["TopMetal1", 2161.52, 1310.00],
+  ["TopMetal1", 2299.28, 1310.00], ["TopMetal1", 2437.04, 1310.00], ["TopMetal1", 2574.80, 1310.00], ["TopMetal1", 2712.56, 1310.00],
+  ["TopMetal1", 2850.32, 1310.00], ["TopMetal1", 2988.08, 1310.00], ["TopMetal1", 3125.84, 1310.00], ["TopMetal1", 3263.60, 1310.00],
+  ["TopMetal1", 3401.36, 1310.00], ["TopMetal1", 3539.12, 1310.00], ["TopMetal1", 3676.88, 1310.00], ["TopMetal1", 3814.64, 1310.00],
+  ["TopMetal1", 95.12, 1510.00], ["TopMetal1", 232.88, 1510.00], ["TopMetal1", 370.64, 1510.00], ["TopMetal1", 508.40, 1510.00],
+  ["TopMetal1", 646.16, 1510.00], ["TopMetal1", 783.92, 1510.00], ["TopMetal1", 921.68, 1510.00], ["TopMetal1", 1059.44, 1510.00],
+  ["TopMetal1", 1197.20, 1510.00], ["TopMetal1", 1334.96, 1510.00], ["TopMetal1", 1472.72, 1510.00], ["TopMetal1", 1610.48, 1510.00],
+  ["TopMetal1", 1748.24, 1510.00], ["TopMetal1", 1886.00, 1510.00], ["TopMetal1", 2023.76, 1510.00], ["TopMetal1", 2161.52, 1510.00],
+  ["TopMetal1", 2299.28, 1510.00], ["TopMetal1", 2437.04, 1510.00], ["TopMetal1", 2574.80, 1510.00], ["TopMetal1", 2712.56, 1510.00],
+  ["TopMetal1", 2850.32, 1510.00], ["TopMetal1", 2988.08, 1510.00], ["TopMetal1", 3125.84, 1510.00], ["TopMetal1", 3263.60, 1510.00],
+  ["TopMetal1", 3401.36, 1510.00], ["TopMetal1", 3539.12, 1510.00], ["TopMetal1", 3676.88, 1510.00], ["TopMetal1", 3814.64, 1510.00],
 ]
 
 [[mode]]
