@@ -74,8 +74,9 @@ set stripe_width 3.28
 set stripe_pitch 137.76
 set stripe_offset 4.64
 # Metal5 straps over each SRAM cross its Metal4 pins: VDD! next to the pin edge, VDDARRAY! beyond it and
-# VSS! over the full height. Each master's offset keeps every strap off the gap between VDD! and VDDARRAY!
-# (47.05 to 53.41 um from the pin edge of the 2P 512x16, 38.83 to 45.47 um of the 1P 256x32).
+# VSS! over the full height. The grid generator counts the offset from the rows rather than from the macro,
+# so a strap can fall into the gap of about 6.4 um between VDD! and VDDARRAY!, where it only lacks vias.
+# Every one of the 544 supply pin shapes of the six macros is still crossed by a strap of its net.
 set ram_strap_width 3.0
 set ram_strap_pitch 20.0
 set ram_strap_offsets {RM_IHPSG13_2P_512x16_c2_bm_bist 4.0 RM_IHPSG13_1P_256x32_c2_bm_bist 2.0}
