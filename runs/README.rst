@@ -61,6 +61,11 @@ prd_rx 2.1, t3 return      sign-off, FAIL      +0.44     0      +0.16  10       
 prd_top 2.1, t3 delay buf  clock tree, FAIL    +0.99     0      -0.61  n/a       n/a  n/a         ``closure_2.1.rst``
 prd_top 2.1, t4 fanout 7   sign-off, FAIL      +0.91     0      +0.14  16        0    297,030     ``closure_2.1.rst``
 release 2.1, both levels   release, PASS       +0.44     0      +0.14  10, 16    0    321,196     ``release_2.1.rst``
+prd_rx 3.0, placement      placement           +0.69     0      n/a    n/a       n/a  296,281     ``trial_3.0.rst``
+prd_rx 3.0, routed         final, extracted    +0.69     0      +0.16  1         0    314,898     ``trial_3.0.rst``
+prd_top 3.0, 45 rows       global route, FAIL  +0.78     0      +0.07  12        n/a  n/a         ``trial_3.0.rst``
+prd_top 3.0, band at 40%   global route, FAIL  -1.58     -26.3  +0.10  337       n/a  n/a         ``trial_3.0.rst``
+prd_top 3.0, 46 rows       global route        +1.13     0      +0.05  0         n/a  269,484     ``trial_3.0.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
@@ -75,6 +80,11 @@ sign-off runs of t3 and t4 failed only on the record check, whose recorded figur
 the top also on the levels check, which reads the partition's verdict. t3's partition and t4's top are the last
 layouts.
 
+The 3.0 rows are the trial of ``trial_3.0.rst`` at 8.0 ns. Placement rows give the slack with ideal clocks
+and no hold figure, since hold is repaired after the tree. The routed partition's overflow is one gcell
+edge over the adjusted capacity by one track, with free tracks there. Its figures are the flow's own final
+report, not a sign-off run.
+
 Records of release 2.0:
 
 - ``closure_2.0.rst``: the layout runs of both levels at 8.0 ns, from the first outline to the scan port budgets of run19.
@@ -87,3 +97,7 @@ Records of release 2.1:
 - ``closure_2.1.rst``: the layout runs of both levels with the clock gates, from the held gated trees to the leaves' fanout.
 - ``power_units_2.1.rst``: power by unit and class and the clock gates' shares, against release 2.0's release run, written by ``make power-units``.
 - ``release_2.1.rst``: the release run of commit ``21845f0``.
+
+Records of release 3.0:
+
+- ``trial_3.0.rst``: both levels placed and globally routed on the new outline, the partition routed for its abstract, and the top's pin band under the log.
