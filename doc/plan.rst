@@ -908,15 +908,14 @@ utilization of 52% in the partitions and 54% in the top.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``c347f0c`` (TAPS = 12, set from the first placed
-cell count). The outline below is derived from the synthesized areas at that
-commit and is fixed. After freeze, an RTL change needs a reason from a report,
-a review or a failing test. Releases 1.1 and 1.2 changed the top's RTL as ECOs
-of its routed layout. ``rtl/`` holds the RTL with both changes, and from
-release 2.0 on both levels are laid out from it (see the Callirrhoe-PRD
-releases).
+The RTL of release 3.0 is frozen at commit ``c8e4c6c`` (TAPS = 12), the RTL
+change that the outline below is derived from. Its netlists equal those of
+commit ``642deeb``, since ``c8e4c6c`` changes only a comment. The outline is
+fixed from here on, and an RTL change needs a reason from a report, a review
+or a failing test. Releases 1.0 to 2.1 kept the outline frozen at commit
+``c347f0c`` (see the Callirrhoe-PRD releases).
 
-.. list-table:: Synthesized size at RTL freeze (IHP, slow corner)
+.. list-table:: Synthesized size at the RTL freeze of release 3.0 (IHP, slow corner)
    :header-rows: 1
 
    * - Level
@@ -925,28 +924,54 @@ releases).
      - Standard-cell area (um\ :sup:`2`)
      - Macro area (um\ :sup:`2`)
    * - ``prd_rx``
-     - 17,274
-     - 2,230
-     - 251,857
-     - 451,950 (three 2P 512x32)
+     - 17,499
+     - 2,152
+     - 282,264
+     - 374,917 (two 2P 512x16, four 1P 256x32)
    * - ``prd_top``, own logic
-     - 9,424
-     - 2,947
-     - 245,621
+     - 7,855
+     - 2,962
+     - 234,274
      - 93,181 (one 1P 256x64)
 
-Both standard-cell areas count the flops as their scan versions, since the
-scan swap follows the floorplan.
+Both standard-cell areas count every flop at the size of its scan twin,
+because the scan swap follows the floorplan. Synthesis itself gives
+250,959 um\ :sup:`2` in the partition. Note that release 1.0 sized its
+partition from the flops as synthesized (251,857 um\ :sup:`2`), while its top
+already counted the scan twins.
 
 Planned size
 ~~~~~~~~~~~~
 
 The first estimate was about 83,000 cells as placed, 18,000 a receiver and
-11,000 in the top. At 12 taps, the lowest accepted count, the design needs
-more, and the planned size is corrected to about 20,000 cells a receiver and
-13,000 in the top, about 93,000 in all. The table splits the routed cells of
-each level by class, as the flow's cell report of the final database gives
-them (fill and macros left out).
+11,000 in the top. Release 2.1 held 21,344 cells a receiver and 14,077 in the
+top, routed. Release 3.0's first synthesis gives 17,499 cells in the partition
+and 7,855 in the top. Its trial layout placed 19,504 cells in the partition
+and 11,570 in the top, and the partition routed to 21,123. The planned size of
+release 3.0 is therefore about 21,000 cells a receiver and 14,000 in the top,
+about 98,000 in all.
+
+.. list-table:: Cells of the routed partition by class, trial of release 3.0
+   :header-rows: 1
+
+   * - Class
+     - ``prd_rx``
+   * - Logic, port and repair buffers
+     - 18,687
+   * - Scan (scan enable and test mode trees)
+     - 452
+   * - Clock tree
+     - 387
+   * - Hold delay cells
+     - 1,130
+   * - Tie cells
+     - 406
+   * - Antenna diodes
+     - 25
+   * - Spare cells and their ties
+     - 36
+   * - Total
+     - 21,123
 
 .. list-table:: Cells as placed at 12 taps, routed databases of release 2.1, with release 2.0's block
    :header-rows: 1
@@ -997,19 +1022,13 @@ them (fill and macros left out).
      - 99,453
      - 100,035
 
-The block columns count the partition four times. Release 2.0 held 6,863
-cells more than release 1.2, because it repairs hold with larger margins and
-in the ``shift`` mode too, and repairs the tie fanout before placement.
-Release 2.1 holds 582 cells fewer than release 2.0. The top has 1,567 logic
-cells fewer, among them the load multiplexers of the readout buffer's 640
-bits, which now load on their own gates, and 764 hold cells more. Sign-off's
-size check, which leaves buffers and ties aside, counts 16,960 cells in the
-partition against the 36,000 that its limits plan. Each tie cell drives up to eight
-tied pins within 60 um along a macro's pin edge. The hold cells sit
-mainly on the SRAM inputs, whose hold is up to 1.03 ns at the slow corner. The
-top's diodes stand beside the gates that the partitions drive, whose drivers
-join the top's wires only through the partition's upper layers, and beside
-the partition inputs that another partition drives.
+The block columns count the partition four times. Sign-off's size check,
+which leaves buffers and ties aside, planned 36,000 cells a partition. Each
+tie cell drives up to eight tied pins within 60 um along a macro's pin edge.
+The hold cells sit mainly on the SRAM inputs, whose hold is up to 1.38 ns at
+the slow corner. The top's diodes stand beside the gates that the partitions
+drive, whose drivers join the top's wires only through the partition's upper
+layers, and beside the partition inputs that another partition drives.
 
 Placement grid
 ~~~~~~~~~~~~~~
@@ -1022,58 +1041,86 @@ Every copy of the partition then sees the same tracks and rows.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-#. Cells and macros take 251,857 + 451,950 = 703,807 um\ :sup:`2`, which at
-   52% need a core of 1,353,475 um\ :sup:`2`.
+#. Cells and macros take 282,264 + 374,917 = 657,181 um\ :sup:`2`, which at
+   52% need a core of 1,263,810 um\ :sup:`2`.
 #. The die is four partitions wide and one partition plus the strip tall.
    With W and H the partition's width and height, a 2.5:1 die needs
-   4 W + 157.44 = 2.5 (H + 181.44), with W x H fixed by the core, which gives W
-   of about 956 um. On the grid this is 49 steps, 964.32 um, and the core is
-   960.48 um wide.
-#. The core height is 1,353,475 / 960.48 = 1,409.2 um, which rounds up to 373
-   rows, 1,409.94 um, at 52.0%.
-#. The logic column west of the 685.49 um macros is about 265 um wide.
+   4 W + 157.44 = 2.5 (H + 185.22), with W x H fixed by the core, which gives
+   W of about 932 um. On the grid this is 47 steps, 924.96 um, and the core is
+   921.12 um wide. 46 steps would give a die of 2.37:1 and 48 steps 2.56:1.
+#. The core height is 1,263,810 / 921.12 = 1,372.04 um, which rounds up to 363
+   rows, 1,372.14 um, at 52.0%.
+#. The logic column west of the 416.64 um macro column is 504 um wide, and
+   494 um without the macros' halo of 10 um.
 
-The partition is 964.32 x 1,417.50 um. Its core sits four sites (1.92 um)
+The partition is 924.96 x 1,379.70 um. Its core sits four sites (1.92 um)
 inside the east and west edges and one row inside the south and north edges,
-so no rail reaches the outline. The plan's first estimate was 1,023.36 x
-1,527.12 um, from 360,000 um\ :sup:`2` of cells and a 330 um logic column.
-At 12 taps the first outline of 52 steps came out 1,338 um tall, for a die of
-2.83:1, so the partition was narrowed.
+so no rail reaches the outline. The first estimate was about 905 x 1,357 um,
+from flops at their synthesized size. Counted as scan twins
+they take 31,305 um\ :sup:`2` more, which makes the partition 47 steps wide
+instead of 46.
 
-Inside the partition the bands run from south to north:
+The six SRAMs stand in one column against the east edge, each against the
+core's east edge. From south to north:
 
 .. list-table:: Partition bands
    :header-rows: 1
 
-   * - Band
+   * - Band or macro
      - Contents
+     - Height (um)
    * - Input
-     - input stage, envelope, correlator, peak and fraction (0.28 of the
-       height that the macros leave)
-   * - Record buffer
+     - input stage, envelope, correlator, peak and fraction, in the logic
+       column
+     - 22.68 beside the macros
+   * - Record buffer I (2P 512x16)
      - mirrored, pins facing north
+     - 219.77
+   * - Record buffer channel
+     - the pin nets of the record buffer's I half
+     - 67.51
+   * - Record buffer Q (2P 512x16)
+     - mirrored, pins facing north
+     - 219.77
    * - Resampler
-     - record buffer read, Farrow resampler (0.31)
-   * - Averager Q
+     - record buffer read, Farrow resampler
+     - 82.63
+   * - Averager I even (1P 256x32)
      - mirrored, pins facing north
-   * - Averager
-     - averager read-modify-write (0.25)
+     - 118.78
    * - Averager I
+     - read-modify-write of I, between the pins of both I banks
+     - 115.58
+   * - Averager I odd (1P 256x32)
      - unmirrored, pins facing south
+     - 118.78
+   * - None
+     - the two bank pairs stand back to back
+     - 9.74
+   * - Averager Q even (1P 256x32)
+     - mirrored, pins facing north
+     - 118.78
+   * - Averager Q
+     - read-modify-write of Q, between the pins of both Q banks
+     - 115.58
+   * - Averager Q odd (1P 256x32)
+     - unmirrored, pins facing south
+     - 118.78
    * - Control and ports
      - template registers, schedule decode, readout and memory test
-       pipelines, port registers (0.16)
+       pipelines, port registers
+     - 43.76
 
-The averager band is taller than its cells need, because both averager
-macros' pins face it, 752 pin nets in all, and at 0.15 of the height its west
-end overflowed at global route. The macros stand against the east edge. The
-logic column runs the full height on the west, because Metal1 to Metal4 are
-blocked over the macros and every north-south signal takes that column. A
-routing obstruction covers the 1.92 um between the macros and the east edge,
-which the router otherwise used as a shortcut between bands. The south pins
-lie under the input band. The north pins lie within the west 300 um of the
-edge, above the logic column, at 59.04 um to 295.20 um from the partition's
-west edge.
+The bands between the macros are shares of the 457.48 um that the macros
+leave (0.05, 0.15, 0.18, 0.25, 0.02 and 0.25 below the six macros, the rest
+above), rounded to rows. Each averager band carries the pins of both its
+banks, 372 pins in all. The logic column runs the full height on the west,
+because Metal1 to Metal4 are blocked over the macros and every north-south
+signal takes that column. A routing obstruction covers the 1.92 um between
+the macros and the east edge, which the router otherwise used as a shortcut
+between bands. The south pins lie under the input band. The north pins lie
+within the west 300 um of the edge, above the logic column, at 60.00 um to
+295.20 um from the partition's west edge.
 
 Die and top strip
 ~~~~~~~~~~~~~~~~~
@@ -1081,34 +1128,38 @@ Die and top strip
 #. The partitions stand in a row along the south edge, 11.34 um (3 rows) from
    it, with a margin of 19.68 um at the west and east ends.
 #. Channels are 39.36 um (2 grid steps), within the 40 um limit. The
-   partition pitch is 1,003.68 um, and the partitions start at x = 19.68,
-   1,023.36, 2,027.04 and 3,030.72 um.
-#. The die width is 4 x 964.32 + 3 x 39.36 + 2 x 19.68 = 4,014.72 um.
-#. The top's cells and the log need 245,621 + 93,181 = 338,802
-   um\ :sup:`2`, which at 54% is 627,411 um\ :sup:`2` of placeable area.
+   partition pitch is 964.32 um, and the partitions start at x = 19.68,
+   984.00, 1,948.32 and 2,912.64 um.
+#. The die width is 4 x 924.96 + 3 x 39.36 + 2 x 19.68 = 3,857.28 um.
+#. The top's cells and the log need 234,274 + 93,181 = 327,455
+   um\ :sup:`2`, which at 54% is 606,398 um\ :sup:`2` of placeable area.
 #. A strip along the whole north edge, less the 100 x 100 um keep-out, needs
-   (627,411 + 10,000) / 4,014.72 = 158.8 um, which rounds up to 43 rows.
-#. The log (118.78 um tall) stands on a band of 13 rows (49.14 um) for its
-   pins and receiver 3's nets, which needs 45 rows, 170.10 um. The strip is
-   set by the log, at 50.3% utilization.
-#. The die height is 11.34 + 1,417.50 + 170.10 = 1,598.94 um.
+   (606,398 + 10,000) / 3,857.28 = 159.8 um, which rounds up to 43 rows.
+#. The log (118.78 um tall) stands on a band of 14 rows (52.92 um) for its
+   pins and receiver 3's nets, which needs 46 rows, 173.88 um. The strip is
+   set by the log, at 49.6% utilization.
+#. The die height is 11.34 + 1,379.70 + 173.88 = 1,564.92 um.
 
-The die is 4,014.72 x 1,598.94 um, 2.51:1.
+The die is 3,857.28 x 1,564.92 um, 2.46:1 and 6.04 mm\ :sup:`2`. This is over
+the 5.9 mm\ :sup:`2` that Where release 3.0 departs allows, because the
+partitions count their flops as scan twins. Sized from the flops as synthesized, the
+partition would be 905.28 x 1,345.68 um and the die 3,778.56 x 1,530.90 um,
+5.78 mm\ :sup:`2`, but the scan swap would then start the partition at 54.5%.
 
 The strip holds, from west to east: the register port and timer, the template
 capture above receiver 0, the delay correction in the middle, the AXI4-Stream,
 memory test and clock pins in 600 um at the middle of the north edge, with
-``clk`` at the centre (x = 2,007.36 um), and the log macro at the east end. The
-100 um square keep-out at the northeast corner (x = 3,914.72 um, y = 1,498.94 um
+``clk`` at the centre (x = 1,928.64 um), and the log macro at the east end. The
+100 um square keep-out at the northeast corner (x = 3,757.28 um, y = 1,464.92 um
 and above) is reserved for the chip's process monitor. It holds no cells and no
 routing below TopMetal1, and no top net passes it.
 
-The log macro stands at x = 3,126.24 um, 4 um west of the keep-out, with its
-pins facing south into the band. It stands over the east part of receiver 3's
-north pin group, so only receiver 3's nets pass under it, in the band and on
-Metal5 over the macro. Between the pin groups of receivers 2 and 3, where the
-plan first put it, a trial global route of the top failed with 30,940
-overflow, because 668 nets had to cross 430 tracks beside it.
+The log macro stands at x = 2,968.80 um, 4 um west of the keep-out, with its
+pins facing south into the band. It covers nearly all of receiver 3's north
+pin group (2,971.68 um to 3,207.84 um), so receiver 3's nets and the log's own
+turn west under its south-west corner. With a band of 13 rows, as in
+release 2.1, the top's global route overflowed there by 12 gcell edges, and
+14 rows routed with none.
 
 Long buses run east and west on Metal3 and Metal5. Readout and memory test
 share one 64-bit return bus in each half of the die, merged beside each
@@ -1117,22 +1168,27 @@ partition, because only one macro or partition answers at a time.
 Frozen outline and pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline above stays as it was frozen. At 8.0 ns synthesis gives
-253,642 um\ :sup:`2` of partition cells, which with the macros at 52% would
-need 374 rows, a partition 1,421.28 um tall that no longer fits the die. The
-partition therefore keeps its 373 rows, and the utilization check judges the
-outline against the 703,807 um\ :sup:`2` that sized it (51.97%). It also
-fails where a later netlist fills the outline more than one point above the
-52% target. The 2.0 netlist takes 52.10% and the 2.1 netlist 52.14%.
+The outline above stays as it was set at the RTL freeze of release 3.0. A
+later netlist keeps its 47 steps and 363 rows, and the utilization check
+judges the outline after the scan swap against the 657,181 um\ :sup:`2` that
+sized it. It fails where a later netlist fills the outline more than one
+point above the 52% target.
 
-From release 2.0 on, the pins of both levels stay where release 1.2 put them,
-so the outline and pins of both abstracts are release 1.2's. The
-flow places every signal port from a cut of release 1.2's routed DEF
-(``signoff/prd_top_1.2_cut.def`` and ``signoff/prd_rx_1.2_cut.def``, written
-by ``scripts/cut_def.py``). Sign-off's frozen check then holds the ports, the
-pin shapes, the pin order and the outline of each level to that cut. The pin
-spans that this section and the integration notes give are therefore
-release 1.2's.
+Every port keeps its edge and its order along that edge from release 2.1,
+whose pins are those of release 1.2. The flow reads them from a cut of
+release 1.2's routed DEF of each level (``signoff/prd_top_1.2_cut.def`` and
+``signoff/prd_rx_1.2_cut.def``, written by ``scripts/cut_def.py``) and moves
+each edge with the outline. The partition's north pins keep their distance
+to its west edge, and its south pins stay where they were. The top's west
+pins keep their distance to its north edge, so they stay beside the strip,
+and its north pins keep their distance to the centre of the north edge. The
+sample ports stand under their partition pins, and ``clk`` at the centre.
+The new bits of ``mbist_sel`` (``mbist_sel[2]`` of the partition and
+``mbist_sel[4]`` of the top) stand beside the highest old bit, and the pins
+beyond them on that edge step aside by one pitch each, up to the next gap.
+The pin shapes and layers are release 1.2's. Because the outline and the pins
+move, release 3.0 is not a drop-in for release 2.1, and sign-off holds no
+level to release 1.2's outline.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1164,12 +1220,15 @@ Power grid
 * Metal5 straps, 3 um wide every 20 um, run east and west over each macro.
   They cross the SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
   ``VSS!``), which are the macro's only supply connection, and join the
-  TopMetal1 stripes above.
+  TopMetal1 stripes above. Every supply pin shape of the six partition
+  macros and of the log is crossed by a strap of its net.
 * TopMetal1 stripes, 3.28 um wide, run north and south across the whole die,
-  with ``VDD`` and ``VSS`` alternating every 55.76 um (17 TopMetal1 tracks)
-  on a pitch of 111.52 um. Nine pitches make the partition pitch of
-  1,003.68 um, so the partition's stripes, which are its supply pins, line up
+  with ``VDD`` and ``VSS`` alternating every 68.88 um (21 TopMetal1 tracks)
+  on a pitch of 137.76 um. Seven pitches make the partition pitch of
+  964.32 um, so the partition's stripes, which are its supply pins, line up
   with the top's in every copy, and each channel falls between two stripes.
+  The pitch of release 2.1 (111.52 um) does not divide the new partition
+  pitch.
 * The chip feeds the block from TopMetal2 straps. Sign-off takes its supply
   sources at their crossings with the TopMetal1 stripes, at the strap pitch
   stated in the integration notes.
