@@ -644,15 +644,25 @@ class Partition(Level):
         self.check_utilization((die[2] - die[0]) * (die[3] - die[1]), used)
         self.check_chains()
 
-    # Outline on the partition grid
+    # Outline on the partition grid, of the steps and rows that the settings fix
     def check_outline(self):
         x0, y0, x1, y1 = self.design["die"]
         ok = on_grid(x1 - x0, GRID_X) and on_grid(y1 - y0, GRID_Y) and x0 == 0 and y0 == 0
         message = "%.2f x %.2f um" % (x1 - x0, y1 - y0)
-        if ok:
-            self.passed("outline", message + ", on the grid")
-        else:
+        if not ok:
             self.fail("outline", message + " off the %.2f x %.2f um grid" % (GRID_X, GRID_Y))
+            return
+        try:
+            width = GRID_X * int(self.settings["outline_steps_x"])
+            height = GRID_Y * int(self.settings["core_rows"]) + 2 * float(self.settings["core_margin_y"])
+        except (KeyError, ValueError):
+            self.fail("outline", message + ", no outline_steps_x, core_rows or core_margin_y setting")
+            return
+        if abs(x1 - x0 - width) > 1e-3 or abs(y1 - y0 - height) > 1e-3:
+            self.fail("outline", message + ", where the settings give %.2f x %.2f um" % (width, height))
+        else:
+            self.passed("outline", message + ", on the grid, %s steps and %s rows" % (
+                self.settings["outline_steps_x"], self.settings["core_rows"]))
 
     # The SRAMs in one column against the east edge, in the planned order from south to north, each facing
     # its band, with the logic column west of them
