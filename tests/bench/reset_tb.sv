@@ -11,7 +11,7 @@ module prd_reset_tb;
   localparam int WATCH_CYCLES = 1200;
   localparam int REG_TIMEOUT = 40;
   localparam int REPORT_LIMIT = 2;
-  localparam logic [31:0] ID_VALUE = 32'h5052_4402;
+  localparam logic [31:0] ID_VALUE = 32'h5052_4403;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
