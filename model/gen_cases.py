@@ -1129,6 +1129,9 @@ def gaps():
     case.run([first])
     case.check_run(1)
 
+    # These blocks give D = -222 and +221, short of the range's ends, and the note
+    # keeps its release 2.1 wording so that the vectors stay as they were. The
+    # delays case reaches -223 and +223.
     case.note("WL written as 255 runs as 224, delays at -223 and +223")
     case.setup(60, 255, 1)
     case.read(m.REG_WIN_LEN)
