@@ -42,9 +42,9 @@ overflowed at the log's south-west corner:
    [INFO GRT-9038] Overflow: 12 tracks on 12 gcell edges, 12 edges short of tracks.
    [INFO GRT-9011] Tightest area (2980.8, 1440.0) (3009.6, 1468.8) um: 180% of what detailed routing can fill; 3.0% of the die is above 100%.
 
-Holding cells to 40% in the band under the log and 240 um west of it only pushed receiver 3's port
-registers away from their pins, so the wires grew and the route got worse. The band was then given
-14 rows, which makes the strip 46 rows (173.88 um) and the die 3.78 um taller, and the route closed.
+Holding cells to 40% in the band under the log and 240 um west of it, on the same strip, made both the
+timing and the route worse (table below), so the blockage was dropped. The band was then given 14 rows,
+which makes the strip 46 rows (173.88 um) and the die 3.78 um taller, and the route closed.
 
 ==============================  ========  ======  =====  =========  ===========  ======
 Top run                         WNS (ns)  TNS     Hold   Overflow   Strip util.  Cells
