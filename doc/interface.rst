@@ -434,6 +434,10 @@ A read presented at the pins in cycle c returns its data on ``mbist_dout`` in
 cycle c + 8, for every macro. Only the half of ``mbist_dout`` whose port was
 read in cycle c is defined, and ``mbist_dout`` is 0 in the cycles between
 read data. The bits that the table gives as 0 read 0 whenever a read returns.
+A readout read already in flight when ``mbist_en`` rises can still place its
+bin on ``mbist_dout`` up to the 7th cycle after the rise, so the 8 idle
+cycles after a rise cover it, and from the 8th cycle on ``mbist_dout`` holds
+only memory test data and zeros.
 While ``mbist_en`` is low, ``mbist_dout`` carries no memory test data and you
 must ignore it.
 

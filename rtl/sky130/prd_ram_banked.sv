@@ -73,8 +73,10 @@ module prd_ram_banked #(
 
   assign r_dout = port1_read ? port1_dout : port1_hold;
 
-  // Check that the write and the read of a cycle use different banks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Check that the write and the read of a cycle use different banks. The
+  // check waits until the reset is known, since the enables start unknown
+  // in a four-state simulation.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(w_men && r_men && !bist_en) || (w_addr[0] !== r_addr[0]))
     else $error("write and read of one bank in one cycle");
 
