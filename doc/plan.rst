@@ -947,9 +947,9 @@ The first estimate was about 83,000 cells as placed, 18,000 a receiver and
 11,000 in the top. Release 2.1 held 21,344 cells a receiver and 14,077 in the
 top, routed. Release 3.0's first synthesis gives 17,499 cells in the partition
 and 7,855 in the top. Its trial layout placed 19,504 cells in the partition
-and 11,570 in the top, and the partition routed to 21,123. The planned size of
-release 3.0 is therefore about 21,000 cells a receiver and 14,000 in the top,
-about 98,000 in all.
+and 11,570 in the top, and routed them to 21,123 and 14,440. The planned size
+of release 3.0 is therefore about 21,000 cells a receiver and 14,500 in the
+top, about 99,000 in all (98,932 in the trial).
 
 .. list-table:: Cells of the routed partition by class, trial of release 3.0
    :header-rows: 1

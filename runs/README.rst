@@ -66,6 +66,7 @@ prd_rx 3.0, routed         final, extracted    +0.69     0      +0.16  1        
 prd_top 3.0, 45 rows       global route, FAIL  +0.78     0      +0.07  12        n/a  n/a         ``trial_3.0.rst``
 prd_top 3.0, band at 40%   global route, FAIL  -1.58     -26.3  +0.10  337       n/a  n/a         ``trial_3.0.rst``
 prd_top 3.0, 46 rows       global route        +1.13     0      +0.05  0         n/a  269,484     ``trial_3.0.rst``
+prd_top 3.0, routed        final, extracted    +1.32     0      +0.14  0         0    300,916     ``trial_3.0.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
@@ -82,7 +83,7 @@ layouts.
 
 The 3.0 rows are the trial of ``trial_3.0.rst`` at 8.0 ns. Placement rows give the slack with ideal clocks
 and no hold figure, since hold is repaired after the tree. The routed partition's overflow is one gcell
-edge over the adjusted capacity by one track, with free tracks there. Its figures are the flow's own final
+edge over the adjusted capacity by one track, with free tracks there. The routed rows give the flow's own final
 report, not a sign-off run.
 
 Records of release 2.0:

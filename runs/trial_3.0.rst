@@ -62,14 +62,18 @@ half. It still shows a peak of 110% at the log's south-west corner, with 20 gcel
 router reports no edge over its capacity. ``prd_top_placed_3.0.png`` and ``prd_rx_placed_3.0.png`` are
 the placed levels.
 
+The top then routed in detail with no violation. The flow's own final report, on its extraction, gives
++1.321 ns of setup and +0.144 ns of hold, 14,440 cells and 59.6% of the strip. The block holds 98,932
+cells (four partitions of 21,123 and the top).
+
 The clock tree at the top reaches 2.423 ns at most, and by the partitions' views the flat skew is
 0.521 ns, within the 0.6 ns limit. That is an estimate from the abstracts, not a flat timing run.
 
 Not checked
 -----------
 
-The top was not routed in detail, no level went through sign-off, and hold was only repaired, not judged
-at the fast corner in sign-off. The routed partition keeps one slew of 0.92 ns against 0.80 ns
+No level went through sign-off, so the routed figures are the flow's own and hold was only repaired, not
+judged at the fast corner by sign-off. The routed partition keeps one slew of 0.92 ns against 0.80 ns
 (``hold6638/X``), which its final report prints. The IR drop on the new grid was not computed. The die is
 6.04 mm\ :sup:`2`, over the 5.9 mm\ :sup:`2` that the derivative plan allows (see the specification, Die and
 top strip).
