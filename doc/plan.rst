@@ -908,9 +908,10 @@ utilization of 52% in the partitions and 54% in the top.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of release 3.0 is frozen at commit ``c8e4c6c`` (TAPS = 12), the RTL
-change that the outline below is derived from. Its netlists equal those of
-commit ``642deeb``, since ``c8e4c6c`` changes only a comment. The outline is
+The RTL of release 3.0 is frozen at commit ``d554138`` (TAPS = 12), the RTL
+that the outline below is derived from. Its netlists equal those of commit
+``642deeb``, since the two RTL commits between them change only a comment and
+a check that runs in simulation alone. The outline is
 fixed from here on, and an RTL change needs a reason from a report, a review
 or a failing test. Releases 1.0 to 2.1 kept the outline frozen at commit
 ``c347f0c`` (see the Callirrhoe-PRD releases).

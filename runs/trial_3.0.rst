@@ -3,7 +3,7 @@ Release 3.0: placed and globally routed trial
 
 Both levels were laid out on the outline of release 3.0 (see the specification, Partition outline and Die
 and top strip) at ``clk`` 8.0 ns, with scan flops, clock gates, the 5% derates and the setup uncertainty of
-0.26 ns in, at the slow corner. The netlists are those of the RTL freeze (commit ``c8e4c6c``). The
+0.26 ns in, at the slow corner. The netlists are those of the RTL freeze (commit ``d554138``). The
 partition ran on to its routed database, because the top needs its abstract. All runs used 8 threads.
 
 Partition
