@@ -75,5 +75,5 @@ Not checked
 No level went through sign-off, so the routed figures are the flow's own and hold was only repaired, not
 judged at the fast corner by sign-off. The routed partition keeps one slew of 0.92 ns against 0.80 ns
 (``hold6638/X``), which its final report prints. The IR drop on the new grid was not computed. The die is
-6.04 mm\ :sup:`2`, over the 5.9 mm\ :sup:`2` that the derivative plan allows (see the specification, Die and
-top strip).
+6.04 mm\ :sup:`2`, over the 5.9 mm\ :sup:`2` that the specification allows (see Where release 3.0 departs
+and Die and top strip).
