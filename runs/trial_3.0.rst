@@ -23,7 +23,7 @@ against the east edge, as the floorplan reports:
 
 At placement the worst setup path is the record buffer read (``B_CLK`` to ``B_DOUT[4]`` of the Q half,
 6.697 ns with the derate) into ``u_rbuf.b_data[20]``, at +0.709 ns with ideal clocks, behind a scan output
-budget at +0.691 ns. No path failed, so no long path was handed back. Global route left one gcell edge
+budget at +0.691 ns. No path failed, so no long path needs an RTL change. Global route left one gcell edge
 over the adjusted capacity by one track, on Metal2 beside the west edge of the averager Q even bank,
 with free tracks there, and detailed routing finished with no violation. The tree clocks the 16 SRAM
 clock pins 0.203 to 0.250 ns ahead of the flops' mean arrival, and the 2,152 flops arrive within
