@@ -776,3 +776,81 @@ from the largest unflagged estimate. A flagged estimate at p = WL - 1 = 223 is
 57,088, so D reaches 223 (low). The specification now gives D as -223 to 223,
 and the bench case ``delays`` holds receivers at D = -223 and D = +223, alone
 and back to back, with their profiles against the model on both kits.
+
+Review of the release 3.0 RTL
+-----------------------------
+
+The RTL changes of release 3.0 (the two-half and banked wrappers on both kits,
+the averager, the record buffer, the partition, its port, the memory test
+port, the top and the ID) were reviewed by a reviewer who had not written
+them. The review read the RTL against the interface document, the
+specification's sections on memories, averager banks and clock gates, and the
+kits' behavioural models of the macros. It ran the bench cases ``mbist`` and
+``delays`` on the RTL with both kits' models, which pass, and a short directed
+testbench of the top that watches the macro pins. It ran no netlist, no other
+bench case and no coverage or mutants. Cycles below are ``clk`` cycles at the
+top's pins, and r is the first cycle with ``rst_n`` high.
+
+The bank schedule held in every case that the review worked through. Bin k is
+read at S + 261 + k and written at S + 264 + k, the last write of a profile
+(S + 775) comes before the next profile's first read (S + 776), and the first
+readout read reaches the banks at S + 777. The first repetition reads nothing.
+The functional enables are low at the edges on both sides of every BIST_EN
+change that ``mbist_en`` causes, a one-cycle pulse included. Each bank keeps
+its output until its next read, and the bank of the last read selects the
+data. Selects 0 to 31, their layouts, zero bits and 8-cycle latency match the
+interface on both kits. The faults below remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A memory test access in flight when ``rst_n`` falls reaches a macro in
+       the cycle before its BIST enable falls. With writes of select 2 in
+       every cycle and ``rst_n`` falling 3 ns after edge e, the even I bank of
+       receiver 0 writes word 7 at edge e + 2 with A_BIST_EN and A_BIST_MEN
+       high, and A_BIST_EN is low at e + 3, because the partition's reset
+       clears the BIST enable and the test enables at the same edge. The
+       record buffer half (select 0) does the same, and the log (select 24)
+       drops BIST_EN and MEN together at once, after an access at edge e. The
+       wrappers' assertions are disabled in reset, so no bench run sees it.
+     - medium
+     - open. Clear the test enables at once but let the BIST enables fall
+       two cycles later, as after a fall of ``mbist_en``, in the partitions
+       and in the log.
+     - a bench case with ``rst_n`` falling during memory test writes and
+       reads of a bank, a record buffer half and the log, with a check at
+       the macro pins that runs through reset
+   * - R2
+     - With ``mbist_en`` held high through ``rst_n``, the port answers at
+       different times after release. A read of select 2 presented in cycles
+       r + 1 to r + 5 returns 0 at c + 8 on both kits, and from r + 6 it
+       returns the word. A read of select 24 returns the word from r + 3, but
+       at r + 3 it reaches the log in the cycle in which the log's BIST
+       enable rises, and the assertion in the IHP ``prd_ram_1p`` fails. The
+       interface gives no rule for memory test across a reset.
+     - low
+     - open. The interface should treat a reset as a fall and a rise of
+       ``mbist_en``, so that you keep the port idle until r + 10.
+     - a bench case that holds ``mbist_en`` high through ``rst_n`` and
+       accesses every macro kind in the first cycle after the idle cycles,
+       on both kits
+   * - R3
+     - A memory test write on port A and a read on port B of one record
+       buffer word in the same cycle have no outcome in the interface. With
+       word 5 holding 0x1111 and a write of 0x2222 beside the read, both
+       kits' models return 0x1111 in this run, and the sky130 model prints
+       its warning of a simultaneous write and read of one address, whose
+       result the kit does not define.
+     - low
+     - open. A row under Where requests meet that makes the port B data of
+       that word undefined, so that you never read a word on port B in the
+       cycle in which port A writes it.
+     - test=mbist, which reads port B beside port A writes only at other
+       addresses, with the row in the interface
