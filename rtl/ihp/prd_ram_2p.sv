@@ -73,13 +73,14 @@ module prd_ram_2p #(
   end
 
   // Check that no port is enabled in the cycle before or after BIST_EN
-  // changes, as the macros require. The check waits for a cycle out of reset,
-  // since a random start state can toggle BIST_EN before reset has acted.
+  // changes, as the macros require, in reset too, since a reset can fall in
+  // the middle of a memory test. Unknown values pass, because a four-state
+  // run starts with BIST_EN and the enables unknown.
   logic any_men;
   assign any_men = a_men | b_men | (|bist_a_men) | (|bist_b_men);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n) || ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
+  assert property (@(posedge clk)
+    ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
     else $error("memory access next to a BIST_EN change");
 
 endmodule
