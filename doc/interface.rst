@@ -447,6 +447,15 @@ the macros around the change. The idle cycles before a fall let the last read
 return, and keep the log's access out of the cycle before its BIST enable
 changes.
 
+A reset of the ``clk`` domain (``rst_n``) can fall in the middle of a memory
+test. The block then drops every memory test access at once and lowers the
+macros' BIST enables only after the access in flight, so no macro sees an
+access next to a BIST enable change. Keep the port idle while ``rst_n`` is
+low and for 10 cycles after it rises. Where ``mbist_en`` stays high through
+the reset, the BIST enables rise again within those cycles, as after a rise
+of ``mbist_en``, and every macro answers from the 11th cycle after the reset
+ends.
+
 Scan
 ----
 
@@ -545,6 +554,11 @@ resource. Where it says the order is free, a bench must accept either outcome.
        both halves come from one repetition.
    * - Log write and a LOG_PTR read in one cycle
      - The order is free. The read returns the old or the advanced pointer.
+   * - Memory test write on port A and read on port B of the same record
+       buffer word in one cycle
+     - The write takes effect, and the word that port B returns is
+       undefined. The controller must not read a word on port B in the cycle
+       in which port A writes it.
    * - LOG_LO read while ``mbist_en`` is high
      - The log is not read. LOG_LO and LOG_HI return the entry captured
        before.
