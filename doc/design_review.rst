@@ -824,9 +824,12 @@ interface on both kits. The faults below remain.
      - open. Clear the test enables at once but let the BIST enables fall
        two cycles later, as after a fall of ``mbist_en``, in the partitions
        and in the log.
-     - a bench case with ``rst_n`` falling during memory test writes and
-       reads of a bank, a record buffer half and the log, with a check at
-       the macro pins that runs through reset
+     - ``test=mbist``, in which ``rst_n`` falls 1 to 10 cycles after the last
+       write or read of a stream on every averager bank, every record buffer
+       half and the log. The IHP wrappers' check of the cycles around a
+       BIST_EN change runs through each reset, and the bench expects no
+       answer to the aborted reads and reads back every word whose write
+       had finished.
    * - R2
      - With ``mbist_en`` held high through ``rst_n``, the port answers at
        different times after release. A read of select 2 presented in cycles
@@ -838,9 +841,10 @@ interface on both kits. The faults below remain.
      - low
      - open. The interface should treat a reset as a fall and a rise of
        ``mbist_en``, so that you keep the port idle until r + 10.
-     - a bench case that holds ``mbist_en`` high through ``rst_n`` and
-       accesses every macro kind in the first cycle after the idle cycles,
-       on both kits
+     - ``test=mbist`` on both kits, which holds ``mbist_en`` high through
+       ``rst_n``, writes or reads a bank, a record buffer half or the log
+       first in cycle r + 10, and reads back every word of the 25 macros
+       after the last reset
    * - R3
      - A memory test write on port A and a read on port B of one record
        buffer word in the same cycle have no outcome in the interface. With
@@ -852,5 +856,6 @@ interface on both kits. The faults below remain.
      - open. A row under Where requests meet that makes the port B data of
        that word undefined, so that you never read a word on port B in the
        cycle in which port A writes it.
-     - test=mbist, which reads port B beside port A writes only at other
-       addresses, with the row in the interface
+     - no test, because the outcome is undefined and the controller must
+       not do it. ``test=mbist`` reads port B beside port A writes only at
+       other words.

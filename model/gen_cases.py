@@ -83,6 +83,7 @@ SPECIAL_CUT_ARM = 7
 SPECIAL_HELD_REG_RESET = 8
 SPECIAL_MASK_ABORT = 9
 SPECIAL_POLARITY_SWEEP = 10
+SPECIAL_MBIST_RESET = 11
 
 # Steps of the ARM probe
 PROBE_READ = 0
@@ -806,13 +807,16 @@ def resets():
 def mbist():
     delays = [(0.0, 1.5, -0.5, 0.25), (0.0, -1.0, 2.25, -2.5)]
     stream = make_stream(plain_blocks(delays), seed=15)
-    case = Case("mbist", stream, "memory test of all 13 macros and its effect on runs")
+    case = Case("mbist", stream, "memory test of all 25 macros, also across rst_n, and its effect on runs")
     model = case.model
     codes = capture_codes(stream, 0, EDGE - 8)
     start, length = 40, 192
 
     case.note("write and read patterns in every macro")
     case.special(SPECIAL_MEMORY_TEST)
+    case.note("rst_n in the middle of memory test, and memory test held through rst_n")
+    case.special(SPECIAL_MBIST_RESET)
+    model.clk_reset(0, 0)
     case.rebase()
 
     case.note("rst_n in the middle of a profile, then the averagers read back")

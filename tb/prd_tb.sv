@@ -48,6 +48,7 @@ module prd_tb;
   localparam int SPECIAL_HELD_REG_RESET = 8;
   localparam int SPECIAL_MASK_ABORT = 9;
   localparam int SPECIAL_POLARITY_SWEEP = 10;
+  localparam int SPECIAL_MBIST_RESET = 11;
   localparam int ABORT_BEFORE_FIRST = 16'hFFFF;
 
   localparam int PROBE_READ = 0;
@@ -83,6 +84,7 @@ module prd_tb;
   localparam int BINS = 512;
   localparam int MBIST_LATENCY = 8;
   localparam int MBIST_IDLE = 8;
+  localparam int MBIST_RESET_IDLE = 10;
   localparam int SCRIPT_WORDS = 16384;
   localparam int BEAT_WORDS = 16384;
   localparam int STREAM_WORDS = 8192;
@@ -702,6 +704,7 @@ module prd_tb;
   // which edge of that clock sees it, and simulators differ there.
   longint reset_cycle = -1;
   longint reset_ps = -1;
+  longint release_cycle = -1;
 
   function automatic bit on_reg_edge();
     longint at;
@@ -726,6 +729,7 @@ module prd_tb;
         @(negedge clk);
         while (on_reg_edge())
           #(EDGE_GUARD_NS);
+        release_cycle = cycle;
         rst_n <= 1'b1;
       end
       if (which & RESET_REG) begin
@@ -904,7 +908,9 @@ module prd_tb;
     issued_before = mbist_issued;
 
     // Fill every word of every macro. Port B of a record buffer half reads the
-    // word written one cycle before, in the cycle of the next write.
+    // word written one cycle before, in the cycle of the next write. Port B
+    // never reads the word that port A writes in the same cycle, because the
+    // interface leaves that read's data undefined, so no step tests it.
     mbist_open();
     for (int select = 0; select <= LOG_SELECT; select++) begin
       words = macro_words(select);
@@ -981,6 +987,227 @@ module prd_tb;
       fail($sformatf("memory test checked %0d of %0d reads", mbist_checked - checked_before,
                      mbist_issued - issued_before));
     $display("  memory test: %0d reads checked", mbist_checked - checked_before);
+  endtask
+
+  // A write presented in cycle c is in its macro once a read presented in
+  // c + 1 would have returned. Where that answer is due before the cycle in
+  // which rst_n falls, the word keeps its value through the reset. The words
+  // of later writes have no defined value, so they are written again before
+  // they are read.
+  function automatic bit write_finished(input longint written, input longint fall);
+    return written + 1 + MBIST_LATENCY < fall;
+  endfunction
+
+  // Drop every answer due in or after the cycle in which rst_n falls
+  function automatic int mbist_drop(input longint fall);
+    int dropped;
+    dropped = 0;
+    for (int slot = 0; slot < 16; slot++) begin
+      if (mbist_due[slot] >= fall) begin
+        mbist_due[slot] = -1;
+        mbist_issued--;
+        dropped++;
+      end
+    end
+    return dropped;
+  endfunction
+
+  // Idle the port for `gap` cycles, then assert rst_n with the port idle from the cycle it falls in
+  task automatic mbist_reset(input int gap, output int dropped);
+    repeat (gap) begin
+      @(negedge clk);
+      mbist_idle();
+    end
+    fork
+      assert_reset(RESET_CLK);
+      begin
+        @(negedge clk);
+        mbist_idle();
+        wait (rst_n === 1'b0);
+        dropped = mbist_drop(reset_cycle);
+      end
+    join
+  endtask
+
+  // Return at the falling edge before cycle r + `offset`, where r is the first cycle with rst_n high
+  task automatic wait_release(input int offset);
+    do
+      @(negedge clk);
+    while (cycle < release_cycle + offset - 1);
+  endtask
+
+  task automatic check_first_access(input string what);
+    if (cycle != release_cycle + MBIST_RESET_IDLE)
+      fail($sformatf("%s came %0d cycles after rst_n rose, want %0d", what, cycle - release_cycle,
+                     MBIST_RESET_IDLE));
+  endtask
+
+  // Cut a stream of writes and reads of one macro by rst_n, `gap` cycles after
+  // its last access, with mbist_en held high. The stream writes a word in every
+  // even cycle and reads the word before in every odd one, and ends on a write
+  // where `end_on_write` is set. A record buffer half also reads port B.
+  task automatic reset_trial(input int select, input int trial, input int gap, input bit end_on_write);
+    int words;
+    int first;
+    int count;
+    int companion;
+    int address;
+    int dropped;
+    int kept;
+    int unknown;
+    longint written [16];
+    logic [31:0] data;
+    string last;
+    words = macro_words(select);
+    count = end_on_write ? 13 : 12;
+    first = 1 + (37 * trial + 11) % (words - 20);
+    companion = select == LOG_SELECT ? -1 : select ^ 1;
+
+    // Run the stream into the reset
+    for (int j = 0; j < 2 * count - int'(end_on_write); j++) begin
+      address = first + j / 2;
+      if (j % 2 == 0) begin
+        data = macro_image[select][address] ^ {8'h5A, 8'(trial), 8'(j + 1), 8'hC3};
+        if (is_record(select))
+          mbist_write_read(select, address, address - 1, data);
+        else
+          mbist_write(select, address, data);
+        written[j / 2] = cycle;
+      end else begin
+        mbist_read(select, address, first - 1, 1'b1, 1'b1);
+      end
+    end
+    mbist_reset(gap, dropped);
+    wait_release(MBIST_RESET_IDLE);
+
+    // Read back the finished words, the words on either side and the same words of the other half or bank
+    kept = 0;
+    unknown = 0;
+    for (int k = -1; k <= count; k++) begin
+      address = first + k;
+      if (k >= 0 && k < count && !write_finished(written[k], reset_cycle)) begin
+        unknown++;
+      end else begin
+        mbist_read(select, address, address, 1'b1, 1'b1);
+        if (kept == 0)
+          check_first_access("the first read");
+        kept++;
+      end
+    end
+    if (companion >= 0) begin
+      for (int k = 0; k < count; k++) begin
+        mbist_read(companion, first + k, first + k, 1'b1, 1'b1);
+        kept++;
+      end
+    end
+
+    // Write the unknown words again and read them
+    for (int k = 0; k < count; k++) begin
+      if (!write_finished(written[k], reset_cycle))
+        mbist_write(select, first + k, pattern(select, first + k, trial[0]));
+    end
+    for (int k = 0; k < count; k++) begin
+      if (!write_finished(written[k], reset_cycle))
+        mbist_read(select, first + k, first + k, 1'b1, 1'b1);
+    end
+    last = end_on_write ? "write" : "read";
+    $display("  select %0d, rst_n %0d cycles after a %s: %0d answers dropped, %0d words kept, %0d unknown",
+             select, gap + 1, last, dropped, kept, unknown);
+  endtask
+
+  // Hold mbist_en high through rst_n with the port idle, then reach the three
+  // macro kinds from the 11th cycle after the reset, starting with kind `lead`
+  task automatic held_through_reset(input int lead, input bit writes_first);
+    int selects [3];
+    int addresses [3];
+    int order [3];
+    int dropped;
+    int steps;
+    int select;
+    int address;
+    bit write;
+    bit started;
+    string access;
+    selects = '{bank_select(1, 1, 1), 6 * 2 + 1, LOG_SELECT};
+    addresses = '{77, 300, 200};
+    mbist_reset(MBIST_IDLE, dropped);
+    if (dropped != 0)
+      fail($sformatf("%0d memory test answers in flight after %0d idle cycles", dropped, MBIST_IDLE));
+    wait_release(MBIST_RESET_IDLE);
+
+    // Write then read, or read, write and read again
+    started = 1'b0;
+    steps = writes_first ? 2 : 3;
+    for (int step = 0; step < steps; step++) begin
+      write = writes_first ? step == 0 : step == 1;
+      for (int k = 0; k < 3; k++) begin
+        select = selects[(lead + k) % 3];
+        address = addresses[(lead + k) % 3];
+        if (write && is_record(select))
+          mbist_write_read(select, address, address + 1, ~macro_image[select][address]);
+        else if (write)
+          mbist_write(select, address, ~macro_image[select][address]);
+        else
+          mbist_read(select, address, address + 1, 1'b1, 1'b1);
+        if (!started)
+          check_first_access(write ? "the first write" : "the first read");
+        started = 1'b1;
+      end
+    end
+    access = writes_first ? "written" : "read";
+    $display("  mbist_en held through rst_n: select %0d %s first in cycle r + %0d", selects[lead], access,
+             MBIST_RESET_IDLE);
+  endtask
+
+  // rst_n in the middle of memory test on each macro kind, and memory test held through rst_n
+  task automatic memory_test_resets();
+    int issued_before;
+    int checked_before;
+    int trial;
+    int select;
+    @(negedge clk);
+    mbist_idle();
+    checked_before = mbist_checked;
+    issued_before = mbist_issued;
+    mbist_open();
+
+    // Cut streams of an averager bank, a record buffer half and the log
+    trial = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int gap = 0; gap <= 9; gap++) begin
+        for (int end_on_write = 0; end_on_write < 2; end_on_write++) begin
+          if (kind == 0)
+            select = 6 * (trial % 4) + 2 + (trial / 4) % 4;
+          else if (kind == 1)
+            select = 6 * (trial % 4) + (trial / 4) % 2;
+          else
+            select = LOG_SELECT;
+          reset_trial(select, trial, gap, end_on_write[0]);
+          trial++;
+        end
+      end
+    end
+
+    // Accesses in the first cycle allowed after a reset
+    for (int lead = 0; lead < 3; lead++) begin
+      held_through_reset(lead, 1'b1);
+      held_through_reset(lead, 1'b0);
+    end
+
+    // Read every word of every macro, which the datapath must not have written in or after a reset
+    for (select = 0; select <= LOG_SELECT; select++) begin
+      for (int address = 0; address < macro_words(select); address++)
+        mbist_read(select, address, (address + 257) % RECORD_WORDS, 1'b1, 1'b1);
+    end
+    $display("  every word of the %0d macros read back", LOG_SELECT + 1);
+
+    mbist_close();
+    wait_clk(MBIST_IDLE + 2);
+    if (mbist_checked - checked_before != mbist_issued - issued_before)
+      fail($sformatf("memory test through rst_n checked %0d of %0d reads", mbist_checked - checked_before,
+                     mbist_issued - issued_before));
+    $display("  memory test through rst_n: %0d resets, %0d reads checked", trial + 6,
+             mbist_checked - checked_before);
   endtask
 
   // Read one word of port A with two acceptable answers, port B idle
@@ -2005,6 +2232,7 @@ module prd_tb;
             SPECIAL_HELD_REG_RESET: held_reg_reset();
             SPECIAL_MASK_ABORT: masked_abort(b);
             SPECIAL_POLARITY_SWEEP: polarity_sweep();
+            SPECIAL_MBIST_RESET: memory_test_resets();
             default: fail($sformatf("unknown special step %0d", a));
           endcase
         end
