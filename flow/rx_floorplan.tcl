@@ -16,26 +16,30 @@ source $::env(KIT_RC)
 source $::env(FLOW_DIR)/via_rc.tcl
 set_dont_use $::env(KIT_DONT_USE)
 
-# Sum the synthesized cells and macros. Each flop counts at the size of its scan twin, which the scan swap
-# puts in its place after the floorplan.
+# Sum the synthesized cells and macros, which size the outline. The scan swap after the floorplan puts a
+# larger twin in the place of each flop, so the area with the twins is reported beside.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
+set scan_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[dict exists $scan_masters [$master getName]]} {
-    set master [$db findMaster [dict get $scan_masters [$master getName]]]
-  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $scan_masters [$master getName]]} {
+    set twin [$db findMaster [dict get $scan_masters [$master getName]]]
+    set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+  }
+  set scan_area [expr {$scan_area + $area}]
 }
-puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, cells with scan flops %.0f um2" \
+  $cell_area $macro_area $scan_area]
 
 # Size the outline on the partition grid, with the core rows set at RTL freeze
 set width [expr {$grid_x * $outline_steps_x}]
@@ -45,8 +49,9 @@ set height [expr {$core_height + 2 * $core_margin_y}]
 set needed [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_width / $grid_y - 1e-9))}]
 set core [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
-puts [format "floorplan: outline %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" $width $height \
-  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: outline %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%, %.1f%% after the scan swap" \
+  $width $height $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($scan_area + $macro_area) / ($core_width * $core_height)}]]
 puts "floorplan: $core_rows core rows, $needed needed at [expr {round(100 * $utilization)}]%"
 
 # Make the tracks on the cells' grid

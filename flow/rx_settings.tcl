@@ -10,12 +10,13 @@ set utilization 0.52
 # so no rail reaches the outline and the top's rows never abut a partition rail
 set core_margin_x 1.92
 set core_margin_y 3.78
-# A macro column of 416.64 um against the east edge and a logic column of about 500 um on the west. At 47
-# steps the 52% core is 363 rows tall and the die 2.47:1, where 46 steps give 2.37:1 and 48 give 2.57:1.
-set outline_steps_x 47
-# The core height was set at the RTL freeze of release 3.0: 363 rows hold its 657,113 um2 of cells, with
-# every flop at the size of its scan twin, and macros at 52.0%. Later netlists keep the outline.
-set core_rows 363
+# A macro column of 416.64 um against the east edge and a logic column of about 485 um on the west. At 46
+# steps the 52% core is 354 rows tall and the die 2.47:1, where 45 steps give 2.37:1 and 47 give 2.57:1.
+set outline_steps_x 46
+# The core height was set at the RTL freeze of release 3.0: 354 rows hold its 625,876 um2 of cells as
+# synthesized and macros at 51.9%, and 54.5% once the scan swap has replaced the flops. Later netlists keep
+# the outline.
+set core_rows 354
 set site CoreSite
 set ram_masters {RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set ram_pattern RM_IHPSG13_*_c2_bm_bist
@@ -66,12 +67,12 @@ set signal_layers Metal1-Metal5
 
 # Power grid
 set rail_width 0.44
-# TopMetal1 stripes are the partition's supply pins. VDD and VSS alternate every 68.88 um (21 TopMetal1
-# tracks) on a 137.76 um pitch, seven pitches to the partition pitch of 964.32 um, so the top continues
+# TopMetal1 stripes are the partition's supply pins. VDD and VSS alternate every 52.48 um (16 TopMetal1
+# tracks) on a 104.96 um pitch, nine pitches to the partition pitch of 944.64 um, so the top continues
 # one pitch across the die. The first VDD stripe is centred 6.56 um from the west edge and the last VSS
-# stripe 902.00 um, which leaves the channel east of it between two stripes of the pitch.
+# stripe 898.72 um, which leaves the channel east of it between two stripes of the pitch.
 set stripe_width 3.28
-set stripe_pitch 137.76
+set stripe_pitch 104.96
 set stripe_offset 4.64
 # Metal5 straps over each SRAM cross its Metal4 pins: VDD! next to the pin edge, VDDARRAY! beyond it and
 # VSS! over the full height. The grid generator counts the offset from the rows rather than from the macro,

@@ -19,13 +19,13 @@ set utilization 0.54
 # of at least 13 rows. Between the pin groups of receivers 2 and 3 it left 430 tracks beside it for 668 nets,
 # and global route overflowed there. At the east end the band carries receiver 3's nets and the log's own,
 # about 360 in all, westward past the log's corner, because no vertical layer below TopMetal1 crosses the log
-# and the Metal5 over it is out of their reach. The band sets the strip: with 8 to 11 rows global route
-# still overflowed there, and 12 rows passed in only some placements. In release 3.0 the log stands over
-# nearly all of receiver 3's north pins, and a band of 13.6 rows left 12 tracks of overflow at the log's
-# south-west corner, so the band keeps 14 rows and the strip takes 46.
+# and the Metal5 over it is out of their reach. On the 944.64 um partition pitch of release 3.0 the log
+# starts 22.56 um west of receiver 3's north pins and covers all of them, and the gcells along its south
+# edge near the west end ran out of horizontal tracks: 20 edges over with a band of 13 rows, 16 with 14 and
+# 4 with 15. A band of 16 rows routes with none, so the strip takes 48 rows.
 set log_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set log_orient R0
-set log_band 52.92
+set log_band 60.48
 set log_halo 3.78
 
 # The northeast keep-out holds no cells and no wires below TopMetal1
