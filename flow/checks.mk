@@ -195,20 +195,20 @@ clock-tree-check-bad:
 	  --top-spef slow $(CLOCK_BAD)/top.spef --top-spef fast $(CLOCK_BAD)/top.spef \
 	  && python3 scripts/check_flat_timing.py clock $(CHECKS)/clock_tree_bad/run/sessions.json $(CLOCK_LIMITS); })
 
-# Utilization of each level by stage, judged where the outline was sized: both levels after the scan swap,
-# because their floorplans count each flop at the size of its scan twin. The top's strip may be set by the
-# log and its pin band instead. Placed and final figures are reported. The floorplan check's readers of DEF,
-# LEF and settings serve here too.
-# The partition's outline was set at the RTL freeze of release 3.0 for 657,181 um2 of cells and macros, and
+# Utilization of each level by stage, judged where the outline was sized: the partition at its floorplan, from
+# the cells as synthesized, and the top after the scan swap, because its floorplan counts each flop at the
+# size of its scan twin. The top's strip may be set by the log and its pin band instead. Placed and final
+# figures are reported. The floorplan check's readers of DEF, LEF and settings serve here too.
+# The partition's outline was set at the RTL freeze of release 3.0 for 625,945 um2 of cells and macros, and
 # later netlists keep it
-RX_FROZEN_AREA := 657181
+RX_FROZEN_AREA := 625945
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --filler 'sg13g2_fill_*' --filler 'sg13g2_decap_*'
-utilization-check: $(RX)/2_scan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TOP)/2_scan.odb $(TOP)/7_detail.odb \
+utilization-check: $(RX)/1_floorplan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TOP)/2_scan.odb $(TOP)/7_detail.odb \
   $(RELEASE)/final.odb
 	@failed=0; \
 	$(UTILIZATION_CHECK) --level rx $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(RX_LEFS)),--lef $(lef)) \
-	  --frozen-area $(RX_FROZEN_AREA) \
-	  --stage scan $(RX)/2_scan.def --stage placed $(RX)/7_detail.def --stage final $(RX)/final.def \
+	  --frozen-area $(RX_FROZEN_AREA) --scan-master 'sg13g2_sdf*' \
+	  --stage floorplan $(RX)/1_floorplan.def --stage placed $(RX)/7_detail.def --stage final $(RX)/final.def \
 	  || failed=1; \
 	$(UTILIZATION_CHECK) --level top $(foreach lef,$(filter-out $(IHP_TECH_LEF),$(TOP_LEFS)),--lef $(lef)) \
 	  --settings $(TOP_SETTINGS) \
@@ -216,8 +216,8 @@ utilization-check: $(RX)/2_scan.odb $(RX)/7_detail.odb $(RX)/final.odb $(TOP)/2_
 	  || failed=1; \
 	exit $$failed
 
-# The second bad case has an outline four rows taller than its frozen area needs, and the third a netlist
-# that fills its frozen outline to 62.75%
+# The second bad case has an outline four rows taller than its frozen area needs, the third a netlist that
+# fills its frozen outline to 62.75%, and the fourth is judged on a stage whose cells all count as scan flops
 utilization-check-bad:
 	$(call expect_failure,utilization_bad,$(UTILIZATION_CHECK) --level rx --lef tests/cases/utilization_bad/cells.lef \
 	  --stage floorplan tests/cases/utilization_bad/floorplan.def)
@@ -225,6 +225,9 @@ utilization-check-bad:
 	  --lef tests/cases/utilization_bad/cells.lef --stage floorplan tests/cases/utilization_bad/floorplan.def --frozen-area 300)
 	$(call expect_failure,utilization_growth_bad,$(UTILIZATION_CHECK) --level rx \
 	  --lef tests/cases/utilization_bad/cells.lef --stage floorplan tests/cases/utilization_bad/floorplan.def --frozen-area 600)
+	$(call expect_failure,utilization_scan_bad,$(UTILIZATION_CHECK) --level rx \
+	  --lef tests/cases/utilization_bad/cells.lef --stage floorplan tests/cases/utilization_bad/floorplan.def --frozen-area 626 \
+	  --scan-master 'tiny_*')
 
 # Static IR drop of each level from its sign-off report, against the specification's share of each level and
 # the limit of their sum. Each report must have judged the layout as it is now.

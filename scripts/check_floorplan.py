@@ -6,9 +6,10 @@ import fnmatch
 import re
 import sys
 
-# Targets of the specification, by level. Placement adds port and repair buffers to the starting
-# utilization, so a placed design may lie up to 6 points above it, and up to 4 below where the outline
-# rounds up to whole rows or to the log's height.
+# Targets of the specification, by level. Placement adds the scan twins (2.6 points in the partition, whose
+# outline counts the flops as synthesized) and port and repair buffers to the starting utilization, so a
+# placed design may lie up to 6 points above it, and up to 4 below where the outline rounds up to whole
+# rows or to the log's height.
 GRID_X = 19.68
 GRID_Y = 3.78
 UTILIZATION_BELOW = 4.0
@@ -18,6 +19,8 @@ STRIPE_TRACK = 3.28
 
 TARGETS = {
     "top": {
+        "die_area_max": 5.9e6,
+        "aspect": (2.4, 2.6),
         "utilization": 54.0,
         "signal_layers": "Metal1-TopMetal1",
         "top_layer": "TopMetal1",
@@ -454,6 +457,7 @@ class Top(Level):
         strip_bottom = max(box[3] for box in boxes)
         keepout = self.target["keepout"]
         self.keepout_box = (die[2] - keepout, die[3] - keepout, die[2], die[3])
+        self.check_die()
         self.check_partitions(boxes)
         self.check_keepout()
         self.check_log(boxes)
@@ -464,6 +468,19 @@ class Top(Level):
         placeable = (die[2] - die[0]) * (die[3] - strip_bottom) - keepout * keepout
         self.check_utilization(placeable, used)
         self.check_chains()
+
+    # Die area within the release's limit, about 2.5:1
+    def check_die(self):
+        width = self.design["die"][2] - self.design["die"][0]
+        height = self.design["die"][3] - self.design["die"][1]
+        low, high = self.target["aspect"]
+        area = width * height
+        message = "%.2f x %.2f um, %.2f mm2, %.2f:1, limit %.1f mm2 at %.1f:1 to %.1f:1" % (
+            width, height, area / 1e6, width / height, self.target["die_area_max"] / 1e6, low, high)
+        if area <= self.target["die_area_max"] and low <= width / height <= high:
+            self.passed("die", message)
+        else:
+            self.fail("die", message)
 
     # Partitions in a row along the south edge, on the grid, with narrow channels and one orientation
     def check_partitions(self, boxes):

@@ -88,6 +88,9 @@ def main():
     parser.add_argument("--settings", help="the top's settings, whose log and pin band set the least strip")
     parser.add_argument("--frozen-area", type=float,
                         help="cells and macros in um2 that sized the outline at RTL freeze, against which it is judged")
+    parser.add_argument("--scan-master", action="append", default=[],
+                        help="scan flop name pattern, which the judged stage must not hold since the outline was sized "
+                             "from the cells as synthesized")
     args = parser.parse_args()
 
     target = TARGETS[args.level]["utilization"]
@@ -100,7 +103,11 @@ def main():
             if not os.path.exists(path):
                 raise CheckError(f"{path} is missing")
             print(f"utilization: reading {name} from {path}", flush=True)
-            cells, macros, placeable, row, area = utilization(args.level, read_def(path), masters, args.filler)
+            design = read_def(path)
+            cells, macros, placeable, row, area = utilization(args.level, design, masters, args.filler)
+            if not rows:
+                scan = sum(1 for c in design["components"].values()
+                           if any(fnmatch.fnmatchcase(c["master"], pattern) for pattern in args.scan_master))
             if placeable <= 0:
                 raise CheckError(f"{path}: no placeable area")
             rows.append((name, cells, macros, placeable, 100.0 * (cells + macros) / placeable, area, row))
@@ -116,6 +123,11 @@ def main():
     # band of its pins may need more, and then they set the strip.
     name, cells, macros, placeable, percent, _, (width, height) = rows[0]
     row = width * height
+    if args.scan_master:
+        print("%s: %d scan flops" % (name, scan))
+        if scan:
+            failures.append("%s holds %d scan flops, where the outline was sized from the cells as synthesized" %
+                            (name, scan))
     if args.frozen_area:
         print("%s: the netlist takes %.2f%%; the outline was frozen for %.0f um2 at RTL freeze" %
               (name, percent, args.frozen_area))

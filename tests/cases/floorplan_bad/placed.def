@@ -1,5 +1,5 @@
 # Placed top level, much reduced, with one planted fault for each floorplan target:
-# u_rx2 off the grid with a wide channel, a cell and no Metal3 blockage in the keep-out, the log
+# a die of 1.57:1, u_rx2 off the grid with a wide channel, a cell and no Metal3 blockage in the keep-out, the log
 # flipped so that its pins face north, trig on the north edge, a pin on TopMetal2, a nearly empty strip,
 # chain 0 around u_rx1, chain 4 cut after its flop, and the VSS stripe over u_rx1 one TopMetal1 track off
 # its pitch.
