@@ -19,10 +19,10 @@ max = 8.0
 figure = "bench_update_rate_msps"
 min = 500.0
 
-# Outline of release 3.0, set at its RTL freeze: 924.96 x 1,379.70 um, 52% utilization
+# Outline of release 3.0, set at its RTL freeze: 905.28 x 1,345.68 um, 52% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 1277000.0
+max = 1219000.0
 
 # Hold at the fast corner keeps 50 ps in hand in both modes
 [[goal]]
