@@ -220,19 +220,18 @@ module prd_rx #(
   // Sequence the memory test enable. BIST_EN follows mbist_en two cycles
   // after the datapath enables drop, and they return two cycles after it,
   // so every macro sees no access in the cycle on either side of a change.
+  // The later stages have no reset, so that a reset clears test_on and the
+  // test enables at once but BIST_EN falls only two cycles after the access
+  // in flight, as after a fall of mbist_en. They shift in zero within the
+  // first four cycles of a reset.
   logic test_on2;
   logic test_on3;
   logic hold;
   logic test_ok;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      test_on2 <= 1'b0;
-      test_on3 <= 1'b0;
-    end else begin
-      test_on2 <= test_on;
-      test_on3 <= test_on2;
-    end
+    test_on2 <= test_on;
+    test_on3 <= test_on2;
   end
 
   assign hold = test_on | test_on2 | test_on3;
