@@ -95,13 +95,15 @@ module prd_log (
     end
   end
 
-  // Register the macro inputs next to the macro
+  // Register the macro inputs next to the macro. A memory test access
+  // passes only while the enable is high in its own cycle and in the cycles
+  // on either side, so that an access issued too close to a change of
+  // mbist_en or to the end of a reset never meets a BIST_EN change.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_men <= 1'b0;
       ram_wen <= 1'b0;
       ram_ren <= 1'b0;
-      bist_en_q <= 1'b0;
       bist_men_q <= 1'b0;
       bist_wen_q <= 1'b0;
       bist_ren_q <= 1'b0;
@@ -109,11 +111,17 @@ module prd_log (
       ram_men <= write_go || read_go;
       ram_wen <= write_go;
       ram_ren <= read_go;
-      bist_en_q <= bist_en;
-      bist_men_q <= bist_men;
+      bist_men_q <= bist_men && bist_en_early && bist_en && bist_en_q;
       bist_wen_q <= bist_wen;
       bist_ren_q <= bist_ren;
     end
+  end
+
+  // Follow the BIST enable without a reset. A reset drops the access at
+  // once and clears bist_en, and BIST_EN falls at the next edge, so the
+  // macro sees no access in the cycle before or after the change.
+  always_ff @(posedge clk) begin
+    bist_en_q <= bist_en;
   end
 
   // Clock the address and data registers only for an access
