@@ -1171,6 +1171,15 @@ module prd_tb;
     issued_before = mbist_issued;
     mbist_open();
 
+    // Fill the record buffer halves again, since the datapath writes samples
+    // into them whenever mbist_en is low
+    for (select = 0; select < LOG_SELECT; select++) begin
+      if (is_record(select)) begin
+        for (int address = 0; address < RECORD_WORDS; address++)
+          mbist_write(select, address, pattern(select, address, 1'b0));
+      end
+    end
+
     // Cut streams of an averager bank, a record buffer half and the log
     trial = 0;
     for (int kind = 0; kind < 3; kind++) begin
