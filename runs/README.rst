@@ -67,6 +67,13 @@ prd_top 3.0, 45 rows       global route, FAIL  +0.78     0      +0.07  12       
 prd_top 3.0, band at 40%   global route, FAIL  -1.58     -26.3  +0.10  337       n/a  n/a         ``trial_3.0.rst``
 prd_top 3.0, 46 rows       global route        +1.13     0      +0.05  0         n/a  269,484     ``trial_3.0.rst``
 prd_top 3.0, routed        final, extracted    +1.32     0      +0.14  0         0    300,916     ``trial_3.0.rst``
+prd_rx 3.0, 46 steps       placement           +0.65     0      n/a    n/a       n/a  295,943     ``outline_3.0.rst``
+prd_rx 3.0, routed again   final, extracted    +0.60     0      +0.15  1         0    314,042     ``outline_3.0.rst``
+prd_top 3.0, 13-row band   global route, FAIL  n/a       n/a    n/a    20        n/a  n/a         ``outline_3.0.rst``
+prd_top 3.0, 14-row band   global route, FAIL  +1.13     0      +0.04  16        n/a  272,427     ``outline_3.0.rst``
+prd_top 3.0, 15-row band   global route, FAIL  +1.06     0      +0.05  4         n/a  269,028     ``outline_3.0.rst``
+prd_top 3.0, 16-row band   global route        +1.20     0      +0.02  0         n/a  273,134     ``outline_3.0.rst``
+prd_top 3.0, routed again  final, extracted    +1.29     0      +0.14  0         0    290,282     ``outline_3.0.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
@@ -81,10 +88,11 @@ sign-off runs of t3 and t4 failed only on the record check, whose recorded figur
 the top also on the levels check, which reads the partition's verdict. t3's partition and t4's top are the last
 layouts.
 
-The 3.0 rows are the trial of ``trial_3.0.rst`` at 8.0 ns. Placement rows give the slack with ideal clocks
-and no hold figure, since hold is repaired after the tree. The routed partition's overflow is one gcell
-edge over the adjusted capacity by one track, with free tracks there. The routed rows give the flow's own final
-report, not a sign-off run.
+The 3.0 rows are the trial of ``trial_3.0.rst`` at 8.0 ns, on the outline sized with the flops as scan twins,
+and the layouts of ``outline_3.0.rst`` on the outline sized again from the cells as synthesized. Placement
+rows give the slack with ideal clocks and no hold figure, since hold is repaired after the tree. The routed
+partition's overflow is one gcell edge over the adjusted capacity by one track, with free tracks there. The
+routed rows give the flow's own final report, not a sign-off run.
 
 Records of release 2.0:
 
@@ -102,3 +110,5 @@ Records of release 2.1:
 Records of release 3.0:
 
 - ``trial_3.0.rst``: both levels placed and globally routed on the new outline, the partition routed for its abstract, and the top's pin band under the log.
+- ``outline_3.0.rst``: the outline set again from the synthesized cells, 46 steps and 354 rows with a
+  48-row strip, both levels laid out on it, and the top's pin band tried at 13 to 16 rows.

@@ -77,3 +77,6 @@ judged at the fast corner by sign-off. The routed partition keeps one slew of 0.
 (``hold6638/X``), which its final report prints. The IR drop on the new grid was not computed. The die is
 6.04 mm\ :sup:`2`, over the 5.9 mm\ :sup:`2` that the specification allows (see Where release 3.0 departs
 and Die and top strip).
+
+Sized from the cells as synthesized, as releases 1.0 to 2.1 were, the outline came to 5.81 mm\ :sup:`2`, and
+``outline_3.0.rst`` records both levels laid out on it.
