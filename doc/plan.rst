@@ -911,10 +911,10 @@ RTL freeze
 The RTL of release 3.0 is frozen at commit ``d554138`` (TAPS = 12), the RTL
 that the outline below is derived from. Its netlists equal those of commit
 ``642deeb``, since the two RTL commits between them change only a comment and
-a check that runs in simulation alone. The outline is
-fixed from here on, and an RTL change needs a reason from a report, a review
-or a failing test. Releases 1.0 to 2.1 kept the outline frozen at commit
-``c347f0c`` (see the Callirrhoe-PRD releases).
+a check that runs in simulation alone. The outline is fixed from here on, and
+an RTL change needs a reason from a report, a review or a failing test.
+Releases 1.0 to 2.1 kept the outline frozen at commit ``c347f0c`` (see the
+Callirrhoe-PRD releases).
 
 .. list-table:: Synthesized size at the RTL freeze of release 3.0 (IHP, slow corner)
    :header-rows: 1
@@ -927,53 +927,54 @@ or a failing test. Releases 1.0 to 2.1 kept the outline frozen at commit
    * - ``prd_rx``
      - 17,499
      - 2,152
-     - 282,264
+     - 251,028
      - 374,917 (two 2P 512x16, four 1P 256x32)
    * - ``prd_top``, own logic
-     - 7,855
+     - 7,905
      - 2,962
-     - 234,274
+     - 234,571
      - 93,181 (one 1P 256x64)
 
-Both standard-cell areas count every flop at the size of its scan twin,
-because the scan swap follows the floorplan. Synthesis itself gives
-250,959 um\ :sup:`2` in the partition. Note that release 1.0 sized its
-partition from the flops as synthesized (251,857 um\ :sup:`2`), while its top
-already counted the scan twins.
+The areas are those that the floorplan sums from the cells' LEF sizes. The
+partition's standard-cell area counts the flops as synthesized, as every
+release since 1.0 has done, and synthesis's own report, from the Liberty
+areas, gives 250,959 um\ :sup:`2`. The top's area counts every flop at the
+size of its scan twin, as the top has done since release 1.0. The scan swap
+follows the floorplan, and with the twins the partition's cells take
+282,264 um\ :sup:`2`.
 
 Planned size
 ~~~~~~~~~~~~
 
 The first estimate was about 83,000 cells as placed, 18,000 a receiver and
 11,000 in the top. Release 2.1 held 21,344 cells a receiver and 14,077 in the
-top, routed. Release 3.0's first synthesis gives 17,499 cells in the partition
-and 7,855 in the top. Its trial layout placed 19,504 cells in the partition
-and 11,570 in the top, and routed them to 21,123 and 14,440. The planned size
-of release 3.0 is therefore about 21,000 cells a receiver and 14,500 in the
-top, about 99,000 in all (98,932 in the trial).
+top, routed. Release 3.0's synthesis at the RTL freeze gives 17,499 cells in
+the partition and 7,905 in the top. On the outline below the partition placed
+19,493 cells and routed them to 21,078, and the top placed 11,868 and routed
+13,581. The planned size of release 3.0 is therefore about 21,000 cells a
+receiver and 13,600 in the top, about 98,000 in all (97,893 as routed).
 
-.. list-table:: Cells of the routed partition by class, trial of release 3.0
+.. list-table:: Cells of the routed partition by class, release 3.0 outline
    :header-rows: 1
 
    * - Class
      - ``prd_rx``
    * - Logic, port and repair buffers
-     - 18,687
+     - 18,778
    * - Scan (scan enable and test mode trees)
-     - 452
+     - 454
    * - Clock tree
-     - 387
+     - 401
    * - Hold delay cells
-     - 1,130
+     - 977
    * - Tie cells
-     - 406
+     - 407
    * - Antenna diodes
      - 25
    * - Spare cells and their ties
      - 36
    * - Total
-     - 21,123
-
+     - 21,078
 .. list-table:: Cells as placed at 12 taps, routed databases of release 2.1, with release 2.0's block
    :header-rows: 1
 
@@ -1042,24 +1043,26 @@ Every copy of the partition then sees the same tracks and rows.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-#. Cells and macros take 282,264 + 374,917 = 657,181 um\ :sup:`2`, which at
-   52% need a core of 1,263,810 um\ :sup:`2`.
+#. Cells and macros take 251,028 + 374,917 = 625,945 um\ :sup:`2`, which at
+   52% need a core of 1,203,740 um\ :sup:`2`.
 #. The die is four partitions wide and one partition plus the strip tall.
    With W and H the partition's width and height, a 2.5:1 die needs
-   4 W + 157.44 = 2.5 (H + 185.22), with W x H fixed by the core, which gives
-   W of about 932 um. On the grid this is 47 steps, 924.96 um, and the core is
-   921.12 um wide. 46 steps would give a die of 2.37:1 and 48 steps 2.56:1.
-#. The core height is 1,263,810 / 921.12 = 1,372.04 um, which rounds up to 363
-   rows, 1,372.14 um, at 52.0%.
-#. The logic column west of the 416.64 um macro column is 504 um wide, and
-   494 um without the macros' halo of 10 um.
+   4 W + 157.44 = 2.5 (H + 192.78), with W x H fixed by the core, which gives
+   W of about 913 um. On the grid this is 46 steps, 905.28 um, and the core is
+   901.44 um wide. 45 steps would give a die of 2.36:1 and 47 steps 2.56:1.
+#. The core height is 1,203,740 / 901.44 = 1,335.35 um, which rounds up to 354
+   rows, 1,338.12 um, at 51.9%.
+#. The scan swap after the floorplan replaces every flop by its scan twin,
+   which takes 31,236 um\ :sup:`2` more, so the partition starts placement at
+   657,181 um\ :sup:`2`, 54.5% of the core. Release 2.1's partition was sized
+   the same way and also started above 52% after the swap.
+#. The logic column west of the 416.64 um macro column is 484.80 um wide, and
+   474.80 um without the macros' halo of 10 um.
 
-The partition is 924.96 x 1,379.70 um. Its core sits four sites (1.92 um)
-inside the east and west edges and one row inside the south and north edges,
-so no rail reaches the outline. The first estimate was about 905 x 1,357 um,
-from flops at their synthesized size. Counted as scan twins
-they take 31,305 um\ :sup:`2` more, which makes the partition 47 steps wide
-instead of 46.
+The partition is 905.28 x 1,345.68 um, close to the first estimate of about
+905 x 1,357 um. Its core sits four sites (1.92 um) inside the east and west
+edges and one row inside the south and north edges, so no rail reaches the
+outline.
 
 The six SRAMs stand in one column against the east edge, each against the
 core's east edge. From south to north:
@@ -1079,19 +1082,19 @@ core's east edge. From south to north:
      - 219.77
    * - Record buffer channel
      - the pin nets of the record buffer's I half
-     - 67.51
+     - 63.73
    * - Record buffer Q (2P 512x16)
      - mirrored, pins facing north
      - 219.77
    * - Resampler
      - record buffer read, Farrow resampler
-     - 82.63
+     - 75.07
    * - Averager I even (1P 256x32)
      - mirrored, pins facing north
      - 118.78
    * - Averager I
      - read-modify-write of I, between the pins of both I banks
-     - 115.58
+     - 104.24
    * - Averager I odd (1P 256x32)
      - unmirrored, pins facing south
      - 118.78
@@ -1103,7 +1106,7 @@ core's east edge. From south to north:
      - 118.78
    * - Averager Q
      - read-modify-write of Q, between the pins of both Q banks
-     - 115.58
+     - 104.24
    * - Averager Q odd (1P 256x32)
      - unmirrored, pins facing south
      - 118.78
@@ -1112,16 +1115,17 @@ core's east edge. From south to north:
        pipelines, port registers
      - 43.76
 
-The bands between the macros are shares of the 457.48 um that the macros
-leave (0.05, 0.15, 0.18, 0.25, 0.02 and 0.25 below the six macros, the rest
-above), rounded to rows. Each averager band carries the pins of both its
-banks, 372 pins in all. The logic column runs the full height on the west,
-because Metal1 to Metal4 are blocked over the macros and every north-south
-signal takes that column. A routing obstruction covers the 1.92 um between
-the macros and the east edge, which the router otherwise used as a shortcut
-between bands. The south pins lie under the input band. The north pins lie
-within the west 300 um of the edge, above the logic column, at 60.00 um to
-295.20 um from the partition's west edge.
+The bands between the macros are shares of the 423.46 um that the macros leave
+(0.05, 0.15, 0.18, 0.25, 0.02 and 0.25 below the six macros, the rest above),
+rounded to rows, as in the first layout of release 3.0. They route on the
+shorter core as well, so they are kept. Each averager band carries the pins of
+both its banks, 372 pins in all. The logic column runs the full height on the
+west, because Metal1 to Metal4 are blocked over the macros and every
+north-south signal takes that column. A routing obstruction covers the 1.92 um
+between the macros and the east edge, which the router otherwise used as a
+shortcut between bands. The south pins lie under the input band. The north
+pins lie within the west 300 um of the edge, above the logic column, at
+60.00 um to 295.20 um from the partition's west edge.
 
 Die and top strip
 ~~~~~~~~~~~~~~~~~
@@ -1129,38 +1133,37 @@ Die and top strip
 #. The partitions stand in a row along the south edge, 11.34 um (3 rows) from
    it, with a margin of 19.68 um at the west and east ends.
 #. Channels are 39.36 um (2 grid steps), within the 40 um limit. The
-   partition pitch is 964.32 um, and the partitions start at x = 19.68,
-   984.00, 1,948.32 and 2,912.64 um.
-#. The die width is 4 x 924.96 + 3 x 39.36 + 2 x 19.68 = 3,857.28 um.
-#. The top's cells and the log need 234,274 + 93,181 = 327,455
-   um\ :sup:`2`, which at 54% is 606,398 um\ :sup:`2` of placeable area.
+   partition pitch is 944.64 um, and the partitions start at x = 19.68,
+   964.32, 1,908.96 and 2,853.60 um.
+#. The die width is 4 x 905.28 + 3 x 39.36 + 2 x 19.68 = 3,778.56 um.
+#. The top's cells and the log need 234,571 + 93,181 = 327,752
+   um\ :sup:`2`, which at 54% is 606,948 um\ :sup:`2` of placeable area.
 #. A strip along the whole north edge, less the 100 x 100 um keep-out, needs
-   (606,398 + 10,000) / 3,857.28 = 159.8 um, which rounds up to 43 rows.
-#. The log (118.78 um tall) stands on a band of 14 rows (52.92 um) for its
-   pins and receiver 3's nets, which needs 46 rows, 173.88 um. The strip is
-   set by the log, at 49.6% utilization.
-#. The die height is 11.34 + 1,379.70 + 173.88 = 1,564.92 um.
+   (606,948 + 10,000) / 3,778.56 = 163.3 um, which rounds up to 44 rows.
+#. The log (118.78 um tall) stands on a band of 16 rows (60.48 um) for its
+   pins and receiver 3's nets, which needs 48 rows, 181.44 um. The strip is
+   set by the log, at 48.5% utilization.
+#. The die height is 11.34 + 1,345.68 + 181.44 = 1,538.46 um.
 
-The die is 3,857.28 x 1,564.92 um, 2.46:1 and 6.04 mm\ :sup:`2`. This is over
-the 5.9 mm\ :sup:`2` that Where release 3.0 departs allows, because the
-partitions count their flops as scan twins. Sized from the flops as synthesized, the
-partition would be 905.28 x 1,345.68 um and the die 3,778.56 x 1,530.90 um,
-5.78 mm\ :sup:`2`, but the scan swap would then start the partition at 54.5%.
+The die is 3,778.56 x 1,538.46 um, 2.46:1 and 5.81 mm\ :sup:`2`, within the
+5.9 mm\ :sup:`2` that Where release 3.0 departs allows.
 
 The strip holds, from west to east: the register port and timer, the template
 capture above receiver 0, the delay correction in the middle, the AXI4-Stream,
 memory test and clock pins in 600 um at the middle of the north edge, with
-``clk`` at the centre (x = 1,928.64 um), and the log macro at the east end. The
-100 um square keep-out at the northeast corner (x = 3,757.28 um, y = 1,464.92 um
+``clk`` at the centre (x = 1,889.28 um), and the log macro at the east end. The
+100 um square keep-out at the northeast corner (x = 3,678.56 um, y = 1,438.46 um
 and above) is reserved for the chip's process monitor. It holds no cells and no
 routing below TopMetal1, and no top net passes it.
 
-The log macro stands at x = 2,968.80 um, 4 um west of the keep-out, with its
-pins facing south into the band. It covers nearly all of receiver 3's north
-pin group (2,971.68 um to 3,207.84 um), so receiver 3's nets and the log's own
-turn west under its south-west corner. With a band of 13 rows, as in
-release 2.1, the top's global route overflowed there by 12 gcell edges, and
-14 rows routed with none.
+The log macro stands at x = 2,890.08 um, 4 um west of the keep-out, with its
+pins facing south into the band. It covers all of receiver 3's north pin group
+(2,912.64 um to 3,148.80 um) and reaches 22.56 um west of it, so receiver 3's
+nets and the log's own turn west under its south-west corner. At global route
+the gcells along the log's south edge near that corner ran out of horizontal
+tracks: 20 gcell edges overflowed with a band of 13 rows, 16 with 14 rows and
+4 with 15 rows. 16 rows routed with none, so the band takes 16 rows and the
+strip 48.
 
 Long buses run east and west on Metal3 and Metal5. Readout and memory test
 share one 64-bit return bus in each half of the die, merged beside each
@@ -1170,10 +1173,11 @@ Frozen outline and pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline above stays as it was set at the RTL freeze of release 3.0. A
-later netlist keeps its 47 steps and 363 rows, and the utilization check
-judges the outline after the scan swap against the 657,181 um\ :sup:`2` that
-sized it. It fails where a later netlist fills the outline more than one
-point above the 52% target.
+later netlist keeps its 46 steps and 354 rows, and the utilization check
+judges the floorplan, before the scan swap, against the 625,945 um\ :sup:`2`
+that sized it. It fails where a later netlist fills the outline more than one
+point above the 52% target, and where the judged stage already holds scan
+flops.
 
 Every port keeps its edge and its order along that edge from release 2.1,
 whose pins are those of release 1.2. The flow reads them from a cut of
@@ -1224,15 +1228,16 @@ Power grid
   TopMetal1 stripes above. Every supply pin shape of the six partition
   macros and of the log is crossed by a strap of its net.
 * TopMetal1 stripes, 3.28 um wide, run north and south across the whole die,
-  with ``VDD`` and ``VSS`` alternating every 68.88 um (21 TopMetal1 tracks)
-  on a pitch of 137.76 um. Seven pitches make the partition pitch of
-  964.32 um, so the partition's stripes, which are its supply pins, line up
-  with the top's in every copy, and each channel falls between two stripes.
-  The pitch of release 2.1 (111.52 um) does not divide the new partition
+  with ``VDD`` and ``VSS`` alternating every 52.48 um (16 TopMetal1 tracks)
+  on a pitch of 104.96 um. Nine pitches make the partition pitch of
+  944.64 um, so the partition's stripes, which are its supply pins, line up
+  with the top's in every copy, and each channel falls between two stripes
+  (Callirrhoe-PRD design review, row D3). The die holds 36 stripes of each
+  net. The pitch of release 2.1 (111.52 um) does not divide the new partition
   pitch.
 * The chip feeds the block from TopMetal2 straps. Sign-off takes its supply
   sources at their crossings with the TopMetal1 stripes, at the strap pitch
-  stated in the integration notes.
+  stated in the integration notes, 288 points on each net.
 
 Static IR drop may not exceed 3% of the supply on each rail. Because the drops
 of the two levels add, the limit is split as 1.5% in the partition and 1.5%

@@ -11,7 +11,7 @@ set utilization 0.52
 set core_margin_x 1.92
 set core_margin_y 3.78
 # A macro column of 416.64 um against the east edge and a logic column of about 485 um on the west. At 46
-# steps the 52% core is 354 rows tall and the die 2.47:1, where 45 steps give 2.37:1 and 47 give 2.57:1.
+# steps the 52% core is 354 rows tall and the die 2.46:1, where 45 steps give 2.36:1 and 47 give 2.56:1.
 set outline_steps_x 46
 # The core height was set at the RTL freeze of release 3.0: 354 rows hold its 625,876 um2 of cells as
 # synthesized and macros at 51.9%, and 54.5% once the scan swap has replaced the flops. Later netlists keep
