@@ -74,6 +74,8 @@ prd_top 3.0, 14-row band   global route, FAIL  +1.13     0      +0.04  16       
 prd_top 3.0, 15-row band   global route, FAIL  +1.06     0      +0.05  4         n/a  269,028     ``outline_3.0.rst``
 prd_top 3.0, 16-row band   global route        +1.20     0      +0.02  0         n/a  273,134     ``outline_3.0.rst``
 prd_top 3.0, routed again  final, extracted    +1.29     0      +0.14  0         0    290,282     ``outline_3.0.rst``
+prd_rx 3.0, reset fix      final, extracted    +0.73     0      +0.15  2         0    314,056     ``outline_3.0.rst``
+prd_top 3.0, reset fix     final, extracted    +1.31     0      +0.15  0         0    296,021     ``outline_3.0.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows

@@ -157,6 +157,49 @@ their abstract. The routed figures are the flow's own final report on its extrac
 its own estimate, at the log's south-west corner and along the north edge west of the log, while the router
 reports no edge over its capacity.
 
+After the memory test fix
+-------------------------
+
+The fix of memory test under reset (commits ``d1bf425``, ``55ad5b8`` and ``fa14d18``) came after the RTL
+freeze and keeps the outline. Both levels were laid out again from synthesis on it. The partition's
+netlist fills the frozen outline to 51.9%, within a point of the 52% that sized it:
+
+.. code-block:: text
+
+   floorplan: cells 251516 um2, macros 374917 um2, cells with scan flops 282752 um2
+   floorplan: outline 905.28 x 1345.68 um, core 901.44 x 1338.12 um, utilization 51.9%, 54.5% after the scan swap
+
+.. list-table:: Both levels on the RTL with the memory test fix, at 8.0 ns
+   :header-rows: 1
+
+   * - Figure
+     - ``prd_rx``
+     - ``prd_top``
+   * - Utilization as placed
+     - 55.7%
+     - 53.5%
+   * - Cells as placed
+     - 19,660
+     - 11,551
+   * - WNS and TNS as placed (ns)
+     - +0.693, 0
+     - +1.306, 0
+   * - WNS and hold at global route (ns)
+     - +0.733, +0.023
+     - +1.117, +0.072
+   * - Global route overflow (gcell edges)
+     - 2
+     - 0
+   * - WNS and hold as routed (ns)
+     - +0.732, +0.148
+     - +1.312, +0.145
+   * - Cells as routed
+     - 21,100
+     - 13,977
+
+The partition's two edges exceed the adjusted capacity by two tracks each, with free tracks there, and
+detailed routing finished with no violation. The block holds 98,377 cells as routed.
+
 Not checked
 -----------
 
