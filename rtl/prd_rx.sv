@@ -129,7 +129,6 @@ module prd_rx #(
       clear <= 1'b0;
       tmpl_load <= 1'b0;
       read_en <= 1'b0;
-      test_on <= 1'b0;
     end else begin
       sample_valid <= rx_valid;
       window_next <= sch_win;
@@ -137,8 +136,16 @@ module prd_rx #(
       clear <= sch_clr;
       tmpl_load <= tmpl_we;
       read_en <= rd_en;
-      test_on <= mbist_en;
     end
+  end
+
+  // Take mbist_en without the partition's reset. The port register in the
+  // top clears it at once in a reset and leaves reset ahead of the
+  // partition, so with mbist_en held high through a reset the datapath
+  // enables stay low from the first cycle out of reset and no record buffer
+  // word is written.
+  always_ff @(posedge clk) begin
+    test_on <= mbist_en;
   end
 
   always_ff @(posedge clk) begin
@@ -220,10 +227,10 @@ module prd_rx #(
   // Sequence the memory test enable. BIST_EN follows mbist_en two cycles
   // after the datapath enables drop, and they return two cycles after it,
   // so every macro sees no access in the cycle on either side of a change.
-  // The later stages have no reset, so that a reset clears test_on and the
-  // test enables at once but BIST_EN falls only two cycles after the access
-  // in flight, as after a fall of mbist_en. They shift in zero within the
-  // first four cycles of a reset.
+  // The later stages have no reset either, so that a reset clears the test
+  // enables at once but BIST_EN falls only two cycles after the access in
+  // flight, as after a fall of mbist_en. They shift in zero within the
+  // first three cycles of a reset.
   logic test_on2;
   logic test_on3;
   logic hold;
