@@ -821,9 +821,17 @@ interface on both kits. The faults below remain.
        drops BIST_EN and MEN together at once, after an access at edge e. The
        wrappers' assertions are disabled in reset, so no bench run sees it.
      - medium
-     - open. Clear the test enables at once but let the BIST enables fall
-       two cycles later, as after a fall of ``mbist_en``, in the partitions
-       and in the log.
+     - Fixed. The test enables still clear at once, and the BIST enables
+       follow them without a reset. In the partition ``test_on``,
+       ``test_on2`` and ``test_on3`` shift from the port register in the top,
+       which the reset clears at once, so BIST_EN falls at e + 4, two cycles
+       after the access at e + 2, as after a fall of ``mbist_en``. In the log
+       BIST_EN follows the cleared enable one edge later and falls at e + 2,
+       two cycles after the access at e. All three stages hold zero from the
+       third cycle of the reset. A directed simulation with ``rst_n`` falling
+       0 to 12 cycles into a stream of writes and reads of selects 0, 1, 2
+       and 24 found 89 accesses next to a BIST_EN change before the fix and
+       none after, on both kits.
      - ``test=mbist``, in which ``rst_n`` falls 1 to 10 cycles after the last
        write or read of a stream on every averager bank, every record buffer
        half and the log. The IHP wrappers' check of the cycles around a
@@ -839,8 +847,15 @@ interface on both kits. The faults below remain.
        enable rises, and the assertion in the IHP ``prd_ram_1p`` fails. The
        interface gives no rule for memory test across a reset.
      - low
-     - open. The interface should treat a reset as a fall and a rise of
-       ``mbist_en``, so that you keep the port idle until r + 10.
+     - Fixed. The interface keeps the port idle to r + 9, and every macro
+       answers from r + 10. With ``rst_n`` rising at a falling ``clk`` edge,
+       as the bench raises it, a record buffer half and an averager bank
+       answer a read from r + 4 and the log from r + 3, on both kits. Because
+       ``test_on`` has no reset, the datapath enables stay low from the first
+       cycle out of reset, where the record buffers used to write one sample
+       word. The log now takes a memory test access only while its enable is
+       high in the access's cycle and in the cycles on either side, so an
+       early read returns 0 and no longer reaches the log beside the rise.
      - ``test=mbist`` on both kits, which holds ``mbist_en`` high through
        ``rst_n``, writes or reads a bank, a record buffer half or the log
        first in cycle r + 10, and reads back every word of the 25 macros
