@@ -460,7 +460,12 @@ reset does to a register transfer is given in the interface document.
 
 ``rst_n`` clears the top's synchronizer and reset pipeline at once, and the
 partitions are in reset from the second ``clk`` edge, so every ``clk`` register
-with a reset is cleared within two cycles. The same pulse holds the register
+with a reset is cleared within two cycles. The stages that carry each
+partition's memory test enable to its macros' BIST enables, and the stage
+before the log's BIST enable, have no reset and shift the cleared enable,
+so the BIST enables fall two cycles after the last memory test access, as
+after a fall of ``mbist_en`` (see the interface document, Memory test port).
+They hold zero from the third cycle of a reset. The same pulse holds the register
 port's ``reg_clk`` side in reset. 128 ns spans at least three ``reg_clk``
 edges, which flushes that side's acknowledge synchronizer (it has no reset) to
 zero, so both sides of the handshake start from idle.
