@@ -868,9 +868,25 @@ interface on both kits. The faults below remain.
        its warning of a simultaneous write and read of one address, whose
        result the kit does not define.
      - low
-     - open. A row under Where requests meet that makes the port B data of
-       that word undefined, so that you never read a word on port B in the
-       cycle in which port A writes it.
+     - Fixed in the interface. A row under Where requests meet makes the
+       port B data of that word undefined, and the controller must not read
+       a word on port B in the cycle in which port A writes it.
      - no test, because the outcome is undefined and the controller must
        not do it. ``test=mbist`` reads port B beside port A writes only at
        other words.
+   * - R4
+     - Found by the bench case of R1 and R2, not by the review. With
+       ``mbist_en`` held high through ``rst_n``, the partition's copy of
+       ``mbist_en`` was cleared by the reset, so the datapath enables rose
+       for a few cycles after it. At r + 6 each record buffer wrote a sample
+       into word 1 (a_men and a_wen high) while the memory test still owned
+       the macros, and the read-back of word 1 failed on all 16 record
+       buffer halves, on both kits.
+     - medium
+     - Fixed. The partition takes ``mbist_en`` without a reset of its own
+       from the top's port register, which the reset clears at once and
+       which leaves reset ahead of the partition. With ``mbist_en`` held
+       high, the partition's hold on the datapath is then up before its
+       datapath leaves reset, so no record buffer word is written.
+     - ``test=mbist`` on both kits, which reads back every word of the 25
+       macros after the resets with ``mbist_en`` held high
