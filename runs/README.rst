@@ -76,6 +76,8 @@ prd_top 3.0, 16-row band   global route        +1.20     0      +0.02  0        
 prd_top 3.0, routed again  final, extracted    +1.29     0      +0.14  0         0    290,282     ``outline_3.0.rst``
 prd_rx 3.0, reset fix      final, extracted    +0.73     0      +0.15  2         0    314,056     ``outline_3.0.rst``
 prd_top 3.0, reset fix     final, extracted    +1.31     0      +0.15  0         0    296,021     ``outline_3.0.rst``
+prd_rx 3.0, 38387a3        final, extracted    +0.76     0      +0.15  4         0    313,196     ``outline_3.0.rst``
+prd_top 3.0, 38387a3       final, extracted    +1.42     0      +0.15  0         0    296,241     ``outline_3.0.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows

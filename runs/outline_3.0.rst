@@ -160,7 +160,7 @@ reports no edge over its capacity.
 After the memory test fix
 -------------------------
 
-The fix of memory test under reset (commits ``d1bf425``, ``55ad5b8`` and ``fa14d18``) came after the RTL
+The fix of memory test under reset (commits ``d1bf425`` and ``55ad5b8``, laid out at commit ``fa14d18``) came after the RTL
 freeze and keeps the outline. Both levels were laid out again from synthesis on it. The partition's
 netlist fills the frozen outline to 51.9%, within a point of the 52% that sized it:
 
@@ -199,6 +199,48 @@ netlist fills the frozen outline to 51.9%, within a point of the 52% that sized 
 
 The partition's two edges exceed the adjusted capacity by two tracks each, with free tracks there, and
 detailed routing finished with no violation. The block holds 98,377 cells as routed.
+
+The last part of the fix (commit ``38387a3``, which takes ``mbist_en`` into the partition without its
+reset) came next, and both levels were laid out once more from synthesis on it. This is the RTL of the
+head, and ``prd_rx_placed_3.0.png``, ``prd_top_placed_3.0.png`` and ``prd_top_congestion_3.0.png`` show
+this run.
+
+.. list-table:: Both levels on the RTL of commit ``38387a3``, at 8.0 ns
+   :header-rows: 1
+
+   * - Figure
+     - ``prd_rx``
+     - ``prd_top``
+   * - Utilization as placed
+     - 55.6%
+     - 53.4%
+   * - Cells as placed
+     - 19,413
+     - 11,361
+   * - WNS and TNS as placed (ns)
+     - +0.638, 0
+     - +1.551, 0
+   * - WNS and hold at global route (ns)
+     - +0.705, +0.108
+     - +1.425, +0.065
+   * - Global route overflow (gcell edges)
+     - 0 over the tracks, 4 over the adjusted capacity
+     - 0
+   * - WNS and hold as routed (ns)
+     - +0.764, +0.153
+     - +1.415, +0.146
+   * - Cells as routed
+     - 20,987
+     - 13,931
+
+The partition's global route reports
+``4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks``. The adjustment holds back
+65% of Metal2 for the detailed router, and every edge over it lies on Metal2 at the west corner of an
+averager bank's pin edge, where the band's nets turn north or south beside the macro column. A trial
+with 55% held back ended the first route with no edge over, but the repair's incremental route again left
+one. No edge is over the real track count, and detailed routing finished with no violation in every run,
+so the adjustment stays at 65%. The partition's placed worst path is inside the Farrow resampler
+(+0.638 ns) and the top's the log read (+1.551 ns), both well within 5% of the period.
 
 Not checked
 -----------
