@@ -13,8 +13,10 @@ otherwise, that run is the release run of release 2.1 (``make signoff``),
 commit ``21845f0``, whose record in ``runs/`` is "Release 2.1 release run".
 Figures marked as release 2.0's come from the release run of release 2.0,
 commit ``ba9f9e2``, and those marked as release 1.2's from the release run of
-release 1.2, commit ``0689e59``. Release 3.0 has no layout yet, so these
-notes mark each of its figures as to be measured. The RTL views of the
+release 1.2, commit ``0689e59``. Release 3.0's outline and grid come
+from its placed and routed layout of ``runs/outline_3.0.rst`` (commit
+``38387a3``'s RTL), which is not signed off, and its power, IR and clock
+figures are still to be measured. The RTL views of the
 hand-off folder are the files of ``rtl/``, which now hold release 3.0's RTL,
 and release 2.1's RTL is that of its commit.
 
@@ -41,8 +43,9 @@ release 1.2's outline and pins does not apply to it.
      - Release 3.0
      - Release 2.1
    * - Outline
-     - set at release 3.0's RTL freeze by the rules of the specification,
-       with the die at most 5.9 mm\ :sup:`2`, to be measured
+     - 3,778.56 x 1,538.46 um (5.81 mm\ :sup:`2`), partitions of
+       905.28 x 1,345.68 um on a pitch of 944.64 um, set at release 3.0's
+       RTL freeze by the rules of the specification
      - 4,014.72 x 1,598.94 um
    * - Pins
      - the same names on the same edges and in the same order along each
@@ -50,8 +53,8 @@ release 1.2's outline and pins does not apply to it.
        the north edge. Spans to be measured.
      - as under Outline and pins
    * - TopMetal1 stripes and the keep-out
-     - a stripe pitch that divides the new partition pitch, and the keep-out
-       at the new northeast corner, to be measured
+     - 104.96 um, nine pitches to the partition pitch, and the keep-out from
+       x = 3,678.56 um, y = 1,438.46 um
      - 111.52 um, keep-out from x = 3,914.72 um
    * - Memory test
      - 25 macros on ``mbist_sel[4:0]``
@@ -66,8 +69,11 @@ release 1.2's outline and pins does not apply to it.
      - all new
      - release 2.1's
 
-The TopMetal2 strap rows that sign-off assumes (see TopMetal2 straps) are
-stated again for the new height once release 3.0 is laid out. The sky130
+The TopMetal2 strap rows that sign-off assumes (see TopMetal2 straps) stay
+where they are for release 3.0, since the top strap row at 1,510 um still
+lies inside the new die, and the 36 stripes of each net cross them at 288
+points, as before. The IR figures below are release 2.1's until release 3.0
+is signed off. The sky130
 reference netlist keeps release 2.1's memories, so it still holds 14 macros
 for its 13 memories. Release 2.1 stays available from its commit
 ``21845f0``.
