@@ -1,6 +1,133 @@
 Callirrhoe-PRD releases
 =======================
 
+Release 3.0, in work
+--------------------
+
+Release 3.0 is the single-port derivative of the 125 MHz grade: the same
+four-receiver detector with smaller memories. Each averager memory is two
+1P 256x32 banks (even and odd bins) behind ``prd_ram_banked``, and the record
+buffer is two 2P 512x16 halves behind ``prd_ram_2p``, so the block holds 25
+IHP macros where release 2.1 held 13. The sky130 reference keeps its
+memories. The outline was set again at the RTL freeze by the specification's
+rules, and the die is 3,778.56 x 1,538.46 um (5.81 mm\ :sup:`2`) where
+release 2.1's was 6.42 mm\ :sup:`2`. Every latency at a port, every register
+but ID and every port but ``mbist_sel`` are release 2.1's. ID reads
+0x5052_4403. Release 3.0 is not signed off, and release 2.1 (commit
+``21845f0``) is the last signed-off release. ``make release-2.1`` rebuilds it
+from that commit and shows both routed DEFs byte-identical to its own
+(partition ``09383702...``, top ``9dee7e8c...``), in 104 s on 12 threads.
+
+What changed
+~~~~~~~~~~~~
+
+* The memory test select grows to 5 bits and reaches 25 macros, with the
+  record buffer halves on both ports and the averager banks on port A (see
+  the interface document, Memory test port). The partition's select grows
+  to 3 bits.
+* The averager reads bin k in cycle t and writes it in t + 3 as before, so a
+  cycle's read and write always use different banks. Both kits' banked
+  wrappers assert it in every run.
+* A reset in the middle of a memory test no longer lets an access meet a
+  change of a macro's BIST enable, and with ``mbist_en`` held high through a
+  reset no record buffer word is written. The design review of the new RTL
+  found the first two faults (rows R1 and R2), and the bench case for them
+  found the third (R4). The BIST enables now follow the cleared test enables
+  through stages without a reset.
+* The RTL was frozen at commit ``d554138``, and the outline derived from it.
+  The reset fixes came after the freeze, with the design review as their
+  reason, and keep the outline.
+
+The bench
+~~~~~~~~~
+
+The bench was open for this release only for the memory test port and its
+test, the ID value and new tests. Against commit ``21845f0`` these vector
+files changed:
+
+.. list-table:: Vector files changed against release 2.1
+   :header-rows: 1
+
+   * - File
+     - Change
+     - Reason
+   * - ``regs_script.hex``, ``resets_script.hex``, ``polarity_script.hex``
+     - the ID word only
+     - ID reads 0x5052_4403
+   * - ``mbist_script.hex``
+     - the memory test's steps
+     - the memory test of 25 macros and selects 25 to 31, and the resets in
+       the middle of a memory test
+   * - ``delays_script.hex``, ``delays_beats.hex``, ``delays_stream.hex``
+     - new
+     - the case ``delays``: triggers 515 cycles apart with receivers whose
+       integer delay alternates between odd and even, and receivers at
+       D = -223 and +223
+
+Every other vector file is byte-identical to release 2.1's. The case
+``delays`` is played after the case ``axi`` in the run ``test=axi
++next=delays``, so each level keeps its number of runs (twelve at the top,
+nine in the partition). Every check of the 2.1 bench stays. The bench's own
+source (``tb/prd_tb.sv``) gained the memory test of all 25 macros, checks
+that port A's write or read enable without ``mbist_a_men`` and port B's
+enables alone neither write nor answer, a check that ``mbist_dout`` is 0 from
+the 8th cycle after a rise of ``mbist_en``, and the resets in the middle of a
+memory test. The case ``gaps``, whose note names delays at -223 and +223,
+reaches -222 and +221 only, so the ends are tested in ``delays``.
+
+Status
+~~~~~~
+
+.. list-table:: Release 3.0 against its targets, head of ``main``
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Check
+   * - Bench on both kits' RTL, twelve runs at the top and nine in the
+       partition
+     - all pass, 500.0 and 497.1 Msample/s
+     - sign-off's bench of each level
+   * - Coverage, lines and branches
+     - ``prd_top`` 100% and 97.9%, ``prd_rx`` 100% and 99.4%
+     - sign-off's coverage of each level
+   * - Mutants, all and control logic
+     - ``prd_top`` 29 of 30 and 19 of 20, ``prd_rx`` 29 of 30 and 18 of 20,
+       each survivor in ``tb/pending`` with its reason
+     - sign-off's mutants of each level
+   * - Profiles and bin cycles, sky130 against IHP
+     - identical on all twelve runs, RTL and netlists
+     - ``make kits-check``
+   * - Placed timing at 8.0 ns, within about 5% of the period
+     - ``prd_rx`` +0.638 ns, ``prd_top`` +1.551 ns
+     - ``runs/outline_3.0.rst``
+   * - Global route overflow
+     - none over the tracks at either level; in ``prd_rx`` four Metal2
+       edges over the capacity that the router keeps back for detailed
+       routing, which then finished with no violation
+     - ``runs/outline_3.0.rst``
+   * - Die at most 5.9 mm\ :sup:`2`, about 2.5:1
+     - 5.81 mm\ :sup:`2`, 2.46:1
+     - sign-off goal of each level, ``make floorplan-check``
+
+Nothing of release 3.0 has been through a whole sign-off run. Clock trees,
+routing, closure, power and sign-off follow in part two of the release.
+Open points known now:
+
+* The partition's global route leaves up to four Metal2 gcell edges over the
+  adjusted capacity at the west corners of the averager banks' pin edges.
+* The log covers all of receiver 3's north pins on the new pitch, so its pin
+  band takes 16 rows and the strip 48, 3.78 um more than the plan's 46-row
+  strip would have given.
+* The partition's routed layout keeps one slew of 0.81 ns against 0.80 ns on
+  a hold buffer, and the placed top two up to 0.82 ns, which later repairs
+  remove.
+* One new mutant survives in each level's list: the averager's registered
+  test read enable and the reset value of its write pipeline, whose only
+  reader is a clock gate's enable (``tb/pending``).
+* The memory test does not try ``mbist_en`` falling during a reset, resets
+  longer than the minimum, or ``reg_rst_n`` during a memory test.
+
 Release 2.1
 -----------
 
