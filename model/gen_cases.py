@@ -84,6 +84,7 @@ SPECIAL_HELD_REG_RESET = 8
 SPECIAL_MASK_ABORT = 9
 SPECIAL_POLARITY_SWEEP = 10
 SPECIAL_MBIST_RESET = 11
+SPECIAL_MBIST_FALL = 12
 
 # Steps of the ARM probe
 PROBE_READ = 0
@@ -814,7 +815,7 @@ def mbist():
 
     case.note("write and read patterns in every macro")
     case.special(SPECIAL_MEMORY_TEST)
-    case.note("rst_n in the middle of memory test, and memory test held through rst_n")
+    case.note("rst_n of 16 and 40 cycles and reg_rst_n in the middle of memory test, and memory test held through rst_n")
     case.special(SPECIAL_MBIST_RESET)
     model.clk_reset(0, 0)
     case.rebase()
@@ -832,6 +833,8 @@ def mbist():
     case.wait(first + 100)
     case.words.append(word(OP_RETAIN, first_update + 200, first_update))
     case.words.append(beat_base)
+    case.note("mbist_en falling in rst_n, then memory test and a run")
+    case.special(SPECIAL_MBIST_FALL)
     model.clk_reset(0, 0)
     case.rebase()
 

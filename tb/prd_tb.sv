@@ -49,6 +49,7 @@ module prd_tb;
   localparam int SPECIAL_MASK_ABORT = 9;
   localparam int SPECIAL_POLARITY_SWEEP = 10;
   localparam int SPECIAL_MBIST_RESET = 11;
+  localparam int SPECIAL_MBIST_FALL = 12;
   localparam int ABORT_BEFORE_FIRST = 16'hFFFF;
 
   localparam int PROBE_READ = 0;
@@ -85,6 +86,7 @@ module prd_tb;
   localparam int MBIST_LATENCY = 8;
   localparam int MBIST_IDLE = 8;
   localparam int MBIST_RESET_IDLE = 10;
+  localparam int LONG_RESET_CYCLES = 40;
   localparam int SCRIPT_WORDS = 16384;
   localparam int BEAT_WORDS = 16384;
   localparam int STREAM_WORDS = 8192;
@@ -716,7 +718,8 @@ module prd_tb;
     return now_ps() % clk_half_ps == 0;
   endfunction
 
-  task automatic assert_reset(input int which, input bit hold_request = 1'b0);
+  task automatic assert_reset(input int which, input bit hold_request = 1'b0,
+                             input int clk_cycles = RESET_CLK_CYCLES);
     @(negedge clk);
     while (on_reg_edge())
       #(EDGE_GUARD_NS);
@@ -725,7 +728,7 @@ module prd_tb;
     fork
       if (which & RESET_CLK) begin
         rst_n <= 1'b0;
-        repeat (RESET_CLK_CYCLES) @(posedge clk);
+        repeat (clk_cycles) @(posedge clk);
         @(negedge clk);
         while (on_reg_edge())
           #(EDGE_GUARD_NS);
@@ -1012,19 +1015,37 @@ module prd_tb;
     return dropped;
   endfunction
 
-  // Idle the port for `gap` cycles, then assert rst_n with the port idle from the cycle it falls in
-  task automatic mbist_reset(input int gap, output int dropped);
+  // Idle the port for `gap` cycles, then assert rst_n for `length` cycles with
+  // the port idle from the cycle it falls in. Where `fall` is 0 or more,
+  // mbist_en falls in that cycle of the reset, and mbist_dout must stay 0 from
+  // the reset's second cycle to its end.
+  task automatic mbist_reset(input int gap, output int dropped, input int length = RESET_CLK_CYCLES,
+                             input int fall = -1);
     repeat (gap) begin
       @(negedge clk);
       mbist_idle();
     end
     fork
-      assert_reset(RESET_CLK);
+      assert_reset(RESET_CLK, 1'b0, length);
       begin
         @(negedge clk);
         mbist_idle();
         wait (rst_n === 1'b0);
         dropped = mbist_drop(reset_cycle);
+      end
+      if (fall >= 0) begin
+        wait (rst_n === 1'b0);
+        repeat (fall) @(negedge clk);
+        mbist_en <= 1'b0;
+      end
+      if (fall >= 0) begin
+        wait (rst_n === 1'b0);
+        @(negedge clk);
+        while (rst_n !== 1'b1) begin
+          if (mbist_dout !== 64'h0)
+            fail($sformatf("mbist_dout %h in cycle %0d of rst_n", mbist_dout, cycle - reset_cycle));
+          @(negedge clk);
+        end
       end
     join
   endtask
@@ -1036,17 +1057,30 @@ module prd_tb;
     while (cycle < release_cycle + offset - 1);
   endtask
 
-  task automatic check_first_access(input string what);
-    if (cycle != release_cycle + MBIST_RESET_IDLE)
-      fail($sformatf("%s came %0d cycles after rst_n rose, want %0d", what, cycle - release_cycle,
-                     MBIST_RESET_IDLE));
+  // Return at the falling edge in cycle r + `offset`, so that a change made then holds from that cycle
+  task automatic at_release(input int offset);
+    while (cycle < release_cycle + offset)
+      @(negedge clk);
+    if (cycle != release_cycle + offset)
+      fail($sformatf("the host reached cycle r + %0d, planned for r + %0d", cycle - release_cycle, offset));
   endtask
 
-  // Cut a stream of writes and reads of one macro by rst_n, `gap` cycles after
-  // its last access, with mbist_en held high. The stream writes a word in every
-  // even cycle and reads the word before in every odd one, and ends on a write
-  // where `end_on_write` is set. A record buffer half also reads port B.
-  task automatic reset_trial(input int select, input int trial, input int gap, input bit end_on_write);
+  task automatic check_first_access(input string what, input int offset = MBIST_RESET_IDLE);
+    if (cycle != release_cycle + offset)
+      fail($sformatf("%s came %0d cycles after rst_n rose, want %0d", what, cycle - release_cycle,
+                     offset));
+  endtask
+
+  // Cut a stream of writes and reads of one macro by rst_n of `length` cycles,
+  // `gap` cycles after its last access. The stream writes a word in every even
+  // cycle and reads the word before in every odd one, and ends on a write where
+  // `end_on_write` is set. A record buffer half also reads port B. With `fall`
+  // at 0 or more, mbist_en falls in that cycle of the reset and rises again in
+  // cycle r + `rise`, or stays low where `rise` is negative. Otherwise mbist_en
+  // is held high through the reset.
+  task automatic reset_trial(input int select, input int trial, input int gap, input bit end_on_write,
+                             input int length = RESET_CLK_CYCLES, input int fall = -1,
+                             input int rise = -1);
     int words;
     int first;
     int count;
@@ -1055,13 +1089,21 @@ module prd_tb;
     int dropped;
     int kept;
     int unknown;
+    int opening;
+    bit lost;
+    bit started;
     longint written [16];
     logic [31:0] data;
     string last;
+    string held;
     words = macro_words(select);
     count = end_on_write ? 13 : 12;
     first = 1 + (37 * trial + 11) % (words - 20);
     companion = select == LOG_SELECT ? -1 : select ^ 1;
+
+    // The datapath writes samples into the record buffer while mbist_en is low,
+    // so a record buffer half keeps no word through a fall of mbist_en
+    lost = fall >= 0 && is_record(select);
 
     // Run the stream into the reset
     for (int j = 0; j < 2 * count - int'(end_on_write); j++) begin
@@ -1077,42 +1119,83 @@ module prd_tb;
         mbist_read(select, address, first - 1, 1'b1, 1'b1);
       end
     end
-    mbist_reset(gap, dropped);
-    wait_release(MBIST_RESET_IDLE);
+    mbist_reset(gap, dropped, length, fall);
+    last = end_on_write ? "write" : "read";
+    if (fall < 0)
+      held = "held";
+    else if (rise < 0)
+      held = $sformatf("down in reset cycle %0d", fall);
+    else
+      held = $sformatf("down in reset cycle %0d and up in r + %0d", fall, rise);
+    if (fall >= 0 && rise < 0) begin
+      $display("  select %0d, rst_n of %0d cycles %0d cycles after a %s, mbist_en %s: %0d answers dropped",
+               select, length, gap + 1, last, held, dropped);
+      return;
+    end
+
+    // Raise mbist_en again after a fall, and keep 8 idle cycles after the rise as well as 10 after the reset
+    opening = MBIST_RESET_IDLE;
+    if (fall >= 0) begin
+      at_release(rise);
+      mbist_en <= 1'b1;
+      if (rise + MBIST_IDLE > opening)
+        opening = rise + MBIST_IDLE;
+    end
+    wait_release(opening);
+
+    // Fill both halves again where the datapath may have written them
+    started = 1'b0;
+    if (lost) begin
+      for (int half = select & ~1; half <= (select | 1); half++) begin
+        for (address = 0; address < RECORD_WORDS; address++) begin
+          mbist_write(half, address, pattern(half, address, trial[0]));
+          if (!started)
+            check_first_access("the first write", opening);
+          started = 1'b1;
+        end
+      end
+    end
 
     // Read back the finished words, the words on either side and the same words of the other half or bank
     kept = 0;
     unknown = 0;
     for (int k = -1; k <= count; k++) begin
       address = first + k;
-      if (k >= 0 && k < count && !write_finished(written[k], reset_cycle)) begin
+      if (!lost && k >= 0 && k < count && !write_finished(written[k], reset_cycle)) begin
         unknown++;
       end else begin
         mbist_read(select, address, address, 1'b1, 1'b1);
-        if (kept == 0)
-          check_first_access("the first read");
-        kept++;
+        if (!started)
+          check_first_access("the first read", opening);
+        started = 1'b1;
+        kept += int'(!lost);
       end
     end
     if (companion >= 0) begin
       for (int k = 0; k < count; k++) begin
         mbist_read(companion, first + k, first + k, 1'b1, 1'b1);
-        kept++;
+        kept += int'(!lost);
       end
     end
 
     // Write the unknown words again and read them
     for (int k = 0; k < count; k++) begin
-      if (!write_finished(written[k], reset_cycle))
+      if (!lost && !write_finished(written[k], reset_cycle))
         mbist_write(select, first + k, pattern(select, first + k, trial[0]));
     end
     for (int k = 0; k < count; k++) begin
-      if (!write_finished(written[k], reset_cycle))
+      if (!lost && !write_finished(written[k], reset_cycle))
         mbist_read(select, first + k, first + k, 1'b1, 1'b1);
     end
-    last = end_on_write ? "write" : "read";
-    $display("  select %0d, rst_n %0d cycles after a %s: %0d answers dropped, %0d words kept, %0d unknown",
-             select, gap + 1, last, dropped, kept, unknown);
+    if (lost)
+      $display("  select %0d, rst_n of %0d cycles %0d cycles after a %s, mbist_en %s: %0d answers dropped, both halves written again",
+               select, length, gap + 1, last, held, dropped);
+    else if (length != RESET_CLK_CYCLES || fall >= 0)
+      $display("  select %0d, rst_n of %0d cycles %0d cycles after a %s, mbist_en %s: %0d answers dropped, %0d words kept, %0d unknown",
+               select, length, gap + 1, last, held, dropped, kept, unknown);
+    else
+      $display("  select %0d, rst_n %0d cycles after a %s: %0d answers dropped, %0d words kept, %0d unknown",
+               select, gap + 1, last, dropped, kept, unknown);
   endtask
 
   // Hold mbist_en high through rst_n with the port idle, then reach the three
@@ -1159,6 +1242,59 @@ module prd_tb;
              MBIST_RESET_IDLE);
   endtask
 
+  // Stream writes and reads of an averager bank, a record buffer half and the
+  // log through reg_rst_n, which clears only the register port. Every answer
+  // must come in c + 8, and the register port must answer after the reset
+  // while the stream goes on.
+  task automatic reg_reset_stream(input int trial, input int lead);
+    int selects [3];
+    int first;
+    int select;
+    int address;
+    int reads;
+    longint asserted;
+    longint released;
+    logic [31:0] data;
+    selects = '{bank_select(trial % 4, trial % 2, trial / 2), 6 * ((trial + 1) % 4) + trial % 2, LOG_SELECT};
+    first = 40 + 50 * trial;
+    reads = 0;
+    fork
+      begin
+        for (int j = 0; j < 240; j++) begin
+          select = selects[j % 3];
+          address = first + j / 6;
+          if ((j / 3) % 2 == 0) begin
+            data = pattern(select, address, 1'b1) ^ {8'hA5, 8'(trial), 16'(j)};
+            if (is_record(select))
+              mbist_write_read(select, address, address + 100, data);
+            else
+              mbist_write(select, address, data);
+          end else begin
+            mbist_read(select, address, address + 100, 1'b1, 1'b1);
+            reads++;
+          end
+        end
+        @(negedge clk);
+        mbist_idle();
+      end
+      begin
+        wait_clk(lead);
+        assert_reset(RESET_REG);
+        asserted = reset_cycle;
+        released = cycle;
+        reg_check(REG_STATUS, 32'h1000, 32'h1003, "STATUS after reg_rst_n in memory test");
+      end
+    join
+
+    // Read the stream's words back
+    foreach (selects[k]) begin
+      for (address = first; address < first + 40; address++)
+        mbist_read(selects[k], address, address, 1'b1, 1'b1);
+    end
+    $display("  reg_rst_n from stream cycle %0d to %0d, selects %0d, %0d and %0d: %0d reads in the stream",
+             lead, lead + released - asserted, selects[0], selects[1], selects[2], reads);
+  endtask
+
   // rst_n in the middle of memory test on each macro kind, and memory test held through rst_n
   task automatic memory_test_resets();
     int issued_before;
@@ -1203,6 +1339,22 @@ module prd_tb;
       held_through_reset(lead, 1'b0);
     end
 
+    // Cut streams again by resets longer than the minimum
+    for (int k = 0; k < 6; k++) begin
+      if (k % 3 == 0)
+        select = bank_select(k % 4, k / 3, k);
+      else if (k % 3 == 1)
+        select = 6 * ((k + 2) % 4) + k / 3;
+      else
+        select = LOG_SELECT;
+      reset_trial(select, trial, k < 3 ? 0 : 4, k < 3, LONG_RESET_CYCLES);
+      trial++;
+    end
+
+    // reg_rst_n alone in the middle of memory test streams
+    for (int k = 0; k < 3; k++)
+      reg_reset_stream(k, 10 + 37 * k);
+
     // Read every word of every macro, which the datapath must not have written in or after a reset
     for (select = 0; select <= LOG_SELECT; select++) begin
       for (int address = 0; address < macro_words(select); address++)
@@ -1215,8 +1367,73 @@ module prd_tb;
     if (mbist_checked - checked_before != mbist_issued - issued_before)
       fail($sformatf("memory test through rst_n checked %0d of %0d reads", mbist_checked - checked_before,
                      mbist_issued - issued_before));
-    $display("  memory test through rst_n: %0d resets, %0d reads checked", trial + 6,
+    $display("  memory test through rst_n: %0d resets of rst_n, 3 of reg_rst_n, %0d reads checked", trial + 6,
              mbist_checked - checked_before);
+  endtask
+
+  // mbist_en falling while rst_n is low, with the port idle for 8 cycles before
+  // the fall. After each trial but the last, mbist_en rises again and the
+  // memory test goes on, and every averager bank and the log keep their words.
+  // The last trial leaves mbist_en low, and the case's run follows.
+  task automatic memory_test_fall_in_reset();
+    int issued_before;
+    int checked_before;
+    int trial;
+    int select;
+    int kinds [9];
+    int gaps [9];
+    int falls [9];
+    int rises [9];
+    kinds = '{0, 1, 2, 0, 1, 2, 0, 1, 2};
+    gaps = '{8, 7, 6, 5, 1, 0, 0, 2, 0};
+    falls = '{0, 1, 2, 3, 7, 8, 15, 15, 12};
+    rises = '{1, 4, 2, 10, 1, 3, 8, 600, -1};
+    @(negedge clk);
+    mbist_idle();
+    checked_before = mbist_checked;
+    issued_before = mbist_issued;
+    mbist_open();
+
+    // Fill every macro, since the averagers hold a profile and the record buffers samples
+    for (select = 0; select <= LOG_SELECT; select++) begin
+      for (int address = 0; address < macro_words(select); address++)
+        mbist_write(select, address, pattern(select, address, 1'b0));
+    end
+
+    // Cut streams and drop mbist_en in the reset, 8 or more cycles after the last access
+    trial = 100;
+    foreach (kinds[k]) begin
+      if (kinds[k] == 0)
+        select = bank_select(k % 4, k % 2, k / 2);
+      else if (kinds[k] == 1)
+        select = 6 * ((k + 1) % 4) + k % 2;
+      else
+        select = LOG_SELECT;
+      if (gaps[k] + falls[k] < MBIST_IDLE)
+        fail($sformatf("trial %0d drops mbist_en %0d cycles after the last access", k, gaps[k] + falls[k]));
+
+      // Read every word of the averager banks and the log before the last fall
+      if (k == $size(kinds) - 1) begin
+        for (int bank = 0; bank <= LOG_SELECT; bank++) begin
+          if (!is_record(bank)) begin
+            for (int address = 0; address < macro_words(bank); address++)
+              mbist_read(bank, address, 0, 1'b1, 1'b0);
+          end
+        end
+        $display("  every word of the averager banks and the log read back");
+      end
+      reset_trial(select, trial, gaps[k], 1'((k + 1) % 2), RESET_CLK_CYCLES, falls[k], rises[k]);
+      trial++;
+    end
+
+    // Expect every answer before the last reset
+    wait_clk(MBIST_IDLE + 2);
+    if (mbist_checked - checked_before != mbist_issued - issued_before)
+      fail($sformatf("memory test with mbist_en down in rst_n checked %0d of %0d reads",
+                     mbist_checked - checked_before, mbist_issued - issued_before));
+    $display("  mbist_en down in rst_n: %0d resets, %0d reads checked", $size(kinds),
+             mbist_checked - checked_before);
+    reg_check(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after mbist_en fell in rst_n");
   endtask
 
   // Read one word of port A with two acceptable answers, port B idle
@@ -2242,6 +2459,7 @@ module prd_tb;
             SPECIAL_MASK_ABORT: masked_abort(b);
             SPECIAL_POLARITY_SWEEP: polarity_sweep();
             SPECIAL_MBIST_RESET: memory_test_resets();
+            SPECIAL_MBIST_FALL: memory_test_fall_in_reset();
             default: fail($sformatf("unknown special step %0d", a));
           endcase
         end
