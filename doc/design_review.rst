@@ -837,7 +837,8 @@ interface on both kits. The faults below remain.
        half and the log. The IHP wrappers' check of the cycles around a
        BIST_EN change runs through each reset, and the bench expects no
        answer to the aborted reads and reads back every word whose write
-       had finished.
+       had finished. The same run cuts such streams with an ``rst_n`` of 40
+       cycles, and with ``mbist_en`` falling in reset cycles 0 to 15.
    * - R2
      - With ``mbist_en`` held high through ``rst_n``, the port answers at
        different times after release. A read of select 2 presented in cycles
@@ -859,7 +860,9 @@ interface on both kits. The faults below remain.
      - ``test=mbist`` on both kits, which holds ``mbist_en`` high through
        ``rst_n``, writes or reads a bank, a record buffer half or the log
        first in cycle r + 10, and reads back every word of the 25 macros
-       after the last reset
+       after the last reset. It also lowers ``mbist_en`` in the reset and
+       raises it again in r + 1 or r + 2, with the first access of each
+       macro kind in r + 10.
    * - R3
      - A memory test write on port A and a read on port B of one record
        buffer word in the same cycle have no outcome in the interface. With
