@@ -45,12 +45,14 @@ module prd_ram_1p #(
 
   // Check that no port is enabled in the cycle before or after BIST_EN
   // changes, as the macro requires, in reset too, since a reset can fall in
-  // the middle of a memory test. Unknown values pass, because a four-state
-  // run starts with BIST_EN and the enables unknown.
+  // the middle of a memory test. The first microsecond (1000 time units of
+  // the bench's 1 ns) goes unchecked and unknown values pass, because a
+  // start from random or unknown state can toggle BIST_EN before the
+  // power-up reset has cleared it.
   logic any_men;
   assign any_men = men | bist_men;
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff ($realtime < 1000.0)
     ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
     else $error("memory access next to a BIST_EN change");
 

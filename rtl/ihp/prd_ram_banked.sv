@@ -76,20 +76,22 @@ module prd_ram_banked #(
   assign r_dout = bank_dout[read_bank];
 
   // Check that the write and the read of a cycle use different banks. The
-  // check waits until the reset is known, since the enables start unknown
-  // in a four-state simulation.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // check waits until the reset is known and high and skips the first
+  // microsecond, since the enables start unknown or random.
+  assert property (@(posedge clk) disable iff ($realtime < 1000.0 || rst_n !== 1'b1)
     !(w_men && r_men && !bist_en) || (w_addr[0] !== r_addr[0]))
     else $error("write and read of one bank in one cycle");
 
   // Check that no port is enabled in the cycle before or after BIST_EN
   // changes, as the macros require, in reset too, since a reset can fall in
-  // the middle of a memory test. Unknown values pass, because a four-state
-  // run starts with BIST_EN and the enables unknown.
+  // the middle of a memory test. The first microsecond (1000 time units of
+  // the bench's 1 ns) goes unchecked and unknown values pass, because a
+  // start from random or unknown state can toggle BIST_EN before the
+  // power-up reset has cleared it.
   logic any_men;
   assign any_men = w_men | r_men | (|bist_men);
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff ($realtime < 1000.0)
     ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
     else $error("memory access next to a BIST_EN change");
 

@@ -74,9 +74,9 @@ module prd_ram_banked #(
   assign r_dout = port1_read ? port1_dout : port1_hold;
 
   // Check that the write and the read of a cycle use different banks. The
-  // check waits until the reset is known, since the enables start unknown
-  // in a four-state simulation.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // check waits until the reset is known and high and skips the first
+  // microsecond, since the enables start unknown or random.
+  assert property (@(posedge clk) disable iff ($realtime < 1000.0 || rst_n !== 1'b1)
     !(w_men && r_men && !bist_en) || (w_addr[0] !== r_addr[0]))
     else $error("write and read of one bank in one cycle");
 
