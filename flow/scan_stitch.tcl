@@ -85,10 +85,12 @@ foreach {clock ports} $scan_chains {
       }
     }
 
-    # End no chain on a synchronizer's first stage, which would put the scan output on a crossing
+    # End no chain on a synchronizer's first stage, which would put the scan output on a crossing. The
+    # database escapes the brackets of generated names, so the patterns are matched against the name
+    # without its backslashes.
     set last [expr {[llength $chain] - 1}]
     for {set i $last} {$i > 0} {incr i -1} {
-      set name [[lindex $chain $i] getName]
+      set name [string map {\\ {}} [[lindex $chain $i] getName]]
       set first_stage 0
       foreach pattern $scan_sync_first {
         if {[string match $pattern $name]} {

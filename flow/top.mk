@@ -156,7 +156,7 @@ $(TOP)/reports/final_%.txt: $(TOP)/final.odb flow/top_timing.tcl constraints/prd
 	@grep -E "^timing" $@
 
 # GDS: the routed DEF with the kit's drawn cells and log, and the partition's own GDS for its four copies
-TOP_CELL_GDS := $(IHP)/gds/sg13g2_stdcell.gds $(call ihp_ram_gds,$(IHP_RAM_1P)) $(RX)/final.gds
+TOP_CELL_GDS := $(IHP)/gds/sg13g2_stdcell.gds $(RX)/final.gds $(call ihp_ram_gds,$(IHP_RAM_1P))
 $(TOP)/final.gds: $(TOP)/final.def $(TOP)/final.odb flow/top_gds.py $(TOP_CELL_GDS)
 	@echo "prd_top: GDS"
 	@QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd def=$< -rd out=$@ -rd top=prd_top -rd lefs="$(TOP_LEFS)" \
