@@ -29,6 +29,7 @@ def read_drops(report):
     if check.get("status") not in ("pass", "fail"):
         raise CheckError(f"{report}: the ir check did not run ({check.get('status')})")
     drops = {}
+    printed = {}
     for item in check.get("items", []):
         match = re.match(r"drop/(\S+)$", item.get("name", ""))
         if not match:
@@ -37,10 +38,16 @@ def read_drops(report):
         if not value:
             raise CheckError(f"{report}: drop of {match.group(1)} not understood: '{item.get('text')}'")
         drops[match.group(1)] = (float(value.group(1)), item["text"])
+        printed[match.group(1)] = value.group(1)
     if not drops:
         raise CheckError(f"{report}: the ir check names no net")
+
+    # Compare the figure with the worst net's drop to the precision that the item prints it with
+    worst = max(drops, key=lambda net: drops[net][0])
+    text = printed[worst]
+    decimals = len(text.split(".")[1]) if "." in text and "e" not in text else 6
     figure = check.get("figures", {}).get("ir_drop_pct", {}).get("value")
-    if figure is None or abs(figure - max(drop for drop, _ in drops.values())) > 1e-6:
+    if figure is None or abs(figure - drops[worst][0]) > 0.5 * 10 ** -decimals + 1e-9:
         raise CheckError(f"{report}: ir_drop_pct {figure} is not the worst of its nets")
     return drops
 
