@@ -110,9 +110,18 @@ Status
      - 5.81 mm\ :sup:`2`, 2.46:1
      - sign-off goal of each level, ``make floorplan-check``
 
-Nothing of release 3.0 has been through a whole sign-off run. Clock trees,
-routing, closure, power and sign-off follow in part two of the release.
-Open points known now:
+A whole ``make signoff`` of commit ``26fcdd1`` in a clean checkout
+(``runs/signoff_3.0_first.rst``) passed every check of ``prd_rx`` but the
+record of figures, which still holds release 2.1's, and every check of
+``prd_top`` but the record, the levels check, which follows the partition's
+verdict, and two antenna nets from the top's scan inputs into ``scan_in[0]``
+of partitions 2 and 3 (ratios 274 and 216 against 200). Of the project's own
+checks, the clock slew check found two pins of the top's ``reg_clk`` tree at
+0.302 ns against 0.3 ns, and the IR check rejected the partition's report on
+a rounding, which its comparison now allows for. The run gave +0.76 ns of
+setup and +0.139 ns of hold in flat timing, 0.405 ns of flat ``clk`` skew and
+90.18 mW for the block. The closure of release 3.0 follows. Open points
+known now:
 
 * The partition's global route leaves up to four Metal2 gcell edges over the
   adjusted capacity at the west corners of the averager banks' pin edges.
@@ -125,8 +134,12 @@ Open points known now:
 * One new mutant survives in each level's list: the averager's registered
   test read enable and the reset value of its write pipeline, whose only
   reader is a clock gate's enable (``tb/pending``).
-* The memory test does not try ``mbist_en`` falling during a reset, resets
-  longer than the minimum, or ``reg_rst_n`` during a memory test.
+* The specification's table of clock gates still gives release 2.1's flop
+  counts, which ``make power-units`` notes where they moved (for example 58
+  flops under each partition port's test gate, where the table says 57).
+* The bench cannot see a lost reset of the top's copy of ``mbist_en``, which
+  would leave the BIST enables high through a reset. Only a check at the
+  macro pins would show it.
 
 Release 2.1
 -----------

@@ -78,6 +78,8 @@ prd_rx 3.0, reset fix      final, extracted    +0.73     0      +0.15  2        
 prd_top 3.0, reset fix     final, extracted    +1.31     0      +0.15  0         0    296,021     ``outline_3.0.rst``
 prd_rx 3.0, 38387a3        final, extracted    +0.76     0      +0.15  4         0    313,196     ``outline_3.0.rst``
 prd_top 3.0, 38387a3       final, extracted    +1.42     0      +0.15  0         0    296,241     ``outline_3.0.rst``
+prd_rx 3.0, make signoff   sign-off, FAIL      +0.76     0      +0.15  4         0    313,196     ``signoff_3.0_first.rst``
+prd_top 3.0, make signoff  sign-off, FAIL      +0.99     0      +0.14  0         0    294,770     ``signoff_3.0_first.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
@@ -116,3 +118,5 @@ Records of release 3.0:
 - ``trial_3.0.rst``: both levels placed and globally routed on the new outline, the partition routed for its abstract, and the top's pin band under the log.
 - ``outline_3.0.rst``: the outline set again from the synthesized cells, 46 steps and 354 rows with a
   48-row strip, both levels laid out on it, and the top's pin band tried at 13 to 16 rows.
+- ``signoff_3.0_first.rst``: the first two whole sign-off runs of the head, the faults of the GDS merge, the
+  wrappers' checks in gate-level runs and the scan guard that the first found, and what the second left.
