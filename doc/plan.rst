@@ -921,6 +921,27 @@ an RTL change needs a reason from a report, a review or a failing test.
 Releases 1.0 to 2.1 kept the outline frozen at commit ``c347f0c`` (see the
 Callirrhoe-PRD releases).
 
+.. list-table:: RTL changes of release 3.0 after its freeze
+   :header-rows: 1
+
+   * - Commits
+     - Change
+     - Reason
+   * - ``d1bf425``, ``55ad5b8``, ``38387a3``
+     - the BIST enables follow the cleared memory test enables through
+       stages without a reset, the log takes a test access only while its
+       enable is steady, and the partition takes ``mbist_en`` without its
+       own reset
+     - rows R1, R2 and R4 of the review of the release 3.0 RTL
+   * - ``59c329f``, ``18662a7``
+     - the wrappers' check of BIST_EN changes runs through reset and skips
+       the first microsecond, and so does the check of a cycle's two banks
+     - row R1, and the gate-level runs from random starts of the first
+       whole sign-off run (``runs/signoff_3.0_first.rst``)
+
+The last two commits change checks that run in simulation alone. The
+partition's netlist after the first three fills the frozen outline to 51.9%.
+
 .. list-table:: Synthesized size at the RTL freeze of release 3.0 (IHP, slow corner)
    :header-rows: 1
 
