@@ -27,7 +27,7 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
 
-# outline fixed at RTL freeze: 964.32 x 1,417.50 um, 52% utilization
+# outline fixed at the single-port derivative's RTL freeze: 905.28 x 1,345.68 um, 52% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 1367000.0
+max = 1219000.0

@@ -75,7 +75,7 @@ load_ff = 20
 figure = "bench_update_rate_msps"
 min = 470.0
 
-# outline fixed at RTL freeze: 4,014.72 x 1,598.94 um, partitions at 52% and the strip set by the log macro
+# outline fixed at the single-port derivative's RTL freeze: 3,778.56 x 1,538.46 um, partitions at 52% and the strip set by the log macro
 [[goal]]
 figure = "die_area_um2"
-max = 6420000.0
+max = 5814000.0
