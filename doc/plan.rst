@@ -536,8 +536,18 @@ averager, the record buffer's read side, the memory test copies and the
 return buses, and those of the top's readout, memory test port, partition
 ports, delay correction, template capture, timer settings, log inputs and
 register transfers. Release 3.0 keeps every gate and its share. The flop
-counts in the table are release 2.1's, and release 3.0's follow from its
-layout.
+counts in the table are taken from the routed netlists of release 3.0's
+layout. Eight of them moved against release 2.1:
+
+* ``u_avg.u_test_gate.u_cell`` went from 117 to 42, because test reads of
+  the averager banks now use the shared read data register, and the banks
+  have no port B and one address bit fewer.
+* ``u_rbuf.u_test_gate.u_cell`` went from 85 to 69, because a test word of
+  the record buffer is written from the low 16 bits of the test data.
+* ``u_test_gate.u_cell`` of the partition and the four
+  ``u_port*.u_test_gate.u_cell`` of the top went from 57 to 58, and
+  ``u_mbist.u_test_gate.u_cell`` from 192 to 193, because the memory test
+  select is one bit wider at each.
 
 A gate's share on the workload is the number of workload cycles whose clock
 edge it passes, over the workload's 21,572 cycles. The table gives the share
@@ -547,9 +557,11 @@ them (4.7%), and its 17 edge windows take 10.2%. Reset adds about 0.16%.
 You measure the share from the activity of sign-off's workload run as the
 toggle rate at the gate's ``GCLK`` pin over that at its ``CLK`` pin. The power
 check (``make power-units``) fails where a gate's share exceeds the table's
-by more than 2 points, where a gate of the layout has no row, and where a row
-names a gate that the layout lacks. A gate whose enable is stuck at 1 reads
-about 100%. The flops of a gate are those whose clock comes through it.
+by more than 2 points, where its flop count differs from the table's, where a
+gate of the layout has no row, and where a row names a gate that the layout
+lacks. A gate whose enable is stuck at 1 reads about 100%. The flops of a gate
+are those whose clock comes through it, and spare flops with a tied clock are
+not counted.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -576,7 +588,7 @@ about 100%. The flops of a gate are those whose clock comes through it.
      - 40.4
    * - ``u_avg.u_test_gate.u_cell``
      - ``prd_rx``
-     - 117
+     - 42
      - Memory test port enabled with a bank of the averager selected
      - 0.0
    * - ``u_rbuf.u_read_gate.u_cell``
@@ -586,12 +598,12 @@ about 100%. The flops of a gate are those whose clock comes through it.
      - 40.6
    * - ``u_rbuf.u_test_gate.u_cell``
      - ``prd_rx``
-     - 85
+     - 69
      - Memory test access of the record buffer, and the cycle after
      - 0.0
    * - ``u_test_gate.u_cell``
      - ``prd_rx``
-     - 57
+     - 58
      - Memory test port enabled at the partition's pins
      - 0.0
    * - ``u_return_gate.u_cell``
@@ -681,7 +693,7 @@ about 100%. The flops of a gate are those whose clock comes through it.
      - 19.2
    * - ``u_mbist.u_test_gate.u_cell``
      - ``prd_top``
-     - 192
+     - 193
      - Memory test port enabled, its log requests in flight, or reset
      - 0.2
    * - ``u_port0.u_data_gate.u_cell``
@@ -706,22 +718,22 @@ about 100%. The flops of a gate are those whose clock comes through it.
      - 5.2
    * - ``u_port0.u_test_gate.u_cell``
      - ``prd_top``
-     - 57
+     - 58
      - Memory test port enabled, or reset
      - 0.2
    * - ``u_port1.u_test_gate.u_cell``
      - ``prd_top``
-     - 57
+     - 58
      - Memory test port enabled, or reset
      - 0.2
    * - ``u_port2.u_test_gate.u_cell``
      - ``prd_top``
-     - 57
+     - 58
      - Memory test port enabled, or reset
      - 0.2
    * - ``u_port3.u_test_gate.u_cell``
      - ``prd_top``
-     - 57
+     - 58
      - Memory test port enabled, or reset
      - 0.2
    * - ``u_dcorr.u_estimate_gate.u_cell``
