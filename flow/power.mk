@@ -96,5 +96,6 @@ power-units-bad:
 	$(call expect_failure,power_units_bad_gate,$(call power_units_bad,power_units_bad_gate))
 	$(call expect_failure,power_units_bad_missing,$(call power_units_bad,power_units_bad_missing))
 	$(call expect_failure,power_units_bad_line,$(call power_units_bad,power_units_bad_line))
+	$(call expect_failure,power_units_bad_flops,$(call power_units_bad,power_units_bad_flops))
 
 .PHONY: power-units power-units-bad

@@ -536,11 +536,13 @@ def check_gates(levels, expected):
             seen.add((level["name"], gate))
             if specified is None:
                 faults.append(f"{level['name']}: gate {gate} has no row in the Clock gates table")
-            elif share > specified[1] + GATE_MARGIN:
+                continue
+            if share > specified[1] + GATE_MARGIN:
                 faults.append(f"{level['name']}: gate {gate} is enabled in {share:.2f}% of cycles, "
                               f"above the specified {specified[1]:.2f}% + {GATE_MARGIN:.0f} points")
-            elif flops != specified[0]:
-                progress(f"note: {level['name']} gate {gate} drives {flops} flops, the table says {specified[0]}")
+            if flops != specified[0]:
+                faults.append(f"{level['name']}: gate {gate} drives {flops} flops, "
+                              f"where the Clock gates table gives {specified[0]}")
     names = {level["name"] for level in levels}
     for level_name, gate in sorted(set(expected) - seen):
         if level_name in names:
