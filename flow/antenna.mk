@@ -52,3 +52,22 @@ antenna-strict-bad: $(ANTENNA)/no_diodes.lyrdb
 	@grep "^antenna nets:" $(CHECKS)/antenna_bad/nets.log
 
 .PHONY: antenna-strict antenna-strict-bad
+
+# The router's antenna check of both routed levels, the top with the partition's abstract
+ANTENNA_CHECK = $(PIN) $(PNR_TOOL) -exit -no_splash -threads 1 scripts/antenna_check.tcl
+antenna_check = LEFS="$(2)" DEF=$(3) REPORT=$(ANTENNA)/check/$(1).rpt $(ANTENNA_CHECK) > $(ANTENNA)/check/$(1).log 2>&1; \
+  status=$$?; grep "^antenna check:" $(ANTENNA)/check/$(1).log || tail -5 $(ANTENNA)/check/$(1).log; exit $$status
+antenna-check: $(RX)/final.def $(RELEASE)/final.def $(RX_ABSTRACT)/prd_rx.lef
+	@mkdir -p $(ANTENNA)/check
+	@failed=0; \
+	( $(call antenna_check,prd_rx,$(RX_LEFS),$(RX)/final.def) ) || failed=1; \
+	( $(call antenna_check,prd_top,$(TOP_LEFS),$(RELEASE)/final.def) ) || failed=1; \
+	exit $$failed
+
+# The bad case holds the two nets of the top's first routed layout of release 3.0 that went into u_rx3/scan_in[0]
+# and u_rx2/scan_in[0] on Metal4 and reached their drivers only through Metal5
+antenna-check-bad: $(RX_ABSTRACT)/prd_rx.lef
+	@mkdir -p $(ANTENNA)/check
+	$(call expect_failure,antenna_pins_bad,bash -c '$(call antenna_check,pins_bad,$(TOP_LEFS),tests/cases/antenna_pins_bad/nets.def)')
+
+.PHONY: antenna-check antenna-check-bad

@@ -17,6 +17,18 @@ puts "abstract: $::env(ABSTRACT)/prd_rx_$corner.lib"
 
 # The LEF is the same at every corner; it obstructs every layer that the partition uses over the whole outline
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)/prd_rx.lef
-  puts "abstract: $::env(ABSTRACT)/prd_rx.lef"
+  set lef $::env(ABSTRACT)/prd_rx.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Give each input's gate area for every layer. The LEF names the layer on which the partition's own wires
+  # reach the gate, which the router's antenna check honours and sign-off's does not, so the top's Metal4 wire
+  # into scan_in[0], whose gate is reached on Metal5, passed the top's repair and failed sign-off.
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all -line {^(\s*ANTENNAGATEAREA [0-9.]+) LAYER \S+ ;} $text {\1 ;} text]
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "abstract: $lef, gate areas of $count pins for every layer"
 }

@@ -77,7 +77,7 @@ $(TOP)/7_detail.sum: flow/top_detail.tcl flow/share_ties.tcl flow/spares.tcl $(T
 $(TOP)/7_detail.odb: $(TOP)/7_detail.sum
 	$(call top_run,flow/top_detail.tcl,$(TOP)/6_stitch.odb)
 
-# Diodes at the partitions' pins, whose abstract states no antenna areas
+# Diodes at the partitions' pins, where the partition's own wires reach past the top's repair
 $(TOP)/8_antenna.sum: flow/top_antenna.tcl $(TOP)/7_detail.odb $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/8_antenna.odb: $(TOP)/8_antenna.sum

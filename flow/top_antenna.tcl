@@ -37,12 +37,13 @@ proc add_diode {net x y} {
   [$inst findITerm A] connect $net
 }
 
-# The partition's abstract states no antenna areas, so the check cannot see the gates behind its inputs or
-# the wires into the gates that its outputs drive. A partition output's driver joins the top's wires only
-# through the partition's own upper layers, which the stricter deck does not count on the lower ones, so each
-# top gate that a partition output drives gets a diode beside it. An input driven by a top cell needs none,
-# since that cell's drain joins the net on Metal1: without any diode the stricter deck showed 16 nets over
-# the limit, every one into a top gate. Inputs driven by another partition keep a diode beside the pin.
+# The partition's abstract gives the gate area behind each input for every layer, and the diffusion behind
+# each output only from the layer on which the partition's own wires join it. A partition output's driver
+# therefore protects no top wire below that layer, so each top gate that a partition output drives gets a
+# diode beside it. An input driven by a top cell is left to the router's repair, which judges it by its gate
+# area: its driver protects it only on the layers that already join the two, and the top's Metal4 wire into
+# u_rx3/scan_in[0] reached its driver through Metal5. Inputs driven by another partition keep a diode beside
+# the pin.
 set diode_count 0
 set inputs 0
 set loads 0
