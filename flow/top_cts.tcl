@@ -119,9 +119,35 @@ foreach net $gated {
 set gated_cells [get_cells $gated_cells]
 set_dont_touch $gated_cells
 
+# Drive reg_clk from a buffer beside its port. The register port's flops sit about 0.55 mm east of the west
+# pins, and with the port's driver alone on that wire the tree's first inverters saw 0.302 ns at the slow
+# corner, over the 0.3 ns limit.
+set register_port_net [[$block findBTerm $register_clock_port] getNet]
+set register_sinks [$register_port_net getITerms]
+foreach iterm $register_sinks {
+  $iterm disconnect
+}
+set port_box [[lindex [[$block findBTerm $register_clock_port] getBPins] 0] getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set port_row {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $strip_bottom} continue
+  if {$port_row eq "" || abs([$box yMin] - $port_y) < abs([[$port_row getBBox] yMin] - $port_y)} {
+    set port_row $row
+  }
+}
+set row_box [$port_row getBBox]
+set register_net [add_trunk_buffer reg_clk_trunk_port [expr {[$row_box xMin] + [$buffer getWidth]}] \
+  [$row_box yMin] $register_port_net]
+foreach iterm $register_sinks {
+  $iterm connect $register_net
+}
+set_dont_touch [get_cells reg_clk_trunk_port_buffer]
+detailed_placement
+
 # Grow a tree below each leaf, and one on reg_clk. Each partition pin counts with the latency of its view and
 # each gate with the tree behind it, so the top's registers on a leaf arrive with the partition's.
-set register_net [[$block findBTerm $register_clock_port] getNet]
 set tree_nets [lmap net [concat $leaf_nets [list $register_net]] {$net getName}]
 puts "clock: trees on [join $tree_nets { }]"
 # The builder gave one leaf net nine branches of its own beside the partition's pin, over the kit's fanout, so
