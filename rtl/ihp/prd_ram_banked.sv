@@ -75,24 +75,31 @@ module prd_ram_banked #(
 
   assign r_dout = bank_dout[read_bank];
 
-  // Check that the write and the read of a cycle use different banks. The
-  // check waits until the reset is known and high and skips the first
-  // microsecond, since the enables start unknown or random.
-  assert property (@(posedge clk) disable iff ($realtime < 1000.0 || rst_n !== 1'b1)
+  // Start the checks once rst_n has been low at eight successive edges, and
+  // keep them on through every later reset. The BIST enables hold zero from
+  // the third cycle of a reset, and the other five edges are margin.
+  bit checks_on = 1'b0;
+  int unsigned low_edges = 0;
+
+  assert property (@(posedge clk) 1'b1) begin
+    low_edges = ($sampled(rst_n) === 1'b0) ? low_edges + 1 : 0;
+    checks_on = checks_on || low_edges >= 8;
+  end
+
+  // Check that the write and the read of a cycle use different banks, only
+  // while the reset is known and high.
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(w_men && r_men && !bist_en) || (w_addr[0] !== r_addr[0]))
-    else $error("write and read of one bank in one cycle");
+    else $error("prd_ram_banked (IHP): write and read of one bank in one cycle");
 
   // Check that no port is enabled in the cycle before or after BIST_EN
   // changes, as the macros require, in reset too, since a reset can fall in
-  // the middle of a memory test. The first microsecond (1000 time units of
-  // the bench's 1 ns) goes unchecked and unknown values pass, because a
-  // start from random or unknown state can toggle BIST_EN before the
-  // power-up reset has cleared it.
+  // the middle of a memory test. An unknown BIST_EN passes.
   logic any_men;
   assign any_men = w_men | r_men | (|bist_men);
 
-  assert property (@(posedge clk) disable iff ($realtime < 1000.0)
+  assert property (@(posedge clk) disable iff (!checks_on)
     ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
-    else $error("memory access next to a BIST_EN change");
+    else $error("prd_ram_banked (IHP): memory access next to a BIST_EN change");
 
 endmodule
