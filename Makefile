@@ -156,6 +156,7 @@ include flow/top.mk
 
 # The project's own checks and the hand-off views
 include flow/checks.mk
+include flow/wrappers.mk
 include flow/antenna.mk
 include flow/handoff.mk
 include flow/docs.mk
