@@ -302,7 +302,7 @@ CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad
   utilization-check utilization-check-bad ir-check ir-check-bad \
   em-check em-check-bad clock-slew-check clock-slew-check-bad budget-check budget-check-bad \
   power-units power-units-bad path-classes path-classes-7.5 path-classes-bad \
-  antenna-strict antenna-strict-bad antenna-check antenna-check-bad
+  antenna-strict antenna-strict-bad antenna-check antenna-check-bad wrapper-checks wrapper-checks-bad
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/steps.txt
