@@ -869,7 +869,14 @@ banks).
 Macro clocks are not gated. The memory enables save their power instead. The
 IHP macros allow no access in the cycle before and the cycle after their BIST
 enable changes, so every functional memory enable, each bank's included, is
-held low for one cycle on each side of a change of ``mbist_en``. The memory
+held low for one cycle on each side of a change of ``mbist_en``. The IHP
+wrappers assert this in every simulation, through every reset too, from the
+eighth successive ``clk`` edge of the first reset on, since a start from random
+state can change BIST_EN before the reset has cleared it. ``make
+wrapper-checks`` drives each wrapper at its pins, and ``make
+wrapper-checks-bad`` must fail each check once inside the first microsecond,
+and the bench's memory test once on the partition's BIST enable stages with
+their reset put back (row R1 of the review). The memory
 test port reaches every macro through its wrapper, with the select that the
 interface document gives for each of the 25 IHP macros. The sky130 wrappers map
 each select onto their own macros, by byte mask for a record buffer half and
@@ -950,9 +957,17 @@ Callirrhoe-PRD releases).
        the first microsecond, and so does the check of a cycle's two banks
      - row R1, and the gate-level runs from random starts of the first
        whole sign-off run (``runs/signoff_3.0_first.rst``)
+   * - ``248a5ce``, ``eebce5c``
+     - both wrapper checks start once the wrapper's ``rst_n`` has been low at
+       eight successive ``clk`` edges and stay on through every later reset,
+       and synthesis and the equivalence reference read the RTL with its
+       assertions ignored
+     - the fixed microsecond depended on the bench's timescale and left the
+       cycles from the power-up reset's release to 1 us unchecked
 
-The last two commits change checks that run in simulation alone. The
-partition's netlist after the first three fills the frozen outline to 51.9%.
+The last four commits change checks that run in simulation alone, and the
+netlists stay byte-identical. The partition's netlist after the first three
+fills the frozen outline to 51.9%.
 
 .. list-table:: Synthesized size at the RTL freeze of release 3.0 (IHP, slow corner)
    :header-rows: 1
