@@ -80,6 +80,8 @@ prd_rx 3.0, 38387a3        final, extracted    +0.76     0      +0.15  4        
 prd_top 3.0, 38387a3       final, extracted    +1.42     0      +0.15  0         0    296,241     ``outline_3.0.rst``
 prd_rx 3.0, make signoff   sign-off, FAIL      +0.76     0      +0.15  4         0    313,196     ``signoff_3.0_first.rst``
 prd_top 3.0, make signoff  sign-off, FAIL      +0.99     0      +0.14  0         0    294,770     ``signoff_3.0_first.rst``
+prd_rx 3.0, eebce5c        sign-off, FAIL      +0.76     0      +0.15  4         0    313,196     ``closure_3.0.rst``
+prd_top 3.0, eebce5c       sign-off, FAIL      +1.32     0      +0.14  0         0    294,750     ``closure_3.0.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
@@ -98,7 +100,9 @@ The 3.0 rows are the trial of ``trial_3.0.rst`` at 8.0 ns, on the outline sized 
 and the layouts of ``outline_3.0.rst`` on the outline sized again from the cells as synthesized. Placement
 rows give the slack with ideal clocks and no hold figure, since hold is repaired after the tree. The routed
 partition's overflow is one gcell edge over the adjusted capacity by one track, with free tracks there. The
-routed rows give the flow's own final report, not a sign-off run.
+routed rows give the flow's own final report, not a sign-off run. The ``eebce5c`` rows are the whole sign-off
+run of ``closure_3.0.rst``, which failed only on the record of figures, the lock of a stale copy of the limits
+beside its clone and, at the top, the levels check.
 
 Records of release 2.0:
 
@@ -120,3 +124,7 @@ Records of release 3.0:
   48-row strip, both levels laid out on it, and the top's pin band tried at 13 to 16 rows.
 - ``signoff_3.0_first.rst``: the first two whole sign-off runs of the head, the faults of the GDS merge, the
   wrappers' checks in gate-level runs and the scan guard that the first found, and what the second left.
+- ``prd_rx_metal2_3.0.rst``: what fills the partition's four Metal2 gcell edges over the adjusted capacity, why
+  they cost nothing as routed, and the blockage trials at global route.
+- ``closure_3.0.rst``: the antenna nets at the partition scan inputs, the ``reg_clk`` root's slew, the wrapper
+  checks' start and the clock gate table, and the whole sign-off run of commit ``eebce5c``.
