@@ -23,9 +23,10 @@ sign-off run. Each table names the file of that run, under ``build/`` of its
 checkout, that its figures were read from.
 
 That run ended in ``make signoff: FAIL``, so release 3.0 is not signed off.
-Sign-off gave SIGNOFF FAIL at both levels. At each level its lock check found
-both limits files changed against their locked copies, and its record check
-found the record of figures still holding release 2.1's. The top's levels
+Sign-off gave SIGNOFF FAIL at both levels. At each level its lock check
+compared both limits files with a stale scratch copy of the locked limits
+beside the run's checkout, and its record check found the record of figures
+still holding release 2.1's. The top's levels
 check failed as well, because it follows the partition's verdict. Every other
 sign-off check of both levels passed, and so did the power table, every
 project check, the hand-off and the hand-off check (see What was run).
@@ -1000,5 +1001,5 @@ Some figures are estimates:
 * The sky130 SRAMs have typical views only, so every timing figure of the
   sky130 reference netlist is an estimate.
 
-Sign-off's DRC of the top checked no density rule, so the chip's density
-check covers the block.
+Sign-off's DRC checked no density rule at either level, so the chip's
+density check covers the block.
