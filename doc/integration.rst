@@ -245,9 +245,9 @@ height, each 10 um wide, and takes its supply sources at every crossing.
 
 The chip must therefore connect TopMetal2 to the block at 288 points on each
 net, 576 in all, at the centres of the stripes above on these rows. The
-layout's grid stage writes these points for the current die, and the top's
-sign-off configuration holds the same 288 points of each net as its supply
-sources. The top row of each net crosses the keep-out on TopMetal2, and one
+layout's grid stage writes these points for the current die, and
+``scripts/supply_sources.py`` copies them into the top's sign-off
+configuration as its supply sources. The top row of each net crosses the keep-out on TopMetal2, and one
 point of each net lies inside it (``VDD`` at 3,699.84, 1,490 um and ``VSS``
 at 3,752.32, 1,510 um), so the monitor must leave TopMetal2 and TopVia2 free
 there.
@@ -694,17 +694,21 @@ domain.
 In ``test_mode`` every synchronizer and reset pipeline is bypassed, so the
 scan ports control the resets directly.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, lengths from ``make scan-check``
    :header-rows: 1
 
    * - Chain
      - Registers
+     - Length
    * - 0 to 3
      - the partitions, through ``u_rx0`` to ``u_rx3`` in series
+     - 2,152 each (538 in each partition)
    * - 4
      - the top's ``clk`` registers
+     - 2,881
    * - 5
      - the top's ``reg_clk`` registers
+     - 81
 
 Spare cells
 -----------
