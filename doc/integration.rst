@@ -19,17 +19,17 @@ it is not a drop-in (see Moving from release 2.1).
 
 The release 3.0 figures in these notes come from the sign-off run of commit
 ``eebce5c`` (``make signoff``), which the rest of these notes call the
-sign-off run. Each table names the file of that run, under ``build/`` of its
-checkout, that its figures were read from.
+sign-off run. Each table of measured figures names the file of that run,
+under ``build/`` of its checkout, that its figures were read from.
 
 That run ended in ``make signoff: FAIL``, so release 3.0 is not signed off.
 Sign-off gave SIGNOFF FAIL at both levels. At each level its lock check
 compared both limits files with a stale scratch copy of the locked limits
 beside the run's checkout, and its record check found the record of figures
-still holding release 2.1's. The top's levels
-check failed as well, because it follows the partition's verdict. Every other
-sign-off check of both levels passed, and so did the power table, every
-project check, the hand-off and the hand-off check (see What was run).
+still holding release 2.1's. The top's levels check failed as well, because
+it follows the partition's verdict. Every other sign-off check of both levels
+passed, and so did the power table, every project check, the hand-off and the
+hand-off check (see What was run).
 
 Outline and pins
 ----------------
