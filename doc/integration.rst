@@ -247,10 +247,10 @@ The chip must therefore connect TopMetal2 to the block at 288 points on each
 net, 576 in all, at the centres of the stripes above on these rows. The
 layout's grid stage writes these points for the current die, and
 ``scripts/supply_sources.py`` copies them into the top's sign-off
-configuration as its supply sources. The top row of each net crosses the keep-out on TopMetal2, and one
-point of each net lies inside it (``VDD`` at 3,699.84, 1,490 um and ``VSS``
-at 3,752.32, 1,510 um), so the monitor must leave TopMetal2 and TopVia2 free
-there.
+configuration as its supply sources. The top row of each net crosses the
+keep-out on TopMetal2, and one point of each net lies inside it (``VDD`` at
+3,699.84, 1,490 um and ``VSS`` at 3,752.32, 1,510 um), so the monitor must
+leave TopMetal2 and TopVia2 free there.
 
 Place a TopVia2 at every crossing, because the IR result below counts all of
 them. If your straps are sparser, the block's static IR drop rises above the
