@@ -144,4 +144,9 @@ Not checked
 -----------
 
 The top's repair of an antenna at a partition input was not seen to act, because no such net arose in the
-new layout. The ``clk`` tree's 2 ps of slew margin at ``clk_leaf_1`` was left as routed.
+new layout. The ``clk`` tree's 2 ps of slew margin at ``clk_leaf_1`` was left as routed. The flops' clock pins
+span 0.323 ns at the slow corner (``make clock-tree-check``, pins at the midpoint of their early and late
+arrival), from a correlator register of ``u_rx3`` at 1.917 ns to the top's ``u_port3.dly_delay[12]`` at
+2.240 ns, 0.023 ns over the 0.3 ns window of the specification's clock plan, and the partition macros arrive
+from 0.062 ns before the earliest flop to 0.044 ns after it. The flat skew of 0.384 ns is inside its 0.6 ns
+limit, and the tree was not tuned for the window.
