@@ -82,6 +82,7 @@ prd_rx 3.0, make signoff   sign-off, FAIL      +0.76     0      +0.15  4        
 prd_top 3.0, make signoff  sign-off, FAIL      +0.99     0      +0.14  0         0    294,770     ``signoff_3.0_first.rst``
 prd_rx 3.0, eebce5c        sign-off, FAIL      +0.76     0      +0.15  4         0    313,196     ``closure_3.0.rst``
 prd_top 3.0, eebce5c       sign-off, FAIL      +1.32     0      +0.14  0         0    294,750     ``closure_3.0.rst``
+release 3.0, both levels   release, PASS       +0.76     0      +0.14  4, 0      0    313,196     ``release_3.0.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
@@ -128,3 +129,5 @@ Records of release 3.0:
   they cost nothing as routed, and the blockage trials at global route.
 - ``closure_3.0.rst``: the antenna nets at the partition scan inputs, the ``reg_clk`` root's slew, the wrapper
   checks' start and the clock gate table, and the whole sign-off run of commit ``eebce5c``.
+- ``release_3.0.rst``: the release run of commit ``4c84abf``, with both verdicts, the worst paths, the routed
+  pictures and the DEFs' sha256.
