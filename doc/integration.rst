@@ -17,19 +17,14 @@ the block holds 25 SRAM macros where release 2.1 held 13, on a smaller die.
 Its outline, pins, supply stripes and views all differ from release 2.1's, so
 it is not a drop-in (see Moving from release 2.1).
 
-The release 3.0 figures in these notes come from the sign-off run of commit
-``eebce5c`` (``make signoff``), which the rest of these notes call the
-sign-off run. Each table of measured figures names the file of that run,
-under ``build/`` of its checkout, that its figures were read from.
-
-That run ended in ``make signoff: FAIL``, so release 3.0 is not signed off.
-Sign-off gave SIGNOFF FAIL at both levels. At each level its lock check
-compared both limits files with a stale scratch copy of the locked limits
-beside the run's checkout, and its record check found the record of figures
-still holding release 2.1's. The top's levels check failed as well, because
-it follows the partition's verdict. Every other sign-off check of both levels
-passed, and so did the power table, every project check, the hand-off and the
-hand-off check (see What was run).
+Release 3.0 is signed off at commit ``4c84abf``. The release 3.0 figures in
+these notes come from its release run (``make signoff``, then ``signoff run
+--release`` on each level, ``runs/release_3.0.rst``), which the rest of these
+notes call the sign-off run. Each table of measured figures names the file of
+that run, under ``build/`` of its checkout, that its figures were read from.
+Sign-off gave SIGNOFF PASS at both levels and both release runs passed, and so
+did the power table, every project check, the hand-off and the hand-off check
+(see What was run).
 
 Outline and pins
 ----------------
@@ -946,11 +941,11 @@ What was run
      - Result
    * - Sign-off of ``prd_rx``
      - the partition's database, GDS and netlists
-     - SIGNOFF FAIL, 29 checks passed, lock and record failed
+     - SIGNOFF PASS, 31 checks passed, and the release run passed
    * - Sign-off of ``prd_top``
      - the top's database and GDS, with the partition's LEF, Liberty and GDS
        as a macro
-     - SIGNOFF FAIL, 29 checks passed, lock, levels and record failed
+     - SIGNOFF PASS, 32 checks passed, and the release run passed
    * - ``make power-corners``
      - both levels' final layouts with sign-off's activity and parasitics
      - table written, within 2% of sign-off at the typical corner
@@ -991,8 +986,8 @@ What was run
      - the hand-off folder and the kit alone, in fresh timing sessions
      - PASS, 8 sessions within 0.4 ps of sign-off
 
-The project's checks ran as 33 steps, the bad cases among them, and all 33
-passed. Every measured figure of release 3.0 in these notes comes from this
+The project's checks ran as 35 steps, the bad cases among them, the memory
+wrappers' checks at their pins too, and all 35 passed. Every measured figure of release 3.0 in these notes comes from this
 run.
 
 Some figures are estimates:

@@ -1,22 +1,22 @@
 Callirrhoe-PRD releases
 =======================
 
-Release 3.0, in work
---------------------
+Release 3.0
+-----------
 
-Release 3.0 is the single-port derivative of the 125 MHz grade: the same
-four-receiver detector with smaller memories. Each averager memory is two
-1P 256x32 banks (even and odd bins) behind ``prd_ram_banked``, and the record
-buffer is two 2P 512x16 halves behind ``prd_ram_2p``, so the block holds 25
-IHP macros where release 2.1 held 13. The sky130 reference keeps its
-memories. The outline was set again at the RTL freeze by the specification's
-rules, and the die is 3,778.56 x 1,538.46 um (5.81 mm\ :sup:`2`) where
-release 2.1's was 6.42 mm\ :sup:`2`. Every latency at a port, every register
-but ID and every port but ``mbist_sel`` are release 2.1's. ID reads
-0x5052_4403. Release 3.0 is not signed off, and release 2.1 (commit
-``21845f0``) is the last signed-off release. ``make release-2.1`` rebuilds it
-from that commit and shows both routed DEFs byte-identical to its own
-(partition ``09383702...``, top ``9dee7e8c...``), in 104 s on 12 threads.
+Release 3.0 is the single-port derivative of the 125 MHz grade, commit
+``4c84abf``: the same four-receiver detector with smaller memories. Each
+averager memory is two 1P 256x32 banks (even and odd bins) behind
+``prd_ram_banked``, and the record buffer is two 2P 512x16 halves behind
+``prd_ram_2p``, so the block holds 25 IHP macros where release 2.1 held 13.
+The sky130 reference keeps its memories. The outline was set again at the RTL
+freeze by the specification's rules, and the die is 3,778.56 x 1,538.46 um
+(5.81 mm\ :sup:`2`) where release 2.1's was 6.42 mm\ :sup:`2`. Every latency
+at a port, every register but ID and every port but ``mbist_sel`` are release
+2.1's. ID reads 0x5052_4403. The outline, the pins, the supply stripes and
+every view change, so release 3.0 is not a drop-in for release 2.1, and the
+chip places it again (see the integration notes). Release 2.1 stays available
+from commit ``21845f0``, and ``make release-2.1`` rebuilds it.
 
 What changed
 ~~~~~~~~~~~~
@@ -36,7 +36,18 @@ What changed
   through stages without a reset.
 * The RTL was frozen at commit ``d554138``, and the outline derived from it.
   The reset fixes came after the freeze, with the design review as their
-  reason, and keep the outline.
+  reason, and keep the outline. The wrappers' checks now start once the
+  wrapper's ``rst_n`` has been low at eight successive edges, in place of a
+  fixed microsecond, and the netlists stay byte-identical.
+* The partition's abstract gives each input's gate area for every layer, so
+  the top's antenna repair judges the partition inputs as sign-off does, and
+  ``reg_clk`` is driven from a ``buf_16`` beside its port. The record "Release
+  3.0 layout closure" gives the causes.
+* The checks changed with the design. ``make antenna-check`` runs the
+  router's antenna check on both routed levels, ``make wrapper-checks``
+  drives the memory wrappers at their pins, and ``make power-units`` now fails
+  where a clock gate's flop count differs from the specification's table,
+  each with its bad cases.
 
 The bench
 ~~~~~~~~~
@@ -75,71 +86,93 @@ the 8th cycle after a rise of ``mbist_en``, and the resets in the middle of a
 memory test. The case ``gaps``, whose note names delays at -223 and +223,
 reaches -222 and +221 only, so the ends are tested in ``delays``.
 
-Status
-~~~~~~
+Sign-off
+~~~~~~~~
 
-.. list-table:: Release 3.0 against its targets, head of ``main``
+``make signoff`` of commit ``4c84abf`` rebuilt both levels and the sky130
+reference in a clean checkout and gave SIGNOFF PASS for ``prd_rx`` and
+``prd_top``, and ``signoff run --release`` then passed on each level. The
+project's own checks, the hand-off views and their check passed, each check
+also failing on its bad case. ``runs/`` holds the record "Release 3.0 release
+run", and the routed DEFs are byte-identical to those of the whole sign-off
+run of commit ``eebce5c`` in the record "Release 3.0 layout closure", which
+laid out the same sources at the same 8 threads.
+
+.. list-table:: Main figures of release 3.0 against release 2.1, typical corner for power
    :header-rows: 1
 
-   * - Target
-     - Result
-     - Check
-   * - Bench on both kits' RTL, twelve runs at the top and nine in the
-       partition
-     - all pass, 500.0 and 497.1 Msample/s
-     - sign-off's bench of each level
-   * - Coverage, lines and branches
-     - ``prd_top`` 100% and 97.9%, ``prd_rx`` 100% and 99.4%
-     - sign-off's coverage of each level
-   * - Mutants, all and control logic
-     - ``prd_top`` 29 of 30 and 19 of 20, ``prd_rx`` 29 of 30 and 18 of 20,
-       each survivor in ``tb/pending`` with its reason
-     - sign-off's mutants of each level
-   * - Profiles and bin cycles, sky130 against IHP
-     - identical on all twelve runs, RTL and netlists
-     - ``make kits-check``
-   * - Placed timing at 8.0 ns, within about 5% of the period
-     - ``prd_rx`` +0.638 ns, ``prd_top`` +1.551 ns
-     - ``runs/outline_3.0.rst``
-   * - Global route overflow
-     - none over the tracks at either level; in ``prd_rx`` four Metal2
-       edges over the capacity that the router keeps back for detailed
-       routing, which then finished with no violation
-     - ``runs/outline_3.0.rst``
-   * - Die at most 5.9 mm\ :sup:`2`, about 2.5:1
-     - 5.81 mm\ :sup:`2`, 2.46:1
-     - sign-off goal of each level, ``make floorplan-check``
+   * - Figure
+     - ``prd_rx``
+     - ``prd_top``
+     - Release 2.1
+   * - Setup slack, slow corner
+     - +0.762 ns
+     - +1.323 ns
+     - +0.440 ns and +0.906 ns
+   * - Hold slack, fast corner, both modes
+     - +0.151 ns
+     - +0.138 ns
+     - +0.157 ns and +0.141 ns
+   * - Flat timing, setup and hold
+     -
+     - +0.761 ns, +0.137 ns
+     - +0.440 ns, +0.141 ns
+   * - ``clk`` insertion and skew, flat, slow corner
+     -
+     - 1.855 to 2.240 ns, 0.384 ns, the flops spanning 1.917 to 2.240 ns
+       and the macros' mean 0.170 ns ahead of the flops'
+     - 1.861 to 2.432 ns, 0.571 ns
+   * - Power on the workload
+     - 21.49 mW
+     - 90.19 mW, the block, of which 4.24 mW are the top's own cells
+     - 21.76 mW, 91.58 mW and 4.53 mW
+   * - Static IR drop
+     - 0.105%
+     - 0.058%
+     - 0.072% and 0.064%
+   * - Die area
+     - 1,218,217 um\ :sup:`2`
+     - 5,813,163 um\ :sup:`2`
+     - 1,366,900 and 6,419,300 um\ :sup:`2`
+   * - Cells as placed
+     - 20,987
+     - 13,774
+     - 21,344 and 14,077
 
-A whole ``make signoff`` of commit ``26fcdd1`` in a clean checkout
-(``runs/signoff_3.0_first.rst``) passed every check of ``prd_rx`` but the
-record of figures, which still holds release 2.1's, and every check of
-``prd_top`` but the record, the levels check, which follows the partition's
-verdict, and two antenna nets from the top's scan inputs into ``scan_in[0]``
-of partitions 2 and 3 (ratios 274 and 216 against 200). Of the project's own
-checks, the clock slew check found two pins of the top's ``reg_clk`` tree at
-0.302 ns against 0.3 ns, and the IR check rejected the partition's report on
-a rounding, which its comparison now allows for. The run gave +0.76 ns of
-setup and +0.139 ns of hold in flat timing, 0.405 ns of flat ``clk`` skew and
-90.18 mW for the block. The closure of release 3.0 follows. Open points
-known now:
+Open items
+~~~~~~~~~~
 
-* The partition's global route leaves up to four Metal2 gcell edges over the
-  adjusted capacity at the west corners of the averager banks' pin edges.
+Nothing is on the pending list of either level but the mutant survivors,
+each with its reason. These points stay open:
+
+* The partition's global route leaves four Metal2 gcell edges over the
+  capacity that the router keeps back for detailed routing, at the west
+  corners of the averager banks' pin edges. The routed layout uses at most
+  11 of the 15 tracks there with no violation (record "Receiver partition:
+  Metal2 edges over the adjusted capacity").
+* The top's worst clock pin is 0.298 ns against the 0.3 ns limit at the slow
+  corner, at four leaf buffers of the ``clk`` tree's ``clk_leaf_1`` branch.
+* The flops' clock pins span 0.323 ns at the slow corner, from a correlator
+  register of ``u_rx3`` to the top's ``u_port3.dly_delay[12]``, 0.023 ns over
+  the 0.3 ns window that the specification plans (section Clock tree), and
+  some partition macros arrive up to 0.044 ns after the earliest flop rather
+  than ahead of it. The flat skew of 0.384 ns stays inside the 0.6 ns limit,
+  and hold and the partition budgets pass.
+* The top's repair of an antenna at a partition input driven by a top cell
+  was not seen to act, since no such net arose in the signed-off layout.
 * The log covers all of receiver 3's north pins on the new pitch, so its pin
   band takes 16 rows and the strip 48, 3.78 um more than the plan's 46-row
   strip would have given.
-* The partition's routed layout keeps one slew of 0.81 ns against 0.80 ns on
-  a hold buffer, and the placed top two up to 0.82 ns, which later repairs
-  remove.
 * One new mutant survives in each level's list: the averager's registered
   test read enable and the reset value of its write pipeline, whose only
   reader is a clock gate's enable (``tb/pending``).
-* The specification's table of clock gates still gives release 2.1's flop
-  counts, which ``make power-units`` notes where they moved (for example 58
-  flops under each partition port's test gate, where the table says 57).
 * The bench cannot see a lost reset of the top's copy of ``mbist_en``, which
   would leave the BIST enables high through a reset. Only a check at the
   macro pins would show it.
+* The record buffer's contents after a fall of ``mbist_en`` in reset are not
+  checked, because the interface leaves them undefined.
+* The wrappers' checks stay off in a run whose ``rst_n`` is never low at
+  eight successive edges, and nothing reports that.
 
 Release 2.1
 -----------
