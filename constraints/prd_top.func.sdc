@@ -1,7 +1,7 @@
 # prd_top functional mode
 
 # Define the clocks
-create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name clk -period 7.5 [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -61,7 +61,7 @@ set_output_delay {*}$clk_outside -min 0.0 $north_outputs
 # their delay to one clk cycle, so that an assertion reaches every register within the cycle in which it
 # arrives, and drop the hold check, which has no meaning for them.
 set async_inputs [get_ports {rst_n reg_rst_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
+set_max_delay 7.5 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Budget the scan ports
@@ -83,7 +83,7 @@ set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[5]}]
 # registers are sampled only once the synchronized request or acknowledge shows them stable. Bound every
 # crossing to one clk cycle, well inside the two cycles of the synchronizers, so that no bit lags the
 # handshake, and drop the hold check between the unrelated clocks.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -70,16 +70,16 @@ set_output_delay {*}$clk_outside -max 4.2 $north_outputs
 set_output_delay {*}$clk_outside -min 0.0 $north_outputs
 
 # Bound the resets
-# These inputs are asynchronous in this mode too. Bound their delay to the same 8 ns as in the functional
+# These inputs are asynchronous in this mode too. Bound their delay to the same 7.5 ns as in the functional
 # mode, and drop the hold check, which has no meaning here.
 set async_inputs [get_ports {rst_n reg_rst_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
+set_max_delay 7.5 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Bound the clock crossings
 # clk and reg_clk come from separate tester channels, and shift data never crosses between their chains.
-# The functional crossings between them stay bounded to 8 ns, with no hold check across the unrelated clocks.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The functional crossings between them stay bounded to 7.5 ns, with no hold check across the unrelated clocks.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -10,14 +10,14 @@ gds = "build/prd_rx/final.gds"
 committed = "tests/cases/*.hex"
 built = "build/cases/*.hex"
 
-# 125 MHz grade: clk at 8.0 ns and 500 Msample/s
+# 133 MHz grade: clk at 7.5 ns and 533 Msample/s
 [[goal]]
 figure = "period_ns"
-max = 8.0
+max = 7.5
 
 [[goal]]
 figure = "bench_update_rate_msps"
-min = 500.0
+min = 533.0
 
 # Outline of release 3.0, set at its RTL freeze: 905.28 x 1,345.68 um, 52% utilization
 [[goal]]
@@ -42,7 +42,7 @@ max = 25.0
 [timing]
 max_slew_ns = 0.8
 
-# partition budgets at 8.0 ns: the top's 3.0 ns plus its buffer and wire on the samples, 4.0 ns elsewhere,
+# partition budgets at 7.5 ns: the top's 3.0 ns plus its buffer and wire on the samples, 4.0 ns elsewhere,
 # and on the scan ports in the functional mode the top's 4.2 ns plus its buffers and wires
 [[timing.port]]
 name = "rx_*"

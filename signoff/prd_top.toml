@@ -11,14 +11,14 @@ gds = "build/prd_top/final.gds"
 committed = "tests/cases/*.hex"
 built = "build/cases/*.hex"
 
-# 125 MHz grade: clk at 8.0 ns and 500 Msample/s
+# 133 MHz grade: clk at 7.5 ns and 533 Msample/s
 [[goal]]
 figure = "period_ns"
-max = 8.0
+max = 7.5
 
 [[goal]]
 figure = "bench_update_rate_msps"
-min = 500.0
+min = 533.0
 
 # Outline of release 3.0, set at its RTL freeze: 3,778.56 x 1,538.46 um, the partitions at 52% and the strip
 # set by the log and its pin band
