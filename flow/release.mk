@@ -98,6 +98,11 @@ RELEASE_2_1 := 21845f0
 release-2.1-build: THREADS = 12
 $(eval $(call release_rules,2.1,$(RELEASE_2_1),build/prd_rx/final.def,093837025600ea8a5c801e1879842b12204f172524cfed9a597e2ad4dd14f6ce,build/prd_top/final.def,9dee7e8cdcc7e272afd3f801d75c6ad6800b046dc3283aabac694805d89f968a))
 
+# Release 3.0, the single-port derivative. It was laid out on 8 threads, and its DEFs repeat only at that count.
+RELEASE_3_0 := 4c84abf
+release-3.0-build: THREADS = 8
+$(eval $(call release_rules,3.0,$(RELEASE_3_0),build/prd_rx/final.def,40e876080340b749fe017bb3716e3217cad4bbfdb8e029ed3cfab6aa54b2d7f7,build/prd_top/final.def,a28f26e5b3c9fcbde03743e04f06ac67d109cef1f59648ee73e187b8762e78f9))
+
 # Starts of the 2.0 layouts for sign-off's frozen tables: outline, rows, pins and the macros or partitions of
 # release 1.2's routed DEFs. The flow also places every port from them.
 RELEASE_1_2_TOP_DEF ?= $(RELEASE_1_2_BUILT_TOP_DEF)
