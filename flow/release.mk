@@ -111,17 +111,18 @@ FROZEN_TOP_CUT := signoff/prd_top_1.2_cut.def
 FROZEN_RX_CUT := signoff/prd_rx_1.2_cut.def
 FROZEN_START := $(BUILD)/frozen_start
 
-# Cut the DEF $(1), keeping the instances of master $(2), into $(3) and compare that with the committed cut $(4)
-frozen_start_check = ( test -f $(1) || { echo "frozen start: $(1) is missing, so run make release-1.2 or give its path"; exit 1; }; \
-  python3 scripts/cut_def.py --release 1.2 --master $(2) --out $(3) $(1) || exit 1; \
-  if cmp -s $(3) $(4); then echo "frozen start: $(4) is the cut of $(1)"; exit 0; fi; \
-  diff $(4) $(3) | head -20; \
-  echo "frozen start: FAIL, $(4) differs from the cut of $(1)"; exit 1 )
+# Cut the DEF $(2) of release $(1), keeping the instances of the masters $(3), into $(4) and compare that with
+# the committed cut $(5)
+frozen_start_check = ( test -f $(2) || { echo "frozen start: $(2) is missing, so run make release-$(1) or give its path"; exit 1; }; \
+  python3 scripts/cut_def.py --release $(1) $(foreach master,$(3),--master $(master)) --out $(4) $(2) || exit 1; \
+  if cmp -s $(4) $(5); then echo "frozen start: $(5) is the cut of $(2)"; exit 0; fi; \
+  diff $(5) $(4) | head -20; \
+  echo "frozen start: FAIL, $(5) differs from the cut of $(2)"; exit 1 )
 
 frozen-start:
 	@mkdir -p $(FROZEN_START)
-	@$(call frozen_start_check,$(RELEASE_1_2_TOP_DEF),prd_rx,$(FROZEN_START)/$(notdir $(FROZEN_TOP_CUT)),$(FROZEN_TOP_CUT))
-	@$(call frozen_start_check,$(RELEASE_1_2_PARTITION_DEF),$(IHP_RAM_2P),$(FROZEN_START)/$(notdir $(FROZEN_RX_CUT)),$(FROZEN_RX_CUT))
+	@$(call frozen_start_check,1.2,$(RELEASE_1_2_TOP_DEF),prd_rx,$(FROZEN_START)/$(notdir $(FROZEN_TOP_CUT)),$(FROZEN_TOP_CUT))
+	@$(call frozen_start_check,1.2,$(RELEASE_1_2_PARTITION_DEF),$(IHP_RAM_2P),$(FROZEN_START)/$(notdir $(FROZEN_RX_CUT)),$(FROZEN_RX_CUT))
 
 # The bad case is the source with the west pin cfg_ack moved one Metal3 track (0.42 um) north
 frozen-start-bad:
@@ -129,6 +130,28 @@ frozen-start-bad:
 	@mkdir -p $(CHECKS)/frozen_start_bad
 	@awk '/^    - cfg_ack / { pin = 1 } pin && / PLACED \( / { $$(NF - 3) += 420; pin = 0 } { print }' \
 	  $(RELEASE_1_2_TOP_DEF) > $(CHECKS)/frozen_start_bad/moved_pin.def
-	$(call expect_failure,frozen_start_bad,$(call frozen_start_check,$(CHECKS)/frozen_start_bad/moved_pin.def,prd_rx,$(CHECKS)/frozen_start_bad/cut.def,$(FROZEN_TOP_CUT)))
+	$(call expect_failure,frozen_start_bad,$(call frozen_start_check,1.2,$(CHECKS)/frozen_start_bad/moved_pin.def,prd_rx,$(CHECKS)/frozen_start_bad/cut.def,$(FROZEN_TOP_CUT)))
 
-.PHONY: frozen-start frozen-start-bad
+# Starts of the 3.1 layouts for sign-off's frozen tables: outline, rows, pins and the macros or partitions of
+# release 3.0's routed DEFs, as make release-3.0 builds them
+RELEASE_3_0_TOP_DEF ?= $(BUILD)/release_3.0/tree/build/prd_top/final.def
+RELEASE_3_0_PARTITION_DEF ?= $(BUILD)/release_3.0/tree/build/prd_rx/final.def
+FROZEN_3_0_TOP_CUT := signoff/prd_top_3.0_cut.def
+FROZEN_3_0_RX_CUT := signoff/prd_rx_3.0_cut.def
+
+frozen-start-3.0:
+	@mkdir -p $(FROZEN_START)
+	@$(call frozen_start_check,3.0,$(RELEASE_3_0_TOP_DEF),prd_rx,$(FROZEN_START)/$(notdir $(FROZEN_3_0_TOP_CUT)),$(FROZEN_3_0_TOP_CUT))
+	@$(call frozen_start_check,3.0,$(RELEASE_3_0_PARTITION_DEF),$(IHP_RAM_REC) $(IHP_RAM_BANK),$(FROZEN_START)/$(notdir $(FROZEN_3_0_RX_CUT)),$(FROZEN_3_0_RX_CUT))
+
+# The bad case is the source with the west pin cfg_ack moved one Metal3 track (0.42 um) north. Release 3.0
+# writes its pins as FIXED.
+frozen-start-3.0-bad:
+	@test -f $(RELEASE_3_0_TOP_DEF) || { echo "frozen start: $(RELEASE_3_0_TOP_DEF) is missing"; exit 1; }
+	@mkdir -p $(CHECKS)/frozen_start_3.0_bad
+	@awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && /^    - cfg_ack / { pin = 1 } \
+	  pin && / (PLACED|FIXED) \( / { $$(NF - 3) += 420; pin = 0 } { print }' \
+	  $(RELEASE_3_0_TOP_DEF) > $(CHECKS)/frozen_start_3.0_bad/moved_pin.def
+	$(call expect_failure,frozen_start_3.0_bad,$(call frozen_start_check,3.0,$(CHECKS)/frozen_start_3.0_bad/moved_pin.def,prd_rx,$(CHECKS)/frozen_start_3.0_bad/cut.def,$(FROZEN_3_0_TOP_CUT)))
+
+.PHONY: frozen-start frozen-start-bad frozen-start-3.0 frozen-start-3.0-bad
