@@ -78,13 +78,19 @@ module prd_ram_banked #(
   // Start the checks once rst_n has been low at eight successive edges, and
   // keep them on through every later reset. The BIST enables hold zero from
   // the third cycle of a reset, and the other five edges are margin.
+`ifndef SYNTHESIS
   bit checks_on = 1'b0;
   int unsigned low_edges = 0;
 
-  assert property (@(posedge clk) 1'b1) begin
-    low_edges = ($sampled(rst_n) === 1'b0) ? low_edges + 1 : 0;
-    checks_on = checks_on || low_edges >= 8;
+  always @(posedge clk) begin
+    low_edges <= (rst_n === 1'b0) ? low_edges + 1 : 0;
+    checks_on <= checks_on || low_edges >= 8;
   end
+
+  // Fail a run that ends before the checks started
+  final
+    assert (checks_on)
+      else $error("prd_ram_banked (IHP): checks never started, rst_n never low for 8 edges");
 
   // Check that the write and the read of a cycle use different banks, only
   // while the reset is known and high.
@@ -101,5 +107,6 @@ module prd_ram_banked #(
   assert property (@(posedge clk) disable iff (!checks_on)
     ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
     else $error("prd_ram_banked (IHP): memory access next to a BIST_EN change");
+`endif
 
 endmodule
