@@ -25,9 +25,10 @@ wrapper-checks: $(WRAPPER_TB) $(WRAPPER_IHP) $(WRAPPER_SKY)
 	$(call wrapper_good,$(WRAPPER_IHP),ihp,IHP)
 	$(call wrapper_good,$(WRAPPER_SKY),sky130,sky130)
 
-# Each bad case breaks one rule at one wrapper between the power-up reset's release and 1 us, and the last
-# puts back the reset of the partition's BIST enable stages (review of the release 3.0 RTL, row R1) under
-# the locked testbench's memory test
+# Each of the first five bad cases breaks one rule at one wrapper between the power-up reset's release and
+# 1 us. The next two never hold rst_n low at eight successive edges, so each wrapper must report at the end
+# of the run that its checks never started. The last puts back the reset of the partition's BIST enable
+# stages (review of the release 3.0 RTL, row R1) under the locked testbench's memory test.
 WRAPPER_R1_RUN = $(call simulate,$(CHECKS)/wrappers_r1_bad/design.f,prd_tb,+test=mbist +period_ns=8.0)
 wrapper-checks-bad: $(WRAPPER_TB) $(WRAPPER_IHP) $(WRAPPER_SKY)
 	$(call expect_failure,wrappers_bist_2p_bad,$(call wrapper_sim,$(WRAPPER_IHP),bist_2p))
@@ -35,6 +36,8 @@ wrapper-checks-bad: $(WRAPPER_TB) $(WRAPPER_IHP) $(WRAPPER_SKY)
 	$(call expect_failure,wrappers_bist_1p_bad,$(call wrapper_sim,$(WRAPPER_IHP),bist_1p))
 	$(call expect_failure,wrappers_bank_ihp_bad,$(call wrapper_sim,$(WRAPPER_IHP),bank))
 	$(call expect_failure,wrappers_bank_sky130_bad,$(call wrapper_sim,$(WRAPPER_SKY),bank))
+	$(call expect_failure,wrappers_unstarted_ihp_bad,$(call wrapper_sim,$(WRAPPER_IHP),unstarted))
+	$(call expect_failure,wrappers_unstarted_sky130_bad,$(call wrapper_sim,$(WRAPPER_SKY),unstarted))
 	$(call patched_rtl,wrappers_r1_bad)
 	$(call expect_failure,wrappers_r1_bad,$(WRAPPER_R1_RUN))
 

@@ -9,6 +9,10 @@ module wrapper_tb;
   localparam int BANK_FAULT_CYCLE = 36;
   localparam int TEST_CYCLE = 40;
 
+  // A two-state simulator sees rst_n low at the edge before the first drive, so the case
+  // that never starts the checks holds rst_n low for at most six driven cycles at a time
+  localparam int SHORT_RESET_CYCLES = 6;
+
   logic clk = 1'b0;
   logic rst_n;
   logic write;
@@ -24,6 +28,7 @@ module wrapper_tb;
   logic fault_1p = 1'b0;
   logic same_bank = 1'b0;
   int cycle = 0;
+  int low_cycles = 0;
   string name;
 
   always #(PERIOD_NS / 2) clk = ~clk;
@@ -107,6 +112,9 @@ module wrapper_tb;
                        logic test_read_in, logic bist_in);
     @(negedge clk);
     rst_n = reset_in;
+    if (name == "unstarted" && low_cycles == SHORT_RESET_CYCLES)
+      rst_n = 1'b1;
+    low_cycles = rst_n === 1'b0 ? low_cycles + 1 : 0;
     write = write_in;
     read = read_in;
     test_write = test_write_in;
@@ -160,13 +168,15 @@ module wrapper_tb;
   initial begin
     if (!$value$plusargs("case=%s", name))
       name = "good";
-    if (!(name inside {"good", "bist_2p", "bist_banked", "bist_1p", "bank"}))
+    if (!(name inside {"good", "bist_2p", "bist_banked", "bist_1p", "bank", "unstarted"}))
       $fatal(1, "wrapper_tb: unknown case %s", name);
 `ifdef WRAPPERS_IHP
     $display("wrapper_tb: case %s on the IHP wrappers", name);
 `else
     $display("wrapper_tb: case %s on the sky130 banked wrapper", name);
 `endif
+    if (name == "unstarted")
+      $display("wrapper_tb: rst_n rises after every %0d low cycles, so no check starts", SHORT_RESET_CYCLES);
 
     // Start from unknown pins, then toggle BIST_EN beside random enables early in the reset
     drive(1'b0, any_bit(), any_bit(), any_bit(), any_bit(), 1'bx);
