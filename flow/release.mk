@@ -132,17 +132,20 @@ frozen-start-bad:
 	  $(RELEASE_1_2_TOP_DEF) > $(CHECKS)/frozen_start_bad/moved_pin.def
 	$(call expect_failure,frozen_start_bad,$(call frozen_start_check,1.2,$(CHECKS)/frozen_start_bad/moved_pin.def,prd_rx,$(CHECKS)/frozen_start_bad/cut.def,$(FROZEN_TOP_CUT)))
 
-# Starts of the 3.1 layouts for sign-off's frozen tables: outline, rows, pins and the macros or partitions of
-# release 3.0's routed DEFs, as make release-3.0 builds them
+# Starts of the 3.1 layouts for sign-off's frozen tables: outline, rows and pins of release 3.0's routed DEFs,
+# as make release-3.0 builds them, with the partitions and the log macro of the top and the six macros of the
+# partition
 RELEASE_3_0_TOP_DEF ?= $(BUILD)/release_3.0/tree/build/prd_top/final.def
 RELEASE_3_0_PARTITION_DEF ?= $(BUILD)/release_3.0/tree/build/prd_rx/final.def
 FROZEN_3_0_TOP_CUT := signoff/prd_top_3.0_cut.def
 FROZEN_3_0_RX_CUT := signoff/prd_rx_3.0_cut.def
+FROZEN_3_0_TOP_MASTERS := prd_rx $(IHP_RAM_1P)
+FROZEN_3_0_RX_MASTERS := $(IHP_RAM_REC) $(IHP_RAM_BANK)
 
 frozen-start-3.0:
 	@mkdir -p $(FROZEN_START)
-	@$(call frozen_start_check,3.0,$(RELEASE_3_0_TOP_DEF),prd_rx,$(FROZEN_START)/$(notdir $(FROZEN_3_0_TOP_CUT)),$(FROZEN_3_0_TOP_CUT))
-	@$(call frozen_start_check,3.0,$(RELEASE_3_0_PARTITION_DEF),$(IHP_RAM_REC) $(IHP_RAM_BANK),$(FROZEN_START)/$(notdir $(FROZEN_3_0_RX_CUT)),$(FROZEN_3_0_RX_CUT))
+	@$(call frozen_start_check,3.0,$(RELEASE_3_0_TOP_DEF),$(FROZEN_3_0_TOP_MASTERS),$(FROZEN_START)/$(notdir $(FROZEN_3_0_TOP_CUT)),$(FROZEN_3_0_TOP_CUT))
+	@$(call frozen_start_check,3.0,$(RELEASE_3_0_PARTITION_DEF),$(FROZEN_3_0_RX_MASTERS),$(FROZEN_START)/$(notdir $(FROZEN_3_0_RX_CUT)),$(FROZEN_3_0_RX_CUT))
 
 # The bad case is the source with the west pin cfg_ack moved one Metal3 track (0.42 um) north. Release 3.0
 # writes its pins as FIXED.
@@ -152,6 +155,6 @@ frozen-start-3.0-bad:
 	@awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } pins && /^    - cfg_ack / { pin = 1 } \
 	  pin && / (PLACED|FIXED) \( / { $$(NF - 3) += 420; pin = 0 } { print }' \
 	  $(RELEASE_3_0_TOP_DEF) > $(CHECKS)/frozen_start_3.0_bad/moved_pin.def
-	$(call expect_failure,frozen_start_3.0_bad,$(call frozen_start_check,3.0,$(CHECKS)/frozen_start_3.0_bad/moved_pin.def,prd_rx,$(CHECKS)/frozen_start_3.0_bad/cut.def,$(FROZEN_3_0_TOP_CUT)))
+	$(call expect_failure,frozen_start_3.0_bad,$(call frozen_start_check,3.0,$(CHECKS)/frozen_start_3.0_bad/moved_pin.def,$(FROZEN_3_0_TOP_MASTERS),$(CHECKS)/frozen_start_3.0_bad/cut.def,$(FROZEN_3_0_TOP_CUT)))
 
 .PHONY: frozen-start frozen-start-bad frozen-start-3.0 frozen-start-3.0-bad
