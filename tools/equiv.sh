@@ -20,8 +20,7 @@ if [ -n "$hints" ]; then
   cp -r "$hints" "$work/in/stages"
 fi
 
-# Write the reference, without the outputs that only the netlist drives, and with assertions ignored as
-# synthesis ignores them
+# Write the reference, without the outputs that only the netlist drives
 echo "equivalence: reference of $EQUIV_TOP from the RTL"
 remove_args=()
 for port in $removed; do
@@ -31,7 +30,7 @@ lib_args=()
 for lib in $EQUIV_LIBS; do
   lib_args+=(--lib "$lib")
 done
-gatesyn ref --top "$EQUIV_TOP" "${lib_args[@]}" "${remove_args[@]}" --ignore-assertions --threads "$threads" \
+gatesyn ref --top "$EQUIV_TOP" "${lib_args[@]}" "${remove_args[@]}" --threads "$threads" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" $EQUIV_SOURCES > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 

@@ -20,8 +20,6 @@ set_design_rules -same_polarity
 
 # Read the sources, with a hardened partition left as a black box. Its abstract's Liberty times the
 # box and lets the netlist name it as a cell, without the parameters that layout tools refuse.
-# Assertions are left out, since the wrappers' checks write variables in an action, which the
-# reader refuses otherwise (SV-026).
 set boxes {}
 if {[info exists ::env(SYNTH_BLACKBOX)]} {
   foreach box $::env(SYNTH_BLACKBOX) {
@@ -31,7 +29,7 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
     read_liberty $lib
   }
 }
-read_rtl -top $top -ignore_assertions {*}$boxes {*}$::env(SYNTH_SOURCES)
+read_rtl -top $top {*}$boxes {*}$::env(SYNTH_SOURCES)
 
 # Keep the instantiated clock gates, also those that are always enabled
 link_design
