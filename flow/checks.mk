@@ -328,7 +328,8 @@ checks:
 
 # Worst paths of each class over the flat design, for the run records: setup at the slow corner and hold at the
 # fast corner in the functional mode, read as the flat sessions read it. The report fails when it cannot be
-# made, never on slack. The 7.5 ns run times a copy of the SDC in which only the clk period differs.
+# made, never on slack. path-classes-PERIOD (path-classes-7.0) times a copy of the SDC in which only the clk
+# period differs, PERIOD in ns.
 PATH_CLASSES := $(CHECKS)/path_classes
 PATH_CLASSES_RUN = python3 scripts/path_classes.py --router '$(PNR_RUN)' \
   $(foreach lef,$(FLAT_LEFS),--lef $(lef)) \
@@ -343,10 +344,11 @@ PATH_CLASSES_FLAT = --top prd_top --netlist $(RX)/final.v --netlist $(RELEASE)/f
 path-classes: $(RX)/final.odb $(RELEASE)/final.odb
 	$(PATH_CLASSES_RUN) --out $(PATH_CLASSES)/func $(PATH_CLASSES_FLAT)
 
-path-classes-7.5: $(RX)/final.odb $(RELEASE)/final.odb
-	$(PATH_CLASSES_RUN) --out $(PATH_CLASSES)/func_7.5 $(PATH_CLASSES_FLAT) --period 7.5
+path-classes-%: $(RX)/final.odb $(RELEASE)/final.odb
+	$(PATH_CLASSES_RUN) --out $(PATH_CLASSES)/func_$* $(PATH_CLASSES_FLAT) --period '$*'
 
-# The bad case holds the clk period in a variable, which a copy of the SDC cannot change
+# The bad case holds the clk period in a variable, which a copy of the SDC cannot change. Its second run
+# gives the period with its unit, as a mistyped target would.
 PATH_CLASSES_BAD := tests/cases/path_classes_bad
 path-classes-bad:
 	$(call expect_failure,path_classes_bad,$(PATH_CLASSES_RUN) --out $(CHECKS)/path_classes_bad/run --top tiny_top \
@@ -354,5 +356,9 @@ path-classes-bad:
 	  --mode func $(PATH_CLASSES_BAD)/top.sdc --block-spef slow $(PATH_CLASSES_BAD)/block.spef \
 	  --block-spef fast $(PATH_CLASSES_BAD)/block.spef --top-spef slow $(PATH_CLASSES_BAD)/top.spef \
 	  --top-spef fast $(PATH_CLASSES_BAD)/top.spef --period 7.5)
+	$(call expect_failure,path_classes_bad/period,$(PATH_CLASSES_RUN) --out $(CHECKS)/path_classes_bad/period/run \
+	  --top tiny_top --netlist $(PATH_CLASSES_BAD)/block.v --netlist $(PATH_CLASSES_BAD)/top.v --instance u_rx0 \
+	  --mode func $(PATH_CLASSES_BAD)/top.sdc --block-spef slow $(PATH_CLASSES_BAD)/block.spef \
+	  --block-spef fast $(PATH_CLASSES_BAD)/block.spef --period 7.5ns)
 
-.PHONY: path-classes path-classes-7.5 path-classes-bad
+.PHONY: path-classes path-classes-bad

@@ -2,6 +2,7 @@
 """Worst paths by class across the hierarchy"""
 
 import argparse
+import json
 import os
 import re
 import shlex
@@ -10,7 +11,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_flat_timing import CheckError, signoff_current, top_parasitics  # noqa: E402
+from check_flat_timing import CheckError, sha256  # noqa: E402
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "path_classes.tcl")
 TIMEOUT_S = 900
@@ -47,9 +48,62 @@ SESSION_LINES = [
     ("reports", re.compile(r"(\d+) path reports written to (\S+)$")),
     ("arc", re.compile(r"sram arc (\S+) (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)$")),
     ("no_arc", re.compile(r"no SRAM output path$")),
+    ("no_macro", re.compile(r"macro pattern (\S+) matches no cell$")),
+    ("kind", re.compile(r"kind (\S+) (\d+) macros$")),
+    ("kind_path", re.compile(r"kind path (\S+) (-?[\d.]+) (\S+) (\S+)$")),
+    ("kind_none", re.compile(r"kind path (\S+) none$")),
+    ("kind_reports", re.compile(r"(\d+) kind reports written to (\S+)$")),
+    ("kind_arc", re.compile(r"kind arc (\S+) (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)$")),
     ("done", re.compile(r"done$")),
 ]
 PREFIX = "classes: "
+
+
+# Judge whether sign-off's report judged this very layout. The report names its inputs relative to the
+# checkout that ran sign-off, which may be another one than this (a release's own build), so a recorded path
+# also matches the end of the layout's absolute path, and the digest decides.
+def signoff_current(report, layout):
+    if not os.path.exists(report):
+        return False, f"{report} is missing"
+    try:
+        inputs = json.load(open(report)).get("inputs", {})
+    except (OSError, ValueError) as error:
+        return False, f"{report} cannot be read: {error}"
+    target = os.path.abspath(layout)
+    digests = [digest for path, digest in inputs.items()
+               if os.path.normpath(path) == os.path.normpath(layout)
+               or (not os.path.isabs(path) and target.endswith(os.sep + os.path.normpath(path)))]
+    if not digests:
+        return False, f"{report} does not name {layout}"
+    if not os.path.exists(layout):
+        return False, f"{layout} is missing"
+    if sha256(layout) not in digests:
+        return False, f"{report} judged an earlier {layout}"
+    return True, ""
+
+
+# Choose the top's parasitics for a corner: sign-off's extraction, else the flow's, which is not a pass
+def top_parasitics(corner, args, problems):
+    signoff = dict(args.top_spef).get(corner)
+    if signoff and os.path.exists(signoff):
+        if not args.top_report:
+            return signoff, "extraction per corner"
+        current, why = signoff_current(args.top_report, args.top_layout)
+        if current:
+            return signoff, "sign-off extraction"
+        problems.append(f"top: {why}")
+    elif signoff:
+        problems.append(f"top: {signoff} is missing")
+    if args.top_flow_spef and os.path.exists(args.top_flow_spef):
+        return args.top_flow_spef, "flow extraction, one RC corner for all, not a sign-off figure"
+    return None, None
+
+
+# Read a period in ns, which must be a plain positive decimal number, as make's target names it
+def period_value(text):
+    if not re.fullmatch(r"\d+(\.\d+)?", text) or float(text) <= 0:
+        raise CheckError(f"the period '{text}' is not a positive number of ns")
+    return float(text)
 
 
 # Copy the SDC with only the period of one clock changed. The create_clock line must give the period as a
@@ -90,6 +144,7 @@ def run_session(args, corner, side, libs, sdc, top_spef):
     log = os.path.join(args.out, name + ".log")
     paths = os.path.join(args.out, name + ".paths.tsv")
     reports = os.path.join(args.out, name + ".reports.txt")
+    kind_reports = os.path.join(args.out, name + ".kinds.txt")
     block_spef = dict(args.block_spef)[corner]
     environment = dict(os.environ)
     environment.update({
@@ -109,9 +164,10 @@ def run_session(args, corner, side, libs, sdc, top_spef):
         "CLASS_SIDE": side,
         "CLASS_PATHS": paths,
         "CLASS_REPORTS": reports,
+        "CLASS_KIND_REPORTS": kind_reports,
         "CLASS_REPORT_COUNT": str(args.reports),
     })
-    for path in (paths, reports):
+    for path in (paths, reports, kind_reports):
         if os.path.exists(path):
             os.remove(path)
     command = shlex.split(args.router) + [SCRIPT]
@@ -141,7 +197,7 @@ def run_session(args, corner, side, libs, sdc, top_spef):
                 break
         else:
             raise CheckError(f"{log}:{number}: unparsed line '{line}'")
-    for key in ("period", "open", "objects", "paths", "reports", "done"):
+    for key in ("period", "open", "objects", "paths", "reports", "kind_reports", "done"):
         if key not in seen:
             raise CheckError(f"{name}: the session stopped early, log {log}")
 
@@ -168,7 +224,46 @@ def run_session(args, corner, side, libs, sdc, top_spef):
         clock_pin, output_pin, cell, late, none = seen["arc"][0]
         session["arc"] = {"clock_pin": clock_pin, "output_pin": output_pin, "cell": cell,
                           "derated": float(late), "plain": float(none)}
+    session["kinds"] = read_kinds(name, seen, side)
+    if int(seen["kind_reports"][0][0]) != len(session["kinds"]):
+        raise CheckError(f"{name}: {seen['kind_reports'][0][0]} reports of {len(session['kinds'])} macro kinds")
+    check_reports(kind_reports, len(session["kinds"]))
+    session["kind_reports"] = kind_reports
+
+    # Hold the kinds' worst paths to the worst SRAM output path of the class
+    outputs = [row[1] for row in session["rows"] if row[0] == "sram_output"]
+    worst_kind = min(found["path"]["slack"] for found in session["kinds"].values())
+    if not outputs or abs(outputs[0] - worst_kind) > 0.0015:
+        raise CheckError(f"{name}: the worst path of the macro kinds gives {worst_kind:.3f} ns, where the "
+                         f"SRAM output class gives {outputs[0] if outputs else 'none'}")
     return session
+
+
+# Take each macro kind's worst path, and on the setup side its clock to output. Every macro pattern must name
+# a macro, and every kind must start a path.
+def read_kinds(name, seen, side):
+    if "no_macro" in seen:
+        raise CheckError(f"{name}: the macro pattern {seen['no_macro'][0][0]} names no macro")
+    if "kind_none" in seen:
+        raise CheckError(f"{name}: no path starts at a {seen['kind_none'][0][0]} macro")
+    kinds = {}
+    for kind, count in seen.get("kind", []):
+        kinds.setdefault(kind, {"macros": int(count)})
+    if not kinds:
+        raise CheckError(f"{name}: no macro kind was found")
+    for kind, slack, endpoint, startpoint in seen.get("kind_path", []):
+        if kind in kinds:
+            kinds[kind].setdefault("path", {"slack": float(slack), "endpoint": endpoint, "startpoint": startpoint})
+    for kind, clock_pin, output_pin, late, none in seen.get("kind_arc", []):
+        if kind in kinds:
+            kinds[kind].setdefault("arc", {"clock_pin": clock_pin, "output_pin": output_pin,
+                                           "derated": float(late), "plain": float(none)})
+    for kind, found in kinds.items():
+        if "path" not in found:
+            raise CheckError(f"{name}: no worst path of the {kind} macros")
+        if side == "setup" and "arc" not in found:
+            raise CheckError(f"{name}: no clock to output of the {kind} macros")
+    return kinds
 
 
 # Read the session's paths, worst first
@@ -231,10 +326,22 @@ def worst_by_class(rows, count, instances):
     return {kind: list(members.values()) for kind, members in found.items()}
 
 
+# Name a macro kind briefly by its ports and size (2P 512x16), where the names allow it
+def kind_labels(kinds):
+    labels = {}
+    for kind in kinds:
+        match = re.search(r"_(\d+P)_(\d+x\d+)_", kind)
+        labels[kind] = f"{match.group(1)} {match.group(2)}" if match else kind
+    if len(set(labels.values())) != len(labels):
+        return {kind: kind for kind in kinds}
+    return labels
+
+
 # Write the report
 def write_report(args, setup, hold, period_note, sources, problems):
     setup_classes = worst_by_class(setup["rows"], args.count, args.instance)
     hold_classes = worst_by_class(hold["rows"], args.count, args.instance)
+    labels = kind_labels(setup["kinds"])
     lines = [f"Worst paths by class: {args.top} over {' '.join(args.instance)}, {args.mode[0]} mode", ""]
     lines.append(period_note)
     lines.append(f"Setup at the {setup['corner']} corner, hold at the {hold['corner']} corner.")
@@ -259,6 +366,19 @@ def write_report(args, setup, hold, period_note, sources, problems):
         lines.append(columns % (label, "%.3f" % setup_worst["slack"] if setup_worst else "-",
                                 "%.3f" % hold_worst["slack"] if hold_worst else "-", side, member["endpoint"],
                                 member["startpoint"]))
+
+        # Break the SRAM outputs down by macro kind
+        if kind != "sram_output":
+            continue
+        for macro_kind, short in labels.items():
+            setup_path = setup["kinds"][macro_kind]["path"]
+            hold_path = hold["kinds"].get(macro_kind, {}).get("path")
+            sides = [(path["slack"], side, path) for side, path in (("setup", setup_path), ("hold", hold_path))
+                     if path]
+            _, side, path = min(sides, key=lambda item: item[0])
+            lines.append(columns % ("  " + short, "%.3f" % setup_path["slack"],
+                                    "%.3f" % hold_path["slack"] if hold_path else "-", side, path["endpoint"],
+                                    path["startpoint"]))
     lines.append("")
     for session, side in ((setup, "setup"), (hold, "hold")):
         worst = session["rows"][0]
@@ -274,6 +394,26 @@ def write_report(args, setup, hold, period_note, sources, problems):
     lines.append("  %.3f ns before the late derate, %.1f%% of the %.3f ns cycle" % (
         arc["plain"], 100 * arc["plain"] / period, period))
     lines.append("  %.3f ns derated, %.1f%% of the cycle" % (arc["derated"], 100 * arc["derated"] / period))
+    lines.append("")
+
+    # Give each macro kind's worst setup path and its read's share of the cycle
+    lines.append(f"Worst setup path from each SRAM macro kind at the {setup['corner']} corner, with the clock to "
+                 f"output of its macro in ns and as a share of the {period:.3f} ns cycle")
+    columns = "%-10s %-32s %6s %8s %9s %7s %9s %7s"
+    lines.append(columns % ("kind", "macro", "macros", "slack", "before", "share", "derated", "share"))
+    for macro_kind, short in labels.items():
+        found = setup["kinds"][macro_kind]
+        kind_arc = found["arc"]
+        lines.append(columns % (short, macro_kind, found["macros"], "%.3f" % found["path"]["slack"],
+                                "%.3f" % kind_arc["plain"], "%.1f%%" % (100 * kind_arc["plain"] / period),
+                                "%.3f" % kind_arc["derated"], "%.1f%%" % (100 * kind_arc["derated"] / period)))
+    for macro_kind, short in labels.items():
+        found = setup["kinds"][macro_kind]
+        lines.append("")
+        lines.append(f"{short} ({macro_kind}), setup slack {found['path']['slack']:.3f} ns")
+        lines.append(f"  endpoint    {found['path']['endpoint']}")
+        lines.append(f"  startpoint  {found['path']['startpoint']}")
+        lines.append(f"  arc         {found['arc']['clock_pin']} to {found['arc']['output_pin']}")
     lines.append("")
 
     # List the worst endpoints of each class
@@ -293,6 +433,8 @@ def write_report(args, setup, hold, period_note, sources, problems):
                 lines.append("  no path")
     lines.append("")
     lines.append(f"Full reports of the worst path of each class: {setup['reports']} and {hold['reports']}")
+    lines.append(f"Full reports of the worst path from each macro kind: {setup['kind_reports']} and "
+                 f"{hold['kind_reports']}")
     text = "\n".join(lines) + "\n"
     with open(os.path.join(args.out, "classes.txt"), "w") as handle:
         handle.write(text)
@@ -300,6 +442,8 @@ def write_report(args, setup, hold, period_note, sources, problems):
 
 
 def run(args):
+    if args.period is not None:
+        args.period = period_value(args.period)
     os.makedirs(args.out, exist_ok=True)
     problems = []
     mode, sdc = args.mode
@@ -327,8 +471,6 @@ def run(args):
 
     # Set the period in a copy of the SDC
     if args.period is not None:
-        if args.period <= 0:
-            raise CheckError(f"the period {args.period} ns is not positive")
         session_sdc, before = override_period(sdc, args.clock, args.period, args.out)
         period_note = (f"The {args.clock} period is {args.period:g} ns, from {session_sdc}, a copy of {sdc} with only "
                        f"the create_clock period of {args.clock} changed from {before:g} ns.")
@@ -380,7 +522,7 @@ def main():
     parser.add_argument("--setup-corner", required=True)
     parser.add_argument("--hold-corner", required=True)
     parser.add_argument("--mode", nargs=2, required=True, metavar=("NAME", "SDC"))
-    parser.add_argument("--period", type=float, help="time the clock at this period, in a copy of the SDC")
+    parser.add_argument("--period", help="time the clock at this period in ns, in a copy of the SDC")
     parser.add_argument("--clock", default="clk", help="the clock whose period is reported and may be set")
     parser.add_argument("--block-spef", action="append", nargs=2, required=True, metavar=("CORNER", "SPEF"))
     parser.add_argument("--block-report", help="sign-off's report, which must name the partition's layout")

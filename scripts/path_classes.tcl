@@ -54,8 +54,16 @@ puts "classes: $open_outputs outputs drive no net or a net with no load"
 
 # Find the macros, the clock gates and the partitions' boundary pins
 set macros {}
+set kinds [dict create]
 foreach pattern $::env(CLASS_MACROS) {
-  lappend macros {*}[get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
+  set cells [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]
+  if {![llength $cells]} {
+    puts "classes: macro pattern $pattern matches no cell"
+  }
+  foreach cell $cells {
+    dict lappend kinds [get_property $cell ref_name] $cell
+  }
+  lappend macros {*}$cells
 }
 set gates {}
 foreach pattern $::env(CLASS_GATES) {
@@ -64,6 +72,9 @@ foreach pattern $::env(CLASS_GATES) {
 set partitions $::env(CLASS_PARTITIONS)
 set boundary [get_pins -quiet [lmap instance $partitions {string cat $instance /*}] -filter "is_hierarchical == true"]
 puts "classes: [llength $macros] macros, [llength $gates] clock gates, [llength $boundary] partition pins"
+dict for {kind cells} $kinds {
+  puts "classes: kind $kind [llength $cells] macros"
+}
 set macro_names [dict create]
 foreach cell $macros {
   dict set macro_names [get_full_name $cell] 1
@@ -215,35 +226,88 @@ foreach row $rows {
 }
 puts "classes: [tcl::mathop::+ 0 {*}[dict values $reported]] path reports written to $reports"
 
-# Measure the clock to output arc of the macro that starts the worst SRAM output path, with the late cell
-# derate and then without it. Each port of a macro has its own clock pin, named like its output (A_CLK
-# for A_DOUT).
+# Report the worst path from each macro kind in full. A query of its own keeps a kind's worst path that an
+# endpoint's worse path from another kind would hide.
+set kind_reports $::env(CLASS_KIND_REPORTS)
+file delete -force $kind_reports
+set kind_paths [dict create]
+dict for {kind cells} $kinds {
+  set path [lindex [find_timing_paths -from $cells -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+    -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts "classes: kind path $kind none"
+    continue
+  }
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set slack [get_property $path slack]
+  dict set kind_paths $kind [list $start $end]
+  puts [format "classes: kind path %s %.4f %s %s" $kind $slack [get_full_name $end] [get_full_name $start]]
+  set handle [open $kind_reports a]
+  puts $handle [format "\n==== %s, %s slack %.3f ns at %s\n" $kind $::env(CLASS_SIDE) $slack [get_full_name $end]]
+  close $handle
+  report_checks -from [get_property $start instance] -through $start -to $end -path_delay $delay \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $kind_reports
+}
+puts "classes: [dict size $kind_paths] kind reports written to $kind_reports"
+
+# Find the clock pin of a macro output. Each port of a macro has its own clock pin, named like its output
+# (A_CLK for A_DOUT).
+proc output_clock {start} {
+  set macro [get_property $start instance]
+  set output_name [get_property [get_property $start liberty_port] name]
+  if {![regexp {^([A-Z]+)_DOUT} $output_name -> port]} {
+    error "classes: no clock pin is known for [get_full_name $start]"
+  }
+  set clock_pin [get_pins -of_objects $macro -filter "name == ${port}_CLK"]
+  if {[llength $clock_pin] != 1} {
+    error "classes: [get_full_name $macro] has no pin ${port}_CLK"
+  }
+  return $clock_pin
+}
+
+# Measure a macro's clock to output on one path, from its clock pin to its output
+proc output_delay {start end clock_pin} {
+  set path [lindex [find_timing_paths -through $start -to $end -path_delay max] 0]
+  set output_arrival [get_property [lindex [get_property $path points] 0] arrival]
+  return [expr {$output_arrival - [get_property $clock_pin arrival_max_rise]}]
+}
+
+# Measure the clock to output arc on the worst SRAM output path and on each kind's worst path, with the late
+# cell derate and then without it
 if {$::env(CLASS_SIDE) eq "setup"} {
+  set measured {}
   set worst_output [lsearch -inline -index 0 $rows sram_output]
   if {$worst_output eq ""} {
     puts "classes: no SRAM output path"
   } else {
     lassign $worst_output class slack start end
+    lappend measured [list sram $start $end [output_clock $start]]
+  }
+  dict for {kind ends} $kind_paths {
+    lassign $ends start end
+    lappend measured [list $kind $start $end [output_clock $start]]
+  }
+  set arcs [dict create]
+  foreach derate {late none} {
+    if {$derate eq "none"} {
+      set_timing_derate -late 1.0 -cell_delay
+    }
+    foreach item $measured {
+      lassign $item label start end clock_pin
+      dict lappend arcs $label [output_delay $start $end $clock_pin]
+    }
+  }
+  foreach item $measured {
+    lassign $item label start end clock_pin
     set macro [get_property $start instance]
-    set output_name [get_property [get_property $start liberty_port] name]
-    if {![regexp {^([A-Z]+)_DOUT} $output_name -> port]} {
-      error "classes: no clock pin is known for [get_full_name $start]"
+    if {$label eq "sram"} {
+      puts [format "classes: sram arc %s %s %s %.4f %.4f" [get_full_name $clock_pin] [get_full_name $start] \
+        [get_property $macro ref_name] {*}[dict get $arcs $label]]
+    } else {
+      puts [format "classes: kind arc %s %s %s %.4f %.4f" $label [get_full_name $clock_pin] [get_full_name $start] \
+        {*}[dict get $arcs $label]]
     }
-    set clock_pin [get_pins -of_objects $macro -filter "name == ${port}_CLK"]
-    if {[llength $clock_pin] != 1} {
-      error "classes: [get_full_name $macro] has no pin ${port}_CLK"
-    }
-    set arcs {}
-    foreach derate {late none} {
-      if {$derate eq "none"} {
-        set_timing_derate -late 1.0 -cell_delay
-      }
-      set path [lindex [find_timing_paths -through $start -to $end -path_delay max] 0]
-      set output_arrival [get_property [lindex [get_property $path points] 0] arrival]
-      lappend arcs [expr {$output_arrival - [get_property $clock_pin arrival_max_rise]}]
-    }
-    puts [format "classes: sram arc %s %s %s %.4f %.4f" [get_full_name $clock_pin] [get_full_name $start] \
-      [get_property $macro ref_name] {*}$arcs]
   }
 }
 puts "classes: done"
