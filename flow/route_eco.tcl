@@ -58,6 +58,12 @@ repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Mend the slews that the hold buffers bring. The hold repair sizes them on global routes, and at 7.5 ns a
+# buf_1 that it put ahead of a 300 um branch reached 1.2 ns at sign-off's slow corner.
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports $case_ports]
+
 # Legalize the new cells around the old ones, which stay where they are
 set locked {}
 foreach inst [$block getInsts] {

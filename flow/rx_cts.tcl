@@ -11,6 +11,29 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_fanout -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
+# Give slow macro clock pins a buffer of their own, beside the leaf that drove them. Each bank presents two
+# clock pins, and a buf_4 leaf that the builder hung on two banks reached 0.298 ns at sign-off's slow corner,
+# against the 0.3 ns limit. A buf_8 in place of that leaf brought the banks 0.08 ns earlier, past the 0.3 ns
+# lead on the flops, and one beside the pins came after the first flops.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+estimate_parasitics -placement
+set slow_pins [dict create]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ $ram_pattern" *] -filter "name =~ *CLK"] {
+  if {[get_property $pin slew_max_rise] < $macro_clock_slew} continue
+  dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set index 0
+dict for {net pins} $slow_pins {
+  set leaf [[[$block findNet $net] getFirstOutput] getInst]
+  lassign [$leaf getLocation] x y
+  set location [list [expr {double($x) / $dbu + [[$leaf getMaster] getWidth] / double($dbu)}] [expr {double($y) / $dbu}]]
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pins -location $location \
+    -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index
+  puts [format "clock: %d macro clock pins of %s behind %s beside %s" [llength $pins] $net $macro_clock_buffer [$leaf getName]]
+  incr index
+}
+
 # Legalize the tree's buffers
 detailed_placement
 check_placement
@@ -41,7 +64,6 @@ set macro_last [tcl::mathfunc::max {*}$macro_arrivals]
 puts [format "clock: %d flops from %.3f to %.3f ns, mean %.3f ns" [llength $flop_arrivals] $flop_first $flop_last $flop_mean]
 puts [format "clock: %d macro clock pins from %.3f to %.3f ns, %.3f to %.3f ns ahead of the flops' mean" \
   [llength $macro_arrivals] $macro_first $macro_last [expr {$flop_mean - $macro_last}] [expr {$flop_mean - $macro_first}]]
-set block [ord::get_db_block]
 report_gated_trees $clock_gate_master
 if {$macro_last > $flop_mean || $flop_first - $macro_first > $macro_lead_limit} {
   error "clock: the macros are not within $macro_lead_limit ns ahead of the flops"

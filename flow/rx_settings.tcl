@@ -146,6 +146,9 @@ set cts_fanout 8
 set clock_gate_master sg13g2_slgcp_1
 set cts_max_skew 0.30
 set macro_lead_limit 0.30
+# A macro clock pin whose edge is slower than this at placement gets a buf_8 for its driver
+set macro_clock_slew 0.20
+set macro_clock_buffer sg13g2_buf_8
 
 # Design rule repair
 # Slews and loads keep 30% and 25% of their limits in hand, because sign-off extracts 12% more
