@@ -157,4 +157,51 @@ frozen-start-3.0-bad:
 	  $(RELEASE_3_0_TOP_DEF) > $(CHECKS)/frozen_start_3.0_bad/moved_pin.def
 	$(call expect_failure,frozen_start_3.0_bad,$(call frozen_start_check,3.0,$(CHECKS)/frozen_start_3.0_bad/moved_pin.def,$(FROZEN_3_0_TOP_MASTERS),$(CHECKS)/frozen_start_3.0_bad/cut.def,$(FROZEN_3_0_TOP_CUT)))
 
-.PHONY: frozen-start frozen-start-bad frozen-start-3.0 frozen-start-3.0-bad
+# Supply pins and special wiring on TopMetal1 and Metal5 of the layouts built here must be release 3.0's, because
+# the chip's TopMetal2 straps land on the top's TopMetal1 stripes and the partition's stripes are its supply
+# pins. Sign-off's frozen check compares signal pins only and no special wiring, so this check holds them.
+FROZEN_SUPPLY_LAYERS := TopMetal1 Metal5
+FROZEN_SUPPLY := $(BUILD)/frozen_supply
+FROZEN_SUPPLY_TOP_DEF ?= $(BUILD)/prd_top/final.def
+FROZEN_SUPPLY_PARTITION_DEF ?= $(BUILD)/prd_rx/final.def
+
+# List the supply shapes of level $(1) in the DEF $(2) and in release 3.0's DEF $(3) into $(4), and compare the
+# lists below their first lines, which name the source
+frozen_supply_check = ( for def in $(2) $(3); do \
+    test -f $$def || { echo "frozen supply: $(1): $$def is missing"; echo "frozen supply: FAIL, $(1) not compared"; exit 1; }; \
+  done; \
+  python3 scripts/cut_def.py --release 3.1 $(foreach layer,$(FROZEN_SUPPLY_LAYERS),--supply-layer $(layer)) \
+    --out $(4)/$(1).txt $(2) || exit 1; \
+  python3 scripts/cut_def.py --release 3.0 $(foreach layer,$(FROZEN_SUPPLY_LAYERS),--supply-layer $(layer)) \
+    --out $(4)/$(1)_3.0.txt $(3) || exit 1; \
+  if diff <(tail -n +2 $(4)/$(1)_3.0.txt) <(tail -n +2 $(4)/$(1).txt) > $(4)/$(1).diff; then \
+    echo "frozen supply: $(1): $$(( $$(wc -l < $(4)/$(1).txt) - 1 )) shapes on $(FROZEN_SUPPLY_LAYERS) identical to release 3.0's"; exit 0; fi; \
+  head -20 $(4)/$(1).diff; \
+  echo "frozen supply: FAIL, $(1) has $$(grep -c '^[<>]' $(4)/$(1).diff) supply shapes on $(FROZEN_SUPPLY_LAYERS) that differ from release 3.0's"; \
+  exit 1 )
+
+frozen-supply-3.0:
+	@mkdir -p $(FROZEN_SUPPLY)
+	@failed=0; \
+	$(call frozen_supply_check,prd_top,$(FROZEN_SUPPLY_TOP_DEF),$(RELEASE_3_0_TOP_DEF),$(FROZEN_SUPPLY)) || failed=1; \
+	$(call frozen_supply_check,prd_rx,$(FROZEN_SUPPLY_PARTITION_DEF),$(RELEASE_3_0_PARTITION_DEF),$(FROZEN_SUPPLY)) || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "frozen supply: pass"; fi; \
+	exit $$failed
+
+# The bad cases are release 3.0's DEFs with the top's first VDD stripe on TopMetal1 and the first shape of the
+# partition's VDD pin each moved one TopMetal1 pitch (3.28 um) east
+frozen-supply-3.0-bad:
+	@for def in $(RELEASE_3_0_TOP_DEF) $(RELEASE_3_0_PARTITION_DEF); do \
+	  test -f $$def || { echo "frozen supply: $$def is missing"; exit 1; }; done
+	@mkdir -p $(CHECKS)/frozen_supply_3.0_stripe_bad $(CHECKS)/frozen_supply_3.0_pin_bad
+	@awk '/^SPECIALNETS / { special = 1 } /^END SPECIALNETS/ { special = 0 } /^    - / { net = $$2 } \
+	  special && !moved && net == "VDD" && /(ROUTED|NEW) TopMetal1 [1-9][0-9]* \+ SHAPE STRIPE \(/ { \
+	  $$(NF - 6) += 3280; $$(NF - 2) += 3280; moved = 1 } { print }' \
+	  $(RELEASE_3_0_TOP_DEF) > $(CHECKS)/frozen_supply_3.0_stripe_bad/moved_stripe.def
+	$(call expect_failure,frozen_supply_3.0_stripe_bad,$(call frozen_supply_check,prd_top,$(CHECKS)/frozen_supply_3.0_stripe_bad/moved_stripe.def,$(RELEASE_3_0_TOP_DEF),$(CHECKS)/frozen_supply_3.0_stripe_bad))
+	@awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } /^    - / { pin = $$2 } \
+	  pins && !moved && pin == "VDD" && /\+ LAYER TopMetal1 \(/ { $$(NF - 6) += 3280; $$(NF - 2) += 3280; moved = 1 } { print }' \
+	  $(RELEASE_3_0_PARTITION_DEF) > $(CHECKS)/frozen_supply_3.0_pin_bad/moved_pin.def
+	$(call expect_failure,frozen_supply_3.0_pin_bad,$(call frozen_supply_check,prd_rx,$(CHECKS)/frozen_supply_3.0_pin_bad/moved_pin.def,$(RELEASE_3_0_PARTITION_DEF),$(CHECKS)/frozen_supply_3.0_pin_bad))
+
+.PHONY: frozen-start frozen-start-bad frozen-start-3.0 frozen-start-3.0-bad frozen-supply-3.0 frozen-supply-3.0-bad

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-# Frozen start from a routed DEF
+# Frozen start and supply shapes from a routed DEF
 
 import argparse
 import hashlib
+from collections import Counter
+import re
 import sys
 
 # Statements and sections that the cut keeps, as the source has them
@@ -99,12 +101,92 @@ def cut(lines, masters):
     return kept, counts
 
 
+# Shapes of one special wire path, each a line from its net and layer
+def path_shapes(net, path):
+    words = path.replace("(", " ( ").replace(")", " ) ").split()
+    layer, width, shape = words[0], words[1], "-"
+    shapes, point, at = [], None, 2
+    while at < len(words):
+        word = words[at]
+        if word == "+" and words[at + 1] in ("SHAPE", "MASK", "STYLE"):
+            shape = words[at + 2] if words[at + 1] == "SHAPE" else shape
+            at += 3
+        elif word in ("(", "VIRTUAL"):
+            virtual = word == "VIRTUAL"
+            at += virtual
+            close = words.index(")", at)
+            x, y = (point[index] if value == "*" else int(value) for index, value in enumerate(words[at + 1:at + 3]))
+            if point and not virtual:
+                first, last = sorted([point, (x, y)])
+                shapes.append(f"{net} {layer} wire {width} {shape} {first[0]} {first[1]} {last[0]} {last[1]}")
+            point, at = (x, y), close + 1
+        elif word == "RECT":
+            box = [int(value) for value in words[at + 2:at + 6]]
+            shapes.append(f"{net} {layer} rect {shape} {point[0] + box[0]} {point[1] + box[1]} "
+                          f"{point[0] + box[2]} {point[1] + box[3]}")
+            at += 7
+        elif word == "MASK":
+            at += 2
+        elif point and word.isidentifier():
+            array = " ".join(words[at + 1:at + 7]) if words[at + 1:at + 2] == ["DO"] else ""
+            shapes.append(f"{net} {layer} via {word} {shape} {point[0]} {point[1]} {array}".rstrip())
+            at += 7 if array else 1
+        else:
+            fail(f"cannot read the special wiring of {net}: {' '.join(words)[:80]}")
+    return layer, shapes
+
+
+# Shapes of one supply pin, placed as its ports are
+def pin_shapes(entry):
+    words = "".join(entry).replace("(", " ( ").replace(")", " ) ").split()
+    net, shapes, boxes = words[1], [], []
+    for at, word in enumerate(words):
+        if word == "LAYER":
+            boxes.append((words[at + 1], [int(words[at + index]) for index in (3, 4, 7, 8)]))
+        elif word in ("POLYGON", "VIA"):
+            fail(f"pin {net} has a {word} shape, which the listing does not read")
+        elif word in ("FIXED", "PLACED", "COVER"):
+            x, y, orientation = int(words[at + 2]), int(words[at + 3]), words[at + 5]
+            if orientation != "N":
+                fail(f"pin {net} has a port in orientation {orientation}, which the listing does not turn")
+            shapes += [(layer, f"{net} {layer} pin {x + box[0]} {y + box[1]} {x + box[2]} {y + box[3]}")
+                       for layer, box in boxes]
+            boxes = []
+    return shapes
+
+
+# Supply pins and the supply nets' wires, vias and patches on the given layers, a via on the layer that its
+# path names
+def supply_shapes(lines, layers):
+    found = []
+    for keyword, block in split_top(lines):
+        if keyword == "PINS":
+            for entry in entries(block):
+                if re.search(r"\+ USE (POWER|GROUND)\b", entry[0]):
+                    found += [shape for layer, shape in pin_shapes(entry) if layer in layers]
+        elif keyword == "SPECIALNETS":
+            for entry in entries(block):
+                text = "".join(entry).rstrip().rstrip(";")
+                head, *paths = re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD \S+)\s|\sNEW\s", text)
+                if not re.search(r"\+ USE (POWER|GROUND)\b", head):
+                    continue
+                for path in paths:
+                    layer, shapes = path_shapes(head.split()[1], path)
+                    if layer in layers:
+                        found += shapes
+    return sorted(found, key=lambda shape: [int(word) if word.lstrip("-").isdigit() else word
+                                            for word in shape.split()])
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the outline, rows and pins of a routed DEF")
+    parser = argparse.ArgumentParser(description="Write the outline, rows and pins of a routed DEF, or its supply "
+                                                 "shapes")
     parser.add_argument("source", help="routed DEF")
     parser.add_argument("--release", required=True, help="release of the source, for the first line")
     parser.add_argument("--master", action="append", default=[], help="keep the instances of this master")
-    parser.add_argument("--out", required=True, help="cut DEF to write")
+    parser.add_argument("--supply-layer", action="append", default=[],
+                        help="write the supply pins and special wiring on this layer in place of the cut")
+    parser.add_argument("--out", required=True, help="cut DEF or list of supply shapes to write")
     args = parser.parse_args()
 
     # Read the source and its digest
@@ -123,6 +205,24 @@ def main():
     missing = [master for master in args.master if master not in counts["masters"]]
     if missing:
         fail(f"{args.source} has no instance of {' '.join(missing)}")
+
+    # List the supply shapes under their one-line origin
+    if args.supply_layer:
+        shapes = supply_shapes(lines, set(args.supply_layer))
+        layers = " and ".join(args.supply_layer)
+        with open(args.out, "w") as handle:
+            handle.write(f"# Supply shapes on {layers} of the routed DEF of {design} in release {args.release} "
+                         f"(sha256 {digest})\n")
+            handle.writelines(f"{shape}\n" for shape in shapes)
+        print(f"cut_def: {args.out} from {args.source}, sha256 {digest}")
+        for layer in args.supply_layer:
+            kinds = Counter(f"wires ({words[4]})" if words[2] == "wire" else f"{words[2]}s"
+                            for words in map(str.split, shapes) if words[1] == layer)
+            if not kinds:
+                fail(f"{args.source} has no supply shape on {layer}")
+            listed = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+            print(f"cut_def: {design}, {layer}: {listed}")
+        return
 
     # Write the cut under its one-line origin
     origin = (f"# Generated by scripts/cut_def.py from the routed DEF of {design} in release {args.release} "
