@@ -8,14 +8,19 @@ delay and adds the resampled profile of 512 complex bins into an average over
 many repetitions. The top level ``prd_top`` holds the timer, the template
 capture, the delay correction, the delay log, the registers and the AXI4-Stream
 readout. The receiver partition ``prd_rx`` is hardened once and placed four
-times (``u_rx0`` to ``u_rx3``). The block runs at 125 MHz on IHP SG13G2 and
-is synthesized at 90 MHz for sky130 as the reference, and both kits give
-bit-identical profiles with identical cycle counts.
+times (``u_rx0`` to ``u_rx3``). The block runs at 133 MHz (``clk`` at
+7.5 ns) on IHP SG13G2 and is synthesized at 90 MHz for sky130 as the
+reference, and both kits give bit-identical profiles with identical cycle
+counts.
 
-Release 3.0 is the single-port derivative of the same two levels. Each
-receiver holds its record buffer in two two-port halves and its averages in
-single-port banks, so the block places 25 SRAM macros on IHP where release
-2.1 placed 13, and the outline is derived again (see Memories and wrappers).
+Release 3.1 is the 133 MHz grade of the single-port derivative. It has the
+function of release 3.0 and is laid out again on release 3.0's outline, ports,
+pin positions, supply stripes and macros, so the chip can take it in place of
+release 3.0 with a faster clock. Release 3.0 is the single-port derivative
+of the same two levels at 125 MHz. Each receiver holds its record buffer in
+two two-port halves and its averages in single-port banks, so the block
+places 25 SRAM macros on IHP where release 2.1 placed 13, and the outline is
+derived again (see Memories and wrappers).
 
 You find the ports, registers and their protocols in the Callirrhoe-PRD
 interface document.
@@ -345,10 +350,13 @@ Throughput
 ~~~~~~~~~~
 
 Inside a profile, every cycle updates one bin in every receiver, which is
-4 x 125 = 500 Msample/s. Back-to-back repetitions sustain 512/515 of that,
-497.1 Msample/s. No design with one read port on the record buffer can do
-better once the integer delay grows between repetitions, because the new
-window then needs 515 samples that no earlier read has fetched.
+4 x 133.33 = 533.3 Msample/s at 7.5 ns. Back-to-back repetitions sustain
+512/515 of that, 530.2 Msample/s. No design with one read port on the record
+buffer can do better once the integer delay grows between repetitions,
+because the new window then needs 515 samples that no earlier read has
+fetched. Sign-off requires at least 533 Msample/s inside a profile from the
+bench's measured cycles. At 125 MHz, in releases 2.0 to 3.0, the same
+cycles give 500 and 497.1 Msample/s.
 
 Averager banks
 ~~~~~~~~~~~~~~
@@ -454,7 +462,7 @@ reset does to a register transfer is given in the interface document.
    * - Reset
      - Minimum length
    * - ``rst_n``
-     - 16 ``clk`` cycles (128 ns)
+     - 16 ``clk`` cycles (120 ns)
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles (320 ns)
 
@@ -466,9 +474,9 @@ before the log's BIST enable, have no reset and shift the cleared enable,
 so the BIST enables fall two cycles after the last memory test access, as
 after a fall of ``mbist_en`` (see the interface document, Memory test port).
 They hold zero from the third cycle of a reset. The same pulse holds the register
-port's ``reg_clk`` side in reset. 128 ns spans at least three ``reg_clk``
-edges, which flushes that side's acknowledge synchronizer (it has no reset) to
-zero, so both sides of the handshake start from idle.
+port's ``reg_clk`` side in reset. 120 ns spans three ``reg_clk`` periods,
+which flushes that side's two-stage acknowledge synchronizer (it has no
+reset) to zero, so both sides of the handshake start from idle.
 
 ``reg_rst_n`` clears the register port's ``reg_clk`` side at once. The ``clk``
 side samples it through a two-flop synchronizer, sees it within three ``clk``
@@ -489,7 +497,7 @@ Clocks, modes and test
      - ``reg_clk``
      - ``scan_en``
    * - ``func``
-     - 8.0 ns (125 MHz)
+     - 7.5 ns (133 MHz)
      - 40 ns (25 MHz), asynchronous to ``clk``
      - 0
    * - ``shift``
@@ -497,12 +505,14 @@ Clocks, modes and test
      - 50 ns
      - 1
 
-``clk`` runs at 125 MHz from release 2.0 on. Releases 1.0 to 1.2 ran it at
-117.5 MHz (8.51 ns), and the block still meets every target set for that
-clock. ``clk`` is the only clock inside the partitions, and ``reg_clk`` clocks
-only the register port's own side in the top. Setup is checked at the slow
-corner (1.08 V, 125 C) with OCV and hold at the slow and fast corners. The
-clock uncertainty is 0.26 ns for setup and 50 ps for hold.
+``clk`` runs at 133 MHz in release 3.1, with every latency in cycles as in
+release 3.0. Releases 2.0 to 3.0 ran it at 125 MHz (8.0 ns) and releases 1.0
+to 1.2 at 117.5 MHz (8.51 ns), and the block still meets every target set for
+those clocks. ``clk`` is the only clock inside the partitions, and
+``reg_clk`` clocks only the register port's own side in the top. Setup is
+checked at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners, with 5% derates for on-chip variation. The clock uncertainty is
+0.26 ns for setup and 50 ps for hold.
 
 Every mode of both levels limits transitions to 0.8 ns on data paths and to
 0.3 ns on clock paths (``set_max_transition -clock_path``). The clock tree is
@@ -535,9 +545,10 @@ opens in reset. Release 2.1 added the gates of the Farrow resampler, the
 averager, the record buffer's read side, the memory test copies and the
 return buses, and those of the top's readout, memory test port, partition
 ports, delay correction, template capture, timer settings, log inputs and
-register transfers. Release 3.0 keeps every gate and its share. The flop
-counts in the table are taken from the routed netlists of release 3.0's
-layout. Eight of them moved against release 2.1:
+register transfers. Release 3.0 keeps every gate and its share, and release
+3.1 synthesizes to release 3.0's netlists, so its gates and their flops are
+the same. The flop counts in the table are taken from the routed netlists of
+release 3.0's layout. Eight of them moved against release 2.1:
 
 * ``u_avg.u_test_gate.u_cell`` went from 117 to 42, because test reads of
   the averager banks now use the shared read data register, and the banks
@@ -550,12 +561,15 @@ layout. Eight of them moved against release 2.1:
   select is one bit wider at each.
 
 A gate's share on the workload is the number of workload cycles whose clock
-edge it passes, over the workload's 21,572 cycles. The table gives the share
-that the workload asks for. Its 17 profiles read 515 words each (40.6%), its
-two readouts take 4,096 beats (19.0%), each receiver returns 1,024 bins of
-them (4.7%), and its 17 edge windows take 10.2%. Reset adds about 0.16%.
-You measure the share from the activity of sign-off's workload run as the
-toggle rate at the gate's ``GCLK`` pin over that at its ``CLK`` pin. The power
+edge it passes, over all the workload's cycles. The table gives the share
+that the workload asks for at 8.0 ns, where it takes 21,572 cycles. Its 17
+profiles read 515 words each (40.6%), its two readouts take 4,096 beats
+(19.0%), each receiver returns 1,024 bins of them (4.7%), and its 17 edge
+windows take 10.2%. Reset adds about 0.16%. At 7.5 ns the same workload
+takes 21,611 cycles, so a share of a fixed number of cycles falls by less
+than 0.1 point. You measure the share from the activity of sign-off's
+workload run as the toggle rate at the gate's ``GCLK`` pin over that at its
+``CLK`` pin. The power
 check (``make power-units``) fails where a gate's share exceeds the table's
 by more than 2 points, where its flop count differs from the table's, where a
 gate of the layout has no row, and where a row names a gate that the layout
@@ -870,17 +884,20 @@ Macro clocks are not gated. The memory enables save their power instead. The
 IHP macros allow no access in the cycle before and the cycle after their BIST
 enable changes, so every functional memory enable, each bank's included, is
 held low for one cycle on each side of a change of ``mbist_en``. The IHP
-wrappers assert this in every simulation, through every reset too, from the
-eighth successive ``clk`` edge of the first reset on, since a start from random
-state can change BIST_EN before the reset has cleared it. ``make
-wrapper-checks`` drives each wrapper at its pins, and ``make
+wrappers assert this in every simulation, through every reset too, once the
+wrapper's ``rst_n`` has been low at eight successive ``clk`` edges, since a
+start from random state can change BIST_EN before the reset has cleared it.
+A wrapper whose checks never started reports an error at the end of the run.
+``make wrapper-checks`` drives each wrapper at its pins, and ``make
 wrapper-checks-bad`` must fail each check once inside the first microsecond,
-and the bench's memory test once on the partition's BIST enable stages with
-their reset put back (row R1 of the review). The memory
-test port reaches every macro through its wrapper, with the select that the
-interface document gives for each of the 25 IHP macros. The sky130 wrappers map
-each select onto their own macros, by byte mask for a record buffer half and
-by address bit 0 for a bank, so both kits return the same data.
+fail a run in which ``rst_n`` is never low at eight successive edges with
+each wrapper's error that its checks never started, and fail the bench's
+memory test once on the partition's BIST enable stages with their reset put
+back (row R1 of the review). The memory test port reaches every macro through
+its wrapper, with the select that the interface document gives for each of
+the 25 IHP macros. The sky130 wrappers map each select onto their own macros,
+by byte mask for a record buffer half and by address bit 0 for a bank, so both
+kits return the same data.
 
 Record buffer ports
 ~~~~~~~~~~~~~~~~~~~
@@ -940,7 +957,7 @@ an RTL change needs a reason from a report, a review or a failing test.
 Releases 1.0 to 2.1 kept the outline frozen at commit ``c347f0c`` (see the
 Callirrhoe-PRD releases).
 
-.. list-table:: RTL changes of release 3.0 after its freeze
+.. list-table:: RTL changes after the freeze of release 3.0
    :header-rows: 1
 
    * - Commits
@@ -964,10 +981,19 @@ Callirrhoe-PRD releases).
        assertions ignored
      - the fixed microsecond depended on the bench's timescale and left the
        cycles from the power-up reset's release to 1 us unchecked
+   * - ``01d9808``, ``1cb4a0b``, ``9b463ba`` (release 3.1)
+     - the wrappers count the reset edges in code that synthesis skips
+       (inside ``ifndef SYNTHESIS``), each wrapper reports an error at the
+       end of a run in which its checks never started, with a wrapper bench
+       case that must fail so, and synthesis and the equivalence reference
+       read the RTL with its assertions
+     - a run that never started the checks passed without a word, and the
+       start counter wrote variables in an assertion's action
 
-The last four commits change checks that run in simulation alone, and the
-netlists stay byte-identical. The partition's netlist after the first three
-fills the frozen outline to 51.9%.
+The last seven commits change only checks that run in simulation, their
+bench and the way synthesis reads them, and the netlists stay byte-identical.
+The partition's netlist after the first three fills the frozen outline to
+51.9%.
 
 .. list-table:: Synthesized size at the RTL freeze of release 3.0 (IHP, slow corner)
    :header-rows: 1
@@ -1248,6 +1274,16 @@ The pin shapes and layers are release 1.2's. Because the outline and the pins
 move, release 3.0 is not a drop-in for release 2.1, and sign-off holds no
 level to release 1.2's outline.
 
+Release 3.1 keeps release 3.0's outline, ports, pin positions and shapes,
+supply stripes and macros, so it is a drop-in for release 3.0. Sign-off's
+frozen table at each level holds the ports, pins, pin order, outline and
+placement to a committed cut of release 3.0's routed DEF, written by
+``scripts/cut_def.py``. The top's cut (``signoff/prd_top_3.0_cut.def``) holds
+the four partitions and the log macro, and the partition's
+(``signoff/prd_rx_3.0_cut.def``) its six macros. ``make frozen-start-3.0``
+cuts the DEFs that ``make release-3.0`` builds and fails where either differs
+from its committed cut.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -1324,42 +1360,93 @@ would not hold with the lead, because release 2.1's release run measured
 give the skew over the flops and the macros' lead over them separately,
 beside the flat skew over both.
 
+Release 3.1 keeps the plan as well. In release 3.0 the flops' clock pins
+spanned 0.323 ns, and some partition macros arrived up to 0.044 ns after the
+earliest flop. In release 3.1 the partition's tree gives every macro clock pin
+whose edge is slower than 0.2 ns at placement a ``sg13g2_buf_8`` of its own,
+beside the leaf that drove it. The averager banks' clock pins had reached a
+slew of 0.298 ns against the 0.3 ns limit, and the new buffers also bring
+every macro ahead of every flop. The measured arrivals of the release run are
+given in the integration notes.
+
 Timing risks
 ------------
 
-These paths set the margin of the block at 125 MHz. The figures are the worst
-paths by class over the flat design (``make path-classes``) in the sign-off
-run of commit ``ba9f9e2`` (release 2.0, with the 2P 512x32), setup at the
-slow corner:
+These paths set the margin of the block at 133 MHz. The figures are the worst
+setup slacks by class over the flat design at the slow corner, which ``make
+path-classes-7.5`` times on release 3.0's signed-off layout with ``clk`` at
+7.5 ns. Release 3.1's own figures come from its release run.
 
-* SRAM read. An SRAM's clock to output takes 6.63 ns before the derates,
-  82.9% of the 8.0 ns cycle, and 6.96 ns (87.0%) with the 5% late derate
-  (``B_CLK`` to ``B_DOUT[16]`` of ``u_rx3``'s averager I macro). Each SRAM
-  output therefore goes straight into a register beside the pin, and the
-  class keeps +0.528 ns.
-* Farrow multipliers. Each multiply-add is its own pipeline stage. The last
-  stage (``u_farrow.g_part[1].v0`` to ``result``) is the worst setup path of
-  the block, at +0.450 ns.
-* Register file read. The path from the captured address (``u_regs.addr``)
-  through the register file's read decode and multiplexer to the read data
-  crossing registers (``u_regs.rdata_cross``) spans the west end of the strip
-  in one ``clk`` cycle. It is the top's worst setup path, at +0.991 ns.
-* Resets. ``rst_n`` and ``reg_rst_n`` are bounded at 8.0 ns to every register,
-  one ``clk`` cycle with no margin, because a bound of 7.5 ns was missed by
-  the ``shift`` mode's reset bypass. The partition's setup repair runs with
-  ``test_mode`` free so that the bypass inside each partition stays within
-  the bound.
+.. list-table:: Worst setup slack by class at 7.5 ns on release 3.0's layout
+   :header-rows: 1
+
+   * - Class
+     - Slack (ns)
+   * - SRAM output
+     - +0.296
+   * - SRAM input
+     - +3.253
+   * - Clock gates
+     - +1.228
+   * - Partition ports
+     - +0.843
+   * - Correlator
+     - +0.460
+   * - Farrow
+     - +0.262
+   * - Peak and fraction
+     - +0.263
+   * - Averager
+     - +0.514
+   * - Register port
+     - +1.027
+   * - Other partition
+     - +0.641
+   * - Other top
+     - +1.038
+
+.. list-table:: SRAM reads at 7.5 ns, slow corner, with the share of the cycle
+   :header-rows: 1
+
+   * - Macro
+     - Worst slack (ns)
+     - Clock to output (ns)
+     - With the 5% late derate (ns)
+   * - Record buffer half (2P 512x16)
+     - +0.296
+     - 6.487 (86.5%)
+     - 6.811 (90.8%)
+   * - Averager bank (1P 256x32)
+     - +1.193
+     - 5.218 (69.6%)
+     - 5.479 (73.1%)
+   * - Delay log (1P 256x64)
+     - +0.825
+     - 5.180 (69.1%)
+     - 5.439 (72.5%)
+
+* SRAM read. The record buffer's read is the tightest path of the block, so
+  each SRAM output goes straight into a register beside the pin.
+* Farrow multipliers and the peak's fraction. Each multiply-add of the
+  resampler is its own pipeline stage, because the multipliers must take one
+  complex sample per cycle, and the divider delivers two quotient bits a
+  cycle. These two classes keep about as much margin as the record buffer
+  read.
+* Resets and clock crossings. ``rst_n``, ``reg_rst_n`` and the crossings
+  between ``clk`` and ``reg_clk`` are bounded to one ``clk`` cycle, 7.5 ns,
+  in both modes (``set_max_delay -ignore_clock_latency``), so a reset reaches
+  every register within the cycle in which it arrives and no crossing bit
+  lags the handshake. The bound leaves no margin beyond the cycle. An early
+  layout of release 2.0 missed a bound of 7.5 ns by 3 ps through the
+  ``shift`` mode's reset bypass. The partition's setup repair has since run
+  with ``test_mode`` free, so that it repairs the bypass inside each
+  partition against the bound too.
 * SRAM input hold, up to 1.03 ns at the slow corner, is covered by the early
   macro clock and by delay cells on the macro inputs (see Clock tree).
 
-At 7.5 ns (``make path-classes-7.5``) the SRAM read alone would take 88.4% of
-the cycle before the derates. The Farrow class would fail by 0.050 ns, and the
-SRAM output class (+0.028 ns) and the peak and fraction class (+0.134 ns)
-would keep little margin.
-
-Release 3.0's macros read faster. At the smallest clock slew and load of the
-kit's slow Liberty tables, clock to output takes 5.13 ns in an averager bank
-and 6.36 ns in a record buffer half, where the 2P 512x32 takes 6.56 ns. These
-are estimates from the macro views, and the SRAM class of release 3.0 is to
-be measured on its layout. Each output still goes straight into a register
-beside the pin.
+At 7.0 ns on the same layout four classes fail: the record buffer read
+(-0.204 ns), the Farrow (-0.238 ns), peak and fraction (-0.237 ns) and the
+correlator (-0.041 ns). With the derate the record buffer's read then takes
+97.3% of the cycle, so a grade much faster than 133 MHz needs a faster record
+buffer read than this macro gives at the slow corner. The figures of the
+125 MHz grade are recorded in the Callirrhoe-PRD releases.
