@@ -98,7 +98,7 @@ Each receiver's group lies under its own partition.
      - in
      -
      -
-     - 125 MHz, at the middle of the edge
+     - 133 MHz (7.5 ns), at the middle of the edge
    * - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tuser[1:0]``
      - out
@@ -736,42 +736,41 @@ partition's pins, with T the trigger, S = T + WS and L = S + WL - 1.
      - output 0
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 and have no
-budget. The clock is 8.0 ns in the ``func`` mode and 50 ns in the ``shift``
+budget. The clock is 7.5 ns in the ``func`` mode and 50 ns in the ``shift``
 mode, with 0.26 ns of setup uncertainty in both.
 
 Every time below counts from the partition's reference in the top, which is
 the mean clock arrival at the copy's registers. It is taken as the midpoint of
 the early and late clock arrival at the copy's ``clk`` pin plus the
-partition's own mean arrival at its registers (1.313 ns at the slow corner and
-0.537 ns at the fast corner). ``make budget-check`` measures every pin of every copy over the
-routed top with sign-off's parasitics, the latest arrival at the slow corner
-and the earliest at the fast corner, and fails where a pin is outside its
-budget. The figures are those of release 2.1's top unless they are marked as
-release 2.0's. Release 3.0's top is laid out on a new outline, so the same
-check holds these budgets to it once it is routed.
+partition's own mean arrival at its registers, which the check measures on
+the partition's routed database. ``make budget-check`` measures every pin of
+every copy over the routed top with sign-off's parasitics, the latest arrival
+at the slow corner and the earliest at the fast corner, and fails where a pin
+is outside its budget. The ``func`` figures at the slow corner are those of
+release 3.1's routed top at 7.5 ns, where the budgets of release 3.0 hold
+with at least 0.177 ns to spare at every input and 0.317 ns at every output.
+The check passes on that top in both modes and at both corners. The
+``shift`` and fast-corner figures below are those of release 2.1's top
+unless they are marked as release 2.0's.
 
 * The samples pass the top through buffers only, and reach the partition pins
-  by 3.30 ns at most (``rx_q[4]`` of ``u_rx0``), so ``rx_*`` get 3.5 ns.
-* The top's registers drive every other partition input by 2.79 ns at most
-  (``rst_n`` of ``u_rx3``, with ``dly_delay[13]`` at 2.64 ns and ``rd_en`` at
-  2.58 ns), so 4.0 ns leaves 1.21 ns in hand.
-* The top needs the partition's outputs 4.17 ns after the reference at the
-  earliest (``ret_data[58]`` of ``u_rx0``). With 0.26 ns of setup uncertainty
-  an output budget must be at least 8.0 - 0.26 - 4.17 = 3.57 ns to cover
-  that, and 4.0 ns requires the outputs by 3.74 ns, 0.43 ns before the top
-  needs them. Release 2.0's derivation gave 3.757 ns at ``ret_data[21]`` of
-  ``u_rx0``, which the check did not reproduce. It finds 5.08 ns at that pin on
-  release 2.0's top and 5.22 ns on release 2.1's. The outputs come from
-  registers, and the partition's own sign-off meets every output budget with
-  at least 0.608 ns of slack at the slow corner.
+  by 3.273 ns at most (``rx_q[14]`` of ``u_rx3``), so ``rx_*`` keep 3.5 ns.
+* The top's registers drive every other partition input by 3.328 ns at most
+  (``rst_n`` of ``u_rx3``, with ``dly_delay[3]`` at 2.629 ns), so 4.0 ns leaves
+  0.672 ns in hand.
+* An output budget B requires the partition's output by 7.5 - 0.26 - B ns
+  after the reference, so 4.0 ns leaves 3.24 ns inside the partition. The top
+  needs the outputs 3.617 ns after the reference at the earliest
+  (``ret_data[46]`` of ``u_rx0``), so an output budget of at least 3.623 ns would
+  do, and 4.0 ns delivers them 0.377 ns before the top needs them. The
+  outputs come from registers beside the pins.
 * The partitions' scan ports are wired to the top's scan ports, which have
   4.2 ns of the ``clk`` cycle in the ``func`` mode. ``scan_in`` reaches the
-  partition 4.58 ns after the reference (``scan_in[0]`` of ``u_rx0``), so it
-  gets 4.7 ns. The top needs ``scan_out`` 1.93 ns after the reference
-  (``scan_out[2]`` of ``u_rx3``), so its budget must be at least
-  8.0 - 0.26 - 1.93 = 5.81 ns, and it keeps 6.0 ns. The scan flops still
-  sample ``scan_in`` and drive ``scan_out`` with ``scan_en`` at 0, so these
-  paths are timed in that mode.
+  partition 4.523 ns after the reference (``scan_in[3]`` of ``u_rx0``), so it
+  keeps 4.7 ns. The top needs ``scan_out`` 1.557 ns after the reference
+  (``scan_out[2]`` of ``u_rx3``), and the budget of 6.0 ns delivers it by
+  1.24 ns. The scan flops still sample ``scan_in`` and drive ``scan_out``
+  with ``scan_en`` at 0, so these paths are timed in that mode.
 * In the ``shift`` mode the tester drives ``scan_in`` and samples
   ``scan_out`` 20 ns from the top's clock, and the top's buffers and wires
   come on top of that. ``scan_in`` reaches the partition 20.38 ns after the
