@@ -158,6 +158,36 @@ set_max_fanout $cts_fanout [current_design]
 set_propagated_clock [all_clocks]
 unset_dont_touch $gated_cells
 
+# Strengthen the weak buffers inside the tree where the buffers they drive see a slow edge. The builder left
+# a buf_1 on four leaf buffers of clk_leaf_1 at 0.254 ns by the estimate, which sign-off's slow corner read as
+# 0.295 ns against the 0.3 ns limit. Every swap brings its branch ahead of the rest, so only edges past the
+# threshold are mended, and buffers that drive registers keep their size: a stronger one there moved its
+# registers 0.09 ns ahead and the flops' window to 0.306 ns.
+estimate_parasitics -placement
+set strengthened {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $clock_buffer_upsize $master]} continue
+  set worst 0.0
+  set inner 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max_rise])}]
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set inner 0
+    }
+  }
+  if {$inner && $worst > $clock_upsize_slew} {
+    $inst swapMaster [$db findMaster [dict get $clock_buffer_upsize $master]]
+    lappend strengthened [$inst getName]
+  }
+}
+puts "clock: [llength $strengthened] weak tree buffers made one size stronger: [join $strengthened { }]"
+
 # Legalize the tree's buffers
 detailed_placement
 check_placement

@@ -176,8 +176,14 @@ set cts_max_slew 0.22
 set trunk_buffer sg13g2_buf_16
 set cts_fanout 8
 set cts_max_skew 0.12
-# Buffers that hold back a partition's clock pin until its registers arrive with the top's
-set partition_delay_buffer sg13g2_buf_4
+# A buffer inside the tree whose loads see an edge slower than 0.24 ns at placement is swapped for the next
+# size. Sign-off's slow corner reads such edges about 16% slower, so 0.24 ns keeps 15 ps of the 0.3 ns limit.
+set clock_upsize_slew 0.24
+set clock_buffer_upsize {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+# Buffers that hold back a partition's clock pin until its registers arrive with the top's. A buf_16 adds
+# about 0.08 ns there, where a buf_4 added more than the gap and was never kept, which left u_rx0 and u_rx3
+# 0.07 ns ahead of the other two and the flops' window at 0.32 ns.
+set partition_delay_buffer sg13g2_buf_16
 set partition_delay_limit 8
 
 # Repair behind the tree
