@@ -183,17 +183,26 @@ flat-timing-check-bad:
 # Clock insertion delay and skew from the clk port to every register and macro clock pin, measured in the
 # flat sessions, against the specification's limits
 CLOCK_LIMITS := --latency-limit 5.1 --skew-limit 0.6
+# The specification's clock plan within that skew: every flop in a window of 0.3 ns, and the partitions' macros
+# up to 0.3 ns ahead of its opening. The log's macro lies inside the window.
+CLOCK_PLAN := --window-limit 0.3 --lead-limit 0.3 $(foreach ram,$(RX_RAMS),--lead-macro '$(ram)')
+CLOCK_MACROS := $(foreach ram,$(RX_RAMS),--macro '$(ram)') --macro '$(IHP_RAM_1P)'
 clock-tree-check: $(FLAT)/sessions.json
-	python3 scripts/check_flat_timing.py clock $< $(CLOCK_LIMITS) $(foreach ram,$(RX_RAMS),--macro '$(ram)') --macro '$(IHP_RAM_1P)'
+	python3 scripts/check_flat_timing.py clock $< $(CLOCK_LIMITS) $(CLOCK_PLAN) $(CLOCK_MACROS)
 
-# The bad case clocks one of its two copies through two delay cells
+# The bad case clocks one of its two copies through two delay cells. Its window case times the same flops
+# against the window alone, and the lead case holds the design's own arrivals to a lead of 0.05 ns.
 CLOCK_BAD := tests/cases/clock_tree_bad
-clock-tree-check-bad:
+clock-tree-check-bad: $(FLAT)/sessions.json
 	$(call expect_failure,clock_tree_bad,{ $(FLAT_RUN) --out $(CHECKS)/clock_tree_bad/run --top tiny_top \
 	  --netlist $(CLOCK_BAD)/block.v --netlist $(CLOCK_BAD)/top.v --instance u_rx0 --instance u_rx1 \
 	  --mode func $(CLOCK_BAD)/top.sdc --block-spef slow $(CLOCK_BAD)/block.spef --block-spef fast $(CLOCK_BAD)/block.spef \
 	  --top-spef slow $(CLOCK_BAD)/top.spef --top-spef fast $(CLOCK_BAD)/top.spef \
 	  && python3 scripts/check_flat_timing.py clock $(CHECKS)/clock_tree_bad/run/sessions.json $(CLOCK_LIMITS); })
+	$(call expect_failure,clock_window_bad,python3 scripts/check_flat_timing.py clock \
+	  $(CHECKS)/clock_tree_bad/run/sessions.json --latency-limit 5.1 --skew-limit 2.0 --window-limit 0.3)
+	$(call expect_failure,clock_lead_bad,python3 scripts/check_flat_timing.py clock $(FLAT)/sessions.json \
+	  $(CLOCK_LIMITS) --window-limit 0.3 --lead-limit 0.05 $(foreach ram,$(RX_RAMS),--lead-macro '$(ram)') $(CLOCK_MACROS))
 
 # Utilization of each level by stage, judged where the outline was sized: the partition at its floorplan, from
 # the cells as synthesized, and the top after the scan swap, because its floorplan counts each flop at the
@@ -301,7 +310,7 @@ CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
   em-check em-check-bad clock-slew-check clock-slew-check-bad budget-check budget-check-bad \
-  power-units power-units-bad path-classes path-classes-7.5 path-classes-bad \
+  power-units power-units-bad path-classes path-classes-7.0 path-classes-bad \
   antenna-strict antenna-strict-bad antenna-check antenna-check-bad wrapper-checks wrapper-checks-bad
 checks:
 	@mkdir -p $(CHECKS)

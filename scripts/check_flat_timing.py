@@ -200,7 +200,7 @@ def judge_slack(args):
     return 0
 
 
-# Read a session's clock arrivals as (latency, pin, clock, is a macro) with the midpoint of early and late
+# Read a session's clock arrivals as (latency, pin, clock, is a macro, cell) with the midpoint of early and late
 def read_arrivals(session, macro_patterns):
     pins = []
     with open(session["arrivals"]) as handle:
@@ -214,20 +214,23 @@ def read_arrivals(session, macro_patterns):
                 latency = (float(early) + float(late)) / 2
             except ValueError:
                 raise CheckError(f"{session['arrivals']}:{number}: no clock arrival in '{line.strip()}'")
-            pins.append((latency, pin, clock, any(fnmatch.fnmatchcase(cell, p) for p in macro_patterns)))
+            pins.append((latency, pin, clock, any(fnmatch.fnmatchcase(cell, p) for p in macro_patterns), cell))
     return pins
 
 
-# Judge insertion delay and skew of the judged clock at every register and macro clock pin, and report
-# earliest, latest and mean arrival of every clock at registers and at macro clock pins
+# Judge insertion delay and skew of the judged clock at every register and macro clock pin, and where asked
+# the flops' window and the lead of the named macros on it, and report earliest, latest and mean arrival of
+# every clock at registers and at macro clock pins
 def judge_clock(args):
+    if args.lead_macro and args.lead_limit is None:
+        raise CheckError("--lead-macro needs --lead-limit")
     result = read_sessions(args.sessions)
     failures = list(result["problems"])
     by_corner = {}
     figures = []
     for session in result["sessions"]:
         arrivals = read_arrivals(session, args.macro)
-        clocks = sorted({clock for _, _, clock, _ in arrivals})
+        clocks = sorted({pin[2] for pin in arrivals})
         for clock in clocks:
             for sinks, is_macro in (("registers", False), ("macros", True)):
                 times = [pin[0] for pin in arrivals if pin[2] == clock and pin[3] == is_macro]
@@ -256,6 +259,31 @@ def judge_clock(args):
                                                               latest[1]))
         if skew > args.skew_limit:
             failures.append("%s %s skew %.3f ns" % (session["corner"], session["mode"], skew))
+
+        # Hold the flops to their window, and the leading macros ahead of its opening, at the corner where the
+        # clock plan sets them. The other corners are reported only.
+        flops = [pin for pin in pins if not pin[3]]
+        if args.window_limit is not None:
+            span = flops[-1][0] - flops[0][0]
+            print("  flops    %.3f to %.3f ns, span %.3f ns, from %s to %s" % (
+                flops[0][0], flops[-1][0], span, flops[0][1], flops[-1][1]))
+            if span > args.window_limit and session["corner"] == args.plan_corner:
+                failures.append("%s %s flops span %.3f ns" % (session["corner"], session["mode"], span))
+        if args.lead_macro:
+            leading = [pin for pin in pins if any(fnmatch.fnmatchcase(pin[4], p) for p in args.lead_macro)]
+            if not leading:
+                failures.append(f"{session['corner']} {session['mode']}: no clock pin of a leading macro")
+            else:
+                first, last = leading[0], leading[-1]
+                print("  leading macros %.3f to %.3f ns, %.3f to %.3f ns ahead of the first flop, latest at %s" % (
+                    first[0], last[0], flops[0][0] - last[0], flops[0][0] - first[0], last[1]))
+                judged = session["corner"] == args.plan_corner
+                if judged and last[0] >= flops[0][0]:
+                    failures.append("%s %s macro %s %.3f ns after the first flop" % (
+                        session["corner"], session["mode"], last[1], last[0] - flops[0][0]))
+                if judged and flops[0][0] - first[0] > args.lead_limit:
+                    failures.append("%s %s macro %s %.3f ns ahead of the first flop" % (
+                        session["corner"], session["mode"], first[1], flops[0][0] - first[0]))
 
     # Report the arrivals of every clock, with each pin at the midpoint of its early and late arrival
     print("%-6s %-6s %-8s %-10s %6s %9s %9s %9s" % ("corner", "mode", "clock", "sinks", "pins", "earliest",
@@ -305,6 +333,11 @@ def main():
     clock.add_argument("--skew-limit", type=float, required=True)
     clock.add_argument("--clock", default="clk", help="the clock held to the limits")
     clock.add_argument("--macro", action="append", default=[], help="cell name pattern of the macros")
+    clock.add_argument("--window-limit", type=float, help="widest spread of the flops' arrivals")
+    clock.add_argument("--lead-macro", action="append", default=[],
+                       help="cell name pattern of the macros that must arrive ahead of every flop")
+    clock.add_argument("--lead-limit", type=float, help="largest lead of those macros on the first flop")
+    clock.add_argument("--plan-corner", default="slow", help="the corner at which the window and the lead are judged")
     args = parser.parse_args()
 
     label = {"run": "flat timing", "slack": "flat timing", "clock": "clock tree"}[args.command]
