@@ -84,6 +84,10 @@ module prd_ram_2p #(
     checks_on <= checks_on || low_edges >= 8;
   end
 
+  // Each check reads the start condition in its body, where every simulator
+  // takes the values sampled before the edge. Verilator reads a disable iff
+  // after the edge's update, which started the checks one edge late there.
+
   // Fail a run that ends before the checks started
   final
     assert (checks_on)
@@ -95,8 +99,8 @@ module prd_ram_2p #(
   logic any_men;
   assign any_men = a_men | b_men | (|bist_a_men) | (|bist_b_men);
 
-  assert property (@(posedge clk) disable iff (!checks_on)
-    ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
+  assert property (@(posedge clk)
+    !(checks_on || low_edges >= 8) || ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
     else $error("prd_ram_2p: memory access next to a BIST_EN change");
 `endif
 

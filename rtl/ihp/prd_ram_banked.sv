@@ -87,6 +87,10 @@ module prd_ram_banked #(
     checks_on <= checks_on || low_edges >= 8;
   end
 
+  // Each check reads the start condition in its body, where every simulator
+  // takes the values sampled before the edge. Verilator reads a disable iff
+  // after the edge's update, which started the checks one edge late there.
+
   // Fail a run that ends before the checks started
   final
     assert (checks_on)
@@ -94,8 +98,8 @@ module prd_ram_banked #(
 
   // Check that the write and the read of a cycle use different banks, only
   // while the reset is known and high.
-  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
-    !(w_men && r_men && !bist_en) || (w_addr[0] !== r_addr[0]))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(checks_on || low_edges >= 8) || !(w_men && r_men && !bist_en) || (w_addr[0] !== r_addr[0]))
     else $error("prd_ram_banked (IHP): write and read of one bank in one cycle");
 
   // Check that no port is enabled in the cycle before or after BIST_EN
@@ -104,8 +108,8 @@ module prd_ram_banked #(
   logic any_men;
   assign any_men = w_men | r_men | (|bist_men);
 
-  assert property (@(posedge clk) disable iff (!checks_on)
-    ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
+  assert property (@(posedge clk)
+    !(checks_on || low_edges >= 8) || ((bist_en ^ $past(bist_en)) !== 1'b1) || ((any_men | $past(any_men)) === 1'b0))
     else $error("prd_ram_banked (IHP): memory access next to a BIST_EN change");
 `endif
 
