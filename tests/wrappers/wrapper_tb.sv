@@ -13,6 +13,13 @@ module wrapper_tb;
   // that never starts the checks holds rst_n low for at most six driven cycles at a time
   localparam int SHORT_RESET_CYCLES = 6;
 
+  // The start cases hold rst_n low for eight cycles from cycle 2, so the checks start at the edge
+  // that samples cycle 10. The case short_reset releases a first reset of five cycles in cycle 7.
+  localparam int START_RESET_CYCLE = 2;
+  localparam int START_RESET_CYCLES = 8;
+  localparam int FIRST_CHECK_CYCLE = START_RESET_CYCLE + START_RESET_CYCLES;
+  localparam int FIRST_RESET_CYCLES = 5;
+
   logic clk = 1'b0;
   logic rst_n;
   logic write;
@@ -126,7 +133,9 @@ module wrapper_tb;
     fault_2p = name == "bist_2p" && cycle == TEST_CYCLE;
     fault_banked = name == "bist_banked" && cycle == TEST_CYCLE;
     fault_1p = name == "bist_1p" && cycle == TEST_CYCLE;
-    same_bank = name == "bank" && cycle == BANK_FAULT_CYCLE;
+    same_bank = name == "bank" && cycle == BANK_FAULT_CYCLE
+      || name == "eighth_edge" && cycle == FIRST_CHECK_CYCLE - 1
+      || name == "first_edge" && cycle == FIRST_CHECK_CYCLE;
     if (fault_2p || fault_banked || fault_1p)
       $display("wrapper_tb: port enabled beside the BIST_EN rise in cycle %0d, %0.1f ns", cycle,
                cycle_ns(cycle));
@@ -151,6 +160,20 @@ module wrapper_tb;
       drive(1'b1, 1'b0, 1'b0, index % 2 == 0, index % 2 == 1, 1'b1);
   endtask
 
+  // Break one rule in this cycle, then idle: BIST_EN rises beside enabled ports on IHP, and the
+  // write and the read take one bank on sky130
+  task automatic start_fault(logic reset_in);
+    $display("wrapper_tb: rule broken in cycle %0d, %0.1f ns, with rst_n %b", cycle, cycle_ns(cycle), reset_in);
+`ifdef WRAPPERS_IHP
+    drive(reset_in, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1);
+    idle(1, 1'b1, 1'b1);
+`else
+    drive(reset_in, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0);
+    idle(1, 1'b1, 1'b0);
+`endif
+    idle(2, 1'b1, 1'b0);
+  endtask
+
   // Leave function for memory test with an idle cycle on each side of the BIST_EN rise
   task automatic enter_test();
     $display("wrapper_tb: BIST_EN rises in cycle %0d, %0.1f ns", cycle + 1, cycle_ns(cycle + 1));
@@ -168,7 +191,8 @@ module wrapper_tb;
   initial begin
     if (!$value$plusargs("case=%s", name))
       name = "good";
-    if (!(name inside {"good", "bist_2p", "bist_banked", "bist_1p", "bank", "unstarted"}))
+    if (!(name inside {"good", "bist_2p", "bist_banked", "bist_1p", "bank", "unstarted", "eighth_edge", "first_edge",
+                       "short_reset"}))
       $fatal(1, "wrapper_tb: unknown case %s", name);
 `ifdef WRAPPERS_IHP
     $display("wrapper_tb: case %s on the IHP wrappers", name);
@@ -178,14 +202,41 @@ module wrapper_tb;
     if (name == "unstarted")
       $display("wrapper_tb: rst_n rises after every %0d low cycles, so no check starts", SHORT_RESET_CYCLES);
 
-    // Start from unknown pins, then toggle BIST_EN beside random enables early in the reset
-    drive(1'b0, any_bit(), any_bit(), any_bit(), any_bit(), 1'bx);
-    drive(1'b0, 1'b1, any_bit(), 1'b1, any_bit(), 1'b1);
-    drive(1'b0, 1'b1, any_bit(), any_bit(), 1'b1, 1'b0);
-    drive(1'b0, any_bit(), 1'b1, any_bit(), any_bit(), 1'b1);
-    $display("wrapper_tb: BIST_EN toggled beside random and unknown enables in cycles 0 to 3");
-    idle(RELEASE_CYCLE - cycle, 1'b0, 1'b0);
-    $display("wrapper_tb: power-up reset released in cycle %0d, %0.1f ns", cycle, cycle_ns(cycle));
+    // Hold rst_n high from time 0 in the start cases, so that both kinds of simulator count the same edges
+    if (name inside {"eighth_edge", "first_edge", "short_reset"}) begin
+      rst_n = 1'b1;
+      idle(START_RESET_CYCLE, 1'b1, 1'b0);
+    end
+
+    // Break a rule at the eighth low edge of an eight-cycle reset, or at the first edge after it
+    if (name inside {"eighth_edge", "first_edge"}) begin
+      $display("wrapper_tb: rst_n low for %0d cycles from cycle %0d", START_RESET_CYCLES, cycle);
+      idle(START_RESET_CYCLES - 1, 1'b0, 1'b0);
+      if (name == "eighth_edge") begin
+        start_fault(1'b0);
+      end else begin
+        idle(1, 1'b0, 1'b0);
+        start_fault(1'b1);
+      end
+    end else begin
+      // Release a first reset that is too short to start the checks
+      if (name == "short_reset") begin
+        $display("wrapper_tb: rst_n low for %0d cycles from cycle %0d", FIRST_RESET_CYCLES, cycle);
+        idle(FIRST_RESET_CYCLES, 1'b0, 1'b0);
+        $display("wrapper_tb: first reset released in cycle %0d, %0.1f ns", cycle, cycle_ns(cycle));
+        idle(10, 1'b1, 1'b0);
+      end
+
+      // Start from unknown pins, then toggle BIST_EN beside random enables early in the reset
+      drive(1'b0, any_bit(), any_bit(), any_bit(), any_bit(), 1'bx);
+      drive(1'b0, 1'b1, any_bit(), 1'b1, any_bit(), 1'b1);
+      drive(1'b0, 1'b1, any_bit(), any_bit(), 1'b1, 1'b0);
+      drive(1'b0, any_bit(), 1'b1, any_bit(), any_bit(), 1'b1);
+      $display("wrapper_tb: BIST_EN toggled beside random and unknown enables in cycles %0d to %0d", cycle - 4,
+               cycle - 1);
+      idle(RELEASE_CYCLE - cycle, 1'b0, 1'b0);
+      $display("wrapper_tb: power-up reset released in cycle %0d, %0.1f ns", cycle, cycle_ns(cycle));
+    end
 
     // Function, then a memory test that BIST_EN enters in cycle TEST_CYCLE
     traffic(TEST_CYCLE - 1 - cycle);
