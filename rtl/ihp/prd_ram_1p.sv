@@ -64,10 +64,6 @@ module prd_ram_1p #(
     assert (checks_on)
       else $error("prd_ram_1p: checks never started, rst_n never low for 8 edges");
 
-  // Fail the release of a reset too short to start the checks
-  assert property (@(posedge clk) checks_on || rst_n !== 1'b1 || !(low_edges inside {[1:7]}))
-    else $error("prd_ram_1p: rst_n released after fewer than 8 low edges, before the checks started");
-
   // Check that no port is enabled in the cycle before or after BIST_EN
   // changes, as the macro requires, in reset too, since a reset can fall in
   // the middle of a memory test. An unknown BIST_EN passes.

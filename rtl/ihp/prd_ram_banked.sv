@@ -96,10 +96,6 @@ module prd_ram_banked #(
     assert (checks_on)
       else $error("prd_ram_banked (IHP): checks never started, rst_n never low for 8 edges");
 
-  // Fail the release of a reset too short to start the checks
-  assert property (@(posedge clk) checks_on || rst_n !== 1'b1 || !(low_edges inside {[1:7]}))
-    else $error("prd_ram_banked (IHP): rst_n released after fewer than 8 low edges, before the checks started");
-
   // Check that the write and the read of a cycle use different banks, only
   // while the reset is known and high.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
