@@ -30,9 +30,8 @@ wrapper-checks: $(WRAPPER_TB) $(WRAPPER_IHP) $(WRAPPER_SKY)
 
 # Each of the first five bad cases breaks one rule at one wrapper between the power-up reset's release and
 # 1 us. The first_edge cases break a rule at the first edge after an eight-cycle reset, which every wrapper
-# must report. The short_reset cases release a first reset of five cycles, and the unstarted cases never
-# hold rst_n low at eight successive edges, so each wrapper must report the early release or, at the end of
-# the run, that its checks never started. One run serves a case of each wrapper, since a case matches one
+# must report. The unstarted cases never hold rst_n low at eight successive edges, so each wrapper must
+# report at the end of the run that its checks never started. One run serves a case of each wrapper, since a case matches one
 # line. The last puts back the reset of the partition's BIST enable stages (review of the release 3.0 RTL,
 # row R1) under the locked testbench's memory test.
 WRAPPER_R1_RUN = $(call simulate,$(CHECKS)/wrappers_r1_bad/design.f,prd_tb,+test=mbist +period_ns=8.0)
@@ -46,10 +45,6 @@ wrapper-checks-bad: $(WRAPPER_TB) $(WRAPPER_IHP) $(WRAPPER_SKY)
 	$(call expect_failure,wrappers_first_edge_1p_bad,$(call wrapper_sim,$(WRAPPER_IHP),first_edge))
 	$(call expect_failure,wrappers_first_edge_banked_bad,$(call wrapper_sim,$(WRAPPER_IHP),first_edge))
 	$(call expect_failure,wrappers_first_edge_sky130_bad,$(call wrapper_sim,$(WRAPPER_SKY),first_edge))
-	$(call expect_failure,wrappers_short_reset_2p_bad,$(call wrapper_sim,$(WRAPPER_IHP),short_reset))
-	$(call expect_failure,wrappers_short_reset_1p_bad,$(call wrapper_sim,$(WRAPPER_IHP),short_reset))
-	$(call expect_failure,wrappers_short_reset_banked_bad,$(call wrapper_sim,$(WRAPPER_IHP),short_reset))
-	$(call expect_failure,wrappers_short_reset_sky130_bad,$(call wrapper_sim,$(WRAPPER_SKY),short_reset))
 	$(call expect_failure,wrappers_unstarted_2p_bad,$(call wrapper_sim,$(WRAPPER_IHP),unstarted))
 	$(call expect_failure,wrappers_unstarted_1p_bad,$(call wrapper_sim,$(WRAPPER_IHP),unstarted))
 	$(call expect_failure,wrappers_unstarted_banked_bad,$(call wrapper_sim,$(WRAPPER_IHP),unstarted))

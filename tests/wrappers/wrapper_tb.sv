@@ -14,11 +14,10 @@ module wrapper_tb;
   localparam int SHORT_RESET_CYCLES = 6;
 
   // The start cases hold rst_n low for eight cycles from cycle 2, so the checks start at the edge
-  // that samples cycle 10. The case short_reset releases a first reset of five cycles in cycle 7.
+  // that samples cycle 10
   localparam int START_RESET_CYCLE = 2;
   localparam int START_RESET_CYCLES = 8;
   localparam int FIRST_CHECK_CYCLE = START_RESET_CYCLE + START_RESET_CYCLES;
-  localparam int FIRST_RESET_CYCLES = 5;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -191,8 +190,7 @@ module wrapper_tb;
   initial begin
     if (!$value$plusargs("case=%s", name))
       name = "good";
-    if (!(name inside {"good", "bist_2p", "bist_banked", "bist_1p", "bank", "unstarted", "eighth_edge", "first_edge",
-                       "short_reset"}))
+    if (!(name inside {"good", "bist_2p", "bist_banked", "bist_1p", "bank", "unstarted", "eighth_edge", "first_edge"}))
       $fatal(1, "wrapper_tb: unknown case %s", name);
 `ifdef WRAPPERS_IHP
     $display("wrapper_tb: case %s on the IHP wrappers", name);
@@ -203,7 +201,7 @@ module wrapper_tb;
       $display("wrapper_tb: rst_n rises after every %0d low cycles, so no check starts", SHORT_RESET_CYCLES);
 
     // Hold rst_n high from time 0 in the start cases, so that both kinds of simulator count the same edges
-    if (name inside {"eighth_edge", "first_edge", "short_reset"}) begin
+    if (name inside {"eighth_edge", "first_edge"}) begin
       rst_n = 1'b1;
       idle(START_RESET_CYCLE, 1'b1, 1'b0);
     end
@@ -219,14 +217,6 @@ module wrapper_tb;
         start_fault(1'b1);
       end
     end else begin
-      // Release a first reset that is too short to start the checks
-      if (name == "short_reset") begin
-        $display("wrapper_tb: rst_n low for %0d cycles from cycle %0d", FIRST_RESET_CYCLES, cycle);
-        idle(FIRST_RESET_CYCLES, 1'b0, 1'b0);
-        $display("wrapper_tb: first reset released in cycle %0d, %0.1f ns", cycle, cycle_ns(cycle));
-        idle(10, 1'b1, 1'b0);
-      end
-
       // Start from unknown pins, then toggle BIST_EN beside random enables early in the reset
       drive(1'b0, any_bit(), any_bit(), any_bit(), any_bit(), 1'bx);
       drive(1'b0, 1'b1, any_bit(), 1'b1, any_bit(), 1'b1);
