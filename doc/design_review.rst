@@ -893,3 +893,83 @@ interface on both kits. The faults below remain.
        datapath leaves reset, so no record buffer word is written.
      - ``test=mbist`` on both kits, which reads back every word of the 25
        macros after the resets with ``mbist_en`` held high
+
+Review of release 3.1
+---------------------
+
+Release 3.1 changes no function. Its only RTL change is in the memory
+wrappers' simulation checks (commits ``01d9808``, ``1cb4a0b`` and
+``9b463ba``): the start counter moved from an assertion's action into code
+inside ``ifndef SYNTHESIS``, each wrapper reports an error at the end of a run
+in which its checks never started, and synthesis and the equivalence reference
+read the RTL with its assertions. A reviewer who had not written it read it
+against the interface document and the specification's sections on memories,
+averager banks and resets. The review drove each wrapper from a directed bench
+that gives ``rst_n`` cycle by cycle and breaks one rule at a chosen edge, in
+the project's simulator and in Verilator with sign-off's options, ran the
+locked bench in both on both kits' RTL at 7.5, 8.0 and 8.51 ns, synthesized
+both IHP levels and the sky130 top before and after at 8 threads (the netlists
+are byte-identical), and ran sign-off's design, bench, coverage and mutant
+checks on both levels. It ran no equivalence proof and no gate-level run of the
+top. Edges are counted from the first rising ``clk`` edge with ``rst_n`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Verilator, which sign-off uses for the bench, started the checks one
+       edge later than the project's simulator and than release 3.0. With
+       ``rst_n`` low at edges 1 to 8, a BIST_EN rise beside a port enable at
+       edge 9 was reported by the project's simulator and passed in
+       Verilator, on the 2P, 1P and banked IHP wrappers, and a write and read
+       of one bank at edge 9 passed on the sky130 banked wrapper. The start
+       flag was read in ``disable iff``, which Verilator evaluates before the
+       edge's update and the other simulator after it.
+     - low
+     - Fixed (``212899f``). Each check reads the start condition in its body,
+       where both simulators take the values from before the edge, so both
+       start at edge 9.
+     - the wrapper bench's cases ``eighth_edge`` (a rule broken at edge 8,
+       which must pass, in ``make wrapper-checks``) and ``first_edge`` (at
+       edge 9, which each wrapper must report, in ``make
+       wrapper-checks-bad``). The difference itself shows only in Verilator,
+       which no make target runs on the wrapper bench.
+   * - W2
+     - The specification said that the checks run from the eighth low edge,
+       but that edge is never checked, at this release or at release 3.0.
+       It also did not give the error at the end of a run whose checks never
+       started.
+     - low
+     - Fixed in the specification (Memories and wrappers), which gives the
+       edge after the eighth low edge and the end-of-run error.
+     - ``eighth_edge`` and ``first_edge`` as in W1
+   * - W3
+     - The bad case of unstarted checks matched only the 2P wrapper's
+       message. With the end-of-run checks of the 1P and the IHP banked
+       wrappers deleted, ``make wrapper-checks-bad`` still passed.
+     - low
+     - Fixed (``0365bc0``). One bad case for each wrapper on the same run,
+       each with that wrapper's own message, also for ``first_edge``.
+     - ``make wrapper-checks-bad``, cases ``wrappers_unstarted_*_bad`` and
+       ``wrappers_first_edge_*_bad``
+   * - W4
+     - A first reset shorter than eight edges followed by a long one leaves
+       the cycles between them unchecked, and the run passes. With ``rst_n``
+       low for 5 edges, high for 10 and low for 10, a BIST_EN rise beside an
+       enable at edge 8 is not reported in either simulator, and the bank
+       check behaves the same.
+     - low
+     - Not fixed, and named in the specification. An error at the release of
+       such a short reset (``624b7d3``) was tried and taken back
+       (``cd9bfc3``): from a random start state the top's reset pipeline can
+       show a wrapper ``rst_n`` low and then high before the power-up reset
+       arrives, and the locked bench then failed its ``resets`` cases on two
+       of three random seeds in Verilator. The interface's minimum reset is
+       16 ``clk`` cycles, and no bench run has such a first reset.
+     - none. The gap is listed among the open points of the releases.

@@ -884,16 +884,23 @@ Macro clocks are not gated. The memory enables save their power instead. The
 IHP macros allow no access in the cycle before and the cycle after their BIST
 enable changes, so every functional memory enable, each bank's included, is
 held low for one cycle on each side of a change of ``mbist_en``. The IHP
-wrappers assert this in every simulation, through every reset too, once the
-wrapper's ``rst_n`` has been low at eight successive ``clk`` edges, since a
-start from random state can change BIST_EN before the reset has cleared it.
-A wrapper whose checks never started reports an error at the end of the run.
-``make wrapper-checks`` drives each wrapper at its pins, and ``make
-wrapper-checks-bad`` must fail each check once inside the first microsecond,
-fail a run in which ``rst_n`` is never low at eight successive edges with
-each wrapper's error that its checks never started, and fail the bench's
-memory test once on the partition's BIST enable stages with their reset put
-back (row R1 of the review). The memory test port reaches every macro through
+wrappers assert this in every simulation, through every reset too, from the
+edge after the eighth successive ``clk`` edge at which the wrapper's ``rst_n``
+is low, since a start from random state can change BIST_EN before the reset
+has cleared it. The banked wrappers' bank check starts at the same edge. A
+wrapper whose checks never started reports an error at the end of the run. A
+first reset shorter than eight edges followed by a long one leaves the cycles
+between them unchecked, and no error marks it, because a random start state
+can show a wrapper such a pulse before the power-up reset arrives.
+
+``make wrapper-checks`` drives each wrapper at its pins, and it also breaks a
+rule at the eighth low edge of an eight-cycle reset, which must pass. ``make
+wrapper-checks-bad`` must fail each check once inside the first microsecond.
+It must also fail, with each wrapper's own error, a rule broken at the first
+edge after an eight-cycle reset and a run in which ``rst_n`` is never low at
+eight successive edges, and fail the bench's memory test once on the
+partition's BIST enable stages with their reset put back (row R1 of the
+review). The memory test port reaches every macro through
 its wrapper, with the select that the interface document gives for each of
 the 25 IHP macros. The sky130 wrappers map each select onto their own macros,
 by byte mask for a record buffer half and by address bit 0 for a bank, so both
@@ -989,8 +996,16 @@ Callirrhoe-PRD releases).
        read the RTL with its assertions
      - a run that never started the checks passed without a word, and the
        start counter wrote variables in an assertion's action
+   * - ``212899f``, ``0365bc0``, ``9580eff`` (release 3.1)
+     - the checks read their start condition inside the property, so every
+       simulator starts them at the edge after the eighth low edge, and the
+       wrapper bench fails each wrapper's own error for the start edge and
+       for a run that never starts the checks
+     - Verilator started the checks one edge late, and the case of unstarted
+       checks matched only the 2P wrapper's error (review of release 3.1,
+       rows W1 and W3)
 
-The last seven commits change only checks that run in simulation, their
+The last ten commits change only checks that run in simulation, their
 bench and the way synthesis reads them, and the netlists stay byte-identical.
 The partition's netlist after the first three fills the frozen outline to
 51.9%.
