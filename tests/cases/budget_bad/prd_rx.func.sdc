@@ -1,7 +1,7 @@
 # Receiver partition, functional mode
 
 # Clock
-create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name clk -period 7.5 [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
