@@ -180,7 +180,7 @@ frozen_supply_check = ( for def in $(2) $(3); do \
   echo "frozen supply: FAIL, $(1) has $$(grep -c '^[<>]' $(4)/$(1).diff) supply shapes on $(FROZEN_SUPPLY_LAYERS) that differ from release 3.0's"; \
   exit 1 )
 
-frozen-supply-3.0:
+frozen-supply-3.0: $(FROZEN_SUPPLY_TOP_DEF) $(FROZEN_SUPPLY_PARTITION_DEF)
 	@mkdir -p $(FROZEN_SUPPLY)
 	@failed=0; \
 	$(call frozen_supply_check,prd_top,$(FROZEN_SUPPLY_TOP_DEF),$(RELEASE_3_0_TOP_DEF),$(FROZEN_SUPPLY)) || failed=1; \
