@@ -4,27 +4,34 @@ Callirrhoe-PRD integration notes
 Callirrhoe-PRD is delivered as a hard block for IHP SG13G2, with one supply
 pair and two clocks, built from the top level ``prd_top`` and four placed
 copies of the receiver partition ``prd_rx``. These notes give what you need to
-place release 3.0 in the chip, feed it and clock it. Ports, registers and
+place release 3.1 in the chip, feed it and clock it. Ports, registers and
 protocols are specified in the Callirrhoe-PRD interface, and sizes and their
 derivation in the Callirrhoe-PRD specification, sections Memories and
 wrappers and Floorplan.
 
-Release 3.0 is the single-port derivative of the 125 MHz grade. Its function,
-its clocks, its port budgets and its registers but ID are those of release
-2.1, and every latency seen at a port is unchanged. Each receiver holds its
-record buffer in two 2P 512x16 and its averages in four 1P 256x32 banks, so
-the block holds 25 SRAM macros where release 2.1 held 13, on a smaller die.
-Its outline, pins, supply stripes and views all differ from release 2.1's, so
-it is not a drop-in (see Moving from release 2.1).
+Release 3.1 is the 133 MHz grade of the single-port derivative. ``clk`` runs
+at 7.5 ns (133.3 MHz), where release 3.0 ran it at 8.0 ns (125 MHz), and the
+function, the registers, the port budgets and every latency in cycles are
+those of release 3.0. Each receiver holds its record buffer in two 2P 512x16
+and its averages in four 1P 256x32 banks, so the block holds 25 SRAM macros.
+Both levels were laid out again on release 3.0's outline, ports, pin positions
+and shapes, supply stripes and macros, so release 3.1 is a drop-in for release
+3.0 and the chip changes only its clock (see Moving from release 3.0).
 
-Release 3.0 is signed off at commit ``4c84abf``. The release 3.0 figures in
-these notes come from its release run (``make signoff``, then ``signoff run
---release`` on each level, ``runs/release_3.0.rst``), which the rest of these
-notes call the sign-off run. Each table of measured figures names the file of
-that run, under ``build/`` of its checkout, that its figures were read from.
-Sign-off gave SIGNOFF PASS at both levels and both release runs passed, and so
-did the power table, every project check, the hand-off and the hand-off check
-(see What was run).
+Sign-off's ``[frozen]`` check holds each level to a committed cut of release
+3.0's routed DEF (``signoff/prd_top_3.0_cut.def`` and
+``signoff/prd_rx_3.0_cut.def``) and keeps the ports, the pins, the pin order,
+the outline and the placement of the four partitions, the log macro and the
+partition's six macros. That check compares no supply shapes, so ``make
+frozen-supply-3.0`` compares the supply pins and the ``VDD`` and ``VSS``
+wiring on TopMetal1 and Metal5 of both levels with release 3.0's routed DEFs.
+
+The figures in these notes come from release 3.1's release run (``make
+signoff`` from a clean checkout, ``runs/release_3.1.rst``), which the rest of
+these notes call the sign-off run. Each table of measured figures names the
+file of that run, under ``build/`` of its checkout, that its figures were read
+from. Release 3.0's figures appear only where the notes compare the releases.
+What the run passed and what it did not is given under What was run.
 
 Outline and pins
 ----------------
@@ -38,9 +45,10 @@ above them holds the top's own logic and the log macro.
 Pins on the south and north edges are on Metal4, and pins on the west edge on
 Metal3. The east edge has none. The table gives the span of the pin centres
 in the routed top (``build/prd_top/final.def``, measured with
-``scripts/pin_edges.py``), which is the DEF of the hand-off folder.
+``scripts/pin_edges.py``), which is the DEF of the hand-off folder. Every pin
+has release 3.0's place, layer and shape.
 
-.. list-table:: Pin edges of release 3.0
+.. list-table:: Pin edges
    :header-rows: 1
    :widths: 12 10 46 32
 
@@ -122,9 +130,10 @@ Each partition holds six IHP SRAM macros in one column against its east edge,
 and the top holds the log macro at the east end of the strip. The sizes are
 those of the kit's LEF views. Each place is the lower-left corner of the
 placed macro in the routed DEF, from the partition's own southwest corner for
-the partition's macros, so you add the partition's origin for each copy.
+the partition's macros, so you add the partition's origin for each copy. Every
+macro stands where release 3.0 placed it.
 
-.. list-table:: Macros of release 3.0, ``build/prd_rx/final.def`` and ``build/prd_top/final.def``
+.. list-table:: Macros, ``build/prd_rx/final.def`` and ``build/prd_top/final.def``
    :header-rows: 1
    :widths: 22 30 14 20 14
 
@@ -212,7 +221,9 @@ the strip, the channels and the margins.
 
 Every stripe ends on the north and south edges of the outline, and in the
 block's LEF every stripe is a ``VDD`` or ``VSS`` pin over the full height, so
-you can drop a TopVia2 on any stripe at any height.
+you can drop a TopVia2 on any stripe at any height. The stripes, the Metal5
+straps and the supply pins of both levels are release 3.0's, shape for shape,
+so straps and vias that you drew for release 3.0 fit release 3.1.
 
 TopMetal2 straps
 ~~~~~~~~~~~~~~~~
@@ -267,10 +278,10 @@ repetitions back to back at the 515-cycle spacing, each followed by its
 readout of 2,048 beats. The activity comes from a simulation of the final
 netlists without cell delays, so glitch power is left out. ``make
 power-corners`` computes each level at the typical corner (1.20 V) and at
-the fast corner (1.32 V) on that activity, over 172,580 ns, and the block is
-the top's own cells and the log plus four partition copies.
+the fast corner (1.32 V) on that activity, over 162,086 ns at 7.5 ns, and the
+block is the top's own cells and the log plus four partition copies.
 
-.. list-table:: Power and supply current at 125 MHz, mode func, ``build/power/corners.txt``
+.. list-table:: Power and supply current at 133.3 MHz, mode func, ``build/power/corners.txt``
    :header-rows: 1
 
    * - Part
@@ -279,20 +290,20 @@ the top's own cells and the log plus four partition copies.
      - Fast, 1.32 V (mW)
      - Fast (mA)
    * - Each partition
-     - 21.45
-     - 17.87
-     - 26.80
-     - 20.30
+     - 22.99
+     - 19.16
+     - 28.72
+     - 21.76
    * - The top's own cells and the log
-     - 4.16
-     - 3.47
-     - 5.06
-     - 3.83
+     - 4.56
+     - 3.80
+     - 5.54
+     - 4.20
    * - Block
-     - 89.96
-     - 74.96
-     - 112.24
-     - 85.03
+     - 96.54
+     - 80.45
+     - 120.44
+     - 91.24
 
 The current flows in ``VDD`` and returns in ``VSS``. These are averages over a
 run that also holds register accesses and readouts, so the draw while
@@ -303,10 +314,11 @@ extracted at the fast corner (``fast_1p32V_m40C``) and the kit's fast views of
 the cells (1.32 V, -40 C) and SRAMs (1.32 V, -55 C). Each partition copy
 counts with the partition's own session, whose activity is that of ``u_rx0``
 in the partition's sign-off run. At the typical corner the sessions come out
-0.17% (partition), 1.90% (the top's own part) and 0.25% (block) below
-sign-off's own figures of 21.49 mW, 4.24 mW and 90.19 mW, and ``make
-power-corners`` fails where a level is more than 2% off. Note that the top's
-own part stands close to that tolerance.
+0.17% (partition), 2.01% (the top's own part) and 0.26% (block) below
+sign-off's own figures of 23.03 mW, 4.65 mW and 96.79 mW. ``make
+power-corners`` fails where the partition or the block is more than 2% off.
+The top's own part is sign-off's block figure less four partitions, so it is
+reported and not judged.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -323,33 +335,34 @@ macros draw about two fifths of the block, and the log macro draws under
      - The top's own cells
      - Block
    * - Flops
-     - 7.52
-     - 2.13
-     - 32.20
+     - 8.03
+     - 2.27
+     - 34.38
    * - Clock network
-     - 2.12
-     - 1.73
-     - 10.22
+     - 2.41
+     - 1.94
+     - 11.58
    * - Macros
-     - 9.24
+     - 9.84
      - 0.00
-     - 36.96
+     - 39.37
    * - Other logic
-     - 2.61
-     - 0.38
-     - 10.81
+     - 2.75
+     - 0.44
+     - 11.45
    * - Total
-     - 21.49
-     - 4.24
-     - 90.19
+     - 23.03
+     - 4.65
+     - 96.79
 
 The check also measures the share of the workload's cycles that each of the
 43 clock gates of the two levels passes, and holds it to the specification's
-table of gates. Every gate came within 0.05 points of its specified share.
-The busiest are the averager's pipeline gate (45.33%), the Farrow resampler's
-stage gate (40.62%) and the record buffer's read gate (40.60%), which follow
-the profiles. A workload with more profiles or readouts per second than
-sign-off's opens the gates more often and draws more than the figures above.
+table of gates, whose shares were taken at 8.0 ns. Every gate came within
+0.13 points of its specified share. The busiest are the averager's pipeline
+gate (45.25%), the Farrow resampler's stage gate (40.55%) and the record
+buffer's read gate (40.53%), which follow the profiles. A workload with more
+profiles or readouts per second than sign-off's opens the gates more often and
+draws more than the figures above.
 
 IR drop and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,7 +371,7 @@ The 3% static IR limit of each rail is split as 1.5% in the partitions and
 1.5% in the top, because the drops of the two levels add. The partition's
 analysis holds its TopMetal1 pins at the ideal supply. The top's analysis
 holds the 288 crossings of each net at the ideal supply and draws each
-partition's 21.49 mW through the top's grid. The drop in the chip's straps
+partition's 23.03 mW through the top's grid. The drop in the chip's straps
 and above comes on top of these figures.
 
 .. list-table:: Static IR drop at 1.20 V, ``build/signoff/LEVEL/report.json``
@@ -370,32 +383,32 @@ and above comes on top of these figures.
      - ``ir_drop_pct``
      - ``ir_drop_mv``
    * - ``prd_rx``
-     - 0.053%
-     - 0.105%
-     - 0.105
-     - 1.261
-   * - ``prd_top``
-     - 0.057%
-     - 0.058%
-     - 0.058
-     - 0.692
-   * - Sum of the levels (``make ir-check``)
      - 0.111%
-     - 0.163%
+     - 0.074%
+     - 0.111
+     - 1.332
+   * - ``prd_top``
+     - 0.056%
+     - 0.073%
+     - 0.073
+     - 0.881
+   * - Sum of the levels (``make ir-check``)
+     - 0.167%
+     - 0.147%
      -
      -
 
 ``make em-check`` holds every supply segment and via of both levels' current
-files to the DC current limits of the technology LEF. The worst is 0.169 of
+files to the DC current limits of the technology LEF. The worst is 0.155 of
 the limit, on a Metal1 segment of the partition's ``VDD`` grid. The top's
-TopMetal1 stripes carry at most 1.644 mA, 0.033 of their limit. The check
+TopMetal1 stripes carry at most 1.762 mA, 0.036 of their limit. The check
 prints these figures in the log of the sign-off run and writes only the
 supply shapes under ``build/checks/em``.
 
 Clocks
 ------
 
-``clk`` (125 MHz) enters at the middle of the north edge and runs as a
+``clk`` (133 MHz) enters at the middle of the north edge and runs as a
 balanced trunk along the strip to the four partition clock pins and to the
 strip's own sinks. ``reg_clk`` (25 MHz) enters on the west edge, is
 asynchronous to ``clk`` and clocks only the register port's own side. The
@@ -409,7 +422,7 @@ midpoint of its early and late arrival under the 5% derates. The 33 macro
 clock pins are both clocks of each 2P 512x16, the clock of each 1P 256x32 and
 the log's. The ``shift`` mode gives the same arrivals. Balance your tree to
 the block's clock ports with the mean arrival at the registers as the port's
-insertion delay, 2.081 ns for ``clk`` at the slow corner and 0.897 ns at the
+insertion delay, 2.150 ns for ``clk`` at the slow corner and 0.932 ns at the
 fast corner.
 
 .. list-table:: Clock arrival from the port, mode func, ``build/checks/flat/slow_func.arrivals.tsv`` and ``fast_func.arrivals.tsv``
@@ -426,44 +439,44 @@ fast corner.
      - slow
      - registers
      - 11,489
-     - 1.917
-     - 2.240
-     - 2.081
+     - 2.035
+     - 2.288
+     - 2.150
    * - ``clk``
      - slow
      - macro clock pins
      - 33
-     - 1.855
-     - 2.170
-     - 1.911
+     - 1.838
+     - 2.135
+     - 1.947
    * - ``clk``
      - fast
      - registers
      - 11,489
-     - 0.834
-     - 1.007
-     - 0.897
+     - 0.859
+     - 1.012
+     - 0.932
    * - ``clk``
      - fast
      - macro clock pins
      - 33
-     - 0.797
-     - 0.916
-     - 0.824
+     - 0.807
+     - 0.903
+     - 0.856
    * - ``reg_clk``
      - slow
      - registers
      - 81
-     - 0.377
-     - 0.386
-     - 0.379
+     - 0.389
+     - 0.400
+     - 0.395
    * - ``reg_clk``
      - fast
      - registers
      - 81
-     - 0.182
-     - 0.189
      - 0.185
+     - 0.198
+     - 0.193
 
 The specification limits the ``clk`` insertion delay to 5.1 ns and its flat
 skew over registers and macro clock pins together to 0.6 ns. It plans the skew
@@ -480,56 +493,62 @@ flops' span and the macros' lead separately, from the same arrivals.
      - Fast (ns)
      - Plan (ns)
    * - Insertion delay, latest pin
-     - 2.240
-     - 1.007
+     - 2.288
+     - 1.012
      - at most 5.1
    * - Flat skew, registers and macro clock pins
-     - 0.384
-     - 0.210
+     - 0.450
+     - 0.205
      - at most 0.6
    * - Flops' span
-     - 0.323
-     - 0.172
-     - 0.3
+     - 0.253
+     - 0.153
+     - at most 0.3
    * - Partition macros ahead of the earliest flop
-     - up to 0.062
-     - up to 0.037
-     - up to 0.3
+     - 0.007 to 0.196
+     - -0.040 to 0.052
+     - ahead, up to 0.3
    * - Partition macros ahead of the flops' mean
-     - 0.120 to 0.226
-     - 0.047 to 0.100
+     - 0.122 to 0.312
+     - 0.034 to 0.125
      -
    * - Log clock pin
-     - 2.170, inside the window
-     - 0.916, inside the window
+     - 2.135, inside the window
+     - 0.903, inside the window
      - inside the window
 
-Both limits of the check hold. Note that the flops' span at the slow corner is
-0.323 ns, 0.023 ns over the 0.3 ns window of the plan, from a register of
-``u_rx3``'s correlator (1.917 ns) to the top's ``u_port3.dly_delay[12]``
-(2.240 ns). The partition macros arrive from 0.062 ns before the earliest flop
-to 0.044 ns after it, so some of them fall inside the flops' window rather
-than ahead of it.
+``make clock-tree-check`` judges the insertion delay and the flat skew at both
+corners, and the flops' window and the macros' lead at the slow corner, where
+the plan sets them. All four hold. At the slow corner the flops span from a
+correlator register of ``u_rx2`` (2.035 ns) to ``u_rx0/u_rbuf.a_data[6]``
+(2.288 ns), and every partition macro arrives ahead of the earliest flop. At
+the fast corner, which the check only reports, some partition macros arrive
+up to 0.040 ns after the earliest flop (``u_timer.rep_count[8]`` at
+0.859 ns), because the top's registers on ``clk_leaf_0`` come earlier there
+relative to the partitions. Hold at the fast corner, which sign-off times at
+every macro input, passes with +0.152 ns in the partition and +0.136 ns flat.
 
 Every pin of every clock network stays within the 0.3 ns slew limit of the
 constraints, in both modes at the slow, typical and fast corners (``make
 clock-slew-check``, ``build/checks/clock_slew/summary.txt`` of the sign-off
-run). The worst is 0.281 ns in the partition, at the input of a leaf buffer,
-and 0.298 ns in the top, at the input of a leaf buffer of ``clk_leaf_1``, both
-at the slow corner. The top keeps only 0.002 ns of margin there.
+run). The worst is 0.264 ns in the partition, at the input of the leaf buffer
+``clkbuf_leaf_10_clk``, and 0.267 ns in the top, at the input of a buffer
+inside the tree of ``clk_leaf_0``, both at the slow corner. The top keeps
+0.033 ns of margin there, where release 3.0 kept 0.002 ns.
 
 Port budgets
 ~~~~~~~~~~~~
 
 Every budget counts from the mean clock arrival at the registers, with a
 minimum delay of 0. Every input is driven by ``sg13g2_buf_4`` and every port
-is loaded with 20 fF. The budgets are those of release 2.1 in nanoseconds
-from the mean arrival, so the mean itself is the only figure of this section
-that moves with the layout. In the flat timing sessions the mean is taken over
-the registers of both levels, as in the table above. Sign-off of the top alone
-takes it over the top's own registers, where it is 2.159 ns (``clk``) and
-0.379 ns (``reg_clk``) at the slow corner and 0.928 ns and 0.185 ns at the
-fast corner (``build/signoff/prd_top/report.json`` of the sign-off run).
+is loaded with 20 fF. The budgets are those of releases 2.1 and 3.0 in
+nanoseconds from the mean arrival, so the mean itself is the only figure of
+this section that moves with the layout. The faster clock shortens only the
+one-cycle bound of the resets. In the flat timing sessions the mean is taken
+over the registers of both levels, as in the table above. Sign-off of the top
+alone takes it over the top's own registers, where it is 2.206 ns (``clk``)
+and 0.395 ns (``reg_clk``) at the slow corner and 0.949 ns and 0.193 ns at
+the fast corner (``build/signoff/prd_top/report.json`` of the sign-off run).
 
 .. list-table:: Port budgets that the block was closed to
    :header-rows: 1
@@ -570,9 +589,13 @@ fast corner (``build/signoff/prd_top/report.json`` of the sign-off run).
    * - Resets
      - ``rst_n``, ``reg_rst_n``
      - none
-     - at most 8.0 ns to every register, with no hold check
+     - at most 7.5 ns (one ``clk`` cycle) to every register, with no hold
+       check
 
-In the ``shift`` mode every other port keeps its functional budget.
+In the ``shift`` mode every other port keeps its functional budget, and the
+resets keep their 7.5 ns bound. Inside the block the crossings between
+``clk`` and ``reg_clk`` are bounded to the same 7.5 ns in both modes, so a
+crossing bit never lags the handshake that samples it.
 
 Resets
 ------
@@ -588,9 +611,12 @@ You can drive them from separate sources and release them in any order.
    * - Reset
      - Minimum length
    * - ``rst_n``
-     - 16 ``clk`` cycles (128 ns)
+     - 16 ``clk`` cycles (120 ns)
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles (320 ns)
+
+The minimum of ``rst_n`` is counted in ``clk`` cycles, so a reset sized for
+release 3.0's 128 ns still covers it.
 
 No port accepts a transfer while the logic behind it is in reset. ``rst_n``
 drops ``m_axis_tvalid`` at once, so a packet on the stream can end without
@@ -640,10 +666,12 @@ the data lanes.
 
 A read presented at the pins in cycle c returns its data on ``mbist_dout`` in
 cycle c + 8, for every macro. Word w of an averager bank holds bin 2w (even
-bank) or 2w + 1 (odd bank) of its receiver. Your test program must change with
-the release, because release 2.1's selects 0 to 11 reached three 2P 512x32 in
-each receiver and select 12 the log. ID reads 0x5052_4403, so the program can
-tell release 3.0 from earlier releases by one read.
+bank) or 2w + 1 (odd bank) of its receiver. A test program written for
+release 2.1 must change, because release 2.1's selects 0 to 11 reached three
+2P 512x32 in each receiver and select 12 the log. A program written for
+release 3.0 runs unchanged. ID reads 0x5052_4403 in releases 3.0 and 3.1, so
+the program can tell the single-port derivative from earlier releases by one
+read, but not the two grades from each other.
 
 Your controller must keep the port idle, with every ``men`` low, for 8 cycles
 before and 8 cycles after every change of ``mbist_en``, because the IHP macros
@@ -678,7 +706,7 @@ domain.
      - ``scan_en``
      - ``test_mode``
    * - ``func``
-     - 125 MHz and 25 MHz
+     - 133 MHz and 25 MHz
      - 0
      - 0
    * - ``shift``
@@ -729,39 +757,39 @@ leaf and a scan position of its own.
    * - ``spare_tmpl``
      - template capture
      - 9 and 3 ties
-     - 442.1, 1,459.1
+     - 447.8, 1,451.5
    * - ``spare_regs``
      - register file
      - two sets of 9 and 5 ties
-     - 712.8, 1,440.2 and 732.0, 1,436.4
+     - 728.2, 1,444.0 and 725.8, 1,421.3
    * - ``spare_timer``
      - timer
      - 9 and 3 ties
-     - 907.7, 1,489.3
+     - 929.8, 1,496.9
    * - ``spare_dcorr``
      - delay correction
      - 9 and 3 ties
-     - 1,414.1, 1,432.6
+     - 1,427.0, 1,440.2
    * - ``spare_axis_west``
      - readout, west end
      - 9 and 3 ties
-     - 1,621.9, 1,470.4
+     - 1,816.8, 1,459.1
    * - ``spare_log``
      - log control
      - 9 and 3 ties
-     - 2,291.5, 1,436.4
+     - 2,269.0, 1,428.8
    * - ``spare_axis``
      - readout
      - 9 and 3 ties
-     - 2,308.3, 1,485.5
-   * - ``spare_axis_east``
-     - readout, east end
-     - 9 and 3 ties
-     - 2,539.7, 1,478.0
+     - 2,370.2, 1,470.4
    * - ``spare_mbist``
      - memory test
      - 9 and 3 ties
-     - 2,624.6, 1,413.7
+     - 2,583.8, 1,425.1
+   * - ``spare_axis_east``
+     - readout, east end
+     - 9 and 3 ties
+     - 2,593.9, 1,466.6
 
 The top holds 119 spare cells in all, 90 spares and 29 ties.
 
@@ -776,18 +804,19 @@ The top holds 119 spare cells in all, 90 spares and 29 ties.
      - the partition's port and control registers and the peak estimator's
        window and divider state
      - 9 and 3 ties
-     - 221.8, 1,149.1
+     - 194.4, 1,236.1
    * - ``spare_rbuf``
      - the record buffer's delay and read control
      - 9 and 3 ties
-     - 368.2, 967.7
+     - 402.2, 922.3
    * - ``spare_avg``
      - the averager's bin counter and enables and the return bus pipeline
      - 9 and 3 ties
-     - 429.6, 1,035.7
+     - 446.4, 1,115.1
 
 Each copy holds 36 spare cells (27 spares and 9 ties), 144 over the four
-copies.
+copies. No spare cell is used in release 3.1. Both levels were placed again,
+so the groups no longer stand where release 3.0 placed them.
 
 Hand-off views
 --------------
@@ -857,17 +886,76 @@ constraint that matches nothing, a net without parasitics, or a worst slack
 more than 10 ps from sign-off's. It also reads the top's LEF and Liberty at
 each corner and fails on a missing pin or arc, or on an obstruction below
 TopMetal1 in the keep-out. In the sign-off run all eight sessions came within
-0.4 ps of sign-off, and the top's LEF and Liberty held all 420 signal pins.
+0.5 ps of sign-off, and the top's LEF and Liberty held all 420 signal pins.
+
+Moving from release 3.0
+-----------------------
+
+Release 3.1 takes release 3.0's place in the chip as it stands. Its outline,
+pins, keep-out, supply stripes, TopMetal2 supply points and macro places are
+release 3.0's, so the floorplan, the straps and the routing to the pins stay.
+You raise ``clk`` to 133.3 MHz, balance the chip's tree to the new mean
+arrival and take the new views. The hand-off LEF of each level differs from
+release 3.0's only in the antenna figures of the pins.
+
+.. list-table:: What the chip sees change from release 3.0 to release 3.1
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 3.1
+     - Release 3.0
+   * - ``clk``
+     - 7.5 ns (133.3 MHz)
+     - 8.0 ns (125 MHz)
+   * - Mean ``clk`` arrival at the registers, slow and fast corners
+     - 2.150 ns and 0.932 ns
+     - 2.081 ns and 0.897 ns
+   * - Bound of the resets, one ``clk`` cycle
+     - 7.5 ns
+     - 8.0 ns
+   * - Minimum length of ``rst_n``, 16 ``clk`` cycles
+     - 120 ns
+     - 128 ns
+   * - Block power and current, typical corner (``make power-corners``)
+     - 96.54 mW, 80.45 mA
+     - 89.96 mW, 74.96 mA
+   * - Block power and current, fast corner
+     - 120.44 mW, 91.24 mA
+     - 112.24 mW, 85.03 mA
+   * - Worst static IR drop, sum of the levels
+     - 0.167% (``VDD``)
+     - 0.163% (``VSS``)
+   * - Views (GDS, DEF, LEF, Liberty, netlist, SPEF, SDC)
+     - all new
+     - release 3.0's
+
+The port budgets in nanoseconds from the mean arrival, the registers and ID,
+the memory test's selects and idle cycles and the scan chains are the same in
+both releases, and so is the sky130 reference netlist, byte for byte. Of the
+hand-off's RTL only the memory wrappers changed, in checks that synthesis
+skips, so both levels synthesize to release 3.0's netlists.
+
+Release 3.0's integration notes stay in the commit that named it signed off,
+and you can read them with::
+
+   git show 4f73398:doc/integration.rst
+
+``make release-3.0`` rebuilds release 3.0 from its commit ``4c84abf`` and
+passes only where both routed DEFs are byte-identical to those of its
+release.
 
 Moving from release 2.1
 -----------------------
 
-Release 3.0 is not a drop-in for release 2.1. Its outline, its pin places,
-its supply stripes and every view differ, so you take all of its views and
-place the block again. The port names, their edges and their order along
-each edge are those of release 2.1, with ``mbist_sel[4]`` added beside
-``mbist_sel[3]`` on the north edge. Sign-off no longer holds either level to
-the outline and pins of earlier releases.
+Neither release 3.0 nor release 3.1 is a drop-in for release 2.1. Their
+outline, pin places, supply stripes and every view differ from release
+2.1's, so you take all of the views and place the block again. The port
+names, their edges and their order along each edge are those of release 2.1,
+with ``mbist_sel[4]`` added beside ``mbist_sel[3]`` on the north edge.
+Sign-off holds neither level to the outline and pins of release 2.1. The
+table compares release 3.0 with release 2.1, and the table above gives what
+release 3.1 changes on top of it.
 
 .. list-table:: What the chip sees change from release 2.1 to release 3.0
    :header-rows: 1
@@ -917,7 +1005,8 @@ the outline and pins of earlier releases.
      - release 2.1's
 
 The port budgets in nanoseconds from the mean arrival, the resets, the scan
-chains and the memory test's idle cycles are the same in both releases.
+chains and the memory test's idle cycles are the same in releases 2.1 and
+3.0.
 
 Release 2.1's integration notes stay in its commit, and you can read them
 with::
@@ -941,41 +1030,46 @@ What was run
      - Result
    * - Sign-off of ``prd_rx``
      - the partition's database, GDS and netlists
-     - SIGNOFF PASS, 31 checks passed, and the release run passed
+     - SIGNOFF FAIL on the record check alone, 31 checks passed, the frozen
+       check with 5 of 5 items among them
    * - Sign-off of ``prd_top``
      - the top's database and GDS, with the partition's LEF, Liberty and GDS
        as a macro
-     - SIGNOFF PASS, 32 checks passed, and the release run passed
+     - SIGNOFF FAIL on the record and levels checks, 31 checks passed, the
+       frozen check with 5 of 5 items among them
    * - ``make power-corners``
      - both levels' final layouts with sign-off's activity and parasitics
-     - table written, within 2% of sign-off at the typical corner
+     - table written, partition and block within 0.26% of sign-off at the
+       typical corner
    * - ``make flat-timing-check``, ``make clock-tree-check``
      - both levels' final netlists with sign-off's parasitics of each level
-     - PASS, setup +0.761 ns at the slow corner and hold +0.137 ns at the
-       fast corner, insertion 2.240 ns and skew 0.384 ns at the slow corner
+     - PASS, setup +0.267 ns at the slow corner and hold +0.136 ns at the
+       fast corner, insertion 2.288 ns, skew 0.450 ns and the flops' span
+       0.253 ns at the slow corner
    * - ``make clock-slew-check``
      - both levels' final netlists with sign-off's parasitics, in both modes
        at the slow, typical and fast corners
-     - PASS, worst 0.298 ns against 0.3 ns
+     - PASS, worst 0.267 ns against 0.3 ns
    * - ``make ir-check``, ``make em-check``
      - sign-off's IR reports and current files of both levels
-     - PASS, 0.163% in sum, worst 0.169 of the DC limit
+     - PASS, 0.167% in sum, worst 0.155 of the DC limit
    * - ``make utilization-check``
      - both levels' floorplan, placed and final layouts
-     - PASS, 51.90% in the partition's floorplan (target 52%) and 48.49% in
-       the top's, where the log macro sets the strip
+     - PASS, 51.89% in the partition's floorplan (target 52%) and 48.45% in
+       the top's before placement, where the log macro sets the strip
    * - ``make budget-check``
      - the partition's budgets against the routed top, at every pin of every
        copy in both modes, late at the slow and early at the fast corner
-     - PASS, least margin 0.045 ns (``tmpl_idx[1]`` of ``u_rx2``, early)
+     - PASS, least margin 0.011 ns (``sch_clr`` of ``u_rx0``, early)
    * - ``make power-units``
      - sign-off's instance power and activity of both levels, and the
        specification's table of clock gates
-     - PASS, every gate within 0.05 points of its share
+     - PASS, every gate within 0.13 points of its share
    * - ``make antenna-strict``, ``make antenna-check``
      - the partition's GDS and the top's GDS with the four copies merged,
        and both routed DEFs
-     - PASS, no gate over the limit and no net over it at either level
+     - PASS, no net over the limit at either level, and no gate over 220,
+       with three gates of the top at a ratio of 208.3 that may stand
    * - ``make scan-check``
      - both levels' final netlists, shifting every chain
      - PASS, all six chains
@@ -984,11 +1078,27 @@ What was run
      - PASS, 62 views
    * - ``make handoff-check``
      - the hand-off folder and the kit alone, in fresh timing sessions
-     - PASS, 8 sessions within 0.4 ps of sign-off
+     - PASS, 8 sessions within 0.5 ps of sign-off
+
+Every check of sign-off that judges the design passed at both levels. The
+record check compares each figure with sign-off's record of figures, which
+still held release 3.0's in this run, so it failed on the figures that the
+faster clock moves: the period (7.5 against 8 ns), the bench's rates (533.3
+and 530.2 against 500 and 497.1 Msample/s), the setup slack and the power,
+and at the top also the resets' bound and the top's own power. The top's
+levels check failed because it reads the partition's verdict. Release 3.1 is
+signed off only once the record holds release 3.1's figures and sign-off
+passes at both levels.
 
 The project's checks ran as 35 steps, the bad cases among them, the memory
-wrappers' checks at their pins too, and all 35 passed. Every measured figure of release 3.0 in these notes comes from this
-run.
+wrappers' checks at their pins too, and 34 passed. The budget check's bad
+case failed with another fault than the one it expects, because its copy of
+the partition's SDC still ran ``clk`` at 8.0 ns against the top's 7.5 ns. The
+budget check itself passed. ``make frozen-supply-3.0`` is not part of ``make
+signoff``. Run on the final DEFs of the sign-off run, it found all 3,122
+supply shapes of the top and 4,610 of the partition on TopMetal1 and Metal5
+identical to release 3.0's. Every measured figure of release 3.1 in these
+notes comes from this run.
 
 Some figures are estimates:
 
