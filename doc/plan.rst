@@ -567,7 +567,8 @@ profiles read 515 words each (40.6%), its two readouts take 4,096 beats
 (19.0%), each receiver returns 1,024 bins of them (4.7%), and its 17 edge
 windows take 10.2%. Reset adds about 0.16%. At 7.5 ns the same workload
 takes 21,611 cycles, so a share of a fixed number of cycles falls by less
-than 0.1 point. You measure the share from the activity of sign-off's
+than 0.1 point, and the workload run of release 3.1 measured every gate
+within 0.13 point of its share. You measure the share from the activity of sign-off's
 workload run as the toggle rate at the gate's ``GCLK`` pin over that at its
 ``CLK`` pin. The power
 check (``make power-units``) fails where a gate's share exceeds the table's
