@@ -83,6 +83,16 @@ prd_top 3.0, make signoff  sign-off, FAIL      +0.99     0      +0.14  0        
 prd_rx 3.0, eebce5c        sign-off, FAIL      +0.76     0      +0.15  4         0    313,196     ``closure_3.0.rst``
 prd_top 3.0, eebce5c       sign-off, FAIL      +1.32     0      +0.14  0         0    294,750     ``closure_3.0.rst``
 release 3.0, both levels   release, PASS       +0.76     0      +0.14  4, 0      0    313,196     ``release_3.0.rst``
+prd_rx 3.1, de7116a        timing, FAIL        +0.24     0      +0.15  n/a       n/a  n/a         ``closure_3.1.rst``
+prd_top 3.1, de7116a       timing, PASS        +0.43     0      +0.14  n/a       n/a  n/a         ``closure_3.1.rst``
+prd_rx 3.1, 6ce221f        timing, PASS        +0.27     0      +0.15  n/a       n/a  n/a         ``closure_3.1.rst``
+prd_top 3.1, 6ce221f       timing, PASS        +0.52     0      +0.14  n/a       n/a  n/a         ``closure_3.1.rst``
+prd_top 3.1, trees 0.20    timing, PASS        +0.76     0      +0.14  n/a       n/a  n/a         ``closure_3.1.rst``
+prd_top 3.1, trees 0.18    timing, PASS        +0.50     0      +0.14  n/a       n/a  n/a         ``closure_3.1.rst``
+prd_top 3.1, f8f40c8       timing, PASS        +0.52     0      +0.14  n/a       n/a  n/a         ``closure_3.1.rst``
+prd_rx 3.1, ec0cd2a        sign-off, FAIL      +0.27     0      +0.15  6         0    313,855     ``closure_3.1.rst``
+prd_top 3.1, ec0cd2a       sign-off, FAIL      +0.52     0      +0.14  0         0    296,547     ``closure_3.1.rst``
+release 3.1, both levels   release, PASS       +0.27     0      +0.14  6, 0      0    313,855     ``release_3.1.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
@@ -104,6 +114,13 @@ partition's overflow is one gcell edge over the adjusted capacity by one track, 
 routed rows give the flow's own final report, not a sign-off run. The ``eebce5c`` rows are the whole sign-off
 run of ``closure_3.0.rst``, which failed only on the record of figures, the lock of a stale copy of the limits
 beside its clone and, at the top, the levels check.
+
+The 3.1 rows are the layouts of ``closure_3.1.rst`` at 7.5 ns. Rows marked timing are sign-off with
+``--only timing``. The ``de7116a`` partition failed its electrical check on six pins behind the routed hold
+repair, and the passing top rows differ in their clock edges and the flops' window, which that record gives.
+The ``ec0cd2a`` rows are the whole sign-off run of that commit, which failed only on the record of release
+3.0's figures and, at the top, the levels check. Its partition's overflow is six gcell edges over the adjusted
+capacity after the repair, with free tracks there.
 
 Records of release 2.0:
 
@@ -131,3 +148,13 @@ Records of release 3.0:
   checks' start and the clock gate table, and the whole sign-off run of commit ``eebce5c``.
 - ``release_3.0.rst``: the release run of commit ``4c84abf``, with both verdicts, the worst paths, the routed
   pictures and the DEFs' sha256.
+
+Records of release 3.1:
+
+- ``closure_3.1.rst``: the layouts of both levels at 7.5 ns, the routed hold repair's slew, the partition's
+  macro clock pins, the top's clock edges and the flops' window.
+- ``paths_3.1.rst``: worst paths by class of release 3.0's layout at 7.5 ns and of the 3.1 layout, with each
+  macro kind's clock to output.
+- ``grade_7.0.rst``: the 3.1 layout timed at 7.0 ns, and what bounds the next grade.
+- ``release_3.1.rst``: the release run of commit ``aff99fe``, with both verdicts, the worst paths, the clock
+  tree, the routed pictures and the DEFs' sha256.
