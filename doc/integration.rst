@@ -17,6 +17,9 @@ and its averages in four 1P 256x32 banks, so the block holds 25 SRAM macros.
 Both levels were laid out again on release 3.0's outline, ports, pin positions
 and shapes, supply stripes and macros, so release 3.1 is a drop-in for release
 3.0 and the chip changes only its clock (see Moving from release 3.0).
+Release 3.1 is signed off at commit ``aff99fe``, where ``make signoff`` from a
+clean checkout gave SIGNOFF PASS at both levels and ``signoff run --release``
+passed on each.
 
 Sign-off's ``[frozen]`` check holds each level to a committed cut of release
 3.0's routed DEF (``signoff/prd_top_3.0_cut.def`` and
@@ -1030,13 +1033,13 @@ What was run
      - Result
    * - Sign-off of ``prd_rx``
      - the partition's database, GDS and netlists
-     - SIGNOFF FAIL on the record check alone, 31 checks passed, the frozen
-       check with 5 of 5 items among them
+     - SIGNOFF PASS, 32 checks passed, the frozen check with 5 of 5 items
+       among them, and ``signoff run --release`` passed
    * - Sign-off of ``prd_top``
      - the top's database and GDS, with the partition's LEF, Liberty and GDS
        as a macro
-     - SIGNOFF FAIL on the record and levels checks, 31 checks passed, the
-       frozen check with 5 of 5 items among them
+     - SIGNOFF PASS, 33 checks passed, the frozen check with 5 of 5 items
+       among them, and ``signoff run --release`` passed
    * - ``make power-corners``
      - both levels' final layouts with sign-off's activity and parasitics
      - table written, partition and block within 0.26% of sign-off at the
@@ -1080,21 +1083,12 @@ What was run
      - the hand-off folder and the kit alone, in fresh timing sessions
      - PASS, 8 sessions within 0.5 ps of sign-off
 
-Every check of sign-off that judges the design passed at both levels. The
-record check compares each figure with sign-off's record of figures, which
-still held release 3.0's in this run, so it failed on the figures that the
-faster clock moves: the period (7.5 against 8 ns), the bench's rates (533.3
-and 530.2 against 500 and 497.1 Msample/s), the setup slack and the power,
-and at the top also the resets' bound and the top's own power. The top's
-levels check failed because it reads the partition's verdict. Release 3.1 is
-signed off only once the record holds release 3.1's figures and sign-off
-passes at both levels.
-
-The project's checks ran as 35 steps, the bad cases among them, the memory
-wrappers' checks at their pins too, and 34 passed. The budget check's bad
-case failed with another fault than the one it expects, because its copy of
-the partition's SDC still ran ``clk`` at 8.0 ns against the top's 7.5 ns. The
-budget check itself passed. ``make frozen-supply-3.0`` is not part of ``make
+The sign-off run was a ``make signoff`` of commit ``aff99fe``, and its routed
+DEFs are byte-identical to those of the earlier whole run of commit
+``ec0cd2a``, which failed only on sign-off's record of release 3.0's figures
+(``runs/closure_3.1.rst``). The project's checks ran as 35 steps, the bad
+cases among them and the memory wrappers' checks at their pins too, and all
+passed. ``make frozen-supply-3.0`` is not part of ``make
 signoff``. Run on the final DEFs of the sign-off run, it found all 3,122
 supply shapes of the top and 4,610 of the partition on TopMetal1 and Metal5
 identical to release 3.0's. Every measured figure of release 3.1 in these

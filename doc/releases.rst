@@ -1,6 +1,141 @@
 Callirrhoe-PRD releases
 =======================
 
+Release 3.1
+-----------
+
+Release 3.1 is the 133 MHz grade of the single-port derivative: ``clk`` runs
+at 7.5 ns where release 3.0 ran at 8.0 ns, and the block updates 533.3
+Msample/s inside a profile. Its function, ports, registers, latencies in
+cycles and ID are release 3.0's, and both levels are laid out again on
+release 3.0's outline, ports, pin shapes, supply stripes and macro places, so
+the chip takes it as a drop-in for release 3.0 with a faster clock (see the
+integration notes). Release 3.0 stays available from commit ``4c84abf``, and
+``make release-3.0`` rebuilds it byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+* Both levels' functional SDCs and design files give ``clk`` at 7.5 ns, and
+  the resets' and crossings' bound of one ``clk`` period moves to 7.5 ns in
+  both modes. The port budgets are the specification's, and the partition's
+  budgets, derived again from the routed top at 7.5 ns, keep release 3.0's
+  values (see the interface document).
+* No RTL change was needed for timing. The worst path at 7.5 ns is a Farrow
+  multiply-add at +0.267 ns of flat slack, beside the record buffer's read at
+  +0.287 ns (``runs/paths_3.1.rst``).
+* The routed ECO stage mends slews again after its hold repair, which had put
+  a buf_1 ahead of a 300 um branch.
+* The partition's tree gives each slow macro clock pin a buf_8 of its own
+  beside its leaf, and the top's tree strengthens its weak inner buffers and
+  holds back the clock pins of ``u_rx0`` and ``u_rx3`` by a buf_16 each. The
+  flops of both levels then lie in the specification's 0.3 ns window, with
+  every partition macro ahead of them, and no clock pin comes within 15 ps of
+  the 0.3 ns slew limit at the slow corner (``runs/closure_3.1.rst``).
+* ``make clock-tree-check`` judges the flops' window and the macros' lead at
+  the slow corner as well as the insertion delay and skew.
+* The memory wrappers count the reset edges in code that synthesis skips,
+  start their checks at the same edge in every simulator, and report an
+  error at the end of a run in which their checks never started. Synthesis
+  and the equivalence reference read the RTL with its assertions, and the
+  netlists are byte-identical to those before (review of release 3.1 in the
+  design review).
+* Sign-off's ``[frozen]`` table holds ports, pins, pin order, outline and the
+  places of the partitions and macros to committed cuts of release 3.0's
+  routed DEFs, and ``make frozen-supply-3.0`` holds the supply pins and the
+  TopMetal1 and Metal5 supply wiring to release 3.0's.
+* ``make path-classes-PERIOD`` times any period and gives the clock to output
+  of every macro kind. The 3.1 layout timed once at 7.0 ns is in
+  ``runs/grade_7.0.rst``: the record buffer's read misses by 0.213 ns there,
+  and the Farrow, peak, envelope and averager classes by up to 0.233 ns.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` of commit ``aff99fe`` rebuilt both levels and the sky130
+reference in a clean checkout and gave SIGNOFF PASS for ``prd_rx`` and
+``prd_top``, and ``signoff run --release`` then passed on each level. The
+project's own checks, the hand-off views and their check passed, each check
+also failing on its bad case. ``runs/`` holds the record "Release 3.1 release
+run", and the routed DEFs are byte-identical to those of the whole sign-off
+run of commit ``ec0cd2a`` in the record "Release 3.1 layout closure".
+
+.. list-table:: Main figures of release 3.1 against release 3.0, typical corner for power
+   :header-rows: 1
+
+   * - Figure
+     - ``prd_rx``
+     - ``prd_top``
+     - Release 3.0
+   * - Period of ``clk``
+     - 7.5 ns
+     - 7.5 ns
+     - 8.0 ns
+   * - Setup slack, slow corner
+     - +0.268 ns
+     - +0.516 ns
+     - +0.762 ns and +1.323 ns
+   * - Hold slack, fast corner, both modes
+     - +0.152 ns
+     - +0.136 ns
+     - +0.151 ns and +0.138 ns
+   * - Flat timing, setup and hold
+     -
+     - +0.267 ns, +0.136 ns
+     - +0.761 ns, +0.137 ns
+   * - ``clk`` insertion and skew, flat, slow corner
+     -
+     - 1.838 to 2.288 ns, 0.450 ns, the flops spanning 2.035 to 2.288 ns
+       and the partition macros 0.007 to 0.196 ns ahead of the first flop
+     - 1.855 to 2.240 ns, 0.384 ns, the flops spanning 0.323 ns
+   * - Worst clock pin slew, slow corner
+     - 0.264 ns
+     - 0.267 ns
+     - 0.281 ns and 0.298 ns
+   * - Power on the workload
+     - 23.03 mW
+     - 96.79 mW, the block, of which 4.65 mW are the top's own cells
+     - 21.49 mW, 90.19 mW and 4.24 mW
+   * - Static IR drop
+     - 0.111%
+     - 0.073%
+     - 0.105% and 0.058%
+   * - Die area
+     - 1,218,217 um\ :sup:`2`
+     - 5,813,163 um\ :sup:`2`
+     - the same
+   * - Cells as placed
+     - 20,964
+     - 14,201
+     - 20,987 and 13,774
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the pending list of either level but the mutant survivors,
+each with its reason. These points stay open:
+
+* At the fast corner the partition macros arrive up to 0.040 ns after the
+  first flop (``u_timer.rep_count[8]`` of the top), although they lead every
+  flop at the slow corner, where the clock plan sets the lead. Hold at the
+  fast corner passes on every macro input.
+* The partition's global route leaves gcell edges on Metal2 over the capacity
+  that the router keeps back for detailed routing, 6 edges by 7 tracks after
+  the repair, at the corners of the averager banks' pin edges. All have free
+  tracks, and detailed routing leaves no violation.
+* Three gates at the top read an antenna ratio of 208.3 in the stricter deck,
+  where up to 220 may stand. Sign-off's antenna check and the router's pass.
+* The top's repair of an antenna at a partition input driven by a top cell
+  was not seen to act, since no such net arose.
+* A first reset shorter than eight edges followed by a long one leaves the
+  cycles between them outside the wrappers' checks, and no error marks it
+  (design review, row W4).
+* The bench cannot see a lost reset of the top's copy of ``mbist_en``, and
+  the record buffer's contents after a fall of ``mbist_en`` in reset are not
+  checked, as in release 3.0.
+* Three of the partition's mutants and two of the top's survive, the same as
+  in release 3.0, each listed in ``tb/pending`` with its reason.
+
 Release 3.0
 -----------
 
