@@ -711,7 +711,7 @@ module prd_top #(
   );
 
   // Receiver partitions
-  prd_rx u_rx0 (
+  prd_rx #(.TAPS(TAPS)) u_rx0 (
     .clk          (clk),
     .rst_n        (pin_rst_n[0]),
     .test_mode    (test_mode),
@@ -754,7 +754,7 @@ module prd_top #(
 
   // Only receiver 0 feeds the template capture
   /* verilator lint_off PINCONNECTEMPTY */
-  prd_rx u_rx1 (
+  prd_rx #(.TAPS(TAPS)) u_rx1 (
     .clk          (clk),
     .rst_n        (pin_rst_n[1]),
     .test_mode    (test_mode),
@@ -795,7 +795,7 @@ module prd_top #(
     .scan_out     (scan_link_2)
   );
 
-  prd_rx u_rx2 (
+  prd_rx #(.TAPS(TAPS)) u_rx2 (
     .clk          (clk),
     .rst_n        (pin_rst_n[2]),
     .test_mode    (test_mode),
@@ -836,7 +836,7 @@ module prd_top #(
     .scan_out     (scan_link_3)
   );
 
-  prd_rx u_rx3 (
+  prd_rx #(.TAPS(TAPS)) u_rx3 (
     .clk          (clk),
     .rst_n        (pin_rst_n[3]),
     .test_mode    (test_mode),
