@@ -63,6 +63,9 @@ module prd_axis #(
   logic [2:0]          next_receiver [4];
   logic                stream_clk;
   logic                skid_clk;
+  logic                mbist_last;
+  logic                start_stopped;
+  logic                start_closed;
 
   assign issuing = active && !closing && (issued != 12'(BEATS));
   assign issue = issuing && (credits != 5'(DEPTH));
@@ -79,6 +82,14 @@ module prd_axis #(
   assign close_load = closing && out_free && close_needed && !(m_axis_tvalid && m_axis_tlast);
   assign finished = (taken && m_axis_tlast && (closing || (loaded == 12'(BEATS))))
                  || (closing && !m_axis_tvalid && !close_needed);
+
+  // Close a readout that starts while mbist_en or its copy of the cycle
+  // before is high, before it issues a read, because the partitions hold off
+  // reads next to the change and would return no word. Where the rise is the
+  // older one, load the closing beat at once, so that it comes three cycles
+  // after the rise at the pin, as in a running readout.
+  assign start_stopped = ro_start && (mbist_en || mbist_last);
+  assign start_closed = ro_start && mbist_last;
 
   // Find the lowest selected receiver
   always_comb begin
@@ -117,18 +128,23 @@ module prd_axis #(
   // Follow the readout from start to the last beat taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      mbist_last <= 1'b0;
       active <= 1'b0;
       closing <= 1'b0;
       ro_done <= 1'b0;
       ro_abort <= 1'b0;
     end else begin
+      mbist_last <= mbist_en;
       ro_done <= 1'b0;
       if (clear) begin
         ro_abort <= 1'b0;
       end
       if (ro_start) begin
         active <= 1'b1;
-        closing <= 1'b0;
+        closing <= start_stopped;
+        if (start_stopped) begin
+          ro_abort <= 1'b1;
+        end
       end else if (active && mbist_en && !closing) begin
         // Close the packet on offer when memory test takes the macros
         closing <= 1'b1;
@@ -283,6 +299,11 @@ module prd_axis #(
         m_axis_tdata <= '0;
         m_axis_tlast <= 1'b1;
         m_axis_tuser <= offered_user;
+      end else if (start_closed) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tdata <= '0;
+        m_axis_tlast <= 1'b1;
+        m_axis_tuser <= first_receiver;
       end else begin
         m_axis_tvalid <= 1'b0;
       end
