@@ -167,7 +167,9 @@ Addresses are word addresses on ``cfg_addr[7:0]``. A read of an unlisted
 address, or of a write-only register, returns 0. A write to an unlisted
 address or to a read-only register is acknowledged and ignored. Bits outside
 the listed fields read 0. Every register is on the ``clk`` side and takes its
-reset value under ``rst_n``.
+reset value under ``rst_n``. The table counts the cycles in which a
+repetition's results show from L = S + WL - 1, the cycle of the window's last
+sample, and those of a gap flag from the cycle s of the gap sample.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -196,10 +198,10 @@ reset value under ``rst_n``.
      - RO
      - 0
      - [1:0] run state (0 IDLE, 1 CAPTURE, 2 ARMED, 3 READOUT),
-       [2] RO_ABORT, [3] a gap sample fell inside the last capture window,
-       [7:4] sticky gap flags of receivers 0 to 3,
-       [11:8] estimate flags of receivers 0 to 3 in the last repetition,
-       [12] ``mbist_en``
+       [2] RO_ABORT, [3] a gap sample fell inside the last capture window
+       (from cycle s + 6), [7:4] sticky gap flags of receivers 0 to 3 (from
+       cycle s + 3), [11:8] estimate flags of receivers 0 to 3 in the last
+       repetition (from cycle L + 16), [12] ``mbist_en``
    * - 0x03
      - REPS
      - RW
@@ -249,7 +251,8 @@ reset value under ``rst_n``.
      - LOG_PTR
      - RO
      - 0
-     - [7:0] index of the next log entry, [16] the log has wrapped
+     - [7:0] index of the next log entry, [16] the log has wrapped. A
+       repetition's entry is written, and LOG_PTR advances, in cycle L + 17.
    * - 0x0C
      - LOG_ADDR
      - RW
@@ -271,12 +274,14 @@ reset value under ``rst_n``.
      - RO
      - 0
      - [15:0] last estimate of receiver n (Q8.8), [16] its flag,
-       [17] an estimate has arrived since the last ARM
+       [17] an estimate has arrived since the last ARM. All three show a
+       repetition's estimate from cycle L + 16.
    * - 0x14 to 0x17
      - DLY0 to DLY3
      - RO
      - 0
-     - [31:0] last corrected delay of receiver n (Q9.8), sign-extended
+     - [31:0] last corrected delay of receiver n (Q9.8), sign-extended,
+       from cycle L + 16 of its repetition
    * - 0x20 to 0x37
      - TMPL_RD
      - RO
@@ -296,9 +301,9 @@ reset value under ``rst_n``.
        ``trig``, with 1 its falling edge. A write applies at once, in every
        run state.
 
-An ARM copies WS, WL, THRESH and RO_MASK into the run's working registers and
-clears TRIG_IGN, REP_COUNT, RO_ABORT, the gap flags, the estimates' valid bits
-and the log's write pointer and wrapped bit. The averages of the previous run
+An ARM copies REPS, WS, WL, THRESH and RO_MASK into the run's working
+registers and clears TRIG_IGN, REP_COUNT, RO_ABORT, the gap flags, the
+estimates' valid bits and the log's write pointer and wrapped bit. The averages of the previous run
 are lost. A CAPTURE clears STATUS bit 3. LOG_HI reads 0 until the first LOG_LO
 read after reset, and a log entry that has not been written since power-up
 reads as an unknown value.
@@ -338,9 +343,10 @@ to 3.
      - high on bin 511 of each receiver
 
 The first beat is offered in the same cycle whatever the mask (see Repetition
-schedule in the Callirrhoe-PRD specification), and a masked receiver costs no
-cycle, so on a free stream the selected receivers follow one another without a
-gap.
+schedule in the Callirrhoe-PRD specification). On a free stream, with
+``m_axis_tready`` high, a beat is offered in every cycle from the first beat
+to the last. A masked receiver costs no cycle, so the selected receivers
+follow one another without a gap.
 
 A run armed with a mask of 0 streams nothing. Its last repetition is averaged
 as usual, and the state returns from ARMED to IDLE in the cycle in which it
@@ -357,9 +363,10 @@ Abort on memory test
 
 ``mbist_en`` is registered at the pin before it acts. When it rises in cycle
 c, a run that is still ARMED in cycle c + 2 stops and returns to IDLE, as any
-run does. Otherwise the readout offers no new bin from cycle c + 3 on, so up
-to two bins can still be offered after the rise. A beat already on offer
-stays on offer until it is taken. Then the packet in progress is closed:
+run does. If the state is READOUT in cycle c + 2, the readout offers no new bin
+from cycle c + 3 on, so up to two bins can still be offered after the rise. A
+beat already on offer stays on offer until it is taken. Then the packet in
+progress is closed:
 
 * If the last beat offered had ``tlast``, nothing more is sent.
 * If it did not, one closing beat follows, with ``tdata`` 0, the same
@@ -369,11 +376,16 @@ stays on offer until it is taken. Then the packet in progress is closed:
   is sent alone. With the reset mask that receiver is 0.
 
 The ``tuser`` of a closing beat is therefore always a receiver that the run's
-mask selects.
+mask selects. The closing beat is offered in cycle c + 3, or in the cycle after
+the last beat offered is taken if that is later. The rule holds whatever the
+width of the pulse on ``mbist_en``.
 
 STATUS.RO_ABORT is set and stays set until the next ARM. The run state stays
 READOUT, so ARM is ignored, until the closing beat is taken, or the beat on
-offer where that beat has ``tlast`` and no closing beat follows.
+offer where that beat has ``tlast`` and no closing beat follows. Where the last
+beat of the readout is taken in cycle c + 1, the state is still READOUT in
+c + 2, so RO_ABORT is set and nothing more is sent. Where it is taken in cycle
+c, the state is IDLE in c + 2 and the rise has no effect on the stream.
 
 Memory test port
 ----------------
@@ -442,19 +454,22 @@ While ``mbist_en`` is low, ``mbist_dout`` carries no memory test data and you
 must ignore it.
 
 Keep the port idle, with every ``men`` low, for 8 cycles before and 8 cycles
-after every change of ``mbist_en``. The block itself keeps the datapath off
-the macros around the change. The idle cycles before a fall let the last read
-return, and keep the log's access out of the cycle before its BIST enable
-changes.
+after every change of ``mbist_en``. With ``mbist_en`` at its new level from
+cycle c, every ``men`` must be low from cycle c - 8 to c + 7, so the first
+access after a rise can come in cycle c + 8, and the last access before a fall
+in cycle c - 9. The block itself keeps the datapath off the macros around the
+change. The idle cycles before a fall let the last read return, and keep the
+log's access out of the cycle before its BIST enable changes.
 
 A reset of the ``clk`` domain (``rst_n``) can fall in the middle of a memory
 test. The block then drops every memory test access at once and lowers the
 macros' BIST enables only after the access in flight, so no macro sees an
 access next to a BIST enable change. Keep the port idle while ``rst_n`` is
-low and for 10 cycles after it rises. Where ``mbist_en`` stays high through
-the reset, the BIST enables rise again within those cycles, as after a rise
-of ``mbist_en``, and every macro answers from the 11th cycle after the reset
-ends.
+low and for 10 cycles after it rises, so that with r the first cycle with
+``rst_n`` high the first access can come in cycle r + 10. Where ``mbist_en``
+stays high through the reset, the BIST enables rise again within those cycles,
+as after a rise of ``mbist_en``, and every macro answers from the 11th cycle
+after the reset ends.
 
 Scan
 ----
@@ -526,8 +541,9 @@ the second ``reg_clk`` edge after both are high.
   port takes the request, long before the acknowledge. A write abandoned
   after that point has taken effect, unless ``rst_n`` then cleared the
   register. It is never performed twice from one request.
-* A ``cfg_req`` that is high when the port leaves reset is a new transfer. It
-  is performed and acknowledged once.
+* A ``cfg_req`` that is high when the port leaves reset is a new transfer.
+  The port takes it at the next ``reg_clk`` edge, from which the 5 or 6
+  cycles to ``cfg_ack`` count, and it is performed and acknowledged once.
 
 A host that keeps ``cfg_req`` high through a reset therefore gets its transfer
 performed again. A repeated write of the same value is harmless, and because
@@ -566,11 +582,12 @@ resource. Where it says the order is free, a bench must accept either outcome.
        when memory test was enabled)
      - The entry is dropped and LOG_PTR does not advance. EST and DLY still
        take the estimate.
-   * - Write of WS, WL, THRESH or RO_MASK during a run or its readout
+   * - Write of REPS, WS, WL, THRESH or RO_MASK during a run or its
+       readout
      - The register reads back the new value at once, and the run keeps its
-       armed copy. The new value takes effect at the next ARM, so a write of
-       RO_MASK during READOUT changes neither the order nor the number of
-       the beats still to come.
+       armed copy, so it performs the N of its ARM. The new value takes
+       effect at the next ARM, so a write of RO_MASK during READOUT changes
+       neither the order nor the number of the beats still to come.
    * - Register write and an ARM
      - They are separate transfers. ARM uses every write acknowledged before
        it.
@@ -594,6 +611,9 @@ resource. Where it says the order is free, a bench must accept either outcome.
        can take an event from cycle W + 1 on.
    * - TMPL_WR outside IDLE
      - Ignored.
+   * - Write of CAP_OFF while a capture waits for its trigger
+     - The capture takes CAP_OFF in cycle T + 2 of its trigger T, so a write
+       performed while it waits applies to it.
    * - Trigger during readout, too early, while ``mbist_en`` is high, before
        512 samples, in IDLE, or after the run's last repetition was accepted
      - Ignored and counted in TRIG_IGN.
@@ -601,10 +621,16 @@ resource. Where it says the order is free, a bench must accept either outcome.
      - Neither taken nor counted.
    * - ``mbist_en`` rises during a run or a capture
      - The run or capture stops, the state returns to IDLE and the averages
-       are lost.
+       are lost. Where it stops a repetition inside its edge window, EST,
+       DLY and STATUS[11:8] take an estimate of the part of the window seen,
+       whose value has no meaning, and the arrived bit is set. That
+       repetition's log entry is dropped where ``mbist_en`` is still high
+       when the entry is due. After a shorter pulse the entry may be written
+       or dropped, and either outcome is free.
    * - ``mbist_en`` rises during readout
      - The stream closes as given under Abort on memory test, with the
-       closing beat's ``tuser`` taken from the run's mask.
+       closing beat's ``tuser`` taken from the run's mask. The averages are
+       lost, as for a run.
    * - ARM with RO_MASK 0
      - The run is performed and ends in IDLE without a readout, so
        ``mbist_en`` can meet no readout of that run.

@@ -61,7 +61,7 @@ where ``|-32768|`` is 32768.
 Edge correlator
 ~~~~~~~~~~~~~~~
 
-The correlator has ``TAPS`` taps (default 16, allowed 12 to 24). Each tap holds
+The correlator has ``TAPS`` taps (default 12, allowed 12 to 24). Each tap holds
 a 5-bit code that selects a coefficient of zero or a signed power of two, so
 every tap is a shift and an add.
 
@@ -100,6 +100,8 @@ its largest tap has exponent 7:
    Every other tap gets ``ex = floor(log2(|d(k)|)) - (h - 7)``. If ex is
    negative the tap is zero, else its code is the sign of ``d(k)`` with
    exponent ex (0 to 7).
+
+A zero tap gets code 0, which TMPL_RD then reads.
 
 The taps are loaded into all four partitions, one tap per cycle, and the run
 state returns to IDLE. A gap sample (``env_valid`` low) inside the capture
@@ -402,22 +404,25 @@ four:
    * - CAPTURE
      - 1
      - A template capture waits for its trigger, captures, quantizes and
-       loads the taps. It returns to IDLE when the last tap is loaded.
+       loads the taps. It returns to IDLE when the last tap is loaded, and
+       the state reads IDLE from cycle T + CAP_OFF + 3 TAPS + 15 (51 cycles
+       after T + CAP_OFF at 12 taps, 87 at 24).
    * - ARMED
      - 2
-     - Accepted triggers start repetitions. The state moves to READOUT in
-       cycle S + 772 of the N-th repetition, and its first bin read reaches
-       the averagers after bin 511 is written. With a readout mask of 0 it
-       returns to IDLE in that cycle instead.
+     - Accepted triggers start repetitions. The state reads READOUT from
+       cycle S + 772 of the N-th repetition, so a rise of ``mbist_en`` in
+       S + 770 or later meets the readout. The readout's first bin read
+       reaches the averagers after bin 511 is written. With a readout mask
+       of 0 the state returns to IDLE in cycle S + 772 instead.
    * - READOUT
      - 3
      - The 512 bins of each receiver that the readout mask selects stream
        out, lowest receiver first. The state returns to IDLE when the last
        beat is taken.
 
-Arming copies WS, WL (clamped to 32 to 224), THRESH and the readout mask
-RO_MASK into working registers, so a write during a run or its readout takes
-effect at the next run. ARM and CAPTURE are ignored outside IDLE and while
+Arming copies REPS, WS, WL (clamped to 32 to 224), THRESH and the readout
+mask RO_MASK into working registers, so a write during a run or its readout
+takes effect at the next run. ARM and CAPTURE are ignored outside IDLE and while
 ``mbist_en`` is high. ARM wins when both are written at once.
 
 A command acts in the ``clk`` cycle W in which the block performs its write,
