@@ -1,0 +1,1 @@
+COMPARE FAIL prd_top start

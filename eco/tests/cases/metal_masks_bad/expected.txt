@@ -1,0 +1,1 @@
+held masks changed: Metal3
