@@ -212,8 +212,8 @@ signoff: needs
 # Each step runs even when one before it failed, so one run shows every failure, and ci fails if any did.
 # The partition's flow runs through global placement and the scan stitching that follows it.
 CI := $(BUILD)/ci
-CI_STEPS := ci-signoff periods-check periods-check-bad rx-global equiv-rx early \
-  ci-floorplan docs-check docs-check-bad
+CI_STEPS := ci-signoff abort-check abort-check-bad taps-check taps-check-bad \
+  periods-check periods-check-bad rx-global equiv-rx early ci-floorplan docs-check docs-check-bad
 ci:
 	@mkdir -p $(CI)
 	@rm -f $(CI)/steps.txt

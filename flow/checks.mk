@@ -71,6 +71,25 @@ delay-loop-check-bad:
 	$(call expect_failure,delay_loop_bad,$(DELAY_LOOP_CHECK) --design $(CHECKS)/delay_loop_bad/design.f \
 	  --out $(CHECKS)/delay_loop_bad/run)
 
+# Memory test abort around the end of a run, and a single correlator tap at every index, on the RTL
+ABORT_CHECK = python3 scripts/check_abort.py --simulator '$(CHECK_SIM)'
+abort-check: tb/ihp.f
+	$(ABORT_CHECK) --design tb/ihp.f --out $(CHECKS)/abort
+
+abort-check-bad:
+	$(call patched_rtl,abort_bad)
+	$(call expect_failure,abort_bad,$(ABORT_CHECK) --design $(CHECKS)/abort_bad/design.f \
+	  --out $(CHECKS)/abort_bad/run)
+
+TAPS_CHECK = python3 scripts/check_taps.py --simulator '$(CHECK_SIM)'
+taps-check: tb/ihp.f
+	$(TAPS_CHECK) --design tb/ihp.f --out $(CHECKS)/taps
+
+taps-check-bad:
+	$(call patched_rtl,taps_bad)
+	$(call expect_failure,taps_bad,$(TAPS_CHECK) --design $(CHECKS)/taps_bad/design.f \
+	  --out $(CHECKS)/taps_bad/run)
+
 # The top-level testbench on both kits' RTL and netlists, compared beat by beat with the IHP RTL
 KITS_CHECK = python3 scripts/check_kits.py
 kits-check: $(CHECK_LISTS)/ihp_netlist.f $(CHECK_LISTS)/sky130_netlist.f tb/ihp.f tb/sky130.f
@@ -306,6 +325,7 @@ budget-check-bad: $(RX)/final.odb $(RELEASE)/final.odb
 # too while the Makefile does not include it.
 CHECK_MAKE = $(MAKE) --no-print-directory $(if $(shell grep -l '^include flow/checks.mk' Makefile),,-f Makefile -f flow/checks.mk)
 CHECK_STEPS := reset-check reset-check-bad delay-loop-check delay-loop-check-bad \
+  abort-check abort-check-bad taps-check taps-check-bad \
   kits-check kits-check-bad periods-check periods-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
@@ -330,6 +350,7 @@ checks:
 	test $$failed -eq 0
 
 .PHONY: reset-check reset-check-bad delay-loop-check delay-loop-check-bad \
+  abort-check abort-check-bad taps-check taps-check-bad \
   kits-check kits-check-bad periods-check periods-check-bad \
   scan-check scan-check-bad flat-timing-check flat-timing-check-bad clock-tree-check clock-tree-check-bad \
   utilization-check utilization-check-bad ir-check ir-check-bad \
