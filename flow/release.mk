@@ -103,6 +103,11 @@ RELEASE_3_0 := 4c84abf
 release-3.0-build: THREADS = 8
 $(eval $(call release_rules,3.0,$(RELEASE_3_0),build/prd_rx/final.def,40e876080340b749fe017bb3716e3217cad4bbfdb8e029ed3cfab6aa54b2d7f7,build/prd_top/final.def,a28f26e5b3c9fcbde03743e04f06ac67d109cef1f59648ee73e187b8762e78f9))
 
+# Release 3.1, the 133 MHz grade, laid out on 8 threads
+RELEASE_3_1 := aff99fe
+release-3.1-build: THREADS = 8
+$(eval $(call release_rules,3.1,$(RELEASE_3_1),build/prd_rx/final.def,51d1d413b44d4156369c5fa0ef096d245131fc9e0f77cb40eff65572be52963e,build/prd_top/final.def,0f7dbfa9a65d289a8eadf47edb951c1f985df3ee9b66af34631c86ba1ebae0d4))
+
 # Starts of the 2.0 layouts for sign-off's frozen tables: outline, rows, pins and the macros or partitions of
 # release 1.2's routed DEFs. The flow also places every port from them.
 RELEASE_1_2_TOP_DEF ?= $(RELEASE_1_2_BUILT_TOP_DEF)
