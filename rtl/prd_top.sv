@@ -1,8 +1,6 @@
 // Pulsed-RF profile detector top level
 
-module prd_top #(
-  parameter int TAPS = prd_pkg::TAPS
-) (
+module prd_top (
   input  logic        clk,
   input  logic        reg_clk,
   // Each reset is also sampled as data by the other clock's synchronizer
@@ -61,6 +59,10 @@ module prd_top #(
   input  logic [31:0] mbist_din,
   output logic [63:0] mbist_dout
 );
+
+  // Take the taps from the package, as the hardened partition does, since a
+  // parameter of the top could not reach the partitions' netlist
+  localparam int TAPS = prd_pkg::TAPS;
 
   // Partition latencies at its pins, which the top's timing rests on
   // The test and read latencies run from a memory test read or an rd_en to
@@ -711,7 +713,7 @@ module prd_top #(
   );
 
   // Receiver partitions
-  prd_rx #(.TAPS(TAPS)) u_rx0 (
+  prd_rx u_rx0 (
     .clk          (clk),
     .rst_n        (pin_rst_n[0]),
     .test_mode    (test_mode),
@@ -754,7 +756,7 @@ module prd_top #(
 
   // Only receiver 0 feeds the template capture
   /* verilator lint_off PINCONNECTEMPTY */
-  prd_rx #(.TAPS(TAPS)) u_rx1 (
+  prd_rx u_rx1 (
     .clk          (clk),
     .rst_n        (pin_rst_n[1]),
     .test_mode    (test_mode),
@@ -795,7 +797,7 @@ module prd_top #(
     .scan_out     (scan_link_2)
   );
 
-  prd_rx #(.TAPS(TAPS)) u_rx2 (
+  prd_rx u_rx2 (
     .clk          (clk),
     .rst_n        (pin_rst_n[2]),
     .test_mode    (test_mode),
@@ -836,7 +838,7 @@ module prd_top #(
     .scan_out     (scan_link_3)
   );
 
-  prd_rx #(.TAPS(TAPS)) u_rx3 (
+  prd_rx u_rx3 (
     .clk          (clk),
     .rst_n        (pin_rst_n[3]),
     .test_mode    (test_mode),
