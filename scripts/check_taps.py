@@ -20,6 +20,10 @@ RECEIVERS = 4
 PULSE_AFTER = 60
 ARRIVED = 1 << 17
 
+PACKAGE = "rtl/prd_pkg.sv"
+PACKAGE_TAPS = re.compile(r"(localparam\s+int\s+TAPS\s*=\s*)\d+(\s*;)")
+TOP_PARAMETER = re.compile(r"module\s+prd_top\s*#\s*\((?:(?!\)\s*\().)*\bparameter\s+int\s+TAPS\b", re.S)
+
 TAP_LINE = re.compile(r"^TAP taps (\d+) index (\d+) est ((?:[0-9a-fx]{8} ){3}[0-9a-fx]{8}) result (pass|FAIL)$")
 
 
@@ -37,13 +41,40 @@ def describe(value):
     return f"{value} (peak {(number & 0xFFFF) / 256:g}{flag}{arrived})"
 
 
+# Find the design's package and top in its file list
+def design_file(entries, name):
+    found = [entry for entry in entries if os.path.basename(entry) == name]
+    if len(found) != 1:
+        raise simulation.SimulationError(f"the file list names {name} {len(found)} times")
+    return found[0]
+
+
+# Set the size where the RTL takes it: the top's own TAPS parameter where it has one, and otherwise the
+# package, which the top and the hardened partition both read, in a copy
+def sized_entries(entries, taps, out):
+    top = design_file(entries, "prd_top.sv")
+    if TOP_PARAMETER.search(open(top).read()):
+        print(f"taps check: prd_top takes TAPS as a parameter, set to {taps}", flush=True)
+        return [f"+define+BENCH_TOP_TAPS={taps}"] + entries
+    package = design_file(entries, os.path.basename(PACKAGE))
+    text, count = PACKAGE_TAPS.subn(rf"\g<1>{taps}\g<2>", open(package).read())
+    if count != 1:
+        raise simulation.SimulationError(f"{package}: TAPS is set {count} times")
+    copy = os.path.join(out, os.path.basename(PACKAGE))
+    os.makedirs(out, exist_ok=True)
+    with open(copy, "w") as handle:
+        handle.write(text)
+    print(f"taps check: TAPS = {taps} in a copy of {package}", flush=True)
+    return [copy if entry == package else entry for entry in entries]
+
+
 # Run the bench at one TAPS and judge its lines
 def run_taps(args, taps):
     problems = []
     out = os.path.join(args.out, f"taps_{taps}")
     try:
-        entries = [f"+define+BENCH_TAPS={taps}"]
-        entries += simulation.read_file_list(args.design, drop=[r"_tb\.sv$"]) + [BENCH]
+        entries = simulation.read_file_list(args.design, drop=[r"_tb\.sv$"])
+        entries = sized_entries(entries, taps, out) + [BENCH]
         file_list = os.path.join(out, "files.f")
         simulation.write_file_list(file_list, entries)
         status, lines, seconds = simulation.run(

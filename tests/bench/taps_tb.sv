@@ -2,13 +2,15 @@
 
 `timescale 1ns / 1ps
 
-`ifndef BENCH_TAPS
-`define BENCH_TAPS prd_pkg::TAPS
-`endif
+// The size under test is the package's, or BENCH_TOP_TAPS for a top that
+// takes TAPS as a parameter of its own
+module prd_taps_tb;
 
-module prd_taps_tb #(
-  parameter int TAPS = `BENCH_TAPS
-);
+`ifdef BENCH_TOP_TAPS
+  localparam int TAPS = `BENCH_TOP_TAPS;
+`else
+  localparam int TAPS = prd_pkg::TAPS;
+`endif
 
   localparam real CLK_PERIOD = 7.5;
   localparam real REG_PERIOD = 40.0;
@@ -64,7 +66,11 @@ module prd_taps_tb #(
   logic [5:0] scan_out;
 
   // Every receiver takes the same samples, with Q at 0
+`ifdef BENCH_TOP_TAPS
   prd_top #(.TAPS(TAPS)) dut (
+`else
+  prd_top dut (
+`endif
     .clk           (clk),
     .reg_clk       (reg_clk),
     .rst_n         (rst_n),
