@@ -63,7 +63,9 @@ Edge correlator
 
 The correlator has ``TAPS`` taps (default 12, allowed 12 to 24). Each tap holds
 a 5-bit code that selects a coefficient of zero or a signed power of two, so
-every tap is a shift and an add.
+every tap is a shift and an add. ``TAPS`` is set in the RTL package
+``prd_pkg``, from which the top and the hardened partition both take it, so a
+block of another size is built by changing it there.
 
 .. list-table:: Tap code
    :header-rows: 1
