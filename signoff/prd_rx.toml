@@ -6,14 +6,14 @@ synth = "build/synth/prd_rx/prd_rx.v"
 def = "build/prd_rx/final.def"
 gds = "build/prd_rx/final.gds"
 
-# The partition keeps release 3.0's outline and pins in release 3.1, so that its abstract and the top's sample
+# The partition keeps release 3.0's outline and pins from release 3.1 on, so that its abstract and the top's sample
 # ports under its pins stay as they are, and its six macros stay where release 3.0 placed them. The start is a
 # cut of release 3.0's routed partition (die, rows, pins and the six macros), written by scripts/cut_def.py, so
 # placement holds exactly those six instances.
 [frozen]
 start = "signoff/prd_rx_3.0_cut.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the partition's abstract keeps release 3.0's outline and pins in release 3.1, and its macros stay where release 3.0 placed them"
+reason = "the partition's abstract keeps release 3.0's outline and pins from release 3.1 on, and its macros stay where release 3.0 placed them"
 
 [[rebuilt]]
 committed = "tests/cases/*.hex"

@@ -6,14 +6,14 @@ synth = "build/synth/prd_top/prd_top.v"
 def = "build/prd_top/final.def"
 gds = "build/prd_top/final.gds"
 
-# The chip takes release 3.1 as a drop-in for release 3.0, so the outline, ports and pins stay release 3.0's,
-# and the four partitions and the log macro stay where release 3.0 placed them. The start is a cut of release
-# 3.0's routed top (die, rows, pins, the four partitions and the log macro), written by scripts/cut_def.py, so
-# placement holds exactly those five instances.
+# The chip takes releases 3.1 and 3.2 as drop-ins for release 3.0, so the outline, ports and pins stay release
+# 3.0's, and the four partitions and the log macro stay where release 3.0 placed them. The start is a cut of
+# release 3.0's routed top (die, rows, pins, the four partitions and the log macro), written by
+# scripts/cut_def.py, so placement holds exactly those five instances.
 [frozen]
 start = "signoff/prd_top_3.0_cut.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 3.1 replaces release 3.0 in the chip with the same outline, ports and pin shapes, and its partitions and log macro stay where release 3.0 placed them"
+reason = "releases 3.1 and 3.2 replace release 3.0 in the chip with the same outline, ports and pin shapes, and the partitions and the log macro stay where release 3.0 placed them"
 
 # The bench vectors, as committed, equal what the model writes
 [[rebuilt]]
