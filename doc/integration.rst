@@ -4,22 +4,26 @@ Callirrhoe-PRD integration notes
 Callirrhoe-PRD is delivered as a hard block for IHP SG13G2, with one supply
 pair and two clocks, built from the top level ``prd_top`` and four placed
 copies of the receiver partition ``prd_rx``. These notes give what you need to
-place release 3.1 in the chip, feed it and clock it. Ports, registers and
+place release 3.2 in the chip, feed it and clock it. Ports, registers and
 protocols are specified in the Callirrhoe-PRD interface, and sizes and their
 derivation in the Callirrhoe-PRD specification, sections Memories and
 wrappers and Floorplan.
 
-Release 3.1 is the 133 MHz grade of the single-port derivative. ``clk`` runs
-at 7.5 ns (133.3 MHz), where release 3.0 ran it at 8.0 ns (125 MHz), and the
-function, the registers, the port budgets and every latency in cycles are
-those of release 3.0. Each receiver holds its record buffer in two 2P 512x16
-and its averages in four 1P 256x32 banks, so the block holds 25 SRAM macros.
-Both levels were laid out again on release 3.0's outline, ports, pin positions
-and shapes, supply stripes and macros, so release 3.1 is a drop-in for release
-3.0 and the chip changes only its clock (see Moving from release 3.0).
-Release 3.1 is signed off at commit ``aff99fe``, where ``make signoff`` from a
-clean checkout gave SIGNOFF PASS at both levels and ``signoff run --release``
-passed on each.
+Release 3.2 is the 133 MHz grade of the single-port derivative. ``clk`` runs
+at 7.5 ns (133.3 MHz), and the registers, the port budgets and every latency
+in cycles are those of release 3.0. Each receiver holds its record buffer in
+two 2P 512x16 and its averages in four 1P 256x32 banks, so the block holds 25
+SRAM macros. The function is that of release 3.1 with two mends of the RTL.
+A readout that starts one or two cycles after a rise of ``mbist_en`` now
+closes as the interface gives, and the top takes ``TAPS`` from the RTL
+package ``prd_pkg``, as the hardened partition does. The partition's netlist
+and routed layout are release 3.1's byte for byte. The top was synthesized
+and laid out again by the same flow on release 3.0's outline, ports, pin
+positions and shapes, supply stripes and places of the partitions and the log
+macro, so release 3.2 is a drop-in for releases 3.1 and 3.0 (see Moving from
+release 3.1). Release 3.2 is signed off at commit ``RELCOMMIT``, where ``make
+signoff`` from a clean checkout gave SIGNOFF PASS at both levels and
+``signoff run --release`` passed on each.
 
 Sign-off's ``[frozen]`` check holds each level to a committed cut of release
 3.0's routed DEF (``signoff/prd_top_3.0_cut.def`` and
@@ -29,11 +33,12 @@ partition's six macros. That check compares no supply shapes, so ``make
 frozen-supply-3.0`` compares the supply pins and the ``VDD`` and ``VSS``
 wiring on TopMetal1 and Metal5 of both levels with release 3.0's routed DEFs.
 
-The figures in these notes come from release 3.1's release run (``make
-signoff`` from a clean checkout, ``runs/release_3.1.rst``), which the rest of
-these notes call the sign-off run. Each table of measured figures names the
-file of that run, under ``build/`` of its checkout, that its figures were read
-from. Release 3.0's figures appear only where the notes compare the releases.
+The figures in these notes come from release 3.2's release run (``make
+signoff`` from a clean checkout, the record "Release 3.2 release run" in
+``runs/``), which the rest of these notes call the sign-off run. Each table of
+measured figures names the file of that run, under ``build/`` of its
+checkout, that its figures were read from. The figures of releases 3.0 and
+3.1 appear only where the notes compare the releases.
 What the run passed and what it did not is given under What was run.
 
 Outline and pins
@@ -226,7 +231,7 @@ Every stripe ends on the north and south edges of the outline, and in the
 block's LEF every stripe is a ``VDD`` or ``VSS`` pin over the full height, so
 you can drop a TopVia2 on any stripe at any height. The stripes, the Metal5
 straps and the supply pins of both levels are release 3.0's, shape for shape,
-so straps and vias that you drew for release 3.0 fit release 3.1.
+so straps and vias that you drew for release 3.0 fit release 3.2.
 
 TopMetal2 straps
 ~~~~~~~~~~~~~~~~
@@ -298,15 +303,15 @@ block is the top's own cells and the log plus four partition copies.
      - 28.72
      - 21.76
    * - The top's own cells and the log
-     - 4.56
-     - 3.80
-     - 5.54
-     - 4.20
+     - 4.47
+     - 3.72
+     - 5.45
+     - 4.13
    * - Block
-     - 96.54
-     - 80.45
-     - 120.44
-     - 91.24
+     - 96.45
+     - 80.37
+     - 120.34
+     - 91.17
 
 The current flows in ``VDD`` and returns in ``VSS``. These are averages over a
 run that also holds register accesses and readouts, so the draw while
@@ -317,8 +322,8 @@ extracted at the fast corner (``fast_1p32V_m40C``) and the kit's fast views of
 the cells (1.32 V, -40 C) and SRAMs (1.32 V, -55 C). Each partition copy
 counts with the partition's own session, whose activity is that of ``u_rx0``
 in the partition's sign-off run. At the typical corner the sessions come out
-0.17% (partition), 2.01% (the top's own part) and 0.26% (block) below
-sign-off's own figures of 23.03 mW, 4.65 mW and 96.79 mW. ``make
+0.17% (partition), 1.93% (the top's own part) and 0.25% (block) below
+sign-off's own figures of 23.03 mW, 4.56 mW and 96.69 mW. ``make
 power-corners`` fails where the partition or the block is more than 2% off.
 The top's own part is sign-off's block figure less four partitions, so it is
 reported and not judged.
@@ -343,20 +348,20 @@ macros draw about two fifths of the block, and the log macro draws under
      - 34.38
    * - Clock network
      - 2.41
-     - 1.94
-     - 11.58
+     - 1.87
+     - 11.51
    * - Macros
      - 9.84
      - 0.00
      - 39.37
    * - Other logic
      - 2.75
-     - 0.44
-     - 11.45
+     - 0.42
+     - 11.43
    * - Total
      - 23.03
-     - 4.65
-     - 96.79
+     - 4.56
+     - 96.69
 
 The check also measures the share of the workload's cycles that each of the
 43 clock gates of the two levels passes, and holds it to the specification's
@@ -391,20 +396,20 @@ and above comes on top of these figures.
      - 0.111
      - 1.332
    * - ``prd_top``
-     - 0.056%
-     - 0.073%
-     - 0.073
-     - 0.881
+     - 0.053%
+     - 0.063%
+     - 0.063
+     - 0.758
    * - Sum of the levels (``make ir-check``)
-     - 0.167%
-     - 0.147%
+     - 0.164%
+     - 0.137%
      -
      -
 
 ``make em-check`` holds every supply segment and via of both levels' current
 files to the DC current limits of the technology LEF. The worst is 0.155 of
 the limit, on a Metal1 segment of the partition's ``VDD`` grid. The top's
-TopMetal1 stripes carry at most 1.762 mA, 0.036 of their limit. The check
+TopMetal1 stripes carry at most 1.760 mA, 0.036 of their limit. The check
 prints these figures in the log of the sign-off run and writes only the
 supply shapes under ``build/checks/em``.
 
@@ -425,7 +430,7 @@ midpoint of its early and late arrival under the 5% derates. The 33 macro
 clock pins are both clocks of each 2P 512x16, the clock of each 1P 256x32 and
 the log's. The ``shift`` mode gives the same arrivals. Balance your tree to
 the block's clock ports with the mean arrival at the registers as the port's
-insertion delay, 2.150 ns for ``clk`` at the slow corner and 0.932 ns at the
+insertion delay, 2.149 ns for ``clk`` at the slow corner and 0.927 ns at the
 fast corner.
 
 .. list-table:: Clock arrival from the port, mode func, ``build/checks/flat/slow_func.arrivals.tsv`` and ``fast_func.arrivals.tsv``
@@ -441,45 +446,45 @@ fast corner.
    * - ``clk``
      - slow
      - registers
-     - 11,489
-     - 2.035
-     - 2.288
-     - 2.150
+     - 11,490
+     - 2.040
+     - 2.307
+     - 2.149
    * - ``clk``
      - slow
      - macro clock pins
      - 33
-     - 1.838
-     - 2.135
-     - 1.947
+     - 1.843
+     - 2.288
+     - 1.949
    * - ``clk``
      - fast
      - registers
-     - 11,489
-     - 0.859
-     - 1.012
-     - 0.932
+     - 11,490
+     - 0.876
+     - 1.023
+     - 0.927
    * - ``clk``
      - fast
      - macro clock pins
      - 33
      - 0.807
-     - 0.903
-     - 0.856
+     - 0.953
+     - 0.853
    * - ``reg_clk``
      - slow
      - registers
      - 81
-     - 0.389
-     - 0.400
-     - 0.395
+     - 0.393
+     - 0.403
+     - 0.398
    * - ``reg_clk``
      - fast
      - registers
      - 81
-     - 0.185
-     - 0.198
-     - 0.193
+     - 0.199
+     - 0.204
+     - 0.201
 
 The specification limits the ``clk`` insertion delay to 5.1 ns and its flat
 skew over registers and macro clock pins together to 0.6 ns. It plans the skew
@@ -496,48 +501,50 @@ flops' span and the macros' lead separately, from the same arrivals.
      - Fast (ns)
      - Plan (ns)
    * - Insertion delay, latest pin
-     - 2.288
-     - 1.012
+     - 2.307
+     - 1.023
      - at most 5.1
    * - Flat skew, registers and macro clock pins
-     - 0.450
-     - 0.205
+     - 0.464
+     - 0.216
      - at most 0.6
    * - Flops' span
-     - 0.253
-     - 0.153
+     - 0.267
+     - 0.148
      - at most 0.3
    * - Partition macros ahead of the earliest flop
-     - 0.007 to 0.196
-     - -0.040 to 0.052
+     - 0.015 to 0.196
+     - -0.021 to 0.069
      - ahead, up to 0.3
    * - Partition macros ahead of the flops' mean
-     - 0.122 to 0.312
-     - 0.034 to 0.125
+     - 0.124 to 0.306
+     - 0.030 to 0.120
      -
    * - Log clock pin
-     - 2.135, inside the window
-     - 0.903, inside the window
+     - 2.288, inside the window
+     - 0.953, inside the window
      - inside the window
 
 ``make clock-tree-check`` judges the insertion delay and the flat skew at both
 corners, and the flops' window and the macros' lead at the slow corner, where
 the plan sets them. All four hold. At the slow corner the flops span from a
-correlator register of ``u_rx2`` (2.035 ns) to ``u_rx0/u_rbuf.a_data[6]``
-(2.288 ns), and every partition macro arrives ahead of the earliest flop. At
-the fast corner, which the check only reports, some partition macros arrive
-up to 0.040 ns after the earliest flop (``u_timer.rep_count[8]`` at
-0.859 ns), because the top's registers on ``clk_leaf_0`` come earlier there
-relative to the partitions. Hold at the fast corner, which sign-off times at
-every macro input, passes with +0.152 ns in the partition and +0.136 ns flat.
+correlator register of ``u_rx2`` (2.040 ns) to the log's output register
+``u_log.dout_q[5]`` (2.307 ns), and every partition macro arrives ahead of the
+earliest flop. At the fast corner, which the check only reports, some
+partition macros arrive up to 0.021 ns after the earliest flop
+(``u_port1.dly_valid`` at 0.876 ns), because the top's registers on
+``clk_leaf_1`` come earlier there relative to the partitions. Hold at the
+fast corner, which sign-off times at every macro input, passes with
++0.152 ns in the partition and +0.134 ns flat.
 
 Every pin of every clock network stays within the 0.3 ns slew limit of the
 constraints, in both modes at the slow, typical and fast corners (``make
 clock-slew-check``, ``build/checks/clock_slew/summary.txt`` of the sign-off
 run). The worst is 0.264 ns in the partition, at the input of the leaf buffer
-``clkbuf_leaf_10_clk``, and 0.267 ns in the top, at the input of a buffer
-inside the tree of ``clk_leaf_0``, both at the slow corner. The top keeps
-0.033 ns of margin there, where release 3.0 kept 0.002 ns.
+``clkbuf_leaf_10_clk``, and 0.290 ns in the top, at the input of the buffer
+``clkbuf_5_0__f_clk_leaf_3`` inside the tree of ``clk_leaf_3``, both at the
+slow corner. The top keeps 0.010 ns of margin there, where release 3.1 kept
+0.033 ns.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -549,8 +556,8 @@ nanoseconds from the mean arrival, so the mean itself is the only figure of
 this section that moves with the layout. The faster clock shortens only the
 one-cycle bound of the resets. In the flat timing sessions the mean is taken
 over the registers of both levels, as in the table above. Sign-off of the top
-alone takes it over the top's own registers, where it is 2.206 ns (``clk``)
-and 0.395 ns (``reg_clk``) at the slow corner and 0.949 ns and 0.193 ns at
+alone takes it over the top's own registers, where it is 2.211 ns (``clk``)
+and 0.398 ns (``reg_clk``) at the slow corner and 0.945 ns and 0.201 ns at
 the fast corner (``build/signoff/prd_top/report.json`` of the sign-off run).
 
 .. list-table:: Port budgets that the block was closed to
@@ -672,9 +679,9 @@ cycle c + 8, for every macro. Word w of an averager bank holds bin 2w (even
 bank) or 2w + 1 (odd bank) of its receiver. A test program written for
 release 2.1 must change, because release 2.1's selects 0 to 11 reached three
 2P 512x32 in each receiver and select 12 the log. A program written for
-release 3.0 runs unchanged. ID reads 0x5052_4403 in releases 3.0 and 3.1, so
+release 3.0 runs unchanged. ID reads 0x5052_4403 in releases 3.0 to 3.2, so
 the program can tell the single-port derivative from earlier releases by one
-read, but not the two grades from each other.
+read, but not these three releases from each other.
 
 Your controller must keep the port idle, with every ``men`` low, for 8 cycles
 before and 8 cycles after every change of ``mbist_en``, because the IHP macros
@@ -693,7 +700,9 @@ Raising ``mbist_en`` stops any run of the detector and loses its averages, so
 enable memory test only while the instrument is not measuring. During a
 readout it closes the stream packet early, with a closing beat as the
 Callirrhoe-PRD interface gives in section Profile stream, Abort on memory
-test. Your stream sink must therefore accept a packet shorter than 512 beats.
+test. A rise that the readout meets at its start, before any beat is offered,
+gives a packet of one closing beat alone. Your stream sink must therefore
+accept a packet shorter than 512 beats.
 
 Scan
 ----
@@ -731,7 +740,7 @@ scan ports control the resets directly.
      - 2,152 each (538 in each partition)
    * - 4
      - the top's ``clk`` registers
-     - 2,881
+     - 2,882
    * - 5
      - the top's ``reg_clk`` registers
      - 81
@@ -760,39 +769,39 @@ leaf and a scan position of its own.
    * - ``spare_tmpl``
      - template capture
      - 9 and 3 ties
-     - 447.8, 1,451.5
+     - 442.6, 1,455.3
    * - ``spare_regs``
      - register file
      - two sets of 9 and 5 ties
-     - 728.2, 1,444.0 and 725.8, 1,421.3
+     - 739.7, 1,436.4 and 739.7, 1,440.2
    * - ``spare_timer``
      - timer
      - 9 and 3 ties
-     - 929.8, 1,496.9
+     - 936.0, 1,500.7
    * - ``spare_dcorr``
      - delay correction
      - 9 and 3 ties
-     - 1,427.0, 1,440.2
+     - 1,425.1, 1,436.4
    * - ``spare_axis_west``
      - readout, west end
      - 9 and 3 ties
-     - 1,816.8, 1,459.1
+     - 1,614.7, 1,466.6
    * - ``spare_log``
      - log control
      - 9 and 3 ties
-     - 2,269.0, 1,428.8
+     - 2,291.0, 1,428.8
    * - ``spare_axis``
      - readout
      - 9 and 3 ties
-     - 2,370.2, 1,470.4
+     - 2,327.5, 1,466.6
    * - ``spare_mbist``
      - memory test
      - 9 and 3 ties
-     - 2,583.8, 1,425.1
+     - 2,613.1, 1,421.3
    * - ``spare_axis_east``
      - readout, east end
      - 9 and 3 ties
-     - 2,593.9, 1,466.6
+     - 2,570.9, 1,462.9
 
 The top holds 119 spare cells in all, 90 spares and 29 ties.
 
@@ -818,8 +827,9 @@ The top holds 119 spare cells in all, 90 spares and 29 ties.
      - 446.4, 1,115.1
 
 Each copy holds 36 spare cells (27 spares and 9 ties), 144 over the four
-copies. No spare cell is used in release 3.1. Both levels were placed again,
-so the groups no longer stand where release 3.0 placed them.
+copies. No spare cell is used in release 3.2. The partition's groups stand
+where release 3.1 placed them, and the top was placed again, so its groups
+have moved from release 3.1's places.
 
 Hand-off views
 --------------
@@ -891,15 +901,102 @@ each corner and fails on a missing pin or arc, or on an obstruction below
 TopMetal1 in the keep-out. In the sign-off run all eight sessions came within
 0.5 ps of sign-off, and the top's LEF and Liberty held all 420 signal pins.
 
+Moving from release 3.1
+-----------------------
+
+Release 3.2 takes release 3.1's place in the chip as it stands, with no
+change at the boundary. The outline, pins, keep-out, supply stripes,
+TopMetal2 supply points, macro places, clock, port budgets, registers and
+memory test selects are release 3.1's, so the floorplan, the straps and the
+routing to the pins stay. The mean ``clk`` arrival at the registers, which
+the budgets count from, moves by 1 ps at the slow corner and 5 ps at the fast
+corner. The partition's netlist and routed layout are release 3.1's byte for
+byte. The top was laid out again, so you take its new GDS, DEF, netlist, SPEF
+and timing views and time the chip again with them. Its LEF keeps the pins,
+stripes and keep-out of release 3.1, with the antenna figures of the new
+routing. Scan chain 4 holds one flop more, the readout's copy of
+``mbist_en``, so the chip's scan patterns must be generated again.
+
+The function changes in two points, both as the Callirrhoe-PRD interface
+gives them:
+
+* A readout that starts one or two cycles after a rise of ``mbist_en`` in
+  cycle c now issues no bin read. It offers the closing beat alone in cycle
+  c + 3, with ``tuser`` set to the lowest receiver of the run's mask, sets
+  RO_ABORT, and the state returns to IDLE when the beat is taken. In release
+  3.1 a short pulse there could hang the stream in READOUT.
+* The top takes ``TAPS`` from the RTL package ``prd_pkg``, as the hardened
+  partition does, and ``prd_top`` no longer has a ``TAPS`` parameter. Where
+  your chip's RTL sets that parameter, remove the override. A block of
+  another size is built by changing the package, so that the top and its
+  partitions always have the same taps.
+
+ID still reads 0x5052_4403, so firmware cannot tell release 3.2 from release
+3.1 by ID.
+
+.. list-table:: What the chip sees change from release 3.1 to release 3.2
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 3.2
+     - Release 3.1
+   * - Outline, pins, keep-out, supply stripes and macro places
+     - release 3.0's
+     - release 3.0's
+   * - Readout that starts one or two cycles after a rise of ``mbist_en``
+     - no bin read, closing beat alone in cycle c + 3
+     - could hang the stream in READOUT
+   * - ``TAPS`` of the top
+     - taken from ``prd_pkg``, no parameter
+     - a parameter of ``prd_top`` that the partitions did not follow
+   * - ID
+     - 0x5052_4403
+     - 0x5052_4403
+   * - Mean ``clk`` arrival at the registers, slow and fast corners
+     - 2.149 ns and 0.927 ns
+     - 2.150 ns and 0.932 ns
+   * - Scan chain 4, the top's ``clk`` registers
+     - 2,882
+     - 2,881
+   * - Block power and current, typical corner (``make power-corners``)
+     - 96.45 mW, 80.37 mA
+     - 96.54 mW, 80.45 mA
+   * - Block power and current, fast corner
+     - 120.34 mW, 91.17 mA
+     - 120.44 mW, 91.24 mA
+   * - Worst static IR drop, sum of the levels
+     - 0.164% (``VDD``)
+     - 0.167% (``VDD``)
+   * - The top's views (GDS, DEF, netlist, SPEF, Liberty, SDC)
+     - new
+     - release 3.1's
+   * - The partition's netlist and routed DEF
+     - release 3.1's
+     - release 3.1's
+
+Of the hand-off's RTL, ``rtl/prd_axis.sv`` (the readout) and
+``rtl/prd_top.sv`` changed, so the sky130 reference netlist is new as well.
+Release 3.1's integration notes stay in the commit that named it signed off,
+and you can read them with::
+
+   git show b02cdac:doc/integration.rst
+
+``make release-3.1`` rebuilds release 3.1 from its commit ``aff99fe`` and
+passes only where both routed DEFs are byte-identical to those of its
+release.
+
 Moving from release 3.0
 -----------------------
 
-Release 3.1 takes release 3.0's place in the chip as it stands. Its outline,
-pins, keep-out, supply stripes, TopMetal2 supply points and macro places are
-release 3.0's, so the floorplan, the straps and the routing to the pins stay.
-You raise ``clk`` to 133.3 MHz, balance the chip's tree to the new mean
-arrival and take the new views. The hand-off LEF of each level differs from
-release 3.0's only in the antenna figures of the pins.
+Release 3.1, and release 3.2 after it, take release 3.0's place in the chip
+as it stands. Their outline, pins, keep-out, supply stripes, TopMetal2 supply
+points and macro places are release 3.0's, so the floorplan, the straps and
+the routing to the pins stay. You raise ``clk`` to 133.3 MHz, balance the
+chip's tree to the new mean arrival and take the new views. Release 3.1's
+hand-off LEF of each level differed from release 3.0's only in the antenna
+figures of the pins. The table gives what changed from release 3.0 to release
+3.1, and the table above what release 3.2 changes on top of it.
 
 .. list-table:: What the chip sees change from release 3.0 to release 3.1
    :header-rows: 1
@@ -935,9 +1032,10 @@ release 3.0's only in the antenna figures of the pins.
 
 The port budgets in nanoseconds from the mean arrival, the registers and ID,
 the memory test's selects and idle cycles and the scan chains are the same in
-both releases, and so is the sky130 reference netlist, byte for byte. Of the
-hand-off's RTL only the memory wrappers changed, in checks that synthesis
-skips, so both levels synthesize to release 3.0's netlists.
+releases 3.0 and 3.1, and so is their sky130 reference netlist, byte for
+byte. Of release 3.1's hand-off RTL only the memory wrappers changed, in
+checks that synthesis skips, so both of its levels synthesized to release
+3.0's netlists.
 
 Release 3.0's integration notes stay in the commit that named it signed off,
 and you can read them with::
@@ -951,14 +1049,14 @@ release.
 Moving from release 2.1
 -----------------------
 
-Neither release 3.0 nor release 3.1 is a drop-in for release 2.1. Their
-outline, pin places, supply stripes and every view differ from release
-2.1's, so you take all of the views and place the block again. The port
+No release from 3.0 on is a drop-in for release 2.1. Their outline, pin
+places, supply stripes and every view differ from release 2.1's, so you take
+all of the views and place the block again. The port
 names, their edges and their order along each edge are those of release 2.1,
 with ``mbist_sel[4]`` added beside ``mbist_sel[3]`` on the north edge.
 Sign-off holds neither level to the outline and pins of release 2.1. The
-table compares release 3.0 with release 2.1, and the table above gives what
-release 3.1 changes on top of it.
+table compares release 3.0 with release 2.1, and the tables above give what
+releases 3.1 and 3.2 change on top of it.
 
 .. list-table:: What the chip sees change from release 2.1 to release 3.0
    :header-rows: 1
@@ -1042,28 +1140,32 @@ What was run
        among them, and ``signoff run --release`` passed
    * - ``make power-corners``
      - both levels' final layouts with sign-off's activity and parasitics
-     - table written, partition and block within 0.26% of sign-off at the
+     - table written, partition and block within 0.25% of sign-off at the
        typical corner
+   * - ``make abort-check``, ``make taps-check``
+     - the RTL in simulation, with ``mbist_en`` rising around the readout's
+       start in 46 cases, and a single tap at every index at 12 and 24 taps
+     - PASS, 46 of 46 cases, and every tap right at both sizes
    * - ``make flat-timing-check``, ``make clock-tree-check``
      - both levels' final netlists with sign-off's parasitics of each level
-     - PASS, setup +0.267 ns at the slow corner and hold +0.136 ns at the
-       fast corner, insertion 2.288 ns, skew 0.450 ns and the flops' span
-       0.253 ns at the slow corner
+     - PASS, setup +0.267 ns at the slow corner and hold +0.134 ns at the
+       fast corner, insertion 2.307 ns, skew 0.464 ns and the flops' span
+       0.267 ns at the slow corner
    * - ``make clock-slew-check``
      - both levels' final netlists with sign-off's parasitics, in both modes
        at the slow, typical and fast corners
-     - PASS, worst 0.267 ns against 0.3 ns
+     - PASS, worst 0.290 ns against 0.3 ns
    * - ``make ir-check``, ``make em-check``
      - sign-off's IR reports and current files of both levels
-     - PASS, 0.167% in sum, worst 0.155 of the DC limit
+     - PASS, 0.164% in sum, worst 0.155 of the DC limit
    * - ``make utilization-check``
      - both levels' floorplan, placed and final layouts
-     - PASS, 51.89% in the partition's floorplan (target 52%) and 48.45% in
+     - PASS, 51.89% in the partition's floorplan (target 52%) and 48.53% in
        the top's before placement, where the log macro sets the strip
    * - ``make budget-check``
      - the partition's budgets against the routed top, at every pin of every
        copy in both modes, late at the slow and early at the fast corner
-     - PASS, least margin 0.011 ns (``sch_clr`` of ``u_rx0``, early)
+     - PASS, least margin 0.036 ns (``rd_addr[4]`` of ``u_rx0``, early)
    * - ``make power-units``
      - sign-off's instance power and activity of both levels, and the
        specification's table of clock gates
@@ -1071,8 +1173,8 @@ What was run
    * - ``make antenna-strict``, ``make antenna-check``
      - the partition's GDS and the top's GDS with the four copies merged,
        and both routed DEFs
-     - PASS, no net over the limit at either level, and no gate over 220,
-       with three gates of the top at a ratio of 208.3 that may stand
+     - PASS, no net over the limit at either level, and no gate between the
+       limit and 220 in the stricter deck
    * - ``make scan-check``
      - both levels' final netlists, shifting every chain
      - PASS, all six chains
@@ -1083,16 +1185,29 @@ What was run
      - the hand-off folder and the kit alone, in fresh timing sessions
      - PASS, 8 sessions within 0.5 ps of sign-off
 
-The sign-off run was a ``make signoff`` of commit ``aff99fe``, and its routed
-DEFs are byte-identical to those of the earlier whole run of commit
-``ec0cd2a``, which failed only on sign-off's record of release 3.0's figures
-(``runs/closure_3.1.rst``). The project's checks ran as 35 steps, the bad
-cases among them and the memory wrappers' checks at their pins too, and all
-passed. ``make frozen-supply-3.0`` is not part of ``make
-signoff``. Run on the final DEFs of the sign-off run, it found all 3,122
-supply shapes of the top and 4,610 of the partition on TopMetal1 and Metal5
-identical to release 3.0's. Every measured figure of release 3.1 in these
-notes comes from this run.
+The sign-off run was a ``make signoff`` of commit ``RELCOMMIT``, and its
+routed DEFs are byte-identical to those of the earlier whole run of commit
+``5bbf314``, which failed only on sign-off's record of release 3.1's figures
+at the top. The project's checks ran as 39 steps (``make checks``), and all
+passed. The checks are, in order, ``reset-check``, ``delay-loop-check``,
+``abort-check``, ``taps-check``, ``kits-check``, ``periods-check``,
+``scan-check``, ``flat-timing-check``, ``clock-tree-check``,
+``utilization-check``, ``ir-check``, ``em-check``, ``clock-slew-check``,
+``budget-check``, ``power-units``, ``path-classes``, ``antenna-strict``,
+``antenna-check`` and ``wrapper-checks``, the last on the memory wrappers at
+their pins. Each is followed by a step of its bad case (``reset-check-bad``
+and so on), which must fail, and ``path-classes-7.0`` times the layout at
+7.0 ns between ``path-classes`` and its bad case.
+
+``make frozen-supply-3.0`` is not part of ``make signoff``, and it was not
+run on the DEFs of this release. The partition's DEF is release 3.1's byte
+for byte, and on the top's final DEF of the run of commit ``5bbf314``
+``scripts/cut_def.py`` lists the same 3,122 supply shapes on TopMetal1 and
+Metal5 as on release 3.1's top. Run on release 3.1's DEFs, the check found
+those shapes and the partition's 4,610 identical to release 3.0's. The abort
+and tap checks run on the RTL only, and the block was not synthesized or laid
+out at 24 taps. Every measured figure of release 3.2 in these notes comes
+from the sign-off run.
 
 Some figures are estimates:
 
