@@ -93,6 +93,10 @@ prd_top 3.1, f8f40c8       timing, PASS        +0.52     0      +0.14  n/a      
 prd_rx 3.1, ec0cd2a        sign-off, FAIL      +0.27     0      +0.15  6         0    313,855     ``closure_3.1.rst``
 prd_top 3.1, ec0cd2a       sign-off, FAIL      +0.52     0      +0.14  0         0    296,547     ``closure_3.1.rst``
 release 3.1, both levels   release, PASS       +0.27     0      +0.14  6, 0      0    313,855     ``release_3.1.rst``
+prd_rx 3.2, 5dabb48        sign-off, FAIL      +0.27     0      +0.15  6         n/a  313,855     ``mends_3.2.rst``
+prd_rx 3.2, 5bbf314        sign-off, PASS      +0.27     0      +0.15  6         0    313,855     ``mends_3.2.rst``
+prd_top 3.2, 5bbf314       sign-off, FAIL      +0.28     0      +0.14  0         0    290,322     ``mends_3.2.rst``
+release 3.2, both levels   release, PASS       +0.27     0      +0.14  6, 0      0    313,855     ``release_3.2.rst``
 =========================  ==================  ========  =====  =====  ========  ===  ==========  ============================
 
 The 2.0 rows name the layouts and sign-off runs of ``closure_2.0.rst``, which gives each row's run. Rows
@@ -157,4 +161,12 @@ Records of release 3.1:
   macro kind's clock to output.
 - ``grade_7.0.rst``: the 3.1 layout timed at 7.0 ns, and what bounds the next grade.
 - ``release_3.1.rst``: the release run of commit ``aff99fe``, with both verdicts, the worst paths, the clock
+  tree, the routed pictures and the DEFs' sha256.
+
+Records of release 3.2:
+
+- ``mends_3.2.rst``: the readout's abort and the taps mended, the checks before and after each mend, the
+  partition's sign-off failure on a first form of the second, the equivalence of the netlists at 12 taps, and
+  the whole sign-off run of commit ``5bbf314``, which failed only on the top's record of figures.
+- ``release_3.2.rst``: the release run of commit ``6b8a9ec``, with both verdicts, the worst paths, the clock
   tree, the routed pictures and the DEFs' sha256.

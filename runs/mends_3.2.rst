@@ -47,7 +47,8 @@ reads EST0 to EST3, at 12 and at 24 taps. On the RTL before the mend every tap f
 
 The top had a TAPS parameter, which its register file and template capture took, while the four partitions
 took the package's 12. The first mend passed that parameter to the partitions (commit ``9bae2a1``). Its top
-netlist at 12 taps was byte-identical, but sign-off of the partition failed on it:
+netlist at 12 taps was byte-identical, but the whole sign-off run of commit ``5dabb48``, which held it, failed
+the partition:
 
 .. code-block:: text
 
@@ -92,7 +93,26 @@ Setup, slow, routed        +0.528 ns        +0.617 ns
 Hold, routed               +0.142 ns        +0.145 ns
 =========================  ===============  ===============
 
-Sign-off's figures of the new layout are in ``release_3.2.rst``.
+The whole sign-off run of commit ``5bbf314`` (``make signoff`` in a clean checkout) gave SIGNOFF PASS for the
+partition, passed all 39 project check steps and the hand-off check, and failed the top on its record of
+figures alone, since the new layout moved them:
+
+.. code-block:: text
+
+   FAIL  record       15 of 19 items passed
+           fail cell_area_um2: 2.9032e+05, recorded as 2.9655e+05 (within 5.93e+03)
+           fail excepted_endpoints: 2750, recorded as 2748 (within 0.02)
+           fail own_power_mw: 4.5554, recorded as 4.6534 (within 0.0931)
+           fail setup_slack_ns: 0.28, recorded as 0.51603 (within 0.15)
+   SIGNOFF FAIL prd_top (not signed off): 32 passed; failed: record; not applicable: faults
+
+A record run of the top on that build (``signoff run signoff/prd_top.toml --record``) passed and renewed the
+top's rows of ``signoff.csv``. The top's worst setup path is now the register file's read, from
+``u_regs.addr[6]`` to ``u_regs.rdata_cross[28]`` at +0.280 ns, whose long wires to the read multiplexer the
+repair buffered, where release 3.1's worst was the stream's output register at +0.516 ns. The first sign-off
+run, of commit ``5dabb48``, which held the first form of the taps mend, was stopped after the partition's
+failures above, before its DRC ended. Sign-off's
+figures of the release are in ``release_3.2.rst``.
 
 Not checked
 -----------
