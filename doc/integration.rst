@@ -21,7 +21,7 @@ and routed layout are release 3.1's byte for byte. The top was synthesized
 and laid out again by the same flow on release 3.0's outline, ports, pin
 positions and shapes, supply stripes and places of the partitions and the log
 macro, so release 3.2 is a drop-in for releases 3.1 and 3.0 (see Moving from
-release 3.1). Release 3.2 is signed off at commit ``RELCOMMIT``, where ``make
+release 3.1). Release 3.2 is signed off at commit ``6b8a9ec``, where ``make
 signoff`` from a clean checkout gave SIGNOFF PASS at both levels and
 ``signoff run --release`` passed on each.
 
@@ -1185,7 +1185,7 @@ What was run
      - the hand-off folder and the kit alone, in fresh timing sessions
      - PASS, 8 sessions within 0.5 ps of sign-off
 
-The sign-off run was a ``make signoff`` of commit ``RELCOMMIT``, and its
+The sign-off run was a ``make signoff`` of commit ``6b8a9ec``, and its
 routed DEFs are byte-identical to those of the earlier whole run of commit
 ``5bbf314``, which failed only on sign-off's record of release 3.1's figures
 at the top. The project's checks ran as 39 steps (``make checks``), and all
@@ -1199,12 +1199,10 @@ their pins. Each is followed by a step of its bad case (``reset-check-bad``
 and so on), which must fail, and ``path-classes-7.0`` times the layout at
 7.0 ns between ``path-classes`` and its bad case.
 
-``make frozen-supply-3.0`` is not part of ``make signoff``, and it was not
-run on the DEFs of this release. The partition's DEF is release 3.1's byte
-for byte, and on the top's final DEF of the run of commit ``5bbf314``
-``scripts/cut_def.py`` lists the same 3,122 supply shapes on TopMetal1 and
-Metal5 as on release 3.1's top. Run on release 3.1's DEFs, the check found
-those shapes and the partition's 4,610 identical to release 3.0's. The abort
+``make frozen-supply-3.0`` is not part of ``make signoff``. Run in the
+sign-off run's checkout after it, it found the top's 3,122 and the
+partition's 4,610 supply shapes on TopMetal1 and Metal5 identical to release
+3.0's, and its bad case failed. The abort
 and tap checks run on the RTL only, and the block was not synthesized or laid
 out at 24 taps. Every measured figure of release 3.2 in these notes comes
 from the sign-off run.

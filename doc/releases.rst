@@ -1,6 +1,133 @@
 Callirrhoe-PRD releases
 =======================
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1, the 133 MHz grade of the single-port derivative,
+with two faults of its RTL mended and no other change of function. The
+partition's netlist and routed layout are release 3.1's byte for byte, and the
+top is laid out again by the same flow on release 3.0's outline, ports, pin
+shapes, supply stripes and places of the partitions and the log macro, so the
+chip takes release 3.2 in place of release 3.1 as it stands (see the
+integration notes). ID still reads 0x5052_4403. Release 3.1 stays available
+from commit ``aff99fe``, and ``make release-3.1`` rebuilds it byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+* A readout that starts while ``mbist_en``, registered at the pin, or its copy
+  of the cycle before is high starts closed, issues no read, and offers its
+  closing beat three cycles after the rise, so every rise of ``mbist_en``
+  acts by the rule that the interface gives under Abort on memory test,
+  whatever its width. ``make abort-check`` runs pulses of one to three cycles
+  rising from S + 768 to S + 774 at four masks, 46 cases in all.
+* The top takes ``TAPS`` from the package ``prd_pkg``, as the hardened
+  partition does, and has no parameter of its own for it, so the top and its
+  partitions always have the same taps. At the release's 12 taps both levels'
+  netlists are unchanged, which the equivalence check proved. ``make
+  taps-check`` runs a single tap at every index at 12 and 24 taps.
+* The specification and the interface give the cycles and outcomes that a
+  reader could not settle before: the state READOUT from S + 772, the abort
+  rule keyed to the state in cycle c + 2 with the closing beat's cycle, a beat
+  in every cycle of a free stream, what memory test leaves in the estimates
+  and the log, REPS copied at ARM, CAP_OFF taken in T + 2, the code of a zero
+  tap, the memory test port's idle cycles, the cycles in which the registers
+  show a repetition's results, and the capture's return to IDLE.
+* The ECO flows of releases 1.1 and 1.2 stay in ``eco/``, outside the build,
+  and run at commit ``0689e59``.
+
+The runs behind both mends, and the sign-off failure of a first form of the
+second, are in ``runs/mends_3.2.rst``.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` of commit ``6b8a9ec`` rebuilt both levels and the sky130
+reference in a clean checkout and gave SIGNOFF PASS for ``prd_rx`` and
+``prd_top``, and ``signoff run --release`` then passed on each level. The
+project's own checks, now 39 steps, the hand-off views and their check
+passed, each check also failing on its bad case. ``runs/`` holds the record
+"Release 3.2 release run".
+
+.. list-table:: Main figures of release 3.2 against release 3.1, typical corner for power
+   :header-rows: 1
+
+   * - Figure
+     - ``prd_rx``
+     - ``prd_top``
+     - Release 3.1
+   * - Setup slack, slow corner
+     - +0.268 ns
+     - +0.280 ns
+     - +0.268 ns and +0.516 ns
+   * - Hold slack, fast corner, both modes
+     - +0.152 ns
+     - +0.143 ns
+     - +0.152 ns and +0.136 ns
+   * - Flat timing, setup and hold
+     -
+     - +0.267 ns, +0.134 ns
+     - +0.267 ns, +0.136 ns
+   * - ``clk`` insertion and skew, flat, slow corner
+     -
+     - 1.843 to 2.307 ns, 0.464 ns, the flops spanning 2.040 to 2.307 ns
+       and the partition macros 0.015 to 0.196 ns ahead of the first flop
+     - 1.838 to 2.288 ns, 0.450 ns, the flops spanning 0.253 ns
+   * - Worst clock pin slew, slow corner
+     - 0.264 ns
+     - 0.290 ns
+     - 0.264 ns and 0.267 ns
+   * - Power on the workload
+     - 23.03 mW
+     - 96.69 mW, the block, of which 4.56 mW are the top's own cells
+     - 23.03 mW, 96.79 mW and 4.65 mW
+   * - Static IR drop
+     - 0.111%
+     - 0.063%
+     - 0.111% and 0.073%
+   * - Stricter antenna deck, gates between 200 and 220
+     - none
+     - none
+     - none and three at 208.3
+   * - Cells as placed
+     - 20,964
+     - 13,813
+     - 20,964 and 14,201
+
+The top's worst setup path is now the register file's read, from
+``u_regs.addr[6]`` to ``u_regs.rdata_cross[28]``, where release 3.1's was the
+stream's output register.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the pending list of either level but the mutant survivors,
+each with its reason. These points stay open:
+
+* At the fast corner some partition macros arrive up to 0.021 ns after the
+  first flop, although they lead every flop at the slow corner, where the
+  clock plan sets the lead. Hold at the fast corner passes on every macro
+  input.
+* The top's worst clock pin reads 0.290 ns at the slow corner, inside the
+  0.3 ns limit but nearer to it than release 3.1's 0.267 ns.
+* The partition's global route leaves gcell edges on Metal2 over the capacity
+  that the router keeps back for detailed routing, 6 edges by 7 tracks after
+  the repair, as in release 3.1. All have free tracks, and detailed routing
+  leaves no violation.
+* The top's repair of an antenna at a partition input driven by a top cell
+  was not seen to act, since no such net arose.
+* A first reset shorter than eight edges followed by a long one leaves the
+  cycles between them outside the wrappers' checks, and no error marks it
+  (design review, row W4).
+* The bench cannot see a lost reset of the top's copy of ``mbist_en``, and
+  the record buffer's contents after a fall of ``mbist_en`` in reset are not
+  checked, as in release 3.0.
+* The abort and tap checks run on the RTL alone, and the block was not built
+  at 24 taps.
+* Three of the partition's mutants and two of the top's survive, the same as
+  in release 3.1, each listed in ``tb/pending`` with its reason.
+
 Release 3.1
 -----------
 
