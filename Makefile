@@ -223,7 +223,7 @@ ci:
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=pass; passed=$$((passed + 1)); \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-16s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI)/steps.txt; \
+	  printf '%-18s %-5s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CI)/steps.txt; \
 	  echo "== $$step: $$result"; \
 	done; \
 	echo "== steps"; \
