@@ -58,8 +58,8 @@ the partition:
            error run: the bench does not build: %Error-PINNOTFOUND: rtl/prd_top.sv:714:13: Parameter not found: 'TAPS'
 
 A hardened partition is instantiated with no parameter override, since its netlist is built once from the
-package and no parameter of the top reaches it, so the gate-level, power and IR checks of the partition
-failed to build too. The top now takes TAPS from the package as the partition does and has no TAPS parameter
+package and no parameter of the top reaches it. The partition's gate-level, power and IR checks failed on the
+same build error. The top now takes TAPS from the package as the partition does and has no TAPS parameter
 of its own (commit ``d46bb1a``), and the check builds the block at each size in a copy of the package, or
 through the top's parameter where the RTL under test has one, as the RTL before the mend does. Then 12 of 12
 taps pass at 12 and 24 of 24 at 24, and the bad case fails as above.
